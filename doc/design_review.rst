@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later from the plan alone. Each finding below gives the failing
+case that was shown, its severity, the fix now in the specification (or the
+reason for none) and the test or run that covers it. Bench runs are named by
+their plusargs. Runs marked *planned* do not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The AXI clock was divided inside the block, with its phase set by the
+       release of the core reset. After about half of all resets the
+       master's edges fell 8.70 ns after the block's launch, leaving 0.64 ns
+       on the AXI outputs, while timing analysis saw only the good phase.
+     - serious
+     - The AXI clock is the input ``s_axi_aclk``, the chip's ``core_clk``
+       divided by two and shared with the master, timed together with
+       ``core_clk`` and balanced to its tree.
+     - Bench drives both clocks in phase (every run). Sign-off timing in
+       ``func`` at both corners; flat timing script reports the skew between
+       the trees (*planned*).
+   * - R2
+     - A row of 1,100 records, or two dense rows of 860 interleaved, filled
+       every page while no row was closed, so the early close dropped records
+       that the row buffer could still hold.
+     - serious
+     - The drain scatters the oldest open row's full pages while the row is
+       still open and frees them.
+     - Bench runs ``test=dense_rows``: 1,100-record row and two interleaved
+       860-record rows at full rate, no loss, counters checked.
+   * - R3
+     - After a needed early close the drain took the row at once, but its
+       first page freed only after eight reads, and the rule closed a second
+       row in the next cycle.
+     - serious
+     - Close early only when no page is available to the held record, no
+       closed row is queued and the drain has no page to read.
+     - Writer and drain model (doc/models.rst); bench run ``test=overflow``
+       checks exactly one overflow per necessary close.
+   * - R4
+     - With two frames a fraction, frame 0 with hits at pixels 10 and 31 and
+       an empty frame 1 gave the same stream as hits at 10 in frame 0 and 20
+       in frame 1.
+     - serious
+     - An end-of-frame code after the last row of every frame, carrying the
+       run to the end of the frame.
+     - Bench run ``test=frames``: empty frames and empty trailing pixels,
+       decoded by the reference model.
+   * - R5
+     - Fetching the next tile ahead at row start made its first word wait
+       about 209 cycles behind tile 0.
+     - serious
+     - Each tile reports its occupied words with the row; the merge credits
+       tile ``t + 1`` in the cycle after the last credit of tile ``t``.
+     - Bench run ``test=latency`` on sparse and dense rows; workload figures.
+   * - R6
+     - With isolated events each occupied word holds one record, so the links
+       settle at 0.29 records per cycle.
+     - serious
+     - No architecture change (memories are fixed). The specification states
+       the throughput envelope; sparse traffic is back-pressured and counted
+       without loss.
+     - Bench run ``test=workload`` at the envelope's edge; ``test=sparse``
+       checks no loss and the stall counters.
+   * - R7
+     - With two words held, the write of word 2 and the read of word 0 both
+       needed bank 0, every cycle at an even fill.
+     - serious
+     - The write wins, the read retries and the two then alternate; a
+       two-word prefetch in the output stage hides the retry.
+     - ``out_ready`` patterns in ``test=backpressure`` leave every fill
+       parity, checked against the model.
+   * - R8
+     - A core reset alone with a full FIFO cleared only the read side, which
+       then read slots twice and returned 20 credits.
+     - serious
+     - The FIFO is reset by the link reset alone, both pointers cleared by a
+       handshake. A core reset leaves it intact.
+     - Bench run ``test=resets``: core reset alone with a full FIFO; link
+       reset alone in mid-traffic; credit counts checked.
+   * - R9
+     - After a core reset tile 0 resumed in frame 57 and tile 1 in frame 58,
+       and the merge paired them for good.
+     - serious
+     - Writers discard records until the next frame; the merge starts at the
+       newest tag of the four tiles and checks tags on every row.
+     - Bench run ``test=resets``: core reset with the tiles in different
+       frames; link and window model.
+   * - R10
+     - The sender left reset with 16 credits and sent before the FIFO's write
+       side was released, losing the record and its credit.
+     - serious
+     - The sender starts with no credit; the block grants 16 once both FIFO
+       sides are out of reset.
+     - Bench: a record in the first cycle after each granted credit after
+       each link reset (``test=resets``); link and window model.
+   * - R11
+     - During a core reset alone the AXI port could complete a handshake
+       while the register file was in reset.
+     - serious
+     - READY outputs stay low during the core reset and its synchronizer
+       cycles.
+     - Bench: AXI accesses during and in the first cycle after each reset
+       (``test=resets``).
+   * - R12
+     - A fraction ending while ``out_ready`` was low lost its ``out_last``.
+     - minor
+     - A queue of fraction-ending word positions beside the output FIFO.
+     - Bench run ``test=backpressure``: fraction end under back-pressure.
+   * - R13
+     - Raising ``ROW_WINDOW`` to meet a cell estimate was held to add logic
+       to reach a size.
+     - minor
+     - None. The window is a function within the accepted range (32 to 96),
+       set at the first synthesis.
+     - Cell counts at the first synthesis (runs/).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset a tile that sends only markers never learned a
+       frame tag, because a marker carries none, so the merge never started
+       and the other tiles stalled for good. The same held at power-up.
+     - serious
+     - Each writer keeps ``frame_tag`` through a core reset alone and through
+       a link reset alone, and advances it on each end-of-frame marker.
+       After power-up (core and link reset together) it is 0, and the
+       sender's first frame is 0.
+     - Bench run ``test=quiet_tile``: a tile that sends only markers, after
+       power-up and after a core reset.
+   * - S2
+     - After a link reset on one tile its sender resumed three frames ahead;
+       nothing closed the skipped frames, so that tile's data was merged into
+       the wrong frames for good.
+     - serious
+     - A tag jump closes every skipped frame as empty rows, and every row
+       report carries its tag, which the merge checks.
+     - Bench run ``test=link_jump``; link and window model.
+   * - S3
+     - With 63 younger rows of 9 records and two of 17, 583 records filled all
+       128 pages, and the next record of the oldest row forced an early
+       close that dropped legal records.
+     - serious
+     - One page is reserved for the oldest open row. The envelope is stated
+       in pages (127 for the younger rows), and the loss beyond it is
+       counted.
+     - Bench run ``test=overflow`` (the 583-record case); writer and drain
+       model.
+   * - S4
+     - A link reset cleared the write pointer while the read side, reset one
+       cycle later through its own synchronizer, popped a stale entry.
+     - serious
+     - The read side stops popping synchronously first; the write side clears
+       its pointer only after the read side's acknowledge. Every reset is
+       synchronized on assertion too.
+     - Bench run ``test=resets``: link reset with both pointers at 9 and the
+       FIFO empty; reset swept over the cycles of a crossing.
+   * - S5
+     - A core reset alone forced RVALID low while the master held RREADY low,
+       withdrawing a valid response.
+     - serious
+     - Only the READY outputs are held low during a core reset; a valid
+       response is held until accepted.
+     - Bench run ``test=resets``: core reset while a read response waits.
+   * - S6
+     - Capture (``test_mode`` 1, ``scan_en`` 0) was never timed, so hold
+       between the core and AXI trees in test went unchecked.
+     - serious
+     - A capture mode at 50 ns with every domain on ``core_clk`` is timed at
+       both corners.
+     - Sign-off timing in mode ``capture`` (*planned*).

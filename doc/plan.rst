@@ -1,0 +1,384 @@
+Neches-ERS specification
+========================
+
+Neches-ERS sorts the electron-event records of the four sensor readout tiles of
+a counting cryo-EM camera into raster order and codes them into a stream of
+64-bit words. It is the IHP SG13G2 port of a sky130 part and keeps that part's
+register map, cycle latencies and pin order. The partition ``tile_sorter`` is
+hardened once and placed four times, as ``u_tile0`` to ``u_tile3``. The top
+``ers_top`` holds the merge, the Rice encoder, the output buffers and the
+AXI4-Lite registers. The sky130 version is synthesized only, at 80 MHz, as the
+reference netlist.
+
+What is seen at the ports and registers, fully enough to verify from, is in
+the interface manual (doc/interface.rst). This manual gives the function,
+the sizes and the implementation plan.
+
+Records and frames
+------------------
+
+A record is 32 bits.
+
+======= ==========================================
+Bits    Field
+======= ==========================================
+31:24   frame tag, 0 to 254 in order, wrapping
+23:12   row, 0 to 4095
+11:2    column within the tile, 0 to 1023
+1:0     sub-pixel code
+======= ==========================================
+
+A record with tag 255 is a marker. Its row field is a watermark and its
+column bit 0 (record bit 2) marks the end of the frame. The other column bits
+of a marker are ignored.
+
+A frame is ``FRAME_ROWS`` rows of 4096 pixels, tile 0 at the left
+(pixels 0 to 1023 of the row), tile 3 at the right. ``FRAME_ROWS`` is the
+register field ``FRAME_ROWS_M1`` plus one, 1 to 4096. The pixel index within
+a frame is ``row * 4096 + tile * 1024 + column``.
+
+Tags are compared modulo 255. A tag ``a`` is *newer* than ``b`` when
+``(a - b) mod 255`` lies in 1 to 127, and *older* when ``(b - a) mod 255``
+lies in 1 to 127.
+
+After a reset of both the core and a tile's link (power-up), the sender's
+first frame on that link has tag 0. Records of one frame arrive before those
+of the next, and within a frame a record may arrive at most
+``ROW_WINDOW - 1`` rows behind the highest row seen. Frames follow one another
+in tag order. A sender may skip tags, for example after its own reset.
+
+Tile sorter
+-----------
+
+Ingress FIFO
+~~~~~~~~~~~~
+
+A 16-entry asynchronous FIFO carries records from ``link_clk`` to
+``core_clk``. Its pointers cross in Gray code through two-flop synchronizers.
+
+The sender holds no credit after reset. Once both sides of the FIFO are out
+of reset, the write side grants 16 credits, one ``link_credit`` pulse per link
+cycle, and then one pulse for every entry that the read side frees. The
+sender may send one record per credit that it holds, at most one per link
+cycle. No credit is granted while either side of the FIFO is in reset.
+
+The FIFO is reset by the link reset alone. The core reset leaves it, its
+contents and the credit count intact, and no entry is popped while the core
+reset lasts. A link reset clears both pointers by a handshake, so that the
+read side never sees a stale difference of pointers:
+
+#. The link reset reaches the core side through a two-flop synchronizer.
+   From that cycle on the read side pops nothing and holds its pointer at 0.
+#. The read side's reset state returns to the link side through a second
+   synchronizer, as the acknowledge.
+#. Only after the acknowledge does the write side clear its pointer, and it
+   grants no credit until the link reset has ended and the acknowledge has
+   dropped again.
+
+Records still in the FIFO when a link reset starts are discarded. A link reset
+does not reset the bucket writer.
+
+Bucket writer
+~~~~~~~~~~~~~
+
+The writer files each record under its row in a circular window of
+``ROW_WINDOW`` rows (a parameter, 64). The window covers rows ``base`` to
+``base + ROW_WINDOW - 1`` of the current frame ``frame_tag``.
+
+Records are taken from the FIFO only while ``CONTROL.ENABLE`` is set. Each
+record and marker is handled in order, as follows.
+
+============================================ ====================================================
+Input, in state OPEN                         Action
+============================================ ====================================================
+record, tag = ``frame_tag``, row below base  dropped, counted as late
+record, tag = ``frame_tag``, row at or       dropped, counted as late
+above ``FRAME_ROWS``
+record, tag = ``frame_tag``, row above the   every row from ``base`` to ``row - ROW_WINDOW`` is
+window                                       closed, ``base`` becomes ``row - ROW_WINDOW + 1``,
+                                             and the record is filed
+record, tag = ``frame_tag``, in the window   filed
+record, tag newer than ``frame_tag``         every row from ``base`` to ``FRAME_ROWS - 1`` is
+                                             closed, then every row of each skipped frame
+                                             (tags ``frame_tag + 1`` up to the record's tag
+                                             less one), then ``frame_tag`` becomes the record's
+                                             tag, ``base`` becomes 0 and the record is filed
+record, tag older than ``frame_tag``         dropped, counted as late
+marker, watermark ``W``                      every row from ``base`` to ``min(W, FRAME_ROWS) - 1``
+                                             is closed
+marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_ROWS - 1`` is
+                                             closed, ``frame_tag`` advances by one (254 wraps
+                                             to 0) and ``base`` becomes 0
+============================================ ====================================================
+
+A row is closed at most one per core cycle. Closing a row queues it for the
+drain, with or without records, so that every tile delivers every row of
+every frame.
+
+After a core reset the writer is in state DISCARD, except after power-up (see
+Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
+older record, counted as late, and ignores watermarks. An end-of-frame marker
+advances ``frame_tag`` and enters OPEN with ``base`` at 0. A record with a
+newer tag sets ``frame_tag`` to that tag, enters OPEN with ``base`` at 0 and
+is filed; frames skipped in DISCARD are not closed. ``frame_tag`` itself is
+kept through a core reset alone and through a link reset alone, so that a
+tile that sends only markers still knows its frame.
+
+Page store
+~~~~~~~~~~
+
+Storage is 128 pages of 8 records. Page ``p`` lies in bucket bank ``p[0]`` at
+address ``{p[6:1], slot}``. Each open row keeps a linked list of its pages,
+and a free list supplies them. The last page of a row is its tail; a record
+goes to the tail's next slot, or to a new page when the tail is full or the
+row has none.
+
+One page is reserved for the oldest open row. A record for any other row gets
+a new page only while at least two pages are free. When no page is available
+to it the writer holds the record, the FIFO fills and the credits stop. The
+stall counter counts each core cycle in which the writer holds a record for
+want of a page.
+
+If the held record cannot get a page, no closed row is queued for the drain,
+and the drain has no full page of the oldest open row left to read, the writer
+closes the oldest open row early (``base`` advances by one) and counts one
+window overflow. Records that arrive later for that row are counted as late.
+The reservation makes this happen only when the younger rows hold 127 pages
+or more.
+
+Drain and row buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+The drain works on the oldest row that has not been delivered, which is either
+the oldest closed row in the queue or the oldest open row. It reads that
+row's full pages while the row is still open, and its last page once the row
+is closed, and frees each page after its eighth read. Records of a row are
+scattered in arrival order.
+
+Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
+word ``c[9:2]`` at bits ``4 * c[1:0] + 3`` down to ``4 * c[1:0]``: the upper
+two bits are the hit count (0 to 3, saturating at 3) and the lower two the
+sub-pixel code of the first hit. The drain fills one buffer while the other is
+read out.
+
+The scatter is a read-modify-write. A word is read on the read port of the
+buffer and written back on the write port two cycles later. A record whose
+word is still in flight takes the new value from a forwarding path, because
+the macro does not resolve a read and a write of one address in one cycle. A
+256-bit occupancy map per buffer marks the words written in the current row;
+a word whose bit is clear is taken as zero, so the buffer is never cleared.
+
+When a row is closed and all its records are scattered, the drain reports it
+to the top with its tag, row and the number of occupied words. During readout
+the drain finds the next occupied word at or after its position in one cycle,
+reads it and clears its bit. The buffer is free again after its last occupied
+word has been read, or at once when the top skips the row or the row is empty.
+
+Top
+---
+
+Row merge
+~~~~~~~~~
+
+The merge holds the current frame ``F`` and row ``r``. After a core reset it
+waits until all four tiles report a row, and takes ``F`` as the newest tag of
+those four reports, with ``r`` at 0.
+
+For each row ``r`` of frame ``F`` it needs a report from every tile. A tile's
+oldest report is
+
+* skipped (acknowledged with skip, never read) while its tag is older than
+  ``F``, or its tag is ``F`` and its row is below ``r``;
+* used for row ``r`` when its tag is ``F`` and its row is ``r``;
+* left pending, with the tile taken as empty for row ``r``, when its tag is
+  newer than ``F``, or its tag is ``F`` and its row is above ``r``.
+
+The merge then streams the occupied words of tile 0 to tile 3, in raster
+order, with one credit to the tile for each word. It starts the credits of
+tile ``t + 1`` in the cycle after the last credit of tile ``t``, so that the
+change of tile costs no cycle. After row ``FRAME_ROWS - 1`` it asks the
+encoder for the end-of-frame code, then advances ``F`` by one and sets ``r``
+to 0.
+
+Rice encoder
+~~~~~~~~~~~~
+
+The encoder has four lanes, one per pixel of a word. Each pixel whose hit
+count is not zero is an event, coded in lane order. Its run ``n`` is the
+number of pixels since the previous event of the frame, or since the start of
+the frame for its first event, in raster order. With ``RICE_K`` = 5,
+``q = n >> 5`` and ``m = n mod 32``:
+
+============== ======================================================= ===========
+Case           Code, first bit first                                    Length
+============== ======================================================= ===========
+``q`` < 16     ``q`` ones, one zero, ``m`` in 5 bits, hit count in 2    ``q`` + 10
+               bits, sub-pixel code in 2 bits
+``q`` >= 16    16 ones, ``n`` in 24 bits, hit count, sub-pixel code     44
+============== ======================================================= ===========
+
+All fields are sent most significant bit first. After the last row of each
+frame the encoder emits the end-of-frame code: the same code with ``n`` the
+number of pixels from the last event (or the start of an empty frame) to the
+end of the frame, that is ``FRAME_ROWS * 4096 - p`` where ``p`` is one past
+the last event's pixel index (0 for an empty frame), and hit count and
+sub-pixel code 0. A hit count of 0 therefore marks the end of a frame, and a
+decoder can place every event even in empty frames and after the last event.
+
+Fraction framer
+~~~~~~~~~~~~~~~
+
+A dose fraction is ``FRACTION_FRAMES`` frames (register field
+``FRACTION_FRAMES_M1`` plus one, 1 to 256). Each fraction starts on a word
+boundary with one header word:
+
+========= ===============================================
+Bits      Header field
+========= ===============================================
+63:48     sync pattern 0xE5C0
+47:32     fraction number, 0 after a core reset, wrapping
+31:24     tag of the fraction's first frame
+23:16     ``FRACTION_FRAMES_M1``
+15:13     ``RICE_K`` (5)
+12        0
+11:0      ``FRAME_ROWS_M1``
+========= ===============================================
+
+The codes of the fraction's frames follow, packed from bit 63 of each word
+down. After the end-of-frame code of its last frame the fraction is padded
+with zero bits to the end of the word, and that word is sent with
+``out_last``. A fraction of empty frames is its header followed by its
+end-of-frame codes.
+
+Bit packer and output
+~~~~~~~~~~~~~~~~~~~~~
+
+The packer takes up to four codes a cycle and emits at most one 64-bit word a
+cycle. It stalls the encoder, and through it the merge, when it cannot take a
+cycle's codes.
+
+The output FIFO holds 512 words in two single-port 256x64 banks. Word ``i``
+goes to bank ``i mod 2``. When a write and a read need the same bank in one
+cycle, the write wins and the read is retried in the next cycle, after which
+the two alternate without conflict. A queue beside the FIFO holds the
+positions of fraction-ending words, for ``out_last``. The output stage is a
+registered valid/ready interface with a two-word prefetch, which hides the
+read retries.
+
+While the output is not back-pressured, a row-buffer read reaches its packed
+word register in at most 10 core cycles:
+
+======= ====================================================================
+Cycle   Stage
+======= ====================================================================
+0       row-buffer address at the macro
+1       macro access, data registered at the macro edge, driving the row bus
+2       top input register
+3       merge register
+4, 5    encoder (pixel decode and runs, then code words and lengths)
+6, 7    packer (bit offsets, then shift and merge)
+8       packed word register
+9       spare
+======= ====================================================================
+
+Throughput
+----------
+
+Each tile accepts one record per link cycle while storage is free, 400
+million records a second in all, or 3.48 a core cycle. The merge delivers one
+occupied word, four pixels, per core cycle, so the encoder codes up to four
+events a cycle and the packer emits up to one word a cycle.
+
+The full input rate is sustained while both of these hold:
+
+* the occupied words of the rows hold 3.5 records or more on average;
+* the rows younger than the oldest open row of each tile hold at most 127
+  pages, where a row of ``n`` records holds ``ceil(n / 8)`` pages.
+
+Sparser traffic is back-pressured through the credits and counted as stalls,
+without loss. Beyond the page limit the oldest open row is closed early,
+counted as a window overflow, and its later records are lost and counted as
+late.
+
+Clocks, resets and modes
+------------------------
+
+============== ================================ ============ =====================================
+Clock          Source                           Period       Domain
+============== ================================ ============ =====================================
+``core_clk``   top port, southwest corner       8.70 ns      writer, drain, merge, encoder, output
+``axi_clk``    port ``s_axi_aclk``              17.40 ns     AXI4-Lite slave and register file
+``link_clk``   ports ``link0_clk`` to           10.0 ns      ingress FIFO write side
+               ``link3_clk``
+============== ================================ ============ =====================================
+
+``s_axi_aclk`` is the chip's ``core_clk`` divided by two, with its rising
+edges on every second rising edge of ``core_clk`` at the block's pins. The two
+are timed together and their trees balanced, so registers cross between them
+without synchronizers. The link clocks are asynchronous to both.
+
+Every reset port is active low and asynchronous at the port. Each is
+synchronized in every domain that it resets with two flops, on assertion and
+on release, so that every register sees a reset change on a clock edge. Each
+reset therefore needs its clocks running.
+
+================= ===================== =================================================================
+Reset             Minimum length        Effect of this reset alone
+================= ===================== =================================================================
+``core_rst_n``    16 ``core_clk``       Writer, drain, merge, encoder, packer, output and register
+                  cycles                contents return to reset; ``frame_tag`` of each writer is kept
+                                        and the writers enter DISCARD. Ingress FIFOs, credits and
+                                        the AXI channel state are kept. AXI READY outputs are low.
+``linkN_rst_n``   16 ``linkN_clk``      Tile N's ingress FIFO is emptied by the handshake above and its
+                  cycles and 16         credits restart. Records in it are lost. The writer is not reset.
+                  ``core_clk`` cycles
+``s_axi_aresetn`` 16 ``s_axi_aclk``     AXI channel state returns to reset; register contents are kept.
+                  cycles
+================= ===================== =================================================================
+
+When ``core_rst_n`` and a tile's link reset are asserted together for their
+minimum lengths, that tile's writer sets ``frame_tag`` to 0 and enters OPEN,
+so that it takes frame 0 as it comes. This is the power-up case.
+
+The AXI READY outputs stay low while the core reset or ``s_axi_aresetn`` is
+asserted, and in the synchronizer cycles after either ends, so that no request
+is accepted while the register file is in reset. A response that is already
+valid when the core reset starts is held, with its data, until the master
+accepts it. A request accepted before the core reset is answered after it.
+
+Modes
+~~~~~
+
+``func`` runs the clocks above with ``test_mode`` and ``scan_en`` at 0.
+``shift`` runs ``core_clk`` at 50 ns with ``test_mode`` and ``scan_en`` at 1.
+In ``shift``, clock muxes put every link domain and the AXI domain on
+``core_clk``, the clock gates open through their test input, and every reset
+synchronizer passes its port directly, so that every register shifts on one
+clock. Each partition has 4 scan chains and the top 4 of its own. At the top,
+chains 0 to 3 are the top's and chains ``4 + 4t`` to ``7 + 4t`` belong to tile
+``t``.
+
+Memories and clock cells
+------------------------
+
+Kit content lives only in the wrappers ``sram_bucket``, ``sram_row``,
+``sram_out``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``,
+with one set for IHP (rtl/ihp) and one for sky130 (rtl/sky130). Every memory
+wrapper registers its read data at the macro and reads with the same latency
+on both kits: an address sampled at clock edge ``k`` gives data from the
+wrapper's output register after edge ``k + 1``.
+
+=========== ================================== ======================== ===================================
+Wrapper     IHP macro                           Count                    sky130 reference
+=========== ================================== ======================== ===================================
+sram_bucket RM_IHPSG13_2P_512x32_c2_bm_bist     2 per partition          sky130_sram_2kbyte_1rw1r_32x512_8
+sram_row    RM_IHPSG13_2P_256x16_c2_bm_bist     2 per partition          sky130_sram_1kbyte_1rw1r_32x256_8,
+                                                                         upper 16 bits unused
+sram_out    RM_IHPSG13_1P_256x64_c2_bm_bist     2 at the top             eight sky130_sram_1kbyte_1rw1r_8x1024_8,
+                                                                         address bits 9:8 at 0
+=========== ================================== ======================== ===================================
+
+The IHP macros have ``A_DLY`` and ``B_DLY`` tied to 1 and their BIST inputs
+tied inactive. The clock gate is sg13g2_slgcp_1 on IHP and
+sky130_fd_sc_hd__sdlclkp_4 on sky130; the clock mux is sg13g2_mux2_2 and
+sky130_fd_sc_hd__mux2_4.
