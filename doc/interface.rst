@@ -68,9 +68,14 @@ of the ingress FIFO are out of reset, the tile returns 16 credits, one
 ``link<t>_credit`` pulse per link cycle, and afterwards one pulse for every
 record that the core side has taken from the FIFO. The sender may raise
 ``link<t>_valid`` for one cycle per credit that it holds. A record sent
-without a credit is undefined. No credit is returned while ``link<t>_rst_n``
-or ``core_rst_n`` is asserted. A core reset alone leaves the credits that the
+without a credit is undefined. A core reset alone leaves the credits that the
 sender holds valid, and the records in the FIFO are kept.
+
+Credits stop within 3 link cycles after ``link<t>_rst_n`` is asserted, and
+the sender must drop the credits it holds at a link reset. While
+``core_rst_n`` is asserted no record is taken from the FIFO, so no credit is
+returned, except for records taken in the 2 core cycles before the reset
+reached the writer; their credits can arrive up to 3 link cycles later.
 
 Output stream
 -------------

@@ -82,8 +82,11 @@ Bucket writer
 ~~~~~~~~~~~~~
 
 The writer files each record under its row in a circular window of
-``ROW_WINDOW`` rows (a parameter, 64). The window covers rows ``base`` to
-``base + ROW_WINDOW - 1`` of the current frame ``frame_tag``.
+``ROW_WINDOW`` rows. The window covers rows ``base`` to
+``base + ROW_WINDOW - 1`` of the current frame ``frame_tag``. The parameter
+was set to 96 at the first synthesis, the value within the accepted 32 to 96
+that comes nearest the estimate of 17,000 cells for the partition
+(12,959 cells at 32, 14,647 at 64 and 16,572 at 96).
 
 Records are taken from the FIFO only while ``CONTROL.ENABLE`` is set. Each
 record and marker is handled in order, as follows.
@@ -113,7 +116,9 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
-every frame.
+every frame. The queue of closed rows holds 16 rows, because a watermark that
+closes many rows at once otherwise stalls the link (8 rows sustained 788
+records per 1000 link cycles in a unit bench, 16 rows 976).
 
 After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
@@ -142,17 +147,26 @@ want of a page.
 If the held record cannot get a page, no closed row is queued for the drain,
 and the drain has no full page of the oldest open row left to read, the writer
 closes the oldest open row early (``base`` advances by one) and counts one
-window overflow. Records that arrive later for that row are counted as late.
-The reservation makes this happen only when the younger rows hold 127 pages
-or more.
+window overflow. The condition must hold for two consecutive cycles, which
+lets the drain's registered state settle. Records that arrive later for that
+row are counted as late, and a held record whose own row was closed early is
+dropped and counted as late. The reservation makes an early close happen
+only when the younger rows hold 127 pages or more. Note that the rule asks
+for no page available, not an empty free list: with one free page and a
+record of a younger row waiting, waiting for the free list to empty would
+never end.
+
+The bucket banks store the column and sub-pixel code of each record; the row
+and tag are known from the row's list.
 
 Drain and row buffers
 ~~~~~~~~~~~~~~~~~~~~~
 
 The drain works on the oldest row that has not been delivered, which is either
-the oldest closed row in the queue or the oldest open row. It reads that
-row's full pages while the row is still open, and its last page once the row
-is closed, and frees each page after its eighth read. Records of a row are
+the oldest closed row in the queue or the oldest open row. While the row is
+open it reads only the pages that already have a successor in the row's list,
+which are full. It reads the tail page once the row is closed, and frees each
+page after its last read. Records of a row are
 scattered in arrival order.
 
 Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
@@ -169,7 +183,10 @@ the macro does not resolve a read and a write of one address in one cycle. A
 a word whose bit is clear is taken as zero, so the buffer is never cleared.
 
 When a row is closed and all its records are scattered, the drain reports it
-to the top with its tag, row and the number of occupied words. During readout
+to the top with its tag, row and the number of occupied words. A row without
+records also takes a row buffer in turn, and frees it when the top takes the
+report. The occupancy map of a skipped buffer is cleared when the buffer is
+next claimed. During readout
 the drain finds the next occupied word at or after its position in one cycle,
 reads it and clears its bit. The buffer is free again after its last occupied
 word has been read, or at once when the top skips the row or the row is empty.

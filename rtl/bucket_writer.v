@@ -1,0 +1,416 @@
+module bucket_writer #(
+    parameter integer ROW_WINDOW = 64,
+    parameter integer QUEUE_DEPTH_LOG2 = 4
+) (
+    input             clk,
+    input             rst_n,
+    input             power_rst_n,
+    input             scan_en,
+
+    input             cfg_enable,
+    input      [11:0] cfg_frame_rows_m1,
+
+    input             record_valid,
+    input      [31:0] record_data,
+    output            record_ready,
+    output reg        running,
+
+    output            bucket0_wr_en,
+    output            bucket1_wr_en,
+    output     [8:0]  bucket_wr_addr,
+    output     [11:0] bucket_wr_data,
+
+    output            queue_valid,
+    output     [7:0]  queue_tag,
+    output     [11:0] queue_row,
+    output            queue_has_page,
+    output     [6:0]  queue_head,
+    output     [6:0]  queue_tail,
+    output     [2:0]  queue_last_slot,
+    input             queue_pop,
+
+    output            open_has_page,
+    output     [6:0]  open_head,
+    output     [6:0]  open_tail,
+
+    input      [6:0]  cursor_page,
+    output     [6:0]  next_page,
+    input             page_free,
+    input             drain_waiting,
+
+    output reg        stat_stall,
+    output reg        stat_late,
+    output reg        stat_overflow
+);
+
+    function integer clog2;
+        input integer value;
+        integer remaining;
+        begin
+            clog2 = 0;
+            remaining = value - 1;
+            while (remaining > 0) begin
+                remaining = remaining >> 1;
+                clog2 = clog2 + 1;
+            end
+        end
+    endfunction
+
+    localparam SLOT_WIDTH = clog2(ROW_WINDOW);
+    localparam ENTRY_WIDTH = 18;
+    localparam [11:0] WINDOW_SIZE = ROW_WINDOW[11:0];
+    localparam [12:0] WINDOW_END = ROW_WINDOW[12:0];
+
+    // configuration
+    reg         enable_q;
+    reg  [11:0] rows_m1_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enable_q <= 1'b0;
+            rows_m1_q <= 12'hfff;
+        end else begin
+            enable_q <= cfg_enable;
+            rows_m1_q <= cfg_frame_rows_m1;
+        end
+    end
+
+    // input stage, with the window slot of the row precomputed
+    reg                      held_valid;
+    reg  [31:0]              held;
+    reg  [SLOT_WIDTH - 1:0]  held_slot;
+    wire                     consume;
+    wire                     take = record_ready & record_valid;
+    wire [11:0]              incoming_row = record_data[23:12];
+    wire [11:0]              incoming_remainder = incoming_row % WINDOW_SIZE;
+    wire [SLOT_WIDTH - 1:0]  incoming_slot = incoming_remainder[SLOT_WIDTH - 1:0];
+    wire [11 - SLOT_WIDTH:0] unused_remainder = incoming_remainder[11:SLOT_WIDTH];
+    wire                     held_clk;
+
+    assign record_ready = enable_q & (~held_valid | consume);
+
+    clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_valid <= 1'b0;
+        end else if (take) begin
+            held_valid <= 1'b1;
+        end else if (consume) begin
+            held_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= 32'd0;
+            held_slot <= {SLOT_WIDTH{1'b0}};
+        end else begin
+            held <= record_data;
+            held_slot <= incoming_slot;
+        end
+    end
+
+    wire [7:0]  held_tag = held[31:24];
+    wire [11:0] held_row = held[23:12];
+    wire        held_marker = held_tag == 8'hff;
+    wire        held_end_of_frame = held[2];
+
+    // the frame tag survives a core reset alone and is cleared only together with the link reset
+    reg                     fresh;
+    reg                     open;
+    reg  [7:0]              frame_tag;
+    reg  [12:0]             base;
+    reg  [12:0]             base_end;
+    reg  [SLOT_WIDTH - 1:0] base_slot;
+
+    wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
+    wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
+    wire        tag_equal = held_tag == frame_tag;
+    wire        tag_newer = (tag_distance != 8'd0) & (tag_distance < 8'd128);
+    wire        rows_left = base <= {1'b0, rows_m1_q};
+    wire        below_base = {1'b0, held_row} < base;
+    wire        beyond_frame = held_row > rows_m1_q;
+    wire        above_window = {1'b0, held_row} >= base_end;
+    wire        under_watermark = base < {1'b0, held_row};
+
+    // row table
+    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
+    wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              base_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire                                  held_has_page = held_entry[17];
+    wire [6:0]                            held_head = held_entry[16:10];
+    wire [6:0]                            held_tail = held_entry[9:3];
+    wire [2:0]                            held_fill = held_entry[2:0];
+
+    assign open_has_page = base_entry[17];
+    assign open_head = base_entry[16:10];
+    assign open_tail = base_entry[9:3];
+
+    // free pages
+    wire [6:0]  first_free;
+    wire        free_one;
+    wire        free_two;
+
+    // decision for the held record
+    reg         want_close;
+    reg         want_file;
+    reg         drop_late;
+    reg         finish_marker;
+    reg         advance_frame;
+    reg         adopt_tag;
+
+    always @* begin
+        want_close = 1'b0;
+        want_file = 1'b0;
+        drop_late = 1'b0;
+        finish_marker = 1'b0;
+        advance_frame = 1'b0;
+        adopt_tag = 1'b0;
+        if (held_valid) begin
+            if (held_marker) begin
+                if (!open) begin
+                    finish_marker = 1'b1;
+                    advance_frame = held_end_of_frame;
+                end else if (held_end_of_frame) begin
+                    if (rows_left) begin
+                        want_close = 1'b1;
+                    end else begin
+                        finish_marker = 1'b1;
+                        advance_frame = 1'b1;
+                    end
+                end else if (rows_left & under_watermark) begin
+                    want_close = 1'b1;
+                end else begin
+                    finish_marker = 1'b1;
+                end
+            end else if (tag_equal) begin
+                if (!open | below_base | beyond_frame) begin
+                    drop_late = 1'b1;
+                end else if (above_window) begin
+                    want_close = 1'b1;
+                end else begin
+                    want_file = 1'b1;
+                end
+            end else if (tag_newer) begin
+                if (!open) begin
+                    adopt_tag = 1'b1;
+                end else if (rows_left) begin
+                    want_close = 1'b1;
+                end else begin
+                    advance_frame = 1'b1;
+                end
+            end else begin
+                drop_late = 1'b1;
+            end
+        end
+    end
+
+    // one page is kept for the oldest open row
+    wire        need_page = ~held_has_page | (held_fill == 3'd7);
+    wire        oldest = held_slot == base_slot;
+    wire        page_available = oldest ? free_one : free_two;
+    wire        file = want_file & (~need_page | page_available);
+    wire        stall = want_file & need_page & ~page_available;
+    // the drain's state is taken a cycle late; this is safe because a record that stalled in the
+    // cycle before changed nothing that could give the drain a page to read
+    reg         stall_q;
+    reg         waiting_q;
+    wire        early_close = stall & stall_q & waiting_q & ~queue_valid;
+    wire        queue_full;
+    wire        close = (want_close & ~queue_full) | early_close;
+    wire        allocate = file & need_page;
+
+    assign consume = drop_late | finish_marker | file;
+
+    wire [6:0]  file_page = need_page ? first_free : held_tail;
+    wire [2:0]  file_slot = need_page ? 3'd0 : held_fill + 3'd1;
+    wire [6:0]  file_head = held_has_page ? held_head : first_free;
+
+    // table write port, shared by filing and closing
+    // a close writes the entry with has_page clear, and the other fields are then unused
+    wire [ENTRY_WIDTH - 1:0] table_data = {file, file_head, file_page, file_slot};
+
+    genvar s;
+    generate
+        for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
+            wire                     row_clk;
+            reg  [ENTRY_WIDTH - 1:0] entry;
+
+            // the gate opens during reset too, so that simulators which see no reset edge at
+            // time zero still clear the entry
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (~rst_n | (file & (held_slot == s)) | (close & (base_slot == s))),
+                .test_enable (scan_en),
+                .gated_clk   (row_clk)
+            );
+
+            always @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry <= {ENTRY_WIDTH{1'b0}};
+                end else begin
+                    entry <= table_data;
+                end
+            end
+
+            assign table_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
+        end
+    endgenerate
+
+    // window and frame
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            open <= 1'b0;
+            base <= 13'd0;
+            base_end <= WINDOW_END;
+            base_slot <= {SLOT_WIDTH{1'b0}};
+        end else begin
+            running <= 1'b1;
+
+            if (!running) begin
+                open <= fresh;
+            end else if (advance_frame | adopt_tag) begin
+                open <= 1'b1;
+            end
+
+            if (close) begin
+                base <= base + 13'd1;
+                base_end <= base_end + 13'd1;
+                base_slot <= ({1'b0, base_slot} == WINDOW_SIZE[SLOT_WIDTH:0] - 1'b1) ? {SLOT_WIDTH{1'b0}} : base_slot + 1'b1;
+            end else if (advance_frame | adopt_tag) begin
+                base <= 13'd0;
+                base_end <= WINDOW_END;
+                base_slot <= {SLOT_WIDTH{1'b0}};
+            end
+        end
+    end
+
+    always @(posedge clk or negedge power_rst_n) begin
+        if (!power_rst_n) begin
+            fresh <= 1'b1;
+            frame_tag <= 8'd0;
+        end else begin
+            if (running) begin
+                fresh <= 1'b0;
+            end
+
+            if (adopt_tag) begin
+                frame_tag <= held_tag;
+            end else if (advance_frame) begin
+                frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
+            end
+        end
+    end
+
+    // closed rows wait here for the drain
+    wire [37:0] queue_front;
+
+    closed_row_queue #(
+        .WIDTH      (38),
+        .DEPTH_LOG2 (QUEUE_DEPTH_LOG2)
+    ) u_queue (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .push        (close),
+        .push_data   ({frame_tag, base[11:0], base_entry}),
+        .pop         (queue_pop),
+        .front_valid (queue_valid),
+        .front_data  (queue_front),
+        .full        (queue_full)
+    );
+
+    assign queue_tag = queue_front[37:30];
+    assign queue_row = queue_front[29:18];
+    assign queue_has_page = queue_front[17];
+    assign queue_head = queue_front[16:10];
+    assign queue_tail = queue_front[9:3];
+    assign queue_last_slot = queue_front[2:0];
+
+    page_free_list u_free (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .alloc        (allocate),
+        .release_page (page_free),
+        .released     (cursor_page),
+        .first_free   (first_free),
+        .at_least_one (free_one),
+        .at_least_two (free_two)
+    );
+
+    page_links u_links (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .link      (allocate & held_has_page),
+        .link_from (held_tail),
+        .link_to   (first_free),
+        .read_page (cursor_page),
+        .read_next (next_page)
+    );
+
+    // bucket write, one cycle after filing
+    reg         write_valid;
+    reg         write_bank;
+    reg  [8:0]  write_addr;
+    reg  [11:0] write_data;
+    wire        write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (file),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+        end else begin
+            write_valid <= file;
+        end
+    end
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_bank <= 1'b0;
+            write_addr <= 9'd0;
+            write_data <= 12'd0;
+        end else begin
+            write_bank <= file_page[0];
+            write_addr <= {file_page[6:1], file_slot};
+            write_data <= held[11:0];
+        end
+    end
+
+    assign bucket0_wr_en = write_valid & ~write_bank;
+    assign bucket1_wr_en = write_valid & write_bank;
+    assign bucket_wr_addr = write_addr;
+    assign bucket_wr_data = write_data;
+
+    // counter pulses and overflow inputs
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stat_stall <= 1'b0;
+            stat_late <= 1'b0;
+            stat_overflow <= 1'b0;
+            stall_q <= 1'b0;
+            waiting_q <= 1'b0;
+        end else begin
+            stall_q <= stall;
+            waiting_q <= drain_waiting;
+            stat_stall <= stall;
+            stat_late <= drop_late;
+            stat_overflow <= early_close;
+        end
+    end
+
+endmodule

@@ -1,0 +1,509 @@
+module drain (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+
+    input             queue_valid,
+    input      [7:0]  queue_tag,
+    input      [11:0] queue_row,
+    input             queue_has_page,
+    input      [6:0]  queue_head,
+    input      [6:0]  queue_tail,
+    input      [2:0]  queue_last_slot,
+    output            queue_pop,
+
+    input             open_has_page,
+    input      [6:0]  open_head,
+    input      [6:0]  open_tail,
+
+    output     [6:0]  cursor_page,
+    input      [6:0]  next_page,
+    output            page_free,
+    output            waiting,
+
+    output            bucket0_rd_en,
+    output            bucket1_rd_en,
+    output     [8:0]  bucket_rd_addr,
+    input      [11:0] bucket0_rd_data,
+    input      [11:0] bucket1_rd_data,
+
+    output            row0_rd_en,
+    output     [7:0]  row0_rd_addr,
+    input      [15:0] row0_rd_data,
+    output            row1_rd_en,
+    output     [7:0]  row1_rd_addr,
+    input      [15:0] row1_rd_data,
+    output            row0_wr_en,
+    output            row1_wr_en,
+    output     [7:0]  row_wr_addr,
+    output     [15:0] row_wr_data,
+
+    output reg        row_valid,
+    output reg [7:0]  row_tag,
+    output reg [11:0] row_index,
+    output reg [8:0]  row_words,
+    input             row_ack,
+    input             row_skip,
+    input             row_credit,
+    output reg        row_data_valid,
+    output reg [7:0]  row_data_addr,
+    output     [15:0] row_data
+);
+
+    localparam FREE = 2'd0;
+    localparam FILLING = 2'd1;
+    localparam READY = 2'd2;
+    localparam READING = 2'd3;
+
+    integer b;
+
+    // row buffer state
+    reg  [1:0]  buffer_state [0:1];
+    reg  [8:0]  buffer_count [0:1];
+    wire [15:0] buffer_tags;
+    wire [23:0] buffer_rows;
+
+    // page walk
+    reg         claimed;
+    reg         started;
+    reg         fill_sel;
+    reg  [6:0]  page;
+    reg  [2:0]  slot;
+
+    wire        source_has_page = queue_valid ? queue_has_page : open_has_page;
+    wire [6:0]  source_head = queue_valid ? queue_head : open_head;
+    wire [6:0]  source_tail = queue_valid ? queue_tail : open_tail;
+    wire        on_tail = page == source_tail;
+
+    wire        claim = ~claimed & (buffer_state[fill_sel] == FREE) & (queue_valid | open_has_page);
+    wire        holding = claimed | claim;
+    wire        start = holding & ~started & source_has_page;
+    wire        finish_empty = holding & ~started & queue_valid & ~queue_has_page;
+
+    // the tail page of an open row is still being filled, so it is read only once the row is closed
+    wire        issue = started & (~on_tail | queue_valid);
+    wire        page_end = on_tail ? (slot == queue_last_slot) : (slot == 3'd7);
+    wire        row_end = issue & page_end & on_tail;
+    wire        finish = row_end | finish_empty;
+
+    assign queue_pop = finish;
+    assign cursor_page = page;
+    assign page_free = issue & page_end;
+    assign waiting = ~queue_valid & (started ? on_tail : (~open_has_page | (open_head == open_tail)));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            claimed <= 1'b0;
+            started <= 1'b0;
+            fill_sel <= 1'b0;
+            page <= 7'd0;
+            slot <= 3'd0;
+        end else begin
+            if (finish) begin
+                claimed <= 1'b0;
+                fill_sel <= ~fill_sel;
+            end else if (claim) begin
+                claimed <= 1'b1;
+            end
+
+            if (start) begin
+                started <= 1'b1;
+                page <= source_head;
+                slot <= 3'd0;
+            end else if (issue) begin
+                if (row_end) begin
+                    started <= 1'b0;
+                end else if (page_end) begin
+                    page <= next_page;
+                    slot <= 3'd0;
+                end else begin
+                    slot <= slot + 3'd1;
+                end
+            end
+        end
+    end
+
+    // bucket read
+    assign bucket_rd_addr = {page[6:1], slot};
+    assign bucket0_rd_en = issue & ~page[0];
+    assign bucket1_rd_en = issue & page[0];
+
+    reg         fetch_valid_1;
+    reg         fetch_bank_1;
+    reg         fetch_buffer_1;
+    reg         fetch_last_1;
+    reg         fetch_valid_2;
+    reg         fetch_bank_2;
+    reg         fetch_buffer_2;
+    reg         fetch_last_2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_valid_1 <= 1'b0;
+            fetch_bank_1 <= 1'b0;
+            fetch_buffer_1 <= 1'b0;
+            fetch_last_1 <= 1'b0;
+            fetch_valid_2 <= 1'b0;
+            fetch_bank_2 <= 1'b0;
+            fetch_buffer_2 <= 1'b0;
+            fetch_last_2 <= 1'b0;
+        end else begin
+            fetch_valid_1 <= issue;
+            fetch_bank_1 <= page[0];
+            fetch_buffer_1 <= fill_sel;
+            fetch_last_1 <= row_end;
+            fetch_valid_2 <= fetch_valid_1;
+            fetch_bank_2 <= fetch_bank_1;
+            fetch_buffer_2 <= fetch_buffer_1;
+            fetch_last_2 <= fetch_last_1;
+        end
+    end
+
+    wire [11:0] record = fetch_bank_2 ? bucket1_rd_data : bucket0_rd_data;
+
+    // scatter pipeline: s0 reads the row buffer, s2 writes it back two cycles later
+    reg         s0_valid;
+    reg         s0_buffer;
+    reg         s0_last;
+    reg  [7:0]  s0_word;
+    reg  [1:0]  s0_pixel;
+    reg  [1:0]  s0_code;
+    reg         s1_valid;
+    reg         s1_buffer;
+    reg         s1_last;
+    reg  [7:0]  s1_word;
+    reg  [1:0]  s1_pixel;
+    reg  [1:0]  s1_code;
+    reg         s2_valid;
+    reg         s2_buffer;
+    reg         s2_last;
+    reg  [7:0]  s2_word;
+    reg  [1:0]  s2_pixel;
+    reg  [1:0]  s2_code;
+    reg         s2_occupied;
+
+    wire        map0_lookup;
+    wire        map1_lookup;
+    wire        s1_occupied = s1_buffer ? map1_lookup : map0_lookup;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s0_valid <= 1'b0;
+            s0_buffer <= 1'b0;
+            s0_last <= 1'b0;
+            s0_word <= 8'd0;
+            s0_pixel <= 2'd0;
+            s0_code <= 2'd0;
+            s1_valid <= 1'b0;
+            s1_buffer <= 1'b0;
+            s1_last <= 1'b0;
+            s1_word <= 8'd0;
+            s1_pixel <= 2'd0;
+            s1_code <= 2'd0;
+            s2_valid <= 1'b0;
+            s2_buffer <= 1'b0;
+            s2_last <= 1'b0;
+            s2_word <= 8'd0;
+            s2_pixel <= 2'd0;
+            s2_code <= 2'd0;
+            s2_occupied <= 1'b0;
+        end else begin
+            s0_valid <= fetch_valid_2;
+            s0_buffer <= fetch_buffer_2;
+            s0_last <= fetch_last_2;
+            s0_word <= record[11:4];
+            s0_pixel <= record[3:2];
+            s0_code <= record[1:0];
+            s1_valid <= s0_valid;
+            s1_buffer <= s0_buffer;
+            s1_last <= s0_last;
+            s1_word <= s0_word;
+            s1_pixel <= s0_pixel;
+            s1_code <= s0_code;
+            s2_valid <= s1_valid;
+            s2_buffer <= s1_buffer;
+            s2_last <= s1_last;
+            s2_word <= s1_word;
+            s2_pixel <= s1_pixel;
+            s2_code <= s1_code;
+            s2_occupied <= s1_occupied;
+        end
+    end
+
+    // forwarding from the two writes that the s2 read could not see
+    reg         w1_valid;
+    reg         w1_buffer;
+    reg  [7:0]  w1_word;
+    reg  [15:0] w1_data;
+    reg         w2_valid;
+    reg         w2_buffer;
+    reg  [7:0]  w2_word;
+    reg  [15:0] w2_data;
+
+    wire        w1_hit = w1_valid & (w1_buffer == s2_buffer) & (w1_word == s2_word);
+    wire        w2_hit = w2_valid & (w2_buffer == s2_buffer) & (w2_word == s2_word);
+    wire [15:0] stored_word = s2_buffer ? row1_rd_data : row0_rd_data;
+    wire [15:0] old_word = w1_hit ? w1_data : (w2_hit ? w2_data : (s2_occupied ? stored_word : 16'd0));
+    wire [3:0]  old_pixel = old_word[4 * s2_pixel +: 4];
+    wire [1:0]  old_count = old_pixel[3:2];
+    wire [1:0]  new_count = (old_count == 2'd3) ? 2'd3 : old_count + 2'd1;
+    wire [1:0]  new_code = (old_count == 2'd0) ? s2_code : old_pixel[1:0];
+    wire        new_occupied = s2_valid & ~w1_hit & ~w2_hit & ~s2_occupied;
+    reg  [15:0] new_word;
+
+    always @* begin
+        new_word = old_word;
+        new_word[4 * s2_pixel +: 4] = {new_count, new_code};
+    end
+
+    assign row0_wr_en = s2_valid & ~s2_buffer;
+    assign row1_wr_en = s2_valid & s2_buffer;
+    assign row_wr_addr = s2_word;
+    assign row_wr_data = new_word;
+
+    wire        w1_clk;
+    wire        w2_clk;
+
+    clock_gate u_w1_gate (
+        .clk         (clk),
+        .enable      (s2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (w1_clk)
+    );
+
+    clock_gate u_w2_gate (
+        .clk         (clk),
+        .enable      (w1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (w2_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w1_valid <= 1'b0;
+            w2_valid <= 1'b0;
+        end else begin
+            w1_valid <= s2_valid;
+            w2_valid <= w1_valid;
+        end
+    end
+
+    always @(posedge w1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w1_buffer <= 1'b0;
+            w1_word <= 8'd0;
+            w1_data <= 16'd0;
+        end else begin
+            w1_buffer <= s2_buffer;
+            w1_word <= s2_word;
+            w1_data <= new_word;
+        end
+    end
+
+    always @(posedge w2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            w2_buffer <= 1'b0;
+            w2_word <= 8'd0;
+            w2_data <= 16'd0;
+        end else begin
+            w2_buffer <= w1_buffer;
+            w2_word <= w1_word;
+            w2_data <= w1_data;
+        end
+    end
+
+    // readout
+    reg         credit_q;
+    reg         read_sel;
+    reg         read_valid_1;
+    reg  [7:0]  read_addr_1;
+    reg         read_buffer_1;
+    reg         data_sel;
+
+    wire [7:0]  first0;
+    wire [7:0]  first1;
+    wire [7:0]  read_index = read_sel ? first1 : first0;
+
+    wire        read_issue = credit_q & (buffer_state[read_sel] == READING);
+    wire        read_last = read_issue & (buffer_count[read_sel] == 9'd1);
+
+    assign row0_rd_en = (s0_valid & ~s0_buffer) | (read_issue & ~read_sel);
+    assign row1_rd_en = (s0_valid & s0_buffer) | (read_issue & read_sel);
+    assign row0_rd_addr = (buffer_state[0] == READING) ? first0 : s0_word;
+    assign row1_rd_addr = (buffer_state[1] == READING) ? first1 : s0_word;
+    assign row_data = data_sel ? row1_rd_data : row0_rd_data;
+
+    occupancy_map u_map0 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .clear_all   (claim & ~fill_sel),
+        .set_en      (row0_wr_en),
+        .set_addr    (s2_word),
+        .clear_first (read_issue & ~read_sel),
+        .lookup_addr (s1_word),
+        .lookup_bit  (map0_lookup),
+        .first       (first0)
+    );
+
+    occupancy_map u_map1 (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .clear_all   (claim & fill_sel),
+        .set_en      (row1_wr_en),
+        .set_addr    (s2_word),
+        .clear_first (read_issue & read_sel),
+        .lookup_addr (s1_word),
+        .lookup_bit  (map1_lookup),
+        .first       (first1)
+    );
+
+    // reports
+    reg         ack_q;
+    reg         skip_q;
+    reg         report_sel;
+
+    wire        report_load = ~row_valid & ~ack_q & (buffer_state[report_sel] == READY);
+    wire        ack_reads = ack_q & ~skip_q & (buffer_count[report_sel] != 9'd0);
+    wire        still_reading = (buffer_state[read_sel] == READING) & ~read_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_q <= 1'b0;
+            ack_q <= 1'b0;
+            skip_q <= 1'b0;
+            report_sel <= 1'b0;
+            read_sel <= 1'b0;
+            row_valid <= 1'b0;
+            read_valid_1 <= 1'b0;
+            read_addr_1 <= 8'd0;
+            read_buffer_1 <= 1'b0;
+            row_data_valid <= 1'b0;
+            row_data_addr <= 8'd0;
+            data_sel <= 1'b0;
+        end else begin
+            credit_q <= row_credit;
+            ack_q <= row_valid & row_ack;
+            skip_q <= row_skip;
+
+            if (row_valid & row_ack) begin
+                row_valid <= 1'b0;
+            end else if (report_load) begin
+                row_valid <= 1'b1;
+            end
+
+            if (ack_q) begin
+                report_sel <= ~report_sel;
+            end
+
+            if (ack_reads & ~still_reading) begin
+                read_sel <= report_sel;
+            end else if (read_last & (buffer_state[~read_sel] == READING)) begin
+                read_sel <= ~read_sel;
+            end
+
+            read_valid_1 <= read_issue;
+            read_addr_1 <= read_index;
+            read_buffer_1 <= read_sel;
+            row_data_valid <= read_valid_1;
+            row_data_addr <= read_addr_1;
+            data_sel <= read_buffer_1;
+        end
+    end
+
+    wire report_clk;
+
+    clock_gate u_report_gate (
+        .clk         (clk),
+        .enable      (report_load),
+        .test_enable (scan_en),
+        .gated_clk   (report_clk)
+    );
+
+    always @(posedge report_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_tag <= 8'd0;
+            row_index <= 12'd0;
+            row_words <= 9'd0;
+        end else begin
+            row_tag <= report_sel ? buffer_tags[15:8] : buffer_tags[7:0];
+            row_index <= report_sel ? buffer_rows[23:12] : buffer_rows[11:0];
+            row_words <= buffer_count[report_sel];
+        end
+    end
+
+    // buffer life cycle
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (b = 0; b < 2; b = b + 1) begin
+                buffer_state[b] <= FREE;
+                buffer_count[b] <= 9'd0;
+            end
+        end else begin
+            for (b = 0; b < 2; b = b + 1) begin
+                case (buffer_state[b])
+                    FREE: begin
+                        if (claim & (fill_sel == b[0])) begin
+                            buffer_state[b] <= finish_empty ? READY : FILLING;
+                        end
+                    end
+                    FILLING: begin
+                        if ((finish_empty & (fill_sel == b[0])) | (s2_valid & s2_last & (s2_buffer == b[0]))) begin
+                            buffer_state[b] <= READY;
+                        end
+                    end
+                    READY: begin
+                        if (ack_q & (report_sel == b[0])) begin
+                            buffer_state[b] <= (skip_q | (buffer_count[b] == 9'd0)) ? FREE : READING;
+                        end
+                    end
+                    default: begin
+                        if (read_last & (read_sel == b[0])) begin
+                            buffer_state[b] <= FREE;
+                        end
+                    end
+                endcase
+
+                if (claim & (fill_sel == b[0])) begin
+                    buffer_count[b] <= 9'd0;
+                end else if (new_occupied & (s2_buffer == b[0])) begin
+                    buffer_count[b] <= buffer_count[b] + 9'd1;
+                end else if (read_issue & (read_sel == b[0])) begin
+                    buffer_count[b] <= buffer_count[b] - 9'd1;
+                end
+            end
+        end
+    end
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_label
+            wire        label_clk;
+            wire        label_write = finish & (fill_sel == g);
+            reg  [7:0]  tag;
+            reg  [11:0] row;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (label_write),
+                .test_enable (scan_en),
+                .gated_clk   (label_clk)
+            );
+
+            always @(posedge label_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    tag <= 8'd0;
+                    row <= 12'd0;
+                end else begin
+                    tag <= queue_tag;
+                    row <= queue_row;
+                end
+            end
+
+            assign buffer_tags[8 * g +: 8] = tag;
+            assign buffer_rows[12 * g +: 12] = row;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,34 @@
+module reset_sync (
+    input  clk,
+    input  rst_in_n,
+    input  test_mode,
+    output rst_out_n
+);
+
+    wire first;
+    wire second;
+
+    // both edges of the reset are taken through the flops, so no asynchronous clear
+    sg13g2_dfrbpq_1 u_first (
+        .CLK     (clk),
+        .D       (rst_in_n),
+        .RESET_B (1'b1),
+        .Q       (first)
+    );
+
+    sg13g2_dfrbpq_1 u_second (
+        .CLK     (clk),
+        .D       (first),
+        .RESET_B (1'b1),
+        .Q       (second)
+    );
+
+    // port passes straight through in test mode
+    sg13g2_mux2_2 u_bypass (
+        .A0 (second),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
+
+endmodule
