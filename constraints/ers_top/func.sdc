@@ -1,0 +1,61 @@
+# clocks
+create_clock -name core_clk -period 8.70 [get_ports core_clk]
+# s_axi_aclk is core_clk divided by two outside the block, so its rising edges fall on every second core edge
+create_clock -name axi_clk -period 17.40 -waveform {0.0 8.70} [get_ports s_axi_aclk]
+foreach tile {0 1 2 3} {
+    create_clock -name link${tile}_clk -period 10.0 [get_ports link${tile}_clk]
+}
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# mode
+# functional mode: the AXI and link domains run on their own clocks and the clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drive and load
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {core_clk s_axi_aclk link*_clk}]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# tile links
+foreach tile {0 1 2 3} {
+    set link_inputs [get_ports "link${tile}_valid link${tile}_data\[*\]"]
+    set link_clock [at_mean_arrival link${tile}_clk]
+    set_input_delay {*}$link_clock -max 5.0 $link_inputs
+    set_input_delay {*}$link_clock -min 0.0 $link_inputs
+    set_output_delay {*}$link_clock -max 5.0 [get_ports link${tile}_credit]
+    set_output_delay {*}$link_clock -min 0.0 [get_ports link${tile}_credit]
+}
+
+# output stream and scan
+set core_clock [at_mean_arrival core_clk]
+set stream_inputs [get_ports {out_ready scan_in[*]}]
+set stream_outputs [get_ports {out_data[*] out_valid out_last scan_out[*]}]
+set_input_delay {*}$core_clock -max 3.5 $stream_inputs
+set_input_delay {*}$core_clock -min 0.0 $stream_inputs
+set_output_delay {*}$core_clock -max 3.5 $stream_outputs
+set_output_delay {*}$core_clock -min 0.0 $stream_outputs
+
+# AXI4-Lite
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
+set axi_clock [at_mean_arrival axi_clk]
+set_input_delay {*}$axi_clock -max 7.8 $axi_inputs
+set_input_delay {*}$axi_clock -min 0.0 $axi_inputs
+set_output_delay {*}$axi_clock -max 7.8 $axi_outputs
+set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
+
+# resets
+# every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire, no hold
+set reset_ports [get_ports {core_rst_n s_axi_aresetn link*_rst_n}]
+set_max_delay 8.70 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
