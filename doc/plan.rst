@@ -12,7 +12,10 @@ reference netlist.
 
 What is seen at the ports and registers, fully enough to verify from, is in
 the interface manual (doc/interface.rst). This manual gives the function,
-the sizes and the implementation plan.
+the sizes and the implementation plan. The link, window and merge protocol
+and the writer and drain pipeline were model-checked before their RTL was
+written, as the protocol models manual (doc/models.rst) describes, and the
+rules that those models settled are stated here.
 
 Records and frames
 ------------------
@@ -150,8 +153,11 @@ closes the oldest open row early (``base`` advances by one) and counts one
 window overflow. The condition must hold for two consecutive cycles, which
 lets the drain's registered state settle. Records that arrive later for that
 row are counted as late, and a held record whose own row was closed early is
-dropped and counted as late. The reservation makes an early close happen
-only when the younger rows hold 127 pages or more. Note that the rule asks
+dropped and counted as late. The row that the drain is reading counts as
+queued, and a page that the drain is part way through counts as a page to
+read. The reservation makes an early close happen only when the younger rows
+hold 126 pages or more: the oldest row's part-filled page and the reserved
+page take the other two. Note that the rule asks
 for no page available, not an empty free list: with one free page and a
 record of a younger row waiting, waiting for the free list to empty would
 never end.
@@ -309,7 +315,7 @@ events a cycle and the packer emits up to one word a cycle.
 The full input rate is sustained while both of these hold:
 
 * the occupied words of the rows hold 3.5 records or more on average;
-* the rows younger than the oldest open row of each tile hold at most 127
+* the rows younger than the oldest open row of each tile hold at most 126
   pages, where a row of ``n`` records holds ``ceil(n / 8)`` pages.
 
 Sparser traffic is back-pressured through the credits and counted as stalls,
@@ -353,9 +359,25 @@ Reset             Minimum length        Effect of this reset alone
                   cycles
 ================= ===================== =================================================================
 
-When ``core_rst_n`` and a tile's link reset are asserted together for their
-minimum lengths, that tile's writer sets ``frame_tag`` to 0 and enters OPEN,
-so that it takes frame 0 as it comes. This is the power-up case.
+When a tile's link reset, as seen by the core side through its
+synchronizer, is still asserted when the core reset ends, that tile's writer
+sets ``frame_tag`` to 0 and enters OPEN, so that it takes frame 0 as it
+comes. This is the power-up case. No link reset may end within 4 core cycles
+before the core reset ends, because the outcome would then depend on the
+synchronizers.
+
+A link reset must last until the read side's acknowledge has come back to the
+write side; 16 cycles of each clock cover the handshake. Records that the
+read side took before the link reset reached it are processed, and the order
+in which the last few records before the reset are taken or discarded is
+free. The record that the writer holds when a core reset starts is lost.
+
+After a link reset the sender's new tag may lead its writer's ``frame_tag``
+by at most 127, counting the end-of-frame markers lost in the reset. A tile
+that sends only markers follows its sender by counting end-of-frame markers,
+so after a skipped tag or a lost marker it stays one frame behind for each,
+until its next record. No event is misplaced, but the merge holds the other
+tiles while that tile's frames are closed.
 
 The AXI READY outputs stay low while the core reset or ``s_axi_aresetn`` is
 asserted, and in the synchronizer cycles after either ends, so that no request
@@ -399,3 +421,62 @@ The IHP macros have ``A_DLY`` and ``B_DLY`` tied to 1 and their BIST inputs
 tied inactive. The clock gate is sg13g2_slgcp_1 on IHP and
 sky130_fd_sc_hd__sdlclkp_4 on sky130; the clock mux is sg13g2_mux2_2 and
 sky130_fd_sc_hd__mux2_4.
+
+Floorplan and budgets
+---------------------
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is timed on its own, so each of its ports carries the share of
+a path that the top completes. As at the top, every budget counts from the
+mean arrival of its clock at the registers, and the setup uncertainty of
+0.26 ns stays inside the partition.
+
+The link pins of each partition lie directly above the top's pins of its
+tile, across the south margin of at most 30 um, and ``link_clk`` reaches the
+partition's registers only through its own tree. The top therefore adds its
+port buffer and that wire alone, taken as 0.3 ns at the slow corner, to the
+5.0 ns of the specification.
+
+The row, configuration and counter pins leave by the north edge and meet
+registers in the top's strip. The longest route runs from the middle of
+tile 0 or tile 3 to the merge at the middle of the strip, about 1.3 mm across
+and 0.2 mm up on a die of 3.44 x 2.15 mm. The top's side of such a path is
+budgeted as follows, for a partition input (clock-to-output at the top) and
+for an output alike (setup at the top).
+
+================================================== ========
+Part of the top's side                             Time
+================================================== ========
+top register, clock-to-output or setup             0.45 ns
+1.5 mm of buffered wire at 0.5 ns/mm, port buffers 0.95 ns
+mean clock arrivals of the two levels apart        0.35 ns
+top logic ahead of or behind its register          1.75 ns
+total                                              3.50 ns
+================================================== ========
+
+The 0.35 ns is half the skew allowed over all registers. The total equals the
+budget of the top's own core-clock stream ports, and it leaves the partition
+8.70 - 0.26 - 3.5 = 4.94 ns between a pin and its registers. ``core_rst_n``
+comes from the top's reset synchronizer and is budgeted like the other
+core-clock inputs.
+
+In the test modes every port is timed on the 50 ns test clock with the same
+numbers, but for the scan ports. These enter the top on its west and east
+edges, up to 3.4 mm from a tile, so the partition takes the top's 10.0 ns
+plus about 2 ns of wire, rounded up to 15.0 ns.
+
+=========================================== ========= ======== ========
+Partition ports                             Clock     Input    Output
+=========================================== ========= ======== ========
+``link_valid``, ``link_data``               link_clk  5.3 ns
+``link_credit``                             link_clk           5.3 ns
+``core_rst_n``, ``cfg_*``, ``row_ack``,     core_clk  3.5 ns
+``row_skip``, ``row_credit``
+``row_valid`` to ``row_data``, ``stat_*``   core_clk           3.5 ns
+``scan_in``, ``scan_out`` (shift, capture)  core_clk  15.0 ns  15.0 ns
+=========================================== ========= ======== ========
+
+Every minimum delay is 0.0 ns. ``link_rst_n`` is asynchronous and is bounded
+by a maximum delay of 8.70 ns instead of a budget.
