@@ -253,3 +253,9 @@ Decisions for the specification
   cycle.
 * Closing a row waits while the closed-row queue is full. The specification
   must give the queue depth.
+
+Note that the link and window model takes the power-up case as a link reset
+that is still asserted, on the core side, when the core reset ends. The
+specification takes any overlap of at least 4 core cycles, as the RTL does.
+The two agree when a link reset that overlaps a core reset lasts until the
+core reset ends; the model has not been run with the specification's rule.

@@ -360,10 +360,11 @@ Reset             Minimum length        Effect of this reset alone
 ================= ===================== =================================================================
 
 When a tile's link reset, as seen by the core side through its
-synchronizer, is still asserted when the core reset ends, that tile's writer
-sets ``frame_tag`` to 0 and enters OPEN, so that it takes frame 0 as it
-comes. This is the power-up case. No link reset may end within 4 core cycles
-before the core reset ends, because the outcome would then depend on the
+synchronizer, is asserted at some time during a core reset, that tile's
+writer sets ``frame_tag`` to 0 and enters OPEN when the core reset ends, so
+that it takes frame 0 as it comes. This is the power-up case. A link reset
+and a core reset must either overlap by at least 4 core cycles or lie at
+least 4 core cycles apart, because the outcome would otherwise depend on the
 synchronizers.
 
 A link reset must last until the read side's acknowledge has come back to the
