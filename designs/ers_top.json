@@ -22,7 +22,7 @@
     "top": "ers_tb",
     "files": ["tb/ers_tb.sv"],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
       "+test=stream",

@@ -37,7 +37,7 @@
       "tb/ers_tb.sv"
     ],
     "inc": ["tb"],
-    "data": [],
+    "data": ["tests/cases"],
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",

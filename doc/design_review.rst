@@ -28,7 +28,7 @@ First review
      - The AXI clock is the input ``s_axi_aclk``, the chip's ``core_clk``
        divided by two and shared with the master, timed together with
        ``core_clk`` and balanced to its tree.
-     - Bench drives both clocks in phase (every run). Sign-off timing in
+     - The testbench drives both clocks in phase (every run). Sign-off timing in
        ``func`` at both corners; flat timing script reports the skew between
        the trees (*planned*).
    * - R2
@@ -38,7 +38,7 @@ First review
      - serious
      - The drain scatters the oldest open row's full pages while the row is
        still open and frees them.
-     - Bench runs ``test=dense_rows``: 1,100-record row and two interleaved
+     - Bench runs ``test=dense``: 1,100-record row and two interleaved
        860-record rows at full rate, no loss, counters checked.
    * - R3
      - After a needed early close the drain took the row at once, but its
@@ -47,8 +47,8 @@ First review
      - serious
      - Close early only when no page is available to the held record, no
        closed row is queued and the drain has no page to read.
-     - Writer and drain model (doc/models.rst); bench run ``test=overflow``
-       checks exactly one overflow per necessary close.
+     - Writer and drain model (doc/models.rst); bench run ``test=pages``
+       checks one overflow for one necessary close, then two for two.
    * - R4
      - With two frames a fraction, frame 0 with hits at pixels 10 and 31 and
        an empty frame 1 gave the same stream as hits at 10 in frame 0 and 20
@@ -56,15 +56,16 @@ First review
      - serious
      - An end-of-frame code after the last row of every frame, carrying the
        run to the end of the frame.
-     - Bench run ``test=frames``: empty frames and empty trailing pixels,
-       decoded by the reference model.
+     - Bench run ``test=stream``: an empty frame and trailing empty pixels,
+       checked against the reference model's stream.
    * - R5
      - Fetching the next tile ahead at row start made its first word wait
        about 209 cycles behind tile 0.
      - serious
      - Each tile reports its occupied words with the row; the merge credits
        tile ``t + 1`` in the cycle after the last credit of tile ``t``.
-     - Bench run ``test=latency`` on sparse and dense rows; workload figures.
+     - Bench run ``test=latency`` on sparse and dense rows, against bounds
+       built from the stage table; ``test=workload`` figures.
    * - R6
      - With isolated events each occupied word holds one record, so the links
        settle at 0.29 records per cycle.
@@ -80,7 +81,7 @@ First review
      - serious
      - The write wins, the read retries and the two then alternate; a
        two-word prefetch in the output stage hides the retry.
-     - ``out_ready`` patterns in ``test=backpressure`` leave every fill
+     - Eight ``out_ready`` patterns in ``test=stream`` leave every fill
        parity, checked against the model.
    * - R8
      - A core reset alone with a full FIFO cleared only the read side, which
@@ -88,37 +89,38 @@ First review
      - serious
      - The FIFO is reset by the link reset alone, both pointers cleared by a
        handshake. A core reset leaves it intact.
-     - Bench run ``test=resets``: core reset alone with a full FIFO; link
-       reset alone in mid-traffic; credit counts checked.
+     - ``test=core_reset``: core reset alone with full FIFOs;
+       ``test=link_reset``: link resets alone in mid-traffic; credit counts
+       checked.
    * - R9
      - After a core reset tile 0 resumed in frame 57 and tile 1 in frame 58,
        and the merge paired them for good.
      - serious
      - Writers discard records until the next frame; the merge starts at the
        newest tag of the four tiles and checks tags on every row.
-     - Bench run ``test=resets``: core reset with the tiles in different
-       frames; link and window model.
+     - ``test=core_reset``: core reset with the tiles in frames 3 and 4;
+       link and window model.
    * - R10
      - The sender left reset with 16 credits and sent before the FIFO's write
        side was released, losing the record and its credit.
      - serious
      - The sender starts with no credit; the block grants 16 once both FIFO
        sides are out of reset.
-     - Bench: a record in the first cycle after each granted credit after
-       each link reset (``test=resets``); link and window model.
+     - ``test=link_reset`` and ``test=power_up``: exactly 16 credits after
+       each link reset and a record on the first; link and window model.
    * - R11
      - During a core reset alone the AXI port could complete a handshake
        while the register file was in reset.
      - serious
      - READY outputs stay low during the core reset and its synchronizer
        cycles.
-     - Bench: AXI accesses during and in the first cycle after each reset
-       (``test=resets``).
+     - ``test=link_reset``, ``test=power_up`` and ``test=core_reset``: AXI
+       accesses during and in the first cycle after each reset.
    * - R12
      - A fraction ending while ``out_ready`` was low lost its ``out_last``.
      - minor
      - A queue of fraction-ending word positions beside the output FIFO.
-     - Bench run ``test=backpressure``: fraction end under back-pressure.
+     - ``test=stream``: fraction ends held under back-pressure.
    * - R13
      - Raising ``ROW_WINDOW`` to meet a cell estimate was held to add logic
        to reach a size.
@@ -148,8 +150,8 @@ Second review
        a link reset alone, and advances it on each end-of-frame marker.
        After power-up (core and link reset together) it is 0, and the
        sender's first frame is 0.
-     - Bench run ``test=quiet_tile``: a tile that sends only markers, after
-       power-up and after a core reset.
+     - ``test=power_up`` and ``test=core_reset``: tile 3 sends only
+       markers, after power-up and after a core reset.
    * - S2
      - After a link reset on one tile its sender resumed three frames ahead;
        nothing closed the skipped frames, so that tile's data was merged into
@@ -157,7 +159,8 @@ Second review
      - serious
      - A tag jump closes every skipped frame as empty rows, and every row
        report carries its tag, which the merge checks.
-     - Bench run ``test=link_jump``; link and window model.
+     - ``test=link_reset``: tile 2 resumes three frames later, is empty in
+       them and aligned after; link and window model.
    * - S3
      - With 63 younger rows of 9 records and two of 17, 583 records filled all
        128 pages, and the next record of the oldest row forced an early
@@ -166,8 +169,9 @@ Second review
      - One page is reserved for the oldest open row. The envelope is stated
        in pages (127 for the younger rows), and the loss beyond it is
        counted.
-     - Bench run ``test=overflow`` (the 583-record case); writer and drain
-       model.
+     - ``test=pages``: 583 records, the reserved page taken with no loss;
+       writer and drain model, which also found the envelope one page
+       smaller (126).
    * - S4
      - A link reset cleared the write pointer while the read side, reset one
        cycle later through its own synchronizer, popped a stale entry.
@@ -175,15 +179,16 @@ Second review
      - The read side stops popping synchronously first; the write side clears
        its pointer only after the read side's acknowledge. Every reset is
        synchronized on assertion too.
-     - Bench run ``test=resets``: link reset with both pointers at 9 and the
-       FIFO empty; reset swept over the cycles of a crossing.
+     - ``test=link_reset``: link reset with both pointers at 9 and the FIFO
+       empty; reset swept in 24 steps over one record's crossing.
    * - S5
      - A core reset alone forced RVALID low while the master held RREADY low,
        withdrawing a valid response.
      - serious
      - Only the READY outputs are held low during a core reset; a valid
        response is held until accepted.
-     - Bench run ``test=resets``: core reset while a read response waits.
+     - ``test=core_reset``: core reset while a read response waits; it is
+       delivered once.
    * - S6
      - Capture (``test_mode`` 1, ``scan_en`` 0) was never timed, so hold
        between the core and AXI trees in test went unchecked.

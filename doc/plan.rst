@@ -245,7 +245,10 @@ frame the encoder emits the end-of-frame code: the same code with ``n`` the
 number of pixels from the last event (or the start of an empty frame) to the
 end of the frame, that is ``FRAME_ROWS * 4096 - p`` where ``p`` is one past
 the last event's pixel index (0 for an empty frame), and hit count and
-sub-pixel code 0. A hit count of 0 therefore marks the end of a frame, and a
+sub-pixel code 0. The escape field holds ``n`` modulo 2^24. Only the
+end-of-frame code of an empty frame of 4096 rows has ``n`` = 2^24, which is
+sent as an escape with the field 0; since a run of 0 is never escaped, a
+decoder reads it unambiguously. A hit count of 0 therefore marks the end of a frame, and a
 decoder can place every event even in empty frames and after the last event.
 
 Fraction framer
