@@ -1012,17 +1012,24 @@ module ers_tb;
   // tests
   // The resets start inactive and are asserted after a few cycles, so that every asynchronous
   // reset sees an edge even where a simulator starts the design's registers at 0.
+  event first_reset_started;
+  bit   first_read_done;
+
+  // a read raised during the power-up reset is taken once the register file is out of reset
+  initial begin
+    @(first_reset_started);
+    #5;
+    axi_expect(ADDR_ID, ID_VALUE, OKAY);
+    first_read_done = 1'b1;
+  end
+
+  // no fork here: Verilator loses a fork's join when it splits a long initial block into functions
   initial begin
     repeat (4) @(posedge s_axi_aclk);
     powered = 1'b1;
-    fork
-      reset_all();
-      begin
-        // a read raised during the power-up reset is taken once the register file is out of reset
-        #5;
-        axi_expect(ADDR_ID, ID_VALUE, OKAY);
-      end
-    join
+    -> first_reset_started;
+    reset_all();
+    wait (first_read_done);
     started = 1'b1;
     case (test_name)
       "workload": test_plain();

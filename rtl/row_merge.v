@@ -1,0 +1,398 @@
+module row_merge (
+    input             clk,
+    input             rst_n,
+    input             scan_en,
+    input      [11:0] frame_rows_m1,
+
+    input      [3:0]  row_valid,
+    input      [31:0] row_tag,
+    input      [47:0] row_index,
+    input      [35:0] row_words,
+    output reg [3:0]  row_ack,
+    output reg [3:0]  row_skip,
+    output reg [3:0]  row_credit,
+    input      [3:0]  row_data_valid,
+    input      [31:0] row_data_addr,
+    input      [63:0] row_data,
+
+    input             stall,
+    output reg        merge_valid,
+    output reg        merge_eof,
+    output reg [11:0] merge_row,
+    output reg [1:0]  merge_tile,
+    output reg [7:0]  merge_addr,
+    output reg [15:0] merge_data,
+
+    output reg        started,
+    output reg [7:0]  frame_tag
+);
+
+    localparam ENTRY_WIDTH = 39;
+    localparam DEPTH = 6;
+    localparam [2:0] LAST_ENTRY = DEPTH - 1;
+    localparam [3:0] SLOTS = DEPTH;
+
+    // (a - b) mod 255 for tags 0 to 254
+    function [7:0] tag_distance;
+        input [7:0] a;
+        input [7:0] b;
+        reg   [8:0] difference;
+        reg   [7:0] wrapped;
+        begin
+            difference = {1'b0, a} - {1'b0, b};
+            wrapped = a + ~b;
+            tag_distance = difference[8] ? wrapped : difference[7:0];
+        end
+    endfunction
+
+    reg  [2:0]  start_step;
+    reg  [11:0] row;
+
+    reg         job0_valid;
+    reg         job0_eof;
+    reg  [11:0] job0_row;
+    reg  [35:0] job0_words;
+    reg         job1_valid;
+    reg         job1_eof;
+    reg  [11:0] job1_row;
+    reg  [35:0] job1_words;
+
+    reg  [3:0]  reserved;
+
+    reg  [4:0]  issue_valid;
+    reg  [4:0]  issue_eof;
+    reg  [59:0] issue_row;
+    reg  [9:0]  issue_tile;
+
+    // start at the newest tag of the four first reports
+    wire [7:0] start_tag = row_tag[8 * start_step[1:0] +: 8];
+    wire [7:0] start_distance = tag_distance(start_tag, frame_tag);
+    wire       start_newer = (start_distance != 8'd0) & ~start_distance[7];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_step <= 3'd0;
+            started <= 1'b0;
+        end else if (!started) begin
+            if (start_step == 3'd0) begin
+                if (&row_valid) begin
+                    start_step <= 3'd1;
+                end
+            end else if (start_step == 3'd4) begin
+                started <= 1'b1;
+            end else begin
+                start_step <= start_step + 3'd1;
+            end
+        end
+    end
+
+    // classify the oldest report of each tile against frame and row
+    reg  [3:0] stale;
+    reg  [3:0] used;
+    reg  [3:0] pending;
+    reg  [3:0] has_words;
+    reg  [7:0] distance;
+
+    wire [3:0] report = row_valid & ~row_ack;
+
+    integer t;
+
+    always @(*) begin
+        for (t = 0; t < 4; t = t + 1) begin
+            distance = tag_distance(row_tag[8 * t +: 8], frame_tag);
+            stale[t] = report[t] & ((distance >= 8'd128) | ((row_tag[8 * t +: 8] == frame_tag) & (row_index[12 * t +: 12] < row)));
+            used[t] = report[t] & (row_tag[8 * t +: 8] == frame_tag) & (row_index[12 * t +: 12] == row);
+            pending[t] = report[t] & ~stale[t] & ~used[t];
+            has_words[t] = used[t] & (row_words[9 * t +: 9] != 9'd0);
+        end
+    end
+
+    wire last_row = row == frame_rows_m1;
+    wire decide = started & (&(used | pending)) & ~job1_valid;
+    wire push = decide & ((|has_words) | last_row);
+
+    wire [35:0] new_words = {{9{used[3]}} & row_words[35:27],
+                             {9{used[2]}} & row_words[26:18],
+                             {9{used[1]}} & row_words[17:9],
+                             {9{used[0]}} & row_words[8:0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_ack <= 4'd0;
+            row_skip <= 4'd0;
+        end else begin
+            row_ack <= started ? (stale | (decide ? used : 4'd0)) : 4'd0;
+            row_skip <= started ? stale : 4'd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_tag <= 8'd0;
+            row <= 12'd0;
+        end else if (!started) begin
+            if ((start_step == 3'd0) & (&row_valid)) begin
+                frame_tag <= row_tag[7:0];
+            end else if ((start_step != 3'd0) & (start_step != 3'd4) & start_newer) begin
+                frame_tag <= start_tag;
+            end
+        end else if (decide) begin
+            if (last_row) begin
+                row <= 12'd0;
+                frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
+            end else begin
+                row <= row + 12'd1;
+            end
+        end
+    end
+
+    // credit streaming, tile 0 to 3 of the current job
+    wire [3:0] tile_busy = {job0_words[35:27] != 9'd0,
+                            job0_words[26:18] != 9'd0,
+                            job0_words[17:9] != 9'd0,
+                            job0_words[8:0] != 9'd0};
+    wire [3:0] tile_select = tile_busy & ~(tile_busy - 4'd1);
+    wire [1:0] tile_number = {tile_select[3] | tile_select[2], tile_select[3] | tile_select[1]};
+    wire [8:0] tile_words = job0_words[9 * tile_number +: 9];
+    wire [3:0] tile_others = tile_busy & ~tile_select;
+
+    // the slots cover the five cycles from issue to the merge register, so the
+    // buffer drains back to empty after a stall and the latency returns to its minimum
+    wire slot_free = reserved < SLOTS;
+    wire issue = job0_valid & slot_free;
+    wire issue_credit = issue & (|tile_busy);
+    wire issue_end = issue & ~(|tile_busy);
+    wire job_done = issue_end | (issue_credit & ~job0_eof & (tile_words == 9'd1) & (tile_others == 4'd0));
+
+    reg  [35:0] words_after;
+
+    always @(*) begin
+        for (t = 0; t < 4; t = t + 1) begin
+            words_after[9 * t +: 9] = job0_words[9 * t +: 9] - {8'd0, issue_credit & tile_select[t]};
+        end
+    end
+
+    // the job banks load without waiting for the decision, which only sets the valid bits
+    wire job0_clk;
+    wire job1_clk;
+    wire job0_load = job_done | ~job0_valid;
+
+    clock_gate u_job0_gate (
+        .clk         (clk),
+        .enable      (issue | push),
+        .test_enable (scan_en),
+        .gated_clk   (job0_clk)
+    );
+
+    clock_gate u_job1_gate (
+        .clk         (clk),
+        .enable      (~job1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (job1_clk)
+    );
+
+    always @(posedge job0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job0_eof <= 1'b0;
+            job0_row <= 12'd0;
+            job0_words <= 36'd0;
+        end else if (job0_load) begin
+            if (job1_valid) begin
+                job0_eof <= job1_eof;
+                job0_row <= job1_row;
+                job0_words <= job1_words;
+            end else begin
+                job0_eof <= last_row;
+                job0_row <= row;
+                job0_words <= new_words;
+            end
+        end else begin
+            job0_words <= words_after;
+        end
+    end
+
+    always @(posedge job1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job1_eof <= 1'b0;
+            job1_row <= 12'd0;
+            job1_words <= 36'd0;
+        end else begin
+            job1_eof <= last_row;
+            job1_row <= row;
+            job1_words <= new_words;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job0_valid <= 1'b0;
+            job1_valid <= 1'b0;
+        end else begin
+            if (job0_load) begin
+                job0_valid <= job1_valid | push;
+            end
+            if (push & job0_valid & ~job_done) begin
+                job1_valid <= 1'b1;
+            end else if (job_done) begin
+                job1_valid <= 1'b0;
+            end
+        end
+    end
+
+    // issue pipeline, aligned with the word responses at the input registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_credit <= 4'd0;
+            issue_valid <= 5'd0;
+            issue_eof <= 5'd0;
+        end else begin
+            row_credit <= tile_select & {4{issue_credit}};
+            issue_valid <= {issue_valid[3:0], issue};
+            issue_eof <= {issue_eof[3:0], issue_end};
+        end
+    end
+
+    wire issue_clk;
+
+    clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (|{issue_valid[3:0], issue}),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_row <= 60'd0;
+            issue_tile <= 10'd0;
+        end else begin
+            issue_row <= {issue_row[47:0], job0_row};
+            issue_tile <= {issue_tile[7:0], tile_number};
+        end
+    end
+
+    // top input registers, one per tile
+    wire [95:0] input_word;
+    wire [3:0]  input_clk;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_input
+            reg [23:0] word;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (row_data_valid[g]),
+                .test_enable (scan_en),
+                .gated_clk   (input_clk[g])
+            );
+
+            always @(posedge input_clk[g] or negedge rst_n) begin
+                if (!rst_n) begin
+                    word <= 24'd0;
+                end else begin
+                    word <= {row_data_addr[8 * g +: 8], row_data[16 * g +: 16]};
+                end
+            end
+
+            assign input_word[24 * g +: 24] = word;
+        end
+    endgenerate
+
+    wire        land_valid = issue_valid[4];
+    wire        land_eof = issue_eof[4];
+    wire [1:0]  land_tile = issue_tile[9:8];
+    wire [23:0] land_word = land_eof ? 24'd0 : input_word[24 * land_tile +: 24];
+    wire [ENTRY_WIDTH-1:0] land_entry = {land_eof, issue_row[59:48], land_tile, land_word};
+
+    // landing buffer for the words in flight while the encoder stalls
+    reg  [2:0] write_pointer;
+    reg  [2:0] read_pointer;
+    reg  [3:0] fill;
+    wire [DEPTH*ENTRY_WIDTH-1:0] entries;
+    wire [DEPTH-1:0] entry_clk;
+
+    wire fifo_empty = fill == 4'd0;
+    wire bypass = ~stall & fifo_empty & land_valid;
+    wire pop = ~stall & ~fifo_empty;
+    wire fifo_write = land_valid & ~bypass;
+    wire load = bypass | pop;
+
+    generate
+        for (g = 0; g < DEPTH; g = g + 1) begin : g_entry
+            reg [ENTRY_WIDTH-1:0] entry;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (fifo_write & (write_pointer == g)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk[g])
+            );
+
+            always @(posedge entry_clk[g] or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry <= {ENTRY_WIDTH{1'b0}};
+                end else begin
+                    entry <= land_entry;
+                end
+            end
+
+            assign entries[ENTRY_WIDTH * g +: ENTRY_WIDTH] = entry;
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            fill <= 4'd0;
+            reserved <= 4'd0;
+        end else begin
+            if (fifo_write) begin
+                write_pointer <= (write_pointer == LAST_ENTRY) ? 3'd0 : write_pointer + 3'd1;
+            end
+            if (pop) begin
+                read_pointer <= (read_pointer == LAST_ENTRY) ? 3'd0 : read_pointer + 3'd1;
+            end
+            fill <= fill + {3'd0, fifo_write} - {3'd0, pop};
+            reserved <= reserved + {3'd0, issue} - {3'd0, load};
+        end
+    end
+
+    // merge register
+    reg  [ENTRY_WIDTH-1:0] head_entry;
+
+    always @(*) begin
+        head_entry = entries[ENTRY_WIDTH-1:0];
+        for (t = 1; t < DEPTH; t = t + 1) begin
+            if (read_pointer == t[2:0]) begin
+                head_entry = entries[ENTRY_WIDTH * t +: ENTRY_WIDTH];
+            end
+        end
+    end
+
+    wire [ENTRY_WIDTH-1:0] next_entry = pop ? head_entry : land_entry;
+    wire merge_clk;
+
+    clock_gate u_merge_gate (
+        .clk         (clk),
+        .enable      (~stall),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_valid <= 1'b0;
+            merge_eof <= 1'b0;
+            merge_row <= 12'd0;
+            merge_tile <= 2'd0;
+            merge_addr <= 8'd0;
+            merge_data <= 16'd0;
+        end else begin
+            merge_valid <= load;
+            {merge_eof, merge_row, merge_tile, merge_addr, merge_data} <= next_entry;
+        end
+    end
+
+endmodule
