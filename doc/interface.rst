@@ -140,21 +140,23 @@ Handshakes
 ~~~~~~~~~~
 
 The slave holds at most one write and one read in progress. It raises
-``s_axi_awready`` and ``s_axi_wready`` together, in a cycle in which both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is
-waiting, and answers with ``s_axi_bvalid`` in the next cycle. It raises
-``s_axi_arready`` when ``s_axi_arvalid`` is high and no read response is
-waiting, and answers with ``s_axi_rvalid`` in the next cycle. The ready
-outputs are single-cycle pulses.
+``s_axi_awready`` and ``s_axi_wready`` together for one cycle, in the cycle
+after one in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and
+no write response is waiting, and answers with ``s_axi_bvalid`` in the cycle
+after the handshake. It raises ``s_axi_arready`` for one cycle in the cycle
+after ``s_axi_arvalid`` is seen high with no read response waiting, and
+answers with ``s_axi_rvalid`` in the cycle after the handshake. The ready
+outputs come from registers.
 
 When a read and a write of the same register are accepted in the same cycle,
 the read returns the value from before the write. A read of a counter returns
 its value at the cycle of the read's acceptance.
 
-During a core reset, and until the core reset's synchronizer has released, the
-ready outputs stay low. A response already valid stays valid with its data and
-response code until accepted. ``s_axi_aresetn`` clears ``s_axi_bvalid`` and
-``s_axi_rvalid``.
+The ready outputs are low from the second ``s_axi_aclk`` edge after
+``core_rst_n`` falls to the second edge after it rises. A request accepted
+before that is answered in the next cycle, even during the core reset, and a
+response stays valid with its data and response code until accepted.
+``s_axi_aresetn`` clears ``s_axi_bvalid`` and ``s_axi_rvalid``.
 
 Partition ports
 ---------------

@@ -281,18 +281,31 @@ Bit packer and output
 
 The packer takes up to four codes a cycle and emits at most one 64-bit word a
 cycle. It stalls the encoder, and through it the merge, when it cannot take a
-cycle's codes.
+cycle's codes. The header passes through the packer as a 44-bit and a 20-bit
+code when the fraction's first code arrives, at the cost of one stall cycle;
+another follows when a fraction's last end-of-frame code runs past the end of
+a word. A cycle of escape codes longer than the space left in two words is
+taken over several cycles. The header's tag is the merge's starting frame,
+advanced by one at every end-of-frame code.
+
+The merge lands the tiles' words in a buffer of 6 entries and keeps at most 6
+credits outstanding, so that the buffer empties after a stall and the
+latency returns to its minimum.
 
 The output FIFO holds 512 words in two single-port 256x64 banks. Word ``i``
 goes to bank ``i mod 2``. When a write and a read need the same bank in one
 cycle, the write wins and the read is retried in the next cycle, after which
 the two alternate without conflict. A queue beside the FIFO holds the
-positions of fraction-ending words, for ``out_last``. The output stage is a
-registered valid/ready interface with a two-word prefetch, which hides the
-read retries.
+positions of fraction-ending words, for ``out_last``; it holds 4 positions,
+and the packer stalls while it is full. The output stage is a registered
+valid/ready interface with a two-word prefetch, which hides the read retries.
+A packed word reaches ``out_valid`` at least 4 cycles after the packed word
+register, because the output FIFO has no bypass.
 
-While the output is not back-pressured, a row-buffer read reaches its packed
-word register in at most 10 core cycles:
+While neither the output nor the packer stalls, a row-buffer read reaches its
+packed word register in at most 10 core cycles. The design reaches it in 7,
+because the packer's shift and merge write the packed word register
+directly; the table gives the budget:
 
 ======= ====================================================================
 Cycle   Stage
