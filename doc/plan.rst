@@ -400,7 +400,8 @@ The AXI READY outputs stay low while the core reset or ``s_axi_aresetn`` is
 asserted, and in the synchronizer cycles after either ends, so that no request
 is accepted while the register file is in reset. A response that is already
 valid when the core reset starts is held, with its data, until the master
-accepts it. A request accepted before the core reset is answered after it.
+accepts it. A request accepted before the core reset is answered in the next cycle,
+even during the reset.
 
 Modes
 ~~~~~
