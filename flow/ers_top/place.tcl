@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views slow $macros [partition_views]
+read_db $results_dir/2_floorplan.odb
+read_constraints $sdc_file
+read_parasitic_model
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# first placement, for the order of the top's own scan chains
+global_placement -density $place_density
+set last [expr {$own_scan_chains - 1}]
+set lengths [stitch_scan_chains [lrange [expand_ports scan_in] 0 $last] [lrange [expand_ports scan_out] 0 $last] $scan_clock $scan_band]
+puts "scan: chains of [join $lengths {, }] flops"
+
+# The functional constraints hold scan_en at 0, and the repair leaves a constant net alone,
+# so the case is lifted until the enable has its buffer tree.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+
+# timing-driven placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_paths $results_dir/3_place.paths.rpt $worst_path_count
+report_design_area
+report_wns
+report_tns
+save_stage 3_place

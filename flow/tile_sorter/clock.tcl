@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_views {slow fast} $macros
+read_db $results_dir/3_place.odb
+read_constraints $sdc_file
+read_parasitic_model
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# trees of core_clk and link_clk, with at most eight sinks on a buffer as the library's fanout limit asks
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[tool_options clock_tree]
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# The port budgets count from the registers' mean clock arrival, which the constraints
+# take from the tree once it is built, so they are read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+# timing repair behind the tree, hold at the fast corner
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_register_arrivals $results_dir/4_clock.arrivals.rpt
+report_worst_paths $results_dir/4_clock.paths.rpt $worst_path_count
+report_design_area
+save_stage 4_clock

@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join [file dirname [info script]] .. lib pins.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+
+set design tile_sorter
+set results_dir $::env(PNR_RESULTS)
+set netlist $::env(PNR_NETLIST)
+set sdc_file $::env(PNR_SDC)
+set test_sdc_files [expr {[info exists ::env(PNR_TEST_SDC)] ? $::env(PNR_TEST_SDC) : {}}]
+set bucket_bank_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set row_buffer_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set macros [list $bucket_bank_master $row_buffer_master]
+
+# floorplan
+set utilization 0.52
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set core_margin {4.80 3.78}
+set top_aspect 1.6
+set top_tiles 4
+set top_channels_and_margins 148.80
+set top_south_margin 26.46
+set top_strip 300.0
+set macro_halo 6.0
+set pin_keepout 12.0
+set least_side_strip 24.0
+set pin_keepout_density 40
+set logic_shares {ingress 0.05 bucket 0.47 scatter 0.44 rowbus 0.04}
+
+# pins
+set vertical_pin_layer Metal4
+set horizontal_pin_layer Metal3
+set vertical_pin_size {0.30 1.50}
+set horizontal_pin_size {1.50 0.30}
+set pin_pitch 4.80
+set link_pins [link_pin_order link_]
+set link_pin_centre 0.25
+set north_pins {
+    core_rst_n cfg_enable cfg_frame_rows_m1
+    row_valid row_tag row_index row_words row_ack row_skip
+    row_credit row_data_valid row_data_addr row_data
+    stat_stall stat_late stat_overflow
+}
+set west_pins {scan_en test_mode scan_in}
+set east_pins {scan_out}
+set side_pin_start 12.0
+
+# scan
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 4
+set scan_clock core_clk
+set scan_band 30.0
+
+# power
+set rail_width 0.44
+set macro_strap {-width 2.0 -spacing 2.0 -pitch 20.0 -offset 5.0}
+set topmetal1_strap {-width 3.2 -spacing 3.2 -pitch 80.0 -offset 20.0}
+
+# placement
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set place_density 0.60
+set worst_path_count 20
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# clock tree
+set clock_layers Metal3-Metal5
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set hold_margin 0.10
+
+# routing
+set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set design_margins {-slew_margin 10 -cap_margin 25}
+set setup_margin 0.15

@@ -1,0 +1,165 @@
+ifndef pnr_settings
+pnr_settings := mk/pnr.mk
+include mk/synth.mk
+
+PNR_DIR = $(BUILD)/pnr
+PNR_LEVELS = tile_sorter ers_top
+PNR_CORNERS = slow typ fast
+PNR_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
+
+PNR_NETLIST_tile_sorter = $(SYNTH_DIR)/tile_sorter/tile_sorter.v
+PNR_NETLIST_ers_top = $(SYNTH_DIR)/ers_top/ers_top.v
+PNR_SDC_tile_sorter = constraints/tile_sorter/func.sdc
+PNR_SDC_ers_top = constraints/ers_top/func.sdc
+PNR_TEST_SDC_tile_sorter = constraints/tile_sorter/shift.sdc constraints/tile_sorter/capture.sdc
+PNR_TEST_SDC_ers_top = constraints/ers_top/shift.sdc constraints/ers_top/capture.sdc
+
+# kit views that the flow reads
+PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_KIT = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+          $(PNR_PLATFORM)/setRC.tcl $(wildcard $(PNR_PLATFORM)/lib/sg13g2_stdcell_*_1p*V_*C.lib) \
+          $(wildcard $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef $(IHP_REF)/sg13g2_sram/lib/$(macro)_*.lib))
+
+# the partition's views for the top, each corner from a session of its own
+PARTITION_VIEWS = $(PNR_DIR)/tile_sorter/views
+PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/tile_sorter.lef \
+                       $(foreach corner,$(PNR_CORNERS),$(PARTITION_VIEWS)/tile_sorter_$(corner).lib)
+
+# layouts of the kit's cells and memories, for the GDS
+PNR_CELL_GDS = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+               $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/gds/$(macro).gds)
+PNR_GDS_tile_sorter = $(PNR_CELL_GDS)
+PNR_GDS_ers_top = $(PNR_DIR)/tile_sorter/final.gds $(PNR_CELL_GDS)
+PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)
+PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
+PNR_PYTHON = $(or $(PYTHON_EXE),python3)
+
+.PHONY: floorplan place clock global-route route finish gds views pictures check-floorplan check-floorplan-bad flow-check
+floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_floorplan.odb)
+place: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)
+clock: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/4_clock.odb)
+global-route: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/5_1_global_route.odb)
+route: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/5_2_route.odb)
+finish: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.odb)
+gds: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.gds)
+views: $(PARTITION_VIEW_FILES)
+
+# Each stage has a stamp of the content of its inputs, which changes only when they do, so that
+# make starts again from the first stage whose inputs really changed.
+# $(call pnr_level,LEVEL,MORE INPUTS)
+define pnr_level
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
+floorplan-$(1): $(PNR_DIR)/$(1)/2_floorplan.odb
+place-$(1): $(PNR_DIR)/$(1)/3_place.odb
+clock-$(1): $(PNR_DIR)/$(1)/4_clock.odb
+global-route-$(1): $(PNR_DIR)/$(1)/5_1_global_route.odb
+route-$(1): $(PNR_DIR)/$(1)/5_2_route.odb
+finish-$(1): $(PNR_DIR)/$(1)/final.odb
+gds-$(1): $(PNR_DIR)/$(1)/final.gds
+
+$(PNR_DIR)/$(1)/2_floorplan.inputs: $(PNR_NETLIST_$(1)) $(2) FORCE
+	$$(call content_stamp,$(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(2) $(PNR_KIT) $(PNR_LIBRARY) \
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl,$(PNR_VERSION))
+
+$(PNR_DIR)/$(1)/2_floorplan.odb: $(PNR_DIR)/$(1)/2_floorplan.inputs
+	$$(call run_pnr,$(1),floorplan,flow/$(1)/floorplan.tcl)
+
+$(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.odb $(PNR_GDS_$(1)) flow/merge_gds.py
+	$(PNR_PYTHON) flow/merge_gds.py --def $(PNR_DIR)/$(1)/final.def --top $(1) \
+	  --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
+	  --lef $$(PNR_LEFS_$(1)) --gds $(PNR_GDS_$(1)) --out $$@.new > $(PNR_DIR)/$(1)/gds.log 2>&1 \
+	  || { tail -n 30 $(PNR_DIR)/$(1)/gds.log; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+
+# $(call pnr_stage,LEVEL,STAGE STAGE-BEFORE SCRIPT,MORE INPUTS)
+define pnr_stage
+$(PNR_DIR)/$(1)/$(word 1,$(2)).inputs: $(PNR_DIR)/$(1)/$(word 2,$(2)).odb FORCE
+	$$(call content_stamp,$(PNR_DIR)/$(1)/$(word 2,$(2)).odb $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1)) $(3) $(PNR_KIT) \
+	  $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/$(1)/setup.tcl flow/$(1)/$(word 3,$(2)).tcl,$(PNR_VERSION))
+
+$(PNR_DIR)/$(1)/$(word 1,$(2)).odb: $(PNR_DIR)/$(1)/$(word 1,$(2)).inputs
+	$$(call run_pnr,$(1),$(word 3,$(2)),flow/$(1)/$(word 3,$(2)).tcl)
+endef
+
+# $(call pnr_stages,LEVEL,MORE INPUTS)
+pnr_stages = $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(subst :, ,$(stage)),$(2))))
+PNR_STAGES = 3_place:2_floorplan:place 4_clock:3_place:clock 5_1_global_route:4_clock:global_route \
+             5_2_route:5_1_global_route:route final:5_2_route:finish
+
+$(eval $(call pnr_level,tile_sorter,))
+$(eval $(call pnr_level,ers_top,$(PARTITION_VIEW_FILES)))
+$(call pnr_stages,tile_sorter,)
+$(call pnr_stages,ers_top,$(PARTITION_VIEW_FILES))
+
+
+# the partition's views for the top, from its routed database
+$(PARTITION_VIEWS)/inputs: $(PNR_DIR)/tile_sorter/final.odb FORCE
+	$(call content_stamp,$(PNR_DIR)/tile_sorter/final.odb $(PNR_SDC_tile_sorter) $(PNR_KIT) \
+	  $(PNR_LIBRARY) flow/tile_sorter/setup.tcl flow/tile_sorter/views.tcl,$(PNR_VERSION))
+
+$(PARTITION_VIEWS)/tile_sorter.lef: $(PARTITION_VIEWS)/inputs
+	$(call run_pnr,tile_sorter,views/lef,flow/tile_sorter/views.tcl,VIEW=lef)
+
+$(PARTITION_VIEWS)/tile_sorter_%.lib: $(PARTITION_VIEWS)/inputs
+	$(call run_pnr,tile_sorter,views/$*,flow/tile_sorter/views.tcl,VIEW=$*)
+
+# open viewer for pictures and checks of the written DEF
+PNR_VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+PNR_MACRO_LEFS = $(foreach macro,$(IHP_MACROS),$(firstword $(wildcard $(PNR_PLATFORM)/lef/$(macro).lef $(IHP_REF)/sg13g2_sram/lef/$(macro).lef)))
+
+# Layout pictures, drawn at three times the size, so that the cells show, and reduced. The
+# placed levels show the pin layers, the routed ones every signal layer.
+# $(call draw_layout,LEVEL,STAGE,MORE LEFS,WIDTH,LAYERS)
+define draw_layout
+	env PICTURE_DEF=$(PNR_DIR)/$(1)/$(2).def PICTURE_LEFS="$(PNR_MACRO_LEFS) $(3)" PICTURE_WIDTH=$(shell echo $$((3 * $(4)))) \
+	  PICTURE_LAYERS="$(5)" PICTURE_FILE=$(PNR_DIR)/$(1)/$(2).png $(PNR_VIEWER) flow/picture.tcl > $(PNR_DIR)/$(1)/picture.log 2>&1
+	magick $(PNR_DIR)/$(1)/$(2).png -resize $(4)x -colors 64 $@
+endef
+
+PLACED_LAYERS = Metal3 Metal4
+ROUTED_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+pictures: doc/tile_sorter_placed.png doc/ers_top_placed.png doc/tile_sorter_routed.png doc/ers_top_routed.png
+
+doc/tile_sorter_placed.png: $(PNR_DIR)/tile_sorter/3_place.odb flow/picture.tcl
+	$(call draw_layout,tile_sorter,3_place,,300,$(PLACED_LAYERS))
+
+doc/ers_top_placed.png: $(PNR_DIR)/ers_top/3_place.odb flow/picture.tcl
+	$(call draw_layout,ers_top,3_place,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(PLACED_LAYERS))
+
+doc/tile_sorter_routed.png: $(PNR_DIR)/tile_sorter/final.odb flow/picture.tcl
+	$(call draw_layout,tile_sorter,final,,300,$(ROUTED_LAYERS))
+
+doc/ers_top_routed.png: $(PNR_DIR)/ers_top/final.odb flow/picture.tcl
+	$(call draw_layout,ers_top,final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
+
+# $(call check_floorplan,LEVEL,FLOW FOLDER) holds a placed level and the settings in that folder
+# to the floorplan and scan targets
+define check_floorplan
+env CHECK_LEVEL=$(1) CHECK_FLOW=$(2) CHECK_DIR=$(PNR_DIR) CHECK_NETLIST=$(PNR_NETLIST_$(1)) \
+  CHECK_LEFS="$(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef" $(PNR_VIEWER) flow/check_floorplan.tcl
+endef
+
+check-floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)
+	$(call check_floorplan,tile_sorter,flow)
+	$(call check_floorplan,ers_top,flow)
+
+# the check must fail on a copy of the partition's settings with the routing raised to TopMetal2
+check-floorplan-bad: $(PNR_DIR)/tile_sorter/3_place.odb
+	rm -rf $(PNR_DIR)/check-bad
+	mkdir -p $(PNR_DIR)/check-bad
+	cp -r flow $(PNR_DIR)/check-bad/
+	sed -i 's/^set max_routing_layer .*/set max_routing_layer TopMetal2/' $(PNR_DIR)/check-bad/flow/tile_sorter/setup.tcl
+	if $(call check_floorplan,tile_sorter,$(PNR_DIR)/check-bad/flow); then \
+	  echo "check-floorplan-bad: the check passed a bad setting"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed on the bad setting, as it must"; \
+	fi
+
+# CI: the partition through global placement, failing on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply
+flow-check: $(PNR_DIR)/tile_sorter/3_place.odb
+	$(call run_pnr,tile_sorter,flow_check,flow/check_flow.tcl,CHECK_LEVEL=tile_sorter CHECK_STAGE=3_place)
+
+endif
