@@ -24,6 +24,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the output buffers stand in the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # port budgets of the partition, from the top's budgets and the floorplan
 [[timing.port]]
 name = ["link_valid", "link_data"]

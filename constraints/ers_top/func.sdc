@@ -55,7 +55,16 @@ set_output_delay {*}$axi_clock -max 7.8 $axi_outputs
 set_output_delay {*}$axi_clock -min 0.0 $axi_outputs
 
 # resets
-# every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire, no hold
+# the zero input delays only give the reset paths a launching clock, so that no endpoint is left
+# without one; the maximum delay below replaces their setup check
 set reset_ports [get_ports {core_rst_n s_axi_aresetn link*_rst_n}]
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock axi_clk [get_ports s_axi_aresetn]
+foreach tile {0 1 2 3} {
+    set_input_delay 0.0 -clock link${tile}_clk [get_ports link${tile}_rst_n]
+    set_input_delay 0.0 -clock core_clk -add_delay [get_ports link${tile}_rst_n]
+}
+
+# every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire, no hold
 set_max_delay 8.70 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -40,6 +40,11 @@ set_output_delay {*}$core_clock -max 3.5 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # link reset
+# the zero input delays only give the reset paths a launching clock, so that no endpoint is left
+# without one; the maximum delay below replaces their setup check
+set_input_delay 0.0 -clock link_clk [get_ports link_rst_n]
+set_input_delay 0.0 -clock core_clk -add_delay [get_ports link_rst_n]
+
 # link_rst_n is asynchronous and enters two-flop synchronizers on both clocks: bound its wire, no hold
 set_max_delay 8.70 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
