@@ -58,8 +58,9 @@ module drain (
     integer b;
 
     // row buffer state
-    reg  [1:0]  buffer_state [0:1];
-    reg  [8:0]  buffer_count [0:1];
+    // kept as plain vectors, since an array under an asynchronous reset is not read alike by every tool
+    reg  [3:0]  buffer_state;
+    reg  [17:0] buffer_count;
     wire [15:0] buffer_tags;
     wire [23:0] buffer_rows;
 
@@ -75,7 +76,7 @@ module drain (
     wire [6:0]  source_tail = queue_valid ? queue_tail : open_tail;
     wire        on_tail = page == source_tail;
 
-    wire        claim = ~claimed & (buffer_state[fill_sel] == FREE) & (queue_valid | open_has_page);
+    wire        claim = ~claimed & (buffer_state[2 * fill_sel +: 2] == FREE) & (queue_valid | open_has_page);
     wire        holding = claimed | claim;
     wire        start = holding & ~started & source_has_page;
     wire        finish_empty = holding & ~started & queue_valid & ~queue_has_page;
@@ -324,13 +325,13 @@ module drain (
     wire [7:0]  first1;
     wire [7:0]  read_index = read_sel ? first1 : first0;
 
-    wire        read_issue = credit_q & (buffer_state[read_sel] == READING);
-    wire        read_last = read_issue & (buffer_count[read_sel] == 9'd1);
+    wire        read_issue = credit_q & (buffer_state[2 * read_sel +: 2] == READING);
+    wire        read_last = read_issue & (buffer_count[9 * read_sel +: 9] == 9'd1);
 
     assign row0_rd_en = (s0_valid & ~s0_buffer) | (read_issue & ~read_sel);
     assign row1_rd_en = (s0_valid & s0_buffer) | (read_issue & read_sel);
-    assign row0_rd_addr = (buffer_state[0] == READING) ? first0 : s0_word;
-    assign row1_rd_addr = (buffer_state[1] == READING) ? first1 : s0_word;
+    assign row0_rd_addr = (buffer_state[1:0] == READING) ? first0 : s0_word;
+    assign row1_rd_addr = (buffer_state[3:2] == READING) ? first1 : s0_word;
     assign row_data = data_sel ? row1_rd_data : row0_rd_data;
 
     occupancy_map u_map0 (
@@ -364,9 +365,10 @@ module drain (
     reg         skip_q;
     reg         report_sel;
 
-    wire        report_load = ~row_valid & ~ack_q & (buffer_state[report_sel] == READY);
-    wire        ack_reads = ack_q & ~skip_q & (buffer_count[report_sel] != 9'd0);
-    wire        still_reading = (buffer_state[read_sel] == READING) & ~read_last;
+    wire        report_load = ~row_valid & ~ack_q & (buffer_state[2 * report_sel +: 2] == READY);
+    wire        ack_reads = ack_q & ~skip_q & (buffer_count[9 * report_sel +: 9] != 9'd0);
+    wire        other_reading = (buffer_state[2 * (1 - read_sel) +: 2] == READING);
+    wire        still_reading = (buffer_state[2 * read_sel +: 2] == READING) & ~read_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -399,7 +401,7 @@ module drain (
 
             if (ack_reads & ~still_reading) begin
                 read_sel <= report_sel;
-            end else if (read_last & (buffer_state[~read_sel] == READING)) begin
+            end else if (read_last & other_reading) begin
                 read_sel <= ~read_sel;
             end
 
@@ -429,7 +431,7 @@ module drain (
         end else begin
             row_tag <= report_sel ? buffer_tags[15:8] : buffer_tags[7:0];
             row_index <= report_sel ? buffer_rows[23:12] : buffer_rows[11:0];
-            row_words <= buffer_count[report_sel];
+            row_words <= buffer_count[9 * report_sel +: 9];
         end
     end
 
@@ -437,40 +439,40 @@ module drain (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (b = 0; b < 2; b = b + 1) begin
-                buffer_state[b] <= FREE;
-                buffer_count[b] <= 9'd0;
+                buffer_state[2 * b +: 2] <= FREE;
+                buffer_count[9 * b +: 9] <= 9'd0;
             end
         end else begin
             for (b = 0; b < 2; b = b + 1) begin
-                case (buffer_state[b])
+                case (buffer_state[2 * b +: 2])
                     FREE: begin
                         if (claim & (fill_sel == b[0])) begin
-                            buffer_state[b] <= finish_empty ? READY : FILLING;
+                            buffer_state[2 * b +: 2] <= finish_empty ? READY : FILLING;
                         end
                     end
                     FILLING: begin
                         if ((finish_empty & (fill_sel == b[0])) | (s2_valid & s2_last & (s2_buffer == b[0]))) begin
-                            buffer_state[b] <= READY;
+                            buffer_state[2 * b +: 2] <= READY;
                         end
                     end
                     READY: begin
                         if (ack_q & (report_sel == b[0])) begin
-                            buffer_state[b] <= (skip_q | (buffer_count[b] == 9'd0)) ? FREE : READING;
+                            buffer_state[2 * b +: 2] <= (skip_q | (buffer_count[9 * b +: 9] == 9'd0)) ? FREE : READING;
                         end
                     end
                     default: begin
                         if (read_last & (read_sel == b[0])) begin
-                            buffer_state[b] <= FREE;
+                            buffer_state[2 * b +: 2] <= FREE;
                         end
                     end
                 endcase
 
                 if (claim & (fill_sel == b[0])) begin
-                    buffer_count[b] <= 9'd0;
+                    buffer_count[9 * b +: 9] <= 9'd0;
                 end else if (new_occupied & (s2_buffer == b[0])) begin
-                    buffer_count[b] <= buffer_count[b] + 9'd1;
+                    buffer_count[9 * b +: 9] <= buffer_count[9 * b +: 9] + 9'd1;
                 end else if (read_issue & (read_sel == b[0])) begin
-                    buffer_count[b] <= buffer_count[b] - 9'd1;
+                    buffer_count[9 * b +: 9] <= buffer_count[9 * b +: 9] - 9'd1;
                 end
             end
         end
