@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is a run that reached the stated stage. Slack is the worst of the
+functional mode at the slow corner (setup) and the fast corner (hold), as the
+sign-off command measured it after routing and the placer's estimate before.
+Overflow counts global-route edges over the adjusted capacity; none was over
+the real capacity. Area is standard-cell area. Records of the runs that
+decided something follow the table.
+
+============================ ============ ======== ====== ======== ========== ===== ============ =====================
+Run                          Stage        WNS (ns) TNS    Hold     Overflow   DRC   Area (um2)   Record
+============================ ============ ======== ====== ======== ========== ===== ============ =====================
+tile_sorter, window 64       placement    +0.865   0      n/a      n/a        n/a   288,459      first_synthesis
+ers_top, first               placement    +0.578   0      n/a      n/a        n/a   n/a          first_synthesis
+tile_sorter, window 96       placement    +0.808   0      n/a      28 edges   n/a   316,952      first_placement
+ers_top, window 96           placement    +0.458   0      n/a      4 edges    n/a   n/a          first_placement
+tile_sorter                  routed, GDS  +1.097   0      +0.053   2 edges    0     498,497      first_route
+ers_top                      routed, GDS  +0.233   0      +0.080   138 edges  0     308,248      first_route
+============================ ============ ======== ====== ======== ========== ===== ============ =====================
+
+Records
+-------
+
+.. toctree::
+
+   first_synthesis
+   first_placement
+   first_route
+   bench_under_signoff
