@@ -195,4 +195,7 @@ Second review
      - serious
      - A capture mode at 50 ns with every domain on ``core_clk`` is timed at
        both corners.
-     - Sign-off timing in mode ``capture`` (*planned*).
+     - Sign-off timing in mode ``capture`` at the slow, typical and fast
+       corners at each level (run first_route: hold +0.053 ns in the
+       partition, +0.080 ns at the top). Flat timing in capture across the
+       hierarchy is *planned*.
