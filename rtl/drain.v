@@ -58,7 +58,7 @@ module drain (
     integer b;
 
     // row buffer state
-    // kept as plain vectors, since an array under an asynchronous reset is not read alike by every tool
+    // plain vectors: synthesis took the two-entry arrays for registers without a reset
     reg  [3:0]  buffer_state;
     reg  [17:0] buffer_count;
     wire [15:0] buffer_tags;
@@ -250,11 +250,16 @@ module drain (
     wire [1:0]  new_count = (old_count == 2'd3) ? 2'd3 : old_count + 2'd1;
     wire [1:0]  new_code = (old_count == 2'd0) ? s2_code : old_pixel[1:0];
     wire        new_occupied = s2_valid & ~w1_hit & ~w2_hit & ~s2_occupied;
+    wire [3:0]  new_pixel = {new_count, new_code};
     reg  [15:0] new_word;
 
     always @* begin
-        new_word = old_word;
-        new_word[4 * s2_pixel +: 4] = {new_count, new_code};
+        case (s2_pixel)
+            2'd0: new_word = {old_word[15:4], new_pixel};
+            2'd1: new_word = {old_word[15:8], new_pixel, old_word[3:0]};
+            2'd2: new_word = {old_word[15:12], new_pixel, old_word[7:0]};
+            default: new_word = {new_pixel, old_word[11:0]};
+        endcase
     end
 
     assign row0_wr_en = s2_valid & ~s2_buffer;
@@ -367,7 +372,7 @@ module drain (
 
     wire        report_load = ~row_valid & ~ack_q & (buffer_state[2 * report_sel +: 2] == READY);
     wire        ack_reads = ack_q & ~skip_q & (buffer_count[9 * report_sel +: 9] != 9'd0);
-    wire        other_reading = (buffer_state[2 * (1 - read_sel) +: 2] == READING);
+    wire        other_reading = (read_sel ? buffer_state[1:0] : buffer_state[3:2]) == READING;
     wire        still_reading = (buffer_state[2 * read_sel +: 2] == READING) & ~read_last;
 
     always @(posedge clk or negedge rst_n) begin

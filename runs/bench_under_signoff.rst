@@ -13,11 +13,18 @@ passed (``bench`` 18 of 18 items, 43 s).
 The mutant check then failed before drawing any mutant: with no mutant on,
 every run failed on the RTL as Yosys reads it, from the second output word
 on. Replacing one module at a time by Yosys's reading, in Verilator, showed
-the fault in the drain alone. The drain kept the state and word count of its
-two row buffers in arrays reset asynchronously, which Yosys reads as memory
-that its reset does not reach, so the buffers started in a random state.
-Synthesis had warned of the same registers as having no reset. The arrays
-are now plain vectors, and the simulator's runs pass as before.
+the fault in the drain alone, and the team's simulator passed the same
+reading. Running the RTL drain and Yosys's reading side by side gave the
+first difference in the scatter's merged word: a hit on pixels 1 to 3 of a
+word was lost. The RTL wrote the new pixel with an indexed part-select
+(``new_word[4 * s2_pixel +: 4] = ...``), which Yosys rewrites as a mask and a
+shift with a negative start, and Verilator cuts that start to two bits. The
+merge is now a case over the pixel that builds the word by concatenation,
+with the same logic; the Yosys reading then passes all ten runs in the
+sign-off command's Verilator build, and the simulator's runs pass as before.
+Before that, the drain's two-entry state and count arrays had been made
+plain vectors, because synthesis had reported them as registers without a
+reset; that change alone did not cure the failure.
 
 The proof of the synthesized partition against the RTL also stopped without
 an answer after the window was set to 96. The row table's 7-bit slot index has
