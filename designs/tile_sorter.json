@@ -54,7 +54,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/ers_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/tile_sorter/setup.tcl", "sdc": ["constraints/tile_sorter/func.sdc"]},
   "goal": {"figure": "logic_cells", "claimed": null},
