@@ -80,3 +80,40 @@ The simulator and Verilator agree on every output word and every verdict,
 but differ by one or two cycles in some port timing (latency lines, stall
 counts, words sent before a reset). The cause has not been found. Logs are
 therefore compared only between runs of one simulator.
+
+Own checks
+----------
+
+Three checks of the project's own run in the simulator beside the
+testbench (``make checks``). ``make xcheck`` runs ``ers_top`` in four
+states, as RTL and as the routed netlist of the top with the routed
+partition. Every reset is applied at its minimum length with all inputs at
+known values and nothing offered, and the check fails if any of
+``link<t>_credit``, ``out_valid``, ``out_last``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` or,
+in the RTL, where it is tied low, ``scan_out`` is X or Z in any of the next
+400 core cycles. ``make scan-check`` shifts the routed netlists of both
+levels with ``test_mode`` and ``scan_en`` high, the resets inactive and
+``core_clk`` at 50 ns. A single 1 in a background of 0 measures each chain,
+the chains of each level must hold exactly the scan flops of its netlist,
+and a random pattern 64 bits longer than the longest chain must come out of
+every ``scan_out`` after the measured length. ``make compare-reference``
+runs the ten testbench runs with ``+dump`` on the sky130 reference netlist
+and on the routed IHP netlists, and compares the lines that the testbench
+prints (words, latencies, stream hashes, counters, rates and figures) line
+by line. The sky130 reference is rebuilt from the current RTL first,
+because an older reference netlist failed the ``stream`` run at its 23rd
+word. Each target has a twin ending in ``-bad`` that passes only if the
+check fails: the resets are never asserted, one chain is expected one flop
+longer, and one word of one log is changed.
+
+================== ==================================================================
+Target             Last result
+================== ==================================================================
+xcheck             no unknown value in 3,591 samples (RTL) and 3,191 (netlist); the
+                   bad run shows ``link0_credit`` at X from the first sample
+scan-check         partition chains of 1,242, 1,242, 1,242 and 1,243 flops (4,969);
+                   top chains of 586 flops each (2,344) and the 16 partition chains,
+                   all as in the netlists, with no mismatch in any pattern
+compare-reference  10 runs, 6,895 words and 8 latency lines identical
+================== ==================================================================

@@ -1,0 +1,83 @@
+ifndef checks_settings
+checks_settings := mk/checks.mk
+include mk/sim.mk
+include mk/pnr.mk
+
+CHECKS_DIR = $(BUILD)/checks
+
+# routed netlists, the top's with the partition as a box
+CHECKS_TOP_NETLIST ?= $(PNR_DIR)/ers_top/final.v
+CHECKS_PARTITION_NETLIST ?= $(PNR_DIR)/tile_sorter/final.v
+CHECKS_TOP_LAYOUT ?= $(PNR_DIR)/ers_top/final.odb
+CHECKS_PARTITION_LAYOUT ?= $(PNR_DIR)/tile_sorter/final.odb
+CHECKS_REFERENCE_NETLIST ?= $(SYNTH_DIR)/sky130/ers_top.v
+CHECKS_NETLISTS = $(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)
+
+# memory models of the routed levels
+CHECKS_PARTITION_MEMORIES = $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                            $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                            $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# the reference's kit models
+SKY130_CELL_MODELS = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SKY130_MEMORY_MODELS = $(foreach macro,$(SKY130_MACROS),$(CHECKS_DIR)/sky130_sram/$(macro).v)
+SKY130_DEFINES = FUNCTIONAL UNIT_DELAY=
+
+# four-state check after reset
+XCHECK_BENCH = tb/xcheck_tb.sv
+XCHECK_TOP = xcheck_tb
+XCHECK_CYCLES = 400
+
+# scan shift, with every chain no longer than the flush
+SCAN_BENCH = tb/scan_tb.sv
+SCAN_TOP = scan_tb
+SCAN_MAX_LENGTH = 1500
+SCAN_BAD_OPTIONS = +offset_chain=2 +length_offset=1
+scan_flops = $$(grep -c '\.SCD(' $(1))
+
+# reference comparison, on every testbench run
+COMPARE_TESTS ?= $(SIM_TESTS)
+COMPARE_BAD_TEST = power_up
+COMPARE_SCRIPT = signoff/compare_streams.py
+
+.PHONY: checks xcheck xcheck-bad scan-check scan-check-bad compare-reference compare-reference-bad
+checks: xcheck xcheck-bad scan-check scan-check-bad compare-reference compare-reference-bad
+
+# The memory models print every access and set no time unit. The copies print only their
+# warnings and take their read delay of 3 in ns.
+$(CHECKS_DIR)/sky130_sram/%.v: $(SKY130_REF)/sky130_sram_macros/verilog/%.v
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $<; } > $@
+
+# $(call check_passed,LOG,NAME) passes a run that printed NAME PASS and no error
+define check_passed
+	@grep -q '^$(2) PASS' $(1) && ! grep -q '^$(2) ERROR' $(1) \
+	  || { grep -m 20 'ERROR\|FAIL' $(1); echo "$(1): failed"; exit 1; }
+endef
+
+# $(call check_failed,LOG,NAME) passes a run on a bad input only if the check itself failed
+define check_failed
+	@grep -q '^$(2) FAIL' $(1) || { tail -n 20 $(1); echo "$(1): the check did not fail"; exit 1; }
+	@echo "$(1): failed as it must: $$(grep -m 1 '^$(2) ERROR' $(1))"
+endef
+
+compare-reference: $(CHECKS_DIR)/reference/compare.txt
+
+$(CHECKS_DIR)/reference/compare.txt: $(foreach test,$(COMPARE_TESTS),$(CHECKS_DIR)/reference/sky130/$(test).log \
+                                        $(CHECKS_DIR)/reference/ihp/$(test).log) $(COMPARE_SCRIPT)
+	$(PYTHON) $(COMPARE_SCRIPT) $(CHECKS_DIR)/reference/sky130 $(CHECKS_DIR)/reference/ihp --tests $(COMPARE_TESTS) \
+	  > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	@cat $@
+
+# one word of one run changed
+compare-reference-bad: $(CHECKS_DIR)/reference/sky130/$(COMPARE_BAD_TEST).log $(CHECKS_DIR)/reference/ihp/$(COMPARE_BAD_TEST).log
+	@mkdir -p $(CHECKS_DIR)/reference/bad
+	awk '!done && $$1 == "WORD" { digit = substr($$4, length($$4)); $$4 = substr($$4, 1, length($$4) - 1) (digit == "0" ? "1" : "0"); done = 1 } { print }' \
+	  $(CHECKS_DIR)/reference/ihp/$(COMPARE_BAD_TEST).log > $(CHECKS_DIR)/reference/bad/$(COMPARE_BAD_TEST).log
+	! $(PYTHON) $(COMPARE_SCRIPT) $(CHECKS_DIR)/reference/sky130 $(CHECKS_DIR)/reference/bad --tests $(COMPARE_BAD_TEST) \
+	  > $(CHECKS_DIR)/reference/bad/compare.txt
+	@grep -m 1 '^< \|^> ' $(CHECKS_DIR)/reference/bad/compare.txt || { echo "no difference reported"; exit 1; }
+	@echo "compare-reference-bad: the changed word was found"
+
+endif
