@@ -33,7 +33,8 @@
       "+test=latency",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=power_up"
+      "+test=power_up",
+      "+test=test_clocks +case=power_up"
     ]
   },
   "spec": "doc/plan.rst",

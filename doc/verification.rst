@@ -54,6 +54,9 @@ link_reset     link resets alone in mid-traffic; the reset swept in 24 steps acr
 power_up       all resets together at their minimum lengths, at the start and in
                mid-run; each reset alone at its minimum length with an access in the
                first cycle after it; a tile that sends only markers
+test_clocks    ``test_mode`` high with the link clocks running at their own rate: the
+               16 credits of every link after the resets must change only on
+               ``core_clk``, which shows the link domains on the test clock mux
 ============== ==========================================================================
 
 ``make sim-random`` repeats ``power_up`` in the simulator from random

@@ -65,6 +65,7 @@ module ers_tb;
   logic [TILES-1:0] link_clk = '0;
 
   logic core_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic s_axi_aresetn = 1'b1;
   logic [TILES-1:0] link_rst_n = '1;
 
@@ -141,7 +142,7 @@ module ers_tb;
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(20'b0),
     .scan_out(scan_out)
   );
@@ -1026,6 +1027,10 @@ module ers_tb;
   // no fork here: Verilator loses a fork's join when it splits a long initial block into functions
   initial begin
     repeat (4) @(posedge s_axi_aclk);
+    if (test_name == "test_clocks") begin
+      test_clocks();
+      finish_run();
+    end
     powered = 1'b1;
     -> first_reset_started;
     reset_all();
@@ -1046,6 +1051,42 @@ module ers_tb;
     endcase
     finish_run();
   end
+
+  // test mode: the link domains run on core_clk through their clock muxes and the reset
+  // synchronizers pass their ports, so the 16 credits after the resets must follow core_clk alone
+  // while the link clocks run at their own rate
+  task automatic test_clocks();
+    int credits [TILES];
+    logic [TILES-1:0] early;
+    logic [TILES-1:0] late;
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    link_rst_n = '0;
+    repeat (20) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    link_rst_n = '1;
+    for (int t = 0; t < TILES; t++)
+      credits[t] = 0;
+    repeat (60) begin
+      @(posedge core_clk);
+      #(core_period / 4);
+      early = link_credit;
+      #(core_period / 2);
+      late = link_credit;
+      if ($isunknown(early) || early !== late)
+        fail($sformatf("test mode: link credits %b changed to %b between the edges of core_clk", early, late));
+      for (int t = 0; t < TILES; t++)
+        if (early[t] === 1'b1)
+          credits[t]++;
+    end
+    for (int t = 0; t < TILES; t++)
+      if (credits[t] != 16)
+        fail($sformatf("test mode: link %0d granted %0d credits, not 16", t, credits[t]));
+    $display("TEST_CLOCKS credits %0d %0d %0d %0d", credits[0], credits[1], credits[2], credits[3]);
+  endtask
 
   task automatic test_plain();
     configure();
