@@ -17,6 +17,7 @@ tile_sorter, window 96       placement    +0.808   0      n/a      28 edges   n/
 ers_top, window 96           placement    +0.458   0      n/a      4 edges    n/a   n/a          first_placement
 tile_sorter                  routed, GDS  +1.097   0      +0.053   2 edges    0     498,497      first_route
 ers_top                      routed, GDS  +0.233   0      +0.080   138 edges  0     308,248      first_route
+tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0     500,595      tile_signoff_1
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -28,3 +29,4 @@ Records
    first_placement
    first_route
    bench_under_signoff
+   tile_signoff_1
