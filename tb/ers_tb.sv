@@ -1015,6 +1015,13 @@ module ers_tb;
   // reset sees an edge even where a simulator starts the design's registers at 0.
   event first_reset_started;
   bit   first_read_done;
+  bit   first_reset_done;
+
+  initial begin
+    @(first_reset_started);
+    reset_all();
+    first_reset_done = 1'b1;
+  end
 
   // a read raised during the power-up reset is taken once the register file is out of reset
   initial begin
@@ -1024,7 +1031,8 @@ module ers_tb;
     first_read_done = 1'b1;
   end
 
-  // no fork here: Verilator loses a fork's join when it splits a long initial block into functions
+  // no fork in this block: Verilator loses a fork's join when it splits a long initial block into
+  // functions, so the first reset and the read during it run in blocks of their own
   initial begin
     repeat (4) @(posedge s_axi_aclk);
     if (test_name == "test_clocks") begin
@@ -1033,8 +1041,7 @@ module ers_tb;
     end
     powered = 1'b1;
     -> first_reset_started;
-    reset_all();
-    wait (first_read_done);
+    wait (first_reset_done && first_read_done);
     started = 1'b1;
     case (test_name)
       "workload": test_plain();
