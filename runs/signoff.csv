@@ -1,0 +1,16 @@
+name,figure,value
+tile_sorter,bench_link_records_per_kcycle,1000
+tile_sorter,bench_peak_events_per_cycle,4.05
+tile_sorter,cell_area_um2,500595
+tile_sorter,core_area_um2,1.49156e+06
+tile_sorter,die_area_um2,1.51533e+06
+tile_sorter,excepted_endpoints,228
+tile_sorter,exceptions,13
+tile_sorter,hold_slack_ns,0.076163
+tile_sorter,max_delays_ns,8.7
+tile_sorter,period_ns,8.7
+tile_sorter,power_mw,12.7338
+tile_sorter,setup_slack_ns,1.16664
+tile_sorter,synth_cells,16635
+tile_sorter,timed_endpoints,39975
+tile_sorter,wire_length_um,1.57213e+06
