@@ -18,6 +18,8 @@ ers_top, window 96           placement    +0.458   0      n/a      4 edges    n/
 tile_sorter                  routed, GDS  +1.097   0      +0.053   2 edges    0     498,497      first_route
 ers_top                      routed, GDS  +0.233   0      +0.080   138 edges  0     308,248      first_route
 tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0     500,595      tile_signoff_1
+   tile_signoff_2
+tile_sorter                  signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -30,3 +32,4 @@ Records
    first_route
    bench_under_signoff
    tile_signoff_1
+   tile_signoff_2
