@@ -90,13 +90,18 @@ modes = ["func"]
 reason = "outside pins, asynchronous to every clock; clock_reset takes each into the domains that it resets through reset_sync"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n"]
 modes = ["func"]
-reason = "outside pins, asynchronous to every clock; each goes straight to its tile, which synchronizes it in both of its domains"
+reason = "outside pins, asynchronous to every clock; each goes straight to its tile, which synchronizes it in both of its domains, as the tile's own crossings check shows"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave decodes address bits 11:2 of its 32-bit registers and ignores bits 1:0"
