@@ -13,8 +13,8 @@ ci-early-tile = signoff run signoff/tile_sorter.toml -j $(THREADS) --early $(PNR
   --out $(CI_DIR)/early-tile_sorter
 ci-early-top = signoff run signoff/ers_top.toml -j $(THREADS) --early $(SYNTH_DIR)/ers_top/ers_top.v \
   --out $(CI_DIR)/early-ers_top
-ci-bench-top = signoff run signoff/ers_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench-ers_top
-ci-bench-tile = signoff run signoff/tile_sorter.toml -j $(THREADS) --only lock,design,bench,mutants \
+ci-bench-top = signoff run signoff/ers_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ers_top
+ci-bench-tile = signoff run signoff/tile_sorter.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
   --out $(CI_DIR)/bench-tile_sorter
 
 .PHONY: ci
