@@ -177,9 +177,10 @@ module row_merge (
     wire job1_clk;
     wire job0_load = job_done | ~job0_valid;
 
+    // the bank also opens while empty, so that its enable waits for no report from the tiles
     clock_gate u_job0_gate (
         .clk         (clk),
-        .enable      (issue | push),
+        .enable      (issue | ~job0_valid),
         .test_enable (scan_en),
         .gated_clk   (job0_clk)
     );
