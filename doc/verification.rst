@@ -120,3 +120,95 @@ scan-check         partition chains of 1,242, 1,242, 1,242 and 1,243 flops (4,96
                    all as in the netlists, with no mismatch in any pattern
 compare-reference  10 runs, 6,895 words and 8 latency lines identical
 ================== ==================================================================
+
+Flat checks
+-----------
+
+The sign-off command times the top with the partition as its timing view,
+so paths inside the tiles and across their edges are timed only when both
+levels are linked flat. ``make flat-timing`` reads the routed netlists of
+both levels, links the top with the partition's netlist in ``u_tile0`` to
+``u_tile3``, and reads the extracted parasitics of the sign-off command's
+last runs, the partition's once for each instance. One session is run for
+each mode (func, shift and capture) at the slow and fast corners, with the
+top's constraints of that mode and propagated clocks. The top's functional
+constraints hold none of the ingress FIFO's crossing exceptions, which only
+the tile's own constraints state, so the flat functional run adds them for
+each link clock, as the tile states them. The target fails on negative setup
+or hold slack, on an unconstrained endpoint and on a register clock pin
+without a clock. Inputs that drive nothing (``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]``) are listed apart, as they are no path endpoints.
+
+``make flat-clock`` measures, in the functional session at the slow corner,
+the arrival of ``core_clk`` at the clock pin of every register of both
+levels. Macros are left out. The insertion delay is the latest late
+arrival and must be at most 5.1 ns. The skew is the spread of the arrivals
+taken midway between early and late, so that the on-chip variation derate
+does not count as skew, and must be within 0.7 ns. The registers of
+``axi_clk`` must lie within the same 0.7 ns window as those of ``core_clk``,
+and the difference of the two mean arrivals is reported.
+
+``make em-check`` judges the static currents that the sign-off command's
+power grid analysis writes for each segment of each supply net, at both
+levels, against the DC current density limits of the technology LEF. The
+current file holds the two nodes of each record (layer and position) and
+its current, but no width and no cut count. These are taken from the
+level's DEF: a segment gets the width of the supply wire that covers both
+of its nodes, and a via record gets the cut count of the via array that
+holds its node, with the currents of every record in one array added. A
+record that the DEF does not describe (the cells' own connections to the
+rails, and the pins of the memories and of the partitions) is judged at
+the layer's minimum width or as a single cut, which can only overstate its
+density. The cut layers' limits are taken per cut. Note that the command
+feeds each net over its pins on the level's highest layer, so TopMetal1 in
+the partition and TopMetal2 at the top carry no current in these files and
+are not judged.
+
+Each target has a twin ending in ``-bad`` that passes only if the check
+fails on a planted fault: the input of one leaf clock buffer of the
+partition cut (``clkbuf_leaf_2_core_clk``, every instance), a skew limit of
+0.1 ns, and one Metal1 rail segment of the partition given 10 mA.
+
+Flat timing of the current build, slack in ns, split by where the path
+starts and ends:
+
+============ ======= ====== ========= ======== ======= ======= ====== =============
+Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
+                                                               fails
+============ ======= ====== ========= ======== ======= ======= ====== =============
+func slow    -0.131  -0.170 1.096     0.417    -0.131  0.007   0      0
+func fast    3.228   0      5.556     3.228    3.317   0.023   0      0
+shift slow   35.442  0      42.396    35.856   35.442  0.001   0      0
+shift fast   38.209  0      46.856    38.771   38.209  0.020   0      0
+capture slow 32.091  0      42.396    32.165   32.091  -2.148  132    0
+capture fast 35.789  0      46.856    35.789   38.209  -0.989  132    0
+============ ======= ====== ========= ======== ======= ======= ====== =============
+
+``make flat-timing`` therefore fails on the current build. The setup miss
+runs from ``u_tile3/u_drain.row_tag[4]`` to the enable of the merge's clock
+gate ``u_row_merge.u_job0_gate`` (two endpoints, -0.170 ns in all), a
+path that the top's own timing sees only through the tile's view. The hold
+misses in capture mode are the link inputs of every tile (for example
+``link1_data[15]`` to ``u_tile1/u_fifo.data_q[15]``). In capture mode the
+tile's clock mux puts the link registers on ``core_clk``, while the top's
+constraints give the link inputs a delay from ``link<t>_clk``, which
+then reaches no register and carries no latency. Without the crossing
+exceptions the functional run reads -4.52 ns of setup and -2.04 ns of hold
+on the FIFO's crossings, as expected.
+
+================== =================================================================
+Target             Last result
+================== =================================================================
+flat-timing        fails: setup -0.131 ns (func, slow), hold -2.148 ns (capture, slow)
+flat-timing-bad    the cut buffer leaves 2,480 unconstrained endpoints
+flat-clock         19,794 registers on ``core_clk``: insertion 3.932 ns, skew
+                   0.372 ns (3.338 to 3.710 ns); 98 on ``axi_clk`` at 3.181 to
+                   3.261 ns, mean 0.332 ns before ``core_clk``'s, 0.529 ns over
+                   both trees. Mean arrival 3.432 ns in the top and 3.524, 3.606,
+                   3.558 and 3.595 ns in ``u_tile0`` to ``u_tile3``
+flat-clock-bad     skew of 0.372 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.263 (Metal1 at the top, judged at minimum width);
+                   vias at most 0.056 of their limit, Metal4 0.059, Metal5 0.040,
+                   TopMetal1 0.020
+em-check-bad       22.7 times the limit on the planted segment
+================== =================================================================
