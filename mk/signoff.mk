@@ -1,9 +1,10 @@
-# every level from the RTL to GDS, then the sign-off command on the partition and on the top, and
-# the project's own checks
+# every level from the RTL to GDS, the sign-off command on the partition and on the top, then the
+# project's own checks, of which the flat ones read the parasitics that the sign-off runs extracted
 SIGNOFF_DIR = $(BUILD)/signoff
 
 .PHONY: signoff signoff-tile_sorter signoff-ers_top
-signoff: signoff-tile_sorter signoff-ers_top checks
+signoff: signoff-tile_sorter signoff-ers_top
+	$(MAKE) checks flat-timing flat-clock em-check
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
 	signoff run signoff/tile_sorter.toml -j $(THREADS) --out $(SIGNOFF_DIR)/tile_sorter

@@ -39,13 +39,15 @@ foreach tile {0 1 2 3} {
 # output stream and scan
 set core_clock [at_mean_arrival core_clk]
 set stream_inputs [get_ports {out_ready scan_in[*]}]
-set stream_outputs [get_ports {out_data[*] out_valid out_last scan_out[*]}]
+set stream_outputs [get_ports {out_data[*] out_valid out_last}]
 set_input_delay {*}$core_clock -max 3.5 $stream_inputs
 set_input_delay {*}$core_clock -min 0.0 $stream_inputs
 set_output_delay {*}$core_clock -max 3.5 $stream_outputs
 # the top's registers are clocked about 0.12 ns before the mean arrival over all registers, tiles
 # included, from which the flat timing counts: hold on the stream outputs is kept 0.15 ns wider
 set_output_delay {*}$core_clock -min -0.15 $stream_outputs
+set_output_delay {*}$core_clock -max 3.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
