@@ -498,3 +498,11 @@ Partition ports                             Clock     Input    Output
 
 Every minimum delay is 0.0 ns. ``link_rst_n`` is asynchronous and is bounded
 by a maximum delay of 8.70 ns instead of a budget.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``a61ddbf``, after both levels had been
+through whole sign-off runs and the flat checks across the hierarchy. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+and is recorded in runs/.
