@@ -19,7 +19,12 @@ tile_sorter                  routed, GDS  +1.097   0      +0.053   2 edges    0 
 ers_top                      routed, GDS  +0.233   0      +0.080   138 edges  0     308,248      first_route
 tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0     500,595      tile_signoff_1
    tile_signoff_2
+   top_signoff
+   flat_checks
 tile_sorter                  signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
+ers_top                      signed off   +0.054   0      +0.080   n/a        0     306,900      top_signoff
+   top_signoff
+   flat_checks
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -33,3 +38,5 @@ Records
    bench_under_signoff
    tile_signoff_1
    tile_signoff_2
+   top_signoff
+   flat_checks
