@@ -22,7 +22,7 @@ tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0 
    top_signoff
    flat_checks
 tile_sorter                  signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
-ers_top                      signed off   +0.054   0      +0.080   n/a        0     306,900      top_signoff
+ers_top                      signed off   +0.050   0      +0.097   n/a        0     308,100      top_signoff
    top_signoff
    flat_checks
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================

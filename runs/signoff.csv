@@ -1,19 +1,19 @@
 name,figure,value
 ers_top,bench_link_records_per_kcycle,1000
 ers_top,bench_peak_events_per_cycle,4.05
-ers_top,cell_area_um2,309039
+ers_top,cell_area_um2,308096
 ers_top,core_area_um2,7.41052e+06
 ers_top,die_area_um2,7.45729e+06
 ers_top,excepted_endpoints,28
 ers_top,exceptions,9
-ers_top,hold_slack_ns,0.095528
+ers_top,hold_slack_ns,0.09749
 ers_top,max_delays_ns,8.7
 ers_top,period_ns,8.7
-ers_top,power_mw,66.5147
-ers_top,setup_slack_ns,0.029258
+ers_top,power_mw,66.4908
+ers_top,setup_slack_ns,0.049681
 ers_top,synth_cells,11694
 ers_top,timed_endpoints,20114
-ers_top,wire_length_um,1.40231e+06
+ers_top,wire_length_um,1.40383e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
 tile_sorter,cell_area_um2,500595

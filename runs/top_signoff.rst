@@ -32,5 +32,13 @@ flat_checks). Run 4, after the merge change and the wider output hold,
 passed every check but ``levels``: the partition's passing report covered
 the RTL before the merge change, because the check holds a level to all
 the design's RTL. The partition was signed off again on the current RTL, and
-a whole run of the top on the current commit was started after it; its
-result is not part of this record.
+the top's run 6 on commit ``c3ab29a`` (the frozen RTL and the final
+constraints) then passed::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ers_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup slack +0.050 ns at the slow corner, hold +0.097 ns at the fast corner,
+3.081e+05 um2 of cells and 66.491 mW on the workload.
