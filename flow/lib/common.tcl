@@ -85,6 +85,11 @@ proc read_constraints {sdc {mode ""}} {
     if {[llength $::unmatched_constraints] > 0} {
         error "constraints that match nothing in $sdc: [join $::unmatched_constraints {, }]"
     }
+    # A level may bound every slew tighter for its own repairs than its constraints do; the
+    # sign-off reads the constraints alone.
+    if {[info exists ::repair_max_transition]} {
+        set_max_transition $::repair_max_transition [current_design]
+    }
 }
 
 # The functional mode is timed at both corners. The test modes run a 50 ns clock, so only
@@ -106,8 +111,67 @@ proc read_modes {sdc test_sdcs} {
     set_mode func
 }
 
+# The platform's wire model sets every via to 2 ohm, and the database keeps that, so the
+# router's own extraction read the vias at a tenth of the technology LEF's resistance
+# (20 ohm a Via1 cut) that the sign-off extraction uses. The cuts get the LEF's values back
+# after the model is read, for the estimates and the extraction alike.
 proc read_parasitic_model {} {
     source $::platform_dir/setRC.tcl
+    restore_cut_resistances $::platform_dir/lef/sg13g2_tech.lef
+}
+
+proc restore_cut_resistances {tech_lef} {
+    set layer ""
+    set cut 0
+    set restored {}
+    foreach line [split [read_file $tech_lef] \n] {
+        set line [string trim [lindex [split $line #] 0]]
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp "^END\\s+$layer\$" $line]} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set tech_layer [[ord::get_db_tech] findLayer $layer]
+            if {$tech_layer eq "NULL"} {
+                error "restore_cut_resistances: $layer of $tech_lef is not in the database"
+            }
+            $tech_layer setResistance $ohms
+            lappend restored $layer $ohms
+            set cut 0
+        }
+    }
+    if {[llength $restored] < 2 * 7} {
+        error "restore_cut_resistances: only [expr {[llength $restored] / 2}] cut layers in $tech_lef"
+    }
+    puts "cut resistances from the technology LEF: $restored"
+}
+
+# The repair takes away a port buffer that drives a single register near its port; every
+# data input that is not held constant gets a buffer here again, kept from later repairs, as
+# the port checks ask.
+proc buffer_remaining_inputs {buffer_cell} {
+    set added 0
+    foreach port [all_inputs -no_clocks] {
+        set pin [sta::get_port_pin $port]
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            continue
+        }
+        set net [[block] findNet [get_full_name $port]]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+        if {[llength $loads] == 0 || ([llength $loads] == 1 && [string match "*buf*" [lindex $loads 0]])} {
+            continue
+        }
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name input_buffer]
+        set_dont_touch $buffer
+        incr added
+    }
+    puts "inputs buffered after the port buffering: $added"
 }
 
 proc block {} {

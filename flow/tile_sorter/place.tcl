@@ -21,6 +21,7 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+buffer_remaining_inputs sg13g2_buf_2
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
