@@ -43,9 +43,10 @@ set stream_outputs [get_ports {out_data[*] out_valid out_last}]
 set_input_delay {*}$core_clock -max 3.5 $stream_inputs
 set_input_delay {*}$core_clock -min 0.0 $stream_inputs
 set_output_delay {*}$core_clock -max 3.5 $stream_outputs
-# the top's registers are clocked about 0.12 ns before the mean arrival over all registers, tiles
-# included, from which the flat timing counts: hold on the stream outputs is kept 0.15 ns wider
-set_output_delay {*}$core_clock -min -0.15 $stream_outputs
+# the stream's output registers are clocked up to 0.2 ns before the mean arrival over all
+# registers, tiles included, from which the flat timing counts (0.195 ns at the fast corner):
+# hold on the stream outputs is kept 0.25 ns wider
+set_output_delay {*}$core_clock -min -0.25 $stream_outputs
 set_output_delay {*}$core_clock -max 3.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 

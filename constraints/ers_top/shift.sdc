@@ -40,8 +40,8 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports link*_credit]
 set_input_delay {*}$core_clock -max 3.5 [get_ports out_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports out_ready]
 set_output_delay {*}$core_clock -max 3.5 [get_ports {out_data[*] out_valid out_last}]
-# hold on the stream outputs kept 0.15 ns wider, as in the functional mode
-set_output_delay {*}$core_clock -min -0.15 [get_ports {out_data[*] out_valid out_last}]
+# hold on the stream outputs kept 0.25 ns wider, as in the functional mode
+set_output_delay {*}$core_clock -min -0.25 [get_ports {out_data[*] out_valid out_last}]
 
 # AXI4-Lite, on the test clock
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]

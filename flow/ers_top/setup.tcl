@@ -99,4 +99,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set routed_hold_margin 0.05
 set design_margins {-slew_margin 10 -cap_margin 25 -max_wire_length 250}
-set setup_margin 0.15
+set setup_margin 0.50
+# Flat timing across the boundary found the report paths from the partitions to the merge
+# 0.4 to 0.6 ns slower than this level's timing over the partition's views, most of it in
+# long wires into small gates, whose slow edges the views and the timing here read faster:
+# this level's repairs keep every slew under this bound.
+set repair_max_transition 0.75
