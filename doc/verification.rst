@@ -33,13 +33,15 @@ stream         disorder within the window; late records below the window, beyond
                543; trailing empty pixels; eight ``out_ready`` patterns; last words held
                under back-pressure
 axi            reset values, SLVERR on unlisted and read-only offsets, write strobes,
-               handshake rules, a read and a write of one register in one cycle, the
-               configuration lock, counters in mid-traffic, ``s_axi_aresetn`` alone, tags
-               across the wrap
+               handshake rules, a held read response that keeps its data and code while
+               the next request names a register of the other outcome, a read and a write
+               of one register in one cycle, the configuration lock, counters in
+               mid-traffic, ``s_axi_aresetn`` alone, tags across the wrap
 dense          a row of 1,100 records and two rows of 860 interleaved at full rate, with
                nothing dropped
-pages          583 records in 128 pages with no loss (the reserved page); one overflow for
-               one necessary early close, then two for two
+pages          tiles 0 and 3 each put 583 records in 128 pages with no loss (the reserved
+               page), so that every page of both is linked to a successor; one overflow
+               for one necessary early close, then two for two
 sparse         one record a word: no loss, stall counters non-zero exactly on the tiles
                whose links waited for credits
 latency        port latency per row, sparse and dense, and per fraction, against bounds
@@ -83,6 +85,134 @@ The simulator and Verilator agree on every output word and every verdict,
 but differ by one or two cycles in some port timing (latency lines, stall
 counts, words sent before a reset). The cause has not been found. Logs are
 therefore compared only between runs of one simulator.
+
+Mutants
+-------
+
+The sign-off command draws mutants from the RTL and runs every testbench run on
+each. The partition's mutants are placed in ``u_tile0`` of the whole top
+testbench, so a partition mutant is caught only through the top's ports. A
+mutant that no run catches gets a better test. Where no port can ever show it,
+the reason is recorded here. Each survivor below was first applied by hand to a
+copy of the RTL and seen to pass every run in Verilator.
+
+===== ======= ============================================ ==============================
+Level Number  Mutation                                     Outcome
+===== ======= ============================================ ==============================
+tile  0       ``u_drain.s2_word`` not reset                equivalent
+tile  13      ``u_row0.rd_pending`` stuck at 1             equivalent
+tile  17      ``u_drain.row_data_valid`` stuck at 1        equivalent at the top's ports
+tile  26      ``u_writer.held_slot`` not reset             equivalent
+tile  104     ``~head_valid`` stuck at 0 in                open
+              ``u_fifo.load``
+top   0       ``from_q == p`` inverted for page 122 of     caught by ``pages``
+              ``u_tile3``
+top   95      ``~claimed`` stuck at 1 in                   equivalent
+              ``u_tile0.u_drain.claim``
+top   98      ``u_tile2.u_drain.claimed`` stuck at 0       equivalent
+top   106     ``read_accept`` inverted as the condition    caught by ``axi``
+              that loads ``s_axi_rresp``
+===== ======= ============================================ ==============================
+
+With the runs below, the sign-off command reports top mutants 0 and 106 as
+caught, by ``pages`` and ``axi``. The other seven are still reported as
+survivors.
+
+Top mutant 106 loads ``s_axi_rresp`` in every cycle without a read
+handshake, from the address then on ``s_axi_araddr``. A held read response
+therefore changes its code when the master presents its next address while
+``s_axi_rready`` is low, which the interface manual forbids. The ``axi`` run
+now holds an SLVERR response while the next request reads ID, and an OKAY
+response while the next request reads an unlisted offset. The mutant fails
+the run with ``read of 024 held as 1/00000000/00 while the next request reads
+000``. The unchanged RTL passes.
+
+Top mutant 0 writes the link of page 122 of tile 3 on every link from another
+page, and never on a link from page 122. Free pages are taken lowest first, so
+page 122 is linked only when a tile holds more than 122 pages at once. Only
+tile 0 did so before. The ``pages`` run now gives tile 3 the same rows as tile
+0, and the drain then follows page 122 of row 62 to a page of another row.
+With the mutant
+the run stops at 63.6 us on the watchdog (no record taken and no word sent for
+5000 core cycles). It passes on the unchanged RTL, at 49 us instead of 42 us.
+
+Tile mutant 0 leaves ``s2_word`` of the scatter pipeline at its old value
+through a core reset. The register is written from ``s1_word`` at every clock
+edge outside reset (drain.v line 227), at the same edges as ``s2_valid``
+(line 224), which is reset (line 204). The first edge after a reset therefore
+overwrites it while ``s2_valid`` is still 0, because ``s1_valid`` is reset
+too. Every use of ``s2_word`` is qualified by ``s2_valid``: the row buffer
+write address through the write enables (lines 265 to 267), the occupancy map
+through its set enable (lines 346 to 366), the forwarding compares through
+``w1_valid`` and ``w2_valid`` (lines 244 and 245), which follow ``s2_valid``
+(line 292), and the forwarding registers through their clock gate enabled by
+``s2_valid`` (lines 273 to 307).
+
+Tile mutant 26 leaves ``held_slot`` of the bucket writer at its old value
+through a core reset. It is written at every record taken (bucket_writer.v
+lines 92 to 117), at the same edge that sets ``held_valid``, which is reset
+(line 101). Every use is qualified by ``held_valid``: the row table entry of
+the held record feeds only the decisions made under ``if (held_valid)``
+(lines 175 to 211) and the filing, closing and page allocation that follow
+from them (lines 215 to 237), and the row table's clock gates use it only
+with ``file`` (line 249). A record held when a core reset starts is lost, as
+the specification states, because ``held_valid`` is cleared.
+
+Tile mutant 13 loads the read data register of row buffer 0 at every edge
+instead of the edge after a read. The memory's ``A_DOUT`` changes only at an
+edge where ``A_MEN`` and ``A_REN`` are high, because its write and BIST inputs
+on port A are tied inactive (sram_row.v lines 19 to 34), so at every other
+edge the register reloads the value that it already holds from the last read.
+Before the first read after power-up both the register and ``A_DOUT`` are
+unset, and no output uses them: the scatter takes a stored word only when its
+occupancy bit is set, after a read of that word, and the merge takes
+``row_data`` only at a word response. The argument rests on the memory model
+holding its output between reads. The sign-off command's proof cuts the memory
+out and takes its output as free, so it cannot settle this mutant. An assertion
+that the register equals ``A_DOUT`` in every cycle without a pending read,
+added to a copy of the RTL, held in every run.
+
+Tile mutant 17 raises ``row_data_valid`` of tile 0 in every cycle. This is
+visible at the partition's pins, but not at the top's. The merge uses the
+signal only to enable the clock of the tile's input register (row_merge.v
+lines 284 to 297), and takes that register only when the word lands,
+``issue_valid[4]`` (line 303), five cycles after the credit was issued and
+one cycle after its word response. At that edge the register is loaded in
+both cases, from the same ``row_data_addr`` and ``row_data``. An assertion
+that every landed word had ``row_data_valid`` high in the cycle before,
+added to a copy of the RTL, held in every run. The top testbench can
+therefore never catch it. A testbench on the partition's own ports, given to
+the sign-off command as a second bench of ``tile_sorter``, would catch it in
+its first readout.
+
+Top mutants 95 and 98 change the use of ``claimed`` in the drain. In every
+reachable state ``claimed`` equals ``started``, and while both are set the
+buffer named by ``fill_sel`` is FILLING. A claim needs a queued row or an open
+row with a page (drain.v line 79), so in the cycle of a claim either ``start``
+or ``finish_empty`` fires (lines 81 and 82), and ``claimed`` is set exactly
+when ``start`` sets ``started`` (lines 103 to 113). Both are cleared by the
+last read of the row (lines 103 and 116). The claim sets the buffer to FILLING
+(line 455), and a buffer leaves FILLING only through ``finish_empty``, which
+needs ``started`` clear, or through the last scatter write of its own row,
+which comes after ``started`` is cleared. So ``claim`` is 0 whenever
+``claimed`` is 1, whatever value the mutant gives ``~claimed`` (mutant 95). For
+mutant 98, ``holding`` loses ``claimed`` as well, but it is used only in
+``start`` and ``finish_empty``, which both need ``started`` clear. An
+assertion of the invariant, added to a copy of the RTL, held in every run from
+zero, one and random start states.
+
+Tile mutant 104 stops the FIFO's read side from loading its head register
+while the writer is not ready (``ENABLE`` clear, a record waiting for a page,
+or rows being closed). The credit for such a record then returns once the
+writer is ready instead of when the record arrives, and the first record after
+the wait is taken one core cycle later. With ``ENABLE`` clear and the FIFO
+empty, a sender can place 17 records in the unchanged RTL, 16 FIFO entries and
+the head register, and 16 with the mutant. The rates and latency bounds of the
+specification hold in both (``link_records_per_kcycle`` stays 1000). The
+specification states neither count, so no check can be derived for it yet. A
+statement of how many records a tile accepts while ``ENABLE`` is clear would
+let the ``core_reset`` run, which fills the FIFOs with ``ENABLE`` clear, count
+them.
 
 Own checks
 ----------

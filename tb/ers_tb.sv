@@ -1308,6 +1308,42 @@ module ers_tb;
     axi_read_collect(value, response);
     if (value !== 32'h0BADF00D)
       fail($sformatf("second read returned %h", value));
+
+    // the response code is held too while the next request names a register of the other outcome
+    axi_held_read(12'h024, 32'h0, SLVERR, ADDR_ID, ID_VALUE, OKAY);
+    axi_held_read(ADDR_ID, ID_VALUE, OKAY, 12'h024, 32'h0, SLVERR);
+  endtask
+
+  task automatic axi_held_read(input logic [11:0] first, input logic [31:0] first_value, input logic [1:0] first_response,
+                               input logic [11:0] second, input logic [31:0] second_value,
+                               input logic [1:0] second_response);
+    logic [1:0] response;
+    logic [31:0] value;
+    axi_align();
+    s_axi_araddr = first;
+    s_axi_arvalid = 1'b1;
+    do
+      axi_tick();
+    while (s_axi_arready !== 1'b1);
+    axi_tick();
+    s_axi_araddr = second;
+    repeat (4) begin
+      axi_tick();
+      if (s_axi_rvalid !== 1'b1 || s_axi_rdata !== first_value || s_axi_rresp !== first_response)
+        fail($sformatf("read of %h held as %b/%h/%b while the next request reads %h, expected %h/%b", first,
+                       s_axi_rvalid, s_axi_rdata, s_axi_rresp, second, first_value, first_response));
+    end
+    s_axi_rready = 1'b1;
+    axi_tick();
+    s_axi_rready = 1'b0;
+    while (s_axi_arready !== 1'b1)
+      axi_tick();
+    axi_tick();
+    s_axi_arvalid = 1'b0;
+    axi_read_collect(value, response);
+    if (value !== second_value || response !== second_response)
+      fail($sformatf("read of %h after a held response: %h/%b, expected %h/%b", second, value, response, second_value,
+                     second_response));
   endtask
 
   task automatic axi_same_cycle(input logic [11:0] address, input logic [31:0] value, input logic [31:0] old_value);

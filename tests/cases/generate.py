@@ -373,35 +373,47 @@ def case_dense():
     return case
 
 
-def fill_rows(tag, sizes, rng):
+def fill_rows(tag, sizes, rng, shift=0):
     words = []
     for row, size in sizes:
-        words += [record(tag, row, (row * 37 + index * 13) % 1024, rng.randrange(4)) for index in range(size)]
+        words += [record(tag, row, (row * 37 + index * 13 + shift) % 1024, rng.randrange(4)) for index in range(size)]
     return words
 
 
 def case_pages():
     frame_rows, fraction_frames = 64, 1
     case = Case('pages', frame_rows, fraction_frames,
-                'tile 0 fills 128 pages: the reserved page, one necessary early close, then two')
+                'tiles 0 and 3 fill 128 pages: the reserved page, one necessary early close, then two')
     rng = random.Random(5)
     words = [[] for _ in range(model.TILES)]
+    full = (0, 3)
 
-    # frame 0: 582 records in 127 pages of younger rows, then the oldest row takes the reserved page
-    younger = [(row, 9) for row in range(1, 62)] + [(62, 17), (63, 16)]
-    assert sum(size for _, size in younger) == 582
-    words[0] += fill_rows(0, younger, rng) + [record(0, 0, 512, 1), marker(end_of_frame=True)]
+    # tiles 0 and 3 run the same rows, so that each of their pages is linked to its successor.
+    # The columns move with the tile and the sub-pixel codes are drawn afresh.
+    for tile in full:
+        shift = 97 * tile
 
-    # frame 1: as frame 0, then a younger row needs a page: one early close, and row 0 comes late
-    words[0] += fill_rows(1, younger, rng) + [record(1, 0, 512, 2), record(1, 63, 1000, 3), record(1, 0, 513, 1)]
-    words[0] += [marker(end_of_frame=True)]
+        def rows(tag, sizes):
+            return fill_rows(tag, sizes, rng, shift)
 
-    # frame 2: rows 0 and 1 free no page when closed, so two early closes are needed
-    younger = [(1, 1)] + [(row, 9) for row in range(2, 63)] + [(63, 32)]
-    words[0] += fill_rows(2, younger, rng) + [record(2, 63, 999, 2), record(2, 1, 800, 1)]
-    words[0] += [marker(end_of_frame=True)]
+        def single(tag, row, column, sub):
+            return record(tag, row, (column + shift) % 1024, sub)
 
-    for tile in range(1, model.TILES):
+        # frame 0: 582 records in 127 pages of younger rows, then the oldest row takes the reserved page
+        younger = [(row, 9) for row in range(1, 62)] + [(62, 17), (63, 16)]
+        assert sum(size for _, size in younger) == 582
+        words[tile] += rows(0, younger) + [single(0, 0, 512, 1), marker(end_of_frame=True)]
+
+        # frame 1: as frame 0, then a younger row needs a page: one early close, and row 0 comes late
+        words[tile] += rows(1, younger) + [single(1, 0, 512, 2), single(1, 63, 1000, 3), single(1, 0, 513, 1)]
+        words[tile] += [marker(end_of_frame=True)]
+
+        # frame 2: rows 0 and 1 free no page when closed, so two early closes are needed
+        younger = [(1, 1)] + [(row, 9) for row in range(2, 63)] + [(63, 32)]
+        words[tile] += rows(2, younger) + [single(2, 63, 999, 2), single(2, 1, 800, 1)]
+        words[tile] += [marker(end_of_frame=True)]
+
+    for tile in (1, 2):
         for tag in range(3):
             words[tile] += random_frame(tag, frame_rows, 40, rng) + [marker(end_of_frame=True)]
 
@@ -410,10 +422,10 @@ def case_pages():
         case.drain(tile)
     stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
     check_round_trip(stream, words, frame_rows)
-    assert (writers[0].overflows, writers[0].late) == (3, 2), (writers[0].overflows, writers[0].late)
-
-    checks = model.TileWriter(frame_rows).feed_all(words[0][:583])
-    assert checks.overflows == 0 and checks.late == 0
+    for tile in full:
+        assert (writers[tile].overflows, writers[tile].late) == (3, 2), (tile, writers[tile].overflows, writers[tile].late)
+        checks = model.TileWriter(frame_rows).feed_all(words[tile][:583])
+        assert checks.overflows == 0 and checks.late == 0
     case.final(stream, writers)
     return case
 
