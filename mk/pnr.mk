@@ -34,12 +34,13 @@ PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/s
 PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
 PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 
-.PHONY: floorplan place clock global-route route finish gds views pictures check-floorplan check-floorplan-bad flow-check
+.PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check
 floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)
 clock: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/4_clock.odb)
 global-route: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/5_1_global_route.odb)
 route: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/5_2_route.odb)
+eco: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/5_3_eco.odb)
 finish: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.odb)
 gds: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/final.gds)
 views: $(PARTITION_VIEW_FILES)
@@ -48,12 +49,13 @@ views: $(PARTITION_VIEW_FILES)
 # make starts again from the first stage whose inputs really changed.
 # $(call pnr_level,LEVEL,MORE INPUTS)
 define pnr_level
-.PHONY: floorplan-$(1) place-$(1) clock-$(1) global-route-$(1) route-$(1) finish-$(1) gds-$(1)
+.PHONY: floorplan-$(1) place-$(1) clock-$(1) global-route-$(1) route-$(1) eco-$(1) finish-$(1) gds-$(1)
 floorplan-$(1): $(PNR_DIR)/$(1)/2_floorplan.odb
 place-$(1): $(PNR_DIR)/$(1)/3_place.odb
 clock-$(1): $(PNR_DIR)/$(1)/4_clock.odb
 global-route-$(1): $(PNR_DIR)/$(1)/5_1_global_route.odb
 route-$(1): $(PNR_DIR)/$(1)/5_2_route.odb
+eco-$(1): $(PNR_DIR)/$(1)/5_3_eco.odb
 finish-$(1): $(PNR_DIR)/$(1)/final.odb
 gds-$(1): $(PNR_DIR)/$(1)/final.gds
 
@@ -85,7 +87,7 @@ endef
 # $(call pnr_stages,LEVEL,MORE INPUTS)
 pnr_stages = $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(subst :, ,$(stage)),$(2))))
 PNR_STAGES = 3_place:2_floorplan:place 4_clock:3_place:clock 5_1_global_route:4_clock:global_route \
-             5_2_route:5_1_global_route:route final:5_2_route:finish
+             5_2_route:5_1_global_route:route 5_3_eco:5_2_route:eco final:5_3_eco:finish
 
 $(eval $(call pnr_level,tile_sorter,))
 $(eval $(call pnr_level,ers_top,$(PARTITION_VIEW_FILES)))
@@ -93,16 +95,23 @@ $(call pnr_stages,tile_sorter,)
 $(call pnr_stages,ers_top,$(PARTITION_VIEW_FILES))
 
 
-# the partition's views for the top, from its routed database
-$(PARTITION_VIEWS)/inputs: $(PNR_DIR)/tile_sorter/final.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/tile_sorter/final.odb $(PNR_SDC_tile_sorter) $(PNR_KIT) \
-	  $(PNR_LIBRARY) flow/tile_sorter/setup.tcl flow/tile_sorter/views.tcl,$(PNR_VERSION))
+# abstract and timing views of a level, from its routed database; the partition's serve the
+# top, and both levels' are handed off
+# $(call pnr_views,LEVEL,MORE INPUTS)
+define pnr_views
+$(PNR_DIR)/$(1)/views/inputs: $(PNR_DIR)/$(1)/final.odb $(2) FORCE
+	$$(call content_stamp,$(PNR_DIR)/$(1)/final.odb $(PNR_SDC_$(1)) $(2) $(PNR_KIT) \
+	  $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/$(1)/setup.tcl flow/$(1)/views.tcl,$(PNR_VERSION))
 
-$(PARTITION_VIEWS)/tile_sorter.lef: $(PARTITION_VIEWS)/inputs
-	$(call run_pnr,tile_sorter,views/lef,flow/tile_sorter/views.tcl,VIEW=lef)
+$(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views/inputs
+	$$(call run_pnr,$(1),views/lef,flow/$(1)/views.tcl,VIEW=lef)
 
-$(PARTITION_VIEWS)/tile_sorter_%.lib: $(PARTITION_VIEWS)/inputs
-	$(call run_pnr,tile_sorter,views/$*,flow/tile_sorter/views.tcl,VIEW=$*)
+$(PNR_DIR)/$(1)/views/$(1)_%.lib: $(PNR_DIR)/$(1)/views/inputs
+	$$(call run_pnr,$(1),views/$$*,flow/$(1)/views.tcl,VIEW=$$*)
+endef
+
+$(eval $(call pnr_views,tile_sorter,))
+$(eval $(call pnr_views,ers_top,$(PARTITION_VIEW_FILES)))
 
 # open viewer for pictures and checks of the written DEF
 PNR_VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit

@@ -19,40 +19,7 @@ detailed_placement
 read_modes $sdc_file $test_sdc_files
 
 # antenna diodes at the partitions' edges
-# The router's antenna check and repair see no diffusion behind a partition's outputs, and
-# the deck can pass a long wire into a partition that only a higher metal joins. A diode
-# therefore stands beside each partition input and beside each gate that a partition drives.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-    set inst [odb::dbInst_create [block] $::diode_master "partition_diode_$::diodes"]
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    incr ::diodes
-}
-foreach name [instances_of $partition_master] {
-    set partition [[block] findInst $name]
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET} || [$net isDoNotTouch]} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            add_diode $net [microns $x] [microns $y]
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {[$load isInputSignal] && ![[$inst getMaster] isBlock]} {
-                    set box [$inst getBBox]
-                    add_diode $net [microns [$box xMin]] [microns [$box yMin]]
-                }
-            }
-        }
-    }
-}
-puts "antenna diodes at the partitions: $diodes"
+puts "antenna diodes at the partitions: [add_partition_diodes $partition_master $antenna_cell]"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ set partitions [lmap name [instances_of $partition_master] {[block] findInst $na
 set partition_arrivals [read_file $partition_views/${partition_master}_slow.arrivals]
 regexp -line {^core_clk\s+\d+\s+\S+\s+(\S+)} $partition_arrivals -> partition_mean
 set clock_pads [llength [lsearch -all [lmap inst [[block] getInsts] {$inst getName}] *_clock_pad_*]]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing $extraction_rules
 global_route -start_incremental
 set pads [balance_branches {}]
 detailed_placement
@@ -30,8 +30,7 @@ if {$pads > 0} {
 }
 
 # hold on extracted wires
-repair_routed_timing -setup_margin $setup_margin -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -design_args $design_margins
+repair_on_routes $setup_margin $routed_hold_margin $extraction_rules $design_margins
 
 # fill
 # Plain fill cells only: the kit's decap cells break the Metal1 rule M1.b.
@@ -41,8 +40,8 @@ check_placement -verbose
 
 detailed_route -check_only -output_drc $results_dir/5_2_route.drc.rpt
 set antenna_violations [check_antennas -report_file $results_dir/5_2_antennas.rpt]
-set wiring_faults [check_wiring]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+set wiring_faults [count_wiring_faults]
+extract_for_timing $extraction_rules
 report_scenes $results_dir/5_2_route.rpt
 report_design_area
 puts "route: $antenna_violations antenna violations, $wiring_faults wiring faults"

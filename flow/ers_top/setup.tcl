@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
+source [file join [file dirname [info script]] .. lib diodes.tcl]
 
 set design ers_top
 set results_dir $::env(PNR_RESULTS)
@@ -105,3 +106,12 @@ set setup_margin 0.50
 # long wires into small gates, whose slow edges the views and the timing here read faster:
 # this level's repairs keep every slew under this bound.
 set repair_max_transition 0.75
+
+# extraction
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# eco
+# The stream and link ports' own paths cannot gain at this level, so the routed design is
+# repaired only where setup fails at the sign-off corner.
+set eco_hold_margin 0.08
+set eco_setup_margin 0.0

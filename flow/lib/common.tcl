@@ -174,6 +174,40 @@ proc buffer_remaining_inputs {buffer_cell} {
     puts "inputs buffered after the port buffering: $added"
 }
 
+# parasitics at the sign-off corners
+# The kit's extraction rules are nominal only, and the sign-off reads the slow corner with
+# 1.12 times their capacitance and the fast one with 0.88 times. The extraction is written
+# once and read back for each corner with its capacitance unit scaled.
+proc read_corner_parasitics {rules file scales} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $file
+    set text [read_file $file]
+    set start [string first "*C_UNIT " $text]
+    set end [string first "\n" $text $start]
+    if {$start < 0 || $end < 0} {
+        error "read_corner_parasitics: no capacitance unit in $file"
+    }
+    lassign [string range $text $start [expr {$end - 1}]] keyword value unit
+    foreach {corner scale} $scales {
+        set scaled [file rootname $file]_$corner.spef
+        set channel [open $scaled w]
+        puts -nonewline $channel [string replace $text $start [expr {$end - 1}] "*C_UNIT [expr {$value * $scale}] $unit"]
+        close $channel
+    }
+
+    # a test mode's scene is named after its corner, as shift_fast; a session of one corner
+    # has one scene
+    foreach scene [sta::scenes] {
+        set corner [lindex [split [$scene name] _] end]
+        if {[dict size $scales] == 1} {
+            set corner [lindex [dict keys $scales] 0]
+        } elseif {![dict exists $scales $corner]} {
+            error "read_corner_parasitics: no capacitance scale for scene [$scene name]"
+        }
+        read_spef -corner [$scene name] [file rootname $file]_$corner.spef
+    }
+}
+
 proc block {} {
     return [ord::get_db_block]
 }

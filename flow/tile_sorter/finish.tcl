@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_views {slow fast} $macros
-read_db $results_dir/5_2_route.odb
+read_db $results_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_modes $sdc_file $test_sdc_files
 read_parasitic_model
@@ -11,8 +11,8 @@ write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v
 
-# timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# timing on extracted wires, at the sign-off corners
+read_corner_parasitics $platform_dir/rcx_patterns.rules $results_dir/final.spef $corner_capacitance
 report_scenes $results_dir/final.rpt
 report_worst_paths $results_dir/final.paths.rpt $worst_path_count
 report_register_arrivals $results_dir/final.arrivals.rpt

@@ -19,7 +19,7 @@ check_placement -verbose
 detailed_route -output_drc $results_dir/5_2_route.drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set antenna_violations [check_antennas -report_file $results_dir/5_2_antennas.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 estimate_parasitics -global_routing
 report_scenes $results_dir/5_2_route.rpt

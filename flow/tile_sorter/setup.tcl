@@ -84,3 +84,10 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set design_margins {-slew_margin 10 -cap_margin 25}
 set setup_margin 0.15
+
+# extraction
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+# eco
+set eco_hold_margin 0.08
+set eco_setup_margin 0.15

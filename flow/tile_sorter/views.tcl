@@ -6,7 +6,8 @@ file mkdir $views_dir
 
 # Each corner has a session of its own, because with several corners loaded the model of
 # one corner takes its clock-to-output times from another.
-read_views [expr {$view eq "lef" ? "slow" : $view}] $macros
+set corner [expr {$view eq "lef" ? "slow" : $view}]
+read_views $corner $macros
 read_db $results_dir/final.odb
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
@@ -29,6 +30,6 @@ set ::clock_tree_built 1
 read_constraints $views_dir/$view.sdc
 set_propagated_clock [all_clocks]
 read_parasitic_model
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_corner_parasitics $platform_dir/rcx_patterns.rules $views_dir/$view.spef [list $corner [dict get $corner_capacitance $corner]]
 report_register_arrivals $views_dir/${design}_$view.arrivals
 write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib eco.tcl]
+
+read_views {slow fast} $macros
+read_db $results_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_modes $sdc_file $test_sdc_files
+read_parasitic_model
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# timing at the sign-off corners
+read_corner_parasitics $platform_dir/rcx_patterns.rules $results_dir/5_3_eco.spef $corner_capacitance
+report_scenes $results_dir/5_3_eco.before.rpt
+
+# repair
+# The routed design is timed on extracted wires, and hold is padded to a margin at the fast
+# corner in every mode. New and moved cells lose their nets' wires, which are routed again.
+set before [layout_snapshot]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+detailed_placement
+global_route -end_incremental
+set touched [touched_nets $before]
+puts "eco: [remove_wires $touched] of [llength $touched] touched nets to route again"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $results_dir/5_3_eco.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+set antenna_violations [check_antennas -report_file $results_dir/5_3_antennas.rpt]
+set wiring_faults [count_wiring_faults]
+
+# timing after the edits
+read_corner_parasitics $platform_dir/rcx_patterns.rules $results_dir/5_3_eco.spef $corner_capacitance
+report_scenes $results_dir/5_3_eco.rpt
+report_design_area
+puts "eco: $antenna_violations antenna violations, $wiring_faults wiring faults"
+save_stage 5_3_eco
