@@ -71,6 +71,13 @@ record that the core side has taken from the FIFO. The sender may raise
 without a credit is undefined. A core reset alone leaves the credits that the
 sender holds valid, and the records in the FIFO are kept.
 
+The core side takes the oldest record from the FIFO into an output register
+whether or not the writer takes records. While ``ENABLE`` is clear or the
+writer waits with a held record, a tile therefore accepts at most 17 records
+that the writer has not taken. A sender that holds 16 credits with the FIFO
+empty receives exactly one more, after its first record, and can place 17
+records in all.
+
 Credits stop within 3 link cycles after ``link<t>_rst_n`` is asserted, and
 the sender must drop the credits it holds at a link reset. While
 ``core_rst_n`` is asserted no record is taken from the FIFO, so no credit is

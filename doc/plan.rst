@@ -65,6 +65,16 @@ cycle, and then one pulse for every entry that the read side frees. The
 sender may send one record per credit that it holds, at most one per link
 cycle. No credit is granted while either side of the FIFO is in reset.
 
+The read side holds the oldest record in an output register, from which the
+writer takes it. Outside the core reset the register takes the next entry of
+the FIFO, if there is one, in every cycle in which it is empty or the writer
+takes its record, so it fills whatever the writer's state. Each load frees an
+entry and returns its credit. While ``CONTROL.ENABLE`` is clear or the writer
+waits with a held record, a tile therefore holds at most 17 records that the
+writer has not taken, 16 in the FIFO and one in the output register. From an
+empty FIFO the sender can then place exactly 17 records, because the first of
+them returns one credit beyond the 16.
+
 The FIFO is reset by the link reset alone. The core reset leaves it, its
 contents and the credit count intact, and no entry is popped while the core
 reset lasts. A link reset clears both pointers by a handshake, so that the
@@ -91,8 +101,8 @@ was set to 96 at the first synthesis, the value within the accepted 32 to 96
 that comes nearest the estimate of 17,000 cells for the partition
 (12,959 cells at 32, 14,647 at 64 and 16,572 at 96).
 
-Records are taken from the FIFO only while ``CONTROL.ENABLE`` is set. Each
-record and marker is handled in order, as follows.
+The writer takes records from the FIFO only while ``CONTROL.ENABLE`` is set.
+Each record and marker is handled in order, as follows.
 
 ============================================ ====================================================
 Input, in state OPEN                         Action

@@ -8,7 +8,8 @@ it runs unchanged in the simulator (``make sim``), in Verilator
 stimulus and the expected output stream from tests/cases, which the
 reference model (model/ers_model.py) generates through
 tests/cases/generate.py. ``make model-check`` regenerates them and fails if
-any file differs.
+any file differs. A second, shorter testbench (tb/tile_tb.sv) drives the
+partition ``tile_sorter`` at its own pins.
 
 All four links run their own clocks (10.02 ns for tiles 0 and 1, 9.98 ns for
 tiles 2 and 3, each pair in antiphase), ``core_clk`` at 8.70 ns and
@@ -47,8 +48,9 @@ sparse         one record a word: no loss, stall counters non-zero exactly on th
 latency        port latency per row, sparse and dense, and per fraction, against bounds
                built from the stage table of the specification
 core_reset     core reset with the tiles in frames 3 and 4 while a read response is held;
-               a write raised during the reset; full FIFOs with ``ENABLE`` clear; a tile
-               that sends only markers after the reset
+               a write raised during the reset; full FIFOs with ``ENABLE`` clear, into
+               which every link must place exactly 17 records; a tile that sends only
+               markers after the reset
 link_reset     link resets alone in mid-traffic; the reset swept in 24 steps across one
                record's crossing; both pointers at 9 with the FIFO empty; a sender that
                resumes three frames later; 16 credits after each reset; AXI accesses
@@ -59,10 +61,28 @@ power_up       all resets together at their minimum lengths, at the start and in
 test_clocks    ``test_mode`` high with the link clocks running at their own rate: the
                16 credits of every link after the resets must change only on
                ``core_clk``, which shows the link domains on the test clock mux
+tile_tb,       the partition alone: exactly 17 records taken with ``ENABLE`` clear after
+seeds 1 and 2  the resets; the row bus checked in every cycle, with ``row_data_valid``
+               high exactly 3 cycles after each credit and never otherwise; every word
+               and address against the records sent; report order, fields and
+               stability; one skipped report; one late record; 16 credits at the end
 ============== ==========================================================================
 
 ``make sim-random`` repeats ``power_up`` in the simulator from random
 two-state start states (seeds 1 to 3).
+
+The partition testbench drives one link by the credit protocol and plays the
+merge's side of the row bus. It sends three frames of 4 rows (162 records):
+every row of frame 0 in random order, with both end words of a row and one
+pixel hit four times; in frame 1 a dense row and an empty row closed by a
+watermark, a late record after it, and two rows closed by the first record of
+frame 2; two empty rows in frame 2. It takes each report after 0 to 5 cycles
+and gives a row's credits back to back, in every other cycle or at random, so
+that a report is often taken while credits of the row before are still due.
+The seed sets the columns, the link gaps and this timing. A run ends at about
+5.7 us. ``make sim-tile`` and ``make sim-tile-verilator`` run it, ``make sim``
+and ``make sim-verilator`` include it, and the sign-off command runs it as a
+second bench of ``tile_sorter``, so CI's bench step runs it too.
 
 Figures
 -------
@@ -90,8 +110,9 @@ Mutants
 -------
 
 The sign-off command draws mutants from the RTL and runs every testbench run on
-each. The partition's mutants are placed in ``u_tile0`` of the whole top
-testbench, so a partition mutant is caught only through the top's ports. A
+each. A partition mutant replaces the partition in all four tiles of the whole
+top testbench, where it is seen only through the top's ports, and is run in the
+partition testbench, which sees the partition's own pins. A
 mutant that no run catches gets a better test. Where no port can ever show it,
 the reason is recorded here. Each survivor below was first applied by hand to a
 copy of the RTL and seen to pass every run in Verilator.
@@ -101,10 +122,10 @@ Level Number  Mutation                                     Outcome
 ===== ======= ============================================ ==============================
 tile  0       ``u_drain.s2_word`` not reset                equivalent
 tile  13      ``u_row0.rd_pending`` stuck at 1             equivalent
-tile  17      ``u_drain.row_data_valid`` stuck at 1        equivalent at the top's ports
+tile  17      ``u_drain.row_data_valid`` stuck at 1        caught by ``tile_tb``
 tile  26      ``u_writer.held_slot`` not reset             equivalent
-tile  104     ``~head_valid`` stuck at 0 in                open
-              ``u_fifo.load``
+tile  104     ``~head_valid`` stuck at 0 in                caught by ``core_reset`` and
+              ``u_fifo.load``                              ``tile_tb``
 top   0       ``from_q == p`` inverted for page 122 of     caught by ``pages``
               ``u_tile3``
 top   95      ``~claimed`` stuck at 1 in                   equivalent
@@ -114,9 +135,10 @@ top   106     ``read_accept`` inverted as the condition    caught by ``axi``
               that loads ``s_axi_rresp``
 ===== ======= ============================================ ==============================
 
-With the runs below, the sign-off command reports top mutants 0 and 106 as
-caught, by ``pages`` and ``axi``. The other seven are still reported as
-survivors.
+With the runs above, the partition's sign-off run reports tile mutants 17 and
+104 as caught, by ``tile_tb`` and ``core_reset``, and tile mutants 0, 13 and
+26 as survivors (47 of 50 caught). The top's run reports top mutants 0 and
+106 as caught, by ``pages`` and ``axi``, and 95 and 98 as survivors.
 
 Top mutant 106 loads ``s_axi_rresp`` in every cycle without a read
 handshake, from the address then on ``s_axi_araddr``. A held read response
@@ -172,18 +194,19 @@ out and takes its output as free, so it cannot settle this mutant. An assertion
 that the register equals ``A_DOUT`` in every cycle without a pending read,
 added to a copy of the RTL, held in every run.
 
-Tile mutant 17 raises ``row_data_valid`` of tile 0 in every cycle. This is
-visible at the partition's pins, but not at the top's. The merge uses the
-signal only to enable the clock of the tile's input register (row_merge.v
-lines 284 to 297), and takes that register only when the word lands,
-``issue_valid[4]`` (line 303), five cycles after the credit was issued and
-one cycle after its word response. At that edge the register is loaded in
-both cases, from the same ``row_data_addr`` and ``row_data``. An assertion
-that every landed word had ``row_data_valid`` high in the cycle before,
-added to a copy of the RTL, held in every run. The top testbench can
-therefore never catch it. A testbench on the partition's own ports, given to
-the sign-off command as a second bench of ``tile_sorter``, would catch it in
-its first readout.
+Tile mutant 17 raises ``row_data_valid`` in every cycle. This is visible at
+the partition's pins, but not at the top's. The merge uses the signal only to
+enable the clock of the tile's input register (row_merge.v lines 284 to 297),
+and takes that register only when the word lands, ``issue_valid[4]`` (line
+303), five cycles after the credit was issued and one cycle after its word
+response. At that edge the register is loaded in both cases, from the same
+``row_data_addr`` and ``row_data``. An assertion that every landed word had
+``row_data_valid`` high in the cycle before, added to a copy of the RTL, held
+in every run. The top testbench can therefore never catch it. The partition
+testbench checks ``row_data_valid`` against the credits in every cycle, and the
+mutant fails it in the first cycle after the resets with ``row_data_valid high
+in cycle 1 without a credit 3 cycles before``, in the simulator and in
+Verilator. The unchanged RTL passes.
 
 Top mutants 95 and 98 change the use of ``claimed`` in the drain. In every
 reachable state ``claimed`` equals ``started``, and while both are set the
@@ -201,18 +224,21 @@ mutant 98, ``holding`` loses ``claimed`` as well, but it is used only in
 assertion of the invariant, added to a copy of the RTL, held in every run from
 zero, one and random start states.
 
-Tile mutant 104 stops the FIFO's read side from loading its head register
+Tile mutant 104 stops the FIFO's read side from loading its output register
 while the writer is not ready (``ENABLE`` clear, a record waiting for a page,
 or rows being closed). The credit for such a record then returns once the
 writer is ready instead of when the record arrives, and the first record after
-the wait is taken one core cycle later. With ``ENABLE`` clear and the FIFO
-empty, a sender can place 17 records in the unchanged RTL, 16 FIFO entries and
-the head register, and 16 with the mutant. The rates and latency bounds of the
-specification hold in both (``link_records_per_kcycle`` stays 1000). The
-specification states neither count, so no check can be derived for it yet. A
-statement of how many records a tile accepts while ``ENABLE`` is clear would
-let the ``core_reset`` run, which fills the FIFOs with ``ENABLE`` clear, count
-them.
+the wait is taken one core cycle later. The rates and latency bounds of the
+specification hold with it (``link_records_per_kcycle`` stays 1000). The
+specification states that the output register fills whatever the writer's
+state, so that a sender can place exactly 17 records from an empty FIFO while
+``ENABLE`` is clear, and the mutant takes 16. The ``core_reset`` run counts
+the records that each link places between clearing ``ENABLE`` and the core
+reset, and the partition testbench counts those placed after the resets
+before ``ENABLE`` is set. The mutant fails ``core_reset`` with ``link 0: 16
+records taken with ENABLE clear, expected 17`` and the partition testbench
+with ``16 records taken with ENABLE clear, expected 17``, in the simulator and
+in Verilator. The unchanged RTL passes both.
 
 Own checks
 ----------

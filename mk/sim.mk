@@ -24,6 +24,16 @@ SIM_SEED ?= 1
 SIM_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('test=')[1].split()[0] for a in json.load(open('designs/ers_top.json'))['bench']['plusargs']))")
 SIM_CASES = $(foreach test,$(SIM_TESTS),tests/cases/$(test).stim tests/cases/$(test).exp tests/cases/$(test).meta)
 
+# the partition's own testbench, on the partition's design files and memories, one run per seed
+# of its sign-off entry
+TILE_BENCH = tb/tile_tb.sv
+TILE_TOP = tile_tb
+TILE_RTL := $(foreach pattern,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/tile_sorter.json'))['files']))"),$(sort $(wildcard $(pattern))))
+TILE_MEMORIES = $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+TILE_SEEDS := $(shell $(PYTHON) -c "import tomllib; bench = [entry for entry in tomllib.load(open('signoff/tile_sorter.toml', 'rb'))['extra_bench'] if entry['top'] == '$(TILE_TOP)'][0]; print(' '.join(run.split('seed=')[1] for run in bench['plusargs']))")
+
 # the cases are regenerated from the reference model and must match the committed files
 .PHONY: model-check cases
 model-check:

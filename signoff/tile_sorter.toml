@@ -133,3 +133,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement; the RTL declares the ports and ties scan_out low"
+
+# the partition's own bench: one link and the row bus as the merge drives it, checked at the partition's pins
+[[extra_bench]]
+top = "tile_tb"
+files = ["tb/tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

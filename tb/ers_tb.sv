@@ -6,6 +6,8 @@ module ers_tb;
   localparam int STIM_SIZE = 40000;
   localparam int EXPECTED_SIZE = 8192;
   localparam int META_SIZE = 256;
+  // records that a tile takes with ENABLE clear from an empty FIFO: 16 entries and the output register
+  localparam int ENABLE_CLEAR_RECORDS = 17;
 
   localparam logic [3:0] OP_END = 0;
   localparam logic [3:0] OP_SEND = 1;
@@ -318,6 +320,7 @@ module ers_tb;
   realtime mark_time [256][TILES];
   int held [TILES];
   int link_pc [TILES];
+  int records_sent [TILES];
   int longest_wait [TILES];
   bit link_done [TILES];
   longint send_cycles [TILES][$];
@@ -327,7 +330,6 @@ module ers_tb;
     logic valid = 1'b0;
     logic [31:0] data = '0;
     int pc;
-    int sent = 0;
     int gap = -1;
     int idle = -1;
     int drain_wait = 0;
@@ -341,6 +343,7 @@ module ers_tb;
     initial begin
       pc = 0;
       held[t] = 0;
+      records_sent[t] = 0;
       longest_wait[t] = 0;
       link_done[t] = 1'b0;
     end
@@ -421,7 +424,7 @@ module ers_tb;
               records_taken_total++;
               last_activity = core_cycle;
               held[t]--;
-              sent++;
+              records_sent[t]++;
               if (enabled)
                 send_cycles[t].push_back(cycle);
               credit_wait = 0;
@@ -1399,6 +1402,7 @@ module ers_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     logic [1:0] response;
+    int sent_before [TILES];
     configure();
     axi_write(ADDR_SCRATCH, 32'hC0DEC0DE, 4'hF, OKAY);
     ready_mode = 4;
@@ -1439,6 +1443,8 @@ module ers_tb;
     wait_segment();
     axi_write(ADDR_CONTROL, 32'h0, 4'hF, OKAY);
     enabled = 1'b0;
+    for (int t = 0; t < TILES; t++)
+      sent_before[t] = records_sent[t];
     flag[20] = 1'b1;
     for (int t = 0; t < TILES; t++) begin
       int cycles = 0;
@@ -1451,6 +1457,12 @@ module ers_tb;
     for (int t = 0; t < TILES; t++)
       if (held[t] != 0)
         fail($sformatf("link %0d: FIFO not full with ENABLE clear (%0d credits held)", t, held[t]));
+    for (int t = 0; t < TILES; t++) begin
+      int taken = records_sent[t] - sent_before[t];
+      $display("COUNTER tile %0d enable_clear_records %0d", t, taken);
+      if (taken != ENABLE_CLEAR_RECORDS)
+        fail($sformatf("link %0d: %0d records taken with ENABLE clear, expected %0d", t, taken, ENABLE_CLEAR_RECORDS));
+    end
     fork
       pulse_core_reset();
       begin
