@@ -27,7 +27,7 @@ puts "eco: [remove_partition_diodes $edge_nets] antenna diodes removed, [add_par
 detailed_placement
 global_route -end_incremental
 set touched [touched_nets $before]
-puts "eco: [remove_wires $touched] of [llength $touched] touched nets to route again"
+puts "eco: [llength $touched] touched nets to route again, [remove_wires $touched] of them with wires to remove"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 set touched [touched_nets $before]
-puts "eco: [remove_wires $touched] of [llength $touched] touched nets to route again"
+puts "eco: [llength $touched] touched nets to route again, [remove_wires $touched] of them with wires to remove"
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
