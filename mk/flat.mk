@@ -83,7 +83,8 @@ flat-timing-bad: $(FLAT_DIR)/bad/func_slow.tsv $(FLAT_REPORT)
 
 $(FLAT_DIR)/bad/$(FLAT_PARTITION).v: $(FLAT_PARTITION_NETLIST)
 	@mkdir -p $(@D)
-	awk '/ $(FLAT_BAD_BUFFER) \(/ { sub(/\.A\([^)]*\)/, ".A()"); cut = 1 } { print } END { exit !cut }' $< > $@.new
+	awk '/ $(FLAT_BAD_BUFFER) \(/ { inside = 1 } inside && !cut && sub(/\.A\([^)]*\)/, ".A()") { cut = 1 } \
+	  inside && /;/ { inside = 0 } { print } END { exit !cut }' $< > $@.new
 	mv $@.new $@
 
 em-check-bad: $(FLAT_DIR)/bad/em.txt
