@@ -509,6 +509,30 @@ Partition ports                             Clock     Input    Output
 Every minimum delay is 0.0 ns. ``link_rst_n`` is asynchronous and is bounded
 by a maximum delay of 8.70 ns instead of a budget.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+The top is timed over the partition's views, so a path that crosses the
+boundary is seen whole only by flat timing over both levels. The flow
+therefore times as the sign-off command does and keeps margins where the two
+views of a path differ.
+
+* Extraction uses the kit's rules with the technology LEF's cut resistances
+  (20 ohm a Via1 cut), and reads the slow corner with 1.12 times the rules'
+  capacitance and the fast corner with 0.88 times. The partition's timing
+  views are written from the same parasitics, one session a corner.
+* The top's repairs aim at 0.5 ns of setup slack and keep every slew under
+  0.75 ns. Flat timing had read the report paths from the tiles to the merge
+  0.4 to 0.6 ns slower than the top's own timing, most of it in slow edges on
+  the long wires of the strip.
+* The stream output registers are clocked up to 0.2 ns before the mean
+  arrival over all registers, from which flat timing counts, so their output
+  hold budget is 0.25 ns.
+* An ECO stage follows routing at each level. It pads hold to 0.08 ns in
+  every mode at the sign-off corners, repairs setup (to 0.15 ns in the
+  partition, and only where it fails at the top), and routes the touched nets
+  again.
+
 RTL freeze
 ----------
 

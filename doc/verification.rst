@@ -257,7 +257,7 @@ levels with ``test_mode`` and ``scan_en`` high, the resets inactive and
 the chains of each level must hold exactly the scan flops of its netlist,
 and a random pattern 64 bits longer than the longest chain must come out of
 every ``scan_out`` after the measured length. ``make compare-reference``
-runs the ten testbench runs with ``+dump`` on the sky130 reference netlist
+runs all eleven testbench runs with ``+dump`` on the sky130 reference netlist
 and on the routed IHP netlists, and compares the lines that the testbench
 prints (words, latencies, stream hashes, counters, rates and figures) line
 by line. The sky130 reference is rebuilt from the current RTL first,
@@ -274,7 +274,7 @@ xcheck             no unknown value in 3,591 samples (RTL) and 3,191 (netlist); 
 scan-check         partition chains of 1,242, 1,242, 1,242 and 1,243 flops (4,969);
                    top chains of 586 flops each (2,344) and the 16 partition chains,
                    all as in the netlists, with no mismatch in any pattern
-compare-reference  10 runs, 6,895 words and 8 latency lines identical
+compare-reference  11 runs, 7,211 words and 8 latency lines identical
 ================== ==================================================================
 
 Flat checks
@@ -332,39 +332,36 @@ starts and ends:
 Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
                                                                fails
 ============ ======= ====== ========= ======== ======= ======= ====== =============
-func slow    -0.131  -0.170 1.096     0.417    -0.131  0.007   0      0
-func fast    3.228   0      5.556     3.228    3.317   0.023   0      0
-shift slow   35.442  0      42.396    35.856   35.442  0.001   0      0
-shift fast   38.209  0      46.856    38.771   38.209  0.020   0      0
-capture slow 32.091  0      42.396    32.165   32.091  -2.148  132    0
-capture fast 35.789  0      46.856    35.789   38.209  -0.989  132    0
+func slow    0.505   0      1.119     0.871    0.505   0.277   0      0
+func fast    3.346   0      5.535     3.346    3.410   0.069   0      0
+shift slow   35.760  0      42.419    35.999   35.760  0.069   0      0
+shift fast   38.303  0      46.835    38.506   38.303  0.028   0      0
+capture slow 32.675  0      42.419    33.197   32.675  0.069   0      0
+capture fast 36.237  0      46.835    36.237   38.303  0.028   0      0
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 
-``make flat-timing`` therefore fails on the current build. The setup miss
-runs from ``u_tile3/u_drain.row_tag[4]`` to the enable of the merge's clock
-gate ``u_row_merge.u_job0_gate`` (two endpoints, -0.170 ns in all), a
-path that the top's own timing sees only through the tile's view. The hold
-misses in capture mode are the link inputs of every tile (for example
-``link1_data[15]`` to ``u_tile1/u_fifo.data_q[15]``). In capture mode the
-tile's clock mux puts the link registers on ``core_clk``, while the top's
-constraints give the link inputs a delay from ``link<t>_clk``, which
-then reaches no register and carries no latency. Without the crossing
-exceptions the functional run reads -4.52 ns of setup and -2.04 ns of hold
-on the FIFO's crossings, as expected.
+The worst setup path runs from ``u_tile2/u_drain.row_tag[3]`` to the merge's
+``job1_valid``, and the worst hold path from ``u_axil_regs.s_axi_rresp[0]``
+to its port in the test modes. The closure of the earlier misses is recorded
+in runs/flat_closure.rst. Note that flat timing reads the kit's own Liberty
+files (revision 0.1.4), while the flow and the sign-off command read the
+platform's copies (revision 0.1.3), with which the same layouts show 0.1 to
+0.18 ns more setup slack.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        fails: setup -0.131 ns (func, slow), hold -2.148 ns (capture, slow)
-flat-timing-bad    the cut buffer leaves 2,480 unconstrained endpoints
-flat-clock         19,794 registers on ``core_clk``: insertion 3.932 ns, skew
-                   0.372 ns (3.338 to 3.710 ns); 98 on ``axi_clk`` at 3.181 to
-                   3.261 ns, mean 0.332 ns before ``core_clk``'s, 0.529 ns over
-                   both trees. Mean arrival 3.432 ns in the top and 3.524, 3.606,
-                   3.558 and 3.595 ns in ``u_tile0`` to ``u_tile3``
-flat-clock-bad     skew of 0.372 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.263 (Metal1 at the top, judged at minimum width);
-                   vias at most 0.056 of their limit, Metal4 0.059, Metal5 0.040,
+flat-timing        passes: setup +0.505 ns (func, slow), hold +0.028 ns (shift and
+                   capture, fast)
+flat-timing-bad    the cut buffer leaves 2,764 unconstrained endpoints
+flat-clock         19,794 registers on ``core_clk``: insertion 3.710 ns, skew
+                   0.338 ns (3.159 to 3.497 ns); 98 on ``axi_clk`` at 3.153 to
+                   3.213 ns, mean 0.206 ns before ``core_clk``'s, 0.344 ns over
+                   both trees. Mean arrival 3.259 ns in the top and 3.352, 3.430,
+                   3.395 and 3.433 ns in ``u_tile0`` to ``u_tile3``
+flat-clock-bad     skew of 0.338 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.300 (VSS Metal1 at the top, judged at minimum
+                   width); vias at most 0.053 of their limit, Metal4 0.059,
                    TopMetal1 0.020
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================

@@ -34,7 +34,8 @@ Round 4 is open. Its path is the same report decision as in round 1, now
 ending at a register of the merge, and it moved with each rerouting of the
 top by about 0.1 ns. Registering the four tiles' reports at the top, or a
 scripted ECO on the routed top that upsizes that path, are the next steps;
-neither was run.
+neither was run. The miss was later closed in the flow, without an RTL change
+(record flat_closure).
 
 ``make flat-clock`` gave, in round 2, an insertion delay of 3.93 ns and a
 skew of 0.37 ns over 19,794 ``core_clk`` registers, and the AXI tree's mean

@@ -18,13 +18,12 @@ ers_top, window 96           placement    +0.458   0      n/a      4 edges    n/
 tile_sorter                  routed, GDS  +1.097   0      +0.053   2 edges    0     498,497      first_route
 ers_top                      routed, GDS  +0.233   0      +0.080   138 edges  0     308,248      first_route
 tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0     500,595      tile_signoff_1
-   tile_signoff_2
-   top_signoff
-   flat_checks
-tile_sorter                  signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
-ers_top                      signed off   +0.050   0      +0.097   n/a        0     308,100      top_signoff
-   top_signoff
-   flat_checks
+tile_sorter, frozen RTL      signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
+ers_top, run 6               signed off   +0.050   0      +0.097   n/a        0     308,100      top_signoff
+tile_sorter, trial e5        signed off   +1.131   0      +0.037   n/a        0     500,791      flat_closure
+ers_top, trial e5            signed off   +0.247   0      +0.091   n/a        0     309,034      flat_closure
+tile_sorter, ECO             signed off   +1.131   0      +0.123   n/a        0     502,848      flat_closure
+ers_top, ECO                 signed off   +0.027   0      +0.103   n/a        0     310,576      flat_closure
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -40,3 +39,4 @@ Records
    tile_signoff_2
    top_signoff
    flat_checks
+   flat_closure
