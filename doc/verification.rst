@@ -365,3 +365,25 @@ em-check           worst ratio 0.300 (VSS Metal1 at the top, judged at minimum
                    TopMetal1 0.020
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================
+
+Antenna check at the partitions' edges
+--------------------------------------
+
+The router's antenna check sees no diffusion behind a partition's pins, and
+the kit's antenna deck counts a protection diode on any net that a higher
+metal joins to it. A long top wire that enters a partition could therefore
+pass both while its gate inside the partition is exposed. The top places an
+antenna diode beside every partition input and beside every gate that a
+partition drives. ``make antenna-strict`` runs a copy of the kit's deck,
+written at run time, in which no diode counts in the ratio rules, on the
+top's merged GDS, partitions included, and fails on any violation. Its twin
+``make antenna-strict-bad`` removes the 533 partition-edge diodes from the
+top's DEF, writes that GDS and must fail.
+
+================== =================================================================
+Target             Last result
+================== =================================================================
+antenna-strict     no violation in 31 rules
+antenna-strict-bad 8 violations, of rules Ant.b on Metal4, Metal5, TopMetal1 and
+                   TopMetal2
+================== =================================================================

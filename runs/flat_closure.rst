@@ -107,3 +107,8 @@ failed as it must. The flat timing twin had stopped cutting its clock buffer
 once the routed netlist wrote the buffer's input on a line of its own, and
 ``make flat-timing-bad`` then stopped because the check passed. The cut now
 follows the instance to its end.
+
+The stricter antenna deck (``make antenna-strict``) was added after these
+runs and run on the same GDS. It found no violation, and with the 533
+antenna diodes at the partitions' edges removed it found 8, at two gates
+(rules Ant.b on Metal4 to TopMetal2).
