@@ -112,3 +112,9 @@ The stricter antenna deck (``make antenna-strict``) was added after these
 runs and run on the same GDS. It found no violation, and with the 533
 antenna diodes at the partitions' edges removed it found 8, at two gates
 (rules Ant.b on Metal4 to TopMetal2).
+
+A clean clone of commit ``169ca6b`` then ran ``make signoff`` with 8 threads
+from an empty build folder in 40 minutes. It rebuilt both levels to the same
+DEF files, passed both sign-off runs (the top's ``record`` check included,
+within 2% of the recorded figures), and gave the same results in every own
+check and its twin.
