@@ -101,10 +101,21 @@ coded.
 Known differences
 -----------------
 
-The simulator and Verilator agree on every output word and every verdict,
-but differ by one or two cycles in some port timing (latency lines, stall
-counts, words sent before a reset). The cause has not been found. Logs are
-therefore compared only between runs of one simulator.
+Verilator compiles the kit's sequential primitive behind ``sg13g2_dfrbpq_1``,
+the flop of the ``sync_2ff`` and ``reset_sync`` wrappers, into logic that
+follows its data input for as long as the clock is high, where the primitive
+samples it at the rising edge. An input that changes while the clock is high
+then passes through both flops of a synchronizer early. In the ``latency``
+run the synchronized core reset fell and rose one core cycle earlier than in
+the simulator, and latencies, stall counts and credit waits that include a
+crossing came out one or two cycles apart. The simulator samples at the
+edge, as the silicon does, so the difference lies in the simulation model
+alone. The Verilator build of ``make sim-verilator`` therefore replaces that
+one cell in its copy of the cell models with an edge-triggered flop with an
+asynchronous clear. With it, the simulator and Verilator print identical
+lines in every run of both testbenches, and every run passes in both. The
+sign-off command builds the testbench in Verilator with models of its own,
+which were not examined for this fault.
 
 Mutants
 -------
