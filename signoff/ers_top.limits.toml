@@ -77,3 +77,8 @@ min = 1000
 [[goal]]
 figure = "bench_peak_events_per_cycle"
 min = 4
+
+# outline at RTL freeze: four partitions at 52% utilization, 30 um channels, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 7495000
