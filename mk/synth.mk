@@ -3,14 +3,20 @@ synth_settings := mk/synth.mk
 
 SYNTH_DIR = $(BUILD)/synth
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 
-# kit views at the slow corner
+# views at the slow corner, of the revision that the flow and the sign-off read: the platform's
+# cells and technology, the kit's memories
+# The platform's copy of a memory's Liberty has the same tables as the kit's, but gives the output
+# pins' capacitance limit in the wrong unit, so the memories' Liberty comes from the kit.
 IHP_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 IHP_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-IHP_LIBERTY = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+ihp_macro_lef = $(firstword $(wildcard $(IHP_PLATFORM)/lef/$(1).lef) $(IHP_REF)/sg13g2_sram/lef/$(1).lef)
+IHP_LIBERTY = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-IHP_LEF = $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-          $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef)
+IHP_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+          $(foreach macro,$(IHP_MACROS),$(call ihp_macro_lef,$(macro)))
 
 # the reference's memories have a typical view only
 SKY130_REF = $(PDK_ROOT)/sky130A/libs.ref
