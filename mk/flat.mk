@@ -25,10 +25,10 @@ FLAT_CORNER_fast = fast_1p32V_m40C
 FLAT_MACRO_CORNER_slow = slow_1p08V_125C
 FLAT_MACRO_CORNER_fast = fast_1p32V_m55C
 FLAT_SDC_func = constraints/$(FLAT_TOP)/func.sdc signoff/flat_func.sdc
-FLAT_SDC_shift = constraints/$(FLAT_TOP)/shift.sdc
+FLAT_SDC_shift = constraints/$(FLAT_TOP)/shift.sdc signoff/flat_shift.sdc
 FLAT_SDC_capture = constraints/$(FLAT_TOP)/capture.sdc signoff/flat_capture.sdc
 FLAT_LEF = $(IHP_LEF)
-flat_liberty = $(IHP_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(FLAT_CORNER_$(1)).lib \
+flat_liberty = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(FLAT_CORNER_$(1)).lib \
                $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lib/$(macro)_$(FLAT_MACRO_CORNER_$(1)).lib)
 
 # clock targets, measured in the functional mode at the slow corner
@@ -42,7 +42,7 @@ FLAT_BAD_MAX_SKEW_NS = 0.1
 FLAT_BAD_BUFFER = clkbuf_leaf_2_core_clk
 
 # supply grids of each level
-EM_LEF = $(IHP_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 EM_NETS = VDD VSS
 EM_LEVELS = $(FLAT_PARTITION) $(FLAT_TOP)
 em_checks = $(foreach level,$(EM_LEVELS),$(foreach net,$(EM_NETS),\

@@ -29,12 +29,18 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 
-# tile links, on the test clock
-set link_inputs [get_ports {link*_valid link*_data[*]}]
-set_input_delay {*}$core_clock -max 5.0 $link_inputs
-set_input_delay {*}$core_clock -min 0.0 $link_inputs
-set_output_delay {*}$core_clock -max 5.0 [get_ports link*_credit]
-set_output_delay {*}$core_clock -min 0.0 [get_ports link*_credit]
+# tile links, on each tile's link clock port, which the tile's view times its link pins against
+# Against core_clk, the view's link_clk arcs would start at the ideal port while the budget counts
+# from the core tree's mean arrival, and hold repair would pad the credit outputs for a path that
+# the tiles do not have in this mode. The flat timing checks these ports against core_clk.
+foreach tile {0 1 2 3} {
+    set link_clock [at_mean_arrival link${tile}_clk]
+    set link_inputs [get_ports "link${tile}_valid link${tile}_data[*]"]
+    set_input_delay {*}$link_clock -max 5.0 $link_inputs
+    set_input_delay {*}$link_clock -min 0.0 $link_inputs
+    set_output_delay {*}$link_clock -max 5.0 [get_ports link${tile}_credit]
+    set_output_delay {*}$link_clock -min 0.0 [get_ports link${tile}_credit]
+}
 
 # output stream
 set_input_delay {*}$core_clock -max 3.5 [get_ports out_ready]
