@@ -12,6 +12,7 @@ global_placement -density $place_density
 set last [expr {$own_scan_chains - 1}]
 set lengths [stitch_scan_chains [lrange [expand_ports scan_in] 0 $last] [lrange [expand_ports scan_out] 0 $last] $scan_clock $scan_band]
 puts "scan: chains of [join $lengths {, }] flops"
+share_tie_cells $tie_cells $tie_fanout $tie_span
 
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone,
 # so the case is lifted until the enable has its buffer tree.

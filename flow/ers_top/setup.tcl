@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib diodes.tcl]
+source [file join [file dirname [info script]] .. lib ties.tcl]
 
 set design ers_top
 set results_dir $::env(PNR_RESULTS)
@@ -71,6 +72,9 @@ set macro_strap {-width 2.0 -spacing 2.0 -pitch 20.0 -offset 5.0}
 # placement
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+set tie_span 40.0
 set place_density 0.60
 set worst_path_count 20
 # The long wires between the partitions and the strip are buffered with sg13g2_buf_2 at
@@ -99,7 +103,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set routed_hold_margin 0.05
-set design_margins {-slew_margin 10 -cap_margin 25 -max_wire_length 250}
+set design_margins {-slew_margin 10 -cap_margin 25 -max_wire_length 500}
 set setup_margin 0.50
 # Flat timing across the boundary found the report paths from the partitions to the merge
 # 0.4 to 0.6 ns slower than this level's timing over the partition's views, most of it in

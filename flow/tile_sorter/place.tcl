@@ -11,6 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density
 set lengths [stitch_scan_chains [expand_ports scan_in] [expand_ports scan_out] $scan_clock $scan_band]
 puts "scan: chains of [join $lengths {, }] flops"
+share_tie_cells $tie_cells $tie_fanout $tie_span
 
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone,
 # so the case is lifted until the enable has its buffer tree.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib ties.tcl]
 
 set design tile_sorter
 set results_dir $::env(PNR_RESULTS)
@@ -65,6 +66,9 @@ set topmetal1_strap {-width 3.2 -spacing 3.2 -pitch 80.0 -offset 20.0}
 # placement
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+set tie_span 40.0
 set place_density 0.60
 set worst_path_count 20
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
@@ -74,7 +78,7 @@ set clock_layers Metal3-Metal5
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 250
 set hold_margin 0.10
 
 # routing
@@ -89,5 +93,5 @@ set setup_margin 0.15
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 # eco
-set eco_hold_margin 0.08
+set eco_hold_margin 0.05
 set eco_setup_margin 0.15
