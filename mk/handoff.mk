@@ -1,5 +1,6 @@
 # hand-off views of both levels for chip integration: GDS, abstract, timing views, netlist,
-# extracted parasitics at the three corners and the constraints of every mode
+# extracted parasitics at the three corners and the constraints of every mode, with the
+# memory and clock-cell map beside them
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 
@@ -9,11 +10,58 @@ handoff_files = $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
 .PHONY: handoff
-handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)))
+handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level))) cell-map
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
 	  cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_DIR)/$(level)/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
 	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
 	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v &&) true
-	ls -l $(HANDOFF_DIR)/*
+	cp $(CELL_MAP) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/*/
+
+# memory and clock-cell map of both kits, generated from the wrappers; the committed copy
+# must equal a fresh one
+CELL_MAP = doc/cell_map.rst
+CELL_MAP_SCRIPT = doc/cell_map.py
+CELL_MAP_DIR = $(BUILD)/cell_map
+CELL_MAP_INPUTS = $(wildcard rtl/*.v rtl/ihp/*.v rtl/sky130/*.v) doc/plan.rst $(CELL_MAP_SCRIPT)
+# $(call cell_map,WRAPPER FOLDER,OUTPUT)
+cell_map = $(PYTHON) $(CELL_MAP_SCRIPT) --ihp $(1)/ihp --sky130 $(1)/sky130 --rtl rtl --plan doc/plan.rst --out $(2)
+
+.PHONY: cell-map cell-map-bad
+cell-map: $(CELL_MAP_DIR)/cell_map.rst
+	@diff -u $(CELL_MAP) $< || { echo "cell-map: $(CELL_MAP) differs from the wrappers; copy $< over it"; exit 1; }
+	@echo "cell-map: $(CELL_MAP) matches the wrappers"
+
+$(CELL_MAP_DIR)/cell_map.rst: $(CELL_MAP_INPUTS)
+	@mkdir -p $(@D)
+	$(call cell_map,rtl,$@.new) > $(@D)/cell_map.log || { cat $(@D)/cell_map.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# the wrappers with the sky130 clock mux taken away
+cell-map-bad: $(CELL_MAP_INPUTS)
+	rm -rf $(CELL_MAP_DIR)/bad
+	mkdir -p $(CELL_MAP_DIR)/bad
+	cp -r rtl/ihp rtl/sky130 $(CELL_MAP_DIR)/bad/
+	rm $(CELL_MAP_DIR)/bad/sky130/clock_mux.v
+	! $(call cell_map,$(CELL_MAP_DIR)/bad,$(CELL_MAP_DIR)/bad/cell_map.rst) > $(CELL_MAP_DIR)/bad/cell_map.log
+	@grep -m 1 '^CELL MAP ERROR clock_mux: .* missing from' $(CELL_MAP_DIR)/bad/cell_map.log \
+	  || { cat $(CELL_MAP_DIR)/bad/cell_map.log; echo "cell-map-bad: the missing wrapper was not found"; exit 1; }
+
+# Flat arrivals of the core and AXI clocks at the fast corner, which the chip balances its own
+# tree against together with the slow corner's of flat-clock. The limits are the slow corner's.
+HANDOFF_CLOCK_SESSION = $(FLAT_DIR)/timing/func_fast_clock
+
+.PHONY: handoff-clock
+handoff-clock: $(FLAT_DIR)/clock_fast.txt
+
+$(HANDOFF_CLOCK_SESSION).tsv: $(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST) $(FLAT_SDC_func) $(FLAT_SCRIPT) \
+    $(FLAT_TOP_SPEF_DIR)/$(FLAT_CORNER_fast).spef $(FLAT_PARTITION_SPEF_DIR)/$(FLAT_CORNER_fast).spef
+	$(call flat_session,$(HANDOFF_CLOCK_SESSION),func,fast,$(FLAT_PARTITION_NETLIST),FLAT_CLOCKS="$(FLAT_CLOCK) $(FLAT_RELATED_CLOCKS)")
+
+$(FLAT_DIR)/clock_fast.txt: $(HANDOFF_CLOCK_SESSION).tsv $(FLAT_REPORT)
+	$(PYTHON) $(FLAT_REPORT) clock $< --clock $(FLAT_CLOCK) --related $(FLAT_RELATED_CLOCKS) \
+	  --max-insertion $(FLAT_MAX_INSERTION_NS) --max-skew $(FLAT_MAX_SKEW_NS) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	@cat $@
