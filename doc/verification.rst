@@ -148,7 +148,9 @@ top   106     ``read_accept`` inverted as the condition    caught by ``axi``
 
 With the runs above, the partition's sign-off run reports tile mutants 17 and
 104 as caught, by ``tile_tb`` and ``core_reset``, and tile mutants 0, 13 and
-26 as survivors (47 of 50 caught). The top's run reports top mutants 0 and
+26 as survivors (47 of 50 caught). A release run counts only the design's
+own testbench, so tile mutant 17 survives there too (46 of 50, above the
+85% bar). The top's run reports top mutants 0 and
 106 as caught, by ``pages`` and ``axi``, and 95 and 98 as survivors.
 
 Top mutant 106 loads ``s_axi_rresp`` in every cycle without a read
@@ -329,52 +331,158 @@ the layer's minimum width or as a single cut, which can only overstate its
 density. The cut layers' limits are taken per cut. Note that the command
 feeds each net over its pins on the level's highest layer, so TopMetal1 in
 the partition and TopMetal2 at the top carry no current in these files and
-are not judged.
+are not judged here. The supply pin straps check below judges them.
 
 Each target has a twin ending in ``-bad`` that passes only if the check
 fails on a planted fault: the input of one leaf clock buffer of the
 partition cut (``clkbuf_leaf_2_core_clk``, every instance), a skew limit of
 0.1 ns, and one Metal1 rail segment of the partition given 10 mA.
 
-Flat timing of the current build, slack in ns, split by where the path
+Flat timing of the build of record outline_closure, slack in ns, split by where the path
 starts and ends:
 
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
                                                                fails
 ============ ======= ====== ========= ======== ======= ======= ====== =============
-func slow    0.505   0      1.119     0.871    0.505   0.277   0      0
-func fast    3.346   0      5.535     3.346    3.410   0.069   0      0
-shift slow   35.760  0      42.419    35.999   35.760  0.069   0      0
-shift fast   38.303  0      46.835    38.506   38.303  0.028   0      0
-capture slow 32.675  0      42.419    33.197   32.675  0.069   0      0
-capture fast 36.237  0      46.835    36.237   38.303  0.028   0      0
+func slow    0.651   0      0.894     0.651    1.402   0.259   0      0
+func fast    3.075   0      5.672     3.075    3.801   0.101   0      0
+shift slow   35.639  0      42.194    35.639   36.539  0.199   0      0
+shift fast   37.892  0      46.972    37.892   38.619  0.101   0      0
+capture slow 29.228  0      42.194    29.228   29.859  0.199   0      0
+capture fast 34.561  0      46.972    34.561   38.619  0.087   0      0
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 
-The worst setup path runs from ``u_tile2/u_drain.row_tag[3]`` to the merge's
-``job1_valid``, and the worst hold path from ``u_axil_regs.s_axi_rresp[0]``
-to its port in the test modes. The closure of the earlier misses is recorded
-in runs/flat_closure.rst. Note that flat timing reads the kit's own Liberty
-files (revision 0.1.4), while the flow and the sign-off command read the
-platform's copies (revision 0.1.3), with which the same layouts show 0.1 to
-0.18 ns more setup slack.
+The worst setup path runs from the read data of an output buffer's memory
+(``u_out_buffer.g_bank[0]``) to its read register, and the worst hold path
+from ``link3_rst_n`` to the first flop of tile 3's link reset synchronizer
+in the capture mode, where the reset ports act directly. Flat timing reads the platform's
+standard-cell Liberty (revision 0.1.3), as the flow and the sign-off command
+do. The functional run adds the FIFO's crossing exceptions (signoff/flat_func.sdc),
+and the shift and capture runs time the link ports against ``core_clk``, on
+which the tiles' test clock muxes put the link registers
+(signoff/flat_shift.sdc, signoff/flat_capture.sdc). The closure of earlier
+misses is recorded in runs/flat_closure.rst and runs/outline_closure.rst.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        passes: setup +0.505 ns (func, slow), hold +0.028 ns (shift and
-                   capture, fast)
-flat-timing-bad    the cut buffer leaves 2,764 unconstrained endpoints
-flat-clock         19,794 registers on ``core_clk``: insertion 3.710 ns, skew
-                   0.338 ns (3.159 to 3.497 ns); 98 on ``axi_clk`` at 3.153 to
-                   3.213 ns, mean 0.206 ns before ``core_clk``'s, 0.344 ns over
-                   both trees. Mean arrival 3.259 ns in the top and 3.352, 3.430,
-                   3.395 and 3.433 ns in ``u_tile0`` to ``u_tile3``
-flat-clock-bad     skew of 0.338 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.300 (VSS Metal1 at the top, judged at minimum
-                   width); vias at most 0.053 of their limit, Metal4 0.059,
-                   TopMetal1 0.020
+flat-timing        passes: setup +0.651 ns (func, slow), hold +0.087 ns (capture,
+                   fast)
+flat-timing-bad    the cut buffer leaves 1,064 unconstrained endpoints and 504
+                   register clock pins without a clock
+flat-clock         19,794 registers on ``core_clk``: insertion 3.782 ns, skew
+                   0.254 ns (3.348 to 3.602 ns); 98 on ``axi_clk`` at 3.234 to
+                   3.299 ns, mean 0.196 ns before ``core_clk``'s, 0.368 ns over
+                   both trees. Mean arrival 3.392 ns in the top and 3.514, 3.492,
+                   3.448 and 3.486 ns in ``u_tile0`` to ``u_tile3``
+handoff-clock      the same measure at the fast corner: insertion 1.633 ns, skew
+                   0.142 ns, ``axi_clk`` mean 0.102 ns before ``core_clk``'s
+flat-clock-bad     skew of 0.254 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.339 (VSS Metal1 at the top, judged at minimum
+                   width); vias at most 0.055 of their limit, Metal4 0.059,
+                   TopMetal1 0.019
 em-check-bad       22.7 times the limit on the planted segment
+================== =================================================================
+
+Supply pin straps
+-----------------
+
+The supply pins of each level are the straps on the top layer of its grid.
+The partition's are TopMetal1 straps, 3.2 um wide on an 80 um pitch, over
+its full height. The top's are TopMetal2 straps, 4 um wide on an 80 um
+pitch, across the die, and they join the partitions' TopMetal1 pins through
+TopVia2 at every crossing. The sign-off command feeds each net as ideal over
+the pins of the level that it checks, and at the top a partition is an
+abstract, so the drop along these straps and their current density are in
+neither analysis. ``make supply-pins`` bounds both from the layouts.
+
+Each pin strap is taken alone as a chain of resistors along its centre line,
+with the sheet resistance of its layer from the platform's technology LEF
+(RESISTANCE RPERSQ) and its width from the level's DEF. A partition strap is
+fed at every TopVia2 that the top's DEF places on it, and its load is the
+current that the partition's own analysis draws through each TopVia1 below
+it. The chain gives the drop along the strap and the current of each feed,
+and the drop across the feeding via (the cut layer's RESISTANCE over its
+cut count) is added to the worst point of the strap. These feed currents,
+for each of the four instances, load the top's TopMetal2 straps at the
+vias' positions, together with the top's own TopVia2 currents from the
+top's map. The partitions' share of the top's map is left out and must
+match four times the partition's own current within 10%, or the two
+analyses are taken to be of different layouts and the check fails. The chip
+may join a TopMetal2 pin strap at one end only, so each strap is solved fed
+from its west end alone and from its east end alone, and the worse is kept.
+
+The bound of each rail is the sum of four drops, which must stay within 3%
+of 1.2 V (36 mV):
+
+- the worst drop of the top's own analysis,
+- the worst drop along the top's TopMetal2 pin straps,
+- the worst drop along the partition's TopMetal1 pin straps, with the
+  feeding via,
+- the worst drop of the partition's own analysis.
+
+The simplifications are the following. A strap is solved without the paths
+through the straps and the grid that cross it. Every feed of a partition
+strap is taken at one potential, and the top's worst drop is added as if
+every feed stood at the worst point of the top. The currents are those of
+the two analyses with ideal pins and are held fixed, so they do not move
+toward the less loaded straps. The four drops are added although their
+worst points lie apart.
+
+Every segment of every pin strap is judged against the DCCURRENTDENSITY
+AVERAGE of its layer, in mA per um of width, and every via onto a pin strap
+(TopVia2 at the top, from the partitions' feeds and from the top's own grid,
+and TopVia1 under the partition's straps) in mA per cut. A via of a current
+map that matches no via of the DEF is judged as a single cut.
+
+The check fails when either sum exceeds 36 mV or a density exceeds its
+limit. It also fails when it cannot run: an input is missing, a line of a
+DEF or of a map cannot be read, a layer has no resistance or no limit, a
+partition strap has no feed from the top, a map shows current along its own
+pin layer (so its pins were not fed as ideal), or the partitions' currents
+of the two maps differ. Its twin ``make supply-pins-bad`` cuts the
+northernmost VDD strap of the top, which feeds the top's logic strip, to a
+tenth of its width (0.4 um) in a copy of the top's DEF, and passes only if
+the check then fails on the VDD drop.
+
+Drops on the build of record outline_closure, in mV:
+
+==== ===== ============== ============== ========= ===============
+Rail Top   TopMetal2 pins TopMetal1 pins Partition Sum
+==== ===== ============== ============== ========= ===============
+VDD  0.720 21.760         0.164          0.424     23.068 (1.92%)
+VSS  4.223 21.949         0.162          0.332     26.666 (2.22%)
+==== ===== ============== ============== ========= ===============
+
+The TopMetal2 term is largest on the straps over the top's logic strip at
+the north edge (y = 1951.78 um for VDD and 2023.78 um for VSS), which carry
+the top's own current, while the partitions' current spreads over all the
+straps that cross them. With both ends of every strap fed
+(``--top-feed both-ends``), the term is 7.535 mV on VDD and 7.589 mV on VSS.
+Most of the TopMetal1 term is the drop across the busiest feeding TopVia2,
+because the feeds along a partition strap are 80 um apart.
+
+Worst current densities on the same build, with items counted over both
+rails:
+
+========= ===== ======== ======= ============== ====== =============================
+Layer     Items Current  Size    Limit          Ratio  Place (um)
+========= ===== ======== ======= ============== ====== =============================
+TopVia1   4,018 0.036 mA 3 cuts  1.4 mA per cut 0.009  partition (111.20, 771.12)
+TopMetal1 96    0.092 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
+TopVia2   2,476 0.215 mA 2 cuts  10 mA per cut  0.011  top (2024.80, 2103.78)
+TopMetal2 55    3.329 mA 4 um    16 mA per um   0.052  top (3417.52, 2023.78), east
+                                                       end of a north strap
+========= ===== ======== ======= ============== ====== =============================
+
+================== =================================================================
+Target             Last result
+================== =================================================================
+supply-pins        passes: VDD 23.07 mV (1.92%), VSS 26.67 mV (2.22%) against
+                   36 mV; worst density 0.052 of the limit (TopMetal2)
+supply-pins-bad    the narrowed strap (y = 2111.78 um) gives a TopMetal2 term of
+                   202.5 mV and a VDD sum of 203.8 mV (17.0%)
 ================== =================================================================
 
 Antenna check at the partitions' edges
@@ -388,13 +496,13 @@ antenna diode beside every partition input and beside every gate that a
 partition drives. ``make antenna-strict`` runs a copy of the kit's deck,
 written at run time, in which no diode counts in the ratio rules, on the
 top's merged GDS, partitions included, and fails on any violation. Its twin
-``make antenna-strict-bad`` removes the 533 partition-edge diodes from the
+``make antenna-strict-bad`` removes the 518 partition-edge diodes from the
 top's DEF, writes that GDS and must fail.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
 antenna-strict     no violation in 31 rules
-antenna-strict-bad 8 violations, of rules Ant.b on Metal4, Metal5, TopMetal1 and
-                   TopMetal2
+antenna-strict-bad 38 violations, of rules Ant.b on Metal3 (6), Metal4, Metal5,
+                   TopMetal1 and TopMetal2 (8 each)
 ================== =================================================================

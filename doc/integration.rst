@@ -1,0 +1,476 @@
+Neches-ERS integration notes
+============================
+
+The chip places ``ers_top`` as one hard block. It holds the four partitions
+``u_tile0`` to ``u_tile3`` (``tile_sorter``, hardened once), the merge, the
+encoder, the two output buffers and the AXI4-Lite registers, so the chip sees
+only the top's pins and supply straps. The function at the ports is in the
+interface manual, and the clocking and floorplan behind them in the
+specification.
+
+Measured figures stand in tables, each with the run that it comes from, and
+change with every rebuild of the layout. The rules and budgets do not.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into ``build/handoff``, one
+folder per level, with the memory and clock-cell map beside them. It first
+checks that the committed map matches the wrappers (``make cell-map``).
+
+===================================== =================================================
+File                                  Content
+===================================== =================================================
+``<level>.gds``                       layout, with the kit's cell and memory layouts
+                                      merged in. The top's holds the four partitions.
+``<level>.lef``                       abstract with the outline, the signal and supply
+                                      pins and the obstructions
+``<level>_slow.lib``, ``_typ``,       timing model at each corner, written from the
+``_fast``                             routed level with its extracted wires
+``<level>.v``                         routed netlist, without fill cells. The top's
+                                      instantiates ``tile_sorter``, whose netlist is in
+                                      the partition's folder.
+``<level>_slow.spef``, ``_typ``,      parasitics of the routed level at each corner
+``_fast``
+``func.sdc``, ``shift.sdc``,          constraints of the three modes
+``capture.sdc``
+``cell_map.rst``                      memory and clock-cell map of both kits
+===================================== =================================================
+
+For timing across the boundary, the top's netlist is read with the
+partition's netlist, and the partition's parasitics are read once for each
+instance (``read_spef -path u_tile<t>``). The top's timing model already
+contains the partitions through their own models.
+
+Every view was written from the platform's copies of the kit's views in
+``$FLOW_HOME/platforms/ihp-sg13g2`` and the kit's memories in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``.
+
+================================= ========================================================
+Kit view                          Source and revision
+================================= ========================================================
+standard-cell Liberty             platform's ``sg13g2_stdcell_<corner>.lib``, revision 0.1.3
+technology and cell LEF           platform's ``sg13g2_tech.lef`` and ``sg13g2_stdcell.lef``
+memory Liberty                    kit's ``RM_IHPSG13_*_<corner>.lib``, revision 1.0.0 for the
+                                  two-port macros and 1.0.4 for the single-port one
+memory LEF                        platform's copy where it has one, else the kit's
+cell and memory GDS               kit's ``sg13g2_stdcell.gds`` and ``RM_IHPSG13_*.gds``
+extraction rules                  platform's ``rcx_patterns.rules``, with the cut
+                                  resistances of the technology LEF
+================================= ========================================================
+
+The platform's copy of a memory's Liberty gives the output pins' capacitance
+limit in the wrong unit, which is why the memories' Liberty comes from the
+kit.
+
+========= ======================= =========================== ====================
+Corner    Cells                   Memories                    Wire capacitance
+========= ======================= =========================== ====================
+slow      1.08 V, 125 C           1.08 V, 125 C               1.12 of the rules
+typ       1.20 V, 25 C            1.20 V, 25 C                1.00
+fast      1.32 V, -40 C           1.32 V, -55 C               0.88
+========= ======================= =========================== ====================
+
+The constraints source the helper file of the sign-off command for
+``at_mean_arrival``, which sets each port budget against the mean arrival of
+its clock at the registers. A chip flow without that file must give the
+same reference, for example with ``-clock`` and the clock's measured mean
+arrival as a latency.
+
+Outline and pins
+----------------
+
+Both levels are rectangles with the origin at the southwest corner. The
+partitions stand in a row along the south edge in tile order, each in
+orientation R0, at x = 29.76 + 856.32 ``t`` um and y = 26.46 um. The output
+buffers and the top's logic fill a strip along the north edge.
+
+======================= ====================== ================ ==================
+Level                   Outline                Aspect           Run
+======================= ====================== ================ ==================
+``ers_top``             3455.04 x 2158.38 um   1.601:1          outline_closure
+``tile_sorter``         826.56 x 1833.30 um                     outline_closure
+======================= ====================== ================ ==================
+
+Signal pins on the north and south edges are Metal4 rectangles of
+0.30 x 1.50 um at a pitch of 4.80 um. Those on the west and east edges are
+Metal3 rectangles of 1.50 x 0.30 um at a pitch of 4.20 um. The x and y
+positions below are the centres of the first and last pin of each group.
+
+============================ ====== ============================================= ====================== ============
+Pins of ``ers_top``          Edge   Order, west to east or south to north         Span (um)              Run
+============================ ====== ============================================= ====================== ============
+``core_clk``, ``core_rst_n`` south  in that order, at the southwest corner        x 19.20 to 24.00       outline_closure
+``link<t>_``                 south  tiles 0 to 3, and within a tile ``rst_n``,    x 154.56 to 2891.52    outline_closure
+                                    ``credit``, ``valid``, ``data[0]`` to
+                                    ``data[15]``, ``clk``, ``data[16]`` to
+                                    ``data[31]``, each directly under the
+                                    partition's own pin
+``s_axi_``                   north  ``aclk``, ``aresetn``, then the AW, W, B, AR  x 1310.40 to 1824.00   outline_closure
+                                    and R channels, buses from bit 0
+``out_``                     north  ``data[0]`` to ``data[63]``, ``valid``,       x 1828.80 to 2145.60   outline_closure
+                                    ``last``, ``ready``
+``scan_en``, ``test_mode``,  west   ``scan_en``, ``test_mode``, then              y 43.68 to 148.68      outline_closure
+scan chains 0 to 11                 ``scan_in[c]`` and ``scan_out[c]`` in pairs
+                                    by chain
+scan chains 12 to 19         east   ``scan_in[c]`` and ``scan_out[c]`` in pairs   y 43.68 to 106.68      outline_closure
+                                    by chain
+============================ ====== ============================================= ====================== ============
+
+The stream and AXI4-Lite pins lie between the two output buffers. Each scan
+chain's pins are on the edge nearer its flops: the top's own chains and
+those of tiles 0 and 1 on the west edge, those of tiles 2 and 3 on the east
+edge.
+
+Layers
+~~~~~~
+
+SG13G2 has five thin metals and TopMetal1 and TopMetal2 above them. The
+abstract of each level obstructs every layer that the level uses over its
+whole outline, so the chip can route nothing over the block. Connections are
+made at the pins only.
+
+=============== ===================== ========================================== =======================
+Level           Signal routing        Supply                                     Obstructed in the LEF
+=============== ===================== ========================================== =======================
+``ers_top``     Metal2 to TopMetal2   Metal1 rails, Metal5 over the output       Metal1 to TopMetal2
+                                      buffers, TopMetal1 and TopMetal2 straps
+``tile_sorter`` Metal2 to TopMetal1   Metal1 rails, Metal5 over the memories,    Metal1 to TopMetal1
+                                      TopMetal1 straps
+=============== ===================== ========================================== =======================
+
+The memories block Metal1 to Metal4 over their own area. Inside the top,
+TopMetal2 passes over the partitions, which leave it free, and carries the
+supply straps and a few long signal routes.
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V nominal, and no power
+domains. It holds no decoupling cells, because the kit's decap cells break
+the Metal1 rule M1.b. The memories' array supply (``VDDARRAY!``) is tied to
+``VDD`` inside the block.
+
+The supply pins of ``ers_top`` are its TopMetal2 straps. They are 4.0 um wide
+on an 80 um pitch per net, with 4.0 um between a ``VDD`` and a ``VSS`` strap,
+and run east to west across the whole outline, from x = 4.80 um to
+x = 3450.24 um. Below them, TopMetal1 straps (3.2 um wide, 80 um pitch, north
+to south) join the Metal1 rails of the top's rows, and the TopMetal2 straps
+join the TopMetal1 straps of each partition, which are the partition's own
+supply pins. Metal5 straps cross the memories' Metal4 supply pins in both
+levels.
+
+=============== ========== ============ ========= ========== ============
+Pin shapes      Layer      Direction    ``VDD``   ``VSS``    Run
+=============== ========== ============ ========= ========== ============
+``ers_top``     TopMetal2  east-west    28        27         outline_closure
+``tile_sorter`` TopMetal1  north-south  12        12         outline_closure
+=============== ========== ============ ========= ========== ============
+
+No layer lies above TopMetal2, so the chip joins the straps of both nets on
+TopMetal2, at their west and east ends. The sign-off analysis fed each net
+evenly over the whole length of its pins, which a connection at the ends
+only approaches. The bound below allows for a connection at one end only.
+
+The static IR drop limit of 3% per rail is shared equally between the two
+levels, because their drops add. Each level is analysed with its own supply
+pins held ideal.
+
+=============== ======== =========================== ============
+Level           Share    Static IR drop, workload    Run
+=============== ======== =========================== ============
+``tile_sorter`` 1.5%     0.035% (0.424 mV)           outline_closure
+``ers_top``     1.5%     0.352% (4.223 mV)           outline_closure
+=============== ======== =========================== ============
+
+The drop along the supply-pin layers themselves, TopMetal2 at the top from
+the chip's connections at the strap ends and TopMetal1 in each partition
+from the top's straps, lies outside both analyses. It is bounded as
+follows.
+
+``make supply-pins`` solves each pin strap as a chain of resistors from the
+layouts and the two analyses' current maps, adds the drop along the pin
+layers to both levels' own drops, and judges the straps and their vias
+against the current limits of the technology LEF. Each TopMetal2 strap is
+taken as fed from one end only, the worse of the two. The method and its
+simplifications are in the verification manual (Supply pin straps).
+
+===== ============ ================ ================ ============ ================ ================
+Rail  Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
+                   (mV)             (mV)             (mV)
+===== ============ ================ ================ ============ ================ ================
+VDD   0.720        21.760           0.164            0.424        23.068 (1.92%)   outline_closure
+VSS   4.223        21.949           0.162            0.332        26.666 (2.22%)   outline_closure
+===== ============ ================ ================ ============ ================ ================
+
+The sum stays under the 3% limit (36 mV) with the top's straps fed from one
+end, but most of it lies on TopMetal2 over the top's north strip, so the chip
+should join every strap at both ends, which brings that term to about 7.5 mV.
+The worst current density on the pin layers is 0.052 of the limit, on a
+TopMetal2 strap at the north strip.
+
+DC electromigration is checked by the project's own script on the static
+currents of both levels' analyses, at the workload's power, against the
+current density limits of the technology LEF. Every wire and via layer that
+carries current in the analysis is judged. The supply-pin layers (TopMetal1
+in the partition, TopMetal2 at the top) carry no current there and are
+judged by the bound above. No signal net is judged.
+
+=============== ============================================= ============== ============
+Level           Worst layer                                   Ratio to limit Run
+=============== ============================================= ============== ============
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.182          outline_closure
+``tile_sorter`` ``VSS`` Metal4                                0.059          outline_closure
+``tile_sorter`` vias                                          0.011          outline_closure
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.339          outline_closure
+``ers_top``     vias                                          0.055          outline_closure
+``ers_top``     TopMetal1                                     0.019          outline_closure
+=============== ============================================= ============== ============
+
+Clocks and resets
+-----------------
+
+================ ============ ============================ ================================================
+Clock port       Period       Relation                     Entry
+================ ============ ============================ ================================================
+``core_clk``     8.70 ns      from the chip's clock pad    south edge at the southwest corner
+``s_axi_aclk``   17.40 ns     ``core_clk`` divided by two  north edge, first of the AXI4-Lite pins
+                              outside the block, in phase
+``link<t>_clk``  10.0 ns      asynchronous to all others   south edge, in the middle of tile ``t``'s data
+================ ============ ============================ ================================================
+
+``core_clk`` runs from its pin east along the south margin in a trunk of
+buffers, which feeds each partition's clock pin at the middle of its south
+edge and rises through the centre channel to the top's strip. Taps near the
+entry are delayed to match the far tile. The AXI clock's tree is balanced to
+the core clock's, and each link clock has its own tree in its partition.
+
+The chip must balance the registers that exchange data with the block,
+above all the host-link formatter that takes the output stream, to the
+block's tree. Every port budget counts from the mean arrival of the port's
+clock at the block's registers, so the chip's registers should see the
+clock at the block's mean arrival. The core and AXI clock figures below are
+measured flat, over both levels with their extracted wires, in the
+functional mode. The link clock's are from the partition's own sign-off.
+
+================================================ ============== ============== ==============================
+Figure                                           Slow corner    Fast corner    Run
+================================================ ============== ============== ==============================
+``core_clk`` insertion, pin to latest register   3.782 ns       1.633 ns       outline_closure
+``core_clk`` earliest and latest register        3.348 to       1.414 to       outline_closure
+                                                 3.602 ns       1.556 ns
+``core_clk`` skew over 19,794 registers          0.254 ns       0.142 ns       outline_closure
+``core_clk`` mean arrival, all registers         3.474 ns       1.493 ns       outline_closure
+``core_clk`` mean arrival, top's registers       3.392 ns       1.533 ns       outline_closure
+``core_clk`` mean arrival, ``u_tile0`` to        3.448 to       1.476 to       outline_closure
+``u_tile3``                                      3.514 ns       1.505 ns
+``axi_clk`` mean arrival, 98 registers           3.278 ns       1.391 ns       outline_closure
+``axi_clk`` mean less ``core_clk`` mean          -0.196 ns      -0.102 ns      outline_closure
+spread over both trees                           0.368 ns       0.191 ns       outline_closure
+``link_clk`` mean arrival in a partition, from   1.192 ns       0.518 ns       outline_closure
+its pin
+================================================ ============== ============== ==============================
+
+The limits are 5.1 ns of insertion delay and 0.7 ns of skew at the slow
+corner, where the arrivals are taken midway between early and late so that
+the on-chip variation derate does not count as skew. The slow-corner
+figures come from ``make flat-clock`` and the fast-corner ones from
+``make handoff-clock``, which runs the same measure on a flat session at the
+fast corner. ``make signoff`` runs both.
+
+The chip divides its ``core_clk`` by two for the AXI4-Lite master and for
+``s_axi_aclk``, so that the master and the block share one phase. At the
+block's pins every rising edge of ``s_axi_aclk`` must coincide with every
+second rising edge of ``core_clk``. The constraints define ``axi_clk`` on
+``s_axi_aclk`` with a period of 17.40 ns and a rising edge at 0, and time it
+together with ``core_clk``. Registers cross between the two domains without
+synchronizers, so any offset between the two clocks at the pins comes off
+the slack of those paths.
+
+The link clocks are asynchronous to the core clock and to one another. The
+link ports are timed against their own link clock only, and the records
+cross into the core domain through each tile's ingress FIFO.
+
+Resets
+~~~~~~
+
+Every reset is active low and asynchronous at its port, and is synchronized
+inside the block with two flops on assertion and on release. Each reset
+therefore needs its clocks running for its whole length. The reset ports
+are bounded by a maximum delay of 8.70 ns from the pin to the first
+synchronizer flop, without a hold check.
+
+================= ============================ ==============================================================
+Reset             Minimum length               Effect of this reset alone
+================= ============================ ==============================================================
+``core_rst_n``    16 ``core_clk`` cycles       Writers, drains, merge, encoder, packer, output buffer and
+                                               register contents return to reset. Each writer keeps its frame
+                                               tag and waits for the next frame. Ingress FIFOs, credits and
+                                               the AXI channel state are kept, and the AXI ready outputs are
+                                               low.
+``link<t>_rst_n`` 16 ``link<t>_clk`` cycles    Tile ``t``'s ingress FIFO is emptied and its 16 credits
+                  and 16 ``core_clk`` cycles   restart. Records in the FIFO are lost. The writer is not reset.
+``s_axi_aresetn`` 16 ``s_axi_aclk`` cycles     AXI channel state returns to reset. Register contents are kept.
+================= ============================ ==============================================================
+
+A link reset and a core reset must either overlap by at least 4 core cycles
+or lie at least 4 core cycles apart. At power-up all resets are asserted
+together, and the sender of each link holds no credit until the block
+grants 16.
+
+Test modes
+~~~~~~~~~~
+
+In both test modes ``test_mode`` is 1 and ``core_clk`` runs at 50 ns from the
+tester. Clock muxes then put the AXI domain and every link domain on
+``core_clk``, and each reset synchronizer passes its port straight through,
+so that every register runs on the one test clock whatever ``s_axi_aclk`` and
+``link<t>_clk`` do. ``scan_en`` opens every clock gate through its test input
+in ``shift`` and leaves the gates to their functional enables in ``capture``.
+
+================= ============= ============ ============================================
+Mode              ``test_mode`` ``scan_en``  Resets
+================= ============= ============ ============================================
+``func``          0             0            functional, asynchronous
+``shift``         1             1            held inactive (1) by the tester
+``capture``       1             0            ports act directly on the registers
+================= ============= ============ ============================================
+
+Port budgets
+------------
+
+The budgets below are the constraints that the block was signed off with.
+Each is the part of the period that the chip takes, outside the block,
+counted from the mean arrival of the named clock at the block's registers.
+For an input the chip's data must arrive at the pin no later than the
+maximum and change no earlier than the minimum. For an output the chip's path
+from the pin to its capturing register, with that register's setup, must
+fit in the maximum, and its shortest path less that register's hold must be
+at least the minimum.
+
+============================================ ======== ================= ============= ==============
+Ports                                        Mode     Clock             Maximum       Minimum
+============================================ ======== ================= ============= ==============
+``link<t>_valid``, ``link<t>_data``          func     ``link<t>_clk``   5.0 ns in     0.0 ns
+``link<t>_credit``                           func     ``link<t>_clk``   5.0 ns out    0.0 ns
+``out_data``, ``out_valid``, ``out_last``    func     ``core_clk``      3.5 ns out    -0.25 ns
+``out_ready``                                func     ``core_clk``      3.5 ns in     0.0 ns
+``s_axi_*`` inputs and outputs               func     ``axi_clk``       7.8 ns        0.0 ns
+``scan_in``, ``scan_out``                    func     ``core_clk``      3.5 ns        0.0 ns
+``link<t>_valid``, ``link<t>_data``,         shift,   ``link<t>_clk``   5.0 ns        0.0 ns
+``link<t>_credit``                           capture  at 50 ns
+``out_data``, ``out_valid``, ``out_last``    shift,   ``core_clk``      3.5 ns out    -0.25 ns
+                                             capture  at 50 ns
+``out_ready``, and the reset ports in        shift,   ``core_clk``      3.5 ns in     0.0 ns
+``capture``                                  capture  at 50 ns
+``s_axi_*`` inputs and outputs               shift,   ``core_clk``      7.8 ns        0.0 ns
+                                             capture  at 50 ns
+``scan_in``, ``scan_out``                    shift,   ``core_clk``      10.0 ns       0.0 ns
+                                             capture  at 50 ns
+``core_rst_n``, ``s_axi_aresetn``,           func     none              8.70 ns pin   no hold
+``link<t>_rst_n``                                                       to flop
+============================================ ======== ================= ============= ==============
+
+In the test modes the link registers run on ``core_clk`` through the tiles'
+clock muxes. The constraints time the link ports against 50 ns clocks on the
+link clock ports, as the partition's timing view has them, and flat timing
+times them against ``core_clk``, so the tester must hold the 5.0 ns against
+the test clock.
+
+The minimum of -0.25 ns on the stream outputs means that the block holds
+``out_data``, ``out_valid`` and ``out_last`` until 0.25 ns after the mean
+clock arrival, so the chip's capturing register may need up to 0.25 ns more
+hold than its shortest path gives. It is wider than the others because the
+stream's output registers are clocked up to 0.2 ns before the mean arrival
+over all registers.
+
+The block was timed with every input driven by ``sg13g2_buf_2``, the clock
+ports by ``sg13g2_buf_8``, and 20 fF on every output. The chip must drive its
+inputs at least that strongly and load the outputs with no more. Uncertainty
+is 0.26 ns for setup and 0.05 ns for hold in every mode, with a derate of 5%
+early and late on cells and wires.
+
+================= =========== =========== =========== =========== =========== =========== ============
+Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
+                  slow        fast        slow        fast        setup slow  hold fast
+================= =========== =========== =========== =========== =========== =========== ============
+``tile_sorter``   +0.894      +0.101      +33.094     +0.101      +33.094     +0.101      outline_closure
+``ers_top``       +0.652      +0.124      +35.835     +0.124      +29.577     +0.124      outline_closure
+flat, both levels +0.651      +0.101      +35.639     +0.101      +29.228     +0.087      outline_closure
+================= =========== =========== =========== =========== =========== =========== ============
+
+The top's worst setup path runs from an output buffer's memory to its read
+data register. The link credit outputs meet their 5.0 ns budget with
+2.30 ns to spare, and the worst output port (``scan_out[1]``) with 1.04 ns. The address bits ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]`` drive nothing inside the block, because the slave
+decodes bits 11:2 only.
+
+Scan
+----
+
+The block has 20 scan chains of full scan, with every register in a chain
+and every clock gate open in ``shift``. Chains 0 to 3 are the top's own,
+and chains ``4 + 4t`` to ``7 + 4t`` run through tile ``t`` straight from the
+top's scan pins. Within each level the flops are taken in serpentine order
+over bands of rows 30 um high, from south to north, and the order is cut into
+chains of equal length. Every chain begins and ends on a ``core_clk`` flop,
+and none ends in a synchronizer stage.
+
+=================== ============================== =========== ============
+Chains              Ports                          Flops       Run
+=================== ============================== =========== ============
+0 to 3              ``scan_in[3:0]``,              586 each,   outline_closure
+                    ``scan_out[3:0]``              2,344
+``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,242,      outline_closure
+``7 + 4t``          ``scan_out[7+4t:4+4t]``        1,242,
+                                                   1,242 and
+                                                   1,243
+=================== ============================== =========== ============
+
+Shift runs at 20 MHz, and one load takes as many cycles as the longest chain
+has flops. The scan check shifts the routed netlists of both levels at 50 ns with the
+resets inactive, measures each chain with a single 1, and passes a random
+pattern through every chain. Capture is timed on the 50 ns test clock with
+the functional paths, the clock muxes on ``core_clk`` and the reset
+synchronizers bypassed, so the reset ports reach the registers directly.
+
+Memories and clock cells
+------------------------
+
+Every memory, clock gate, clock mux and synchronizer flop sits behind a
+wrapper, with one set for IHP and one for the sky130 reference. The memory
+and clock-cell map, generated from both sets of wrappers, lists the cells
+and macros of each wrapper on each kit and every pin that is tied or left
+open, with its value and the reason. It is handed off with the views, and
+``make cell-map`` fails when the committed map differs from the wrappers.
+
+Open items
+----------
+
+================================================== ===========================================================
+Item                                               Reason
+================================================== ===========================================================
+IR drop and current density in the supply-pin      Bounded by the project's own check, not by the sign-off
+layers                                             analysis, which feeds each level's pins as ideal. The bound
+                                                   is given under Supply.
+dynamic IR drop, signal electromigration,          Not analysed. The requirements ask for static IR drop and
+crosstalk                                          DC electromigration only.
+metal fill                                         The GDS holds filler cells but no metal fill. Density fill
+                                                   is left to the chip.
+cell count                                         The locked limits plan 34,000 cells for the partition and
+                                                   26,000 for the top, twice the requirements' estimates.
+sky130 reference                                   Synthesized only, at 80 MHz, with typical-only memory
+                                                   models. It serves the bit-identical comparison of output
+                                                   streams, not timing.
+surviving mutants                                  Five, each argued equivalent in the verification manual
+                                                   (Mutants). At a release, tile mutant 17, which only the
+                                                   partition's own testbench catches, survives too.
+hold buffers on the link inputs                    The partition's link tree puts the link registers 0.5 ns
+                                                   after the link clock pin at the fast corner, and the input
+                                                   budget counts from the pin, so the top pads 264 link
+                                                   inputs for hold (record outline_closure).
+simulation model of the synchronizer flop          Verilator reads the kit's flop primitive as a latch. The
+                                                   project's own Verilator build models it as an
+                                                   edge-triggered flop. The sign-off command's build was not
+                                                   examined for this.
+================================================== ===========================================================
