@@ -149,8 +149,8 @@ top   106     ``read_accept`` inverted as the condition    caught by ``axi``
 With the runs above, the partition's sign-off run reports tile mutants 17 and
 104 as caught, by ``tile_tb`` and ``core_reset``, and tile mutants 0, 13 and
 26 as survivors (47 of 50 caught). A release run counts only the design's
-own testbench, so tile mutant 17 survives there too (46 of 50, above the
-85% bar). The top's run reports top mutants 0 and
+own testbench, so tile mutant 17 survives there too, and 26 of the 30
+mutants over all modules are caught (86.7%, against the bar of 85%). The top's run reports top mutants 0 and
 106 as caught, by ``pages`` and ``axi``, and 95 and 98 as survivors.
 
 Top mutant 106 loads ``s_axi_rresp`` in every cycle without a read
