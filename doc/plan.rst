@@ -528,10 +528,20 @@ views of a path differ.
 * The stream output registers are clocked up to 0.2 ns before the mean
   arrival over all registers, from which flat timing counts, so their output
   hold budget is 0.25 ns.
-* An ECO stage follows routing at each level. It pads hold to 0.08 ns in
-  every mode at the sign-off corners, repairs setup (to 0.15 ns in the
-  partition, and only where it fails at the top), and routes the touched nets
-  again.
+* An ECO stage follows routing at each level. It pads hold to 0.05 ns in
+  the partition and 0.08 ns at the top, in every mode at the sign-off
+  corners, repairs setup (to 0.15 ns in the partition, and only where it
+  fails at the top), and routes the touched nets again.
+* In the test modes the tiles' clock muxes put the link registers on
+  ``core_clk``, which the partition's view cannot show. The top therefore
+  times the link ports against each tile's link clock port in ``shift`` and
+  ``capture``, as the view does, and flat timing times them against
+  ``core_clk``. Against ``core_clk`` at the top, hold repair had padded the
+  credit outputs by 2 ns for a path that the tiles do not have in these
+  modes.
+* Neighbouring tied pins share a tie cell, up to 8 within 40 um, and the
+  partition's clock tree may cluster sinks up to 250 um apart, which saves
+  about 1,650 placed cells in each partition without changing the function.
 
 RTL freeze
 ----------
