@@ -26,7 +26,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design; the IHP top takes the hardened partition as a black box
-set options [list -top $top]
+# reads past the end of a vector give 0 rather than a value chosen for area, so that the logic behind
+# the 96-entry row table keeps the form of the RTL and its proof against the RTL closes
+set options [list -top $top -undefined yosys68]
 foreach parameter $parameters {
     lappend options -parameter $parameter
 }
