@@ -14,6 +14,7 @@ set added_rules {
     input[0-9]*         buffer  {port buffers}
     output[0-9]*        buffer  {port buffers}
     rebuffer[0-9]*      buffer  {timing buffers, %s}
+    fanout_tree_*       buffer  {fanout tree buffers}
     fanout[0-9]*        buffer  {repair buffers, fanout}
     load_slew[0-9]*     buffer  {repair buffers, slew}
     max_cap[0-9]*       buffer  {repair buffers, capacitance}
@@ -39,7 +40,7 @@ set added_rules {
 # are area alone.
 set class_order {
     {synthesized logic} {synthesized buffers and inverters} {flops, plain} {flops, scan} {clock gates}
-    {tie cells, synthesized} {tie cells, shared} {tie cells, added} {port buffers}
+    {tie cells, synthesized} {tie cells, shared} {tie cells, added} {port buffers} {fanout tree buffers}
     {timing buffers, *} {repair buffers, fanout} {repair buffers, slew} {repair buffers, capacitance}
     {repair buffers, wire length} {logic rebuilt by timing repair} {gates cloned by timing repair}
     {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {hold buffers, *}

@@ -92,7 +92,9 @@ detailed_placement
 # from the middle of the strip, and the trunk stays as it is.
 create_clock -name core_clk -period [get_property [get_clocks core_clk] period] \
     [get_pins clock_riser_$riser_count/X]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The tree builder picks the root cells itself. A fixed root buffer stood with a fanout of one at
+# the start of every clock net (the port, the test mux and each clock gate) and only added latency.
+clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options clock_tree]
 read_constraints $sdc_file

@@ -36,8 +36,8 @@ report_scenes $results_dir/5_1_unrepaired.rpt
 
 # repair on the global routes
 # The margins on slew and load cover extraction at the slow corner, which reads the wires
-# 12% above the nominal rules, and long memory outputs more. At the top the output
-# buffers' data pins see the longest wires, which are cut at 250 um.
+# 12% above the nominal rules, and long memory outputs more. Wires are cut only over 1 mm,
+# because shorter cuts put buffers on nets that met their slew and load limits.
 # Setup keeps a margin for the sign-off extraction and derates, and hold is repaired in every
 # mode, with a margin that the memories' data and address inputs need.
 global_route -start_incremental

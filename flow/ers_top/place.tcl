@@ -14,13 +14,26 @@ set lengths [stitch_scan_chains [lrange [expand_ports scan_in] 0 $last] [lrange 
 puts "scan: chains of [join $lengths {, }] flops"
 share_tie_cells $tie_cells $tie_fanout $tie_span
 
+# fanout trees of the scan enable and the synchronized resets
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone,
-# so the case is lifted until the enable has its buffer tree.
+# so the case is lifted until the enable's tree is built and sized.
+set fanout_tree_roots [fanout_tree_roots $fanout_tree_min_loads]
 unset_case_analysis [get_ports scan_en]
+foreach net $fanout_tree_roots {
+    build_fanout_tree $net $fanout_limit $fanout_tree_buffers $fanout_tree_max_slew 1 $fanout_tree_upper_slew
+}
 buffer_ports -inputs -outputs
 
 # timing-driven placement
 global_placement -timing_driven -density $place_density
+
+# The placement moves the loads, so the trees are built again on the new places. Their nets
+# stay whole from here on, because the repair splits every wide cluster once more, and their
+# buffers may still be resized.
+release_fanout_trees
+foreach net $fanout_tree_roots {
+    build_fanout_tree $net $fanout_limit $fanout_tree_buffers $fanout_tree_max_slew 0 $fanout_tree_upper_slew
+}
 estimate_parasitics -placement
 repair_design
 buffer_remaining_inputs sg13g2_buf_2

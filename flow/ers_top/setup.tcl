@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib diodes.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
+source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
 
 set design ers_top
 set results_dir $::env(PNR_RESULTS)
@@ -76,6 +77,11 @@ set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_span 40.0
 set place_density 0.60
+set fanout_limit 8
+set fanout_tree_min_loads 64
+set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_tree_max_slew 0.75
+set fanout_tree_upper_slew 0.15
 set worst_path_count 20
 # The long wires between the partitions and the strip are buffered with sg13g2_buf_2 at
 # least, because chains of the smallest buffer lose most of the period there.
@@ -90,7 +96,6 @@ set trunk_y 7.56
 set tap_y 15.12
 set riser_pitch 240.0
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_match 0.04
@@ -103,7 +108,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set routed_hold_margin 0.05
-set design_margins {-slew_margin 10 -cap_margin 25 -max_wire_length 500}
+set design_margins {-slew_margin 10 -cap_margin 25 -max_wire_length 1000}
 set setup_margin 0.50
 # Flat timing across the boundary found the report paths from the partitions to the merge
 # 0.4 to 0.6 ns slower than this level's timing over the partition's views, most of it in
@@ -119,3 +124,6 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 # repaired only where setup fails at the sign-off corner.
 set eco_hold_margin 0.08
 set eco_setup_margin 0.0
+# Cells with slack to spare are sized down on the routed design, down to this setup slack,
+# which leaves room for the sign-off extraction and derates.
+set recover_setup_margin 0.50

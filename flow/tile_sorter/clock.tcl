@@ -8,7 +8,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # trees of core_clk and link_clk, with at most eight sinks on a buffer as the library's fanout limit asks
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The tree builder picks the root cells itself. A fixed root buffer stood with a fanout of one at
+# the start of every clock net (the port, the test mux and each clock gate) and only added latency.
+clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options clock_tree]
 set_propagated_clock [all_clocks]

@@ -14,11 +14,13 @@ read_corner_parasitics $platform_dir/rcx_patterns.rules $results_dir/5_3_eco.spe
 report_scenes $results_dir/5_3_eco.before.rpt
 
 # repair
-# The routed design is timed on extracted wires, and hold is padded to a margin at the fast
-# corner in every mode. New and moved cells lose their nets' wires, which are routed again.
+# The routed design is timed on extracted wires. Cells with slack to spare are sized down first,
+# and hold is padded to a margin at the fast corner in every mode. New and moved cells lose
+# their nets' wires, which are routed again.
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement

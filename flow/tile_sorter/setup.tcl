@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
+source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
 
 set design tile_sorter
 set results_dir $::env(PNR_RESULTS)
@@ -70,13 +71,21 @@ set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_span 40.0
 set place_density 0.60
+set fanout_limit 8
+set fanout_tree_min_loads 64
+set fanout_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The scan enable and reset trees are sized for edges of 0.75 ns at the slow corner, the
+# bound of the top's repairs, which keeps the reset's recovery paths short. Their upper
+# levels are held to 0.15 ns, because the router found weaker drivers there open to
+# coupled glitches.
+set fanout_tree_max_slew 0.75
+set fanout_tree_upper_slew 0.15
 set worst_path_count 20
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # clock tree
 set clock_layers Metal3-Metal5
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 250
 set hold_margin 0.10
@@ -95,3 +104,6 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 # eco
 set eco_hold_margin 0.05
 set eco_setup_margin 0.15
+# Cells with slack to spare are sized down on the routed design, down to this setup slack,
+# which leaves room for the sign-off extraction and derates.
+set recover_setup_margin 0.60
