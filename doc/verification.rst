@@ -488,21 +488,26 @@ supply-pins-bad    the narrowed strap (y = 2111.78 um) gives a TopMetal2 term of
 Antenna check at the partitions' edges
 --------------------------------------
 
-The router's antenna check sees no diffusion behind a partition's pins, and
-the kit's antenna deck counts a protection diode on any net that a higher
-metal joins to it. A long top wire that enters a partition could therefore
-pass both while its gate inside the partition is exposed. The top places an
-antenna diode beside every partition input and beside every gate that a
-partition drives. ``make antenna-strict`` runs a copy of the kit's deck,
-written at run time, in which no diode counts in the ratio rules, on the
-top's merged GDS, partitions included, and fails on any violation. Its twin
-``make antenna-strict-bad`` removes the 518 partition-edge diodes from the
-top's DEF, writes that GDS and must fail.
+The partition's abstract gives each signal pin the antenna data of its routed
+layout: the gate area behind each input, the diffusion area of the driver
+behind each output and the partition's own metal on the way. The router's
+antenna check and repair at the top read them, so a top gate on a partition
+output's net is protected by the partition's driver only from the pin's layer
+up, as the metals are made. The kit's antenna deck counts a diode or a driver
+on any net that a higher metal joins to it, so it would pass a long top wire
+below the pin's layer that reaches such a gate. ``make antenna-strict`` runs
+a copy of the kit's deck, written at run time, that counts diffusion on a
+layer only where that layer and those below join it, on the top's merged
+GDS, partitions included, and fails on any violation. Its twin
+``make antenna-strict-bad`` leads a 1,000 um Metal3 wire from the
+``test_mode`` port off the die, so that the net's gates, one of them a
+buffer inside ``u_tile0``, have no diffusion on it, writes that GDS and must
+fail.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
 antenna-strict     no violation in 31 rules
-antenna-strict-bad 38 violations, of rules Ant.b on Metal3 (6), Metal4, Metal5,
-                   TopMetal1 and TopMetal2 (8 each)
+antenna-strict-bad 30 violations, all at the buffer behind ``u_tile0``'s ``test_mode``
+                   pin, of rules Ant.b on Metal3 to TopMetal2 (6 each)
 ================== =================================================================

@@ -31,7 +31,6 @@ set added_rules {
     *_clock_pad_*       buffer  {clock balance pads}
     hold[0-9]*          buffer  {hold buffers, %s}
     ANTENNA_*           diode   {antenna diodes, router}
-    partition_diode_*   diode   {antenna diodes, partition edges}
     tie_share_*         tie     {tie cells, shared}
     *                   tie     {tie cells, added}
 }
@@ -44,7 +43,7 @@ set class_order {
     {timing buffers, *} {repair buffers, fanout} {repair buffers, slew} {repair buffers, capacitance}
     {repair buffers, wire length} {logic rebuilt by timing repair} {gates cloned by timing repair}
     {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {hold buffers, *}
-    {antenna diodes, router} {antenna diodes, partition edges}
+    {antenna diodes, router}
 }
 set area_rows {{scan swap} {resized in drive} {resized in function}}
 set uncounted {{fill and decap} {macros}}

@@ -2,10 +2,10 @@ ifndef antenna_settings
 antenna_settings := mk/antenna.mk
 include mk/pnr.mk
 
-# The kit's antenna deck counts a diode on any net that a higher metal joins to it, and the
-# router's check sees no diffusion behind a partition's pins, so a long top wire into a
-# partition could pass both. This run-time copy of the deck counts no diode at all in the
-# ratio rules, and the top's GDS must pass it.
+# The kit's antenna deck counts a diode, or a driver's diffusion, on any net that a higher
+# metal joins to it, so a long top wire into a gate whose driver lies behind a partition's pin
+# can pass it. This run-time copy of the deck counts diffusion on a layer only where that
+# layer and those below join it, and the top's GDS, partitions included, must pass it.
 ANTENNA_DIR = $(BUILD)/antenna
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_REPORT = signoff/antenna_report.py
@@ -39,14 +39,15 @@ $(ANTENNA_DIR)/top.txt: $(ANTENNA_DIR)/top.lyrdb $(ANTENNA_REPORT)
 	mv $@.run $@
 	@cat $@
 
-# the top without the antenna diodes at the partitions' edges must fail
+# The top with a long Metal3 wire on the test_mode port, led off the die, must fail. The net
+# has no diffusion, and one of its gates lies inside a partition.
 antenna-strict-bad: $(ANTENNA_DIR)/bad/top.lyrdb $(ANTENNA_REPORT)
 	! $(PNR_PYTHON) $(ANTENNA_REPORT) report $< > $(ANTENNA_DIR)/bad/top.txt
 	@grep -m 1 '^ANTENNA FAIL' $(ANTENNA_DIR)/bad/top.txt || { cat $(ANTENNA_DIR)/bad/top.txt; exit 1; }
 
 $(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/ers_top/final.def $(ANTENNA_REPORT)
 	@mkdir -p $(@D)
-	$(PNR_PYTHON) $(ANTENNA_REPORT) strip $< $@
+	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port test_mode --length 1000
 
 $(ANTENNA_DIR)/bad/top.gds: $(ANTENNA_DIR)/bad/top.def $(PNR_GDS_ers_top) flow/merge_gds.py
 	$(PNR_PYTHON) flow/merge_gds.py --def $< --top ers_top \

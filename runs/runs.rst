@@ -59,3 +59,4 @@ Records
    cell_growth
    outline_closure
    release_1_0
+   partition_edge_antennas

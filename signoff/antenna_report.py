@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Antenna results of the stricter deck, and the top's layout without its partition diodes."""
+"""Antenna results of the stricter deck, and a top's layout with an exposed port wire."""
 import argparse
 import collections
 import re
@@ -25,29 +25,33 @@ def report(database):
     return 0
 
 
-def strip_diodes(source, target, pattern):
+def extend_port(source, target, port, length):
     text = open(source).read()
-    name = re.compile(rf"^\s*-\s+{pattern}\s.*;\s*$")
-    lines = []
-    removed = 0
-    in_components = False
-    for line in text.split("\n"):
-        if line.startswith("COMPONENTS"):
-            in_components = True
-        elif line.startswith("END COMPONENTS"):
-            in_components = False
-        if in_components and name.match(line):
-            removed += 1
-            continue
-        lines.append(re.sub(rf" \( {pattern} \S+ \)", "", line))
-    if removed == 0:
-        print(f"no component matches {pattern} in {source}")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = [int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M).groups()]
+    pin = re.search(rf"^\s*- {re.escape(port)} \+ NET (\S+) [^;]*?\+ LAYER (\S+) [^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)",
+                    text, re.M)
+    if pin is None:
+        print(f"no placed pin {port} in {source}")
         return 1
-    text = "\n".join(lines)
-    header = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
-    text = text.replace(header.group(0), f"COMPONENTS {int(header.group(1)) - removed} ;", 1)
+    net, layer, x, y = pin.group(1), pin.group(2), int(pin.group(3)), int(pin.group(4))
+
+    # the wire leaves the die across its nearest edge, where no other shape lies
+    distance = int(length * units)
+    ends = {
+        x - die[0]: f"( {x} {y} ) ( {x - distance} * )",
+        die[2] - x: f"( {x} {y} ) ( {x + distance} * )",
+        y - die[1]: f"( {x} {y} ) ( * {y - distance} )",
+        die[3] - y: f"( {x} {y} ) ( * {y + distance} )",
+    }
+    segment = ends[min(ends)]
+    routed = re.compile(rf"^(\s*- {re.escape(net)} \([^;]*?\n\s*\+ ROUTED [^\n]*\n)", re.M)
+    if routed.search(text) is None:
+        print(f"no routed net {net} in {source}")
+        return 1
+    text = routed.sub(lambda match: f"{match.group(1)}      NEW {layer} {segment}\n", text, count=1)
     open(target, "w").write(text)
-    print(f"{removed} components removed")
+    print(f"{net}: {length} um of {layer} added at {x / units:.2f} {y / units:.2f}")
     return 0
 
 
@@ -56,14 +60,15 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     reading = commands.add_parser("report")
     reading.add_argument("database")
-    stripping = commands.add_parser("strip")
-    stripping.add_argument("source")
-    stripping.add_argument("target")
-    stripping.add_argument("--pattern", default=r"partition_diode_\d+")
+    extending = commands.add_parser("extend")
+    extending.add_argument("source")
+    extending.add_argument("target")
+    extending.add_argument("--port", required=True)
+    extending.add_argument("--length", type=float, required=True, help="um")
     arguments = parser.parse_args()
     if arguments.command == "report":
         return report(arguments.database)
-    return strip_diodes(arguments.source, arguments.target, arguments.pattern)
+    return extend_port(arguments.source, arguments.target, arguments.port, arguments.length)
 
 
 if __name__ == "__main__":

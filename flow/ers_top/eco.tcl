@@ -15,17 +15,14 @@ report_scenes $results_dir/5_3_eco.before.rpt
 
 # repair
 # The routed design is timed on extracted wires. Cells with slack to spare are sized down first,
-# and hold is padded to a margin at the fast corner in every mode. Nets at the partitions' edges
-# that the repair touched get their antenna diodes again, and new and moved cells lose their
-# nets' wires, which are routed again.
+# and hold is padded to a margin at the fast corner in every mode. New and moved cells lose
+# their nets' wires, which are routed again.
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-set edge_nets [touched_nets $before]
-puts "eco: [remove_partition_diodes $edge_nets] antenna diodes removed, [add_partition_diodes $partition_master $antenna_cell $edge_nets] placed"
 detailed_placement
 global_route -end_incremental
 set touched [touched_nets $before]

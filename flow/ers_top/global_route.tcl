@@ -18,12 +18,6 @@ repair_design
 detailed_placement
 read_modes $sdc_file $test_sdc_files
 
-# antenna diodes at the partitions' edges
-puts "antenna diodes at the partitions: [add_partition_diodes $partition_master $antenna_cell]"
-global_connect
-detailed_placement
-check_placement -verbose
-
 # global route
 # Metal2 and Metal3 keep most of their tracks for the ways into the cells' pins, which
 # the detailed router needs and the global router does not see.

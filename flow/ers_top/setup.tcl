@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
-source [file join [file dirname [info script]] .. lib diodes.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
 source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
 
@@ -97,7 +96,7 @@ set tap_y 15.12
 set riser_pitch 240.0
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 250
 set clock_match 0.04
 set hold_margin 0.10
 
