@@ -21,25 +21,11 @@ tile_sorter                  sign-off     +1.167   0      +0.076   n/a        0 
 tile_sorter, frozen RTL      signed off   +1.167   0      +0.076   n/a        0     500,595      tile_signoff_2
 ers_top, run 6               signed off   +0.050   0      +0.097   n/a        0     308,100      top_signoff
 tile_sorter, trial e5        signed off   +1.131   0      +0.037   n/a        0     500,791      flat_closure
-   cell_growth
-   outline_closure
-   release_1_0
 ers_top, trial e5            signed off   +0.247   0      +0.091   n/a        0     309,034      flat_closure
-   cell_growth
-   outline_closure
-   release_1_0
 tile_sorter, ECO             signed off   +1.131   0      +0.123   n/a        0     502,848      flat_closure
-   cell_growth
-   outline_closure
-   release_1_0
 ers_top, ECO                 signed off   +0.027   0      +0.103   n/a        0     310,576      flat_closure
-   cell_growth
-   outline_closure
-   release_1_0
 tile_sorter, closure         signed off   +0.894   0      +0.101   n/a        0     485,717      outline_closure
-   release_1_0
 ers_top, closure             signed off   +0.652   0      +0.124   n/a        0     302,861      outline_closure
-   release_1_0
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
