@@ -82,14 +82,14 @@ Outline and pins
 
 Both levels are rectangles with the origin at the southwest corner. The
 partitions stand in a row along the south edge in tile order, each in
-orientation R0, at x = 29.76 + 856.32 ``t`` um and y = 26.46 um. The output
+orientation R0, at x = 29.76 + 855.84 ``t`` um and y = 26.46 um. The output
 buffers and the top's logic fill a strip along the north edge.
 
 ======================= ====================== ================ ==================
 Level                   Outline                Aspect           Run
 ======================= ====================== ================ ==================
-``ers_top``             3455.04 x 2158.38 um   1.601:1          outline_closure
-``tile_sorter``         826.56 x 1833.30 um                     outline_closure
+``ers_top``             3453.12 x 2158.38 um   1.600:1          release_1_1
+``tile_sorter``         826.08 x 1829.52 um                     release_1_1
 ======================= ====================== ================ ==================
 
 Signal pins on the north and south edges are Metal4 rectangles of
@@ -100,20 +100,20 @@ positions below are the centres of the first and last pin of each group.
 ============================ ====== ============================================= ====================== ============
 Pins of ``ers_top``          Edge   Order, west to east or south to north         Span (um)              Run
 ============================ ====== ============================================= ====================== ============
-``core_clk``, ``core_rst_n`` south  in that order, at the southwest corner        x 19.20 to 24.00       outline_closure
-``link<t>_``                 south  tiles 0 to 3, and within a tile ``rst_n``,    x 154.56 to 2891.52    outline_closure
+``core_clk``, ``core_rst_n`` south  in that order, at the southwest corner        x 19.20 to 24.00       release_1_1
+``link<t>_``                 south  tiles 0 to 3, and within a tile ``rst_n``,    x 154.56 to 2890.08    release_1_1
                                     ``credit``, ``valid``, ``data[0]`` to
                                     ``data[15]``, ``clk``, ``data[16]`` to
                                     ``data[31]``, each directly under the
                                     partition's own pin
-``s_axi_``                   north  ``aclk``, ``aresetn``, then the AW, W, B, AR  x 1310.40 to 1824.00   outline_closure
+``s_axi_``                   north  ``aclk``, ``aresetn``, then the AW, W, B, AR  x 1310.40 to 1824.00   release_1_1
                                     and R channels, buses from bit 0
-``out_``                     north  ``data[0]`` to ``data[63]``, ``valid``,       x 1828.80 to 2145.60   outline_closure
+``out_``                     north  ``data[0]`` to ``data[63]``, ``valid``,       x 1828.80 to 2145.60   release_1_1
                                     ``last``, ``ready``
-``scan_en``, ``test_mode``,  west   ``scan_en``, ``test_mode``, then              y 43.68 to 148.68      outline_closure
+``scan_en``, ``test_mode``,  west   ``scan_en``, ``test_mode``, then              y 43.68 to 148.68      release_1_1
 scan chains 0 to 11                 ``scan_in[c]`` and ``scan_out[c]`` in pairs
                                     by chain
-scan chains 12 to 19         east   ``scan_in[c]`` and ``scan_out[c]`` in pairs   y 43.68 to 106.68      outline_closure
+scan chains 12 to 19         east   ``scan_in[c]`` and ``scan_out[c]`` in pairs   y 43.68 to 106.68      release_1_1
                                     by chain
 ============================ ====== ============================================= ====================== ============
 
@@ -179,8 +179,8 @@ pins held ideal.
 =============== ======== =========================== ============
 Level           Share    Static IR drop, workload    Run
 =============== ======== =========================== ============
-``tile_sorter`` 1.5%     0.035% (0.424 mV)           outline_closure
-``ers_top``     1.5%     0.352% (4.223 mV)           outline_closure
+``tile_sorter`` 1.5%     0.035% (0.422 mV)           release_1_1
+``ers_top``     1.5%     0.293% (3.514 mV)           release_1_1
 =============== ======== =========================== ============
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
@@ -199,14 +199,14 @@ simplifications are in the verification manual (Supply pin straps).
 Rail  Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
                    (mV)             (mV)             (mV)
 ===== ============ ================ ================ ============ ================ ================
-VDD   0.720        21.760           0.164            0.424        23.068 (1.92%)   outline_closure
-VSS   4.223        21.949           0.162            0.332        26.666 (2.22%)   outline_closure
+VDD   0.744        20.159           0.168            0.422        21.493 (1.79%)   release_1_1
+VSS   3.514        20.076           0.185            0.361        24.136 (2.01%)   release_1_1
 ===== ============ ================ ================ ============ ================ ================
 
 The sum stays under the 3% limit (36 mV) with the top's straps fed from one
-end, but most of it lies on TopMetal2 over the top's north strip, so the chip
-should join every strap at both ends, which brings that term to about 7.5 mV.
-The worst current density on the pin layers is 0.052 of the limit, on a
+end, but most of it lies on TopMetal2, so the chip should join every strap
+at both ends, which brings that term to about 7 mV.
+The worst current density on the pin layers is 0.048 of the limit, on a
 TopMetal2 strap at the north strip.
 
 DC electromigration is checked by the project's own script on the static
@@ -219,13 +219,31 @@ judged by the bound above. No signal net is judged.
 =============== ============================================= ============== ============
 Level           Worst layer                                   Ratio to limit Run
 =============== ============================================= ============== ============
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.182          outline_closure
-``tile_sorter`` ``VSS`` Metal4                                0.059          outline_closure
-``tile_sorter`` vias                                          0.011          outline_closure
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.339          outline_closure
-``ers_top``     vias                                          0.055          outline_closure
-``ers_top``     TopMetal1                                     0.019          outline_closure
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201          release_1_1
+``tile_sorter`` ``VSS`` Metal4                                0.058          release_1_1
+``tile_sorter`` vias                                          0.010          release_1_1
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.185          release_1_1
+``ers_top``     ``VSS`` Metal4                                0.055          release_1_1
+``ers_top``     vias                                          0.047          release_1_1
+``ers_top``     TopMetal1                                     0.018          release_1_1
 =============== ============================================= ============== ============
+
+Power
+-----
+
+Power is the sign-off analysis on the testbench's sustained workload (one
+record per link cycle on each tile, 4,644 core cycles) at the typical corner,
+in the functional mode, with extracted wires and no glitches.
+
+=============== ========== ========== ============== ========== ========== ============
+Level           Total      Clock      Registers      Logic      Memories   Run
+=============== ========== ========== ============== ========== ========== ============
+``tile_sorter`` 11.61 mW   3.39 mW    4.05 mW        0.96 mW    3.22 mW    release_1_1
+``ers_top``     60.87 mW   3.53 mW    6.27 mW        2.08 mW    48.99 mW   release_1_1
+=============== ========== ========== ============== ========== ========== ============
+
+The top's memories include its four partitions (46.46 mW) and the two output
+buffers. Leakage is under 0.01 mW at each level.
 
 Clocks and resets
 -----------------
@@ -256,18 +274,18 @@ functional mode. The link clock's are from the partition's own sign-off.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.782 ns       1.633 ns       outline_closure
-``core_clk`` earliest and latest register        3.348 to       1.414 to       outline_closure
-                                                 3.602 ns       1.556 ns
-``core_clk`` skew over 19,794 registers          0.254 ns       0.142 ns       outline_closure
-``core_clk`` mean arrival, all registers         3.474 ns       1.493 ns       outline_closure
-``core_clk`` mean arrival, top's registers       3.392 ns       1.533 ns       outline_closure
-``core_clk`` mean arrival, ``u_tile0`` to        3.448 to       1.476 to       outline_closure
-``u_tile3``                                      3.514 ns       1.505 ns
-``axi_clk`` mean arrival, 98 registers           3.278 ns       1.391 ns       outline_closure
-``axi_clk`` mean less ``core_clk`` mean          -0.196 ns      -0.102 ns      outline_closure
-spread over both trees                           0.368 ns       0.191 ns       outline_closure
-``link_clk`` mean arrival in a partition, from   1.192 ns       0.518 ns       outline_closure
+``core_clk`` insertion, pin to latest register   3.516 ns       1.525 ns       release_1_1
+``core_clk`` earliest and latest register        3.107 to       1.305 to       release_1_1
+                                                 3.349 ns       1.453 ns
+``core_clk`` skew over 19,794 registers          0.242 ns       0.148 ns       release_1_1
+``core_clk`` mean arrival, all registers         3.244 ns       1.378 ns       release_1_1
+``core_clk`` mean arrival, top's registers       3.168 ns       1.421 ns       release_1_1
+``core_clk`` mean arrival, ``u_tile0`` to        3.218 to       1.342 to       release_1_1
+``u_tile3``                                      3.281 ns       1.400 ns
+``axi_clk`` mean arrival, 98 registers           3.069 ns       1.287 ns       release_1_1
+``axi_clk`` mean less ``core_clk`` mean          -0.175 ns      -0.091 ns      release_1_1
+spread over both trees                           0.309 ns       0.181 ns       release_1_1
+``link_clk`` mean arrival in a partition, from   1.088 ns       0.474 ns       release_1_1
 its pin
 ================================================ ============== ============== ==============================
 
@@ -394,14 +412,16 @@ early and late on cells and wires.
 Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
                   slow        fast        slow        fast        setup slow  hold fast
 ================= =========== =========== =========== =========== =========== =========== ============
-``tile_sorter``   +0.894      +0.101      +33.094     +0.101      +33.094     +0.101      outline_closure
-``ers_top``       +0.652      +0.124      +35.835     +0.124      +29.577     +0.124      outline_closure
-flat, both levels +0.651      +0.101      +35.639     +0.101      +29.228     +0.087      outline_closure
+``tile_sorter``   +0.876      +0.103      +32.053     +0.103      +32.053     +0.103      release_1_1
+``ers_top``       +0.697      +0.111      +35.687     +0.111      +30.319     +0.111      release_1_1
+flat, both levels +0.618      +0.103      +35.664     +0.098      +29.993     +0.098      release_1_1
 ================= =========== =========== =========== =========== =========== =========== ============
 
 The top's worst setup path runs from an output buffer's memory to its read
 data register. The link credit outputs meet their 5.0 ns budget with
-2.30 ns to spare, and the worst output port (``scan_out[1]``) with 1.04 ns. The address bits ``s_axi_awaddr[1:0]`` and
+2.41 ns to spare in the flow's own timing at the sign-off corners, and the
+worst output port in the sign-off (``scan_out[9]``, from ``u_tile1``) with
+0.89 ns. The address bits ``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]`` drive nothing inside the block, because the slave
 decodes bits 11:2 only.
 
@@ -459,16 +479,19 @@ metal fill                                         The GDS holds filler cells bu
                                                    is left to the chip.
 cell count                                         The locked limits plan 34,000 cells for the partition and
                                                    26,000 for the top, twice the requirements' estimates.
+                                                   The block places 99,774 cells against an estimate of
+                                                   about 81,000 (record area_recovery, Planned size).
 sky130 reference                                   Synthesized only, at 80 MHz, with typical-only memory
                                                    models. It serves the bit-identical comparison of output
                                                    streams, not timing.
 surviving mutants                                  Five, each argued equivalent in the verification manual
                                                    (Mutants). At a release, tile mutant 17, which only the
                                                    partition's own testbench catches, survives too.
-hold buffers on the link inputs                    The partition's link tree puts the link registers 0.5 ns
-                                                   after the link clock pin at the fast corner, and the input
-                                                   budget counts from the pin, so the top pads 264 link
-                                                   inputs for hold (record outline_closure).
+hold buffers on the link inputs                    The partition's link capture registers see the clock
+                                                   0.47 ns after the link clock pin at the fast corner, and
+                                                   the top's input budget counts from the pin, so the top
+                                                   pads each of its 132 link inputs with two cells for hold
+                                                   (record area_recovery, Link domain).
 simulation model of the synchronizer flop          Verilator reads the kit's flop primitive as a latch. The
                                                    project's own Verilator build models it as an
                                                    edge-triggered flop. The sign-off command's build was not

@@ -528,10 +528,11 @@ views of a path differ.
 * The stream output registers are clocked up to 0.2 ns before the mean
   arrival over all registers, from which flat timing counts, so their output
   hold budget is 0.25 ns.
-* An ECO stage follows routing at each level. It pads hold to 0.05 ns in
-  the partition and 0.08 ns at the top, in every mode at the sign-off
-  corners, repairs setup (to 0.15 ns in the partition, and only where it
-  fails at the top), and routes the touched nets again.
+* An ECO stage follows routing at each level. It sizes cells down where
+  setup slack exceeds 0.60 ns in the partition and 0.50 ns at the top, pads
+  hold to 0.05 ns in the partition and 0.08 ns at the top, in every mode at
+  the sign-off corners, repairs setup (to 0.15 ns in the partition, and only
+  where it fails at the top), and routes the touched nets again.
 * In the test modes the tiles' clock muxes put the link registers on
   ``core_clk``, which the partition's view cannot show. The top therefore
   times the link ports against each tile's link clock port in ``shift`` and
@@ -540,8 +541,40 @@ views of a path differ.
   credit outputs by 2 ns for a path that the tiles do not have in these
   modes.
 * Neighbouring tied pins share a tie cell, up to 8 within 40 um, and the
-  partition's clock tree may cluster sinks up to 250 um apart, which saves
-  about 1,650 placed cells in each partition without changing the function.
+  clock trees of both levels may cluster sinks up to 250 um apart. The tree
+  builder chooses its own root cells, so that no clock gate drives a lone
+  root buffer.
+* The scan enable and the synchronized resets of each level are planned
+  trees of at most 8 loads a buffer, built after the first placement and kept
+  whole, at or near the least buffer count that the fanout limit allows.
+  Their upper levels are sized for 0.15 ns edges against coupled glitches.
+* The top's repair cuts wires over 1 mm, and places no antenna diodes of its
+  own at the partitions' edges, since the partition's abstract carries the
+  antenna data of its pins.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate about 81,000 placed cells, which is the size of the
+synthesized netlists (16,416 cells in the partition and 11,555 at the top,
+77,219 in all). The placed design is planned at about 100,000 cells: 21,000 in
+each partition and 15,600 at the top (99,774 in release 1.1). The difference
+has these causes, in cells of the partition and of the top:
+
+============================================ ============ ============
+Cause                                        Partition    Top
+============================================ ============ ============
+fanout limit of 8 on the synthesized nets,   2,413        984
+least buffers on data and clock nets
+shared tie cells, 8 pins at most, least      186          70
+port buffers on switching ports              118          338
+repair, timing and hold buffers, and clock   about 1,900  about 2,700
+trees above their least count
+============================================ ============ ============
+
+The first three rows form a floor of about 89,500 cells for the chip, which
+no flow setting can reach below without changing the netlist. The counts are
+those of the fanout report and the cell classes (record area_recovery).
 
 RTL freeze
 ----------

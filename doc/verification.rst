@@ -338,25 +338,25 @@ fails on a planted fault: the input of one leaf clock buffer of the
 partition cut (``clkbuf_leaf_2_core_clk``, every instance), a skew limit of
 0.1 ns, and one Metal1 rail segment of the partition given 10 mA.
 
-Flat timing of the build of record outline_closure, slack in ns, split by where the path
+Flat timing of the build of record release_1_1, slack in ns, split by where the path
 starts and ends:
 
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
                                                                fails
 ============ ======= ====== ========= ======== ======= ======= ====== =============
-func slow    0.651   0      0.894     0.651    1.402   0.259   0      0
-func fast    3.075   0      5.672     3.075    3.801   0.101   0      0
-shift slow   35.639  0      42.194    35.639   36.539  0.199   0      0
-shift fast   37.892  0      46.972    37.892   38.619  0.101   0      0
-capture slow 29.228  0      42.194    29.228   29.859  0.199   0      0
-capture fast 34.561  0      46.972    34.561   38.619  0.087   0      0
+func slow    0.618   0      0.876     0.618    0.893   0.288   0      0
+func fast    3.380   0      5.543     3.380    3.534   0.103   0      0
+shift slow   35.664  0      42.176    35.780   35.664  0.229   0      0
+shift fast   38.251  0      46.843    38.251   38.322  0.098   0      0
+capture slow 29.993  0      42.176    29.993   30.802  0.229   0      0
+capture fast 35.010  0      46.843    35.010   38.322  0.098   0      0
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 
-The worst setup path runs from the read data of an output buffer's memory
-(``u_out_buffer.g_bank[0]``) to its read register, and the worst hold path
-from ``link3_rst_n`` to the first flop of tile 3's link reset synchronizer
-in the capture mode, where the reset ports act directly. Flat timing reads the platform's
+The worst setup path runs from the ``out_ready`` port to an output buffer's
+memory (``u_out_buffer.g_bank[0]``), and the worst hold path from
+``s_axi_awaddr[2]`` to the enable of a clock gate of the register file in the
+shift and capture modes. Flat timing reads the platform's
 standard-cell Liberty (revision 0.1.3), as the flow and the sign-off command
 do. The functional run adds the FIFO's crossing exceptions (signoff/flat_func.sdc),
 and the shift and capture runs time the link ports against ``core_clk``, on
@@ -367,21 +367,21 @@ misses is recorded in runs/flat_closure.rst and runs/outline_closure.rst.
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        passes: setup +0.651 ns (func, slow), hold +0.087 ns (capture,
-                   fast)
-flat-timing-bad    the cut buffer leaves 1,064 unconstrained endpoints and 504
+flat-timing        passes: setup +0.618 ns (func, slow), hold +0.098 ns (shift and
+                   capture, fast)
+flat-timing-bad    the cut buffer leaves 280 unconstrained endpoints and 72
                    register clock pins without a clock
-flat-clock         19,794 registers on ``core_clk``: insertion 3.782 ns, skew
-                   0.254 ns (3.348 to 3.602 ns); 98 on ``axi_clk`` at 3.234 to
-                   3.299 ns, mean 0.196 ns before ``core_clk``'s, 0.368 ns over
-                   both trees. Mean arrival 3.392 ns in the top and 3.514, 3.492,
-                   3.448 and 3.486 ns in ``u_tile0`` to ``u_tile3``
-handoff-clock      the same measure at the fast corner: insertion 1.633 ns, skew
-                   0.142 ns, ``axi_clk`` mean 0.102 ns before ``core_clk``'s
-flat-clock-bad     skew of 0.254 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.339 (VSS Metal1 at the top, judged at minimum
-                   width); vias at most 0.055 of their limit, Metal4 0.059,
-                   TopMetal1 0.019
+flat-clock         19,794 registers on ``core_clk``: insertion 3.516 ns, skew
+                   0.242 ns (3.107 to 3.349 ns); 98 on ``axi_clk`` at 3.040 to
+                   3.088 ns, mean 0.175 ns before ``core_clk``'s, 0.309 ns over
+                   both trees. Mean arrival 3.168 ns in the top and 3.218, 3.281,
+                   3.240 and 3.277 ns in ``u_tile0`` to ``u_tile3``
+handoff-clock      the same measure at the fast corner: insertion 1.525 ns, skew
+                   0.148 ns, ``axi_clk`` mean 0.091 ns before ``core_clk``'s
+flat-clock-bad     skew of 0.242 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.201 (Metal1 in the partition, judged at minimum
+                   width); vias at most 0.047 of their limit, Metal4 0.058,
+                   TopMetal1 0.018
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================
 
@@ -446,20 +446,19 @@ northernmost VDD strap of the top, which feeds the top's logic strip, to a
 tenth of its width (0.4 um) in a copy of the top's DEF, and passes only if
 the check then fails on the VDD drop.
 
-Drops on the build of record outline_closure, in mV:
+Drops on the build of record release_1_1, in mV:
 
 ==== ===== ============== ============== ========= ===============
 Rail Top   TopMetal2 pins TopMetal1 pins Partition Sum
 ==== ===== ============== ============== ========= ===============
-VDD  0.720 21.760         0.164          0.424     23.068 (1.92%)
-VSS  4.223 21.949         0.162          0.332     26.666 (2.22%)
+VDD  0.744 20.159         0.168          0.422     21.493 (1.79%)
+VSS  3.514 20.076         0.185          0.361     24.136 (2.01%)
 ==== ===== ============== ============== ========= ===============
 
-The TopMetal2 term is largest on the straps over the top's logic strip at
-the north edge (y = 1951.78 um for VDD and 2023.78 um for VSS), which carry
-the top's own current, while the partitions' current spreads over all the
-straps that cross them. With both ends of every strap fed
-(``--top-feed both-ends``), the term is 7.535 mV on VDD and 7.589 mV on VSS.
+With both ends of every strap fed (``--top-feed both-ends``), the term
+is 6.836 mV on VDD and 6.972 mV on VSS, largest on the straps over the top's
+logic strip at the north edge (y = 2031.78 um for VDD and 2023.78 um for
+VSS), which carry the top's own current.
 Most of the TopMetal1 term is the drop across the busiest feeding TopVia2,
 because the feeds along a partition strap are 80 um apart.
 
@@ -469,20 +468,20 @@ rails:
 ========= ===== ======== ======= ============== ====== =============================
 Layer     Items Current  Size    Limit          Ratio  Place (um)
 ========= ===== ======== ======= ============== ====== =============================
-TopVia1   4,018 0.036 mA 3 cuts  1.4 mA per cut 0.009  partition (111.20, 771.12)
-TopMetal1 96    0.092 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
-TopVia2   2,476 0.215 mA 2 cuts  10 mA per cut  0.011  top (2024.80, 2103.78)
-TopMetal2 55    3.329 mA 4 um    16 mA per um   0.052  top (3417.52, 2023.78), east
+TopVia1   4,008 0.031 mA 3 cuts  1.4 mA per cut 0.007  partition (191.20, 771.12)
+TopMetal1 96    0.101 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
+TopVia2   2,476 0.200 mA 2 cuts  10 mA per cut  0.010  top (1944.80, 2103.78)
+TopMetal2 55    3.058 mA 4 um    16 mA per um   0.048  top (14.80, 2023.78), west
                                                        end of a north strap
 ========= ===== ======== ======= ============== ====== =============================
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-supply-pins        passes: VDD 23.07 mV (1.92%), VSS 26.67 mV (2.22%) against
-                   36 mV; worst density 0.052 of the limit (TopMetal2)
-supply-pins-bad    the narrowed strap (y = 2111.78 um) gives a TopMetal2 term of
-                   202.5 mV and a VDD sum of 203.8 mV (17.0%)
+supply-pins        passes: VDD 21.49 mV (1.79%), VSS 24.14 mV (2.01%) against
+                   36 mV; worst density 0.048 of the limit (TopMetal2)
+supply-pins-bad    the narrowed strap gives a TopMetal2 term of 187.2 mV and a VDD
+                   sum of 188.5 mV (15.7%)
 ================== =================================================================
 
 Antenna check at the partitions' edges

@@ -26,6 +26,10 @@ tile_sorter, ECO             signed off   +1.131   0      +0.123   n/a        0 
 ers_top, ECO                 signed off   +0.027   0      +0.103   n/a        0     310,576      flat_closure
 tile_sorter, closure         signed off   +0.894   0      +0.101   n/a        0     485,717      outline_closure
 ers_top, closure             signed off   +0.652   0      +0.124   n/a        0     302,861      outline_closure
+tile_sorter, trial H         routed, GDS  +0.760   0      +0.106   n/a        0     474,074      area_recovery
+ers_top, trial I             routed, GDS  +0.538   0      +0.115   n/a        0     282,491      area_recovery
+tile_sorter, release 1.1     signed off   +0.876   0      +0.103   n/a        0     474,074      release_1_1
+ers_top, release 1.1         signed off   +0.697   0      +0.111   n/a        0     280,214      release_1_1
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -46,3 +50,5 @@ Records
    outline_closure
    release_1_0
    partition_edge_antennas
+   area_recovery
+   release_1_1
