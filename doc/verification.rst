@@ -498,15 +498,17 @@ below the pin's layer that reaches such a gate. ``make antenna-strict`` runs
 a copy of the kit's deck, written at run time, that counts diffusion on a
 layer only where that layer and those below join it, on the top's merged
 GDS, partitions included, and fails on any violation. Its twin
-``make antenna-strict-bad`` leads a 1,000 um Metal3 wire from the
-``test_mode`` port off the die, so that the net's gates, one of them a
-buffer inside ``u_tile0``, have no diffusion on it, writes that GDS and must
-fail.
+``make antenna-strict-bad`` adds a 1,000 um wire to the ``test_mode`` net on
+the net's highest routed layer, from the point of that layer nearest the die's
+edge and off the die, writes that GDS and must fail. The net has no
+diffusion, and its gates lie in the top and inside ``u_tile0``. A wire on a
+lower layer is not counted against these gates, since the deck joins the
+layers in the order in which they are made.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
 antenna-strict     no violation in 31 rules
-antenna-strict-bad 30 violations, all at the buffer behind ``u_tile0``'s ``test_mode``
-                   pin, of rules Ant.b on Metal3 to TopMetal2 (6 each)
+antenna-strict-bad 8 violations on the ``test_mode`` net, with 1,000 um of Metal4 added,
+                   of rules Ant.b on Metal4 to TopMetal2 (2 each)
 ================== =================================================================

@@ -39,8 +39,8 @@ $(ANTENNA_DIR)/top.txt: $(ANTENNA_DIR)/top.lyrdb $(ANTENNA_REPORT)
 	mv $@.run $@
 	@cat $@
 
-# The top with a long Metal3 wire on the test_mode port, led off the die, must fail. The net
-# has no diffusion, and one of its gates lies inside a partition.
+# The top with a 1 mm wire added to the test_mode net, on its highest layer and led off the
+# die, must fail. The net has no diffusion, and its gates lie in the top and in a partition.
 antenna-strict-bad: $(ANTENNA_DIR)/bad/top.lyrdb $(ANTENNA_REPORT)
 	! $(PNR_PYTHON) $(ANTENNA_REPORT) report $< > $(ANTENNA_DIR)/bad/top.txt
 	@grep -m 1 '^ANTENNA FAIL' $(ANTENNA_DIR)/bad/top.txt || { cat $(ANTENNA_DIR)/bad/top.txt; exit 1; }

@@ -35,6 +35,37 @@ def extend_port(source, target, port, length):
         print(f"no placed pin {port} in {source}")
         return 1
     net, layer, x, y = pin.group(1), pin.group(2), int(pin.group(3)), int(pin.group(4))
+    routed = re.compile(rf"^(\s*- {re.escape(net)} \([^;]*?\n\s*\+ ROUTED [^\n]*\n)", re.M)
+    block = re.search(rf"^\s*- {re.escape(net)} \([^;]*;", text, re.M)
+    if routed.search(text) is None or block is None:
+        print(f"no routed net {net} in {source}")
+        return 1
+
+    # The wire goes on the net's highest routed layer, from the point of that layer's wire
+    # nearest the die's edge. Only there does it join the net's gates while its own layer is
+    # made, which is when the deck counts it; the pin shape itself is not metal in the layout.
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    wires = {}
+    for name, rest in re.findall(r"(?:ROUTED|NEW) (\S+) ([^\n]*)", block.group(0)):
+        if name not in order:
+            continue
+        last = None
+        for point in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest):
+            if last is None and "*" in point:
+                continue
+            here = (int(last[0]) if point[0] == "*" else int(point[0]),
+                    int(last[1]) if point[1] == "*" else int(point[1]))
+            wires.setdefault(name, []).append(here)
+            last = here
+    if not wires:
+        print(f"no wire of {net} in {source}")
+        return 1
+    layer = max(wires, key=order.index)
+
+    def edge_distance(point):
+        return min(point[0] - die[0], die[2] - point[0], point[1] - die[1], die[3] - point[1])
+
+    x, y = min(wires[layer], key=edge_distance)
 
     # the wire leaves the die across its nearest edge, where no other shape lies
     distance = int(length * units)
@@ -45,10 +76,6 @@ def extend_port(source, target, port, length):
         die[3] - y: f"( {x} {y} ) ( * {y + distance} )",
     }
     segment = ends[min(ends)]
-    routed = re.compile(rf"^(\s*- {re.escape(net)} \([^;]*?\n\s*\+ ROUTED [^\n]*\n)", re.M)
-    if routed.search(text) is None:
-        print(f"no routed net {net} in {source}")
-        return 1
     text = routed.sub(lambda match: f"{match.group(1)}      NEW {layer} {segment}\n", text, count=1)
     open(target, "w").write(text)
     print(f"{net}: {length} um of {layer} added at {x / units:.2f} {y / units:.2f}")
