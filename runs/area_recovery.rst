@@ -51,16 +51,16 @@ Trial Region                                          Cells, area    Link clock,
                                                       (um2)          and spread (ns)     (ns)      (ns)
 ===== =============================================== ============== =================== ========= ========
 none  release 1.0, rebuilt                            (no region)    1.268, 0.067        +0.880    +0.101
-R1    432 x 147 um around the link pins               676, 38,242    not reached         -0.656 *  n/a
+R1    432 x 147 um around the link pins               676, 38,242    not reached         -0.656    n/a
 R2    the core's width, 79 um high                    676, 38,242    global route failed n/a       n/a
 R3    the core's width, 87 um high, read multiplexer  1,031, 42,125  1.712, 0.386        +1.041    +0.098
 R4    321 x 219 um around the link pins, multiplexer  1,031, 42,125  1.506, 0.104        +0.140    +0.100
 ===== =============================================== ============== =================== ========= ========
 
-Setup and hold here are the partition's after the global route (\* after
-placement), and the link clock is taken after the clock stage. In R1 the FIFO's read side was placed
-in the strip beside the region, 1.1 mm from the writer whose ``ready`` it
-waits for, and placement ended 0.66 ns short on ``u_writer.held_valid``. In
+Setup and hold here are the partition's after the global route, but R1's
+setup after placement, and the link clock is taken after the clock stage. In R1 the
+FIFO's read side was placed in the strip beside the region, 1.1 mm from the
+writer whose ``ready`` it waits for, and placement ended 0.66 ns short on ``u_writer.held_valid``. In
 R2 the 512 storage outputs had to leave the strip through 435 tracks
 (GRT-1285: ``921 nets must cross the edge``). In R3 and R4 the slot gates'
 registers spread over the region, each gate then needed a second level of
