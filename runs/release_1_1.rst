@@ -43,9 +43,9 @@ Commit ``4a0ccfe``, which carries the new twin, was cloned the same way.
 ================================= =========== ==============================================
 Step                              Wall time   Verdict
 ================================= =========== ==============================================
-``make signoff``                  @T1@      both levels from the RTL to GDS, both sign-off
+``make signoff``                  56 min      both levels from the RTL to GDS, both sign-off
                                               runs and every own check with its twin pass
-``make handoff``                  @T2@      views of both levels and the cell map in
+``make handoff``                  8 s         views of both levels and the cell map in
                                               build/handoff
 ================================= =========== ==============================================
 
