@@ -34,6 +34,10 @@ PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/s
 PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
 PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 
+# The layout stages run at a fixed thread count, whatever THREADS says, so that a rebuilt base
+# layout repeats byte for byte and the metal-only ECO can start from it.
+override PNR_THREADS := 8
+
 .PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check
 floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)

@@ -97,6 +97,7 @@ create_clock -name core_clk -period [get_property [get_clocks core_clk] period] 
 clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options clock_tree]
+protect_spare_cells 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -131,4 +132,5 @@ report_register_arrivals $results_dir/4_clock.arrivals.rpt
 report_scenes $results_dir/4_clock.rpt
 report_worst_paths $results_dir/4_clock.paths.rpt $worst_path_count
 report_design_area
+check_spare_cells $results_dir/spares.txt
 save_stage 4_clock

@@ -12,7 +12,11 @@ global_placement -density $place_density
 set last [expr {$own_scan_chains - 1}]
 set lengths [stitch_scan_chains [lrange [expand_ports scan_in] 0 $last] [lrange [expand_ports scan_out] 0 $last] $scan_clock $scan_band]
 puts "scan: chains of [join $lengths {, }] flops"
+
+# spare cells, off the scan chains, their inputs on the tie cells that are shared out next
+insert_spare_cells $spare_mix $spare_extra $spare_pitch $spare_reach $spare_tie
 share_tie_cells $tie_cells $tie_fanout $tie_span
+protect_spare_cells 0
 
 # fanout trees of the scan enable and the synchronized resets
 # The functional constraints hold scan_en at 0, and the repair leaves a constant net alone,
@@ -46,4 +50,6 @@ report_worst_paths $results_dir/3_place.paths.rpt $worst_path_count
 report_design_area
 report_wns
 report_tns
+write_spare_list $results_dir/spares.txt
+check_spare_cells $results_dir/spares.txt
 save_stage 3_place

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
 
 set design ers_top
@@ -82,6 +83,15 @@ set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_tree_max_slew 0.75
 set fanout_tree_upper_slew 0.15
 set worst_path_count 20
+
+# spare cells
+# A cluster of the design's most used small cells, a scan register and a clock gate stands
+# within spare_reach of every point of the rows, which makes about 2% of the placed cells.
+set spare_mix {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1}
+set spare_extra {sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1}
+set spare_pitch 140.0
+set spare_reach 100.0
+set spare_tie sg13g2_tielo
 # The long wires between the partitions and the strip are buffered with sg13g2_buf_2 at
 # least, because chains of the smallest buffer lose most of the period there.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_buf_1}

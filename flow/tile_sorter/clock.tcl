@@ -13,6 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 clock_tree_synthesis -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tool_options clock_tree]
+protect_spare_cells 1
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -33,4 +34,5 @@ estimate_parasitics -placement
 report_register_arrivals $results_dir/4_clock.arrivals.rpt
 report_worst_paths $results_dir/4_clock.paths.rpt $worst_path_count
 report_design_area
+check_spare_cells $results_dir/spares.txt
 save_stage 4_clock

@@ -41,4 +41,5 @@ read_corner_parasitics $platform_dir/rcx_patterns.rules $results_dir/5_3_eco.spe
 report_scenes $results_dir/5_3_eco.rpt
 report_design_area
 puts "eco: $antenna_violations antenna violations, $wiring_faults wiring faults"
+check_spare_cells $results_dir/spares.txt
 save_stage 5_3_eco

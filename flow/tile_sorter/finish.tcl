@@ -7,6 +7,7 @@ read_modes $sdc_file $test_sdc_files
 read_parasitic_model
 
 # final database, written ahead of extraction, which drops the router's patches
+check_spare_cells $results_dir/spares.txt
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v

@@ -50,4 +50,5 @@ report_scenes $results_dir/5_1_global_route.rpt
 report_worst_paths $results_dir/5_1_global_route.paths.rpt $worst_path_count
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+check_spare_cells $results_dir/spares.txt
 save_stage 5_1_global_route

@@ -25,4 +25,5 @@ estimate_parasitics -global_routing
 report_scenes $results_dir/5_2_route.rpt
 report_design_area
 puts "route: $antenna_violations antenna violations, $wiring_faults wiring faults"
+check_spare_cells $results_dir/spares.txt
 save_stage 5_2_route
