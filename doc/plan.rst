@@ -450,6 +450,87 @@ tied inactive. The clock gate is sg13g2_slgcp_1 on IHP and
 sky130_fd_sc_hd__sdlclkp_4 on sky130; the clock mux is sg13g2_mux2_2 and
 sky130_fd_sc_hd__mux2_4.
 
+Clock enables of release 1.2
+----------------------------
+
+In release 1.1 five clock gates of the top were open in more than 99% of the
+workload's cycles, because their enables opened whenever the bank behind them
+was allowed to load. Release 1.2 narrows each enable to the cycles in which the
+bank holds a valid entry or takes one. The new enable is the old one ANDed
+with the bank's valid register or that register's next value, so that it can
+be built from spare cells on the routed layout. The change is made as a
+metal-only ECO, and the frozen RTL keeps the old enables.
+
+============ ============ ========= ======================= =================================================================
+Module       Gate         Registers Release 1.1 enable      Release 1.2 enable
+============ ============ ========= ======================= =================================================================
+rice_encoder u_run_gate   357       ``~stall``              ``~stall & (in_valid | run_valid | out_valid)``
+out_stream   u_out_gate   66        ``out_free``            ``out_free & (out_valid | take_queue | take_read)``
+row_merge    u_job0_gate  49        ``issue | ~job0_valid`` ``(issue | ~job0_valid) & (job0_valid | job0_valid_next)``
+row_merge    u_job1_gate  49        ``~job1_valid``         ``~job1_valid & job1_valid_next``
+row_merge    u_merge_gate 40        ``~stall``              ``~stall & (load | merge_valid)``
+============ ============ ========= ======================= =================================================================
+
+``job0_valid_next`` is ``job0_load ? (job1_valid | push) : job0_valid``, and
+``job1_valid_next`` is 1 for ``push & job0_valid & ~job_done``, else 0 for
+``job_done``, else ``job1_valid``. In the encoder ``in_valid`` is the next
+value of ``run_valid`` and ``run_valid`` that of ``out_valid``. In the output
+stream ``take_queue | take_read`` is the next value of ``out_valid``. Each
+enable must be exactly this function over every register state, because the
+ECO is proved equal to the patched RTL register by register.
+
+A cycle that the old enable loads and the new one does not is one in which
+the bank's valid bit is 0 and stays 0. The values that the bank no longer
+takes in such cycles are never read before its next load, for the following
+reasons.
+
+* Encoder. ``in_valid``, ``run_valid`` and ``out_valid`` are all 0, so both
+  valid bits stay 0, and ``last_event`` keeps its value because it loads only
+  with ``in_valid``. The run registers are read only by the second stage,
+  whose code registers then take ``out_valid`` at 0. The fraction framer
+  changes its state only when it accepts a code (``in_valid`` and ready), and
+  the packer takes the code fields only with ``in_valid``. The packer's ready
+  depends on ``out_total`` through its fit test, but it reaches the encoder
+  only as ``stall = out_valid & ~out_ready``.
+* Output stream. ``out_valid`` is 0 and neither ``take_queue`` nor
+  ``take_read`` is set, so the old enable loaded the values that the
+  registers already held. The output register holds the same value in every
+  cycle under both enables, and only clock pulses are removed.
+* Job bank 0. ``job0_valid`` is 0 and stays 0, so the old enable loaded the
+  current row into an empty bank. The bank is read only through ``issue``,
+  which needs ``job0_valid``: the credits, the end of the job and the tile
+  number come from ``job0_words`` and ``job0_eof`` with ``issue``, and
+  ``issue_row`` takes ``job0_row`` into a slot that lands only if its
+  ``issue_valid`` bit, set by ``issue``, is 1. ``words_after`` is loaded only
+  while ``job0_load`` is low, which needs ``job0_valid``.
+* Job bank 1. The old enable loaded the current row in every cycle in which
+  the bank was empty. Bank 1 is read only by bank 0's load, and only while
+  ``job1_valid`` is 1, which it becomes in the cycle of its one load.
+* Merge register. ``merge_valid`` is 0 and stays 0, and the data took an
+  entry that no word fills. The encoder reads the merge register only into
+  its first stage, whose registers are read with ``run_valid``, and into
+  ``last_event`` with ``in_valid``.
+
+Note that the enables of both job banks now depend on ``push``, and so on
+the tiles' row reports, which the old enables left out. The ECO's timing must
+therefore cover the clock-gating checks of these two gates.
+
+Every testbench run of the patched RTL carries a checker for each bank. It
+keeps a copy that loads under the release 1.1 enable, and fails the run when
+the valid register differs from its copy, or when the data differ while the
+bank is read. In the workload run (4,627 core cycles after reset) the gates
+are open as follows.
+
+============== =============== ===============
+Gate           Release 1.1     Release 1.2
+============== =============== ===============
+u_run_gate     99.76%          66.67%
+u_out_gate     99.83%          66.57%
+u_job0_gate    99.76%          66.54%
+u_job1_gate    99.83%          0.00%
+u_merge_gate   99.76%          66.54%
+============== =============== ===============
+
 Floorplan and budgets
 ---------------------
 
