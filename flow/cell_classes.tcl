@@ -48,6 +48,10 @@ set class_order {
 set area_rows {{scan swap} {resized in drive} {resized in function}}
 set uncounted {{fill and decap} {macros}}
 
+# Spare cells are counted apart from the design, by state, with the tie cells that serve spare
+# inputs alone. A tie cell that also serves design pins stays a design cell.
+set spare_rows {{spare cells, free} {spare cells, used} {spare cells, tie cells}}
+
 proc master_kind {master} {
     set name [$master getName]
     if {[$master isBlock]} {
@@ -73,6 +77,38 @@ proc master_kind {master} {
         return buffer
     }
     return logic
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc spare_class {inst} {
+    set name [$inst getName]
+    set tie [expr {[master_kind [$inst getMaster]] eq "tie"}]
+    if {!$tie && ![string match spare_* $name]} {
+        return {}
+    }
+    set net [output_net $inst]
+    if {!$tie} {
+        return [expr {$net eq "NULL" ? {spare cells, free} : {spare cells, used}}]
+    }
+    if {[string match spare_* $name]} {
+        return {spare cells, tie cells}
+    }
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -glob $loads spare_*]] == 0} {
+        return {spare cells, tie cells}
+    }
+    return {}
 }
 
 proc master_area {master} {
@@ -161,8 +197,11 @@ foreach stage $stages {
         set master [$inst getMaster]
         set master_name [$master getName]
         set area [master_area $master]
+        set spare [spare_class $inst]
         if {![info exists class($name)]} {
-            if {$stage eq $first_stage} {
+            if {$spare ne ""} {
+                set class($name) $spare
+            } elseif {$stage eq $first_stage} {
                 set class($name) [netlist_class $master]
             } else {
                 set class($name) [added_class $inst $stage]
@@ -180,6 +219,13 @@ foreach stage $stages {
             } else {
                 add_to changed $stage,remapped 1 $delta
             }
+        }
+        if {[string match {spare cells, [fu]*} $spare]} {
+            if {[info exists spare_now($name)] && $spare_now($name) ne $spare} {
+                add_to changed $stage,$spare 1 $area
+            }
+            set spare_now($name) $spare
+            set class($name) $spare
         }
         set present($name) 1
         set master_now($name) $master_name
@@ -220,7 +266,7 @@ if {[llength $faults] > 0} {
 
 # rows in order, the stage-named classes in stage order
 set rows {}
-foreach pattern [concat $class_order $area_rows $uncounted] {
+foreach pattern [concat $class_order $area_rows $spare_rows $uncounted] {
     foreach stage $stages {
         foreach key [lsort [array names cells $stage,$pattern]] {
             set row [string range $key [string length $stage,] end]
@@ -252,7 +298,7 @@ proc stage_total {stage which} {
     foreach key [array names ::cells $stage,*] {
         set row [string range $key [string length $stage,] end]
         set counted [expr {$row ni $::uncounted}]
-        if {($which eq "placed") != $counted} {
+        if {($which ne "uncounted") != $counted || ($which eq "design" && $row in $::spare_rows)} {
             continue
         }
         lassign $::cells($key) cells sum
@@ -267,9 +313,18 @@ proc write_table {channel title column} {
     puts $channel $title
     puts $channel [format "%-${width}s%s" class [join [lmap stage $::stages {format %18s $stage}] {}]]
     foreach row $::rows {
-        if {$row in $::uncounted} {
+        if {$row in $::uncounted || $row in $::spare_rows} {
             continue
         }
+        set values [lmap stage $::stages {format %18s [cell_figure ::cells $stage $row $column]}]
+        puts $channel [format "%-${width}s%s" $row [join $values {}]]
+    }
+    set totals [lmap stage $::stages {
+        set value [lindex [stage_total $stage design] $column]
+        format %18s [expr {$column == 0 ? $value : [format %.0f $value]}]
+    }]
+    puts $channel [format "%-${width}s%s" {placed, design without spare cells} [join $totals {}]]
+    foreach row $::spare_rows {
         set values [lmap stage $::stages {format %18s [cell_figure ::cells $stage $row $column]}]
         puts $channel [format "%-${width}s%s" $row [join $values {}]]
     }
@@ -291,6 +346,8 @@ puts $channel "cell classes of [[block] getName], stage databases in $results_di
 puts $channel "Classes are by the command that added each instance, at the area of its first master."
 puts $channel "Resized rows give the area that later master changes added, and the scan swap the area"
 puts $channel "of the scan flops over their plain masters. Counts in these rows are not added to the totals."
+puts $channel "Spare cells are counted by state in rows of their own, with the tie cells that serve spare"
+puts $channel "inputs alone, and the design total leaves them out. Spares taken into use show as changed."
 puts $channel ""
 write_table $channel "cells" 0
 write_table $channel "area (um2)" 1
@@ -306,7 +363,7 @@ foreach stage [lrange $stages 1 end] {
             }
         }
     }
-    foreach {key label} {resized {resized in drive} remapped {resized in function}} {
+    foreach {key label} {resized {resized in drive} remapped {resized in function} {spare cells, used} {spare cells, put to use}} {
         if {[info exists changed($stage,$key)]} {
             lassign $changed($stage,$key) count sum
             lappend lines [format "  %-40s %-8s %7d %12.0f" $label changed $count $sum]

@@ -136,13 +136,35 @@ proc clock_iterm {inst} {
     return NULL
 }
 
-# clock sinks
+# Spare registers and clock gates have their clock tied low and are left out of the sinks. Tie
+# cells that serve spare inputs alone go with the spares.
 set registers {}
 set gates {}
+set spare_registers {}
+set spare_gates {}
 set block_pins 0
 foreach inst [[block] getInsts] {
     set kind [kind [$inst getMaster]]
     set name [plain [$inst getName]]
+    if {[string match spare_* $name]} {
+        set spare($name) 1
+        switch $kind {
+            register { lappend spare_registers $name }
+            gate { lappend spare_gates $name }
+        }
+        continue
+    }
+    if {[string match *tie* [[$inst getMaster] getName]]} {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? [[$load getInst] getName] : [continue]}}]
+            }
+        }
+        if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -glob $loads spare_*]] == 0} {
+            set spare($name) 1
+        }
+    }
     switch $kind {
         register {
             lassign [clock_origin [clock_iterm $inst]] origin_kind origin depth
@@ -231,8 +253,11 @@ set group_names {clock sequential combinational macro}
 foreach group $group_names {
     set group_members($group) {}
 }
+set spare_members {}
 foreach name [array names power] {
-    if {[kind [[ord::get_db] findMaster $master($name)]] eq "block"} {
+    if {[info exists spare($name)]} {
+        lappend spare_members $name
+    } elseif {[kind [[ord::get_db] findMaster $master($name)]] eq "block"} {
         lappend group_members(macro) $name
     } elseif {[info exists clock_cell($name)]} {
         lappend group_members(clock) $name
@@ -286,6 +311,7 @@ foreach group $group_names {
     set design_total [expr {$design_total + [total $members]}]
 }
 row $channel "  %-34s %7s %9s" total "" [milliwatts $design_total]
+row $channel "  %-34s %7d %9s" {spare cells, not in the total} [llength $spare_members] [milliwatts [total $spare_members]]
 puts $channel ""
 
 puts $channel "clock network power (mW)"
@@ -335,6 +361,7 @@ if {[llength $unclocked] > 0} {
 if {$block_pins > 0} {
     puts $channel "  clock pins of macros and partitions: $block_pins"
 }
+puts $channel "  spare registers and clock gates, not counted: [llength $spare_registers] and [llength $spare_gates]"
 puts $channel ""
 
 # Open cycles are the gated clock's transitions over the gate's input clock; a gate's branch

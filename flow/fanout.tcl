@@ -65,6 +65,10 @@ proc scan_load {key} {
     return [expr {[string match */SCD $key] || [string match port:scan_out* $key]}]
 }
 
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 # synthesized netlist
 read_views slow $macros $blocks
 read_db $results_dir/2_floorplan.odb
@@ -85,6 +89,9 @@ foreach net [[block] getNets] {
     set driver ""
     set kind other
     foreach iterm [$net getITerms] {
+        if {[is_spare [$iterm getInst]]} {
+            continue
+        }
         set key [pin_key $iterm]
         set net_of($key) $name
         if {[scan_load $key]} {
@@ -271,7 +278,7 @@ foreach inst [[block] getInsts] {
         }
     }
     if {$class eq ""} {
-        if {![regexp {^(FILLER_|tie_share_|remap[0-9]|clone[0-9]|ANTENNA_|partition_diode_)} $name]} {
+        if {![regexp {^(FILLER_|tie_share_|spare_|remap[0-9]|clone[0-9]|ANTENNA_|partition_diode_)} $name]} {
             lappend faults "$name ($master) has no class"
         }
         continue
@@ -317,7 +324,7 @@ proc object_key {object} {
 }
 
 proc passes {inst} {
-    return [is_buffer_master [[$inst getMaster] getName]]
+    return [expr {![is_spare $inst] && [is_buffer_master [[$inst getMaster] getName]]}]
 }
 
 # The repair takes synthesized buffers and inverters into its trees and may turn the polarity of
@@ -366,7 +373,7 @@ proc reach {driver} {
                     set inverting [regexp {_inv_[0-9]+$} [[$inst getMaster] getName]]
                     lappend pending [list $output [expr {$parity ^ $inverting}]]
                 }
-            } elseif {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+            } elseif {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && ![is_spare $inst]} {
                 lappend loads [list [pin_key $iterm] $parity]
             }
         }
@@ -473,7 +480,7 @@ foreach inst $added_buffers {
 set scan_pins {}
 foreach inst [[block] getInsts] {
     set iterm [$inst findITerm SCD]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![is_spare $inst]} {
         lappend scan_pins [list [pin_key $iterm] [$iterm getNet]]
     }
 }
@@ -500,11 +507,39 @@ foreach item $scan_pins {
     }
 }
 
-# shared tie cells, by the value that they give
+# Shared tie cells by the value that they give. Those that serve spare inputs alone are
+# counted apart with the spare inputs.
 set tie_pins [dict create]
+set spare_inputs [dict create]
+set spare_ties [dict create]
+set spare_only_ties [dict create]
 foreach inst [[block] getInsts] {
-    if {[string match tie_share_* [$inst getName]]} {
-        dict incr tie_pins [[[single_pin $inst OUTPUT] getMTerm] getName]
+    if {![string match tie_share_* [$inst getName]] && ![string match spare_tie* [$inst getName]]} {
+        continue
+    }
+    set output [single_pin $inst OUTPUT]
+    set pin [[$output getMTerm] getName]
+    set design_loads 0
+    set spare_loads 0
+    if {[$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_spare [$iterm getInst]]} {
+                incr spare_loads
+            } else {
+                incr design_loads
+            }
+        }
+    }
+    if {$design_loads > 0 || $spare_loads == 0} {
+        dict incr tie_pins $pin
+    }
+    if {$spare_loads > 0} {
+        dict incr spare_inputs $pin $spare_loads
+        dict incr spare_ties $pin
+        dict incr spare_only_ties $pin [expr {$design_loads == 0}]
     }
 }
 
@@ -685,6 +720,7 @@ puts $channel "fanout of [[block] getName]: synthesized netlist $results_dir/2_f
 puts $channel "The fanout limit is $fanout_limit, the library's default, so n loads need at least"
 puts $channel "ceil((n - $fanout_limit) / [expr {$fanout_limit - 1}]) buffers. Scan data pins and scan outputs are not loads,"
 puts $channel "because the chains are stitched after the floorplan, but they count in the span and load."
+puts $channel "Inputs of spare cells are never loads, and those on tie cells are counted apart."
 puts $channel "A tree is a synthesized net with the nets behind its synthesized buffers and inverters,"
 puts $channel "since placement takes many of these out and buffers the tree again. Kept counts the"
 puts $channel "synthesized buffers and inverters of a tree that the layout still has, and excess is kept"
@@ -734,6 +770,13 @@ foreach root [lsort [array names tree_group]] {
     set count [llength $tree_loads($root)]
     set ties [expr {[dict exists $tie_pins $pin] ? [dict get $tie_pins $pin] : 0}]
     puts $channel "constant tree $root ($pin): $count loads on $ties shared tie cells, at least [expr {($count + $fanout_limit - 1) / $fanout_limit}] at the limit"
+}
+foreach pin [lsort [dict keys $spare_inputs]] {
+    puts $channel "spare inputs ($pin): [dict get $spare_inputs $pin] pins on [dict get $spare_ties $pin] tie cells,\
+        [dict get $spare_only_ties $pin] of them serving spares alone and not counted above"
+}
+if {[dict size $spare_inputs] == 0} {
+    puts $channel "spare inputs: none on the tie cells"
 }
 puts $channel ""
 

@@ -1,6 +1,6 @@
 # hand-off views of both levels for chip integration: GDS, abstract, timing views, netlist,
-# extracted parasitics at the three corners and the constraints of every mode, with the
-# memory and clock-cell map beside them
+# extracted parasitics at the three corners, the constraints of every mode and the spare cells,
+# with the memory and clock-cell map beside them
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 
@@ -10,15 +10,52 @@ handoff_files = $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
 .PHONY: handoff
-handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level))) cell-map
+handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(PNR_DIR)/$(level)/spare_inventory.txt) cell-map
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
 	  cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
+	  cp $(PNR_DIR)/$(level)/spare_inventory.txt $(HANDOFF_DIR)/$(level)/$(level)_spare_cells.txt && \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_DIR)/$(level)/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
 	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
 	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v &&) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/*/
+
+# spare cells of each level in its final layout: instance, cell, place, cluster and state
+SPARE_SCRIPT = flow/spare_inventory.tcl
+SPARE_LEFS_tile_sorter = $(PNR_MACRO_LEFS)
+SPARE_LEFS_ers_top = $(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef
+# $(call spare_inventory,LEVEL,DEF,OUTPUT,LOG)
+spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE_LEFS="$(SPARE_LEFS_$(1))" \
+  $(PNR_VIEWER) $(SPARE_SCRIPT) > $(4) 2>&1
+
+.PHONY: spare-inventory spare-inventory-bad
+spare-inventory: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt)
+
+$(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt): $(PNR_DIR)/%/spare_inventory.txt: \
+  $(PNR_DIR)/%/final.odb $(SPARE_SCRIPT) flow/lib/common.tcl
+	$(call spare_inventory,$*,$(PNR_DIR)/$*/final.def,$@.new,$(PNR_DIR)/$*/spare_inventory.log) \
+	  || { tail -n 20 $(PNR_DIR)/$*/spare_inventory.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@head -n 2 $@
+
+$(PNR_DIR)/ers_top/spare_inventory.txt: $(PARTITION_VIEW_FILES)
+
+# the inventory must fail on a copy of the partition's final layout with its first spare unplaced
+SPARE_BAD_DIR = $(PNR_DIR)/spare-bad
+spare-inventory-bad: $(PNR_DIR)/tile_sorter/final.odb $(SPARE_SCRIPT)
+	rm -rf $(SPARE_BAD_DIR)
+	mkdir -p $(SPARE_BAD_DIR)
+	sed '0,/^\( *- spare_c[^ ]* [^ ]*\) + [A-Z]* ( [0-9-]* [0-9-]* ) [A-Z]* ;/s//\1 + UNPLACED ;/' \
+	  $(PNR_DIR)/tile_sorter/final.def > $(SPARE_BAD_DIR)/final.def
+	@cmp -s $(PNR_DIR)/tile_sorter/final.def $(SPARE_BAD_DIR)/final.def \
+	  && { echo "spare-inventory-bad: no spare cell to unplace"; exit 1; } || true
+	if $(call spare_inventory,tile_sorter,$(SPARE_BAD_DIR)/final.def,$(SPARE_BAD_DIR)/spare_inventory.txt,$(SPARE_BAD_DIR)/spare_inventory.log); then \
+	  echo "spare-inventory-bad: the inventory passed a spare that is not placed"; exit 1; \
+	fi
+	@grep -m 1 'spare_inventory: spare_.* is not placed' $(SPARE_BAD_DIR)/spare_inventory.log \
+	  || { tail -n 20 $(SPARE_BAD_DIR)/spare_inventory.log; echo "spare-inventory-bad: failed for another reason"; exit 1; }
+	@echo "spare-inventory-bad: the inventory failed on the unplaced spare, as it must"
 
 # memory and clock-cell map of both kits, generated from the wrappers; the committed copy
 # must equal a fresh one
