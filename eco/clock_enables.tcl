@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow ers_top setup.tcl]
 source [file join [file dirname [info script]] .. flow lib eco.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_views {slow fast} $macros [partition_views]
 read_db $::env(ECO_BASE)/final.odb
@@ -35,7 +36,7 @@ proc register_pin_net {pattern pin} {
 }
 
 set before [layout_snapshot]
-set spare_count [llength [spare_instances]]
+set cell_count [llength [[block] getInsts]]
 global_route -start_incremental
 
 set new_nets {}
@@ -84,10 +85,12 @@ foreach {gate terms} $enables {
 
 # routing of the touched nets
 # Only nets whose pins changed lose their wires; the cells, their places and the fill stay.
+# The router cures antenna violations with metal bridges alone, since a diode would be a new
+# cell in place of fill.
 set touched [touched_nets $before]
 puts "eco: [llength $touched] touched nets to route again, [remove_wires $touched] of them with wires to remove"
 global_route -end_incremental
-detailed_route -output_drc $results_dir/eco.drc.rpt \
+detailed_route -output_drc $results_dir/eco.drc.rpt -bridge_antennas \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # hold and slew on the new nets, with spares alone
@@ -124,7 +127,7 @@ if {[llength $short_pins] > 0} {
     set touched [touched_nets $before]
     remove_wires $touched
     global_route -end_incremental
-    detailed_route -output_drc $results_dir/eco.drc.rpt \
+    detailed_route -output_drc $results_dir/eco.drc.rpt -bridge_antennas \
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
     read_corner_parasitics $extraction_rules $results_dir/eco.spef $corner_capacitance
 }
@@ -145,8 +148,8 @@ if {$slew_faults > 0} {
 }
 
 # checks and results
-if {[llength [spare_instances]] != $spare_count} {
-    error "eco: the spare count changed"
+if {[llength [[block] getInsts]] != $cell_count || [touched_cells $before] ne ""} {
+    error "eco: cells were added, removed, moved or resized: [touched_cells $before]"
 }
 set antenna_violations [check_antennas -report_file $results_dir/eco_antennas.rpt]
 set wiring_faults [count_wiring_faults]

@@ -276,8 +276,11 @@ verdict [expr {$scan_chains == $chains($level)}] scan-chains "flow's chain count
 set traced [trace_chains $scan_in_ports]
 set plain_flops {}
 set flop_count 0
+set spare_flops 0
 foreach inst [[block] getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         incr flop_count
     } elseif {[dict exists $scan_pairs [[$inst getMaster] getName]]} {
         lappend plain_flops [$inst getName]
@@ -295,7 +298,8 @@ dict for {port chain} [dict get $traced chain] {
         verdict [expr {![may_be_first_stage $last]}] scan-chain-end "$port ends on [$last getName]"
     }
 }
-verdict [expr {$chained == $flop_count}] scan-coverage "$chained of $flop_count scan flops on the chains"
+verdict [expr {$chained == $flop_count}] scan-coverage \
+    "$chained of $flop_count scan flops on the chains, $spare_flops spare flops off them"
 set enable_loads [llength [[[[block] findBTerm scan_en] getNet] getITerms]]
 verdict [expr {$enable_loads <= 8}] scan-enable "scan_en port drives $enable_loads pins"
 

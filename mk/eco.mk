@@ -2,10 +2,12 @@
 # The ECO starts from the routed base databases only when their DEFs equal the checksums
 # recorded for the base, so that a changed flow can never slip a new base under it.
 include mk/pnr.mk
+include mk/power.mk
 
 ECO_BASE = $(PNR_DIR)/ers_top
 ECO_LAYOUT_DIR = $(PNR_DIR)/ers_top_eco
 ECO_SCRIPT = eco/clock_enables.tcl
+ECO_LIBRARY = eco/spares.tcl
 ECO_SUMS = eco/base.sha256
 ECO_LEVELS = tile_sorter ers_top
 PNR_NETLIST_ers_top_eco = $(PNR_NETLIST_ers_top)
@@ -55,7 +57,7 @@ eco-guard-folder:
 	$(call eco_guard,$(ECO_GUARD_FOLDER))
 
 $(ECO_LAYOUT_DIR)/inputs: $(ECO_BASE)/final.odb $(PARTITION_VIEW_FILES) FORCE
-	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/spares.txt $(ECO_SUMS) $(ECO_SCRIPT) $(PARTITION_VIEW_FILES) \
+	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/spares.txt $(ECO_SUMS) $(ECO_SCRIPT) $(ECO_LIBRARY) $(PARTITION_VIEW_FILES) \
 	  $(PNR_SDC_ers_top) $(PNR_TEST_SDC_ers_top) $(PNR_KIT) $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/ers_top/setup.tcl,$(PNR_VERSION))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs
@@ -68,3 +70,33 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb $(PNR_GDS_ers_top) flow
 	  --lef $(PNR_LEFS_ers_top) --gds $(PNR_GDS_ers_top) --out $@.new > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -n 30 $(ECO_LAYOUT_DIR)/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
+
+# views of the ECO'd top for the hand-off, each corner from a session of its own
+ECO_VIEW_FILES = $(ECO_LAYOUT_DIR)/views/ers_top.lef $(foreach corner,$(PNR_CORNERS),$(ECO_LAYOUT_DIR)/views/ers_top_$(corner).lib)
+
+$(ECO_LAYOUT_DIR)/views/inputs: $(ECO_LAYOUT_DIR)/final.odb $(PARTITION_VIEW_FILES) FORCE
+	$(call content_stamp,$(ECO_LAYOUT_DIR)/final.odb $(PNR_SDC_ers_top) $(PARTITION_VIEW_FILES) $(PNR_KIT) \
+	  $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/ers_top/setup.tcl flow/ers_top/views.tcl,$(PNR_VERSION))
+
+$(ECO_LAYOUT_DIR)/views/ers_top.lef: $(ECO_LAYOUT_DIR)/views/inputs
+	$(call run_pnr,ers_top_eco,views/lef,flow/ers_top/views.tcl,VIEW=lef)
+
+$(ECO_LAYOUT_DIR)/views/ers_top_%.lib: $(ECO_LAYOUT_DIR)/views/inputs
+	$(call run_pnr,ers_top_eco,views/$*,flow/ers_top/views.tcl,VIEW=$*)
+
+# reports of the ECO'd top: cells by class in its one stage, clock gating on its own sign-off run
+$(ECO_LAYOUT_DIR)/cell_classes.rpt: $(ECO_LAYOUT_DIR)/final.odb flow/cell_classes.tcl flow/lib/common.tcl
+	$(call run_pnr,ers_top_eco,cell_classes,flow/cell_classes.tcl,CELL_STAGES=final CELL_REPORT=$@.new)
+	mv $@.new $@
+
+$(ECO_LAYOUT_DIR)/clock_gating.rpt: $(ECO_LAYOUT_DIR)/final.odb $(POWER_SIGNOFF_DIR)/ers_top_eco/activity/activity.tcl \
+  $(POWER_SIGNOFF_DIR)/ers_top_eco/parasitics/$(POWER_CORNER).spef $(PARTITION_VIEW_FILES) $(POWER_SCRIPT) \
+  flow/ers_top/setup.tcl flow/lib/common.tcl
+	$(call run_pnr,ers_top_eco,clock_gating,$(POWER_SCRIPT),POWER_LEVEL=ers_top \
+	  POWER_ACTIVITY=$(POWER_SIGNOFF_DIR)/ers_top_eco/activity/activity.tcl \
+	  POWER_SPEF=$(POWER_SIGNOFF_DIR)/ers_top_eco/parasitics/$(POWER_CORNER).spef POWER_REPORT=$@.new)
+	mv $@.new $@
+	@cat $@
+
+.PHONY: eco-reports
+eco-reports: $(ECO_LAYOUT_DIR)/cell_classes.rpt $(ECO_LAYOUT_DIR)/clock_gating.rpt $(ECO_LAYOUT_DIR)/spare_inventory.txt

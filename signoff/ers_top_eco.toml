@@ -108,7 +108,7 @@ reason = "the slave decodes address bits 11:2 of its 32-bit registers and ignore
 
 # metal-only change on the spare-cell base
 [frozen]
-start = "build/pnr/ers_top/final.odb"
+start = "build/pnr/ers_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "the narrowed clock enables are made from spare cells and new wires on the routed base, whose cells, places and clock tree stay"
 
