@@ -31,7 +31,7 @@ define antenna_run
 	mv $(2).new $(2)
 endef
 
-$(ANTENNA_DIR)/top.lyrdb: $(PNR_DIR)/ers_top/final.gds $(ANTENNA_DIR)/strict.drc
+$(ANTENNA_DIR)/top.lyrdb: $(PNR_DIR)/$(RELEASE_TOP)/final.gds $(ANTENNA_DIR)/strict.drc
 	$(call antenna_run,$<,$@)
 
 $(ANTENNA_DIR)/top.txt: $(ANTENNA_DIR)/top.lyrdb $(ANTENNA_REPORT)
@@ -45,7 +45,7 @@ antenna-strict-bad: $(ANTENNA_DIR)/bad/top.lyrdb $(ANTENNA_REPORT)
 	! $(PNR_PYTHON) $(ANTENNA_REPORT) report $< > $(ANTENNA_DIR)/bad/top.txt
 	@grep -m 1 '^ANTENNA FAIL' $(ANTENNA_DIR)/bad/top.txt || { cat $(ANTENNA_DIR)/bad/top.txt; exit 1; }
 
-$(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/ers_top/final.def $(ANTENNA_REPORT)
+$(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/$(RELEASE_TOP)/final.def $(ANTENNA_REPORT)
 	@mkdir -p $(@D)
 	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port test_mode --length 1000
 

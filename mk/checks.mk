@@ -6,9 +6,9 @@ include mk/pnr.mk
 CHECKS_DIR = $(BUILD)/checks
 
 # routed netlists, the top's with the partition as a box
-CHECKS_TOP_NETLIST ?= $(PNR_DIR)/ers_top/final.v
+CHECKS_TOP_NETLIST ?= $(PNR_DIR)/$(RELEASE_TOP)/final.v
 CHECKS_PARTITION_NETLIST ?= $(PNR_DIR)/tile_sorter/final.v
-CHECKS_TOP_LAYOUT ?= $(PNR_DIR)/ers_top/final.odb
+CHECKS_TOP_LAYOUT ?= $(PNR_DIR)/$(RELEASE_TOP)/final.odb
 CHECKS_PARTITION_LAYOUT ?= $(PNR_DIR)/tile_sorter/final.odb
 CHECKS_REFERENCE_NETLIST ?= $(SYNTH_DIR)/sky130/ers_top.v
 CHECKS_NETLISTS = $(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)

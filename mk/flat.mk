@@ -12,9 +12,9 @@ EM_SCRIPT = signoff/em_check.py
 FLAT_TOP = ers_top
 FLAT_PARTITION = tile_sorter
 FLAT_PARTITIONS = u_tile0 u_tile1 u_tile2 u_tile3
-FLAT_TOP_NETLIST ?= $(PNR_DIR)/$(FLAT_TOP)/final.v
+FLAT_TOP_NETLIST ?= $(PNR_DIR)/$(RELEASE_TOP)/final.v
 FLAT_PARTITION_NETLIST ?= $(PNR_DIR)/$(FLAT_PARTITION)/final.v
-FLAT_TOP_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP)/parasitics
+FLAT_TOP_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(RELEASE_TOP)/parasitics
 FLAT_PARTITION_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_PARTITION)/parasitics
 
 # modes and corners, one session each
@@ -44,7 +44,7 @@ FLAT_BAD_BUFFER = clkbuf_leaf_2_core_clk
 # supply grids of each level
 EM_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 EM_NETS = VDD VSS
-EM_LEVELS = $(FLAT_PARTITION) $(FLAT_TOP)
+EM_LEVELS = $(FLAT_PARTITION) $(RELEASE_TOP)
 em_checks = $(foreach level,$(EM_LEVELS),$(foreach net,$(EM_NETS),\
               --check $(level) $(net) $(PNR_DIR)/$(level)/final.def $(FLAT_SIGNOFF_DIR)/$(level)/ir/$(net).current.csv))
 em_inputs = $(foreach level,$(EM_LEVELS),$(PNR_DIR)/$(level)/final.def \

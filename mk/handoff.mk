@@ -4,18 +4,22 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 
+# the partition's own layout, and the top's release layout
+HANDOFF_FOLDER_tile_sorter = $(PNR_DIR)/tile_sorter
+HANDOFF_FOLDER_ers_top = $(PNR_DIR)/$(RELEASE_TOP)
+
 # $(call handoff_files,LEVEL)
-handoff_files = $(PNR_DIR)/$(1)/final.gds $(PNR_DIR)/$(1)/final.v $(PNR_DIR)/$(1)/views/$(1).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/$(1)/views/$(1)_$(corner).lib) \
+handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.v $(HANDOFF_FOLDER_$(1))/views/$(1).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(1)_$(corner).lib) \
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
 .PHONY: handoff
-handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(PNR_DIR)/$(level)/spare_inventory.txt) cell-map
+handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
 	  cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
-	  cp $(PNR_DIR)/$(level)/spare_inventory.txt $(HANDOFF_DIR)/$(level)/$(level)_spare_cells.txt && \
-	  $(foreach corner,$(HANDOFF_CORNERS),cp $(PNR_DIR)/$(level)/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
+	  cp $(HANDOFF_FOLDER_$(level))/spare_inventory.txt $(HANDOFF_DIR)/$(level)/$(level)_spare_cells.txt && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FOLDER_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
 	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
 	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v &&) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/
@@ -25,6 +29,7 @@ handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(PNR_DIR)
 SPARE_SCRIPT = flow/spare_inventory.tcl
 SPARE_LEFS_tile_sorter = $(PNR_MACRO_LEFS)
 SPARE_LEFS_ers_top = $(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef
+SPARE_LEFS_ers_top_eco = $(SPARE_LEFS_ers_top)
 # $(call spare_inventory,LEVEL,DEF,OUTPUT,LOG)
 spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE_LEFS="$(SPARE_LEFS_$(1))" \
   $(PNR_VIEWER) $(SPARE_SCRIPT) > $(4) 2>&1
@@ -32,14 +37,14 @@ spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE
 .PHONY: spare-inventory spare-inventory-bad
 spare-inventory: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt)
 
-$(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt): $(PNR_DIR)/%/spare_inventory.txt: \
+$(foreach level,$(PNR_LEVELS) ers_top_eco,$(PNR_DIR)/$(level)/spare_inventory.txt): $(PNR_DIR)/%/spare_inventory.txt: \
   $(PNR_DIR)/%/final.odb $(SPARE_SCRIPT) flow/lib/common.tcl
 	$(call spare_inventory,$*,$(PNR_DIR)/$*/final.def,$@.new,$(PNR_DIR)/$*/spare_inventory.log) \
 	  || { tail -n 20 $(PNR_DIR)/$*/spare_inventory.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@head -n 2 $@
 
-$(PNR_DIR)/ers_top/spare_inventory.txt: $(PARTITION_VIEW_FILES)
+$(PNR_DIR)/ers_top/spare_inventory.txt $(PNR_DIR)/ers_top_eco/spare_inventory.txt: $(PARTITION_VIEW_FILES)
 
 # the inventory must fail on a copy of the partition's final layout with its first spare unplaced
 SPARE_BAD_DIR = $(PNR_DIR)/spare-bad

@@ -16,8 +16,8 @@ SUPPLY_TOP_FEED = either-end
 supply_level = $(PNR_DIR)/$(1)/final.def $(FLAT_SIGNOFF_DIR)/$(1)/ir
 supply_maps = $(foreach net,$(SUPPLY_NETS),$(FLAT_SIGNOFF_DIR)/$(1)/ir/$(net).current.csv \
                 $(FLAT_SIGNOFF_DIR)/$(1)/ir/$(net).voltage.csv)
-supply_inputs = $(PNR_DIR)/$(FLAT_TOP)/final.def $(PNR_DIR)/$(FLAT_PARTITION)/final.def \
-                $(call supply_maps,$(FLAT_TOP)) $(call supply_maps,$(FLAT_PARTITION)) $(SUPPLY_LEF) $(SUPPLY_SCRIPT)
+supply_inputs = $(PNR_DIR)/$(RELEASE_TOP)/final.def $(PNR_DIR)/$(FLAT_PARTITION)/final.def \
+                $(call supply_maps,$(RELEASE_TOP)) $(call supply_maps,$(FLAT_PARTITION)) $(SUPPLY_LEF) $(SUPPLY_SCRIPT)
 supply_check = $(PYTHON) $(SUPPLY_SCRIPT) --lef $(SUPPLY_LEF) --nets $(SUPPLY_NETS) --volts $(SUPPLY_VOLTS) \
                  --max-drop-pct $(SUPPLY_MAX_DROP_PCT) --top-feed $(SUPPLY_TOP_FEED) --partition $(call supply_level,$(FLAT_PARTITION))
 
@@ -27,12 +27,12 @@ supply-pins-bad: $(FLAT_DIR)/bad/supply.txt
 
 $(FLAT_DIR)/supply.txt: $(supply_inputs)
 	@mkdir -p $(@D)
-	$(supply_check) --top $(call supply_level,$(FLAT_TOP)) > $@.run || { cat $@.run; exit 1; }
+	$(supply_check) --top $(call supply_level,$(RELEASE_TOP)) > $@.run || { cat $@.run; exit 1; }
 	mv $@.run $@
 	@cat $@
 
 # the northernmost VDD strap of the top, which feeds its own logic strip, cut to a tenth of its width
-$(FLAT_DIR)/bad/$(FLAT_TOP).def: $(PNR_DIR)/$(FLAT_TOP)/final.def
+$(FLAT_DIR)/bad/$(FLAT_TOP).def: $(PNR_DIR)/$(RELEASE_TOP)/final.def
 	@mkdir -p $(@D)
 	awk 'FNR == 1 { inside = 0 } /^SPECIALNETS/ { inside = 1 } /^END SPECIALNETS/ { inside = 0 } inside && $$1 == "-" { net = $$2 } \
 	  NR == FNR { if (inside && net == "VDD" && $$2 == "TopMetal2" && $$3 > 0 && $$9 == $$13 && (!found || $$9 > north)) \
@@ -40,7 +40,7 @@ $(FLAT_DIR)/bad/$(FLAT_TOP).def: $(PNR_DIR)/$(FLAT_TOP)/final.def
 	mv $@.new $@
 
 $(FLAT_DIR)/bad/supply.txt: $(FLAT_DIR)/bad/$(FLAT_TOP).def $(supply_inputs)
-	! $(supply_check) --top $< $(FLAT_SIGNOFF_DIR)/$(FLAT_TOP)/ir > $@.run
+	! $(supply_check) --top $< $(FLAT_SIGNOFF_DIR)/$(RELEASE_TOP)/ir > $@.run
 	@grep -m 1 '^SUPPLY ERROR VDD drop .* TopMetal2 pins' $@.run || { cat $@.run; echo "the narrowed strap was not found"; exit 1; }
 	mv $@.run $@
 
