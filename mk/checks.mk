@@ -33,7 +33,8 @@ SCAN_BENCH = tb/scan_tb.sv
 SCAN_TOP = scan_tb
 SCAN_MAX_LENGTH = 1500
 SCAN_BAD_OPTIONS = +offset_chain=2 +length_offset=1
-scan_flops = $$(grep -c '\.SCD(' $(1))
+# the spare registers are on no chain
+scan_flops = $$(awk '/^ *sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !spare { count++ } END { print count + 0 }' $(1))
 
 # reference comparison, on every testbench run
 COMPARE_TESTS ?= $(SIM_TESTS)

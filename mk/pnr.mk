@@ -148,8 +148,8 @@ doc/ers_top_placed.png: $(PNR_DIR)/ers_top/3_place.odb flow/picture.tcl
 doc/tile_sorter_routed.png: $(PNR_DIR)/tile_sorter/final.odb flow/picture.tcl
 	$(call draw_layout,tile_sorter,final,,300,$(ROUTED_LAYERS))
 
-doc/ers_top_routed.png: $(PNR_DIR)/ers_top/final.odb flow/picture.tcl
-	$(call draw_layout,ers_top,final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
+doc/ers_top_routed.png: $(PNR_DIR)/$(RELEASE_TOP)/final.odb flow/picture.tcl
+	$(call draw_layout,$(RELEASE_TOP),final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
 
 # $(call check_floorplan,LEVEL,FLOW FOLDER) holds a placed level and the settings in that folder
 # to the floorplan and scan targets

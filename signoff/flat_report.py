@@ -54,6 +54,8 @@ def timing(arguments):
             errors.append(f"{session}: {unconstrained} unconstrained endpoints, {values['unconstrained_names']}")
         if unclocked:
             errors.append(f"{session}: {unclocked} register clock pins without a clock, {values['unclocked_names']}")
+        if values.get("spare_clock_pins", "0") != "0":
+            print(f"{session}: clock pins of spare registers, tied and not counted: {values['spare_clock_pins']}")
         if values.get("unread_inputs"):
             print(f"{session}: unread inputs, not counted as endpoints: {values['unread_inputs']}")
     header = ["session", "setup", "tns", "failing", "in tiles", "in top", "across", "hold", "failing",

@@ -61,21 +61,27 @@ foreach {side check} {max setup min hold} {
 
 # endpoints without a check, and register clock pins without a clock
 # An input port that drives nothing shows up as an unconstrained endpoint too. It is no path
-# endpoint, so it is listed apart, as an unread input.
+# endpoint, so it is listed apart, as an unread input. The spare registers' clock pins are
+# tied, and are counted apart.
 foreach {flag key} {-unconstrained_endpoints unconstrained -no_clock unclocked} {
     set text ""
     with_output_to_variable text [list check_setup -verbose $flag]
     set names {}
     set unread {}
+    set spares {}
     foreach line [split $text \n] {
         if {![regexp {^\s+(\S.*)$} $line -> name]} continue
         set ports [get_ports -quiet $name]
         if {$key eq "unconstrained" && [llength $ports] && [get_property [lindex $ports 0] direction] eq "input"} {
             lappend unread $name
+        } elseif {$key eq "unclocked" && [regexp {(^|/)spare_[^/]*/CLK$} $name] \
+                  && [sta::pin_sim_logic_value [get_pins $name]] in {0 1}} {
+            lappend spares $name
         } else {
             lappend names $name
         }
     }
+    if {$key eq "unclocked"} { record spare_clock_pins [llength $spares] }
     record $key [llength $names]
     record ${key}_names [join [lrange $names 0 19] " "]
     if {$key eq "unconstrained"} { record unread_inputs [join $unread " "] }
