@@ -34,8 +34,14 @@ File                                  Content
 ``_fast``
 ``func.sdc``, ``shift.sdc``,          constraints of the three modes
 ``capture.sdc``
+``<level>_spare_cells.txt``           spare cells of the level: instance, cell, lower
+                                      left place in um, DEF orientation, cluster and
+                                      state (free, or used with its output net)
 ``cell_map.rst``                      memory and clock-cell map of both kits
 ===================================== =================================================
+
+The top's views are those of its release layout, the base layout with the
+metal-only ECO of the clock enables (see Spare cells and metal-only changes).
 
 For timing across the boundary, the top's netlist is read with the
 partition's netlist, and the partition's parasitics are read once for each
@@ -88,8 +94,8 @@ buffers and the top's logic fill a strip along the north edge.
 ======================= ====================== ================ ==================
 Level                   Outline                Aspect           Run
 ======================= ====================== ================ ==================
-``ers_top``             3453.12 x 2158.38 um   1.600:1          release_1_1
-``tile_sorter``         826.08 x 1829.52 um                     release_1_1
+``ers_top``             3453.12 x 2158.38 um   1.600:1          spare_cells_eco
+``tile_sorter``         826.08 x 1829.52 um                     spare_cells_eco
 ======================= ====================== ================ ==================
 
 Signal pins on the north and south edges are Metal4 rectangles of
@@ -176,12 +182,12 @@ The static IR drop limit of 3% per rail is shared equally between the two
 levels, because their drops add. Each level is analysed with its own supply
 pins held ideal.
 
-=============== ======== =========================== ============
+=============== ======== =========================== ===============
 Level           Share    Static IR drop, workload    Run
-=============== ======== =========================== ============
-``tile_sorter`` 1.5%     0.035% (0.422 mV)           release_1_1
-``ers_top``     1.5%     0.293% (3.514 mV)           release_1_1
-=============== ======== =========================== ============
+=============== ======== =========================== ===============
+``tile_sorter`` 1.5%     0.038% (0.453 mV)           spare_cells_eco
+``ers_top``     1.5%     0.324% (3.893 mV)           spare_cells_eco
+=============== ======== =========================== ===============
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
 the chip's connections at the strap ends and TopMetal1 in each partition
@@ -199,15 +205,15 @@ simplifications are in the verification manual (Supply pin straps).
 Rail  Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
                    (mV)             (mV)             (mV)
 ===== ============ ================ ================ ============ ================ ================
-VDD   0.744        20.159           0.168            0.422        21.493 (1.79%)   release_1_1
-VSS   3.514        20.076           0.185            0.361        24.136 (2.01%)   release_1_1
+VDD   0.675        19.053           0.154            0.453        20.335 (1.69%)   spare_cells_eco
+VSS   3.893        18.619           0.162            0.358        23.032 (1.92%)   spare_cells_eco
 ===== ============ ================ ================ ============ ================ ================
 
 The sum stays under the 3% limit (36 mV) with the top's straps fed from one
 end, but most of it lies on TopMetal2, so the chip should join every strap
-at both ends, which brings that term to about 7 mV.
-The worst current density on the pin layers is 0.048 of the limit, on a
-TopMetal2 strap at the north strip.
+at both ends, which brought that term to about 7 mV in release 1.1.
+The worst current density on the pin layers is 0.044 of the limit, on a
+TopMetal2 strap.
 
 DC electromigration is checked by the project's own script on the static
 currents of both levels' analyses, at the workload's power, against the
@@ -219,13 +225,13 @@ judged by the bound above. No signal net is judged.
 =============== ============================================= ============== ============
 Level           Worst layer                                   Ratio to limit Run
 =============== ============================================= ============== ============
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201          release_1_1
-``tile_sorter`` ``VSS`` Metal4                                0.058          release_1_1
-``tile_sorter`` vias                                          0.010          release_1_1
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.185          release_1_1
-``ers_top``     ``VSS`` Metal4                                0.055          release_1_1
-``ers_top``     vias                                          0.047          release_1_1
-``ers_top``     TopMetal1                                     0.018          release_1_1
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.189          spare_cells_eco
+``tile_sorter`` ``VSS`` Metal4                                0.058          spare_cells_eco
+``tile_sorter`` vias                                          0.009          spare_cells_eco
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.260          spare_cells_eco
+``ers_top``     ``VSS`` Metal4                                0.054          spare_cells_eco
+``ers_top``     vias                                          0.050          spare_cells_eco
+``ers_top``     TopMetal1                                     0.018          spare_cells_eco
 =============== ============================================= ============== ============
 
 Power
@@ -238,8 +244,8 @@ in the functional mode, with extracted wires and no glitches.
 =============== ========== ========== ============== ========== ========== ============
 Level           Total      Clock      Registers      Logic      Memories   Run
 =============== ========== ========== ============== ========== ========== ============
-``tile_sorter`` 11.61 mW   3.39 mW    4.05 mW        0.96 mW    3.22 mW    release_1_1
-``ers_top``     60.87 mW   3.53 mW    6.27 mW        2.08 mW    48.99 mW   release_1_1
+``tile_sorter`` 11.62 mW   3.39 mW    4.04 mW        0.96 mW    3.22 mW    spare_cells_eco
+``ers_top``     59.62 mW   3.25 mW    5.27 mW        2.09 mW    49.01 mW   spare_cells_eco
 =============== ========== ========== ============== ========== ========== ============
 
 The top's memories include its four partitions (46.46 mW) and the two output
@@ -274,18 +280,18 @@ functional mode. The link clock's are from the partition's own sign-off.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.516 ns       1.525 ns       release_1_1
-``core_clk`` earliest and latest register        3.107 to       1.305 to       release_1_1
-                                                 3.349 ns       1.453 ns
-``core_clk`` skew over 19,794 registers          0.242 ns       0.148 ns       release_1_1
-``core_clk`` mean arrival, all registers         3.244 ns       1.378 ns       release_1_1
-``core_clk`` mean arrival, top's registers       3.168 ns       1.421 ns       release_1_1
-``core_clk`` mean arrival, ``u_tile0`` to        3.218 to       1.342 to       release_1_1
-``u_tile3``                                      3.281 ns       1.400 ns
-``axi_clk`` mean arrival, 98 registers           3.069 ns       1.287 ns       release_1_1
-``axi_clk`` mean less ``core_clk`` mean          -0.175 ns      -0.091 ns      release_1_1
-spread over both trees                           0.309 ns       0.181 ns       release_1_1
-``link_clk`` mean arrival in a partition, from   1.088 ns       0.474 ns       release_1_1
+``core_clk`` insertion, pin to latest register   3.635 ns       1.541 ns       spare_cells_eco
+``core_clk`` earliest and latest register        3.077 to       1.346 to       spare_cells_eco
+                                                 3.462 ns       1.467 ns
+``core_clk`` skew over 19,794 registers          0.385 ns       0.121 ns       spare_cells_eco
+``core_clk`` mean arrival, all registers         3.317 ns       1.412 ns       spare_cells_eco
+``core_clk`` mean arrival, top's registers       3.158 ns       1.410 ns       spare_cells_eco
+``core_clk`` mean arrival, ``u_tile0`` to        3.305 to       1.382 to       spare_cells_eco
+``u_tile3``                                      3.363 ns       1.439 ns
+``axi_clk`` mean arrival, 98 registers           3.107 ns       1.307 ns       spare_cells_eco
+``axi_clk`` mean less ``core_clk`` mean          -0.210 ns      -0.105 ns      spare_cells_eco
+spread over both trees                           0.385 ns       0.176 ns       spare_cells_eco
+``link_clk`` mean arrival in a partition, from   1.141 ns       0.480 ns       spare_cells_eco
 its pin
 ================================================ ============== ============== ==============================
 
@@ -408,14 +414,14 @@ inputs at least that strongly and load the outputs with no more. Uncertainty
 is 0.26 ns for setup and 0.05 ns for hold in every mode, with a derate of 5%
 early and late on cells and wires.
 
-================= =========== =========== =========== =========== =========== =========== ============
+================= =========== =========== =========== =========== =========== =========== ===============
 Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
                   slow        fast        slow        fast        setup slow  hold fast
-================= =========== =========== =========== =========== =========== =========== ============
-``tile_sorter``   +0.876      +0.103      +32.053     +0.103      +32.053     +0.103      release_1_1
-``ers_top``       +0.697      +0.111      +35.687     +0.111      +30.319     +0.111      release_1_1
-flat, both levels +0.618      +0.103      +35.664     +0.098      +29.993     +0.098      release_1_1
-================= =========== =========== =========== =========== =========== =========== ============
+================= =========== =========== =========== =========== =========== =========== ===============
+``tile_sorter``   +0.824      +0.085      +31.472     +0.084      +31.472     +0.084      spare_cells_eco
+``ers_top``       +0.653      +0.112      +35.624     +0.114      +31.547     +0.114      spare_cells_eco
+flat, both levels +0.486      +0.097      +35.524     +0.074      +30.985     +0.074      spare_cells_eco
+================= =========== =========== =========== =========== =========== =========== ===============
 
 The top's worst setup path runs from an output buffer's memory to its read
 data register. The link credit outputs meet their 5.0 ns budget with
@@ -454,6 +460,61 @@ pattern through every chain. Capture is timed on the 50 ns test clock with
 the functional paths, the clock muxes on ``core_clk`` and the reset
 synchronizers bypassed, so the reset ports reach the registers directly.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layers, so that a later logic
+change can be made in the metal layers alone. Clusters stand over the whole
+standard-cell area, so that no point of a row lies more than 100 um from one.
+Each cluster holds an inverter, a NAND2, a NOR2, an OAI21, a scan register
+with reset (``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``) and one
+of AND2, OR2, AOI21, MUX2 and XOR2 in turn.
+
+=============== ======== ====== ============ ==================== ===============
+Level           Clusters Spares Spare area   Tie cells for spares Run
+=============== ======== ====== ============ ==================== ===============
+``tile_sorter`` 68       476    9,195 um2    195                  spare_cells_eco
+``ers_top``     60       420    8,121 um2    185                  spare_cells_eco
+=============== ======== ====== ============ ==================== ===============
+
+A free spare has every input on a tie-low cell, shared by up to eight pins,
+and its output open. The spare registers are clocked by the tie as well, so
+they are on no clock tree and no scan chain. The inventory of each level
+(``<level>_spare_cells.txt`` in the hand-off) gives every spare's instance,
+cell, place, cluster and state, free or used with its output net.
+
+A metal-only change starts from the base's routed databases. The base is
+identified by the checksums of both levels' routed DEFs in
+``eco/base.sha256``, and the layout runs at a fixed thread count, so a
+rebuild of the base from the committed files repeats it byte for byte. A
+change consists of the following.
+
+#. The RTL change, as a patch in ``eco/`` that make applies to a copy of
+   ``rtl/`` (``make eco-rtl``). The copy is synthesized with the base's
+   script (``make eco-synth``), and that netlist is the equivalence
+   reference of the change.
+#. A layout script in ``eco/`` that reads the base's routed database, takes
+   the nearest free spares (``take_spare`` in ``eco/spares.tcl``), connects
+   them (``connect_spare``, ``move_load``), removes the wires of every net
+   whose pins changed, and routes those nets incrementally. Antenna
+   violations are cured with metal bridges, since a diode would be a new
+   cell. The stage fails if any cell was added, moved, resized or removed.
+#. A sign-off configuration of its own with the locked limits, a ``[frozen]``
+   table that keeps the base layers, placement, clock tree, ports, pins, pin
+   order and outline of the base, and goals of no added, removed, resized or
+   moved cell.
+
+The change of release 1.2, the narrowed clock enables, is
+``eco/clock_enables.patch`` with ``eco/clock_enables.tcl`` and
+``signoff/ers_top_eco.toml``. It used 11 of the top's 420 spares (four OAI21,
+four inverters, three NAND2), all within 125 um of the clock gates that they
+serve, and rerouted 35 nets. No spare of the partition is used.
+
+``make eco-layout`` stops before the change when a level's routed DEF
+differs from its recorded checksum (``make eco-guard``). After a change of
+the base flow, ``make base-checksums`` records the new base, which must then
+be signed off again.
+
 Memories and clock cells
 ------------------------
 
@@ -479,14 +540,18 @@ metal fill                                         The GDS holds filler cells bu
                                                    is left to the chip.
 cell count                                         The locked limits plan 34,000 cells for the partition and
                                                    26,000 for the top, twice the requirements' estimates.
-                                                   The block places 99,774 cells against an estimate of
-                                                   about 81,000 (record area_recovery, Planned size).
+                                                   The block places 103,291 cells, 100,002 of them the
+                                                   design's and the rest spare cells and their tie cells,
+                                                   against an estimate of about 81,000 (specification,
+                                                   Planned size).
 sky130 reference                                   Synthesized only, at 80 MHz, with typical-only memory
                                                    models. It serves the bit-identical comparison of output
                                                    streams, not timing.
 surviving mutants                                  Five, each argued equivalent in the verification manual
                                                    (Mutants). At a release, tile mutant 17, which only the
-                                                   partition's own testbench catches, survives too.
+                                                   partition's own testbench catches, survives too. The
+                                                   ECO's run on the patched RTL left two more, one of them
+                                                   not analysed (verification manual, Metal-only ECO).
 hold buffers on the link inputs                    The partition's link capture registers see the clock
                                                    0.47 ns after the link clock pin at the fast corner, and
                                                    the top's input budget counts from the pin, so the top

@@ -657,10 +657,18 @@ The first three rows form a floor of about 89,500 cells for the chip, which
 no flow setting can reach below without changing the netlist. The counts are
 those of the fanout report and the cell classes (record area_recovery).
 
+From release 1.2 each level also carries spare cells for metal-only changes,
+in clusters within 100 um of every point of its rows: 476 spares and 195 tie
+cells for them in the partition, 420 and 185 at the top, 3,289 cells in the
+chip (record spare_cells_eco). The plan is then about 103,300 placed cells,
+of which about 100,000 are the design's.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit ``a61ddbf``, after both levels had been
 through whole sign-off runs and the flat checks across the hierarchy. A later
 change of the RTL needs a reason from a report, a review or a failing test,
-and is recorded in runs/.
+and is recorded in runs/. The frozen RTL stays as it is. A change made after it as a
+metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL
+(Clock enables of release 1.2).

@@ -338,25 +338,28 @@ fails on a planted fault: the input of one leaf clock buffer of the
 partition cut (``clkbuf_leaf_2_core_clk``, every instance), a skew limit of
 0.1 ns, and one Metal1 rail segment of the partition given 10 mA.
 
-Flat timing of the build of record release_1_1, slack in ns, split by where the path
-starts and ends:
+Flat timing of the release 1.2 layout (record spare_cells_eco: the partition
+and the ECO'd top), slack in ns, split by where the path starts and ends:
 
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
                                                                fails
 ============ ======= ====== ========= ======== ======= ======= ====== =============
-func slow    0.618   0      0.876     0.618    0.893   0.288   0      0
-func fast    3.380   0      5.543     3.380    3.534   0.103   0      0
-shift slow   35.664  0      42.176    35.780   35.664  0.229   0      0
-shift fast   38.251  0      46.843    38.251   38.322  0.098   0      0
-capture slow 29.993  0      42.176    29.993   30.802  0.229   0      0
-capture fast 35.010  0      46.843    35.010   38.322  0.098   0      0
+func slow    0.486   0      0.822     0.486    0.756   0.283   0      0
+func fast    3.284   0      5.575     3.284    3.483   0.097   0      0
+shift slow   35.524  0      42.122    35.524   35.552  0.159   0      0
+shift fast   38.142  0      46.875    38.142   38.281  0.074   0      0
+capture slow 30.985  0      42.122    31.214   30.985  0.159   0      0
+capture fast 35.543  0      46.875    35.543   38.281  0.074   0      0
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 
+The clock pins of the spare registers (4 x 68 in the partitions and 60 in the
+top) are tied low. The check counts them apart when they are constant, and
+fails on any other register clock pin without a clock.
+
 The worst setup path runs from the ``out_ready`` port to an output buffer's
-memory (``u_out_buffer.g_bank[0]``), and the worst hold path from
-``s_axi_awaddr[2]`` to the enable of a clock gate of the register file in the
-shift and capture modes. Flat timing reads the platform's
+memory (``u_out_buffer.g_bank[0]``), and the worst hold path from a register of
+``s_axi_rresp`` to its port in the shift and capture modes. Flat timing reads the platform's
 standard-cell Liberty (revision 0.1.3), as the flow and the sign-off command
 do. The functional run adds the FIFO's crossing exceptions (signoff/flat_func.sdc),
 and the shift and capture runs time the link ports against ``core_clk``, on
@@ -367,21 +370,19 @@ misses is recorded in runs/flat_closure.rst and runs/outline_closure.rst.
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        passes: setup +0.618 ns (func, slow), hold +0.098 ns (shift and
+flat-timing        passes: setup +0.486 ns (func, slow), hold +0.074 ns (shift and
                    capture, fast)
-flat-timing-bad    the cut buffer leaves 280 unconstrained endpoints and 72
+flat-timing-bad    the cut buffer leaves 6,836 unconstrained endpoints and 3,044
                    register clock pins without a clock
-flat-clock         19,794 registers on ``core_clk``: insertion 3.516 ns, skew
-                   0.242 ns (3.107 to 3.349 ns); 98 on ``axi_clk`` at 3.040 to
-                   3.088 ns, mean 0.175 ns before ``core_clk``'s, 0.309 ns over
-                   both trees. Mean arrival 3.168 ns in the top and 3.218, 3.281,
-                   3.240 and 3.277 ns in ``u_tile0`` to ``u_tile3``
-handoff-clock      the same measure at the fast corner: insertion 1.525 ns, skew
-                   0.148 ns, ``axi_clk`` mean 0.091 ns before ``core_clk``'s
-flat-clock-bad     skew of 0.242 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.201 (Metal1 in the partition, judged at minimum
-                   width); vias at most 0.047 of their limit, Metal4 0.058,
-                   TopMetal1 0.018
+flat-clock         19,794 registers on ``core_clk``: insertion 3.635 ns, skew
+                   0.385 ns (3.077 to 3.462 ns); 98 on ``axi_clk`` at 3.078 to
+                   3.123 ns, mean 0.210 ns before ``core_clk``'s, 0.385 ns over
+                   both trees. Mean arrival 3.158 ns in the top and 3.305, 3.356,
+                   3.326 and 3.363 ns in ``u_tile0`` to ``u_tile3``
+handoff-clock      the same measure at the fast corner: insertion 1.541 ns, skew
+                   0.121 ns, ``axi_clk`` mean 0.105 ns before ``core_clk``'s
+flat-clock-bad     skew of 0.385 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.260 (Metal1 at the top, judged at minimum width)
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================
 
@@ -446,42 +447,42 @@ northernmost VDD strap of the top, which feeds the top's logic strip, to a
 tenth of its width (0.4 um) in a copy of the top's DEF, and passes only if
 the check then fails on the VDD drop.
 
-Drops on the build of record release_1_1, in mV:
+Drops on the release 1.2 layout (record spare_cells_eco), in mV:
 
 ==== ===== ============== ============== ========= ===============
 Rail Top   TopMetal2 pins TopMetal1 pins Partition Sum
 ==== ===== ============== ============== ========= ===============
-VDD  0.744 20.159         0.168          0.422     21.493 (1.79%)
-VSS  3.514 20.076         0.185          0.361     24.136 (2.01%)
+VDD  0.675 19.053         0.154          0.453     20.335 (1.69%)
+VSS  3.893 18.619         0.162          0.358     23.032 (1.92%)
 ==== ===== ============== ============== ========= ===============
 
 With both ends of every strap fed (``--top-feed both-ends``), the term
-is 6.836 mV on VDD and 6.972 mV on VSS, largest on the straps over the top's
-logic strip at the north edge (y = 2031.78 um for VDD and 2023.78 um for
-VSS), which carry the top's own current.
+was 6.836 mV on VDD and 6.972 mV on VSS on the release 1.1 layout, largest
+on the straps over the top's logic strip at the north edge, which carry the
+top's own current. It was not run again on release 1.2.
 Most of the TopMetal1 term is the drop across the busiest feeding TopVia2,
 because the feeds along a partition strap are 80 um apart.
 
-Worst current densities on the same build, with items counted over both
+Worst current densities on the same layout, with items counted over both
 rails:
 
 ========= ===== ======== ======= ============== ====== =============================
 Layer     Items Current  Size    Limit          Ratio  Place (um)
 ========= ===== ======== ======= ============== ====== =============================
-TopVia1   4,008 0.031 mA 3 cuts  1.4 mA per cut 0.007  partition (191.20, 771.12)
-TopMetal1 96    0.101 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
-TopVia2   2,476 0.200 mA 2 cuts  10 mA per cut  0.010  top (1944.80, 2103.78)
-TopMetal2 55    3.058 mA 4 um    16 mA per um   0.048  top (14.80, 2023.78), west
-                                                       end of a north strap
+TopVia1   4,008 0.029 mA 3 cuts  1.4 mA per cut 0.007  partition (111.20, 1118.88)
+TopMetal1 96    0.089 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
+TopVia2   2,476 0.168 mA 2 cuts  10 mA per cut  0.008  top (2104.80, 2023.78)
+TopMetal2 55    2.845 mA 4 um    16 mA per um   0.044  top (8.92, 351.78), west
+                                                       end of a strap
 ========= ===== ======== ======= ============== ====== =============================
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-supply-pins        passes: VDD 21.49 mV (1.79%), VSS 24.14 mV (2.01%) against
-                   36 mV; worst density 0.048 of the limit (TopMetal2)
-supply-pins-bad    the narrowed strap gives a TopMetal2 term of 187.2 mV and a VDD
-                   sum of 188.5 mV (15.7%)
+supply-pins        passes: VDD 20.34 mV (1.69%), VSS 23.03 mV (1.92%) against
+                   36 mV; worst density 0.044 of the limit (TopMetal2)
+supply-pins-bad    the narrowed strap gives a TopMetal2 term of 173.7 mV and a VDD
+                   sum of 174.9 mV (14.6%)
 ================== =================================================================
 
 Antenna check at the partitions' edges
@@ -512,3 +513,45 @@ antenna-strict     no violation in 31 rules
 antenna-strict-bad 8 violations on the ``test_mode`` net, with 1,000 um of Metal4 added,
                    of rules Ant.b on Metal4 to TopMetal2 (2 each)
 ================== =================================================================
+
+Metal-only ECO
+--------------
+
+The ECO's patched RTL is checked by the locked testbench under its own
+sign-off configuration (signoff/ers_top_eco.toml), whose design files are the
+patched copy of the RTL and eco/enable_checks.sv. The checker file binds one
+checker to each bank behind a changed clock gate. Each checker keeps a
+shadow copy that loads the bank's next value under the release 1.1 enable,
+and fails the run with ``$error`` when the bank is read while it differs from
+the shadow: the valid registers, ``last_event`` and the output stream's
+register in every cycle, the data banks while their valid bit is set. The
+checks start at the first falling edge of the reset, because a two-state
+simulator starts the synchronized reset low without an edge. The same runs
+in the simulator (``make eco-sim``) also count each gate's open cycles.
+
+The layout stage stops on its own checks: a base whose DEFs differ from
+``eco/base.sha256``, a cell added, removed, moved or resized, an antenna
+violation or wiring fault after routing, or a slow edge on a new net. The
+spare inventory fails on a level without spares or with an unplaced spare.
+
+=================== ================================================================
+Target              Last result
+=================== ================================================================
+eco-sim             all 11 runs pass on the patched RTL with the checkers
+eco-checks-bad      with ``u_merge_gate`` narrowed to ``~stall & load``, the stream
+                    run fails with 68 reads while stale
+eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
+                    guard
+spare-inventory     476 spares in the partition and 420 at the top, 11 of them used
+spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
+                    the inventory
+=================== ================================================================
+
+The ECO's sign-off run drew its mutants from the patched RTL. Besides
+mutants 95 and 98 of the drain, which are argued above, two survived there:
+mutant 11, which never resets ``u_row_merge.job0_valid``, and mutant 93,
+which holds ``row_valid`` at 1 in the drain's ``row_valid & row_ack``. The
+base's run set mutant 93 aside by the command's rule for changes of idle or
+unused logic; the drain's RTL is the same in both. Mutant 11 can only show after a core reset
+that finds the merge's first job bank valid. Whether a run of the locked
+testbench has such a reset was not examined, and the mutant is listed open.

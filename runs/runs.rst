@@ -30,6 +30,10 @@ tile_sorter, trial H         routed, GDS  +0.760   0      +0.106   n/a        0 
 ers_top, trial I             routed, GDS  +0.538   0      +0.115   n/a        0     282,491      area_recovery
 tile_sorter, release 1.1     signed off   +0.876   0      +0.103   n/a        0     474,074      release_1_1
 ers_top, release 1.1         signed off   +0.697   0      +0.111   n/a        0     280,214      release_1_1
+tile_sorter, spare-cell base signed off   +0.824   0      +0.084   n/a        0     485,559      spare_cells_eco
+ers_top, spare-cell base     signed off   +0.651   0      +0.112   n/a        0     291,197      spare_cells_eco
+ers_top, ECO'd, diodes       frozen FAIL  n/a      n/a    n/a      n/a        n/a   291,197      spare_cells_eco
+ers_top, ECO'd               signed off   +0.653   0      +0.112   n/a        0     291,197      spare_cells_eco
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -52,3 +56,5 @@ Records
    partition_edge_antennas
    area_recovery
    release_1_1
+   spare_cells_eco
+   release_1_2
