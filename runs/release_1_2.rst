@@ -83,3 +83,7 @@ Level           Figure             Recorded      Clean clone   Difference    All
 ``ers_top_eco`` setup slack        +0.653 ns     +0.653 ns     0             2%
 ``ers_top_eco`` power              59.62 mW      59.62 mW      0             2%
 =============== ================== ============= ============= ============= =========
+
+CI (``.ci/run``) on a clean clone of commit ``73c9d4c``, with an empty
+``HOME``, passed its 11 steps in 19 minutes, the testbench of the ECO's
+patched RTL (``bench-eco``, 51 s) among them.
