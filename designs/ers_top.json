@@ -3,8 +3,8 @@
   "files": ["rtl/*.v", "rtl/ihp/*.v"],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "s_axi_aclk", "period_ns": 17.40, "target_ns": 17.40},
+    {"port": "core_clk", "period_ns": 8.00, "target_ns": 8.00},
+    {"port": "s_axi_aclk", "period_ns": 16.00, "target_ns": 16.00},
     {"port": "link0_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "link1_clk", "period_ns": 10.0, "target_ns": 10.0},
     {"port": "link2_clk", "period_ns": 10.0, "target_ns": 10.0},

@@ -14,7 +14,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.70, "target_ns": 8.70},
+    {"port": "core_clk", "period_ns": 8.00, "target_ns": 8.00},
     {"port": "link_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},

@@ -34,6 +34,7 @@ module out_stream (
     wire take_queue = out_free & (queued != 2'd0);
     wire take_read = out_free & (queued == 2'd0) & read_valid;
     wire queue_read = read_valid & ~take_read;
+    wire out_next = take_queue | take_read;
 
     // queue0 is the head
     wire queue0_load = (take_queue & (queued == 2'd2)) | (queue_read & ((queued == 2'd0) | ((queued == 2'd1) & take_queue)));
@@ -46,7 +47,7 @@ module out_stream (
 
     clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (out_free),
+        .enable      (out_free & (out_valid | out_next)),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
@@ -71,7 +72,7 @@ module out_stream (
             out_data <= 64'd0;
             out_last <= 1'b0;
         end else begin
-            out_valid <= take_queue | take_read;
+            out_valid <= out_next;
             if (take_queue) begin
                 {out_last, out_data} <= queue0;
             end else if (take_read) begin

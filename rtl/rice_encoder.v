@@ -89,7 +89,9 @@ module rice_encoder #(
         end
     end
 
-    wire advance = ~stall;
+    // the stages load only while a word arrives or is held, because their
+    // registers are read with the word's valid bit alone
+    wire advance = ~stall & (in_valid | run_valid | out_valid);
     wire run_clk;
 
     clock_gate u_run_gate (

@@ -172,22 +172,25 @@ module row_merge (
         end
     end
 
-    // the job banks load without waiting for the decision, which only sets the valid bits
+    // the job banks' data does not wait for the decision, which sets only the valid bits and the enables
     wire job0_clk;
     wire job1_clk;
     wire job0_load = job_done | ~job0_valid;
+    wire job0_valid_next = job0_load ? (job1_valid | push) : job0_valid;
+    wire job1_valid_next = (push & job0_valid & ~job_done) ? 1'b1 : job_done ? 1'b0 : job1_valid;
 
-    // the bank also opens while empty, so that its enable waits for no report from the tiles
+    // a bank opens only while it holds a job or takes one, because its
+    // contents are read with its valid bit alone
     clock_gate u_job0_gate (
         .clk         (clk),
-        .enable      (issue | ~job0_valid),
+        .enable      ((issue | ~job0_valid) & (job0_valid | job0_valid_next)),
         .test_enable (scan_en),
         .gated_clk   (job0_clk)
     );
 
     clock_gate u_job1_gate (
         .clk         (clk),
-        .enable      (~job1_valid),
+        .enable      (~job1_valid & job1_valid_next),
         .test_enable (scan_en),
         .gated_clk   (job1_clk)
     );
@@ -229,14 +232,8 @@ module row_merge (
             job0_valid <= 1'b0;
             job1_valid <= 1'b0;
         end else begin
-            if (job0_load) begin
-                job0_valid <= job1_valid | push;
-            end
-            if (push & job0_valid & ~job_done) begin
-                job1_valid <= 1'b1;
-            end else if (job_done) begin
-                job1_valid <= 1'b0;
-            end
+            job0_valid <= job0_valid_next;
+            job1_valid <= job1_valid_next;
         end
     end
 
@@ -377,7 +374,7 @@ module row_merge (
 
     clock_gate u_merge_gate (
         .clk         (clk),
-        .enable      (~stall),
+        .enable      (~stall & (load | merge_valid)),
         .test_enable (scan_en),
         .gated_clk   (merge_clk)
     );

@@ -1,7 +1,12 @@
 # clocks
-create_clock -name core_clk -period 8.70 [get_ports core_clk]
+# the layout is built for the 125 MHz grade, and CORE_PERIOD_NS of 8.70 times it for the 115 MHz part
+set core_period 8.00
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 # s_axi_aclk is core_clk divided by two outside the block, so its rising edges fall on every second core edge
-create_clock -name axi_clk -period 17.40 -waveform {0.0 8.70} [get_ports s_axi_aclk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] -waveform [list 0.0 $core_period] [get_ports s_axi_aclk]
 foreach tile {0 1 2 3} {
     create_clock -name link${tile}_clk -period 10.0 [get_ports link${tile}_clk]
 }
@@ -70,6 +75,7 @@ foreach tile {0 1 2 3} {
     set_input_delay 0.0 -clock core_clk -add_delay [get_ports link${tile}_rst_n]
 }
 
-# every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire, no hold
-set_max_delay 8.70 -ignore_clock_latency -from $reset_ports
+# every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire,
+# no hold. The bound is one core period of the faster grade, so that it also holds for the 115 MHz part.
+set_max_delay 8.00 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

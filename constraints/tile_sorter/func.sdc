@@ -1,5 +1,10 @@
 # clocks
-create_clock -name core_clk -period 8.70 [get_ports core_clk]
+# the layout is built for the 125 MHz grade, and CORE_PERIOD_NS of 8.70 times it for the 115 MHz part
+set core_period 8.00
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name link_clk -period 10.0 [get_ports link_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -45,14 +50,16 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 set_input_delay 0.0 -clock link_clk [get_ports link_rst_n]
 set_input_delay 0.0 -clock core_clk -add_delay [get_ports link_rst_n]
 
-# link_rst_n is asynchronous and enters two-flop synchronizers on both clocks: bound its wire, no hold
-set_max_delay 8.70 -ignore_clock_latency -from [get_ports link_rst_n]
+# link_rst_n is asynchronous and enters two-flop synchronizers on both clocks: bound its wire, no hold.
+# The bound is one core period of the faster grade, so that it also holds for the 115 MHz part.
+set_max_delay 8.00 -ignore_clock_latency -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports link_rst_n]
 
 # link and core crossings
 # the ingress FIFO crosses by Gray pointers and two-flop synchronizers, and its words are read only
-# after their pointer has crossed: bound the skew between bits to one core period, no hold
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+# after their pointer has crossed: bound the skew between bits to one core period of the faster
+# grade (8.00 ns, for both grades), no hold
+set_max_delay 8.00 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay 8.00 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
