@@ -108,3 +108,56 @@ proc report_flat_arrivals {file} {
     close $channel
     puts [read_file $file]
 }
+
+# Hangs a macro's clock pins on a buffer of their own, fed from the net of the tree whose
+# arrival sets the macro's clock at least offset ahead of the mean of its capture registers.
+# The buffer climbs one tree level at a time until the offset is met, and stays untouched.
+proc offset_macro_clock {macro captures offset buffer_master update} {
+    set clock_pins [lmap name {A_CLK B_CLK} {$macro findITerm $name}]
+    set capture_mean [mean [lmap inst $captures {pin_arrival "[$inst getName]/CLK"}]]
+    set leaf_net [[lindex $clock_pins 0] getNet]
+
+    lassign [[lindex $clock_pins 0] getAvgXY] found ax ay
+    lassign [[lindex $clock_pins 1] getAvgXY] found bx by
+    set name [$macro getName]_clock
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer_master] $name]
+    $buffer setLocation [expr {($ax + $bx) / 2}] [expr {min($ay, $by)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $clock_pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+
+    set source $leaf_net
+    while 1 {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source
+        eval $update
+        set found_offset [expr {$capture_mean - [pin_arrival "[$macro getName]/A_CLK"]}]
+        puts [format "clock offset of %s: %.3f ns from %s" [$macro getName] $found_offset [$source getName]]
+        if {$found_offset >= $offset} {
+            break
+        }
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            error "offset_macro_clock: no tree level before [$source getName] gives [$macro getName] $offset ns"
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+
+    # tree buffers that drove only the macro go
+    set net $leaf_net
+    while {$net ne $source && [llength [$net getITerms]] == 1} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    return $found_offset
+}

@@ -17,6 +17,28 @@ protect_spare_cells 1
 set_propagated_clock [all_clocks]
 detailed_placement
 
+# bucket bank clock offset
+# The two-port read takes about 6.9 ns from the clock to its data at the slow corner with the
+# late derate, so each bucket bank is clocked at least bank_clock_offset ahead of its read
+# registers. Both ports share the macro's clock, so the writer's and the drain's inputs to the
+# bank give up that time, which the repair below takes back.
+estimate_parasitics -placement
+foreach name [instances_of $bucket_bank_master] {
+    set macro [[block] findInst $name]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    set captures {}
+    foreach inst [[block] getInsts] {
+        if {[string first "$wrapper.rd_word\[" [string map {\\ {}} [$inst getName]]] == 0} {
+            lappend captures $inst
+        }
+    }
+    puts "bucket bank $name: [llength $captures] read registers"
+    offset_macro_clock $macro $captures $bank_clock_offset $bank_clock_buffer {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
 # The port budgets count from the registers' mean clock arrival, which the constraints
 # take from the tree once it is built, so they are read again.
 set ::clock_tree_built 1

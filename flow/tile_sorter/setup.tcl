@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
 source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
+source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 
 set design tile_sorter
 set results_dir $::env(PNR_RESULTS)
@@ -99,6 +100,8 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 250
 set hold_margin 0.10
+set bank_clock_buffer sg13g2_buf_8
+set bank_clock_offset 0.35
 
 # routing
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
