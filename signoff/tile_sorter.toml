@@ -1,5 +1,11 @@
 include = "signoff/tile_sorter.limits.toml"
-design = "designs/tile_sorter.json"
+name = "tile_sorter$grade"
+design = "designs/tile_sorter$grade.json"
+
+[vars]
+# the 115 MHz part is the same layout, timed with -D grade=_115mhz -D core_period=8.70
+grade = ""
+core_period = "8.00"
 
 [files]
 synth = "build/synth/tile_sorter/tile_sorter.v"
@@ -9,6 +15,7 @@ gds = "build/pnr/tile_sorter/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tile_sorter/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 [[mode]]
 name = "shift"
@@ -45,7 +52,12 @@ modes = ["func"]
 input_ns = [0.0, 3.5]
 
 [[timing.port]]
-name = ["row_valid", "row_tag", "row_index", "row_words", "row_data_valid", "row_data_addr", "row_data", "stat_stall", "stat_late", "stat_overflow"]
+name = ["row_valid", "row_tag", "row_index", "row_words"]
+modes = ["func"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = ["row_data_valid", "row_data_addr", "row_data", "stat_stall", "stat_late", "stat_overflow"]
 modes = ["func"]
 output_ns = [0.0, 3.5]
 

@@ -37,12 +37,19 @@ set_output_delay {*}$link_clock -min 0.0 [get_ports link_credit]
 
 # row bus, configuration, counters and scan
 set core_inputs [get_ports {core_rst_n cfg_* row_ack row_skip row_credit scan_in[*]}]
-set core_outputs [get_ports {row_valid row_tag[*] row_index[*] row_words[*] row_data_valid row_data_addr[*] row_data[*] stat_* scan_out[*]}]
+set core_outputs [get_ports {row_data_valid row_data_addr[*] row_data[*] stat_* scan_out[*]}]
 set core_clock [at_mean_arrival core_clk]
 set_input_delay {*}$core_clock -max 3.5 $core_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 3.5 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# row report
+# The report enters the enables of the top's job-bank clock gates, which compare the four tiles'
+# reports, so the top takes up to 6.1 ns of the period behind these pins.
+set report_outputs [get_ports {row_valid row_tag[*] row_index[*] row_words[*]}]
+set_output_delay {*}$core_clock -max 6.2 $report_outputs
+set_output_delay {*}$core_clock -min 0.0 $report_outputs
 
 # link reset
 # the zero input delays only give the reset paths a launching clock, so that no endpoint is left
