@@ -54,7 +54,7 @@ input_ns = [0.0, 3.5]
 [[timing.port]]
 name = ["row_valid", "row_tag", "row_index", "row_words"]
 modes = ["func"]
-output_ns = [0.0, 6.2]
+output_ns = [0.0, 6.5]
 
 [[timing.port]]
 name = ["row_data_valid", "row_data_addr", "row_data", "stat_stall", "stat_late", "stat_overflow"]

@@ -46,9 +46,9 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # row report
 # The report enters the enables of the top's job-bank clock gates, which compare the four tiles'
-# reports, so the top takes up to 6.1 ns of the period behind these pins.
+# reports, so the top takes up to 6.3 ns of the period behind these pins.
 set report_outputs [get_ports {row_valid row_tag[*] row_index[*] row_words[*]}]
-set_output_delay {*}$core_clock -max 6.2 $report_outputs
+set_output_delay {*}$core_clock -max 6.5 $report_outputs
 set_output_delay {*}$core_clock -min 0.0 $report_outputs
 
 # link reset

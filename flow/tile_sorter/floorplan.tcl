@@ -5,19 +5,15 @@ read_verilog $netlist
 link_design $design
 read_constraints $sdc_file
 
-# outline from the synthesized netlist
-# The core width is chosen so that the top, four partitions wide with its channels and side
-# margins, and one partition high with its south margin and north strip, comes out at 1.6:1.
+# outline
+# The outline was sized at RTL freeze for 52% utilization of the synthesized netlist, with the
+# core width that brings the top to 1.6:1, and is frozen since, so that each release drops into
+# the same boards. The floorplan check holds the synthesized netlist to 52% of this core.
 lassign [cell_area] logic_area macro_area
-set core_area [expr {($logic_area + $macro_area) / $utilization}]
+lassign $die_size die_width die_height
 lassign $core_margin margin_x margin_y
-set top_slope [expr {$top_tiles / $top_aspect}]
-set top_offset [expr {($top_tiles * 2 * $margin_x + $top_channels_and_margins) / $top_aspect \
-    - 2 * $margin_y - $top_south_margin - $top_strip}]
-set core_width [expr {(-$top_offset + sqrt($top_offset ** 2 + 4 * $top_slope * $core_area)) / (2 * $top_slope)}]
-set widest [microns [[[ord::get_db] findMaster $bucket_bank_master] getWidth]]
-set core_width [snap [expr {max($core_width, $widest + 2 * ($macro_halo + $least_side_strip))}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_x [expr {$margin_x + $core_width}]
 set core_y [expr {$margin_y + $core_height}]
 initialize_floorplan -site $site \

@@ -20,15 +20,10 @@ set utilization 0.52
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
+set die_size {826.08 1829.52}
 set core_margin {4.80 3.78}
-set top_aspect 1.6
-set top_tiles 4
-set top_channels_and_margins 148.80
-set top_south_margin 26.46
-set top_strip 300.0
 set macro_halo 6.0
 set pin_keepout 12.0
-set least_side_strip 24.0
 set pin_keepout_density 40
 set logic_shares {ingress 0.05 bucket 0.47 scatter 0.44 rowbus 0.04}
 
