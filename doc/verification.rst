@@ -12,8 +12,9 @@ any file differs. A second, shorter testbench (tb/tile_tb.sv) drives the
 partition ``tile_sorter`` at its own pins.
 
 All four links run their own clocks (10.02 ns for tiles 0 and 1, 9.98 ns for
-tiles 2 and 3, each pair in antiphase), ``core_clk`` at 8.70 ns and
-``s_axi_aclk`` at exactly half of it, in phase. The bench obeys the credit
+tiles 2 and 3, each pair in antiphase). ``core_clk`` runs at the period given
+by the ``+period_ns`` option, 8.70 ns without it, and ``s_axi_aclk`` at
+exactly half its rate, in phase. The bench obeys the credit
 protocol, checks every output word against the expected stream and the
 stability of ``out_valid``, ``out_data`` and ``out_last`` under
 back-pressure, checks the counters over AXI4-Lite, and prints every word and
@@ -84,6 +85,81 @@ The seed sets the columns, the link gaps and this timing. A run ends at about
 and ``make sim-verilator`` include it, and the sign-off command runs it as a
 second bench of ``tile_sorter``, so CI's bench step runs it too.
 
+Periods
+-------
+
+Every run must pass at both core periods of the block, 8.00 ns (125 MHz) and
+8.70 ns (115 MHz). The testbench counts latency in real time over the core
+period, so the latency lines and the words sent around a core reset depend on
+the period. The first row of the ``latency`` run, for example, is reported at
+40 cycles at 8.00 ns and at 44 cycles at 8.70 ns.
+
+The make targets take the period from ``SIM_PERIOD_NS`` (8.00 by default) and
+keep the logs of each period in a folder of its own under build/sim (one for
+8.00 and one for 8.70 for each simulator).
+``make sim-periods`` and ``make sim-verilator-periods`` run both testbenches
+at 8.00 ns and then at 8.70 ns. The sign-off command runs the bench at the
+period of the first clock of the design description, 8.00 ns.
+
+======================= ===============================================================
+Target                  Last result
+======================= ===============================================================
+sim-periods             all 11 runs and both ``tile_tb`` seeds pass at 8.00 ns and at
+                        8.70 ns
+sim-verilator-periods   the same in Verilator, and at each period the simulator and
+                        Verilator print identical lines in all 11 runs
+======================= ===============================================================
+
+Checkers in the RTL
+-------------------
+
+The folder rtl/checks holds checkers that are bound into the RTL's modules
+(rtl/checks/binds.sv) and fail a run with ``$error``. The design description
+lists them among the design files, so every bench run of the sign-off command
+carries them, and ``make sim`` and ``make sim-verilator`` include them.
+Synthesis reads rtl/\*.v and rtl/ihp/\*.v only. Runs on a netlist carry no
+checker, because the modules they are bound to do not exist there, and
+neither does the four-state check. A failed check leaves the testbench's own
+verdict as it is, so a run of ``make sim`` also fails when the simulator
+exits with an error, as the sign-off command's bench does.
+
+================= ============================== ==================================================
+Checker           Bound to                       Fails the run when
+================= ============================== ==================================================
+gated_bank_check  every bank behind the narrowed a bank is read while it differs from a copy that
+                  gates ``u_run_gate``,          loads under the wider enable of release 1.1. The
+                  ``u_out_gate``,                valid registers, ``last_event`` and the output
+                  ``u_job0_gate``,               register are read in every cycle, the data banks
+                  ``u_job1_gate`` and            while their valid bit is set
+                  ``u_merge_gate``
+reset_value_check ``job0_valid`` and             either bit is not 0 at a clock edge while the core
+                  ``job1_valid`` of              reset is held
+                  ``u_row_merge``
+================= ============================== ==================================================
+
+Both checkers start at the first falling edge of their reset, because a
+two-state simulator starts the synchronized reset low without an edge. The
+reasons why the narrowed enables keep the function are given in the
+specification (Clock enables).
+
+``make rtl-checks-bad`` applies each patch in rtl/checks/faults to a copy of
+rtl/ and runs one testbench run on it in the simulator at 8.00 ns, with the
+design started from random two-state values (seed 1), so that an unknown
+value alone is never taken for a catch. Each passes only if its checker
+reports the fault.
+
+========================== ===================================== =================================================
+Fault                      Change                                Last result
+========================== ===================================== =================================================
+merge_gate_without_valid   ``u_merge_gate`` enabled by           ``stream`` fails with 66 reads while stale, the
+                           ``~stall & load``                     first ``u_merge_gate merge_valid read while
+                                                                 stale: 1 where release 1.1 holds 0``
+job0_valid_without_reset   ``job0_valid`` without its reset      ``core_reset`` reports ``job1_valid, job0_valid
+                           (top mutant 11)                       at 1 in reset`` at 2,661 ns, the first edge of
+                                                                 the second core reset, while the testbench
+                                                                 itself passes
+========================== ===================================== =================================================
+
 Figures
 -------
 
@@ -139,6 +215,11 @@ tile  104     ``~head_valid`` stuck at 0 in                caught by ``core_rese
               ``u_fifo.load``                              ``tile_tb``
 top   0       ``from_q == p`` inverted for page 122 of     caught by ``pages``
               ``u_tile3``
+top   11      ``u_row_merge.job0_valid`` not reset         equivalent at the ports,
+                                                           caught by a checker
+top   93      ``row_valid`` stuck at 1 in                  equivalent
+              ``row_valid & row_ack`` of
+              ``u_tile3.u_drain.row_valid``
 top   95      ``~claimed`` stuck at 1 in                   equivalent
               ``u_tile0.u_drain.claim``
 top   98      ``u_tile2.u_drain.claimed`` stuck at 0       equivalent
@@ -150,8 +231,15 @@ With the runs above, the partition's sign-off run reports tile mutants 17 and
 104 as caught, by ``tile_tb`` and ``core_reset``, and tile mutants 0, 13 and
 26 as survivors (47 of 50 caught). A release run counts only the design's
 own testbench, so tile mutant 17 survives there too, and 26 of the 30
-mutants over all modules are caught (86.7%, against the bar of 85%). The top's run reports top mutants 0 and
-106 as caught, by ``pages`` and ``axi``, and 95 and 98 as survivors.
+mutants over all modules are caught (86.7%, against the bar of 85%).
+
+The top's run on the RTL of release 2.0, at 8.00 ns, catches 29 of the 30
+mutants over all modules (96.7%) and 17 of the 20 in control logic (85%).
+Three more were proved equivalent by the command. Top mutants 0 and 106 are
+caught, by ``pages`` and ``axi``, and 11, 93, 95 and 98 survive, as in the
+run of release 1.2's ECO, whose RTL is the RTL of release 2.0. The command's
+proof did not decide any of the four. The partition's RTL did not change, so
+its mutants were not drawn again.
 
 Top mutant 106 loads ``s_axi_rresp`` in every cycle without a read
 handshake, from the address then on ``s_axi_araddr``. A held read response
@@ -237,6 +325,49 @@ mutant 98, ``holding`` loses ``claimed`` as well, but it is used only in
 assertion of the invariant, added to a copy of the RTL, held in every run from
 zero, one and random start states.
 
+Top mutant 93 clears the report's ``row_valid`` of tile 3 on every
+``row_ack``, where the RTL clears it on ``row_valid & row_ack``. At the top
+``row_ack`` is never high while ``row_valid`` is low. The merge raises
+``row_ack`` of a tile only for a report, ``row_valid & ~row_ack``, in the
+cycle before (row_merge.v lines 96 and 124). Only ``row_ack`` clears
+``row_valid`` (drain.v lines 397 to 401), so it is still 1 when ``row_ack``
+rises. Both registers reset to 0. Outside test mode the merge's
+reset starts two core cycles before the drain's and ends two cycles before
+it, and while the drain is in reset ``row_valid`` is 0, so ``row_ack`` is 0
+from the cycle after. The mutant therefore changes no register. The partition
+testbench drives ``row_ack`` itself, and the partition's mutants are drawn
+apart.
+
+Top mutant 11 leaves ``job0_valid`` of the merge without its reset. The
+``core_reset`` run has a core reset that finds the first job bank valid: its
+second core reset, at 2,661 ns at 8.00 ns and at 2,702 ns at 8.70 ns, starts
+with ``job0_valid`` at 1 and ``job1_valid`` at 0, traced in the simulator.
+Apart from the first reset of each run, which finds the bit at its start
+value, no other run has one. The mutant still changes no port, because
+``core_clk`` runs through the reset. The reset reaches the merge through
+``reset_sync``, which takes both of its edges at the clock, so the merge is
+held in reset over at least one rising edge. At that edge the mutant loads
+``job0_valid_next``, and every register that it depends on holds its reset
+value: ``reserved`` is 0, so ``issue`` is 1, and ``job0_words`` is 0, so
+``issue_end``, ``job_done`` and ``job0_load`` are 1, and
+``job0_valid_next = job1_valid | push`` is 0 because ``job1_valid`` and
+``started`` are 0 (row_merge.v lines 111 and 112, 162 to 165, 178 and 179). Until
+that edge every register that ``job0_valid`` feeds is held in reset, and
+every output of the merge is a register. Applied by hand to a copy of the
+RTL, the mutant passed all 11 runs in Verilator at both periods, from zero
+and from two random start states. The simulator fails it in four states,
+because the bit keeps its unknown start value through the first reset while
+its next value depends on itself. That is a limit of four-state simulation,
+not a difference at a port.
+
+The checker ``reset_value_check`` on both valid bits of the merge catches
+it: the mutant holds ``job0_valid`` at 1 at the first edge of the second core
+reset of ``core_reset``, in the simulator from two-state start states
+(``make rtl-checks-bad``) and in Verilator from zero and from random start
+states. The sign-off command's mutants check cannot count it. It simulates a
+flattened netlist of the mutated RTL, read without assertions, in which no
+checker is bound, so mutant 11 stays a survivor there.
+
 Tile mutant 104 stops the FIFO's read side from loading its output register
 while the writer is not ready (``ENABLE`` clear, a record waiting for a page,
 or rows being closed). The credit for such a record then returns once the
@@ -264,7 +395,9 @@ known values and nothing offered, and the check fails if any of
 ``link<t>_credit``, ``out_valid``, ``out_last``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` or,
 in the RTL, where it is tied low, ``scan_out`` is X or Z in any of the next
-400 core cycles. ``make scan-check`` shifts the routed netlists of both
+400 core cycles. Its testbench (tb/xcheck_tb.sv) fixes ``core_clk`` at
+8.70 ns and has no option for the period, so the check runs at 8.70 ns only.
+``make scan-check`` shifts the routed netlists of both
 levels with ``test_mode`` and ``scan_en`` high, the resets inactive and
 ``core_clk`` at 50 ns. A single 1 in a background of 0 measures each chain,
 the chains of each level must hold exactly the scan flops of its netlist,
@@ -273,22 +406,35 @@ every ``scan_out`` after the measured length. ``make compare-reference``
 runs all eleven testbench runs with ``+dump`` on the sky130 reference netlist
 and on the routed IHP netlists, and compares the lines that the testbench
 prints (words, latencies, stream hashes, counters, rates and figures) line
-by line. The sky130 reference is rebuilt from the current RTL first,
+by line. It does so at each core period, 8.00 ns and 8.70 ns, with both
+netlists at the same period, into build/checks/reference/8.00 and
+build/checks/reference/8.70, and both comparisons must find every line
+identical. The ``TEST`` line that opens each log states the period, so a
+pair of logs at different periods cannot pass. ``CHECKS_TOP_NETLIST`` and
+``CHECKS_PARTITION_NETLIST`` name the IHP netlists, with
+``CHECKS_TOP_LAYOUT`` and ``CHECKS_PARTITION_LAYOUT`` as the files that the
+runs wait for. The sky130 reference is rebuilt from the current RTL first,
 because an older reference netlist failed the ``stream`` run at its 23rd
 word. Each target has a twin ending in ``-bad`` that passes only if the
 check fails: the resets are never asserted, one chain is expected one flop
-longer, and one word of one log is changed.
+longer, and one word of the ``power_up`` log at 8.00 ns is changed.
 
-================== ==================================================================
-Target             Last result
-================== ==================================================================
-xcheck             no unknown value in 3,591 samples (RTL) and 3,191 (netlist); the
-                   bad run shows ``link0_credit`` at X from the first sample
-scan-check         partition chains of 1,242, 1,242, 1,242 and 1,243 flops (4,969);
-                   top chains of 586 flops each (2,344) and the 16 partition chains,
-                   all as in the netlists, with no mismatch in any pattern
-compare-reference  11 runs, 7,211 words and 8 latency lines identical
-================== ==================================================================
+===================== ===============================================================
+Target                Last result
+===================== ===============================================================
+xcheck                release 1.2 layout, at 8.70 ns: no unknown value in 3,591
+                      samples (RTL) and 3,191 (netlist); the bad run shows
+                      ``link0_credit`` at X from the first sample
+scan-check            release 1.2 layout: partition chains of 1,242, 1,242, 1,242 and
+                      1,243 flops (4,969); top chains of 586 flops each (2,344) and
+                      the 16 partition chains, all as in the netlists, with no
+                      mismatch in any pattern
+compare-reference     on the synthesized IHP netlists of both levels of release 2.0,
+                      not on a layout: 11 runs identical at each period, with 7,215
+                      words and 8 latency lines at 8.00 ns and 7,211 words and 8
+                      latency lines at 8.70 ns
+compare-reference-bad the changed word of ``power_up`` at 8.00 ns is reported
+===================== ===============================================================
 
 Flat checks
 -----------
@@ -517,18 +663,6 @@ antenna-strict-bad 8 violations on the ``test_mode`` net, with 1,000 um of Metal
 Metal-only ECO
 --------------
 
-The ECO's patched RTL is checked by the locked testbench under its own
-sign-off configuration (signoff/ers_top_eco.toml), whose design files are the
-patched copy of the RTL and eco/enable_checks.sv. The checker file binds one
-checker to each bank behind a changed clock gate. Each checker keeps a
-shadow copy that loads the bank's next value under the release 1.1 enable,
-and fails the run with ``$error`` when the bank is read while it differs from
-the shadow: the valid registers, ``last_event`` and the output stream's
-register in every cycle, the data banks while their valid bit is set. The
-checks start at the first falling edge of the reset, because a two-state
-simulator starts the synchronized reset low without an edge. The same runs
-in the simulator (``make eco-sim``) also count each gate's open cycles.
-
 The layout stage stops on its own checks: a base whose DEFs differ from
 ``eco/base.sha256``, a cell added, removed, moved or resized, an antenna
 violation or wiring fault after routing, or a slow edge on a new net. The
@@ -537,21 +671,9 @@ spare inventory fails on a level without spares or with an unplaced spare.
 =================== ================================================================
 Target              Last result
 =================== ================================================================
-eco-sim             all 11 runs pass on the patched RTL with the checkers
-eco-checks-bad      with ``u_merge_gate`` narrowed to ``~stall & load``, the stream
-                    run fails with 68 reads while stale
 eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
                     guard
 spare-inventory     476 spares in the partition and 420 at the top, 11 of them used
 spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
                     the inventory
 =================== ================================================================
-
-The ECO's sign-off run drew its mutants from the patched RTL. Besides
-mutants 95 and 98 of the drain, which are argued above, two survived there:
-mutant 11, which never resets ``u_row_merge.job0_valid``, and mutant 93,
-which holds ``row_valid`` at 1 in the drain's ``row_valid & row_ack``. The
-base's run set mutant 93 aside by the command's rule for changes of idle or
-unused logic; the drain's RTL is the same in both. Mutant 11 can only show after a core reset
-that finds the merge's first job bank valid. Whether a run of the locked
-testbench has such a reset was not examined, and the mutant is listed open.

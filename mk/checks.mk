@@ -23,7 +23,7 @@ SKY130_CELL_MODELS = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130
 SKY130_MEMORY_MODELS = $(foreach macro,$(SKY130_MACROS),$(CHECKS_DIR)/sky130_sram/$(macro).v)
 SKY130_DEFINES = FUNCTIONAL UNIT_DELAY=
 
-# four-state check after reset
+# four-state check after reset, at 8.70 ns only, because its testbench fixes the period and has no option for it
 XCHECK_BENCH = tb/xcheck_tb.sv
 XCHECK_TOP = xcheck_tb
 XCHECK_CYCLES = 400
@@ -36,10 +36,14 @@ SCAN_BAD_OPTIONS = +offset_chain=2 +length_offset=1
 # the spare registers are on no chain
 scan_flops = $$(awk '/^ *sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !spare { count++ } END { print count + 0 }' $(1))
 
-# reference comparison, on every testbench run
+# Reference comparison, on every testbench run at each period, with both netlists at the same period.
+# The testbench counts latency in real time over the core period, so each period has its own logs.
 COMPARE_TESTS ?= $(SIM_TESTS)
+COMPARE_PERIODS = 8.00 8.70
 COMPARE_BAD_TEST = power_up
+COMPARE_BAD_PERIOD = $(firstword $(COMPARE_PERIODS))
 COMPARE_SCRIPT = signoff/compare_streams.py
+COMPARE_DIR = $(CHECKS_DIR)/reference
 
 .PHONY: checks xcheck xcheck-bad scan-check scan-check-bad compare-reference compare-reference-bad
 checks: xcheck xcheck-bad scan-check scan-check-bad compare-reference compare-reference-bad
@@ -62,23 +66,29 @@ define check_failed
 	@echo "$(1): failed as it must: $$(grep -m 1 '^$(2) ERROR' $(1))"
 endef
 
-compare-reference: $(CHECKS_DIR)/reference/compare.txt
+compare-reference: $(foreach period,$(COMPARE_PERIODS),$(COMPARE_DIR)/$(period)/compare.txt)
 
-$(CHECKS_DIR)/reference/compare.txt: $(foreach test,$(COMPARE_TESTS),$(CHECKS_DIR)/reference/sky130/$(test).log \
-                                        $(CHECKS_DIR)/reference/ihp/$(test).log) $(COMPARE_SCRIPT)
-	$(PYTHON) $(COMPARE_SCRIPT) $(CHECKS_DIR)/reference/sky130 $(CHECKS_DIR)/reference/ihp --tests $(COMPARE_TESTS) \
-	  > $@.run || { cat $@.run; exit 1; }
-	mv $@.run $@
-	@cat $@
+define compare_period
+$(COMPARE_DIR)/$(1)/compare.txt: $(foreach test,$(COMPARE_TESTS),$(COMPARE_DIR)/$(1)/sky130/$(test).log \
+                                   $(COMPARE_DIR)/$(1)/ihp/$(test).log) $(COMPARE_SCRIPT)
+	$(PYTHON) $(COMPARE_SCRIPT) $(COMPARE_DIR)/$(1)/sky130 $(COMPARE_DIR)/$(1)/ihp --tests $(COMPARE_TESTS) \
+	  > $$@.run || { cat $$@.run; exit 1; }
+	mv $$@.run $$@
+	@cat $$@
+endef
+$(foreach period,$(COMPARE_PERIODS),$(eval $(call compare_period,$(period))))
 
 # one word of one run changed
-compare-reference-bad: $(CHECKS_DIR)/reference/sky130/$(COMPARE_BAD_TEST).log $(CHECKS_DIR)/reference/ihp/$(COMPARE_BAD_TEST).log
-	@mkdir -p $(CHECKS_DIR)/reference/bad
+COMPARE_BAD_DIR = $(COMPARE_DIR)/$(COMPARE_BAD_PERIOD)/bad
+
+compare-reference-bad: $(COMPARE_DIR)/$(COMPARE_BAD_PERIOD)/sky130/$(COMPARE_BAD_TEST).log \
+                       $(COMPARE_DIR)/$(COMPARE_BAD_PERIOD)/ihp/$(COMPARE_BAD_TEST).log
+	@mkdir -p $(COMPARE_BAD_DIR)
 	awk '!done && $$1 == "WORD" { digit = substr($$4, length($$4)); $$4 = substr($$4, 1, length($$4) - 1) (digit == "0" ? "1" : "0"); done = 1 } { print }' \
-	  $(CHECKS_DIR)/reference/ihp/$(COMPARE_BAD_TEST).log > $(CHECKS_DIR)/reference/bad/$(COMPARE_BAD_TEST).log
-	! $(PYTHON) $(COMPARE_SCRIPT) $(CHECKS_DIR)/reference/sky130 $(CHECKS_DIR)/reference/bad --tests $(COMPARE_BAD_TEST) \
-	  > $(CHECKS_DIR)/reference/bad/compare.txt
-	@grep -m 1 '^< \|^> ' $(CHECKS_DIR)/reference/bad/compare.txt || { echo "no difference reported"; exit 1; }
+	  $(COMPARE_DIR)/$(COMPARE_BAD_PERIOD)/ihp/$(COMPARE_BAD_TEST).log > $(COMPARE_BAD_DIR)/$(COMPARE_BAD_TEST).log
+	! $(PYTHON) $(COMPARE_SCRIPT) $(COMPARE_DIR)/$(COMPARE_BAD_PERIOD)/sky130 $(COMPARE_BAD_DIR) --tests $(COMPARE_BAD_TEST) \
+	  > $(COMPARE_BAD_DIR)/compare.txt
+	@grep -m 1 '^< \|^> ' $(COMPARE_BAD_DIR)/compare.txt || { echo "no difference reported"; exit 1; }
 	@echo "compare-reference-bad: the changed word was found"
 
 endif

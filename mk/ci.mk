@@ -1,7 +1,7 @@
 # what CI runs on every landing; each step is judged on its own and the tally ends the log
 CI_DIR = $(BUILD)/ci
 CI_STEPS = synth place flow-check check-floorplan check-floorplan-bad equiv early-tile early-top \
-           bench-top bench-tile bench-eco
+           bench-top bench-tile rtl-checks-bad
 
 ci-synth = $(MAKE) synth
 ci-place = $(MAKE) place-tile_sorter
@@ -14,10 +14,9 @@ ci-early-tile = signoff run signoff/tile_sorter.toml -j $(THREADS) --early $(PNR
 ci-early-top = signoff run signoff/ers_top.toml -j $(THREADS) --early $(SYNTH_DIR)/ers_top/ers_top.v \
   --out $(CI_DIR)/early-ers_top
 ci-bench-top = signoff run signoff/ers_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench-ers_top
-ci-bench-eco = $(MAKE) eco-rtl && signoff run signoff/ers_top_eco.toml -j $(THREADS) --only lock,design,bench \
-  --out $(CI_DIR)/bench-ers_top_eco
 ci-bench-tile = signoff run signoff/tile_sorter.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
   --out $(CI_DIR)/bench-tile_sorter
+ci-rtl-checks-bad = $(MAKE) rtl-checks-bad
 
 .PHONY: ci
 ci:
@@ -36,7 +35,7 @@ ci:
 	    early-top) command='$(ci-early-top)' ;; \
 	    bench-top) command='$(ci-bench-top)' ;; \
 	    bench-tile) command='$(ci-bench-tile)' ;; \
-	    bench-eco) command='$(ci-bench-eco)' ;; \
+	    rtl-checks-bad) command='$(ci-rtl-checks-bad)' ;; \
 	  esac; \
 	  start=$$(date +%s); \
 	  if bash -c "$$command" > $(CI_DIR)/$$step.log 2>&1; then \

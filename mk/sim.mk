@@ -20,6 +20,14 @@ SIM_TOP = ers_tb
 SIM_DUT = ers_top
 SIM_SEED ?= 1
 
+# checkers bound into the RTL, for the testbench runs on the RTL only
+SIM_CHECKS = $(sort $(wildcard rtl/checks/*.sv))
+
+# The core period of the testbench runs. The locked testbench counts latency in real time over the
+# period, so the runs must pass at both grades, 8.00 ns and 8.70 ns. Each period has its own logs.
+SIM_PERIOD_NS ?= 8.00
+SIM_PERIODS = 8.00 8.70
+
 # runs as the design description lists them, one per +test= entry
 SIM_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('test=')[1].split()[0] for a in json.load(open('designs/ers_top.json'))['bench']['plusargs']))")
 SIM_CASES = $(foreach test,$(SIM_TESTS),tests/cases/$(test).stim tests/cases/$(test).exp tests/cases/$(test).meta)
@@ -45,9 +53,47 @@ model-check:
 cases:
 	$(PYTHON) tests/cases/generate.py
 
-# a run passes when its last line, apart from the simulator's closing notes, is the bench's pass line
+# A run passes when the simulator ends without an error and the last line, apart from the simulator's
+# closing notes, is the bench's pass line. A checker in the RTL that fails leaves the bench's own
+# verdict as it was, so the exit status (LOG.status) is judged too.
 define sim_verdict
+	@test "$$(cat $(1).status 2>/dev/null)" = 0 || { grep -m 20 'ERROR\|Error\|BENCH FAIL' $(1); echo "$(1): failed"; exit 1; }
 	@grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS' || { grep -m 20 'ERROR\|BENCH FAIL' $(1); echo "$(1): failed"; exit 1; }
+endef
+
+# every run of both testbenches at each period
+.PHONY: sim-periods sim-verilator-periods
+sim-periods:
+	for period in $(SIM_PERIODS); do $(MAKE) --no-print-directory sim SIM_PERIOD_NS=$$period || exit 1; done
+
+sim-verilator-periods:
+	for period in $(SIM_PERIODS); do $(MAKE) --no-print-directory sim-verilator SIM_PERIOD_NS=$$period || exit 1; done
+
+# Each fault is a patch on a copy of rtl/ that one checker must catch in one run, so the target
+# passes only if the checker prints its message.
+FAULT_DIR = $(SIM_DIR)/faults
+FAULTS = $(sort $(basename $(notdir $(wildcard rtl/checks/faults/*.patch))))
+FAULT_TEST_merge_gate_without_valid = stream
+FAULT_MESSAGE_merge_gate_without_valid = read while stale
+FAULT_TEST_job0_valid_without_reset = core_reset
+FAULT_MESSAGE_job0_valid_without_reset = in reset, where its reset value is
+
+.PHONY: rtl-checks-bad
+rtl-checks-bad: $(foreach fault,$(FAULTS),$(FAULT_DIR)/$(fault)/run.log)
+.SECONDARY: $(foreach fault,$(FAULTS),$(FAULT_DIR)/$(fault)/rtl.done $(FAULT_DIR)/$(fault)/files.f)
+
+# the patch must apply exactly
+$(FAULT_DIR)/%/rtl.done: rtl/checks/faults/%.patch $(SIM_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	patch -d $(@D) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $<
+	touch $@
+
+# $(call fault_caught,LOG,MESSAGE)
+define fault_caught
+	@grep -q '$(2)' $(1) || { tail -n 20 $(1); echo "$(1): no checker fired"; exit 1; }
+	@echo "$(1): caught as it must be: $$(grep -m 1 '$(2)' $(1))"
 endef
 
 endif
