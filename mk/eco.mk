@@ -4,9 +4,10 @@
 include mk/pnr.mk
 include mk/power.mk
 
+# A change names its layout script and its layout's folder. The base of release 2.0 carries none.
 ECO_BASE = $(PNR_DIR)/ers_top
 ECO_LAYOUT_DIR = $(PNR_DIR)/ers_top_eco
-ECO_SCRIPT = eco/clock_enables.tcl
+ECO_SCRIPT ?=
 ECO_LIBRARY = eco/spares.tcl
 ECO_SUMS = eco/base.sha256
 ECO_LEVELS = tile_sorter ers_top
@@ -61,6 +62,7 @@ $(ECO_LAYOUT_DIR)/inputs: $(ECO_BASE)/final.odb $(PARTITION_VIEW_FILES) FORCE
 	  $(PNR_SDC_ers_top) $(PNR_TEST_SDC_ers_top) $(PNR_KIT) $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/ers_top/setup.tcl,$(PNR_VERSION))
 
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs
+	@test -n "$(ECO_SCRIPT)" || { echo "eco: no metal-only change is defined on this base (ECO_SCRIPT is empty)"; exit 1; }
 	$(call eco_guard,$(PNR_DIR))
 	$(call run_pnr,ers_top_eco,eco,$(ECO_SCRIPT),ECO_BASE=$(ECO_BASE))
 

@@ -17,6 +17,13 @@ FLAT_PARTITION_NETLIST ?= $(PNR_DIR)/$(FLAT_PARTITION)/final.v
 FLAT_TOP_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(RELEASE_TOP)/parasitics
 FLAT_PARTITION_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_PARTITION)/parasitics
 
+# core period of the grade that is timed; 8.70 ns times the same layouts for the 115 MHz part
+FLAT_PERIOD_NS ?= 8.00
+
+# release margins, in every mode at both corners
+FLAT_SETUP_MARGIN_NS = 0.3
+FLAT_HOLD_MARGIN_NS = 0.05
+
 # modes and corners, one session each
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
@@ -58,7 +65,8 @@ flat-clock: $(FLAT_DIR)/clock.txt
 em-check: $(FLAT_DIR)/em.txt
 
 $(FLAT_DIR)/timing.txt: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/timing/$(session).tsv) $(FLAT_REPORT)
-	$(PYTHON) $(FLAT_REPORT) timing $(filter %.tsv,$^) > $@.run || { cat $@.run; exit 1; }
+	$(PYTHON) $(FLAT_REPORT) timing $(filter %.tsv,$^) --setup-margin $(FLAT_SETUP_MARGIN_NS) \
+	  --hold-margin $(FLAT_HOLD_MARGIN_NS) > $@.run || { cat $@.run; exit 1; }
 	mv $@.run $@
 	@cat $@
 

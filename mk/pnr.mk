@@ -34,12 +34,12 @@ PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/s
 PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
 PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 
-# The top's release layout is the base's with the metal-only ECO. The project's own checks on
-# the layout and the hand-off read it; RELEASE_TOP=ers_top points them at the base.
-RELEASE_TOP ?= ers_top_eco
+# The top's release layout is its base. The project's own checks on the layout and the hand-off
+# read the layout that RELEASE_TOP names, which a metal-only change on the base would replace.
+RELEASE_TOP ?= ers_top
 
 # The layout stages run at a fixed thread count, whatever THREADS says, so that a rebuilt base
-# layout repeats byte for byte and the metal-only ECO can start from it.
+# layout repeats byte for byte and a metal-only change can start from it.
 override PNR_THREADS := 8
 
 .PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check

@@ -1,8 +1,12 @@
 include = "signoff/ers_top.limits.toml"
-design = "designs/ers_top.json"
+name = "ers_top$grade"
+design = "designs/ers_top$grade.json"
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
+# the 115 MHz part is the same layout, timed with -D grade=_115mhz -D core_period=8.70
+grade = ""
+core_period = "8.00"
 tile_build = "build/pnr/tile_sorter"
 
 [files]
@@ -13,6 +17,7 @@ gds = "build/pnr/ers_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ers_top/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
 
 [[mode]]
 name = "shift"

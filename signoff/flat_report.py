@@ -46,10 +46,12 @@ def timing(arguments):
                      str(unconstrained), str(unclocked)])
         if setup is None or hold is None:
             errors.append(f"{session}: no constrained path")
-        if setup is not None and setup < 0:
-            errors.append(f"{session}: setup slack {setup:.3f} ns, {values['setup_worst_path']}")
-        if hold is not None and hold < 0:
-            errors.append(f"{session}: hold slack {hold:.3f} ns, {values['hold_worst_path']}")
+        if setup is not None and setup < arguments.setup_margin:
+            errors.append(f"{session}: setup slack {setup:.3f} ns under {arguments.setup_margin:.2f} ns, "
+                          f"{values['setup_worst_path']}")
+        if hold is not None and hold < arguments.hold_margin:
+            errors.append(f"{session}: hold slack {hold:.3f} ns under {arguments.hold_margin:.2f} ns, "
+                          f"{values['hold_worst_path']}")
         if unconstrained:
             errors.append(f"{session}: {unconstrained} unconstrained endpoints, {values['unconstrained_names']}")
         if unclocked:
@@ -128,6 +130,8 @@ def main():
     checks = parser.add_subparsers(dest="check", required=True)
     timing_parser = checks.add_parser("timing")
     timing_parser.add_argument("results", nargs="+", help="MODE_CORNER.tsv of each session")
+    timing_parser.add_argument("--setup-margin", type=float, default=0.0)
+    timing_parser.add_argument("--hold-margin", type=float, default=0.0)
     clock_parser = checks.add_parser("clock")
     clock_parser.add_argument("results")
     clock_parser.add_argument("--clock", required=True)
