@@ -29,6 +29,7 @@ set added_rules {
     clock_riser_*       buffer  {clock trunk, riser and taps}
     *_clock_tap         buffer  {clock trunk, riser and taps}
     *_clock_pad_*       buffer  {clock balance pads}
+    *.u_macro_clock     buffer  {memory clock offset buffers}
     hold[0-9]*          buffer  {hold buffers, %s}
     ANTENNA_*           diode   {antenna diodes, router}
     tie_share_*         tie     {tie cells, shared}
@@ -42,7 +43,8 @@ set class_order {
     {tie cells, synthesized} {tie cells, shared} {tie cells, added} {port buffers} {fanout tree buffers}
     {timing buffers, *} {repair buffers, fanout} {repair buffers, slew} {repair buffers, capacitance}
     {repair buffers, wire length} {logic rebuilt by timing repair} {gates cloned by timing repair}
-    {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {hold buffers, *}
+    {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {memory clock offset buffers}
+    {hold buffers, *}
     {antenna diodes, router}
 }
 set area_rows {{scan swap} {resized in drive} {resized in function}}
