@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later from the plan alone. Each finding below gives the failing
+again later from the plan alone, and once more for the 125 MHz speed grade. Each finding below gives the failing
 case that was shown, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Bench runs are named by
-their plusargs.
+their plusargs. Finding numbers count within each review.
 
 First review
 ------------
@@ -199,3 +199,55 @@ Second review
        corners at each level (run first_route: hold +0.053 ns in the
        partition, +0.080 ns at the top), and flat across the hierarchy by
        ``make flat-timing``.
+
+Review of the 125 MHz speed grade
+---------------------------------
+
+The plan's section on the 125 MHz grade was read for faults at the limits, at
+the changed clock ratio and against the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ingress FIFO's Gray pointers and the reset inputs kept
+       ``set_max_delay 8.70``. At 8.00 ns the read pointer can step 0 to 1
+       and 1 to 2 one core period apart; with bit 0 arriving after 8.6 ns and
+       bit 1 after 0.3 ns, both legal under the old bound, a link edge at
+       8.45 ns samples 3 while the pointer is 2.
+     - serious
+     - Every crossing and asynchronous-input bound is one period of the
+       faster grade, 8.00 ns, in the partition's, the top's and the flat
+       constraints, and holds for both grades.
+     - Sign-off crossings and timing at 8.00 ns at both levels
+       (``max_delays_ns`` 8) and at 8.70 ns with the same bound; flat timing
+       with ``signoff/flat_func.sdc`` (record speed_grade, Crossing bounds).
+   * - S2
+     - The 512x32 read takes 6.9 to 7.0 ns to its data with the late derate,
+       and the whole path took about 7.5 ns in release 1.2, against 7.44 ns
+       with the release margin at 8.00 ns. An earlier macro clock also takes
+       time from both ports' inputs.
+     - serious
+     - Each bucket bank is clocked from an earlier level of the partition's
+       tree, at least 0.35 ns ahead of its read registers at the slow
+       corner, which stand at the data pins. Setup on every macro input pin
+       at the slow corner and hold at the fast one.
+     - Path reports of the read capture and of both ports' inputs at both
+       corners (record speed_grade, Bucket-bank clock offset); sign-off
+       setup and hold of the partition.
+   * - S3
+     - The reference comparison passed no period, so both netlists ran at
+       8.70 ns, and the latency lines, counted in real time over the core
+       period, said nothing about 8.00 ns.
+     - serious
+     - The comparison runs at 8.00 ns and at 8.70 ns, both netlists at the
+       same period. The four-state reset check runs at 8.70 ns only, because
+       the locked testbench fixes its period.
+     - ``make compare-reference`` at both periods in ``make signoff`` (record
+       release_2_0).

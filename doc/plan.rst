@@ -355,8 +355,8 @@ Clocks, resets and modes
 ============== ================================ ============ =====================================
 Clock          Source                           Period       Domain
 ============== ================================ ============ =====================================
-``core_clk``   top port, southwest corner       8.70 ns      writer, drain, merge, encoder, output
-``axi_clk``    port ``s_axi_aclk``              17.40 ns     AXI4-Lite slave and register file
+``core_clk``   top port, southwest corner       8.00 ns      writer, drain, merge, encoder, output
+``axi_clk``    port ``s_axi_aclk``              16.00 ns     AXI4-Lite slave and register file
 ``link_clk``   ports ``link0_clk`` to           10.0 ns      ingress FIFO write side
                ``link3_clk``
 ============== ================================ ============ =====================================
@@ -365,6 +365,10 @@ Clock          Source                           Period       Domain
 edges on every second rising edge of ``core_clk`` at the block's pins. The two
 are timed together and their trees balanced, so registers cross between them
 without synchronizers. The link clocks are asynchronous to both.
+
+The periods are those of the 125 MHz grade. The 115 MHz part is the same
+layout with ``core_clk`` at 8.70 ns and ``s_axi_aclk`` at 17.40 ns (see Speed
+grades).
 
 Every reset port is active low and asynchronous at the port. Each is
 synchronized in every domain that it resets with two flops, on assertion and
@@ -413,6 +417,41 @@ valid when the core reset starts is held, with its data, until the master
 accepts it. A request accepted before the core reset is answered in the next cycle,
 even during the reset.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two parts, 125 MHz and 115 MHz. It is built and signed off
+at 8.00 ns and timed again at 8.70 ns with the same constraints, whose core
+period is a variable (``CORE_PERIOD_NS``, 8.00 unless set) and whose AXI
+period is twice it. Nothing else differs: pins, budgets in nanoseconds,
+uncertainties, latencies in cycles and every limit of the specification are
+the same for both.
+
+Every crossing and asynchronous input is bounded by one period of the faster
+grade, 8.00 ns, in the partition's constraints, the top's and the flat
+timing's. The ingress FIFO's Gray pointers must arrive within one core period
+of each other, or a link edge can sample a pointer two steps apart, and a
+bound of 8.70 ns would allow that at 8.00 ns. The shorter bound holds for the
+slower part as well.
+
+The register-to-register budget at the slow corner is 8.00 - 0.26 - 0.30 =
+7.44 ns with the release margin. The two-port 512x32 read takes about 6.9 ns
+from the clock to its data with the late derate, which leaves too little for
+the capture register's setup, the wire and the skew. Each bucket bank's clock
+is therefore taken from an earlier level of the partition's tree than its
+read registers, at least 0.35 ns ahead of their mean arrival at the slow
+corner, and the read registers stand at the macro's data pins. Both ports of
+a bank share the clock pin, so the writer's port A inputs and the drain's
+port B address and enable give up the same time. They are timed like any
+input of the macro, setup at the slow corner and hold at the fast one. The
+macros stay out of the register skew figure.
+
+The testbench measures latency in real time over the core period, so its
+latency lines depend on the ratio of the core clock to the link clocks. The
+sky130 reference comparison therefore runs at 8.00 ns and at 8.70 ns, both
+netlists at the same period. The four-state reset check runs at 8.70 ns only,
+because the locked testbench fixes its period.
+
 Modes
 ~~~~~
 
@@ -450,19 +489,20 @@ tied inactive. The clock gate is sg13g2_slgcp_1 on IHP and
 sky130_fd_sc_hd__sdlclkp_4 on sky130; the clock mux is sg13g2_mux2_2 and
 sky130_fd_sc_hd__mux2_4.
 
-Clock enables of release 1.2
-----------------------------
+Clock enables
+-------------
 
 In release 1.1 five clock gates of the top were open in more than 99% of the
 workload's cycles, because their enables opened whenever the bank behind them
-was allowed to load. Release 1.2 narrows each enable to the cycles in which the
-bank holds a valid entry or takes one. The new enable is the old one ANDed
-with the bank's valid register or that register's next value, so that it can
-be built from spare cells on the routed layout. The change is made as a
-metal-only ECO, and the frozen RTL keeps the old enables.
+was allowed to load. Each of them now opens only in the cycles in which the
+bank holds a valid entry or takes one. The enable is the old one ANDed with
+the bank's valid register or that register's next value. Release 1.2 made
+this change as a metal-only ECO of its routed layout, with the RTL frozen. From
+release 2.0 the narrowed enables are part of the RTL, from which the layout is
+built.
 
 ============ ============ ========= ======================= =================================================================
-Module       Gate         Registers Release 1.1 enable      Release 1.2 enable
+Module       Gate         Registers Release 1.1 enable      Enable
 ============ ============ ========= ======================= =================================================================
 rice_encoder u_run_gate   357       ``~stall``              ``~stall & (in_valid | run_valid | out_valid)``
 out_stream   u_out_gate   66        ``out_free``            ``out_free & (out_valid | take_queue | take_read)``
@@ -475,9 +515,8 @@ row_merge    u_merge_gate 40        ``~stall``              ``~stall & (load | m
 ``job1_valid_next`` is 1 for ``push & job0_valid & ~job_done``, else 0 for
 ``job_done``, else ``job1_valid``. In the encoder ``in_valid`` is the next
 value of ``run_valid`` and ``run_valid`` that of ``out_valid``. In the output
-stream ``take_queue | take_read`` is the next value of ``out_valid``. Each
-enable must be exactly this function over every register state, because the
-ECO is proved equal to the patched RTL register by register.
+stream ``take_queue | take_read`` (``out_next``) is the next value of
+``out_valid``.
 
 A cycle that the old enable loads and the new one does not is one in which
 the bank's valid bit is 0 and stays 0. The values that the bank no longer
@@ -511,18 +550,19 @@ reasons.
   its first stage, whose registers are read with ``run_valid``, and into
   ``last_event`` with ``in_valid``.
 
-Note that the enables of both job banks now depend on ``push``, and so on
-the tiles' row reports, which the old enables left out. The ECO's timing must
+Note that the enables of both job banks depend on ``push``, and so on the
+tiles' row reports, which the old enables left out. The timing must
 therefore cover the clock-gating checks of these two gates.
 
-Every testbench run of the patched RTL carries a checker for each bank. It
-keeps a copy that loads under the release 1.1 enable, and fails the run when
-the valid register differs from its copy, or when the data differ while the
-bank is read. In the workload run (4,627 core cycles after reset) the gates
-are open as follows.
+Every testbench run on the RTL carries a checker for each bank (Verification,
+Checkers in the RTL). It keeps a copy that loads under the release 1.1
+enable, and fails the run when the valid register differs from its copy, or
+when the data differ while the bank is read. In the workload run at 8.70 ns
+(4,627 core cycles after reset) the gates were open as follows. They were
+counted on the patched RTL of release 1.2, which is the RTL of release 2.0.
 
 ============== =============== ===============
-Gate           Release 1.1     Release 1.2
+Gate           Release 1.1     Narrowed
 ============== =============== ===============
 u_run_gate     99.76%          66.67%
 u_out_gate     99.83%          66.57%
@@ -566,15 +606,40 @@ total                                              3.50 ns
 ================================================== ========
 
 The 0.35 ns is half the skew allowed over all registers. The total equals the
-budget of the top's own core-clock stream ports, and it leaves the partition
-8.70 - 0.26 - 3.5 = 4.94 ns between a pin and its registers. ``core_rst_n``
-comes from the top's reset synchronizer and is budgeted like the other
-core-clock inputs.
+budget of the top's own core-clock stream ports, and at 8.00 ns it leaves the
+partition 8.00 - 0.26 - 3.5 = 4.24 ns between a pin and its registers.
+``core_rst_n`` comes from the top's reset synchronizer and is budgeted like
+the other core-clock inputs.
 
-In the test modes every port is timed on the 50 ns test clock with the same
-numbers, but for the scan ports. These enter the top on its west and east
-edges, up to 3.4 mm from a tile, so the partition takes the top's 10.0 ns
-plus about 2 ns of wire, rounded up to 15.0 ns.
+The row report (``row_valid``, ``row_tag``, ``row_index``, ``row_words``) is
+the exception. Besides the merge's registers it enters the enables of the
+top's two job-bank clock gates, which compare the reports of all four tiles
+and must settle before the gate's clock pin, ahead of the registers' mean
+arrival. Flat timing of the 8.00 ns layouts measured the top's side of every
+partition pin as the port budget plus the partition's own slack at the pin
+minus the flat slack through it. With a budget of 6.2 ns the report's worst
+pin took 6.31 ns at the top (``row_tag`` of tile 3 into the gate of job
+bank 1), so its budget is 6.5 ns, and the partition keeps 8.00 - 0.26 - 6.5 =
+1.24 ns from the clock to those pins, which it drives straight from
+registers. The release layout measures as follows, every pin within its
+budget.
+
+============================ ===================== ==========
+Pins                         Top's side, measured  Budget
+============================ ===================== ==========
+row report                   6.16 ns               6.5 ns
+``core_rst_n``               3.38 ns               3.5 ns
+``stat_*``                   2.88 ns               3.5 ns
+``cfg_*``                    2.88 ns               3.5 ns
+``row_data*``                1.43 ns               3.5 ns
+``row_ack``, ``row_skip``,   1.16 ns               3.5 ns
+``row_credit``
+============================ ===================== ==========
+
+In the test modes every port is timed on the 50 ns test clock with 3.5 ns,
+but for the scan ports. These enter the top on its west and east edges, up
+to 3.4 mm from a tile, so the partition takes the top's 10.0 ns plus about
+2 ns of wire, rounded up to 15.0 ns.
 
 =========================================== ========= ======== ========
 Partition ports                             Clock     Input    Output
@@ -583,12 +648,16 @@ Partition ports                             Clock     Input    Output
 ``link_credit``                             link_clk           5.3 ns
 ``core_rst_n``, ``cfg_*``, ``row_ack``,     core_clk  3.5 ns
 ``row_skip``, ``row_credit``
-``row_valid`` to ``row_data``, ``stat_*``   core_clk           3.5 ns
+``row_valid``, ``row_tag``, ``row_index``,  core_clk           6.5 ns
+``row_words`` (func)
+``row_data_valid``, ``row_data_addr``,      core_clk           3.5 ns
+``row_data``, ``stat_*``
 ``scan_in``, ``scan_out`` (shift, capture)  core_clk  15.0 ns  15.0 ns
 =========================================== ========= ======== ========
 
-Every minimum delay is 0.0 ns. ``link_rst_n`` is asynchronous and is bounded
-by a maximum delay of 8.70 ns instead of a budget.
+Every minimum delay is 0.0 ns. The budgets are absolute, so the 115 MHz part
+keeps them. ``link_rst_n`` is asynchronous and is bounded by a maximum delay
+of 8.00 ns instead of a budget, as every crossing is (see Speed grades).
 
 Timing closure
 ~~~~~~~~~~~~~~
@@ -670,5 +739,6 @@ The RTL was frozen at commit ``a61ddbf``, after both levels had been
 through whole sign-off runs and the flat checks across the hierarchy. A later
 change of the RTL needs a reason from a report, a review or a failing test,
 and is recorded in runs/. The frozen RTL stays as it is. A change made after it as a
-metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL
-(Clock enables of release 1.2).
+metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL.
+The narrowed clock enables were such a change in release 1.2 and are part of
+the RTL from release 2.0 (Clock enables).

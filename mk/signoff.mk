@@ -8,7 +8,7 @@ SLOW_GRADE = -D grade=_115mhz -D core_period=8.70
 signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	$(MAKE) checks flat-timing flat-clock handoff-clock em-check supply-pins cell-map cell-classes \
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
-	  fanout-report clock-gating eco-guard eco-guard-bad rtl-checks-bad spare-inventory spare-inventory-bad
+	  fanout-report clock-gating eco-guard eco-guard-bad sim-periods rtl-checks-bad spare-inventory spare-inventory-bad
 	$(MAKE) flat-timing FLAT_DIR=$(BUILD)/flat-115mhz FLAT_PERIOD_NS=8.70
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
