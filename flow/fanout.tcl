@@ -252,6 +252,7 @@ set buffer_rules {
     clock_riser_*       {clock trunk, riser and taps}
     *_clock_tap         {clock trunk, riser and taps}
     *_clock_pad_*       {clock balance pads}
+    *.u_macro_clock     {memory clock offset buffers}
     hold[0-9]*          {hold buffers}
 }
 set class_order [lsort -unique [lmap {pattern class} $buffer_rules {set class}]]
@@ -259,7 +260,7 @@ set class_short {
     {port buffers} port {fanout tree buffers} tree {timing buffers} timing {repair buffers, fanout} fanout
     {repair buffers, slew} slew {repair buffers, capacitance} cap {repair buffers, wire length} length
     {clock tree buffers} clock {clock trunk, riser and taps} trunk {clock balance pads} pad
-    {hold buffers} hold
+    {memory clock offset buffers} offset {hold buffers} hold
 }
 
 set faults {}
