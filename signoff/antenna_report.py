@@ -25,6 +25,32 @@ def report(database):
     return 0
 
 
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def layer_shapes(text, layer, skip_net):
+    """Boxes of every routed segment on layer of the nets and supply nets other than skip_net."""
+    boxes = []
+    for section in re.findall(r"^(?:SPECIALNETS|NETS) \d+ ;(.*?)^END (?:SPECIALNETS|NETS)", text, re.M | re.S):
+        for block in re.findall(r"^\s*- (\S+)(.*?);\s*$", section, re.M | re.S):
+            if block[0] == skip_net:
+                continue
+            for width, rest in re.findall(rf"(?:ROUTED|NEW) {layer} (\d+)?([^\n]*)", block[1]):
+                half = int(width) // 2 if width else 100
+                points = []
+                for point in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", rest):
+                    previous = points[-1] if points else None
+                    if previous is None and "*" in point:
+                        continue
+                    points.append((previous[0] if point[0] == "*" else int(point[0]),
+                                   previous[1] if point[1] == "*" else int(point[1])))
+                for start, end in zip(points, points[1:]):
+                    boxes.append((min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                                  max(start[0], end[0]) + half, max(start[1], end[1]) + half))
+    return boxes
+
+
 def extend_port(source, target, port, length):
     text = open(source).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -67,15 +93,24 @@ def extend_port(source, target, port, length):
 
     x, y = min(wires[layer], key=edge_distance)
 
-    # the wire leaves the die across its nearest edge, where no other shape lies
+    # The wire leaves the die across the nearest edge that it can reach without crossing a shape
+    # of another net on its layer; a supply shape on the way would join the net to diffusion.
+    obstacles = layer_shapes(text, layer, net)
     distance = int(length * units)
-    ends = {
-        x - die[0]: f"( {x} {y} ) ( {x - distance} * )",
-        die[2] - x: f"( {x} {y} ) ( {x + distance} * )",
-        y - die[1]: f"( {x} {y} ) ( * {y - distance} )",
-        die[3] - y: f"( {x} {y} ) ( * {y + distance} )",
-    }
-    segment = ends[min(ends)]
+    margin = units // 5
+    exits = []
+    for gap, edge, segment in [
+        (x - die[0], (die[0], y - margin, x, y + margin), f"( {x} {y} ) ( {x - distance} * )"),
+        (die[2] - x, (x, y - margin, die[2], y + margin), f"( {x} {y} ) ( {x + distance} * )"),
+        (y - die[1], (x - margin, die[1], x + margin, y), f"( {x} {y} ) ( * {y - distance} )"),
+        (die[3] - y, (x - margin, y, x + margin, die[3]), f"( {x} {y} ) ( * {y + distance} )"),
+    ]:
+        if not any(overlap(edge, box) for box in obstacles):
+            exits.append((gap, segment))
+    if not exits:
+        print(f"{net}: no free way off the die on {layer} from {x / units:.2f} {y / units:.2f}")
+        return 1
+    segment = min(exits)[1]
     text = routed.sub(lambda match: f"{match.group(1)}      NEW {layer} {segment}\n", text, count=1)
     open(target, "w").write(text)
     print(f"{net}: {length} um of {layer} added at {x / units:.2f} {y / units:.2f}")
