@@ -40,8 +40,10 @@ File                                  Content
 ``cell_map.rst``                      memory and clock-cell map of both kits
 ===================================== =================================================
 
-The top's views are those of its release layout, the base layout with the
-metal-only ECO of the clock enables (see Spare cells and metal-only changes).
+The views are those of release 2.0, written from the constraints of the
+125 MHz grade. The 115 MHz part is the same layout, and its constraints are the
+same files with ``CORE_PERIOD_NS`` set to 8.70 in the environment of the tool
+that reads them (see Clocks and resets).
 
 For timing across the boundary, the top's netlist is read with the
 partition's netlist, and the partition's parasitics are read once for each
@@ -94,8 +96,8 @@ buffers and the top's logic fill a strip along the north edge.
 ======================= ====================== ================ ==================
 Level                   Outline                Aspect           Run
 ======================= ====================== ================ ==================
-``ers_top``             3453.12 x 2158.38 um   1.600:1          spare_cells_eco
-``tile_sorter``         826.08 x 1829.52 um                     spare_cells_eco
+``ers_top``             3453.12 x 2158.38 um   1.600:1          speed_grade
+``tile_sorter``         826.08 x 1829.52 um                     speed_grade
 ======================= ====================== ================ ==================
 
 Signal pins on the north and south edges are Metal4 rectangles of
@@ -185,8 +187,8 @@ pins held ideal.
 =============== ======== =========================== ===============
 Level           Share    Static IR drop, workload    Run
 =============== ======== =========================== ===============
-``tile_sorter`` 1.5%     0.038% (0.453 mV)           spare_cells_eco
-``ers_top``     1.5%     0.324% (3.893 mV)           spare_cells_eco
+``tile_sorter`` 1.5%     0.042% (0.498 mV)           speed_grade
+``ers_top``     1.5%     0.352% (4.220 mV)           speed_grade
 =============== ======== =========================== ===============
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
@@ -205,14 +207,14 @@ simplifications are in the verification manual (Supply pin straps).
 Rail  Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
                    (mV)             (mV)             (mV)
 ===== ============ ================ ================ ============ ================ ================
-VDD   0.675        19.053           0.154            0.453        20.335 (1.69%)   spare_cells_eco
-VSS   3.893        18.619           0.162            0.358        23.032 (1.92%)   spare_cells_eco
+VDD   0.637        19.080           0.157            0.498        20.372 (1.70%)   speed_grade
+VSS   4.220        19.371           0.156            0.366        24.114 (2.01%)   speed_grade
 ===== ============ ================ ================ ============ ================ ================
 
 The sum stays under the 3% limit (36 mV) with the top's straps fed from one
 end, but most of it lies on TopMetal2, so the chip should join every strap
 at both ends, which brought that term to about 7 mV in release 1.1.
-The worst current density on the pin layers is 0.044 of the limit, on a
+The worst current density on the pin layers is 0.047 of the limit, on a
 TopMetal2 strap.
 
 DC electromigration is checked by the project's own script on the static
@@ -225,31 +227,34 @@ judged by the bound above. No signal net is judged.
 =============== ============================================= ============== ============
 Level           Worst layer                                   Ratio to limit Run
 =============== ============================================= ============== ============
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.189          spare_cells_eco
-``tile_sorter`` ``VSS`` Metal4                                0.058          spare_cells_eco
-``tile_sorter`` vias                                          0.009          spare_cells_eco
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.260          spare_cells_eco
-``ers_top``     ``VSS`` Metal4                                0.054          spare_cells_eco
-``ers_top``     vias                                          0.050          spare_cells_eco
-``ers_top``     TopMetal1                                     0.018          spare_cells_eco
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201          speed_grade
+``tile_sorter`` ``VSS`` Metal4                                0.054          speed_grade
+``tile_sorter`` vias                                          0.011          speed_grade
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.295          speed_grade
+``ers_top``     ``VSS`` Metal4                                0.053          speed_grade
+``ers_top``     vias                                          0.055          speed_grade
+``ers_top``     TopMetal1                                     0.019          speed_grade
 =============== ============================================= ============== ============
 
 Power
 -----
 
 Power is the sign-off analysis on the testbench's sustained workload (one
-record per link cycle on each tile, 4,644 core cycles) at the typical corner,
-in the functional mode, with extracted wires and no glitches.
+record per link cycle on each tile) at the typical corner, in the functional
+mode at 8.00 ns, with extracted wires and no glitches.
 
 =============== ========== ========== ============== ========== ========== ============
 Level           Total      Clock      Registers      Logic      Memories   Run
 =============== ========== ========== ============== ========== ========== ============
-``tile_sorter`` 11.62 mW   3.39 mW    4.04 mW        0.96 mW    3.22 mW    spare_cells_eco
-``ers_top``     59.62 mW   3.25 mW    5.27 mW        2.09 mW    49.01 mW   spare_cells_eco
+``tile_sorter`` 12.12 mW   3.77 mW    4.25 mW        1.01 mW    3.09 mW    speed_grade
+``ers_top``     62.31 mW   3.67 mW    5.46 mW        2.24 mW    50.93 mW   speed_grade
 =============== ========== ========== ============== ========== ========== ============
 
-The top's memories include its four partitions (46.46 mW) and the two output
-buffers. Leakage is under 0.01 mW at each level.
+The top's memories include its four partitions (48.47 mW) and the two output
+buffers. Leakage is under 0.01 mW at each level. Power was analysed at
+8.00 ns only. The workload's data activity follows the link rate, so mainly
+the clock networks' power follows the core clock (record speed_grade,
+Power).
 
 Clocks and resets
 -----------------
@@ -257,11 +262,16 @@ Clocks and resets
 ================ ============ ============================ ================================================
 Clock port       Period       Relation                     Entry
 ================ ============ ============================ ================================================
-``core_clk``     8.70 ns      from the chip's clock pad    south edge at the southwest corner
-``s_axi_aclk``   17.40 ns     ``core_clk`` divided by two  north edge, first of the AXI4-Lite pins
+``core_clk``     8.00 ns      from the chip's clock pad    south edge at the southwest corner
+``s_axi_aclk``   16.00 ns     ``core_clk`` divided by two  north edge, first of the AXI4-Lite pins
                               outside the block, in phase
 ``link<t>_clk``  10.0 ns      asynchronous to all others   south edge, in the middle of tile ``t``'s data
 ================ ============ ============================ ================================================
+
+The periods are those of the 125 MHz part. The 115 MHz part is the same
+layout at 8.70 and 17.40 ns: its ports keep the same budgets in nanoseconds,
+and every crossing and reset bound stays at 8.00 ns. Both grades are signed
+off from the one layout (record speed_grade).
 
 ``core_clk`` runs from its pin east along the south margin in a trunk of
 buffers, which feeds each partition's clock pin at the middle of its south
@@ -280,18 +290,18 @@ functional mode. The link clock's are from the partition's own sign-off.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.635 ns       1.541 ns       spare_cells_eco
-``core_clk`` earliest and latest register        3.077 to       1.346 to       spare_cells_eco
-                                                 3.462 ns       1.467 ns
-``core_clk`` skew over 19,794 registers          0.385 ns       0.121 ns       spare_cells_eco
-``core_clk`` mean arrival, all registers         3.317 ns       1.412 ns       spare_cells_eco
-``core_clk`` mean arrival, top's registers       3.158 ns       1.410 ns       spare_cells_eco
-``core_clk`` mean arrival, ``u_tile0`` to        3.305 to       1.382 to       spare_cells_eco
-``u_tile3``                                      3.363 ns       1.439 ns
-``axi_clk`` mean arrival, 98 registers           3.107 ns       1.307 ns       spare_cells_eco
-``axi_clk`` mean less ``core_clk`` mean          -0.210 ns      -0.105 ns      spare_cells_eco
-spread over both trees                           0.385 ns       0.176 ns       spare_cells_eco
-``link_clk`` mean arrival in a partition, from   1.141 ns       0.480 ns       spare_cells_eco
+``core_clk`` insertion, pin to latest register   3.550 ns       1.502 ns       speed_grade
+``core_clk`` earliest and latest register        3.059 to       1.336 to       speed_grade
+                                                 3.381 ns       1.431 ns
+``core_clk`` skew over 19,794 registers          0.322 ns       0.095 ns       speed_grade
+``core_clk`` mean arrival, all registers         3.239 ns       1.390 ns       speed_grade
+``core_clk`` mean arrival, top's registers       3.136 ns       1.404 ns       speed_grade
+``core_clk`` mean arrival, ``u_tile0`` to        3.213 to       1.375 to       speed_grade
+``u_tile3``                                      3.294 ns       1.404 ns
+``axi_clk`` mean arrival, 98 registers           3.066 ns       1.283 ns       speed_grade
+``axi_clk`` mean less ``core_clk`` mean          -0.173 ns      -0.107 ns      speed_grade
+spread over both trees                           0.353 ns       0.161 ns       speed_grade
+``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
 
@@ -306,7 +316,7 @@ The chip divides its ``core_clk`` by two for the AXI4-Lite master and for
 ``s_axi_aclk``, so that the master and the block share one phase. At the
 block's pins every rising edge of ``s_axi_aclk`` must coincide with every
 second rising edge of ``core_clk``. The constraints define ``axi_clk`` on
-``s_axi_aclk`` with a period of 17.40 ns and a rising edge at 0, and time it
+``s_axi_aclk`` with twice the core period and a rising edge at 0, and time it
 together with ``core_clk``. Registers cross between the two domains without
 synchronizers, so any offset between the two clocks at the pins comes off
 the slack of those paths.
@@ -321,7 +331,7 @@ Resets
 Every reset is active low and asynchronous at its port, and is synchronized
 inside the block with two flops on assertion and on release. Each reset
 therefore needs its clocks running for its whole length. The reset ports
-are bounded by a maximum delay of 8.70 ns from the pin to the first
+are bounded by a maximum delay of 8.00 ns from the pin to the first
 synchronizer flop, without a hold check.
 
 ================= ============================ ==============================================================
@@ -391,7 +401,7 @@ Ports                                        Mode     Clock             Maximum 
                                              capture  at 50 ns
 ``scan_in``, ``scan_out``                    shift,   ``core_clk``      10.0 ns       0.0 ns
                                              capture  at 50 ns
-``core_rst_n``, ``s_axi_aresetn``,           func     none              8.70 ns pin   no hold
+``core_rst_n``, ``s_axi_aresetn``,           func     none              8.00 ns pin   no hold
 ``link<t>_rst_n``                                                       to flop
 ============================================ ======== ================= ============= ==============
 
@@ -418,16 +428,18 @@ early and late on cells and wires.
 Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
                   slow        fast        slow        fast        setup slow  hold fast
 ================= =========== =========== =========== =========== =========== =========== ===============
-``tile_sorter``   +0.824      +0.085      +31.472     +0.084      +31.472     +0.084      spare_cells_eco
-``ers_top``       +0.653      +0.112      +35.624     +0.114      +31.547     +0.114      spare_cells_eco
-flat, both levels +0.486      +0.097      +35.524     +0.074      +30.985     +0.074      spare_cells_eco
+``tile_sorter``   +0.621      +0.097      +33.017     +0.097      +33.017     +0.097      speed_grade
+``ers_top``       +0.553      +0.111      +36.077     +0.111      +29.133     +0.111      speed_grade
+flat, both levels +0.429      +0.095      +35.928     +0.095      +28.806     +0.089      speed_grade
 ================= =========== =========== =========== =========== =========== =========== ===============
 
-The top's worst setup path runs from an output buffer's memory to its read
-data register. The link credit outputs meet their 5.0 ns budget with
-2.41 ns to spare in the flow's own timing at the sign-off corners, and the
-worst output port in the sign-off (``scan_out[9]``, from ``u_tile1``) with
-0.89 ns. The address bits ``s_axi_awaddr[1:0]`` and
+At 8.70 ns the same layouts give setup slack of +1.321 ns in the partition,
++0.838 ns at the top and +0.836 ns flat, and the same hold.
+
+The top's worst setup path runs from ``out_ready`` to an output buffer's
+memory enable, and the partition's from a bucket bank's read data to its read
+register. The link credit outputs meet their 5.0 ns budget with 2.56 ns to
+spare at the sign-off. The address bits ``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]`` drive nothing inside the block, because the slave
 decodes bits 11:2 only.
 
@@ -473,8 +485,8 @@ of AND2, OR2, AOI21, MUX2 and XOR2 in turn.
 =============== ======== ====== ============ ==================== ===============
 Level           Clusters Spares Spare area   Tie cells for spares Run
 =============== ======== ====== ============ ==================== ===============
-``tile_sorter`` 68       476    9,195 um2    195                  spare_cells_eco
-``ers_top``     60       420    8,121 um2    185                  spare_cells_eco
+``tile_sorter`` 68       476    9,195 um2    195                  speed_grade
+``ers_top``     60       420    8,121 um2    185                  speed_grade
 =============== ======== ====== ============ ==================== ===============
 
 A free spare has every input on a tie-low cell, shared by up to eight pins,
@@ -486,34 +498,30 @@ cell, place, cluster and state, free or used with its output net.
 A metal-only change starts from the base's routed databases. The base is
 identified by the checksums of both levels' routed DEFs in
 ``eco/base.sha256``, and the layout runs at a fixed thread count, so a
-rebuild of the base from the committed files repeats it byte for byte. A
-change consists of the following.
+rebuild of the base from the committed files repeats it byte for byte, which
+``make signoff`` checks (``make eco-guard``). A change consists of the
+following.
 
 #. The RTL change, as a patch in ``eco/`` that make applies to a copy of
-   ``rtl/`` (``make eco-rtl``). The copy is synthesized with the base's
-   script (``make eco-synth``), and that netlist is the equivalence
-   reference of the change.
-#. A layout script in ``eco/`` that reads the base's routed database, takes
-   the nearest free spares (``take_spare`` in ``eco/spares.tcl``), connects
-   them (``connect_spare``, ``move_load``), removes the wires of every net
-   whose pins changed, and routes those nets incrementally. Antenna
-   violations are cured with metal bridges, since a diode would be a new
-   cell. The stage fails if any cell was added, moved, resized or removed.
+   ``rtl/``, synthesized with the base's script. That netlist is the
+   equivalence reference of the change.
+#. A layout script in ``eco/``, named by ``ECO_SCRIPT``, that reads the
+   base's routed database, takes the nearest free spares (``take_spare`` in
+   ``eco/spares.tcl``), connects them (``connect_spare``, ``move_load``),
+   removes the wires of every net whose pins changed, and routes those nets
+   incrementally. Antenna violations are cured with metal bridges, since a
+   diode would be a new cell. The stage fails if any cell was added, moved,
+   resized or removed.
 #. A sign-off configuration of its own with the locked limits, a ``[frozen]``
    table that keeps the base layers, placement, clock tree, ports, pins, pin
    order and outline of the base, and goals of no added, removed, resized or
    moved cell.
 
-The change of release 1.2, the narrowed clock enables, is
-``eco/clock_enables.patch`` with ``eco/clock_enables.tcl`` and
-``signoff/ers_top_eco.toml``. It used 11 of the top's 420 spares (four OAI21,
-four inverters, three NAND2), all within 125 um of the clock gates that they
-serve, and rerouted 35 nets. No spare of the partition is used.
-
-``make eco-layout`` stops before the change when a level's routed DEF
-differs from its recorded checksum (``make eco-guard``). After a change of
-the base flow, ``make base-checksums`` records the new base, which must then
-be signed off again.
+Release 1.2 made its change, the narrowed clock enables, in this way (commit
+``b336d1c``). Release 2.0 has those enables in its RTL and uses no spare
+cell. ``make eco-layout`` stops before a change when a level's routed DEF
+differs from its recorded checksum. After a change of the base flow, ``make
+base-checksums`` records the new base, which must then be signed off again.
 
 Memories and clock cells
 ------------------------
@@ -540,18 +548,19 @@ metal fill                                         The GDS holds filler cells bu
                                                    is left to the chip.
 cell count                                         The locked limits plan 34,000 cells for the partition and
                                                    26,000 for the top, twice the requirements' estimates.
-                                                   The block places 103,291 cells, 100,002 of them the
+                                                   The block places 105,421 cells, 102,132 of them the
                                                    design's and the rest spare cells and their tie cells,
                                                    against an estimate of about 81,000 (specification,
                                                    Planned size).
 sky130 reference                                   Synthesized only, at 80 MHz, with typical-only memory
                                                    models. It serves the bit-identical comparison of output
                                                    streams, not timing.
-surviving mutants                                  Five, each argued equivalent in the verification manual
-                                                   (Mutants). At a release, tile mutant 17, which only the
-                                                   partition's own testbench catches, survives too. The
-                                                   ECO's run on the patched RTL left two more, one of them
-                                                   not analysed (verification manual, Metal-only ECO).
+surviving mutants                                  Three in the partition and four at the top, each argued
+                                                   in the verification manual (Mutants). Top mutant 11 is
+                                                   caught by a checker beside the RTL, which the sign-off
+                                                   command's mutant runs leave out. At a release, tile
+                                                   mutant 17, which only the partition's own testbench
+                                                   catches, survives too.
 hold buffers on the link inputs                    The partition's link capture registers see the clock
                                                    0.47 ns after the link clock pin at the fast corner, and
                                                    the top's input budget counts from the pin, so the top

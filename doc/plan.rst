@@ -732,6 +732,11 @@ cells for them in the partition, 420 and 185 at the top, 3,289 cells in the
 chip (record spare_cells_eco). The plan is then about 103,300 placed cells,
 of which about 100,000 are the design's.
 
+Release 2.0 synthesizes and repairs for 8.00 ns. Its netlists hold 16,835
+cells in the partition and 11,636 at the top (78,976 in all), and it places
+105,421 cells, 102,132 of them the design's (record speed_grade, Placed
+cells).
+
 RTL freeze
 ----------
 

@@ -422,17 +422,16 @@ longer, and one word of the ``power_up`` log at 8.00 ns is changed.
 ===================== ===============================================================
 Target                Last result
 ===================== ===============================================================
-xcheck                release 1.2 layout, at 8.70 ns: no unknown value in 3,591
+xcheck                release 2.0 layout, at 8.70 ns: no unknown value in 3,591
                       samples (RTL) and 3,191 (netlist); the bad run shows
-                      ``link0_credit`` at X from the first sample
-scan-check            release 1.2 layout: partition chains of 1,242, 1,242, 1,242 and
+                      ``link3_credit`` at X, 2,191 unknown values
+scan-check            release 2.0 layout: partition chains of 1,242, 1,242, 1,242 and
                       1,243 flops (4,969); top chains of 586 flops each (2,344) and
                       the 16 partition chains, all as in the netlists, with no
                       mismatch in any pattern
-compare-reference     on the synthesized IHP netlists of both levels of release 2.0,
-                      not on a layout: 11 runs identical at each period, with 7,215
-                      words and 8 latency lines at 8.00 ns and 7,211 words and 8
-                      latency lines at 8.70 ns
+compare-reference     on the routed netlists of both levels of release 2.0: 11 runs
+                      identical at each period, with 7,215 words and 8 latency lines
+                      at 8.00 ns and 7,211 words and 8 latency lines at 8.70 ns
 compare-reference-bad the changed word of ``power_up`` at 8.00 ns is reported
 ===================== ===============================================================
 
@@ -449,9 +448,11 @@ each mode (func, shift and capture) at the slow and fast corners, with the
 top's constraints of that mode and propagated clocks. The top's functional
 constraints hold none of the ingress FIFO's crossing exceptions, which only
 the tile's own constraints state, so the flat functional run adds them for
-each link clock, as the tile states them. The target fails on negative setup
-or hold slack, on an unconstrained endpoint and on a register clock pin
-without a clock. Inputs that drive nothing (``s_axi_awaddr[1:0]`` and
+each link clock, as the tile states them. The target fails on setup slack
+under the release margin of 0.3 ns or hold slack under 0.05 ns, on an
+unconstrained endpoint and on a register clock pin without a clock. It times
+the 125 MHz grade; ``FLAT_PERIOD_NS=8.70`` times the same layouts for the
+115 MHz part, which ``make signoff`` also runs (into build/flat-115mhz). Inputs that drive nothing (``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]``) are listed apart, as they are no path endpoints.
 
 ``make flat-clock`` measures, in the functional session at the slow corner,
@@ -484,28 +485,33 @@ fails on a planted fault: the input of one leaf clock buffer of the
 partition cut (``clkbuf_leaf_2_core_clk``, every instance), a skew limit of
 0.1 ns, and one Metal1 rail segment of the partition given 10 mA.
 
-Flat timing of the release 1.2 layout (record spare_cells_eco: the partition
-and the ECO'd top), slack in ns, split by where the path starts and ends:
+Flat timing of the release 2.0 layout at 8.00 ns (record speed_grade), slack
+in ns, split by where the path starts and ends:
 
 ============ ======= ====== ========= ======== ======= ======= ====== =============
 Session      Setup   TNS    In tiles  In top   Across  Hold    Hold   Unconstrained
                                                                fails
 ============ ======= ====== ========= ======== ======= ======= ====== =============
-func slow    0.486   0      0.822     0.486    0.756   0.283   0      0
-func fast    3.284   0      5.575     3.284    3.483   0.097   0      0
-shift slow   35.524  0      42.122    35.524   35.552  0.159   0      0
-shift fast   38.142  0      46.875    38.142   38.281  0.074   0      0
-capture slow 30.985  0      42.122    31.214   30.985  0.159   0      0
-capture fast 35.543  0      46.875    35.543   38.281  0.074   0      0
+func slow    0.429   0      0.621     0.429    0.652   0.300   0      0
+func fast    2.690   0      5.036     2.690    2.918   0.095   0      0
+shift slow   35.928  0      42.621    35.928   36.150  0.208   0      0
+shift fast   38.188  0      47.036    38.188   38.416  0.095   0      0
+capture slow 28.806  0      42.621    28.806   28.980  0.208   0      0
+capture fast 34.577  0      47.036    34.577   38.416  0.089   0      0
 ============ ======= ====== ========= ======== ======= ======= ====== =============
+
+At 8.70 ns the functional session at the slow corner gives setup +0.836 ns
+(+1.321 ns in the tiles, +1.352 ns across); hold and the test modes do not
+change with the period.
 
 The clock pins of the spare registers (4 x 68 in the partitions and 60 in the
 top) are tied low. The check counts them apart when they are constant, and
 fails on any other register clock pin without a clock.
 
-The worst setup path runs from the ``out_ready`` port to an output buffer's
-memory (``u_out_buffer.g_bank[0]``), and the worst hold path from a register of
-``s_axi_rresp`` to its port in the shift and capture modes. Flat timing reads the platform's
+The worst setup path runs from the packer's last scan register
+(``u_bit_packer.word_data[0]``) to ``scan_out[3]`` in ``func``, and the worst
+hold path from a tile's link reset port to its reset synchronizer in
+``capture``. Flat timing reads the platform's
 standard-cell Liberty (revision 0.1.3), as the flow and the sign-off command
 do. The functional run adds the FIFO's crossing exceptions (signoff/flat_func.sdc),
 and the shift and capture runs time the link ports against ``core_clk``, on
@@ -516,19 +522,19 @@ misses is recorded in runs/flat_closure.rst and runs/outline_closure.rst.
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        passes: setup +0.486 ns (func, slow), hold +0.074 ns (shift and
-                   capture, fast)
-flat-timing-bad    the cut buffer leaves 6,836 unconstrained endpoints and 3,044
+flat-timing        passes with the margins: setup +0.429 ns (func, slow), hold
+                   +0.089 ns (capture, fast); at 8.70 ns setup +0.836 ns
+flat-timing-bad    the cut buffer leaves 7,136 unconstrained endpoints and 3,188
                    register clock pins without a clock
-flat-clock         19,794 registers on ``core_clk``: insertion 3.635 ns, skew
-                   0.385 ns (3.077 to 3.462 ns); 98 on ``axi_clk`` at 3.078 to
-                   3.123 ns, mean 0.210 ns before ``core_clk``'s, 0.385 ns over
-                   both trees. Mean arrival 3.158 ns in the top and 3.305, 3.356,
-                   3.326 and 3.363 ns in ``u_tile0`` to ``u_tile3``
-handoff-clock      the same measure at the fast corner: insertion 1.541 ns, skew
-                   0.121 ns, ``axi_clk`` mean 0.105 ns before ``core_clk``'s
-flat-clock-bad     skew of 0.385 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.260 (Metal1 at the top, judged at minimum width)
+flat-clock         19,794 registers on ``core_clk``: insertion 3.550 ns, skew
+                   0.322 ns (3.059 to 3.381 ns); 98 on ``axi_clk`` at 3.028 to
+                   3.110 ns, mean 0.173 ns before ``core_clk``'s, 0.353 ns over
+                   both trees. Mean arrival 3.136 ns in the top and 3.294, 3.253,
+                   3.213 and 3.250 ns in ``u_tile0`` to ``u_tile3``
+handoff-clock      the same measure at the fast corner: insertion 1.502 ns, skew
+                   0.095 ns, ``axi_clk`` mean 0.107 ns before ``core_clk``'s
+flat-clock-bad     skew of 0.322 ns reported over the 0.1 ns limit
+em-check           worst ratio 0.295 (Metal1 at the top, judged at minimum width)
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================
 
@@ -593,19 +599,19 @@ northernmost VDD strap of the top, which feeds the top's logic strip, to a
 tenth of its width (0.4 um) in a copy of the top's DEF, and passes only if
 the check then fails on the VDD drop.
 
-Drops on the release 1.2 layout (record spare_cells_eco), in mV:
+Drops on the release 2.0 layout at 125 MHz (record speed_grade), in mV:
 
 ==== ===== ============== ============== ========= ===============
 Rail Top   TopMetal2 pins TopMetal1 pins Partition Sum
 ==== ===== ============== ============== ========= ===============
-VDD  0.675 19.053         0.154          0.453     20.335 (1.69%)
-VSS  3.893 18.619         0.162          0.358     23.032 (1.92%)
+VDD  0.637 19.080         0.157          0.498     20.372 (1.70%)
+VSS  4.220 19.371         0.156          0.366     24.114 (2.01%)
 ==== ===== ============== ============== ========= ===============
 
 With both ends of every strap fed (``--top-feed both-ends``), the term
 was 6.836 mV on VDD and 6.972 mV on VSS on the release 1.1 layout, largest
 on the straps over the top's logic strip at the north edge, which carry the
-top's own current. It was not run again on release 1.2.
+top's own current. It was not run again on releases 1.2 and 2.0.
 Most of the TopMetal1 term is the drop across the busiest feeding TopVia2,
 because the feeds along a partition strap are 80 um apart.
 
@@ -615,20 +621,20 @@ rails:
 ========= ===== ======== ======= ============== ====== =============================
 Layer     Items Current  Size    Limit          Ratio  Place (um)
 ========= ===== ======== ======= ============== ====== =============================
-TopVia1   4,008 0.029 mA 3 cuts  1.4 mA per cut 0.007  partition (111.20, 1118.88)
-TopMetal1 96    0.089 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
-TopVia2   2,476 0.168 mA 2 cuts  10 mA per cut  0.008  top (2104.80, 2023.78)
-TopMetal2 55    2.845 mA 4 um    16 mA per um   0.044  top (8.92, 351.78), west
+TopVia1   4,008 0.036 mA 3 cuts  1.4 mA per cut 0.009  partition (191.20, 302.40)
+TopMetal1 96    0.087 mA 3.2 um  15 mA per um   0.002  ``u_tile0`` (214.56, 97.86)
+TopVia2   2,476 0.174 mA 2 cuts  10 mA per cut  0.009  top (1864.80, 2103.78)
+TopMetal2 55    2.976 mA 4 um    16 mA per um   0.047  top (3416.56, 2103.78), east
                                                        end of a strap
 ========= ===== ======== ======= ============== ====== =============================
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-supply-pins        passes: VDD 20.34 mV (1.69%), VSS 23.03 mV (1.92%) against
-                   36 mV; worst density 0.044 of the limit (TopMetal2)
-supply-pins-bad    the narrowed strap gives a TopMetal2 term of 173.7 mV and a VDD
-                   sum of 174.9 mV (14.6%)
+supply-pins        passes: VDD 20.37 mV (1.70%), VSS 24.11 mV (2.01%) against
+                   36 mV; worst density 0.047 of the limit (TopMetal2)
+supply-pins-bad    the narrowed strap gives a TopMetal2 term of 182.0 mV and a VDD
+                   sum of 183.3 mV (15.3%)
 ================== =================================================================
 
 Antenna check at the partitions' edges
@@ -647,7 +653,10 @@ layer only where that layer and those below join it, on the top's merged
 GDS, partitions included, and fails on any violation. Its twin
 ``make antenna-strict-bad`` adds a 1,000 um wire to the ``test_mode`` net on
 the net's highest routed layer, from the point of that layer nearest the die's
-edge and off the die, writes that GDS and must fail. The net has no
+edge and off the die by the nearest way that crosses no shape of another net
+on that layer, writes that GDS and must fail. On the release 2.0 top the
+south way would have crossed the pin wires of other ports, which gave the net
+a driver, so the twin passed until the way was chosen so. The net has no
 diffusion, and its gates lie in the top and inside ``u_tile0``. A wire on a
 lower layer is not counted against these gates, since the deck joins the
 layers in the order in which they are made.
@@ -656,24 +665,30 @@ layers in the order in which they are made.
 Target             Last result
 ================== =================================================================
 antenna-strict     no violation in 31 rules
-antenna-strict-bad 8 violations on the ``test_mode`` net, with 1,000 um of Metal4 added,
-                   of rules Ant.b on Metal4 to TopMetal2 (2 each)
+antenna-strict-bad 18 violations on the ``test_mode`` net, with 1,000 um of Metal5 added,
+                   of rules Ant.b on Metal5 to TopMetal2 (6 each)
 ================== =================================================================
 
 Metal-only ECO
 --------------
 
-The layout stage stops on its own checks: a base whose DEFs differ from
-``eco/base.sha256``, a cell added, removed, moved or resized, an antenna
-violation or wiring fault after routing, or a slow edge on a new net. The
-spare inventory fails on a level without spares or with an unplaced spare.
+The base of release 2.0 carries no metal-only change, so the layout stage
+has no script to run. Its guard and the spare inventory are checked on every
+build: ``make eco-guard`` compares both levels' routed DEFs with
+``eco/base.sha256`` and stops on any difference, so ``make signoff`` also
+shows that the base rebuilds byte for byte. The spare inventory fails on a
+level without spares or with an unplaced spare. A layout stage of a change
+stops on a changed base, on a cell added, removed, moved or resized, on an
+antenna violation or wiring fault after routing, and on a slow edge on a new
+net (release 1.2, commit ``b336d1c``).
 
 =================== ================================================================
 Target              Last result
 =================== ================================================================
+eco-guard           the release 2.0 base matches its checksums
 eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
                     guard
-spare-inventory     476 spares in the partition and 420 at the top, 11 of them used
+spare-inventory     476 spares in the partition and 420 at the top, all free
 spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
                     the inventory
 =================== ================================================================

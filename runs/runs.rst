@@ -3,10 +3,12 @@ Runs
 
 Each row is a run that reached the stated stage. Slack is the worst of the
 functional mode at the slow corner (setup) and the fast corner (hold), as the
-sign-off command measured it after routing and the placer's estimate before.
-Overflow counts global-route edges over the adjusted capacity; none was over
-the real capacity. Area is standard-cell area. Records of the runs that
-decided something follow the table.
+sign-off command measured it after routing and the placer's estimate before,
+at 8.70 ns up to release 1.2 and at 8.00 ns from the rows named 8.00 ns on.
+The balance trial's row gives flat timing's slack. Overflow counts
+global-route edges over the adjusted capacity; none was over the real
+capacity. Area is standard-cell area. Records of the runs that decided
+something follow the table.
 
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 Run                          Stage        WNS (ns) TNS    Hold     Overflow   DRC   Area (um2)   Record
@@ -34,6 +36,14 @@ tile_sorter, spare-cell base signed off   +0.824   0      +0.084   n/a        0 
 ers_top, spare-cell base     signed off   +0.651   0      +0.112   n/a        0     291,197      spare_cells_eco
 ers_top, ECO'd, diodes       frozen FAIL  n/a      n/a    n/a      n/a        n/a   291,197      spare_cells_eco
 ers_top, ECO'd               signed off   +0.653   0      +0.112   n/a        0     291,197      spare_cells_eco
+tile_sorter, 1.2 at 8.00 ns  timing       +0.124   0      +0.084   n/a        n/a   485,559      speed_grade
+ers_top, 1.2 at 8.00 ns      timing FAIL  -0.049   -0.049 +0.112   n/a        n/a   291,197      speed_grade
+tile_sorter, 8.00 ns first   sign-off     +0.474   0      +0.098   n/a        0     487,410      speed_grade
+ers_top, report budget 6.2   timing       +0.553   0      +0.121   n/a        n/a   n/a          speed_grade
+tile_sorter, outline grown   sign-off     +0.617   0      +0.086   n/a        0     488,720      speed_grade
+ers_top, balance trial       flat FAIL    +0.179   0      +0.059   n/a        n/a   n/a          speed_grade
+tile_sorter, release 2.0     signed off   +0.621   0      +0.097   n/a        0     488,990      speed_grade
+ers_top, release 2.0         signed off   TOPSETUP 0      TOPHOLD  n/a        0     TOPAREA      speed_grade
 ============================ ============ ======== ====== ======== ========== ===== ============ =====================
 
 Records
@@ -58,3 +68,5 @@ Records
    release_1_1
    spare_cells_eco
    release_1_2
+   speed_grade
+   release_2_0
