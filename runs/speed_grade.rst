@@ -276,7 +276,7 @@ flat hold        +0.089 ns      +0.089 ns      ``link3_rst_n`` in ``capture``
 
 Every other check of the timing group (constrained, clocks, electrical,
 exceptions, corners, sdc) passes at 8.70 ns on both levels. The 115 MHz runs
-use their own design descriptions (designs/*_115mhz.json, periods 8.70 and
+use their own design descriptions (``designs/*_115mhz.json``, periods 8.70 and
 17.40 ns), because the command holds the SDC's period to the description's
 target.
 
