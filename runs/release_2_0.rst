@@ -104,3 +104,15 @@ Level           Figure             Recorded      Clean clone   Difference
 
 At 8.70 ns the clone's runs read setup +1.321 ns in the partition and +0.838
 ns at the top, hold +0.097 and +0.111 ns, as in the working build.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``b1b0949``, with an empty home folder and an
+empty build folder, passed its 11 steps in 15 min 53 s at ``THREADS=4``:
+synthesis, the partition through global placement with the flow and
+floorplan checks and the floorplan check's twin, equivalence of the placed
+partition, the early sign-off checks of both levels, the testbench, coverage
+and mutants under the sign-off command at both levels, and the checkers'
+bad twins (``rtl-checks-bad``). The step of release 1.2 that ran the ECO's
+patched RTL is gone, since that RTL is now ``rtl/``.
