@@ -53,6 +53,10 @@ output.dbu = layout.dbu
 output.create_cell(arguments.top).copy_tree(top)
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+
+# The writer stamps every library and structure with the time of writing, so two streams of
+# one DEF would differ. Zero stamps make the file depend on the layout alone.
+save_options.gds2_write_timestamps = False
 output.write(arguments.out, save_options)
 print(f"merge_gds: {arguments.out} with {output.cells()} cells, {errors} without layout")
 sys.exit(1 if errors else 0)
