@@ -39,8 +39,10 @@ PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 RELEASE_TOP ?= ers_top
 
 # The layout stages run at a fixed thread count, whatever THREADS says, so that a rebuilt base
-# layout repeats byte for byte and a metal-only change can start from it.
-override PNR_THREADS := 8
+# layout repeats byte for byte and a metal-only change can start from it. LAYOUT_THREADS sets
+# another count only for a trial in a build folder of its own.
+LAYOUT_THREADS ?= 8
+override PNR_THREADS := $(LAYOUT_THREADS)
 
 .PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check
 floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_floorplan.odb)
