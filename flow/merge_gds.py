@@ -12,6 +12,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True, help="cell layouts; a hardened block's first")
 parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay without a layout")
 parser.add_argument("--out", required=True)
+parser.add_argument("--stamp-time", action="store_true", help="write the time of writing into the file, as the writer does by default")
 arguments = parser.parse_args()
 
 technology = db.Technology()
@@ -56,7 +57,7 @@ save_options.format = "GDS2"
 
 # The writer stamps every library and structure with the time of writing, so two streams of
 # one DEF would differ. Zero stamps make the file depend on the layout alone.
-save_options.gds2_write_timestamps = False
+save_options.gds2_write_timestamps = arguments.stamp_time
 output.write(arguments.out, save_options)
 print(f"merge_gds: {arguments.out} with {output.cells()} cells, {errors} without layout")
 sys.exit(1 if errors else 0)

@@ -50,10 +50,7 @@ $(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/$(RELEASE_TOP)/final.def $(ANTENNA_REPORT
 	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port test_mode --length 1000
 
 $(ANTENNA_DIR)/bad/top.gds: $(ANTENNA_DIR)/bad/top.def $(PNR_GDS_ers_top) flow/merge_gds.py
-	$(PNR_PYTHON) flow/merge_gds.py --def $< --top ers_top \
-	  --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
-	  --lef $(PNR_LEFS_ers_top) --gds $(PNR_GDS_ers_top) --out $@.new > $(@D)/gds.log 2>&1 \
-	  || { tail -n 30 $(@D)/gds.log; rm -f $@.new; exit 1; }
+	$(call stream_gds,ers_top,$<,$@.new,$(@D)/gds.log) || { tail -n 30 $(@D)/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 $(ANTENNA_DIR)/bad/top.lyrdb: $(ANTENNA_DIR)/bad/top.gds $(ANTENNA_DIR)/strict.drc

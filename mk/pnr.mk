@@ -34,6 +34,11 @@ PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/s
 PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
 PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 
+# $(call stream_gds,LEVEL,DEF,OUTPUT,LOG,MORE OPTIONS)
+stream_gds = $(PNR_PYTHON) flow/merge_gds.py --def $(2) --top $(1) \
+  --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
+  --lef $(PNR_LEFS_$(1)) --gds $(PNR_GDS_$(1)) $(5) --out $(3) > $(4) 2>&1
+
 # The top's release layout is its base. The project's own checks on the layout and the hand-off
 # read the layout that RELEASE_TOP names, which a metal-only change on the base would replace.
 RELEASE_TOP ?= ers_top
@@ -77,9 +82,7 @@ $(PNR_DIR)/$(1)/2_floorplan.odb: $(PNR_DIR)/$(1)/2_floorplan.inputs
 	$$(call run_pnr,$(1),floorplan,flow/$(1)/floorplan.tcl)
 
 $(PNR_DIR)/$(1)/final.gds: $(PNR_DIR)/$(1)/final.odb $(PNR_GDS_$(1)) flow/merge_gds.py
-	$(PNR_PYTHON) flow/merge_gds.py --def $(PNR_DIR)/$(1)/final.def --top $(1) \
-	  --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
-	  --lef $$(PNR_LEFS_$(1)) --gds $(PNR_GDS_$(1)) --out $$@.new > $(PNR_DIR)/$(1)/gds.log 2>&1 \
+	$$(call stream_gds,$(1),$(PNR_DIR)/$(1)/final.def,$$@.new,$(PNR_DIR)/$(1)/gds.log) \
 	  || { tail -n 30 $(PNR_DIR)/$(1)/gds.log; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
@@ -122,6 +125,33 @@ endef
 
 $(eval $(call pnr_views,tile_sorter,))
 $(eval $(call pnr_views,ers_top,$(PARTITION_VIEW_FILES)))
+
+# A second stream of each level's DEF must equal its GDS record for record. The twin streams
+# with the writer's time stamps and must see the records differ.
+GDS_REPEAT_DIR = $(BUILD)/gds-repeat
+GDS_RECORDS = $(PNR_PYTHON) flow/gds_records.py
+
+.PHONY: gds-repeat gds-repeat-bad
+gds-repeat: $(foreach level,$(PNR_LEVELS),$(GDS_REPEAT_DIR)/$(level).txt)
+
+$(foreach level,$(PNR_LEVELS),$(GDS_REPEAT_DIR)/$(level).txt): $(GDS_REPEAT_DIR)/%.txt: $(PNR_DIR)/%/final.gds flow/gds_records.py
+	@mkdir -p $(@D)
+	$(call stream_gds,$*,$(PNR_DIR)/$*/final.def,$(@D)/$*.gds,$(@D)/$*.log) || { tail -n 30 $(@D)/$*.log; exit 1; }
+	$(GDS_RECORDS) $< $(@D)/$*.gds > $@.run || { cat $@.run; exit 1; }
+	sha256sum $< $(@D)/$*.gds >> $@.run
+	mv $@.run $@
+	@cat $@
+
+gds-repeat-bad: $(PNR_DIR)/tile_sorter/final.gds flow/gds_records.py
+	@mkdir -p $(GDS_REPEAT_DIR)/bad
+	$(call stream_gds,tile_sorter,$(PNR_DIR)/tile_sorter/final.def,$(GDS_REPEAT_DIR)/bad/tile_sorter.gds,$(GDS_REPEAT_DIR)/bad/tile_sorter.log,--stamp-time) \
+	  || { tail -n 30 $(GDS_REPEAT_DIR)/bad/tile_sorter.log; exit 1; }
+	if $(GDS_RECORDS) $< $(GDS_REPEAT_DIR)/bad/tile_sorter.gds > $(GDS_REPEAT_DIR)/bad/records.txt; then \
+	  cat $(GDS_REPEAT_DIR)/bad/records.txt; echo "gds-repeat-bad: a stream with time stamps passed"; exit 1; \
+	fi
+	@grep -m 1 'DIFFER .*BGNLIB 1' $(GDS_REPEAT_DIR)/bad/records.txt \
+	  || { cat $(GDS_REPEAT_DIR)/bad/records.txt; echo "gds-repeat-bad: failed for another reason"; exit 1; }
+	@echo "gds-repeat-bad: the time-stamped stream differs, as it must"
 
 # open viewer for pictures and checks of the written DEF
 PNR_VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
