@@ -8,15 +8,16 @@ that use its spare cells. The base of release 2.0 carries no such change.
 ===================== ==========================================================
 File                  Content
 ===================== ==========================================================
-``base.sha256``       checksums of both levels' routed DEFs of the release 2.0
-                      base, written by ``make base-checksums``
+``base.sha256``       checksums of both levels' routed DEFs and GDS files of
+                      the release 2.0 base, written by ``make base-checksums``
 ``spares.tcl``        procedures that take, connect and check spare cells
 ===================== ==========================================================
 
 ``make eco-guard`` compares the built base with ``base.sha256`` and stops on
-any difference; ``make eco-guard-bad`` moves one spare cell of the top by a
-site and must see the guard stop. Both run in ``make signoff``, which
-therefore also shows that the base rebuilds byte for byte.
+any difference. ``make eco-guard-bad`` must see the guard stop twice, once on
+a top whose first spare cell is moved by a site and once on a partition GDS
+with one byte changed. Both run in ``make signoff``, which therefore also
+shows that the base rebuilds byte for byte, GDS included.
 
 A change is made as in release 1.2 (commit ``b336d1c``, whose ECO narrowed
 five clock enables): its RTL change as a patch in this folder that make
