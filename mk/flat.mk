@@ -48,14 +48,16 @@ FLAT_BAD_MAX_SKEW_NS = 0.1
 # the bad netlist has the input of one leaf clock buffer of the partition cut
 FLAT_BAD_BUFFER = clkbuf_leaf_2_core_clk
 
-# supply grids of each level
+# supply grids of each level, with the current maps of the sign-off runs of one grade
+# (_115mhz for the 115 MHz part's runs)
+GRADE_RUNS ?=
 EM_LEF = $(IHP_PLATFORM)/lef/sg13g2_tech.lef
 EM_NETS = VDD VSS
 EM_LEVELS = $(FLAT_PARTITION) $(RELEASE_TOP)
 em_checks = $(foreach level,$(EM_LEVELS),$(foreach net,$(EM_NETS),\
-              --check $(level) $(net) $(PNR_DIR)/$(level)/final.def $(FLAT_SIGNOFF_DIR)/$(level)/ir/$(net).current.csv))
+              --check $(level) $(net) $(PNR_DIR)/$(level)/final.def $(FLAT_SIGNOFF_DIR)/$(level)$(GRADE_RUNS)/ir/$(net).current.csv))
 em_inputs = $(foreach level,$(EM_LEVELS),$(PNR_DIR)/$(level)/final.def \
-              $(foreach net,$(EM_NETS),$(FLAT_SIGNOFF_DIR)/$(level)/ir/$(net).current.csv))
+              $(foreach net,$(EM_NETS),$(FLAT_SIGNOFF_DIR)/$(level)$(GRADE_RUNS)/ir/$(net).current.csv))
 
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 

@@ -13,9 +13,9 @@ SUPPLY_MAX_DROP_PCT = 3
 SUPPLY_TOP_FEED = either-end
 
 # each level's layout and the maps of its own sign-off run
-supply_level = $(PNR_DIR)/$(1)/final.def $(FLAT_SIGNOFF_DIR)/$(1)/ir
-supply_maps = $(foreach net,$(SUPPLY_NETS),$(FLAT_SIGNOFF_DIR)/$(1)/ir/$(net).current.csv \
-                $(FLAT_SIGNOFF_DIR)/$(1)/ir/$(net).voltage.csv)
+supply_level = $(PNR_DIR)/$(1)/final.def $(FLAT_SIGNOFF_DIR)/$(1)$(GRADE_RUNS)/ir
+supply_maps = $(foreach net,$(SUPPLY_NETS),$(FLAT_SIGNOFF_DIR)/$(1)$(GRADE_RUNS)/ir/$(net).current.csv \
+                $(FLAT_SIGNOFF_DIR)/$(1)$(GRADE_RUNS)/ir/$(net).voltage.csv)
 supply_inputs = $(PNR_DIR)/$(RELEASE_TOP)/final.def $(PNR_DIR)/$(FLAT_PARTITION)/final.def \
                 $(call supply_maps,$(RELEASE_TOP)) $(call supply_maps,$(FLAT_PARTITION)) $(SUPPLY_LEF) $(SUPPLY_SCRIPT)
 supply_check = $(PYTHON) $(SUPPLY_SCRIPT) --lef $(SUPPLY_LEF) --nets $(SUPPLY_NETS) --volts $(SUPPLY_VOLTS) \

@@ -29,3 +29,18 @@ tile_sorter,setup_slack_ns,0.621357
 tile_sorter,synth_cells,16835
 tile_sorter,timed_endpoints,39975
 tile_sorter,wire_length_um,1.59834e+06
+tile_sorter_115mhz,bench_link_records_per_kcycle,1000
+tile_sorter_115mhz,bench_peak_events_per_cycle,4.05
+tile_sorter_115mhz,cell_area_um2,488992
+tile_sorter_115mhz,core_area_um2,1.48759e+06
+tile_sorter_115mhz,die_area_um2,1.51133e+06
+tile_sorter_115mhz,excepted_endpoints,216
+tile_sorter_115mhz,exceptions,13
+tile_sorter_115mhz,hold_slack_ns,0.096818
+tile_sorter_115mhz,max_delays_ns,8
+tile_sorter_115mhz,period_ns,8.7
+tile_sorter_115mhz,power_mw,11.7162
+tile_sorter_115mhz,setup_slack_ns,1.32136
+tile_sorter_115mhz,synth_cells,16835
+tile_sorter_115mhz,timed_endpoints,39975
+tile_sorter_115mhz,wire_length_um,1.59834e+06

@@ -41,6 +41,8 @@ name = "tile_sorter"
 lef = "$tile_build/views/tile_sorter.lef"
 gds = "$tile_build/final.gds"
 lib = { slow = "$tile_build/views/tile_sorter_slow.lib", typical = "$tile_build/views/tile_sorter_typ.lib", fast = "$tile_build/views/tile_sorter_fast.lib" }
+# the partition's run at the same grade, whose power each copy counts
+report = "build/signoff/tile_sorter$grade/report.json"
 
 # scan ports in the functional mode, with the stream's budget
 [[timing.port]]
