@@ -1,6 +1,6 @@
-# hand-off views of both levels for chip integration: GDS, abstract, timing views, netlist,
-# extracted parasitics at the three corners, the constraints of every mode and the spare cells,
-# with the memory and clock-cell map beside them
+# hand-off views of both levels for chip integration: GDS, routed DEF, abstract, timing views,
+# netlist, extracted parasitics at the three corners, the constraints of every mode and the
+# spare cells, with the memory and clock-cell map beside them and a manifest of them all
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typ fast
 
@@ -9,21 +9,47 @@ HANDOFF_FOLDER_tile_sorter = $(PNR_DIR)/tile_sorter
 HANDOFF_FOLDER_ers_top = $(PNR_DIR)/$(RELEASE_TOP)
 
 # $(call handoff_files,LEVEL)
-handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.v $(HANDOFF_FOLDER_$(1))/views/$(1).lef \
+handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.def $(HANDOFF_FOLDER_$(1))/final.v \
+                $(HANDOFF_FOLDER_$(1))/views/$(1).lef \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(1)_$(corner).lib) \
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
-.PHONY: handoff
+# The manifest names both grades and the verdicts of the sign-off runs of make signoff, and
+# stops unless each handed-off DEF and GDS is the file that those runs read.
+HANDOFF_MANIFEST = $(PNR_PYTHON) flow/handoff_manifest.py
+HANDOFF_GRADES = --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json
+HANDOFF_RUNS = tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz
+# $(call handoff_manifest,HAND-OFF FOLDER,OUTPUT)
+handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
+  $(foreach run,$(HANDOFF_RUNS),--run $(SIGNOFF_DIR)/$(run) $(SIGNOFF_DIR)/$(run).log) \
+  $(foreach level,$(PNR_LEVELS),$(foreach kind,def gds,--signed $(HANDOFF_FOLDER_$(level))/final.$(kind) $(1)/$(level)/$(level).$(kind))) \
+  --out $(2)
+
+.PHONY: handoff handoff-manifest-bad
 handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
 	  cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
 	  cp $(HANDOFF_FOLDER_$(level))/spare_inventory.txt $(HANDOFF_DIR)/$(level)/$(level)_spare_cells.txt && \
 	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FOLDER_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
-	  mv $(HANDOFF_DIR)/$(level)/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-	  mv $(HANDOFF_DIR)/$(level)/final.v $(HANDOFF_DIR)/$(level)/$(level).v &&) true
+	  $(foreach kind,gds def v,mv $(HANDOFF_DIR)/$(level)/final.$(kind) $(HANDOFF_DIR)/$(level)/$(level).$(kind) &&)) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/
+	$(call handoff_manifest,$(HANDOFF_DIR),$(HANDOFF_DIR)/manifest.txt)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/*/
+
+# the manifest must stop on a hand-off whose partition GDS has one byte changed
+handoff-manifest-bad: handoff
+	rm -rf $(HANDOFF_DIR)-bad
+	cp -r $(HANDOFF_DIR) $(HANDOFF_DIR)-bad
+	rm $(HANDOFF_DIR)-bad/manifest.txt
+	$(PNR_PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 0xff; open(sys.argv[1], "wb").write(data)' \
+	  $(HANDOFF_DIR)-bad/tile_sorter/tile_sorter.gds
+	if $(call handoff_manifest,$(HANDOFF_DIR)-bad,$(HANDOFF_DIR)-bad/manifest.txt) > $(HANDOFF_DIR)-bad/manifest.log 2>&1; then \
+	  cat $(HANDOFF_DIR)-bad/manifest.log; echo "handoff-manifest-bad: the manifest passed a changed GDS"; exit 1; \
+	fi
+	@grep -m 1 'tile_sorter.gds is not the .*final.gds that tile_sorter signed' $(HANDOFF_DIR)-bad/manifest.log \
+	  || { cat $(HANDOFF_DIR)-bad/manifest.log; echo "handoff-manifest-bad: failed for another reason"; exit 1; }
+	@echo "handoff-manifest-bad: the manifest stopped on the changed GDS, as it must"
 
 # spare cells of each level in its final layout: instance, cell, place, cluster and state
 SPARE_SCRIPT = flow/spare_inventory.tcl
