@@ -15,14 +15,16 @@ Hand-off views
 --------------
 
 ``make handoff`` copies the views of both levels into ``build/handoff``, one
-folder per level, with the memory and clock-cell map beside them. It first
-checks that the committed map matches the wrappers (``make cell-map``).
+folder per level, with the memory and clock-cell map and a manifest beside
+them. It first checks that the committed map matches the wrappers (``make
+cell-map``).
 
 ===================================== =================================================
 File                                  Content
 ===================================== =================================================
 ``<level>.gds``                       layout, with the kit's cell and memory layouts
                                       merged in. The top's holds the four partitions.
+``<level>.def``                       routed layout, as the sign-off runs read it
 ``<level>.lef``                       abstract with the outline, the signal and supply
                                       pins and the obstructions
 ``<level>_slow.lib``, ``_typ``,       timing model at each corner, written from the
@@ -38,10 +40,42 @@ File                                  Content
                                       left place in um, DEF orientation, cluster and
                                       state (free, or used with its output net)
 ``cell_map.rst``                      memory and clock-cell map of both kits
+``manifest.txt``                      commit, grades, sign-off verdicts, and the size
+                                      and sha256 of every other file
 ===================================== =================================================
 
-The views are those of release 2.0, written from the constraints of the
-125 MHz grade. The 115 MHz part is the same layout, and its constraints are the
+The manifest is written by ``flow/handoff_manifest.py``. Its lines are:
+
+============ ==================================================================
+Line         Content
+============ ==================================================================
+``commit``   the commit that the hand-off was built from, marked when the
+             working tree had uncommitted changes
+``grade``    each speed grade with its design description and clock periods
+``signoff``  the verdict line of each sign-off run of ``make signoff``: both
+             levels' whole runs at 8.00 ns and their runs at 8.70 ns
+``file``     size in bytes, sha256 and path, relative to ``build/handoff``,
+             of every file beside the manifest
+============ ==================================================================
+
+``make handoff`` stops without a manifest unless each level's DEF and GDS in
+the hand-off is the file that the sign-off runs read, as recorded in their
+reports, and a whole run passed on it. The GDS writer leaves the time stamps
+of the file at zero, so the same DEF always gives the same GDS bytes and a
+hand-off rebuilt from the same layout gives the same manifest.
+
+A receiver checks a hand-off by comparing each ``file`` line with the files
+received, for example with::
+
+    awk '$1 == "file" {print $3 "  " $4}' manifest.txt | sha256sum -c
+
+run in the hand-off folder, and by reading the ``signoff`` lines. The two
+whole runs must end in ``SIGNOFF PASS``. The runs at 8.70 ns are partial by
+design (timing, power and IR drop only) and end in ``SIGNOFF PARTIAL``, which
+a failed check would have turned into ``SIGNOFF FAIL``.
+
+The views are those of release 2.1, whose layout is release 2.0's, written
+from the constraints of the 125 MHz grade. The 115 MHz part is the same layout, and its constraints are the
 same files with ``CORE_PERIOD_NS`` set to 8.70 in the environment of the tool
 that reads them (see Clocks and resets).
 
@@ -184,12 +218,13 @@ The static IR drop limit of 3% per rail is shared equally between the two
 levels, because their drops add. Each level is analysed with its own supply
 pins held ideal.
 
-=============== ======== =========================== ===============
-Level           Share    Static IR drop, workload    Run
-=============== ======== =========================== ===============
-``tile_sorter`` 1.5%     0.042% (0.498 mV)           speed_grade
-``ers_top``     1.5%     0.352% (4.220 mV)           speed_grade
-=============== ======== =========================== ===============
+=============== ======== ==================== ==================== =====================
+Level           Share    Static IR drop,      Static IR drop,      Run
+                         8.00 ns              8.70 ns
+=============== ======== ==================== ==================== =====================
+``tile_sorter`` 1.5%     0.042% (0.498 mV)    0.038% (0.460 mV)    reproducible_handoff
+``ers_top``     1.5%     0.352% (4.220 mV)    0.326% (3.915 mV)    reproducible_handoff
+=============== ======== ==================== ==================== =====================
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
 the chip's connections at the strap ends and TopMetal1 in each partition
@@ -203,13 +238,15 @@ against the current limits of the technology LEF. Each TopMetal2 strap is
 taken as fed from one end only, the worse of the two. The method and its
 simplifications are in the verification manual (Supply pin straps).
 
-===== ============ ================ ================ ============ ================ ================
-Rail  Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
-                   (mV)             (mV)             (mV)
-===== ============ ================ ================ ============ ================ ================
-VDD   0.637        19.080           0.157            0.498        20.372 (1.70%)   speed_grade
-VSS   4.220        19.371           0.156            0.366        24.114 (2.01%)   speed_grade
-===== ============ ================ ================ ============ ================ ================
+===== ======= ============ ================ ================ ============ ================ =====================
+Rail  Grade   Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
+                           (mV)             (mV)             (mV)
+===== ======= ============ ================ ================ ============ ================ =====================
+VDD   8.00 ns 0.637        19.080           0.157            0.498        20.372 (1.70%)   reproducible_handoff
+VSS   8.00 ns 4.220        19.371           0.156            0.366        24.114 (2.01%)   reproducible_handoff
+VDD   8.70 ns 0.603        18.655           0.148            0.460        19.867 (1.66%)   reproducible_handoff
+VSS   8.70 ns 3.915        18.923           0.148            0.344        23.330 (1.94%)   reproducible_handoff
+===== ======= ============ ================ ================ ============ ================ =====================
 
 The sum stays under the 3% limit (36 mV) with the top's straps fed from one
 end, but most of it lies on TopMetal2, so the chip should join every strap
@@ -224,37 +261,42 @@ carries current in the analysis is judged. The supply-pin layers (TopMetal1
 in the partition, TopMetal2 at the top) carry no current there and are
 judged by the bound above. No signal net is judged.
 
-=============== ============================================= ============== ============
-Level           Worst layer                                   Ratio to limit Run
-=============== ============================================= ============== ============
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201          speed_grade
-``tile_sorter`` ``VSS`` Metal4                                0.054          speed_grade
-``tile_sorter`` vias                                          0.011          speed_grade
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.295          speed_grade
-``ers_top``     ``VSS`` Metal4                                0.053          speed_grade
-``ers_top``     vias                                          0.055          speed_grade
-``ers_top``     TopMetal1                                     0.019          speed_grade
-=============== ============================================= ============== ============
+=============== ============================================= ========= ========= =====================
+Level           Worst layer                                   Ratio to  Ratio to  Run
+                                                              limit,    limit,
+                                                              8.00 ns   8.70 ns
+=============== ============================================= ========= ========= =====================
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201     0.185     reproducible_handoff
+``tile_sorter`` ``VSS`` Metal4                                0.054     0.058     reproducible_handoff
+``tile_sorter`` vias                                          0.011     0.010     reproducible_handoff
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.295     0.275     reproducible_handoff
+``ers_top``     ``VSS`` Metal4                                0.053     0.054     reproducible_handoff
+``ers_top``     vias                                          0.055     0.051     reproducible_handoff
+``ers_top``     TopMetal1                                     0.019     0.019     reproducible_handoff
+=============== ============================================= ========= ========= =====================
 
 Power
 -----
 
 Power is the sign-off analysis on the testbench's sustained workload (one
 record per link cycle on each tile) at the typical corner, in the functional
-mode at 8.00 ns, with extracted wires and no glitches.
+mode, with extracted wires and no glitches, at the core period of each grade.
+The top counts each partition with the power of the partition's own passing
+run at the same grade.
 
-=============== ========== ========== ============== ========== ========== ============
-Level           Total      Clock      Registers      Logic      Memories   Run
-=============== ========== ========== ============== ========== ========== ============
-``tile_sorter`` 12.12 mW   3.77 mW    4.25 mW        1.01 mW    3.09 mW    speed_grade
-``ers_top``     62.31 mW   3.67 mW    5.46 mW        2.24 mW    50.93 mW   speed_grade
-=============== ========== ========== ============== ========== ========== ============
+=============== ======= ========== ========== ============== ========== ========== =====================
+Level           Grade   Total      Clock      Registers      Logic      Memories   Run
+=============== ======= ========== ========== ============== ========== ========== =====================
+``tile_sorter`` 8.00 ns 12.12 mW   3.77 mW    4.25 mW        1.01 mW    3.09 mW    reproducible_handoff
+``ers_top``     8.00 ns 62.31 mW   3.67 mW    5.46 mW        2.24 mW    50.93 mW   reproducible_handoff
+``tile_sorter`` 8.70 ns 11.72 mW   3.51 mW    4.03 mW        0.95 mW    3.22 mW    reproducible_handoff
+``ers_top``     8.70 ns 60.35 mW   3.48 mW    5.28 mW        2.20 mW    49.39 mW   reproducible_handoff
+=============== ======= ========== ========== ============== ========== ========== =====================
 
-The top's memories include its four partitions (48.47 mW) and the two output
-buffers. Leakage is under 0.01 mW at each level. Power was analysed at
-8.00 ns only. The workload's data activity follows the link rate, so mainly
-the clock networks' power follows the core clock (record speed_grade,
-Power).
+The top's memories include its four partitions (48.47 mW at 8.00 ns, 46.86 mW
+at 8.70 ns) and the two output buffers. Leakage is under 0.01 mW at each
+level. The workload's data activity follows the link rate, so mainly the
+clock networks' power follows the core clock.
 
 Clocks and resets
 -----------------

@@ -421,9 +421,11 @@ Speed grades
 ~~~~~~~~~~~~
 
 One layout serves two parts, 125 MHz and 115 MHz. It is built and signed off
-at 8.00 ns and timed again at 8.70 ns with the same constraints, whose core
+at 8.00 ns and judged again at 8.70 ns with the same constraints, whose core
 period is a variable (``CORE_PERIOD_NS``, 8.00 unless set) and whose AXI
-period is twice it. Nothing else differs: pins, budgets in nanoseconds,
+period is twice it. At 8.70 ns the partition has a whole sign-off run, and
+the top its timing, power and IR drop, with each partition counted at the
+power of the partition's run of that grade. Nothing else differs: pins, budgets in nanoseconds,
 uncertainties, latencies in cycles and every limit of the specification are
 the same for both.
 

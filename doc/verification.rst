@@ -674,9 +674,9 @@ Metal-only ECO
 
 The base of release 2.0 carries no metal-only change, so the layout stage
 has no script to run. Its guard and the spare inventory are checked on every
-build: ``make eco-guard`` compares both levels' routed DEFs with
-``eco/base.sha256`` and stops on any difference, so ``make signoff`` also
-shows that the base rebuilds byte for byte. The spare inventory fails on a
+build: ``make eco-guard`` compares both levels' routed DEFs and GDS files
+with ``eco/base.sha256`` and stops on any difference, so ``make signoff``
+also shows that the base rebuilds byte for byte. The spare inventory fails on a
 level without spares or with an unplaced spare. A layout stage of a change
 stops on a changed base, on a cell added, removed, moved or resized, on an
 antenna violation or wiring fault after routing, and on a slow edge on a new
@@ -685,10 +685,33 @@ net (release 1.2, commit ``b336d1c``).
 =================== ================================================================
 Target              Last result
 =================== ================================================================
-eco-guard           the release 2.0 base matches its checksums
+eco-guard           the release 2.0 base matches its checksums, DEFs and GDS files
 eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
-                    guard
+                    guard, and so does a copy of the partition's GDS with one byte
+                    changed
 spare-inventory     476 spares in the partition and 420 at the top, all free
 spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
                     the inventory
 =================== ================================================================
+
+GDS and hand-off
+----------------
+
+The GDS writer leaves the file's time stamps at zero, so the same DEF always
+streams to the same bytes (record reproducible_handoff). ``make gds-repeat``
+streams each level's DEF a second time and compares the two files record by
+record with ``flow/gds_records.py``, which fails on any record that differs
+and names its type and structure. ``make handoff`` writes the hand-off's
+manifest with ``flow/handoff_manifest.py``, which fails unless each level's
+handed-off DEF and GDS equals the file that the sign-off runs read, by the
+sha256 in their reports, and a whole run passed on it.
+
+==================== ===============================================================
+Target               Last result
+==================== ===============================================================
+gds-repeat           both levels' second streams equal the first, record for record
+gds-repeat-bad       a stream with the writer's time stamps differs in ``BGNLIB`` 1
+                     and ``BGNSTR`` 284
+handoff-manifest-bad a copy of the hand-off with one byte of the partition's GDS
+                     changed stops the manifest
+==================== ===============================================================

@@ -4,15 +4,15 @@ Runs
 Each row is a run that reached the stated stage. Slack is the worst of the
 functional mode at the slow corner (setup) and the fast corner (hold), as the
 sign-off command measured it after routing and the placer's estimate before,
-at 8.70 ns up to release 1.2 and at 8.00 ns from the rows named 8.00 ns on.
-The balance trial's row gives flat timing's slack. Overflow counts
-global-route edges over the adjusted capacity; none was over the real
-capacity. Area is standard-cell area. Records of the runs that decided
+at 8.70 ns up to release 1.2 and at 8.00 ns from the rows named 8.00 ns on,
+except the release 2.1 rows named 8.70 ns. The balance trial's row gives flat
+timing's slack. Overflow counts global-route edges over the adjusted
+capacity; none was over the real capacity. Area is standard-cell area. Records of the runs that decided
 something follow the table.
 
-============================ ============ ======== ====== ======== ========== ===== ============ =====================
+============================ ============ ======== ====== ======== ========== ===== ============ ======================
 Run                          Stage        WNS (ns) TNS    Hold     Overflow   DRC   Area (um2)   Record
-============================ ============ ======== ====== ======== ========== ===== ============ =====================
+============================ ============ ======== ====== ======== ========== ===== ============ ======================
 tile_sorter, window 64       placement    +0.865   0      n/a      n/a        n/a   288,459      first_synthesis
 ers_top, first               placement    +0.578   0      n/a      n/a        n/a   n/a          first_synthesis
 tile_sorter, window 96       placement    +0.808   0      n/a      28 edges   n/a   316,952      first_placement
@@ -43,8 +43,14 @@ ers_top, report budget 6.2   timing       +0.553   0      +0.121   n/a        n/
 tile_sorter, outline grown   sign-off     +0.617   0      +0.086   n/a        0     488,720      speed_grade
 ers_top, balance trial       flat FAIL    +0.179   0      +0.059   n/a        n/a   n/a          speed_grade
 tile_sorter, release 2.0     signed off   +0.621   0      +0.097   n/a        0     488,990      speed_grade
-ers_top, release 2.0         signed off   TOPSETUP 0      TOPHOLD  n/a        0     TOPAREA      speed_grade
-============================ ============ ======== ====== ======== ========== ===== ============ =====================
+ers_top, release 2.0         signed off   +0.553   0      +0.111   n/a        0     295,843      speed_grade
+tile_sorter, 4 threads       layout group n/a      n/a    n/a      n/a        0     488,992      reproducible_handoff
+tile_sorter, 12 threads      layout group n/a      n/a    n/a      n/a        0     488,992      reproducible_handoff
+tile_sorter, zero stamps     signed off   +0.621   0      +0.097   n/a        0     488,992      reproducible_handoff
+ers_top, restreamed GDS      signed off   +0.553   0      +0.111   n/a        0     295,843      reproducible_handoff
+tile_sorter, 8.70 ns         signed off   +1.321   0      +0.097   n/a        0     488,992      reproducible_handoff
+ers_top, 8.70 ns             timing       +0.838   0      +0.111   n/a        n/a   295,843      reproducible_handoff
+============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
 -------
@@ -70,3 +76,5 @@ Records
    release_1_2
    speed_grade
    release_2_0
+   reproducible_handoff
+   release_2_1
