@@ -102,8 +102,11 @@ Threads Build time, partition / top  DEFs                    GDS files          
                                                                                      parasitics pass
 ======= ============================ ======================= ======================= ================================
 
-Every layout step gives the same result at all three counts, so the fault
-did not reproduce, and its cause was not found. The evidence on it:
+Both levels were also built from synthesis at 2 and at 6 threads (266 s and
+195 s for both levels), to the same DEFs and GDS files; the sign-off was not
+run on those two builds. Every layout step gives the same result at all five
+counts, so the fault did not reproduce, and its cause was not found. The
+evidence on it:
 
 * The release 2.0 partition netlist has no net named ``net2249`` at any of
   the three counts. The build that showed the fault had another netlist, so
@@ -186,7 +189,11 @@ both            DC EM, worst ratio 0.295          0.275
 The workload took 39,639 ns at 8.00 ns and 40,410 ns at 8.70 ns, for a chip
 energy of 2,470 nJ and 2,439 nJ. The partition's memories take more power at
 the slower clock on the same workload (bucket bank 0 1.13 and 1.22 mW, each
-row buffer 0.54 and 0.56 mW); the cause was not analysed. The EM and supply-pin checks read the current maps of
+row buffer 0.54 and 0.56 mW). The workload's activity gives bucket bank 0
+the same access rate at both periods: its port A enable is high 32.9% of
+125 MHz and 35.8% of 114.9 MHz cycles, 41.2 million writes a second either
+way. The difference therefore lies in how the memory's power model weighs
+the clock and enable edges, which was not traced further. The EM and supply-pin checks read the current maps of
 the runs at 8.70 ns (``GRADE_RUNS=_115mhz``) and pass; their worst points are
 those of 8.00 ns. Per level and layer the figures are in doc/integration.rst
 (Supply, Power).
