@@ -1,0 +1,148 @@
+include = "signoff/tile_sorter_hd.limits.toml"
+name = "tile_sorter_hd"
+design = "designs/tile_sorter_hd.json"
+
+[files]
+synth = "build/synth/tile_sorter_hd/tile_sorter.v"
+def = "build/pnr/tile_sorter_hd/final.def"
+gds = "build/pnr/tile_sorter_hd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_sorter/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.70" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_sorter/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tile_sorter/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# the output buffers stand in the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# port budgets of the partition, from the top's budgets and the floorplan
+[[timing.port]]
+name = ["link_valid", "link_data"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "link_credit"
+modes = ["func"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["core_rst_n", "cfg_enable", "cfg_frame_rows_m1", "row_ack", "row_skip", "row_credit"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["row_valid", "row_tag", "row_index", "row_words"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["row_data_valid", "row_data_addr", "row_data", "stat_stall", "stat_late", "stat_overflow"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# test modes, every port on the 50 ns test clock
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = ["link_valid", "link_data"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "link_credit"
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["core_rst_n", "link_rst_n", "cfg_enable", "cfg_frame_rows_m1", "row_ack", "row_skip", "row_credit"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["row_valid", "row_tag", "row_index", "row_words", "row_data_valid", "row_data_addr", "row_data", "stat_stall", "stat_late", "stat_overflow"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["core_clk", "link_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to both clocks; reset_sync takes it into the link domain and sync_2ff into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray*"]
+reason = "write pointer of the ingress FIFO in Gray code, one bit changes per record"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray*"]
+reason = "read pointer of the ingress FIFO in Gray code, one bit changes per record taken"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_writer.running*"]
+reason = "a level that the writer holds for many cycles; it lets the link side grant credits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_reset.*"]
+reason = "the read side's reset state returns to the link side as the acknowledge of a link reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_slot*"]
+reason = "FIFO words, loaded into the head register only after the write pointer that covers them has crossed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement; the RTL declares the ports and ties scan_out low"
+
+# the partition's own bench: one link and the row bus as the merge drives it, checked at the partition's pins
+[[extra_bench]]
+top = "tile_tb"
+files = ["tb/tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
