@@ -1,6 +1,6 @@
 {
   "top": "ers_top",
-  "files": ["rtl/*.v", "rtl/ihp/*.v", "rtl/checks/*.sv"],
+  "files": ["rtl/page_store.sv", "rtl/*.v", "rtl/ihp/*.v", "rtl/checks/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 8.70, "target_ns": 8.70},

@@ -2,6 +2,7 @@
   "top": "ers_top",
   "files": [
     "rtl/hd/page_store.sv",
+    "rtl/page_store_guard.v",
     "rtl/tile_sorter.v",
     "rtl/ingress_fifo.v",
     "rtl/bucket_writer.v",

@@ -1,6 +1,8 @@
 {
   "top": "tile_sorter",
   "files": [
+    "rtl/page_store.sv",
+    "rtl/page_store_guard.v",
     "rtl/tile_sorter.v",
     "rtl/ingress_fifo.v",
     "rtl/bucket_writer.v",

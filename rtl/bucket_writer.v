@@ -1,46 +1,48 @@
-module bucket_writer #(
+module bucket_writer
+    import page_store::*;
+#(
     parameter integer ROW_WINDOW = 64,
     parameter integer QUEUE_DEPTH_LOG2 = 4
 ) (
-    input             clk,
-    input             rst_n,
-    input             power_rst_n,
-    input             scan_en,
+    input                                clk,
+    input                                rst_n,
+    input                                power_rst_n,
+    input                                scan_en,
 
-    input             cfg_enable,
-    input      [11:0] cfg_frame_rows_m1,
+    input                                cfg_enable,
+    input      [11:0]                    cfg_frame_rows_m1,
 
-    input             record_valid,
-    input      [31:0] record_data,
-    output            record_ready,
-    output reg        running,
+    input                                record_valid,
+    input      [31:0]                    record_data,
+    output                               record_ready,
+    output reg                           running,
 
-    output            bucket0_wr_en,
-    output            bucket1_wr_en,
-    output     [8:0]  bucket_wr_addr,
-    output     [11:0] bucket_wr_data,
+    output                               bucket0_wr_en,
+    output                               bucket1_wr_en,
+    output     [BANK_ADDRESS_BITS - 1:0] bucket_wr_addr,
+    output     [11:0]                    bucket_wr_data,
 
-    output            queue_valid,
-    output     [7:0]  queue_tag,
-    output     [11:0] queue_row,
-    output            queue_has_page,
-    output     [6:0]  queue_head,
-    output     [6:0]  queue_tail,
-    output     [2:0]  queue_last_slot,
-    input             queue_pop,
+    output                               queue_valid,
+    output     [7:0]                     queue_tag,
+    output     [11:0]                    queue_row,
+    output                               queue_has_page,
+    output     [PAGE_BITS - 1:0]         queue_head,
+    output     [PAGE_BITS - 1:0]         queue_tail,
+    output     [2:0]                     queue_last_slot,
+    input                                queue_pop,
 
-    output            open_has_page,
-    output     [6:0]  open_head,
-    output     [6:0]  open_tail,
+    output                               open_has_page,
+    output     [PAGE_BITS - 1:0]         open_head,
+    output     [PAGE_BITS - 1:0]         open_tail,
 
-    input      [6:0]  cursor_page,
-    output     [6:0]  next_page,
-    input             page_free,
-    input             drain_waiting,
+    input      [PAGE_BITS - 1:0]         cursor_page,
+    output     [PAGE_BITS - 1:0]         next_page,
+    input                                page_free,
+    input                                drain_waiting,
 
-    output reg        stat_stall,
-    output reg        stat_late,
-    output reg        stat_overflow
+    output reg                           stat_stall,
+    output reg                           stat_late,
+    output reg                           stat_overflow
 );
 
     function integer clog2;
@@ -57,7 +59,11 @@ module bucket_writer #(
     endfunction
 
     localparam SLOT_WIDTH = clog2(ROW_WINDOW);
-    localparam ENTRY_WIDTH = 18;
+
+    // row entry {has_page, head, tail, fill}, queued with its tag and row
+    localparam ENTRY_WIDTH = 2 * PAGE_BITS + 4;
+    localparam QUEUE_WIDTH = ENTRY_WIDTH + 20;
+
     localparam [11:0] WINDOW_SIZE = ROW_WINDOW[11:0];
     localparam [12:0] WINDOW_END = ROW_WINDOW[12:0];
 
@@ -143,19 +149,19 @@ module bucket_writer #(
     wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
     wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
     wire [ENTRY_WIDTH - 1:0]              base_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    wire                                  held_has_page = held_entry[17];
-    wire [6:0]                            held_head = held_entry[16:10];
-    wire [6:0]                            held_tail = held_entry[9:3];
+    wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
+    wire [PAGE_BITS - 1:0]                held_head = held_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
+    wire [PAGE_BITS - 1:0]                held_tail = held_entry[PAGE_BITS + 2:3];
     wire [2:0]                            held_fill = held_entry[2:0];
 
-    assign open_has_page = base_entry[17];
-    assign open_head = base_entry[16:10];
-    assign open_tail = base_entry[9:3];
+    assign open_has_page = base_entry[ENTRY_WIDTH - 1];
+    assign open_head = base_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
+    assign open_tail = base_entry[PAGE_BITS + 2:3];
 
     // free pages
-    wire [6:0]  first_free;
-    wire        free_one;
-    wire        free_two;
+    wire [PAGE_BITS - 1:0] first_free;
+    wire                   free_one;
+    wire                   free_two;
 
     // decision for the held record
     reg         want_close;
@@ -228,9 +234,9 @@ module bucket_writer #(
 
     assign consume = drop_late | finish_marker | file;
 
-    wire [6:0]  file_page = need_page ? first_free : held_tail;
-    wire [2:0]  file_slot = need_page ? 3'd0 : held_fill + 3'd1;
-    wire [6:0]  file_head = held_has_page ? held_head : first_free;
+    wire [PAGE_BITS - 1:0] file_page = need_page ? first_free : held_tail;
+    wire [2:0]             file_slot = need_page ? 3'd0 : held_fill + 3'd1;
+    wire [PAGE_BITS - 1:0] file_head = held_has_page ? held_head : first_free;
 
     // table write port, shared by filing and closing
     // a close writes the entry with has_page clear, and the other fields are then unused
@@ -310,10 +316,10 @@ module bucket_writer #(
     end
 
     // closed rows wait here for the drain
-    wire [37:0] queue_front;
+    wire [QUEUE_WIDTH - 1:0] queue_front;
 
     closed_row_queue #(
-        .WIDTH      (38),
+        .WIDTH      (QUEUE_WIDTH),
         .DEPTH_LOG2 (QUEUE_DEPTH_LOG2)
     ) u_queue (
         .clk         (clk),
@@ -327,11 +333,11 @@ module bucket_writer #(
         .full        (queue_full)
     );
 
-    assign queue_tag = queue_front[37:30];
-    assign queue_row = queue_front[29:18];
-    assign queue_has_page = queue_front[17];
-    assign queue_head = queue_front[16:10];
-    assign queue_tail = queue_front[9:3];
+    assign queue_tag = queue_front[QUEUE_WIDTH - 1:ENTRY_WIDTH + 12];
+    assign queue_row = queue_front[ENTRY_WIDTH + 11:ENTRY_WIDTH];
+    assign queue_has_page = queue_front[ENTRY_WIDTH - 1];
+    assign queue_head = queue_front[ENTRY_WIDTH - 2:PAGE_BITS + 3];
+    assign queue_tail = queue_front[PAGE_BITS + 2:3];
     assign queue_last_slot = queue_front[2:0];
 
     page_free_list u_free (
@@ -358,11 +364,11 @@ module bucket_writer #(
     );
 
     // bucket write, one cycle after filing
-    reg         write_valid;
-    reg         write_bank;
-    reg  [8:0]  write_addr;
-    reg  [11:0] write_data;
-    wire        write_clk;
+    reg                            write_valid;
+    reg                            write_bank;
+    reg  [BANK_ADDRESS_BITS - 1:0] write_addr;
+    reg  [11:0]                    write_data;
+    wire                           write_clk;
 
     clock_gate u_write_gate (
         .clk         (clk),
@@ -382,11 +388,11 @@ module bucket_writer #(
     always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_bank <= 1'b0;
-            write_addr <= 9'd0;
+            write_addr <= {BANK_ADDRESS_BITS{1'b0}};
             write_data <= 12'd0;
         end else begin
             write_bank <= file_page[0];
-            write_addr <= {file_page[6:1], file_slot};
+            write_addr <= {file_page[PAGE_BITS - 1:1], file_slot};
             write_data <= held[11:0];
         end
     end

@@ -1,53 +1,55 @@
-module drain (
-    input             clk,
-    input             rst_n,
-    input             scan_en,
+module drain
+    import page_store::*;
+(
+    input                                clk,
+    input                                rst_n,
+    input                                scan_en,
 
-    input             queue_valid,
-    input      [7:0]  queue_tag,
-    input      [11:0] queue_row,
-    input             queue_has_page,
-    input      [6:0]  queue_head,
-    input      [6:0]  queue_tail,
-    input      [2:0]  queue_last_slot,
-    output            queue_pop,
+    input                                queue_valid,
+    input      [7:0]                     queue_tag,
+    input      [11:0]                    queue_row,
+    input                                queue_has_page,
+    input      [PAGE_BITS - 1:0]         queue_head,
+    input      [PAGE_BITS - 1:0]         queue_tail,
+    input      [2:0]                     queue_last_slot,
+    output                               queue_pop,
 
-    input             open_has_page,
-    input      [6:0]  open_head,
-    input      [6:0]  open_tail,
+    input                                open_has_page,
+    input      [PAGE_BITS - 1:0]         open_head,
+    input      [PAGE_BITS - 1:0]         open_tail,
 
-    output     [6:0]  cursor_page,
-    input      [6:0]  next_page,
-    output            page_free,
-    output            waiting,
+    output     [PAGE_BITS - 1:0]         cursor_page,
+    input      [PAGE_BITS - 1:0]         next_page,
+    output                               page_free,
+    output                               waiting,
 
-    output            bucket0_rd_en,
-    output            bucket1_rd_en,
-    output     [8:0]  bucket_rd_addr,
-    input      [11:0] bucket0_rd_data,
-    input      [11:0] bucket1_rd_data,
+    output                               bucket0_rd_en,
+    output                               bucket1_rd_en,
+    output     [BANK_ADDRESS_BITS - 1:0] bucket_rd_addr,
+    input      [11:0]                    bucket0_rd_data,
+    input      [11:0]                    bucket1_rd_data,
 
-    output            row0_rd_en,
-    output     [7:0]  row0_rd_addr,
-    input      [15:0] row0_rd_data,
-    output            row1_rd_en,
-    output     [7:0]  row1_rd_addr,
-    input      [15:0] row1_rd_data,
-    output            row0_wr_en,
-    output            row1_wr_en,
-    output     [7:0]  row_wr_addr,
-    output     [15:0] row_wr_data,
+    output                               row0_rd_en,
+    output     [7:0]                     row0_rd_addr,
+    input      [15:0]                    row0_rd_data,
+    output                               row1_rd_en,
+    output     [7:0]                     row1_rd_addr,
+    input      [15:0]                    row1_rd_data,
+    output                               row0_wr_en,
+    output                               row1_wr_en,
+    output     [7:0]                     row_wr_addr,
+    output     [15:0]                    row_wr_data,
 
-    output reg        row_valid,
-    output reg [7:0]  row_tag,
-    output reg [11:0] row_index,
-    output reg [8:0]  row_words,
-    input             row_ack,
-    input             row_skip,
-    input             row_credit,
-    output reg        row_data_valid,
-    output reg [7:0]  row_data_addr,
-    output     [15:0] row_data
+    output reg                           row_valid,
+    output reg [7:0]                     row_tag,
+    output reg [11:0]                    row_index,
+    output reg [8:0]                     row_words,
+    input                                row_ack,
+    input                                row_skip,
+    input                                row_credit,
+    output reg                           row_data_valid,
+    output reg [7:0]                     row_data_addr,
+    output     [15:0]                    row_data
 );
 
     localparam FREE = 2'd0;
@@ -65,16 +67,16 @@ module drain (
     wire [23:0] buffer_rows;
 
     // page walk
-    reg         claimed;
-    reg         started;
-    reg         fill_sel;
-    reg  [6:0]  page;
-    reg  [2:0]  slot;
+    reg                    claimed;
+    reg                    started;
+    reg                    fill_sel;
+    reg  [PAGE_BITS - 1:0] page;
+    reg  [2:0]             slot;
 
-    wire        source_has_page = queue_valid ? queue_has_page : open_has_page;
-    wire [6:0]  source_head = queue_valid ? queue_head : open_head;
-    wire [6:0]  source_tail = queue_valid ? queue_tail : open_tail;
-    wire        on_tail = page == source_tail;
+    wire                   source_has_page = queue_valid ? queue_has_page : open_has_page;
+    wire [PAGE_BITS - 1:0] source_head = queue_valid ? queue_head : open_head;
+    wire [PAGE_BITS - 1:0] source_tail = queue_valid ? queue_tail : open_tail;
+    wire                   on_tail = page == source_tail;
 
     wire        claim = ~claimed & (buffer_state[2 * fill_sel +: 2] == FREE) & (queue_valid | open_has_page);
     wire        holding = claimed | claim;
@@ -97,7 +99,7 @@ module drain (
             claimed <= 1'b0;
             started <= 1'b0;
             fill_sel <= 1'b0;
-            page <= 7'd0;
+            page <= {PAGE_BITS{1'b0}};
             slot <= 3'd0;
         end else begin
             if (finish) begin
@@ -125,7 +127,7 @@ module drain (
     end
 
     // bucket read
-    assign bucket_rd_addr = {page[6:1], slot};
+    assign bucket_rd_addr = {page[PAGE_BITS - 1:1], slot};
     assign bucket0_rd_en = issue & ~page[0];
     assign bucket1_rd_en = issue & page[0];
 

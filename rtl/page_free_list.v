@@ -1,33 +1,35 @@
-module page_free_list (
-    input        clk,
-    input        rst_n,
-    input        scan_en,
-    input        alloc,
-    input        release_page,
-    input  [6:0] released,
-    output [6:0] first_free,
-    output       at_least_one,
-    output       at_least_two
+module page_free_list
+    import page_store::*;
+(
+    input                    clk,
+    input                    rst_n,
+    input                    scan_en,
+    input                    alloc,
+    input                    release_page,
+    input  [PAGE_BITS - 1:0] released,
+    output [PAGE_BITS - 1:0] first_free,
+    output                   at_least_one,
+    output                   at_least_two
 );
 
-    wire [127:0] free_bits;
-    wire         unused_found;
-    reg  [7:0]   count;
+    wire [PAGES - 1:0] free_bits;
+    wire               unused_found;
+    reg  [PAGE_BITS:0] count;
 
     priority_encoder #(
-        .INDEX_WIDTH (7)
+        .INDEX_WIDTH (PAGE_BITS)
     ) u_search (
         .bits  (free_bits),
         .found (unused_found),
         .index (first_free)
     );
 
-    // eight gated groups of sixteen pages
+    // gated groups of sixteen pages
     genvar g;
     generate
-        for (g = 0; g < 8; g = g + 1) begin : g_group
-            wire        alloc_here = alloc & (first_free[6:4] == g);
-            wire        release_here = release_page & (released[6:4] == g);
+        for (g = 0; g < PAGES / 16; g = g + 1) begin : g_group
+            wire        alloc_here = alloc & (first_free[PAGE_BITS - 1:4] == g);
+            wire        release_here = release_page & (released[PAGE_BITS - 1:4] == g);
             wire [15:0] alloc_mask = {15'd0, alloc_here} << first_free[3:0];
             wire [15:0] release_mask = {15'd0, release_here} << released[3:0];
             wire        group_clk;
@@ -55,15 +57,15 @@ module page_free_list (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 8'd128;
+            count <= PAGES[PAGE_BITS:0];
         end else if (alloc & ~release_page) begin
-            count <= count - 8'd1;
+            count <= count - 1'b1;
         end else if (release_page & ~alloc) begin
-            count <= count + 8'd1;
+            count <= count + 1'b1;
         end
     end
 
-    assign at_least_one = count != 8'd0;
-    assign at_least_two = count[7:1] != 7'd0;
+    assign at_least_one = count != {(PAGE_BITS + 1){1'b0}};
+    assign at_least_two = count[PAGE_BITS:1] != {PAGE_BITS{1'b0}};
 
 endmodule

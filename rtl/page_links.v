@@ -1,25 +1,27 @@
-module page_links (
-    input        clk,
-    input        rst_n,
-    input        scan_en,
-    input        link,
-    input  [6:0] link_from,
-    input  [6:0] link_to,
-    input  [6:0] read_page,
-    output [6:0] read_next
+module page_links
+    import page_store::*;
+(
+    input                    clk,
+    input                    rst_n,
+    input                    scan_en,
+    input                    link,
+    input  [PAGE_BITS - 1:0] link_from,
+    input  [PAGE_BITS - 1:0] link_to,
+    input  [PAGE_BITS - 1:0] read_page,
+    output [PAGE_BITS - 1:0] read_next
 );
 
     // the link is written one cycle late, well before the drain can reach the page
-    reg          link_q;
-    reg  [6:0]   from_q;
-    reg  [6:0]   to_q;
-    wire [895:0] links;
+    reg                            link_q;
+    reg  [PAGE_BITS - 1:0]         from_q;
+    reg  [PAGE_BITS - 1:0]         to_q;
+    wire [PAGES * PAGE_BITS - 1:0] links;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             link_q <= 1'b0;
-            from_q <= 7'd0;
-            to_q <= 7'd0;
+            from_q <= {PAGE_BITS{1'b0}};
+            to_q <= {PAGE_BITS{1'b0}};
         end else begin
             link_q <= link;
             if (link) begin
@@ -31,9 +33,9 @@ module page_links (
 
     genvar p;
     generate
-        for (p = 0; p < 128; p = p + 1) begin : g_page
-            wire      page_clk;
-            reg [6:0] next;
+        for (p = 0; p < PAGES; p = p + 1) begin : g_page
+            wire                   page_clk;
+            reg  [PAGE_BITS - 1:0] next;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -44,16 +46,16 @@ module page_links (
 
             always @(posedge page_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    next <= 7'd0;
+                    next <= {PAGE_BITS{1'b0}};
                 end else begin
                     next <= to_q;
                 end
             end
 
-            assign links[7 * p +: 7] = next;
+            assign links[PAGE_BITS * p +: PAGE_BITS] = next;
         end
     endgenerate
 
-    assign read_next = links[7 * read_page +: 7];
+    assign read_next = links[PAGE_BITS * read_page +: PAGE_BITS];
 
 endmodule

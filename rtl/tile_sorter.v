@@ -29,6 +29,8 @@ module tile_sorter #(
     output [3:0]  scan_out
 );
 
+    import page_store::*;
+
     // scan chains are stitched in the layout
     wire [3:0] unused_scan_in = scan_in;
 
@@ -100,25 +102,25 @@ module tile_sorter #(
     );
 
     // writer
-    wire        bucket0_wr_en;
-    wire        bucket1_wr_en;
-    wire [8:0]  bucket_wr_addr;
-    wire [11:0] bucket_wr_data;
-    wire        queue_valid;
-    wire [7:0]  queue_tag;
-    wire [11:0] queue_row;
-    wire        queue_has_page;
-    wire [6:0]  queue_head;
-    wire [6:0]  queue_tail;
-    wire [2:0]  queue_last_slot;
-    wire        queue_pop;
-    wire        open_has_page;
-    wire [6:0]  open_head;
-    wire [6:0]  open_tail;
-    wire [6:0]  cursor_page;
-    wire [6:0]  next_page;
-    wire        page_free;
-    wire        drain_waiting;
+    wire                           bucket0_wr_en;
+    wire                           bucket1_wr_en;
+    wire [BANK_ADDRESS_BITS - 1:0] bucket_wr_addr;
+    wire [11:0]                    bucket_wr_data;
+    wire                           queue_valid;
+    wire [7:0]                     queue_tag;
+    wire [11:0]                    queue_row;
+    wire                           queue_has_page;
+    wire [PAGE_BITS - 1:0]         queue_head;
+    wire [PAGE_BITS - 1:0]         queue_tail;
+    wire [2:0]                     queue_last_slot;
+    wire                           queue_pop;
+    wire                           open_has_page;
+    wire [PAGE_BITS - 1:0]         open_head;
+    wire [PAGE_BITS - 1:0]         open_tail;
+    wire [PAGE_BITS - 1:0]         cursor_page;
+    wire [PAGE_BITS - 1:0]         next_page;
+    wire                           page_free;
+    wire                           drain_waiting;
 
     bucket_writer #(
         .ROW_WINDOW (ROW_WINDOW)
@@ -157,20 +159,21 @@ module tile_sorter #(
         .stat_overflow     (stat_overflow)
     );
 
-    // bucket banks, page p in bank p[0]
-    wire        bucket0_rd_en;
-    wire        bucket1_rd_en;
-    wire [8:0]  bucket_rd_addr;
-    wire [31:0] bucket0_rd_data;
-    wire [31:0] bucket1_rd_data;
-    wire [19:0] unused_bucket0_bits = bucket0_rd_data[31:12];
-    wire [19:0] unused_bucket1_bits = bucket1_rd_data[31:12];
+    // bucket banks, page p in bank p[0], records in the low 12 bits of a word
+    wire                           bucket0_rd_en;
+    wire                           bucket1_rd_en;
+    wire [BANK_ADDRESS_BITS - 1:0] bucket_rd_addr;
+    wire [BANK_DATA_BITS - 1:0]    bucket0_rd_data;
+    wire [BANK_DATA_BITS - 1:0]    bucket1_rd_data;
+    wire [BANK_DATA_BITS - 13:0]   unused_bucket0_bits = bucket0_rd_data[BANK_DATA_BITS - 1:12];
+    wire [BANK_DATA_BITS - 13:0]   unused_bucket1_bits = bucket1_rd_data[BANK_DATA_BITS - 1:12];
+    wire [BANK_DATA_BITS - 1:0]    bucket_wr_word = {{(BANK_DATA_BITS - 12){1'b0}}, bucket_wr_data};
 
     sram_bucket u_bucket0 (
         .clk     (core_clk),
         .wr_en   (bucket0_wr_en),
         .wr_addr (bucket_wr_addr),
-        .wr_data ({20'd0, bucket_wr_data}),
+        .wr_data (bucket_wr_word),
         .rd_en   (bucket0_rd_en),
         .rd_addr (bucket_rd_addr),
         .rd_data (bucket0_rd_data)
@@ -180,7 +183,7 @@ module tile_sorter #(
         .clk     (core_clk),
         .wr_en   (bucket1_wr_en),
         .wr_addr (bucket_wr_addr),
-        .wr_data ({20'd0, bucket_wr_data}),
+        .wr_data (bucket_wr_word),
         .rd_en   (bucket1_rd_en),
         .rd_addr (bucket_rd_addr),
         .rd_data (bucket1_rd_data)

@@ -1,0 +1,2 @@
+module page_store_guard;
+endmodule
