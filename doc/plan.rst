@@ -486,6 +486,14 @@ sram_out    RM_IHPSG13_1P_256x64_c2_bm_bist     2 at the top             eight s
                                                                          address bits 9:8 at 0
 =========== ================================== ======================== ===================================
 
+The high-dose derivative has a bucket bank wrapper of its own, in rtl/ihp/hd
+and rtl/sky130/hd, with a 10-bit address and 16-bit words. On IHP it holds one
+RM_IHPSG13_2P_1024x16_c2_bm_bist, written on port A and read on port B. The
+sky130 reference builds it from two sky130_sram_2kbyte_1rw1r_32x512_8 on their
+lower 16 bits. Address bit 9 selects the macro, and the wrapper registers that
+bit beside the read, so the read still takes one cycle.
+
+
 The IHP macros have ``A_DLY`` and ``B_DLY`` tied to 1 and their BIST inputs
 tied inactive. The clock gate is sg13g2_slgcp_1 on IHP and
 sky130_fd_sc_hd__sdlclkp_4 on sky130; the clock mux is sg13g2_mux2_2 and
