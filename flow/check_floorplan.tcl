@@ -12,11 +12,14 @@ set chains(tile_sorter) 4
 set chains(ers_top) 20
 set tiles 4
 
+# A derivative's levels (tile_sorter_hd, ers_top_hd) are held to the targets of the base's
+# module that they build.
 set level $::env(CHECK_LEVEL)
+regexp {^(tile_sorter|ers_top)(.*)$} $level -> module part
 set ::env(PNR_RESULTS) $::env(CHECK_DIR)/$level
 set ::env(PNR_NETLIST) $::env(CHECK_NETLIST)
 set ::env(PNR_SDC) ""
-set ::env(PNR_PARTITION_VIEWS) $::env(CHECK_DIR)/tile_sorter/views
+set ::env(PNR_PARTITION_VIEWS) $::env(CHECK_DIR)/tile_sorter$part/views
 source $::env(CHECK_FLOW)/$level/setup.tcl
 
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -261,18 +264,18 @@ if {[info exists macro_halo]} {
 }
 
 # routing layers
-verdict [expr {$max_routing_layer eq $target_top_layer($level)}] routing-layer \
-    "flow's top routing layer $max_routing_layer, target $target_top_layer($level)"
+verdict [expr {$max_routing_layer eq $target_top_layer($module)}] routing-layer \
+    "flow's top routing layer $max_routing_layer, target $target_top_layer($module)"
 set highest [highest_shape_layer]
-verdict [expr {$highest <= [layer_level $target_top_layer($level)]}] routing-layer \
+verdict [expr {$highest <= [layer_level $target_top_layer($module)]}] routing-layer \
     "highest pin or grid layer is routing level $highest"
 
 # scan
 set scan_in_ports [expand_ports scan_in]
 set scan_out_ports [expand_ports scan_out]
-verdict [expr {[llength $scan_in_ports] == $chains($level) && [llength $scan_out_ports] == $chains($level)}] \
-    scan-ports "[llength $scan_in_ports] scan inputs, [llength $scan_out_ports] scan outputs, target $chains($level)"
-verdict [expr {$scan_chains == $chains($level)}] scan-chains "flow's chain count $scan_chains"
+verdict [expr {[llength $scan_in_ports] == $chains($module) && [llength $scan_out_ports] == $chains($module)}] \
+    scan-ports "[llength $scan_in_ports] scan inputs, [llength $scan_out_ports] scan outputs, target $chains($module)"
+verdict [expr {$scan_chains == $chains($module)}] scan-chains "flow's chain count $scan_chains"
 set traced [trace_chains $scan_in_ports]
 set plain_flops {}
 set flop_count 0
@@ -303,7 +306,7 @@ verdict [expr {$chained == $flop_count}] scan-coverage \
 set enable_loads [llength [[[[block] findBTerm scan_en] getNet] getITerms]]
 verdict [expr {$enable_loads <= 8}] scan-enable "scan_en port drives $enable_loads pins"
 
-if {$level eq "tile_sorter"} {
+if {$module eq "tile_sorter"} {
     # utilization of the synthesized netlist over the core
     lassign $core_margin margin_x margin_y
     set core_area [expr {($die_x2 - $die_x1 - 2 * $margin_x) * ($die_y2 - $die_y1 - 2 * $margin_y)}]
@@ -362,7 +365,7 @@ if {$level eq "tile_sorter"} {
     verdict [expr {[llength $wrong] == 0}] scan-pins "scan pins west and east; off edge: $wrong"
 }
 
-if {$level eq "ers_top"} {
+if {$module eq "ers_top"} {
     set width [expr {$die_x2 - $die_x1}]
     set height [expr {$die_y2 - $die_y1}]
     verdict [expr {abs($width / $height - $target_aspect) <= 0.01 * $target_aspect}] aspect \

@@ -2,17 +2,29 @@ ifndef pnr_settings
 pnr_settings := mk/pnr.mk
 include mk/synth.mk
 
+# PART chooses the part: empty for the base, _hd for the high-dose derivative. A part's levels
+# keep the base's module names, constraints and hand-off cells, and have folders of their own.
+PART ?=
+PNR_PARTITION = tile_sorter$(PART)
+PNR_TOP = ers_top$(PART)
+pnr_module = $(patsubst %$(PART),%,$(1))
+
 PNR_DIR = $(BUILD)/pnr
-PNR_LEVELS = tile_sorter ers_top
+PNR_LEVELS = $(PNR_PARTITION) $(PNR_TOP)
 PNR_CORNERS = slow typ fast
 PNR_LIBRARY = $(sort $(wildcard flow/lib/*.tcl))
 
-PNR_NETLIST_tile_sorter = $(SYNTH_DIR)/tile_sorter/tile_sorter.v
-PNR_NETLIST_ers_top = $(SYNTH_DIR)/ers_top/ers_top.v
-PNR_SDC_tile_sorter = constraints/tile_sorter/func.sdc
-PNR_SDC_ers_top = constraints/ers_top/func.sdc
-PNR_TEST_SDC_tile_sorter = constraints/tile_sorter/shift.sdc constraints/tile_sorter/capture.sdc
-PNR_TEST_SDC_ers_top = constraints/ers_top/shift.sdc constraints/ers_top/capture.sdc
+$(foreach level,$(PNR_LEVELS),$(eval PNR_NETLIST_$(level) = $$(SYNTH_DIR)/$(level)/$(call pnr_module,$(level)).v))
+$(foreach level,$(PNR_LEVELS),$(eval PNR_SDC_$(level) = constraints/$(call pnr_module,$(level))/func.sdc))
+$(foreach level,$(PNR_LEVELS),$(eval PNR_TEST_SDC_$(level) = $(foreach mode,shift capture,constraints/$(call pnr_module,$(level))/$(mode).sdc)))
+
+# The derivative is a 115 MHz part, timed with the base's constraints at its own period. Each of
+# its stage scripts reads the base's setup and the base's script of the same stage, which are
+# inputs of that stage too.
+# $(call pnr_base_flow,LEVEL,SCRIPTS)
+PNR_CORE_PERIOD_hd = 8.70
+PNR_PERIOD = $(PNR_CORE_PERIOD$(PART))
+pnr_base_flow = $(if $(PART),$(addprefix flow/$(call pnr_module,$(1))/,setup.tcl $(2)))
 
 # kit views that the flow reads
 PNR_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -21,27 +33,27 @@ PNR_KIT = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell
           $(wildcard $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/lef/$(macro).lef $(IHP_REF)/sg13g2_sram/lib/$(macro)_*.lib))
 
 # the partition's views for the top, each corner from a session of its own
-PARTITION_VIEWS = $(PNR_DIR)/tile_sorter/views
+PARTITION_VIEWS = $(PNR_DIR)/$(PNR_PARTITION)/views
 PARTITION_VIEW_FILES = $(PARTITION_VIEWS)/tile_sorter.lef \
                        $(foreach corner,$(PNR_CORNERS),$(PARTITION_VIEWS)/tile_sorter_$(corner).lib)
 
 # layouts of the kit's cells and memories, for the GDS
 PNR_CELL_GDS = $(IHP_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                $(foreach macro,$(IHP_MACROS),$(IHP_REF)/sg13g2_sram/gds/$(macro).gds)
-PNR_GDS_tile_sorter = $(PNR_CELL_GDS)
-PNR_GDS_ers_top = $(PNR_DIR)/tile_sorter/final.gds $(PNR_CELL_GDS)
-PNR_LEFS_tile_sorter = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)
-PNR_LEFS_ers_top = $(PNR_LEFS_tile_sorter) $(PARTITION_VIEWS)/tile_sorter.lef
+PNR_GDS_$(PNR_PARTITION) = $(PNR_CELL_GDS)
+PNR_GDS_$(PNR_TOP) = $(PNR_DIR)/$(PNR_PARTITION)/final.gds $(PNR_CELL_GDS)
+PNR_LEFS_$(PNR_PARTITION) = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef $(PNR_MACRO_LEFS)
+PNR_LEFS_$(PNR_TOP) = $(PNR_LEFS_$(PNR_PARTITION)) $(PARTITION_VIEWS)/tile_sorter.lef
 PNR_PYTHON = $(or $(PYTHON_EXE),python3)
 
 # $(call stream_gds,LEVEL,DEF,OUTPUT,LOG,MORE OPTIONS)
-stream_gds = $(PNR_PYTHON) flow/merge_gds.py --def $(2) --top $(1) \
+stream_gds = $(PNR_PYTHON) flow/merge_gds.py --def $(2) --top $(call pnr_module,$(1)) \
   --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
   --lef $(PNR_LEFS_$(1)) --gds $(PNR_GDS_$(1)) $(5) --out $(3) > $(4) 2>&1
 
 # The top's release layout is its base. The project's own checks on the layout and the hand-off
 # read the layout that RELEASE_TOP names, which a metal-only change on the base would replace.
-RELEASE_TOP ?= ers_top
+RELEASE_TOP ?= $(PNR_TOP)
 
 # The layout stages run at a fixed thread count, whatever THREADS says, so that a rebuilt base
 # layout repeats byte for byte and a metal-only change can start from it. LAYOUT_THREADS sets
@@ -49,7 +61,8 @@ RELEASE_TOP ?= ers_top
 LAYOUT_THREADS ?= 8
 override PNR_THREADS := $(LAYOUT_THREADS)
 
-.PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check
+.PHONY: floorplan place clock global-route route eco finish gds views pictures check-floorplan check-floorplan-bad flow-check \
+        $(foreach level,$(PNR_LEVELS),check-floorplan-$(level))
 floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)
 clock: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/4_clock.odb)
@@ -76,7 +89,7 @@ gds-$(1): $(PNR_DIR)/$(1)/final.gds
 
 $(PNR_DIR)/$(1)/2_floorplan.inputs: $(PNR_NETLIST_$(1)) $(2) FORCE
 	$$(call content_stamp,$(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(2) $(PNR_KIT) $(PNR_LIBRARY) \
-	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl,$(PNR_VERSION))
+	  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/pdn.tcl),$(PNR_VERSION))
 
 $(PNR_DIR)/$(1)/2_floorplan.odb: $(PNR_DIR)/$(1)/2_floorplan.inputs
 	$$(call run_pnr,$(1),floorplan,flow/$(1)/floorplan.tcl)
@@ -98,14 +111,16 @@ $(PNR_DIR)/$(1)/$(word 1,$(2)).odb: $(PNR_DIR)/$(1)/$(word 1,$(2)).inputs
 endef
 
 # $(call pnr_stages,LEVEL,MORE INPUTS)
-pnr_stages = $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(subst :, ,$(stage)),$(2))))
+pnr_stages = $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(subst :, ,$(stage)),$(strip \
+  $(2) $(call pnr_base_flow,$(1),$(lastword $(subst :, ,$(stage))).tcl)))))
 PNR_STAGES = 3_place:2_floorplan:place 4_clock:3_place:clock 5_1_global_route:4_clock:global_route \
              5_2_route:5_1_global_route:route 5_3_eco:5_2_route:eco final:5_3_eco:finish
 
-$(eval $(call pnr_level,tile_sorter,))
-$(eval $(call pnr_level,ers_top,$(PARTITION_VIEW_FILES)))
-$(call pnr_stages,tile_sorter,)
-$(call pnr_stages,ers_top,$(PARTITION_VIEW_FILES))
+PNR_INPUTS_$(PNR_TOP) = $(PARTITION_VIEW_FILES)
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level),$(strip \
+  $(PNR_INPUTS_$(level)) $(call pnr_base_flow,$(level),floorplan.tcl pdn.tcl)))))
+$(foreach level,$(PNR_LEVELS),$(call pnr_stages,$(level),$(PNR_INPUTS_$(level))))
 
 
 # abstract and timing views of a level, from its routed database; the partition's serve the
@@ -116,15 +131,15 @@ $(PNR_DIR)/$(1)/views/inputs: $(PNR_DIR)/$(1)/final.odb $(2) FORCE
 	$$(call content_stamp,$(PNR_DIR)/$(1)/final.odb $(PNR_SDC_$(1)) $(2) $(PNR_KIT) \
 	  $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/$(1)/setup.tcl flow/$(1)/views.tcl,$(PNR_VERSION))
 
-$(PNR_DIR)/$(1)/views/$(1).lef: $(PNR_DIR)/$(1)/views/inputs
+$(PNR_DIR)/$(1)/views/$(call pnr_module,$(1)).lef: $(PNR_DIR)/$(1)/views/inputs
 	$$(call run_pnr,$(1),views/lef,flow/$(1)/views.tcl,VIEW=lef)
 
-$(PNR_DIR)/$(1)/views/$(1)_%.lib: $(PNR_DIR)/$(1)/views/inputs
+$(PNR_DIR)/$(1)/views/$(call pnr_module,$(1))_%.lib: $(PNR_DIR)/$(1)/views/inputs
 	$$(call run_pnr,$(1),views/$$*,flow/$(1)/views.tcl,VIEW=$$*)
 endef
 
-$(eval $(call pnr_views,tile_sorter,))
-$(eval $(call pnr_views,ers_top,$(PARTITION_VIEW_FILES)))
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_views,$(level),$(strip \
+  $(PNR_INPUTS_$(level)) $(call pnr_base_flow,$(level),views.tcl)))))
 
 # A second stream of each level's DEF must equal its GDS record for record. The twin streams
 # with the writer's time stamps and must see the records differ.
@@ -142,11 +157,11 @@ $(foreach level,$(PNR_LEVELS),$(GDS_REPEAT_DIR)/$(level).txt): $(GDS_REPEAT_DIR)
 	mv $@.run $@
 	@cat $@
 
-gds-repeat-bad: $(PNR_DIR)/tile_sorter/final.gds flow/gds_records.py
+gds-repeat-bad: $(PNR_DIR)/$(PNR_PARTITION)/final.gds flow/gds_records.py
 	@mkdir -p $(GDS_REPEAT_DIR)/bad
-	$(call stream_gds,tile_sorter,$(PNR_DIR)/tile_sorter/final.def,$(GDS_REPEAT_DIR)/bad/tile_sorter.gds,$(GDS_REPEAT_DIR)/bad/tile_sorter.log,--stamp-time) \
-	  || { tail -n 30 $(GDS_REPEAT_DIR)/bad/tile_sorter.log; exit 1; }
-	if $(GDS_RECORDS) $< $(GDS_REPEAT_DIR)/bad/tile_sorter.gds > $(GDS_REPEAT_DIR)/bad/records.txt; then \
+	$(call stream_gds,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/final.def,$(GDS_REPEAT_DIR)/bad/$(PNR_PARTITION).gds,$(GDS_REPEAT_DIR)/bad/$(PNR_PARTITION).log,--stamp-time) \
+	  || { tail -n 30 $(GDS_REPEAT_DIR)/bad/$(PNR_PARTITION).log; exit 1; }
+	if $(GDS_RECORDS) $< $(GDS_REPEAT_DIR)/bad/$(PNR_PARTITION).gds > $(GDS_REPEAT_DIR)/bad/records.txt; then \
 	  cat $(GDS_REPEAT_DIR)/bad/records.txt; echo "gds-repeat-bad: a stream with time stamps passed"; exit 1; \
 	fi
 	@grep -m 1 'DIFFER .*BGNLIB 1' $(GDS_REPEAT_DIR)/bad/records.txt \
@@ -169,18 +184,18 @@ endef
 PLACED_LAYERS = Metal3 Metal4
 ROUTED_LAYERS = Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 
-pictures: doc/tile_sorter_placed.png doc/ers_top_placed.png doc/tile_sorter_routed.png doc/ers_top_routed.png
+pictures: doc/$(PNR_PARTITION)_placed.png doc/$(PNR_TOP)_placed.png doc/$(PNR_PARTITION)_routed.png doc/$(PNR_TOP)_routed.png
 
-doc/tile_sorter_placed.png: $(PNR_DIR)/tile_sorter/3_place.odb flow/picture.tcl
-	$(call draw_layout,tile_sorter,3_place,,300,$(PLACED_LAYERS))
+doc/$(PNR_PARTITION)_placed.png: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb flow/picture.tcl
+	$(call draw_layout,$(PNR_PARTITION),3_place,,300,$(PLACED_LAYERS))
 
-doc/ers_top_placed.png: $(PNR_DIR)/ers_top/3_place.odb flow/picture.tcl
-	$(call draw_layout,ers_top,3_place,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(PLACED_LAYERS))
+doc/$(PNR_TOP)_placed.png: $(PNR_DIR)/$(PNR_TOP)/3_place.odb flow/picture.tcl
+	$(call draw_layout,$(PNR_TOP),3_place,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(PLACED_LAYERS))
 
-doc/tile_sorter_routed.png: $(PNR_DIR)/tile_sorter/final.odb flow/picture.tcl
-	$(call draw_layout,tile_sorter,final,,300,$(ROUTED_LAYERS))
+doc/$(PNR_PARTITION)_routed.png: $(PNR_DIR)/$(PNR_PARTITION)/final.odb flow/picture.tcl
+	$(call draw_layout,$(PNR_PARTITION),final,,300,$(ROUTED_LAYERS))
 
-doc/ers_top_routed.png: $(PNR_DIR)/$(RELEASE_TOP)/final.odb flow/picture.tcl
+doc/$(PNR_TOP)_routed.png: $(PNR_DIR)/$(RELEASE_TOP)/final.odb flow/picture.tcl
 	$(call draw_layout,$(RELEASE_TOP),final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
 
 # $(call check_floorplan,LEVEL,FLOW FOLDER) holds a placed level and the settings in that folder
@@ -191,16 +206,20 @@ env CHECK_LEVEL=$(1) CHECK_FLOW=$(2) CHECK_DIR=$(PNR_DIR) CHECK_NETLIST=$(PNR_NE
 endef
 
 check-floorplan: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/3_place.odb)
-	$(call check_floorplan,tile_sorter,flow)
-	$(call check_floorplan,ers_top,flow)
+	$(call check_floorplan,$(PNR_PARTITION),flow)
+	$(call check_floorplan,$(PNR_TOP),flow)
+
+# one level alone
+$(foreach level,$(PNR_LEVELS),check-floorplan-$(level)): check-floorplan-%: $(PNR_DIR)/%/3_place.odb
+	$(call check_floorplan,$*,flow)
 
 # the check must fail on a copy of the partition's settings with the routing raised to TopMetal2
-check-floorplan-bad: $(PNR_DIR)/tile_sorter/3_place.odb
+check-floorplan-bad: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
 	rm -rf $(PNR_DIR)/check-bad
 	mkdir -p $(PNR_DIR)/check-bad
 	cp -r flow $(PNR_DIR)/check-bad/
 	sed -i 's/^set max_routing_layer .*/set max_routing_layer TopMetal2/' $(PNR_DIR)/check-bad/flow/tile_sorter/setup.tcl
-	if $(call check_floorplan,tile_sorter,$(PNR_DIR)/check-bad/flow); then \
+	if $(call check_floorplan,$(PNR_PARTITION),$(PNR_DIR)/check-bad/flow); then \
 	  echo "check-floorplan-bad: the check passed a bad setting"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: the check failed on the bad setting, as it must"; \
@@ -208,7 +227,7 @@ check-floorplan-bad: $(PNR_DIR)/tile_sorter/3_place.odb
 
 # CI: the partition through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
-flow-check: $(PNR_DIR)/tile_sorter/3_place.odb
-	$(call run_pnr,tile_sorter,flow_check,flow/check_flow.tcl,CHECK_LEVEL=tile_sorter CHECK_STAGE=3_place)
+flow-check: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
+	$(call run_pnr,$(PNR_PARTITION),flow_check,flow/check_flow.tcl,CHECK_LEVEL=$(PNR_PARTITION) CHECK_STAGE=3_place)
 
 endif

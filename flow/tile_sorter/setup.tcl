@@ -1,3 +1,9 @@
+# A derivative's setup reads this file first and then changes what differs, so the stage
+# scripts that it shares with the base must not read this file again.
+if {[info exists derivative]} {
+    return
+}
+
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join [file dirname [info script]] .. lib pins.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $base_flow finish.tcl]
