@@ -78,7 +78,7 @@
       "+test=core_reset +case=hd/core_reset",
       "+test=link_reset +case=hd/link_reset",
       "+test=power_up +case=hd/power_up",
-      "+test=pages +case=hd/full_rate",
+      "+test=workload +case=hd/full_rate",
       "+test=test_clocks +case=hd/power_up"
     ]
   },

@@ -1,18 +1,37 @@
 ifndef sim_settings
 sim_settings := mk/sim.mk
 
-SIM_DIR = $(BUILD)/sim
+# the part: empty for the base, _hd for the high-dose derivative
+PART ?=
+
+SIM_DIR = $(BUILD)/sim$(PART)
 PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
+comma := ,
 
-# sources of the testbench runs; the IHP memory models need FUNCTIONAL
-SIM_RTL = $(sort $(wildcard rtl/ihp/*.v)) $(sort $(wildcard rtl/*.v))
+# $(call design_files,DESCRIPTION) gives the files that a design description lists, patterns expanded
+design_files = $(foreach pattern,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"),$(sort $(wildcard $(pattern))))
+
+# sources of the testbench runs; the IHP memory models need FUNCTIONAL. The derivative takes
+# exactly the files of its design description, so that none of its runs can pick up the base's
+# page store or bucket bank.
+BASE_SIM_RTL = $(strip $(wildcard rtl/page_store.sv) $(sort $(wildcard rtl/ihp/*.v)) $(sort $(wildcard rtl/*.v)))
+ifeq ($(PART),)
+SIM_RTL = $(BASE_SIM_RTL)
+else
+SIM_RTL := $(filter-out rtl/checks/%,$(call design_files,designs/ers_top$(PART).json))
+endif
 SIM_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_MEMORIES = $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+SIM_BUCKET_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
+SIM_BUCKET_MEMORY_hd = RM_IHPSG13_2P_1024x16_c2_bm_bist
+
+# $(call sim_memories,BUCKET MEMORY)
+sim_memories = $(SIM_SRAM)/$(1).v \
                $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                $(SIM_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_MEMORIES = $(call sim_memories,$(SIM_BUCKET_MEMORY$(PART)))
 SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_DEFINES = FUNCTIONAL
 SIM_BENCH = tb/ers_tb.sv
@@ -24,34 +43,54 @@ SIM_SEED ?= 1
 SIM_CHECKS = $(sort $(wildcard rtl/checks/*.sv))
 
 # The core period of the testbench runs. The locked testbench counts latency in real time over the
-# period, so the runs must pass at both grades, 8.00 ns and 8.70 ns. Each period has its own logs.
+# period, so the base's runs must pass at both grades, 8.00 ns and 8.70 ns. Each period has its own
+# logs. The derivative is a 115 MHz part only.
+ifeq ($(PART),)
 SIM_PERIOD_NS ?= 8.00
 SIM_PERIODS = 8.00 8.70
+else
+SIM_PERIOD_NS ?= 8.70
+SIM_PERIODS = 8.70
+endif
 
-# runs as the design description lists them, one per +test= entry
-SIM_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('test=')[1].split()[0] for a in json.load(open('designs/ers_top.json'))['bench']['plusargs']))")
-SIM_CASES = $(foreach test,$(SIM_TESTS),tests/cases/$(test).stim tests/cases/$(test).exp tests/cases/$(test).meta)
+# Runs as a design description lists them, each as NAME:PLUSARGS with commas for spaces. A run is
+# named after its case, but the test-mode run, which reads the power-up case, after its test.
+# SIM_PLUSARGS_NAME holds the plusargs of each run of the part.
+sim_run_list = $(shell $(PYTHON) -c "import json; entries = json.load(open('$(1)'))['bench']['plusargs']; \
+  runs = [dict(arg[1:].split('=', 1) for arg in entry.split()) for entry in entries]; \
+  print(' '.join((run['test'] if run['test'] == 'test_clocks' else run.get('case', run['test']).split('/')[-1]) + ':' + ','.join(entry.split()) for run, entry in zip(runs, entries)))")
+run_name = $(firstword $(subst :, ,$(1)))
+run_plusargs = $(subst $(comma), ,$(lastword $(subst :, ,$(1))))
+
+SIM_RUN_LIST := $(call sim_run_list,designs/ers_top$(PART).json)
+SIM_TESTS := $(foreach run,$(SIM_RUN_LIST),$(call run_name,$(run)))
+$(foreach run,$(SIM_RUN_LIST),$(eval SIM_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
+SIM_CASE_DIR = tests/cases$(if $(PART),/$(patsubst _%,%,$(PART)))
+SIM_CASES = $(foreach test,$(SIM_TESTS),$(SIM_CASE_DIR)/$(test).stim $(SIM_CASE_DIR)/$(test).exp $(SIM_CASE_DIR)/$(test).meta)
 
 # the partition's own testbench, on the partition's design files and memories, one run per seed
 # of its sign-off entry
 TILE_BENCH = tb/tile_tb.sv
 TILE_TOP = tile_tb
-TILE_RTL := $(foreach pattern,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/tile_sorter.json'))['files']))"),$(sort $(wildcard $(pattern))))
-TILE_MEMORIES = $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+TILE_RTL := $(call design_files,designs/tile_sorter$(PART).json)
+TILE_MEMORIES = $(SIM_SRAM)/$(SIM_BUCKET_MEMORY$(PART)).v \
                 $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                 $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-TILE_SEEDS := $(shell $(PYTHON) -c "import tomllib; bench = [entry for entry in tomllib.load(open('signoff/tile_sorter.toml', 'rb'))['extra_bench'] if entry['top'] == '$(TILE_TOP)'][0]; print(' '.join(run.split('seed=')[1] for run in bench['plusargs']))")
+TILE_SEEDS := $(shell $(PYTHON) -c "import tomllib; bench = [entry for entry in tomllib.load(open('signoff/tile_sorter$(PART).toml', 'rb'))['extra_bench'] if entry['top'] == '$(TILE_TOP)'][0]; print(' '.join(run.split('seed=')[1] for run in bench['plusargs']))")
 
-# the cases are regenerated from the reference model and must match the committed files
+# the cases of both parts are regenerated from the reference model and must match the committed files
 .PHONY: model-check cases
 model-check:
 	rm -rf $(SIM_DIR)/cases
+	mkdir -p $(SIM_DIR)
 	$(PYTHON) tests/cases/generate.py --out $(SIM_DIR)/cases > $(SIM_DIR)/cases.log
+	$(PYTHON) tests/cases/hd/generate.py --out $(SIM_DIR)/cases/hd > $(SIM_DIR)/cases_hd.log
 	diff -r -q -x '*.py' -x '__pycache__' tests/cases $(SIM_DIR)/cases
-	@echo "model-check: $$(ls $(SIM_DIR)/cases | wc -l) case files match"
+	@echo "model-check: $$(find $(SIM_DIR)/cases -type f | wc -l) case files match"
 
 cases:
 	$(PYTHON) tests/cases/generate.py
+	$(PYTHON) tests/cases/hd/generate.py
 
 # A run passes when the simulator ends without an error and the last line, apart from the simulator's
 # closing notes, is the bench's pass line. A checker in the RTL that fails leaves the bench's own
@@ -68,6 +107,27 @@ sim-periods:
 
 sim-verilator-periods:
 	for period in $(SIM_PERIODS); do $(MAKE) --no-print-directory sim-verilator SIM_PERIOD_NS=$$period || exit 1; done
+
+# The base's RTL must fail the derivative's cases that need more than its 128 pages, with the first
+# word that differs from the derivative's stream, so the target passes only if each run fails so.
+# It shows that the derivative's runs cannot pass on the base's page store.
+BASE_ON_HD_DIR = $(BUILD)/sim/base_on_hd
+BASE_ON_HD_PERIOD_NS = 8.70
+BASE_ON_HD_RUNS = full_rate pages dense
+BASE_ON_HD_MESSAGE = ERROR .* ns: segment [0-9]* word [0-9]*: expected
+HD_RUN_LIST := $(call sim_run_list,designs/ers_top_hd.json)
+$(foreach run,$(HD_RUN_LIST),$(eval HD_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
+
+.PHONY: sim-base-on-hd
+sim-base-on-hd: $(foreach run,$(BASE_ON_HD_RUNS),$(BASE_ON_HD_DIR)/$(run).log)
+
+# $(call base_failed,RUN,LOG)
+define base_failed
+	@! { test "$$(cat $(2).status)" = 0 && grep -v '^- ' $(2) | tail -n 1 | grep -q '^BENCH PASS'; } || \
+	  { tail -n 20 $(2); echo "$(1): the base passed a case of the derivative"; exit 1; }
+	@grep -q '$(BASE_ON_HD_MESSAGE)' $(2) || { tail -n 20 $(2); echo "$(1): no stream word differed"; exit 1; }
+	@echo "$(1): the base fails as it must: $$(grep -m 1 '$(BASE_ON_HD_MESSAGE)' $(2))"
+endef
 
 # Each fault is a patch on a copy of rtl/ that one checker must catch in one run, so the target
 # passes only if the checker prints its message.

@@ -7,8 +7,12 @@ RICE_K = 5
 ESCAPE_ONES = 16
 ESCAPE_BITS = 24
 ROW_WINDOW = 96
-PAGES = 128
 PAGE_RECORDS = 8
+# page store of one tile: 128 pages in the base part, 256 in the high-dose part
+BASE_PAGES = 128
+HIGH_DOSE_PAGES = 256
+# the page count of a writer that is made without one
+PAGES = BASE_PAGES
 TILES = 4
 TILE_COLUMNS = 1024
 ROW_PIXELS = TILES * TILE_COLUMNS
@@ -63,13 +67,15 @@ class TileWriter:
     """Row window, page store and late/overflow accounting of one tile.
 
     Pages are counted as they stand once the drain has caught up: closed rows
-    and the full pages of the oldest open row are free. The writer holds a
-    record until that state is reached, so overflows and losses do not depend
-    on timing.
+    and the full pages of the oldest open row are free, but for its last page,
+    which the drain reads only once the row has another page or is closed.
+    The writer holds a record until that state is reached, so overflows and
+    losses do not depend on timing.
     """
 
-    def __init__(self, frame_rows, frame_tag=0, discard=False):
+    def __init__(self, frame_rows, frame_tag=0, discard=False, pages=None):
         self.frame_rows = frame_rows
+        self.pages = PAGES if pages is None else pages
         self.frame_tag = frame_tag
         self.discard = discard
         self.base = 0
@@ -91,7 +97,7 @@ class TileWriter:
         for row, records in self.rows.items():
             count = len(records)
             if row == self.base:
-                used += 1 if count % PAGE_RECORDS else 0
+                used += 1 if count else 0
             else:
                 used += (count + PAGE_RECORDS - 1) // PAGE_RECORDS
         return used
@@ -109,7 +115,7 @@ class TileWriter:
         records = self.rows.setdefault(row, [])
         if len(records) % PAGE_RECORDS == 0:
             while True:
-                free = PAGES - self.pages_used()
+                free = self.pages - self.pages_used()
                 need = 1 if row == self.base else 2
                 if free >= need:
                     break
@@ -307,16 +313,16 @@ class Stream:
         return [tuple(word) for word in self.packer.words]
 
 
-def run_writers(tile_words, frame_rows, writers=None):
+def run_writers(tile_words, frame_rows, writers=None, pages=None):
     if writers is None:
-        writers = [TileWriter(frame_rows) for _ in range(TILES)]
+        writers = [TileWriter(frame_rows, pages=pages) for _ in range(TILES)]
     for writer, words in zip(writers, tile_words):
         writer.feed_all(words)
     return writers
 
 
-def expected_stream(tile_words, frame_rows, fraction_frames, writers=None):
-    writers = run_writers(tile_words, frame_rows, writers)
+def expected_stream(tile_words, frame_rows, fraction_frames, writers=None, pages=None):
+    writers = run_writers(tile_words, frame_rows, writers, pages)
     stream = Stream(frame_rows, fraction_frames)
     for item in merge([writer.reports for writer in writers], frame_rows):
         stream.add(item)
@@ -426,13 +432,14 @@ def main():
     encode.add_argument('tiles', nargs=4)
     encode.add_argument('--frame-rows', type=int, required=True)
     encode.add_argument('--fraction-frames', type=int, required=True)
+    encode.add_argument('--pages', type=int, choices=(BASE_PAGES, HIGH_DOSE_PAGES), default=BASE_PAGES)
     show = sub.add_parser('decode', help='events from a stream file (hex word and last flag a line)')
     show.add_argument('stream')
     arguments = parser.parse_args()
 
     if arguments.command == 'encode':
         stream, writers = expected_stream([read_words(path) for path in arguments.tiles],
-                                          arguments.frame_rows, arguments.fraction_frames)
+                                          arguments.frame_rows, arguments.fraction_frames, pages=arguments.pages)
         for word, last in stream.words:
             print('%016x %d' % (word, last))
         for tile, writer in enumerate(writers):
