@@ -108,9 +108,9 @@ sim-periods:
 sim-verilator-periods:
 	for period in $(SIM_PERIODS); do $(MAKE) --no-print-directory sim-verilator SIM_PERIOD_NS=$$period || exit 1; done
 
-# The base's RTL must fail the derivative's cases that need more than its 128 pages, with the first
-# word that differs from the derivative's stream, so the target passes only if each run fails so.
-# It shows that the derivative's runs cannot pass on the base's page store.
+# The base's RTL must fail the derivative's cases that need more than its 128 pages, which shows
+# that the derivative's runs need its own page store. The target passes only if each run fails on
+# a word of the stream.
 BASE_ON_HD_DIR = $(BUILD)/sim/base_on_hd
 BASE_ON_HD_PERIOD_NS = 8.70
 BASE_ON_HD_RUNS = full_rate pages dense
