@@ -190,11 +190,14 @@ second page, and a third record of row 1 needed a new page while one page was
 free and reserved. No row was closed and row 0's page was not full, so row 0
 was closed early while the younger rows held one page, not all pages but one.
 At full size the early close comes when the younger rows hold 126 pages and
-the oldest open row holds a part-filled page. Testbench cases: younger rows
-holding 126 full pages and the oldest open row 3 records, then one record for
-a younger row that needs a new page, which must give exactly one overflow;
-the same with the oldest row holding 8 records, which must give stalls and no
-overflow.
+the oldest open row holds its tail page. Testbench case: younger rows holding
+126 full pages and the oldest open row 3 records, then one record for a
+younger row that needs a new page, which must give exactly one overflow. With
+the oldest row holding exactly 8 records the outcome is the same, because the
+drain reads the tail page of an open row only once the row is closed, even
+when it is full. The reference model had counted that full tail page as free
+and predicted stalls without an overflow; it was corrected when the
+derivative's cases were written, and the base's cases regenerate unchanged, so none of them reaches that state.
 
 **Markers-only tile behind its sender.** This run used the merge size with
 the progress check started whenever the senders had ended a frame. Tile 0's
@@ -244,8 +247,8 @@ Decisions for the specification
 * A markers-only tile that lost an end-of-frame marker or skipped tags stays
   behind its sender until its next record, and the merge waits for it.
 * The early close happens when the rows younger than the oldest open row
-  need more than 126 pages, so the throughput envelope is at most 126 pages
-  in those rows.
+  need more than 126 pages (254 in the high-dose derivative), so the
+  throughput envelope is at most 126 pages (254) in those rows.
 * The row that the drain is reading counts as queued for the early close,
   and a page that the drain is part way through counts as a page to read.
 * The drain reads a page of an open row only when the page is full, at the

@@ -166,8 +166,9 @@ row are counted as late, and a held record whose own row was closed early is
 dropped and counted as late. The row that the drain is reading counts as
 queued, and a page that the drain is part way through counts as a page to
 read. The reservation makes an early close happen only when the younger rows
-hold 126 pages or more: the oldest row's part-filled page and the reserved
-page take the other two. Note that the rule asks
+hold 126 pages or more: the oldest row's tail page, full or not, and the
+reserved page take the other two, because the drain reads the tail page of an
+open row only once the row is closed. Note that the rule asks
 for no page available, not an empty free list: with one free page and a
 record of a younger row waiting, waiting for the free list to empty would
 never end.
