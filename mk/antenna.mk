@@ -6,7 +6,8 @@ include mk/pnr.mk
 # metal joins to it, so a long top wire into a gate whose driver lies behind a partition's pin
 # can pass it. This run-time copy of the deck counts diffusion on a layer only where that
 # layer and those below join it, and the top's GDS, partitions included, must pass it.
-ANTENNA_DIR = $(BUILD)/antenna
+ANTENNA_DIR = $(BUILD)/antenna$(PART)
+ANTENNA_TOP = ers_top$(PART)
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_REPORT = signoff/antenna_report.py
 ANTENNA_THREADS ?= $(THREADS)
@@ -49,8 +50,8 @@ $(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/$(RELEASE_TOP)/final.def $(ANTENNA_REPORT
 	@mkdir -p $(@D)
 	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port test_mode --length 1000
 
-$(ANTENNA_DIR)/bad/top.gds: $(ANTENNA_DIR)/bad/top.def $(PNR_GDS_ers_top) flow/merge_gds.py
-	$(call stream_gds,ers_top,$<,$@.new,$(@D)/gds.log) || { tail -n 30 $(@D)/gds.log; rm -f $@.new; exit 1; }
+$(ANTENNA_DIR)/bad/top.gds: $(ANTENNA_DIR)/bad/top.def $(PNR_GDS_$(ANTENNA_TOP)) flow/merge_gds.py
+	$(call stream_gds,$(ANTENNA_TOP),$<,$@.new,$(@D)/gds.log) || { tail -n 30 $(@D)/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 $(ANTENNA_DIR)/bad/top.lyrdb: $(ANTENNA_DIR)/bad/top.gds $(ANTENNA_DIR)/strict.drc

@@ -2,21 +2,20 @@ ifndef checks_settings
 checks_settings := mk/checks.mk
 include mk/sim.mk
 include mk/pnr.mk
+include mk/flat.mk
 
-CHECKS_DIR = $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks$(PART)
 
 # routed netlists, the top's with the partition as a box
 CHECKS_TOP_NETLIST ?= $(PNR_DIR)/$(RELEASE_TOP)/final.v
-CHECKS_PARTITION_NETLIST ?= $(PNR_DIR)/tile_sorter/final.v
+CHECKS_PARTITION_NETLIST ?= $(PNR_DIR)/tile_sorter$(PART)/final.v
 CHECKS_TOP_LAYOUT ?= $(PNR_DIR)/$(RELEASE_TOP)/final.odb
-CHECKS_PARTITION_LAYOUT ?= $(PNR_DIR)/tile_sorter/final.odb
-CHECKS_REFERENCE_NETLIST ?= $(SYNTH_DIR)/sky130/ers_top.v
+CHECKS_PARTITION_LAYOUT ?= $(PNR_DIR)/tile_sorter$(PART)/final.odb
+CHECKS_REFERENCE_NETLIST ?= $(SYNTH_DIR)/sky130$(PART)/ers_top.v
 CHECKS_NETLISTS = $(CHECKS_TOP_NETLIST) $(CHECKS_PARTITION_NETLIST)
 
-# memory models of the routed levels
-CHECKS_PARTITION_MEMORIES = $(SIM_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-                            $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-                            $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# memory models of the routed partition
+CHECKS_PARTITION_MEMORIES = $(TILE_MEMORIES)
 
 # the reference's kit models
 SKY130_CELL_MODELS = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -33,13 +32,27 @@ SCAN_BENCH = tb/scan_tb.sv
 SCAN_TOP = scan_tb
 SCAN_MAX_LENGTH = 1500
 SCAN_BAD_OPTIONS = +offset_chain=2 +length_offset=1
+# The derivative's chains are longer than the base's flush, so each of its runs flushes the longest
+# chain of the layouts' own reports of the level, with a margin, and keeps the length in LEVEL.length.
+SCAN_LENGTH_MARGIN = 64
+SCAN_CHAIN_REPORTS_tile_sorter = $(PNR_DIR)/tile_sorter$(PART)/place.log
+SCAN_CHAIN_REPORTS_ers_top = $(SCAN_CHAIN_REPORTS_tile_sorter) $(PNR_DIR)/$(RELEASE_TOP)/place.log
+scan_length_file = $(if $(PART),$(CHECKS_DIR)/scan/$(1).length)
+scan_length = $(if $(PART),$$(cat $(CHECKS_DIR)/scan/$(1).length),$(SCAN_MAX_LENGTH))
 # the spare registers are on no chain
 scan_flops = $$(awk '/^ *sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !spare { count++ } END { print count + 0 }' $(1))
 
 # Reference comparison, on every testbench run at each period, with both netlists at the same period.
 # The testbench counts latency in real time over the core period, so each period has its own logs.
-COMPARE_TESTS ?= $(SIM_TESTS)
-COMPARE_PERIODS = 8.00 8.70
+# The derivative is a 115 MHz part only.
+# Each run of the design description is NAME:TEST:CASE, named after its test, or after its case
+# where two runs share a test.
+COMPARE_RUNS := $(shell $(PYTHON) -c "import collections, json; \
+  runs = [dict(word[1:].split('=', 1) for word in entry.split()) for entry in json.load(open('designs/ers_top$(PART).json'))['bench']['plusargs']]; \
+  tests = collections.Counter(run['test'] for run in runs); \
+  print(' '.join(':'.join([run['case'].split('/')[-1] if tests[run['test']] > 1 else run['test'], run['test'], run.get('case', '')]) for run in runs))")
+COMPARE_TESTS ?= $(foreach run,$(COMPARE_RUNS),$(firstword $(subst :, ,$(run))))
+COMPARE_PERIODS = $(if $(PART),$(DESIGN_PERIOD_NS),8.00 8.70)
 COMPARE_BAD_TEST = power_up
 COMPARE_BAD_PERIOD = $(firstword $(COMPARE_PERIODS))
 COMPARE_SCRIPT = signoff/compare_streams.py

@@ -13,6 +13,6 @@ $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/fanout.rpt): $(PNR_DIR)/%/fano
 	$(call run_pnr,$*,fanout,flow/fanout.tcl,PNR_LEVEL=$* FANOUT_CLASSES=$(PNR_DIR)/$*/cell_classes.rpt FANOUT_REPORT=$@.new)
 	mv $@.new $@
 
-$(PNR_DIR)/ers_top/fanout.rpt: $(PARTITION_VIEW_FILES)
+$(PNR_DIR)/ers_top$(PART)/fanout.rpt: $(PARTITION_VIEW_FILES)
 
 endif

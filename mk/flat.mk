@@ -2,23 +2,26 @@ ifndef flat_settings
 flat_settings := mk/flat.mk
 include mk/pnr.mk
 
-FLAT_DIR = $(BUILD)/flat
+FLAT_DIR = $(BUILD)/flat$(PART)
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
 FLAT_SCRIPT = signoff/flat_timing.tcl
 FLAT_REPORT = signoff/flat_report.py
 EM_SCRIPT = signoff/em_check.py
 
-# levels
+# levels; the derivative's keep the base's module names
 FLAT_TOP = ers_top
-FLAT_PARTITION = tile_sorter
+FLAT_PARTITION = tile_sorter$(PART)
 FLAT_PARTITIONS = u_tile0 u_tile1 u_tile2 u_tile3
 FLAT_TOP_NETLIST ?= $(PNR_DIR)/$(RELEASE_TOP)/final.v
 FLAT_PARTITION_NETLIST ?= $(PNR_DIR)/$(FLAT_PARTITION)/final.v
 FLAT_TOP_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(RELEASE_TOP)/parasitics
 FLAT_PARTITION_SPEF_DIR ?= $(FLAT_SIGNOFF_DIR)/$(FLAT_PARTITION)/parasitics
 
-# core period of the grade that is timed; 8.70 ns times the same layouts for the 115 MHz part
-FLAT_PERIOD_NS ?= 8.00
+# core period of the grade that is timed, that of the part's design description; 8.70 ns times the
+# base's layouts for the 115 MHz part
+DESIGN_PERIOD_NS := $(shell python3 -c "import json; \
+  print('%.2f' % [clock['period_ns'] for clock in json.load(open('designs/ers_top$(PART).json'))['clocks'] if clock['port'] == 'core_clk'][0])")
+FLAT_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
 
 # release margins, in every mode at both corners
 FLAT_SETUP_MARGIN_NS = 0.3

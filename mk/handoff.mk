@@ -1,41 +1,53 @@
 # hand-off views of both levels for chip integration: GDS, routed DEF, abstract, timing views,
 # netlist, extracted parasitics at the three corners, the constraints of every mode and the
 # spare cells, with the memory and clock-cell map beside them and a manifest of them all
-HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DIR = $(BUILD)/handoff$(PART)
 HANDOFF_CORNERS = slow typ fast
 
 # the partition's own layout, and the top's release layout
-HANDOFF_FOLDER_tile_sorter = $(PNR_DIR)/tile_sorter
-HANDOFF_FOLDER_ers_top = $(PNR_DIR)/$(RELEASE_TOP)
+HANDOFF_FOLDER_tile_sorter$(PART) = $(PNR_DIR)/tile_sorter$(PART)
+HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(RELEASE_TOP)
+
+# The derivative's levels hand off the base's cells, so every file of a level is named after its
+# module, and the manifest names the part.
+handoff_cell = $(patsubst %$(PART),%,$(1))
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.def $(HANDOFF_FOLDER_$(1))/final.v \
-                $(HANDOFF_FOLDER_$(1))/views/$(1).lef \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(1)_$(corner).lib) \
+                $(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1)).lef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1))_$(corner).lib) \
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
-# The manifest names both grades and the verdicts of the sign-off runs of make signoff, and
-# stops unless each handed-off DEF and GDS is the file that those runs read.
+# The manifest names the part's grades and the verdicts of its sign-off runs, and stops unless
+# each handed-off DEF and GDS is the file that those runs read.
 HANDOFF_MANIFEST = $(PNR_PYTHON) flow/handoff_manifest.py
-HANDOFF_GRADES = --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json
-HANDOFF_RUNS = tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz
+HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
+HANDOFF_GRADES_hd = --part hd --grade 115mhz designs/ers_top_hd.json
+HANDOFF_RUNS = $(if $(PART),$(HANDOFF_RUNS$(PART)),tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz)
+HANDOFF_RUNS_hd = tile_sorter_hd ers_top_hd
 # $(call handoff_manifest,HAND-OFF FOLDER,OUTPUT)
 handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
   $(foreach run,$(HANDOFF_RUNS),--run $(SIGNOFF_DIR)/$(run) $(SIGNOFF_DIR)/$(run).log) \
-  $(foreach level,$(PNR_LEVELS),$(foreach kind,def gds,--signed $(HANDOFF_FOLDER_$(level))/final.$(kind) $(1)/$(level)/$(level).$(kind))) \
+  $(foreach level,$(PNR_LEVELS),$(foreach kind,def gds,--signed $(HANDOFF_FOLDER_$(level))/final.$(kind) \
+    $(1)/$(call handoff_cell,$(level))/$(call handoff_cell,$(level)).$(kind))) \
   --out $(2)
 
 .PHONY: handoff handoff-manifest-bad
 handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map
 	rm -rf $(HANDOFF_DIR)
-	$(foreach level,$(PNR_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && \
-	  cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ && \
-	  cp $(HANDOFF_FOLDER_$(level))/spare_inventory.txt $(HANDOFF_DIR)/$(level)/$(level)_spare_cells.txt && \
-	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FOLDER_$(level))/final_$(corner).spef $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef &&) \
-	  $(foreach kind,gds def v,mv $(HANDOFF_DIR)/$(level)/final.$(kind) $(HANDOFF_DIR)/$(level)/$(level).$(kind) &&)) true
+	$(foreach level,$(PNR_LEVELS),$(call handoff_level,$(level),$(call handoff_cell,$(level)))) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/
 	$(call handoff_manifest,$(HANDOFF_DIR),$(HANDOFF_DIR)/manifest.txt)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/*/
+
+# $(call handoff_level,LEVEL,CELL) copies one level's files under the name of its cell
+define handoff_level
+mkdir -p $(HANDOFF_DIR)/$(2) && \
+	  cp $(call handoff_files,$(1)) $(HANDOFF_DIR)/$(2)/ && \
+	  cp $(HANDOFF_FOLDER_$(1))/spare_inventory.txt $(HANDOFF_DIR)/$(2)/$(2)_spare_cells.txt && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_FOLDER_$(1))/final_$(corner).spef $(HANDOFF_DIR)/$(2)/$(2)_$(corner).spef &&) \
+	  $(foreach kind,gds def v,mv $(HANDOFF_DIR)/$(2)/final.$(kind) $(HANDOFF_DIR)/$(2)/$(2).$(kind) &&)
+endef
 
 # the manifest must stop on a hand-off whose partition GDS has one byte changed
 handoff-manifest-bad: handoff
@@ -47,14 +59,14 @@ handoff-manifest-bad: handoff
 	if $(call handoff_manifest,$(HANDOFF_DIR)-bad,$(HANDOFF_DIR)-bad/manifest.txt) > $(HANDOFF_DIR)-bad/manifest.log 2>&1; then \
 	  cat $(HANDOFF_DIR)-bad/manifest.log; echo "handoff-manifest-bad: the manifest passed a changed GDS"; exit 1; \
 	fi
-	@grep -m 1 'tile_sorter.gds is not the .*final.gds that tile_sorter signed' $(HANDOFF_DIR)-bad/manifest.log \
+	@grep -m 1 'tile_sorter.gds is not the .*final.gds that tile_sorter$(PART) signed' $(HANDOFF_DIR)-bad/manifest.log \
 	  || { cat $(HANDOFF_DIR)-bad/manifest.log; echo "handoff-manifest-bad: failed for another reason"; exit 1; }
 	@echo "handoff-manifest-bad: the manifest stopped on the changed GDS, as it must"
 
 # spare cells of each level in its final layout: instance, cell, place, cluster and state
 SPARE_SCRIPT = flow/spare_inventory.tcl
-SPARE_LEFS_tile_sorter = $(PNR_MACRO_LEFS)
-SPARE_LEFS_ers_top = $(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef
+SPARE_LEFS_tile_sorter$(PART) = $(PNR_MACRO_LEFS)
+SPARE_LEFS_ers_top$(PART) = $(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef
 SPARE_LEFS_ers_top_eco = $(SPARE_LEFS_ers_top)
 # $(call spare_inventory,LEVEL,DEF,OUTPUT,LOG)
 spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE_LEFS="$(SPARE_LEFS_$(1))" \
@@ -70,18 +82,18 @@ $(foreach level,$(PNR_LEVELS) ers_top_eco,$(PNR_DIR)/$(level)/spare_inventory.tx
 	mv $@.new $@
 	@head -n 2 $@
 
-$(PNR_DIR)/ers_top/spare_inventory.txt $(PNR_DIR)/ers_top_eco/spare_inventory.txt: $(PARTITION_VIEW_FILES)
+$(PNR_DIR)/ers_top$(PART)/spare_inventory.txt $(PNR_DIR)/ers_top_eco/spare_inventory.txt: $(PARTITION_VIEW_FILES)
 
 # the inventory must fail on a copy of the partition's final layout with its first spare unplaced
-SPARE_BAD_DIR = $(PNR_DIR)/spare-bad
-spare-inventory-bad: $(PNR_DIR)/tile_sorter/final.odb $(SPARE_SCRIPT)
+SPARE_BAD_DIR = $(PNR_DIR)/spare-bad$(PART)
+spare-inventory-bad: $(PNR_DIR)/tile_sorter$(PART)/final.odb $(SPARE_SCRIPT)
 	rm -rf $(SPARE_BAD_DIR)
 	mkdir -p $(SPARE_BAD_DIR)
 	sed '0,/^\( *- spare_c[^ ]* [^ ]*\) + [A-Z]* ( [0-9-]* [0-9-]* ) [A-Z]* ;/s//\1 + UNPLACED ;/' \
-	  $(PNR_DIR)/tile_sorter/final.def > $(SPARE_BAD_DIR)/final.def
-	@cmp -s $(PNR_DIR)/tile_sorter/final.def $(SPARE_BAD_DIR)/final.def \
+	  $(PNR_DIR)/tile_sorter$(PART)/final.def > $(SPARE_BAD_DIR)/final.def
+	@cmp -s $(PNR_DIR)/tile_sorter$(PART)/final.def $(SPARE_BAD_DIR)/final.def \
 	  && { echo "spare-inventory-bad: no spare cell to unplace"; exit 1; } || true
-	if $(call spare_inventory,tile_sorter,$(SPARE_BAD_DIR)/final.def,$(SPARE_BAD_DIR)/spare_inventory.txt,$(SPARE_BAD_DIR)/spare_inventory.log); then \
+	if $(call spare_inventory,tile_sorter$(PART),$(SPARE_BAD_DIR)/final.def,$(SPARE_BAD_DIR)/spare_inventory.txt,$(SPARE_BAD_DIR)/spare_inventory.log); then \
 	  echo "spare-inventory-bad: the inventory passed a spare that is not placed"; exit 1; \
 	fi
 	@grep -m 1 'spare_inventory: spare_.* is not placed' $(SPARE_BAD_DIR)/spare_inventory.log \
@@ -93,7 +105,7 @@ spare-inventory-bad: $(PNR_DIR)/tile_sorter/final.odb $(SPARE_SCRIPT)
 CELL_MAP = doc/cell_map.rst
 CELL_MAP_SCRIPT = doc/cell_map.py
 CELL_MAP_DIR = $(BUILD)/cell_map
-CELL_MAP_INPUTS = $(wildcard rtl/*.v rtl/ihp/*.v rtl/sky130/*.v) doc/plan.rst $(CELL_MAP_SCRIPT)
+CELL_MAP_INPUTS = $(wildcard rtl/*.v rtl/ihp/*.v rtl/sky130/*.v rtl/ihp/hd/*.v rtl/sky130/hd/*.v) doc/plan.rst $(CELL_MAP_SCRIPT)
 # $(call cell_map,WRAPPER FOLDER,OUTPUT)
 cell_map = $(PYTHON) $(CELL_MAP_SCRIPT) --ihp $(1)/ihp --sky130 $(1)/sky130 --rtl rtl --plan doc/plan.rst --out $(2)
 

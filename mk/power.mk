@@ -28,7 +28,7 @@ $(PNR_DIR)/$(1)/clock_gating.rpt: $(PNR_DIR)/$(1)/final.odb $$(POWER_ACTIVITY_$(
 	@cat $$@
 endef
 
-$(eval $(call power_level,tile_sorter))
-$(eval $(call power_level,ers_top,$(PARTITION_VIEW_FILES)))
+$(eval $(call power_level,tile_sorter$(PART)))
+$(eval $(call power_level,ers_top$(PART),$(PARTITION_VIEW_FILES)))
 
 endif

@@ -32,3 +32,41 @@ signoff-ers_top: signoff-tile_sorter $(PNR_DIR)/ers_top/final.gds $(PARTITION_VI
 signoff-115mhz: signoff-ers_top
 	$(call signoff_run,tile_sorter,tile_sorter_115mhz,$(SLOW_GRADE))
 	$(call signoff_run,ers_top,ers_top_115mhz,$(SLOW_GRADE) $(SLOW_GRADE_CHECKS))
+
+# The high-dose derivative's levels, with PART=_hd. The top's run counts each partition with the
+# power of the partition's run.
+ifneq ($(PART),)
+.PHONY: signoff-tile_sorter$(PART) signoff-ers_top$(PART)
+signoff-tile_sorter$(PART): $(PNR_DIR)/tile_sorter$(PART)/final.gds
+	$(call signoff_run,tile_sorter$(PART),tile_sorter$(PART),)
+
+signoff-ers_top$(PART): $(PNR_DIR)/ers_top$(PART)/final.gds $(PARTITION_VIEW_FILES)
+	$(call signoff_run,ers_top$(PART),ers_top$(PART),)
+endif
+
+# The derivative's whole runs, partition first, then its own checks and their twins. Each step
+# runs whatever the steps before it gave, so that a first pass records every verdict, and the
+# target fails at the end if any step failed.
+SIGNOFF_HD_PART = _hd
+SIGNOFF_HD_DIR = $(BUILD)/signoff-hd
+SIGNOFF_HD_STEPS = signoff-tile_sorter_hd signoff-ers_top_hd \
+  flat-timing flat-timing-bad flat-clock flat-clock-bad handoff-clock em-check em-check-bad supply-pins supply-pins-bad \
+  scan-check scan-check-bad xcheck xcheck-bad compare-reference compare-reference-bad antenna-strict antenna-strict-bad \
+  cell-map cell-map-bad spare-inventory spare-inventory-bad cell-classes fanout-report clock-gating \
+  gds-repeat gds-repeat-bad sim-base-on-hd handoff handoff-manifest-bad
+
+.PHONY: signoff-hd
+signoff-hd:
+	@mkdir -p $(SIGNOFF_HD_DIR)
+	@rm -f $(SIGNOFF_HD_DIR)/verdicts.txt
+	@for step in $(SIGNOFF_HD_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory --keep-going PART=$(SIGNOFF_HD_PART) $$step > $(SIGNOFF_HD_DIR)/$$step.log 2>&1; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; tail -n 15 $(SIGNOFF_HD_DIR)/$$step.log; \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_HD_DIR)/verdicts.txt; \
+	done
+	@echo "signoff-hd: $$(grep -c '^PASS' $(SIGNOFF_HD_DIR)/verdicts.txt) passed, $$(grep -c '^FAIL' $(SIGNOFF_HD_DIR)/verdicts.txt) failed"
+	@! grep -q '^FAIL' $(SIGNOFF_HD_DIR)/verdicts.txt

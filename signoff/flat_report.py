@@ -106,6 +106,10 @@ def clock(arguments):
     for key in sorted(levels):
         level = key.removeprefix(f"{name}_mean_").removesuffix("_ns")
         print(f"{name} mean arrival in {level}: {values[key]} ns")
+    for key in sorted(key for key in values if key.startswith(f"{name}_insertion_in_")):
+        level = key.removeprefix(f"{name}_insertion_in_").removesuffix("_ns")
+        print(f"{name} insertion delay in {level}: {values[key]} ns")
+    print(f"{name} latest arrival at {values.get(name + '_insertion_pin', '-')}")
     print(f"limits: insertion {arguments.max_insertion} ns, skew {arguments.max_skew} ns "
           "(arrivals midway between early and late; insertion is the latest late arrival)")
     return verdict("CLOCK", errors)

@@ -122,6 +122,7 @@ if {[info exists ::env(FLAT_CLOCKS)]} {
         set lowest 1e30
         set highest -1e30
         set sums {}
+        set insertions {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
             if {[is_macro $pin]} continue
             set arrival [clock_arrival $pin $clock]
@@ -136,9 +137,13 @@ if {[info exists ::env(FLAT_CLOCKS)]} {
             if {$late > $latest} { set latest $late; set latest_pin [get_full_name $pin] }
             if {$middle < $lowest} { set lowest $middle; set lowest_pin [get_full_name $pin] }
             if {$middle > $highest} { set highest $middle; set highest_pin [get_full_name $pin] }
-            foreach key [list all [region $pin]] {
+            set where [region $pin]
+            foreach key [list all $where] {
                 dict incr counts $key
                 dict set sums $key [expr {([dict exists $sums $key] ? [dict get $sums $key] : 0.0) + $middle}]
+            }
+            if {![dict exists $insertions $where] || $late > [dict get $insertions $where]} {
+                dict set insertions $where $late
             }
         }
         record ${clock}_registers $count
@@ -153,6 +158,9 @@ if {[info exists ::env(FLAT_CLOCKS)]} {
         record ${clock}_skew_ns [format %.3f [expr {$highest - $lowest}]]
         dict for {key sum} $sums {
             record ${clock}_mean_${key}_ns [format %.3f [expr {$sum / [dict get $counts $key]}]]
+        }
+        dict for {key late} $insertions {
+            record ${clock}_insertion_in_${key}_ns [format %.3f $late]
         }
         unset counts
     }
