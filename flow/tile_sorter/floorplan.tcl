@@ -6,27 +6,14 @@ link_design $design
 read_constraints $sdc_file
 
 # outline
-# The outline is sized for 52% utilization of the synthesized netlist, with the core width that
-# brings the top to 1.6:1, and is frozen at RTL freeze (die_size), so that each release drops into
+# The outline was sized at RTL freeze for 52% utilization of the synthesized netlist, with the
+# core width that brings the top to 1.6:1, and is frozen since, so that each release drops into
 # the same boards. The floorplan check holds the synthesized netlist to 52% of this core.
 lassign [cell_area] logic_area macro_area
+lassign $die_size die_width die_height
 lassign $core_margin margin_x margin_y
-if {[info exists die_size]} {
-    lassign $die_size die_width die_height
-    set core_width [expr {$die_width - 2 * $margin_x}]
-    set core_height [expr {$die_height - 2 * $margin_y}]
-} else {
-    # The top is four partitions wide with its channels and side margins, and one partition high
-    # with its south margin and north strip, so its aspect gives the core height as a linear
-    # function of the core width, and the core area then fixes both.
-    set core_area [expr {($logic_area + $macro_area) / $utilization}]
-    set top_slope [expr {$top_tiles / $top_aspect}]
-    set top_offset [expr {($top_tiles * 2 * $margin_x + $top_channels_and_margins) / $top_aspect \
-        - 2 * $margin_y - $top_south_margin - $top_strip}]
-    set core_width [expr {(-$top_offset + sqrt($top_offset ** 2 + 4 * $top_slope * $core_area)) / (2 * $top_slope)}]
-    set core_width [snap $core_width $site_width]
-    set core_height [snap [expr {$core_area / $core_width}] $row_height]
-}
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_x [expr {$margin_x + $core_width}]
 set core_y [expr {$margin_y + $core_height}]
 initialize_floorplan -site $site \

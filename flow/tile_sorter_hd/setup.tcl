@@ -6,14 +6,10 @@ set bucket_bank_master RM_IHPSG13_2P_1024x16_c2_bm_bist
 set macros [list $bucket_bank_master $row_buffer_master]
 
 # outline
-# Until the derivative's RTL freeze the outline follows its synthesized netlist. The top's north
-# strip for the merge, the encoder and the output buffers keeps the base's height.
-unset die_size
-set top_aspect 1.6
-set top_tiles 4
-set top_channels_and_margins 148.80
-set top_south_margin 26.46
-set top_strip 300.0
+# Derived from the first synthesis for 52% utilization, with the core width that brings the top,
+# four partitions wide with the base's channels, margins and north strip, to 1.6:1, and frozen at
+# the derivative's RTL freeze.
+set die_size {878.40 1961.82}
 
 # clock tree
 # The 1024x16 read takes about 7.6 ns from the clock to the data with the late derate, 0.5 ns
