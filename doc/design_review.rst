@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-again later from the plan alone, and once more for the 125 MHz speed grade. Each finding below gives the failing
+again later from the plan alone, for the 125 MHz speed grade and for the high-dose
+derivative. Each finding below gives the failing
 case that was shown, its severity, the fix now in the specification (or the
 reason for none) and the test or run that covers it. Bench runs are named by
 their plusargs. Finding numbers count within each review.
@@ -251,3 +252,65 @@ the changed clock ratio and against the budgets.
        the locked testbench fixes its period.
      - ``make compare-reference`` at both periods in ``make signoff`` (record
        release_2_0).
+
+Review of the high-dose derivative
+----------------------------------
+
+The plan's section on the high-dose derivative was read for faults in
+ordinary operation, at the page store's limits and mode changes, and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With two-port 1024x32 banks the four macros took 643,376 um², and a
+       0.90 x 2.0 mm partition with the base's logic and about 1,500 added
+       registers came to about 62% against the 52% of the specification.
+       The estimate of 3,000 added cells was low.
+     - serious
+     - The banks are two-port 1024x16, since a bank word holds 12 bits of a
+       record, which brings the macros to 425,349 um². The outline is
+       derived from the first synthesis at 52%, and the estimate is 21,000
+       cells per partition.
+     - The first synthesis's cells and area and the outline derived from
+       them (record hd_first_pass, Outline); the floorplan check of
+       ``tile_sorter_hd``.
+   * - H2
+     - The testbench instantiates ``ers_top dut`` and ``tile_sorter dut``,
+       so a derivative module named ``ers_top_hd`` fails to elaborate, and
+       a file list of ``rtl/*.v`` would quietly pick up the base's 128-page
+       RTL.
+     - serious
+     - The modules and hand-off cells keep the base's names. The level names
+       name only configurations, limits and folders, and each design's file
+       list names its own page-store package and bank wrappers. A list with
+       both packages fails to elaborate.
+     - ``make sim-base-on-hd``, which passes only when the base's RTL fails
+       the derivative's 256-page cases; the derivative's bench runs; the
+       hand-off manifest naming the part.
+   * - H3
+     - The derivative's page-store cases had no reference netlist, since the
+       base's sky130 reference holds 128 pages, and the new bank had no
+       sky130 counterpart in the map.
+     - serious
+     - A sky130 reference of the derivative, whose 1024-word bank is two
+       sky130 512x32 1RW+1R macros with address bit 9 selecting the macro,
+       registered beside the read so that the read takes one cycle.
+     - ``make PART=_hd compare-reference`` on every derivative case at
+       8.70 ns; the bank's line in the memory and clock-cell map.
+   * - H4
+     - The derivative adds about 1,500 flops to the partition, so its four
+       chains grow from about 1,242 to about 1,620 flops, and a shift check
+       that flushes 1,500 zeros leaves the last flops of each chain unknown.
+     - serious
+     - The plan states the chain length, and the derivative's shift check
+       runs with a length at or above its longest chain.
+     - ``make PART=_hd scan-check`` through all 20 chains, with the length
+       recorded (record hd_first_pass, Scan chains).

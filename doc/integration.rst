@@ -575,6 +575,26 @@ and macros of each wrapper on each kit and every pin that is tied or left
 open, with its value and the reason. It is handed off with the views, and
 ``make cell-map`` fails when the committed map differs from the wrappers.
 
+High-dose derivative
+--------------------
+
+The high-dose derivative is a separate part with the same cells,
+``ers_top`` and ``tile_sorter``, pins, pin order, supply and clocks, at
+115 MHz only. It is not released, and its views are for planning. Its outline
+is larger, so a chip takes its own placement of the block:
+
+======================= ====================== ================ ==================
+Level                   Outline                Aspect           Run
+======================= ====================== ================ ==================
+``ers_top``             3662.40 x 2290.68 um   1.599:1          hd_first_pass
+``tile_sorter``         878.40 x 1961.82 um                     hd_first_pass
+======================= ====================== ================ ==================
+
+The partitions stand at x = 29.76 + 908.16 ``t`` um and y = 26.46 um, and
+every pin group keeps its edge and order, at positions that follow from the
+wider outline. ``make PART=_hd handoff`` writes its views to
+build/handoff_hd, and the manifest's ``part hd`` line names the part.
+
 Open items
 ----------
 
@@ -598,7 +618,7 @@ sky130 reference                                   Synthesized only, at 80 MHz, 
                                                    models. It serves the bit-identical comparison of output
                                                    streams, not timing.
 surviving mutants                                  Three in the partition and four at the top, each argued
-                                                   in the verification manual (Mutants). Top mutant 11 is
+                                                   in the verification manual (Mutants). Top mutant 10 is
                                                    caught by a checker beside the RTL, which the sign-off
                                                    command's mutant runs leave out. At a release, tile
                                                    mutant 17, which only the partition's own testbench

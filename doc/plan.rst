@@ -758,3 +758,155 @@ and is recorded in runs/. The frozen RTL stays as it is. A change made after it 
 metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL.
 The narrowed clock enables were such a change in release 1.2 and are part of
 the RTL from release 2.0 (Clock enables).
+High-dose derivative
+--------------------
+
+The high-dose derivative holds twice as many records per tile as the base, for
+cameras run at a higher electron flux. It is a drop-in part for the same
+firmware and boards: the record, the links and their 16 credits, the row
+window of 96, the drain, merge, encoder, framer and packer, the register map
+with its ID value, every cycle latency, the pins and their order, and every
+limit of the specification not named below are those of the base. Its output
+differs from the base's only in the stall, late and overflow counts, and in
+the stream only where the base's page store would have filled.
+
+Page store
+~~~~~~~~~~
+
+The derivative has 256 pages of 8 records per tile. Page ``p`` lies in bucket
+bank ``p[0]`` at address ``{p[7:1], slot}``. Page numbers are 8 bits wherever
+they are held or compared: the free list has 256 bits and finds the lowest
+free page in one cycle, the page links are 256 registers of 8 bits behind
+clock gates, and the row table's head and tail pointers are one bit wider.
+The reserved page for the oldest open row and the rule of two free pages for
+any other row are those of the base, so an early close happens only when the
+younger rows hold 254 pages or more (2,032 records), and the sustained-rate
+condition of the throughput section reads 254 pages in place of 126.
+
+Pages are taken lowest first, so the derivative takes the same pages in the
+same cycles as the base for as long as the base's store does not fill.
+
+The page-store widths come from one package, ``page_store``. The base's is
+rtl/page_store.sv and the derivative's rtl/hd/page_store.sv. Each design's
+file list names its package and its bank wrappers, and a list that holds both
+packages fails to elaborate.
+
+Memories
+~~~~~~~~
+
+Each bucket bank is a two-port RM_IHPSG13_2P_1024x16_c2_bm_bist of 402.61 x
+385.37 um. A bank word holds the 12 bits of a record that the bank stores
+(column and sub-pixel code), so a 16-bit word is enough, and the 1024x16
+takes 155,155 um² against 264,167 um² for a 1024x32, reads about 0.2 ns
+sooner and leaks less. The four macros of a partition take 425,349 um²
+(416,340 um² in the base). The row buffers and output buffers are those of
+the base, so the derivative has 18 macros. The wrapper and its sky130
+counterpart are described under Memories and clock cells.
+
+Speed grade
+~~~~~~~~~~~
+
+The derivative is a 115 MHz part only. It is built and signed off with
+``core_clk`` at 8.70 ns and ``s_axi_aclk`` at 17.40 ns, from the base's
+constraints with ``CORE_PERIOD_NS`` set to 8.70. The 1024x16 read takes 7.10
+to 7.35 ns from the clock to the data at the slow corner, about 7.45 to 7.7 ns
+with the 5% late derate. At 8.00 ns the budget is 8.00 - 0.26 - 0.30 = 7.44 ns,
+which no clock offset can make up without failing the macro's input setup. At
+8.70 ns the budget is 8.14 ns. The read registers stand at the data pins, and
+each bank's clock is scheduled ahead of them by a planned offset (see
+Floorplan of the derivative). The crossing and reset bounds stay at 8.00 ns.
+
+Levels
+~~~~~~
+
+============== ============================ =====================================
+Level          Configuration and limits     Module and hand-off cell
+============== ============================ =====================================
+tile_sorter_hd signoff/tile_sorter_hd.toml  ``tile_sorter``, placed four times
+ers_top_hd     signoff/ers_top_hd.toml      ``ers_top``
+============== ============================ =====================================
+
+The level names name the sign-off configurations, limits, build folders and
+hand-off folders. The modules keep the base's names, because the testbench
+instantiates them and a chip holds one part or the other. ``make PART=_hd``
+builds the derivative with the base's rules.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's outline follows from its first synthesis at 8.70 ns: 20,313
+cells with 457,419 um² of standard cells and 425,349 um² of macros, 882,768
+um² in all, which at 52% utilization needs a core of 1,697,630 um². The top
+holds the four partitions side by side with channels and side margins of
+29.76 um, a south margin of 26.46 um and the north strip of about 300 um for
+the merge, the encoder and the output buffers, and is 1.6 times as wide as it
+is high. With the partition's core margins of 4.80 um and 3.78 um, a core
+width ``w`` then gives a core height of ``2.5 w - 217.02`` um, and the core
+area fixes both:
+
+================================== ======================= =======================
+Figure                             Partition               Top
+================================== ======================= =======================
+core, solved                       868.59 x 1953.99 um
+core, on the site and row grid     868.80 x 1954.26 um
+die                                878.40 x 1961.82 um     3662.40 x 2290.68 um
+utilization at the start           51.99%
+aspect                                                     1.599:1
+north strip                                                302.40 um
+================================== ======================= =======================
+
+The macro stack is the base's: from south to north, bank 0 with its pins up,
+the bucket channel, bank 1 with its pins down, row buffer 0 back to back with
+it and row buffer 1 across the scatter channel, each centred, so that each
+bank's pin edge faces the writer and the drain. The banks are narrower and
+taller than the base's, which leaves rows of about 227 um on each side of
+them (about 60 um in the base) for the bucket-read-to-scatter paths and the
+row-buffer read-modify-write. Pins keep the base's edges and order. Spare
+cells are placed as in the base.
+
+Each bank's clock is planned 0.50 ns ahead of its read registers at the slow
+corner (0.35 ns in the base). At the first placement, on an ideal clock, the
+read capture had 0.13 ns of setup slack, the worst macro input 2.2 ns of
+setup slack, and the inputs missed hold at the fast corner by 0.3 ns, so a
+larger offset serves all three.
+
+The partition's port budgets are the base's. The longest north route grows
+from 1.3 mm to 1.36 mm across the wider top, which puts the top's side of it
+at 3.53 ns against 3.50 ns, taken from the top's logic allowance. The link
+pins keep the south margin, and the scan pins lie within 15 ns.
+
+Scan chains
+~~~~~~~~~~~
+
+The partition's registers grow from 4,969 to 6,478, so its four chains hold
+1,619 or 1,620 flops each, and the top's chains through a partition are as
+long. The 20 scan ports stay. The scan shift check runs with a length at or
+above the longest chain, taken from the layout.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench drives the derivative unchanged. Its cases in tests/cases/hd
+are generated from the model at 256 pages: a counterpart of every base case,
+and cases at the page store's new limits (254 pages of younger rows at the
+full rate without a stall, the reserved page taken by the oldest row, the
+early close and late records at the new limit). The derivative has a sky130
+reference of its own, synthesized at 80 MHz, and its streams and latency
+lines must equal that reference's at 8.70 ns on every case. Coverage and
+mutants keep the base's bars, each level with its own runs.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL was frozen after the first full pass of both its levels
+(record hd_first_pass), which called for no change of the RTL. Its outline
+is frozen with it:
+
+============== ======================= ============= =========================
+Level          Die                     Area (um²)    Utilization at the start
+============== ======================= ============= =========================
+tile_sorter_hd 878.40 x 1961.82 um     1,723,262     51.99%
+ers_top_hd     3662.40 x 2290.68 um    8,389,386     87.3% with the partitions
+============== ======================= ============= =========================
+
+These are the die-area figures for the derivative's limits.

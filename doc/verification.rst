@@ -155,7 +155,7 @@ merge_gate_without_valid   ``u_merge_gate`` enabled by           ``stream`` fail
                            ``~stall & load``                     first ``u_merge_gate merge_valid read while
                                                                  stale: 1 where release 1.1 holds 0``
 job0_valid_without_reset   ``job0_valid`` without its reset      ``core_reset`` reports ``job1_valid, job0_valid
-                           (top mutant 11)                       at 1 in reset`` at 2,661 ns, the first edge of
+                           (top mutant 10)                       at 1 in reset`` at 2,661 ns, the first edge of
                                                                  the second core reset, while the testbench
                                                                  itself passes
 ========================== ===================================== =================================================
@@ -215,7 +215,7 @@ tile  104     ``~head_valid`` stuck at 0 in                caught by ``core_rese
               ``u_fifo.load``                              ``tile_tb``
 top   0       ``from_q == p`` inverted for page 122 of     caught by ``pages``
               ``u_tile3``
-top   11      ``u_row_merge.job0_valid`` not reset         equivalent at the ports,
+top   10      ``u_row_merge.job0_valid`` not reset         equivalent at the ports,
                                                            caught by a checker
 top   93      ``row_valid`` stuck at 1 in                  equivalent
               ``row_valid & row_ack`` of
@@ -338,7 +338,7 @@ from the cycle after. The mutant therefore changes no register. The partition
 testbench drives ``row_ack`` itself, and the partition's mutants are drawn
 apart.
 
-Top mutant 11 leaves ``job0_valid`` of the merge without its reset. The
+Top mutant 10 leaves ``job0_valid`` of the merge without its reset. The
 ``core_reset`` run has a core reset that finds the first job bank valid: its
 second core reset, at 2,661 ns at 8.00 ns and at 2,702 ns at 8.70 ns, starts
 with ``job0_valid`` at 1 and ``job1_valid`` at 0, traced in the simulator.
@@ -366,7 +366,7 @@ reset of ``core_reset``, in the simulator from two-state start states
 (``make rtl-checks-bad``) and in Verilator from zero and from random start
 states. The sign-off command's mutants check cannot count it. It simulates a
 flattened netlist of the mutated RTL, read without assertions, in which no
-checker is bound, so mutant 11 stays a survivor there.
+checker is bound, so mutant 10 stays a survivor there.
 
 Tile mutant 104 stops the FIFO's read side from loading its output register
 while the writer is not ready (``ENABLE`` clear, a record waiting for a page,
@@ -715,3 +715,90 @@ gds-repeat-bad       a stream with the writer's time stamps differs in ``BGNLIB`
 handoff-manifest-bad a copy of the hand-off with one byte of the partition's GDS
                      changed stops the manifest
 ==================== ===============================================================
+
+High-dose derivative
+--------------------
+
+The derivative is verified by the same testbench, checks and twins as the
+base, run with ``make PART=_hd``. Its design descriptions name its own file
+list, so every run of the derivative reads its page-store package and bank
+wrappers and none of the base's.
+
+Its cases lie in tests/cases/hd and are written by tests/cases/hd/generate.py
+from the reference model at 256 pages, with the base's generator for the
+counterparts. The bench has twelve runs, the command's limit:
+
+============== ==========================================================================
+Run            What it checks at 256 pages
+============== ==========================================================================
+workload,      the base's cases, whose results at 128 and 256 pages are the same, which
+stream, axi,   the generator asserts
+latency,
+core_reset,
+link_reset,
+power_up,
+test_clocks
+dense          a row of 2,100 records in order, then two rows of 1,200 records
+               interleaved, at full rate, with nothing dropped
+pages          tiles 0 and 3 fill 255 pages of younger rows, then the oldest row takes
+               the reserved page; one necessary early close with one late record, then
+               two early closes with one more late record (3 overflows and 2 late
+               records on each of the two tiles)
+sparse         20 rows of one record a word: tiles 0 and 1 are back-pressured from about
+               row 18, tiles 2 and 3 never wait
+full_rate      254 pages of younger rows on every tile while each oldest row takes
+               2,048 records at the full rate, with no stall (run as ``+test=workload``,
+               which prints the rate)
+============== ==========================================================================
+
+The generator also asserts that the base's 128 pages give other results on
+dense, pages and full_rate. ``make sim-base-on-hd`` runs the base's RTL on
+those three cases at 8.70 ns and passes only if each run fails on a word of
+the stream, which shows that a derivative run cannot pass on the base's page
+store:
+
+============== ===================================================================
+Case           First failing line of the base's RTL
+============== ===================================================================
+full_rate      ``segment 0 word 1: expected 028080280b028080 last 0, got
+               ffff001105501815 last 0``
+pages          ``segment 0 word 1: expected ffff0003e86ffff0 last 0, got
+               ffff0007296ffff0 last 0``
+dense          ``segment 0 word 343: expected 998505a9500c0380 last 0, got
+               998505a9300c0380 last 0``
+============== ===================================================================
+
+The partition's own testbench (``tile_tb``, seeds 1 and 2) runs on the
+derivative's partition unchanged. The scan shift check flushes the longest
+chain in the layout's own chain report plus 64 shifts, 1,684 for the
+derivative's chains of 1,619 and 1,620 flops. The four-state check, the
+comparison with the derivative's sky130 reference and the layout checks take
+the derivative's netlists, layouts and sign-off folders.
+
+=============================== ==========================================================
+Target (``make PART=_hd``)      Last result (record hd_first_pass)
+=============================== ==========================================================
+sim                             12 runs and both ``tile_tb`` seeds pass at 8.70 ns
+sim-base-on-hd                  the base's RTL fails ``full_rate``, ``pages`` and
+                                ``dense``, as it must
+model-check                     the base's and the derivative's cases regenerate to the
+                                committed files (63 files)
+xcheck                          no unknown control output after reset, RTL and netlists
+scan-check                      20 chains, 586 flops in each of the top's own and 1,619 or
+                                1,620 in each partition chain, flushed with 1,684 shifts
+compare-reference               12 runs at 8.70 ns, 10,143 words and 8 latency lines
+                                identical to the derivative's sky130 reference
+flat-timing                     setup +0.576 ns, hold +0.065 ns over every mode and corner
+flat-clock                      insertion 3.748 ns, skew 0.307 ns
+em-check                        worst 0.211 of the LEF limit
+supply-pins                     ``VDD`` 1.80%, ``VSS`` 2.01% of the supply
+antenna-strict                  no violation in 31 rules on the top's GDS
+spare-inventory                 567 spares in each level, all free
+=============================== ==========================================================
+
+Every twin (``-bad``) failed on its bad input for the derivative as for the
+base. The derivative's mutant survivors are among the base's: tile 0, 13 and
+27 (``s2_word``, ``rd_pending``, ``held_slot``) and top 11, 95 and 98
+(``job0_valid`` and the drain's ``claimed``). Its ``pages`` case catches
+the base's ``from_q == p`` mutant of the page links. Since the page-store
+package came in, the base's top draw numbers the ``job0_valid`` mutant 10.

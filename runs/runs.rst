@@ -5,7 +5,8 @@ Each row is a run that reached the stated stage. Slack is the worst of the
 functional mode at the slow corner (setup) and the fast corner (hold), as the
 sign-off command measured it after routing and the placer's estimate before,
 at 8.70 ns up to release 1.2 and at 8.00 ns from the rows named 8.00 ns on,
-except the release 2.1 rows named 8.70 ns. The balance trial's row gives flat
+except the release 2.1 rows named 8.70 ns and the derivative's rows
+(``_hd``), which are at 8.70 ns. The balance trial's row gives flat
 timing's slack. Overflow counts global-route edges over the adjusted
 capacity; none was over the real capacity. Area is standard-cell area. Records of the runs that decided
 something follow the table.
@@ -50,6 +51,11 @@ tile_sorter, zero stamps     signed off   +0.621   0      +0.097   n/a        0 
 ers_top, restreamed GDS      signed off   +0.553   0      +0.111   n/a        0     295,843      reproducible_handoff
 tile_sorter, 8.70 ns         signed off   +1.321   0      +0.097   n/a        0     488,992      reproducible_handoff
 ers_top, 8.70 ns             timing       +0.838   0      +0.111   n/a        n/a   295,843      reproducible_handoff
+tile_sorter_hd, first        placement    +0.130   0      n/a      n/a        n/a   587,671      hd_first_pass
+ers_top_hd, first            placement    +1.005   0      n/a      n/a        n/a   n/a          hd_first_pass
+tile_sorter_hd, no cases     sign-off     +0.655   0      +0.107   9 edges    0     622,125      hd_first_pass
+tile_sorter_hd, first        signed off   +0.655   0      +0.107   9 edges    0     622,125      hd_first_pass
+ers_top_hd, first            signed off   +0.578   0      +0.110   13 edges   0     295,644      hd_first_pass
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -78,3 +84,4 @@ Records
    release_2_0
    reproducible_handoff
    release_2_1
+   hd_first_pass
