@@ -593,7 +593,9 @@ Level                   Outline                Aspect           Run
 The partitions stand at x = 29.76 + 908.16 ``t`` um and y = 26.46 um, and
 every pin group keeps its edge and order, at positions that follow from the
 wider outline. ``make PART=_hd handoff`` writes its views to
-build/handoff_hd, and the manifest's ``part hd`` line names the part.
+build/handoff_hd, and the manifest's ``part hd`` line names the part. Its
+constraints are the base's files and must be read with ``CORE_PERIOD_NS``
+set to 8.70, as for the base's 115 MHz part.
 
 Open items
 ----------
