@@ -794,6 +794,8 @@ em-check                        worst 0.211 of the LEF limit
 supply-pins                     ``VDD`` 1.80%, ``VSS`` 2.01% of the supply
 antenna-strict                  no violation in 31 rules on the top's GDS
 spare-inventory                 567 spares in each level, all free
+gds-repeat                      both levels' second streams equal the first
+handoff                         the manifest names the part and both passing runs
 =============================== ==========================================================
 
 Every twin (``-bad``) failed on its bad input for the derivative as for the

@@ -180,6 +180,11 @@ spare-inventory        567 spares in 81 clusters in each level, all free (2.1% o
                        partition's placed cells, 3.4% of the top's)
 sim-base-on-hd         the base's RTL fails ``full_rate``, ``pages`` and ``dense`` on
                        a word of the stream, as it must
+cell-map               the map matches the wrappers of both parts
+gds-repeat             a second stream of each level equals the first, record for
+                       record
+handoff                build/handoff_hd with ``part hd``, the grade at 8.70 ns and
+                       both runs' verdict lines in its manifest
 ====================== ==============================================================
 
 Every twin failed on its bad input as it must.
