@@ -835,7 +835,8 @@ Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's outline follows from its first synthesis at 8.70 ns: 20,313
-cells with 457,419 um² of standard cells and 425,349 um² of macros, 882,768
+cells with 457,419 um² of standard cells by their LEF outlines and 425,349
+um² of macros, 882,768
 um² in all, which at 52% utilization needs a core of 1,697,630 um². The top
 holds the four partitions side by side with channels and side margins of
 29.76 um, a south margin of 26.46 um and the north strip of about 300 um for
