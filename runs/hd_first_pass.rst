@@ -6,7 +6,11 @@ its specification through a first full pass of both its levels,
 ``tile_sorter_hd`` and ``ers_top_hd``, at 8.70 ns. Every figure below comes
 from the working build of the commits named in each section, with ``make
 PART=_hd``. The base's layouts rebuilt on the same build to the DEFs and GDS
-files of eco/base.sha256 (``make eco-guard``).
+files of eco/base.sha256, and the base's ``make signoff`` (``THREADS=6``) on
+commit ``ec1b764`` passed in 75 minutes with the page-store package in its
+RTL: ``SIGNOFF PASS tile_sorter`` (30 checks), ``SIGNOFF PASS ers_top``
+(31), ``SIGNOFF PASS tile_sorter_115mhz`` (30), the top's timing, power and
+IR drop at 8.70 ns, every own check with its twin, and the guard.
 
 First synthesis
 ---------------
