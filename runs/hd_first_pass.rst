@@ -199,7 +199,8 @@ CI
 CI (``.ci/run``) on a clean clone of commit ``ec1b764``, with the
 derivative's steps, passed 20 steps in 20 min 38 s while a sign-off run of
 the derivative shared the machine. On a clean clone of commit ``22c1026``,
-with the machine nearly idle, it passed 20 steps in 20 min 18 s: the layout
+while the base's last own checks ran in its first minutes, it passed 20 steps
+in 20 min 18 s: the layout
 steps of both parts took about 4 minutes, and the four bench groups with
 coverage and mutants 5 to 16 minutes side by side (``bench-top-hd`` 960 s,
 the longest).
