@@ -77,3 +77,8 @@ min = 1000
 [[goal]]
 figure = "bench_peak_events_per_cycle"
 min = 4
+
+# outline at RTL freeze: four partitions at 52% utilization, channels of at most 30 um, 1.6:1 (3662.40 x 2290.68 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8420000

@@ -29,3 +29,8 @@ top_supply_layer = "TopMetal1"
 
 [limits]
 ir_drop_pct = 1.5
+
+# outline at RTL freeze: 52% utilization of the frozen netlist with its macros (878.40 x 1961.82 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1730000
