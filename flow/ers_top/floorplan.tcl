@@ -79,7 +79,7 @@ foreach inst [instances_of $partition_master] x $partition_x {
 place_pin_row $corner_pins south $vertical_pin_layer [expr {4 * $pin_pitch}] $pin_pitch $vertical_pin_size
 set north_start [snap [expr {($die_width - ([llength $north] - 1) * $pin_pitch) / 2}] $pin_pitch]
 place_pin_row $north north $vertical_pin_layer $north_start $pin_pitch $vertical_pin_size
-set side_pitch [expr {10 * 0.42}]
+set side_pitch $side_pin_pitch
 set side_start [snap [expr {$margin_y + $side_pin_start}] 0.42]
 
 # Each chain's scan pins lie on the edge nearer to it: the top's own chains and those of the

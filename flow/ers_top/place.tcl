@@ -30,6 +30,12 @@ buffer_ports -inputs -outputs
 
 # timing-driven placement
 global_placement -timing_driven -density $place_density
+if {$anchor_clock_gates} {
+    place_clock_gates
+}
+if {$anchor_port_drivers} {
+    place_port_drivers
+}
 
 # The placement moves the loads, so the trees are built again on the new places. Their nets
 # stay whole from here on, because the repair splits every wide cluster once more, and their

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
 source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
+source [file join [file dirname [info script]] .. lib anchors.tcl]
 
 set design ers_top
 set results_dir $::env(PNR_RESULTS)
@@ -56,6 +57,7 @@ set axi_pins {
 set stream_pins {out_data out_valid out_last out_ready}
 set west_pins {scan_en test_mode}
 set side_pin_start 40.0
+set side_pin_pitch [expr {10 * 0.42}]
 
 # scan; chains 0 to 3 are the top's own, the others pass through the partitions
 set scan_pairs {
@@ -89,6 +91,9 @@ set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_tree_max_slew 0.75
 set fanout_tree_upper_slew 0.15
 set worst_path_count 20
+# clock gates at their registers and port buffers at their pins after the timing-driven placement
+set anchor_clock_gates 0
+set anchor_port_drivers 0
 
 # spare cells
 # A cluster of the design's most used small cells, a scan register and a clock gate stands

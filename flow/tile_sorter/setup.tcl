@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
 source [file join [file dirname [info script]] .. lib spares.tcl]
 source [file join [file dirname [info script]] .. lib fanout_trees.tcl]
+source [file join [file dirname [info script]] .. lib anchors.tcl]
 source [file join [file dirname [info script]] .. lib clock_balance.tcl]
 
 set design tile_sorter
@@ -84,6 +85,9 @@ set fanout_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg1
 set fanout_tree_max_slew 0.75
 set fanout_tree_upper_slew 0.15
 set worst_path_count 20
+# clock gates at their registers and port buffers at their pins after the timing-driven placement
+set anchor_clock_gates 0
+set anchor_port_drivers 0
 
 # spare cells
 # A cluster of the design's most used small cells, a scan register and a clock gate stands

@@ -17,3 +17,9 @@ set die_size {878.40 1961.82}
 # clock, while the worst bank input had 2.2 ns of setup slack and missed hold at the fast corner
 # by 0.3 ns. A larger offset than the base's serves all three.
 set bank_clock_offset 0.50
+
+# placement
+# The first pass left clock gates up to 400 um from their registers, moved there by the tree
+# builder after the scan enable's tree was built, and port buffers up to 1.7 mm from their pins.
+set anchor_clock_gates 1
+set anchor_port_drivers 1
