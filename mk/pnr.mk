@@ -225,6 +225,40 @@ check-floorplan-bad: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
 	  echo "check-floorplan-bad: the check failed on the bad setting, as it must"; \
 	fi
 
+# Every output port's last driver within 50 um of its pin, on both levels of a stage's layout.
+# Each clock gate's distance to its registers is listed too.
+DRIVER_STAGE ?= final
+DRIVER_DIR = $(PNR_DIR)/driver-distance$(PART)
+# $(call driver_distance,LEVEL,DEF)
+driver_distance = $(PNR_PYTHON) flow/driver_distance.py --level $(1) --def $(2) --lef $(PNR_LEFS_$(1))
+
+.PHONY: driver-distance driver-distance-bad
+driver-distance: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb $(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).odb
+	@mkdir -p $(DRIVER_DIR)
+	status=0; \
+	$(call driver_distance,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_PARTITION).txt || status=1; \
+	$(call driver_distance,$(PNR_TOP),$(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_TOP).txt || status=1; \
+	cat $(DRIVER_DIR)/$(PNR_PARTITION).txt $(DRIVER_DIR)/$(PNR_TOP).txt | grep -E ' far$$|^driver_distance'; \
+	exit $$status
+
+# the check must fail on a copy of the partition's layout with the driver of stat_stall 500 um
+# south of its place
+driver-distance-bad: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb
+	@mkdir -p $(DRIVER_DIR)/bad
+	driver=$$($(call driver_distance,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def) \
+	  | awk '$$1 == "port" && $$2 == "stat_stall" {print $$4}'); \
+	test -n "$$driver" || { echo "driver-distance-bad: no driver of stat_stall"; exit 1; }; \
+	awk -v name="$$driver" '$$1 == "-" && $$2 == name && !done {sub(/\( [0-9]+ [0-9]+ \)/, "( " $$(NF-4) " " $$(NF-3) - 500000 " )"); done = 1} {print}' \
+	  $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def > $(DRIVER_DIR)/bad/$(PNR_PARTITION).def; \
+	! cmp -s $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def $(DRIVER_DIR)/bad/$(PNR_PARTITION).def \
+	  || { echo "driver-distance-bad: the driver was not moved"; exit 1; }; \
+	if $(call driver_distance,$(PNR_PARTITION),$(DRIVER_DIR)/bad/$(PNR_PARTITION).def) > $(DRIVER_DIR)/bad/result.txt; then \
+	  echo "driver-distance-bad: the check passed a driver 500 um from its pin"; exit 1; \
+	fi; \
+	grep -m 1 "^port stat_stall driver $$driver .* far$$" $(DRIVER_DIR)/bad/result.txt \
+	  || { tail -n 3 $(DRIVER_DIR)/bad/result.txt; echo "driver-distance-bad: failed for another reason"; exit 1; }
+	@echo "driver-distance-bad: the moved driver was found, as it must"
+
 # CI: the partition through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
 flow-check: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
