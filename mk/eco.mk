@@ -9,8 +9,9 @@ ECO_BASE = $(PNR_DIR)/ers_top
 ECO_LAYOUT_DIR = $(PNR_DIR)/ers_top_eco
 ECO_SCRIPT ?=
 ECO_LIBRARY = eco/spares.tcl
-ECO_SUMS = eco/base.sha256
-ECO_LEVELS = tile_sorter ers_top
+# Each part has checksums of its own base: eco/base.sha256 and eco/base_hd.sha256.
+ECO_SUMS = eco/base$(PART).sha256
+ECO_LEVELS = tile_sorter$(PART) ers_top$(PART)
 PNR_NETLIST_ers_top_eco = $(PNR_NETLIST_ers_top)
 PNR_SDC_ers_top_eco = $(PNR_SDC_ers_top)
 PNR_TEST_SDC_ers_top_eco = $(PNR_TEST_SDC_ers_top)
@@ -45,20 +46,20 @@ base-checksums: $(ECO_BASE_FILES)
 
 # The guard must stop on a base whose top has one cell moved by a site, and on one whose
 # partition GDS has one byte changed.
-ECO_BAD_DIR = $(ECO_LAYOUT_DIR)-bad
+ECO_BAD_DIR = $(ECO_LAYOUT_DIR)-bad$(PART)
 eco-guard-bad: $(ECO_BASE_FILES)
 	rm -rf $(ECO_BAD_DIR)
 	$(foreach case,def gds,$(foreach level,$(ECO_LEVELS),mkdir -p $(ECO_BAD_DIR)/$(case)/$(level) && \
 	  cp $(PNR_DIR)/$(level)/final.def $(PNR_DIR)/$(level)/final.gds $(ECO_BAD_DIR)/$(case)/$(level)/ &&)) true
 	awk '!done && /^ *- spare_c00_inv_1 / {sub(/\( [0-9]+ /, "( " 0 " "); done = 1} {print}' \
-	  $(PNR_DIR)/ers_top/final.def > $(ECO_BAD_DIR)/def/ers_top/final.def
-	! cmp -s $(PNR_DIR)/ers_top/final.def $(ECO_BAD_DIR)/def/ers_top/final.def
+	  $(PNR_DIR)/ers_top$(PART)/final.def > $(ECO_BAD_DIR)/def/ers_top$(PART)/final.def
+	! cmp -s $(PNR_DIR)/ers_top$(PART)/final.def $(ECO_BAD_DIR)/def/ers_top$(PART)/final.def
 	$(PNR_PYTHON) -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 0xff; open(sys.argv[1], "wb").write(data)' \
-	  $(ECO_BAD_DIR)/gds/tile_sorter/final.gds
-	! cmp -s $(PNR_DIR)/tile_sorter/final.gds $(ECO_BAD_DIR)/gds/tile_sorter/final.gds
-	for case in def:ers_top/final.def gds:tile_sorter/final.gds; do \
+	  $(ECO_BAD_DIR)/gds/tile_sorter$(PART)/final.gds
+	! cmp -s $(PNR_DIR)/tile_sorter$(PART)/final.gds $(ECO_BAD_DIR)/gds/tile_sorter$(PART)/final.gds
+	for case in def:ers_top$(PART)/final.def gds:tile_sorter$(PART)/final.gds; do \
 	  folder=$(ECO_BAD_DIR)/$${case%%:*}; \
-	  if $(MAKE) --no-print-directory eco-guard-folder ECO_GUARD_FOLDER=$$folder > $$folder/guard.log 2>&1; then \
+	  if $(MAKE) --no-print-directory eco-guard-folder PART=$(PART) ECO_GUARD_FOLDER=$$folder > $$folder/guard.log 2>&1; then \
 	    cat $$folder/guard.log; echo "eco-guard-bad: the guard passed a changed $${case#*:}"; exit 1; \
 	  fi; \
 	  grep -m 1 "$${case#*:} is not the recorded base" $$folder/guard.log \

@@ -109,3 +109,12 @@ reason = "the scan chains are stitched after the first global placement; the RTL
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the slave decodes address bits 11:2 of its 32-bit registers and ignores bits 1:0"
+
+# page-store faults of the derivative, each caught by a run that needs more than 128 pages
+[[fault]]
+patch = "tests/faults/free_search_lower_half.patch"
+fails = "bench:run/test=workload,case=full_rate"
+
+[[fault]]
+patch = "tests/faults/early_close_at_base_limit.patch"
+fails = "bench:run/test=pages,case=pages"

@@ -146,3 +146,12 @@ reason = "the scan chains are stitched after the first global placement; the RTL
 top = "tile_tb"
 files = ["tb/tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# page-store faults of the derivative, each caught by a run that needs more than 128 pages
+[[fault]]
+patch = "tests/faults/free_search_lower_half.patch"
+fails = "bench:run/test=workload,case=full_rate"
+
+[[fault]]
+patch = "tests/faults/early_close_at_base_limit.patch"
+fails = "bench:run/test=pages,case=pages"
