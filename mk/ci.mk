@@ -5,7 +5,7 @@ CI_DIR = $(BUILD)/ci
 # thread count. The bench steps, which hold the mutant runs, then run side by side with three
 # threads each, so that CI stays near 20 minutes with both parts.
 CI_LAYOUT_STEPS = synth place flow-check check-floorplan check-floorplan-bad equiv early-tile early-top \
-                  synth-hd place-hd flow-check-hd check-floorplan-hd equiv-hd early-tile-hd early-top-hd rtl-checks-bad
+                  synth-hd place-hd flow-check-hd driver-distance-hd check-floorplan-hd equiv-hd early-tile-hd early-top-hd rtl-checks-bad
 CI_BENCH_STEPS = bench-top bench-tile bench-top-hd bench-tile-hd
 CI_BENCH_THREADS = 3
 
@@ -24,7 +24,10 @@ ci-rtl-checks-bad = $(MAKE) rtl-checks-bad
 ci-synth-hd = $(MAKE) PART=_hd synth
 ci-place-hd = $(MAKE) PART=_hd place-tile_sorter_hd
 ci-flow-check-hd = $(MAKE) PART=_hd flow-check
-ci-check-floorplan-hd = $(MAKE) PART=_hd check-floorplan-tile_sorter_hd
+# The derivative's drivers are judged on both placed levels, so the partition is laid out to its
+# views and the top placed.
+ci-driver-distance-hd = $(MAKE) PART=_hd driver-distance driver-distance-bad DRIVER_STAGE=3_place
+ci-check-floorplan-hd = $(MAKE) PART=_hd check-floorplan
 ci-equiv-hd = $(MAKE) PART=_hd equiv-placed
 ci-early-tile-hd = signoff run signoff/tile_sorter_hd.toml -j $(THREADS) --early $(PNR_DIR)/tile_sorter_hd/3_place.def \
   --out $(CI_DIR)/early-tile_sorter_hd

@@ -259,6 +259,16 @@ driver-distance-bad: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb
 	  || { tail -n 3 $(DRIVER_DIR)/bad/result.txt; echo "driver-distance-bad: failed for another reason"; exit 1; }
 	@echo "driver-distance-bad: the moved driver was found, as it must"
 
+# Slew at chosen pins and ports of a routed level (SLEW_LEVEL, SLEW_DB, SLEW_PINS, SLEW_PORTS),
+# for a record. The output ports carry 20 fF.
+SLEW_LEVEL ?= $(PNR_TOP)
+SLEW_DB ?= $(PNR_DIR)/$(SLEW_LEVEL)/final.odb
+.PHONY: pin-slews
+pin-slews: $(SLEW_DB)
+	@mkdir -p $(PNR_DIR)/pin-slews
+	$(call run_pnr,pin-slews,$(SLEW_LEVEL),flow/pin_slews.tcl,SLEW_LEVEL=$(SLEW_LEVEL) SLEW_DB=$(SLEW_DB) SLEW_PINS="$(SLEW_PINS)" SLEW_PORTS="$(SLEW_PORTS)" PNR_NETLIST=$(PNR_NETLIST_$(SLEW_LEVEL)) PNR_SDC=$(PNR_SDC_$(SLEW_LEVEL)))
+	@grep '^slew' $(PNR_DIR)/pin-slews/$(SLEW_LEVEL).log
+
 # CI: the partition through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
 flow-check: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb

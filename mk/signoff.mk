@@ -53,7 +53,8 @@ SIGNOFF_HD_STEPS = signoff-tile_sorter_hd signoff-ers_top_hd \
   flat-timing flat-timing-bad flat-clock flat-clock-bad handoff-clock em-check em-check-bad supply-pins supply-pins-bad \
   scan-check scan-check-bad xcheck xcheck-bad compare-reference compare-reference-bad antenna-strict antenna-strict-bad \
   cell-map cell-map-bad spare-inventory spare-inventory-bad cell-classes fanout-report clock-gating \
-  gds-repeat gds-repeat-bad sim-base-on-hd handoff handoff-manifest-bad
+  gds-repeat gds-repeat-bad sim-base-on-hd driver-distance driver-distance-bad eco-guard eco-guard-bad \
+  handoff handoff-manifest-bad
 
 .PHONY: signoff-hd
 signoff-hd:
