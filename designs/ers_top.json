@@ -34,7 +34,8 @@
       "+test=core_reset",
       "+test=link_reset",
       "+test=power_up",
-      "+test=test_clocks +case=power_up"
+      "+test=test_clocks +case=power_up",
+      "+test=core_reset +case=discard_tag"
     ]
   },
   "spec": "doc/plan.rst",

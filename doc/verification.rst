@@ -7,9 +7,10 @@ it runs unchanged in the simulator (``make sim``), in Verilator
 (``make sim-verilator``) and under the sign-off command. Each run reads its
 stimulus and the expected output stream from tests/cases, which the
 reference model (model/ers_model.py) generates through
-tests/cases/generate.py. ``make model-check`` regenerates them and fails if
-any file differs. A second, shorter testbench (tb/tile_tb.sv) drives the
-partition ``tile_sorter`` at its own pins.
+tests/cases/generate.py, and the ``discard_tag`` case through
+tests/cases/generate_discard.py. ``make model-check`` regenerates them and
+fails if any file differs. A second, shorter testbench (tb/tile_tb.sv) drives
+the partition ``tile_sorter`` at its own pins.
 
 All four links run their own clocks (10.02 ns for tiles 0 and 1, 9.98 ns for
 tiles 2 and 3, each pair in antiphase). ``core_clk`` runs at the period given
@@ -52,6 +53,11 @@ core_reset     core reset with the tiles in frames 3 and 4 while a read response
                a write raised during the reset; full FIFOs with ``ENABLE`` clear, into
                which every link must place exactly 17 records; a tile that sends only
                markers after the reset
+discard_tag    run as ``core_reset``: after each core reset every writer discards until
+               a record of a newer tag comes, 1 or 2 frames ahead in mid-traffic after
+               the rest of the frame, a watermark or a record of an older tag, and 127
+               frames ahead as the first record out of a full FIFO; a record 128 frames
+               ahead is older and is dropped as late
 link_reset     link resets alone in mid-traffic; the reset swept in 24 steps across one
                record's crossing; both pointers at 9 with the FIFO empty; a sender that
                resumes three frames later; 16 credits after each reset; AXI accesses
@@ -750,6 +756,15 @@ full_rate      254 pages of younger rows on every tile while each oldest row tak
                2,048 records at the full rate, with no stall (run as ``+test=workload``,
                which prints the rate)
 ============== ==========================================================================
+
+tests/cases/hd/generate.py writes ``discard_tag`` at 256 pages and
+tests/cases/generate_discard.py the base's copy at 128 pages, and the
+generator asserts that both give the same results. The derivative's design
+list is full, so the case runs as an extra bench of the testbench in both of
+its sign-off configurations, and ``make PART=_hd sim`` runs those extra
+benches too. The sign-off command counts an extra bench for coverage and
+mutants, but not at a release, so a release run of the derivative leaves the
+writer's path for a newer tag after a core reset unreached.
 
 The generator also asserts that the base's 128 pages give other results on
 dense, pages and full_rate. ``make sim-base-on-hd`` runs the base's RTL on

@@ -45,12 +45,14 @@ scan_flops = $$(awk '/^ *sg13g2_/ { spare = ($$2 ~ /^spare_/) } /\.SCD\(/ && !sp
 # Reference comparison, on every testbench run at each period, with both netlists at the same period.
 # The testbench counts latency in real time over the core period, so each period has its own logs.
 # The derivative is a 115 MHz part only.
-# Each run of the design description is NAME:TEST:CASE, named after its test, or after its case
-# where two runs share a test.
-COMPARE_RUNS := $(shell $(PYTHON) -c "import collections, json; \
-  runs = [dict(word[1:].split('=', 1) for word in entry.split()) for entry in json.load(open('designs/ers_top$(PART).json'))['bench']['plusargs']]; \
+# Each run of the design description, and of the sign-off configuration's extra benches of the same
+# testbench, is NAME:TEST:CASE, named after its test, or after its case where two runs share a test.
+COMPARE_RUNS := $(shell $(PYTHON) -c "import collections, json, tomllib; \
+  entries = json.load(open('designs/ers_top$(PART).json'))['bench']['plusargs'] + \
+    [entry for bench in tomllib.load(open('signoff/ers_top$(PART).toml', 'rb')).get('extra_bench', []) if bench['top'] == 'ers_tb' for entry in bench['plusargs']]; \
+  runs = [dict(word[1:].split('=', 1) for word in entry.split()) for entry in entries]; \
   tests = collections.Counter(run['test'] for run in runs); \
-  print(' '.join(':'.join([run['case'].split('/')[-1] if tests[run['test']] > 1 else run['test'], run['test'], run.get('case', '')]) for run in runs))")
+  print(' '.join(':'.join([run.get('case', run['test']).split('/')[-1] if tests[run['test']] > 1 else run['test'], run['test'], run.get('case', '')]) for run in runs))")
 COMPARE_TESTS ?= $(foreach run,$(COMPARE_RUNS),$(firstword $(subst :, ,$(run))))
 COMPARE_PERIODS = $(if $(PART),$(DESIGN_PERIOD_NS),8.00 8.70)
 COMPARE_BAD_TEST = power_up

@@ -53,16 +53,18 @@ SIM_PERIOD_NS ?= 8.70
 SIM_PERIODS = 8.70
 endif
 
-# Runs as a design description lists them, each as NAME:PLUSARGS with commas for spaces. A run is
-# named after its case, but the test-mode run, which reads the power-up case, after its test.
-# SIM_PLUSARGS_NAME holds the plusargs of each run of the part.
-sim_run_list = $(shell $(PYTHON) -c "import json; entries = json.load(open('$(1)'))['bench']['plusargs']; \
+# Runs as a design description lists them, then those of the sign-off configuration's extra benches
+# of the same testbench, each as NAME:PLUSARGS with commas for spaces. A run is named after its case,
+# but the test-mode run, which reads the power-up case, after its test. SIM_PLUSARGS_NAME holds the
+# plusargs of each run of the part.
+sim_run_list = $(shell $(PYTHON) -c "import json, tomllib; entries = json.load(open('$(1)'))['bench']['plusargs'] + \
+  [entry for bench in tomllib.load(open('$(2)', 'rb')).get('extra_bench', []) if bench['top'] == '$(SIM_TOP)' for entry in bench['plusargs']]; \
   runs = [dict(arg[1:].split('=', 1) for arg in entry.split()) for entry in entries]; \
   print(' '.join((run['test'] if run['test'] == 'test_clocks' else run.get('case', run['test']).split('/')[-1]) + ':' + ','.join(entry.split()) for run, entry in zip(runs, entries)))")
 run_name = $(firstword $(subst :, ,$(1)))
 run_plusargs = $(subst $(comma), ,$(lastword $(subst :, ,$(1))))
 
-SIM_RUN_LIST := $(call sim_run_list,designs/ers_top$(PART).json)
+SIM_RUN_LIST := $(call sim_run_list,designs/ers_top$(PART).json,signoff/ers_top$(PART).toml)
 SIM_TESTS := $(foreach run,$(SIM_RUN_LIST),$(call run_name,$(run)))
 $(foreach run,$(SIM_RUN_LIST),$(eval SIM_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
 SIM_CASE_DIR = tests/cases$(if $(PART),/$(patsubst _%,%,$(PART)))
@@ -84,12 +86,14 @@ model-check:
 	rm -rf $(SIM_DIR)/cases
 	mkdir -p $(SIM_DIR)
 	$(PYTHON) tests/cases/generate.py --out $(SIM_DIR)/cases > $(SIM_DIR)/cases.log
+	$(PYTHON) tests/cases/generate_discard.py --out $(SIM_DIR)/cases >> $(SIM_DIR)/cases.log
 	$(PYTHON) tests/cases/hd/generate.py --out $(SIM_DIR)/cases/hd > $(SIM_DIR)/cases_hd.log
 	diff -r -q -x '*.py' -x '__pycache__' tests/cases $(SIM_DIR)/cases
 	@echo "model-check: $$(find $(SIM_DIR)/cases -type f | wc -l) case files match"
 
 cases:
 	$(PYTHON) tests/cases/generate.py
+	$(PYTHON) tests/cases/generate_discard.py
 	$(PYTHON) tests/cases/hd/generate.py
 
 # A run passes when the simulator ends without an error and the last line, apart from the simulator's
@@ -115,7 +119,7 @@ BASE_ON_HD_DIR = $(BUILD)/sim/base_on_hd
 BASE_ON_HD_PERIOD_NS = 8.70
 BASE_ON_HD_RUNS = full_rate pages dense
 BASE_ON_HD_MESSAGE = ERROR .* ns: segment [0-9]* word [0-9]*: expected
-HD_RUN_LIST := $(call sim_run_list,designs/ers_top_hd.json)
+HD_RUN_LIST := $(call sim_run_list,designs/ers_top_hd.json,signoff/ers_top_hd.toml)
 $(foreach run,$(HD_RUN_LIST),$(eval HD_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
 
 .PHONY: sim-base-on-hd

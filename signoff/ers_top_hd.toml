@@ -118,3 +118,11 @@ fails = "bench:run/test=workload,case=full_rate"
 [[fault]]
 patch = "tests/faults/early_close_at_base_limit.patch"
 fails = "bench:run/test=pages,case=pages"
+
+# the design's bench list holds the twelve runs that the command takes, so further cases of the
+# same testbench run here
+[[extra_bench]]
+top = "ers_tb"
+files = ["tb/ers_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=core_reset +case=hd/discard_tag"]

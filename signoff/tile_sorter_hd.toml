@@ -155,3 +155,13 @@ fails = "bench:run/test=workload,case=full_rate"
 [[fault]]
 patch = "tests/faults/early_close_at_base_limit.patch"
 fails = "bench:run/test=pages,case=pages"
+
+# the top's testbench around the four partitions, for the cases beyond the twelve runs of the
+# design's bench list
+[[extra_bench]]
+top = "ers_tb"
+files = ["rtl/ers_top.v", "rtl/clock_reset.v", "rtl/axil_regs.v", "rtl/stat_counter.v", "rtl/row_merge.v",
+         "rtl/rice_encoder.v", "rtl/fraction_framer.v", "rtl/bit_packer.v", "rtl/out_buffer.v", "rtl/out_stream.v",
+         "tb/ers_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=core_reset +case=hd/discard_tag"]

@@ -233,8 +233,104 @@ def case_full_rate():
     return case
 
 
+# newer tags after a core reset, run as the core_reset test
+
+def case_discard_tag():
+    frame_rows, fraction_frames = 4, 2
+    case = base.Case('discard_tag', frame_rows, fraction_frames,
+                     'records of a newer tag while the writers discard after a core reset: 1, 2 and 127 frames '
+                     'ahead, after dropped, older and ignored input, in mid-traffic and first out of a full FIFO')
+    rng = random.Random(12)
+
+    def frame(tag, count, end_of_frame=True):
+        records = base.random_frame(tag, frame_rows, count, rng, spread=3)
+        return records + ([marker(end_of_frame=True)] if end_of_frame else [])
+
+    def frames(tags, count=25):
+        return [word for tag in tags for word in frame(tag, count)]
+
+    def stray(tag):
+        return record(tag, rng.randrange(frame_rows), rng.randrange(model.TILE_COLUMNS), rng.randrange(4))
+
+    # phase A: every tile is in frame 3 at the reset, and the rest of that frame follows it without an
+    # end-of-frame marker. Of the 30 records sent in frame 3 before the reset, the last 17 may still
+    # wait in the FIFO, and the sender goes on while the reset starts, so the split between before
+    # and after the reset is only known to lie within frame 3.
+    # 131 is 128 frames ahead of 3 and therefore older.
+    newer = [
+        frame(4, 20, end_of_frame=False) + frames(range(5, 9)),
+        frames(range(5, 9)),
+        [marker(2), stray(1)] + frame(4, 20, end_of_frame=False) + frames(range(5, 9)),
+        [stray(131)] + frames(range(5, 9)),
+    ]
+    body_records = 70
+    window = body_records - 13
+    sure = [[] for _ in range(model.TILES)]
+    unsure = [[] for _ in range(model.TILES)]
+    for tile in range(model.TILES):
+        before = frames(range(3), 30)
+        body = frame(3, body_records, end_of_frame=False)
+        case.send_all(tile, before + body[:30])
+        if tile == 1:
+            case.signal(tile, 1)
+        case.signal(tile, 2 + tile)
+        case.wait(tile, 6)
+        sure[tile] = before + body[:13]
+        unsure[tile] = body[13:] + newer[tile]
+        case.send_all(tile, unsure[tile][17:])
+
+    # phase B: the FIFOs drain, ENABLE is cleared, each FIFO fills and the core is reset in frame 9.
+    # Tile 0's first record after the reset is 127 frames ahead, the most that counts as newer.
+    # 137 is 128 frames ahead of 9 and therefore older.
+    after = [
+        frames(range(136, 140)),
+        [stray(9) for _ in range(6)] + frames(range(136, 140)),
+        [stray(137)] + frames(range(136, 140)),
+        [marker(1), marker(2), stray(8)] + frames(range(136, 140)),
+    ]
+    for tile in range(model.TILES):
+        case.drain(tile)
+        case.signal(tile, 10 + tile)
+        case.wait(tile, 20)
+        case.send_all(tile, after[tile])
+        case.drain(tile)
+
+    whole = [sure[tile] + unsure[tile] for tile in range(model.TILES)]
+    no_reset, _ = model.expected_stream(whole, frame_rows, fraction_frames)
+    case.segment(no_reset, prefix=True)
+
+    # every split within frame 3, with the held record lost or not, gives one stream
+    results = []
+    for split in range(window + 1):
+        for lost in (0, 1):
+            writers = model.run_writers([sure[tile] + unsure[tile][:split] for tile in range(model.TILES)], frame_rows)
+            for writer in writers:
+                writer.reports = []
+                writer.core_reset()
+            rest = [unsure[tile][min(split + lost, window):] for tile in range(model.TILES)]
+            stream, writers = model.expected_stream(rest, frame_rows, fraction_frames, writers)
+            results.append((stream, writers))
+    assert all(base.same_words(results[0][0], other) for other, _ in results[1:])
+    middle, writers = results[0]
+    assert [writer.reports[0][0] for writer in writers] == [4, 5, 4, 5]
+    assert [end[1] for end in middle.fraction_ends] == [5, 7] and middle.frame_in_fraction == 0
+    case.segment(middle)
+
+    for writer in writers:
+        writer.reports = []
+        writer.core_reset()
+    assert all(writer.frame_tag == 9 for writer in writers)
+    stream, writers = model.expected_stream(after, frame_rows, fraction_frames, writers)
+    fractions = base.check_decode(stream, frame_rows)
+    assert [writer.reports[0][0] for writer in writers] == [136] * model.TILES
+    assert [end[1] for end in stream.fraction_ends] == [136, 138] and len(fractions) == 2
+    assert [writer.late for writer in writers] == [0, 6, 1, 1]
+    case.final(stream, writers)
+    return case
+
+
 COUNTERPARTS = [base.case_workload, base.case_stream, base.case_axi, base.case_latency, base.case_core_reset,
-                base.case_link_reset, base.case_power_up]
+                base.case_link_reset, base.case_power_up, case_discard_tag]
 PAGE_CASES = [case_dense, case_pages, case_sparse, case_full_rate]
 # the sparse case loses nothing on either page store, so only its stall counts differ
 LARGER_CASES = ['dense', 'pages', 'full_rate']
