@@ -865,6 +865,17 @@ them (about 60 um in the base) for the bucket-read-to-scatter paths and the
 row-buffer read-modify-write. Pins keep the base's edges and order. Spare
 cells are placed as in the base.
 
+Two placement rules hold in the derivative that the base does not follow.
+Every clock gate is placed at the centre of the registers that it clocks
+after the timing-driven placement, because the placer weighs no clock net
+and the tree builder would otherwise move the gate after the scan enable's
+tree was built for its old place. Every output port's last buffer is placed
+at its pin and kept there, so that no later repair moves the port's driver
+away. The side margins of the top are a keep-out for the legalizer, so the
+top's scan pins on the side edges are packed at their south end, from 5.88
+um above the die's edge at a pitch of 1.26 um, where the south margin's rows
+lie within 40 um of each pin.
+
 Each bank's clock is planned 0.50 ns ahead of its read registers at the slow
 corner (0.35 ns in the base). At the first placement, on an ideal clock, the
 read capture had 0.13 ns of setup slack, the worst macro input 2.2 ns of
