@@ -16,19 +16,19 @@ ers_top,timed_endpoints,20110
 ers_top,wire_length_um,1.35392e+06
 ers_top_hd,bench_link_records_per_kcycle,1000
 ers_top_hd,bench_peak_events_per_cycle,4.05
-ers_top_hd,cell_area_um2,295644
+ers_top_hd,cell_area_um2,296027
 ers_top_hd,core_area_um2,8.33978e+06
 ers_top_hd,die_area_um2,8.38939e+06
 ers_top_hd,excepted_endpoints,20
 ers_top_hd,exceptions,9
-ers_top_hd,hold_slack_ns,0.110386
+ers_top_hd,hold_slack_ns,0.111507
 ers_top_hd,max_delays_ns,8
 ers_top_hd,period_ns,8.7
-ers_top_hd,power_mw,62.6882
-ers_top_hd,setup_slack_ns,0.577783
+ers_top_hd,power_mw,60.7459
+ers_top_hd,setup_slack_ns,0.687176
 ers_top_hd,synth_cells,11630
 ers_top_hd,timed_endpoints,20110
-ers_top_hd,wire_length_um,1.37936e+06
+ers_top_hd,wire_length_um,1.35983e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
 tile_sorter,cell_area_um2,488992
@@ -61,16 +61,16 @@ tile_sorter_115mhz,timed_endpoints,39975
 tile_sorter_115mhz,wire_length_um,1.59834e+06
 tile_sorter_hd,bench_link_records_per_kcycle,1000
 tile_sorter_hd,bench_peak_events_per_cycle,4.05
-tile_sorter_hd,cell_area_um2,622125
+tile_sorter_hd,cell_area_um2,619081
 tile_sorter_hd,core_area_um2,1.69786e+06
 tile_sorter_hd,die_area_um2,1.72326e+06
 tile_sorter_hd,excepted_endpoints,136
 tile_sorter_hd,exceptions,13
-tile_sorter_hd,hold_slack_ns,0.107289
+tile_sorter_hd,hold_slack_ns,0.101001
 tile_sorter_hd,max_delays_ns,8
 tile_sorter_hd,period_ns,8.7
-tile_sorter_hd,power_mw,12.3616
-tile_sorter_hd,setup_slack_ns,0.654811
+tile_sorter_hd,power_mw,11.8405
+tile_sorter_hd,setup_slack_ns,0.691808
 tile_sorter_hd,synth_cells,20309
 tile_sorter_hd,timed_endpoints,52467
-tile_sorter_hd,wire_length_um,2.00905e+06
+tile_sorter_hd,wire_length_um,1.98632e+06
