@@ -578,24 +578,67 @@ open, with its value and the reason. It is handed off with the views, and
 High-dose derivative
 --------------------
 
-The high-dose derivative is a separate part with the same cells,
-``ers_top`` and ``tile_sorter``, pins, pin order, supply and clocks, at
-115 MHz only. It is not released, and its views are for planning. Its outline
-is larger, so a chip takes its own placement of the block:
+The high-dose derivative (release 3.0) is a separate part with the same
+cells, ``ers_top`` and ``tile_sorter``, the same pins in the same order, one
+supply and the same clocks, at 115 MHz only. Its hand-off cells keep the
+base's names, so a chip holds one part or the other, never both. ``make
+PART=_hd handoff`` writes its views to build/handoff_hd in the base's layout
+of folders, and the manifest's ``part hd`` and ``grade 115mhz`` lines name
+the part and its grade. Its constraints are the base's files, read with
+``CORE_PERIOD_NS`` set to 8.70.
+
+The derivative runs only at 8.70 ns (``s_axi_aclk`` at 17.40 ns), because
+its 1024x16 bucket banks take 7.45 to 7.7 ns from the clock to the read data
+at the slow corner with the late derate, against a budget of 7.44 ns at
+8.00 ns that no clock offset can make up without failing the macro's input
+setup (specification, High-dose derivative, Speed grade). The crossing and
+reset bounds stay at 8.00 ns.
+
+Its outline is larger, so a chip takes its own placement of the block:
 
 ======================= ====================== ================ ==================
 Level                   Outline                Aspect           Run
 ======================= ====================== ================ ==================
-``ers_top``             3662.40 x 2290.68 um   1.599:1          hd_first_pass
-``tile_sorter``         878.40 x 1961.82 um                     hd_first_pass
+``ers_top``             3662.40 x 2290.68 um   1.599:1          hd_closure
+``tile_sorter``         878.40 x 1961.82 um                     hd_closure
 ======================= ====================== ================ ==================
 
-The partitions stand at x = 29.76 + 908.16 ``t`` um and y = 26.46 um, and
-every pin group keeps its edge and order, at positions that follow from the
-wider outline. ``make PART=_hd handoff`` writes its views to
-build/handoff_hd, and the manifest's ``part hd`` line names the part. Its
-constraints are the base's files and must be read with ``CORE_PERIOD_NS``
-set to 8.70, as for the base's 115 MHz part.
+The partitions stand at x = 29.76 + 908.16 ``t`` um and y = 26.46 um. The
+pin shapes are the base's. The link, stream and AXI4-Lite pins keep their
+edges and order at positions that follow from the wider outline. The side
+scan pins are packed at the south end of the side edges, at a pitch of
+1.26 um, so that their port buffers stand within 50 um of them:
+
+============================ ====== ============================================= ====================== ============
+Pins of ``ers_top``          Edge   Order, west to east or south to north         Span (um)              Run
+============================ ====== ============================================= ====================== ============
+``core_clk``, ``core_rst_n`` south  in that order, at the southwest corner        x 19.20 to 24.00       hd_closure
+``link<t>_``                 south  as in the base, each directly under the       x 164.16 to 3056.64    hd_closure
+                                    partition's own pin
+``s_axi_``                   north  as in the base                                x 1416.00 to 1929.60   hd_closure
+``out_``                     north  as in the base                                x 1934.40 to 2251.20   hd_closure
+``scan_en``, ``test_mode``,  west   as in the base                                y 5.88 to 37.38        hd_closure
+scan chains 0 to 11
+scan chains 12 to 19         east   as in the base                                y 5.88 to 24.78        hd_closure
+============================ ====== ============================================= ====================== ============
+
+The supply pins are the top's TopMetal2 straps as in the base, 4.0 um wide
+on an 80 um pitch per net, from x = 4.80 um to x = 3657.60 um: 30 for
+``VDD`` and 29 for ``VSS``. Each partition has 11 TopMetal1 straps of each
+net. ``core_clk`` enters at the southwest corner as in the base. Measured
+flat over both levels in the functional mode:
+
+================================================ ============== ============== ==============================
+Figure                                           Slow corner    Fast corner    Run
+================================================ ============== ============== ==============================
+``core_clk`` insertion, pin to latest register   3.748 ns       1.577 ns       hd_closure
+``core_clk`` skew over 25,830 registers          0.362 ns       0.135 ns       hd_closure
+``core_clk`` mean arrival, all registers         3.389 ns       1.446 ns       hd_closure
+``core_clk`` mean arrival, top's registers       3.279 ns       1.476 ns       hd_closure
+``core_clk`` insertion, ``u_tile3``, farthest    3.655 ns       1.549 ns       hd_closure
+from the entry
+``axi_clk`` mean less ``core_clk`` mean          -0.191 ns      -0.101 ns      hd_closure
+================================================ ============== ============== ==============================
 
 Open items
 ----------

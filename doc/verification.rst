@@ -110,10 +110,12 @@ period of the first clock of the design description, 8.00 ns.
 ======================= ===============================================================
 Target                  Last result
 ======================= ===============================================================
-sim-periods             all 11 runs and both ``tile_tb`` seeds pass at 8.00 ns and at
-                        8.70 ns
+sim-periods             all 12 runs and both ``tile_tb`` seeds pass at 8.00 ns and at
+                        8.70 ns (record hd_closure)
 sim-verilator-periods   the same in Verilator, and at each period the simulator and
-                        Verilator print identical lines in all 11 runs
+                        Verilator print identical lines, in the 11 runs before
+                        ``discard_tag`` (record release_2_1); ``discard_tag`` was
+                        run in Verilator on the derivative only
 ======================= ===============================================================
 
 Checkers in the RTL
@@ -409,7 +411,7 @@ levels with ``test_mode`` and ``scan_en`` high, the resets inactive and
 the chains of each level must hold exactly the scan flops of its netlist,
 and a random pattern 64 bits longer than the longest chain must come out of
 every ``scan_out`` after the measured length. ``make compare-reference``
-runs all eleven testbench runs with ``+dump`` on the sky130 reference netlist
+runs every testbench run with ``+dump`` on the sky130 reference netlist
 and on the routed IHP netlists, and compares the lines that the testbench
 prints (words, latencies, stream hashes, counters, rates and figures) line
 by line. It does so at each core period, 8.00 ns and 8.70 ns, with both
@@ -791,27 +793,49 @@ comparison with the derivative's sky130 reference and the layout checks take
 the derivative's netlists, layouts and sign-off folders.
 
 =============================== ==========================================================
-Target (``make PART=_hd``)      Last result (record hd_first_pass)
+Target (``make PART=_hd``)      Last result (record hd_closure)
 =============================== ==========================================================
-sim                             12 runs and both ``tile_tb`` seeds pass at 8.70 ns
+sim                             13 runs and both ``tile_tb`` seeds pass at 8.70 ns
 sim-base-on-hd                  the base's RTL fails ``full_rate``, ``pages`` and
                                 ``dense``, as it must
 model-check                     the base's and the derivative's cases regenerate to the
-                                committed files (63 files)
+                                committed files (69 files)
 xcheck                          no unknown control output after reset, RTL and netlists
 scan-check                      20 chains, 586 flops in each of the top's own and 1,619 or
                                 1,620 in each partition chain, flushed with 1,684 shifts
-compare-reference               12 runs at 8.70 ns, 10,143 words and 8 latency lines
+compare-reference               13 runs at 8.70 ns, 10,357 words and 8 latency lines
                                 identical to the derivative's sky130 reference
-flat-timing                     setup +0.576 ns, hold +0.065 ns over every mode and corner
-flat-clock                      insertion 3.748 ns, skew 0.307 ns
-em-check                        worst 0.211 of the LEF limit
-supply-pins                     ``VDD`` 1.80%, ``VSS`` 2.01% of the supply
+flat-timing                     setup +0.525 ns, hold +0.089 ns over every mode and corner
+flat-clock                      insertion 3.748 ns, skew 0.362 ns
+em-check                        worst 0.273 of the LEF limit
+supply-pins                     ``VDD`` 1.71%, ``VSS`` 2.01% of the supply
 antenna-strict                  no violation in 31 rules on the top's GDS
+driver-distance                 0 of 63 partition and 0 of 131 top output ports with a
+                                driver more than 50 um from the pin
 spare-inventory                 567 spares in each level, all free
+eco-guard                       both levels match eco/base_hd.sha256
 gds-repeat                      both levels' second streams equal the first
-handoff                         the manifest names the part and both passing runs
+handoff                         the manifest names the part, its grade and both passing
+                                runs
 =============================== ==========================================================
+
+``make driver-distance`` measures, on both levels of a layout stage
+(``DRIVER_STAGE``, the routed one by default), the distance from each output
+port's pin to the centre of the cell that drives it, and fails above 50 um.
+It also lists each clock gate's distance to the centre of its registers. Its
+twin ``driver-distance-bad`` moves the driver of the partition's
+``stat_stall`` 500 um in a copy of the DEF and must see that port fail. CI
+runs both on the derivative's placed levels. The base is not held to it:
+its top has 53 of 131 output ports with a driver more than 50 um away
+(record hd_closure).
+
+The derivative's sign-off configurations carry two faults of the page store
+(tests/faults), which the sign-off's ``faults`` check plants in a copy of
+the project: a free-list search over the lower 128 pages only, which must
+fail ``workload`` on ``hd/full_rate``, and a free count that starts at the
+base's 128 pages, which must fail ``pages`` on ``hd/pages``. Both are caught
+at both levels. The partition's own testbench needs about 20 pages and
+cannot catch either.
 
 Every twin (``-bad``) failed on its bad input for the derivative as for the
 base. The derivative's mutant survivors are among the base's: tile 0, 13 and
