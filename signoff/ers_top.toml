@@ -112,3 +112,12 @@ reason = "the scan chains are stitched after the first global placement; the RTL
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the slave decodes address bits 11:2 of its 32-bit registers and ignores bits 1:0"
+
+# page-store faults, each caught by a run that needs more pages than the fault leaves
+[[fault]]
+patch = "tests/faults/free_search_lower_64_pages.patch"
+fails = "bench:run/test=dense"
+
+[[fault]]
+patch = "tests/faults/early_close_at_125_pages.patch"
+fails = "bench:run/test=pages"

@@ -151,3 +151,12 @@ reason = "the scan chains are stitched after the first global placement; the RTL
 top = "tile_tb"
 files = ["tb/tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# page-store faults, each caught by a run that needs more pages than the fault leaves
+[[fault]]
+patch = "tests/faults/free_search_lower_64_pages.patch"
+fails = "bench:run/test=dense"
+
+[[fault]]
+patch = "tests/faults/early_close_at_125_pages.patch"
+fails = "bench:run/test=pages"
