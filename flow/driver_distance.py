@@ -128,6 +128,9 @@ def main():
     parser.add_argument("--bound", type=float, default=50.0, help="um from a port's pin to its driver")
     parser.add_argument("--gate", default="sg13g2_slgcp_1 sg13g2_lgcp_1", help="clock-gate masters")
     parser.add_argument("--level", default="")
+    parser.add_argument("--moved", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="DEFs before and after the clock stage, for each clock gate's move")
+    parser.add_argument("--move-bound", type=float, default=100.0, help="um of a move that is counted")
     args = parser.parse_args()
 
     macros = read_lefs(args.lef)
@@ -180,6 +183,24 @@ def main():
         farthest = max(math.hypot(x - point[0], y - point[1]) for point in loads)
         print(f"gate {inst} {len(loads)} loads, {math.hypot(x - middle_x, y - middle_y):.1f} um to their centre, "
               f"{farthest:.1f} um to the farthest")
+
+    if args.moved:
+        before, after = (read_def(path)[0] for path in args.moved)
+        moves = []
+        for inst, component in sorted(after.items()):
+            if component[0] not in gates or inst.startswith("spare_"):
+                continue
+            if inst not in before:
+                raise SystemExit(f"driver_distance: clock gate {inst} is not in {args.moved[0]}")
+            move = math.hypot(component[1] - before[inst][1], component[2] - before[inst][2])
+            moves.append((move, inst))
+            print(f"move {inst} {move:.1f} um")
+        if not moves:
+            raise SystemExit("driver_distance: no clock gate to follow")
+        largest, name = max(moves)
+        counted = sum(1 for move, _ in moves if move > args.move_bound)
+        print(f"clock gates{' of ' + args.level if args.level else ''}: {counted} of {len(moves)} moved more than "
+              f"{args.move_bound:g} um in the clock stage, the largest {largest:.1f} um ({name})")
 
     if ports == 0:
         raise SystemExit("driver_distance: no output port")

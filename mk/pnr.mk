@@ -230,7 +230,8 @@ check-floorplan-bad: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
 DRIVER_STAGE ?= final
 DRIVER_DIR = $(PNR_DIR)/driver-distance$(PART)
 # $(call driver_distance,LEVEL,DEF)
-driver_distance = $(PNR_PYTHON) flow/driver_distance.py --level $(1) --def $(2) --lef $(PNR_LEFS_$(1))
+driver_distance = $(PNR_PYTHON) flow/driver_distance.py --level $(1) --def $(2) --lef $(PNR_LEFS_$(1)) \
+  --moved $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/4_clock.def
 
 .PHONY: driver-distance driver-distance-bad
 driver-distance: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb $(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).odb
@@ -238,7 +239,7 @@ driver-distance: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb $(PNR_DIR)/$(RE
 	status=0; \
 	$(call driver_distance,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_PARTITION).txt || status=1; \
 	$(call driver_distance,$(PNR_TOP),$(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_TOP).txt || status=1; \
-	cat $(DRIVER_DIR)/$(PNR_PARTITION).txt $(DRIVER_DIR)/$(PNR_TOP).txt | grep -E ' far$$|^driver_distance'; \
+	cat $(DRIVER_DIR)/$(PNR_PARTITION).txt $(DRIVER_DIR)/$(PNR_TOP).txt | grep -E ' far$$|^driver_distance|^clock gates'; \
 	exit $$status
 
 # the check must fail on a copy of the partition's layout with the driver of stat_stall 500 um

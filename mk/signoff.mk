@@ -17,7 +17,7 @@ signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	$(MAKE) checks flat-timing flat-clock handoff-clock em-check supply-pins cell-map cell-classes \
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
 	  fanout-report clock-gating eco-guard eco-guard-bad gds-repeat gds-repeat-bad sim-periods rtl-checks-bad \
-	  spare-inventory spare-inventory-bad
+	  spare-inventory spare-inventory-bad driver-distance driver-distance-bad pin-check pin-check-bad
 	$(MAKE) flat-timing em-check supply-pins FLAT_DIR=$(BUILD)/flat-115mhz FLAT_PERIOD_NS=8.70 GRADE_RUNS=_115mhz
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds

@@ -34,7 +34,7 @@ if {$anchor_clock_gates} {
     place_clock_gates
 }
 if {$anchor_port_drivers} {
-    place_port_drivers
+    place_port_drivers $margin_port_drivers
 }
 
 # The placement moves the loads, so the trees are built again on the new places. Their nets

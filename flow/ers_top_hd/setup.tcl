@@ -19,3 +19,4 @@ set anchor_port_drivers 1
 # side pins are packed at the south end of the edges, within 40 um of the south margin's rows.
 set side_pin_start 2.0
 set side_pin_pitch [expr {3 * 0.42}]
+set margin_port_drivers 0

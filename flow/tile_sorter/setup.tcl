@@ -86,8 +86,8 @@ set fanout_tree_max_slew 0.75
 set fanout_tree_upper_slew 0.15
 set worst_path_count 20
 # clock gates at their registers and port buffers at their pins after the timing-driven placement
-set anchor_clock_gates 0
-set anchor_port_drivers 0
+set anchor_clock_gates 1
+set anchor_port_drivers 1
 
 # spare cells
 # A cluster of the design's most used small cells, a scan register and a clock gate stands
