@@ -41,7 +41,7 @@ $(ANTENNA_DIR)/top.txt: $(ANTENNA_DIR)/top.lyrdb $(ANTENNA_REPORT)
 	@cat $@
 
 # The top with a 1 mm wire added to the test_mode net, on its highest layer and led off the
-# die, must fail. The net has no diffusion, and its gates lie in the top and in a partition.
+# die, must fail. The net has no diffusion.
 antenna-strict-bad: $(ANTENNA_DIR)/bad/top.lyrdb $(ANTENNA_REPORT)
 	! $(PNR_PYTHON) $(ANTENNA_REPORT) report $< > $(ANTENNA_DIR)/bad/top.txt
 	@grep -m 1 '^ANTENNA FAIL' $(ANTENNA_DIR)/bad/top.txt || { cat $(ANTENNA_DIR)/bad/top.txt; exit 1; }

@@ -86,29 +86,34 @@ def extend_port(source, target, port, length):
     if not wires:
         print(f"no wire of {net} in {source}")
         return 1
-    layer = max(wires, key=order.index)
-
     def edge_distance(point):
         return min(point[0] - die[0], die[2] - point[0], point[1] - die[1], die[3] - point[1])
 
-    x, y = min(wires[layer], key=edge_distance)
-
     # The wire leaves the die across the nearest edge that it can reach without crossing a shape
     # of another net on its layer; a supply shape on the way would join the net to diffusion.
-    obstacles = layer_shapes(text, layer, net)
+    # The points of the layer's wire are tried from the one nearest the die's edge on, and a
+    # lower layer of the net only where the highest has no free way. The twin's verdict shows
+    # whether the wire was counted.
     distance = int(length * units)
     margin = units // 5
     exits = []
-    for gap, edge, segment in [
-        (x - die[0], (die[0], y - margin, x, y + margin), f"( {x} {y} ) ( {x - distance} * )"),
-        (die[2] - x, (x, y - margin, die[2], y + margin), f"( {x} {y} ) ( {x + distance} * )"),
-        (y - die[1], (x - margin, die[1], x + margin, y), f"( {x} {y} ) ( * {y - distance} )"),
-        (die[3] - y, (x - margin, y, x + margin, die[3]), f"( {x} {y} ) ( * {y + distance} )"),
-    ]:
-        if not any(overlap(edge, box) for box in obstacles):
-            exits.append((gap, segment))
+    for layer in sorted(wires, key=order.index, reverse=True):
+        obstacles = layer_shapes(text, layer, net)
+        for x, y in sorted(set(wires[layer]), key=edge_distance):
+            for gap, edge, segment in [
+                (x - die[0], (die[0], y - margin, x, y + margin), f"( {x} {y} ) ( {x - distance} * )"),
+                (die[2] - x, (x, y - margin, die[2], y + margin), f"( {x} {y} ) ( {x + distance} * )"),
+                (y - die[1], (x - margin, die[1], x + margin, y), f"( {x} {y} ) ( * {y - distance} )"),
+                (die[3] - y, (x - margin, y, x + margin, die[3]), f"( {x} {y} ) ( * {y + distance} )"),
+            ]:
+                if not any(overlap(edge, box) for box in obstacles):
+                    exits.append((gap, segment))
+            if exits:
+                break
+        if exits:
+            break
     if not exits:
-        print(f"{net}: no free way off the die on {layer} from {x / units:.2f} {y / units:.2f}")
+        print(f"{net}: no free way off the die from any point of its wire")
         return 1
     segment = min(exits)[1]
     text = routed.sub(lambda match: f"{match.group(1)}      NEW {layer} {segment}\n", text, count=1)
