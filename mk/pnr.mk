@@ -270,6 +270,22 @@ pin-slews: $(SLEW_DB)
 	$(call run_pnr,pin-slews,$(SLEW_LEVEL),flow/pin_slews.tcl,SLEW_LEVEL=$(SLEW_LEVEL) SLEW_DB=$(SLEW_DB) SLEW_PINS="$(SLEW_PINS)" SLEW_PORTS="$(SLEW_PORTS)" PNR_NETLIST=$(PNR_NETLIST_$(SLEW_LEVEL)) PNR_SDC=$(PNR_SDC_$(SLEW_LEVEL)))
 	@grep '^slew' $(PNR_DIR)/pin-slews/$(SLEW_LEVEL).log
 
+# Each bucket bank's clock offset ahead of its read registers and the worst slack into its
+# pins, setup at the slow corner and hold at the fast one, on the partition's sign-off
+# parasitics, for a record.
+BANK_SIGNOFF_DIR ?= $(BUILD)/signoff
+BANK_SPEF_slow = slow_1p08V_125C
+BANK_SPEF_fast = fast_1p32V_m40C
+bank_clocks = BANK_LEVEL=$(PNR_PARTITION) BANK_CORNER=$(1) BANK_DB=$(PNR_DIR)/$(PNR_PARTITION)/final.odb \
+  BANK_SPEF=$(BANK_SIGNOFF_DIR)/$(PNR_PARTITION)/parasitics/$(BANK_SPEF_$(1)).spef \
+  PNR_NETLIST=$(PNR_NETLIST_$(PNR_PARTITION)) PNR_SDC=$(PNR_SDC_$(PNR_PARTITION))
+.PHONY: bank-clocks
+bank-clocks: $(PNR_DIR)/$(PNR_PARTITION)/final.odb
+	@mkdir -p $(PNR_DIR)/bank-clocks$(PART)
+	$(call run_pnr,bank-clocks$(PART),slow,flow/bank_clocks.tcl,$(call bank_clocks,slow))
+	$(call run_pnr,bank-clocks$(PART),fast,flow/bank_clocks.tcl,$(call bank_clocks,fast))
+	@grep -h '^bank' $(PNR_DIR)/bank-clocks$(PART)/slow.log $(PNR_DIR)/bank-clocks$(PART)/fast.log
+
 # CI: the partition through global placement, failing on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply
 flow-check: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
