@@ -314,3 +314,79 @@ the budgets.
        runs with a length at or above its longest chain.
      - ``make PART=_hd scan-check`` through all 20 chains, with the length
        recorded (record hd_first_pass, Scan chains).
+
+Base power recovery
+-------------------
+
+The plan's section on the base's power recovery (release 2.2) was read for
+faults in ordinary operation, at limits and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's side scan pins lie at y 43.68 to 148.68 um (west) and 43.68
+       to 106.68 um (east), and the side margins carry a keep-out that the
+       legalizer treats as hard, so a buffer moved to such a pin is
+       legalized out of the margin. 17 of the 20 ``scan_out`` drivers would
+       stay more than 50 um from their pins, and moving the pins would break
+       the drop-in promise.
+     - serious
+     - The buffers of the side pins are placed on the margin's own rows
+       beside their pins and fixed before the legalizer runs. The keep-out
+       and the spare clusters' exclusion from the margin stay, and no pin
+       moves. A driver still over 50 um is a listed miss.
+     - ``make driver-distance`` on the base's routed levels, and ``make
+       pin-check`` (with its twin ``pin-check-bad``), which compares both
+       levels' pins with release 2.1's.
+   * - P2
+     - Every port budget counts from the block's mean clock arrival, which
+       the integration notes publish. A new balance that moves the mean
+       would cost a chip timed to release 2.1 the difference, and the
+       block's own checks, measured from the moved mean, cannot see it.
+     - serious
+     - The top's balance stays as released. Both means are kept within
+       0.05 ns of release 2.1's at both corners, or the shift is listed for
+       the chip with its effect on each port budget.
+     - ``make flat-clock`` and ``make handoff-clock`` on release 2.1's and
+       release 2.2's layouts (record base_power_recovery).
+   * - P3
+     - The derivative's setups read the base's setup and stage scripts, so a
+       new setting or procedure for the base becomes the derivative's too,
+       and its layouts would no longer match eco/base_hd.sha256.
+     - serious
+     - Each change stands behind a setting that the derivative holds at its
+       release 3.0 value, and the derivative's guard runs after each flow
+       change.
+     - ``make PART=_hd eco-guard`` on the working build after the change,
+       and in ``make signoff-hd`` of the release.
+   * - P4
+     - The plan put the side pins 40 um above the south margin, while the
+       floorplan snaps the margin's height plus 40 um, which puts the first
+       pin 43.68 um above the die's edge. Built as written, all 42 side pins
+       would move.
+     - minor
+     - The plan gives the released positions.
+     - ``make pin-check``.
+   * - P5
+     - The retry of the flat-measure balance rested on port paths gaining
+       margin, but the earlier trial failed on a path to ``scan_out[3]``,
+       which P1 concerns, and the anchoring lowered the derivative's flat
+       setup slack.
+     - minor
+     - The retry is dropped (see P2).
+     - Not applicable: nothing is built for it.
+
+The review also named the page-store faults' cases from the pages that each
+case uses, ``pages`` about 73 and ``dense`` about 126. A probe in the
+simulator, run once and not kept in the project, measured a peak of 128
+pages in use for ``pages`` and ``sparse`` and 110 for ``dense``, and the
+reference model gives 128, 109 and 76 (``stream``). The faults name their
+cases from these measurements (Verification, Page-store faults).

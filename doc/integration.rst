@@ -11,6 +11,50 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.2
+-----------
+
+Release 2.2 is a drop-in for a chip that holds release 2.1. Its RTL,
+netlists, constraints, outline, macro places, supply straps, scan ports and
+pins are release 2.1's. Every pin keeps its place, layer and size at both
+levels, which ``make pin-check`` confirms against release 2.1's routed
+layouts. The cells were placed again with the clock gates at their registers
+and each output port's last buffer at its pin (specification, Placement
+rules), which changes the trees, the power and the clock means.
+
+The chip must allow for the clocks' new mean arrival at the block's
+registers, from which every port budget counts:
+
+================================ ============ ============ ============ ============
+Clock mean arrival               2.1, slow    2.2, slow    2.1, fast    2.2, fast
+================================ ============ ============ ============ ============
+``core_clk``, 19,794 registers   3.239 ns     3.191 ns     1.390 ns     1.364 ns
+``axi_clk``, 98 registers        3.066 ns     3.009 ns     1.283 ns     1.254 ns
+================================ ============ ============ ============ ============
+
+The ``core_clk`` mean moved by less than the 0.05 ns that the chip is
+promised. The ``axi_clk`` mean moved 0.057 ns earlier at the slow corner and
+0.029 ns at the fast one. Against a chip whose AXI4-Lite master is balanced
+to release 2.1's mean, the block's registers take and launch data that much
+earlier, so the ``s_axi_*`` budgets become, counted from release 2.1's
+mean:
+
+======================= ==================================== ====================================
+``s_axi_*`` ports       Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+inputs                  7.8 ns less 0.057 ns, 7.743 ns       0.0 ns less 0.029 ns, -0.029 ns
+outputs                 7.8 ns and 0.057 ns, 7.857 ns        0.0 ns and 0.029 ns, +0.029 ns
+======================= ==================================== ====================================
+
+Counted from release 2.2's own mean, the budgets are unchanged. The ``out_*``
+and ``scan_*`` budgets move in the same way by the ``core_clk`` shift (0.048
+and 0.026 ns), within the promise.
+
+The sustained workload's power falls from 62.31 to 62.08 mW at 8.00 ns and
+from 60.35 to 60.11 mW at 8.70 ns, all of it in the top's own clock tree
+and logic. The partition's power is unchanged within 0.004 mW (Power). The
+figures below are release 2.2's unless a table names another run.
+
 Hand-off views
 --------------
 
@@ -74,7 +118,7 @@ whole runs must end in ``SIGNOFF PASS``. The runs at 8.70 ns are partial by
 design (timing, power and IR drop only) and end in ``SIGNOFF PARTIAL``, which
 a failed check would have turned into ``SIGNOFF FAIL``.
 
-The views are those of release 2.1, whose layout is release 2.0's, written
+The views are those of release 2.2, written
 from the constraints of the 125 MHz grade. The 115 MHz part is the same layout, and its constraints are the
 same files with ``CORE_PERIOD_NS`` set to 8.70 in the environment of the tool
 that reads them (see Clocks and resets).
@@ -222,8 +266,8 @@ pins held ideal.
 Level           Share    Static IR drop,      Static IR drop,      Run
                          8.00 ns              8.70 ns
 =============== ======== ==================== ==================== =====================
-``tile_sorter`` 1.5%     0.042% (0.498 mV)    0.038% (0.460 mV)    reproducible_handoff
-``ers_top``     1.5%     0.352% (4.220 mV)    0.326% (3.915 mV)    reproducible_handoff
+``tile_sorter`` 1.5%     0.032% (0.381 mV)    0.030% (0.363 mV)    base_power_recovery
+``ers_top``     1.5%     0.338% (4.052 mV)    0.313% (3.760 mV)    base_power_recovery
 =============== ======== ==================== ==================== =====================
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
@@ -242,10 +286,10 @@ simplifications are in the verification manual (Supply pin straps).
 Rail  Grade   Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
                            (mV)             (mV)             (mV)
 ===== ======= ============ ================ ================ ============ ================ =====================
-VDD   8.00 ns 0.637        19.080           0.157            0.498        20.372 (1.70%)   reproducible_handoff
-VSS   8.00 ns 4.220        19.371           0.156            0.366        24.114 (2.01%)   reproducible_handoff
-VDD   8.70 ns 0.603        18.655           0.148            0.460        19.867 (1.66%)   reproducible_handoff
-VSS   8.70 ns 3.915        18.923           0.148            0.344        23.330 (1.94%)   reproducible_handoff
+VDD   8.00 ns 0.582        18.703           0.136            0.375        19.795 (1.65%)   base_power_recovery
+VSS   8.00 ns 4.052        18.989           0.142            0.381        23.564 (1.96%)   base_power_recovery
+VDD   8.70 ns 0.556        18.294           0.130            0.346        19.327 (1.61%)   base_power_recovery
+VSS   8.70 ns 3.760        18.677           0.137            0.363        22.937 (1.91%)   base_power_recovery
 ===== ======= ============ ================ ================ ============ ================ =====================
 
 The sum stays under the 3% limit (36 mV) with the top's straps fed from one
@@ -266,13 +310,13 @@ Level           Worst layer                                   Ratio to  Ratio to
                                                               limit,    limit,
                                                               8.00 ns   8.70 ns
 =============== ============================================= ========= ========= =====================
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.201     0.185     reproducible_handoff
-``tile_sorter`` ``VSS`` Metal4                                0.054     0.058     reproducible_handoff
-``tile_sorter`` vias                                          0.011     0.010     reproducible_handoff
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.295     0.275     reproducible_handoff
-``ers_top``     ``VSS`` Metal4                                0.053     0.054     reproducible_handoff
-``ers_top``     vias                                          0.055     0.051     reproducible_handoff
-``ers_top``     TopMetal1                                     0.019     0.019     reproducible_handoff
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.199     0.183     base_power_recovery
+``tile_sorter`` ``VSS`` Metal4                                0.054     0.058     base_power_recovery
+``tile_sorter`` vias                                          0.009     0.009     base_power_recovery
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.222     0.206     base_power_recovery
+``ers_top``     ``VSS`` Metal4                                0.053     0.054     base_power_recovery
+``ers_top``     vias                                          0.054     0.050     base_power_recovery
+``ers_top``     TopMetal1                                     0.019     0.019     base_power_recovery
 =============== ============================================= ========= ========= =====================
 
 Power
@@ -287,13 +331,13 @@ run at the same grade.
 =============== ======= ========== ========== ============== ========== ========== =====================
 Level           Grade   Total      Clock      Registers      Logic      Memories   Run
 =============== ======= ========== ========== ============== ========== ========== =====================
-``tile_sorter`` 8.00 ns 12.12 mW   3.77 mW    4.25 mW        1.01 mW    3.09 mW    reproducible_handoff
-``ers_top``     8.00 ns 62.31 mW   3.67 mW    5.46 mW        2.24 mW    50.93 mW   reproducible_handoff
-``tile_sorter`` 8.70 ns 11.72 mW   3.51 mW    4.03 mW        0.95 mW    3.22 mW    reproducible_handoff
-``ers_top``     8.70 ns 60.35 mW   3.48 mW    5.28 mW        2.20 mW    49.39 mW   reproducible_handoff
+``tile_sorter`` 8.00 ns 12.12 mW   3.78 mW    4.25 mW        1.00 mW    3.09 mW    base_power_recovery
+``ers_top``     8.00 ns 62.08 mW   3.51 mW    5.46 mW        2.16 mW    50.95 mW   base_power_recovery
+``tile_sorter`` 8.70 ns 11.72 mW   3.52 mW    4.03 mW        0.95 mW    3.22 mW    base_power_recovery
+``ers_top``     8.70 ns 60.11 mW   3.32 mW    5.28 mW        2.12 mW    49.39 mW   base_power_recovery
 =============== ======= ========== ========== ============== ========== ========== =====================
 
-The top's memories include its four partitions (48.47 mW at 8.00 ns, 46.86 mW
+The top's memories include its four partitions (48.49 mW at 8.00 ns, 46.86 mW
 at 8.70 ns) and the two output buffers. Leakage is under 0.01 mW at each
 level. The workload's data activity follows the link rate, so mainly the
 clock networks' power follows the core clock.
@@ -327,22 +371,23 @@ block's tree. Every port budget counts from the mean arrival of the port's
 clock at the block's registers, so the chip's registers should see the
 clock at the block's mean arrival. The core and AXI clock figures below are
 measured flat, over both levels with their extracted wires, in the
-functional mode. The link clock's are from the partition's own sign-off.
+functional mode. The link clock's are from the partition's own sign-off of
+release 2.1 and were not measured again for release 2.2.
 
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.550 ns       1.502 ns       speed_grade
-``core_clk`` earliest and latest register        3.059 to       1.336 to       speed_grade
-                                                 3.381 ns       1.431 ns
-``core_clk`` skew over 19,794 registers          0.322 ns       0.095 ns       speed_grade
-``core_clk`` mean arrival, all registers         3.239 ns       1.390 ns       speed_grade
-``core_clk`` mean arrival, top's registers       3.136 ns       1.404 ns       speed_grade
-``core_clk`` mean arrival, ``u_tile0`` to        3.213 to       1.375 to       speed_grade
-``u_tile3``                                      3.294 ns       1.404 ns
-``axi_clk`` mean arrival, 98 registers           3.066 ns       1.283 ns       speed_grade
-``axi_clk`` mean less ``core_clk`` mean          -0.173 ns      -0.107 ns      speed_grade
-spread over both trees                           0.353 ns       0.161 ns       speed_grade
+``core_clk`` insertion, pin to latest register   3.452 ns       1.483 ns       base_power_recovery
+``core_clk`` earliest and latest register        2.952 to       1.300 to       base_power_recovery
+                                                 3.287 ns       1.413 ns
+``core_clk`` skew over 19,794 registers          0.335 ns       0.113 ns       base_power_recovery
+``core_clk`` mean arrival, all registers         3.191 ns       1.364 ns       base_power_recovery
+``core_clk`` mean arrival, top's registers       3.018 ns       1.368 ns       base_power_recovery
+``core_clk`` mean arrival, ``u_tile0`` to        3.173 to       1.332 to       base_power_recovery
+``u_tile3``                                      3.239 ns       1.392 ns
+``axi_clk`` mean arrival, 98 registers           3.009 ns       1.254 ns       base_power_recovery
+``axi_clk`` mean less ``core_clk`` mean          -0.182 ns      -0.110 ns      base_power_recovery
+spread over both trees                           0.335 ns       0.174 ns       base_power_recovery
 ``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
@@ -470,13 +515,14 @@ early and late on cells and wires.
 Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
                   slow        fast        slow        fast        setup slow  hold fast
 ================= =========== =========== =========== =========== =========== =========== ===============
-``tile_sorter``   +0.621      +0.097      +33.017     +0.097      +33.017     +0.097      speed_grade
-``ers_top``       +0.553      +0.111      +36.077     +0.111      +29.133     +0.111      speed_grade
-flat, both levels +0.429      +0.095      +35.928     +0.095      +28.806     +0.089      speed_grade
+``tile_sorter``   +0.549      +0.101      +32.912     +0.101      +32.912     +0.101      base_power_recovery
+``ers_top``       +0.587      +0.108      +36.152     +0.108      +30.404     +0.108      base_power_recovery
+flat, both levels +0.473      +0.101      +35.975     +0.080      +30.083     +0.080      base_power_recovery
 ================= =========== =========== =========== =========== =========== =========== ===============
 
-At 8.70 ns the same layouts give setup slack of +1.321 ns in the partition,
-+0.838 ns at the top and +0.836 ns flat, and the same hold.
+At 8.70 ns the same layouts give setup slack of +1.249 ns in the partition,
++1.287 ns at the top and +1.173 ns flat, and the same hold (record
+base_power_recovery).
 
 The top's worst setup path runs from ``out_ready`` to an output buffer's
 memory enable, and the partition's from a bucket bank's read data to its read

@@ -713,6 +713,32 @@ views of a path differ.
   own at the partitions' edges, since the partition's abstract carries the
   antenna data of its pins.
 
+Placement rules
+~~~~~~~~~~~~~~~
+
+From release 2.2 both levels place two kinds of cell by rule after the
+timing-driven placement, before the scan enable's and the resets' trees are
+built again and the design is repaired.
+
+* Every clock gate is placed at the centre of the registers that it clocks.
+  The placer weighs no clock net, so a gate would follow the logic that drives
+  its enable, and the tree builder would move it to its registers after the
+  scan enable's tree had been built for the old place.
+* Every output port's last buffer is placed at its pin and held there, with
+  its net to the pin, so that no repair puts another buffer in front of it.
+* The top's side margins are a keep-out that the legalizer treats as hard.
+  The buffers of the side scan pins are therefore placed on the margin's own
+  rows beside their pins, from the core's edge inwards, and fixed before the
+  legalizer runs. The keep-out is then split around their outlines, which is
+  all that it loses. Spare clusters stay out of the margins.
+
+The pins keep release 2.1's places, layers and sizes at both levels, and no
+output port's last driver may stand more than 50 um from its pin. The top's
+clock balance is that of release 2.1, so the mean arrival of each clock at
+the block's registers is a result of the new trees. It must stay within
+0.05 ns of release 2.1's figures, or the shift is listed for the chip in the
+integration notes with its effect on each port budget.
+
 Planned size
 ~~~~~~~~~~~~
 
@@ -865,16 +891,13 @@ them (about 60 um in the base) for the bucket-read-to-scatter paths and the
 row-buffer read-modify-write. Pins keep the base's edges and order. Spare
 cells are placed as in the base.
 
-Two placement rules hold in the derivative that the base does not follow.
-Every clock gate is placed at the centre of the registers that it clocks
-after the timing-driven placement, because the placer weighs no clock net
-and the tree builder would otherwise move the gate after the scan enable's
-tree was built for its old place. Every output port's last buffer is placed
-at its pin and kept there, so that no later repair moves the port's driver
-away. The side margins of the top are a keep-out for the legalizer, so the
-top's scan pins on the side edges are packed at their south end, from 5.88
-um above the die's edge at a pitch of 1.26 um, where the south margin's rows
-lie within 40 um of each pin.
+The derivative was the first to place its clock gates and output port
+buffers by the rules that the base takes in release 2.2 (Placement rules).
+It differs from the base at the top's side scan pins, which it packs at the
+south end of the side edges, from 5.88 um above the die's edge at a pitch of
+1.26 um, where the south margin's rows lie within 40 um of each pin. Its
+buffers of those pins are legalized there, not fixed on the side margin's
+rows.
 
 Each bank's clock is planned 0.50 ns ahead of its read registers at the slow
 corner (0.35 ns in the base). At the first placement, on an ideal clock, the

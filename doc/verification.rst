@@ -430,16 +430,16 @@ longer, and one word of the ``power_up`` log at 8.00 ns is changed.
 ===================== ===============================================================
 Target                Last result
 ===================== ===============================================================
-xcheck                release 2.0 layout, at 8.70 ns: no unknown value in 3,591
+xcheck                release 2.2 layout, at 8.70 ns: no unknown value in 3,591
                       samples (RTL) and 3,191 (netlist); the bad run shows
-                      ``link3_credit`` at X, 2,191 unknown values
-scan-check            release 2.0 layout: partition chains of 1,242, 1,242, 1,242 and
+                      ``link0_credit`` at X, 2,191 unknown values
+scan-check            release 2.2 layout: partition chains of 1,242, 1,242, 1,242 and
                       1,243 flops (4,969); top chains of 586 flops each (2,344) and
                       the 16 partition chains, all as in the netlists, with no
                       mismatch in any pattern
-compare-reference     on the routed netlists of both levels of release 2.0: 11 runs
-                      identical at each period, with 7,215 words and 8 latency lines
-                      at 8.00 ns and 7,211 words and 8 latency lines at 8.70 ns
+compare-reference     on the routed netlists of both levels of release 2.2: 12 runs
+                      identical at each period, with 7,431 words and 8 latency lines
+                      at 8.00 ns and 7,425 words and 8 latency lines at 8.70 ns
 compare-reference-bad the changed word of ``power_up`` at 8.00 ns is reported
 ===================== ===============================================================
 
@@ -530,19 +530,21 @@ misses is recorded in runs/flat_closure.rst and runs/outline_closure.rst.
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-flat-timing        passes with the margins: setup +0.429 ns (func, slow), hold
-                   +0.089 ns (capture, fast); at 8.70 ns setup +0.836 ns
-flat-timing-bad    the cut buffer leaves 7,136 unconstrained endpoints and 3,188
+flat-timing        release 2.2 layout, passes with the margins: setup +0.473 ns
+                   (func, slow), hold +0.080 ns (shift and capture, fast); at
+                   8.70 ns setup +1.173 ns
+flat-timing-bad    the cut buffer leaves 408 unconstrained endpoints and 88
                    register clock pins without a clock
-flat-clock         19,794 registers on ``core_clk``: insertion 3.550 ns, skew
-                   0.322 ns (3.059 to 3.381 ns); 98 on ``axi_clk`` at 3.028 to
-                   3.110 ns, mean 0.173 ns before ``core_clk``'s, 0.353 ns over
-                   both trees. Mean arrival 3.136 ns in the top and 3.294, 3.253,
-                   3.213 and 3.250 ns in ``u_tile0`` to ``u_tile3``
-handoff-clock      the same measure at the fast corner: insertion 1.502 ns, skew
-                   0.095 ns, ``axi_clk`` mean 0.107 ns before ``core_clk``'s
-flat-clock-bad     skew of 0.322 ns reported over the 0.1 ns limit
-em-check           worst ratio 0.295 (Metal1 at the top, judged at minimum width)
+flat-clock         19,794 registers on ``core_clk``: insertion 3.452 ns, skew
+                   0.335 ns (2.952 to 3.287 ns); 98 on ``axi_clk``, mean 0.182 ns
+                   before ``core_clk``'s, 0.335 ns over both trees. Mean arrival
+                   3.018 ns in the top and 3.173, 3.230, 3.208 and 3.239 ns in
+                   ``u_tile0`` to ``u_tile3``
+handoff-clock      the same measure at the fast corner: insertion 1.483 ns, skew
+                   0.113 ns, ``axi_clk`` mean 0.110 ns before ``core_clk``'s
+flat-clock-bad     the spread of 0.335 ns over both trees reported over the 0.1 ns
+                   limit
+em-check           worst ratio 0.222 (Metal1 at the top, judged at minimum width)
 em-check-bad       22.7 times the limit on the planted segment
 ================== =================================================================
 
@@ -607,13 +609,14 @@ northernmost VDD strap of the top, which feeds the top's logic strip, to a
 tenth of its width (0.4 um) in a copy of the top's DEF, and passes only if
 the check then fails on the VDD drop.
 
-Drops on the release 2.0 layout at 125 MHz (record speed_grade), in mV:
+Drops on the release 2.2 layout at 125 MHz (record base_power_recovery), in
+mV:
 
 ==== ===== ============== ============== ========= ===============
 Rail Top   TopMetal2 pins TopMetal1 pins Partition Sum
 ==== ===== ============== ============== ========= ===============
-VDD  0.637 19.080         0.157          0.498     20.372 (1.70%)
-VSS  4.220 19.371         0.156          0.366     24.114 (2.01%)
+VDD  0.582 18.703         0.136          0.375     19.795 (1.65%)
+VSS  4.052 18.989         0.142          0.381     23.564 (1.96%)
 ==== ===== ============== ============== ========= ===============
 
 With both ends of every strap fed (``--top-feed both-ends``), the term
@@ -639,10 +642,10 @@ TopMetal2 55    2.976 mA 4 um    16 mA per um   0.047  top (3416.56, 2103.78), e
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-supply-pins        passes: VDD 20.37 mV (1.70%), VSS 24.11 mV (2.01%) against
-                   36 mV; worst density 0.047 of the limit (TopMetal2)
-supply-pins-bad    the narrowed strap gives a TopMetal2 term of 182.0 mV and a VDD
-                   sum of 183.3 mV (15.3%)
+supply-pins        passes: VDD 19.80 mV (1.65%), VSS 23.56 mV (1.96%) against
+                   36 mV; worst density 0.046 of the limit (TopMetal2)
+supply-pins-bad    the narrowed strap gives a TopMetal2 term of 179.7 mV and a VDD
+                   sum of 180.8 mV (15.1%)
 ================== =================================================================
 
 Antenna check at the partitions' edges
@@ -662,19 +665,21 @@ GDS, partitions included, and fails on any violation. Its twin
 ``make antenna-strict-bad`` adds a 1,000 um wire to the ``test_mode`` net on
 the net's highest routed layer, from the point of that layer nearest the die's
 edge and off the die by the nearest way that crosses no shape of another net
-on that layer, writes that GDS and must fail. On the release 2.0 top the
-south way would have crossed the pin wires of other ports, which gave the net
-a driver, so the twin passed until the way was chosen so. The net has no
-diffusion, and its gates lie in the top and inside ``u_tile0``. A wire on a
-lower layer is not counted against these gates, since the deck joins the
-layers in the order in which they are made.
+on that layer, writes that GDS and must fail. Where no point of that layer
+has a free way, the net's lower layers are tried in turn. On the release 2.0
+top the south way would have crossed the pin wires of other ports, which
+gave the net a driver, so the twin passed until the way was chosen so. On
+the release 2.2 top the net's Metal4 wire runs along the west edge among
+other nets' wires, so the wire is added to its Metal3 wire, which joins the
+net's only gate (an input buffer in the south margin) through the layers
+below. The net has no diffusion.
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-antenna-strict     no violation in 31 rules
-antenna-strict-bad 18 violations on the ``test_mode`` net, with 1,000 um of Metal5 added,
-                   of rules Ant.b on Metal5 to TopMetal2 (6 each)
+antenna-strict     no violation in 31 rules (release 2.2)
+antenna-strict-bad 10 violations on the ``test_mode`` net, with 1,000 um of Metal3 added,
+                   of rules Ant.b on Metal3 to TopMetal2 (2 each)
 ================== =================================================================
 
 Metal-only ECO
@@ -693,7 +698,7 @@ net (release 1.2, commit ``b336d1c``).
 =================== ================================================================
 Target              Last result
 =================== ================================================================
-eco-guard           the release 2.0 base matches its checksums, DEFs and GDS files
+eco-guard           the release 2.2 base matches its checksums, DEFs and GDS files
 eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
                     guard, and so does a copy of the partition's GDS with one byte
                     changed
@@ -723,6 +728,58 @@ gds-repeat-bad       a stream with the writer's time stamps differs in ``BGNLIB`
 handoff-manifest-bad a copy of the hand-off with one byte of the partition's GDS
                      changed stops the manifest
 ==================== ===============================================================
+
+Placement checks
+----------------
+
+``make driver-distance`` measures, on both levels of a layout stage
+(``DRIVER_STAGE``, the routed one by default), the distance from each output
+port's pin to the centre of the cell that drives it, and fails above 50 um.
+It also lists each clock gate's distance to the centre of its registers and
+its move in the clock stage, from the placed DEF to the clock stage's. Its
+twin ``driver-distance-bad`` moves the driver of the partition's
+``stat_stall`` 500 um in a copy of the DEF and must see that port fail.
+
+``make pin-check`` compares every pin of both base levels' routed DEFs,
+supply straps included, with release 2.1's (eco/base_pins.txt, written by
+``make pin-reference`` from release 2.1's routed DEFs after checking them
+against that release's checksums). It fails on a pin that moved or changed
+layer, size, net or direction, on a missing or extra pin, and on any line of
+the DEF or the reference that it cannot read. Its twin ``pin-check-bad``
+moves the partition's ``scan_out[3]`` by one side pitch (4.2 um) in a copy of
+the DEF and must see that pin, and no other, fail. The derivative has pins of
+its own, so both refuse ``PART=_hd``.
+
+``make bank-clocks`` reads, on the partition's routed database with the
+sign-off run's parasitics, each bucket bank's clock pin arrival against the
+mean arrival of its read registers, the read capture's slack and the worst
+slack into the bank's other pins, setup at the slow corner and hold at the
+fast one. It has no pass or fail of its own. The sign-off's slack check
+judges the same pins.
+
+=================== ================================================================
+Target              Last result (record base_power_recovery)
+=================== ================================================================
+driver-distance     0 of 63 partition and 0 of 131 top output ports with a driver
+                    more than 50 um from the pin; no partition gate and 2 of 46 top
+                    gates moved more than 100 um in the clock stage
+driver-distance-bad the moved driver of ``stat_stall`` fails, as it must
+pin-check           0 of 124 partition and 0 of 365 top pins differ from release 2.1
+pin-check-bad       ``scan_out[3]`` moved by 4.2 um, and no other pin, fails
+bank-clocks         offsets 0.408 and 0.363 ns at the slow corner; bank inputs setup
+                    +0.829 ns slow, hold +0.101 ns fast
+=================== ================================================================
+
+Page-store faults of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both base configurations carry two faults of the page store (tests/faults),
+which the sign-off's ``faults`` check plants in a copy of the project: a
+free-list search over the lower 64 of the 128 pages, which must fail
+``dense``, and a free count that starts at 127, which closes a row early at
+125 pages and must fail ``pages``. Both are caught at both levels at 8.00 ns
+and in the partition's run at 8.70 ns (record base_power_recovery). Only
+``pages`` fills all 128 pages, so no other case can catch the early close.
 
 High-dose derivative
 --------------------
@@ -819,15 +876,9 @@ handoff                         the manifest names the part, its grade and both 
                                 runs
 =============================== ==========================================================
 
-``make driver-distance`` measures, on both levels of a layout stage
-(``DRIVER_STAGE``, the routed one by default), the distance from each output
-port's pin to the centre of the cell that drives it, and fails above 50 um.
-It also lists each clock gate's distance to the centre of its registers. Its
-twin ``driver-distance-bad`` moves the driver of the partition's
-``stat_stall`` 500 um in a copy of the DEF and must see that port fail. CI
-runs both on the derivative's placed levels. The base is not held to it:
-its top has 53 of 131 output ports with a driver more than 50 um away
-(record hd_closure).
+``make driver-distance`` (Placement checks) runs on both parts. CI runs it
+and its twin on the derivative's placed levels, and ``make signoff`` on the
+base's routed levels.
 
 The derivative's sign-off configurations carry two faults of the page store
 (tests/faults), which the sign-off's ``faults`` check plants in a copy of

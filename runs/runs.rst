@@ -52,28 +52,33 @@ ers_top, restreamed GDS      signed off   +0.553   0      +0.111   n/a        0 
 tile_sorter, 8.70 ns         signed off   +1.321   0      +0.097   n/a        0     488,992      reproducible_handoff
 ers_top, 8.70 ns             timing       +0.838   0      +0.111   n/a        n/a   295,843      reproducible_handoff
 tile_sorter_hd, first        placement    +0.130   0      n/a      n/a        n/a   587,671      hd_first_pass
-   hd_closure
-   release_3_0
+                                                                                                  hd_closure
+                                                                                                  release_3_0
 ers_top_hd, first            placement    +1.005   0      n/a      n/a        n/a   n/a          hd_first_pass
-   hd_closure
-   release_3_0
+                                                                                                  hd_closure
+                                                                                                  release_3_0
 tile_sorter_hd, no cases     sign-off     +0.655   0      +0.107   9 edges    0     622,125      hd_first_pass
-   hd_closure
-   release_3_0
+                                                                                                  hd_closure
+                                                                                                  release_3_0
 tile_sorter_hd, first        signed off   +0.655   0      +0.107   9 edges    0     622,125      hd_first_pass
-   hd_closure
-   release_3_0
+                                                                                                  hd_closure
+                                                                                                  release_3_0
 ers_top_hd, first            signed off   +0.578   0      +0.110   13 edges   0     295,644      hd_first_pass
-   hd_closure
-   release_3_0
+                                                                                                  hd_closure
+                                                                                                  release_3_0
 tile_sorter_hd, anchors      record FAIL  +0.692   0      +0.101   11 edges   0     619,081      hd_closure
-   release_3_0
+                                                                                                  release_3_0
 tile_sorter_hd, closure      signed off   +0.692   0      +0.101   11 edges   0     619,081      hd_closure
-   release_3_0
+                                                                                                  release_3_0
 ers_top_hd, closure          signed off   +0.687   0      +0.112   4 edges    0     296,027      hd_closure
-   release_3_0
+                                                                                                  release_3_0
 tile_sorter_hd, release 3.0  signed off   +0.692   0      +0.101   11 edges   0     619,081      release_3_0
 ers_top_hd, release 3.0      signed off   +0.687   0      +0.112   4 edges    0     296,027      release_3_0
+ers_top, side buffers fixed  place FAIL   n/a      n/a    n/a      n/a        n/a   n/a          base_power_recovery
+tile_sorter, anchors         signed off   +0.549   0      +0.101   27 edges   0     486,317      base_power_recovery
+ers_top, anchors             signed off   +0.587   0      +0.108   18 edges   0     292,530      base_power_recovery
+tile_sorter, 8.70 ns         signed off   +1.249   0      +0.101   27 edges   0     486,317      base_power_recovery
+ers_top, 8.70 ns             timing       +1.287   0      +0.108   18 edges   n/a   292,530      base_power_recovery
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -105,3 +110,4 @@ Records
    hd_first_pass
    hd_closure
    release_3_0
+   base_power_recovery

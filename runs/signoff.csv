@@ -1,19 +1,19 @@
 name,figure,value
 ers_top,bench_link_records_per_kcycle,1000
 ers_top,bench_peak_events_per_cycle,4.05
-ers_top,cell_area_um2,295843
+ers_top,cell_area_um2,292530
 ers_top,core_area_um2,7.40639e+06
 ers_top,die_area_um2,7.45315e+06
 ers_top,excepted_endpoints,20
 ers_top,exceptions,9
-ers_top,hold_slack_ns,0.110749
+ers_top,hold_slack_ns,0.108242
 ers_top,max_delays_ns,8
 ers_top,period_ns,8
-ers_top,power_mw,62.3071
-ers_top,setup_slack_ns,0.552676
+ers_top,power_mw,62.0807
+ers_top,setup_slack_ns,0.586798
 ers_top,synth_cells,11636
 ers_top,timed_endpoints,20110
-ers_top,wire_length_um,1.35392e+06
+ers_top,wire_length_um,1.35036e+06
 ers_top_hd,bench_link_records_per_kcycle,1000
 ers_top_hd,bench_peak_events_per_cycle,4.05
 ers_top_hd,cell_area_um2,296027
@@ -31,34 +31,34 @@ ers_top_hd,timed_endpoints,20110
 ers_top_hd,wire_length_um,1.35983e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
-tile_sorter,cell_area_um2,488992
+tile_sorter,cell_area_um2,486317
 tile_sorter,core_area_um2,1.48759e+06
 tile_sorter,die_area_um2,1.51133e+06
 tile_sorter,excepted_endpoints,216
 tile_sorter,exceptions,13
-tile_sorter,hold_slack_ns,0.096818
+tile_sorter,hold_slack_ns,0.101286
 tile_sorter,max_delays_ns,8
 tile_sorter,period_ns,8
-tile_sorter,power_mw,12.1176
-tile_sorter,setup_slack_ns,0.621357
+tile_sorter,power_mw,12.1215
+tile_sorter,setup_slack_ns,0.549191
 tile_sorter,synth_cells,16835
 tile_sorter,timed_endpoints,39975
-tile_sorter,wire_length_um,1.59834e+06
+tile_sorter,wire_length_um,1.5845e+06
 tile_sorter_115mhz,bench_link_records_per_kcycle,1000
 tile_sorter_115mhz,bench_peak_events_per_cycle,4.05
-tile_sorter_115mhz,cell_area_um2,488992
+tile_sorter_115mhz,cell_area_um2,486317
 tile_sorter_115mhz,core_area_um2,1.48759e+06
 tile_sorter_115mhz,die_area_um2,1.51133e+06
 tile_sorter_115mhz,excepted_endpoints,216
 tile_sorter_115mhz,exceptions,13
-tile_sorter_115mhz,hold_slack_ns,0.096818
+tile_sorter_115mhz,hold_slack_ns,0.101286
 tile_sorter_115mhz,max_delays_ns,8
 tile_sorter_115mhz,period_ns,8.7
-tile_sorter_115mhz,power_mw,11.7162
-tile_sorter_115mhz,setup_slack_ns,1.32136
+tile_sorter_115mhz,power_mw,11.7151
+tile_sorter_115mhz,setup_slack_ns,1.24919
 tile_sorter_115mhz,synth_cells,16835
 tile_sorter_115mhz,timed_endpoints,39975
-tile_sorter_115mhz,wire_length_um,1.59834e+06
+tile_sorter_115mhz,wire_length_um,1.5845e+06
 tile_sorter_hd,bench_link_records_per_kcycle,1000
 tile_sorter_hd,bench_peak_events_per_cycle,4.05
 tile_sorter_hd,cell_area_um2,619081
