@@ -95,6 +95,8 @@ Line         Content
 ============ ==================================================================
 ``commit``   the commit that the hand-off was built from, marked when the
              working tree had uncommitted changes
+``release``  the base's release (2.2); the derivative's manifest has ``part``
+             in its place
 ``grade``    each speed grade with its design description and clock periods
 ``signoff``  the verdict line of each sign-off run of ``make signoff``: both
              levels' whole runs at 8.00 ns and their runs at 8.70 ns

@@ -8,6 +8,7 @@ import sys
 parser = argparse.ArgumentParser(description="Write the hand-off manifest and check that the handed-off layouts are the signed-off ones.")
 parser.add_argument("--handoff", required=True, help="hand-off folder")
 parser.add_argument("--part", help="the part that the hand-off is of, where it is not the base")
+parser.add_argument("--release", help="the release that the hand-off is of")
 parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("NAME", "DESIGN"),
                     help="a speed grade and the design description that gives its clocks")
 parser.add_argument("--run", nargs=2, action="append", required=True, metavar=("FOLDER", "LOG"),
@@ -35,6 +36,8 @@ status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"]
 if status.returncode != 0:
     sys.exit("handoff_manifest: git status failed: " + status.stderr.strip())
 lines = [f"commit {commit.stdout.strip()}" + (" with uncommitted changes" if status.stdout.strip() else "")]
+if arguments.release:
+    lines.append(f"release {arguments.release}")
 if arguments.part:
     lines.append(f"part {arguments.part}")
 

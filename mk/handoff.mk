@@ -21,7 +21,8 @@ handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.de
 # The manifest names the part's grades and the verdicts of its sign-off runs, and stops unless
 # each handed-off DEF and GDS is the file that those runs read.
 HANDOFF_MANIFEST = $(PNR_PYTHON) flow/handoff_manifest.py
-HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
+# The derivative's manifest stays as release 3.0 wrote it, without a release line.
+HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--release 2.2 --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
 HANDOFF_GRADES_hd = --part hd --grade 115mhz designs/ers_top_hd.json
 HANDOFF_RUNS = $(if $(PART),$(HANDOFF_RUNS$(PART)),tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz)
 HANDOFF_RUNS_hd = tile_sorter_hd ers_top_hd
