@@ -230,8 +230,9 @@ check-floorplan-bad: $(PNR_DIR)/$(PNR_PARTITION)/3_place.odb
 DRIVER_STAGE ?= final
 DRIVER_DIR = $(PNR_DIR)/driver-distance$(PART)
 # $(call driver_distance,LEVEL,DEF)
+# Gate moves in the clock stage are listed once the layout has passed it.
 driver_distance = $(PNR_PYTHON) flow/driver_distance.py --level $(1) --def $(2) --lef $(PNR_LEFS_$(1)) \
-  --moved $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/4_clock.def
+  $(if $(filter 2_floorplan 3_place,$(DRIVER_STAGE)),,--moved $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/4_clock.def)
 
 .PHONY: driver-distance driver-distance-bad
 driver-distance: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb $(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).odb
