@@ -79,6 +79,8 @@ tile_sorter, anchors         signed off   +0.549   0      +0.101   27 edges   0 
 ers_top, anchors             signed off   +0.587   0      +0.108   18 edges   0     292,530      base_power_recovery
 tile_sorter, 8.70 ns         signed off   +1.249   0      +0.101   27 edges   0     486,317      base_power_recovery
 ers_top, 8.70 ns             timing       +1.287   0      +0.108   18 edges   n/a   292,530      base_power_recovery
+tile_sorter, release 2.2     signed off   +0.549   0      +0.101   27 edges   0     486,317      release_2_2
+ers_top, release 2.2         signed off   +0.587   0      +0.108   18 edges   0     292,530      release_2_2
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -111,3 +113,4 @@ Records
    hd_closure
    release_3_0
    base_power_recovery
+   release_2_2
