@@ -118,6 +118,7 @@ Offset  Name                Access Reset          Fields
 0x01C   EVENTS              RO     0              event codes sent to the packer (end-of-frame codes not
                                                   counted)
 0x020   OUT_STALLS          RO     0              core cycles with ``out_valid`` high and ``out_ready`` low
+0x028   EVENT_FLAGS         W1C    0              bit 0 STALL, bit 1 LATE, bit 2 OVERFLOW (release 2.3 only)
 0x040   TILE0_STALLS        RO     0              core cycles in which tile 0's writer held a record for want
                                                   of a page
 0x044   TILE0_LATE          RO     0              records of tile 0 dropped as late
@@ -142,6 +143,33 @@ processed and output as usual.
 A write to a read-only register or to an unlisted offset returns SLVERR and
 changes nothing. A read of an unlisted offset returns SLVERR with data 0.
 Write strobes select the bytes written in RW registers.
+
+Event flags
+~~~~~~~~~~~
+
+``EVENT_FLAGS`` is present from release 2.3. Each flag is set at the end of a
+core cycle in which any tile's stall, late or overflow counter steps (bit 0
+STALL for the ``TILEt_STALLS`` counters, bit 1 LATE for ``TILEt_LATE``, bit 2
+OVERFLOW for ``TILEt_OVERFLOWS``), so that a read accepted in a given cycle
+returns a flag set exactly when the counts that a read in the same cycle
+would return include such an event since the flag was last cleared. A flag
+stays set until it is cleared. Bits 31:3 read 0, and writes to them are
+ignored.
+
+A write to 0x028 returns OKAY. With ``s_axi_wstrb[0]`` high, each of bits
+2:0 of ``s_axi_wdata`` that is 1 clears its flag (write 1 to clear); with
+``s_axi_wstrb[0]`` low the write changes nothing. The clear takes effect at
+the first ``core_clk`` edge after the ``s_axi_aclk`` edge that accepts the
+write. Events counted before the accepting edge are cleared with the flag. An
+event in the core cycle that ends at the clearing edge, or in any later one,
+leaves the flag set, so that no event after the accepting edge is lost. Since
+the slave accepts a write at most every second ``s_axi_aclk`` cycle, clears
+of one flag in the closest succession act at core edges four cycles apart.
+
+The core reset clears the flags. ``s_axi_aresetn`` does not change them, and
+a write to 0x028 accepted before ``s_axi_aresetn`` falls still takes effect.
+A part that answers a read or write of 0x028 with SLVERR is a release 2.2
+part. Offsets 0x024 and 0x02C stay unlisted.
 
 Handshakes
 ~~~~~~~~~~
