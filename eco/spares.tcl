@@ -88,3 +88,8 @@ proc touched_cells {snapshot} {
     }
     return $changed
 }
+
+proc inst_point {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}

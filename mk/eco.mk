@@ -4,11 +4,11 @@
 include mk/pnr.mk
 include mk/power.mk
 
-# A change names its layout script and its layout's folder. The base of release 2.0 carries none.
+# The change of release 2.3, the event flags, is the layout script on the base of release 2.2.
 ECO_BASE = $(PNR_DIR)/ers_top
 ECO_LAYOUT_DIR = $(PNR_DIR)/ers_top_eco
-ECO_SCRIPT ?=
-ECO_LIBRARY = eco/spares.tcl
+ECO_SCRIPT ?= eco/event_flags.tcl
+ECO_LIBRARY = eco/spares.tcl eco/gates.tcl eco/clock_leaves.tcl
 # Each part has checksums of its own base: eco/base.sha256 and eco/base_hd.sha256.
 ECO_SUMS = eco/base$(PART).sha256
 ECO_LEVELS = tile_sorter$(PART) ers_top$(PART)
@@ -75,10 +75,17 @@ $(ECO_LAYOUT_DIR)/inputs: $(ECO_BASE)/final.odb $(PARTITION_VIEW_FILES) FORCE
 	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/spares.txt $(ECO_SUMS) $(ECO_SCRIPT) $(ECO_LIBRARY) $(PARTITION_VIEW_FILES) \
 	  $(PNR_SDC_ers_top) $(PNR_TEST_SDC_ers_top) $(PNR_KIT) $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/ers_top/setup.tcl,$(PNR_VERSION))
 
-$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs
+# the base's clock leaves at the fast corner, from which the new registers take theirs
+$(ECO_LAYOUT_DIR)/leaves_fast.txt: $(ECO_LAYOUT_DIR)/inputs
+	$(call eco_guard,$(PNR_DIR))
+	$(call run_pnr,ers_top_eco,leaves_fast,eco/clock_leaves.tcl,LEAF_CORNER=fast LEAF_DB=$(ECO_BASE)/final.odb \
+	  LEAF_SPEF=$(ECO_BASE)/final_fast.spef LEAF_REPORT=$@.new)
+	mv $@.new $@
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs $(ECO_LAYOUT_DIR)/leaves_fast.txt
 	@test -n "$(ECO_SCRIPT)" || { echo "eco: no metal-only change is defined on this base (ECO_SCRIPT is empty)"; exit 1; }
 	$(call eco_guard,$(PNR_DIR))
-	$(call run_pnr,ers_top_eco,eco,$(ECO_SCRIPT),ECO_BASE=$(ECO_BASE))
+	$(call run_pnr,ers_top_eco,eco,$(ECO_SCRIPT),ECO_BASE=$(ECO_BASE) ECO_LEAVES=$(ECO_LAYOUT_DIR)/leaves_fast.txt)
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb $(PNR_GDS_ers_top) flow/merge_gds.py
 	$(call stream_gds,ers_top,$(ECO_LAYOUT_DIR)/final.def,$@.new,$(ECO_LAYOUT_DIR)/gds.log) \
@@ -114,3 +121,39 @@ $(ECO_LAYOUT_DIR)/clock_gating.rpt: $(ECO_LAYOUT_DIR)/final.odb $(POWER_SIGNOFF_
 
 .PHONY: eco-reports
 eco-reports: $(ECO_LAYOUT_DIR)/cell_classes.rpt $(ECO_LAYOUT_DIR)/clock_gating.rpt $(ECO_LAYOUT_DIR)/spare_inventory.txt
+
+# the arrival at the existing registers of each clock leaf that the change joined, before and
+# after, at both corners on the layout's own extraction; every register of such a leaf must be
+# found on it in both reports
+$(ECO_LAYOUT_DIR)/leaves_%_after.txt: $(ECO_LAYOUT_DIR)/final.odb eco/clock_leaves.tcl
+	$(call run_pnr,ers_top_eco,leaves_$*_after,eco/clock_leaves.tcl,LEAF_CORNER=$* LEAF_DB=$(ECO_LAYOUT_DIR)/final.odb \
+	  LEAF_SPEF=$(ECO_LAYOUT_DIR)/final_$*.spef LEAF_REPORT=$@.new)
+	mv $@.new $@
+
+$(ECO_LAYOUT_DIR)/leaves_slow.txt: $(ECO_LAYOUT_DIR)/inputs
+	$(call run_pnr,ers_top_eco,leaves_slow,eco/clock_leaves.tcl,LEAF_CORNER=slow LEAF_DB=$(ECO_BASE)/final.odb \
+	  LEAF_SPEF=$(ECO_BASE)/final_slow.spef LEAF_REPORT=$@.new)
+	mv $@.new $@
+
+.PHONY: eco-arrivals eco-arrivals-bad
+eco-arrivals: $(ECO_LAYOUT_DIR)/arrivals.txt
+
+$(ECO_LAYOUT_DIR)/arrivals.txt: $(foreach corner,slow fast,$(ECO_LAYOUT_DIR)/leaves_$(corner).txt $(ECO_LAYOUT_DIR)/leaves_$(corner)_after.txt) \
+  eco/arrival_changes.py
+	$(PYTHON) eco/arrival_changes.py --spares $(ECO_LAYOUT_DIR)/eco_spares.txt \
+	  $(foreach corner,slow fast,--corner $(corner) $(ECO_LAYOUT_DIR)/leaves_$(corner).txt $(ECO_LAYOUT_DIR)/leaves_$(corner)_after.txt) \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+# the twin: an after-report that lacks one existing register of a changed leaf must fail
+eco-arrivals-bad: $(ECO_LAYOUT_DIR)/arrivals.txt
+	leaf=$$(awk '$$1 == "clock" {print $$3; exit}' $(ECO_LAYOUT_DIR)/eco_spares.txt); \
+	  awk -v leaf=$$leaf '!done && $$1 == "sink" && $$2 == leaf && $$3 !~ /^spare_/ {done = 1; next} {print}' \
+	  $(ECO_LAYOUT_DIR)/leaves_slow_after.txt > $(ECO_LAYOUT_DIR)/leaves_slow_bad.txt
+	@if $(PYTHON) eco/arrival_changes.py --spares $(ECO_LAYOUT_DIR)/eco_spares.txt \
+	  --corner slow $(ECO_LAYOUT_DIR)/leaves_slow.txt $(ECO_LAYOUT_DIR)/leaves_slow_bad.txt > $(ECO_LAYOUT_DIR)/arrivals_bad.txt 2>&1; then \
+	  echo "eco-arrivals-bad: a missing register passed"; exit 1; \
+	fi
+	@echo "eco-arrivals-bad: the missing register failed the check, as it must: $$(tail -n 1 $(ECO_LAYOUT_DIR)/arrivals_bad.txt)"
+
