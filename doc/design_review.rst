@@ -390,3 +390,74 @@ simulator, run once and not kept in the project, measured a peak of 128
 pages in use for ``pages`` and ``sparse`` and 110 for ``dense``, and the
 reference model gives 128, 109 and 76 (``stream``). The faults name their
 cases from these measurements (Verification, Page-store faults).
+
+Event flags
+-----------
+
+The plan's section on the event flags of release 2.3 was read once for faults
+in ordinary operation, at limits, errors and mode changes, and against the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The clear register on ``s_axi_aclk`` holds for both core cycles of
+       the AXI cycle after the accepting edge. Applied in both, it clears a
+       late record of the first cycle: the counter counts it, the flag reads
+       1 and then 0 with no write between.
+     - serious
+     - The clear acts in the first core cycle after the accepting edge
+       only, while the marker ``clear_seen`` (a ``core_clk`` register that
+       samples ``clear_pending``) is still low. Eight registers.
+     - ``+test=event_flags`` (events placed around the accepting edge,
+       back-to-back clears) and its mutants ``clear_both_cycles`` and
+       ``marker_second_cycle`` (Verification, Event flags).
+   * - E2
+     - The hop from a clear register (``s_axi_aclk``) to its flag
+       (``core_clk``) has no common clock path at the fast corner, and
+       ``s_axi_aclk`` arrives about 0.11 ns earlier, so a drive-1 register
+       and one gate miss the hold margin.
+     - serious
+     - Each register takes its leaf from the base's fast-corner report (a
+       flag the earliest ``core_clk`` leaf within reach, a clear the latest
+       ``s_axi_aclk`` one), and the rest of the margin is made with spare
+       inverter pairs, timed on global routes before routing and again on
+       extracted wires. No ``s_axi_aclk`` leaf of the base is later than a
+       ``core_clk`` leaf, so the pair with the least difference is taken.
+     - The layout stage's hop report and the sign-off's hold at the fast
+       corner in every mode (record event_flags_eco, New hops).
+   * - E3
+     - A register stitched by distance alone joins a chain between two
+       registers of the other clock tree, whose test clocks take different
+       routes, and the spares hold no lockup latch.
+     - serious
+     - Each new register is stitched between two neighbours of its own
+       tree on a top chain, however near another chain lies.
+     - ``make eco-checks`` scan shift through all 20 chains at the new
+       lengths, and the new hops' hold in shift and capture.
+   * - E4
+     - The clock-mean tolerance of 0.05 ns counted from release 2.2, whose
+       ``s_axi_aclk`` mean had already moved 0.057 ns, lets the port budgets
+       drift by about 0.1 ns unlisted.
+     - minor
+     - The means stay within 0.01 ns of release 2.2's, or the change is
+       listed with its effect on each port budget.
+     - The clock means of both clocks at both corners beside releases 2.1
+       and 2.2 (record event_flags_eco, Clock means).
+   * - E5
+     - Rerouting a whole clock leaf that gains a sink changes the arrival at
+       every register already on it.
+     - minor
+     - Existing wires are kept where the router allows. The router's
+       incremental session removes the wires of every net whose pins change,
+       so the record gives the arrival change at each existing register of
+       each changed leaf.
+     - The sign-off's timing of the changed top, and the arrival table
+       (record event_flags_eco, Clock leaves).

@@ -784,6 +784,64 @@ and is recorded in runs/. The frozen RTL stays as it is. A change made after it 
 metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL.
 The narrowed clock enables were such a change in release 1.2 and are part of
 the RTL from release 2.0 (Clock enables).
+Event flags (release 2.3)
+-------------------------
+
+Release 2.3 adds ``EVENT_FLAGS`` at 0x028 (interface manual, Event flags):
+three sticky flags that any tile's stall, late or overflow step sets, which
+the firmware polls and clears by writing 1. It is made as a change after
+tape-out: in the metal layers of release 2.2's top, on its spare cells, with
+the base layers, every cell's place and every pin unchanged. The partition
+and the derivative are not changed.
+
+The flags are ``core_clk`` registers, because a stat pulse lasts one core
+cycle. The write data reach the block with 7.8 ns of the AXI period spent
+outside it, so no AXI input may reach a ``core_clk`` register: each clear bit
+is registered on ``s_axi_aclk`` at the accepting edge (``event_clear``), with
+a pending bit (``clear_pending``) for the write as a whole. A clear register
+holds for both core cycles of the next AXI cycle, so the clear acts only in
+the first, while the ``core_clk`` marker ``clear_seen``, which samples
+``clear_pending``, is still low. An event in either core cycle of the clearing
+AXI cycle therefore keeps its flag. The slave accepts a write at most every
+second AXI cycle, so a clear register is never high in two AXI cycles in a
+row and the marker is low again before the next clear. The flags are cleared
+by the core reset, the clear registers by the core reset as the AXI side sees
+it, and neither by ``s_axi_aresetn``. The read goes through the existing
+read multiplexer into ``s_axi_rdata``. The change is eco/event_flags.patch,
+which make applies to a copy of the RTL, so that release 2.2 still builds
+from its own sources.
+
+The layout stage (eco/event_flags.tcl, ``make eco-layout``) starts from
+release 2.2's routed top after the checksum guard. It finds every signal by
+query: the AXI inputs after their input buffers, the tiles' events at the
+counters' clock gates, the read data, response and scan registers by name,
+and, by evaluating the functions of the slave's own nets, the test of read
+address bits 11:6 for zero and the read accept, which it shares. Each gate
+of the change takes the nearest free spare that can make its function, with
+pins joined, left on the low tie or moved to a high tie net. Where a net of
+the design is full (eight loads), the gate joins its nearest buffered copy,
+and resets and the scan enable join the nearest net of their own trees with
+room. Each new register is a full-scan spare, stitched between two
+neighbours of its own clock tree on a top chain (design review, E3). Flags
+and marker take the earliest ungated ``core_clk`` leaf within 300 um, clear
+and pending registers the latest ungated ``s_axi_aclk`` leaf, both from the
+base's fast-corner report (E2). Hold at the new hops is timed on global
+routes and again on extracted wires, and each short hop gets a pair of spare
+inverters. The touched nets are routed incrementally, antennas are cured
+with metal, and the stage stops if a cell was added, moved, resized or
+removed, or if a wiring fault or antenna violation is left.
+
+The changed top has its own sign-off configuration, ``ers_top_eco``, with the
+locked limits of ``ers_top``, the patched RTL, netlist and testbench, the
+page-store faults, a frozen table that starts from release 2.2's routed DEF,
+and goals of no cell added, removed, resized or moved. Its bench runs the
+locked tests with ``+test=power_up`` replaced by ``+test=event_flags``, since
+a configuration holds twelve runs. ``power_up`` still runs on the patched RTL
+and on the changed netlist in the project's own checks. Setup and hold keep
+the release margins at both grades, and the mean clock arrival of both clocks
+stays within 0.01 ns of release 2.2's at both corners, or the change is
+listed for the chip.
+
 High-dose derivative
 --------------------
 

@@ -1,0 +1,151 @@
+include = "signoff/ers_top.limits.toml"
+name = "ers_top_eco$grade"
+design = "designs/ers_top_eco$grade.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[vars]
+# the 115 MHz part is the same layout, timed with -D grade=_115mhz -D core_period=8.70
+grade = ""
+core_period = "8.00"
+tile_build = "build/pnr/tile_sorter"
+
+# the netlist of the patched RTL is the equivalence reference of the metal-only change
+[files]
+synth = "build/eco/synth/ers_top/ers_top.v"
+def = "build/pnr/ers_top_eco/final.def"
+gds = "build/pnr/ers_top_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ers_top/func.sdc"]
+vars = { CORE_PERIOD_NS = "$core_period" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ers_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ers_top/capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "tile_sorter"
+lef = "$tile_build/views/tile_sorter.lef"
+gds = "$tile_build/final.gds"
+lib = { slow = "$tile_build/views/tile_sorter_slow.lib", typical = "$tile_build/views/tile_sorter_typ.lib", fast = "$tile_build/views/tile_sorter_fast.lib" }
+# the partition's run at the same grade, whose power each copy counts
+report = "build/signoff/tile_sorter$grade/report.json"
+
+# scan ports in the functional mode, with the stream's budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# test modes, every port on the 50 ns test clock
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = ["link*_valid", "link*_data"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "link*_credit"
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["core_rst_n", "s_axi_aresetn", "link*_rst_n", "out_ready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["out_data", "out_valid", "out_last"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 7.8]
+output_ns = [0.0, 7.8]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "outside pins, asynchronous to every clock; clock_reset takes each into the domains that it resets through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n"]
+modes = ["func"]
+reason = "outside pins, asynchronous to every clock; each goes straight to its tile, which synchronizes it in both of its domains, as the tile's own crossings check shows"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement; the RTL declares the ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave decodes address bits 11:2 of its 32-bit registers and ignores bits 1:0"
+
+# page-store faults, each caught by a run that needs more pages than the fault leaves
+# The change's RTL is a patched copy of rtl/, which the build remakes with the fault in it.
+[[fault]]
+patch = "tests/faults/free_search_lower_64_pages.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=dense"
+
+[[fault]]
+patch = "tests/faults/early_close_at_125_pages.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=pages"
+
+# metal-only change on release 2.2's routed top
+[frozen]
+start = "build/pnr/ers_top/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_c07_sdfrbpq_1", "spare_c08_sdfrbpq_1", "spare_c09_sdfrbpq_1", "spare_c10_sdfrbpq_1", "spare_c29_sdfrbpq_1", "spare_c30_sdfrbpq_1", "spare_c31_sdfrbpq_1", "spare_c32_sdfrbpq_1"]
+reason = "the event flags are made from spare cells and new metal on release 2.2's routed top, whose cells, places, pins and clock tree stay; the eight spare registers of the change join existing clock leaves as new sinks"
+
+# the change's own targets: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
