@@ -747,8 +747,13 @@ against that release's checksums). It fails on a pin that moved or changed
 layer, size, net or direction, on a missing or extra pin, and on any line of
 the DEF or the reference that it cannot read. Its twin ``pin-check-bad``
 moves the partition's ``scan_out[3]`` by one side pitch (4.2 um) in a copy of
-the DEF and must see that pin, and no other, fail. The derivative has pins of
-its own, so both refuse ``PART=_hd``.
+the DEF and must see that pin, and no other, fail. ``PIN_STAGE`` names
+another stage's DEFs, such as ``3_place``. The derivative has pins of its own,
+so both refuse ``PART=_hd``.
+
+``make driver-distance-tile_sorter`` and ``make pin-check-tile_sorter`` run
+the same checks on the partition alone, for a build in which the top has not
+been laid out. CI runs both with their twins on the base's placed partition.
 
 ``make bank-clocks`` reads, on the partition's routed database with the
 sign-off run's parasitics, each bucket bank's clock pin arrival against the
@@ -877,8 +882,8 @@ handoff                         the manifest names the part, its grade and both 
 =============================== ==========================================================
 
 ``make driver-distance`` (Placement checks) runs on both parts. CI runs it
-and its twin on the derivative's placed levels, and ``make signoff`` on the
-base's routed levels.
+and its twin on the derivative's placed levels and on the base's placed
+partition, and ``make signoff`` on the base's routed levels.
 
 The derivative's sign-off configurations carry two faults of the page store
 (tests/faults), which the sign-off's ``faults`` check plants in a copy of

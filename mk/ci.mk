@@ -4,7 +4,7 @@ CI_DIR = $(BUILD)/ci
 # The layout steps of both parts run one after the other, since each uses the layout's pinned
 # thread count. The bench steps, which hold the mutant runs, then run side by side with three
 # threads each, so that CI stays near 20 minutes with both parts.
-CI_LAYOUT_STEPS = synth place flow-check check-floorplan check-floorplan-bad equiv early-tile early-top \
+CI_LAYOUT_STEPS = synth place flow-check driver-distance pin-check check-floorplan check-floorplan-bad equiv early-tile early-top \
                   synth-hd place-hd flow-check-hd driver-distance-hd check-floorplan-hd equiv-hd early-tile-hd early-top-hd rtl-checks-bad
 CI_BENCH_STEPS = bench-top bench-tile bench-top-hd bench-tile-hd
 CI_BENCH_THREADS = 3
@@ -12,6 +12,10 @@ CI_BENCH_THREADS = 3
 ci-synth = $(MAKE) synth
 ci-place = $(MAKE) place-tile_sorter
 ci-flow-check = $(MAKE) flow-check
+# The base's top is not placed here, so its drivers and pins are judged on the placed partition
+# alone.
+ci-driver-distance = $(MAKE) driver-distance-tile_sorter driver-distance-bad DRIVER_STAGE=3_place
+ci-pin-check = $(MAKE) pin-check-tile_sorter pin-check-bad PIN_STAGE=3_place
 ci-check-floorplan = $(MAKE) check-floorplan-tile_sorter
 ci-check-floorplan-bad = $(MAKE) check-floorplan-bad
 ci-equiv = $(MAKE) equiv-placed

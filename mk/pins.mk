@@ -13,19 +13,32 @@ define pin_base_only
 	@test -z "$(PART)" || { echo "$@: $(PIN_REFERENCE) holds the base's pins, and the derivative (PART=$(PART)) has pins of its own"; exit 1; }
 endef
 
-# The check reads the routed DEFs that the flow has written and never runs the flow itself, so
-# that PNR_DIR can also name a folder of released layouts.
-PIN_CHECK_DEFS = $(PNR_DIR)/$(PNR_PARTITION)/final.def $(PNR_DIR)/$(RELEASE_TOP)/final.def
+# The check reads the DEFs that the flow has written and never runs the flow itself, so that
+# PNR_DIR can also name a folder of released layouts. PIN_STAGE names the stage, the routed one
+# unless told.
+PIN_STAGE ?= final
+PIN_PARTITION_DEF = $(PNR_DIR)/$(PNR_PARTITION)/$(PIN_STAGE).def
+PIN_CHECK_DEFS = $(PIN_PARTITION_DEF) $(PNR_DIR)/$(RELEASE_TOP)/$(PIN_STAGE).def
 
-.PHONY: pin-check pin-check-bad pin-reference
+.PHONY: pin-check pin-check-$(PNR_PARTITION) pin-check-bad pin-reference
 pin-check: $(PIN_REFERENCE) flow/pin_compare.py
 	$(pin_base_only)
-	@for def in $(PIN_CHECK_DEFS); do test -f $$def || { echo "pin-check: no routed DEF $$def"; exit 1; }; done
+	@for def in $(PIN_CHECK_DEFS); do test -f $$def || { echo "pin-check: no DEF $$def"; exit 1; }; done
 	@mkdir -p $(PIN_DIR)
 	status=0; \
-	$(call pin_compare,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/final.def) > $(PIN_DIR)/$(PNR_PARTITION).txt || status=1; \
-	$(call pin_compare,$(PNR_TOP),$(PNR_DIR)/$(RELEASE_TOP)/final.def) > $(PIN_DIR)/$(PNR_TOP).txt || status=1; \
+	$(call pin_compare,$(PNR_PARTITION),$(PIN_PARTITION_DEF)) > $(PIN_DIR)/$(PNR_PARTITION).txt || status=1; \
+	$(call pin_compare,$(PNR_TOP),$(PNR_DIR)/$(RELEASE_TOP)/$(PIN_STAGE).def) > $(PIN_DIR)/$(PNR_TOP).txt || status=1; \
 	cat $(PIN_DIR)/$(PNR_PARTITION).txt $(PIN_DIR)/$(PNR_TOP).txt | grep -v '^ '; \
+	exit $$status
+
+# the partition alone, for a build that has not laid out the top
+pin-check-$(PNR_PARTITION): $(PIN_REFERENCE) flow/pin_compare.py
+	$(pin_base_only)
+	@test -f $(PIN_PARTITION_DEF) || { echo "$@: no DEF $(PIN_PARTITION_DEF)"; exit 1; }
+	@mkdir -p $(PIN_DIR)
+	status=0; \
+	$(call pin_compare,$(PNR_PARTITION),$(PIN_PARTITION_DEF)) > $(PIN_DIR)/$(PNR_PARTITION).txt || status=1; \
+	grep -v '^ ' $(PIN_DIR)/$(PNR_PARTITION).txt; \
 	exit $$status
 
 # The check must fail on a copy of the partition's DEF with scan_out[3] one side pin pitch
@@ -35,7 +48,7 @@ PIN_TWIN_STEP = 4.2
 PIN_TWIN_DEF = $(PIN_DIR)/bad/$(PNR_PARTITION).def
 pin-check-bad: $(PIN_REFERENCE) flow/pin_compare.py
 	$(pin_base_only)
-	@test -f $(PNR_DIR)/$(PNR_PARTITION)/final.def || { echo "pin-check-bad: no routed DEF $(PNR_DIR)/$(PNR_PARTITION)/final.def"; exit 1; }
+	@test -f $(PIN_PARTITION_DEF) || { echo "pin-check-bad: no DEF $(PIN_PARTITION_DEF)"; exit 1; }
 	@mkdir -p $(PIN_DIR)/bad
 	awk -v name='$(PIN_TWIN_PIN)' -v step=$(PIN_TWIN_STEP) ' \
 	  $$1 == "UNITS" {units = $$4} \
@@ -43,8 +56,8 @@ pin-check-bad: $(PIN_REFERENCE) flow/pin_compare.py
 	  $$1 == "END" && $$2 == "PINS" {pins = 0} \
 	  pins && $$1 == "-" {inside = ($$2 == name)} \
 	  inside && ($$2 == "FIXED" || $$2 == "PLACED") {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " $$4 " " $$5 + int(step * units + 0.5) " )"); inside = 0} \
-	  {print}' $(PNR_DIR)/$(PNR_PARTITION)/final.def > $(PIN_TWIN_DEF)
-	! cmp -s $(PNR_DIR)/$(PNR_PARTITION)/final.def $(PIN_TWIN_DEF) \
+	  {print}' $(PIN_PARTITION_DEF) > $(PIN_TWIN_DEF)
+	! cmp -s $(PIN_PARTITION_DEF) $(PIN_TWIN_DEF) \
 	  || { echo "pin-check-bad: $(PIN_TWIN_PIN) was not moved"; exit 1; }
 	if $(call pin_compare,$(PNR_PARTITION),$(PIN_TWIN_DEF)) > $(PIN_DIR)/bad/result.txt; then \
 	  cat $(PIN_DIR)/bad/result.txt; echo "pin-check-bad: the check passed a pin moved by one pitch"; exit 1; \

@@ -234,13 +234,21 @@ DRIVER_DIR = $(PNR_DIR)/driver-distance$(PART)
 driver_distance = $(PNR_PYTHON) flow/driver_distance.py --level $(1) --def $(2) --lef $(PNR_LEFS_$(1)) \
   $(if $(filter 2_floorplan 3_place,$(DRIVER_STAGE)),,--moved $(PNR_DIR)/$(1)/3_place.def $(PNR_DIR)/$(1)/4_clock.def)
 
-.PHONY: driver-distance driver-distance-bad
+.PHONY: driver-distance driver-distance-$(PNR_PARTITION) driver-distance-bad
 driver-distance: $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb $(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).odb
 	@mkdir -p $(DRIVER_DIR)
 	status=0; \
 	$(call driver_distance,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_PARTITION).txt || status=1; \
 	$(call driver_distance,$(PNR_TOP),$(PNR_DIR)/$(RELEASE_TOP)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_TOP).txt || status=1; \
 	cat $(DRIVER_DIR)/$(PNR_PARTITION).txt $(DRIVER_DIR)/$(PNR_TOP).txt | grep -E ' far$$|^driver_distance|^clock gates'; \
+	exit $$status
+
+# the partition alone, for a build that has not laid out the top
+driver-distance-$(PNR_PARTITION): $(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).odb
+	@mkdir -p $(DRIVER_DIR)
+	status=0; \
+	$(call driver_distance,$(PNR_PARTITION),$(PNR_DIR)/$(PNR_PARTITION)/$(DRIVER_STAGE).def) > $(DRIVER_DIR)/$(PNR_PARTITION).txt || status=1; \
+	grep -E ' far$$|^driver_distance|^clock gates' $(DRIVER_DIR)/$(PNR_PARTITION).txt; \
 	exit $$status
 
 # the check must fail on a copy of the partition's layout with the driver of stat_stall 500 um
