@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] .. flow ers_top setup.tcl]
 source [file join [file dirname [info script]] .. flow lib eco.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] gates.tcl]
+source $::env(ECO_TOOL_OPTIONS)
 
 read_views {slow fast} $macros [partition_views]
 read_db $::env(ECO_BASE)/final.odb
@@ -626,8 +627,7 @@ proc route_touched {snapshot} {
         }
     }
     puts "eco: [llength $touched] touched nets, $kept existing ones keep their wires, [llength $lost] lost a pin ($removed wires removed here)"
-    detailed_route -output_drc $::results_dir/eco.drc.rpt -bridge_antennas \
-        -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer
+    route_metal_only $::results_dir/eco.drc.rpt $::min_routing_layer $::max_routing_layer
     read_corner_parasitics $::extraction_rules $::results_dir/eco.spef $::corner_capacitance
 }
 route_touched $before

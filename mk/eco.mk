@@ -72,7 +72,7 @@ eco-guard-folder:
 	$(call eco_guard,$(ECO_GUARD_FOLDER))
 
 $(ECO_LAYOUT_DIR)/inputs: $(ECO_BASE)/final.odb $(PARTITION_VIEW_FILES) FORCE
-	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/spares.txt $(ECO_SUMS) $(ECO_SCRIPT) $(ECO_LIBRARY) $(PARTITION_VIEW_FILES) \
+	$(call content_stamp,$(ECO_BASE)/final.odb $(ECO_BASE)/spares.txt $(ECO_SUMS) $(ECO_SCRIPT) $(ECO_LIBRARY) $(ECO_TOOL_OPTIONS) $(PARTITION_VIEW_FILES) \
 	  $(PNR_SDC_ers_top) $(PNR_TEST_SDC_ers_top) $(PNR_KIT) $(PNR_LIBRARY) $(PNR_TOOL_OPTIONS) flow/ers_top/setup.tcl,$(PNR_VERSION))
 
 # the base's clock leaves at the fast corner, from which the new registers take theirs
@@ -85,7 +85,7 @@ $(ECO_LAYOUT_DIR)/leaves_fast.txt: $(ECO_LAYOUT_DIR)/inputs
 $(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/inputs $(ECO_LAYOUT_DIR)/leaves_fast.txt
 	@test -n "$(ECO_SCRIPT)" || { echo "eco: no metal-only change is defined on this base (ECO_SCRIPT is empty)"; exit 1; }
 	$(call eco_guard,$(PNR_DIR))
-	$(call run_pnr,ers_top_eco,eco,$(ECO_SCRIPT),ECO_BASE=$(ECO_BASE) ECO_LEAVES=$(ECO_LAYOUT_DIR)/leaves_fast.txt)
+	$(call run_pnr,ers_top_eco,eco,$(ECO_SCRIPT),ECO_BASE=$(ECO_BASE) ECO_LEAVES=$(ECO_LAYOUT_DIR)/leaves_fast.txt ECO_TOOL_OPTIONS=$(ECO_TOOL_OPTIONS))
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.odb $(PNR_GDS_ers_top) flow/merge_gds.py
 	$(call stream_gds,ers_top,$(ECO_LAYOUT_DIR)/final.def,$@.new,$(ECO_LAYOUT_DIR)/gds.log) \
