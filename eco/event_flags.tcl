@@ -488,6 +488,7 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: top chains [lmap chain $chains {list [lindex $chain 0] [llength [lindex $chain 1]]}]"
 set taken_links {}
+set chain_successors {}
 proc stitch {inst} {
     set port [clock_port $inst]
     lassign [inst_point $inst] x y
@@ -518,6 +519,7 @@ proc stitch {inst} {
     reconnect [$inst findITerm SCD] $link
     move_load [$second findITerm SCD] [[$inst findITerm Q] getNet]
     lappend ::taken_links [$second getName] [$inst getName]
+    lappend ::chain_successors [$second getName]
     puts "eco: [$inst getName] ($port) stitched into $chain between [$first getName] and [$second getName]"
 }
 foreach inst [concat $core_registers $axi_registers] {
@@ -655,6 +657,12 @@ if {$antenna_violations > 0 || $wiring_faults > 0} {
     error "eco: $antenna_violations antenna violations, $wiring_faults wiring faults"
 }
 report_scenes $results_dir/eco.rpt
+# the capture pins of every new hop, for the sign-off parasitics' hop report
+set channel [open $results_dir/eco_hop_pins.txt w]
+foreach pin [concat $hold_pins [lmap name $chain_successors {expr {"$name/SCD"}}]] {
+    puts $channel $pin
+}
+close $channel
 set channel [open $results_dir/eco_hops.rpt w]
 foreach pin $hold_pins {
     puts $channel [format "%-60s hold %s" $pin [hold_slack $pin]]

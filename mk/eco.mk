@@ -157,3 +157,49 @@ eco-arrivals-bad: $(ECO_LAYOUT_DIR)/arrivals.txt
 	fi
 	@echo "eco-arrivals-bad: the missing register failed the check, as it must: $$(tail -n 1 $(ECO_LAYOUT_DIR)/arrivals_bad.txt)"
 
+# setup and hold of every new hop in each mode at both corners, on the parasitics of the changed
+# top's sign-off run (build/signoff/ers_top_eco)
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/ers_top_eco
+ECO_HOP_MODES = func shift capture
+ECO_HOP_SPEF_slow = $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+ECO_HOP_SPEF_fast = $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+ECO_HOP_REPORTS = $(foreach mode,$(ECO_HOP_MODES),$(foreach corner,slow fast,$(ECO_LAYOUT_DIR)/hops/$(mode)_$(corner).txt))
+
+.PHONY: eco-hops
+eco-hops: $(ECO_LAYOUT_DIR)/hops.txt
+
+$(ECO_LAYOUT_DIR)/hops/%.txt: $(ECO_LAYOUT_DIR)/final.odb eco/hop_timing.tcl
+	@test -f $(ECO_HOP_SPEF_$(lastword $(subst _, ,$*))) || { echo "eco-hops: no sign-off parasitics $(ECO_HOP_SPEF_$(lastword $(subst _, ,$*)))"; exit 1; }
+	@mkdir -p $(@D)
+	$(call run_pnr,ers_top_eco,hops/$*,eco/hop_timing.tcl,HOP_CORNER=$(lastword $(subst _, ,$*)) HOP_DB=$(ECO_LAYOUT_DIR)/final.odb \
+	  HOP_SDC=constraints/ers_top/$(firstword $(subst _, ,$*)).sdc HOP_SPEF=$(ECO_HOP_SPEF_$(lastword $(subst _, ,$*))) \
+	  HOP_PINS=$(ECO_LAYOUT_DIR)/eco_hop_pins.txt HOP_REPORT=$@.new)
+	mv $@.new $@
+
+# A hop's hold must be timed in some mode at each corner, and keep the release margin wherever
+# it is timed, as its setup must in the functional mode. A mode may leave a pin untimed, such as
+# a scan input in the functional mode, and the report says so.
+ECO_HOLD_MARGIN_NS = 0.05
+ECO_SETUP_MARGIN_NS = 0.3
+ECO_HOP_CHECK = awk -v hold=$(ECO_HOLD_MARGIN_NS) -v setup=$(ECO_SETUP_MARGIN_NS) \
+	  '{pins[$$4] = 1} \
+	   $$5 == "untimed" {next} \
+	   $$3 == "min" {timed[$$4 " " $$2] = 1} \
+	   $$3 == "min" && $$5 + 0 < hold {print "eco-hops: hold " $$0; bad = 1} \
+	   $$3 == "max" && $$1 == "func" && $$5 + 0 < setup {print "eco-hops: setup " $$0; bad = 1} \
+	   END {for (pin in pins) for (c = 1; c <= 2; c++) {corner = (c == 1 ? "slow" : "fast"); \
+	          if (!((pin " " corner) in timed)) {print "eco-hops: no mode times the hold of " pin " at " corner; bad = 1}} \
+	        exit bad}'
+
+$(ECO_LAYOUT_DIR)/hops.txt: $(ECO_HOP_REPORTS)
+	cat $^ > $@.new
+	@$(ECO_HOP_CHECK) $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@echo "eco-hops: $$(grep -c . $@) checks of $$(awk '{print $$4}' $@ | sort -u | wc -l) hops, hold at least $(ECO_HOLD_MARGIN_NS) ns, functional setup at least $(ECO_SETUP_MARGIN_NS) ns"
+
+# the twin: the same report with one hold slack cut to 0.01 ns must fail
+.PHONY: eco-hops-bad
+eco-hops-bad: $(ECO_LAYOUT_DIR)/hops.txt
+	awk '!done && $$3 == "min" && $$5 != "untimed" {$$5 = "0.010"; done = 1} {print}' $< > $(ECO_LAYOUT_DIR)/hops_bad.txt
+	@if $(ECO_HOP_CHECK) $(ECO_LAYOUT_DIR)/hops_bad.txt; then echo "eco-hops-bad: a short hold passed"; exit 1; fi
+	@echo "eco-hops-bad: the short hold failed the check, as it must"
