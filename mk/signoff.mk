@@ -12,7 +12,7 @@ SLOW_GRADE_CHECKS = --only timing,power,ir
 signoff_run = mkdir -p $(SIGNOFF_DIR) && signoff run signoff/$(1).toml $(3) -j $(THREADS) --out $(SIGNOFF_DIR)/$(2) 2>&1 \
   | tee $(SIGNOFF_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 
-.PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz
+.PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz signoff-ers_top_eco signoff-eco-115mhz
 signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	$(MAKE) checks flat-timing flat-clock handoff-clock em-check supply-pins cell-map cell-classes \
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
@@ -32,6 +32,14 @@ signoff-ers_top: signoff-tile_sorter $(PNR_DIR)/ers_top/final.gds $(PARTITION_VI
 signoff-115mhz: signoff-ers_top
 	$(call signoff_run,tile_sorter,tile_sorter_115mhz,$(SLOW_GRADE))
 	$(call signoff_run,ers_top,ers_top_115mhz,$(SLOW_GRADE) $(SLOW_GRADE_CHECKS))
+
+# The event flags of release 2.3 are a metal-only change of the base's top with its own sign-off
+# configuration, at both grades like the top, on release 2.2's partition runs.
+signoff-ers_top_eco: signoff-ers_top $(ECO_LAYOUT_DIR)/final.gds $(ECO_DIR)/synth/ers_top/ers_top.v $(ECO_BENCH) $(ECO_DIR)/rtl.done
+	$(call signoff_run,ers_top_eco,ers_top_eco,)
+
+signoff-eco-115mhz: signoff-115mhz signoff-ers_top_eco
+	$(call signoff_run,ers_top_eco,ers_top_eco_115mhz,$(SLOW_GRADE) $(SLOW_GRADE_CHECKS))
 
 # The high-dose derivative's levels, with PART=_hd. The top's run counts each partition with the
 # power of the partition's run.

@@ -90,3 +90,10 @@ The items of record base_power_recovery (Not done) stay open: the
 partition's power at 8.00 ns, the ``axi_clk`` mean's shift of 0.057 ns, the
 two top gates that the tree builder still moves. The difference in mutant 93
 between two runs of the same inputs is new.
+
+Correction, from the reports of both runs read for release 2.3: mutant 93
+was not caught in the clone. The clone's run set it aside, because its model
+check finished within the 78 s processor-time limit, and the working build's
+run, on a machine loaded with other runs, ran out of that time twice and kept
+it as a survivor. The cause is recorded in record release_2_3 (Mutant 93).
+
