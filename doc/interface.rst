@@ -160,11 +160,13 @@ A write to 0x028 returns OKAY. With ``s_axi_wstrb[0]`` high, each of bits
 2:0 of ``s_axi_wdata`` that is 1 clears its flag (write 1 to clear); with
 ``s_axi_wstrb[0]`` low the write changes nothing. The clear takes effect at
 the first ``core_clk`` edge after the ``s_axi_aclk`` edge that accepts the
-write. Events counted before the accepting edge are cleared with the flag. An
-event in the core cycle that ends at the clearing edge, or in any later one,
-leaves the flag set, so that no event after the accepting edge is lost. Since
-the slave accepts a write at most every second ``s_axi_aclk`` cycle, clears
-of one flag in the closest succession act at core edges four cycles apart.
+write. Events counted at or before the accepting edge are cleared with the
+flag, so an event in the core cycle that ends at the accepting edge is counted
+at that edge and cleared. An event in the core cycle that ends at the clearing
+edge, or in any later one, leaves the flag set, so that no event after the
+accepting edge is lost. Since the slave accepts a write at most every second
+``s_axi_aclk`` cycle, clears of one flag in the closest succession act at
+core edges four cycles apart.
 
 The core reset clears the flags. ``s_axi_aresetn`` does not change them, and
 a write to 0x028 accepted before ``s_axi_aresetn`` falls still takes effect.

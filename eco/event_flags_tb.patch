@@ -24,16 +24,14 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
-@@ -1564,4 +1567,454 @@
+@@ -1564,4 +1567,481 @@
      final_checks();
    endtask
  
 +  // event flags
-+  // The tiles' counter pulses are observed at the partition pins, which the top's netlist keeps,
-+  // and nothing is driven there. Pulses and handshakes are sampled in the middle of each core
-+  // cycle, away from every edge, and the expected register follows them as the interface manual
-+  // states: an event of a cycle sets its flag at the edge that ends the cycle, and a write
-+  // accepted at an edge clears at the next core edge, against the flag's value before that edge.
++  // The testbench sees the tiles' events only through their counters and the clears only at the
++  // write channel. Where an event falls within the core cycles around an accepting edge is
++  // checked by the flags' bound check on RTL.
 +  localparam int KIND_STALL = 0;
 +  localparam int KIND_LATE = 1;
 +  localparam int KIND_OVERFLOW = 2;
@@ -49,78 +47,98 @@
 +  localparam int FLAG_SWEEP = 160;
 +  localparam int SWEEP_SINGLE = 24;
 +  localparam int SWEEP_PAIRS = 24;
-+  localparam int PULSE_TIMEOUT = 20000;
-+  localparam int PLACE_MIN = -8;
-+  localparam int PLACE_MAX = 8;
++  localparam int COUNT_POLLS = 400;
++  localparam int END_TIMEOUT = 20000;
 +
-+  wire [TILES-1:0] stall_pulse = {dut.u_tile3.stat_stall, dut.u_tile2.stat_stall, dut.u_tile1.stat_stall,
-+                                  dut.u_tile0.stat_stall};
-+  wire [TILES-1:0] late_pulse = {dut.u_tile3.stat_late, dut.u_tile2.stat_late, dut.u_tile1.stat_late,
-+                                 dut.u_tile0.stat_late};
-+  wire [TILES-1:0] overflow_pulse = {dut.u_tile3.stat_overflow, dut.u_tile2.stat_overflow, dut.u_tile1.stat_overflow,
-+                                     dut.u_tile0.stat_overflow};
++  typedef int counts_t [KINDS][TILES];
 +
-+  logic [2:0] flags_model = '0;
-+  logic [2:0] flags_clearing = '0;
-+  logic [2:0] flags_read_model = '0;
-+  longint flags_cycle = 0;
-+  longint flags_last_write = -100;
-+  longint flags_prev_write = -100;
-+  longint last_pulse [KINDS][TILES];
-+  realtime last_pulse_time [KINDS][TILES];
-+  int pulse_count [KINDS][TILES];
-+  int placements_single [PLACE_MAX - PLACE_MIN + 1];
-+  int placements_pair [PLACE_MAX - PLACE_MIN + 1];
-+  // the shortest latency seen from a flag of the stimulus to its late record's pulse
-+  real release_latency = 1.0e6;
++  // accepting edges of writes to EVENT_FLAGS, and the link edges that take a record
++  realtime flags_accept_time = -1;
++  realtime flags_previous_accept = -1;
++  realtime link_send_time [TILES];
 +
++  // a handshake seen in the second core cycle of an AXI cycle completes at the coming edge
 +  always @(negedge core_clk) if (powered) begin
-+    logic [2:0] events;
-+    logic [2:0] tile_events;
-+    bit write_seen;
-+    bit read_seen;
-+    flags_cycle++;
-+    events = '0;
-+    for (int t = 0; t < TILES; t++) begin
-+      tile_events = {overflow_pulse[t], late_pulse[t], stall_pulse[t]};
-+      if (started && core_high > 3 && $isunknown(tile_events))
-+        fail($sformatf("tile %0d: counter pulses unknown (%b)", t, tile_events));
-+      for (int kind = 0; kind < KINDS; kind++)
-+        if (tile_events[kind] === 1'b1) begin
-+          events[kind] = 1'b1;
-+          pulse_count[kind][t]++;
-+          last_pulse[kind][t] = flags_cycle;
-+          last_pulse_time[kind][t] = $realtime + core_period / 2;
-+        end
-+    end
-+
-+    // in the second core cycle of an AXI cycle, a handshake seen completes at the coming edge
-+    write_seen = !s_axi_aclk && s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 &&
-+                 s_axi_awaddr[11:2] == INDEX_EVENT_FLAGS;
-+    read_seen = !s_axi_aclk && s_axi_arvalid && s_axi_arready === 1'b1 && s_axi_araddr[11:2] == INDEX_EVENT_FLAGS;
-+    if (read_seen)
-+      flags_read_model = flags_model;
-+    if (!core_rst_n) begin
-+      flags_model = '0;
-+      flags_clearing = '0;
-+      for (int kind = 0; kind < KINDS; kind++)
-+        for (int t = 0; t < TILES; t++)
-+          pulse_count[kind][t] = 0;
-+    end else begin
-+      flags_model = events | (flags_model & ~flags_clearing);
-+      flags_clearing = (write_seen && s_axi_wstrb[0]) ? s_axi_wdata[2:0] : 3'b000;
-+    end
-+    if (write_seen) begin
-+      flags_prev_write = flags_last_write;
-+      flags_last_write = flags_cycle;
++    if (!s_axi_aclk && s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 &&
++        s_axi_awaddr[11:2] == INDEX_EVENT_FLAGS) begin
++      flags_previous_accept = flags_accept_time;
++      flags_accept_time = $realtime + core_period / 2;
 +    end
 +  end
 +
++  for (genvar t = 0; t < TILES; t++) begin : link_sends
++    always @(posedge link_clk[t])
++      if (link[t].valid === 1'b1)
++        link_send_time[t] = $realtime;
++  end
++
++  function automatic logic [11:0] counter_address(input int kind, input int tile);
++    return ADDR_TILE_STALLS + 12'h10 * tile[1:0] + 12'h4 * kind[1:0];
++  endfunction
++
++  task automatic read_counter(input int kind, input int tile, output int count);
++    logic [31:0] value;
++    logic [1:0] response;
++    axi_read(counter_address(kind, tile), value, response);
++    if (response !== OKAY || $isunknown(value))
++      fail($sformatf("counter of kind %0d of tile %0d read as %h/%b", kind, tile, value, response));
++    count = value;
++  endtask
++
++  task automatic read_counters(output counts_t counts);
++    for (int kind = 0; kind < KINDS; kind++)
++      for (int t = 0; t < TILES; t++)
++        read_counter(kind, t, counts[kind][t]);
++  endtask
++
++  function automatic bit same_counts(input counts_t first, input counts_t second);
++    for (int kind = 0; kind < KINDS; kind++)
++      for (int t = 0; t < TILES; t++)
++        if (first[kind][t] != second[kind][t])
++          return 1'b0;
++    return 1'b1;
++  endfunction
++
++  task automatic wait_count(input int kind, input int tile, input int earlier, input string label, output int count);
++    int polls = 0;
++    count = earlier;
++    while (count == earlier && polls < COUNT_POLLS) begin
++      read_counter(kind, tile, count);
++      polls++;
++    end
++    if (count == earlier)
++      fail($sformatf("%s: counter of kind %0d of tile %0d stayed at %0d", label, kind, tile, earlier));
++  endtask
++
++  // counters that have not moved for the given number of core cycles
++  task automatic wait_quiet(input int cycles, output counts_t counts);
++    counts_t previous;
++    int tries = 0;
++    read_counters(counts);
++    do begin
++      previous = counts;
++      repeat (cycles) @(posedge core_clk);
++      read_counters(counts);
++      tries++;
++    end while (!same_counts(previous, counts) && tries < 50);
++    if (!same_counts(previous, counts))
++      fail("tile counters did not stop");
++  endtask
++
++  // only the named tile's counters of the named kinds have moved since the snapshot
++  task automatic check_own(input counts_t snapshot, input counts_t counts, input int tile, input logic [2:0] kinds,
++                           input string label);
++    for (int kind = 0; kind < KINDS; kind++)
++      for (int t = 0; t < TILES; t++)
++        if ((t == tile && kinds[kind]) != (counts[kind][t] != snapshot[kind][t]))
++          fail($sformatf("%s: tile %0d counted %0d events of kind %0d", label, t, counts[kind][t] - snapshot[kind][t],
++                         kind));
++  endtask
++
 +  task automatic flags_check(input string label, input logic [31:0] value, input logic [1:0] response,
 +                             input logic [2:0] want);
-+    if (response !== OKAY || value !== {29'd0, flags_read_model} || value[2:0] !== want)
-+      fail($sformatf("EVENT_FLAGS %s: %h/%b, expected %h/%b (from the pulses %h)", label, value, response,
-+                     {29'd0, want}, OKAY, {29'd0, flags_read_model}));
++    if (response !== OKAY || value !== {29'd0, want})
++      fail($sformatf("EVENT_FLAGS %s: %h/%b, expected %h/%b", label, value, response, {29'd0, want}, OKAY));
 +  endtask
 +
 +  task automatic flags_expect(input string label, input logic [2:0] want);
@@ -141,160 +159,180 @@
 +    axi_write(ADDR_EVENT_FLAGS, value, strobes, OKAY);
 +  endtask
 +
-+  task automatic wait_pulse(input int kind, input int tile, input int earlier, input string label);
-+    int cycles = 0;
-+    while (pulse_count[kind][tile] == earlier && cycles < PULSE_TIMEOUT) begin
-+      @(posedge core_clk);
-+      cycles++;
-+    end
-+    if (pulse_count[kind][tile] == earlier)
-+      fail($sformatf("%s: no pulse of kind %0d from tile %0d", label, kind, tile));
-+  endtask
-+
-+  task automatic wait_quiet(input int cycles);
-+    int quiet = 0;
-+    int total = 0;
-+    while (quiet < cycles && total < PULSE_TIMEOUT) begin
-+      @(posedge core_clk);
-+      total++;
-+      quiet = (stall_pulse !== '0 || late_pulse !== '0 || overflow_pulse !== '0) ? 0 : quiet + 1;
-+    end
-+    if (quiet < cycles)
-+      fail("counter pulses did not stop");
-+  endtask
-+
-+  // one late record of the case's stimulus, released by its flag
++  // one late record of the case's stimulus, released by its flag and seen at its tile's counter
 +  task automatic release_late(input int id, input int tile, input string label);
-+    int earlier = pulse_count[KIND_LATE][tile];
-+    realtime start = $realtime;
++    int earlier;
++    int count;
++    read_counter(KIND_LATE, tile, earlier);
 +    flag[id] = 1'b1;
-+    wait_pulse(KIND_LATE, tile, earlier, label);
-+    if ((last_pulse_time[KIND_LATE][tile] - start) / core_period < release_latency)
-+      release_latency = (last_pulse_time[KIND_LATE][tile] - start) / core_period;
++    wait_count(KIND_LATE, tile, earlier, label, count);
 +  endtask
 +
-+  // only the named tile's pulses of the named kinds have changed since the snapshot
-+  task automatic check_own(input int snapshot [KINDS][TILES], input int tile, input logic [2:0] kinds,
-+                           input string label);
-+    for (int kind = 0; kind < KINDS; kind++)
-+      for (int t = 0; t < TILES; t++)
-+        if ((t == tile && kinds[kind]) != (pulse_count[kind][t] != snapshot[kind][t]))
-+          fail($sformatf("%s: tile %0d gave %0d pulses of kind %0d", label, t, pulse_count[kind][t] - snapshot[kind][t],
-+                         kind));
-+  endtask
-+
-+  // Both writes of a pair are offered back to back with s_axi_bready high, so the second is
-+  // accepted two AXI cycles after the first, as early as the handshake allows.
-+  task automatic flags_write_pair(input logic [31:0] first, input logic [31:0] second);
-+    logic [1:0] responses [2];
++  // A clear of LATE with reads of the tile's TILEt_LATE, which follow every second AXI cycle. The
++  // first read is accepted with the (last) write, so it counts the events before the accepting
++  // edge, and the second counts those up to three core cycles after it. The second write of a
++  // pair is accepted two AXI cycles after the first, as early as the handshake allows.
++  task automatic flags_clear_with_reads(input int tile, input bit pair, output int counts [2]);
++    int writes = 0;
++    int reads = 0;
++    int answers = 0;
 +    int accepted = 0;
-+    int answered = 0;
 +    int cycles = 0;
-+    bit next = 1'b0;
++    bit write_taken;
++    bit read_taken;
++    realtime read_accept = -1;
 +    axi_align();
 +    s_axi_awaddr = ADDR_EVENT_FLAGS;
-+    s_axi_wdata = first;
++    s_axi_wdata = 32'h2;
 +    s_axi_wstrb = 4'hF;
++    s_axi_araddr = counter_address(KIND_LATE, tile);
++    s_axi_bready = 1'b1;
++    s_axi_rready = 1'b1;
 +    s_axi_awvalid = 1'b1;
 +    s_axi_wvalid = 1'b1;
-+    s_axi_bready = 1'b1;
-+    while (answered < 2 && cycles < AXI_TIMEOUT) begin
++    s_axi_arvalid = !pair;
++    while ((answers < 1 + pair || reads < 2) && cycles < AXI_TIMEOUT) begin
 +      if (s_axi_bvalid === 1'b1) begin
-+        responses[answered] = s_axi_bresp;
-+        answered++;
++        answers++;
++        if (s_axi_bresp !== OKAY)
++          fail($sformatf("clear of EVENT_FLAGS: response %b", s_axi_bresp));
 +      end
-+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
-+        accepted++;
-+        next = 1'b1;
++      if (s_axi_rvalid === 1'b1) begin
++        if (s_axi_rresp !== OKAY || $isunknown(s_axi_rdata))
++          fail($sformatf("TILE%0d_LATE read beside a clear as %h/%b", tile, s_axi_rdata, s_axi_rresp));
++        counts[reads] = s_axi_rdata;
++        reads++;
 +      end
++      write_taken = s_axi_awvalid && s_axi_awready === 1'b1;
++      read_taken = s_axi_arvalid && s_axi_arready === 1'b1;
 +      axi_tick();
 +      cycles++;
-+      if (next) begin
-+        next = 1'b0;
-+        if (accepted == 1) begin
-+          s_axi_wdata = second;
-+        end else begin
++      if (read_taken) begin
++        accepted++;
++        if (accepted == 1)
++          read_accept = $realtime - core_period / 4;
++        else
++          s_axi_arvalid = 1'b0;
++      end
++      if (write_taken) begin
++        writes++;
++        if (writes == 1 + pair) begin
 +          s_axi_awvalid = 1'b0;
 +          s_axi_wvalid = 1'b0;
-+        end
++        end else
++          s_axi_arvalid = 1'b1;
 +      end
 +    end
-+    s_axi_bready = 1'b0;
 +    s_axi_awvalid = 1'b0;
 +    s_axi_wvalid = 1'b0;
-+    if (answered < 2 || responses[0] !== OKAY || responses[1] !== OKAY)
-+      fail($sformatf("pair of writes to EVENT_FLAGS: %0d responses", answered));
-+    if (flags_last_write - flags_prev_write != 4)
-+      fail($sformatf("pair of writes to EVENT_FLAGS accepted %0d core cycles apart, not 4",
-+                     flags_last_write - flags_prev_write));
++    s_axi_arvalid = 1'b0;
++    s_axi_bready = 1'b0;
++    s_axi_rready = 1'b0;
++    if (cycles >= AXI_TIMEOUT)
++      fail("clear of EVENT_FLAGS with reads: handshakes missing");
++    if (read_accept - flags_accept_time > 0.01 || flags_accept_time - read_accept > 0.01)
++      fail($sformatf("TILE%0d_LATE read accepted at %0.3f ns, the clear at %0.3f ns", tile, read_accept,
++                     flags_accept_time));
++    if (pair && (flags_accept_time - flags_previous_accept - 4 * core_period > 0.01 ||
++                 4 * core_period - flags_accept_time + flags_previous_accept > 0.01))
++      fail($sformatf("pair of clears accepted %0.3f ns apart", flags_accept_time - flags_previous_accept));
 +  endtask
 +
-+  // A clear of LATE, with the trial's late record released so that it falls about OFFSET core
-+  // cycles after the (last) accepting edge. The write is raised at a tick and accepted at the
-+  // second AXI edge after it, the second of a pair two AXI cycles later. The record's place is
-+  // then taken from the pulse itself, so the latency estimate only has to spread the trials.
-+  task automatic flags_timed_clear(input int id, input int tile, input real offset, input bit pair,
-+                                   output int place);
-+    realtime accept;
-+    realtime release_time;
-+    int waits = 0;
-+    int earlier;
-+    axi_align();
-+    accept = $realtime - core_period / 4 + (pair ? 8 : 4) * core_period;
-+    release_time = accept + (offset - release_latency) * core_period;
-+    while (release_time < $realtime) begin
-+      accept += 2 * core_period;
-+      release_time += 2 * core_period;
-+      waits++;
-+    end
-+    earlier = pulse_count[KIND_LATE][tile];
-+    fork
-+      begin
-+        #(release_time - $realtime);
-+        flag[id] = 1'b1;
-+      end
-+      begin
-+        repeat (waits) axi_tick();
-+        if (pair)
-+          flags_write_pair(32'h2, 32'h2);
-+        else
-+          flags_write(32'h2, 4'hF);
-+      end
-+    join
-+    wait_pulse(KIND_LATE, tile, earlier, "timed late record");
-+    place = last_pulse[KIND_LATE][tile] - flags_last_write;
-+  endtask
-+
-+  task automatic flags_sweep(input bit pair);
++  // Late records are swept against clears of LATE, each set after its flag was set by a first
++  // record. A record counted before the accepting edge is cleared and one counted more than three
++  // core cycles after it is kept, whatever the phase. Between the two, only a record counted
++  // at the accepting edge itself is cleared, so the cleared ones must come first in the order of
++  // the link edges that took them, and both must occur.
++  task automatic flags_sweep(input bit pair, inout real latency);
 +    int trials = pair ? SWEEP_PAIRS : SWEEP_SINGLE;
 +    int first = pair ? SWEEP_SINGLE : 0;
++    int earlier_count = 0;
++    int later_count = 0;
++    real cleared_last = -1.0e9;
++    real kept_first = 1.0e9;
++    int cleared = 0;
++    int kept = 0;
++    int late_seen [TILES];
++    for (int t = 0; t < TILES; t++)
++      read_counter(KIND_LATE, t, late_seen[t]);
 +    for (int trial = first; trial < first + trials; trial++) begin
 +      int tile = trial % TILES;
-+      int place;
-+      real offset;
-+      logic [2:0] want;
-+      release_late(FLAG_SWEEP + 2 * trial, tile, "setting late record");
-+      repeat (2) axi_tick();
++      int earlier;
++      int counts [2];
++      real target;
++      real place;
++      realtime accept;
++      realtime release_time;
++      int waits = 0;
++      logic [31:0] value;
++      logic [1:0] response;
++      string outcome;
++      earlier = late_seen[tile];
++      flag[FLAG_SWEEP + 2 * trial] = 1'b1;
++      wait_count(KIND_LATE, tile, earlier, "setting late record", earlier);
 +      flags_expect($sformatf("sweep %0d set", trial), 3'b111);
-+      offset = pair ? -5.25 + 0.375 * (trial - first) : -2.25 + 0.25 * (trial - first);
-+      flags_timed_clear(FLAG_SWEEP + 2 * trial + 1, tile, offset, pair, place);
-+      repeat (2) axi_tick();
-+      // an event in the cycle that ends at the accepting edge, or earlier, is cleared
-+      want = place >= 1 ? 3'b111 : 3'b101;
-+      flags_expect($sformatf("sweep %0d %s, tile %0d late record %0d core cycles after the accepting edge", trial,
-+                             pair ? "pair" : "single", tile, place), want);
-+      if (place >= PLACE_MIN && place <= PLACE_MAX) begin
-+        if (pair)
-+          placements_pair[place - PLACE_MIN]++;
-+        else
-+          placements_single[place - PLACE_MIN]++;
++
++      // the record is aimed at a place after the (last) accepting edge
++      target = pair ? -5.25 + 0.375 * (trial - first) : -0.75 + 0.5 * ((trial - first) % 7);
++      axi_align();
++      accept = $realtime - core_period / 4 + (pair ? 8 : 4) * core_period;
++      release_time = accept + (target - latency) * core_period;
++      while (release_time < $realtime) begin
++        accept += 2 * core_period;
++        release_time += 2 * core_period;
++        waits++;
 +      end
++      fork
++        begin
++          #(release_time - $realtime);
++          flag[FLAG_SWEEP + 2 * trial + 1] = 1'b1;
++        end
++        begin
++          repeat (waits) axi_tick();
++          flags_clear_with_reads(tile, pair, counts);
++        end
++      join
++      wait_count(KIND_LATE, tile, earlier, "timed late record", late_seen[tile]);
++      place = (link_send_time[tile] - flags_accept_time) / core_period;
++      axi_read(ADDR_EVENT_FLAGS, value, response);
++      outcome = value === 32'h5 ? "cleared" : "kept";
++      if (counts[0] != earlier) begin
++        earlier_count++;
++        flags_check($sformatf("sweep %0d, record counted before the accepting edge", trial), value, response, 3'b101);
++        if (!pair && target >= 0)
++          latency -= 1.0;
++      end else if (counts[1] == earlier) begin
++        later_count++;
++        flags_check($sformatf("sweep %0d, record counted after the clear", trial), value, response, 3'b111);
++        if (!pair && target <= 3)
++          latency += 1.0;
++      end else if (value === 32'h5 && response === OKAY) begin
++        cleared++;
++        if (place > cleared_last)
++          cleared_last = place;
++      end else begin
++        flags_check($sformatf("sweep %0d, record counted within three core cycles of the accepting edge", trial),
++                    value, response, 3'b111);
++        kept++;
++        if (place < kept_first)
++          kept_first = place;
++      end
++      $display("FLAGS sweep %0d %s tile %0d: taken %0.3f core cycles from the accepting edge, counted %s, %s", trial,
++               pair ? "pair" : "single", tile, place,
++               counts[0] != earlier ? "before it" : counts[1] == earlier ? "after the next read" : "near it", outcome);
 +    end
++    $display("FLAGS sweep of %0s: %0d before, %0d cleared and %0d kept near the accepting edge, %0d after",
++             pair ? "pairs" : "single clears", earlier_count, cleared, kept, later_count);
++    if (cleared == 0 || kept == 0)
++      fail($sformatf("sweep of %s: %0d cleared and %0d kept near the accepting edge", pair ? "pairs" : "single clears",
++                     cleared, kept));
++    if (cleared_last >= kept_first)
++      fail($sformatf("sweep of %s: a record taken %0.3f core cycles from the accepting edge was cleared, one taken at %0.3f kept",
++                     pair ? "pairs" : "single clears", cleared_last, kept_first));
 +  endtask
 +
 +  task automatic flags_clear_into_axi_reset(input logic [31:0] value);
 +    int cycles = 0;
-+    longint accept;
 +    axi_align();
 +    s_axi_awaddr = ADDR_EVENT_FLAGS;
 +    s_axi_wdata = value;
@@ -307,12 +345,11 @@
 +    end
 +    // accepted at the next edge, and s_axi_aresetn falls 1 ns after it, earlier the clear acts
 +    @(posedge s_axi_aclk);
-+    accept = flags_cycle;
 +    #1 s_axi_aresetn = 1'b0;
 +    axi_reset_start = $realtime;
 +    s_axi_awvalid = 1'b0;
 +    s_axi_wvalid = 1'b0;
-+    if (flags_last_write != accept)
++    if (flags_accept_time < $realtime - 1.01 || flags_accept_time > $realtime - 0.99)
 +      fail("write to EVENT_FLAGS not accepted before s_axi_aresetn");
 +    repeat (16) @(posedge s_axi_aclk);
 +    #1 s_axi_aresetn = 1'b1;
@@ -321,9 +358,11 @@
 +  endtask
 +
 +  task automatic test_event_flags();
-+    int snapshot [KINDS][TILES];
++    counts_t snapshot;
++    counts_t counts;
 +    logic [31:0] value;
 +    logic [1:0] response;
++    real latency;
 +
 +    // reset value, the offsets beside it and writes with no flag set
 +    flags_expect("reset value", 3'b000);
@@ -336,12 +375,17 @@
 +    flags_expect("written with no flag set", 3'b000);
 +    configure();
 +
-+    // each tile's own late record
++    // each tile's own late record, with the latency from its flag to the counter's read
++    latency = 1.0e6;
 +    for (int t = 0; t < TILES; t++) begin
-+      snapshot = pulse_count;
++      realtime start;
++      read_counters(snapshot);
++      start = $realtime;
 +      release_late(FLAG_TILE_LATE + t, t, "late record");
-+      repeat (2) axi_tick();
-+      check_own(snapshot, t, 3'b010, "late record");
++      if (($realtime - start) / core_period < latency)
++        latency = ($realtime - start) / core_period;
++      read_counters(counts);
++      check_own(snapshot, counts, t, 3'b010, "late record");
 +      flags_expect($sformatf("tile %0d late record", t), 3'b010);
 +      flags_write(32'h2, 4'hF);
 +      flags_expect("LATE cleared", 3'b000);
@@ -353,14 +397,13 @@
 +    for (int t = 0; t < TILES; t++) begin
 +      flags_write(32'h7, 4'hF);
 +      flags_expect("all cleared", 3'b000);
-+      snapshot = pulse_count;
++      read_counters(snapshot);
 +      flag[FLAG_FILL + t] = 1'b1;
-+      wait_pulse(KIND_OVERFLOW, t, snapshot[KIND_OVERFLOW][t], "page shortage");
-+      wait_quiet(200);
-+      check_own(snapshot, t, 3'b101, "page shortage");
++      wait_count(KIND_OVERFLOW, t, snapshot[KIND_OVERFLOW][t], "page shortage", counts[KIND_OVERFLOW][t]);
++      wait_quiet(200, counts);
++      check_own(snapshot, counts, t, 3'b101, "page shortage");
 +      flags_expect($sformatf("tile %0d stalls and early close", t), 3'b101);
 +      release_late(FLAG_SETTER + t, t, "late record after the fill");
-+      repeat (2) axi_tick();
 +      flags_expect("every flag set", 3'b111);
 +      case (t)
 +        0: begin flags_write(32'h1, 4'hF); flags_expect("STALL cleared alone", 3'b110); end
@@ -380,44 +423,30 @@
 +    axi_expect(12'h02C, 32'h0, SLVERR);
 +    flags_expect("written at 0x024 and 0x02C", 3'b111);
 +
-+    // late records placed against single clears and against pairs of clears of LATE
-+    flags_sweep(1'b0);
-+    flags_sweep(1'b1);
-+    for (int place = 0; place <= 2; place++)
-+      if (placements_single[place - PLACE_MIN] == 0)
-+        fail($sformatf("no late record %0d core cycles after the accepting edge of a clear", place));
-+    for (int place = -2; place <= 2; place++)
-+      if (placements_pair[place - PLACE_MIN] == 0)
-+        fail($sformatf("no late record %0d core cycles after the second accepting edge of a pair", place));
-+    for (int place = PLACE_MIN; place <= PLACE_MAX; place++)
-+      if (placements_single[place - PLACE_MIN] != 0 || placements_pair[place - PLACE_MIN] != 0)
-+        $display("FLAGS placement %0d: %0d single, %0d pair", place, placements_single[place - PLACE_MIN],
-+                 placements_pair[place - PLACE_MIN]);
++    // late records swept against single clears and against pairs of clears of LATE; the
++    // latency so far is an upper bound, with the read before the release and the polling's step
++    latency -= 15;
++    flags_sweep(1'b0, latency);
++    flags_sweep(1'b1, latency);
 +
 +    // a read and a write accepted together
 +    release_late(FLAG_SPARE, 3, "late record before the read with a write");
-+    repeat (2) axi_tick();
 +    flags_expect("before the read with a write", 3'b111);
-+    axi_same_cycle(ADDR_EVENT_FLAGS, 32'h1, {29'd0, flags_model});
++    axi_same_cycle(ADDR_EVENT_FLAGS, 32'h1, 32'h7);
 +    flags_expect("after the read with a write", 3'b110);
 +
-+    // counters against the pulses at the partition pins, and the case's totals
++    // the case's totals
 +    wait_segment();
-+    wait_quiet(400);
++    wait_quiet(400, counts);
 +    for (int t = 0; t < TILES; t++) begin
-+      axi_read(ADDR_TILE_STALLS + 12'h10 * t, value, response);
-+      if (value != pulse_count[KIND_STALL][t] || value == 0)
-+        fail($sformatf("TILE%0d_STALLS %0d, %0d pulses seen", t, value, pulse_count[KIND_STALL][t]));
-+      axi_read(ADDR_TILE_LATE + 12'h10 * t, value, response);
-+      if (value != pulse_count[KIND_LATE][t] || value != meta[4 + t])
-+        fail($sformatf("TILE%0d_LATE %0d, %0d pulses seen, %0d expected", t, value, pulse_count[KIND_LATE][t],
-+                       meta[4 + t]));
-+      axi_read(ADDR_TILE_OVERFLOWS + 12'h10 * t, value, response);
-+      if (value != pulse_count[KIND_OVERFLOW][t] || value != meta[12 + t])
-+        fail($sformatf("TILE%0d_OVERFLOWS %0d, %0d pulses seen, %0d expected", t, value,
-+                       pulse_count[KIND_OVERFLOW][t], meta[12 + t]));
-+      $display("COUNTER tile %0d stalls %0d late %0d overflows %0d", t, pulse_count[KIND_STALL][t],
-+               pulse_count[KIND_LATE][t], pulse_count[KIND_OVERFLOW][t]);
++      if (counts[KIND_STALL][t] == 0)
++        fail($sformatf("TILE%0d_STALLS 0", t));
++      if (counts[KIND_LATE][t] != meta[4 + t])
++        fail($sformatf("TILE%0d_LATE %0d, expected %0d", t, counts[KIND_LATE][t], meta[4 + t]));
++      if (counts[KIND_OVERFLOW][t] != meta[12 + t])
++        fail($sformatf("TILE%0d_OVERFLOWS %0d, expected %0d", t, counts[KIND_OVERFLOW][t], meta[12 + t]));
++      $display("COUNTER tile %0d stalls %0d late %0d overflows %0d", t, counts[KIND_STALL][t], counts[KIND_LATE][t],
++               counts[KIND_OVERFLOW][t]);
 +    end
 +    axi_expect(ADDR_EVENTS, meta[16], OKAY);
 +    axi_expect(ADDR_FRACTIONS, meta[17], OKAY);
@@ -433,7 +462,6 @@
 +    // core reset alone, idle
 +    release_late(FLAG_AFTER_RESET, 0, "late record before the core reset");
 +    release_late(FLAG_AFTER_RESET + 1, 1, "late record before the core reset");
-+    repeat (2) axi_tick();
 +    flags_expect("before the core reset", 3'b110);
 +    pulse_core_reset();
 +    enabled = 1'b0;
@@ -442,7 +470,6 @@
 +
 +    // core reset alone with a read response of EVENT_FLAGS waiting and a write raised during it
 +    release_late(FLAG_AFTER_RESET + 2, 2, "late record between the core resets");
-+    repeat (2) axi_tick();
 +    axi_read_issue(ADDR_EVENT_FLAGS);
 +    fork
 +      pulse_core_reset();
@@ -464,7 +491,7 @@
 +
 +    begin
 +      int cycles = 0;
-+      while (!links_done() && cycles < PULSE_TIMEOUT) begin
++      while (!links_done() && cycles < END_TIMEOUT) begin
 +        @(posedge core_clk);
 +        cycles++;
 +      end

@@ -14,7 +14,7 @@ ECO_XCHECK_BENCH = $(ECO_DIR)/tb/xcheck_tb.sv
 
 # the base's simulation sources, taken from the patched copy
 ECO_SIM_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(BASE_SIM_RTL))
-ECO_SIM_CHECKS = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SIM_CHECKS))
+ECO_SIM_CHECKS = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(SIM_CHECKS)) $(ECO_RTL_DIR)/checks/$(notdir $(ECO_CHECK))
 
 # The new test runs at both grades, and so does every locked run, once with the locked testbench
 # and once with the patched copy, whose output must be the same.
@@ -47,8 +47,8 @@ ECO_XCHECK_RTL_DEFINES = $(SIM_DEFINES) XCHECK_EVENT_REGISTERS
 ECO_XCHECK_TWIN = eco/mutants/xcheck/flags_without_reset.patch
 
 # Each mutant is a patch on the patched RTL copy, run with the new test at the first grade. It is
-# caught when the testbench reports an error of its own; a run that does not start counts as no
-# run at all.
+# caught when the testbench or the flags' bound check reports an error of its own; a run that
+# does not start counts as no run at all.
 ECO_MUTANT_DIR = $(ECO_DIR)/mutants
 ECO_MUTANT_PATCHES ?= $(sort $(wildcard eco/mutants/*.patch))
 ECO_MUTANTS = $(basename $(notdir $(ECO_MUTANT_PATCHES)))
@@ -56,7 +56,13 @@ ECO_MUTANT_PERIOD = 8.00
 ECO_MUTANT_PLUSARGS = +test=event_flags +max_errors=1
 ECO_MUTANT_TWIN = eco/mutants/twin/comment_only.patch
 
-.PHONY: eco-tb eco-sim eco-sim-verilator eco-sim-netlist eco-mutants eco-mutants-bad eco-xcheck eco-xcheck-bad
+# The bound check's twin is the new test without its sweeps. Its run must fail on the check's
+# count of placements alone.
+ECO_CHECK_TWIN = eco/mutants/twin/no_sweeps.patch
+ECO_CHECK_TWIN_DIR = $(ECO_DIR)/check-twin
+
+.PHONY: eco-tb eco-sim eco-sim-verilator eco-sim-netlist eco-mutants eco-mutants-bad eco-xcheck eco-xcheck-bad \
+  eco-check-bad
 eco-tb: $(ECO_BENCH) $(ECO_XCHECK_BENCH)
 eco-sim: $(ECO_SIM_LOGS)
 eco-sim-verilator: $(ECO_VERILATOR_LOGS)
@@ -72,6 +78,18 @@ $(ECO_DIR)/tb/%.sv: tb/%.sv
 
 $(ECO_BENCH): $(ECO_TB_PATCH)
 $(ECO_XCHECK_BENCH): $(ECO_XCHECK_PATCH)
+
+$(ECO_CHECK_TWIN_DIR)/ers_tb.sv: $(ECO_BENCH) $(ECO_CHECK_TWIN)
+	@mkdir -p $(@D)
+	cp $< $@.new
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet $@.new < $(ECO_CHECK_TWIN) || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+eco-check-bad: $(ECO_CHECK_TWIN_DIR)/run.log
+	@test "$$(cat $<.status)" != 0 || { tail -n 20 $<; echo "eco-check-bad: the run without sweeps passed"; exit 1; }
+	@! grep -m 1 '^ERROR [0-9.]* ns: ' $< || { echo "eco-check-bad: the testbench failed on its own"; exit 1; }
+	@grep -m 1 'EVENT_FLAGS placements not reached' $< || { tail -n 20 $<; echo "eco-check-bad: failed, but not on the placements"; exit 1; }
+	@echo "eco-check-bad: the run without sweeps fails the bound check's count of placements, as it must"
 
 # a copy's run of a locked test must print exactly what the locked testbench prints
 define eco_same_rule
@@ -90,11 +108,13 @@ $(ECO_MUTANT_DIR)/%/rtl.done: $(ECO_DIR)/rtl.done
 	patch -d $(@D) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(firstword $(filter %/$*.patch,$(ECO_MUTANT_PATCHES) $(ECO_MUTANT_TWIN) $(ECO_XCHECK_TWIN)))
 	touch $@
 
-# $(call mutant_verdict,LOG,NAME) writes NAME's line of the table: caught with the first error, or survived
+# $(call mutant_verdict,LOG,NAME) writes NAME's line of the table: caught with the first error of the
+# testbench or of the flags' bound check (ECO_CHECK_ERROR), or survived
 define mutant_verdict
 	@grep -q '^TEST event_flags ' $(1) || { tail -n 20 $(1); echo "mutant $(2): the testbench did not run"; exit 1; }
-	@if grep -q '^ERROR [0-9.]* ns: ' $(1); then \
-	  echo "caught   $(2): $$(grep -m 1 '^ERROR [0-9.]* ns: ' $(1))" > $(1:.log=.verdict); \
+	@if grep -q '^ERROR [0-9.]* ns: \|$(ECO_CHECK_ERROR)' $(1); then \
+	  echo "caught   $(2): $$(grep -m 1 '^ERROR [0-9.]* ns: \|$(ECO_CHECK_ERROR)' $(1)); testbench: $$(grep -m 1 '^ERROR [0-9.]* ns: ' $(1) || echo none)" \
+	    > $(1:.log=.verdict); \
 	elif test "$$(cat $(1).status)" = 0 && grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS'; then \
 	  echo "survived $(2)" > $(1:.log=.verdict); \
 	else \

@@ -5,6 +5,8 @@ include mk/synth.mk
 # The event flags of release 2.3 are a patch on a copy of rtl/, so that the base keeps its sources.
 ECO_DIR = $(BUILD)/eco
 ECO_PATCH = eco/event_flags.patch
+# the flags' own check, bound into the copy like the base's checks
+ECO_CHECK = eco/event_flags_check.sv
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_RTL_IHP = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_IHP))
 
@@ -12,7 +14,7 @@ ECO_RTL_IHP = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_IHP))
 eco-rtl: $(ECO_DIR)/rtl.done
 
 $(ECO_DIR)/rtl.sha256: FORCE
-	$(call content_stamp,$(sort $(wildcard rtl/*.sv rtl/*.v rtl/ihp/*.v rtl/sky130/*.v rtl/checks/*.sv)) $(ECO_PATCH),)
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv rtl/*.v rtl/ihp/*.v rtl/sky130/*.v rtl/checks/*.sv)) $(ECO_PATCH) $(ECO_CHECK),)
 
 # the patch must apply exactly
 $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.sha256
@@ -20,6 +22,7 @@ $(ECO_DIR)/rtl.done: $(ECO_DIR)/rtl.sha256
 	mkdir -p $(ECO_RTL_DIR)
 	cp -r rtl/. $(ECO_RTL_DIR)
 	patch -d $(ECO_DIR) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	cp $(ECO_CHECK) $(ECO_RTL_DIR)/checks/
 	touch $@
 
 $(ECO_RTL_IHP): $(ECO_DIR)/rtl.done
