@@ -16,6 +16,7 @@ array set orient_name {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 
 # Spare cells are named spare_<cluster>_<cell>. A tie cell kept for them (spare_tie) is not a spare.
 set rows {}
+set used_rows {}
 set faults {}
 set clusters {}
 set used 0
@@ -35,17 +36,30 @@ foreach inst [[block] getInsts] {
     }
     set state free
     set output_net -
+    set inputs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
         if {[$iterm isOutputSignal] && $net ne "NULL"} {
             set state used
             set output_net [$net getName]
+            set loads [lmap load [$net getITerms] {
+                if {[$load isOutputSignal]} continue
+                string cat [[$load getInst] getName]/[[$load getMTerm] getName]
+            }]
+            lappend loads {*}[lmap port [$net getBTerms] {$port getName}]
         } elseif {[$iterm isInputSignal] && $net eq "NULL"} {
-            lappend faults "$name/[[$iterm getMTerm] getName] is not connected"
+            lappend faults "$name/$pin is not connected"
+        } elseif {[$iterm isInputSignal]} {
+            lappend inputs $pin=[$net getName]
         }
     }
     if {$state eq "used"} {
         incr used
+        if {[llength $loads] == 0} {
+            lappend faults "$name drives $output_net, which has no load"
+        }
+        lappend used_rows [list $name $output_net [llength $loads] [lsort -dictionary $loads] $inputs]
     }
     lassign [$inst getLocation] x y
     set orient [$inst getOrient]
@@ -74,6 +88,16 @@ set format "%-28s %-18s %10s %10s %-6s %-8s %-5s %s"
 puts $channel [format $format instance cell x_um y_um orient cluster state output_net]
 foreach row [lsort -dictionary -index 0 $rows] {
     puts $channel [format $format {*}$row]
+}
+
+# Each used spare is listed again with the loads of its output net and the nets at its inputs.
+if {$used > 0} {
+    puts $channel ""
+    puts $channel "# $used used spare cells: instance, output net, loads, inputs"
+    foreach row [lsort -dictionary -index 0 $used_rows] {
+        lassign $row name net count loads inputs
+        puts $channel "used $name $net $count loads: [join $loads] inputs: [join $inputs]"
+    }
 }
 close $channel
 puts "spare_inventory: [llength $rows] spare cells of $level, $used used, in $inventory"

@@ -159,10 +159,9 @@ eco-arrivals-bad: $(ECO_LAYOUT_DIR)/arrivals.txt
 
 # setup and hold of every new hop in each mode at both corners, on the parasitics of the changed
 # top's sign-off run (build/signoff/ers_top_eco)
-ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/ers_top_eco
 ECO_HOP_MODES = func shift capture
-ECO_HOP_SPEF_slow = $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
-ECO_HOP_SPEF_fast = $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+ECO_HOP_SPEF_slow = $(ECO_SIGNOFF_DIR)/ers_top_eco/parasitics/slow_1p08V_125C.spef
+ECO_HOP_SPEF_fast = $(ECO_SIGNOFF_DIR)/ers_top_eco/parasitics/fast_1p32V_m40C.spef
 ECO_HOP_REPORTS = $(foreach mode,$(ECO_HOP_MODES),$(foreach corner,slow fast,$(ECO_LAYOUT_DIR)/hops/$(mode)_$(corner).txt))
 
 .PHONY: eco-hops

@@ -108,12 +108,14 @@ $(FLAT_DIR)/em.txt: $(em_inputs) $(EM_LEF) $(EM_SCRIPT)
 	mv $@.run $@
 	@cat $@
 
-# one rail segment of the partition given 10 mA, twenty times what a 0.44 um rail may carry
-$(FLAT_DIR)/bad/em.txt: $(PNR_DIR)/$(FLAT_PARTITION)/final.def $(FLAT_SIGNOFF_DIR)/$(FLAT_PARTITION)/ir/VDD.current.csv $(EM_LEF) $(EM_SCRIPT)
+# one rail segment of a level (the partition unless EM_BAD_LEVEL names another) given 10 mA,
+# twenty times what a 0.44 um rail may carry
+EM_BAD_LEVEL ?= $(FLAT_PARTITION)
+$(FLAT_DIR)/bad/em.txt: $(PNR_DIR)/$(EM_BAD_LEVEL)/final.def $(FLAT_SIGNOFF_DIR)/$(EM_BAD_LEVEL)/ir/VDD.current.csv $(EM_LEF) $(EM_SCRIPT)
 	@mkdir -p $(@D)
 	awk -F, 'BEGIN { OFS = "," } !done && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 { $$7 = "1.0e-02"; done = 1 } { print }' \
-	  $(FLAT_SIGNOFF_DIR)/$(FLAT_PARTITION)/ir/VDD.current.csv > $(@D)/VDD.current.csv
-	! $(PYTHON) $(EM_SCRIPT) --lef $(EM_LEF) --check $(FLAT_PARTITION) VDD $(PNR_DIR)/$(FLAT_PARTITION)/final.def \
+	  $(FLAT_SIGNOFF_DIR)/$(EM_BAD_LEVEL)/ir/VDD.current.csv > $(@D)/VDD.current.csv
+	! $(PYTHON) $(EM_SCRIPT) --lef $(EM_LEF) --check $(EM_BAD_LEVEL) VDD $(PNR_DIR)/$(EM_BAD_LEVEL)/final.def \
 	  $(@D)/VDD.current.csv > $@.run
 	@grep -m 1 '^EM ERROR .* Metal1' $@.run || { cat $@.run; echo "the planted current was not found"; exit 1; }
 	mv $@.run $@

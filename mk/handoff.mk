@@ -4,9 +4,19 @@
 HANDOFF_DIR = $(BUILD)/handoff$(PART)
 HANDOFF_CORNERS = slow typ fast
 
-# the partition's own layout, and the top's release layout
+# The base hands off release 2.3, the changed top of its metal-only change with release 2.2's
+# partition and with release 2.2's abstract of the top, whose pins and outline it keeps.
+# HANDOFF_RELEASE=2.2 hands off the top of release 2.2 instead. The derivative hands off its
+# own layouts.
+HANDOFF_RELEASE ?= 2.3
+HANDOFF_TOP_2.2 = ers_top
+HANDOFF_TOP_2.3 = ers_top_eco
 HANDOFF_FOLDER_tile_sorter$(PART) = $(PNR_DIR)/tile_sorter$(PART)
-HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(RELEASE_TOP)
+HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(if $(PART),$(RELEASE_TOP),$(HANDOFF_TOP_$(HANDOFF_RELEASE)))
+HANDOFF_LEF_tile_sorter$(PART) = $(HANDOFF_FOLDER_tile_sorter$(PART))/views/tile_sorter.lef
+HANDOFF_LEF_ers_top$(PART) = $(if $(PART),$(HANDOFF_FOLDER_ers_top$(PART)),$(PNR_DIR)/ers_top)/views/ers_top.lef
+HANDOFF_CHECKS_2.3 = eco-abstract
+HANDOFF_CHECKS = $(if $(PART),,$(HANDOFF_CHECKS_$(HANDOFF_RELEASE)))
 
 # The derivative's levels hand off the base's cells, so every file of a level is named after its
 # module, and the manifest names the part.
@@ -14,7 +24,7 @@ handoff_cell = $(patsubst %$(PART),%,$(1))
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.def $(HANDOFF_FOLDER_$(1))/final.v \
-                $(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1)).lef \
+                $(HANDOFF_LEF_$(1)) \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1))_$(corner).lib) \
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
@@ -22,9 +32,11 @@ handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.de
 # each handed-off DEF and GDS is the file that those runs read.
 HANDOFF_MANIFEST = $(PNR_PYTHON) flow/handoff_manifest.py
 # The derivative's manifest stays as release 3.0 wrote it, without a release line.
-HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--release 2.2 --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
+HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--release $(HANDOFF_RELEASE) --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
 HANDOFF_GRADES_hd = --part hd --grade 115mhz designs/ers_top_hd.json
-HANDOFF_RUNS = $(if $(PART),$(HANDOFF_RUNS$(PART)),tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz)
+HANDOFF_RUNS = $(if $(PART),$(HANDOFF_RUNS$(PART)),$(HANDOFF_RUNS_$(HANDOFF_RELEASE)))
+HANDOFF_RUNS_2.2 = tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz
+HANDOFF_RUNS_2.3 = tile_sorter ers_top_eco tile_sorter_115mhz ers_top_eco_115mhz
 HANDOFF_RUNS_hd = tile_sorter_hd ers_top_hd
 # $(call handoff_manifest,HAND-OFF FOLDER,OUTPUT)
 handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
@@ -34,7 +46,9 @@ handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
   --out $(2)
 
 .PHONY: handoff handoff-manifest-bad
-handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map
+handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map \
+  $(HANDOFF_CHECKS)
+	@test -n "$(HANDOFF_RUNS)" || { echo "handoff: release $(HANDOFF_RELEASE) is not one that the base hands off"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),$(call handoff_level,$(level),$(call handoff_cell,$(level)))) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/

@@ -43,12 +43,15 @@ pin-check-$(PNR_PARTITION): $(PIN_REFERENCE) flow/pin_compare.py
 
 # The check must fail on a copy of the partition's DEF with scan_out[3] one side pin pitch
 # (4.2 um) north of its place, beyond the end of its row, and for that pin alone.
+# PIN_TWIN_LEVEL and PIN_TWIN_SOURCE give the twin another level's layout.
 PIN_TWIN_PIN = scan_out[3]
 PIN_TWIN_STEP = 4.2
-PIN_TWIN_DEF = $(PIN_DIR)/bad/$(PNR_PARTITION).def
+PIN_TWIN_LEVEL ?= $(PNR_PARTITION)
+PIN_TWIN_SOURCE ?= $(PNR_DIR)/$(PIN_TWIN_LEVEL)/$(PIN_STAGE).def
+PIN_TWIN_DEF = $(PIN_DIR)/bad/$(PIN_TWIN_LEVEL).def
 pin-check-bad: $(PIN_REFERENCE) flow/pin_compare.py
 	$(pin_base_only)
-	@test -f $(PIN_PARTITION_DEF) || { echo "pin-check-bad: no DEF $(PIN_PARTITION_DEF)"; exit 1; }
+	@test -f $(PIN_TWIN_SOURCE) || { echo "pin-check-bad: no DEF $(PIN_TWIN_SOURCE)"; exit 1; }
 	@mkdir -p $(PIN_DIR)/bad
 	awk -v name='$(PIN_TWIN_PIN)' -v step=$(PIN_TWIN_STEP) ' \
 	  $$1 == "UNITS" {units = $$4} \
@@ -56,14 +59,14 @@ pin-check-bad: $(PIN_REFERENCE) flow/pin_compare.py
 	  $$1 == "END" && $$2 == "PINS" {pins = 0} \
 	  pins && $$1 == "-" {inside = ($$2 == name)} \
 	  inside && ($$2 == "FIXED" || $$2 == "PLACED") {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " $$4 " " $$5 + int(step * units + 0.5) " )"); inside = 0} \
-	  {print}' $(PIN_PARTITION_DEF) > $(PIN_TWIN_DEF)
-	! cmp -s $(PIN_PARTITION_DEF) $(PIN_TWIN_DEF) \
+	  {print}' $(PIN_TWIN_SOURCE) > $(PIN_TWIN_DEF)
+	! cmp -s $(PIN_TWIN_SOURCE) $(PIN_TWIN_DEF) \
 	  || { echo "pin-check-bad: $(PIN_TWIN_PIN) was not moved"; exit 1; }
-	if $(call pin_compare,$(PNR_PARTITION),$(PIN_TWIN_DEF)) > $(PIN_DIR)/bad/result.txt; then \
+	if $(call pin_compare,$(PIN_TWIN_LEVEL),$(PIN_TWIN_DEF)) > $(PIN_DIR)/bad/result.txt; then \
 	  cat $(PIN_DIR)/bad/result.txt; echo "pin-check-bad: the check passed a pin moved by one pitch"; exit 1; \
 	fi
-	@grep -Fx "moved $(PNR_PARTITION) $(PIN_TWIN_PIN) by ( +0.000 $$(printf '%+.3f' $(PIN_TWIN_STEP)) ) um" $(PIN_DIR)/bad/result.txt \
-	  && grep "^pin_compare $(PNR_PARTITION): 1 of " $(PIN_DIR)/bad/result.txt \
+	@grep -Fx "moved $(PIN_TWIN_LEVEL) $(PIN_TWIN_PIN) by ( +0.000 $$(printf '%+.3f' $(PIN_TWIN_STEP)) ) um" $(PIN_DIR)/bad/result.txt \
+	  && grep "^pin_compare $(PIN_TWIN_LEVEL): 1 of " $(PIN_DIR)/bad/result.txt \
 	  || { cat $(PIN_DIR)/bad/result.txt; echo "pin-check-bad: failed for another reason"; exit 1; }
 	@echo "pin-check-bad: the moved pin was found, and no other, as it must"
 

@@ -1,7 +1,7 @@
 # every level from the RTL to GDS and the sign-off command on the partition and on the top at
 # the 125 MHz grade and on the same layouts for the 115 MHz part, then the project's own checks,
 # of which the flat ones read the parasitics that the sign-off runs extracted and the supply
-# checks their current maps
+# checks their current maps, first on the base and then on the changed top of release 2.3
 SIGNOFF_DIR = $(BUILD)/signoff
 SLOW_GRADE = -D grade=_115mhz -D core_period=8.70
 SLOW_GRADE_CHECKS = --only timing,power,ir
@@ -19,6 +19,7 @@ signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	  fanout-report clock-gating eco-guard eco-guard-bad gds-repeat gds-repeat-bad sim-periods rtl-checks-bad \
 	  spare-inventory spare-inventory-bad driver-distance driver-distance-bad pin-check pin-check-bad
 	$(MAKE) flat-timing em-check supply-pins FLAT_DIR=$(BUILD)/flat-115mhz FLAT_PERIOD_NS=8.70 GRADE_RUNS=_115mhz
+	$(MAKE) eco-checks
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
 	$(call signoff_run,tile_sorter,tile_sorter,)
