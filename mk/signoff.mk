@@ -13,7 +13,7 @@ signoff_run = mkdir -p $(SIGNOFF_DIR) && signoff run signoff/$(1).toml $(3) -j $
   | tee $(SIGNOFF_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 
 .PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz signoff-ers_top_eco signoff-eco-115mhz
-signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
+signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz signoff-eco-115mhz
 	$(MAKE) checks flat-timing flat-clock handoff-clock em-check supply-pins cell-map cell-classes \
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
 	  fanout-report clock-gating eco-guard eco-guard-bad gds-repeat gds-repeat-bad sim-periods rtl-checks-bad \
