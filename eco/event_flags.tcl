@@ -663,6 +663,14 @@ foreach pin [concat $hold_pins [lmap name $chain_successors {expr {"$name/SCD"}}
     puts $channel $pin
 }
 close $channel
+# the clock-crossing hops of the change, launch register and capture pin, for the same report
+set channel [open $results_dir/eco_hop_pairs.txt w]
+foreach bit {0 1 2} {
+    puts $channel "[$clear($bit) getName] [$flag($bit) getName]/D"
+    puts $channel "[$flag($bit) getName] [$read_data($bit) getName]/D"
+}
+puts $channel "[$pending getName] [$seen getName]/D"
+close $channel
 set channel [open $results_dir/eco_hops.rpt w]
 foreach pin $hold_pins {
     puts $channel [format "%-60s hold %s" $pin [hold_slack $pin]]

@@ -32,9 +32,25 @@ foreach pin [split [string trim [read_file $::env(HOP_PINS)]] \n] {
             [get_property $path slack] [get_full_name [get_property $path startpoint]]]
     }
 }
+foreach line [split [string trim [read_file $::env(HOP_PAIRS)]] \n] {
+    lassign $line from pin
+    foreach delay {max min} {
+        set path [find_timing_paths -from [get_cells $from] -to [get_pins $pin] -path_delay $delay]
+        set label "from $from"
+        if {$path eq ""} {
+            puts $channel [format "%-8s %-5s %-5s %-55s %9s %s" $mode $corner $delay $pin untimed $label]
+            continue
+        }
+        puts $channel [format "%-8s %-5s %-5s %-55s %9.3f %s" $mode $corner $delay $pin [get_property [lindex $path 0] slack] $label]
+    }
+}
 close $channel
 sta::redirect_file_begin $::env(HOP_REPORT).paths
 foreach pin [split [string trim [read_file $::env(HOP_PINS)]] \n] {
     report_checks -to [get_pins $pin] -path_delay min -fields {slew cap} -digits 3
+}
+foreach line [split [string trim [read_file $::env(HOP_PAIRS)]] \n] {
+    lassign $line from pin
+    report_checks -from [get_cells $from] -to [get_pins $pin] -path_delay min -fields {slew cap} -digits 3
 }
 sta::redirect_file_end

@@ -172,7 +172,7 @@ $(ECO_LAYOUT_DIR)/hops/%.txt: $(ECO_LAYOUT_DIR)/final.odb eco/hop_timing.tcl
 	@mkdir -p $(@D)
 	$(call run_pnr,ers_top_eco,hops/$*,eco/hop_timing.tcl,HOP_CORNER=$(lastword $(subst _, ,$*)) HOP_DB=$(ECO_LAYOUT_DIR)/final.odb \
 	  HOP_SDC=constraints/ers_top/$(firstword $(subst _, ,$*)).sdc HOP_SPEF=$(ECO_HOP_SPEF_$(lastword $(subst _, ,$*))) \
-	  HOP_PINS=$(ECO_LAYOUT_DIR)/eco_hop_pins.txt HOP_REPORT=$@.new)
+	  HOP_PINS=$(ECO_LAYOUT_DIR)/eco_hop_pins.txt HOP_PAIRS=$(ECO_LAYOUT_DIR)/eco_hop_pairs.txt HOP_REPORT=$@.new)
 	mv $@.new $@
 
 # A hop's hold must be timed in some mode at each corner, and keep the release margin wherever
