@@ -11,6 +11,54 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with the register ``EVENT_FLAGS`` at 0x028
+(interface manual, Event flags), made in the metal layers of release 2.2's
+top. The partition, the top's cells and their places, the pins, the outline,
+the supply straps and the abstract (LEF) are release 2.2's, and ``make
+eco-checks`` confirms the pins against release 2.1's and the abstract against
+release 2.2's. Every other offset, response and latency of the interface is
+unchanged.
+
+The GDS differs from release 2.2's top in the interconnect layers only
+(``make eco-gds-layers`` lists them); no base layer differs. The hand-off
+carries the changed top's GDS, DEF, netlist, Liberty, SPEF and SDC, release
+2.2's LEF and release 2.2's partition, and the manifest names release 2.3.
+
+The change adds eight scan registers to the top's chains 0 to 3, whose
+lengths become:
+
+============= ================ ================
+Chain         Release 2.2      Release 2.3
+============= ================ ================
+0             586              586
+1             586              587
+2             586              589
+3             586              590
+4 to 19       1,242 or 1,243   unchanged
+============= ================ ================
+
+The mean clock arrival at the block's registers, from which every port
+budget counts, moved by 0.006 ns at most against release 2.2, within the
+0.01 ns that release 2.3 keeps, so release 2.2's budgets and its listed
+``axi_clk`` shift stand (``make eco-checks``, working build):
+
+================================ ========= ========= ========= ========= ========= =========
+Clock mean arrival               2.1 slow  2.2 slow  2.3 slow  2.1 fast  2.2 fast  2.3 fast
+================================ ========= ========= ========= ========= ========= =========
+``core_clk``                     3.239 ns  3.191 ns  3.191 ns  1.390 ns  1.364 ns  1.364 ns
+``axi_clk``                      3.066 ns  3.009 ns  3.015 ns  1.283 ns  1.254 ns  1.256 ns
+================================ ========= ========= ========= ========= ========= =========
+
+The sustained workload's power rises from 62.08 to 62.14 mW at 8.00 ns and
+from 60.11 to 60.17 mW at 8.70 ns.
+
+The firmware tells the parts apart by reading 0x028: release 2.3 answers
+OKAY, release 2.2 and earlier SLVERR with data 0. ``ID`` is the same in every
+release.
+
 Release 2.2
 -----------
 

@@ -685,15 +685,14 @@ antenna-strict-bad 10 violations on the ``test_mode`` net, with 1,000 um of Meta
 Metal-only ECO
 --------------
 
-The base of release 2.0 carries no metal-only change, so the layout stage
-has no script to run. Its guard and the spare inventory are checked on every
-build: ``make eco-guard`` compares both levels' routed DEFs and GDS files
-with ``eco/base.sha256`` and stops on any difference, so ``make signoff``
-also shows that the base rebuilds byte for byte. The spare inventory fails on a
-level without spares or with an unplaced spare. A layout stage of a change
-stops on a changed base, on a cell added, removed, moved or resized, on an
-antenna violation or wiring fault after routing, and on a slow edge on a new
-net (release 1.2, commit ``b336d1c``).
+The current base is release 2.2, and its one change is the event flags of
+release 2.3 (eco/README.rst). ``make eco-guard`` compares both levels' routed
+DEFs and GDS files with ``eco/base.sha256`` and stops on any difference, so
+``make signoff`` also shows that the base rebuilds byte for byte. The spare
+inventory fails on a level without spares or with an unplaced spare, and on
+the changed top on a used spare whose output has no load. The layout stage
+stops on a changed base, on a cell added, removed, moved or resized, and on an
+antenna violation or wiring fault after routing.
 
 =================== ================================================================
 Target              Last result
@@ -702,10 +701,60 @@ eco-guard           the release 2.2 base matches its checksums, DEFs and GDS fil
 eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
                     guard, and so does a copy of the partition's GDS with one byte
                     changed
-spare-inventory     476 spares in the partition and 420 at the top, all free
+spare-inventory     476 spares in the partition and 420 at the top of release 2.2,
+                    all free
 spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
                     the inventory
 =================== ================================================================
+
+Event flags
+~~~~~~~~~~~
+
+The test ``+test=event_flags`` drives and observes the ports only, so the
+sign-off runs it on RTL and both netlists, and the check bound beside the
+patched RTL (eco/event_flags_check.sv) holds the flags to the interface
+manual's rule at every core cycle. The test places late records around the
+accepting edge of each clear and requires, through the tile counters read
+with the clear, that records counted before the edge are cleared, records
+counted after the next read are kept, and the ones between come cleared and
+then kept. The bound check requires, in a run that clears the flags, an
+event counted at the accepting edge and cleared, one in each core cycle of
+the clearing AXI cycle and kept, and two clears back to back (design review,
+E1). What each of them checks on RTL and on netlists is tabled in
+eco/README.rst. The sign-off configuration ``ers_top_eco`` runs the locked
+tests with ``+test=event_flags`` in place of ``+test=power_up``, since it
+holds twelve runs, and ``make eco-sim`` runs all twelve locked tests on the
+patched RTL with the locked testbench and with the patched copy, whose
+outputs must match. ``make eco-mutants`` applies 26 changes of the new logic
+to the patched RTL, and each must fail the test or the bound check.
+
+=========================== ==========================================================
+Target                      Last result
+=========================== ==========================================================
+eco-sim                     the new test at 8.00 and 8.70 ns, and the 24 locked runs
+                            identical on the locked testbench and its copy
+eco-sim-netlist             the new test on the changed top's netlist at both periods
+eco-mutants                 26 of 26 caught, 24 by the testbench alone;
+                            ``clear_both_cycles`` and ``marker_second_cycle`` only
+                            by the bound check
+eco-mutants-bad             a comment-only change survives, so the target fails
+eco-check-bad               the test without its sweeps fails the bound check's count
+eco-xcheck                  the flags read 0 with a known response after reset, on
+                            RTL and on the changed netlist
+eco-equiv                   the changed netlist equals the patched RTL, and its
+                            synthesized netlist register by register, every point
+                            proved; the twin (read data of flags 0 and 1 swapped)
+                            is not equivalent
+eco-hops, eco-arrivals      each new hop in every mode at both corners, and the
+                            arrival change at each register of a changed clock leaf
+                            (record event_flags_eco)
+=========================== ==========================================================
+
+Two changes of the new logic are not in the mutant list, because no port can
+tell them from the design: clear registers reset by ``s_axi_aresetn`` in
+place of the core reset, and clear registers with no reset. The AXI reset
+reaches the registers through two ``axi_clk`` flops, after the clear has
+acted, and a clear register is loaded afresh at every ``axi_clk`` edge.
 
 GDS and hand-off
 ----------------

@@ -19,4 +19,8 @@ foreach {control visible} {
 foreach layer $::env(PICTURE_LAYERS) {
     lappend options -display_option [list Layers/$layer true]
 }
+# a part of the die, in um, where one is asked for
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    lappend options -area $::env(PICTURE_AREA)
+}
 save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_FILE)
