@@ -27,7 +27,7 @@ ECO_CHECK_STEPS = eco-xcheck eco-xcheck-bad eco-scan-check eco-scan-check-bad ec
   eco-antenna-strict eco-antenna-strict-bad eco-gds-repeat eco-gds-repeat-bad eco-gds-layers eco-gds-layers-bad \
   eco-driver-distance eco-driver-distance-bad eco-pin-check eco-pin-check-bad eco-spare-inventory eco-spare-inventory-bad \
   eco-abstract eco-class-reports eco-equiv eco-equiv-bad eco-sim eco-sim-netlist eco-mutants eco-mutants-bad \
-  eco-arrivals eco-arrivals-bad eco-hops eco-hops-bad
+  eco-check-bad eco-arrivals eco-arrivals-bad eco-hops eco-hops-bad
 
 # Each step runs whatever the steps before it gave, so that one pass records every verdict, and
 # the target fails at the end if any step failed.
