@@ -122,7 +122,6 @@ puts "eco: core logic near [lmap v $core_anchor {microns $v}], write decode near
 
 set before [layout_snapshot]
 set cell_count [llength [[block] getInsts]]
-global_route -start_incremental
 
 # registers of the change
 # The flags and the marker are core_clk registers near the counters' clock gates and the read
@@ -531,7 +530,7 @@ foreach inst [concat $core_registers $axi_registers] {
 
 # hold
 # A new hop that misses the hold margin at the fast corner gets a pair of spare inverters ahead
-# of its capture pin. The hops are timed on global routes before routing, and again on
+# of its capture pin. The hops are timed on placement estimates before routing, and again on
 # extracted wires after it.
 proc hold_slack {pin} {
     set worst ""
@@ -575,23 +574,20 @@ foreach inst [list $write_response $read_response $read_data(0) $read_data(1) $r
     lappend hold_pins [$inst getName]/D
 }
 set hold_pairs 0
-global_route -end_incremental
 for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -global_routing
+    estimate_parasitics -placement
     set short [short_hold_pins $hold_pins]
     if {[llength $short] == 0} {
         break
     }
-    global_route -start_incremental
     delay_pins $short "before routing"
-    global_route -end_incremental
 }
 
 # routing of the touched nets
-# A net that only gained pins keeps its wires where the router allows, and the router adds the
-# new branches. A net that lost a pin loses its wires, since they still reach the pin that left
-# it. The router's incremental session itself removes the wires of every net whose pins change
-# in it, so the record lists each existing net as kept or routed anew.
+# The edits are made outside an incremental session of the global router, which would remove
+# the wires of every net whose pins change. A net that only gained pins keeps its wires, and the
+# detailed router adds the new branches. A net that lost a pin loses its wires, since they still
+# reach the pin that left it, and is routed anew with the new nets.
 proc lost_pin {snapshot net} {
     set name [$net getName]
     if {![dict exists $snapshot net $name]} {
@@ -639,9 +635,7 @@ for {set round 0} {$round < 2} {incr round} {
         break
     }
     set routed [layout_snapshot]
-    global_route -start_incremental
     delay_pins $short "after routing"
-    global_route -end_incremental
     route_touched $routed
 }
 set extended [lsort -unique [lmap name $extended {expr {$name in $rerouted ? [continue] : $name}}]]
