@@ -24,11 +24,11 @@ ers_top_eco,exceptions,9
 ers_top_eco,hold_slack_ns,0.108242
 ers_top_eco,max_delays_ns,8
 ers_top_eco,period_ns,8
-ers_top_eco,power_mw,62.1393
-ers_top_eco,setup_slack_ns,0.581885
+ers_top_eco,power_mw,62.1391
+ers_top_eco,setup_slack_ns,0.58187
 ers_top_eco,synth_cells,11585
 ers_top_eco,timed_endpoints,20174
-ers_top_eco,wire_length_um,1.38076e+06
+ers_top_eco,wire_length_um,1.38087e+06
 ers_top_hd,bench_link_records_per_kcycle,1000
 ers_top_hd,bench_peak_events_per_cycle,4.05
 ers_top_hd,cell_area_um2,296027
