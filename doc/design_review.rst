@@ -428,7 +428,7 @@ budgets.
      - Each register takes its leaf from the base's fast-corner report (a
        flag the earliest ``core_clk`` leaf within reach, a clear the latest
        ``s_axi_aclk`` one), and the rest of the margin is made with spare
-       inverter pairs, timed on global routes before routing and again on
+       inverter pairs, timed on placement estimates before routing and again on
        extracted wires. No ``s_axi_aclk`` leaf of the base is later than a
        ``core_clk`` leaf, so the pair with the least difference is taken.
      - The layout stage's hop report and the sign-off's hold at the fast
@@ -455,9 +455,10 @@ budgets.
      - Rerouting a whole clock leaf that gains a sink changes the arrival at
        every register already on it.
      - minor
-     - Existing wires are kept where the router allows. The router's
-       incremental session removes the wires of every net whose pins change,
-       so the record gives the arrival change at each existing register of
-       each changed leaf.
+     - The stage makes its edits outside an incremental session of the
+       global router, so a net that only gains pins, such as a clock leaf,
+       keeps its wires and the detailed router adds the new branch; a net
+       that loses a pin is routed anew. The record gives the arrival change
+       at each existing register of each changed leaf.
      - The sign-off's timing of the changed top, and the arrival table
        (record event_flags_eco, Clock leaves).

@@ -22,8 +22,10 @@ eco-checks`` confirms the pins against release 2.1's and the abstract against
 release 2.2's. Every other offset, response and latency of the interface is
 unchanged.
 
-The GDS differs from release 2.2's top in the interconnect layers only
-(``make eco-gds-layers`` lists them); no base layer differs. The hand-off
+The GDS differs from release 2.2's top in its 13 interconnect layers
+(Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and
+TopMetal2), as ``make eco-gds-layers`` lists them, and in no base layer. The
+pins and the supply straps keep their shapes. The hand-off
 carries the changed top's GDS, DEF, netlist, Liberty, SPEF and SDC, release
 2.2's LEF and release 2.2's partition, and the manifest names release 2.3.
 
@@ -41,16 +43,36 @@ Chain         Release 2.2      Release 2.3
 ============= ================ ================
 
 The mean clock arrival at the block's registers, from which every port
-budget counts, moved by 0.006 ns at most against release 2.2, within the
-0.01 ns that release 2.3 keeps, so release 2.2's budgets and its listed
-``axi_clk`` shift stand (``make eco-checks``, working build):
+budget counts (``make eco-checks``, release 2.3's clone):
 
 ================================ ========= ========= ========= ========= ========= =========
 Clock mean arrival               2.1 slow  2.2 slow  2.3 slow  2.1 fast  2.2 fast  2.3 fast
 ================================ ========= ========= ========= ========= ========= =========
 ``core_clk``                     3.239 ns  3.191 ns  3.191 ns  1.390 ns  1.364 ns  1.364 ns
-``axi_clk``                      3.066 ns  3.009 ns  3.015 ns  1.283 ns  1.254 ns  1.256 ns
+``axi_clk``                      3.066 ns  3.009 ns  3.022 ns  1.283 ns  1.254 ns  1.258 ns
 ================================ ========= ========= ========= ========= ========= =========
+
+The ``core_clk`` mean is release 2.2's. The ``axi_clk`` mean moved 0.013 ns
+later than release 2.2's at the slow corner, beyond the 0.01 ns that release
+2.3 keeps, and 0.004 ns at the fast one. Every register of the ``axi_clk``
+tree arrives about 0.009 ns later, because the change's new wires run beside
+the tree's trunk near the AXI pins, and the registers of the three leaves
+that the clear registers joined up to 0.058 ns later. Against a chip whose
+AXI4-Lite master is balanced to release 2.2's mean, the block's registers
+take and launch data that much later, so the ``s_axi_*`` budgets become,
+counted from release 2.2's mean:
+
+======================= ==================================== ====================================
+``s_axi_*`` ports       Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+inputs                  7.8 ns and 0.013 ns, 7.813 ns        0.0 ns and 0.004 ns, +0.004 ns
+outputs                 7.8 ns less 0.013 ns, 7.787 ns       0.0 ns less 0.004 ns, -0.004 ns
+======================= ==================================== ====================================
+
+Counted from release 2.1's mean, the ``axi_clk`` shift is now 0.044 ns
+earlier at the slow corner and 0.025 ns at the fast one, within the 0.05 ns
+that the chip was promised for release 2.2. The ``out_*`` and ``scan_*``
+budgets follow ``core_clk`` and are unchanged.
 
 The sustained workload's power rises from 62.08 to 62.14 mW at 8.00 ns and
 from 60.11 to 60.17 mW at 8.70 ns.

@@ -825,10 +825,13 @@ room. Each new register is a full-scan spare, stitched between two
 neighbours of its own clock tree on a top chain (design review, E3). Flags
 and marker take the earliest ungated ``core_clk`` leaf within 300 um, clear
 and pending registers the latest ungated ``s_axi_aclk`` leaf, both from the
-base's fast-corner report (E2). Hold at the new hops is timed on global
-routes and again on extracted wires, and each short hop gets a pair of spare
-inverters. The touched nets are routed incrementally, antennas are cured
-with metal, and the stage stops if a cell was added, moved, resized or
+base's fast-corner report (E2). Hold at the new hops is timed on placement
+estimates and again on extracted wires, and each short hop gets a pair of
+spare inverters. The edits are made outside an incremental session of the
+global router, which would remove the wires of every net whose pins change,
+so a net that only gains pins keeps its wires and the detailed router adds
+the new branch, while a net that loses a pin is routed anew. Antennas are
+cured with metal, and the stage stops if a cell was added, moved, resized or
 removed, or if a wiring fault or antenna violation is left.
 
 The changed top has its own sign-off configuration, ``ers_top_eco``, with the

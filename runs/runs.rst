@@ -81,6 +81,10 @@ tile_sorter, 8.70 ns         signed off   +1.249   0      +0.101   27 edges   0 
 ers_top, 8.70 ns             timing       +1.287   0      +0.108   18 edges   n/a   292,530      base_power_recovery
 tile_sorter, release 2.2     signed off   +0.549   0      +0.101   27 edges   0     486,317      release_2_2
 ers_top, release 2.2         signed off   +0.587   0      +0.108   18 edges   0     292,530      release_2_2
+ers_top_eco, probing bench   bench FAIL   n/a      n/a    n/a      n/a        0     292,530      event_flags_eco
+ers_top_eco, event flags     signed off   +0.582   0      +0.108   n/a        0     292,530      event_flags_eco
+ers_top_eco, 8.70 ns         timing       +1.282   0      +0.108   n/a        n/a   292,530      event_flags_eco
+ers_top_eco, release 2.3     signed off   +0.582   0      +0.108   n/a        0     292,530      release_2_3
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -114,3 +118,5 @@ Records
    release_3_0
    base_power_recovery
    release_2_2
+   event_flags_eco
+   release_2_3
