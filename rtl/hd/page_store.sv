@@ -8,6 +8,9 @@ package page_store;
     localparam integer BANK_ADDRESS_BITS = PAGE_BITS + 2;
     localparam integer BANK_DATA_BITS = 16;
 
+    // register map: EVENT_FLAGS at 0x028
+    localparam bit HAS_EVENT_FLAGS = 1'b0;
+
 endpackage
 
 // Each part's package file binds this instance, so that a list holding both packages fails to

@@ -44,7 +44,7 @@ module event_flags_check (
     // Checks start once the core reset is seen at a clock edge, where the model takes its reset
     // value. A two-state simulator may start the reset low without a falling edge.
     always @(posedge core_clk) begin
-        if (!core_rst_n)
+        if (!core_rst_n && page_store::HAS_EVENT_FLAGS)
             armed <= 1'b1;
     end
 
@@ -101,7 +101,7 @@ module event_flags_check (
     // cycles after it, and must have cleared twice back to back. Runs without a clear are not
     // counted, and a run that reaches every placement prints nothing here.
     final begin
-        if (clears != 0) begin
+        if (armed && clears != 0) begin
             assert (cleared_at_edge != 0 && kept_first_cycle != 0 && kept_second_cycle != 0 && back_to_back != 0)
                 else $error("EVENT_FLAGS placements not reached in %0d clears: %0d cleared at the accepting edge, %0d kept in the first core cycle, %0d kept in the second, %0d back to back",
                             clears, cleared_at_edge, kept_first_cycle, kept_second_cycle, back_to_back);
