@@ -14,7 +14,7 @@ Port                Dir   Width  Clock       Function
 =================== ===== ====== =========== ==============================================
 core_clk            in    1                  core clock, 8.70 ns
 core_rst_n          in    1      async       core reset, active low
-link<t>_clk         in    1                  link clock of tile ``t``, 10.0 ns
+link<t>_clk         in    1                  link clock of tile ``t``, 9.99 ns or more
 link<t>_rst_n       in    1      async       link reset of tile ``t``, active low
 link<t>_valid       in    1      link<t>_clk record on ``link<t>_data`` in this cycle
 link<t>_data        in    32     link<t>_clk record
@@ -66,10 +66,14 @@ Tile link
 The sender holds no credit after reset. After a link reset, once both sides
 of the ingress FIFO are out of reset, the tile returns 16 credits, one
 ``link<t>_credit`` pulse per link cycle, and afterwards one pulse for every
-record that the core side has taken from the FIFO. The sender may raise
-``link<t>_valid`` for one cycle per credit that it holds. A record sent
-without a credit is undefined. A core reset alone leaves the credits that the
-sender holds valid, and the records in the FIFO are kept.
+record that the core side has taken from the FIFO. No credit, of these 16 or
+any other, is returned while the core reset is asserted. Credits stop within
+4 ``core_clk`` cycles and 3 link cycles after ``core_rst_n`` falls, and
+resume, one per link cycle, within 5 ``core_clk`` cycles and 3 link cycles
+after it rises. The sender may raise ``link<t>_valid`` for one cycle per
+credit that it holds. A record sent without a credit is undefined. A core
+reset alone leaves the credits that the sender holds valid, and the records
+in the FIFO and its output register are kept.
 
 The core side takes the oldest record from the FIFO into an output register
 whether or not the writer takes records. While ``ENABLE`` is clear or the
@@ -80,9 +84,9 @@ records in all.
 
 Credits stop within 3 link cycles after ``link<t>_rst_n`` is asserted, and
 the sender must drop the credits it holds at a link reset. While
-``core_rst_n`` is asserted no record is taken from the FIFO, so no credit is
-returned, except for records taken in the 2 core cycles before the reset
-reached the writer; their credits can arrive up to 3 link cycles later.
+``core_rst_n`` is asserted no record is taken from the FIFO. Credits still
+owed when they stop, among them those of the records taken in the 2 core
+cycles before the reset reached the writer, are returned after the reset.
 
 Output stream
 -------------
@@ -179,20 +183,26 @@ Handshakes
 The slave holds at most one write and one read in progress. It raises
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle, in the cycle
 after one in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and
-no write response is waiting, and answers with ``s_axi_bvalid`` in the cycle
-after the handshake. It raises ``s_axi_arready`` for one cycle in the cycle
-after ``s_axi_arvalid`` is seen high with no read response waiting, and
-answers with ``s_axi_rvalid`` in the cycle after the handshake. The ready
-outputs come from registers.
+no write response is waiting (a response taken in that cycle does not count),
+and answers with ``s_axi_bvalid`` in the cycle after the handshake. It raises
+``s_axi_arready`` for one cycle in the cycle after ``s_axi_arvalid`` is seen
+high with no read response waiting (a response taken in that cycle does not
+count), and answers with ``s_axi_rvalid`` in the cycle after the handshake.
+The ready outputs come from registers.
 
 When a read and a write of the same register are accepted in the same cycle,
 the read returns the value from before the write. A read of a counter returns
-its value at the cycle of the read's acceptance.
+the value that the counter holds in the core cycle that ends at the accepting
+``s_axi_aclk`` edge, so an event counted at that edge is not included.
 
 The ready outputs are low from the second ``s_axi_aclk`` edge after
-``core_rst_n`` falls to the second edge after it rises. A request accepted
-before that is answered in the next cycle, even during the core reset, and a
-response stays valid with its data and response code until accepted.
+``core_rst_n`` falls to the second edge after it rises. After
+``s_axi_aresetn`` rises, a ready output rises at the third ``s_axi_aclk`` edge
+at the earliest. A request accepted before the ready outputs drop is answered
+in the next cycle, even during the core reset, and a response stays valid
+with its data and response code until accepted. A read accepted after
+``core_rst_n`` falls returns the value from before the reset or the reset
+value; which one is free.
 ``s_axi_aresetn`` clears ``s_axi_bvalid`` and ``s_axi_rvalid``.
 
 Partition ports

@@ -33,7 +33,7 @@ Bits    Field
 
 A record with tag 255 is a marker. Its row field is a watermark and its
 column bit 0 (record bit 2) marks the end of the frame. The other column bits
-of a marker are ignored.
+and the sub-pixel code of a marker are ignored.
 
 A frame is ``FRAME_ROWS`` rows of 4096 pixels, tile 0 at the left
 (pixels 0 to 1023 of the row), tile 3 at the right. ``FRAME_ROWS`` is the
@@ -63,7 +63,8 @@ The sender holds no credit after reset. Once both sides of the FIFO are out
 of reset, the write side grants 16 credits, one ``link_credit`` pulse per link
 cycle, and then one pulse for every entry that the read side frees. The
 sender may send one record per credit that it holds, at most one per link
-cycle. No credit is granted while either side of the FIFO is in reset.
+cycle. No credit is granted while either side of the FIFO, or the writer, is
+in reset.
 
 The read side holds the oldest record in an output register, from which the
 writer takes it. Outside the core reset the register takes the next entry of
@@ -118,7 +119,8 @@ record, tag newer than ``frame_tag``         every row from ``base`` to ``FRAME_
                                              closed, then every row of each skipped frame
                                              (tags ``frame_tag + 1`` up to the record's tag
                                              less one), then ``frame_tag`` becomes the record's
-                                             tag, ``base`` becomes 0 and the record is filed
+                                             tag, ``base`` becomes 0, and the record is then
+                                             handled as a record of ``frame_tag``
 record, tag older than ``frame_tag``         dropped, counted as late
 marker, watermark ``W``                      every row from ``base`` to ``min(W, FRAME_ROWS) - 1``
                                              is closed
@@ -137,10 +139,11 @@ After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
 older record, counted as late, and ignores watermarks. An end-of-frame marker
 advances ``frame_tag`` and enters OPEN with ``base`` at 0. A record with a
-newer tag sets ``frame_tag`` to that tag, enters OPEN with ``base`` at 0 and
-is filed; frames skipped in DISCARD are not closed. ``frame_tag`` itself is
-kept through a core reset alone and through a link reset alone, so that a
-tile that sends only markers still knows its frame.
+newer tag sets ``frame_tag`` to that tag, enters OPEN with ``base`` at 0, and
+is then handled as a record of ``frame_tag``; frames skipped in DISCARD are not
+closed. ``frame_tag`` itself is kept through a core reset alone and through a
+link reset alone, so that a tile that sends only markers still knows its
+frame.
 
 Page store
 ~~~~~~~~~~
@@ -239,8 +242,9 @@ Rice encoder
 
 The encoder has four lanes, one per pixel of a word. Each pixel whose hit
 count is not zero is an event, coded in lane order. Its run ``n`` is the
-number of pixels since the previous event of the frame, or since the start of
-the frame for its first event, in raster order. With ``RICE_K`` = 5,
+number of pixels between the previous event of the frame and this one
+(``p - p_prev - 1``, with ``p`` the pixel index), or before it for the frame's
+first event (``p``). With ``RICE_K`` = 5,
 ``q = n >> 5`` and ``m = n mod 32``:
 
 ============== ======================================================= ===========
@@ -381,8 +385,9 @@ Reset             Minimum length        Effect of this reset alone
 ================= ===================== =================================================================
 ``core_rst_n``    16 ``core_clk``       Writer, drain, merge, encoder, packer, output and register
                   cycles                contents return to reset; ``frame_tag`` of each writer is kept
-                                        and the writers enter DISCARD. Ingress FIFOs, credits and
-                                        the AXI channel state are kept. AXI READY outputs are low.
+                                        and the writers enter DISCARD. Ingress FIFOs with their output
+                                        registers, credits and the AXI channel state are kept. AXI
+                                        READY outputs are low.
 ``linkN_rst_n``   16 ``linkN_clk``      Tile N's ingress FIFO is emptied by the handshake above and its
                   cycles and 16         credits restart. Records in it are lost. The writer is not reset.
                   ``core_clk`` cycles
