@@ -233,9 +233,11 @@ Decisions for the specification
   acknowledge and grants credits only after the acknowledge has dropped. The
   minimum length of 16 cycles of each clock covers this.
 * The power-up case is taken when a tile's link reset, as seen by the core
-  side, is still asserted when the core reset ends. The sender then starts at
-  tag 0. No edge of a link reset may fall within 4 core cycles before the end
-  of the core reset.
+  side, is asserted at some time during the core reset. The sender then
+  starts at tag 0. A link reset and a core reset must either overlap by at
+  least 4 core cycles or lie at least 4 core cycles apart. The link and window
+  model checks only the narrower case of a link reset that is still asserted
+  when the core reset ends.
 * After a link reset, a sender's new tag must be newer than the last tag its
   writer took, by at most 127 counting frames whose end-of-frame markers were
   lost.
@@ -256,9 +258,3 @@ Decisions for the specification
   cycle.
 * Closing a row waits while the closed-row queue is full. The specification
   must give the queue depth.
-
-Note that the link and window model takes the power-up case as a link reset
-that is still asserted, on the core side, when the core reset ends. The
-specification takes any overlap of at least 4 core cycles, as the RTL does.
-The two agree when a link reset that overlaps a core reset lasts until the
-core reset ends; the model has not been run with the specification's rule.
