@@ -108,7 +108,7 @@ load_ff = 20
 scheme = "reset"
 from = ["link_rst_n"]
 modes = ["func"]
-reason = "outside pin, asynchronous to both clocks; reset_sync takes it into the link domain and sync_2ff into the core domain"
+reason = "outside pin, asynchronous to both clocks; reset_sync takes it into the link domain (u_link_reset) and into the core domain (u_read_reset)"
 
 [[crossing]]
 scheme = "synchroniser"
