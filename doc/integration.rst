@@ -474,15 +474,49 @@ fast corner. ``make signoff`` runs both.
 The chip divides its ``core_clk`` by two for the AXI4-Lite master and for
 ``s_axi_aclk``, so that the master and the block share one phase. At the
 block's pins every rising edge of ``s_axi_aclk`` must coincide with every
-second rising edge of ``core_clk``. The constraints define ``axi_clk`` on
-``s_axi_aclk`` with twice the core period and a rising edge at 0, and time it
-together with ``core_clk``. Registers cross between the two domains without
-synchronizers, so any offset between the two clocks at the pins comes off
-the slack of those paths.
+second rising edge of ``core_clk``, within the offsets in the table below.
+The constraints define ``axi_clk`` on ``s_axi_aclk`` with twice the core
+period and a rising edge at 0, and time it together with ``core_clk`` at no
+offset. Registers cross between the two domains without synchronizers: the
+configuration registers into the writers, the merge, the encoder, the framer
+and the packer, the event-flag clear, and the core-clock counters and flags
+into ``s_axi_rdata``. The hand-off Liberty is a boundary model and shows
+none of these paths, so a chip that makes ``s_axi_aclk`` with its own divider
+must hold the offset at the pins within these figures.
+
+An offset comes off the slack of those paths. ``s_axi_aclk`` arriving later
+than ``core_clk`` takes it from the hold slack of the core-to-AXI paths and
+the setup slack of the AXI-to-core paths, and arriving earlier from the other
+two, so each limit is the smaller of its two slacks. The slacks are the worst
+of the functional timing of the top over the partition's timing views, on
+the hand-off's parasitics of the corner. Scan data inputs are left out,
+because they are read only in ``shift``, where both domains run on the test
+clock. ``make clock-offsets`` prints the table for the routed top that
+``RELEASE_TOP`` names.
+
+================================================ ============== ============== ==============================
+Figure, release 2.3                              Slow corner    Fast corner    Run
+================================================ ============== ============== ==============================
+``core_clk`` to ``axi_clk``, worst setup slack   +4.401 ns      +6.296 ns      clock_offsets
+``core_clk`` to ``axi_clk``, worst hold slack    +0.463 ns      +0.270 ns      clock_offsets
+``axi_clk`` to ``core_clk``, worst setup slack   +1.363 ns      +5.383 ns      clock_offsets
+``axi_clk`` to ``core_clk``, worst hold slack    +0.920 ns      +0.227 ns      clock_offsets
+``s_axi_aclk`` after ``core_clk``, at most       0.463 ns       0.270 ns       clock_offsets
+``s_axi_aclk`` before ``core_clk``, at most      0.920 ns       0.227 ns       clock_offsets
+================================================ ============== ============== ==============================
+
+Hold sets every limit, and hold does not depend on the period, so the limits
+stand at 8.70 ns too. Release 2.2's top allows 0.271 ns after and 0.225 ns
+before, at the fast corner (record clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
-cross into the core domain through each tile's ingress FIFO.
+cross into the core domain through each tile's ingress FIFO. The constraints
+time each link clock at 10.0 ns. At the slow corner the worst setup slack of
+a link domain is 2.467 ns at the top's link ports (``link2_credit``) and
+3.325 ns in the partition, and the link crossings are bounded by 8.00 ns
+whatever the link period, so the shortest link period that the interface
+manual allows, 9.99 ns, is covered (record clock_offsets).
 
 Resets
 ~~~~~~
@@ -498,9 +532,9 @@ Reset             Minimum length               Effect of this reset alone
 ================= ============================ ==============================================================
 ``core_rst_n``    16 ``core_clk`` cycles       Writers, drains, merge, encoder, packer, output buffer and
                                                register contents return to reset. Each writer keeps its frame
-                                               tag and waits for the next frame. Ingress FIFOs, credits and
-                                               the AXI channel state are kept, and the AXI ready outputs are
-                                               low.
+                                               tag and waits for the next frame. Ingress FIFOs with their
+                                               output registers, credits and the AXI channel state are kept,
+                                               and the AXI ready outputs are low.
 ``link<t>_rst_n`` 16 ``link<t>_clk`` cycles    Tile ``t``'s ingress FIFO is emptied and its 16 credits
                   and 16 ``core_clk`` cycles   restart. Records in the FIFO are lost. The writer is not reset.
 ``s_axi_aresetn`` 16 ``s_axi_aclk`` cycles     AXI channel state returns to reset. Register contents are kept.
@@ -758,6 +792,10 @@ from the entry
 ``axi_clk`` mean less ``core_clk`` mean          -0.191 ns      -0.101 ns      hd_closure
 ================================================ ============== ============== ==============================
 
+The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins and
+the link domains' setup slack have not been measured on the derivative's
+layouts. ``make PART=_hd clock-offsets`` measures them on its routed levels.
+
 Open items
 ----------
 
@@ -791,6 +829,9 @@ hold buffers on the link inputs                    The partition's link capture 
                                                    the top's input budget counts from the pin, so the top
                                                    pads each of its 132 link inputs with two cells for hold
                                                    (record area_recovery, Link domain).
+AXI clock offset of the derivative                 Not measured (High-dose derivative). The base's limits
+                                                   cannot stand in for it, because its top and partition are
+                                                   laid out anew.
 simulation model of the synchronizer flop          Verilator reads the kit's flop primitive as a latch. The
                                                    project's own Verilator build models it as an
                                                    edge-triggered flop. The sign-off command's build was not

@@ -120,3 +120,4 @@ Records
    release_2_2
    event_flags_eco
    release_2_3
+   clock_offsets
