@@ -3,6 +3,7 @@ module axil_regs
 (
     input             axi_clk,
     input             axi_rst_n,
+    input             axi_response_rst_n,
     input             axi_core_rst_n,
     input             core_clk,
     input             core_rst_n,
@@ -18,7 +19,7 @@ module axil_regs
     input             s_axi_wvalid,
     output            s_axi_wready,
     output reg [1:0]  s_axi_bresp,
-    output reg        s_axi_bvalid,
+    output            s_axi_bvalid,
     input             s_axi_bready,
     /* verilator lint_off UNUSEDSIGNAL */
     input      [11:0] s_axi_araddr,
@@ -27,7 +28,7 @@ module axil_regs
     output            s_axi_arready,
     output reg [31:0] s_axi_rdata,
     output reg [1:0]  s_axi_rresp,
-    output reg        s_axi_rvalid,
+    output            s_axi_rvalid,
     input             s_axi_rready,
 
     output            cfg_enable,
@@ -61,6 +62,8 @@ module axil_regs
 
     reg         write_ready;
     reg         read_ready;
+    reg         write_response;
+    reg         read_response;
     reg         control_enable;
     reg  [11:0] frame_rows_m1;
     reg  [7:0]  fraction_frames_m1;
@@ -98,15 +101,15 @@ module axil_regs
     always @(posedge axi_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             write_ready <= 1'b0;
-            s_axi_bvalid <= 1'b0;
+            write_response <= 1'b0;
             s_axi_bresp <= RESP_OKAY;
         end else begin
-            write_ready <= write_request & ~write_accept & (~s_axi_bvalid | s_axi_bready);
+            write_ready <= write_request & ~write_accept & (~write_response | s_axi_bready);
             if (write_accept) begin
-                s_axi_bvalid <= 1'b1;
+                write_response <= 1'b1;
                 s_axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
             end else if (s_axi_bready) begin
-                s_axi_bvalid <= 1'b0;
+                write_response <= 1'b0;
             end
         end
     end
@@ -117,18 +120,24 @@ module axil_regs
     always @(posedge axi_clk or negedge axi_rst_n) begin
         if (!axi_rst_n) begin
             read_ready <= 1'b0;
-            s_axi_rvalid <= 1'b0;
+            read_response <= 1'b0;
             s_axi_rresp <= RESP_OKAY;
         end else begin
-            read_ready <= s_axi_arvalid & ~read_accept & (~s_axi_rvalid | s_axi_rready);
+            read_ready <= s_axi_arvalid & ~read_accept & (~read_response | s_axi_rready);
             if (read_accept) begin
-                s_axi_rvalid <= 1'b1;
+                read_response <= 1'b1;
                 s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
             end else if (s_axi_rready) begin
-                s_axi_rvalid <= 1'b0;
+                read_response <= 1'b0;
             end
         end
     end
+
+    // The valids are masked from the assertion of s_axi_aresetn, two edges before the channel
+    // state is reset. The registers behind them keep to the synchronized reset, so that none
+    // of them sees the asynchronous edge.
+    assign s_axi_bvalid = write_response & axi_response_rst_n;
+    assign s_axi_rvalid = read_response & axi_response_rst_n;
 
     wire read_data_clk;
 

@@ -7,7 +7,8 @@ module clock_reset (
     output axi_clk,
     output core_rst_sync_n,
     output axi_core_rst_n,
-    output axi_rst_n
+    output axi_rst_n,
+    output axi_response_rst_n
 );
 
     // axi domain runs on core_clk in test mode
@@ -40,6 +41,16 @@ module clock_reset (
         .rst_in_n  (s_axi_aresetn),
         .test_mode (test_mode),
         .rst_out_n (axi_rst_n)
+    );
+
+    // axi response valids, cleared at once on assertion
+    reset_sync #(
+        .ASYNC_ASSERT (1)
+    ) u_axi_response_reset (
+        .clk       (axi_clk),
+        .rst_in_n  (s_axi_aresetn),
+        .test_mode (test_mode),
+        .rst_out_n (axi_response_rst_n)
     );
 
 endmodule

@@ -65,6 +65,7 @@ module ers_top #(
     wire        core_rst_sync_n;
     wire        axi_core_rst_n;
     wire        axi_rst_n;
+    wire        axi_response_rst_n;
 
     wire        cfg_enable;
     wire [11:0] cfg_frame_rows_m1;
@@ -99,15 +100,16 @@ module ers_top #(
     assign scan_out[3:0] = 4'd0;
 
     clock_reset u_clock_reset (
-        .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
-        .s_axi_aclk      (s_axi_aclk),
-        .s_axi_aresetn   (s_axi_aresetn),
-        .test_mode       (test_mode),
-        .axi_clk         (axi_clk),
-        .core_rst_sync_n (core_rst_sync_n),
-        .axi_core_rst_n  (axi_core_rst_n),
-        .axi_rst_n       (axi_rst_n)
+        .core_clk           (core_clk),
+        .core_rst_n         (core_rst_n),
+        .s_axi_aclk         (s_axi_aclk),
+        .s_axi_aresetn      (s_axi_aresetn),
+        .test_mode          (test_mode),
+        .axi_clk            (axi_clk),
+        .core_rst_sync_n    (core_rst_sync_n),
+        .axi_core_rst_n     (axi_core_rst_n),
+        .axi_rst_n          (axi_rst_n),
+        .axi_response_rst_n (axi_response_rst_n)
     );
 
     // tile sorter partitions
@@ -237,6 +239,7 @@ module ers_top #(
     axil_regs u_axil_regs (
         .axi_clk                (axi_clk),
         .axi_rst_n              (axi_rst_n),
+        .axi_response_rst_n     (axi_response_rst_n),
         .axi_core_rst_n         (axi_core_rst_n),
         .core_clk               (core_clk),
         .core_rst_n             (core_rst_sync_n),

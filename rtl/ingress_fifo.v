@@ -7,6 +7,7 @@ module ingress_fifo (
 
     input         core_clk,
     input         read_reset_n,
+    input         power_reset_n,
     input         core_running,
     input         read_ready,
     output reg    head_valid,
@@ -161,15 +162,21 @@ module ingress_fifo (
         if (!read_reset_n) begin
             read_pointer <= 5'd0;
             read_gray <= 5'd0;
+        end else if (load) begin
+            read_pointer <= next_read;
+            read_gray <= next_read ^ (next_read >> 1);
+        end
+    end
+
+    // The output register keeps its record through a link reset alone, since that record's
+    // credit has already been returned. Only the overlap of both resets (power-up) empties it.
+    always @(posedge core_clk or negedge power_reset_n) begin
+        if (!power_reset_n) begin
             head_valid <= 1'b0;
-        end else begin
-            if (load) begin
-                read_pointer <= next_read;
-                read_gray <= next_read ^ (next_read >> 1);
-                head_valid <= 1'b1;
-            end else if (pop) begin
-                head_valid <= 1'b0;
-            end
+        end else if (load) begin
+            head_valid <= 1'b1;
+        end else if (pop) begin
+            head_valid <= 1'b0;
         end
     end
 

@@ -86,19 +86,20 @@ module tile_sorter #(
     wire        record_ready;
 
     ingress_fifo u_fifo (
-        .link_clk     (link_clock),
-        .link_reset_n (link_reset_n),
-        .link_valid   (link_valid),
-        .link_data    (link_data),
-        .link_credit  (link_credit),
-        .core_clk     (core_clk),
-        .read_reset_n (read_reset_n),
-        .core_running (running),
-        .read_ready   (record_ready),
-        .head_valid   (record_valid),
-        .head_data    (record_data),
-        .scan_en      (scan_en),
-        .test_mode    (test_mode)
+        .link_clk      (link_clock),
+        .link_reset_n  (link_reset_n),
+        .link_valid    (link_valid),
+        .link_data     (link_data),
+        .link_credit   (link_credit),
+        .core_clk      (core_clk),
+        .read_reset_n  (read_reset_n),
+        .power_reset_n (power_reset_n),
+        .core_running  (running),
+        .read_ready    (record_ready),
+        .head_valid    (record_valid),
+        .head_data     (record_data),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode)
     );
 
     // writer

@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+    parameter ASYNC_ASSERT = 0
+) (
     input  clk,
     input  rst_in_n,
     input  test_mode,
@@ -8,18 +10,19 @@ module reset_sync (
     wire first;
     wire second;
 
-    // both edges of the reset are taken through the flops, so no asynchronous clear
+    // Both edges of the reset are normally taken through the flops, so no asynchronous clear.
+    // With ASYNC_ASSERT the flops clear at once and only the release waits for the clock.
     sg13g2_dfrbpq_1 u_first (
         .CLK     (clk),
-        .D       (rst_in_n),
-        .RESET_B (1'b1),
+        .D       (ASYNC_ASSERT ? 1'b1 : rst_in_n),
+        .RESET_B (ASYNC_ASSERT ? rst_in_n : 1'b1),
         .Q       (first)
     );
 
     sg13g2_dfrbpq_1 u_second (
         .CLK     (clk),
         .D       (first),
-        .RESET_B (1'b1),
+        .RESET_B (ASYNC_ASSERT ? rst_in_n : 1'b1),
         .Q       (second)
     );
 
