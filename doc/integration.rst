@@ -489,9 +489,10 @@ Resets
 
 Every reset is active low and asynchronous at its port, and is synchronized
 inside the block with two flops on assertion and on release. Each reset
-therefore needs its clocks running for its whole length. The reset ports
-are bounded by a maximum delay of 8.00 ns from the pin to the first
-synchronizer flop, without a hold check.
+therefore needs its clocks running for its whole length. The one exception
+is ``s_axi_bvalid`` and ``s_axi_rvalid``, which fall as soon as
+``s_axi_aresetn`` is asserted. The reset ports are bounded by a maximum delay
+of 8.00 ns from the pin to the first synchronizer flop, without a hold check.
 
 ================= ============================ ==============================================================
 Reset             Minimum length               Effect of this reset alone
@@ -502,7 +503,8 @@ Reset             Minimum length               Effect of this reset alone
                                                the AXI channel state are kept, and the AXI ready outputs are
                                                low.
 ``link<t>_rst_n`` 16 ``link<t>_clk`` cycles    Tile ``t``'s ingress FIFO is emptied and its 16 credits
-                  and 16 ``core_clk`` cycles   restart. Records in the FIFO are lost. The writer is not reset.
+                  and 16 ``core_clk`` cycles   restart. Records in the FIFO are lost, but not the one in its
+                                               output register. The writer is not reset.
 ``s_axi_aresetn`` 16 ``s_axi_aclk`` cycles     AXI channel state returns to reset. Register contents are kept.
 ================= ============================ ==============================================================
 

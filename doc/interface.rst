@@ -75,14 +75,19 @@ The core side takes the oldest record from the FIFO into an output register
 whether or not the writer takes records. While ``ENABLE`` is clear or the
 writer waits with a held record, a tile therefore accepts at most 17 records
 that the writer has not taken. A sender that holds 16 credits with the FIFO
-empty receives exactly one more, after its first record, and can place 17
-records in all.
+and its output register empty receives exactly one more, after its first
+record, and can place 17 records in all.
 
 Credits stop within 3 link cycles after ``link<t>_rst_n`` is asserted, and
-the sender must drop the credits it holds at a link reset. While
-``core_rst_n`` is asserted no record is taken from the FIFO, so no credit is
-returned, except for records taken in the 2 core cycles before the reset
-reached the writer; their credits can arrive up to 3 link cycles later.
+the sender must drop the credits it holds at a link reset. Records still in
+the FIFO when a link reset starts are discarded. A record already in the
+output register is kept and reaches the writer as usual, so the 16 credits
+granted after the reset fill the FIFO behind it. The output register is
+emptied only at power-up, when the link reset overlaps a core reset.
+
+While ``core_rst_n`` is asserted no record is taken from the FIFO, so no
+credit is returned, except for records taken in the 2 core cycles before the
+reset reached the writer; their credits can arrive up to 3 link cycles later.
 
 Output stream
 -------------
@@ -193,7 +198,10 @@ The ready outputs are low from the second ``s_axi_aclk`` edge after
 ``core_rst_n`` falls to the second edge after it rises. A request accepted
 before that is answered in the next cycle, even during the core reset, and a
 response stays valid with its data and response code until accepted.
-``s_axi_aresetn`` clears ``s_axi_bvalid`` and ``s_axi_rvalid``.
+``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon as ``s_axi_aresetn`` is
+asserted, without waiting for an ``s_axi_aclk`` edge, and a waiting response
+is dropped. The rest of the channel state is reset from the second edge after
+the assertion to the second edge after the release.
 
 Partition ports
 ---------------

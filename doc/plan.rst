@@ -72,8 +72,8 @@ takes its record, so it fills whatever the writer's state. Each load frees an
 entry and returns its credit. While ``CONTROL.ENABLE`` is clear or the writer
 waits with a held record, a tile therefore holds at most 17 records that the
 writer has not taken, 16 in the FIFO and one in the output register. From an
-empty FIFO the sender can then place exactly 17 records, because the first of
-them returns one credit beyond the 16.
+empty FIFO and output register the sender can then place exactly 17 records,
+because the first of them returns one credit beyond the 16.
 
 The FIFO is reset by the link reset alone. The core reset leaves it, its
 contents and the credit count intact, and no entry is popped while the core
@@ -88,8 +88,12 @@ read side never sees a stale difference of pointers:
    grants no credit until the link reset has ended and the acknowledge has
    dropped again.
 
-Records still in the FIFO when a link reset starts are discarded. A link reset
-does not reset the bucket writer.
+Records still in the FIFO when a link reset starts are discarded. A record
+already in the output register has returned its credit and is kept, and the
+writer takes it as usual after the reset. Until then the sender's 16 new
+credits fill the FIFO behind it. The output register is emptied only when a
+link reset and the core reset overlap (power-up). A link reset does not reset
+the bucket writer.
 
 Bucket writer
 ~~~~~~~~~~~~~
@@ -376,6 +380,13 @@ synchronized in every domain that it resets with two flops, on assertion and
 on release, so that every register sees a reset change on a clock edge. Each
 reset therefore needs its clocks running.
 
+``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception, because AXI requires
+them low throughout the reset. A second synchronizer of ``s_axi_aresetn``,
+whose two flops clear as soon as the port is asserted and release on the
+second ``s_axi_aclk`` edge, masks the two outputs from the assertion on. It
+drives no register, so the channel state behind the outputs is still reset on
+clock edges.
+
 ================= ===================== =================================================================
 Reset             Minimum length        Effect of this reset alone
 ================= ===================== =================================================================
@@ -384,8 +395,8 @@ Reset             Minimum length        Effect of this reset alone
                                         and the writers enter DISCARD. Ingress FIFOs, credits and
                                         the AXI channel state are kept. AXI READY outputs are low.
 ``linkN_rst_n``   16 ``linkN_clk``      Tile N's ingress FIFO is emptied by the handshake above and its
-                  cycles and 16         credits restart. Records in it are lost. The writer is not reset.
-                  ``core_clk`` cycles
+                  cycles and 16         credits restart. Records in it are lost, but not the record in its
+                  ``core_clk`` cycles   output register. The writer is not reset.
 ``s_axi_aresetn`` 16 ``s_axi_aclk``     AXI channel state returns to reset; register contents are kept.
                   cycles
 ================= ===================== =================================================================
@@ -393,10 +404,10 @@ Reset             Minimum length        Effect of this reset alone
 When a tile's link reset, as seen by the core side through its
 synchronizer, is asserted at some time during a core reset, that tile's
 writer sets ``frame_tag`` to 0 and enters OPEN when the core reset ends, so
-that it takes frame 0 as it comes. This is the power-up case. A link reset
-and a core reset must either overlap by at least 4 core cycles or lie at
-least 4 core cycles apart, because the outcome would otherwise depend on the
-synchronizers.
+that it takes frame 0 as it comes, and its ingress FIFO's output register is
+emptied. This is the power-up case. A link reset and a core reset must either
+overlap by at least 4 core cycles or lie at least 4 core cycles apart,
+because the outcome would otherwise depend on the synchronizers.
 
 A link reset must last until the read side's acknowledge has come back to the
 write side; 16 cycles of each clock cover the handshake. Records that the
