@@ -1,3 +1,4 @@
+# tools/eco_sim.mk.inc of release 2.3, which runs at commit 91db957 and is not included since release 2.4
 ifndef eco_sim_rules
 eco_sim_rules := tools/eco_sim.mk.inc
 include mk/eco_bench.mk
