@@ -6,7 +6,7 @@ CI_DIR = $(BUILD)/ci
 # threads each, so that CI stays near 20 minutes with both parts.
 CI_LAYOUT_STEPS = synth place flow-check driver-distance pin-check check-floorplan check-floorplan-bad equiv early-tile early-top \
                   synth-hd place-hd flow-check-hd driver-distance-hd check-floorplan-hd equiv-hd early-tile-hd early-top-hd rtl-checks-bad
-CI_BENCH_STEPS = bench-top bench-tile bench-top-hd bench-tile-hd bench-eco
+CI_BENCH_STEPS = bench-top bench-tile bench-top-hd bench-tile-hd $(CI_PORT_STEPS)
 CI_BENCH_THREADS = 3
 
 ci-synth = $(MAKE) synth
@@ -44,9 +44,10 @@ ci-bench-top = $(call ci_bench,ers_top)
 ci-bench-tile = $(call ci_bench,tile_sorter)
 ci-bench-top-hd = $(call ci_bench,ers_top_hd)
 ci-bench-tile-hd = $(call ci_bench,tile_sorter_hd)
-# the event flags' test, the locked tests on the patched RTL, and the mutants of the new logic,
-# which take a few minutes beside the sign-off's bench steps
-ci-bench-eco = $(MAKE) -j $(CI_BENCH_THREADS) eco-sim eco-mutants eco-mutants-bad eco-check-bad
+# The port tests of release 2.4's mends come with mk/port_tests.mk. Once it is in, its make
+# bench-ports runs beside the sign-off's bench steps on their share of threads.
+CI_PORT_STEPS = $(if $(wildcard mk/port_tests.mk),bench-ports)
+ci-bench-ports = $(MAKE) -j $(CI_BENCH_THREADS) THREADS=1 bench-ports
 
 # $(call ci_step,STEP) runs one step into its log and leaves its verdict beside it
 define ci_step

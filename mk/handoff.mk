@@ -4,19 +4,11 @@
 HANDOFF_DIR = $(BUILD)/handoff$(PART)
 HANDOFF_CORNERS = slow typ fast
 
-# The base hands off release 2.3, the changed top of its metal-only change with release 2.2's
-# partition and with release 2.2's abstract of the top, whose pins and outline it keeps.
-# HANDOFF_RELEASE=2.2 hands off the top of release 2.2 instead. The derivative hands off its
-# own layouts.
-HANDOFF_RELEASE ?= 2.3
-HANDOFF_TOP_2.2 = ers_top
-HANDOFF_TOP_2.3 = ers_top_eco
+# Each part hands off its own layouts of both levels: the base release 2.4, the derivative
+# release 3.1.
+HANDOFF_RELEASE = $(if $(PART),3.1,2.4)
 HANDOFF_FOLDER_tile_sorter$(PART) = $(PNR_DIR)/tile_sorter$(PART)
-HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(if $(PART),$(RELEASE_TOP),$(HANDOFF_TOP_$(HANDOFF_RELEASE)))
-HANDOFF_LEF_tile_sorter$(PART) = $(HANDOFF_FOLDER_tile_sorter$(PART))/views/tile_sorter.lef
-HANDOFF_LEF_ers_top$(PART) = $(if $(PART),$(HANDOFF_FOLDER_ers_top$(PART)),$(PNR_DIR)/ers_top)/views/ers_top.lef
-HANDOFF_CHECKS_2.3 = eco-abstract
-HANDOFF_CHECKS = $(if $(PART),,$(HANDOFF_CHECKS_$(HANDOFF_RELEASE)))
+HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(RELEASE_TOP)
 
 # The derivative's levels hand off the base's cells, so every file of a level is named after its
 # module, and the manifest names the part.
@@ -24,20 +16,21 @@ handoff_cell = $(patsubst %$(PART),%,$(1))
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(HANDOFF_FOLDER_$(1))/final.gds $(HANDOFF_FOLDER_$(1))/final.def $(HANDOFF_FOLDER_$(1))/final.v \
-                $(HANDOFF_LEF_$(1)) \
+                $(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1)).lef \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER_$(1))/views/$(call handoff_cell,$(1))_$(corner).lib) \
                 $(PNR_SDC_$(1)) $(PNR_TEST_SDC_$(1))
 
 # The manifest names the part's grades and the verdicts of its sign-off runs, and stops unless
 # each handed-off DEF and GDS is the file that those runs read.
 HANDOFF_MANIFEST = $(PNR_PYTHON) flow/handoff_manifest.py
-# The derivative's manifest stays as release 3.0 wrote it, without a release line.
-HANDOFF_GRADES = $(if $(PART),$(HANDOFF_GRADES$(PART)),--release $(HANDOFF_RELEASE) --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json)
+handoff_part = $(or $(PART),_base)
+HANDOFF_GRADES = --release $(HANDOFF_RELEASE) $(HANDOFF_GRADES$(handoff_part))
+HANDOFF_GRADES_base = --grade 125mhz designs/ers_top.json --grade 115mhz designs/ers_top_115mhz.json
 HANDOFF_GRADES_hd = --part hd --grade 115mhz designs/ers_top_hd.json
-HANDOFF_RUNS = $(if $(PART),$(HANDOFF_RUNS$(PART)),$(HANDOFF_RUNS_$(HANDOFF_RELEASE)))
-HANDOFF_RUNS_2.2 = tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz
-HANDOFF_RUNS_2.3 = tile_sorter ers_top_eco tile_sorter_115mhz ers_top_eco_115mhz
+HANDOFF_RUNS = $(HANDOFF_RUNS$(handoff_part))
+HANDOFF_RUNS_base = tile_sorter ers_top tile_sorter_115mhz ers_top_115mhz
 HANDOFF_RUNS_hd = tile_sorter_hd ers_top_hd
+
 # $(call handoff_manifest,HAND-OFF FOLDER,OUTPUT)
 handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
   $(foreach run,$(HANDOFF_RUNS),--run $(SIGNOFF_DIR)/$(run) $(SIGNOFF_DIR)/$(run).log) \
@@ -46,9 +39,7 @@ handoff_manifest = $(HANDOFF_MANIFEST) --handoff $(1) $(HANDOFF_GRADES) \
   --out $(2)
 
 .PHONY: handoff handoff-manifest-bad
-handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map \
-  $(HANDOFF_CHECKS)
-	@test -n "$(HANDOFF_RUNS)" || { echo "handoff: release $(HANDOFF_RELEASE) is not one that the base hands off"; exit 1; }
+handoff: $(foreach level,$(PNR_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_FOLDER_$(level))/spare_inventory.txt) cell-map
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(PNR_LEVELS),$(call handoff_level,$(level),$(call handoff_cell,$(level)))) true
 	cp $(CELL_MAP) $(HANDOFF_DIR)/
@@ -82,7 +73,6 @@ handoff-manifest-bad: handoff
 SPARE_SCRIPT = flow/spare_inventory.tcl
 SPARE_LEFS_tile_sorter$(PART) = $(PNR_MACRO_LEFS)
 SPARE_LEFS_ers_top$(PART) = $(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef
-SPARE_LEFS_ers_top_eco = $(SPARE_LEFS_ers_top)
 # $(call spare_inventory,LEVEL,DEF,OUTPUT,LOG)
 spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE_LEFS="$(SPARE_LEFS_$(1))" \
   $(PNR_VIEWER) $(SPARE_SCRIPT) > $(4) 2>&1
@@ -90,14 +80,14 @@ spare_inventory = env SPARE_LEVEL=$(1) SPARE_DEF=$(2) SPARE_INVENTORY=$(3) SPARE
 .PHONY: spare-inventory spare-inventory-bad
 spare-inventory: $(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt)
 
-$(foreach level,$(PNR_LEVELS) ers_top_eco,$(PNR_DIR)/$(level)/spare_inventory.txt): $(PNR_DIR)/%/spare_inventory.txt: \
+$(foreach level,$(PNR_LEVELS),$(PNR_DIR)/$(level)/spare_inventory.txt): $(PNR_DIR)/%/spare_inventory.txt: \
   $(PNR_DIR)/%/final.odb $(SPARE_SCRIPT) flow/lib/common.tcl
 	$(call spare_inventory,$*,$(PNR_DIR)/$*/final.def,$@.new,$(PNR_DIR)/$*/spare_inventory.log) \
 	  || { tail -n 20 $(PNR_DIR)/$*/spare_inventory.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	@head -n 2 $@
 
-$(PNR_DIR)/ers_top$(PART)/spare_inventory.txt $(PNR_DIR)/ers_top_eco/spare_inventory.txt: $(PARTITION_VIEW_FILES)
+$(PNR_DIR)/ers_top$(PART)/spare_inventory.txt: $(PARTITION_VIEW_FILES)
 
 # the inventory must fail on a copy of the partition's final layout with its first spare unplaced
 SPARE_BAD_DIR = $(PNR_DIR)/spare-bad$(PART)

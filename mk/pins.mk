@@ -1,8 +1,8 @@
 # Both levels of the base keep the pins of release 2.1 (positions, layers and sizes), so that the
-# part stays a drop-in for a chip that holds that release. eco/base_pins.txt lists them.
+# part stays a drop-in for a chip that holds that release. signoff/release_2_1_pins.txt lists them.
 include mk/pnr.mk
 
-PIN_REFERENCE = eco/base_pins.txt
+PIN_REFERENCE = signoff/release_2_1_pins.txt
 PIN_COMPARE = $(PNR_PYTHON) flow/pin_compare.py
 PIN_DIR = $(PNR_DIR)/pin-check
 # $(call pin_compare,LEVEL,DEF)

@@ -51,8 +51,8 @@ stream_gds = $(PNR_PYTHON) flow/merge_gds.py --def $(2) --top $(call pnr_module,
   --tech $(PNR_PLATFORM)/sg13g2.lyt --map $(PNR_PLATFORM)/sg13g2.map \
   --lef $(PNR_LEFS_$(1)) --gds $(PNR_GDS_$(1)) $(5) --out $(3) > $(4) 2>&1
 
-# The top's release layout is its base. The project's own checks on the layout and the hand-off
-# read the layout that RELEASE_TOP names, which a metal-only change on the base would replace.
+# The project's own checks on the layout and the hand-off read the top's layout that RELEASE_TOP
+# names, the top's own unless told.
 RELEASE_TOP ?= $(PNR_TOP)
 
 # The layout stages run at a fixed thread count, whatever THREADS says, so that a rebuilt base
@@ -197,22 +197,6 @@ doc/$(PNR_PARTITION)_routed.png: $(PNR_DIR)/$(PNR_PARTITION)/final.odb flow/pict
 
 doc/$(PNR_TOP)_routed.png: $(PNR_DIR)/$(RELEASE_TOP)/final.odb flow/picture.tcl
 	$(call draw_layout,$(RELEASE_TOP),final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
-
-# The changed top of release 2.3, whole and in the part of the north strip that holds the change.
-ECO_PICTURE_AREA = 600 1850 2100 2158.38
-.PHONY: eco-pictures
-eco-pictures: doc/ers_top_eco_routed.png doc/ers_top_eco_change.png
-
-doc/ers_top_eco_routed.png: $(PNR_DIR)/ers_top_eco/final.odb flow/picture.tcl
-	$(call draw_layout,ers_top_eco,final,$(PARTITION_VIEWS)/tile_sorter.lef,800,$(ROUTED_LAYERS))
-
-# the change's own nets alone, over the cells of the north strip
-doc/ers_top_eco_change.png: $(PNR_DIR)/ers_top_eco/final.odb flow/picture.tcl flow/def_nets.py
-	$(PYTHON) flow/def_nets.py $(PNR_DIR)/ers_top_eco/final.def $(PNR_DIR)/ers_top_eco/change.def 'eco_*'
-	env PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_DEF=$(PNR_DIR)/ers_top_eco/change.def \
-	  PICTURE_LEFS="$(PNR_MACRO_LEFS) $(PARTITION_VIEWS)/tile_sorter.lef" PICTURE_WIDTH=2400 PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
-	  PICTURE_FILE=$(PNR_DIR)/ers_top_eco/change.png $(PNR_VIEWER) flow/picture.tcl > $(PNR_DIR)/ers_top_eco/picture_change.log 2>&1
-	magick $(PNR_DIR)/ers_top_eco/change.png -resize 1000x -colors 64 $@
 
 # $(call check_floorplan,LEVEL,FLOW FOLDER) holds a placed level and the settings in that folder
 # to the floorplan and scan targets

@@ -1,7 +1,7 @@
 # every level from the RTL to GDS and the sign-off command on the partition and on the top at
 # the 125 MHz grade and on the same layouts for the 115 MHz part, then the project's own checks,
 # of which the flat ones read the parasitics that the sign-off runs extracted and the supply
-# checks their current maps, first on the base and then on the changed top of release 2.3
+# checks their current maps
 SIGNOFF_DIR = $(BUILD)/signoff
 SLOW_GRADE = -D grade=_115mhz -D core_period=8.70
 SLOW_GRADE_CHECKS = --only timing,power,ir
@@ -12,14 +12,13 @@ SLOW_GRADE_CHECKS = --only timing,power,ir
 signoff_run = mkdir -p $(SIGNOFF_DIR) && signoff run signoff/$(1).toml $(3) -j $(THREADS) --out $(SIGNOFF_DIR)/$(2) 2>&1 \
   | tee $(SIGNOFF_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 
-.PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz signoff-ers_top_eco signoff-eco-115mhz
-signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz signoff-eco-115mhz
+.PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz
+signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	$(MAKE) checks flat-timing flat-clock handoff-clock em-check supply-pins cell-map cell-classes \
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
-	  fanout-report clock-gating eco-guard eco-guard-bad gds-repeat gds-repeat-bad sim-periods rtl-checks-bad \
+	  fanout-report clock-gating gds-repeat gds-repeat-bad sim-periods rtl-checks-bad \
 	  spare-inventory spare-inventory-bad driver-distance driver-distance-bad pin-check pin-check-bad
 	$(MAKE) flat-timing em-check supply-pins FLAT_DIR=$(BUILD)/flat-115mhz FLAT_PERIOD_NS=8.70 GRADE_RUNS=_115mhz
-	$(MAKE) eco-checks
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
 	$(call signoff_run,tile_sorter,tile_sorter,)
@@ -33,14 +32,6 @@ signoff-ers_top: signoff-tile_sorter $(PNR_DIR)/ers_top/final.gds $(PARTITION_VI
 signoff-115mhz: signoff-ers_top
 	$(call signoff_run,tile_sorter,tile_sorter_115mhz,$(SLOW_GRADE))
 	$(call signoff_run,ers_top,ers_top_115mhz,$(SLOW_GRADE) $(SLOW_GRADE_CHECKS))
-
-# The event flags of release 2.3 are a metal-only change of the base's top with its own sign-off
-# configuration, at both grades like the top, on release 2.2's partition runs.
-signoff-ers_top_eco: signoff-ers_top $(ECO_LAYOUT_DIR)/final.gds $(ECO_DIR)/synth/ers_top/ers_top.v $(ECO_BENCH) $(ECO_DIR)/rtl.done
-	$(call signoff_run,ers_top_eco,ers_top_eco,)
-
-signoff-eco-115mhz: signoff-115mhz signoff-ers_top_eco
-	$(call signoff_run,ers_top_eco,ers_top_eco_115mhz,$(SLOW_GRADE) $(SLOW_GRADE_CHECKS))
 
 # The high-dose derivative's levels, with PART=_hd. The top's run counts each partition with the
 # power of the partition's run.
@@ -62,7 +53,7 @@ SIGNOFF_HD_STEPS = signoff-tile_sorter_hd signoff-ers_top_hd \
   flat-timing flat-timing-bad flat-clock flat-clock-bad handoff-clock em-check em-check-bad supply-pins supply-pins-bad \
   scan-check scan-check-bad xcheck xcheck-bad compare-reference compare-reference-bad antenna-strict antenna-strict-bad \
   cell-map cell-map-bad spare-inventory spare-inventory-bad cell-classes fanout-report clock-gating \
-  gds-repeat gds-repeat-bad sim-base-on-hd driver-distance driver-distance-bad eco-guard eco-guard-bad \
+  gds-repeat gds-repeat-bad sim-base-on-hd driver-distance driver-distance-bad \
   handoff handoff-manifest-bad
 
 .PHONY: signoff-hd

@@ -1,3 +1,4 @@
+# mk/eco_rtl.mk of release 2.3, which runs at commit 91db957 and is not included since release 2.4
 ifndef eco_rtl_settings
 eco_rtl_settings := mk/eco_rtl.mk
 include mk/synth.mk

@@ -1,3 +1,4 @@
+# mk/eco_checks.mk of release 2.3, which runs at commit 91db957 and is not included since release 2.4
 ifndef eco_checks_settings
 eco_checks_settings := mk/eco_checks.mk
 include mk/pnr.mk

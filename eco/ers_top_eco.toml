@@ -1,3 +1,4 @@
+# signoff/ers_top_eco.toml of release 2.3, which runs at commit 91db957
 include = "signoff/ers_top.limits.toml"
 name = "ers_top_eco$grade"
 design = "designs/ers_top_eco$grade.json"

@@ -1,3 +1,4 @@
+# mk/eco_bench.mk of release 2.3, which runs at commit 91db957 and is not included since release 2.4
 # testbench of the metal-only change: patched copies of the RTL and the testbenches, and the
 # mutants of the new logic
 ifndef eco_bench_settings
