@@ -20,7 +20,7 @@
   ],
   "bench": {
     "top": "ers_tb",
-    "files": ["tb/ers_tb.sv"],
+    "files": ["build/bench/ers_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "plusargs": [
@@ -33,7 +33,7 @@
       "+test=latency",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=power_up",
+      "+test=event_flags",
       "+test=test_clocks +case=power_up",
       "+test=core_reset +case=discard_tag"
     ]

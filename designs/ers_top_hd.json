@@ -99,7 +99,7 @@
   "bench": {
     "top": "ers_tb",
     "files": [
-      "tb/ers_tb.sv"
+      "build/bench/ers_tb.sv"
     ],
     "inc": [
       "tb"

@@ -23,7 +23,9 @@ SKY130_MEMORY_MODELS = $(foreach macro,$(SKY130_MACROS),$(CHECKS_DIR)/sky130_sra
 SKY130_DEFINES = FUNCTIONAL UNIT_DELAY=
 
 # four-state check after reset, at 8.70 ns only, because its testbench fixes the period and has no option for it
-XCHECK_BENCH = tb/xcheck_tb.sv
+# The base's copy also reads EVENT_FLAGS at the end, and its RTL run watches the flags' registers by name.
+XCHECK_BENCH = $(if $(PART),tb/xcheck_tb.sv,$(XCHECK_COPY))
+XCHECK_RTL_DEFINES = $(SIM_DEFINES) $(if $(PART),,XCHECK_EVENT_REGISTERS)
 XCHECK_TOP = xcheck_tb
 XCHECK_CYCLES = 400
 

@@ -4,11 +4,13 @@ CI_DIR = $(BUILD)/ci
 # The layout steps of both parts run one after the other, since each uses the layout's pinned
 # thread count. The bench steps, which hold the mutant runs, then run side by side with three
 # threads each, so that CI stays near 20 minutes with both parts.
-CI_LAYOUT_STEPS = synth place flow-check driver-distance pin-check check-floorplan check-floorplan-bad equiv early-tile early-top \
+CI_LAYOUT_STEPS = testbench synth place flow-check driver-distance pin-check check-floorplan check-floorplan-bad equiv early-tile early-top \
                   synth-hd place-hd flow-check-hd driver-distance-hd check-floorplan-hd equiv-hd early-tile-hd early-top-hd rtl-checks-bad
 CI_BENCH_STEPS = bench-top bench-tile bench-top-hd bench-tile-hd $(CI_PORT_STEPS)
 CI_BENCH_THREADS = 3
 
+# the top's testbench copy, which every bench step after it reads
+ci-testbench = $(MAKE) testbench
 ci-synth = $(MAKE) synth
 ci-place = $(MAKE) place-tile_sorter
 ci-flow-check = $(MAKE) flow-check

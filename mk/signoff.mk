@@ -2,6 +2,8 @@
 # the 125 MHz grade and on the same layouts for the 115 MHz part, then the project's own checks,
 # of which the flat ones read the parasitics that the sign-off runs extracted and the supply
 # checks their current maps
+include mk/bench.mk
+
 SIGNOFF_DIR = $(BUILD)/signoff
 SLOW_GRADE = -D grade=_115mhz -D core_period=8.70
 SLOW_GRADE_CHECKS = --only timing,power,ir
@@ -23,7 +25,7 @@ signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
 	$(call signoff_run,tile_sorter,tile_sorter,)
 
-signoff-ers_top: signoff-tile_sorter $(PNR_DIR)/ers_top/final.gds $(PARTITION_VIEW_FILES)
+signoff-ers_top: signoff-tile_sorter $(PNR_DIR)/ers_top/final.gds $(PARTITION_VIEW_FILES) $(BENCH_COPY)
 	$(call signoff_run,ers_top,ers_top,)
 
 # The 115 MHz part is the same layouts at 8.70 ns. The partition has a whole run at that
@@ -40,7 +42,7 @@ ifneq ($(PART),)
 signoff-tile_sorter$(PART): $(PNR_DIR)/tile_sorter$(PART)/final.gds
 	$(call signoff_run,tile_sorter$(PART),tile_sorter$(PART),)
 
-signoff-ers_top$(PART): $(PNR_DIR)/ers_top$(PART)/final.gds $(PARTITION_VIEW_FILES)
+signoff-ers_top$(PART): $(PNR_DIR)/ers_top$(PART)/final.gds $(PARTITION_VIEW_FILES) $(BENCH_COPY)
 	$(call signoff_run,ers_top$(PART),ers_top$(PART),)
 endif
 

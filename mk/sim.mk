@@ -1,5 +1,6 @@
 ifndef sim_settings
 sim_settings := mk/sim.mk
+include mk/bench.mk
 
 # the part: empty for the base, _hd for the high-dose derivative
 PART ?=
@@ -34,7 +35,7 @@ sim_memories = $(SIM_SRAM)/$(1).v \
 SIM_MEMORIES = $(call sim_memories,$(SIM_BUCKET_MEMORY$(PART)))
 SIM_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_DEFINES = FUNCTIONAL
-SIM_BENCH = tb/ers_tb.sv
+SIM_BENCH = $(BENCH_COPY)
 SIM_TOP = ers_tb
 SIM_DUT = ers_top
 SIM_SEED ?= 1
@@ -69,6 +70,14 @@ SIM_TESTS := $(foreach run,$(SIM_RUN_LIST),$(call run_name,$(run)))
 $(foreach run,$(SIM_RUN_LIST),$(eval SIM_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
 SIM_CASE_DIR = tests/cases$(if $(PART),/$(patsubst _%,%,$(PART)))
 SIM_CASES = $(foreach test,$(SIM_TESTS),$(SIM_CASE_DIR)/$(test).stim $(SIM_CASE_DIR)/$(test).exp $(SIM_CASE_DIR)/$(test).meta)
+
+# The locked testbench still runs the part's locked runs, those of the partition's design description,
+# and the patched copy must print exactly the same lines in each, so that the patches add tests and
+# change none.
+LOCKED_BENCH = tb/ers_tb.sv
+LOCKED_RUN_LIST := $(call sim_run_list,designs/tile_sorter$(PART).json,signoff/tile_sorter$(PART).toml)
+LOCKED_TESTS := $(foreach run,$(LOCKED_RUN_LIST),$(call run_name,$(run)))
+$(foreach run,$(LOCKED_RUN_LIST),$(eval LOCKED_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
 
 # the partition's own testbench, on the partition's design files and memories, one run per seed
 # of its sign-off entry

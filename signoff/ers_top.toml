@@ -121,3 +121,11 @@ fails = "bench:run/test=dense"
 [[fault]]
 patch = "tests/faults/early_close_at_125_pages.patch"
 fails = "bench:run/test=pages"
+
+# The design's bench list holds the twelve runs that the command takes, with +test=event_flags in
+# place of +test=power_up, which runs here.
+[[extra_bench]]
+top = "ers_tb"
+files = ["build/bench/ers_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=power_up"]

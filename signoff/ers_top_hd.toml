@@ -123,6 +123,6 @@ fails = "bench:run/test=pages,case=pages"
 # same testbench run here
 [[extra_bench]]
 top = "ers_tb"
-files = ["tb/ers_tb.sv"]
+files = ["build/bench/ers_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=core_reset +case=hd/discard_tag"]
