@@ -48,7 +48,7 @@ ci-bench-top-hd = $(call ci_bench,ers_top_hd)
 ci-bench-tile-hd = $(call ci_bench,tile_sorter_hd)
 # The port tests of release 2.4's mends come with mk/port_tests.mk. Once it is in, its make
 # bench-ports runs beside the sign-off's bench steps on their share of threads.
-CI_PORT_STEPS = $(if $(wildcard mk/port_tests.mk),bench-ports)
+CI_PORT_STEPS = $(PORT_TESTS)
 ci-bench-ports = $(MAKE) -j $(CI_BENCH_THREADS) THREADS=1 bench-ports
 
 # $(call ci_step,STEP) runs one step into its log and leaves its verdict beside it

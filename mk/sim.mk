@@ -152,6 +152,8 @@ FAULT_TEST_merge_gate_without_valid = stream
 FAULT_MESSAGE_merge_gate_without_valid = read while stale
 FAULT_TEST_job0_valid_without_reset = core_reset
 FAULT_MESSAGE_job0_valid_without_reset = in reset, where its reset value is
+FAULT_TEST_flags_clear_both_cycles = event_flags
+FAULT_MESSAGE_flags_clear_both_cycles = EVENT_FLAGS [01]* where the manual.s rule gives
 
 .PHONY: rtl-checks-bad
 rtl-checks-bad: $(foreach fault,$(FAULTS),$(FAULT_DIR)/$(fault)/run.log)
