@@ -3,14 +3,20 @@ Verification
 
 The self-checking testbench (tb/ers_tb.sv) drives ``ers_top`` from its ports
 only. It was written from the specification and the interface manual, and
-it runs unchanged in the simulator (``make sim``), in Verilator
-(``make sim-verilator``) and under the sign-off command. Each run reads its
+it is locked. Later tests are patches in tests/bench, which ``make
+testbench`` applies in order to a copy in build/bench: the event flags' test
+(``event_flags_tb.patch``), then the port tests (``ers_tb_ports.patch``). The
+copy is the top-level testbench of both parts in the simulator (``make
+sim``), in Verilator (``make sim-verilator``) and under the sign-off command.
+``make sim-locked`` runs the locked file on the part's locked runs, which
+must pass and print exactly the lines of the copy's runs. Each run reads its
 stimulus and the expected output stream from tests/cases, which the
 reference model (model/ers_model.py) generates through
-tests/cases/generate.py, and the ``discard_tag`` case through
-tests/cases/generate_discard.py. ``make model-check`` regenerates them and
-fails if any file differs. A second, shorter testbench (tb/tile_tb.sv) drives
-the partition ``tile_sorter`` at its own pins.
+tests/cases/generate.py, the ``discard_tag`` case through
+tests/cases/generate_discard.py and the ``event_flags`` case through
+tests/cases/generate_event_flags.py. ``make model-check`` regenerates them
+and fails if any file differs. A second, shorter testbench (tb/tile_tb.sv)
+drives the partition ``tile_sorter`` at its own pins.
 
 All four links run their own clocks (10.02 ns for tiles 0 and 1, 9.98 ns for
 tiles 2 and 3, each pair in antiphase). ``core_clk`` runs at the period given
@@ -68,6 +74,10 @@ power_up       all resets together at their minimum lengths, at the start and in
 test_clocks    ``test_mode`` high with the link clocks running at their own rate: the
                16 credits of every link after the resets must change only on
                ``core_clk``, which shows the link domains on the test clock mux
+event_flags    the base's ``EVENT_FLAGS``: every bit, each tile's events, each flag
+               cleared alone, events placed around the accepting edge of a clear,
+               back-to-back clears, a read and a write accepted together, SLVERR at
+               0x024 and 0x02C, both resets idle and during a transfer (Event flags)
 tile_tb,       the partition alone: exactly 17 records taken with ``ENABLE`` clear after
 seeds 1 and 2  the resets; the row bus checked in every cycle, with ``row_data_valid``
                high exactly 3 cycles after each credit and never otherwise; every word
@@ -77,6 +87,14 @@ seeds 1 and 2  the resets; the row bus checked in every cycle, with ``row_data_v
 
 ``make sim-random`` repeats ``power_up`` in the simulator from random
 two-state start states (seeds 1 to 3).
+
+The sign-off command takes twelve runs of a design's bench, and the base's
+list holds ``event_flags`` in place of ``power_up``, which its top-level
+configuration runs as an extra bench of the same copy. The command counts an
+extra bench for coverage and mutants, but runs it neither in its bench and
+gate-level checks nor at a release. ``power_up`` runs in ``make sim``, ``make
+sim-locked`` and, on both netlists, ``make compare-reference``. The
+derivative's list is unchanged and never runs ``event_flags``.
 
 The partition testbench drives one link by the credit protocol and plays the
 merge's side of the row bus. It sends three frames of 4 rows (162 records):
@@ -122,7 +140,8 @@ Checkers in the RTL
 -------------------
 
 The folder rtl/checks holds checkers that are bound into the RTL's modules
-(rtl/checks/binds.sv) and fail a run with ``$error``. The design description
+(rtl/checks/binds.sv, and event_flags_check.sv with its own bind) and fail a
+run with ``$error``. The design description
 lists them among the design files, so every bench run of the sign-off command
 carries them, and ``make sim`` and ``make sim-verilator`` include them.
 Synthesis reads rtl/\*.v and rtl/ihp/\*.v only. Runs on a netlist carry no
@@ -143,9 +162,13 @@ gated_bank_check  every bank behind the narrowed a bank is read while it differs
 reset_value_check ``job0_valid`` and             either bit is not 0 at a clock edge while the core
                   ``job1_valid`` of              reset is held
                   ``u_row_merge``
+event_flags_check ``axil_regs``, in a part with  the flags differ from the interface manual's rule
+                  ``EVENT_FLAGS``                at a core edge, a read of 0x028 returns other
+                                                 data, or a run that clears the flags misses a
+                                                 placement (Event flags)
 ================= ============================== ==================================================
 
-Both checkers start at the first falling edge of their reset, because a
+The checkers start only once they have seen their reset asserted, because a
 two-state simulator starts the synchronized reset low without an edge. The
 reasons why the narrowed enables keep the function are given in the
 specification (Clock enables).
@@ -166,6 +189,10 @@ job0_valid_without_reset   ``job0_valid`` without its reset      ``core_reset`` 
                            (top mutant 10)                       at 1 in reset`` at 2,661 ns, the first edge of
                                                                  the second core reset, while the testbench
                                                                  itself passes
+flags_clear_both_cycles    the flags' clear acts in both core    ``event_flags`` reports 293 errors, the first
+                           cycles of its AXI cycle               ``EVENT_FLAGS 101 where the manual's rule gives
+                                                                 111`` two core edges after the accepting one,
+                                                                 while the testbench itself passes
 ========================== ===================================== =================================================
 
 Figures
@@ -403,8 +430,12 @@ known values and nothing offered, and the check fails if any of
 ``link<t>_credit``, ``out_valid``, ``out_last``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` or,
 in the RTL, where it is tied low, ``scan_out`` is X or Z in any of the next
-400 core cycles. Its testbench (tb/xcheck_tb.sv) fixes ``core_clk`` at
-8.70 ns and has no option for the period, so the check runs at 8.70 ns only.
+400 core cycles. On the base it runs a copy of its testbench with
+tests/bench/event_flags_xcheck.patch, which then reads ``EVENT_FLAGS`` and
+fails unless the read is answered with OKAY and 0 in known bits. Its RTL run
+also watches the flags' registers by name. The testbench (tb/xcheck_tb.sv)
+fixes ``core_clk`` at 8.70 ns and has no option for the period, so the check
+runs at 8.70 ns only.
 ``make scan-check`` shifts the routed netlists of both
 levels with ``test_mode`` and ``scan_en`` high, the resets inactive and
 ``core_clk`` at 50 ns. A single 1 in a background of 0 measures each chain,
@@ -430,9 +461,10 @@ longer, and one word of the ``power_up`` log at 8.00 ns is changed.
 ===================== ===============================================================
 Target                Last result
 ===================== ===============================================================
-xcheck                release 2.2 layout, at 8.70 ns: no unknown value in 3,591
-                      samples (RTL) and 3,191 (netlist); the bad run shows
-                      ``link0_credit`` at X, 2,191 unknown values
+xcheck                at 8.70 ns: no unknown value in 4,867 samples on the RTL with
+                      the event flags, which read 00000000 with OKAY, and in 3,191
+                      on release 2.2's netlists; the bad run shows
+                      ``link0_credit`` at X
 scan-check            release 2.2 layout: partition chains of 1,242, 1,242, 1,242 and
                       1,243 flops (4,969); top chains of 586 flops each (2,344) and
                       the 16 partition chains, all as in the netlists, with no
@@ -682,25 +714,19 @@ antenna-strict-bad 10 violations on the ``test_mode`` net, with 1,000 um of Meta
                    of rules Ant.b on Metal3 to TopMetal2 (2 each)
 ================== =================================================================
 
-Metal-only ECO
---------------
+Spare cells
+-----------
 
-The current base is release 2.2, and its one change is the event flags of
-release 2.3 (eco/README.rst). ``make eco-guard`` compares both levels' routed
-DEFs and GDS files with ``eco/base.sha256`` and stops on any difference, so
-``make signoff`` also shows that the base rebuilds byte for byte. The spare
-inventory fails on a level without spares or with an unplaced spare, and on
-the changed top on a used spare whose output has no load. The layout stage
-stops on a changed base, on a cell added, removed, moved or resized, and on an
-antenna violation or wiring fault after routing.
+Both levels carry spare cells for a later metal-only change.
+``make spare-inventory`` lists each level's spares in its final layout
+(instance, cell, place, cluster and state), which the hand-off carries, and
+fails on a level without spares, on an unplaced spare and on a used spare
+whose output has no load. Release 2.3's metal-only change and its own checks
+are kept outside the build (eco/README.rst).
 
 =================== ================================================================
 Target              Last result
 =================== ================================================================
-eco-guard           the release 2.2 base matches its checksums, DEFs and GDS files
-eco-guard-bad       a copy of the top's DEF with one spare moved to x = 0 stops the
-                    guard, and so does a copy of the partition's GDS with one byte
-                    changed
 spare-inventory     476 spares in the partition and 420 at the top of release 2.2,
                     all free
 spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fails
@@ -708,53 +734,70 @@ spare-inventory-bad the partition's first spare unplaced in a copy of its DEF fa
 =================== ================================================================
 
 Event flags
-~~~~~~~~~~~
+-----------
 
-The test ``+test=event_flags`` drives and observes the ports only, so the
-sign-off runs it on RTL and both netlists, and the check bound beside the
-patched RTL (eco/event_flags_check.sv) holds the flags to the interface
-manual's rule at every core cycle. The test places late records around the
-accepting edge of each clear and requires, through the tile counters read
-with the clear, that records counted before the edge are cleared, records
-counted after the next read are kept, and the ones between come cleared and
-then kept. The bound check requires, in a run that clears the flags, an
-event counted at the accepting edge and cleared, one in each core cycle of
-the clearing AXI cycle and kept, and two clears back to back (design review,
-E1). What each of them checks on RTL and on netlists is tabled in
-eco/README.rst. The sign-off configuration ``ers_top_eco`` runs the locked
-tests with ``+test=event_flags`` in place of ``+test=power_up``, since it
-holds twelve runs, and ``make eco-sim`` runs all twelve locked tests on the
-patched RTL with the locked testbench and with the patched copy, whose
-outputs must match. ``make eco-mutants`` applies 26 changes of the new logic
-to the patched RTL, and each must fail the test or the bound check.
+The base's test ``+test=event_flags`` drives and observes the ports only, so
+it runs on RTL and on netlists. The check rtl/checks/event_flags_check.sv,
+bound to ``axil_regs`` in every RTL run of a part with the register, holds
+the flags to the interface manual's rule at every core cycle. The test places
+late records around the accepting edge of each clear and requires, through
+the tile counters read with the clear, that records counted before the edge
+are cleared, records counted after the next read are kept, and the ones
+between come cleared and then kept. The bound check requires, in a run that
+clears the flags, an event counted at the accepting edge and cleared, one in
+each core cycle of the clearing AXI cycle and kept, and two clears back to
+back (design review, E1). It computes the flags from what reaches
+``axil_regs`` at its inputs (the write handshake, address, strobes and data,
+the tiles' counter steps and the core reset) and compares them with the
+flags at every core cycle and with the read data of every read of 0x028.
+
+================================================ ============ ==========
+Checked                                          Netlist run  RTL run
+================================================ ============ ==========
+reset value and bits 31:3 read as 0              testbench    both
+OKAY at 0x028 and 0x02B, SLVERR at 0x024, 0x02C  testbench    testbench
+each flag set by each tile's own events          testbench    both
+each flag cleared alone, ``s_axi_wstrb[0]`` low  testbench    both
+read and write of 0x028 accepted together        testbench    both
+both resets, idle and during a transfer          testbench    both
+events counted before a clear, or after it       testbench    both
+events near a clear: cleared ones taken first    testbench    testbench
+event at E cleared, at E+1 or E+2 kept           not checked  bound check
+the same after a pair of clears                  not checked  bound check
+flags at every core cycle                        not checked  bound check
+================================================ ============ ==========
+
+The testbench cannot see in which core cycle an event falls. Each sweep
+trial clears LATE while a read of the tile's ``TILEt_LATE`` is accepted at
+the same edge E, followed by a second read at E+4. A record counted by the
+first read must be cleared, and one that the second read misses must be kept.
+Between the two, only a record counted at E itself is cleared, so the
+testbench requires that every cleared record was taken at the link before
+every kept one, and that both occur. Sweeps of single clears and of pairs of
+clears four core cycles apart are run.
+
+The sign-off command's mutants check draws from the flags' logic with the
+rest of the RTL. Release 2.3's 26 changes of the new logic, all caught by
+the test or the bound check on that release's patched RTL (record
+event_flags_eco), are patches of that copy and stay in eco/mutants. Two
+changes cannot be told from the design at any port: clear registers reset by
+``s_axi_aresetn`` in place of the core reset, and clear registers with no
+reset. The AXI reset reaches the registers through two ``axi_clk`` flops,
+after the clear has acted, and a clear register is loaded afresh at every
+``axi_clk`` edge.
 
 =========================== ==========================================================
 Target                      Last result
 =========================== ==========================================================
-eco-sim                     the new test at 8.00 and 8.70 ns, and the 24 locked runs
-                            identical on the locked testbench and its copy
-eco-sim-netlist             the new test on the changed top's netlist at both periods
-eco-mutants                 26 of 26 caught, 24 by the testbench alone;
-                            ``clear_both_cycles`` and ``marker_second_cycle`` only
-                            by the bound check
-eco-mutants-bad             a comment-only change survives, so the target fails
-eco-check-bad               the test without its sweeps fails the bound check's count
-eco-xcheck                  the flags read 0 with a known response after reset, on
-                            RTL and on the changed netlist
-eco-equiv                   the changed netlist equals the patched RTL, and its
-                            synthesized netlist register by register, every point
-                            proved; the twin (read data of flags 0 and 1 swapped)
-                            is not equivalent
-eco-hops, eco-arrivals      each new hop in every mode at both corners, and the
-                            arrival change at each register of a changed clock leaf
-                            (record event_flags_eco)
+sim (``event_flags``)       passes at 8.00 ns on the RTL with the flags folded in,
+                            before the mends of release 2.4, with the bound check
+sim-locked                  the base's 12 locked runs at 8.00 ns and the derivative's
+                            13 at 8.70 ns pass with the locked testbench and print
+                            exactly the copy's lines; the twin's changed ``TEST``
+                            line is found
+rtl-checks-bad              the bound check catches ``flags_clear_both_cycles``
+                            (Checkers in the RTL)
 =========================== ==========================================================
-
-Two changes of the new logic are not in the mutant list, because no port can
-tell them from the design: clear registers reset by ``s_axi_aresetn`` in
-place of the core reset, and clear registers with no reset. The AXI reset
-reaches the registers through two ``axi_clk`` flops, after the clear has
-acted, and a clear register is loaded afresh at every ``axi_clk`` edge.
 
 GDS and hand-off
 ----------------
@@ -764,9 +807,10 @@ streams to the same bytes (record reproducible_handoff). ``make gds-repeat``
 streams each level's DEF a second time and compares the two files record by
 record with ``flow/gds_records.py``, which fails on any record that differs
 and names its type and structure. ``make handoff`` writes the hand-off's
-manifest with ``flow/handoff_manifest.py``, which fails unless each level's
-handed-off DEF and GDS equals the file that the sign-off runs read, by the
-sha256 in their reports, and a whole run passed on it.
+manifest with ``flow/handoff_manifest.py``, which names the release (2.4 for
+the base, 3.1 for the derivative) and fails unless each level's handed-off
+DEF and GDS equals the file that the sign-off runs read, by the sha256 in
+their reports, and a whole run passed on it.
 
 ==================== ===============================================================
 Target               Last result
@@ -790,7 +834,7 @@ twin ``driver-distance-bad`` moves the driver of the partition's
 ``stat_stall`` 500 um in a copy of the DEF and must see that port fail.
 
 ``make pin-check`` compares every pin of both base levels' routed DEFs,
-supply straps included, with release 2.1's (eco/base_pins.txt, written by
+supply straps included, with release 2.1's (signoff/release_2_1_pins.txt, written by
 ``make pin-reference`` from release 2.1's routed DEFs after checking them
 against that release's checksums). It fails on a pin that moved or changed
 layer, size, net or direction, on a missing or extra pin, and on any line of
@@ -924,7 +968,6 @@ antenna-strict                  no violation in 31 rules on the top's GDS
 driver-distance                 0 of 63 partition and 0 of 131 top output ports with a
                                 driver more than 50 um from the pin
 spare-inventory                 567 spares in each level, all free
-eco-guard                       both levels match eco/base_hd.sha256
 gds-repeat                      both levels' second streams equal the first
 handoff                         the manifest names the part, its grade and both passing
                                 runs
