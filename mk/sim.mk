@@ -88,6 +88,7 @@ model-check:
 	$(PYTHON) tests/cases/generate.py --out $(SIM_DIR)/cases > $(SIM_DIR)/cases.log
 	$(PYTHON) tests/cases/generate_discard.py --out $(SIM_DIR)/cases >> $(SIM_DIR)/cases.log
 	$(PYTHON) tests/cases/generate_event_flags.py --out $(SIM_DIR)/cases >> $(SIM_DIR)/cases.log
+	$(PYTHON) tests/cases/generate_ports.py --out $(SIM_DIR)/cases >> $(SIM_DIR)/cases.log
 	$(PYTHON) tests/cases/hd/generate.py --out $(SIM_DIR)/cases/hd > $(SIM_DIR)/cases_hd.log
 	diff -r -q -x '*.py' -x '__pycache__' tests/cases $(SIM_DIR)/cases
 	@echo "model-check: $$(find $(SIM_DIR)/cases -type f | wc -l) case files match"
@@ -96,6 +97,7 @@ cases:
 	$(PYTHON) tests/cases/generate.py
 	$(PYTHON) tests/cases/generate_discard.py
 	$(PYTHON) tests/cases/generate_event_flags.py
+	$(PYTHON) tests/cases/generate_ports.py
 	$(PYTHON) tests/cases/hd/generate.py
 
 # A run passes when the simulator ends without an error and the last line, apart from the simulator's
