@@ -1,0 +1,48 @@
+# tests of the ports beside the locked testbench, as a patch on the event flags' copy of it, run on
+# the part's RTL
+ifndef port_tests_settings
+port_tests_settings := mk/port_tests.mk
+include mk/sim.mk
+
+PORTS_BASE_PATCH = eco/event_flags_tb.patch
+PORTS_PATCH = tests/bench/ers_tb_ports.patch
+PORTS_BENCH = $(BUILD)/ports/tb/ers_tb.sv
+PORTS_SIM_DIR = $(SIM_DIR)/ports
+PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
+PORTS_LOCKED_DIR = $(PORTS_SIM_DIR)/locked/$(SIM_PERIOD_NS)
+
+# Each run names its test and case. The derivative's 256 pages hold the link reset case's record
+# at another place, so it has a case of its own.
+PORTS_RUNS = link_reset_head out_retry row_rate_w1 row_rate_w2 row_rate_w3 row_rate_w4 axi_reset_response
+PORTS_TEST_link_reset_head = link_reset_head
+PORTS_CASE_link_reset_head = link_reset_head$(PART)
+PORTS_TEST_out_retry = out_retry
+PORTS_CASE_out_retry = out_retry
+PORTS_TEST_axi_reset_response = axi_reset_response
+PORTS_CASE_axi_reset_response = axi_reset_response
+$(foreach width,1 2 3 4,$(eval PORTS_TEST_row_rate_w$(width) = row_rate))
+$(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width)))
+ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
+ports_case_files = $(foreach kind,stim exp meta,tests/cases/$(PORTS_CASE_$(1)).$(kind))
+
+.PHONY: bench-ports bench-ports-periods bench-ports-tb bench-ports-locked
+bench-ports-tb: $(PORTS_BENCH)
+bench-ports: $(foreach run,$(PORTS_RUNS),$(PORTS_LOG_DIR)/$(run).log)
+
+# every period of the part, each to the end, failing if any failed
+bench-ports-periods:
+	status=0; for period in $(SIM_PERIODS); do \
+	  $(MAKE) --no-print-directory -k bench-ports SIM_PERIOD_NS=$$period || status=1; done; exit $$status
+
+# the locked runs on the patched copy must print what the locked testbench prints
+bench-ports-locked: $(foreach test,$(SIM_TESTS),$(PORTS_LOCKED_DIR)/$(test).same)
+
+# both patches must apply exactly
+$(PORTS_BENCH): tb/ers_tb.sv $(PORTS_BASE_PATCH) $(PORTS_PATCH)
+	@mkdir -p $(@D)
+	cp tb/ers_tb.sv $@.new
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet $@.new < $(PORTS_BASE_PATCH) || { rm -f $@.new; exit 1; }
+	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet $@.new < $(PORTS_PATCH) || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+endif
