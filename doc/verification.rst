@@ -118,6 +118,116 @@ sim-verilator-periods   the same in Verilator, and at each period the simulator 
                         run in Verilator on the derivative only
 ======================= ===============================================================
 
+Port tests
+----------
+
+Four tests beside the locked runs check behaviour at the ports that the
+locked testbench leaves unexamined. They are a patch on the event flags' copy
+of the testbench (tests/bench/ers_tb_ports.patch), which make applies with
+``--fuzz=0`` after eco/event_flags_tb.patch into build/ports. They drive and
+observe the ports only, with the bench's link senders and their credits, its
+AXI4-Lite tasks and its stream check, and use no register that the derivative
+lacks. tests/cases/generate_ports.py writes their cases from the reference
+model. ``link_reset_head`` has a case for each page count
+(``link_reset_head`` and ``link_reset_head_hd``), and the other cases give the
+same results at 128 and 256 pages, which the generator asserts.
+
+=================== =============================================== =============================================== ===================
+Test                Drives                                          Checks                                          Pass bar
+=================== =============================================== =============================================== ===================
+link_reset_head     ``FRAME_ROWS_M1`` = 3 and ``ENABLE`` clear,     frame 0 holds link 0's first record and none of exact stream and
+                    17 records of tag 0 on every link, then         the 16 after it; frame 2 holds the held record  counts
+                    ``link0_rst_n`` alone for 30 core cycles, 300   and the one in the output register and none of
+                    core cycles later; a record of tag 1 and an     the 16 in the FIFO. Each fraction is compared
+                    end-of-frame marker on every link, and          with the model's on its own, ``EVENTS`` after
+                    ``ENABLE``. In frame 2 the other links wait     frames 0 and 1 and its rise over frame 2, 17
+                    while link 0 fills its page store until a       records placed with ``ENABLE`` clear, 16
+                    record waits for a page with one more in the    credits after each reset, ``TILE0_STALLS``
+                    output register and 16 in the FIFO, and         climbing before and after the second reset
+                    ``link0_rst_n`` is asserted alone again
+out_retry           ``FRAME_ROWS_M1`` = 15, one frame a fraction,   ``out_valid`` in every cycle until 512 words    no cycle without
+                    six frames of rows with 20 to 40 occupied       have left after ``out_ready`` rose; the stream  ``out_valid``
+                    words of 1 to 4 hit pixels on every link;       and counters
+                    ``out_ready`` low until every sender has
+                    waited 1,000 link cycles without a credit,
+                    then high
+row_rate            ``FRAME_ROWS_M1`` = 95, six frames at one       records taken per 1,000 link cycles on every    990 per 1,000
+                    record a link cycle, every row with ``w``       link, from 100 link cycles after the first
+                    occupied words of 4 records on every link       record taken with ``ENABLE`` set to the last
+                    (cases ``row_rate_w1`` to ``row_rate_w4``),     record; the stream and counters
+                    records at most one row behind, a watermark
+                    about every 20 records, ``out_ready`` high
+axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
+                    ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
+                    ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
+                    asserted 0.3 ns after that edge for 16          after the release no response before a request,
+                    ``s_axi_aclk`` cycles; then the same reset      the read in the first cycle returns the value
+                    after a write and a read whose responses wait   of the write accepted before the assertion, and
+                    with their ready inputs low                     the configuration is kept; the stream and
+                                                                    counters
+=================== =============================================== =============================================== ===================
+
+The ports do not show how many words the output FIFO holds, so
+``out_retry`` derives it. A sender waits for credits only once the
+back-pressure has reached its FIFO through the writer, the drain, the merge
+and the packer. The packer stops only for a full output FIFO or for four
+fraction ends in it, and every fraction of the case is longer than 170 words.
+When every sender has waited 1,000 link cycles, the FIFO therefore holds 512
+words, and one is queued in each cycle until 512 have left. After that the
+ports cannot tell a word still to be packed from one that waits, so the test
+judges those 512 words only.
+
+A tile that keeps up never waits for a credit once its first 17 records are
+taken, and scores 1,000 per 1,000 link cycles. The bar of 990 leaves about one
+link cycle in a hundred for the ends of frames, where the last rows are closed
+one a core cycle and the next fraction's header costs the packer a cycle,
+should the FIFO's 16 entries not hide them. Every run below the bar is a loss
+of input rate that the specification does not allow.
+
+``make bench-ports`` runs the seven runs of the part at ``SIM_PERIOD_NS``
+into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
+``make bench-ports-periods`` at each period of the part. ``make
+bench-ports-locked`` runs the part's locked runs on the patched copy and
+requires the same log as the locked testbench's. ``make model-check``
+regenerates the cases.
+
+On the RTL of commit 8d7716e every test fails, at 8.00 ns and 8.70 ns on the
+base and at 8.70 ns on the derivative, but for ``row_rate_w4`` at 8.00 ns,
+which passes. A row with four occupied words and its share of watermarks
+takes 16.8 link cycles to arrive, 21 core cycles at 125 MHz, and that RTL
+keeps up with it, so this one run cannot tell it from a mended design.
+
+=================== ====================================================================
+Run                 First failing line (base, 8.00 ns) and results
+=================== ====================================================================
+link_reset_head     ``fraction 0: 17 words, expected 17, first difference at word 1``,
+                    ``EVENTS 55 after frames 0 and 1, expected 56``, ``fraction 2: 182
+                    words, expected 182, first difference at word 176``, ``EVENTS rose
+                    by 1101 over frame 2, expected 1102``; the derivative's case fails
+                    alike (frame 2 is 216 words against 217)
+out_retry           ``out_valid low in 151 of the 663 cycles after out_ready rose in
+                    which the first 512 words left, the first after 13 words``, at both
+                    periods and on both parts
+row_rate_w1 to w4   590, 829, 950 and 1,000 per 1,000 link cycles at 8.00 ns; 544, 762,
+                    873 and 944 at 8.70 ns, on both parts (tile 0)
+axi_reset_response  ``s_axi_bvalid 1 and s_axi_rvalid 1 0.1 ns after s_axi_aresetn
+                    fell``, for both requests, with one response taken by the master
+                    during the reset, and with waiting responses held past the first
+                    edge of the reset
+bench-ports-locked  the 12 locked runs of the base at both periods and the 13 of the
+                    derivative print the same lines on the patched copy
+=================== ====================================================================
+
+The second part of ``link_reset_head`` rests on the page accounting of the
+specification: row 2 keeps its pages while both row buffers hold rows that
+the merge has not read, and the store is full when the 18th record from the
+end of link 0's traffic arrives. A design that frees pages otherwise holds
+another record. The test then fails on its own precondition (credits held
+after the last record, or that record not placed) rather than on the stream.
+``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
+without timing resolves the clear at the assertion as the RTL does, and no
+run with cell delays was made.
+
 Checkers in the RTL
 -------------------
 
