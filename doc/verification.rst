@@ -168,12 +168,13 @@ axi_reset_response  light traffic; a write and a read of            ``s_axi_bval
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
-``out_retry`` derives it. A sender waits for credits only once the
-back-pressure has reached its FIFO through the writer, the drain, the merge
-and the packer. The packer stops only for a full output FIFO or for four
-fraction ends in it, and every fraction of the case is longer than 170 words.
-When every sender has waited 1,000 link cycles, the FIFO therefore holds 512
-words, and one is queued in each cycle until 512 have left. After that the
+``out_retry`` derives it. A sender gets no credit for 1,000 link cycles only
+while its writer, its drain and the merge stand still. Every tile sends every
+row, so the merge stands still only behind the packer, which stops only for a
+full output FIFO or for four fraction ends in it, and every fraction of the
+case is longer than 170 words. When every sender has waited 1,000 link cycles,
+the FIFO therefore holds 512 words, and one is queued in each cycle until 512
+have left. After that the
 ports cannot tell a word still to be packed from one that waits, so the test
 judges those 512 words only.
 
