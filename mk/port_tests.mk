@@ -3,13 +3,11 @@
 ifndef port_tests_settings
 port_tests_settings := mk/port_tests.mk
 include mk/sim.mk
+include mk/bench.mk
 
-PORTS_BASE_PATCH = eco/event_flags_tb.patch
-PORTS_PATCH = tests/bench/ers_tb_ports.patch
-PORTS_BENCH = $(BUILD)/ports/tb/ers_tb.sv
+PORTS_BENCH = $(BENCH_COPY)
 PORTS_SIM_DIR = $(SIM_DIR)/ports
 PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
-PORTS_LOCKED_DIR = $(PORTS_SIM_DIR)/locked/$(SIM_PERIOD_NS)
 
 # Each run names its test and case. The derivative's 256 pages hold the link reset case's record
 # at another place, so it has a case of its own.
@@ -25,7 +23,7 @@ $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
 ports_case_files = $(foreach kind,stim exp meta,tests/cases/$(PORTS_CASE_$(1)).$(kind))
 
-.PHONY: bench-ports bench-ports-periods bench-ports-tb bench-ports-locked
+.PHONY: bench-ports bench-ports-periods bench-ports-tb
 bench-ports-tb: $(PORTS_BENCH)
 bench-ports: $(foreach run,$(PORTS_RUNS),$(PORTS_LOG_DIR)/$(run).log)
 
@@ -33,16 +31,5 @@ bench-ports: $(foreach run,$(PORTS_RUNS),$(PORTS_LOG_DIR)/$(run).log)
 bench-ports-periods:
 	status=0; for period in $(SIM_PERIODS); do \
 	  $(MAKE) --no-print-directory -k bench-ports SIM_PERIOD_NS=$$period || status=1; done; exit $$status
-
-# the locked runs on the patched copy must print what the locked testbench prints
-bench-ports-locked: $(foreach test,$(SIM_TESTS),$(PORTS_LOCKED_DIR)/$(test).same)
-
-# both patches must apply exactly
-$(PORTS_BENCH): tb/ers_tb.sv $(PORTS_BASE_PATCH) $(PORTS_PATCH)
-	@mkdir -p $(@D)
-	cp tb/ers_tb.sv $@.new
-	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet $@.new < $(PORTS_BASE_PATCH) || { rm -f $@.new; exit 1; }
-	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet $@.new < $(PORTS_PATCH) || { rm -f $@.new; exit 1; }
-	mv $@.new $@
 
 endif
