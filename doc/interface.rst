@@ -208,9 +208,12 @@ at the earliest. A request accepted before the ready outputs drop is answered
 in the next cycle, even during the core reset, and a response stays valid
 with its data and response code until accepted. A read accepted after
 ``core_rst_n`` falls returns the value from before the reset or the reset
-value; which one is free. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall as soon
-as ``s_axi_aresetn`` is asserted, without waiting for an ``s_axi_aclk`` edge,
-and a waiting response is dropped. The rest of the channel state is reset
+value; which one is free. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within
+4.0 ns of the assertion of ``s_axi_aresetn`` at the pins (slow corner),
+without waiting for an ``s_axi_aclk`` edge, and a waiting response is
+dropped. With the 7.8 ns output budget, a host that asserts the reset at most
+4.2 ns after an ``s_axi_aclk`` edge (5.6 ns at 115 MHz) therefore sees both
+low at the next edge. The rest of the channel state is reset
 from the second edge after the assertion to the second edge after the
 release.
 

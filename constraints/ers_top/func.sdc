@@ -77,5 +77,7 @@ foreach tile {0 1 2 3} {
 
 # every reset port is asynchronous and enters two-flop synchronizers, here or in the tiles: bound its wire,
 # no hold. The bound is one core period of the faster grade, so that it also holds for the 115 MHz part.
+# s_axi_aresetn also clears the synchronizer that holds s_axi_bvalid and s_axi_rvalid low. No timer
+# here follows a clear to an output, so make reset-outputs measures that path.
 set_max_delay 8.00 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -30,6 +30,7 @@ set_output_delay -clock axi_clk 7.8 [get_ports {s_axi_awready s_axi_wready s_axi
 
 # resets
 # every reset port is asynchronous and enters two-flop synchronizers: bound its wire, no hold
+# s_axi_aresetn also clears the synchronizer that holds s_axi_bvalid and s_axi_rvalid low at once
 set reset_ports [get_ports {core_rst_n s_axi_aresetn link*_rst_n}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
