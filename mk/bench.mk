@@ -9,8 +9,6 @@ BENCH_DIR = $(BUILD)/bench
 BENCH_COPY = $(BENCH_DIR)/ers_tb.sv
 BENCH_PATCHES = tests/bench/event_flags_tb.patch $(wildcard tests/bench/ers_tb_ports.patch)
 
-# the port tests of release 2.4's mends, whose own runs come with mk/port_tests.mk (make bench-ports)
-PORT_TESTS = $(if $(wildcard mk/port_tests.mk),bench-ports)
 
 # the base's four-state check also reads EVENT_FLAGS after reset
 XCHECK_COPY = $(BENCH_DIR)/xcheck_tb.sv

@@ -46,10 +46,10 @@ ci-bench-top = $(call ci_bench,ers_top)
 ci-bench-tile = $(call ci_bench,tile_sorter)
 ci-bench-top-hd = $(call ci_bench,ers_top_hd)
 ci-bench-tile-hd = $(call ci_bench,tile_sorter_hd)
-# The port tests of release 2.4's mends come with mk/port_tests.mk. Once it is in, its make
-# bench-ports runs beside the sign-off's bench steps on their share of threads.
-CI_PORT_STEPS = $(PORT_TESTS)
+# the port tests of both parts, beside the sign-off's bench steps on their share of threads
+CI_PORT_STEPS = bench-ports bench-ports-hd
 ci-bench-ports = $(MAKE) -j $(CI_BENCH_THREADS) THREADS=1 bench-ports
+ci-bench-ports-hd = $(MAKE) -j $(CI_BENCH_THREADS) THREADS=1 PART=_hd bench-ports
 
 # $(call ci_step,STEP) runs one step into its log and leaves its verdict beside it
 define ci_step

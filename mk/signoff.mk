@@ -20,7 +20,7 @@ signoff: signoff-tile_sorter signoff-ers_top signoff-115mhz
 	  flat-timing-bad flat-clock-bad em-check-bad supply-pins-bad cell-map-bad antenna-strict antenna-strict-bad \
 	  fanout-report clock-gating gds-repeat gds-repeat-bad sim-periods sim-locked sim-locked-bad rtl-checks-bad \
 	  spare-inventory spare-inventory-bad driver-distance driver-distance-bad pin-check pin-check-bad bank-clocks \
-	  $(PORT_TESTS)
+	  reset-outputs reset-outputs-bad bench-ports-periods
 	$(MAKE) flat-timing em-check supply-pins FLAT_DIR=$(BUILD)/flat-115mhz FLAT_PERIOD_NS=8.70 GRADE_RUNS=_115mhz
 
 signoff-tile_sorter: $(PNR_DIR)/tile_sorter/final.gds
@@ -57,7 +57,7 @@ SIGNOFF_HD_STEPS = signoff-tile_sorter_hd signoff-ers_top_hd \
   scan-check scan-check-bad xcheck xcheck-bad compare-reference compare-reference-bad antenna-strict antenna-strict-bad \
   cell-map cell-map-bad spare-inventory spare-inventory-bad cell-classes fanout-report clock-gating \
   gds-repeat gds-repeat-bad sim-locked sim-locked-bad sim-base-on-hd driver-distance driver-distance-bad bank-clocks \
-  handoff handoff-manifest-bad
+  reset-outputs reset-outputs-bad bench-ports handoff handoff-manifest-bad
 
 .PHONY: signoff-hd
 signoff-hd:
