@@ -29,8 +29,10 @@ module occupancy_map (
         for (g = 0; g < 16; g = g + 1) begin : g_group
             wire        set_here = set_en & (set_addr[7:4] == g);
             wire        clear_here = clear_first & (first[7:4] == g);
-            wire [15:0] set_mask = {15'd0, set_here} << set_addr[3:0];
-            wire [15:0] clear_mask = {15'd0, clear_here} << first[3:0];
+            // the address is masked after the shift, so that an unknown address of an idle
+            // scatter stage leaves the group's words known in simulation
+            wire [15:0] set_mask = {16{set_here}} & (16'd1 << set_addr[3:0]);
+            wire [15:0] clear_mask = {16{clear_here}} & (16'd1 << first[3:0]);
             wire        group_clk;
             reg  [15:0] words;
 
