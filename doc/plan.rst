@@ -186,27 +186,49 @@ which are full. It reads the tail page once the row is closed, and frees each
 page after its last read. Records of a row are
 scattered in arrival order.
 
+A closed row is taken off the queue when the drain starts its pages, and an
+open row when it is closed. The drain holds it until its last record is
+issued, and a row held this way counts as queued for the early close. In the
+cycle in which the last record of a row is issued, the drain starts the next
+closed row of the queue, so the records of consecutive rows are issued back to
+back. A closed row without records is taken in a cycle of its own.
+
 Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
 word ``c[9:2]`` at bits ``4 * c[1:0] + 3`` down to ``4 * c[1:0]``: the upper
 two bits are the hit count (0 to 3, saturating at 3) and the lower two the
 sub-pixel code of the first hit. The drain fills one buffer while the other is
-read out.
+read out. Rows take the two buffers in turn. A row's first record is issued
+when its buffer is free, or in the cycle that frees it: the cycle in which its
+last occupied word is read, or the cycle in which the top's acknowledge of a
+skipped or empty row takes effect.
 
-The scatter is a read-modify-write. A word is read on the read port of the
-buffer and written back on the write port two cycles later. A record whose
-word is still in flight takes the new value from a forwarding path, because
-the macro does not resolve a read and a write of one address in one cycle. A
-256-bit occupancy map per buffer marks the words written in the current row;
-a word whose bit is clear is taken as zero, so the buffer is never cleared.
+The scatter is a read-modify-write in three stages. A record's word is read on
+the read port of the buffer in stage s0, three cycles after the record is
+issued, and written back on the write port two cycles later, in s2. A record
+whose word is still in flight takes the new value from a forwarding path,
+because the macro does not resolve a read and a write of one address in one
+cycle. A 256-bit occupancy map per buffer marks the words written in the
+current row; a word whose bit is clear is taken as zero, so the buffer is
+never cleared. The map is looked up in s0, and a record adds an occupied word
+to its row's count when the word's bit is clear and neither record in s1 and
+s2 holds the same word. The count is therefore final when the row's last
+record leaves s0.
 
-When a row is closed and all its records are scattered, the drain reports it
-to the top with its tag, row and the number of occupied words. A row without
-records also takes a row buffer in turn, and frees it when the top takes the
-report. The occupancy map of a skipped buffer is cleared when the buffer is
-next claimed. During readout
-the drain finds the next occupied word at or after its position in one cycle,
-reads it and clears its bit. The buffer is free again after its last occupied
-word has been read, or at once when the top skips the row or the row is empty.
+The drain reports a closed row to the top with its tag, row and the number of
+occupied words, in the cycle after its last record was in s0, while that
+record is still on its way to the write-back. The top may acknowledge a report
+in the cycle in which it appears and may give the row's first credit in the
+next cycle. A credit reads the buffer in the cycle after it, so the first read
+comes at the earliest in the cycle after the last record's write-back. The
+report register holds one report. The next report, which is always that of
+the other buffer, is loaded in the cycle in which the top acknowledges the one
+before, if its row is complete, so that the register never shows a report
+that was taken. A row without records also takes a row buffer, and frees it
+when the top takes the report. The occupancy map of a skipped buffer is
+cleared when the buffer is next claimed. During readout the drain finds the
+next occupied word at or after its position in one cycle, reads it and clears
+its bit. The buffer is free again after its last occupied word has been read,
+or at once when the top skips the row or the row is empty.
 
 Top
 ---
@@ -227,12 +249,17 @@ oldest report is
 * left pending, with the tile taken as empty for row ``r``, when its tag is
   newer than ``F``, or its tag is ``F`` and its row is above ``r``.
 
-The merge then streams the occupied words of tile 0 to tile 3, in raster
-order, with one credit to the tile for each word. It starts the credits of
-tile ``t + 1`` in the cycle after the last credit of tile ``t``, so that the
-change of tile costs no cycle. After row ``FRAME_ROWS - 1`` it asks the
-encoder for the end-of-frame code, then advances ``F`` by one and sets ``r``
-to 0.
+The tiles of row ``r`` are decided in order, tile 0 first. A tile is decided
+as soon as its oldest report is used or left pending and every tile before it
+in the row is decided, without waiting for the tiles after it. One decision
+takes the longest run of such tiles, so a row whose four reports are in is
+decided in one cycle. A decision acknowledges the used reports and queues
+their words for streaming. The merge streams the occupied words in raster
+order, with one credit to the tile for each word. Once the next tile is
+decided, its credits start in the cycle after the last credit of the tile
+before, within a row and from row to row, so that neither change costs a
+cycle. After row ``FRAME_ROWS - 1`` it asks the encoder for the end-of-frame
+code, then advances ``F`` by one and sets ``r`` to 0.
 
 Rice encoder
 ~~~~~~~~~~~~

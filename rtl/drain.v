@@ -65,39 +65,51 @@ module drain
     reg  [17:0] buffer_count;
     wire [15:0] buffer_tags;
     wire [23:0] buffer_rows;
+    wire [1:0]  buffer_freeing;
+    wire [1:0]  buffer_available;
 
-    // page walk
-    reg                    claimed;
+    // row in hand, taken off the queue when its page walk starts, or the oldest open row
     reg                    started;
+    reg                    closed;
+    reg                    claimed;
     reg                    fill_sel;
     reg  [PAGE_BITS - 1:0] page;
     reg  [2:0]             slot;
+    reg  [PAGE_BITS - 1:0] tail;
+    reg  [2:0]             last_slot;
+    reg  [7:0]             hand_tag;
+    reg  [11:0]            hand_row;
 
-    wire                   source_has_page = queue_valid ? queue_has_page : open_has_page;
-    wire [PAGE_BITS - 1:0] source_head = queue_valid ? queue_head : open_head;
-    wire [PAGE_BITS - 1:0] source_tail = queue_valid ? queue_tail : open_tail;
-    wire                   on_tail = page == source_tail;
+    wire        on_tail = page == tail;
+    wire        on_open_tail = page == open_tail;
 
-    wire        claim = ~claimed & (buffer_state[2 * fill_sel +: 2] == FREE) & (queue_valid | open_has_page);
-    wire        holding = claimed | claim;
-    wire        start = holding & ~started & source_has_page;
-    wire        finish_empty = holding & ~started & queue_valid & ~queue_has_page;
+    // the tail page of an open row is still being filled, so it is read only once the row is
+    // closed; in the cycle in which the row reaches the queue the open-row fields already
+    // belong to the next row, so nothing is issued
+    wire        readable = closed | (~queue_valid & ~on_open_tail);
+    wire        claim = started & ~claimed & buffer_available[fill_sel];
+    wire        issue = started & readable & (claimed | claim);
+    wire        page_end = (closed & on_tail) ? (slot == last_slot) : (slot == 3'd7);
+    wire        row_end = issue & page_end & closed & on_tail;
 
-    // the tail page of an open row is still being filled, so it is read only once the row is closed
-    wire        issue = started & (~on_tail | queue_valid);
-    wire        page_end = on_tail ? (slot == queue_last_slot) : (slot == 3'd7);
-    wire        row_end = issue & page_end & on_tail;
+    wire        take_queue = ~started & queue_valid & queue_has_page;
+    wire        take_open = ~started & ~queue_valid & open_has_page;
+    wire        take_close = started & ~closed & queue_valid;
+    wire        take_next = row_end & queue_valid & queue_has_page;
+    wire        finish_empty = ~started & queue_valid & ~queue_has_page & buffer_available[fill_sel];
     wire        finish = row_end | finish_empty;
+    wire        load_hand = take_queue | take_close | take_next;
 
-    assign queue_pop = finish;
+    assign queue_pop = load_hand | finish_empty;
     assign cursor_page = page;
     assign page_free = issue & page_end;
-    assign waiting = ~queue_valid & (started ? on_tail : (~open_has_page | (open_head == open_tail)));
+    assign waiting = ~queue_valid & ~(started & closed) & (started ? on_open_tail : (~open_has_page | (open_head == open_tail)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            claimed <= 1'b0;
             started <= 1'b0;
+            closed <= 1'b0;
+            claimed <= 1'b0;
             fill_sel <= 1'b0;
             page <= {PAGE_BITS{1'b0}};
             slot <= 3'd0;
@@ -109,20 +121,55 @@ module drain
                 claimed <= 1'b1;
             end
 
-            if (start) begin
+            if (take_queue | take_open) begin
                 started <= 1'b1;
-                page <= source_head;
+            end else if (row_end) begin
+                started <= take_next;
+            end
+
+            if (load_hand) begin
+                closed <= 1'b1;
+            end else if (take_open) begin
+                closed <= 1'b0;
+            end
+
+            if (take_queue | take_next) begin
+                page <= queue_head;
+                slot <= 3'd0;
+            end else if (take_open) begin
+                page <= open_head;
                 slot <= 3'd0;
             end else if (issue) begin
-                if (row_end) begin
-                    started <= 1'b0;
-                end else if (page_end) begin
+                if (page_end) begin
                     page <= next_page;
                     slot <= 3'd0;
                 end else begin
                     slot <= slot + 3'd1;
                 end
             end
+        end
+    end
+
+    wire hand_clk;
+
+    clock_gate u_hand_gate (
+        .clk         (clk),
+        .enable      (load_hand),
+        .test_enable (scan_en),
+        .gated_clk   (hand_clk)
+    );
+
+    always @(posedge hand_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail <= {PAGE_BITS{1'b0}};
+            last_slot <= 3'd0;
+            hand_tag <= 8'd0;
+            hand_row <= 12'd0;
+        end else begin
+            tail <= queue_tail;
+            last_slot <= queue_last_slot;
+            hand_tag <= queue_tag;
+            hand_row <= queue_row;
         end
     end
 
@@ -173,21 +220,26 @@ module drain
     reg  [1:0]  s0_code;
     reg         s1_valid;
     reg         s1_buffer;
-    reg         s1_last;
     reg  [7:0]  s1_word;
     reg  [1:0]  s1_pixel;
     reg  [1:0]  s1_code;
+    reg         s1_occupied;
     reg         s2_valid;
     reg         s2_buffer;
-    reg         s2_last;
     reg  [7:0]  s2_word;
     reg  [1:0]  s2_pixel;
     reg  [1:0]  s2_code;
     reg         s2_occupied;
 
+    // The map is looked up in s0, so a row's word count is final as its last record leaves s0.
+    // The map does not yet hold the two records in s1 and s2; they are compared here for the
+    // count, and reach s2 as the forwarding writes w1 and w2 for the read-modify-write.
     wire        map0_lookup;
     wire        map1_lookup;
-    wire        s1_occupied = s1_buffer ? map1_lookup : map0_lookup;
+    wire        s0_occupied = s0_buffer ? map1_lookup : map0_lookup;
+    wire        s1_same = s1_valid & (s1_buffer == s0_buffer) & (s1_word == s0_word);
+    wire        s2_same = s2_valid & (s2_buffer == s0_buffer) & (s2_word == s0_word);
+    wire        new_occupied = s0_valid & ~s0_occupied & ~s1_same & ~s2_same;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -199,13 +251,12 @@ module drain
             s0_code <= 2'd0;
             s1_valid <= 1'b0;
             s1_buffer <= 1'b0;
-            s1_last <= 1'b0;
             s1_word <= 8'd0;
             s1_pixel <= 2'd0;
             s1_code <= 2'd0;
+            s1_occupied <= 1'b0;
             s2_valid <= 1'b0;
             s2_buffer <= 1'b0;
-            s2_last <= 1'b0;
             s2_word <= 8'd0;
             s2_pixel <= 2'd0;
             s2_code <= 2'd0;
@@ -219,13 +270,12 @@ module drain
             s0_code <= record[1:0];
             s1_valid <= s0_valid;
             s1_buffer <= s0_buffer;
-            s1_last <= s0_last;
             s1_word <= s0_word;
             s1_pixel <= s0_pixel;
             s1_code <= s0_code;
+            s1_occupied <= s0_occupied;
             s2_valid <= s1_valid;
             s2_buffer <= s1_buffer;
-            s2_last <= s1_last;
             s2_word <= s1_word;
             s2_pixel <= s1_pixel;
             s2_code <= s1_code;
@@ -251,7 +301,6 @@ module drain
     wire [1:0]  old_count = old_pixel[3:2];
     wire [1:0]  new_count = (old_count == 2'd3) ? 2'd3 : old_count + 2'd1;
     wire [1:0]  new_code = (old_count == 2'd0) ? s2_code : old_pixel[1:0];
-    wire        new_occupied = s2_valid & ~w1_hit & ~w2_hit & ~s2_occupied;
     wire [3:0]  new_pixel = {new_count, new_code};
     reg  [15:0] new_word;
 
@@ -349,7 +398,7 @@ module drain
         .set_en      (row0_wr_en),
         .set_addr    (s2_word),
         .clear_first (read_issue & ~read_sel),
-        .lookup_addr (s1_word),
+        .lookup_addr (s0_word),
         .lookup_bit  (map0_lookup),
         .first       (first0)
     );
@@ -362,26 +411,56 @@ module drain
         .set_en      (row1_wr_en),
         .set_addr    (s2_word),
         .clear_first (read_issue & read_sel),
-        .lookup_addr (s1_word),
+        .lookup_addr (s0_word),
         .lookup_bit  (map1_lookup),
         .first       (first1)
     );
 
-    // reports
+    // reports, loaded in row order, that is in turn from the two buffers
     reg         ack_q;
     reg         skip_q;
+    reg         acked_sel;
     reg         report_sel;
 
-    wire        report_load = ~row_valid & ~ack_q & (buffer_state[2 * report_sel +: 2] == READY);
-    wire        ack_reads = ack_q & ~skip_q & (buffer_count[9 * report_sel +: 9] != 9'd0);
+    wire [1:0]  last_counted = {2{s0_valid & s0_last}} & {s0_buffer, ~s0_buffer};
+    wire [1:0]  counting = {2{new_occupied}} & {s0_buffer, ~s0_buffer};
+    wire [1:0]  ack_pending = {2{ack_q}} & {acked_sel, ~acked_sel};
+    wire [1:0]  complete;
+    wire [17:0] words_now;
+
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : g_count
+            wire [1:0] state = buffer_state[2 * g +: 2];
+
+            // a row is complete once its last record has been counted in s0; an acknowledge
+            // changes the buffer's state one cycle after it is seen, so the acknowledged buffer
+            // is excluded in that cycle
+            assign complete[g] = ((state == READY) & ~ack_pending[g]) | ((state == FILLING) & last_counted[g]);
+            assign words_now[9 * g +: 9] = buffer_count[9 * g +: 9] + {8'd0, counting[g]};
+        end
+    endgenerate
+
+    // The next report is loaded in the cycle in which the top acknowledges the one before, so the
+    // report register never shows a taken report. A report leaves as its row's last record is in
+    // s0. The top can take it in the next cycle and credit the row a cycle later, and the credit
+    // reads the buffer in the cycle after that, which follows the record's write-back in s2.
+    wire        report_load = (~row_valid | row_ack) & complete[report_sel];
+    wire        ack_reads = ack_q & ~skip_q & (buffer_count[9 * acked_sel +: 9] != 9'd0);
     wire        other_reading = (read_sel ? buffer_state[1:0] : buffer_state[3:2]) == READING;
     wire        still_reading = (buffer_state[2 * read_sel +: 2] == READING) & ~read_last;
+
+    assign buffer_freeing = ({2{read_last}} & {read_sel, ~read_sel}) |
+                            (ack_pending & {2{skip_q}}) |
+                            (ack_pending & {buffer_count[17:9] == 9'd0, buffer_count[8:0] == 9'd0});
+    assign buffer_available = {buffer_state[3:2] == FREE, buffer_state[1:0] == FREE} | buffer_freeing;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credit_q <= 1'b0;
             ack_q <= 1'b0;
             skip_q <= 1'b0;
+            acked_sel <= 1'b0;
             report_sel <= 1'b0;
             read_sel <= 1'b0;
             row_valid <= 1'b0;
@@ -395,19 +474,17 @@ module drain
             credit_q <= row_credit;
             ack_q <= row_valid & row_ack;
             skip_q <= row_skip;
+            acked_sel <= ~report_sel;
 
-            if (row_valid & row_ack) begin
-                row_valid <= 1'b0;
-            end else if (report_load) begin
+            if (report_load) begin
                 row_valid <= 1'b1;
-            end
-
-            if (ack_q) begin
                 report_sel <= ~report_sel;
+            end else if (row_valid & row_ack) begin
+                row_valid <= 1'b0;
             end
 
             if (ack_reads & ~still_reading) begin
-                read_sel <= report_sel;
+                read_sel <= acked_sel;
             end else if (read_last & other_reading) begin
                 read_sel <= ~read_sel;
             end
@@ -438,7 +515,7 @@ module drain
         end else begin
             row_tag <= report_sel ? buffer_tags[15:8] : buffer_tags[7:0];
             row_index <= report_sel ? buffer_rows[23:12] : buffer_rows[11:0];
-            row_words <= buffer_count[9 * report_sel +: 9];
+            row_words <= words_now[9 * report_sel +: 9];
         end
     end
 
@@ -451,33 +528,37 @@ module drain
             end
         end else begin
             for (b = 0; b < 2; b = b + 1) begin
-                case (buffer_state[2 * b +: 2])
-                    FREE: begin
-                        if (claim & (fill_sel == b[0])) begin
-                            buffer_state[2 * b +: 2] <= finish_empty ? READY : FILLING;
+                if (claim & (fill_sel == b[0])) begin
+                    buffer_state[2 * b +: 2] <= FILLING;
+                end else if (finish_empty & (fill_sel == b[0])) begin
+                    buffer_state[2 * b +: 2] <= READY;
+                end else begin
+                    case (buffer_state[2 * b +: 2])
+                        FILLING: begin
+                            if (last_counted[b]) begin
+                                buffer_state[2 * b +: 2] <= READY;
+                            end
                         end
-                    end
-                    FILLING: begin
-                        if ((finish_empty & (fill_sel == b[0])) | (s2_valid & s2_last & (s2_buffer == b[0]))) begin
-                            buffer_state[2 * b +: 2] <= READY;
+                        READY: begin
+                            if (ack_pending[b]) begin
+                                buffer_state[2 * b +: 2] <= buffer_freeing[b] ? FREE : READING;
+                            end
                         end
-                    end
-                    READY: begin
-                        if (ack_q & (report_sel == b[0])) begin
-                            buffer_state[2 * b +: 2] <= (skip_q | (buffer_count[9 * b +: 9] == 9'd0)) ? FREE : READING;
+                        READING: begin
+                            if (read_last & (read_sel == b[0])) begin
+                                buffer_state[2 * b +: 2] <= FREE;
+                            end
                         end
-                    end
-                    default: begin
-                        if (read_last & (read_sel == b[0])) begin
+                        default: begin
                             buffer_state[2 * b +: 2] <= FREE;
                         end
-                    end
-                endcase
+                    endcase
+                end
 
-                if (claim & (fill_sel == b[0])) begin
+                if ((claim | finish_empty) & (fill_sel == b[0])) begin
                     buffer_count[9 * b +: 9] <= 9'd0;
-                end else if (new_occupied & (s2_buffer == b[0])) begin
-                    buffer_count[9 * b +: 9] <= buffer_count[9 * b +: 9] + 9'd1;
+                end else if (counting[b]) begin
+                    buffer_count[9 * b +: 9] <= words_now[9 * b +: 9];
                 end else if (read_issue & (read_sel == b[0])) begin
                     buffer_count[9 * b +: 9] <= buffer_count[9 * b +: 9] - 9'd1;
                 end
@@ -485,7 +566,7 @@ module drain
         end
     end
 
-    genvar g;
+    // labels, written as the row's last record is issued, or at once for a row without records
     generate
         for (g = 0; g < 2; g = g + 1) begin : g_label
             wire        label_clk;
@@ -505,8 +586,8 @@ module drain
                     tag <= 8'd0;
                     row <= 12'd0;
                 end else begin
-                    tag <= queue_tag;
-                    row <= queue_row;
+                    tag <= started ? hand_tag : queue_tag;
+                    row <= started ? hand_row : queue_row;
                 end
             end
 

@@ -107,22 +107,41 @@ module row_merge (
         end
     end
 
-    wire last_row = row == frame_rows_m1;
-    wire decide = started & (&(used | pending)) & ~job1_valid;
-    wire push = decide & ((|has_words) | last_row);
+    // Tiles are decided in order, each as soon as its own report is in, so that a tile's words
+    // are streamed without waiting for the reports of the tiles after it. A decision takes the
+    // longest run of tiles with reports from the first tile of the row not yet decided.
+    reg  [3:0] remaining;
 
-    wire [35:0] new_words = {{9{used[3]}} & row_words[35:27],
-                             {9{used[2]}} & row_words[26:18],
-                             {9{used[1]}} & row_words[17:9],
-                             {9{used[0]}} & row_words[8:0]};
+    wire [3:0] passed = used | pending | ~remaining;
+    wire [3:0] run = remaining & {&passed[3:0], &passed[2:0], &passed[1:0], passed[0]};
+
+    wire last_row = row == frame_rows_m1;
+    wire decide = started & (|run) & ~job1_valid;
+    wire row_done = decide & run[3];
+    wire step_eof = run[3] & last_row;
+    wire push = decide & ((|(run & has_words)) | step_eof);
+    wire [3:0] taken = run & used;
+
+    wire [35:0] new_words = {{9{taken[3]}} & row_words[35:27],
+                             {9{taken[2]}} & row_words[26:18],
+                             {9{taken[1]}} & row_words[17:9],
+                             {9{taken[0]}} & row_words[8:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             row_ack <= 4'd0;
             row_skip <= 4'd0;
         end else begin
-            row_ack <= started ? (stale | (decide ? used : 4'd0)) : 4'd0;
+            row_ack <= started ? (stale | (decide ? taken : 4'd0)) : 4'd0;
             row_skip <= started ? stale : 4'd0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 4'b1111;
+        end else if (decide) begin
+            remaining <= row_done ? 4'b1111 : remaining & ~run;
         end
     end
 
@@ -136,7 +155,7 @@ module row_merge (
             end else if ((start_step != 3'd0) & (start_step != 3'd4) & start_newer) begin
                 frame_tag <= start_tag;
             end
-        end else if (decide) begin
+        end else if (row_done) begin
             if (last_row) begin
                 row <= 12'd0;
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
@@ -206,7 +225,7 @@ module row_merge (
                 job0_row <= job1_row;
                 job0_words <= job1_words;
             end else begin
-                job0_eof <= last_row;
+                job0_eof <= step_eof;
                 job0_row <= row;
                 job0_words <= new_words;
             end
@@ -221,7 +240,7 @@ module row_merge (
             job1_row <= 12'd0;
             job1_words <= 36'd0;
         end else begin
-            job1_eof <= last_row;
+            job1_eof <= step_eof;
             job1_row <= row;
             job1_words <= new_words;
         end

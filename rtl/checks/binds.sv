@@ -90,7 +90,7 @@ bind row_merge gated_bank_check #(
     .scan_en    (scan_en),
     .old_enable (issue | ~job0_valid),
     .read       (job0_valid),
-    .next       (job0_load ? (job1_valid ? {job1_eof, job1_row, job1_words} : {last_row, row, new_words})
+    .next       (job0_load ? (job1_valid ? {job1_eof, job1_row, job1_words} : {step_eof, row, new_words})
                            : {job0_eof, job0_row, words_after}),
     .value      ({job0_eof, job0_row, job0_words})
 );
@@ -104,7 +104,7 @@ bind row_merge gated_bank_check #(
     .scan_en    (scan_en),
     .old_enable (~job1_valid),
     .read       (job1_valid),
-    .next       ({last_row, row, new_words}),
+    .next       ({step_eof, row, new_words}),
     .value      ({job1_eof, job1_row, job1_words})
 );
 
