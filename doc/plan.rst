@@ -129,7 +129,12 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
-every frame. The queue of closed rows holds 16 rows, because a watermark that
+every frame. A watermark is taken in one cycle, and the rows below it are
+closed in the cycles that follow while the writer goes on filing records of
+rows at or above it. A record below the watermark is late even while its
+row's close is still pending. The other closes hold the input until their
+rows are closed: those of an end-of-frame marker, a record with a newer tag
+and a record above the window. The queue of closed rows holds 16 rows, because a watermark that
 closes many rows at once otherwise stalls the link (8 rows sustained 788
 records per 1000 link cycles in a unit bench, 16 rows 976).
 
@@ -161,7 +166,8 @@ If the held record cannot get a page, no closed row is queued for the drain,
 and the drain has no full page of the oldest open row left to read, the writer
 closes the oldest open row early (``base`` advances by one) and counts one
 window overflow. The condition must hold for two consecutive cycles, which
-lets the drain's registered state settle. Records that arrive later for that
+lets the drain's registered state settle, and no row below a watermark may be
+waiting to close. Records that arrive later for that
 row are counted as late, and a held record whose own row was closed early is
 dropped and counted as late. The row that the drain is reading counts as
 queued, and a page that the drain is part way through counts as a page to

@@ -134,16 +134,18 @@ module bucket_writer
     reg  [12:0]             base;
     reg  [12:0]             base_end;
     reg  [SLOT_WIDTH - 1:0] base_slot;
+    reg  [12:0]             bound;
 
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
     wire        tag_equal = held_tag == frame_tag;
     wire        tag_newer = (tag_distance != 8'd0) & (tag_distance < 8'd128);
     wire        rows_left = base <= {1'b0, rows_m1_q};
-    wire        below_base = {1'b0, held_row} < base;
+    wire        closing = rows_left & (base < bound);
+    wire        below_base = ({1'b0, held_row} < base) | ({1'b0, held_row} < bound);
     wire        beyond_frame = held_row > rows_m1_q;
     wire        above_window = {1'b0, held_row} >= base_end;
-    wire        under_watermark = base < {1'b0, held_row};
+    wire        raise_bound = bound < {1'b0, held_row};
 
     // row table
     wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
@@ -170,6 +172,7 @@ module bucket_writer
     reg         finish_marker;
     reg         advance_frame;
     reg         adopt_tag;
+    reg         set_bound;
 
     always @* begin
         want_close = 1'b0;
@@ -178,6 +181,7 @@ module bucket_writer
         finish_marker = 1'b0;
         advance_frame = 1'b0;
         adopt_tag = 1'b0;
+        set_bound = 1'b0;
         if (held_valid) begin
             if (held_marker) begin
                 if (!open) begin
@@ -190,10 +194,9 @@ module bucket_writer
                         finish_marker = 1'b1;
                         advance_frame = 1'b1;
                     end
-                end else if (rows_left & under_watermark) begin
-                    want_close = 1'b1;
                 end else begin
                     finish_marker = 1'b1;
+                    set_bound = raise_bound;
                 end
             end else if (tag_equal) begin
                 if (!open | below_base | beyond_frame) begin
@@ -227,9 +230,9 @@ module bucket_writer
     // cycle before changed nothing that could give the drain a page to read
     reg         stall_q;
     reg         waiting_q;
-    wire        early_close = stall & stall_q & waiting_q & ~queue_valid;
+    wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing;
     wire        queue_full;
-    wire        close = (want_close & ~queue_full) | early_close;
+    wire        close = ((want_close | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
 
     assign consume = drop_late | finish_marker | file;
@@ -238,21 +241,23 @@ module bucket_writer
     wire [2:0]             file_slot = need_page ? 3'd0 : held_fill + 3'd1;
     wire [PAGE_BITS - 1:0] file_head = held_has_page ? held_head : first_free;
 
-    // table write port, shared by filing and closing
-    // a close writes the entry with has_page clear, and the other fields are then unused
-    wire [ENTRY_WIDTH - 1:0] table_data = {file, file_head, file_page, file_slot};
+    // Filing and closing share the table's write data, and a close can come in the same cycle
+    // as filing into another row. The closed entry takes has_page clear, and its other fields
+    // are then unused.
+    wire [ENTRY_WIDTH - 2:0] table_data = {file_head, file_page, file_slot};
 
     genvar s;
     generate
         for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
             wire                     row_clk;
+            wire                     file_here = file & (held_slot == s);
             reg  [ENTRY_WIDTH - 1:0] entry;
 
             // the gate opens during reset too, so that simulators which see no reset edge at
             // time zero still clear the entry
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (~rst_n | (file & (held_slot == s)) | (close & (base_slot == s))),
+                .enable      (~rst_n | file_here | (close & (base_slot == s))),
                 .test_enable (scan_en),
                 .gated_clk   (row_clk)
             );
@@ -261,7 +266,7 @@ module bucket_writer
                 if (!rst_n) begin
                     entry <= {ENTRY_WIDTH{1'b0}};
                 end else begin
-                    entry <= table_data;
+                    entry <= {file_here, table_data};
                 end
             end
 
@@ -277,6 +282,7 @@ module bucket_writer
             base <= 13'd0;
             base_end <= WINDOW_END;
             base_slot <= {SLOT_WIDTH{1'b0}};
+            bound <= 13'd0;
         end else begin
             running <= 1'b1;
 
@@ -294,6 +300,12 @@ module bucket_writer
                 base <= 13'd0;
                 base_end <= WINDOW_END;
                 base_slot <= {SLOT_WIDTH{1'b0}};
+            end
+
+            if (advance_frame | adopt_tag) begin
+                bound <= 13'd0;
+            end else if (set_bound) begin
+                bound <= {1'b0, held_row};
             end
         end
     end
