@@ -203,14 +203,19 @@ Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
 word ``c[9:2]`` at bits ``4 * c[1:0] + 3`` down to ``4 * c[1:0]``: the upper
 two bits are the hit count (0 to 3, saturating at 3) and the lower two the
 sub-pixel code of the first hit. The drain fills one buffer while the other is
-read out. Rows take the two buffers in turn. A row's first record is issued
-when its buffer is free, or in the cycle that frees it: the cycle in which its
-last occupied word is read, or the cycle in which the top's acknowledge of a
-skipped or empty row takes effect.
+read out. Rows take the two buffers in turn. A row's buffer is claimed when
+it is free, or in the cycle that frees it: the cycle in which its last
+occupied word is read, or the cycle in which the top's acknowledge of a
+skipped or empty row takes effect. Up to three records of a row are issued
+before the claim and wait in a three-entry hold ahead of s0. They enter s0
+one a cycle from the cycle of the claim, and the row's last record is issued
+only once the row has its buffer, so the drain never moves on from a row
+without one. The hold can only fill while its oldest record waits for a
+claim, and then holds nothing but records of that row.
 
 The scatter is a read-modify-write in three stages. A record's word is read on
-the read port of the buffer in stage s0, three cycles after the record is
-issued, and written back on the write port two cycles later, in s2. A record
+the read port of the buffer in stage s0, three or more cycles after the record
+is issued, and written back on the write port two cycles later, in s2. A record
 whose word is still in flight takes the new value from a forwarding path,
 because the macro does not resolve a read and a write of one address in one
 cycle. A 256-bit occupancy map per buffer marks the words written in the

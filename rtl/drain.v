@@ -87,9 +87,15 @@ module drain
     // closed; in the cycle in which the row reaches the queue the open-row fields already
     // belong to the next row, so nothing is issued
     wire        readable = closed | (~queue_valid & ~on_open_tail);
+    // Up to three records of a row are fetched before its buffer is claimed and wait in the
+    // hold ahead of s0. The row's last record waits for the claim, so the hand never leaves an
+    // unclaimed row.
+    reg  [1:0]  early_count;
     wire        claim = started & ~claimed & buffer_available[fill_sel];
-    wire        issue = started & readable & (claimed | claim);
     wire        page_end = (closed & on_tail) ? (slot == last_slot) : (slot == 3'd7);
+    wire        early_allowed = (early_count != 2'd3) & ~(closed & on_tail & page_end);
+    wire        issue = started & readable & (claimed | claim | early_allowed);
+    wire        early_issue = issue & ~claimed & ~claim;
     wire        row_end = issue & page_end & closed & on_tail;
 
     wire        take_queue = ~started & queue_valid & queue_has_page;
@@ -110,6 +116,7 @@ module drain
             started <= 1'b0;
             closed <= 1'b0;
             claimed <= 1'b0;
+            early_count <= 2'd0;
             fill_sel <= 1'b0;
             page <= {PAGE_BITS{1'b0}};
             slot <= 3'd0;
@@ -119,6 +126,12 @@ module drain
                 fill_sel <= ~fill_sel;
             end else if (claim) begin
                 claimed <= 1'b1;
+            end
+
+            if (claim) begin
+                early_count <= 2'd0;
+            end else if (early_issue) begin
+                early_count <= early_count + 2'd1;
             end
 
             if (take_queue | take_open) begin
@@ -182,10 +195,12 @@ module drain
     reg         fetch_bank_1;
     reg         fetch_buffer_1;
     reg         fetch_last_1;
+    reg         fetch_early_1;
     reg         fetch_valid_2;
     reg         fetch_bank_2;
     reg         fetch_buffer_2;
     reg         fetch_last_2;
+    reg         fetch_early_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -193,23 +208,65 @@ module drain
             fetch_bank_1 <= 1'b0;
             fetch_buffer_1 <= 1'b0;
             fetch_last_1 <= 1'b0;
+            fetch_early_1 <= 1'b0;
             fetch_valid_2 <= 1'b0;
             fetch_bank_2 <= 1'b0;
             fetch_buffer_2 <= 1'b0;
             fetch_last_2 <= 1'b0;
+            fetch_early_2 <= 1'b0;
         end else begin
             fetch_valid_1 <= issue;
             fetch_bank_1 <= page[0];
             fetch_buffer_1 <= fill_sel;
             fetch_last_1 <= row_end;
+            fetch_early_1 <= early_issue;
             fetch_valid_2 <= fetch_valid_1;
             fetch_bank_2 <= fetch_bank_1;
             fetch_buffer_2 <= fetch_buffer_1;
             fetch_last_2 <= fetch_last_1;
+            fetch_early_2 <= fetch_early_1 & ~claim;
         end
     end
 
     wire [11:0] record = fetch_bank_2 ? bucket1_rd_data : bucket0_rd_data;
+
+    // hold ahead of s0, entries {early, buffer, last, record} with the oldest at the bottom
+    // A claim releases every early record at once, because they all belong to the claimed row.
+    // The hold never overflows: it grows only while its front is early, and then holds early
+    // records alone.
+    reg  [1:0]  hold_count;
+    reg  [44:0] hold_entries;
+    reg  [44:0] hold_next;
+
+    wire [14:0] arriving = {fetch_early_2 & ~claim, fetch_buffer_2, fetch_last_2, record};
+    wire        from_hold = hold_count != 2'd0;
+    wire [14:0] front = from_hold ? hold_entries[14:0] : arriving;
+    wire        advance = (from_hold | fetch_valid_2) & ~(front[14] & ~claim);
+    wire        hold_pop = advance & from_hold;
+    wire        hold_push = fetch_valid_2 & (from_hold | ~advance);
+    wire [1:0]  push_index = hold_count - {1'b0, hold_pop};
+
+    always @* begin
+        hold_next = hold_pop ? {15'd0, hold_entries[44:15]} : hold_entries;
+        if (hold_push) begin
+            hold_next[15 * push_index +: 15] = arriving;
+        end
+        if (claim) begin
+            hold_next[14] = 1'b0;
+            hold_next[29] = 1'b0;
+            hold_next[44] = 1'b0;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_count <= 2'd0;
+            hold_entries <= 45'd0;
+        end else begin
+            hold_count <= hold_count + {1'b0, hold_push} - {1'b0, hold_pop};
+            hold_entries <= hold_next;
+        end
+    end
 
     // scatter pipeline: s0 reads the row buffer, s2 writes it back two cycles later
     reg         s0_valid;
@@ -262,12 +319,12 @@ module drain
             s2_code <= 2'd0;
             s2_occupied <= 1'b0;
         end else begin
-            s0_valid <= fetch_valid_2;
-            s0_buffer <= fetch_buffer_2;
-            s0_last <= fetch_last_2;
-            s0_word <= record[11:4];
-            s0_pixel <= record[3:2];
-            s0_code <= record[1:0];
+            s0_valid <= advance;
+            s0_buffer <= front[13];
+            s0_last <= front[12];
+            s0_word <= front[11:4];
+            s0_pixel <= front[3:2];
+            s0_code <= front[1:0];
             s1_valid <= s0_valid;
             s1_buffer <= s0_buffer;
             s1_word <= s0_word;
