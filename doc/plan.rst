@@ -129,9 +129,9 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
-every frame. A watermark is taken in one cycle, and the rows below it are
-closed in the cycles that follow while the writer goes on filing records of
-rows at or above it. A record below the watermark is late even while its
+every frame. A watermark is taken in one cycle, which closes the first row
+below it, and the other rows below it are closed in the cycles that follow
+while the writer goes on filing records of rows at or above it. A record below the watermark is late even while its
 row's close is still pending. The other closes hold the input until their
 rows are closed: those of an end-of-frame marker, a record with a newer tag
 and a record above the window. The queue of closed rows holds 16 rows, because a watermark that

@@ -145,6 +145,7 @@ module bucket_writer
     wire        below_base = ({1'b0, held_row} < base) | ({1'b0, held_row} < bound);
     wire        beyond_frame = held_row > rows_m1_q;
     wire        above_window = {1'b0, held_row} >= base_end;
+    wire        under_watermark = base < {1'b0, held_row};
     wire        raise_bound = bound < {1'b0, held_row};
 
     // row table
@@ -173,6 +174,7 @@ module bucket_writer
     reg         advance_frame;
     reg         adopt_tag;
     reg         set_bound;
+    reg         watermark_close;
 
     always @* begin
         want_close = 1'b0;
@@ -182,6 +184,7 @@ module bucket_writer
         advance_frame = 1'b0;
         adopt_tag = 1'b0;
         set_bound = 1'b0;
+        watermark_close = 1'b0;
         if (held_valid) begin
             if (held_marker) begin
                 if (!open) begin
@@ -197,6 +200,7 @@ module bucket_writer
                 end else begin
                     finish_marker = 1'b1;
                     set_bound = raise_bound;
+                    watermark_close = rows_left & under_watermark;
                 end
             end else if (tag_equal) begin
                 if (!open | below_base | beyond_frame) begin
@@ -226,13 +230,14 @@ module bucket_writer
     wire        page_available = oldest ? free_one : free_two;
     wire        file = want_file & (~need_page | page_available);
     wire        stall = want_file & need_page & ~page_available;
-    // the drain's state is taken a cycle late; this is safe because a record that stalled in the
-    // cycle before changed nothing that could give the drain a page to read
+    // The drain's state is taken a cycle late. This is safe because a record that stalled in the
+    // cycle before changed nothing that could give the drain a page to read, and a row closed
+    // behind a watermark in that cycle is in the queue in this one.
     reg         stall_q;
     reg         waiting_q;
     wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing;
     wire        queue_full;
-    wire        close = ((want_close | closing) & ~queue_full) | early_close;
+    wire        close = ((want_close | watermark_close | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
 
     assign consume = drop_late | finish_marker | file;
