@@ -130,11 +130,12 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
 every frame. A watermark is taken in one cycle, which closes the first row
-below it, and the other rows below it are closed in the cycles that follow
-while the writer goes on filing records of rows at or above it. A record below the watermark is late even while its
-row's close is still pending. The other closes hold the input until their
-rows are closed: those of an end-of-frame marker, a record with a newer tag
-and a record above the window. The queue of closed rows holds 16 rows, because a watermark that
+below it. The other rows below it are closed one a cycle in the cycles that
+follow, while the writer goes on filing records of rows at or above the
+watermark. A record below the watermark is late even while its row's close is
+still pending. The other closes hold the input until their rows are closed:
+those of an end-of-frame marker, a record with a newer tag and a record above
+the window. The queue of closed rows holds 16 rows, because a watermark that
 closes many rows at once otherwise stalls the link (8 rows sustained 788
 records per 1000 link cycles in a unit bench, 16 rows 976).
 
@@ -167,9 +168,9 @@ and the drain has no full page of the oldest open row left to read, the writer
 closes the oldest open row early (``base`` advances by one) and counts one
 window overflow. The condition must hold for two consecutive cycles, which
 lets the drain's registered state settle, and no row below a watermark may be
-waiting to close. Records that arrive later for that
-row are counted as late, and a held record whose own row was closed early is
-dropped and counted as late. The row that the drain is reading counts as
+waiting to close. Records that arrive later for that row are counted as late,
+and a held record whose own row was closed early is dropped and counted as
+late. The row that the drain is reading counts as
 queued, and a page that the drain is part way through counts as a page to
 read. The reservation makes an early close happen only when the younger rows
 hold 126 pages or more: the oldest row's tail page, full or not, and the
@@ -207,11 +208,11 @@ read out. Rows take the two buffers in turn. A row's buffer is claimed when
 it is free, or in the cycle that frees it: the cycle in which its last
 occupied word is read, or the cycle in which the top's acknowledge of a
 skipped or empty row takes effect. Up to three records of a row are issued
-before the claim and wait in a three-entry hold ahead of s0. They enter s0
-one a cycle from the cycle of the claim, and the row's last record is issued
-only once the row has its buffer, so the drain never moves on from a row
-without one. The hold can only fill while its oldest record waits for a
-claim, and then holds nothing but records of that row.
+before the claim and wait in a three-entry hold ahead of s0. The first of
+them is in s0 in the cycle after the claim and the others follow one a cycle.
+The row's last record is issued only once the row has its buffer, so the
+drain never moves on from a row without one. The hold grows only while its
+oldest record waits for a claim, and it then holds records of that row alone.
 
 The scatter is a read-modify-write in three stages. A record's word is read on
 the read port of the buffer in stage s0, three or more cycles after the record
