@@ -230,9 +230,9 @@ module drain
 
     wire [11:0] record = fetch_bank_2 ? bucket1_rd_data : bucket0_rd_data;
 
-    // hold ahead of s0, entries {early, buffer, last, record} with the oldest at the bottom
+    // hold ahead of s0, entries {early, buffer, last, record}, oldest at the bottom
     // A claim releases every early record at once, because they all belong to the claimed row.
-    // The hold never overflows: it grows only while its front is early, and then holds early
+    // Three entries suffice: the hold grows only while its front is early, and then holds early
     // records alone.
     reg  [1:0]  hold_count;
     reg  [44:0] hold_entries;
