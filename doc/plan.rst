@@ -305,13 +305,23 @@ latency returns to its minimum.
 
 The output FIFO holds 512 words in two single-port 256x64 banks. Word ``i``
 goes to bank ``i mod 2``. When a write and a read need the same bank in one
-cycle, the write wins and the read is retried in the next cycle, after which
-the two alternate without conflict. A queue beside the FIFO holds the
-positions of fraction-ending words, for ``out_last``; it holds 4 positions,
-and the packer stalls while it is full. The output stage is a registered
-valid/ready interface with a two-word prefetch, which hides the read retries.
-A packed word reaches ``out_valid`` at least 4 cycles after the packed word
-register, because the output FIFO has no bypass.
+cycle, the read goes ahead and the word waits in a hold register, from which
+it is written in the next cycle. That cycle's read, if any, is of the next
+word and needs the other bank, so a held word never waits twice and a read of
+a stored word is never refused. A word counts as stored once it is in its
+bank. A queue beside the FIFO holds the positions of fraction-ending words,
+for ``out_last``; it holds 4 positions, and the packer stalls while it is
+full.
+
+The output stage is a registered valid/ready interface with a queue of three
+words behind the output register. A read returns its word two cycles after
+the fetch. The stage fetches while the output register, the queue and the
+reads in flight hold fewer than four words, a count kept in a register, so the
+fetch does not depend on ``out_ready``. A packed word reaches ``out_valid`` at
+least 4 cycles after the packed word register, because the output FIFO has no
+bypass. ``out_valid`` is high in every cycle in which a word that entered the
+output FIFO 4 or more cycles earlier has not yet been transferred, whatever
+the packer writes meanwhile.
 
 While neither the output nor the packer stalls, a row-buffer read reaches its
 packed word register in at most 10 core cycles. The design reaches it in 7,

@@ -29,14 +29,24 @@ module out_buffer (
     reg  [1:0] read_bank;
     reg  [1:0] read_end;
 
-    // word i lies in bank i mod 2, and a write wins over a read of the same bank
-    // pointers carry a wrap bit so that a full buffer is told from an empty one
-    wire       stored = write_pointer != read_pointer;
-    wire       conflict = word_valid & (write_pointer[0] == read_pointer[0]);
-    assign fetch_taken = fetch & stored & ~conflict;
+    // held word, written a cycle late
+    reg         hold_valid;
+    reg  [9:0]  hold_pointer;
+    reg  [63:0] hold_data;
 
-    wire [1:0] bank_write = {word_valid & write_pointer[0], word_valid & ~write_pointer[0]};
+    // word i lies in bank i mod 2, and a read wins over a write of the same bank
+    // pointers carry a wrap bit so that a full buffer is told from an empty one
+    wire       stored = (write_pointer != read_pointer) & ~(hold_valid & (hold_pointer == read_pointer));
+    assign fetch_taken = fetch & stored;
+
+    // A write that meets a read of its bank is held and written in the next cycle. The next
+    // read is of the following word, in the other bank, so a held write never waits twice.
+    wire       hold_load = word_valid & fetch_taken & (write_pointer[0] == read_pointer[0]);
+    wire       write_now = word_valid & ~hold_load;
+
     wire [1:0] bank_read = {fetch_taken & read_pointer[0], fetch_taken & ~read_pointer[0]};
+    wire [1:0] bank_hold = {hold_valid & hold_pointer[0], hold_valid & ~hold_pointer[0]};
+    wire [1:0] bank_write = {write_now & write_pointer[0], write_now & ~write_pointer[0]} | bank_hold;
     wire [127:0] bank_data;
 
     genvar b;
@@ -46,12 +56,31 @@ module out_buffer (
                 .clk     (clk),
                 .en      (bank_write[b] | bank_read[b]),
                 .wr_en   (bank_write[b]),
-                .addr    (bank_write[b] ? write_pointer[8:1] : read_pointer[8:1]),
-                .wr_data (word_data),
+                .addr    (bank_read[b] ? read_pointer[8:1] : bank_hold[b] ? hold_pointer[8:1] : write_pointer[8:1]),
+                .wr_data (bank_hold[b] ? hold_data : word_data),
                 .rd_data (bank_data[64 * b +: 64])
             );
         end
     endgenerate
+
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_pointer <= 10'd0;
+            hold_data <= 64'd0;
+        end else begin
+            hold_pointer <= write_pointer;
+            hold_data <= word_data;
+        end
+    end
 
     // positions of the words that end a fraction
     wire [9*LAST_DEPTH-1:0] last_position;
@@ -104,7 +133,9 @@ module out_buffer (
             read_taken <= 2'd0;
             read_bank <= 2'd0;
             read_end <= 2'd0;
+            hold_valid <= 1'b0;
         end else begin
+            hold_valid <= hold_load;
             if (word_valid) begin
                 write_pointer <= write_pointer + 10'd1;
             end

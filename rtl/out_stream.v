@@ -18,17 +18,18 @@ module out_stream (
     output            out_stall
 );
 
-    // output register and two prefetched words
-    reg  [1:0]  in_flight;
+    // three prefetched words, and the count of words held or in flight
+    reg  [2:0]  held;
     reg  [64:0] queue0;
     reg  [64:0] queue1;
+    reg  [64:0] queue2;
     reg  [1:0]  queued;
 
     wire transfer = out_valid & out_ready;
-    wire [2:0] held = {2'd0, out_valid} + {1'b0, queued} + {1'b0, in_flight};
 
-    // a slot freed by this cycle's transfer can be refilled at once
-    assign fetch = (held < 3'd3) | ((held == 3'd3) & transfer);
+    // Fetch on the registered count alone, which keeps out_ready off the banks' inputs. Four
+    // words cover the two-cycle read and still leave a word a cycle.
+    assign fetch = ~held[2];
 
     wire out_free = ~out_valid | transfer;
     wire take_queue = out_free & (queued != 2'd0);
@@ -36,14 +37,18 @@ module out_stream (
     wire queue_read = read_valid & ~take_read;
     wire out_next = take_queue | take_read;
 
-    // queue0 is the head
-    wire queue0_load = (take_queue & (queued == 2'd2)) | (queue_read & ((queued == 2'd0) | ((queued == 2'd1) & take_queue)));
-    wire queue1_load = queue_read & (((queued == 2'd1) & ~take_queue) | (queued == 2'd2));
-    wire [64:0] queue0_next = (take_queue & (queued == 2'd2)) ? queue1 : {read_last, read_data};
+    // queue0 is the head, and a read joins behind the words that stay
+    wire [1:0] queue_slot = queued - {1'b0, take_queue};
+    wire queue0_load = (take_queue & (queued != 2'd1)) | (queue_read & (queue_slot == 2'd0));
+    wire queue1_load = (take_queue & (queued == 2'd3)) | (queue_read & (queue_slot == 2'd1));
+    wire queue2_load = queue_read & (queue_slot == 2'd2);
+    wire [64:0] queue0_next = (take_queue & (queued != 2'd1)) ? queue1 : {read_last, read_data};
+    wire [64:0] queue1_next = (take_queue & (queued == 2'd3)) ? queue2 : {read_last, read_data};
 
     wire out_clk;
     wire queue0_clk;
     wire queue1_clk;
+    wire queue2_clk;
 
     clock_gate u_out_gate (
         .clk         (clk),
@@ -64,6 +69,13 @@ module out_stream (
         .enable      (queue1_load),
         .test_enable (scan_en),
         .gated_clk   (queue1_clk)
+    );
+
+    clock_gate u_queue2_gate (
+        .clk         (clk),
+        .enable      (queue2_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue2_clk)
     );
 
     always @(posedge out_clk or negedge rst_n) begin
@@ -93,17 +105,25 @@ module out_stream (
         if (!rst_n) begin
             queue1 <= 65'd0;
         end else begin
-            queue1 <= {read_last, read_data};
+            queue1 <= queue1_next;
+        end
+    end
+
+    always @(posedge queue2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue2 <= 65'd0;
+        end else begin
+            queue2 <= {read_last, read_data};
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queued <= 2'd0;
-            in_flight <= 2'd0;
+            held <= 3'd0;
         end else begin
             queued <= queued + {1'b0, queue_read} - {1'b0, take_queue};
-            in_flight <= in_flight + {1'b0, fetch_taken} - {1'b0, read_valid};
+            held <= held + {2'd0, fetch_taken} - {2'd0, transfer};
         end
     end
 
