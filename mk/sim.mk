@@ -10,8 +10,8 @@ PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 comma := ,
 
-# $(call design_files,DESCRIPTION) gives the files that a design description lists, patterns expanded
-design_files = $(foreach pattern,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"),$(sort $(wildcard $(pattern))))
+# $(call described_files,DESCRIPTION) gives the files that a design description lists, patterns expanded
+described_files = $(foreach pattern,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"),$(sort $(wildcard $(pattern))))
 
 # sources of the testbench runs; the IHP memory models need FUNCTIONAL. The derivative takes
 # exactly the files of its design description, so that none of its runs can pick up the base's
@@ -20,7 +20,7 @@ BASE_SIM_RTL = $(strip $(wildcard rtl/page_store.sv) $(sort $(wildcard rtl/ihp/*
 ifeq ($(PART),)
 SIM_RTL = $(BASE_SIM_RTL)
 else
-SIM_RTL := $(filter-out rtl/checks/%,$(call design_files,designs/ers_top$(PART).json))
+SIM_RTL := $(filter-out rtl/checks/%,$(call described_files,designs/ers_top$(PART).json))
 endif
 SIM_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_BUCKET_MEMORY = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -83,7 +83,7 @@ $(foreach run,$(LOCKED_RUN_LIST),$(eval LOCKED_PLUSARGS_$(call run_name,$(run)) 
 # of its sign-off entry
 TILE_BENCH = tb/tile_tb.sv
 TILE_TOP = tile_tb
-TILE_RTL := $(call design_files,designs/tile_sorter$(PART).json)
+TILE_RTL := $(call described_files,designs/tile_sorter$(PART).json)
 TILE_MEMORIES = $(SIM_SRAM)/$(SIM_BUCKET_MEMORY$(PART)).v \
                 $(SIM_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
                 $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
