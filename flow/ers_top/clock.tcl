@@ -123,7 +123,7 @@ set ::clock_tree_built 1
 read_modes $sdc_file $test_sdc_files
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -123,6 +123,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 250
 set clock_match 0.04
 set hold_margin 0.10
+# Hold repair inserts no delay that would leave a path under the release margin of setup slack
+# with room for the sign-off extraction, since a port path of the row report lost 0.26 ns to a
+# hold buffer that its hold slack did not need.
+set hold_setup_margin 0.35
 
 # routing
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal2 0.15}

@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 # timing repair behind the tree, hold at the fast corner
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

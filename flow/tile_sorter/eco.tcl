@@ -21,7 +21,7 @@ set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental

@@ -36,7 +36,7 @@ report_scenes $results_dir/5_1_unrepaired.rpt
 global_route -start_incremental
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

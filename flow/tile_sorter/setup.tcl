@@ -105,6 +105,10 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 250
 set hold_margin 0.10
+# Hold repair inserts no delay that would leave a path under the release margin of setup slack
+# with room for the sign-off extraction, since a port path of the row report lost 0.26 ns to a
+# hold buffer that its hold slack did not need.
+set hold_setup_margin 0.35
 set bank_clock_buffer sg13g2_buf_8
 set bank_clock_offset 0.35
 
