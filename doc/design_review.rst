@@ -80,10 +80,14 @@ First review
      - With two words held, the write of word 2 and the read of word 0 both
        needed bank 0, every cycle at an even fill.
      - serious
-     - The write wins, the read retries and the two then alternate; a
-       two-word prefetch in the output stage hides the retry.
+     - The read wins, and a write that meets it waits one cycle in a hold
+       register, while the next read takes the other bank. A retried read
+       could not be hidden by any prefetch once the backlog drains at one
+       word a cycle, so the earlier fix, with the write winning, is gone.
      - Eight ``out_ready`` patterns in ``test=stream`` leave every fill
-       parity, checked against the model.
+       parity, checked against the model; the port test ``out_retry``
+       (``out_valid`` in every cycle of a 512-word backlog drained while the
+       packer writes).
    * - R8
      - A core reset alone with a full FIFO cleared only the read side, which
        then read slots twice and returned 20 credits.
@@ -179,7 +183,8 @@ Second review
      - serious
      - The read side stops popping synchronously first; the write side clears
        its pointer only after the read side's acknowledge. Every reset is
-       synchronized on assertion too.
+       synchronized on assertion too, except the clear of ``s_axi_bvalid``
+       and ``s_axi_rvalid``, which ``s_axi_aresetn`` asserts at once.
      - ``test=link_reset``: link reset with both pointers at 9 and the FIFO
        empty; reset swept in 24 steps over one record's crossing.
    * - S5
@@ -396,7 +401,10 @@ Event flags
 
 The plan's section on the event flags of release 2.3 was read once for faults
 in ordinary operation, at limits, errors and mode changes, and against the
-budgets.
+budgets. E2, E3 and E5 concern the metal-only change of release 2.3, whose
+scripts run at commit ``91db957`` (eco/README.rst). From release 2.4 the
+flags are laid out with the rest of the top, and the sign-off's timing and
+the scan shift cover those hops as any other.
 
 .. list-table::
    :header-rows: 1
