@@ -158,10 +158,11 @@ link_reset_head     ``FRAME_ROWS_M1`` = 3 and ``ENABLE`` clear,     frame 0 hold
                     ``link0_rst_n`` alone for 30 core cycles, 300   and the one in the output register and none of
                     core cycles later; a record of tag 1 and an     the 16 in the FIFO. Each fraction is compared
                     end-of-frame marker on every link, and          with the model's on its own, ``EVENTS`` after
-                    ``ENABLE``. In frame 2 the other links wait     frames 0 and 1 and its rise over frame 2, 17
-                    while link 0 fills its page store until a       records placed with ``ENABLE`` clear, 16
-                    record waits for a page with one more in the    credits after each reset, ``TILE0_STALLS``
-                    output register and 16 in the FIFO, and         climbing before and after the second reset
+                    ``ENABLE``. Once ``EVENTS`` has been read after frames 0 and 1 and its rise over frame 2, 17
+                    frame 1, link 0 fills its page store in frame 2 records placed with ``ENABLE`` clear, 16
+                    while the other links wait, until a record      credits after each reset and none held by
+                    waits for a page with one more in the output    link 0 before the second, ``TILE0_STALLS``
+                    register and 16 in the FIFO, and                climbing before and after the second reset
                     ``link0_rst_n`` is asserted alone again
 out_retry           ``FRAME_ROWS_M1`` = 15, one frame a fraction,   ``out_valid`` in every cycle until 512 words    no cycle without
                     six frames of rows with 20 to 40 occupied       have left after ``out_ready`` rose; the stream  ``out_valid``
@@ -219,11 +220,6 @@ keeps up with it, so this one run cannot tell it from a mended design.
 =================== ====================================================================
 Run                 First failing line (base, 8.00 ns) and results
 =================== ====================================================================
-link_reset_head     ``fraction 0: 17 words, expected 17, first difference at word 1``,
-                    ``EVENTS 55 after frames 0 and 1, expected 56``, ``fraction 2: 182
-                    words, expected 182, first difference at word 176``, ``EVENTS rose
-                    by 1101 over frame 2, expected 1102``; the derivative's case fails
-                    alike (frame 2 is 216 words against 217)
 out_retry           ``out_valid low in 151 of the 663 cycles after out_ready rose in
                     which the first 512 words left, the first after 13 words``, at both
                     periods and on both parts
@@ -237,12 +233,23 @@ bench-ports-locked  the 12 locked runs of the base at both periods and the 13 of
                     derivative print the same lines on the patched copy
 =================== ====================================================================
 
-The second part of ``link_reset_head`` rests on the page accounting of the
-specification: row 2 keeps its pages while both row buffers hold rows that
-the merge has not read, and the store is full when the 18th record from the
-end of link 0's traffic arrives. A design that frees pages otherwise holds
-another record. The test then fails on its own precondition (credits held
-after the last record, or that record not placed) rather than on the stream.
+``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
+waits to start frame 2 and the other links have sent the end of frame 1, so
+the reading holds frames 0 and 1 exactly. The merge takes a tile's row as
+soon as the tiles before it are decided, so a reading taken while link 0 sends
+frame 2 could include a part of its row 0.
+
+The second part of the test rests on the page accounting of the
+specification alone, not on when the drain frees a page. The other links send
+nothing of frame 2, so the merge stays at its row 0 and reads at most link 0's
+row 0. Two of link 0's rows 0 to 2 therefore keep the row buffers, whichever
+the merge reads, and row 3 is never drained. Rows 0 and 1 hold one page each
+until they are scattered and row 2 is empty, so row 3, the oldest open row,
+takes all 128 pages (256 in the derivative), and the 18th record from the end
+of link 0's traffic waits for a page. A design that frees pages otherwise
+holds another record or none. The test then fails on its own precondition
+(credits held after the last record, ``TILE0_STALLS`` standing still, or that
+record not placed) rather than on the stream.
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
 run with cell delays was made.
