@@ -63,8 +63,6 @@ module drain
     // plain vectors: synthesis took the two-entry arrays for registers without a reset
     reg  [3:0]  buffer_state;
     reg  [17:0] buffer_count;
-    wire [15:0] buffer_tags;
-    wire [23:0] buffer_rows;
     wire [1:0]  buffer_freeing;
     wire [1:0]  buffer_available;
 
@@ -77,8 +75,6 @@ module drain
     reg  [2:0]             slot;
     reg  [PAGE_BITS - 1:0] tail;
     reg  [2:0]             last_slot;
-    reg  [7:0]             hand_tag;
-    reg  [11:0]            hand_row;
 
     wire        on_tail = page == tail;
     wire        on_open_tail = page == open_tail;
@@ -98,15 +94,17 @@ module drain
     wire        early_issue = issue & ~claimed & ~claim;
     wire        row_end = issue & page_end & closed & on_tail;
 
-    wire        take_queue = ~started & queue_valid & queue_has_page;
+    // A row enters the report order as it is taken. A row without records takes no buffer and
+    // leaves the queue at once, also while the row before it is still being issued.
+    wire        order_room;
+    wire        take_queue = ~started & queue_valid & queue_has_page & order_room;
     wire        take_open = ~started & ~queue_valid & open_has_page;
-    wire        take_close = started & ~closed & queue_valid;
-    wire        take_next = row_end & queue_valid & queue_has_page;
-    wire        finish_empty = ~started & queue_valid & ~queue_has_page & buffer_available[fill_sel];
-    wire        finish = row_end | finish_empty;
+    wire        take_close = started & ~closed & queue_valid & order_room;
+    wire        take_next = row_end & queue_valid & queue_has_page & order_room;
+    wire        take_empty = queue_valid & ~queue_has_page & (~started | closed) & order_room;
     wire        load_hand = take_queue | take_close | take_next;
 
-    assign queue_pop = load_hand | finish_empty;
+    assign queue_pop = load_hand | take_empty;
     assign cursor_page = page;
     assign page_free = issue & page_end;
     assign waiting = ~queue_valid & ~(started & closed) & (started ? on_open_tail : (~open_has_page | (open_head == open_tail)));
@@ -121,7 +119,7 @@ module drain
             page <= {PAGE_BITS{1'b0}};
             slot <= 3'd0;
         end else begin
-            if (finish) begin
+            if (row_end) begin
                 claimed <= 1'b0;
                 fill_sel <= ~fill_sel;
             end else if (claim) begin
@@ -176,15 +174,34 @@ module drain
         if (!rst_n) begin
             tail <= {PAGE_BITS{1'b0}};
             last_slot <= 3'd0;
-            hand_tag <= 8'd0;
-            hand_row <= 12'd0;
         end else begin
             tail <= queue_tail;
             last_slot <= queue_last_slot;
-            hand_tag <= queue_tag;
-            hand_row <= queue_row;
         end
     end
+
+    // rows in report order, {empty, tag, row}
+    wire        report_load;
+    wire        order_valid;
+    wire        order_full;
+    wire [20:0] order_front;
+
+    closed_row_queue #(
+        .WIDTH      (21),
+        .DEPTH_LOG2 (2)
+    ) u_order (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .push        (queue_pop),
+        .push_data   ({take_empty, queue_tag, queue_row}),
+        .pop         (report_load),
+        .front_valid (order_valid),
+        .front_data  (order_front),
+        .full        (order_full)
+    );
+
+    assign order_room = ~order_full;
 
     // bucket read
     assign bucket_rd_addr = {page[PAGE_BITS - 1:1], slot};
@@ -478,6 +495,7 @@ module drain
     reg         skip_q;
     reg         acked_sel;
     reg         report_sel;
+    reg         report_empty;
 
     wire [1:0]  last_counted = {2{s0_valid & s0_last}} & {s0_buffer, ~s0_buffer};
     wire [1:0]  counting = {2{new_occupied}} & {s0_buffer, ~s0_buffer};
@@ -502,14 +520,14 @@ module drain
     // report register never shows a taken report. A report leaves as its row's last record is in
     // s0. The top can take it in the next cycle and credit the row a cycle later, and the credit
     // reads the buffer in the cycle after that, which follows the record's write-back in s2.
-    wire        report_load = (~row_valid | row_ack) & complete[report_sel];
-    wire        ack_reads = ack_q & ~skip_q & (buffer_count[9 * acked_sel +: 9] != 9'd0);
+    // A row without records is reported as soon as the report before it is taken.
+    wire        order_empty = order_front[20];
+    assign report_load = (~row_valid | row_ack) & order_valid & (order_empty | complete[report_sel]);
+    wire        ack_reads = ack_q & ~skip_q;
     wire        other_reading = (read_sel ? buffer_state[1:0] : buffer_state[3:2]) == READING;
     wire        still_reading = (buffer_state[2 * read_sel +: 2] == READING) & ~read_last;
 
-    assign buffer_freeing = ({2{read_last}} & {read_sel, ~read_sel}) |
-                            (ack_pending & {2{skip_q}}) |
-                            (ack_pending & {buffer_count[17:9] == 9'd0, buffer_count[8:0] == 9'd0});
+    assign buffer_freeing = ({2{read_last}} & {read_sel, ~read_sel}) | (ack_pending & {2{skip_q}});
     assign buffer_available = {buffer_state[3:2] == FREE, buffer_state[1:0] == FREE} | buffer_freeing;
 
     always @(posedge clk or negedge rst_n) begin
@@ -519,6 +537,7 @@ module drain
             skip_q <= 1'b0;
             acked_sel <= 1'b0;
             report_sel <= 1'b0;
+            report_empty <= 1'b0;
             read_sel <= 1'b0;
             row_valid <= 1'b0;
             read_valid_1 <= 1'b0;
@@ -529,13 +548,14 @@ module drain
             data_sel <= 1'b0;
         end else begin
             credit_q <= row_credit;
-            ack_q <= row_valid & row_ack;
+            ack_q <= row_valid & row_ack & ~report_empty;
             skip_q <= row_skip;
             acked_sel <= ~report_sel;
 
             if (report_load) begin
                 row_valid <= 1'b1;
-                report_sel <= ~report_sel;
+                report_sel <= report_sel ^ ~order_empty;
+                report_empty <= order_empty;
             end else if (row_valid & row_ack) begin
                 row_valid <= 1'b0;
             end
@@ -570,9 +590,9 @@ module drain
             row_index <= 12'd0;
             row_words <= 9'd0;
         end else begin
-            row_tag <= report_sel ? buffer_tags[15:8] : buffer_tags[7:0];
-            row_index <= report_sel ? buffer_rows[23:12] : buffer_rows[11:0];
-            row_words <= words_now[9 * report_sel +: 9];
+            row_tag <= order_front[19:12];
+            row_index <= order_front[11:0];
+            row_words <= order_empty ? 9'd0 : words_now[9 * report_sel +: 9];
         end
     end
 
@@ -587,8 +607,6 @@ module drain
             for (b = 0; b < 2; b = b + 1) begin
                 if (claim & (fill_sel == b[0])) begin
                     buffer_state[2 * b +: 2] <= FILLING;
-                end else if (finish_empty & (fill_sel == b[0])) begin
-                    buffer_state[2 * b +: 2] <= READY;
                 end else begin
                     case (buffer_state[2 * b +: 2])
                         FILLING: begin
@@ -612,7 +630,7 @@ module drain
                     endcase
                 end
 
-                if ((claim | finish_empty) & (fill_sel == b[0])) begin
+                if (claim & (fill_sel == b[0])) begin
                     buffer_count[9 * b +: 9] <= 9'd0;
                 end else if (counting[b]) begin
                     buffer_count[9 * b +: 9] <= words_now[9 * b +: 9];
@@ -622,35 +640,5 @@ module drain
             end
         end
     end
-
-    // labels, written as the row's last record is issued, or at once for a row without records
-    generate
-        for (g = 0; g < 2; g = g + 1) begin : g_label
-            wire        label_clk;
-            wire        label_write = finish & (fill_sel == g);
-            reg  [7:0]  tag;
-            reg  [11:0] row;
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (label_write),
-                .test_enable (scan_en),
-                .gated_clk   (label_clk)
-            );
-
-            always @(posedge label_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    tag <= 8'd0;
-                    row <= 12'd0;
-                end else begin
-                    tag <= started ? hand_tag : queue_tag;
-                    row <= started ? hand_row : queue_row;
-                end
-            end
-
-            assign buffer_tags[8 * g +: 8] = tag;
-            assign buffer_rows[12 * g +: 12] = row;
-        end
-    endgenerate
 
 endmodule

@@ -115,11 +115,13 @@ module row_merge (
     wire [3:0] passed = used | pending | ~remaining;
     wire [3:0] run = remaining & {&passed[3:0], &passed[2:0], &passed[1:0], passed[0]};
 
+    // a decision without words or end of frame queues no job, so it does not wait for the job queue
     wire last_row = row == frame_rows_m1;
-    wire decide = started & (|run) & ~job1_valid;
-    wire row_done = decide & run[3];
     wire step_eof = run[3] & last_row;
-    wire push = decide & ((|(run & has_words)) | step_eof);
+    wire needs_job = (|(run & has_words)) | step_eof;
+    wire decide = started & (|run) & ~(job1_valid & needs_job);
+    wire row_done = decide & run[3];
+    wire push = decide & needs_job;
     wire [3:0] taken = run & used;
 
     wire [35:0] new_words = {{9{taken[3]}} & row_words[35:27],
