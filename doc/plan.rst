@@ -135,15 +135,21 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
-every frame. A watermark is taken in one cycle, which closes the first row
-below it. The other rows below it are closed one a cycle in the cycles that
-follow, while the writer goes on filing records of rows at or above the
-watermark. A record below the watermark is late even while its row's close is
-still pending. The other closes hold the input until their rows are closed:
-those of an end-of-frame marker, a record with a newer tag and a record above
-the window. The queue of closed rows holds 16 rows, because a watermark that
-closes many rows at once otherwise stalls the link (8 rows sustained 788
-records per 1000 link cycles in a unit bench, 16 rows 976).
+every frame. A watermark is taken in one cycle, which closes the row at
+``base``. The watermark becomes the writer's ``bound`` if it is above the
+current one, and rows from ``base`` up to ``bound - 1`` are then closed one a
+cycle in the cycles that follow, while the writer goes on with the input. A
+lower watermark leaves ``bound`` as it is. ``bound`` is cleared by a core
+reset and whenever ``base`` returns to 0 for a new frame. A record below
+``bound`` is late even while its row's close is still pending. ``base`` stays
+the oldest row not yet closed, so a record is filed only while its row lies
+from ``bound`` up to ``base + ROW_WINDOW - 1``. A record above that is handled
+as a record above the window. Its closes, and those of an end-of-frame marker
+and a record with a newer tag, hold the input until their rows are closed, so
+a record above the window costs one core cycle for each row that it closes.
+The queue of closed rows holds 16 rows. While it is full, closes wait and the
+writer goes on filing records within the window, and a watermark is still
+taken in one cycle.
 
 After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
@@ -177,12 +183,15 @@ window overflow. The condition must hold for two consecutive cycles, which
 lets the drain's registered state settle, and no row below a watermark may be
 waiting to close. Records that arrive later for that row are counted as late,
 and a held record whose own row was closed early is dropped and counted as
-late. The row that the drain is reading counts as
-queued, and a page that the drain is part way through counts as a page to
-read. The reservation makes an early close happen only when the younger rows
-hold 126 pages or more: the oldest row's tail page, full or not, and the
-reserved page take the other two, because the drain reads the tail page of an
-open row only once the row is closed. Note that the rule asks
+late. A closed row that the drain has taken off the queue counts as queued
+until its last record is issued. An open oldest row that the drain is reading
+does not, and a page that the drain is part way through counts as a page to
+read. The drain frees a page in the cycle in which it issues the page's last
+record, so the page is in the free list in the next cycle, before the
+condition can hold for two cycles. The reservation makes an early close
+happen only when the younger rows hold 126 pages or more: the oldest row's
+tail page, full or not, and the reserved page take the other two, because the
+drain reads the tail page of an open row only once the row is closed. Note that the rule asks
 for no page available, not an empty free list: with one free page and a
 record of a younger row waiting, waiting for the free list to empty would
 never end.
@@ -197,27 +206,31 @@ The drain works on the oldest row that has not been delivered, which is either
 the oldest closed row in the queue or the oldest open row. While the row is
 open it reads only the pages that already have a successor in the row's list,
 which are full. It reads the tail page once the row is closed, and frees each
-page after its last read. Records of a row are
-scattered in arrival order.
+page in the cycle in which it issues the page's last record. Records of a row
+are scattered in arrival order.
 
-A closed row is taken off the queue when the drain starts its pages, and an
-open row when it is closed. The drain holds it until its last record is
-issued, and a row held this way counts as queued for the early close. In the
-cycle in which the last record of a row is issued, the drain starts the next
-closed row of the queue, so the records of consecutive rows are issued back to
-back. A closed row without records is taken in a cycle of its own.
+A closed row is taken off the queue when the drain starts its pages. The open
+row is taken only while the queue is empty, and its own close is then the
+next queue entry, which the drain takes off as the row's close. The drain
+holds a row until its last record is issued. In the cycle in which the last
+record of a row is issued, the drain starts the next closed row of the queue,
+so the records of consecutive rows are issued back to back. A closed row
+without records takes no row buffer. It leaves the queue in any cycle in which
+the drain takes no other row off it, also while the row before it is still
+being issued. Rows enter a report order of four entries as they leave the
+queue, and a row leaves the queue only while the order has room.
 
 Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
 word ``c[9:2]`` at bits ``4 * c[1:0] + 3`` down to ``4 * c[1:0]``: the upper
 two bits are the hit count (0 to 3, saturating at 3) and the lower two the
 sub-pixel code of the first hit. The drain fills one buffer while the other is
-read out. Rows take the two buffers in turn. A row's buffer is claimed when
-it is free, or in the cycle that frees it: the cycle in which its last
-occupied word is read, or the cycle in which the top's acknowledge of a
-skipped or empty row takes effect. Up to three records of a row are issued
-before the claim and wait in a three-entry hold ahead of s0. The first of
-them is in s0 in the cycle after the claim and the others follow one a cycle.
-The row's last record is issued only once the row has its buffer, so the
+read out. Rows with records take the two buffers in turn. A row's buffer is
+claimed when it is free, or in the cycle that frees it: the cycle in which its
+last occupied word is read, or the cycle after the top's acknowledge of a
+skipped row. Up to three records of a row are issued before the claim and
+wait in a three-entry hold ahead of s0. A record enters s0 in the cycle after
+the claim, three cycles after its issue or in the cycle after the record
+before it, whichever is latest. The row's last record is issued only once the row has its buffer, so the
 drain never moves on from a row without one. The hold grows only while its
 oldest record waits for a claim, and it then holds records of that row alone.
 
@@ -230,24 +243,31 @@ cycle. A 256-bit occupancy map per buffer marks the words written in the
 current row; a word whose bit is clear is taken as zero, so the buffer is
 never cleared. The map is looked up in s0, and a record adds an occupied word
 to its row's count when the word's bit is clear and neither record in s1 and
-s2 holds the same word. The count is therefore final when the row's last
-record leaves s0.
+s2 holds the same word of the same buffer. Forwarding compares buffer and word
+too, because consecutive rows follow each other in the pipeline. The count is
+therefore final when the row's last record leaves s0. A word's map bit is set
+as it is written back in s2, and a claim's clear of the map wins over a set in
+the same cycle. Two rows of one buffer never meet in the pipeline: the skip
+that frees a buffer earliest takes effect with the old row's last record in
+s2, and the new row's first record reaches s0 a cycle later.
 
 The drain reports a closed row to the top with its tag, row and the number of
 occupied words, in the cycle after its last record was in s0, while that
 record is still on its way to the write-back. The top may acknowledge a report
 in the cycle in which it appears and may give the row's first credit in the
 next cycle. A credit reads the buffer in the cycle after it, so the first read
-comes at the earliest in the cycle after the last record's write-back. The
-report register holds one report. The next report, which is always that of
-the other buffer, is loaded in the cycle in which the top acknowledges the one
-before, if its row is complete, so that the register never shows a report
-that was taken. A row without records also takes a row buffer, and frees it
-when the top takes the report. The occupancy map of a skipped buffer is
-cleared when the buffer is next claimed. During readout the drain finds the
-next occupied word at or after its position in one cycle, reads it and clears
-its bit. The buffer is free again after its last occupied word has been read,
-or at once when the top skips the row or the row is empty.
+comes at the earliest in the cycle after the last record's write-back, and the
+readout's search sees the last word's map bit. The report register holds one
+report. The next report is that of the next row in the report order. It is
+loaded in the cycle in which the top acknowledges the one before: at once for
+a row without records, which is reported with 0 words, and for a row with
+records once its last record has been in s0. The register therefore never
+shows a report that was taken, and a row's report never overtakes the report
+of an older row. The occupancy map of a skipped buffer is cleared when the
+buffer is next claimed. During readout the drain finds the next occupied word
+at or after its position in one cycle, reads it and clears its bit. The
+buffer is free again after its last occupied word has been read, or in the
+cycle after the top skips the row.
 
 Top
 ---
@@ -273,12 +293,17 @@ as soon as its oldest report is used or left pending and every tile before it
 in the row is decided, without waiting for the tiles after it. One decision
 takes the longest run of such tiles, so a row whose four reports are in is
 decided in one cycle. A decision acknowledges the used reports and queues
-their words for streaming. The merge streams the occupied words in raster
-order, with one credit to the tile for each word. Once the next tile is
-decided, its credits start in the cycle after the last credit of the tile
-before, within a row and from row to row, so that neither change costs a
-cycle. After row ``FRAME_ROWS - 1`` it asks the encoder for the end-of-frame
-code, then advances ``F`` by one and sets ``r`` to 0.
+their words for streaming. The queue holds two jobs, the one being streamed
+and one more. A decision that queues words, or the end of the frame, waits
+while both are taken, and a decision without either does not wait. The merge
+streams the occupied words in raster order, with one credit to the tile for
+each word. Once the next tile is decided, its credits start in the cycle
+after the last credit of the tile before, within a row and from row to row,
+so that neither change costs a cycle. The acknowledge is registered, so a
+tile's next report is seen two cycles after the one before. After row
+``FRAME_ROWS - 1`` the merge queues the end-of-frame request behind the
+frame's last words, which costs one cycle of the credit stream, and then
+advances ``F`` by one and sets ``r`` to 0.
 
 Rice encoder
 ~~~~~~~~~~~~
@@ -347,8 +372,8 @@ taken over several cycles. The header's tag is the merge's starting frame,
 advanced by one at every end-of-frame code.
 
 The merge lands the tiles' words in a buffer of 6 entries and keeps at most 6
-credits outstanding, so that the buffer empties after a stall and the
-latency returns to its minimum.
+credits outstanding, so that the buffer empties after a stall once the
+credits pause, and the latency then returns to its minimum.
 
 The output FIFO holds 512 words in two single-port 256x64 banks. Word ``i``
 goes to bank ``i mod 2``. When a write and a read need the same bank in one
@@ -392,15 +417,21 @@ Throughput
 ----------
 
 Each tile accepts one record per link cycle while storage is free, 400
-million records a second in all, or 3.48 a core cycle. The merge delivers one
-occupied word, four pixels, per core cycle, so the encoder codes up to four
-events a cycle and the packer emits up to one word a cycle.
+million records a second in all, or 3.48 a core cycle at 8.70 ns and 3.20 at
+8.00 ns. The merge delivers one occupied word, four pixels, per core cycle, so
+the encoder codes up to four events a cycle and the packer emits up to one
+word a cycle.
 
-The full input rate is sustained while both of these hold:
+The full input rate is sustained while all of these hold:
 
-* the occupied words of the rows hold 3.5 records or more on average;
-* the rows younger than the oldest open row of each tile hold at most 126
-  pages, where a row of ``n`` records holds ``ceil(n / 8)`` pages.
+* the occupied words of the rows hold 3.5 records or more on average, where
+  a row without records holds no word and no row buffer;
+* a record of a row other than the oldest open row finds at most 126 pages in
+  use, counting every page whose last record has not been issued, of closed
+  and open rows alike, where a row of ``n`` records holds ``ceil(n / 8)``
+  pages;
+* the codes average at most 64 bits per core cycle, which is 18.4 bits per
+  record at 8.70 ns and 20.0 at 8.00 ns.
 
 Sparser traffic is back-pressured through the credits and counted as stalls,
 without loss. Beyond the page limit the oldest open row is closed early,
