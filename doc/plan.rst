@@ -143,7 +143,8 @@ lower watermark leaves ``bound`` as it is. ``bound`` is cleared by a core
 reset and whenever ``base`` returns to 0 for a new frame. A record below
 ``bound`` is late even while its row's close is still pending. ``base`` stays
 the oldest row not yet closed, so a record is filed only while its row lies
-from ``bound`` up to ``base + ROW_WINDOW - 1``. A record above that is handled
+from ``base`` or ``bound``, whichever is higher, up to
+``base + ROW_WINDOW - 1``. A record above that is handled
 as a record above the window. Its closes, and those of an end-of-frame marker
 and a record with a newer tag, hold the input until their rows are closed, so
 a record above the window costs one core cycle for each row that it closes.
@@ -186,12 +187,12 @@ and a held record whose own row was closed early is dropped and counted as
 late. A closed row that the drain has taken off the queue counts as queued
 until its last record is issued. An open oldest row that the drain is reading
 does not, and a page that the drain is part way through counts as a page to
-read. The drain frees a page in the cycle in which it issues the page's last
-record, so the page is in the free list in the next cycle, before the
-condition can hold for two cycles. The reservation makes an early close
-happen only when the younger rows hold 126 pages or more: the oldest row's
-tail page, full or not, and the reserved page take the other two, because the
-drain reads the tail page of an open row only once the row is closed. Note that the rule asks
+read. A page is back in the free list in the cycle after the drain issues its
+last record, before the condition can hold for two cycles. The reservation
+makes an early close happen only when the younger rows hold 126 pages or
+more: the oldest row's tail page, full or not, and the reserved page take the
+other two, because the drain reads the tail page of an open row only once the
+row is closed. Note that the rule asks
 for no page available, not an empty free list: with one free page and a
 record of a younger row waiting, waiting for the free list to empty would
 never end.
@@ -230,7 +231,8 @@ last occupied word is read, or the cycle after the top's acknowledge of a
 skipped row. Up to three records of a row are issued before the claim and
 wait in a three-entry hold ahead of s0. A record enters s0 in the cycle after
 the claim, three cycles after its issue or in the cycle after the record
-before it, whichever is latest. The row's last record is issued only once the row has its buffer, so the
+before it, whichever is latest. The row's last record is issued only once the
+row has its buffer, so the
 drain never moves on from a row without one. The hold grows only while its
 oldest record waits for a claim, and it then holds records of that row alone.
 
