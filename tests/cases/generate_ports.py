@@ -30,6 +30,11 @@ OUTPUT_FIFO_WORDS = 512
 # records that a tile takes with ENABLE clear: 16 in the FIFO and one in its output register
 FIFO_RECORDS = 16
 
+# 64 bits a core cycle at 8.70 ns, shared by the four tiles' 100 million records a second each
+MAX_CODE_BITS_PER_RECORD = 18.4
+
+RATE_FRAME_ROWS = 96
+
 
 def sent(case):
     return [[data for code, _, _, data in ops if code == base.OP_SEND] for ops in case.ops]
@@ -173,17 +178,19 @@ def rate_row(tag, row, tile, occupied, rng):
 
 
 def rate_frame(tag, frame_rows, tile, occupied, rng):
-    # each row's last records are interleaved with the next row's first, so records are at most
-    # one row behind, and about every 20 records a watermark closes the rows that are complete
-    rows = [rate_row(tag, row, tile, occupied, rng) for row in range(frame_rows)]
-    overlap = occupied
+    # occupied gives each row's words, and a row of none is empty. Each row's last records are
+    # interleaved with the next row's first that has records, so records are at most one such
+    # row behind, and about every 20 records a watermark closes the rows that are complete.
+    rows = [rate_row(tag, row, tile, occupied[row], rng) for row in range(frame_rows)]
+    filled = [row for row in range(frame_rows) if rows[row]]
+    overlap = min(occupied[row] for row in filled)
     order = []
-    for row in range(frame_rows):
-        body = rows[row][overlap if row else 0:]
-        if row < frame_rows - 1:
+    for index, row in enumerate(filled):
+        body = rows[row][overlap if index else 0:]
+        if index < len(filled) - 1:
             body, tail = body[:-overlap], body[-overlap:]
             order += body
-            for pair in zip(tail, rows[row + 1][:overlap]):
+            for pair in zip(tail, rows[filled[index + 1]][:overlap]):
                 order += pair
         else:
             order += body
@@ -204,12 +211,10 @@ def rate_frame(tag, frame_rows, tile, occupied, rng):
     return words
 
 
-def case_row_rate(occupied):
-    frame_rows, fraction_frames = 96, 1
-    case = base.Case('row_rate_w%d' % occupied, frame_rows, fraction_frames,
-                     'six frames of 96 rows at one record a link cycle, every row with %d occupied word%s of '
-                     '4 records on every tile' % (occupied, '' if occupied == 1 else 's'))
-    rng = random.Random(50 + occupied)
+def row_rate_case(name, summary, occupied, seed):
+    frame_rows, fraction_frames = RATE_FRAME_ROWS, 1
+    case = base.Case(name, frame_rows, fraction_frames, summary)
+    rng = random.Random(seed)
     words = [[] for _ in range(model.TILES)]
     for tag in range(6):
         for tile in range(model.TILES):
@@ -222,9 +227,28 @@ def case_row_rate(occupied):
     same_at_both_page_counts(case, words)
     assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
     assert stream.fractions == 6
+    # the codes stay within the packer's word a core cycle at the full input rate of 8.70 ns
+    records = sum(1 for tile_words in words for word in tile_words if model.fields(word)[0] != model.MARKER_TAG)
+    assert 64 * len(stream.words) <= MAX_CODE_BITS_PER_RECORD * records, case.name
     case.final(stream, writers)
     fits(case)
     return case
+
+
+def case_row_rate(occupied):
+    return row_rate_case('row_rate_w%d' % occupied,
+                         'six frames of 96 rows at one record a link cycle, every row with %d occupied word%s of '
+                         '4 records on every tile' % (occupied, '' if occupied == 1 else 's'),
+                         [occupied] * RATE_FRAME_ROWS, 50 + occupied)
+
+
+def case_row_rate_empty():
+    # Every tile has the same rows empty, so the watermarks close the empty rows with no record
+    # in them, about five at a time.
+    return row_rate_case('row_rate_empty',
+                         'six frames of 96 rows at one record a link cycle, the even rows with one occupied word '
+                         'of 4 records and the odd rows empty on every tile',
+                         [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
 
 
 def case_axi_reset_response():
@@ -254,6 +278,7 @@ def cases():
     yield case_out_retry()
     for occupied in range(1, 5):
         yield case_row_rate(occupied)
+    yield case_row_rate_empty()
     yield case_axi_reset_response()
 
 
