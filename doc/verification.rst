@@ -140,15 +140,16 @@ Port tests
 ----------
 
 Four tests beside the locked runs check behaviour at the ports that the
-locked testbench leaves unexamined. They are a patch on the event flags' copy
-of the testbench (tests/bench/ers_tb_ports.patch), which make applies with
-``--fuzz=0`` after eco/event_flags_tb.patch into build/ports. They drive and
-observe the ports only, with the bench's link senders and their credits, its
-AXI4-Lite tasks and its stream check, and use no register that the derivative
-lacks. tests/cases/generate_ports.py writes their cases from the reference
-model. ``link_reset_head`` has a case for each page count
-(``link_reset_head`` and ``link_reset_head_hd``), and the other cases give the
-same results at 128 and 256 pages, which the generator asserts.
+locked testbench leaves unexamined. They are the patch
+tests/bench/ers_tb_ports.patch, which ``make testbench`` applies after the
+event flags' test. They drive and observe the ports only, with the bench's
+link senders and their credits, its AXI4-Lite tasks and its stream check,
+and use no register that the derivative lacks. tests/cases/generate_ports.py
+writes their cases from the reference model. ``link_reset_head`` has a case
+for each page count (``link_reset_head`` and ``link_reset_head_hd``), and the
+other cases give the same results at 128 and 256 pages, which the generator
+asserts. It also asserts that the codes of every ``row_rate`` case stay
+within the specification's bound at 8.70 ns (Throughput).
 
 =================== =============================================== =============================================== ===================
 Test                Drives                                          Checks                                          Pass bar
@@ -176,6 +177,11 @@ row_rate            ``FRAME_ROWS_M1`` = 95, six frames at one       records take
                     (cases ``row_rate_w1`` to ``row_rate_w4``),     record; the stream and counters
                     records at most one row behind, a watermark
                     about every 20 records, ``out_ready`` high
+row_rate_empty      ``row_rate`` on its case ``row_rate_empty``:    as ``row_rate``                                 990 per 1,000
+                    the even rows with one occupied word of 4
+                    records and the odd rows empty, alike on every
+                    link, so that each watermark closes about five
+                    rows without records
 axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
                     ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
                     ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
@@ -202,36 +208,15 @@ taken, and scores 1,000 per 1,000 link cycles. The bar of 990 leaves about one
 link cycle in a hundred for the ends of frames, where the last rows are closed
 one a core cycle and the next fraction's header costs the packer a cycle,
 should the FIFO's 16 entries not hide them. Every run below the bar is a loss
-of input rate that the specification does not allow.
+of input rate that the specification does not allow. A row without records
+holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
+average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the seven runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the eight runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
-bench-ports-locked`` runs the part's locked runs on the patched copy and
-requires the same log as the locked testbench's. ``make model-check``
-regenerates the cases.
-
-On the RTL of commit 8d7716e every test fails, at 8.00 ns and 8.70 ns on the
-base and at 8.70 ns on the derivative, but for ``row_rate_w4`` at 8.00 ns,
-which passes. A row with four occupied words and its share of watermarks
-takes 16.8 link cycles to arrive, 21 core cycles at 125 MHz, and that RTL
-keeps up with it, so this one run cannot tell it from a mended design.
-
-=================== ====================================================================
-Run                 First failing line (base, 8.00 ns) and results
-=================== ====================================================================
-out_retry           ``out_valid low in 151 of the 663 cycles after out_ready rose in
-                    which the first 512 words left, the first after 13 words``, at both
-                    periods and on both parts
-row_rate_w1 to w4   590, 829, 950 and 1,000 per 1,000 link cycles at 8.00 ns; 544, 762,
-                    873 and 944 at 8.70 ns, on both parts (tile 0)
-axi_reset_response  ``s_axi_bvalid 1 and s_axi_rvalid 1 0.1 ns after s_axi_aresetn
-                    fell``, for both requests, with one response taken by the master
-                    during the reset, and with waiting responses held past the first
-                    edge of the reset
-bench-ports-locked  the 12 locked runs of the base at both periods and the 13 of the
-                    derivative print the same lines on the patched copy
-=================== ====================================================================
+model-check`` regenerates the cases. The results of the port tests on the RTL
+before and after the mends are in record port_defects.
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
@@ -239,17 +224,20 @@ the reading holds frames 0 and 1 exactly. The merge takes a tile's row as
 soon as the tiles before it are decided, so a reading taken while link 0 sends
 frame 2 could include a part of its row 0.
 
-The second part of the test rests on the page accounting of the
-specification alone, not on when the drain frees a page. The other links send
-nothing of frame 2, so the merge stays at its row 0 and reads at most link 0's
-row 0. Two of link 0's rows 0 to 2 therefore keep the row buffers, whichever
-the merge reads, and row 3 is never drained. Rows 0 and 1 hold one page each
-until they are scattered and row 2 is empty, so row 3, the oldest open row,
-takes all 128 pages (256 in the derivative), and the 18th record from the end
-of link 0's traffic waits for a page. A design that frees pages otherwise
-holds another record or none. The test then fails on its own precondition
-(credits held after the last record, ``TILE0_STALLS`` standing still, or that
-record not placed) rather than on the stream.
+The second part of ``link_reset_head`` fails on the current RTL, at 8.00 ns
+and 8.70 ns on the base and at 8.70 ns on the derivative, on its own
+precondition. The case was built on rows 0 to 2 of link 0 keeping both row
+buffers, with row 2 empty, so that row 3, the oldest open row, would never be
+drained and would take every page. A row without records now takes no row
+buffer, so once the merge has read link 0's row 0, the drain claims the
+freed buffer for row 3 and frees its full pages. The page store never
+fills, no record waits for a page, and link 0 holds 16 credits after its
+last record with ``TILE0_STALLS`` standing still. The 16 records that the
+case expects to be lost in the FIFO are then taken before the link reset,
+so frame 2 also differs from the model's (``EVENTS`` rises by 1,100 instead
+of 1,084). The first part, the record in the output register through a link
+reset with ``ENABLE`` clear, passes.
+
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
 run with cell delays was made.

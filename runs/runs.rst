@@ -121,3 +121,4 @@ Records
    event_flags_eco
    release_2_3
    clock_offsets
+   port_defects
