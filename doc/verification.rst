@@ -288,14 +288,14 @@ reports the fault.
 ========================== ===================================== =================================================
 Fault                      Change                                Last result
 ========================== ===================================== =================================================
-merge_gate_without_valid   ``u_merge_gate`` enabled by           ``stream`` fails with 66 reads while stale, the
+merge_gate_without_valid   ``u_merge_gate`` enabled by           ``stream`` fails with 58 reads while stale, the
                            ``~stall & load``                     first ``u_merge_gate merge_valid read while
                                                                  stale: 1 where release 1.1 holds 0``
 job0_valid_without_reset   ``job0_valid`` without its reset      ``core_reset`` reports ``job1_valid, job0_valid
                            (top mutant 10)                       at 1 in reset`` at 2,661 ns, the first edge of
                                                                  the second core reset, while the testbench
                                                                  itself passes
-flags_clear_both_cycles    the flags' clear acts in both core    ``event_flags`` reports 293 errors, the first
+flags_clear_both_cycles    the flags' clear acts in both core    ``event_flags`` reports 212 errors, the first
                            cycles of its AXI cycle               ``EVENT_FLAGS 101 where the manual's rule gives
                                                                  111`` two core edges after the accepting one,
                                                                  while the testbench itself passes
@@ -345,6 +345,12 @@ mutant that no run catches gets a better test. Where no port can ever show it,
 the reason is recorded here. Each survivor below was first applied by hand to a
 copy of the RTL and seen to pass every run in Verilator.
 
+The numbers and outcomes are those of the command's last draws, which were
+made before the mends of the port defects (record port_defects), and no draw
+of the current RTL is recorded. The notes below on the mutants of the drain,
+the writer and the merge are argued on the current RTL. Mutant 98, a survivor
+of those draws, stops the drain on it.
+
 ===== ======= ============================================ ==============================
 Level Number  Mutation                                     Outcome
 ===== ======= ============================================ ==============================
@@ -363,7 +369,8 @@ top   93      ``row_valid`` stuck at 1 in                  equivalent
               ``u_tile3.u_drain.row_valid``
 top   95      ``~claimed`` stuck at 1 in                   equivalent
               ``u_tile0.u_drain.claim``
-top   98      ``u_tile2.u_drain.claimed`` stuck at 0       equivalent
+top   98      ``u_tile2.u_drain.claimed`` stuck at 0       survived its draw, caught on
+                                                           the current RTL
 top   106     ``read_accept`` inverted as the condition    caught by ``axi``
               that loads ``s_axi_rresp``
 ===== ======= ============================================ ==============================
@@ -402,25 +409,27 @@ the run stops at 63.6 us on the watchdog (no record taken and no word sent for
 
 Tile mutant 0 leaves ``s2_word`` of the scatter pipeline at its old value
 through a core reset. The register is written from ``s1_word`` at every clock
-edge outside reset (drain.v line 227), at the same edges as ``s2_valid``
-(line 224), which is reset (line 204). The first edge after a reset therefore
-overwrites it while ``s2_valid`` is still 0, because ``s1_valid`` is reset
-too. Every use of ``s2_word`` is qualified by ``s2_valid``: the row buffer
-write address through the write enables (lines 265 to 267), the occupancy map
-through its set enable (lines 346 to 366), the forwarding compares through
-``w1_valid`` and ``w2_valid`` (lines 244 and 245), which follow ``s2_valid``
-(line 292), and the forwarding registers through their clock gate enabled by
-``s2_valid`` (lines 273 to 307).
+edge outside reset, at the same edges as ``s2_valid``, which is reset. The
+first edge after a reset therefore overwrites it while ``s2_valid`` is still
+0, because ``s1_valid`` is reset too. Every use of ``s2_word`` is qualified by
+``s2_valid``: the row buffer write address through the write enables
+``row0_wr_en`` and ``row1_wr_en``, the occupancy maps through the same
+enables as their set enables, the compare ``s2_same`` of the word count
+directly, and the forwarding compares ``w1_hit`` and ``w2_hit``, whose
+result reaches only the written word and the forwarding register ``w1``,
+whose clock gate ``s2_valid`` enables.
 
 Tile mutant 26 leaves ``held_slot`` of the bucket writer at its old value
-through a core reset. It is written at every record taken (bucket_writer.v
-lines 92 to 117), at the same edge that sets ``held_valid``, which is reset
-(line 101). Every use is qualified by ``held_valid``: the row table entry of
-the held record feeds only the decisions made under ``if (held_valid)``
-(lines 175 to 211) and the filing, closing and page allocation that follow
-from them (lines 215 to 237), and the row table's clock gates use it only
-with ``file`` (line 249). A record held when a core reset starts is lost, as
-the specification states, because ``held_valid`` is cleared.
+through a core reset. It is loaded with every record taken, through the
+clock gate that ``take`` enables, at the same edge that sets ``held_valid``,
+which is reset. Every decision on the held record is made under ``if
+(held_valid)``, so the row table entry that ``held_slot`` selects reaches
+filing, closing and page allocation only through ``want_file``, and the row
+table's clock gates use ``held_slot`` only with ``file``. A close also writes
+the table data, which that entry feeds, into the closed row's entry, but with
+its page bit clear, and the other fields of an entry without a page are
+never used. A record held when a core reset starts is lost, as the
+specification states, because ``held_valid`` is cleared.
 
 Tile mutant 13 loads the read data register of row buffer 0 at every edge
 instead of the edge after a read. The memory's ``A_DOUT`` changes only at an
@@ -438,46 +447,61 @@ added to a copy of the RTL, held in every run.
 
 Tile mutant 17 raises ``row_data_valid`` in every cycle. This is visible at
 the partition's pins, but not at the top's. The merge uses the signal only to
-enable the clock of the tile's input register (row_merge.v lines 284 to 297),
-and takes that register only when the word lands, ``issue_valid[4]`` (line
-303), five cycles after the credit was issued and one cycle after its word
-response. At that edge the register is loaded in both cases, from the same
+enable the clock of the tile's input register, and takes that register only
+when the word lands (``land_valid``, the last stage of ``issue_valid``), five
+cycles after the credit was issued and one cycle after its word response. At
+that edge the register is loaded in both cases, from the same
 ``row_data_addr`` and ``row_data``. An assertion that every landed word had
-``row_data_valid`` high in the cycle before, added to a copy of the RTL, held
-in every run. The top testbench can therefore never catch it. The partition
-testbench checks ``row_data_valid`` against the credits in every cycle, and the
-mutant fails it in the first cycle after the resets with ``row_data_valid high
-in cycle 1 without a credit 3 cycles before``, in the simulator and in
-Verilator. The unchanged RTL passes.
+``row_data_valid`` high in the cycle before, added to a copy of the current
+RTL, held in the runs listed below. The top testbench can therefore never
+catch it. The partition testbench checks ``row_data_valid`` against the
+credits in every cycle, and the mutant, applied by hand to the current RTL,
+fails both of its seeds in the simulator in the first cycle after the resets
+with ``row_data_valid high in cycle 1 without a credit 3 cycles before``. The
+unchanged RTL passes.
 
-Top mutants 95 and 98 change the use of ``claimed`` in the drain. In every
-reachable state ``claimed`` equals ``started``, and while both are set the
-buffer named by ``fill_sel`` is FILLING. A claim needs a queued row or an open
-row with a page (drain.v line 79), so in the cycle of a claim either ``start``
-or ``finish_empty`` fires (lines 81 and 82), and ``claimed`` is set exactly
-when ``start`` sets ``started`` (lines 103 to 113). Both are cleared by the
-last read of the row (lines 103 and 116). The claim sets the buffer to FILLING
-(line 455), and a buffer leaves FILLING only through ``finish_empty``, which
-needs ``started`` clear, or through the last scatter write of its own row,
-which comes after ``started`` is cleared. So ``claim`` is 0 whenever
-``claimed`` is 1, whatever value the mutant gives ``~claimed`` (mutant 95). For
-mutant 98, ``holding`` loses ``claimed`` as well, but it is used only in
-``start`` and ``finish_empty``, which both need ``started`` clear. An
-assertion of the invariant, added to a copy of the RTL, held in every run from
-zero, one and random start states.
+Top mutant 95 sets ``~claimed`` to 1 in the drain's ``claim`` of tile 0. While
+``claimed`` is set, the buffer named by ``fill_sel`` is FILLING. The claim
+sets it to FILLING, and it leaves that state only when the last record of
+its row is counted in s0, after the row's last issue (``row_end``), which
+clears ``claimed``. The last record of the row that used the buffer before
+has passed s0 by the claim, because a buffer is claimed only once it is free
+or freeing, and it frees only after that row's report. A FILLING buffer is
+neither read nor acknowledged, so it is never freeing, and
+``buffer_available[fill_sel]`` is 0 whenever ``claimed`` is 1. ``claim`` is
+therefore 0 whenever ``claimed`` is 1, whatever value the mutant gives
+``~claimed``. An assertion of the invariant, added to a copy of the current
+RTL, held in the runs listed below, and the mutant itself passed each run
+that the unchanged RTL passes.
+
+Top mutant 98 holds ``claimed`` of tile 2 at 0. The drain fetches up to three
+records of a row before its buffer is claimed, as early records that wait in
+the hold ahead of s0 until the claim. With ``claimed`` at 0, every record
+issued after the claim is taken for an early one and waits for a second
+claim, which the FILLING buffer never allows. Applied by hand to the current
+RTL, the mutant stops ``power_up`` and every run of the base's bench list
+but ``test_clocks`` on the watchdog (no record taken and no word sent for
+5000 core cycles).
+
+The runs of these assertions and of mutant 95 are the base's bench list and
+``power_up`` at 8.00 ns, from the simulator's start state and, for the
+assertions, from random two-state start states (seeds 1 and 2), and the port
+tests at 8.00 ns from the simulator's start state.
 
 Top mutant 93 clears the report's ``row_valid`` of tile 3 on every
 ``row_ack``, where the RTL clears it on ``row_valid & row_ack``. At the top
 ``row_ack`` is never high while ``row_valid`` is low. The merge raises
 ``row_ack`` of a tile only for a report, ``row_valid & ~row_ack``, in the
-cycle before (row_merge.v lines 96 and 124). Only ``row_ack`` clears
-``row_valid`` (drain.v lines 397 to 401), so it is still 1 when ``row_ack``
-rises. Both registers reset to 0. Outside test mode the merge's
-reset starts two core cycles before the drain's and ends two cycles before
-it, and while the drain is in reset ``row_valid`` is 0, so ``row_ack`` is 0
-from the cycle after. The mutant therefore changes no register. The partition
-testbench drives ``row_ack`` itself, and the partition's mutants are drawn
-apart.
+cycle before (``report``, through ``stale`` and ``taken``). In the drain only
+``row_ack`` clears ``row_valid``, and a report loaded in the cycle of an
+acknowledge keeps it set, so it is still 1 when ``row_ack`` rises. Both
+registers reset to 0. Outside test mode the merge's reset starts two core
+cycles before the drain's and ends two cycles before it, and while the drain
+is in reset ``row_valid`` is 0, so ``row_ack`` is 0 from the cycle after.
+The mutant therefore changes no register. An assertion that ``row_ack`` is
+never high without ``row_valid`` outside the drain's reset, added to a copy
+of the current RTL, held in the runs listed above. The partition testbench
+drives ``row_ack`` itself, and the partition's mutants are drawn apart.
 
 Top mutant 10 leaves ``job0_valid`` of the merge without its reset. The
 ``core_reset`` run has a core reset that finds the first job bank valid: its
@@ -491,8 +515,8 @@ held in reset over at least one rising edge. At that edge the mutant loads
 ``job0_valid_next``, and every register that it depends on holds its reset
 value: ``reserved`` is 0, so ``issue`` is 1, and ``job0_words`` is 0, so
 ``issue_end``, ``job_done`` and ``job0_load`` are 1, and
-``job0_valid_next = job1_valid | push`` is 0 because ``job1_valid`` and
-``started`` are 0 (row_merge.v lines 111 and 112, 162 to 165, 178 and 179). Until
+``job0_valid_next = job1_valid | push`` is 0 because ``job1_valid`` is 0
+and ``push`` needs a decision, which needs ``started``, also 0. Until
 that edge every register that ``job0_valid`` feeds is held in reset, and
 every output of the merge is a register. Applied by hand to a copy of the
 RTL, the mutant passed all 11 runs in Verilator at both periods, from zero
