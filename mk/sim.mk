@@ -112,9 +112,10 @@ cases:
 # A run passes when the simulator ends without an error and the last line, apart from the simulator's
 # closing notes, is the bench's pass line. A checker in the RTL that fails leaves the bench's own
 # verdict as it was, so the exit status (LOG.status) is judged too.
+# A failed run's log moves aside to .failed, so that the next make runs it again.
 define sim_verdict
-	@test "$$(cat $(1).status 2>/dev/null)" = 0 || { grep -m 20 'ERROR\|Error\|BENCH FAIL' $(1); echo "$(1): failed"; exit 1; }
-	@grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS' || { grep -m 20 'ERROR\|BENCH FAIL' $(1); echo "$(1): failed"; exit 1; }
+	@test "$$(cat $(1).status 2>/dev/null)" = 0 || { grep -m 20 'ERROR\|Error\|BENCH FAIL' $(1); mv $(1) $(1).failed; echo "$(1): failed"; exit 1; }
+	@grep -v '^- ' $(1) | tail -n 1 | grep -q '^BENCH PASS' || { grep -m 20 'ERROR\|BENCH FAIL' $(1); mv $(1) $(1).failed; echo "$(1): failed"; exit 1; }
 endef
 
 # every run of both testbenches at each period
