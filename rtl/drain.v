@@ -263,11 +263,12 @@ module drain
     wire        hold_push = fetch_valid_2 & (from_hold | ~advance);
     wire [1:0]  push_index = hold_count - {1'b0, hold_pop};
 
+    wire [44:0] hold_kept = hold_pop ? {15'd0, hold_entries[44:15]} : hold_entries;
+
     always @* begin
-        hold_next = hold_pop ? {15'd0, hold_entries[44:15]} : hold_entries;
-        if (hold_push) begin
-            hold_next[15 * push_index +: 15] = arriving;
-        end
+        hold_next[14:0] = (hold_push & (push_index == 2'd0)) ? arriving : hold_kept[14:0];
+        hold_next[29:15] = (hold_push & (push_index == 2'd1)) ? arriving : hold_kept[29:15];
+        hold_next[44:30] = (hold_push & (push_index == 2'd2)) ? arriving : hold_kept[44:30];
         if (claim) begin
             hold_next[14] = 1'b0;
             hold_next[29] = 1'b0;
