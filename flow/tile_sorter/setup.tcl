@@ -125,7 +125,9 @@ set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 # eco
 set eco_hold_margin 0.05
-set eco_setup_margin 0.15
+# setup on the routed design is repaired up to the release margin of 0.3 ns, with room for the
+# sign-off extraction
+set eco_setup_margin 0.40
 # Cells with slack to spare are sized down on the routed design, down to this setup slack,
 # which leaves room for the sign-off extraction and derates.
 set recover_setup_margin 0.60
