@@ -220,23 +220,21 @@ before and after the mends are in record port_defects.
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
-the reading holds frames 0 and 1 exactly. The merge takes a tile's row as
-soon as the tiles before it are decided, so a reading taken while link 0 sends
-frame 2 could include a part of its row 0.
+the reading holds frames 0 and 1 exactly and rests on no rule of the merge.
 
-The second part of ``link_reset_head`` fails on the current RTL, at 8.00 ns
-and 8.70 ns on the base and at 8.70 ns on the derivative, on its own
-precondition. The case was built on rows 0 to 2 of link 0 keeping both row
-buffers, with row 2 empty, so that row 3, the oldest open row, would never be
-drained and would take every page. A row without records now takes no row
-buffer, so once the merge has read link 0's row 0, the drain claims the
-freed buffer for row 3 and frees its full pages. The page store never
-fills, no record waits for a page, and link 0 holds 16 credits after its
-last record with ``TILE0_STALLS`` standing still. The 16 records that the
-case expects to be lost in the FIFO are then taken before the link reset,
-so frame 2 also differs from the model's (``EVENTS`` rises by 1,100 instead
-of 1,084). The first part, the record in the output register through a link
-reset with ``ENABLE`` clear, passes.
+The second part of ``link_reset_head`` holds a record for want of a page
+whatever order the drain claims buffers and the merge reads rows in. Link 0's
+row 0 of frame 2 is empty, and its rows 1 and 2 hold records. Links 1 to 3
+send nothing of frame 2 until after the second link reset. The merge uses a
+report only for its current row and needs a report from every tile for that
+row (Row merge), so it stays at row 0 and never reads link 0's rows 1 and 2.
+These two rows take both row buffers and keep them, and their pages are freed
+as their records are issued. Row 3, the oldest open row, then never gets a
+buffer. The drain issues at most three records of a row ahead of its claim and
+frees a page only with the page's last record (Drain and row buffers), so no
+page of row 3 is freed. Row 3 may take the reserved page, and its full pages
+still to read rule out an early close (Page store), so it takes all 128 pages
+(256 in the derivative) before its next record waits for a page.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no

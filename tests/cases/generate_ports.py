@@ -85,14 +85,15 @@ def case_link_reset_head(pages):
         put(tile, [record(1, tile, 600 + tile, 1), marker(end_of_frame=True)])
 
     # frame 2: tile 0 starts once EVENTS has been read. The other tiles send nothing, so the
-    # merge stays at row 0 and reads at most tile 0's row 0, and two of rows 0 to 2 keep the row
-    # buffers. Rows 0 and 1 leave the page store for the buffers and row 2 is empty, so row 3, the
-    # oldest open row and never drained, takes every page. Its next record is held for want of a
-    # page, with one more in the output register and 16 in the FIFO. The filler may hit a pixel
-    # more than once, and the last 18 records have pixels of their own.
+    # merge stays at row 0, whose tile 0 part is empty and holds no buffer. Rows 1 and 2 take
+    # both row buffers, which the merge cannot read before every tile has reported row 0, and
+    # their pages are freed as they are issued. Row 3, the oldest open row, then never gets a
+    # buffer, so no page of it is freed and it takes every page. Its next record is held for
+    # want of a page, with one more in the output register and 16 in the FIFO. The filler may hit
+    # a pixel more than once, and the last 18 records have pixels of their own.
     case.wait(0, FLAG_HELD_START)
-    put(0, [record(2, 0, 8 * index + 1, rng.randrange(4)) for index in range(8)] + [marker(1)])
-    put(0, [record(2, 1, 8 * index + 2, rng.randrange(4)) for index in range(8)] + [marker(3)])
+    put(0, [record(2, 1, 8 * index + 1, rng.randrange(4)) for index in range(8)])
+    put(0, [record(2, 2, 8 * index + 2, rng.randrange(4)) for index in range(8)] + [marker(3)])
     columns = model.TILE_COLUMNS - FIFO_RECORDS - 2
     put(0, [record(2, 3, index % columns, rng.randrange(4)) for index in range(pages * model.PAGE_RECORDS)])
     held = record(2, 3, columns, 2)
