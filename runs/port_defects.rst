@@ -54,7 +54,8 @@ Run                 Part, period     Before, RTL of ``8d7716e``            After
 =================== ================ ===================================== ===================================
 link_reset_head     all three        FAIL, ``EVENTS`` 55 after frames 0    FAIL on its precondition, 16
                                      and 1 (56 expected) and a rise of     credits held after link 0's last
-                                     1,083 over frame 2 (1,084 expected)   record, ``TILE0_STALLS`` 0 and 0
+                                     1,083 over frame 2 (1,084 expected)   record, ``TILE0_STALLS`` 0 and 0;
+                                                                           PASS on the case of ``6482d58``
 out_retry           all three        FAIL, ``out_valid`` low in 151 of     PASS, 512 words in 512 cycles
                                      663 cycles, the first after 13 words
 row_rate_w1         base, 8.00 ns    FAIL, 588.4 to 591.1                  PASS, 1,000.0
@@ -94,16 +95,33 @@ runs printed the same lines on the patched testbench copy, 12 of the base at
 both periods and 13 of the derivative. The reruns above repeat those rates
 to within 1.1 per 1,000.
 
-``link_reset_head`` fails on the mended RTL on its own precondition, not on
-a lost record. Its case relied on an empty row 2 keeping a row buffer, so
-that the oldest open row, row 3, would never be drained and would fill the
-page store. Row 2 now takes no buffer, and tile 0's drain, traced in the
-base at 8.00 ns, took row 3 at 4,701 ns, claimed the buffer that the merge's
-read of row 0 freed at 4,717 ns, and had freed 130 of its pages by
-17,000 ns, so no record waited for a page. It remains a listed miss in the
-verification manual (Port tests). Its first part, the record in the output
-register through a link reset with ``ENABLE`` clear, passes on the mended
-RTL.
+``link_reset_head`` failed at first on the mended RTL on its own
+precondition, not on a lost record, as the table shows. Its case relied on an
+empty row 2 keeping a row buffer, so that the oldest open row, row 3, would
+never be drained and would fill the page store. Row 2 now takes no buffer,
+and tile 0's drain, traced in the base at 8.00 ns, took row 3 at 4,701 ns,
+claimed the buffer that the merge's read of row 0 freed at 4,717 ns, and had
+freed 130 of its pages by 17,000 ns, so no record waited for a page. Its
+first part, the record in the output register through a link reset with
+``ENABLE`` clear, passed.
+
+Commit ``6482d58`` rebuilt the case's frame 2 on what the merge may not
+read. Link 0's row 0 is empty and rows 1 and 2 hold records, and the other
+links send nothing of the frame before the second link reset, so the merge
+stays at row 0, rows 1 and 2 keep both buffers, and row 3 frees no page.
+On the RTL of ``e01f305`` the test then passes at all three, and with
+rtl/ingress_fifo.v and rtl/tile_sorter.v of ``8d7716e`` both parts fail at
+all three, the second after the record is held. The base at 8.00 ns::
+
+    e01f305              LINK_RESET_HEAD TILE0_STALLS 270 and 378 before the link reset
+                         LINK_RESET_HEAD frame 2: EVENTS rose by 1084, expected 1084
+    8d7716e FIFO         LINK_RESET_HEAD frames 0 and 1: EVENTS 55, expected 56
+                         LINK_RESET_HEAD TILE0_STALLS 270 and 378 before the link reset
+                         LINK_RESET_HEAD frame 2: EVENTS rose by 1083, expected 1084
+
+At the same commit the 24 port runs of both parts passed, with the figures
+of the table's last column, and ``make sim-locked`` passed on the base at
+8.00 ns.
 
 On ``e01f305``, ``make sim-locked`` ran the 12 locked runs of the base at
 both periods and the 13 of the derivative, and each passed and printed the
