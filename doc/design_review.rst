@@ -470,3 +470,90 @@ the scan shift cover those hops as any other.
        at each existing register of each changed leaf.
      - The sign-off's timing of the changed top, and the arrival table
        (record event_flags_eco, Clock leaves).
+
+Full input rate for short rows
+------------------------------
+
+The plan's sections on the bucket writer, the drain, the row merge and the
+throughput were read again once the writer closed a watermark's rows behind
+its input, the drain issued rows back to back with early records held ahead
+of the scatter, and the merge decided each tile as its report arrived. The
+review worked cases from the plan alone, and each was then traced in the
+RTL. Only F4 and F5 were faults of the design. The others were faults of the
+plan's text, which now states what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Watermark 100 with the window's base at 0, then a record of row 100 in
+       the next cycle: the text filed it into the slot of row 4, which was
+       still waiting to close.
+     - text
+     - The writer files only from the higher of the base and the watermark
+       up to the base plus the window, and a record above that holds the
+       input as before.
+     - The locked runs ``dense``, ``sparse`` and ``pages``.
+   * - F2
+     - Two rows' records on one word back to back in different buffers: as
+       written, the second row's record would not count its word.
+     - text
+     - The occupied-word test and the forwarding compare the buffer and the
+       word.
+     - Port test ``row_rate_w1``; a scratch partition run with the buffer
+       compare removed failed.
+   * - F3
+     - A row skipped in the cycle of its report frees its buffer while its
+       last record is still written back.
+     - text
+     - A skip frees the buffer in the cycle after the acknowledge, the map's
+       clear wins over the write-back's set, and the next row's first record
+       reaches s0 after the forwarding window.
+     - ``test=core_reset``; a scratch run that freed the buffer in the
+       acknowledge's own cycle failed.
+   * - F4
+     - Rows of one 4-record word alternating with empty rows: each empty row
+       took a buffer, so the full rows waited on one buffer, at 603 records
+       per 1,000 link cycles at 8.70 ns.
+     - serious
+     - A row without records takes no buffer, and its report follows in a
+       four-entry report order; the merge decides such a tile without
+       waiting for a job slot.
+     - Port test ``row_rate_empty`` (1,000 on every tile at both periods and
+       on the derivative).
+   * - F5
+     - One word of 4 events with runs of 512 pixels or more per tile and row
+       needs 64.35 bits per core cycle at the full rate, more than the
+       packer's 64.
+     - minor
+     - No change: the packer back-pressures and nothing is lost. The
+       throughput rule gains its third condition, on the code bits per
+       record.
+     - Not run. The port tests' generator holds every ``row_rate`` case
+       under the limit.
+   * - F6
+     - The text put a held record into s0 before its data could arrive.
+     - text
+     - A record enters s0 in the cycle after the claim, three cycles after
+       its issue or in the cycle after the record before it, whichever is
+       latest.
+     - Every port test and locked run.
+   * - F7
+     - The page condition of the throughput rule left out closed rows not
+       yet drained.
+     - text
+     - The condition is stated over all pages in use.
+     - ``test=pages``.
+   * - F8
+     - Early close while the last page of a held row was on its way back to
+       the free list.
+     - text
+     - The drain frees a page in the cycle in which it issues the page's
+       last record.
+     - ``test=pages``.
