@@ -499,15 +499,15 @@ plan's text, which now states what the RTL does.
      - The writer files only from the higher of the base and the watermark
        up to the base plus the window, and a record above that holds the
        input as before.
-     - The locked runs ``dense``, ``sparse`` and ``pages``.
+     - Read in the RTL; no directed run.
    * - F2
      - Two rows' records on one word back to back in different buffers: as
        written, the second row's record would not count its word.
      - text
      - The occupied-word test and the forwarding compare the buffer and the
        word.
-     - Port test ``row_rate_w1``; a scratch partition run with the buffer
-       compare removed failed.
+     - A scratch partition run of the case passed, and failed with the
+       buffer compare removed. No kept test aims at it.
    * - F3
      - A row skipped in the cycle of its report frees its buffer while its
        last record is still written back.
@@ -515,8 +515,8 @@ plan's text, which now states what the RTL does.
      - A skip frees the buffer in the cycle after the acknowledge, the map's
        clear wins over the write-back's set, and the next row's first record
        reaches s0 after the forwarding window.
-     - ``test=core_reset``; a scratch run that freed the buffer in the
-       acknowledge's own cycle failed.
+     - A scratch partition run of the case passed, and failed with the
+       buffer freed in the acknowledge's own cycle. No kept test aims at it.
    * - F4
      - Rows of one 4-record word alternating with empty rows: each empty row
        took a buffer, so the full rows waited on one buffer, at 603 records
@@ -543,17 +543,18 @@ plan's text, which now states what the RTL does.
      - A record enters s0 in the cycle after the claim, three cycles after
        its issue or in the cycle after the record before it, whichever is
        latest.
-     - Every port test and locked run.
+     - A scratch monitor of the hold in the port tests and locked runs saw
+       no record enter s0 early.
    * - F7
      - The page condition of the throughput rule left out closed rows not
        yet drained.
      - text
      - The condition is stated over all pages in use.
-     - ``test=pages``.
+     - Read in the RTL; ``test=pages`` passes.
    * - F8
      - Early close while the last page of a held row was on its way back to
        the free list.
      - text
      - The drain frees a page in the cycle in which it issues the page's
        last record.
-     - ``test=pages``.
+     - Read in the RTL; ``test=pages`` passes.
