@@ -128,7 +128,8 @@ Offset  Name                Access Reset          Fields
 0x01C   EVENTS              RO     0              event codes sent to the packer (end-of-frame codes not
                                                   counted)
 0x020   OUT_STALLS          RO     0              core cycles with ``out_valid`` high and ``out_ready`` low
-0x028   EVENT_FLAGS         W1C    0              bit 0 STALL, bit 1 LATE, bit 2 OVERFLOW (release 2.3 only)
+0x028   EVENT_FLAGS         W1C    0              bit 0 STALL, bit 1 LATE, bit 2 OVERFLOW (base releases 2.3
+                                                  and 2.4 only)
 0x040   TILE0_STALLS        RO     0              core cycles in which tile 0's writer held a record for want
                                                   of a page
 0x044   TILE0_LATE          RO     0              records of tile 0 dropped as late
@@ -157,14 +158,17 @@ Write strobes select the bytes written in RW registers.
 Event flags
 ~~~~~~~~~~~
 
-``EVENT_FLAGS`` is present from release 2.3. Each flag is set at the end of a
-core cycle in which any tile's stall, late or overflow counter steps (bit 0
-STALL for the ``TILEt_STALLS`` counters, bit 1 LATE for ``TILEt_LATE``, bit 2
-OVERFLOW for ``TILEt_OVERFLOWS``), so that a read accepted in a given cycle
-returns a flag set exactly when the counts that a read in the same cycle
-would return include such an event since the flag was last cleared. A flag
-stays set until it is cleared. Bits 31:3 read 0, and writes to them are
-ignored.
+``EVENT_FLAGS`` is present in releases 2.3 and 2.4 of the base. Release 2.2
+and earlier and the high-dose derivative (releases 3.0 and 3.1) answer a read
+or write of 0x028 with SLVERR, as at an unlisted offset.
+
+Each flag is set at the end of a core cycle in which any tile's stall, late
+or overflow counter steps (bit 0 STALL for the ``TILEt_STALLS`` counters,
+bit 1 LATE for ``TILEt_LATE``, bit 2 OVERFLOW for ``TILEt_OVERFLOWS``), so
+that a read accepted in a given cycle returns a flag set exactly when the
+counts that a read in the same cycle would return include such an event since
+the flag was last cleared. A flag stays set until it is cleared. Bits 31:3
+read 0, and writes to them are ignored.
 
 A write to 0x028 returns OKAY. With ``s_axi_wstrb[0]`` high, each of bits
 2:0 of ``s_axi_wdata`` that is 1 clears its flag (write 1 to clear); with
@@ -180,8 +184,7 @@ core edges four cycles apart.
 
 The core reset clears the flags. ``s_axi_aresetn`` does not change them, and
 a write to 0x028 accepted before ``s_axi_aresetn`` falls still takes effect.
-A part that answers a read or write of 0x028 with SLVERR is a release 2.2
-part. Offsets 0x024 and 0x02C stay unlisted.
+Offsets 0x024 and 0x02C stay unlisted.
 
 Handshakes
 ~~~~~~~~~~

@@ -878,19 +878,26 @@ RTL freeze
 The RTL was frozen at commit ``a61ddbf``, after both levels had been
 through whole sign-off runs and the flat checks across the hierarchy. A later
 change of the RTL needs a reason from a report, a review or a failing test,
-and is recorded in runs/. The frozen RTL stays as it is. A change made after it as a
-metal-only ECO is a patch in ``eco/`` that make applies to a copy of the RTL.
-The narrowed clock enables were such a change in release 1.2 and are part of
-the RTL from release 2.0 (Clock enables).
-Event flags (release 2.3)
--------------------------
+and is recorded in runs/. A change made as a metal-only ECO leaves the RTL as
+it is and is a patch in ``eco/`` that make applies to a copy of the RTL. The
+narrowed clock enables were such a change in release 1.2 and are part of the
+RTL from release 2.0 (Clock enables).
 
-Release 2.3 adds ``EVENT_FLAGS`` at 0x028 (interface manual, Event flags):
-three sticky flags that any tile's stall, late or overflow step sets, which
-the firmware polls and clears by writing 1. It is made as a change after
-tape-out: in the metal layers of release 2.2's top, on its spare cells, with
-the base layers, every cell's place and every pin unchanged. The partition
-and the derivative are not changed.
+After the freeze the RTL that both parts share changed to mend four defects
+at the ports (record port_defects) and to take in the event flags (Event
+flags). Release 2.4 of the base and release 3.1 of the derivative are laid
+out anew from it, both levels of each.
+
+Event flags
+-----------
+
+``EVENT_FLAGS`` at 0x028 (interface manual, Event flags) holds three sticky
+flags that any tile's stall, late or overflow step sets, which the firmware
+polls and clears by writing 1. From release 2.4 the flags are part of the
+base's RTL, in ``axil_regs`` behind the parameter ``HAS_EVENT_FLAGS`` of the
+``page_store`` package. The base's package sets it. The derivative's package
+clears it, so the derivative has no ``EVENT_FLAGS`` and answers a read or
+write of 0x028 with SLVERR.
 
 The flags are ``core_clk`` registers, because a stat pulse lasts one core
 cycle. The write data reach the block with 7.8 ns of the AXI period spent
@@ -904,44 +911,17 @@ AXI cycle therefore keeps its flag. The slave accepts a write at most every
 second AXI cycle, so a clear register is never high in two AXI cycles in a
 row and the marker is low again before the next clear. The flags are cleared
 by the core reset, the clear registers by the core reset as the AXI side sees
-it, and neither by ``s_axi_aresetn``. The read goes through the existing
-read multiplexer into ``s_axi_rdata``. The change is eco/event_flags.patch,
-which make applies to a copy of the RTL, so that release 2.2 still builds
-from its own sources.
+it, and neither by ``s_axi_aresetn``. The read goes through the slave's read
+multiplexer into ``s_axi_rdata``.
 
-The layout stage (eco/event_flags.tcl, ``make eco-layout``) starts from
-release 2.2's routed top after the checksum guard. It finds every signal by
-query: the AXI inputs after their input buffers, the tiles' events at the
-counters' clock gates, the read data, response and scan registers by name,
-and, by evaluating the functions of the slave's own nets, the test of read
-address bits 11:6 for zero and the read accept, which it shares. Each gate
-of the change takes the nearest free spare that can make its function, with
-pins joined, left on the low tie or moved to a high tie net. Where a net of
-the design is full (eight loads), the gate joins its nearest buffered copy,
-and resets and the scan enable join the nearest net of their own trees with
-room. Each new register is a full-scan spare, stitched between two
-neighbours of its own clock tree on a top chain (design review, E3). Flags
-and marker take the earliest ungated ``core_clk`` leaf within 300 um, clear
-and pending registers the latest ungated ``s_axi_aclk`` leaf, both from the
-base's fast-corner report (E2). Hold at the new hops is timed on placement
-estimates and again on extracted wires, and each short hop gets a pair of
-spare inverters. The edits are made outside an incremental session of the
-global router, which would remove the wires of every net whose pins change,
-so a net that only gains pins keeps its wires and the detailed router adds
-the new branch, while a net that loses a pin is routed anew. Antennas are
-cured with metal, and the stage stops if a cell was added, moved, resized or
-removed, or if a wiring fault or antenna violation is left.
+Release 2.3 made the flags as a metal-only change of release 2.2's routed
+top, on its spare cells, with every cell's place and every pin unchanged. Its
+procedure runs at commit ``91db957`` and is described in eco/ (Metal-only
+changes) and in record event_flags_eco.
 
-The changed top has its own sign-off configuration, ``ers_top_eco``, with the
-locked limits of ``ers_top``, the patched RTL, netlist and testbench, the
-page-store faults, a frozen table that starts from release 2.2's routed DEF,
-and goals of no cell added, removed, resized or moved. Its bench runs the
-locked tests with ``+test=power_up`` replaced by ``+test=event_flags``, since
-a configuration holds twelve runs. ``power_up`` still runs on the patched RTL
-and on the changed netlist in the project's own checks. Setup and hold keep
-the release margins at both grades, and the mean clock arrival of both clocks
-stays within 0.01 ns of release 2.2's at both corners, or the change is
-listed for the chip.
+The base top's sign-off bench runs ``+test=event_flags`` in place of
+``+test=power_up``, because a configuration holds twelve runs. ``power_up``
+runs as an extra bench of the top's configuration and in ``make sim``.
 
 High-dose derivative
 --------------------
@@ -950,10 +930,11 @@ The high-dose derivative holds twice as many records per tile as the base, for
 cameras run at a higher electron flux. It is a drop-in part for the same
 firmware and boards: the record, the links and their 16 credits, the row
 window of 96, the drain, merge, encoder, framer and packer, the register map
-with its ID value, every cycle latency, the pins and their order, and every
-limit of the specification not named below are those of the base. Its output
-differs from the base's only in the stall, late and overflow counts, and in
-the stream only where the base's page store would have filled.
+with its ID value but without ``EVENT_FLAGS`` (Event flags), every cycle
+latency, the pins and their order, and every limit of the specification not
+named below are those of the base. Its output differs from the base's only in
+the stall, late and overflow counts, and in the stream only where the base's
+page store would have filled.
 
 Page store
 ~~~~~~~~~~
