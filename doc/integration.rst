@@ -17,17 +17,17 @@ Release 2.3
 Release 2.3 is release 2.2 with the register ``EVENT_FLAGS`` at 0x028
 (interface manual, Event flags), made in the metal layers of release 2.2's
 top. The partition, the top's cells and their places, the pins, the outline,
-the supply straps and the abstract (LEF) are release 2.2's, and ``make
-eco-checks`` confirms the pins against release 2.1's and the abstract against
-release 2.2's. Every other offset, response and latency of the interface is
-unchanged.
+the supply straps and the abstract (LEF) are release 2.2's, which ``make
+eco-checks`` confirmed at commit ``91db957`` against release 2.1's pins and
+release 2.2's abstract. Every other offset, response and latency of the
+interface is unchanged.
 
 The GDS differs from release 2.2's top in its 13 interconnect layers
 (Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and
-TopMetal2), as ``make eco-gds-layers`` lists them, and in no base layer. The
-pins and the supply straps keep their shapes. The hand-off
-carries the changed top's GDS, DEF, netlist, Liberty, SPEF and SDC, release
-2.2's LEF and release 2.2's partition, and the manifest names release 2.3.
+TopMetal2), as ``make eco-gds-layers`` listed them, and in no base layer. The
+pins and the supply straps keep their shapes. Its hand-off carried the
+changed top's GDS, DEF, netlist, Liberty, SPEF and SDC, release 2.2's LEF and
+release 2.2's partition, and its manifest named release 2.3.
 
 The change adds eight scan registers to the top's chains 0 to 3, whose
 lengths become:
@@ -77,9 +77,9 @@ budgets follow ``core_clk`` and are unchanged.
 The sustained workload's power rises from 62.08 to 62.14 mW at 8.00 ns and
 from 60.11 to 60.17 mW at 8.70 ns.
 
-The firmware tells the parts apart by reading 0x028: release 2.3 answers
-OKAY, release 2.2 and earlier SLVERR with data 0. ``ID`` is the same in every
-release.
+The firmware tells the base's releases apart by reading 0x028: releases 2.3
+and 2.4 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
+derivative answers SLVERR too. ``ID`` is the same in every release.
 
 Release 2.2
 -----------
@@ -165,11 +165,11 @@ Line         Content
 ============ ==================================================================
 ``commit``   the commit that the hand-off was built from, marked when the
              working tree had uncommitted changes
-``release``  the base's release (2.2); the derivative's manifest has ``part``
-             in its place
+``release``  the release, 2.4 for the base and 3.1 for the derivative
+``part``     ``hd``, in the derivative's manifest only
 ``grade``    each speed grade with its design description and clock periods
-``signoff``  the verdict line of each sign-off run of ``make signoff``: both
-             levels' whole runs at 8.00 ns and their runs at 8.70 ns
+``signoff``  the verdict line of each sign-off run of the part: both levels
+             at each grade of the part
 ``file``     size in bytes, sha256 and path, relative to ``build/handoff``,
              of every file beside the manifest
 ============ ==================================================================
@@ -185,15 +185,15 @@ received, for example with::
 
     awk '$1 == "file" {print $3 "  " $4}' manifest.txt | sha256sum -c
 
-run in the hand-off folder, and by reading the ``signoff`` lines. The two
-whole runs must end in ``SIGNOFF PASS``. The runs at 8.70 ns are partial by
-design (timing, power and IR drop only) and end in ``SIGNOFF PARTIAL``, which
-a failed check would have turned into ``SIGNOFF FAIL``.
+run in the hand-off folder, and by reading the ``signoff`` lines. Every run
+must end in ``SIGNOFF PASS`` but the base top's run at 8.70 ns, which is
+partial by design (timing, power and IR drop only) and ends in ``SIGNOFF
+PARTIAL``, which a failed check would have turned into ``SIGNOFF FAIL``.
 
-The views are those of release 2.2, written
-from the constraints of the 125 MHz grade. The 115 MHz part is the same layout, and its constraints are the
-same files with ``CORE_PERIOD_NS`` set to 8.70 in the environment of the tool
-that reads them (see Clocks and resets).
+The base's views are those of release 2.4, written from the constraints of
+the 125 MHz grade. The 115 MHz part is the same layout, and its constraints
+are the same files with ``CORE_PERIOD_NS`` set to 8.70 in the environment of
+the tool that reads them (see Clocks and resets).
 
 For timing across the boundary, the top's netlist is read with the
 partition's netlist, and the partition's parasitics are read once for each
@@ -691,12 +691,17 @@ they are on no clock tree and no scan chain. The inventory of each level
 (``<level>_spare_cells.txt`` in the hand-off) gives every spare's instance,
 cell, place, cluster and state, free or used with its output net.
 
-A metal-only change starts from the base's routed databases. The base is
-identified by the checksums of both levels' routed DEFs in
-``eco/base.sha256``, and the layout runs at a fixed thread count, so a
-rebuild of the base from the committed files repeats it byte for byte, which
-``make signoff`` checks (``make eco-guard``). A change consists of the
-following.
+Releases 2.4 and 3.1 carry spare cells by the same rules as releases 1.2
+to 3.0. A metal-only change starts from the routed databases of the
+release that it changes. The procedure's make includes, spare procedures and
+checksum guard are kept in ``eco/`` outside the build, as its notes there
+describe (Metal-only changes), and they run at commit ``91db957``. A change on
+release 2.4 or 3.1 would first restore them to the build and record that
+release's checksums of both levels' routed DEF and GDS files (``make
+base-checksums``). The layout runs at a fixed thread count, so a rebuild from
+the committed files repeats the release byte for byte, and ``make
+eco-layout`` stops before a change when a level differs from its recorded
+checksum. A change consists of the following.
 
 #. The RTL change, as a patch in ``eco/`` that make applies to a copy of
    ``rtl/``, synthesized with the base's script. That netlist is the
@@ -713,11 +718,9 @@ following.
    order and outline of the base, and goals of no added, removed, resized or
    moved cell.
 
-Release 1.2 made its change, the narrowed clock enables, in this way (commit
-``b336d1c``). Release 2.0 has those enables in its RTL and uses no spare
-cell. ``make eco-layout`` stops before a change when a level's routed DEF
-differs from its recorded checksum. After a change of the base flow, ``make
-base-checksums`` records the new base, which must then be signed off again.
+Release 1.2 made the narrowed clock enables in this way (commit
+``b336d1c``), and release 2.3 the event flags (record event_flags_eco).
+Releases 2.0 and 2.4 have those changes in their RTL.
 
 Memories and clock cells
 ------------------------
@@ -732,7 +735,7 @@ open, with its value and the reason. It is handed off with the views, and
 High-dose derivative
 --------------------
 
-The high-dose derivative (release 3.0) is a separate part with the same
+The high-dose derivative (release 3.1) is a separate part with the same
 cells, ``ers_top`` and ``tile_sorter``, the same pins in the same order, one
 supply and the same clocks, at 115 MHz only. Its hand-off cells keep the
 base's names, so a chip holds one part or the other, never both. ``make
