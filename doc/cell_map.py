@@ -223,6 +223,15 @@ def ties_of(wrapper, instance):
         if constant:
             parts.append((pin, bus(pin, constant[0]), shown_value(*constant), "tied", constant[0]))
             continue
+        # a choice by a parameter of the wrapper ties the pin for one setting of it
+        choice = re.fullmatch(r"([A-Z][A-Z0-9_]*)\s*\?\s*(.+?)\s*:\s*(.+)", text)
+        if choice:
+            for branch, setting in ((choice.group(2), 1), (choice.group(3), 0)):
+                constant = literal(branch)
+                if constant:
+                    parts.append((pin, bus(pin, constant[0]), f"{shown_value(*constant)} when {choice.group(1)} is {setting}",
+                                  "tied", constant[0]))
+            continue
         if re.fullmatch(OPEN, text):
             width = signal_width(wrapper, text) if "[" not in text or re.search(r"\[\d+(:\d+)?\]", text) else None
             parts.append((pin, bus(pin, width or 1), "open", "open", width))
@@ -354,10 +363,22 @@ def sky130_reason(wrapper, instance, pin, bits, value, kind, pin_width):
     return None
 
 
+def sentence(note):
+    text = note[0].upper() + note[1:]
+    return text if text.endswith(".") else text + "."
+
+
 def cell_reason(note, pin):
     """A standard cell's asynchronous clear held off is explained by the wrapper's note above it."""
     if re.fullmatch(r"RESET_B|SET_B|RESET|SET", pin) and note:
-        return note[0].upper() + note[1:] + "."
+        return sentence(note)
+    return None
+
+
+def choice_reason(note, value):
+    """A pin tied for one setting of a wrapper's parameter is explained by the note above the cell."""
+    if " when " in value and note:
+        return sentence(note)
     return None
 
 
@@ -383,7 +404,7 @@ def reasons(kit, wrapper):
                 reason = ihp_reason(wrapper, instance, pin, value, kind)
             else:
                 reason = sky130_reason(wrapper, instance, pin, bits, value, kind, pin_width)
-            reason = reason or cell_reason(note, pin) or table_reason(kit, pin)
+            reason = reason or cell_reason(note, pin) or choice_reason(note, value) or table_reason(kit, pin)
             if reason is None:
                 missing.append(f"{wrapper.path}: {instance.name}.{bits} {kind} at {value} has no reason")
                 continue
