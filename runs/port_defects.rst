@@ -130,3 +130,51 @@ lines of its run on the patched copy.
 Not run: the locked runs on the patched copy of the old RTL, which are
 quoted from the manual above, and the port tests on netlists and layouts of
 the mended RTL.
+
+Mutant runs on another front end
+--------------------------------
+
+A sign-off run of the partition on a trial layout of commit ``406660d`` failed
+its mutant check before any mutant was switched on::
+
+    ERROR mutants      0 of 1 items passed, 1325 s
+            error run: with no mutant on, run test=stream of ers_tb does not pass
+            on the RTL as Yosys reads it: BENCH FAIL: 7 errors in test stream
+
+The same RTL passed the bench on RTL and netlists and the equivalence check
+in that run. The failing build was rebuilt outside the command, from the
+same front end's flat netlist of the partition in the same testbench, and
+fails ``test=axi`` alike at word 35 of segment 0. With the drain, writer and
+occupancy map of ``91db957`` it passes, with the old writer alone it fails,
+and with the old drain and occupancy map it passes. The cause is the write
+of the drain's early-record hold at a variable offset,
+``hold_next[15 * push_index +: 15] = arriving``, which that front end took
+otherwise. Each entry is now written by its own select (commit ``22aa87c``),
+the same logic, and the rebuilt test passes. The simulators, synthesis and
+equivalence had agreed on the old form.
+
+Layout margins
+--------------
+
+A trial layout of the mended RTL gave the partition +0.258 ns of setup on the
+row report's port paths at 8.00 ns, against the release margin of 0.3 ns.
+Hold repair had put a delay cell of 0.358 ns on ``row_words[3]``, whose hold
+slack without it was +0.079 ns against the repair's margin of 0.10 ns. With
+the hold repair barred from leaving a path under 0.35 ns of setup slack, the
+same RTL gave +0.353 ns. The next RTL moved the report registers' loads, and
+the partition was at +0.258 ns again, on ``row_index[7]``, whose register
+drove 0.092 pF from a place far from its port, at a setup slack that no
+repair reached (margin 0.15 ns). The partition's repair on the routed design
+now raises setup to 0.40 ns.
+
+=========================== ============ ============ =========== ==========
+Partition, 8.00 ns          Setup, slow  Hold, fast   Commit      Trial
+=========================== ============ ============ =========== ==========
+mended RTL                  +0.258 ns    +0.089 ns    ``f30a7e4`` 2
+hold repair margin          +0.353 ns    +0.093 ns    ``406660d`` 3
+empty rows' mend            +0.258 ns    +0.101 ns    ``e01f305`` 4
+routed repair to 0.40 ns    +0.373 ns    +0.104 ns    ``db7dadb`` 5
+=========================== ============ ============ =========== ==========
+
+The trials are the layout flow's own timing at the end of the flow, not
+sign-off runs.
