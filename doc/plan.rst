@@ -135,8 +135,8 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
-every frame. A watermark is taken in one cycle, which closes the row at
-``base``. The watermark becomes the writer's ``bound`` if it is above the
+every frame. A watermark is taken in one cycle, and that cycle also closes
+the row at ``base`` when the row lies below the watermark. The watermark becomes the writer's ``bound`` if it is above the
 current one, and rows from ``base`` up to ``bound - 1`` are then closed one a
 cycle in the cycles that follow, while the writer goes on with the input. A
 lower watermark leaves ``bound`` as it is. ``bound`` is cleared by a core
@@ -439,6 +439,25 @@ Sparser traffic is back-pressured through the credits and counted as stalls,
 without loss. Beyond the page limit the oldest open row is closed early,
 counted as a window overflow, and its later records are lost and counted as
 late.
+
+Latency
+-------
+
+A row's latency runs from the link edge that samples the marker closing it to
+the transfer of the first output word that holds one of its events. The
+marker is written into the ingress FIFO at the next edge of its link. In an
+idle design the row's first word is then transferred at the 28th core edge
+after that link edge. The figure holds for a row whose events all lie in
+tile 0 and fill its first output word with the codes of one occupied word,
+closed by a watermark on tile 0 after tiles 1 to 3 have reported the row,
+with its records filed, the drain, merge, packer and output FIFO holding
+nothing else, and ``out_ready`` high. Because the watermark closes the row in
+the cycle that takes it, the latency is one link cycle and 27 to 28 core
+cycles, the fraction set by the phase of the two clocks. With links at
+10.02 ns that is 226 to 234 ns at 8.00 ns and 245 to 254 ns at 8.70 ns. Every
+cycle that the close, the drain or the output waits adds to it. In silicon a
+link edge that falls within the synchronizer's setup time before a core edge
+can add one core cycle.
 
 Clocks, resets and modes
 ------------------------
