@@ -139,7 +139,7 @@ sim-verilator-periods   the same in Verilator, and at each period the simulator 
 Port tests
 ----------
 
-Four tests beside the locked runs check behaviour at the ports that the
+Five tests beside the locked runs check behaviour at the ports that the
 locked testbench leaves unexamined. They are the patch
 tests/bench/ers_tb_ports.patch, which ``make testbench`` applies after the
 event flags' test. They drive and observe the ports only, with the bench's
@@ -190,6 +190,12 @@ axi_reset_response  light traffic; a write and a read of            ``s_axi_bval
                     after a write and a read whose responses wait   of the write accepted before the assertion, and
                     with their ready inputs low                     the configuration is kept; the stream and
                                                                     counters
+watermark_latency   ``FRAME_ROWS_M1`` = 15, three frames in one     for each of the 44 rows after the first, the    core edge 28 on
+                    fraction; in each row three records in one      first word that holds its events transferred at every row
+                    word on link 0, a watermark on links 1 to 3,    the 28th core edge after the link edge that
+                    then after 40 to 47 idle link cycles the        follows link 0's marker (Latency); the stream
+                    watermark on link 0; each row starts once the   and counters
+                    row before has its first word out
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -212,7 +218,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the eight runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the nine runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -235,6 +241,14 @@ frees a page only with the page's last record (Drain and row buffers), so no
 page of row 3 is freed. Row 3 may take the reserved page, and its full pages
 still to read rule out an early close (Page store), so it takes all 128 pages
 (256 in the derivative) before its next record waits for a page.
+
+``watermark_latency`` counts the core edges in real time from the link edge
+after the marker's, since the count of core cycles from the marker itself
+moves with the phase of the two clocks. The idle link cycles before each
+marker vary, and the rows meet the core clock at phases across the whole
+core period (226.0 to 233.9 ns at 8.00 ns and 245.0 to 253.4 ns at 8.70 ns).
+The simulator samples the synchronizer at the edge, so the run has no
+setup window.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
@@ -356,6 +370,8 @@ tile  0       ``u_drain.s2_word`` not reset                equivalent
 tile  13      ``u_row0.rd_pending`` stuck at 1             equivalent
 tile  17      ``u_drain.row_data_valid`` stuck at 1        caught by ``tile_tb``
 tile  26      ``u_writer.held_slot`` not reset             equivalent
+tile  101     ``rows_left & under_watermark`` stuck at 0   caught by
+              in ``u_writer.watermark_close``              ``watermark_latency``
 tile  104     ``~head_valid`` stuck at 0 in                caught by ``core_reset`` and
               ``u_fifo.load``                              ``tile_tb``
 top   0       ``from_q == p`` inverted for page 122 of     caught by ``pages``
@@ -546,6 +562,16 @@ before ``ENABLE`` is set. The mutant fails ``core_reset`` with ``link 0: 16
 records taken with ENABLE clear, expected 17`` and the partition testbench
 with ``16 records taken with ENABLE clear, expected 17``, in the simulator and
 in Verilator. The unchanged RTL passes both.
+
+Tile mutant 101 keeps a watermark from closing the row at ``base`` in the
+cycle that takes it. The watermark still raises ``bound``, and the pending
+close takes the row one core cycle later, so the stream and the counters are
+unchanged and only the rows closed by a watermark come out later. It
+survived a draw of the sign-off command's mutants check of the partition,
+which had no test of the row latency. Applied by hand to a copy of the RTL, it fails
+``watermark_latency`` on all 44 rows in the simulator, at the 29th core edge
+(234.6 to 241.9 ns at 8.00 ns and 253.7 to 262.2 ns at 8.70 ns, base and
+derivative). The unchanged RTL passes at core edge 28.
 
 Own checks
 ----------

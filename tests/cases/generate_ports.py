@@ -273,6 +273,58 @@ def case_axi_reset_response():
     return case
 
 
+def case_watermark_latency():
+    # Tile 0 sends three records of one word in each row, then its watermark once the other tiles
+    # have closed the row empty, so the row's first word waits on tile 0's close alone. The row's
+    # escape code (a run of 512 pixels or more, also in row 0) and two codes of 10 bits are 64 bits, which fill the row's first word in the cycle
+    # that codes them whatever the packer holds. The idle link cycles before each watermark vary so
+    # that the marker meets the core clock at many phases.
+    frame_rows, fraction_frames, frames = 16, 3, 3
+    case = base.Case('watermark_latency', frame_rows, fraction_frames,
+                     'rows of three records in one word on tile 0, each closed by a watermark on tile 0 once tiles 1 to 3 have '
+                     'closed it empty, with the design idle')
+    rng = random.Random(44)
+    words = [[] for _ in range(model.TILES)]
+    plan = []
+    for tag in range(frames):
+        for row in range(frame_rows):
+            word = rng.randrange(model.TILE_COLUMNS // 8, model.TILE_COLUMNS // 4)
+            records = [record(tag, row, 4 * word + pixel, rng.randrange(4)) for pixel in range(3)]
+            closing = marker(row + 1) if row < frame_rows - 1 else marker(end_of_frame=True)
+            timed = 1 + len(plan) if row < frame_rows - 1 and (tag, row) != (0, 0) else 0
+            plan.append((tag, row, records, closing, timed))
+            words[0] += records + [closing]
+            for tile in range(1, model.TILES):
+                words[tile].append(closing)
+
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    assert stream.fractions == 1
+    case.time_rows(stream, [(timed, tag, row) for tag, row, _, _, timed in plan if timed])
+    word_of = {entry[0]: entry[2] for entry in case.latency}
+
+    # each row starts once the word of the row before that is timed has left
+    after = 0
+    for tag, row, records, closing, timed in plan:
+        for tile in range(1, model.TILES):
+            case.wait_words(tile, after)
+            case.send(tile, closing)
+        case.wait_words(0, after)
+        case.idle(0, 20)
+        case.send_all(0, records)
+        case.idle(0, 40 + rng.randrange(8))
+        case.send(0, closing, timed=timed)
+        if timed:
+            after = word_of[timed] + 1
+    for tile in range(model.TILES):
+        case.drain(tile)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def cases():
     yield case_link_reset_head(model.BASE_PAGES)
     yield case_link_reset_head(model.HIGH_DOSE_PAGES)
@@ -281,6 +333,7 @@ def cases():
         yield case_row_rate(occupied)
     yield case_row_rate_empty()
     yield case_axi_reset_response()
+    yield case_watermark_latency()
 
 
 def main():
