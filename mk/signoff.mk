@@ -9,9 +9,10 @@ SLOW_GRADE = -D grade=_115mhz -D core_period=8.70
 SLOW_GRADE_CHECKS = --only timing,power,ir
 
 # each run's command output goes beside its folder, which the run empties, for the hand-off's
-# manifest
+# manifest; SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 # $(call signoff_run,LEVEL,FOLDER,OPTIONS)
-signoff_run = mkdir -p $(SIGNOFF_DIR) && signoff run signoff/$(1).toml $(3) -j $(THREADS) --out $(SIGNOFF_DIR)/$(2) 2>&1 \
+signoff_run = mkdir -p $(SIGNOFF_DIR) && signoff run signoff/$(1).toml $(3) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_DIR)/$(2) 2>&1 \
   | tee $(SIGNOFF_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 
 .PHONY: signoff signoff-tile_sorter signoff-ers_top signoff-115mhz
