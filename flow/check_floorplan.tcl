@@ -32,7 +32,29 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $results_dir/3_place.def
 
 set failures 0
+
+# A miss that the project lists in signoff/pending, under check-floorplan-ITEM-LEVEL, is printed
+# as open and does not fail; a listed item that passes fails, so that its row is removed.
+set pending_rows {}
+if {[file exists signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] \n] {
+        if {[regexp "^check-floorplan-(\\S+)-$level\\s+(.+)$" $line -> item reason]} {
+            dict set pending_rows $item $reason
+        }
+    }
+    close $pending_file
+}
+set pending_seen {}
 proc verdict {ok item detail} {
+    if {[dict exists $::pending_rows $item]} {
+        set passed [expr {$ok && (![dict exists $::pending_seen $item] || [dict get $::pending_seen $item])}]
+        dict set ::pending_seen $item $passed
+        if {!$ok} {
+            puts [format "%-4s %-28s %s (pending: %s)" open $item $detail [dict get $::pending_rows $item]]
+            return
+        }
+    }
     puts [format "%-4s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
     if {!$ok} {
         incr ::failures
@@ -442,6 +464,13 @@ if {$module eq "ers_top"} {
     foreach name [instances_of $output_buffer_master] {
         lassign [inst_box $name] x1 y1 x2 y2
         verdict [expr {$y1 > $partition_top}] output-buffers "$name from $y1 um, partitions end at $partition_top um"
+    }
+}
+
+dict for {item reason} $pending_rows {
+    if {![dict exists $pending_seen $item] || [dict get $pending_seen $item]} {
+        puts [format "%-4s %-28s %s" FAIL $item "listed in signoff/pending but not failing: remove its row"]
+        incr failures
     }
 }
 
