@@ -6,6 +6,10 @@ MODEL_FAULTS := model/murphi/faults
 # link_window runs at two sizes: two tiles for the merge, one tile with the full fifo
 LINK_FIFO_SIZE := TILES=1 DEPTH=2 SYNC_STEPS=true RESET_LIMIT=0 FRAME_ROWS=3 ROW_WINDOW=2
 
+# writer_drain runs at two sizes: the writer's pages and window with a top that never
+# waits, and the drain's hold behind a top that waits
+HOLD_SIZE := ROW_WINDOW=1 FRAME_ROWS=2 TOP_WAITS=true
+
 LINK_FIFO_FAULTS := clear_before_acknowledge short_link_reset core_reset_clears_read_pointer \
   credits_kept_through_link_reset pop_in_core_reset power_up_after_link_reset_ended
 LINK_MERGE_FAULTS := skipped_frames_not_closed merge_starts_at_oldest stale_rows_not_skipped \
@@ -18,6 +22,7 @@ model:
 	$(MODEL_CHECK) link_window link_window_merge
 	$(MODEL_CHECK) link_window link_window_fifo $(LINK_FIFO_SIZE)
 	$(MODEL_CHECK) writer_drain writer_drain
+	$(MODEL_CHECK) writer_drain writer_drain_hold $(HOLD_SIZE)
 
 model-faults:
 	@for fault in $(LINK_FIFO_FAULTS); do \

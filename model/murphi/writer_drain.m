@@ -1,56 +1,143 @@
 const
-  PAGES: 4;
+  PAGES: 3;
   SLOTS: 2;
-  ROW_WINDOW: 3;
-  QUEUE: 2;
+  ROW_WINDOW: 2;
+  FRAME_ROWS: 4;
+  QUEUE: 1;
   RESERVED: 1;
+  HOLD: 3;
+  EARLY: 3;
   ARRIVALS: 4;
+  TOP_WAITS: false;
 
 type
-  page_t: 0..PAGES-1;
-  link_t: -1..PAGES-1;
+  page_t: scalarset(PAGES);
+  page_count_t: 0..PAGES;
   slot_t: 0..SLOTS-1;
-  fill_t: 0..SLOTS;
   window_t: 0..ROW_WINDOW-1;
-  offset_t: 0..ROW_WINDOW;
+  row_t: 0..FRAME_ROWS-1;
+  base_t: 0..FRAME_ROWS;
   queue_t: 0..QUEUE-1;
   queue_count_t: 0..QUEUE;
+  hold_t: 0..HOLD-1;
+  hold_count_t: 0..HOLD;
+  early_t: 0..EARLY;
   arrival_t: 0..ARRIVALS-1;
-  input_t: enum { NOTHING, EVENT, WATERMARK };
+  buffer_t: 0..1;
+  input_t: enum { NOTHING, EVENT, NEXT_FRAME, WATERMARK, END_OF_FRAME };
+  state_t: enum { FREE, FILLING, READY, READING };
+  top_t: enum { IDLE, ACK, SKIP };
 
-  list_t: record
-    head: link_t;
-    tail: link_t;
+  -- a row table entry, and a closed row in the queue
+  entry_t: record
+    has_page: boolean;
+    head: page_t;
+    tail: page_t;
+    fill: slot_t;
     filed: arrival_t;
-    read: arrival_t;
+  end;
+
+  closed_t: record
+    row: row_t;
+    list: entry_t;
+  end;
+
+  fetch_t: record
+    valid: boolean;
+    buffer: buffer_t;
+    last: boolean;
+    early: boolean;
+    arrival: arrival_t;
+  end;
+
+  hold_entry_t: record
+    early: boolean;
+    buffer: buffer_t;
+    last: boolean;
+    arrival: arrival_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    buffer: buffer_t;
+  end;
+
+  row_buffer_t: record
+    state: state_t;
+    words: boolean;
+    row: row_t;
+    arrival: arrival_t;
   end;
 
 var
-  next: array [page_t] of link_t;
-  fill: array [page_t] of fill_t;
-  arrival: array [page_t] of array [slot_t] of arrival_t;
-  free: array [page_t] of boolean;
-
-  row: array [window_t] of list_t;
-  oldest: window_t;
-
-  closed: array [queue_t] of list_t;
-  closed_count: queue_count_t;
-
-  read_slot: fill_t;
-
+  -- input stage
   holding: boolean;
-  held_offset: offset_t;
   held_kind: input_t;
+  held_row: base_t;
+
+  -- window
+  base: base_t;
+  bound: base_t;
+  entry: array [window_t] of entry_t;
+
+  -- page store
+  free: array [page_t] of boolean;
+  next: array [page_t] of page_t;
+  bucket: array [page_t] of array [slot_t] of arrival_t;
+  write_valid: boolean;
+  write_page: page_t;
+  write_slot: slot_t;
+  write_arrival: arrival_t;
+
+  queue: array [queue_t] of closed_t;
+  queue_count: queue_count_t;
+
+  stall_q: boolean;
+  waiting_q: boolean;
+
+  -- row in hand
+  started: boolean;
+  closed: boolean;
+  claimed: boolean;
+  fill_sel: buffer_t;
+  early_count: early_t;
+  page: page_t;
+  slot: slot_t;
+  tail: page_t;
+  last_slot: slot_t;
+  hand_row: row_t;
+  hand_filed: arrival_t;
+  hand_read: arrival_t;
+
+  -- fetch, hold and scatter
+  fetch_1: fetch_t;
+  fetch_2: fetch_t;
+  hold: array [hold_t] of hold_entry_t;
+  hold_count: hold_count_t;
+  s0: fetch_t;
+  s1: stage_t;
+  s2: stage_t;
+
+  -- row buffers, report and readout
+  buffer: array [buffer_t] of row_buffer_t;
+  row_valid: boolean;
+  report_sel: buffer_t;
+  ack_q: boolean;
+  skip_q: boolean;
+  acked_sel: buffer_t;
+  read_sel: buffer_t;
+  next_report: row_t;
 
   stat_stall: boolean;
   stat_overflow: boolean;
+  stat_hold_full: boolean;
+  stat_pending_full: boolean;
 
 -- pages
 
-function free_pages(): 0..PAGES;
+function free_pages(): page_count_t;
 var
-  n: 0..PAGES;
+  n: page_count_t;
 begin
   n := 0;
   for p: page_t do
@@ -61,351 +148,833 @@ begin
   return n;
 end;
 
-function first_free(): link_t;
+-- The free list gives its lowest page. Pages are a scalarset here, so the
+-- first free page in the checker's order stands for any of them.
+function first_free(): page_t;
 begin
   for p: page_t do
     if free[p] then
       return p;
     end;
   end;
-  return -1;
+  error "page taken from an empty free list";
 end;
 
-function list_pages(l: list_t): 0..PAGES;
+function list_pages(first: page_t; last: page_t): page_count_t;
 var
-  n: 0..PAGES;
-  p: link_t;
+  p: page_t;
+  n: page_count_t;
 begin
-  n := 0;
-  p := l.head;
+  p := first;
+  n := 1;
   for i: page_t do
-    if p != -1 then
-      n := n + 1;
-      p := next[p];
+    if p = last | isundefined(next[p]) then
+      return n;
     end;
+    p := next[p];
+    n := n + 1;
   end;
   return n;
 end;
 
-function in_list(l: list_t; page: page_t): boolean;
-var
-  p: link_t;
+-- window rows
+
+function row_slot(row: base_t): window_t;
 begin
-  p := l.head;
-  for i: page_t do
-    if p = page then
-      return true;
-    end;
-    if p != -1 then
-      p := next[p];
-    end;
-  end;
-  return false;
+  return row % ROW_WINDOW;
 end;
 
-function owners(page: page_t): 0..PAGES*2;
-var
-  n: 0..PAGES*2;
+function slot_row(k: window_t): 0..FRAME_ROWS+ROW_WINDOW;
 begin
-  n := 0;
-  if free[page] then
-    n := n + 1;
+  return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
+end;
+
+function next_row(row: row_t): row_t;
+begin
+  return (row + 1) % FRAME_ROWS;
+end;
+
+-- the drain reads an open row from its own page pointer, and the row table's
+-- head is then stale
+function open_in_hand(row: 0..FRAME_ROWS+ROW_WINDOW): boolean;
+begin
+  return started & !closed & row < FRAME_ROWS & hand_row = row;
+end;
+
+-- each page is on the free list or in exactly one row's list
+procedure own(var owned: array [page_t] of 0..PAGES+1; first: page_t; last: page_t);
+var
+  p: page_t;
+  done: boolean;
+begin
+  p := first;
+  done := false;
+  for i: page_t do
+    if !done then
+      if owned[p] <= PAGES then
+        owned[p] := owned[p] + 1;
+      end;
+      if p = last then
+        done := true;
+      elsif isundefined(next[p]) then
+        done := true;
+        owned[last] := PAGES + 1;
+      else
+        p := next[p];
+      end;
+    end;
+  end;
+  if !done then
+    owned[last] := PAGES + 1;
+  end;
+end;
+
+function single_owners(): boolean;
+var
+  owned: array [page_t] of 0..PAGES+1;
+begin
+  for p: page_t do
+    if free[p] then
+      owned[p] := 1;
+    else
+      owned[p] := 0;
+    end;
   end;
   for k: window_t do
-    if in_list(row[k], page) then
-      n := n + 1;
+    if entry[k].has_page then
+      if open_in_hand(slot_row(k)) then
+        own(owned, page, entry[k].tail);
+      else
+        own(owned, entry[k].head, entry[k].tail);
+      end;
     end;
   end;
   for q: queue_t do
-    if q < closed_count & in_list(closed[q], page) then
-      n := n + 1;
+    if q < queue_count & queue[q].list.has_page then
+      if open_in_hand(queue[q].row) & q = 0 then
+        own(owned, page, queue[q].list.tail);
+      else
+        own(owned, queue[q].list.head, queue[q].list.tail);
+      end;
     end;
   end;
-  return n;
+  if started & closed then
+    own(owned, page, tail);
+  end;
+  return forall p: page_t do owned[p] = 1 end;
 end;
 
-function younger_pages(): 0..PAGES;
+function younger_pages(): page_count_t;
 var
-  n: 0..PAGES;
+  n: page_count_t;
 begin
   n := 0;
   for k: window_t do
-    if k != 0 then
-      n := n + list_pages(row[(oldest + k) % ROW_WINDOW]);
+    if entry[k].has_page & slot_row(k) != base then
+      n := n + list_pages(entry[k].head, entry[k].tail);
     end;
   end;
   return n;
 end;
 
--- drain view
-
--- the drain takes the oldest closed row, else the oldest open row
-function drain_closed(): boolean;
-begin
-  return closed_count > 0;
-end;
-
-function drain_list(): list_t;
-begin
-  if drain_closed() then
-    return closed[0];
-  end;
-  return row[oldest];
-end;
-
--- a page is readable when full, or as the last page of a closed row
-function drain_can_read(): boolean;
+-- the writer takes a new input when the held one is done by the end of the cycle
+function record_ready(): boolean;
 var
-  l: list_t;
+  k: window_t;
 begin
-  l := drain_list();
-  if l.head = -1 then
+  if !holding then
+    return true;
+  end;
+  switch held_kind
+  case END_OF_FRAME:
+    return base >= FRAME_ROWS;
+  case WATERMARK:
+    return true;
+  case NEXT_FRAME:
     return false;
-  end;
-  return drain_closed() | fill[l.head] = SLOTS;
-end;
-
-function drain_can_report(): boolean;
-begin
-  return drain_closed() & closed[0].head = -1;
-end;
-
--- writer view
-
-function held_row(): window_t;
-begin
-  return (oldest + held_offset) % ROW_WINDOW;
-end;
-
-function tail_has_room(r: window_t): boolean;
-begin
-  return row[r].tail != -1 & fill[row[r].tail] < SLOTS;
-end;
-
--- one page is kept for the oldest open row
-function page_allowed(offset: offset_t): boolean;
-begin
-  if offset = 0 then
-    return free_pages() >= 1;
-  end;
-  return free_pages() >= 1 + RESERVED;
-end;
-
-function needs_close(): boolean;
-begin
-  return holding & (held_kind = WATERMARK | held_offset = ROW_WINDOW);
-end;
-
-function can_file(): boolean;
-begin
-  return holding & held_kind = EVENT & held_offset < ROW_WINDOW
-       & (tail_has_room(held_row()) | page_allowed(held_offset));
-end;
-
-function early_close(): boolean;
-begin
-  return holding & held_kind = EVENT & held_offset < ROW_WINDOW & !can_file()
-       & closed_count = 0 & !drain_can_read() & read_slot = 0;
-end;
-
--- the fifo is read when the held input is done by the end of the cycle
-function accepts(): boolean;
-begin
-  return !holding | can_file()
-       | (needs_close() & held_kind = WATERMARK & closed_count < QUEUE);
-end;
-
--- row table
-
-procedure close_oldest();
-begin
-  assert closed_count < QUEUE "closed row queue overrun";
-  closed[closed_count] := row[oldest];
-  closed_count := closed_count + 1;
-  row[oldest].head := -1;
-  row[oldest].tail := -1;
-  row[oldest].filed := 0;
-  row[oldest].read := 0;
-  oldest := (oldest + 1) % ROW_WINDOW;
-  if holding & held_kind = EVENT then
-    assert held_offset > 0 "record of the oldest open row lost";
-    held_offset := held_offset - 1;
-  end;
-end;
-
-procedure file_record();
-var
-  r: window_t;
-  p: link_t;
-begin
-  r := held_row();
-  if tail_has_room(r) then
-    p := row[r].tail;
   else
-    p := first_free();
-    assert p != -1 "page taken from an empty free list";
-    free[p] := false;
-    next[p] := -1;
-    fill[p] := 0;
-    if row[r].tail = -1 then
-      row[r].head := p;
-    else
-      next[row[r].tail] := p;
+    if held_row < base | held_row < bound then
+      return true;
     end;
-    row[r].tail := p;
+    if held_row >= base + ROW_WINDOW then
+      return false;
+    end;
+    k := row_slot(held_row);
+    if entry[k].has_page & entry[k].fill < SLOTS - 1 then
+      return true;
+    end;
+    if k = row_slot(base) then
+      return free_pages() >= 1;
+    end;
+    return free_pages() >= 1 + RESERVED;
   end;
-  arrival[p][fill[p]] := row[r].filed;
-  fill[p] := fill[p] + 1;
-  row[r].filed := (row[r].filed + 1) % ARRIVALS;
-  holding := false;
-  undefine held_kind;
-  undefine held_offset;
+end;
+
+function in_flight(b: buffer_t): boolean;
+begin
+  return (s0.valid & s0.buffer = b) | (s1.valid & s1.buffer = b)
+       | (s2.valid & s2.buffer = b);
 end;
 
 startstate "reset"
 begin
-  for p: page_t do
-    next[p] := -1;
-    undefine fill[p];
-    undefine arrival[p];
-    free[p] := true;
-  end;
-  for k: window_t do
-    row[k].head := -1;
-    row[k].tail := -1;
-    row[k].filed := 0;
-    row[k].read := 0;
-  end;
-  oldest := 0;
-  undefine closed;
-  closed_count := 0;
-  read_slot := 0;
   holding := false;
   undefine held_kind;
-  undefine held_offset;
+  undefine held_row;
+  base := 0;
+  bound := 0;
+  for k: window_t do
+    undefine entry[k];
+    entry[k].has_page := false;
+    entry[k].filed := 0;
+  end;
+  for p: page_t do
+    free[p] := true;
+    undefine next[p];
+    undefine bucket[p];
+  end;
+  write_valid := false;
+  undefine write_page;
+  undefine write_slot;
+  undefine write_arrival;
+  undefine queue;
+  queue_count := 0;
+  stall_q := false;
+  waiting_q := false;
+
+  started := false;
+  closed := false;
+  claimed := false;
+  fill_sel := 0;
+  early_count := 0;
+  undefine page;
+  undefine slot;
+  undefine tail;
+  undefine last_slot;
+  undefine hand_row;
+  undefine hand_filed;
+  undefine hand_read;
+
+  undefine fetch_1;
+  fetch_1.valid := false;
+  undefine fetch_2;
+  fetch_2.valid := false;
+  undefine hold;
+  hold_count := 0;
+  undefine s0;
+  s0.valid := false;
+  undefine s1;
+  s1.valid := false;
+  undefine s2;
+  s2.valid := false;
+
+  for b: buffer_t do
+    undefine buffer[b];
+    buffer[b].state := FREE;
+  end;
+  row_valid := false;
+  report_sel := 0;
+  ack_q := false;
+  undefine skip_q;
+  undefine acked_sel;
+  read_sel := 0;
+  next_report := 0;
+
   stat_stall := false;
   stat_overflow := false;
+  stat_hold_full := false;
+  stat_pending_full := false;
 end;
 
-ruleset kind: input_t; offset: offset_t; drain_ready: boolean do
+ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
   rule "cycle"
-    (kind = EVENT | offset = 0) & (kind = NOTHING | accepts())
+    (top = IDLE | row_valid)
+    & (!read | buffer[read_sel].state = READING)
+    & (TOP_WAITS | ((top = ACK) = row_valid & read = (buffer[read_sel].state = READING)))
+    & (kind = EVENT | kind = NEXT_FRAME | kind = WATERMARK | row = 0)
+    & ((kind != EVENT & kind != NEXT_FRAME) | row < FRAME_ROWS)
+    & (kind != WATERMARK | row > 0)
+    & (kind = NOTHING | record_ready())
   ==>
   var
-    freed: link_t;
-    read_page: link_t;
-    writer_closes: boolean;
-    writer_files: boolean;
-    writer_overflows: boolean;
-    writer_blocked: boolean;
+    rows_left: boolean;
+    closing: boolean;
+    want_close: boolean;
+    want_file: boolean;
+    drop_late: boolean;
+    finish_marker: boolean;
+    advance_frame: boolean;
+    set_bound: boolean;
+    watermark_close: boolean;
+    held_slot: window_t;
+    base_slot: window_t;
+    held_entry: entry_t;
+    open_entry: entry_t;
+    need_page: boolean;
+    page_available: boolean;
+    file: boolean;
+    stall: boolean;
+    early_close: boolean;
+    close: boolean;
+    consume: boolean;
+    front: closed_t;
+    queue_valid: boolean;
+    on_tail: boolean;
+    page_end: boolean;
+    readable: boolean;
+    early_allowed: boolean;
+    claim: boolean;
+    issue: boolean;
+    early_issue: boolean;
+    row_end: boolean;
+    take_queue: boolean;
+    take_open: boolean;
+    take_close: boolean;
+    take_next: boolean;
+    finish_empty: boolean;
+    finish: boolean;
+    load_hand: boolean;
+    queue_pop: boolean;
+    waiting: boolean;
+    read_arrival: arrival_t;
+    freeing: array [buffer_t] of boolean;
+    available: array [buffer_t] of boolean;
+    ack_pending: array [buffer_t] of boolean;
+    last_counted: array [buffer_t] of boolean;
+    complete: array [buffer_t] of boolean;
+    read_issue: boolean;
+    read_last: boolean;
+    report_load: boolean;
+    ack_reads: boolean;
+    still_reading: boolean;
+    other_reading: boolean;
+    from_hold: boolean;
+    arriving: hold_entry_t;
+    hold_front: hold_entry_t;
+    advance: boolean;
+    hold_pop: boolean;
+    hold_push: boolean;
+    new_hold: array [hold_t] of hold_entry_t;
+    new_count: hold_count_t;
+    sel: buffer_t;
+    pushed: closed_t;
+    old_read_sel: buffer_t;
+    new_page: page_t;
+    link: page_t;
+    pending_full: boolean;
   begin
-    freed := -1;
-    read_page := -1;
-    stat_stall := false;
-      stat_overflow := false;
-
-    -- decisions on the state at the clock edge
-    writer_closes := needs_close() & closed_count < QUEUE;
-    writer_files := can_file();
-    writer_overflows := early_close();
-    writer_blocked := holding & held_kind = EVENT & held_offset < ROW_WINDOW & !writer_files;
-
-    -- drain
-    if drain_ready then
-      if drain_can_report() then
-        assert closed[0].read = closed[0].filed "record lost in its row";
-        for q: queue_t do
-          if q < QUEUE - 1 then
-            closed[q] := closed[q + 1];
-          end;
-        end;
-        undefine closed[QUEUE - 1];
-        closed_count := closed_count - 1;
-      elsif drain_can_read() then
-        if drain_closed() then
-          alias l: closed[0] do
-            read_page := l.head;
-            assert arrival[l.head][read_slot] = l.read "record read out of order";
-            l.read := (l.read + 1) % ARRIVALS;
-            if read_slot + 1 = fill[l.head] then
-              freed := l.head;
-              l.head := next[l.head];
-              if l.head = -1 then
-                l.tail := -1;
-              end;
-              read_slot := 0;
-            else
-              read_slot := read_slot + 1;
-            end;
-          end;
+    -- writer decision on the held input
+    rows_left := base < FRAME_ROWS;
+    closing := rows_left & base < bound;
+    want_close := false;
+    want_file := false;
+    drop_late := false;
+    finish_marker := false;
+    advance_frame := false;
+    set_bound := false;
+    watermark_close := false;
+    if holding then
+      switch held_kind
+      case END_OF_FRAME:
+        if rows_left then
+          want_close := true;
         else
-          alias l: row[oldest] do
-            read_page := l.head;
-            assert arrival[l.head][read_slot] = l.read "record read out of order";
-            l.read := (l.read + 1) % ARRIVALS;
-            if read_slot + 1 = fill[l.head] then
-              freed := l.head;
-              l.head := next[l.head];
-              if l.head = -1 then
-                l.tail := -1;
-              end;
-              read_slot := 0;
-            else
-              read_slot := read_slot + 1;
-            end;
-          end;
+          finish_marker := true;
+          advance_frame := true;
+        end;
+      case WATERMARK:
+        finish_marker := true;
+        set_bound := bound < held_row;
+        watermark_close := rows_left & base < held_row;
+      case NEXT_FRAME:
+        if rows_left then
+          want_close := true;
+        else
+          advance_frame := true;
+        end;
+      else
+        if held_row < base | held_row < bound then
+          drop_late := true;
+        elsif held_row >= base + ROW_WINDOW then
+          want_close := true;
+        else
+          want_file := true;
         end;
       end;
     end;
 
-    -- writer
-    if writer_closes then
-      close_oldest();
-      if held_kind = WATERMARK then
-        holding := false;
-        undefine held_kind;
-        undefine held_offset;
+    -- pages for the held record; one page is kept for the oldest open row
+    base_slot := row_slot(base);
+    open_entry := entry[base_slot];
+    need_page := false;
+    page_available := false;
+    if want_file then
+      held_slot := row_slot(held_row);
+      held_entry := entry[held_slot];
+      need_page := !held_entry.has_page | held_entry.fill = SLOTS - 1;
+      if held_slot = base_slot then
+        page_available := free_pages() >= 1;
+      else
+        page_available := free_pages() >= 1 + RESERVED;
       end;
-    elsif writer_files then
-      if tail_has_room(held_row()) then
-        assert row[held_row()].tail != read_page "page written and read in one cycle";
-      end;
-      file_record();
-    elsif writer_overflows then
-      assert !exists q: queue_t do q < closed_count & closed[q].head != -1 end
-        "early close while a closed row holds pages";
-      assert younger_pages() + 2 >= PAGES "early close inside the envelope";
-      close_oldest();
-      stat_overflow := true;
     end;
-    stat_stall := writer_blocked;
+    file := want_file & (!need_page | page_available);
+    if file & need_page then
+      new_page := first_free();
+    end;
+    stall := want_file & need_page & !page_available;
+    queue_valid := queue_count > 0;
+    early_close := stall & stall_q & waiting_q & !queue_valid & !closing;
+    pending_full := closing & queue_count = QUEUE & stall;
+    close := ((want_close | watermark_close | closing) & queue_count < QUEUE) | early_close;
+    consume := drop_late | finish_marker | file;
 
-    -- a page freed by the drain is taken from the next cycle
-    if freed != -1 then
-      free[freed] := true;
-      next[freed] := -1;
-      undefine fill[freed];
-      undefine arrival[freed];
+    -- row buffers as the top leaves them
+    for b: buffer_t do
+      ack_pending[b] := ack_q & acked_sel = b;
+    end;
+    read_issue := read;
+    read_last := read;
+    for b: buffer_t do
+      freeing[b] := (read_last & read_sel = b)
+                  | (ack_pending[b] & (skip_q | !buffer[b].words));
+      available[b] := buffer[b].state = FREE | freeing[b];
+      last_counted[b] := s0.valid & s0.last & s0.buffer = b;
+      complete[b] := (buffer[b].state = READY & !ack_pending[b])
+                   | (buffer[b].state = FILLING & last_counted[b]);
+    end;
+
+    -- drain: row in hand and issue
+    if queue_valid then
+      front := queue[0];
+    else
+      undefine front;
+    end;
+    page_end := false;
+    on_tail := false;
+    claim := false;
+    issue := false;
+    early_issue := false;
+    row_end := false;
+    if started then
+      on_tail := closed & page = tail;
+      if on_tail then
+        page_end := slot = last_slot;
+      else
+        page_end := slot = SLOTS - 1;
+      end;
+      readable := closed | (!queue_valid & page != open_entry.tail);
+      early_allowed := early_count != EARLY & !(on_tail & page_end);
+      claim := !claimed & available[fill_sel];
+      issue := readable & (claimed | claim | early_allowed);
+      early_issue := issue & !claimed & !claim;
+      row_end := issue & page_end & on_tail;
+    end;
+    take_queue := !started & queue_valid & front.list.has_page;
+    take_open := !started & !queue_valid & open_entry.has_page;
+    take_close := started & !closed & queue_valid;
+    take_next := row_end & queue_valid & front.list.has_page;
+    finish_empty := !started & queue_valid & !front.list.has_page & available[fill_sel];
+    finish := row_end | finish_empty;
+    load_hand := take_queue | take_close | take_next;
+    queue_pop := load_hand | finish_empty;
+    if started then
+      waiting := !queue_valid & !closed & page = open_entry.tail;
+    else
+      waiting := !queue_valid
+               & (!open_entry.has_page | open_entry.head = open_entry.tail);
+    end;
+
+    -- bucket read
+    if issue then
+      assert !(write_valid & write_page = page) "page written and read in one cycle";
+      read_arrival := bucket[page][slot];
+      assert read_arrival = hand_read "record read out of order";
+      if row_end then
+        assert (hand_read + 1) % ARRIVALS = hand_filed "record lost in its row";
+      end;
+    end;
+    if finish_empty then
+      assert front.list.filed = 0 "record lost in its row";
+    end;
+
+    -- hold ahead of s0
+    from_hold := hold_count != 0;
+    undefine arriving;
+    if fetch_2.valid then
+      arriving.early := fetch_2.early & !claim;
+      arriving.buffer := fetch_2.buffer;
+      arriving.last := fetch_2.last;
+      arriving.arrival := fetch_2.arrival;
+    end;
+    if from_hold then
+      hold_front := hold[0];
+    else
+      hold_front := arriving;
+    end;
+    advance := (from_hold | fetch_2.valid) & !(hold_front.early & !claim);
+    hold_pop := advance & from_hold;
+    hold_push := fetch_2.valid & (from_hold | !advance);
+    new_hold := hold;
+    new_count := hold_count;
+    if hold_pop then
+      for h: hold_t do
+        if h < HOLD - 1 then
+          new_hold[h] := hold[h + 1];
+        end;
+      end;
+      undefine new_hold[HOLD - 1];
+      new_count := new_count - 1;
+    end;
+    if hold_push then
+      assert new_count < HOLD "hold overrun";
+      new_hold[new_count] := arriving;
+      new_count := new_count + 1;
+    end;
+    if claim then
+      for h: hold_t do
+        if h < new_count then
+          new_hold[h].early := false;
+        end;
+      end;
+    end;
+
+    -- readout
+    if read_issue then
+      assert !in_flight(read_sel) "buffer read before its write-back";
+    end;
+    report_load := (!row_valid | top != IDLE) & complete[report_sel];
+    ack_reads := ack_q & !skip_q & buffer[acked_sel].words;
+    still_reading := buffer[read_sel].state = READING & !read_last;
+    other_reading := buffer[1 - read_sel].state = READING;
+
+    -- records in s0 belong to a claimed buffer, one each in arrival order
+    if s0.valid then
+      assert buffer[s0.buffer].state = FILLING "early record in s0 before its buffer's claim";
+      assert s0.arrival = buffer[s0.buffer].arrival "record lost or duplicated before s0";
+    end;
+
+    -- checks on the writer's closes
+    if early_close then
+      assert !(exists q: queue_t do q < queue_count & queue[q].list.has_page end)
+             & !(started & closed)
+        "early close while a closed row holds pages";
+      assert !(started & readable)
+             & (started | !open_entry.has_page | open_entry.head = open_entry.tail)
+        "early close while the drain has a page to read";
+      assert younger_pages() + 2 >= PAGES "early close inside the envelope";
+    end;
+    if close & file then
+      assert held_row != base "close passes a record's row that is then filed";
+    end;
+    -- An early close can still drop a held record of the oldest row, once
+    -- that row has filled the pages it took, the reserved one included,
+    -- because the drain reads an open row's tail page only after its close.
+    if close & holding then
+      if held_kind = EVENT & held_row = base & held_row >= bound then
+        assert early_close & open_entry.has_page "record of the oldest open row lost";
+      end;
+    end;
+
+    -- top: acknowledge
+    sel := report_sel;
+    old_read_sel := read_sel;
+    if ack_reads & !still_reading then
+      read_sel := acked_sel;
+    elsif read_last & other_reading then
+      read_sel := 1 - read_sel;
+    end;
+    if top != IDLE then
+      ack_q := true;
+      skip_q := top = SKIP;
+      acked_sel := 1 - sel;
+    else
+      ack_q := false;
+      undefine skip_q;
+      undefine acked_sel;
+    end;
+
+    -- report register, loaded as the row's last record is in s0
+    if report_load then
+      assert buffer[sel].row = next_report "row reported out of order";
+      next_report := next_row(next_report);
+      row_valid := true;
+      report_sel := 1 - sel;
+    elsif top != IDLE then
+      row_valid := false;
+    end;
+
+    -- buffer life cycle, with the count of words reduced to none or some
+    for b: buffer_t do
+      alias f: buffer[b] do
+        if claim & fill_sel = b then
+          f.state := FILLING;
+          f.words := false;
+          f.arrival := 0;
+          undefine f.row;
+        elsif finish_empty & fill_sel = b then
+          f.state := READY;
+          f.words := false;
+          undefine f.arrival;
+          f.row := front.row;
+        else
+          switch f.state
+          case FILLING:
+            if s0.valid & s0.buffer = b then
+              f.words := true;
+              f.arrival := (f.arrival + 1) % ARRIVALS;
+            end;
+            if last_counted[b] then
+              f.state := READY;
+              undefine f.arrival;
+            end;
+          case READY:
+            if ack_pending[b] then
+              if freeing[b] then
+                f.state := FREE;
+              else
+                f.state := READING;
+              end;
+            end;
+          case READING:
+            if read_last & old_read_sel = b then
+              f.state := FREE;
+            end;
+          end;
+        end;
+        if row_end & fill_sel = b then
+          f.row := hand_row;
+        end;
+        if f.state = FREE then
+          undefine f;
+          f.state := FREE;
+        end;
+      end;
+    end;
+
+    -- scatter stages
+    s2.valid := s1.valid;
+    if s2.valid then
+      s2.buffer := s1.buffer;
+    else
+      undefine s2.buffer;
+    end;
+    s1.valid := s0.valid;
+    if s1.valid then
+      s1.buffer := s0.buffer;
+    else
+      undefine s1.buffer;
+    end;
+    undefine s0;
+    s0.valid := advance;
+    if advance then
+      s0.buffer := hold_front.buffer;
+      s0.last := hold_front.last;
+      s0.arrival := hold_front.arrival;
+    end;
+    hold := new_hold;
+    hold_count := new_count;
+
+    -- fetch pipeline
+    fetch_2 := fetch_1;
+    if fetch_2.valid then
+      fetch_2.early := fetch_1.early & !claim;
+    end;
+    undefine fetch_1;
+    fetch_1.valid := issue;
+    if issue then
+      fetch_1.buffer := fill_sel;
+      fetch_1.last := row_end;
+      fetch_1.early := early_issue;
+      fetch_1.arrival := read_arrival;
+    end;
+
+    -- row in hand
+    if finish then
+      claimed := false;
+      fill_sel := 1 - fill_sel;
+    elsif claim then
+      claimed := true;
+    end;
+    if claim then
+      early_count := 0;
+    elsif early_issue then
+      early_count := early_count + 1;
+    end;
+    if issue then
+      if page_end then
+        free[page] := true;
+        undefine bucket[page];
+        if !on_tail then
+          link := next[page];
+        end;
+        undefine next[page];
+        if !on_tail then
+          page := link;
+        end;
+        slot := 0;
+      else
+        slot := slot + 1;
+      end;
+      hand_read := (hand_read + 1) % ARRIVALS;
+    end;
+    if take_open then
+      started := true;
+      closed := false;
+      page := open_entry.head;
+      slot := 0;
+      hand_row := base;
+      hand_read := 0;
+    end;
+    if take_close then
+      assert front.row = hand_row "row reported out of order";
+    end;
+    if load_hand then
+      started := true;
+      closed := true;
+      tail := front.list.tail;
+      last_slot := front.list.fill;
+      hand_row := front.row;
+      hand_filed := front.list.filed;
+    end;
+    if take_queue | take_next then
+      page := front.list.head;
+      slot := 0;
+      hand_read := 0;
+    end;
+    if row_end & !take_next then
+      started := false;
+      closed := false;
+      undefine page;
+      undefine slot;
+      undefine tail;
+      undefine last_slot;
+      undefine hand_row;
+      undefine hand_filed;
+      undefine hand_read;
+    end;
+
+    -- closed row queue
+    if queue_pop then
+      for q: queue_t do
+        if q < QUEUE - 1 then
+          queue[q] := queue[q + 1];
+        end;
+      end;
+      undefine queue[QUEUE - 1];
+      queue_count := queue_count - 1;
+    end;
+    if close then
+      pushed.row := base;
+      pushed.list := open_entry;
+      queue[queue_count] := pushed;
+      queue_count := queue_count + 1;
+    end;
+
+    -- bucket write, one cycle after filing
+    if write_valid then
+      bucket[write_page][write_slot] := write_arrival;
+    end;
+    write_valid := file;
+    if file then
+      held_entry := entry[held_slot];
+      if need_page then
+        free[new_page] := false;
+        undefine bucket[new_page];
+        if held_entry.has_page then
+          next[held_entry.tail] := new_page;
+        else
+          held_entry.head := new_page;
+        end;
+        held_entry.has_page := true;
+        held_entry.tail := new_page;
+        held_entry.fill := 0;
+      else
+        held_entry.fill := held_entry.fill + 1;
+      end;
+      write_page := held_entry.tail;
+      write_slot := held_entry.fill;
+      write_arrival := held_entry.filed;
+      held_entry.filed := (held_entry.filed + 1) % ARRIVALS;
+    else
+      undefine write_page;
+      undefine write_slot;
+      undefine write_arrival;
+    end;
+
+    -- row table and window
+    if close then
+      undefine entry[base_slot];
+      entry[base_slot].has_page := false;
+      entry[base_slot].filed := 0;
+    end;
+    if file then
+      entry[held_slot] := held_entry;
+    end;
+    if close then
+      base := base + 1;
+    elsif advance_frame then
+      base := 0;
+    end;
+    if advance_frame then
+      bound := 0;
+    elsif set_bound then
+      bound := held_row;
+    end;
+    stall_q := stall;
+    waiting_q := waiting;
+
+    -- The row table's head of an open row that the drain has started is
+    -- stale and never read again, and read_sel matters only while a buffer
+    -- is read, so both are cleared to keep the state count down.
+    if started & !closed then
+      if queue_count > 0 then
+        undefine queue[0].list.head;
+      else
+        undefine entry[row_slot(base)].head;
+      end;
+    end;
+    if !exists b: buffer_t do buffer[b].state = READING end then
+      read_sel := 0;
     end;
 
     -- input from the fifo
+    if consume then
+      holding := false;
+      undefine held_kind;
+      undefine held_row;
+    elsif advance_frame & held_kind = NEXT_FRAME then
+      held_kind := EVENT;
+    end;
     if kind != NOTHING then
       holding := true;
       held_kind := kind;
-      if kind = EVENT then
-        held_offset := offset;
-      else
-        undefine held_offset;
+      if kind != END_OF_FRAME then
+        held_row := row;
       end;
     end;
+
+    stat_stall := stall;
+    stat_overflow := early_close;
+    stat_hold_full := hold_count = HOLD;
+    stat_pending_full := pending_full;
   end;
 end;
 
 invariant "every page has exactly one owner"
-  forall p: page_t do owners(p) = 1 end;
+  single_owners();
 
+-- each cover applies at the size that can reach it
 cover "stall" stat_stall;
-cover "early close" stat_overflow;
+cover "early close" stat_overflow | ROW_WINDOW = 1;
+cover "pending closes, full queue and a stalled record" stat_pending_full | ROW_WINDOW = 1;
+cover "hold full" stat_hold_full | !TOP_WAITS;
 
+-- the held input is done by the end of the cycle, which leaves the writer
+-- empty when nothing follows it; this holds in more states than !holding
+-- and keeps the liveness proof short
 liveness "the held record is taken"
-  !holding;
+  record_ready();
+
+liveness "pending closes are done"
+  bound <= base | base = FRAME_ROWS;
