@@ -14,7 +14,9 @@ LINK_FIFO_FAULTS := clear_before_acknowledge short_link_reset core_reset_clears_
   credits_kept_through_link_reset pop_in_core_reset power_up_after_link_reset_ended
 LINK_MERGE_FAULTS := skipped_frames_not_closed merge_starts_at_oldest stale_rows_not_skipped \
   merge_waits_for_equal_tags skip_keeps_report
-WRITER_FAULTS := no_reservation early_close_ignores_drained_row drain_reads_partial_page page_freed_early
+WRITER_FAULTS := no_reservation early_close_ignores_drained_row drain_reads_partial_page page_freed_early \
+  late_below_bound_filed empty_row_passes_hand closes_wait_for_stalled_record early_close_without_settling
+HOLD_FAULTS := hold_takes_only_when_blocked early_bypass_to_s0 four_early_records write_back_in_s3
 
 .PHONY: model model-faults
 
@@ -33,4 +35,7 @@ model-faults:
 	done
 	@for fault in $(WRITER_FAULTS); do \
 	  FAULT=$(MODEL_FAULTS)/$$fault.patch $(MODEL_CHECK) writer_drain fault_$$fault || exit 1; \
+	done
+	@for fault in $(HOLD_FAULTS); do \
+	  FAULT=$(MODEL_FAULTS)/$$fault.patch $(MODEL_CHECK) writer_drain fault_$$fault $(HOLD_SIZE) || exit 1; \
 	done
