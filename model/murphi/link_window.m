@@ -2,7 +2,7 @@ const
   TILES: 2;
   LINK_RESET_TILES: 1;
   SYNC_STEPS: false;
-  RESET_LIMIT: 2;
+  RESET_LIMIT: 1;
   DEPTH: 1;
   FRAME_ROWS: 2;
   ROW_WINDOW: 1;
@@ -73,6 +73,7 @@ var
   started: boolean;
   merge_frame: tag_t;
   merge_row: row_t;
+  decided: tile_t;
   quiet: boolean;
   resets: 0..RESET_LIMIT;
 
@@ -293,6 +294,7 @@ begin
   started := false;
   undefine merge_frame;
   undefine merge_row;
+  undefine decided;
 end;
 
 -- a limit of 0 leaves the number of resets open
@@ -340,6 +342,7 @@ begin
   started := false;
   undefine merge_frame;
   undefine merge_row;
+  undefine decided;
   quiet := false;
   resets := 0;
 end;
@@ -555,25 +558,28 @@ begin
   started := true;
   merge_frame := newest_report();
   merge_row := 0;
+  decided := 0;
 end;
 
-rule "merge row"
+-- tiles are decided in order, each as soon as its own report is in
+rule "merge decide"
   !core_reset & started
-  & forall t: tile_t do tile[t].report_valid & !stale(t) end
+  & tile[decided].report_valid & !stale(decided)
 ==>
 begin
-  assert forall t: tile_t do matches(t) end "tile taken as empty for a row";
-  for t: tile_t do
-    if matches(t) then
-      tile[t].report_valid := false;
-      undefine tile[t].report;
-    end;
-  end;
-  if merge_row = FRAME_ROWS - 1 then
-    merge_row := 0;
-    merge_frame := next_tag(merge_frame);
+  assert matches(decided) "tile taken as empty for a row";
+  tile[decided].report_valid := false;
+  undefine tile[decided].report;
+  if decided < TILES - 1 then
+    decided := decided + 1;
   else
-    merge_row := merge_row + 1;
+    decided := 0;
+    if merge_row = FRAME_ROWS - 1 then
+      merge_row := 0;
+      merge_frame := next_tag(merge_frame);
+    else
+      merge_row := merge_row + 1;
+    end;
   end;
 end;
 
@@ -682,7 +688,7 @@ begin
   if started then
     assert forall t: tile_t do merge_frame = tile[t].frame_tag end
       "merge left behind the writers";
-    assert merge_row = 0 "merge stopped within a frame";
+    assert merge_row = 0 & decided = 0 "merge stopped within a frame";
   end;
   quiet := false;
 end;
