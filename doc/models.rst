@@ -1,16 +1,20 @@
 Protocol models
 ===============
 
-Two Murphi models check the protocols of the tile sorter and the merge
-before their RTL is written. ``model/murphi/link_window.m`` models the
-messages between the tile link, the ingress FIFO, the bucket writer's row
-window, the row reports and the row merge. ``model/murphi/writer_drain.m``
-models the bucket writer and the drain cycle by cycle, with the row table,
-the page free list and the closed-row queue. Both are checked with Rumur
+Two Murphi models check the protocols of the tile sorter and the merge.
+They were written before the RTL and follow each change of the design that
+they cover. ``model/murphi/link_window.m`` models the messages between the
+tile link, the ingress FIFO, the bucket writer's row window, the row reports
+and the row merge. ``model/murphi/writer_drain.m`` models the bucket writer
+and the drain cycle by cycle, with the row table, the page free list and
+links, the closed-row queue, the drain's fetch stages, hold and scatter
+stages, and the row buffers with their reports. Both are checked with Rumur
 (Debian package ``rumur``, version 2025.02.02). The generated C is compiled
-with ``cc -O2 -mcx16`` and run on 4 threads.
+with ``cc -O2 -mcx16`` and runs on ``THREADS`` threads, 4 unless make is
+told otherwise. The times in this manual were measured with ``THREADS=2`` on a
+shared machine and vary with its load.
 
-``make model`` runs the three checks below and fails on an error, on a time
+``make model`` runs the four checks below and fails on an error, on a time
 limit of 300 s per check, or when ``rumur`` is not installed. It installs
 nothing. ``make model-faults`` plants one fault at a time and passes only if
 every fault is caught. Neither target runs in CI. Outputs are written to
@@ -27,8 +31,19 @@ so late records, markers-only frames and rows without records all occur.
 After its link reset it continues at its tag or skips up to two tags. The
 writer follows the OPEN and DISCARD tables of the specification (Bucket
 writer), one row closed per step. The merge follows the specification (Row
-merge). Core resets and link resets start and end at any point, alone or
-together.
+merge) and decides the tiles of a row in order, each as soon as its own
+report is in. Core resets and link resets start and end at any point, alone
+or together.
+
+The writer's held input stands for the FIFO's output register and the
+writer's input stage together. A link reset alone leaves it, so its record is
+taken after the reset, and a core reset empties it. A record's credit
+therefore returns when the writer takes the record, which in the RTL can be
+one record earlier, and a record that the RTL keeps in the output register
+through a core reset alone is still in the FIFO in the model. Records carry no
+contents here, so no check would see that held record lost: a run in which
+the link reset empties it passes as well (1,396,430 states at the FIFO size).
+The port tests check the RTL for it (Verification, Port tests).
 
 A record is a message. A record reaching a write side in reset, a FIFO entry
 read that holds no record, a credit beyond the FIFO depth, and a pop while
@@ -58,9 +73,9 @@ The model runs at two sizes.
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 Run                Tiles FIFO depth Rows     Window Tags Resets        States     Time
 ================== ===== ========== ======== ====== ==== ============= ========== =======
-link_window_merge  2     1          2        1      5    2, link reset 20,515,417 121 s
+link_window_merge  2     1          2        1      5    1, link reset 14,109,188 201 s
                                                          on tile 0
-link_window_fifo   1     2          3        2      5    unbounded     2,560,610  10 s
+link_window_fifo   1     2          3        2      5    unbounded     2,560,610  25 s
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 
 Tags are compared modulo 5, with 1 to 2 newer and 3 to 4 older, as 1 to 127
@@ -68,9 +83,12 @@ and 128 to 254 are modulo 255. The merge run uses two tiles because the merge
 treats the tiles alike. In it the pointer synchronizers take effect at once
 and the link reset handshake is one step at each end, because
 link_window_fifo checks them step by step. Only tile 0 has link resets, and
-at most two resets of any kind occur, which covers a core reset alone, a link
-reset alone, both together, and a core reset with the tiles in different
-frames.
+at most one reset of either kind occurs, which covers a core reset alone, with
+the tiles in the same frame or in different frames, and a link reset alone.
+Two resets in one run, and with them a power-up of tile 0 by a link reset
+that overlaps a core reset while tile 1 runs on, are left out of the merge
+run. With the merge deciding tile by tile they took 38,071,685 states and
+597 s, and link_window_fifo checks any number of resets on one tile.
 
 The model leaves out record contents (columns and sub-pixel codes), the page
 store, stalls for pages, ``CONTROL.ENABLE``, the row readout and its credits
@@ -81,59 +99,129 @@ range, and every link reset lasts long enough for the handshake to complete.
 Writer and drain model
 ----------------------
 
-One rule is one core cycle. In each cycle the writer either closes the
-oldest open row, files its held record, closes the oldest open row early, or
-stalls, and a new input is taken from the FIFO when the held one completes.
-In the same cycle the drain reads one record, frees a page after its last
-record, or reports a closed row whose records are all read. Every decision is
-taken on the state at the clock edge.
+One rule is one core cycle, and every decision is taken on the state at the
+clock edge, as in the RTL of the bucket writer and the drain. The writer holds
+one input: a record of the current frame for any row, a record of the next
+frame, a watermark for any row, an end-of-frame marker, or nothing. A new
+input is taken when the held one is done by the end of the cycle.
 
-The drain works on the oldest closed row in the queue, or on the oldest open
-row when the queue is empty. It reads a page of an open row only when the
-page is full, and every page of a closed row. A page that it frees can be
-taken by the writer from the next cycle. A record for a row other than the
-oldest open row gets a new page only while two pages are free. The early
-close happens only when the held record cannot get a page, no closed row is
-queued (the row that the drain is reading counts as queued) and the drain has
-no page to read, neither a full page of the oldest open row nor a page that
-it is part way through. The inputs are a record for any row of the window, a
-record one row above it, a watermark that closes the oldest row, or nothing,
-and the drain may stall in any cycle.
+The writer follows the table of the specification (Bucket writer). A
+watermark is taken in one cycle, raises the bound and closes the oldest open
+row below it in that cycle. The other rows below the bound close one a cycle
+while records at or above it are filed, so a cycle can close one row and file
+a record of another. A record below the base or the bound is dropped as late.
+End-of-frame markers, records of the next frame and records above the window
+hold the input while they close rows. Every close waits while the closed-row
+queue is full. The early close takes the terms of the RTL: the held record
+has stalled for a page in this cycle and the one before, the drain was waiting
+in the cycle before, the queue is empty and no close is pending.
 
-====================================== ========================================================
-Check                                  Condition
-====================================== ========================================================
-every page has exactly one owner       each page is on the free list or in the list of exactly
-                                       one open or closed row
-record read out of order               the drain reads the records of a row in arrival order
-record lost in its row                 a reported row has had every filed record read
-page written and read in one cycle     never the same page
-page taken from an empty free list     never
-record of the oldest open row lost     an early close never drops the held record
-early close while a closed row holds   an early close is necessary: no closed row holds a page
-pages
-early close inside the envelope        the rows younger than the oldest open row hold at least
-                                       all pages but two
-the held record is taken               liveness, so neither a deadlock nor a stall without end
-stall, early close                     both are reached (cover)
-====================================== ========================================================
+Pages come from the free list, with one page reserved for the oldest open row,
+and are linked behind the row's tail. A record reaches its bucket one cycle
+after it is filed, and a page that the drain frees can be taken from the next
+cycle.
 
-============= ===== ============== ====== =========== ========= =======
-Run           Pages Records a page Window Queue depth States    Time
-============= ===== ============== ====== =========== ========= =======
-writer_drain  4     2              3      2           1,041,912 42 s
-============= ===== ============== ====== =========== ========= =======
+The drain takes the closed row at the front of the queue when it starts the
+row's pages, or the oldest open row when the queue is empty, and holds the
+row's tail, last slot and row number. It reads a page of an open row only when
+the page has a successor, and the tail page once the row is closed. In the
+cycle of a row's last issue it starts the next closed row that has records. A
+closed row without records is taken in a cycle of its own. An issued record
+passes two fetch stages, the three-entry hold and the scatter stages s0 to s2.
+Up to three records of a row are issued before the row's buffer is claimed,
+and the row's last record only after the claim. A buffer is claimed when it
+is free or in the cycle that frees it. The report is loaded as the row's last
+record is in s0, or later in the cycle of the previous report's acknowledge.
 
-Arrival order is checked with numbers modulo 4. The model leaves out the
-link and its FIFO, frames and tags, the scatter read-modify-write with its
-forwarding, the occupancy maps, the row buffers and the readout. A report is
-taken at once, and the drain's stalls stand for a busy row buffer.
+The top acknowledges a report, with or without skip, in any cycle in which it
+is shown, and reads a buffer in any cycle in which the buffer is in READING.
+The model reduces a row's word count to none or some and takes every read as
+the row's last, so the first read of a row comes in any cycle from the
+earliest on.
+
+=========================================== ==================================================
+Check                                       Condition
+=========================================== ==================================================
+every page has exactly one owner            each page is on the free list or in the list of
+                                            exactly one open row, queued row or row in hand
+page taken from an empty free list          never
+page written and read in one cycle          the bucket write and the drain's read never meet
+                                            on one page
+record read out of order                    the drain reads the records of a row in arrival
+                                            order
+record lost in its row                      a row's last issued record is its last filed one,
+                                            and a row without pages had none filed
+close passes a record's row that is then    no row is closed in the cycle in which a record
+filed                                       is filed into it
+record of the oldest open row lost          no close passes the held record's row, except
+                                            an early close of a row that holds pages
+early close while a closed row holds pages  no queued row and no closed row in hand holds a
+                                            page
+early close while the drain has a page to   the drain has no page of the oldest open row left
+read                                        to read
+early close inside the envelope             the rows younger than the oldest open row hold at
+                                            least all pages but two
+hold overrun                                the hold never takes a fourth record
+early record in s0 before its buffer's      a record in s0 finds its buffer in FILLING
+claim
+record lost or duplicated before s0         the records of a row reach s0 once each, in
+                                            arrival order
+buffer read before its write-back           no record of a buffer is in s0 to s2 when the
+                                            buffer is read
+row reported out of order                   rows are reported in the order in which they were
+                                            closed, each once, and an open row in hand closes
+                                            as the front of the queue
+the held record is taken                    liveness, so neither a deadlock nor a stall
+                                            without end
+pending closes are done                     liveness: the closes below a watermark are all
+                                            made, also after the queue was full and a
+                                            record stalled for a page
+stall, early close, pending closes with     reached (cover), each in the run that can reach it
+a full queue and a stalled record, hold
+full
+=========================================== ==================================================
+
+The model runs at two sizes.
+
+================= ===== ======= ====== ===== ===== ============= ========== =======
+Run               Pages Records Window Frame Queue Top           States     Time
+                        a page         rows
+================= ===== ======= ====== ===== ===== ============= ========== =======
+writer_drain      3     2       2      4     1     at once       1,191,229  192 s
+writer_drain_hold 3     2       1      2     1     waits, skips  1,352,883  204 s
+================= ===== ======= ====== ===== ===== ============= ========== =======
+
+Both runs issue up to three records of a row before its claim, and number
+the records of each row modulo 4. writer_drain is the smallest size at which a
+record stalls for a page while closes are pending and the queue is full: the
+row in hand, one queued row, one row waiting to close and the stalled
+record's row. Its top acknowledges every report in the cycle in which it
+appears, without skip, and reads the buffer in the first cycle that it may,
+and its hold was not seen full. writer_drain_hold puts the hold behind a
+top that waits and skips, with a window of one row, so it has no early close
+and no pending close with the queue full. Each cover applies to the run that
+can reach it. Two larger runs were stopped on one thread: the writer's size
+with 4 pages and a window of 3 rows after 561 s with 3,110,000 states, and
+the waiting top with a window of 2 rows, 3 frame rows and records numbered
+modulo 2 after 505 s with 2,670,000 states.
+
+Pages are a scalarset. The checker therefore takes the first free page in its
+own order where the free list gives its lowest, which stands for any free
+page, and counts states that differ only in page numbers once.
+
+The model leaves out the link and its FIFO, tags other than the current and
+the next frame (a record of an older frame is dropped as late, like one below
+the base), DISCARD and the resets, ``CONTROL.ENABLE``, the scatter's data,
+forwarding and occupancy maps, word counts beyond none or some, and the
+readout's credits. The queue depth, window and page count of the
+specification are far above the sizes in the table.
 
 Planted faults
 --------------
 
 Each fault is a patch in ``model/murphi/faults`` that states the error
-expected. All are caught.
+expected. All are caught. A liveness property is caught only once the whole
+state space has been searched.
 
 =================================== ================== =================================================
 Fault                               Run                Caught as
@@ -151,15 +239,24 @@ merge_waits_for_equal_tags          link_window_merge  deadlock
 skip_keeps_report                   link_window_merge  progress (liveness)
 no_reservation                      writer_drain       record of the oldest open row lost
 early_close_ignores_drained_row     writer_drain       early close while a closed row holds pages
-drain_reads_partial_page            writer_drain       page taken from an empty free list
-page_freed_early                    writer_drain       record lost in its row
+drain_reads_partial_page            writer_drain       page written and read in one cycle
+page_freed_early                    writer_drain       every page has exactly one owner
+late_below_bound_filed              writer_drain       close passes a record's row that is then filed
+empty_row_passes_hand               writer_drain       row reported out of order
+closes_wait_for_stalled_record      writer_drain       pending closes are done (liveness)
+early_close_without_settling        writer_drain       early close while the drain has a page to read
+hold_takes_only_when_blocked        writer_drain_hold  record lost or duplicated before s0
+early_bypass_to_s0                  writer_drain_hold  early record in s0 before its buffer's claim
+four_early_records                  writer_drain_hold  hold overrun
+write_back_in_s3                    writer_drain_hold  buffer read before its write-back
 =================================== ================== =================================================
 
 Counterexamples
 ---------------
 
-Each counterexample below failed a model of the rules as the specification
-first stated them. The testbench repeats each one as a case.
+The first four counterexamples below failed a model of the rules as the
+specification first stated them, and the testbench repeats each one as a
+case.
 
 **Link reset shorter than its handshake.** A link reset ended before the read
 side had seen it. The write side granted credits while the read side was still
@@ -217,13 +314,36 @@ then one record from tile 0; the stream must keep every event in its frame,
 and the frames of tiles 1 to 3 must come out only as tile 0's writer reaches
 them.
 
-Unreached case
---------------
+**Early close of the oldest row's own record.** The first writer and drain
+model let its drain read a full tail page of an open row, which the RTL never
+did, and checked that an early close never drops the held record. The model
+of the watermark's pending closes and the drain's hold reads an open row's
+pages as the RTL does, and at 4 pages of 2 records, a window of 3 rows and a
+queue of 2 rows it found this case. Row 2 took one page, row 1 two, and the
+oldest open row 0 the last free page, which the reservation keeps for it.
+Row 0's third record then found no page, and the drain had nothing to read,
+because it reads row 0's tail page only after the close. The writer closed
+row 0 early, and the held record was dropped as late. The younger rows held
+all pages but one, beyond the envelope, so the specification allows the loss
+and counts it. At full size the younger rows hold 127 pages and the oldest
+open row's ninth record is dropped. The check now lets an early close drop a
+held record of the oldest row only when that row holds a page. No testbench
+case repeats it yet.
+
+Unreached cases
+---------------
 
 The merge's case of a tile taken as empty for row ``r`` was never reached in
-either run. Within half the tag range a tile's first report after a core
-reset is never newer than the merge frame, and later reports follow in order.
-The case remains as a guard and cannot be reached from the ports.
+either link and window run. Within half the tag range a tile's first report
+after a core reset is never newer than the merge frame, and later reports
+follow in order. The case remains as a guard and cannot be reached from the
+ports.
+
+The early close's condition that no close is pending never decides in
+writer_drain. Closes are pending only after a watermark that closed a row in
+its own cycle, and each later close follows in the next cycle or waits for a
+full queue, so the queue is never empty while closes are pending. A run
+without the condition passes with the same 1,191,229 states.
 
 Decisions for the specification
 -------------------------------
@@ -253,8 +373,20 @@ Decisions for the specification
   throughput envelope is at most 126 pages (254) in those rows.
 * The row that the drain is reading counts as queued for the early close,
   and a page that the drain is part way through counts as a page to read.
-* The drain reads a page of an open row only when the page is full, at the
-  clock edge, and a freed page can be taken by the writer from the next
-  cycle.
-* Closing a row waits while the closed-row queue is full. The specification
-  must give the queue depth.
+* The drain reads a page of an open row only when the page has a successor
+  in the row's list, at the clock edge, and a freed page can be taken by the
+  writer from the next cycle.
+* Closing a row waits while the closed-row queue is full. So do the closes
+  below a watermark, which the writer makes one a cycle while it files the
+  records at or above the watermark. A record below the watermark is late
+  while its row waits to close, so no close passes a row that a record is
+  filed into.
+* Up to three records of a row may be issued before the row's buffer is
+  claimed. They wait in the hold and enter s0 only from the claim, and the
+  row's last record is issued only after the claim, so the hold never holds
+  records of two rows.
+* The report is loaded as the row's last record is in s0. The acknowledge,
+  the first credit a cycle later and the read in the cycle after the credit
+  put the row's first read after that record's write-back in s2.
+* The merge decides the tiles of a row in order, each as soon as its own
+  report is in.
