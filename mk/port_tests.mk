@@ -12,7 +12,7 @@ PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
 # Each run names its test and case. The derivative's 256 pages hold the link reset case's record
 # at another place, so it has a case of its own.
 PORTS_RUNS = link_reset_head out_retry row_rate_w1 row_rate_w2 row_rate_w3 row_rate_w4 row_rate_empty \
-             axi_reset_response watermark_latency
+             axi_reset_response watermark_latency tag_wrap
 PORTS_TEST_link_reset_head = link_reset_head
 PORTS_CASE_link_reset_head = link_reset_head$(PART)
 PORTS_TEST_out_retry = out_retry
@@ -21,6 +21,8 @@ PORTS_TEST_axi_reset_response = axi_reset_response
 PORTS_CASE_axi_reset_response = axi_reset_response
 PORTS_TEST_watermark_latency = watermark_latency
 PORTS_CASE_watermark_latency = watermark_latency
+PORTS_TEST_tag_wrap = tag_wrap
+PORTS_CASE_tag_wrap = tag_wrap
 $(foreach width,1 2 3 4,$(eval PORTS_TEST_row_rate_w$(width) = row_rate))
 $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width)))
 PORTS_TEST_row_rate_empty = row_rate

@@ -325,6 +325,54 @@ def case_watermark_latency():
     return case
 
 
+def case_tag_wrap():
+    # Each link starts frame 0 and then sends a record of tag 127 and one of tag 254, each newer by
+    # 127, so that its writer closes the rows of every frame between and reaches tag 254 in two
+    # steps. The end of frame 254 wraps the tag to 0, and frames 0 to 2 follow. Six frames a
+    # fraction put 252 to 2 in one fraction.
+    frame_rows, fraction_frames = 2, 6
+    case = base.Case('tag_wrap', frame_rows, fraction_frames,
+                     'frame 0, then records of tags 127 and 254 that skip the frames between, the end of frame 254, '
+                     'then frames 0, 1 and 2 on every tile')
+    rng = random.Random(45)
+    jumps = [0, 127, model.MARKER_TAG - 1]
+    after = [0, 1, 2]
+    words = [[] for _ in range(model.TILES)]
+    for tile in range(model.TILES):
+        for tag in jumps:
+            words[tile] += base.random_frame(tag, frame_rows, 6, rng, spread=1)
+        words[tile].append(marker(end_of_frame=True))
+        for tag in after:
+            words[tile] += base.random_frame(tag, frame_rows, 6, rng, spread=1) + [marker(end_of_frame=True)]
+        case.send_all(tile, words[tile])
+        case.drain(tile)
+
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+
+    # every writer closes each row of tags 0 to 254 once, then wraps to 0 with no tag 255
+    frames = model.MARKER_TAG + len(after)
+    for writer in writers:
+        tags = [tag for tag, row, _ in writer.reports if row == 0]
+        assert tags == list(range(model.MARKER_TAG)) + after
+        assert len(writer.reports) == frame_rows * frames
+    assert stream.fractions * fraction_frames == frames
+
+    # the fraction that holds the wrap decodes as frames 252 to 2, the skipped 252 and 253 empty and
+    # the others with events of all four links
+    wrap = model.decode(stream.words)[-1]
+    assert wrap['first_tag'] == 252
+    assert [tag for tag, _ in wrap['frames']] == [252, 253, 254] + after
+    for tag, events in wrap['frames']:
+        tiles = {pixel % model.ROW_PIXELS // model.TILE_COLUMNS for pixel, _, _ in events}
+        assert tiles == (set() if tag in (252, 253) else set(range(model.TILES)))
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def cases():
     yield case_link_reset_head(model.BASE_PAGES)
     yield case_link_reset_head(model.HIGH_DOSE_PAGES)
@@ -334,6 +382,7 @@ def cases():
     yield case_row_rate_empty()
     yield case_axi_reset_response()
     yield case_watermark_latency()
+    yield case_tag_wrap()
 
 
 def main():
