@@ -139,7 +139,7 @@ sim-verilator-periods   the same in Verilator, and at each period the simulator 
 Port tests
 ----------
 
-Five tests beside the locked runs check behaviour at the ports that the
+Six tests beside the locked runs check behaviour at the ports that the
 locked testbench leaves unexamined. They are the patch
 tests/bench/ers_tb_ports.patch, which ``make testbench`` applies after the
 event flags' test. They drive and observe the ports only, with the bench's
@@ -196,6 +196,13 @@ watermark_latency   ``FRAME_ROWS_M1`` = 15, three frames in one     for each of 
                     then after 40 to 47 idle link cycles the        follows link 0's marker (Latency); the stream
                     watermark on link 0; each row starts once the   and counters
                     row before has its first word out
+tag_wrap            ``FRAME_ROWS_M1`` = 1, six frames a fraction;   the stream, with each fraction also compared    exact stream and
+                    on every link six records of frame 0, then six  with the model's on its own, among them         counts
+                    of tag 127 and six of tag 254, each tag newer   fraction 42 with frames 252 to 254 and 0 to 2;
+                    by 127, so that the writer closes the frames    no late record on any tile, ``EVENTS``,
+                    between; the end of frame 254, then frames 0,   ``FRACTIONS`` and the merge's tag 3 in
+                    1 and 2 with six records and an end-of-frame    ``STATUS`` at the end
+                    marker each
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -218,7 +225,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the nine runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the ten runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -249,6 +256,17 @@ marker vary, and the rows meet the core clock at phases across the whole
 core period (226.0 to 233.9 ns at 8.00 ns and 245.0 to 253.4 ns at 8.70 ns).
 The simulator samples the synchronizer at the edge, so the run has no
 setup window.
+
+``tag_wrap`` reaches frame 254 in 508 row closes, most of them of empty rows,
+rather than in 254 frames sent one by one. A record whose tag is newer than
+the writer's by 1 to 127 closes the rest of the frame and every row of each
+frame between, one row a core cycle (Bucket writer), and frame 0 to 127 and
+127 to 254 are two such steps. The writer then passes through every tag from 0
+to 254 in order, and the generator asserts that each tile's reports do so and
+go on from 254 to 0 with no tag 255. It also asserts that the fraction that
+holds the wrap decodes as frames 252 to 2, with records of all four links in
+frames 254, 0, 1 and 2. The specification lets a sender skip tags (Records and
+frames). The case has 160 records and 303 output words.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
@@ -387,6 +405,8 @@ top   98      ``u_tile2.u_drain.claimed`` stuck at 0       survived its draw, ca
                                                            the current RTL
 top   106     ``read_accept`` inverted as the condition    caught by ``axi``
               that loads ``s_axi_rresp``
+top   110     ``frame_tag == 8'd254`` stuck at 0 in the    caught by ``tag_wrap``
+              logic of ``u_tile2.u_writer.frame_tag``
 ===== ======= ============================================ ==============================
 
 With the runs above, the partition's sign-off run reports tile mutants 17 and
@@ -562,6 +582,22 @@ before ``ENABLE`` is set. The mutant fails ``core_reset`` with ``link 0: 16
 records taken with ENABLE clear, expected 17`` and the partition testbench
 with ``16 records taken with ENABLE clear, expected 17``, in the simulator and
 in Verilator. The unchanged RTL passes both.
+
+Top mutant 110 holds the compare ``frame_tag == 8'd254`` of tile 2's writer at
+0, so that the end of frame 254 takes the tag to 255 instead of 0. The records
+of the next frame 0 are then neither of the writer's frame nor newer than it,
+and are dropped as late. It survived a draw of the top's mutants check,
+because no run took a writer past tag 254. It was applied by hand to a copy of
+the RTL in two ways, to tile 2 alone through a renamed copy of the writer and
+the partition, and to the shared writer, so that every tile has it. Both fail
+``tag_wrap`` in the simulator at 8.00 ns and 8.70 ns and on the derivative.
+With tile 2 alone the first failing line is ``segment 0 word 279: expected
+f8001ce3fe4afea2 last 0, got f80029da6b27fff8 last 0``, and fraction 42 ends
+after 36 words instead of 37 (``fraction 42: 36 words, expected 37, first
+difference at word 13``). With every tile it is ``segment 0 word 277``, and
+fraction 42 has 29 words. The stream then stops short of its last word, and
+the run ends on the watchdog. The unchanged RTL passes. The mutant was not run
+in Verilator.
 
 Tile mutant 101 keeps a watermark from closing the row at ``base`` in the
 cycle that takes it. The watermark still raises ``bound``, and the pending
