@@ -92,12 +92,13 @@ def extend_port(source, target, port, length):
     # The wire leaves the die across the nearest edge that it can reach without crossing a shape
     # of another net on its layer; a supply shape on the way would join the net to diffusion.
     # The points of the layer's wire are tried from the one nearest the die's edge on, and a
-    # lower layer of the net only where the highest has no free way. The twin's verdict shows
-    # whether the wire was counted.
+    # lower layer of the net only where the highest has no free way. The thick top metals come
+    # last, because their ratios are loose enough that 1 mm on TopMetal1 broke no rule on the
+    # derivative's top. The twin's verdict shows whether the wire was counted.
     distance = int(length * units)
     margin = units // 5
     exits = []
-    for layer in sorted(wires, key=order.index, reverse=True):
+    for layer in sorted(wires, key=lambda name: (name.startswith("TopMetal"), -order.index(name))):
         obstacles = layer_shapes(text, layer, net)
         for x, y in sorted(set(wires[layer]), key=edge_distance):
             for gap, edge, segment in [
