@@ -11,75 +11,65 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
-Release 2.3
+Release 2.4
 -----------
 
-Release 2.3 is release 2.2 with the register ``EVENT_FLAGS`` at 0x028
-(interface manual, Event flags), made in the metal layers of release 2.2's
-top. The partition, the top's cells and their places, the pins, the outline,
-the supply straps and the abstract (LEF) are release 2.2's, which ``make
-eco-checks`` confirmed at commit ``91db957`` against release 2.1's pins and
-release 2.2's abstract. Every other offset, response and latency of the
-interface is unchanged.
+Release 2.4 is laid out anew from the RTL, with release 2.3's function and
+register map and four changes at the ports (interface manual): a link reset
+alone keeps the record in the ingress FIFO's output register, ``out_valid``
+stays high while words are queued, rows of few occupied words reach the full
+input rate, and ``s_axi_bvalid`` and ``s_axi_rvalid`` fall within 4.0 ns of
+the assertion of ``s_axi_aresetn``. The outline, macro places, supply straps,
+scan ports and pins are release 2.1's, which ``make pin-check`` confirms, and
+every layer of the GDS is drawn anew. The hand-off carries both levels and
+names release 2.4.
 
-The GDS differs from release 2.2's top in its 13 interconnect layers
-(Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1, TopVia2 and
-TopMetal2), as ``make eco-gds-layers`` listed them, and in no base layer. The
-pins and the supply straps keep their shapes. Its hand-off carried the
-changed top's GDS, DEF, netlist, Liberty, SPEF and SDC, release 2.2's LEF and
-release 2.2's partition, and its manifest named release 2.3.
-
-The change adds eight scan registers to the top's chains 0 to 3, whose
-lengths become:
+The new registers lengthen the scan chains:
 
 ============= ================ ================
-Chain         Release 2.2      Release 2.3
+Chain         Release 2.3      Release 2.4
 ============= ================ ================
-0             586              586
-1             586              587
-2             586              589
-3             586              590
-4 to 19       1,242 or 1,243   unchanged
+0             586              624
+1 to 3        587, 589, 590    625 each
+4 to 19       1,242 or 1,243   1,274
 ============= ================ ================
 
 The mean clock arrival at the block's registers, from which every port
-budget counts (``make eco-checks``, release 2.3's clone):
+budget counts (``make flat-clock`` and ``make handoff-clock``, record
+release_2_4):
 
-================================ ========= ========= ========= ========= ========= =========
-Clock mean arrival               2.1 slow  2.2 slow  2.3 slow  2.1 fast  2.2 fast  2.3 fast
-================================ ========= ========= ========= ========= ========= =========
-``core_clk``                     3.239 ns  3.191 ns  3.191 ns  1.390 ns  1.364 ns  1.364 ns
-``axi_clk``                      3.066 ns  3.009 ns  3.022 ns  1.283 ns  1.254 ns  1.258 ns
-================================ ========= ========= ========= ========= ========= =========
+================================ ========= ========= ========= =========
+Clock mean arrival               2.3 slow  2.4 slow  2.3 fast  2.4 fast
+================================ ========= ========= ========= =========
+``core_clk``                     3.191 ns  3.221 ns  1.364 ns  1.407 ns
+``axi_clk``                      3.022 ns  3.056 ns  1.258 ns  1.282 ns
+================================ ========= ========= ========= =========
 
-The ``core_clk`` mean is release 2.2's. The ``axi_clk`` mean moved 0.013 ns
-later than release 2.2's at the slow corner, beyond the 0.01 ns that release
-2.3 keeps, and 0.004 ns at the fast one. Every register of the ``axi_clk``
-tree arrives about 0.009 ns later, because the change's new wires run beside
-the tree's trunk near the AXI pins, and the registers of the three leaves
-that the clear registers joined up to 0.058 ns later. Against a chip whose
-AXI4-Lite master is balanced to release 2.2's mean, the block's registers
-take and launch data that much later, so the ``s_axi_*`` budgets become,
-counted from release 2.2's mean:
+Both means are later than release 2.3's, ``core_clk``'s by 0.030 ns at the
+slow corner and 0.043 ns at the fast one, ``axi_clk``'s by 0.034 and 0.024
+ns. Against a chip balanced to release 2.3's means, the block's registers
+take and launch data that much later, so the budgets become, counted from
+release 2.3's means:
 
 ======================= ==================================== ====================================
-``s_axi_*`` ports       Maximum (slow corner)                Minimum (fast corner)
+Ports                   Maximum (slow corner)                Minimum (fast corner)
 ======================= ==================================== ====================================
-inputs                  7.8 ns and 0.013 ns, 7.813 ns        0.0 ns and 0.004 ns, +0.004 ns
-outputs                 7.8 ns less 0.013 ns, 7.787 ns       0.0 ns less 0.004 ns, -0.004 ns
+``s_axi_*`` inputs      7.8 ns and 0.034 ns, 7.834 ns        0.0 ns and 0.024 ns, +0.024 ns
+``s_axi_*`` outputs     7.8 ns less 0.034 ns, 7.766 ns       0.0 ns less 0.024 ns, -0.024 ns
+``out_*`` outputs       3.5 ns less 0.030 ns, 3.470 ns       -0.25 ns less 0.043 ns, -0.293 ns
 ======================= ==================================== ====================================
 
-Counted from release 2.1's mean, the ``axi_clk`` shift is now 0.044 ns
-earlier at the slow corner and 0.025 ns at the fast one, within the 0.05 ns
-that the chip was promised for release 2.2. The ``out_*`` and ``scan_*``
-budgets follow ``core_clk`` and are unchanged.
-
-The sustained workload's power rises from 62.08 to 62.14 mW at 8.00 ns and
-from 60.11 to 60.17 mW at 8.70 ns.
+The sustained workload's power rises from 62.14 to 63.75 mW at 8.00 ns and
+from 60.17 to 62.15 mW at 8.70 ns.
 
 The firmware tells the base's releases apart by reading 0x028: releases 2.3
 and 2.4 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
 derivative answers SLVERR too. ``ID`` is the same in every release.
+
+Release 2.3 (record event_flags_eco) was release 2.2's layout with the
+event flags made in its metal layers on spare cells, with 586, 587, 589 and
+590 flops on chains 0 to 3 and the ``axi_clk`` mean 0.013 ns later than
+release 2.2's.
 
 Release 2.2
 -----------
@@ -449,17 +439,17 @@ release 2.1 and were not measured again for release 2.2.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.452 ns       1.483 ns       base_power_recovery
-``core_clk`` earliest and latest register        2.952 to       1.300 to       base_power_recovery
-                                                 3.287 ns       1.413 ns
-``core_clk`` skew over 19,794 registers          0.335 ns       0.113 ns       base_power_recovery
-``core_clk`` mean arrival, all registers         3.191 ns       1.364 ns       base_power_recovery
-``core_clk`` mean arrival, top's registers       3.018 ns       1.368 ns       base_power_recovery
-``core_clk`` mean arrival, ``u_tile0`` to        3.173 to       1.332 to       base_power_recovery
-``u_tile3``                                      3.239 ns       1.392 ns
-``axi_clk`` mean arrival, 98 registers           3.009 ns       1.254 ns       base_power_recovery
-``axi_clk`` mean less ``core_clk`` mean          -0.182 ns      -0.110 ns      base_power_recovery
-spread over both trees                           0.335 ns       0.174 ns       base_power_recovery
+``core_clk`` insertion, pin to latest register   3.580 ns       1.556 ns       release_2_4
+``core_clk`` earliest and latest register        3.026 to       1.348 to       release_2_4
+                                                 3.409 ns       1.482 ns
+``core_clk`` skew over 20,451 registers          0.383 ns       0.134 ns       release_2_4
+``core_clk`` mean arrival, all registers         3.221 ns       1.407 ns       release_2_4
+``core_clk`` mean arrival, top's registers       3.095 ns       1.395 ns       release_2_4
+``core_clk`` mean arrival, ``u_tile0`` to        3.203 to       1.398 to       release_2_4
+``u_tile3``                                      3.268 ns       1.427 ns
+``axi_clk`` mean arrival, 104 registers          3.056 ns       1.282 ns       release_2_4
+``axi_clk`` mean less ``core_clk`` mean          -0.165 ns      -0.125 ns      release_2_4
+spread over both trees                           0.395 ns       0.216 ns       release_2_4
 ``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
@@ -494,29 +484,33 @@ because they are read only in ``shift``, where both domains run on the test
 clock. ``make clock-offsets`` prints the table for the routed top that
 ``RELEASE_TOP`` names.
 
-================================================ ============== ============== ==============================
-Figure, release 2.3                              Slow corner    Fast corner    Run
-================================================ ============== ============== ==============================
-``core_clk`` to ``axi_clk``, worst setup slack   +4.401 ns      +6.296 ns      clock_offsets
-``core_clk`` to ``axi_clk``, worst hold slack    +0.463 ns      +0.270 ns      clock_offsets
-``axi_clk`` to ``core_clk``, worst setup slack   +1.363 ns      +5.383 ns      clock_offsets
-``axi_clk`` to ``core_clk``, worst hold slack    +0.920 ns      +0.227 ns      clock_offsets
-``s_axi_aclk`` after ``core_clk``, at most       0.463 ns       0.270 ns       clock_offsets
-``s_axi_aclk`` before ``core_clk``, at most      0.920 ns       0.227 ns       clock_offsets
-================================================ ============== ============== ==============================
+================================================ ============== ============== ============== ==============
+Figure                                           2.4, slow      2.4, fast      3.1, slow      3.1, fast
+================================================ ============== ============== ============== ==============
+``core_clk`` to ``axi_clk``, worst setup slack   +4.555 ns      +6.364 ns      +5.456 ns      +7.200 ns
+``core_clk`` to ``axi_clk``, worst hold slack    +0.486 ns      +0.252 ns      +0.541 ns      +0.280 ns
+``axi_clk`` to ``core_clk``, worst setup slack   +1.611 ns      +5.509 ns      +2.071 ns      +6.142 ns
+``axi_clk`` to ``core_clk``, worst hold slack    +0.995 ns      +0.274 ns      +0.895 ns      +0.226 ns
+``s_axi_aclk`` after ``core_clk``, at most       0.486 ns       0.252 ns       0.541 ns       0.280 ns
+``s_axi_aclk`` before ``core_clk``, at most      0.995 ns       0.274 ns       0.895 ns       0.226 ns
+================================================ ============== ============== ============== ==============
 
-Hold sets every limit, and hold does not depend on the period, so the limits
-stand at 8.70 ns too. Release 2.2's top allows 0.271 ns after and 0.225 ns
-before, at the fast corner (record clock_offsets).
+The base (release 2.4) is timed at 8.00 ns and the derivative (release 3.1)
+at 8.70 ns, on the layouts of record release_2_4. Hold sets every limit, and
+hold does not depend on the period, so the base's limits stand at 8.70 ns
+too: ``s_axi_aclk`` may arrive at most 0.252 ns after and 0.274 ns before
+``core_clk`` on the base, and 0.280 ns after and 0.226 ns before on the
+derivative. Release 2.3's top allowed 0.270 ns and 0.227 ns (record
+clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
 cross into the core domain through each tile's ingress FIFO. The constraints
 time each link clock at 10.0 ns. At the slow corner the worst setup slack of
-a link domain is 2.467 ns at the top's link ports (``link2_credit``) and
-3.325 ns in the partition, and the link crossings are bounded by 8.00 ns
-whatever the link period, so the shortest link period that the interface
-manual allows, 9.99 ns, is covered (record clock_offsets).
+a link domain is 2.513 ns at the base's top link ports and 3.484 ns in its
+partition, 2.473 ns and 3.438 ns on the derivative, and the link crossings
+are bounded by 8.00 ns whatever the link period, so the shortest link period
+that the interface manual allows, 9.99 ns, is covered (record release_2_4).
 
 Resets
 ~~~~~~
@@ -653,12 +647,10 @@ and none ends in a synchronizer stage.
 =================== ============================== =========== ============
 Chains              Ports                          Flops       Run
 =================== ============================== =========== ============
-0 to 3              ``scan_in[3:0]``,              586 each,   outline_closure
-                    ``scan_out[3:0]``              2,344
-``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,242,      outline_closure
-``7 + 4t``          ``scan_out[7+4t:4+4t]``        1,242,
-                                                   1,242 and
-                                                   1,243
+0 to 3              ``scan_in[3:0]``,              624, 625,   release_2_4
+                    ``scan_out[3:0]``              625 and 625
+``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,274 each  release_2_4
+``7 + 4t``          ``scan_out[7+4t:4+4t]``
 =================== ============================== =========== ============
 
 Shift runs at 20 MHz, and one load takes as many cycles as the longest chain
@@ -788,18 +780,18 @@ flat over both levels in the functional mode:
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.748 ns       1.577 ns       hd_closure
-``core_clk`` skew over 25,830 registers          0.362 ns       0.135 ns       hd_closure
-``core_clk`` mean arrival, all registers         3.389 ns       1.446 ns       hd_closure
-``core_clk`` mean arrival, top's registers       3.279 ns       1.476 ns       hd_closure
-``core_clk`` insertion, ``u_tile3``, farthest    3.655 ns       1.549 ns       hd_closure
+``core_clk`` insertion, pin to latest register   3.730 ns       1.624 ns       release_2_4
+``core_clk`` skew over 26,487 registers          0.291 ns       0.155 ns       release_2_4
+``core_clk`` mean arrival, all registers         3.423 ns       1.471 ns       release_2_4
+``core_clk`` mean arrival, top's registers       3.318 ns       1.501 ns       release_2_4
+``core_clk`` insertion, ``u_tile3``, farthest    3.730 ns       1.624 ns       release_2_4
 from the entry
-``axi_clk`` mean less ``core_clk`` mean          -0.191 ns      -0.101 ns      hd_closure
+``axi_clk`` mean less ``core_clk`` mean          -0.197 ns      -0.111 ns      release_2_4
 ================================================ ============== ============== ==============================
 
 The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins and
-the link domains' setup slack have not been measured on the derivative's
-layouts. ``make PART=_hd clock-offsets`` measures them on its routed levels.
+the link domains' setup slack of the derivative stand beside the base's
+(Clocks and resets); ``make PART=_hd clock-offsets`` measures them.
 
 Open items
 ----------
@@ -834,9 +826,6 @@ hold buffers on the link inputs                    The partition's link capture 
                                                    the top's input budget counts from the pin, so the top
                                                    pads each of its 132 link inputs with two cells for hold
                                                    (record area_recovery, Link domain).
-AXI clock offset of the derivative                 Not measured (High-dose derivative). The base's limits
-                                                   cannot stand in for it, because its top and partition are
-                                                   laid out anew.
 simulation model of the synchronizer flop          Verilator reads the kit's flop primitive as a latch. The
                                                    project's own Verilator build models it as an
                                                    edge-triggered flop. The sign-off command's build was not
