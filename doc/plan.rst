@@ -1072,9 +1072,9 @@ pins keep the south margin, and the scan pins lie within 15 ns.
 Scan chains
 ~~~~~~~~~~~
 
-The partition's registers grow from 4,969 to 6,478, so its four chains hold
-1,619 or 1,620 flops each, and the top's chains through a partition are as
-long. The 20 scan ports stay. The scan shift check runs with a length at or
+The partition's registers grow from 5,096 in the base to 6,606, so its four
+chains hold 1,651 or 1,652 flops each (release 3.1), and the top's chains
+through a partition are as long. The 20 scan ports stay. The scan shift check runs with a length at or
 above the longest chain, taken from the layout.
 
 Verification of the derivative
