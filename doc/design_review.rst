@@ -371,7 +371,9 @@ budgets.
        release 3.0 value, and the derivative's guard runs after each flow
        change.
      - ``make PART=_hd eco-guard`` on the working build after the change,
-       and in ``make signoff-hd`` of the release.
+       and in ``make signoff-hd`` of release 2.2. Release 3.1 lays the
+       derivative out anew, so the guard now runs only at commit
+       ``91db957``.
    * - P4
      - The plan put the side pins 40 um above the south margin, while the
        floorplan snaps the margin's height plus 40 um, which puts the first
