@@ -85,6 +85,19 @@ ers_top_eco, probing bench   bench FAIL   n/a      n/a    n/a      n/a        0 
 ers_top_eco, event flags     signed off   +0.582   0      +0.108   n/a        0     292,530      event_flags_eco
 ers_top_eco, 8.70 ns         timing       +1.282   0      +0.108   n/a        n/a   292,530      event_flags_eco
 ers_top_eco, release 2.3     signed off   +0.582   0      +0.108   n/a        0     292,530      release_2_3
+tile_sorter, mended, trial 2 routed, GDS  +0.258   0      +0.089   n/a        0     n/a          port_defects
+   release_2_4
+tile_sorter, trial 3         routed, GDS  +0.353   0      +0.093   n/a        0     n/a          port_defects
+   release_2_4
+tile_sorter, trial 4         routed, GDS  +0.258   0      +0.101   n/a        0     n/a          port_defects
+   release_2_4
+tile_sorter, trial 5         routed, GDS  +0.373   0      +0.104   n/a        0     n/a          port_defects
+   release_2_4
+tile_sorter, 2.4 first start record FAIL  +0.483   0      +0.099   n/a        0     501,760      release_2_4
+tile_sorter, release 2.4     signed off   +0.483   0      +0.099   n/a        0     501,760      release_2_4
+ers_top, release 2.4         signed off   +0.553   0      +0.124   n/a        0     309,181      release_2_4
+tile_sorter_hd, release 3.1  signed off   +0.685   0      +0.088   n/a        0     634,164      release_2_4
+ers_top_hd, release 3.1      signed off   +0.568   0      +0.128   n/a        0     314,102      release_2_4
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -122,3 +135,4 @@ Records
    release_2_3
    clock_offsets
    port_defects
+   release_2_4
