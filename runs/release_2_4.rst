@@ -31,6 +31,8 @@ Run                                      Time        Result
                                                      antenna twin failed (Antenna twin)
 ``signoff run --release``, partition     20.8 min    ``SIGNOFF PASS tile_sorter``, 30 passed
 ``signoff run --release``, top           29.4 min    ``SIGNOFF PASS ers_top``, 31 passed
+``--release``, derivative's partition    39.0 min    ``SIGNOFF PASS tile_sorter_hd``, 30 passed
+``--release``, derivative's top          42.6 min    ``SIGNOFF PASS ers_top_hd``, 31 passed
 CI (``.ci/run``) on a clone of           43.7 min    24 passed, 2 failed: the floorplan check's
 ``8eba39d``                                          utilization on both parts
 ======================================== =========== ==============================================
