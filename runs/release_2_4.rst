@@ -35,6 +35,8 @@ Run                                      Time        Result
 ``--release``, derivative's top          42.6 min    ``SIGNOFF PASS ers_top_hd``, 31 passed
 CI (``.ci/run``) on a clone of           43.7 min    24 passed, 2 failed: the floorplan check's
 ``8eba39d``                                          utilization on both parts
+CI on a clone of ``fd231f0``             33.0 min    26 passed, the utilization open from
+                                                     signoff/pending
 ======================================== =========== ==============================================
 
 ``make signoff`` ran at ``THREADS=8`` and ``make signoff-hd`` at
@@ -173,9 +175,7 @@ Not run
 -------
 
 The sign-off's mutant check with the port tests, which its run list does not
-hold. CI on the final commit: it ran on a clone of ``8eba39d`` and failed
-only on the floorplan check's utilization of both parts, which then passed
-as open with the pending rows in the same clone. ``make handoff`` wrote the base's hand-off once in the clone, with a manifest
+hold. ``make handoff`` wrote the base's hand-off once in the clone, with a manifest
 naming release 2.4 and the commit ``3171786`` with uncommitted changes (the
 renewed figures and pictures, committed afterwards); a second hand-off to
 compare manifests was not made for this release. The derivative's hand-off
