@@ -71,10 +71,10 @@ module axil_regs
     reg         locked;
     reg  [31:0] read_word;
     reg         read_error;
-    reg  [2:0]  event_clear;
-    reg         clear_pending;
-    reg         clear_seen;
-    reg  [2:0]  event_flags;
+    wire [2:0]  event_clear;
+    wire        clear_pending;
+    wire        clear_seen;
+    wire [2:0]  event_flags;
 
     wire [31:0] fractions;
     wire [31:0] events;
@@ -331,33 +331,41 @@ module axil_regs
             wire       clear_write = write_accept & write_event_flags & s_axi_wstrb[0];
             wire [2:0] event_now = {|tile_overflow, |tile_late, |tile_stall};
             wire [2:0] clear_now = event_clear & {3{~clear_seen}};
+            reg  [2:0] clear_q;
+            reg        pending_q;
+            reg        seen_q;
+            reg  [2:0] flags_q;
 
             always @(posedge axi_clk or negedge axi_core_rst_n) begin
                 if (!axi_core_rst_n) begin
-                    event_clear <= 3'd0;
-                    clear_pending <= 1'b0;
+                    clear_q <= 3'd0;
+                    pending_q <= 1'b0;
                 end else begin
-                    event_clear <= {3{clear_write}} & s_axi_wdata[2:0];
-                    clear_pending <= clear_write;
+                    clear_q <= {3{clear_write}} & s_axi_wdata[2:0];
+                    pending_q <= clear_write;
                 end
             end
 
             always @(posedge core_clk or negedge core_rst_n) begin
                 if (!core_rst_n) begin
-                    clear_seen <= 1'b0;
-                    event_flags <= 3'd0;
+                    seen_q <= 1'b0;
+                    flags_q <= 3'd0;
                 end else begin
-                    clear_seen <= clear_pending;
-                    event_flags <= event_now | (event_flags & ~clear_now);
+                    seen_q <= clear_pending;
+                    flags_q <= event_now | (event_flags & ~clear_now);
                 end
             end
+
+            assign event_clear = clear_q;
+            assign clear_pending = pending_q;
+            assign clear_seen = seen_q;
+            assign event_flags = flags_q;
         end else begin : g_no_event_flags
-            always @(*) begin
-                event_clear = 3'd0;
-                clear_pending = 1'b0;
-                clear_seen = 1'b0;
-                event_flags = 3'd0;
-            end
+            // continuous assignments, which hold from time zero in every simulator
+            assign event_clear = 3'd0;
+            assign clear_pending = 1'b0;
+            assign clear_seen = 1'b0;
+            assign event_flags = 3'd0;
         end
     endgenerate
 

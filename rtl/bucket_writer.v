@@ -135,18 +135,32 @@ module bucket_writer
     reg  [12:0]             base_end;
     reg  [SLOT_WIDTH - 1:0] base_slot;
     reg  [12:0]             bound;
+    // After an end-of-frame marker, or a record of a newer frame, with rows of its frame left
+    // to close, the frame's tail: frame_tag already names the next frame, whose records are
+    // filed while the old frame's rows from base on are closed one a cycle under close_tag.
+    reg                     tail;
+    reg  [7:0]              close_tag;
+    reg  [12:0]             next_bound;
 
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
     wire        tag_equal = held_tag == frame_tag;
     wire        tag_newer = (tag_distance != 8'd0) & (tag_distance < 8'd128);
     wire        rows_left = base <= {1'b0, rows_m1_q};
-    wire        closing = rows_left & (base < bound);
+    wire        closing = rows_left & (tail | (base < bound));
+    wire        tail_end = tail & ~rows_left;
     wire        below_base = ({1'b0, held_row} < base) | ({1'b0, held_row} < bound);
     wire        beyond_frame = held_row > rows_m1_q;
     wire        above_window = {1'b0, held_row} >= base_end;
     wire        under_watermark = base < {1'b0, held_row};
     wire        raise_bound = bound < {1'b0, held_row};
+    // In the tail a record of the next frame is late below next_bound, and is filed once no row
+    // left to close shares its slot: its row lies in the first window, below base, and more than
+    // a window above the old frame's last row.
+    wire        raise_next_bound = next_bound < {1'b0, held_row};
+    wire        tail_late = {1'b0, held_row} < next_bound;
+    wire        tail_free = (held_row < WINDOW_SIZE) & ({1'b0, held_row} < base) &
+                            ({1'b0, held_row} + WINDOW_END > {1'b0, rows_m1_q});
 
     // row table
     wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
@@ -175,6 +189,8 @@ module bucket_writer
     reg         adopt_tag;
     reg         set_bound;
     reg         watermark_close;
+    reg         begin_tail;
+    reg         set_next_bound;
 
     always @* begin
         want_close = 1'b0;
@@ -185,26 +201,36 @@ module bucket_writer
         adopt_tag = 1'b0;
         set_bound = 1'b0;
         watermark_close = 1'b0;
+        begin_tail = 1'b0;
+        set_next_bound = 1'b0;
         if (held_valid) begin
             if (held_marker) begin
                 if (!open) begin
                     finish_marker = 1'b1;
                     advance_frame = held_end_of_frame;
                 end else if (held_end_of_frame) begin
-                    if (rows_left) begin
-                        want_close = 1'b1;
+                    if (tail) begin
+                        // waits for the tail before it
+                    end else if (rows_left) begin
+                        finish_marker = 1'b1;
+                        begin_tail = 1'b1;
                     end else begin
                         finish_marker = 1'b1;
                         advance_frame = 1'b1;
                     end
+                end else if (tail) begin
+                    finish_marker = 1'b1;
+                    set_next_bound = raise_next_bound;
                 end else begin
                     finish_marker = 1'b1;
                     set_bound = raise_bound;
                     watermark_close = rows_left & under_watermark;
                 end
             end else if (tag_equal) begin
-                if (!open | below_base | beyond_frame) begin
+                if (!open | beyond_frame | (tail ? tail_late : below_base)) begin
                     drop_late = 1'b1;
+                end else if (tail) begin
+                    want_file = tail_free;
                 end else if (above_window) begin
                     want_close = 1'b1;
                 end else begin
@@ -213,8 +239,10 @@ module bucket_writer
             end else if (tag_newer) begin
                 if (!open) begin
                     adopt_tag = 1'b1;
+                end else if (tail) begin
+                    // waits for the tail before it
                 end else if (rows_left) begin
-                    want_close = 1'b1;
+                    begin_tail = 1'b1;
                 end else begin
                     advance_frame = 1'b1;
                 end
@@ -226,7 +254,7 @@ module bucket_writer
 
     // one page is kept for the oldest open row
     wire        need_page = ~held_has_page | (held_fill == 3'd7);
-    wire        oldest = held_slot == base_slot;
+    wire        oldest = ~tail & (held_slot == base_slot);
     wire        page_available = oldest ? free_one : free_two;
     wire        file = want_file & (~need_page | page_available);
     wire        stall = want_file & need_page & ~page_available;
@@ -235,7 +263,7 @@ module bucket_writer
     // behind a watermark in that cycle is in the queue in this one.
     reg         stall_q;
     reg         waiting_q;
-    wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing;
+    wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
     wire        queue_full;
     wire        close = ((want_close | watermark_close | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
@@ -288,6 +316,9 @@ module bucket_writer
             base_end <= WINDOW_END;
             base_slot <= {SLOT_WIDTH{1'b0}};
             bound <= 13'd0;
+            tail <= 1'b0;
+            close_tag <= 8'd0;
+            next_bound <= 13'd0;
         end else begin
             running <= 1'b1;
 
@@ -301,7 +332,7 @@ module bucket_writer
                 base <= base + 13'd1;
                 base_end <= base_end + 13'd1;
                 base_slot <= ({1'b0, base_slot} == WINDOW_SIZE[SLOT_WIDTH:0] - 1'b1) ? {SLOT_WIDTH{1'b0}} : base_slot + 1'b1;
-            end else if (advance_frame | adopt_tag) begin
+            end else if (advance_frame | adopt_tag | tail_end) begin
                 base <= 13'd0;
                 base_end <= WINDOW_END;
                 base_slot <= {SLOT_WIDTH{1'b0}};
@@ -309,8 +340,23 @@ module bucket_writer
 
             if (advance_frame | adopt_tag) begin
                 bound <= 13'd0;
+            end else if (tail_end) begin
+                bound <= set_next_bound ? {1'b0, held_row} : next_bound;
             end else if (set_bound) begin
                 bound <= {1'b0, held_row};
+            end
+
+            if (begin_tail) begin
+                tail <= 1'b1;
+                close_tag <= frame_tag;
+            end else if (tail_end) begin
+                tail <= 1'b0;
+            end
+
+            if (begin_tail) begin
+                next_bound <= 13'd0;
+            end else if (set_next_bound) begin
+                next_bound <= {1'b0, held_row};
             end
         end
     end
@@ -326,7 +372,7 @@ module bucket_writer
 
             if (adopt_tag) begin
                 frame_tag <= held_tag;
-            end else if (advance_frame) begin
+            end else if (advance_frame | begin_tail) begin
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
             end
         end
@@ -343,7 +389,7 @@ module bucket_writer
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .push        (close),
-        .push_data   ({frame_tag, base[11:0], base_entry}),
+        .push_data   ({tail ? close_tag : frame_tag, base[11:0], base_entry}),
         .pop         (queue_pop),
         .front_valid (queue_valid),
         .front_data  (queue_front),
