@@ -136,21 +136,42 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
 A row is closed at most one per core cycle. Closing a row queues it for the
 drain, with or without records, so that every tile delivers every row of
 every frame. A watermark is taken in one cycle, and that cycle also closes
-the row at ``base`` when the row lies below the watermark. The watermark becomes the writer's ``bound`` if it is above the
-current one, and rows from ``base`` up to ``bound - 1`` are then closed one a
-cycle in the cycles that follow, while the writer goes on with the input. A
-lower watermark leaves ``bound`` as it is. ``bound`` is cleared by a core
-reset and whenever ``base`` returns to 0 for a new frame. A record below
-``bound`` is late even while its row's close is still pending. ``base`` stays
-the oldest row not yet closed, so a record is filed only while its row lies
-from ``base`` or ``bound``, whichever is higher, up to
-``base + ROW_WINDOW - 1``. A record above that is handled
-as a record above the window. Its closes, and those of an end-of-frame marker
-and a record with a newer tag, hold the input until their rows are closed, so
-a record above the window costs one core cycle for each row that it closes.
+the row at ``base`` when the row lies below the watermark. The watermark
+becomes the writer's ``bound`` if it is above the current one, and rows from
+``base`` up to ``bound - 1`` are then closed one a cycle in the cycles that
+follow, while the writer goes on with the input. A lower watermark leaves
+``bound`` as it is. ``bound`` is cleared by a core reset and whenever
+``base`` returns to 0 for a new frame, except at the end of a tail (below). A
+record below ``bound`` is late even while its row's close is still pending.
+``base`` stays the oldest row not yet closed, so a record is filed only while
+its row lies from ``base`` or ``bound``, whichever is higher, up to
+``base + ROW_WINDOW - 1``. A record above that is handled as a record above
+the window. Its closes hold the input until its rows are closed, so a record
+above the window costs one core cycle for each row that it closes.
+
+An end-of-frame marker, or a record with a newer tag, that finds rows of
+``frame_tag`` left to close (``base`` at most ``FRAME_ROWS - 1``) does not
+wait for them. ``frame_tag`` advances by one at once, the marker is taken,
+and the rows from ``base`` to ``FRAME_ROWS - 1`` of the old frame, the
+frame's tail, are closed one a cycle under the old tag in the cycles that
+follow, while the writer goes on with the input. In the tail a record of the
+new frame is filed only when no row of the tail shares its slot of the
+window: its row lies below ``ROW_WINDOW``, below ``base`` and above
+``FRAME_ROWS - 1 - ROW_WINDOW``. Any other record of the new frame waits,
+with the input behind it, until the tail has closed enough rows or has
+ended. In the tail a watermark raises ``next_bound``, the new frame's bound,
+and closes nothing, and a record of the new frame below ``next_bound`` is
+late. An end-of-frame marker and a record with a still newer tag wait until
+the tail ends. The tail ends in the cycle after its last close: ``base``
+returns to 0 and ``bound`` takes ``next_bound``. A record whose tag skips
+frames thus begins the tail of each skipped frame in turn, and is filed in
+the last. While the tail lasts, a record of the new frame counts as a record
+of a row other than the oldest open row for the reserved page, and no early
+close is made (Page store).
+
 The queue of closed rows holds 16 rows. While it is full, closes wait and the
-writer goes on filing records within the window, and a watermark is still
-taken in one cycle.
+writer goes on filing records within the window, and in a tail the records
+whose slots are free, and a watermark is still taken in one cycle.
 
 After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
@@ -181,8 +202,8 @@ If the held record cannot get a page, no closed row is queued for the drain,
 and the drain has no full page of the oldest open row left to read, the writer
 closes the oldest open row early (``base`` advances by one) and counts one
 window overflow. The condition must hold for two consecutive cycles, which
-lets the drain's registered state settle, and no row below a watermark may be
-waiting to close. Records that arrive later for that row are counted as late,
+lets the drain's registered state settle, and no row below a watermark or of
+a frame's tail may be waiting to close. Records that arrive later for that row are counted as late,
 and a held record whose own row was closed early is dropped and counted as
 late. A closed row that the drain has taken off the queue counts as queued
 until its last record is issued. An open oldest row that the drain is reading
@@ -433,7 +454,17 @@ The full input rate is sustained while all of these hold:
   and open rows alike, where a row of ``n`` records holds ``ceil(n / 8)``
   pages;
 * the codes average at most 64 bits per core cycle, which is 18.4 bits per
-  record at 8.70 ns and 20.0 at 8.00 ns.
+  record at 8.70 ns and 20.0 at 8.00 ns;
+* a frame of more than ``ROW_WINDOW`` rows has watermarks that close its rows
+  as they complete, so that no record lies above the window and at most 16
+  rows, with the closed rows still queued, are left open at its end.
+
+A frame of at most ``ROW_WINDOW`` rows needs no watermark: its end-of-frame
+marker is taken at once, and its rows close behind the next frame's records
+(Bucket writer). In a longer frame without watermarks each record above the
+window holds the input while it closes rows, and the next frame's rows below
+``FRAME_ROWS - ROW_WINDOW`` wait for the end of the tail, so the input runs
+below the full rate there.
 
 Sparser traffic is back-pressured through the credits and counted as stalls,
 without loss. Beyond the page limit the oldest open row is closed early,
