@@ -136,8 +136,9 @@ module bucket_writer
     reg  [SLOT_WIDTH - 1:0] base_slot;
     reg  [12:0]             bound;
     // After an end-of-frame marker, or a record of a newer frame, with rows of its frame left
-    // to close, the frame's tail: frame_tag already names the next frame, whose records are
-    // filed while the old frame's rows from base on are closed one a cycle under close_tag.
+    // to close, the frame's tail: the cycle that takes the marker closes the row at base, and
+    // then frame_tag names the next frame, whose records are filed while the old frame's other
+    // rows are closed one a cycle under close_tag.
     reg                     tail;
     reg  [7:0]              close_tag;
     reg  [12:0]             next_bound;
@@ -265,7 +266,7 @@ module bucket_writer
     reg         waiting_q;
     wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
     wire        queue_full;
-    wire        close = ((want_close | watermark_close | closing) & ~queue_full) | early_close;
+    wire        close = ((want_close | watermark_close | begin_tail | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
 
     assign consume = drop_late | finish_marker | file;
