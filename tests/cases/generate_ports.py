@@ -212,28 +212,65 @@ def rate_frame(tag, frame_rows, tile, occupied, rng):
     return words
 
 
-def row_rate_case(name, summary, occupied, seed):
-    frame_rows, fraction_frames = RATE_FRAME_ROWS, 1
-    case = base.Case(name, frame_rows, fraction_frames, summary)
+def peak_open_pages(words, frame_rows):
+    peak = 0
+    for tile_words in words:
+        writer = model.TileWriter(frame_rows)
+        for word in tile_words:
+            writer.feed(word)
+            peak = max(peak, writer.pages_used())
+    return peak
+
+
+def assert_full_rate(case, words, stream):
+    # occupied words of 3.5 records or more on average
+    records = [model.fields(word) for tile_words in words for word in tile_words
+               if model.fields(word)[0] != model.MARKER_TAG]
+    occupied = {(tile, tag, row, column // 4)
+                for tile, tile_words in enumerate(words)
+                for tag, row, column, _ in (model.fields(word) for word in tile_words) if tag != model.MARKER_TAG}
+    assert 2 * len(records) >= 7 * len(occupied), case.name
+
+    # The model counts the pages of open rows only. The merge takes one occupied word of all tiles
+    # a core cycle, and each link takes 4 link cycles for each of its words, so closed rows are
+    # issued no slower than the links open new ones. Closed rows still to issue therefore add no
+    # more than a queue of 16 rows to the open rows' peak.
+    rows = {}
+    for tile, tile_words in enumerate(words):
+        for tag, row, _, _ in (model.fields(word) for word in tile_words):
+            if tag != model.MARKER_TAG:
+                rows[(tile, tag, row)] = rows.get((tile, tag, row), 0) + 1
+    row_pages = -(-max(rows.values()) // model.PAGE_RECORDS)
+    assert peak_open_pages(words, case.frame_rows) + 16 * row_pages <= model.BASE_PAGES - 2, case.name
+
+    # codes within the packer's word a core cycle at the full input rate of 8.70 ns
+    assert 64 * len(stream.words) <= MAX_CODE_BITS_PER_RECORD * len(records), case.name
+
+
+def rate_case(name, frame_rows, summary, seed, frame):
+    case = base.Case(name, frame_rows, 1, summary)
     rng = random.Random(seed)
     words = [[] for _ in range(model.TILES)]
     for tag in range(6):
         for tile in range(model.TILES):
-            words[tile] += rate_frame(tag, frame_rows, tile, occupied, rng)
+            words[tile] += frame(tag, tile, rng)
     for tile in range(model.TILES):
         case.send_all(tile, words[tile])
         case.drain(tile)
-    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    stream, writers = model.expected_stream(words, frame_rows, case.fraction_frames)
     base.check_round_trip(stream, words, frame_rows)
     same_at_both_page_counts(case, words)
     assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
     assert stream.fractions == 6
-    # the codes stay within the packer's word a core cycle at the full input rate of 8.70 ns
-    records = sum(1 for tile_words in words for word in tile_words if model.fields(word)[0] != model.MARKER_TAG)
-    assert 64 * len(stream.words) <= MAX_CODE_BITS_PER_RECORD * records, case.name
+    assert_full_rate(case, words, stream)
     case.final(stream, writers)
     fits(case)
     return case
+
+
+def row_rate_case(name, summary, occupied, seed):
+    return rate_case(name, RATE_FRAME_ROWS, summary, seed,
+                     lambda tag, tile, rng: rate_frame(tag, RATE_FRAME_ROWS, tile, occupied, rng))
 
 
 def case_row_rate(occupied):
