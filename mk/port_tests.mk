@@ -12,7 +12,7 @@ PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
 # Each run names its test and case. The derivative's 256 pages hold the link reset case's record
 # at another place, so it has a case of its own.
 PORTS_RUNS = link_reset_head out_retry row_rate_w1 row_rate_w2 row_rate_w3 row_rate_w4 row_rate_empty \
-             axi_reset_response watermark_latency tag_wrap
+             axi_reset_response watermark_latency tag_wrap $(PORTS_RATE_RUNS)
 PORTS_TEST_link_reset_head = link_reset_head
 PORTS_CASE_link_reset_head = link_reset_head$(PART)
 PORTS_TEST_out_retry = out_retry
@@ -27,6 +27,12 @@ $(foreach width,1 2 3 4,$(eval PORTS_TEST_row_rate_w$(width) = row_rate))
 $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width)))
 PORTS_TEST_row_rate_empty = row_rate
 PORTS_CASE_row_rate_empty = row_rate_empty
+
+# the rate test on frames closed by their end-of-frame marker alone, and with watermarks at random
+# intervals
+PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 watermark_random
+$(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
+$(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
 ports_case_files = $(foreach kind,stim exp meta,tests/cases/$(PORTS_CASE_$(1)).$(kind))
 

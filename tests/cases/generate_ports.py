@@ -178,10 +178,11 @@ def rate_row(tag, row, tile, occupied, rng):
     return base.shuffled(records, rng)
 
 
-def rate_frame(tag, frame_rows, tile, occupied, rng):
+def rate_frame(tag, frame_rows, tile, occupied, rng, spacing=None):
     # occupied gives each row's words, and a row of none is empty. Each row's last records are
     # interleaved with the next row's first that has records, so records are at most one such
     # row behind, and about every 20 records a watermark closes the rows that are complete.
+    # spacing, if given, draws the records before each watermark instead.
     rows = [rate_row(tag, row, tile, occupied[row], rng) for row in range(frame_rows)]
     filled = [row for row in range(frame_rows) if rows[row]]
     overlap = min(occupied[row] for row in filled)
@@ -199,17 +200,36 @@ def rate_frame(tag, frame_rows, tile, occupied, rng):
     remaining = [len(records) for records in rows]
     closed = 0
     since = 0
+    interval = spacing(rng) if spacing else 20
     for word in order:
         words.append(word)
         remaining[model.fields(word)[1]] -= 1
         since += 1
         lowest = next((row for row in range(frame_rows) if remaining[row]), frame_rows)
-        if since >= 20 and closed < lowest < frame_rows:
+        if since >= interval and closed < lowest < frame_rows:
             words.append(marker(lowest))
             closed = lowest
             since = 0
+            interval = spacing(rng) if spacing else 20
     words.append(marker(end_of_frame=True))
     return words
+
+
+def edge_row(tag, row, tile, width, rng):
+    # width adjacent words among the four at the tile's edge, on the side that rate_row uses
+    edge = 4
+    first = model.TILE_COLUMNS // 4 - edge if tile % 2 == 0 else 0
+    start = rng.randrange(first, first + edge - width + 1)
+    records = [record(tag, row, 4 * start + pixel, rng.randrange(4)) for pixel in range(4 * width)]
+    return base.shuffled(records, rng)
+
+
+def eof_frame(tag, frame_rows, tile, width, rng):
+    # rows in order with no watermark, so the end-of-frame marker closes every row of the frame
+    words = []
+    for row in range(frame_rows):
+        words += edge_row(tag, row, tile, width, rng)
+    return words + [marker(end_of_frame=True)]
 
 
 def peak_open_pages(words, frame_rows):
@@ -287,6 +307,25 @@ def case_row_rate_empty():
                          'six frames of 96 rows at one record a link cycle, the even rows with one occupied word '
                          'of 4 records and the odd rows empty on every tile',
                          [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
+
+
+def case_eof_rate(width, frame_rows, name, seed):
+    return rate_case(name, frame_rows,
+                     'six frames of %d rows at one record a link cycle, every row with %s at the tile\'s edge '
+                     'on every tile, no watermark, each frame closed by its end-of-frame marker'
+                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records'), seed,
+                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng))
+
+
+def case_watermark_random():
+    # As row_rate_w1, with exponentially distributed records before each watermark, 20 on average.
+    # The long gaps leave more rows open at some frames' ends than the closed-row queue has room
+    # for. Gaps drawn evenly from 10 to 30 records leave at most eight, which it takes.
+    return rate_case('watermark_random', RATE_FRAME_ROWS,
+                     'six frames of 96 rows at one record a link cycle, every row with one occupied word of 4 '
+                     'records on every tile, a watermark after a random number of records, 20 on average', 62,
+                     lambda tag, tile, rng: rate_frame(tag, RATE_FRAME_ROWS, tile, [1] * RATE_FRAME_ROWS, rng,
+                                                       spacing=lambda draw: max(1, round(draw.expovariate(1 / 20)))))
 
 
 def case_axi_reset_response():
@@ -417,6 +456,10 @@ def cases():
     for occupied in range(1, 5):
         yield case_row_rate(occupied)
     yield case_row_rate_empty()
+    yield case_eof_rate(1, 64, 'eof_rate_w1', 56)
+    yield case_eof_rate(2, 64, 'eof_rate_w2', 57)
+    yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_rows96', 58)
+    yield case_watermark_random()
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
