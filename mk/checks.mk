@@ -26,6 +26,7 @@ SKY130_DEFINES = FUNCTIONAL UNIT_DELAY=
 # The base's copy also reads EVENT_FLAGS at the end, and its RTL run watches the flags' registers by name.
 XCHECK_BENCH = $(if $(PART),tb/xcheck_tb.sv,$(XCHECK_COPY))
 XCHECK_RTL_DEFINES = $(SIM_DEFINES) $(if $(PART),,XCHECK_EVENT_REGISTERS)
+XCHECK_NETLIST_DEFINES = $(SIM_DEFINES)
 XCHECK_TOP = xcheck_tb
 XCHECK_CYCLES = 400
 
