@@ -10,7 +10,7 @@ BENCH_COPY = $(BENCH_DIR)/ers_tb.sv
 BENCH_PATCHES = tests/bench/event_flags_tb.patch $(wildcard tests/bench/ers_tb_ports.patch)
 
 
-# the base's four-state check also reads EVENT_FLAGS after reset
+# the four-state check of both parts also reads EVENT_FLAGS after reset
 XCHECK_COPY = $(BENCH_DIR)/xcheck_tb.sv
 XCHECK_PATCHES = tests/bench/event_flags_xcheck.patch
 

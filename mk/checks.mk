@@ -23,10 +23,12 @@ SKY130_MEMORY_MODELS = $(foreach macro,$(SKY130_MACROS),$(CHECKS_DIR)/sky130_sra
 SKY130_DEFINES = FUNCTIONAL UNIT_DELAY=
 
 # four-state check after reset, at 8.70 ns only, because its testbench fixes the period and has no option for it
-# The base's copy also reads EVENT_FLAGS at the end, and its RTL run watches the flags' registers by name.
-XCHECK_BENCH = $(if $(PART),tb/xcheck_tb.sv,$(XCHECK_COPY))
-XCHECK_RTL_DEFINES = $(SIM_DEFINES) $(if $(PART),,XCHECK_EVENT_REGISTERS)
-XCHECK_NETLIST_DEFINES = $(SIM_DEFINES)
+# The copy also reads EVENT_FLAGS at the end, which the derivative must answer with SLVERR and the
+# base with OKAY, both with data 0. The base's RTL run also watches the flags' registers by name.
+XCHECK_BENCH = $(XCHECK_COPY)
+XCHECK_PART_DEFINES = $(if $(PART),XCHECK_NO_EVENT_FLAGS)
+XCHECK_RTL_DEFINES = $(SIM_DEFINES) $(XCHECK_PART_DEFINES) $(if $(PART),,XCHECK_EVENT_REGISTERS)
+XCHECK_NETLIST_DEFINES = $(SIM_DEFINES) $(XCHECK_PART_DEFINES)
 XCHECK_TOP = xcheck_tb
 XCHECK_CYCLES = 400
 
