@@ -148,8 +148,15 @@ and use no register that the derivative lacks. tests/cases/generate_ports.py
 writes their cases from the reference model. ``link_reset_head`` has a case
 for each page count (``link_reset_head`` and ``link_reset_head_hd``), and the
 other cases give the same results at 128 and 256 pages, which the generator
-asserts. It also asserts that the codes of every ``row_rate`` case stay
-within the specification's bound at 8.70 ns (Throughput).
+asserts. It also asserts that every case of ``row_rate`` meets the three
+conditions of the full input rate (Throughput): the occupied words hold 3.5
+records or more on average, the open rows' peak in pages from the model plus
+a full queue of 16 closed rows stays within 126, and the codes stay within the
+bound at 8.70 ns. The model counts the pages of open rows only. The merge
+takes one occupied word of all tiles a core cycle while a link takes 4 link
+cycles for each of its words, so closed rows are issued faster than new rows
+are opened and the pages in use stay near the open rows' peak. The queue's 16
+rows are the margin for that.
 
 =================== =============================================== =============================================== ===================
 Test                Drives                                          Checks                                          Pass bar
@@ -182,6 +189,18 @@ row_rate_empty      ``row_rate`` on its case ``row_rate_empty``:    as ``row_rat
                     records and the odd rows empty, alike on every
                     link, so that each watermark closes about five
                     rows without records
+eof_rate            ``row_rate`` on the cases ``eof_rate_w1`` and   as ``row_rate``                                 990 per 1,000
+                    ``eof_rate_w2``: ``FRAME_ROWS_M1`` = 63, six
+                    frames, rows in order, each with one word or
+                    two adjacent words of 4 records among the four
+                    at the tile's edge (the last four on links 0
+                    and 2, the first four on links 1 and 3), no
+                    watermark, an end-of-frame marker after row 63;
+                    and ``eof_rate_rows96``, with 96 rows of one
+                    word
+watermark_random    ``row_rate`` on its case: as ``row_rate_w1``,   as ``row_rate``                                 990 per 1,000
+                    with an exponentially distributed number of
+                    records before each watermark, 20 on average
 axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
                     ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
                     ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
@@ -225,11 +244,39 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the ten runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the fourteen runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
 before and after the mends are in record port_defects.
+
+The ``eof_rate`` cases leave every row of a frame open until its end-of-frame
+marker, which then closes 64 or 96 rows at once. They meet the conditions of
+the full rate with 4 records in every occupied word, one page a row (at most
+96 pages of open rows), and 14.4 code bits a record with one word a row and
+12.2 with two. ``watermark_random`` has up to 117 records between two
+watermarks and up to 59 after the last one of a frame, with at most 30 rows
+open. Gaps drawn evenly from 10 to 30 records leave about eight rows open, and
+a case drawn that way ran at 1,000 per 1,000 on the RTL below, so the case
+draws longer gaps. The shortfall depends on the draw, and one of nine draws of
+the exponential case passed at both periods on that RTL.
+
+On the RTL of commit 732ee0e the four runs fail on every link. The
+derivative's runs at 8.70 ns gave the base's figures exactly.
+
+================= ======= ============================= =====================
+Run               Period  Per 1,000 link cycles,        Longest wait for a
+                          links 0 to 3                  credit (link cycles)
+================= ======= ============================= =====================
+eof_rate_w1       8.00 ns 646.6, 646.6, 643.6, 643.6    163
+eof_rate_w1       8.70 ns 626.1, 625.8, 623.4, 623.1    178
+eof_rate_w2       8.00 ns 662.9, 662.7, 659.9, 659.8    312
+eof_rate_w2       8.70 ns 643.3, 642.9, 640.4, 640.1    341
+eof_rate_rows96   8.00 ns 622.3, 622.3, 619.7, 619.7    274
+eof_rate_rows96   8.70 ns 601.6, 601.3, 599.0, 598.9    300
+watermark_random  8.00 ns 978.9, 978.4, 974.6, 976.3    44
+watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
+================= ======= ============================= =====================
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
@@ -620,10 +667,13 @@ known values and nothing offered, and the check fails if any of
 ``link<t>_credit``, ``out_valid``, ``out_last``, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` or,
 in the RTL, where it is tied low, ``scan_out`` is X or Z in any of the next
-400 core cycles. On the base it runs a copy of its testbench with
-tests/bench/event_flags_xcheck.patch, which then reads ``EVENT_FLAGS`` and
-fails unless the read is answered with OKAY and 0 in known bits. Its RTL run
-also watches the flags' registers by name. The testbench (tb/xcheck_tb.sv)
+400 core cycles. It runs a copy of its testbench with
+tests/bench/event_flags_xcheck.patch, which then reads ``EVENT_FLAGS`` at
+0x028 and fails unless the response and every data bit are known and the data
+is 0. The base must answer OKAY. The derivative, whose runs define
+``XCHECK_NO_EVENT_FLAGS``, has no such register and must answer SLVERR, as at
+an unlisted offset (Event flags). The base's RTL run also watches the flags'
+registers by name. The testbench (tb/xcheck_tb.sv)
 fixes ``core_clk`` at 8.70 ns and has no option for the period, so the check
 runs at 8.70 ns only.
 ``make scan-check`` shifts the routed netlists of both
@@ -654,7 +704,10 @@ Target                Last result
 xcheck                at 8.70 ns: no unknown value in 4,867 samples on the RTL with
                       the event flags, which read 00000000 with OKAY, and in 3,191
                       on release 2.2's netlists; the bad run shows
-                      ``link0_credit`` at X
+                      ``link0_credit`` at X. The derivative's RTL of commit
+                      732ee0e fails the read of ``EVENT_FLAGS``: SLVERR with
+                      ``s_axi_rdata`` bits 2:0 at X (0000000X), in 3,649 samples;
+                      its bad run also fails first on ``link0_credit`` at X
 scan-check            release 2.2 layout: partition chains of 1,242, 1,242, 1,242 and
                       1,243 flops (4,969); top chains of 586 flops each (2,344) and
                       the 16 partition chains, all as in the netlists, with no
@@ -1145,7 +1198,8 @@ sim-base-on-hd                  the base's RTL fails ``full_rate``, ``pages`` an
                                 ``dense``, as it must
 model-check                     the base's and the derivative's cases regenerate to the
                                 committed files (69 files)
-xcheck                          no unknown control output after reset, RTL and netlists
+xcheck                          no unknown control output after reset, RTL and netlists,
+                                before the check read ``EVENT_FLAGS`` (Own checks)
 scan-check                      20 chains, 586 flops in each of the top's own and 1,619 or
                                 1,620 in each partition chain, flushed with 1,684 shifts
 compare-reference               13 runs at 8.70 ns, 10,357 words and 8 latency lines
