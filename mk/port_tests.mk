@@ -33,12 +33,18 @@ PORTS_CASE_row_rate_empty = row_rate_empty
 PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 watermark_random
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
+# Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),
+# run only by bench-ports-misses and kept out of bench-ports
+PORTS_MISSES = eof_rate_rows128
+PORTS_TEST_eof_rate_rows128 = row_rate
+PORTS_CASE_eof_rate_rows128 = eof_rate_rows128
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
 ports_case_files = $(foreach kind,stim exp meta,tests/cases/$(PORTS_CASE_$(1)).$(kind))
 
-.PHONY: bench-ports bench-ports-periods bench-ports-tb
+.PHONY: bench-ports bench-ports-periods bench-ports-tb bench-ports-misses
 bench-ports-tb: $(PORTS_BENCH)
 bench-ports: $(foreach run,$(PORTS_RUNS),$(PORTS_LOG_DIR)/$(run).log)
+bench-ports-misses: $(foreach run,$(PORTS_MISSES),$(PORTS_LOG_DIR)/$(run).log)
 
 # every period of the part, each to the end, failing if any failed
 bench-ports-periods:

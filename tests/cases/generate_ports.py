@@ -459,6 +459,9 @@ def cases():
     yield case_eof_rate(1, 64, 'eof_rate_w1', 56)
     yield case_eof_rate(2, 64, 'eof_rate_w2', 57)
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_rows96', 58)
+    # a frame longer than the window without watermarks, outside the specification's fourth rate
+    # condition though within the other three: a listed miss, run apart from the port tests
+    yield case_eof_rate(1, 128, 'eof_rate_rows128', 60)
     yield case_watermark_random()
     yield case_axi_reset_response()
     yield case_watermark_latency()
