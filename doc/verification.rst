@@ -261,8 +261,12 @@ a case drawn that way ran at 1,000 per 1,000 on the RTL below, so the case
 draws longer gaps. The shortfall depends on the draw, and one of nine draws of
 the exponential case passed at both periods on that RTL.
 
-On the RTL of commit 732ee0e the four runs fail on every link. The
-derivative's runs at 8.70 ns gave the base's figures exactly.
+On the RTL of commit 732ee0e the four runs fail on every link, as the table
+below gives. The derivative's runs at 8.70 ns gave the base's figures
+exactly. On the RTL of commit 7935046, which closes a frame's tail behind the
+next frame's records (specification, Bucket writer), each of the four took
+1,000 per 1,000 on every link at both periods and on the derivative, with no
+link cycle without a credit after the first 100 (record frame_tail).
 
 ================= ======= ============================= =====================
 Run               Period  Per 1,000 link cycles,        Longest wait for a
@@ -277,6 +281,15 @@ eof_rate_rows96   8.70 ns 601.6, 601.3, 599.0, 598.9    300
 watermark_random  8.00 ns 978.9, 978.4, 974.6, 976.3    44
 watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
 ================= ======= ============================= =====================
+
+One run is a listed miss and stays out of ``make bench-ports``:
+``eof_rate_rows128``, ``row_rate`` on frames of 128 rows closed by their
+end-of-frame markers alone, one word of 4 records a row. It meets the first
+three conditions of the full rate but not the fourth, on frames longer than
+the window (specification, Throughput), and fails on every link: 660.8 to
+663.9 per 1,000 at 8.70 ns on both parts and 688.8 to 691.5 at 8.00 ns on
+the RTL of commit 7935046, and 660.6 to 663.8 and 688.4 to 691.2 on that of
+732ee0e. ``make bench-ports-misses`` runs it and fails.
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
