@@ -35,9 +35,9 @@ $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 # Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),
 # run only by bench-ports-misses and kept out of bench-ports
-PORTS_MISSES = eof_rate_rows128
-PORTS_TEST_eof_rate_rows128 = row_rate
-PORTS_CASE_eof_rate_rows128 = eof_rate_rows128
+PORTS_MISSES = eof_rate_rows128 eof_rate_descending
+$(foreach run,$(PORTS_MISSES),$(eval PORTS_TEST_$(run) = row_rate))
+$(foreach run,$(PORTS_MISSES),$(eval PORTS_CASE_$(run) = $(run)))
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
 ports_case_files = $(foreach kind,stim exp meta,tests/cases/$(PORTS_CASE_$(1)).$(kind))
 

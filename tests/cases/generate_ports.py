@@ -224,10 +224,11 @@ def edge_row(tag, row, tile, width, rng):
     return base.shuffled(records, rng)
 
 
-def eof_frame(tag, frame_rows, tile, width, rng):
-    # rows in order with no watermark, so the end-of-frame marker closes every row of the frame
+def eof_frame(tag, frame_rows, tile, width, rng, descending=False):
+    # rows in order with no watermark, so the end-of-frame marker closes every row of the frame;
+    # descending sends them from the frame's last row down, as the window allows
     words = []
-    for row in range(frame_rows):
+    for row in (reversed(range(frame_rows)) if descending else range(frame_rows)):
         words += edge_row(tag, row, tile, width, rng)
     return words + [marker(end_of_frame=True)]
 
@@ -309,12 +310,13 @@ def case_row_rate_empty():
                          [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
 
 
-def case_eof_rate(width, frame_rows, name, seed):
+def case_eof_rate(width, frame_rows, name, seed, descending=False):
     return rate_case(name, frame_rows,
                      'six frames of %d rows at one record a link cycle, every row with %s at the tile\'s edge '
-                     'on every tile, no watermark, each frame closed by its end-of-frame marker'
-                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records'), seed,
-                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng))
+                     'on every tile, %sno watermark, each frame closed by its end-of-frame marker'
+                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
+                        'rows from the last down, ' if descending else ''), seed,
+                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending))
 
 
 def case_watermark_random():
@@ -462,6 +464,9 @@ def cases():
     # a frame longer than the window without watermarks, outside the specification's fourth rate
     # condition though within the other three: a listed miss, run apart from the port tests
     yield case_eof_rate(1, 128, 'eof_rate_rows128', 60)
+    # a frame's rows from the last down, without watermarks: the next frame's first record, of its
+    # last row, waits for the whole tail of the frame before it; a listed miss as well
+    yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
     yield case_watermark_random()
     yield case_axi_reset_response()
     yield case_watermark_latency()
