@@ -28,9 +28,9 @@ $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width
 PORTS_TEST_row_rate_empty = row_rate
 PORTS_CASE_row_rate_empty = row_rate_empty
 
-# the rate test on frames closed by their end-of-frame marker alone, and with watermarks at random
-# intervals
-PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 watermark_random
+# the rate test on frames closed by their end-of-frame marker alone, with watermarks at random
+# intervals, and on frames longer than the window with their last rows left open
+PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 watermark_random long_frame_rate
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 # Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),

@@ -178,11 +178,12 @@ def rate_row(tag, row, tile, occupied, rng):
     return base.shuffled(records, rng)
 
 
-def rate_frame(tag, frame_rows, tile, occupied, rng, spacing=None):
+def rate_frame(tag, frame_rows, tile, occupied, rng, spacing=None, last_watermark=None):
     # occupied gives each row's words, and a row of none is empty. Each row's last records are
     # interleaved with the next row's first that has records, so records are at most one such
     # row behind, and about every 20 records a watermark closes the rows that are complete.
-    # spacing, if given, draws the records before each watermark instead.
+    # spacing, if given, draws the records before each watermark instead, and last_watermark, if
+    # given, is the highest watermark sent, so that the rows above it stay open to the frame's end.
     rows = [rate_row(tag, row, tile, occupied[row], rng) for row in range(frame_rows)]
     filled = [row for row in range(frame_rows) if rows[row]]
     overlap = min(occupied[row] for row in filled)
@@ -206,6 +207,8 @@ def rate_frame(tag, frame_rows, tile, occupied, rng, spacing=None):
         remaining[model.fields(word)[1]] -= 1
         since += 1
         lowest = next((row for row in range(frame_rows) if remaining[row]), frame_rows)
+        if last_watermark is not None:
+            lowest = min(lowest, last_watermark)
         if since >= interval and closed < lowest < frame_rows:
             words.append(marker(lowest))
             closed = lowest
@@ -328,6 +331,18 @@ def case_watermark_random():
                      'records on every tile, a watermark after a random number of records, 20 on average', 62,
                      lambda tag, tile, rng: rate_frame(tag, RATE_FRAME_ROWS, tile, [1] * RATE_FRAME_ROWS, rng,
                                                        spacing=lambda draw: max(1, round(draw.expovariate(1 / 20)))))
+
+
+def case_long_frame_rate():
+    # frames longer than the window with a watermark about every 20 records and none for their last
+    # 8 rows, the most that the fourth condition of the full rate leaves open at a frame's end
+    frame_rows = 128
+    return rate_case('long_frame_rate', frame_rows,
+                     'six frames of %d rows at one record a link cycle, every row with one occupied word of 4 '
+                     'records on every tile, a watermark about every 20 records up to row %d'
+                     % (frame_rows, frame_rows - 8), 63,
+                     lambda tag, tile, rng: rate_frame(tag, frame_rows, tile, [1] * frame_rows, rng,
+                                                       last_watermark=frame_rows - 8))
 
 
 def case_axi_reset_response():
@@ -468,6 +483,7 @@ def cases():
     # last row, waits for the whole tail of the frame before it; a listed miss as well
     yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
     yield case_watermark_random()
+    yield case_long_frame_rate()
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
