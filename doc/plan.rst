@@ -124,13 +124,16 @@ record, tag newer than ``frame_tag``         every row from ``base`` to ``FRAME_
                                              (tags ``frame_tag + 1`` up to the record's tag
                                              less one), then ``frame_tag`` becomes the record's
                                              tag, ``base`` becomes 0, and the record is then
-                                             handled as a record of ``frame_tag``
+                                             handled as a record of ``frame_tag``; the closes
+                                             run behind the new frame as the frame's tail
+                                             (below)
 record, tag older than ``frame_tag``         dropped, counted as late
 marker, watermark ``W``                      every row from ``base`` to ``min(W, FRAME_ROWS) - 1``
                                              is closed
 marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_ROWS - 1`` is
                                              closed, ``frame_tag`` advances by one (254 wraps
-                                             to 0) and ``base`` becomes 0
+                                             to 0) and ``base`` becomes 0; the closes run
+                                             behind the new frame as the frame's tail (below)
 ============================================ ====================================================
 
 A row is closed at most one per core cycle. Closing a row queues it for the
@@ -151,21 +154,27 @@ above the window costs one core cycle for each row that it closes.
 
 An end-of-frame marker, or a record with a newer tag, that finds rows of
 ``frame_tag`` left to close (``base`` at most ``FRAME_ROWS - 1``) does not
-wait for them. ``frame_tag`` advances by one at once, the marker is taken,
-and the rows from ``base`` to ``FRAME_ROWS - 1`` of the old frame, the
-frame's tail, are closed one a cycle under the old tag in the cycles that
-follow, while the writer goes on with the input. In the tail a record of the
-new frame is filed only when no row of the tail shares its slot of the
-window: its row lies below ``ROW_WINDOW``, below ``base`` and above
-``FRAME_ROWS - 1 - ROW_WINDOW``. Any other record of the new frame waits,
-with the input behind it, until the tail has closed enough rows or has
-ended. In the tail a watermark raises ``next_bound``, the new frame's bound,
-and closes nothing, and a record of the new frame below ``next_bound`` is
-late. An end-of-frame marker and a record with a still newer tag wait until
-the tail ends. The tail ends in the cycle after its last close: ``base``
-returns to 0 and ``bound`` takes ``next_bound``. A record whose tag skips
-frames thus begins the tail of each skipped frame in turn, and is filed in
-the last. While the tail lasts, a record of the new frame counts as a record
+wait for them. ``frame_tag`` advances by one at once, and the marker is
+taken. The cycle that takes the marker, or that first sees the record,
+closes the row at ``base`` unless the queue is full, and the other rows up
+to ``FRAME_ROWS - 1`` of the old frame, the frame's tail, are closed one a
+cycle under the old tag in the cycles that follow, while the writer goes on
+with the input. In the tail a record of the new frame is filed only when its
+row lies below ``ROW_WINDOW``, below ``base`` and above
+``FRAME_ROWS - 1 - ROW_WINDOW``, which keeps it clear of the slots of the
+tail's rows. Any other record of the new frame waits, with the input behind
+it, until the tail has closed enough rows or has ended. A frame of at most
+``ROW_WINDOW`` rows thus lets the new frame's record of row ``r`` in once
+the tail has closed its rows up to ``r``; in a longer frame the new frame's
+rows up to ``FRAME_ROWS - 1 - ROW_WINDOW`` wait for the end of the tail. In
+the tail a watermark raises ``next_bound``, the new frame's bound, and closes
+nothing, and a record of the new frame below ``next_bound`` is late. An
+end-of-frame marker and a record with a still newer tag wait until the tail
+ends. The tail ends in the cycle after its last close, a cycle that still
+belongs to the tail: then ``base`` returns to 0 and ``bound`` takes
+``next_bound``. A record whose tag skips frames thus begins the tail of each
+skipped frame in turn, and is filed during the tail of the last skipped
+frame or after it. While the tail lasts, a record of the new frame counts as a record
 of a row other than the oldest open row for the reserved page, and no early
 close is made (Page store).
 
@@ -455,19 +464,24 @@ The full input rate is sustained while all of these hold:
   pages;
 * the codes average at most 64 bits per core cycle, which is 18.4 bits per
   record at 8.70 ns and 20.0 at 8.00 ns;
-* a frame of more than ``ROW_WINDOW`` rows has watermarks that close its rows
-  as they complete, so that no record lies above the window and at most 16
-  rows, with the closed rows still queued, are left open at its end.
+* no record waits long for closes: a frame of more than ``ROW_WINDOW`` rows
+  has watermarks that close its rows as they complete, so that no record lies
+  above the window and at most 8 rows are left open at its end, and a frame
+  of at most ``ROW_WINDOW`` rows either leaves at most 8 rows open at its end
+  or is followed by a frame whose rows arrive in ascending order.
 
-A frame of at most ``ROW_WINDOW`` rows needs no watermark: its end-of-frame
-marker is taken at once, and its rows close behind the next frame's records
-(Bucket writer). In a longer frame without watermarks each record above the
-window holds the input while it closes rows, and the next frame's rows below
-``FRAME_ROWS - ROW_WINDOW`` wait for the end of the tail, so the input runs
-below the full rate there.
+A frame of at most ``ROW_WINDOW`` rows followed by rows in ascending order
+needs no watermark: its end-of-frame marker is taken at once, and its rows
+close behind the next frame's records, ahead of them row by row (Bucket
+writer). A next frame that starts at a high row waits for the tail's closes
+up to that row, at the drain's pace once the queue is full. In a longer frame
+without watermarks each record above the window holds the input while it
+closes rows, and the next frame's low rows wait for the end of the tail. The
+input runs below the full rate in these cases.
 
-Sparser traffic is back-pressured through the credits and counted as stalls,
-without loss. Beyond the page limit the oldest open row is closed early,
+Sparser traffic, and traffic outside these conditions, is back-pressured
+through the credits, without loss. The stall counter counts the cycles in
+which a record waits for a page; a wait for closes is not counted. Beyond the page limit the oldest open row is closed early,
 counted as a window overflow, and its later records are lost and counted as
 late.
 
