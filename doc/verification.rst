@@ -201,6 +201,11 @@ eof_rate            ``row_rate`` on the cases ``eof_rate_w1`` and   as ``row_rat
 watermark_random    ``row_rate`` on its case: as ``row_rate_w1``,   as ``row_rate``                                 990 per 1,000
                     with an exponentially distributed number of
                     records before each watermark, 20 on average
+long_frame_rate     ``row_rate`` on its case: frames of 128 rows,   as ``row_rate``                                 990 per 1,000
+                    longer than the window, one word of 4 records
+                    a row, a watermark about every 20 records up
+                    to row 120, so that 8 rows are left open at
+                    each frame's end
 axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
                     ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
                     ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
@@ -244,7 +249,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the fourteen runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the fifteen runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -282,14 +287,24 @@ watermark_random  8.00 ns 978.9, 978.4, 974.6, 976.3    44
 watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
 ================= ======= ============================= =====================
 
-One run is a listed miss and stays out of ``make bench-ports``:
-``eof_rate_rows128``, ``row_rate`` on frames of 128 rows closed by their
-end-of-frame markers alone, one word of 4 records a row. It meets the first
-three conditions of the full rate but not the fourth, on frames longer than
-the window (specification, Throughput), and fails on every link: 660.8 to
-663.9 per 1,000 at 8.70 ns on both parts and 688.8 to 691.5 at 8.00 ns on
-the RTL of commit 7935046, and 660.6 to 663.8 and 688.4 to 691.2 on that of
-732ee0e. ``make bench-ports-misses`` runs it and fails.
+``long_frame_rate`` took 1,000 per 1,000 on every link at both periods and
+on the derivative on the RTL of commit 7935046.
+
+Two runs are listed misses and stay out of ``make bench-ports``. Each meets
+the first three conditions of the full rate but not the fourth
+(specification, Throughput), and fails on every link, on the RTL of commit
+7935046 as on that of 732ee0e:
+
+* ``eof_rate_rows128``, ``row_rate`` on frames of 128 rows, longer than the
+  window, closed by their end-of-frame markers alone, one word of 4 records a
+  row: 660.8 to 663.9 per 1,000 at 8.70 ns on both parts and 688.8 to 691.5
+  at 8.00 ns (660.6 to 663.8 and 688.4 to 691.2 on 732ee0e);
+* ``eof_rate_descending``, as ``eof_rate_w1`` with each frame's rows sent
+  from row 63 down, so that the next frame's first record waits for the
+  whole tail: 624.2 to 627.5 at 8.70 ns on both parts and 644.8 to 647.7 at
+  8.00 ns (623.1 to 626.1 and 643.6 to 646.6 on 732ee0e).
+
+``make bench-ports-misses`` runs both and fails.
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
