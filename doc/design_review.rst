@@ -560,3 +560,101 @@ plan's text, which now states what the RTL does.
      - The drain frees a page in the cycle in which it issues the page's
        last record.
      - Read in the RTL; ``test=pages`` passes.
+
+Frame tails
+-----------
+
+The plan's sections on the bucket writer and the throughput were read again
+once the writer closed a frame's last rows behind the next frame's records.
+The review worked cases from the plan alone and traced each in the RTL, with
+scratch runs of the port tests' rate test and a scratch monitor of the row
+table's slots bound into the writer, which was seen to fail on a copy of the
+RTL without the upper term of the tail's slot rule. No record was lost,
+misfiled, closed twice or out of order, or closed under a wrong tag in any
+run, including the tag wrap and eight random cases with lost end-of-frame
+markers, skipped tags and stale records at eight frame lengths from 40 to
+200 rows. The faults found were of the rate the plan promised and of its
+text. No reset was aimed at the middle of a tail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - 64-row frames without watermarks whose rows are sent from row 63
+       down: the next frame's first record, of row 63, waits for the whole
+       tail, 645 to 648 records per 1,000 link cycles at 8.00 ns, as before
+       the tail.
+     - serious
+     - Not mended: a second set of row entries for the next frame would let
+       its records in at once (about 1,700 more registers). The plan's
+       fourth rate condition asks for ascending rows after a frame that ends
+       with more than 8 rows open.
+     - Listed miss ``eof_rate_descending`` (fails, verification manual, Port
+       tests).
+   * - T2
+     - Frames of 100 rows with 16 rows left open at their end: 987 per 1,000
+       at 8.70 ns, below the bar, because the tail's slot rule keeps the
+       next frame's rows 0 to 3 out until the tail ends.
+     - serious
+     - The fourth condition leaves at most 8 rows open. An exact slot rule
+       (the tail's rows counted from ``base``'s slot) gave 994 to 1,000 on
+       a scratch copy of the RTL and was not made.
+     - Port test ``long_frame_rate`` (128 rows, 8 open): 1,000 on every
+       link. Frames of 100 rows with 8, 10 and 12 open gave 1,000, 998 and
+       994 in scratch runs only.
+   * - T3
+     - Frames longer than the window without watermarks: every record
+       above the window holds the input while it closes a row, 863 to 867
+       at 8.70 ns for 600-row frames and 661 to 664 for 128 rows.
+     - serious
+     - Not mended: a record one row above the window could close the row
+       at ``base`` and take its slot in the same cycle. The fourth
+       condition asks for watermarks in frames longer than the window.
+     - Listed miss ``eof_rate_rows128`` (fails); the 600-row frames in a
+       scratch run only.
+   * - T4
+     - The text closed the tail's rows in the cycles after the marker; the
+       RTL closes the row at ``base`` in the marker's own cycle.
+     - text
+     - Stated as the RTL does it.
+     - Read in the RTL.
+   * - T5
+     - The text's slot rule ("no row of the tail shares its slot") is
+       looser than the RTL's, which keeps out some free slots.
+     - text
+     - The rule is stated by its three bounds.
+     - Read in the RTL.
+   * - T6
+     - The cycle after the last close still belongs to the tail.
+     - text
+     - Stated.
+     - Read in the RTL.
+   * - T7
+     - The table's rows for the end-of-frame marker and the newer tag did
+       not point to the tail, and a record that skips frames was said to be
+       filed in the last skipped frame.
+     - text
+     - Both corrected.
+     - Read.
+   * - T8
+     - The protocol models' text still held the marker until its closes.
+     - text
+     - The writer's model and its text follow the tail (doc/models.rst).
+     - ``make model``.
+   * - T9
+     - The verification manual cited a record not yet written.
+     - text
+     - Record frame_tail added.
+     - Read.
+   * - T10
+     - Waits for closes are back-pressure that no counter counts, though
+       the throughput text said sparser traffic is counted as stalls.
+     - minor
+     - The text says that only waits for a page are counted.
+     - Read in the RTL.
