@@ -63,7 +63,10 @@ discard_tag    run as ``core_reset``: after each core reset every writer discard
                a record of a newer tag comes, 1 or 2 frames ahead in mid-traffic after
                the rest of the frame, a watermark or a record of an older tag, and 127
                frames ahead as the first record out of a full FIFO; a record 128 frames
-               ahead is older and is dropped as late
+               ahead is older and is dropped as late. The base's copy ends with frame
+               tails: an end-of-frame marker that reaches each writer while the frame
+               before closes its rows, and watermarks 3 then 1 within a tail, followed by
+               two late records of row 2
 link_reset     link resets alone in mid-traffic; the reset swept in 24 steps across one
                record's crossing; both pointers at 9 with the FIFO empty; a sender that
                resumes three frames later; 16 credits after each reset; AXI accesses
@@ -1186,8 +1189,9 @@ full_rate      254 pages of younger rows on every tile while each oldest row tak
 ============== ==========================================================================
 
 tests/cases/hd/generate.py writes ``discard_tag`` at 256 pages and
-tests/cases/generate_discard.py the base's copy at 128 pages, and the
-generator asserts that both give the same results. The derivative's design
+tests/cases/generate_discard.py the base's copy at 128 pages with its last
+phase of frame tails, and the high-dose generator asserts that the case
+without that phase gives the same results at both page counts. The derivative's design
 list is full, so the case runs as an extra bench of the testbench in both of
 its sign-off configurations, and ``make PART=_hd sim`` runs those extra
 benches too. The sign-off command counts an extra bench for coverage and
