@@ -77,7 +77,7 @@
       "+test=latency +case=hd/latency",
       "+test=core_reset +case=hd/core_reset",
       "+test=link_reset +case=hd/link_reset",
-      "+test=power_up +case=hd/power_up",
+      "+test=core_reset +case=hd/discard_tag",
       "+test=workload +case=hd/full_rate",
       "+test=test_clocks +case=hd/power_up"
     ]

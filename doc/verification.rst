@@ -63,7 +63,7 @@ discard_tag    run as ``core_reset``: after each core reset every writer discard
                a record of a newer tag comes, 1 or 2 frames ahead in mid-traffic after
                the rest of the frame, a watermark or a record of an older tag, and 127
                frames ahead as the first record out of a full FIFO; a record 128 frames
-               ahead is older and is dropped as late. The base's copy ends with frame
+               ahead is older and is dropped as late. The case ends with frame
                tails: an end-of-frame marker that reaches each writer while the frame
                before closes its rows, and watermarks 3 then 1 within a tail, followed by
                two late records of row 2
@@ -97,7 +97,10 @@ configuration runs as an extra bench of the same copy. The command counts an
 extra bench for coverage and mutants, but runs it neither in its bench and
 gate-level checks nor at a release. ``power_up`` runs in ``make sim``, ``make
 sim-locked`` and, on both netlists, ``make compare-reference``. The
-derivative's list is unchanged and never runs ``event_flags``.
+derivative's partition list holds ``discard_tag`` in place of ``power_up``,
+which its partition configuration runs as an extra bench, so that a release
+run of the partition drives the frame's tail; the derivative's top list is
+unchanged. Neither runs ``event_flags``.
 
 The partition testbench drives one link by the credit protocol and plays the
 merge's side of the row bus. It sends three frames of 4 rows (162 records):
@@ -1189,14 +1192,15 @@ full_rate      254 pages of younger rows on every tile while each oldest row tak
 ============== ==========================================================================
 
 tests/cases/hd/generate.py writes ``discard_tag`` at 256 pages and
-tests/cases/generate_discard.py the base's copy at 128 pages with its last
-phase of frame tails, and the high-dose generator asserts that the case
-without that phase gives the same results at both page counts. The derivative's design
-list is full, so the case runs as an extra bench of the testbench in both of
-its sign-off configurations, and ``make PART=_hd sim`` runs those extra
-benches too. The sign-off command counts an extra bench for coverage and
-mutants, but not at a release, so a release run of the derivative leaves the
-writer's path for a newer tag after a core reset unreached.
+tests/cases/generate_discard.py the base's copy at 128 pages, and the
+generator asserts that both give the same results. The derivative's
+partition runs the case in its design list in place of ``power_up``, which
+runs there as an extra bench; its top runs the case as an extra bench, and
+``make PART=_hd sim`` runs those extra benches too. The sign-off command
+counts an extra bench for coverage and mutants, but not at a release, so a
+release run of the derivative's top leaves the writer's path for a newer tag
+after a core reset unreached, and one of its partition leaves ``power_up``
+out.
 
 The generator also asserts that the base's 128 pages give other results on
 dense, pages and full_rate. ``make sim-base-on-hd`` runs the base's RTL on

@@ -164,4 +164,4 @@ files = ["rtl/ers_top.v", "rtl/clock_reset.v", "rtl/axil_regs.v", "rtl/stat_coun
          "rtl/rice_encoder.v", "rtl/fraction_framer.v", "rtl/bit_packer.v", "rtl/out_buffer.v", "rtl/out_stream.v",
          "tb/ers_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=core_reset +case=hd/discard_tag"]
+plusargs = ["+test=power_up +case=hd/power_up"]

@@ -6,10 +6,7 @@ import os
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # The case is defined with the high-dose part's cases and written here at the base's page count.
-# Its results do not depend on the page count, which the high-dose generator asserts. The base's
-# case adds a last phase in which end-of-frame markers and watermarks reach the writers while the
-# frame before closes its rows (specification, Bucket writer), so that the design's runs at the
-# partition, whose last run this is, drive the frame's tail.
+# Its results do not depend on the page count, which the high-dose generator asserts.
 _spec = importlib.util.spec_from_file_location('high_dose_cases', os.path.join(HERE, 'hd', 'generate.py'))
 high_dose = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(high_dose)
@@ -25,7 +22,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     high_dose.base.NOTICE = NOTICE
 
-    case = high_dose.at_pages(high_dose.model.BASE_PAGES, lambda: high_dose.case_discard_tag(tail_phase=True))
+    case = high_dose.at_pages(high_dose.model.BASE_PAGES, high_dose.case_discard_tag)
     case.write(arguments.out)
     print('%-12s %6d records %6d words %d segments' % (
         case.name, sum(1 for ops in case.ops for op in ops if op[0] == high_dose.base.OP_SEND),

@@ -235,13 +235,13 @@ def case_full_rate():
 
 # newer tags after a core reset, run as the core_reset test
 
-def case_discard_tag(tail_phase=False):
+def case_discard_tag():
     frame_rows, fraction_frames = 4, 2
     case = base.Case('discard_tag', frame_rows, fraction_frames,
                      'records of a newer tag while the writers discard after a core reset: 1, 2 and 127 frames '
-                     'ahead, after dropped, older and ignored input, in mid-traffic and first out of a full FIFO' +
-                     ('; then an end-of-frame marker and two watermarks, the second lower, that reach each writer '
-                      'while the frame before closes its rows' if tail_phase else ''))
+                     'ahead, after dropped, older and ignored input, in mid-traffic and first out of a full FIFO; '
+                     'then an end-of-frame marker and two watermarks, the second lower, that reach each writer '
+                     'while the frame before closes its rows')
     rng = random.Random(12)
 
     def frame(tag, count, end_of_frame=True):
@@ -290,19 +290,18 @@ def case_discard_tag(tail_phase=False):
         [stray(137)] + frames(range(136, 140)),
         [marker(1), marker(2), stray(8)] + frames(range(136, 140)),
     ]
-    if tail_phase:
-        # Frame 140 has records in every row and no watermark, so its end-of-frame marker leaves all
-        # four rows to close. Frame 141 is empty, so its marker reaches the writer while frame 140's
-        # rows close, and waits. Frame 142 sends watermarks 3 and then 1 while frame 141's rows close,
-        # and then two records of row 2, late below watermark 3, before its records of row 3.
-        def row_records(tag, row, count):
-            return [record(tag, row, rng.randrange(model.TILE_COLUMNS), rng.randrange(4)) for _ in range(count)]
+    # Frame 140 has records in every row and no watermark, so its end-of-frame marker leaves all
+    # four rows to close. Frame 141 is empty, so its marker reaches the writer while frame 140's
+    # rows close, and waits. Frame 142 sends watermarks 3 and then 1 while frame 141's rows close,
+    # and then two records of row 2, late below watermark 3, before its records of row 3.
+    def row_records(tag, row, count):
+        return [record(tag, row, rng.randrange(model.TILE_COLUMNS), rng.randrange(4)) for _ in range(count)]
 
-        for tile in range(model.TILES):
-            after[tile] += [word for row in range(frame_rows) for word in row_records(140, row, 5)]
-            after[tile] += [marker(end_of_frame=True), marker(end_of_frame=True), marker(3), marker(1)]
-            after[tile] += row_records(142, 2, 2) + row_records(142, 3, 6) + [marker(end_of_frame=True)]
-            after[tile] += frame(143, 25)
+    for tile in range(model.TILES):
+        after[tile] += [word for row in range(frame_rows) for word in row_records(140, row, 5)]
+        after[tile] += [marker(end_of_frame=True), marker(end_of_frame=True), marker(3), marker(1)]
+        after[tile] += row_records(142, 2, 2) + row_records(142, 3, 6) + [marker(end_of_frame=True)]
+        after[tile] += frame(143, 25)
     for tile in range(model.TILES):
         case.drain(tile)
         case.signal(tile, 10 + tile)
@@ -338,12 +337,8 @@ def case_discard_tag(tail_phase=False):
     stream, writers = model.expected_stream(after, frame_rows, fraction_frames, writers)
     fractions = base.check_decode(stream, frame_rows)
     assert [writer.reports[0][0] for writer in writers] == [136] * model.TILES
-    if tail_phase:
-        assert [end[1] for end in stream.fraction_ends] == [136, 138, 140, 142] and len(fractions) == 4
-        assert [writer.late for writer in writers] == [2, 8, 3, 3]
-    else:
-        assert [end[1] for end in stream.fraction_ends] == [136, 138] and len(fractions) == 2
-        assert [writer.late for writer in writers] == [0, 6, 1, 1]
+    assert [end[1] for end in stream.fraction_ends] == [136, 138, 140, 142] and len(fractions) == 4
+    assert [writer.late for writer in writers] == [2, 8, 3, 3]
     case.final(stream, writers)
     return case
 
