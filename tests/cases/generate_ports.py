@@ -345,6 +345,39 @@ def case_long_frame_rate():
                                                        last_watermark=frame_rows - 8))
 
 
+def case_tail_newer_tag():
+    # Frame 0 has records in all its 64 rows and no watermark, so its end-of-frame marker leaves
+    # every row to close behind it, and the closed-row queue fills. Frame 1's records are of row 62,
+    # so they wait until the tail has closed row 62. The next record is of frame 3, newer than
+    # frame 1 and reaching the writer while the tail's last rows wait for room in the queue: it must
+    # wait for them, then close frame 2's rows, all empty, and be filed in frame 3.
+    frame_rows, fraction_frames = 64, 1
+    case = base.Case('tail_newer_tag', frame_rows, fraction_frames,
+                     'a record two frames ahead that reaches each writer while the frame before closes its '
+                     'last rows behind a full closed-row queue')
+    rng = random.Random(64)
+
+    def row_records(tag, row, count):
+        return [record(tag, row, rng.randrange(model.TILE_COLUMNS), rng.randrange(4)) for _ in range(count)]
+
+    words = []
+    for tile in range(model.TILES):
+        tile_words = [word for row in range(frame_rows) for word in row_records(0, row, 4)]
+        tile_words += [marker(end_of_frame=True)] + row_records(1, 62, 4)
+        tile_words += row_records(3, 0, 4) + row_records(3, 1, 4) + [marker(end_of_frame=True)]
+        words.append(tile_words)
+        case.send_all(tile, tile_words)
+        case.drain(tile)
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert stream.fractions == 4
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def case_axi_reset_response():
     frame_rows, fraction_frames = 8, 2
     case = base.Case('axi_reset_response', frame_rows, fraction_frames,
@@ -484,6 +517,7 @@ def cases():
     yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
     yield case_watermark_random()
     yield case_long_frame_rate()
+    yield case_tail_newer_tag()
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
