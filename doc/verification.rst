@@ -233,6 +233,13 @@ tag_wrap            ``FRAME_ROWS_M1`` = 1, six frames a fraction;   the stream, 
                     between; the end of frame 254, then frames 0,   ``FRACTIONS`` and the merge's tag 3 in
                     1 and 2 with six records and an end-of-frame    ``STATUS`` at the end
                     marker each
+tail_newer_tag      the locked ``stream`` test on its case:         the stream, with the locked test's              exact stream
+                    ``FRAME_ROWS_M1`` = 63, frame 0 with 4 records  ``out_ready`` patterns
+                    in every row and no watermark, its end-of-frame
+                    marker, four records of frame 1 in row 62, then
+                    records of frame 3, which reach the writer
+                    while frame 0's last rows wait for room in the
+                    closed-row queue
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -255,7 +262,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the fifteen runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the sixteen runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -495,6 +502,19 @@ With the runs above, the partition's sign-off run reports tile mutants 17 and
 26 as survivors (47 of 50 caught). A release run counts only the design's
 own testbench, so tile mutant 17 survives there too, and 26 of the 30
 mutants over all modules are caught (86.7%, against the bar of 85%).
+
+The partition's run with the release bars on the RTL of release 2.5 (record
+release_2_5) drew anew and caught 26 of the 30 mutants over all modules
+(86.7%). Its survivors are mutants 0 (``s2_word``) and 13 (``rd_pending``)
+as above, 24 (``u_drain.row_data_valid`` stuck at 1, caught by ``tile_tb``,
+which a release does not count) and 19, a record with a newer tag that meets
+a frame's tail and advances the frame instead of waiting, which the port
+test ``tail_newer_tag`` catches: a copy of the writer with the mutation made
+by hand fails it on the stream at 8.00 ns. In control logic the survivor is
+the watermark's first close (101), caught by ``watermark_latency``. A first
+draw, before ``discard_tag`` gained its frame tails, also left mutant 18, a
+lower watermark in a tail lowering the new frame's bound, which that phase
+now catches (record frame_tail).
 
 The top's run on the RTL of release 2.0, at 8.00 ns, catches 29 of the 30
 mutants over all modules (96.7%) and 17 of the 20 in control logic (85%).
