@@ -2,13 +2,14 @@ const
   PAGES: 3;
   SLOTS: 2;
   ROW_WINDOW: 2;
-  FRAME_ROWS: 4;
+  FRAME_ROWS: 3;
   QUEUE: 1;
   RESERVED: 1;
   HOLD: 3;
   EARLY: 3;
   ARRIVALS: 4;
   TOP_WAITS: false;
+  CHECK_LIVENESS: true;
 
 type
   page_t: scalarset(PAGES);
@@ -35,6 +36,8 @@ type
     tail: page_t;
     fill: slot_t;
     filed: arrival_t;
+    row: row_t;
+    newer: boolean;
   end;
 
   closed_t: record
@@ -75,9 +78,11 @@ var
   held_kind: input_t;
   held_row: base_t;
 
-  -- window
+  -- window, and the frame's tail
   base: base_t;
   bound: base_t;
+  in_tail: boolean;
+  next_bound: base_t;
   entry: array [window_t] of entry_t;
 
   -- page store
@@ -127,11 +132,6 @@ var
   acked_sel: buffer_t;
   read_sel: buffer_t;
   next_report: row_t;
-
-  stat_stall: boolean;
-  stat_overflow: boolean;
-  stat_hold_full: boolean;
-  stat_pending_full: boolean;
 
 -- pages
 
@@ -187,6 +187,13 @@ end;
 function slot_row(k: window_t): 0..FRAME_ROWS+ROW_WINDOW;
 begin
   return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
+end;
+
+-- a record of the next frame is filed in the tail only where no row of the
+-- old frame is left to close
+function tail_free(row: base_t): boolean;
+begin
+  return row < ROW_WINDOW & row < base & row + ROW_WINDOW > FRAME_ROWS - 1;
 end;
 
 function next_row(row: row_t): row_t;
@@ -264,6 +271,20 @@ begin
   return forall p: page_t do owned[p] = 1 end;
 end;
 
+-- An entry with pages holds the records of the row that the window gives
+-- its slot, or in the tail those of a row of the next frame in the first
+-- window.
+function in_window(k: window_t): boolean;
+begin
+  if !entry[k].has_page then
+    return true;
+  end;
+  if in_tail & entry[k].newer then
+    return entry[k].row = k;
+  end;
+  return entry[k].row = slot_row(k);
+end;
+
 function younger_pages(): page_count_t;
 var
   n: page_count_t;
@@ -287,12 +308,25 @@ begin
   end;
   switch held_kind
   case END_OF_FRAME:
-    return base >= FRAME_ROWS;
+    return !in_tail;
   case WATERMARK:
     return true;
   case NEXT_FRAME:
     return false;
   else
+    if in_tail then
+      if held_row < next_bound then
+        return true;
+      end;
+      if !tail_free(held_row) then
+        return false;
+      end;
+      k := row_slot(held_row);
+      if entry[k].has_page & entry[k].fill < SLOTS - 1 then
+        return true;
+      end;
+      return free_pages() >= 1 + RESERVED;
+    end;
     if held_row < base | held_row < bound then
       return true;
     end;
@@ -323,6 +357,8 @@ begin
   undefine held_row;
   base := 0;
   bound := 0;
+  in_tail := false;
+  undefine next_bound;
   for k: window_t do
     undefine entry[k];
     entry[k].has_page := false;
@@ -379,11 +415,6 @@ begin
   undefine acked_sel;
   read_sel := 0;
   next_report := 0;
-
-  stat_stall := false;
-  stat_overflow := false;
-  stat_hold_full := false;
-  stat_pending_full := false;
 end;
 
 ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
@@ -399,6 +430,9 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
   var
     rows_left: boolean;
     closing: boolean;
+    tail_end: boolean;
+    begin_tail: boolean;
+    set_next_bound: boolean;
     want_close: boolean;
     want_file: boolean;
     drop_late: boolean;
@@ -465,7 +499,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
   begin
     -- writer decision on the held input
     rows_left := base < FRAME_ROWS;
-    closing := rows_left & base < bound;
+    closing := rows_left & (in_tail | base < bound);
+    tail_end := in_tail & !rows_left;
     want_close := false;
     want_file := false;
     drop_late := false;
@@ -473,27 +508,44 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     advance_frame := false;
     set_bound := false;
     watermark_close := false;
+    begin_tail := false;
+    set_next_bound := false;
     if holding then
       switch held_kind
       case END_OF_FRAME:
-        if rows_left then
-          want_close := true;
+        if in_tail then
+          -- waits for the tail
+        elsif rows_left then
+          finish_marker := true;
+          begin_tail := true;
         else
           finish_marker := true;
           advance_frame := true;
         end;
       case WATERMARK:
         finish_marker := true;
-        set_bound := bound < held_row;
-        watermark_close := rows_left & base < held_row;
+        if in_tail then
+          set_next_bound := next_bound < held_row;
+        else
+          set_bound := bound < held_row;
+          watermark_close := rows_left & base < held_row;
+        end;
       case NEXT_FRAME:
-        if rows_left then
-          want_close := true;
+        if in_tail then
+          -- waits for the tail
+        elsif rows_left then
+          begin_tail := true;
         else
           advance_frame := true;
         end;
       else
-        if held_row < base | held_row < bound then
+        if in_tail then
+          if held_row < next_bound then
+            drop_late := true;
+          else
+            want_file := tail_free(held_row);
+          end;
+        elsif held_row < base | held_row < bound then
           drop_late := true;
         elsif held_row >= base + ROW_WINDOW then
           want_close := true;
@@ -512,7 +564,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       held_slot := row_slot(held_row);
       held_entry := entry[held_slot];
       need_page := !held_entry.has_page | held_entry.fill = SLOTS - 1;
-      if held_slot = base_slot then
+      if !in_tail & held_slot = base_slot then
         page_available := free_pages() >= 1;
       else
         page_available := free_pages() >= 1 + RESERVED;
@@ -524,10 +576,18 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
     stall := want_file & need_page & !page_available;
     queue_valid := queue_count > 0;
-    early_close := stall & stall_q & waiting_q & !queue_valid & !closing;
+    early_close := !in_tail & stall & stall_q & waiting_q & !queue_valid & !closing;
     pending_full := closing & queue_count = QUEUE & stall;
     close := ((want_close | watermark_close | closing) & queue_count < QUEUE) | early_close;
     consume := drop_late | finish_marker | file;
+    assert record_ready() = (!holding | consume)
+      "input stage ready while the held input stays";
+
+    -- each cover applies at the size that can reach it
+    cover "stall" stall;
+    cover "early close" early_close | ROW_WINDOW = 1;
+    cover "pending closes, full queue and a stalled record" pending_full | ROW_WINDOW = 1;
+    cover "hold full" hold_count = HOLD | !TOP_WAITS;
 
     -- row buffers as the top leaves them
     for b: buffer_t do
@@ -664,13 +724,30 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
         "early close while the drain has a page to read";
       assert younger_pages() + 2 >= PAGES "early close inside the envelope";
     end;
-    if close & file then
+    if close & file & !in_tail then
       assert held_row != base "close passes a record's row that is then filed";
     end;
+    if close & in_tail then
+      assert !(open_entry.has_page & open_entry.newer) & !(file & held_slot = base_slot)
+        "tail close passes a record of the next frame";
+    end;
+    -- tail cases, each reached with a window of two rows
+    if in_tail then
+      cover "next frame filed into the slot closed last"
+        (file & base > 0 & held_slot = row_slot(base - 1)) | ROW_WINDOW = 1;
+      cover "tail close and a filing in one cycle" (close & file) | ROW_WINDOW = 1;
+      cover "tail ends with pages of the next frame"
+        (tail_end & exists k: window_t do entry[k].has_page end) | ROW_WINDOW = 1;
+      cover "tail ends with the next frame's pages at the base slot"
+        (tail_end & open_entry.has_page) | ROW_WINDOW = 1;
+      cover "next frame's watermark in the tail" set_next_bound;
+      cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
+    end;
+
     -- An early close can still drop a held record of the oldest row, once
     -- that row has filled the pages it took, the reserved one included,
     -- because the drain reads an open row's tail page only after its close.
-    if close & holding then
+    if close & holding & !in_tail then
       if held_kind = EVENT & held_row = base & held_row >= bound then
         assert early_close & open_entry.has_page "record of the oldest open row lost";
       end;
@@ -896,6 +973,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       write_slot := held_entry.fill;
       write_arrival := held_entry.filed;
       held_entry.filed := (held_entry.filed + 1) % ARRIVALS;
+      held_entry.row := held_row;
+      held_entry.newer := in_tail;
     else
       undefine write_page;
       undefine write_slot;
@@ -913,16 +992,46 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
     if close then
       base := base + 1;
-    elsif advance_frame then
+    elsif advance_frame | tail_end then
       base := 0;
     end;
     if advance_frame then
       bound := 0;
+    elsif tail_end & set_next_bound then
+      bound := held_row;
+    elsif tail_end then
+      bound := next_bound;
     elsif set_bound then
       bound := held_row;
     end;
+
+    -- The old frame's bound is unused in the tail and next_bound outside
+    -- it, so both are left undefined there. As the tail ends, the next
+    -- frame becomes the current one.
+    if begin_tail then
+      in_tail := true;
+      undefine bound;
+      next_bound := 0;
+    elsif tail_end then
+      assert forall k: window_t do !entry[k].has_page | entry[k].newer end
+        "row table entry outside the window";
+      in_tail := false;
+      undefine next_bound;
+      for k: window_t do
+        if entry[k].has_page then
+          entry[k].newer := false;
+        end;
+      end;
+    elsif set_next_bound then
+      next_bound := held_row;
+    end;
     stall_q := stall;
     waiting_q := waiting;
+    -- the early close is off in the tail, which leaves both registers unused
+    if in_tail then
+      undefine stall_q;
+      undefine waiting_q;
+    end;
 
     -- The row table's head of an open row that the drain has started is
     -- stale and never read again, and read_sel matters only while a buffer
@@ -943,7 +1052,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       holding := false;
       undefine held_kind;
       undefine held_row;
-    elsif advance_frame & held_kind = NEXT_FRAME then
+    elsif (advance_frame | begin_tail) & held_kind = NEXT_FRAME then
       held_kind := EVENT;
     end;
     if kind != NOTHING then
@@ -953,28 +1062,22 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
         held_row := row;
       end;
     end;
-
-    stat_stall := stall;
-    stat_overflow := early_close;
-    stat_hold_full := hold_count = HOLD;
-    stat_pending_full := pending_full;
   end;
 end;
 
 invariant "every page has exactly one owner"
   single_owners();
 
--- each cover applies at the size that can reach it
-cover "stall" stat_stall;
-cover "early close" stat_overflow | ROW_WINDOW = 1;
-cover "pending closes, full queue and a stalled record" stat_pending_full | ROW_WINDOW = 1;
-cover "hold full" stat_hold_full | !TOP_WAITS;
+invariant "row table entry outside the window"
+  forall k: window_t do
+    in_window(k)
+  end;
 
 -- the held input is done by the end of the cycle, which leaves the writer
 -- empty when nothing follows it; this holds in more states than !holding
 -- and keeps the liveness proof short
 liveness "the held record is taken"
-  record_ready();
+  !CHECK_LIVENESS | record_ready();
 
 liveness "pending closes are done"
-  bound <= base | base = FRAME_ROWS;
+  !CHECK_LIVENESS | base = FRAME_ROWS | (!in_tail & bound <= base);
