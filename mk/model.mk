@@ -19,7 +19,8 @@ LINK_FIFO_FAULTS := clear_before_acknowledge short_link_reset core_reset_clears_
 LINK_MERGE_FAULTS := skipped_frames_not_closed merge_starts_at_oldest stale_rows_not_skipped \
   merge_waits_for_equal_tags skip_keeps_report
 WRITER_FAULTS := no_reservation early_close_ignores_drained_row drain_reads_partial_page page_freed_early \
-  late_below_bound_filed empty_row_passes_hand early_close_without_settling
+  late_below_bound_filed empty_row_passes_hand early_close_without_settling tail_slot_ignores_base \
+  tail_slot_ignores_window tail_ends_early marker_taken_in_tail
 LIVE_FAULTS := closes_wait_for_stalled_record
 HOLD_FAULTS := hold_takes_only_when_blocked early_bypass_to_s0 four_early_records write_back_in_s3
 
