@@ -11,10 +11,12 @@ links, the closed-row queue, the drain's fetch stages, hold and scatter
 stages, and the row buffers with their reports. Both are checked with Rumur
 (Debian package ``rumur``, version 2025.02.02). The generated C is compiled
 with ``cc -O2 -mcx16`` and runs on ``THREADS`` threads, 4 unless make is
-told otherwise. The times in this manual were measured with ``THREADS=2`` on a
-shared machine and vary with its load.
+told otherwise. The search runs on every thread, but the liveness proof that
+follows it runs on one. The run tables give the figures of ``make model`` at
+commit fefd4bc with ``THREADS=4`` on a shared machine, and times vary with its
+load.
 
-``make model`` runs the four checks below and fails on an error, on a time
+``make model`` runs the six checks below and fails on an error, on a time
 limit of 300 s per check, or when ``rumur`` is not installed. It installs
 nothing. ``make model-faults`` plants one fault at a time and passes only if
 every fault is caught. Neither target runs in CI. Outputs are written to
@@ -73,9 +75,9 @@ The model runs at two sizes.
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 Run                Tiles FIFO depth Rows     Window Tags Resets        States     Time
 ================== ===== ========== ======== ====== ==== ============= ========== =======
-link_window_merge  2     1          2        1      5    1, link reset 14,109,188 201 s
+link_window_merge  2     1          2        1      5    1, link reset 14,109,188 104 s
                                                          on tile 0
-link_window_fifo   1     2          3        2      5    unbounded     2,560,610  25 s
+link_window_fifo   1     2          3        2      5    unbounded     2,560,610  14 s
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 
 Tags are compared modulo 5, with 1 to 2 newer and 3 to 4 older, as 1 to 127
@@ -105,16 +107,29 @@ one input: a record of the current frame for any row, a record of the next
 frame, a watermark for any row, an end-of-frame marker, or nothing. A new
 input is taken when the held one is done by the end of the cycle.
 
-The writer follows the table of the specification (Bucket writer). A
-watermark is taken in one cycle, raises the bound and closes the oldest open
-row below it in that cycle. The other rows below the bound close one a cycle
-while records at or above it are filed, so a cycle can close one row and file
-a record of another. A record below the base or the bound is dropped as late.
-End-of-frame markers, records of the next frame and records above the window
-hold the input while they close rows. Every close waits while the closed-row
+The writer follows the RTL of the bucket writer. A watermark is taken in one
+cycle, raises the bound and closes the oldest open row below it in that cycle.
+The other rows below the bound close one a cycle while records at or above it
+are filed, so a cycle can close one row and file a record of another. A record
+below the base or the bound is dropped as late. A record above the window
+holds the input while it closes rows. Every close waits while the closed-row
 queue is full. The early close takes the terms of the RTL: the held record
 has stalled for a page in this cycle and the one before, the drain was waiting
 in the cycle before, the queue is empty and no close is pending.
+
+An end-of-frame marker, or a record of the next frame, with rows left to close
+is taken in one cycle and starts the frame's tail, and a held record of the
+next frame is then one of the current frame. In the tail the old frame's rows
+from the base on close one a cycle, and records of the next frame are filed in
+the same row table meanwhile. Such a record is filed only when its slot holds
+no row left to close: its row is below ``ROW_WINDOW`` and below the base, and
+``row + ROW_WINDOW > FRAME_ROWS - 1``. Otherwise it waits. A watermark in the
+tail raises ``next_bound``, below which records of the next frame are late,
+and an end-of-frame marker or a record of a newer frame waits. The page
+reservation and the early close are off in the tail. The tail ends in the
+cycle after its last close, when the base returns to 0 and the bound takes
+``next_bound``. Each row table entry carries the row and the frame of its
+records for the checks.
 
 Pages come from the free list, with one page reserved for the oldest open row,
 and are linked behind the row's tail. A record reaches its bucket one cycle
@@ -151,10 +166,21 @@ record read out of order                    the drain reads the records of a row
                                             order
 record lost in its row                      a row's last issued record is its last filed one,
                                             and a row without pages had none filed
-close passes a record's row that is then    no row is closed in the cycle in which a record
-filed                                       is filed into it
-record of the oldest open row lost          no close passes the held record's row, except
-                                            an early close of a row that holds pages
+close passes a record's row that is then    outside the tail, no row is closed in the cycle
+filed                                       in which a record is filed into it
+record of the oldest open row lost          outside the tail, no close passes the held
+                                            record's row, except an early close of a row
+                                            that holds pages
+tail close passes a record of the next      no close in the tail takes a slot that holds a
+frame                                       record of the next frame or is filed in the
+                                            same cycle
+row table entry outside the window          an entry with pages holds the records of the row
+                                            that the window gives its slot, or in the tail
+                                            those of the next frame's row of that slot
+                                            number, and no row of the old frame is left
+                                            when the tail ends
+input stage ready while the held input      a new input is taken only in a cycle that ends
+stays                                       the held one
 early close while a closed row holds pages  no queued row and no closed row in hand holds a
                                             page
 early close while the drain has a page to   the drain has no page of the oldest open row left
@@ -173,37 +199,59 @@ row reported out of order                   rows are reported in the order in wh
                                             as the front of the queue
 the held record is taken                    liveness, so neither a deadlock nor a stall
                                             without end
-pending closes are done                     liveness: the closes below a watermark are all
-                                            made, also after the queue was full and a
-                                            record stalled for a page
-stall, early close, pending closes with     reached (cover), each in the run that can reach it
-a full queue and a stalled record, hold
+pending closes are done                     liveness: the closes below a watermark and those
+                                            of the tail are all made, also after the queue
+                                            was full and a record stalled for a page
+stall, early close, pending closes with     reached (cover), each in the runs that can reach
+a full queue and a stalled record, hold     it
 full
+tail cases: a record of the next frame      reached (cover) with a window of 2 rows
+filed into the slot closed last, a close
+and a filing in one cycle, the tail
+ending with pages of the next frame, also
+at the base slot, a watermark of the next
+frame and a marker waiting in the tail
 =========================================== ==================================================
 
-The model runs at two sizes.
+A record of the next frame is kept by these checks together. A tail close
+that takes it with its slot fails tail close passes a record of the next
+frame, a record left in a slot that the window gives to another row fails row
+table entry outside the window, and a record lost from its row's pages fails
+record lost in its row or every page has exactly one owner.
 
-================= ===== ======= ====== ===== ===== ============= ========== =======
-Run               Pages Records Window Frame Queue Top           States     Time
-                        a page         rows
-================= ===== ======= ====== ===== ===== ============= ========== =======
-writer_drain      3     2       2      4     1     at once       1,191,229  192 s
-writer_drain_hold 3     2       1      2     1     waits, skips  1,352,883  204 s
-================= ===== ======= ====== ===== ===== ============= ========== =======
+The model runs at two sizes, each once without the liveness checks and once
+with them at one frame row fewer.
 
-Both runs issue up to three records of a row before its claim, and number
-the records of each row modulo 4. writer_drain is the smallest size at which a
-record stalls for a page while closes are pending and the queue is full: the
-row in hand, one queued row, one row waiting to close and the stalled
-record's row. Its top acknowledges every report in the cycle in which it
-appears, without skip, and reads the buffer in the first cycle that it may,
-and its hold was not seen full. writer_drain_hold puts the hold behind a
-top that waits and skips, with a window of one row, so it has no early close
-and no pending close with the queue full. Each cover applies to the run that
-can reach it. Two larger runs were stopped on one thread: the writer's size
-with 4 pages and a window of 3 rows after 561 s with 3,110,000 states, and
-the waiting top with a window of 2 rows, 3 frame rows and records numbered
-modulo 2 after 505 s with 2,670,000 states.
+====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+Run                    Pages Records Window Frame Queue Top          Liveness States    Time
+                             a page         rows
+====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+writer_drain           3     2       2      3     1     at once      no       1,874,123 72 s
+writer_drain_live      3     2       2      2     1     at once      yes      347,475   35 s
+writer_drain_hold      3     2       1      2     1     waits, skips no       2,064,868 99 s
+writer_drain_hold_live 3     2       1      1     1     waits, skips yes      946,111   67 s
+====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+
+Every run issues up to three records of a row before its claim, and numbers
+the records of each row modulo 4. writer_drain has the smallest frame at
+which a window of 2 rows files records of the next frame in the tail. At 2
+frame rows every term of the tail's slot test but the one below the base
+holds for every row, so writer_drain_live checks that test only in part. Its
+top acknowledges every report in the cycle in which it appears, without skip,
+and reads the buffer in the first cycle that it may, and its hold was not
+seen full. writer_drain_hold puts the hold behind a top that waits and skips,
+with a window of one row, so it has no early close, no pending close with the
+queue full and no record filed in the tail. In writer_drain_hold_live every
+row is row 0, so the order of its reports is not checked. Each cover applies
+to the runs that can reach it.
+
+The liveness proof made the full runs too long. writer_drain with the
+liveness checks passed in 219 to 286 s on 4 threads, and writer_drain_hold
+with them took 401 s on 2 threads. Two larger runs were stopped earlier on
+one thread: the writer's size with 4 pages, a window of 3 rows and 4 frame
+rows after 561 s with 3,110,000 states, and the waiting top with a window of
+2 rows, 3 frame rows and records numbered modulo 2 after 505 s with 2,670,000
+states.
 
 Pages are a scalarset. The checker therefore takes the first free page in its
 own order where the free list gives its lowest, which stands for any free
@@ -211,17 +259,23 @@ page, and counts states that differ only in page numbers once.
 
 The model leaves out the link and its FIFO, tags other than the current and
 the next frame (a record of an older frame is dropped as late, like one below
-the base), DISCARD and the resets, ``CONTROL.ENABLE``, the scatter's data,
-forwarding and occupancy maps, word counts beyond none or some, and the
-readout's credits. The queue depth, window and page count of the
-specification are far above the sizes in the table.
+the base), the tags of the closed rows in the queue, DISCARD and the resets,
+``CONTROL.ENABLE``, the scatter's data, forwarding and occupancy maps, word
+counts beyond none or some, and the readout's credits. The queue depth,
+window and page count of the specification are far above the sizes in the
+table. No run has a frame of ``2 * ROW_WINDOW`` rows or more, in which every
+record of the next frame waits for the tail's end.
 
 Planted faults
 --------------
 
 Each fault is a patch in ``model/murphi/faults`` that states the error
 expected. All are caught. A liveness property is caught only once the whole
-state space has been searched.
+state space has been searched. With more than one thread the search order
+varies, and in one of two runs of ``make model-faults`` at commit fefd4bc
+core_reset_clears_read_pointer was caught first as entry read that holds no
+record, which the target counts as a failure. Six further runs of that fault
+on 1, 2 and 4 threads gave the expected error.
 
 =================================== ================== =================================================
 Fault                               Run                Caught as
@@ -243,13 +297,25 @@ drain_reads_partial_page            writer_drain       page written and read in 
 page_freed_early                    writer_drain       every page has exactly one owner
 late_below_bound_filed              writer_drain       close passes a record's row that is then filed
 empty_row_passes_hand               writer_drain       row reported out of order
-closes_wait_for_stalled_record      writer_drain       pending closes are done (liveness)
+closes_wait_for_stalled_record      writer_drain_live  pending closes are done (liveness)
 early_close_without_settling        writer_drain       early close while the drain has a page to read
+tail_slot_ignores_base              writer_drain       tail close passes a record of the next frame
+tail_slot_ignores_window            writer_drain       row table entry outside the window
+tail_ends_early                     writer_drain       row table entry outside the window
+marker_taken_in_tail                writer_drain       input stage ready while the held input stays
 hold_takes_only_when_blocked        writer_drain_hold  record lost or duplicated before s0
 early_bypass_to_s0                  writer_drain_hold  early record in s0 before its buffer's claim
 four_early_records                  writer_drain_hold  hold overrun
 write_back_in_s3                    writer_drain_hold  buffer read before its write-back
 =================================== ================== =================================================
+
+The tail's faults show these cases. tail_slot_ignores_base files a record of
+the next frame into the slot whose old row closes in the same cycle.
+tail_slot_ignores_window files row 2 of the next frame into slot 0 in the
+cycle that ends the tail, where it then stands for row 0. tail_ends_early ends
+the tail while the old frame's last row, which holds a page, waits behind a
+full queue. marker_taken_in_tail lets the input stage take the next input
+while an end-of-frame marker waits for the tail.
 
 Counterexamples
 ---------------
@@ -340,10 +406,11 @@ follow in order. The case remains as a guard and cannot be reached from the
 ports.
 
 The early close's condition that no close is pending never decides in
-writer_drain. Closes are pending only after a watermark that closed a row in
-its own cycle, and each later close follows in the next cycle or waits for a
-full queue, so the queue is never empty while closes are pending. A run
-without the condition passes with the same 1,191,229 states.
+writer_drain or writer_drain_live. The early close is off in the tail.
+Outside it, closes are pending only after a watermark that closed a row in its
+own cycle, and each later close follows in the next cycle or waits for a full
+queue, so the queue is never empty while closes are pending. Runs without the
+condition pass with the same 1,874,123 and 347,475 states.
 
 Decisions for the specification
 -------------------------------
@@ -376,6 +443,10 @@ Decisions for the specification
 * The drain reads a page of an open row only when the page has a successor
   in the row's list, at the clock edge, and a freed page can be taken by the
   writer from the next cycle.
+* In a frame's tail a record of the next frame is filed only where its slot
+  holds no row left to close, and the page reservation and the early close
+  are off. With frames of ``2 * ROW_WINDOW`` rows or more no slot qualifies,
+  so the next frame's records wait for the tail's end.
 * Closing a row waits while the closed-row queue is full. So do the closes
   below a watermark, which the writer makes one a cycle while it files the
   records at or above the watermark. A record below the watermark is late
