@@ -578,7 +578,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     queue_valid := queue_count > 0;
     early_close := !in_tail & stall & stall_q & waiting_q & !queue_valid & !closing;
     pending_full := closing & queue_count = QUEUE & stall;
-    close := ((want_close | watermark_close | closing) & queue_count < QUEUE) | early_close;
+    close := ((want_close | watermark_close | begin_tail | closing) & queue_count < QUEUE) | early_close;
     consume := drop_late | finish_marker | file;
     assert record_ready() = (!holding | consume)
       "input stage ready while the held input stays";
