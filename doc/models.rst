@@ -13,7 +13,7 @@ stages, and the row buffers with their reports. Both are checked with Rumur
 with ``cc -O2 -mcx16`` and runs on ``THREADS`` threads, 4 unless make is
 told otherwise. The search runs on every thread, but the liveness proof that
 follows it runs on one. The run tables give the figures of ``make model`` at
-commit fefd4bc with ``THREADS=4`` on a shared machine, and times vary with its
+commit db7783f with ``THREADS=4`` on a shared machine, and times vary with its
 load.
 
 ``make model`` runs the six checks below and fails on an error, on a time
@@ -75,9 +75,9 @@ The model runs at two sizes.
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 Run                Tiles FIFO depth Rows     Window Tags Resets        States     Time
 ================== ===== ========== ======== ====== ==== ============= ========== =======
-link_window_merge  2     1          2        1      5    1, link reset 14,109,188 104 s
+link_window_merge  2     1          2        1      5    1, link reset 14,109,188 128 s
                                                          on tile 0
-link_window_fifo   1     2          3        2      5    unbounded     2,560,610  14 s
+link_window_fifo   1     2          3        2      5    unbounded     2,560,610  15 s
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 
 Tags are compared modulo 5, with 1 to 2 newer and 3 to 4 older, as 1 to 127
@@ -119,14 +119,16 @@ in the cycle before, the queue is empty and no close is pending.
 
 An end-of-frame marker, or a record of the next frame, with rows left to close
 is taken in one cycle and starts the frame's tail, and a held record of the
-next frame is then one of the current frame. In the tail the old frame's rows
-from the base on close one a cycle, and records of the next frame are filed in
-the same row table meanwhile. Such a record is filed only when its slot holds
+next frame is then one of the current frame. That cycle closes the row at the
+base unless the queue is full. In the tail the old frame's other rows close
+one a cycle, and records of the next frame are filed in the same row table
+meanwhile. Such a record is filed only when its slot holds
 no row left to close: its row is below ``ROW_WINDOW`` and below the base, and
 ``row + ROW_WINDOW > FRAME_ROWS - 1``. Otherwise it waits. A watermark in the
 tail raises ``next_bound``, below which records of the next frame are late,
-and an end-of-frame marker or a record of a newer frame waits. The page
-reservation and the early close are off in the tail. The tail ends in the
+and an end-of-frame marker or a record of a newer frame waits. In the tail a
+record of the next frame never counts as one of the oldest open row, so it
+needs two free pages, and the early close is off. The tail ends in the
 cycle after its last close, when the base returns to 0 and the bound takes
 ``next_bound``. Each row table entry carries the row and the frame of its
 records for the checks.
@@ -226,10 +228,10 @@ with them at one frame row fewer.
 Run                    Pages Records Window Frame Queue Top          Liveness States    Time
                              a page         rows
 ====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
-writer_drain           3     2       2      3     1     at once      no       1,874,123 72 s
-writer_drain_live      3     2       2      2     1     at once      yes      347,475   35 s
-writer_drain_hold      3     2       1      2     1     waits, skips no       2,064,868 99 s
-writer_drain_hold_live 3     2       1      1     1     waits, skips yes      946,111   67 s
+writer_drain           3     2       2      3     1     at once      no       1,633,267 61 s
+writer_drain_live      3     2       2      2     1     at once      yes      298,364   24 s
+writer_drain_hold      3     2       1      2     1     waits, skips no       1,826,340 93 s
+writer_drain_hold_live 3     2       1      1     1     waits, skips yes      830,041   65 s
 ====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
 
 Every run issues up to three records of a row before its claim, and numbers
@@ -275,7 +277,8 @@ state space has been searched. With more than one thread the search order
 varies, and in one of two runs of ``make model-faults`` at commit fefd4bc
 core_reset_clears_read_pointer was caught first as entry read that holds no
 record, which the target counts as a failure. Six further runs of that fault
-on 1, 2 and 4 threads gave the expected error.
+on 1, 2 and 4 threads gave the expected error, and the run at commit
+db7783f caught all 27 faults as expected.
 
 =================================== ================== =================================================
 Fault                               Run                Caught as
@@ -444,8 +447,8 @@ Decisions for the specification
   in the row's list, at the clock edge, and a freed page can be taken by the
   writer from the next cycle.
 * In a frame's tail a record of the next frame is filed only where its slot
-  holds no row left to close, and the page reservation and the early close
-  are off. With frames of ``2 * ROW_WINDOW`` rows or more no slot qualifies,
+  holds no row left to close; it needs two free pages, and the early close
+  is off. With frames of ``2 * ROW_WINDOW`` rows or more no slot qualifies,
   so the next frame's records wait for the tail's end.
 * Closing a row waits while the closed-row queue is full. So do the closes
   below a watermark, which the writer makes one a cycle while it files the
