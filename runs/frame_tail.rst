@@ -24,13 +24,13 @@ the cycle that takes it closes the row at ``base`` as before, and the old
 frame's other rows, the frame's tail, close one a cycle under the old tag
 while the next frame's records are filed into window slots that hold no row
 of the tail (specification, Bucket writer). Rows closed by a marker keep
-their latency: the locked runs at 8.00 and 8.70 ns gave the same latency lines and
-stream hashes as on the RTL of ``732ee0e``. The stall counts moved where the
-page store fills: in the locked ``pages`` run tiles 0 and 3 counted 1,297 and
-1,309 stalls instead of 20 each, because the next frame's records now wait
-for pages where they used to wait behind the marker, and the longest wait
-for a credit fell from 687 to 30 link cycles (commits ``42591fb`` and
-``7935046``).
+their latency: the locked runs at 8.00 and 8.70 ns gave the same latency
+lines and stream hashes as on the RTL of ``732ee0e``. The stall counts moved
+where the page store fills: in the locked ``pages`` run tiles 0 and 3
+counted 1,297 and 1,309 stalls instead of 20 each, because the next frame's
+records now wait for pages where they used to wait behind the marker, and
+the longest wait for a credit fell from 687 to 30 link cycles (commits
+``42591fb`` and ``7935046``).
 
 In the derivative, a generate branch set ``EVENT_FLAGS`` and its clear
 signals to constants in an ``always @(*)`` block that reads no signal. Such
