@@ -102,14 +102,26 @@ bench list:
 * mutant 18, bit 10 of the row inverted in the watermark's compare with
   ``next_bound``, so that a lower watermark in a tail lowers the new frame's
   bound;
-* mutant 19, an end-of-frame marker that meets a tail advancing the frame
+* mutant 19, a record with a newer tag that meets a tail advancing the frame
   instead of waiting.
 
 The derivative's partition run counted the same two, 83.3% by the design's
-own bench. None of the design's runs sent an end-of-frame marker or two
-watermarks while a tail closed. The case ``discard_tag`` now ends with such
-a phase on every tile (verification manual, Tests), and both mutants, made
-by hand in a copy of the writer, failed its run at 8.00 ns on the stream
-(mutant 19 also on the watchdog). The derivative's partition runs the case
-in its design list in place of ``power_up``, which moves to an extra bench,
-as the base's top did for ``event_flags``.
+own bench. None of the design's runs sent two watermarks, or a marker or a
+newer tag, while a tail closed. The case ``discard_tag`` now ends with a
+phase of frame tails on every tile (verification manual, Tests): an
+end-of-frame marker that waits behind the tail before it, and watermarks 3
+then 1 within a tail. Mutant 18, made by hand in a copy of the writer, fails
+its run at 8.00 ns on the stream, and so does a mutant of the marker's
+branch that no draw held (an end-of-frame marker advancing the frame in a
+tail, which also trips the watchdog). The derivative's partition runs the
+case in its design list in place of ``power_up``, which moves to an extra
+bench, as the base's top did for ``event_flags``.
+
+Mutant 19 survives the new phase too: with a queue that has room it only
+leaves the skipped frame's empty rows unqueued, and the merge skips them
+alike, so the stream is the same. It shows when the tail's closes wait for
+the queue. The port test ``tail_newer_tag`` makes that case, a record two
+frames ahead behind the last rows of a 64-row tail, and fails with the
+mutant made by hand, while the RTL passes it at both periods and on the
+derivative. The sign-off does not run the port tests, so its draws still
+list mutant 19 (record release_2_5).
