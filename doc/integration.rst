@@ -11,6 +11,46 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.5
+-----------
+
+Release 2.5 is laid out anew from the RTL, with release 2.4's function,
+register map and pins: the bucket writer now closes a frame's last rows
+behind the next frame's records (specification, Bucket writer), so the
+input no longer waits at an end-of-frame marker, and the four-state read of
+``EVENT_FLAGS`` on the derivative's RTL is mended. The outline, macro places,
+supply straps, scan ports and pins are release 2.1's, which ``make
+pin-check`` confirms. The hand-off carries both levels and names release
+2.5. The writer's new registers lengthen each partition chain from 1,274 to
+1,279 or 1,280 flops; the top's chains keep 624 and 625.
+
+The mean clock arrival at the block's registers (``make flat-clock``, record
+release_2_5):
+
+================================ ========= ========= ========= =========
+Clock mean arrival               2.4 slow  2.5 slow  2.4 fast  2.5 fast
+================================ ========= ========= ========= =========
+``core_clk``                     3.221 ns  3.212 ns  1.407 ns  1.377 ns
+``axi_clk``                      3.056 ns  3.039 ns  1.282 ns  1.275 ns
+================================ ========= ========= ========= =========
+
+Both means are earlier than release 2.4's, ``core_clk``'s by 0.009 ns at the
+slow corner and 0.030 ns at the fast one, ``axi_clk``'s by 0.017 and 0.007
+ns. Against a chip balanced to release 2.4's means, the block's registers
+take and launch data that much earlier, so the budgets become, counted from
+release 2.4's means:
+
+======================= ==================================== ====================================
+Ports                   Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+``s_axi_*`` inputs      7.8 ns less 0.017 ns, 7.783 ns       0.0 ns less 0.007 ns, -0.007 ns
+``s_axi_*`` outputs     7.8 ns and 0.017 ns, 7.817 ns        0.0 ns and 0.007 ns, +0.007 ns
+``out_*`` outputs       3.5 ns and 0.009 ns, 3.509 ns        -0.25 ns and 0.030 ns, -0.220 ns
+======================= ==================================== ====================================
+
+The sustained workload's power rises from 63.75 to 64.04 mW at 8.00 ns and
+from 62.15 to 62.42 mW at 8.70 ns.
+
 Release 2.4
 -----------
 
@@ -63,7 +103,7 @@ The sustained workload's power rises from 62.14 to 63.75 mW at 8.00 ns and
 from 60.17 to 62.15 mW at 8.70 ns.
 
 The firmware tells the base's releases apart by reading 0x028: releases 2.3
-and 2.4 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
+to 2.5 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
 derivative answers SLVERR too. ``ID`` is the same in every release.
 
 Release 2.3 (record event_flags_eco) was release 2.2's layout with the
@@ -155,7 +195,7 @@ Line         Content
 ============ ==================================================================
 ``commit``   the commit that the hand-off was built from, marked when the
              working tree had uncommitted changes
-``release``  the release, 2.4 for the base and 3.1 for the derivative
+``release``  the release, 2.5 for the base and 3.2 for the derivative
 ``part``     ``hd``, in the derivative's manifest only
 ``grade``    each speed grade with its design description and clock periods
 ``signoff``  the verdict line of each sign-off run of the part: both levels
@@ -439,17 +479,17 @@ release 2.1 and were not measured again for release 2.2.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.580 ns       1.556 ns       release_2_4
-``core_clk`` earliest and latest register        3.026 to       1.348 to       release_2_4
-                                                 3.409 ns       1.482 ns
-``core_clk`` skew over 20,451 registers          0.383 ns       0.134 ns       release_2_4
-``core_clk`` mean arrival, all registers         3.221 ns       1.407 ns       release_2_4
-``core_clk`` mean arrival, top's registers       3.095 ns       1.395 ns       release_2_4
-``core_clk`` mean arrival, ``u_tile0`` to        3.203 to       1.398 to       release_2_4
-``u_tile3``                                      3.268 ns       1.427 ns
-``axi_clk`` mean arrival, 104 registers          3.056 ns       1.282 ns       release_2_4
-``axi_clk`` mean less ``core_clk`` mean          -0.165 ns      -0.125 ns      release_2_4
-spread over both trees                           0.395 ns       0.216 ns       release_2_4
+``core_clk`` insertion, pin to latest register   3.493 ns       1.514 ns       release_2_5
+``core_clk`` earliest and latest register        3.005 to       1.290 to       release_2_5
+                                                 3.327 ns       1.442 ns
+``core_clk`` skew over 20,539 registers          0.322 ns       0.152 ns       release_2_5
+``core_clk`` mean arrival, all registers         3.212 ns       1.377 ns       release_2_5
+``core_clk`` mean arrival, top's registers       3.093 ns       1.384 ns       release_2_5
+``core_clk`` mean arrival, ``u_tile0`` to        3.183 to       1.343 to       release_2_5
+``u_tile3``                                      3.255 ns       1.404 ns
+``axi_clk`` mean arrival, 104 registers          3.039 ns       1.275 ns       release_2_5
+``axi_clk`` mean less ``core_clk`` mean          -0.173 ns      -0.102 ns      release_2_5
+spread over both trees                           0.327 ns       0.186 ns       release_2_5
 ``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
@@ -485,32 +525,33 @@ clock. ``make clock-offsets`` prints the table for the routed top that
 ``RELEASE_TOP`` names.
 
 ================================================ ============== ============== ============== ==============
-Figure                                           2.4, slow      2.4, fast      3.1, slow      3.1, fast
+Figure                                           2.5, slow      2.5, fast      3.2, slow      3.2, fast
 ================================================ ============== ============== ============== ==============
-``core_clk`` to ``axi_clk``, worst setup slack   +4.555 ns      +6.364 ns      +5.456 ns      +7.200 ns
-``core_clk`` to ``axi_clk``, worst hold slack    +0.486 ns      +0.252 ns      +0.541 ns      +0.280 ns
-``axi_clk`` to ``core_clk``, worst setup slack   +1.611 ns      +5.509 ns      +2.071 ns      +6.142 ns
-``axi_clk`` to ``core_clk``, worst hold slack    +0.995 ns      +0.274 ns      +0.895 ns      +0.226 ns
-``s_axi_aclk`` after ``core_clk``, at most       0.486 ns       0.252 ns       0.541 ns       0.280 ns
-``s_axi_aclk`` before ``core_clk``, at most      0.995 ns       0.274 ns       0.895 ns       0.226 ns
+``core_clk`` to ``axi_clk``, worst setup slack   +4.814 ns      +6.527 ns      +4.759 ns      +6.887 ns
+``core_clk`` to ``axi_clk``, worst hold slack    +0.449 ns      +0.242 ns      +0.502 ns      +0.269 ns
+``axi_clk`` to ``core_clk``, worst setup slack   +1.429 ns      +5.441 ns      +1.831 ns      +6.065 ns
+``axi_clk`` to ``core_clk``, worst hold slack    +0.945 ns      +0.262 ns      +0.945 ns      +0.216 ns
+``s_axi_aclk`` after ``core_clk``, at most       0.449 ns       0.242 ns       0.502 ns       0.269 ns
+``s_axi_aclk`` before ``core_clk``, at most      0.945 ns       0.262 ns       0.945 ns       0.216 ns
 ================================================ ============== ============== ============== ==============
 
-The base (release 2.4) is timed at 8.00 ns and the derivative (release 3.1)
-at 8.70 ns, on the layouts of record release_2_4. Hold sets every limit, and
+The base (release 2.5) is timed at 8.00 ns and the derivative (release 3.2)
+at 8.70 ns, on the layouts of record release_2_5. Hold sets every limit, and
 hold does not depend on the period, so the base's limits stand at 8.70 ns
-too: ``s_axi_aclk`` may arrive at most 0.252 ns after and 0.274 ns before
-``core_clk`` on the base, and 0.280 ns after and 0.226 ns before on the
-derivative. Release 2.3's top allowed 0.270 ns and 0.227 ns (record
-clock_offsets).
+too: ``s_axi_aclk`` may arrive at most 0.242 ns after and 0.262 ns before
+``core_clk`` on the base, and 0.269 ns after and 0.216 ns before on the
+derivative. Releases 2.4 and 3.1 allowed 0.252 and 0.274 ns, and 0.280 and
+0.226 ns (record release_2_4); release 2.3's top allowed 0.270 ns and 0.227
+ns (record clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
 cross into the core domain through each tile's ingress FIFO. The constraints
 time each link clock at 10.0 ns. At the slow corner the worst setup slack of
-a link domain is 2.513 ns at the base's top link ports and 3.484 ns in its
-partition, 2.473 ns and 3.438 ns on the derivative, and the link crossings
+a link domain is 2.713 ns at the base's top link ports and 3.359 ns in its
+partition, 2.617 ns and 3.483 ns on the derivative, and the link crossings
 are bounded by 8.00 ns whatever the link period, so the shortest link period
-that the interface manual allows, 9.99 ns, is covered (record release_2_4).
+that the interface manual allows, 9.99 ns, is covered (record release_2_5).
 
 Resets
 ~~~~~~
@@ -647,10 +688,10 @@ and none ends in a synchronizer stage.
 =================== ============================== =========== ============
 Chains              Ports                          Flops       Run
 =================== ============================== =========== ============
-0 to 3              ``scan_in[3:0]``,              624, 625,   release_2_4
+0 to 3              ``scan_in[3:0]``,              624, 625,   release_2_5
                     ``scan_out[3:0]``              625 and 625
-``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,274 each  release_2_4
-``7 + 4t``          ``scan_out[7+4t:4+4t]``
+``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,279 or    release_2_5
+``7 + 4t``          ``scan_out[7+4t:4+4t]``        1,280
 =================== ============================== =========== ============
 
 Shift runs at 20 MHz, and one load takes as many cycles as the longest chain
@@ -683,12 +724,12 @@ they are on no clock tree and no scan chain. The inventory of each level
 (``<level>_spare_cells.txt`` in the hand-off) gives every spare's instance,
 cell, place, cluster and state, free or used with its output net.
 
-Releases 2.4 and 3.1 carry spare cells by the same rules as releases 1.2
-to 3.0. A metal-only change starts from the routed databases of the
+Releases 2.5 and 3.2 carry spare cells by the same rules as releases 1.2
+to 3.1. A metal-only change starts from the routed databases of the
 release that it changes. The procedure's make includes, spare procedures and
 checksum guard are kept in ``eco/`` outside the build, as its notes there
 describe (Metal-only changes), and they run at commit ``91db957``. A change on
-release 2.4 or 3.1 would first restore them to the build and record that
+release 2.5 or 3.2 would first restore them to the build and record that
 release's checksums of both levels' routed DEF and GDS files (``make
 base-checksums``). The layout runs at a fixed thread count, so a rebuild from
 the committed files repeats the release byte for byte, and ``make
@@ -727,7 +768,7 @@ open, with its value and the reason. It is handed off with the views, and
 High-dose derivative
 --------------------
 
-The high-dose derivative (release 3.1) is a separate part with the same
+The high-dose derivative (release 3.2) is a separate part with the same
 cells, ``ers_top`` and ``tile_sorter``, the same pins in the same order, one
 supply and the same clocks, at 115 MHz only. Its hand-off cells keep the
 base's names, so a chip holds one part or the other, never both. ``make
@@ -780,13 +821,13 @@ flat over both levels in the functional mode:
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.730 ns       1.624 ns       release_2_4
-``core_clk`` skew over 26,487 registers          0.291 ns       0.155 ns       release_2_4
-``core_clk`` mean arrival, all registers         3.423 ns       1.471 ns       release_2_4
-``core_clk`` mean arrival, top's registers       3.318 ns       1.501 ns       release_2_4
-``core_clk`` insertion, ``u_tile3``, farthest    3.730 ns       1.624 ns       release_2_4
-from the entry
-``axi_clk`` mean less ``core_clk`` mean          -0.197 ns      -0.111 ns      release_2_4
+``core_clk`` insertion, pin to latest register   3.735 ns       1.597 ns       release_2_5
+``core_clk`` skew over 26,575 registers          0.352 ns       0.116 ns       release_2_5
+``core_clk`` mean arrival, all registers         3.409 ns       1.462 ns       release_2_5
+``core_clk`` mean arrival, top's registers       3.284 ns       1.480 ns       release_2_5
+``core_clk`` insertion, ``u_tile0`` to           3.664 to       1.563 to       release_2_5
+``u_tile3``                                      3.735 ns       1.597 ns
+``axi_clk`` mean less ``core_clk`` mean          -0.187 ns      -0.110 ns      release_2_5
 ================================================ ============== ============== ==============================
 
 The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins and

@@ -412,8 +412,10 @@ The early close's condition that no close is pending never decides in
 writer_drain or writer_drain_live. The early close is off in the tail.
 Outside it, closes are pending only after a watermark that closed a row in its
 own cycle, and each later close follows in the next cycle or waits for a full
-queue, so the queue is never empty while closes are pending. Runs without the
-condition pass with the same 1,874,123 and 347,475 states.
+queue, so the queue is never empty while closes are pending. At commit
+fefd4bc, before the tail's first close moved into the marker's cycle, runs
+without the condition passed with the same 1,874,123 and 347,475 states as
+with it; they were not repeated at db7783f.
 
 Decisions for the specification
 -------------------------------

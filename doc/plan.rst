@@ -949,8 +949,9 @@ RTL from release 2.0 (Clock enables).
 
 After the freeze the RTL that both parts share changed to mend four defects
 at the ports (record port_defects) and to take in the event flags (Event
-flags). Release 2.4 of the base and release 3.1 of the derivative are laid
-out anew from it, both levels of each.
+flags), and then to close a frame's last rows behind the next frame's records
+(record frame_tail). Release 2.5 of the base and release 3.2 of the
+derivative are laid out anew from it, both levels of each.
 
 Event flags
 -----------
@@ -1117,8 +1118,8 @@ pins keep the south margin, and the scan pins lie within 15 ns.
 Scan chains
 ~~~~~~~~~~~
 
-The partition's registers grow from 5,096 in the base to 6,606, so its four
-chains hold 1,651 or 1,652 flops each (release 3.1), and the top's chains
+The partition's registers grow from 5,118 in the base to 6,628, so its four
+chains hold 1,657 flops each (release 3.2), and the top's chains
 through a partition are as long. The 20 scan ports stay. The scan shift check runs with a length at or
 above the longest chain, taken from the layout.
 
