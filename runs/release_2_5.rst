@@ -21,9 +21,9 @@ layouts of both parts, four levels       about 6     every level routed, no DRC 
 ``make signoff``, first start            stopped     ``SIGNOFF PASS tile_sorter``; stopped in the
                                                      top's run when the mutant draw of the
                                                      release run failed (Mutants)
-``signoff run --release``, partition,    about 35    ``SIGNOFF FAIL tile_sorter``: mutants 25 of
-first                                    min         30 (83.3%, at least 85)
-``make signoff``, ``--record``           @SOTIME@    ``SIGNOFF PASS tile_sorter`` (29 passed),
+``signoff run --release``, partition,    29 min      ``SIGNOFF FAIL tile_sorter``: mutants 25 of
+first                                                30 (83.3%, at least 85)
+``make signoff``, ``--record``           169 min     ``SIGNOFF PASS tile_sorter`` (29 passed),
                                                      ``SIGNOFF PASS ers_top`` (30), ``SIGNOFF
                                                      PASS tile_sorter_115mhz`` (29), the top's
                                                      timing, power and IR drop at 8.70 ns, and
@@ -31,15 +31,16 @@ first                                    min         30 (83.3%, at least 85)
 ``make signoff-hd``, first start         stopped     ``SIGNOFF PASS tile_sorter_hd``, with
                                                      mutants 18 and 19 surviving the design's
                                                      own bench (83.3%)
-``make signoff-hd``, ``--record``        @HDTIME@    @HDRESULT@
-``signoff run --release``, partition     36 min      ``SIGNOFF PASS tile_sorter``, 30 passed
-``signoff run --release``, top           42 min      ``SIGNOFF PASS ers_top``, 31 passed
-``--release``, derivative's partition    46 min      ``SIGNOFF PASS tile_sorter_hd``, 30 passed
-``--release``, derivative's top          about 50    ``SIGNOFF PASS ers_top_hd``, 31 passed
-                                         min
+``make signoff-hd``, ``--record``        166 min     39 of 39 steps passed, among them
+                                                     ``SIGNOFF PASS tile_sorter_hd`` (29) and
+                                                     ``SIGNOFF PASS ers_top_hd`` (30)
+``signoff run --release``, partition     34 min      ``SIGNOFF PASS tile_sorter``, 30 passed
+``signoff run --release``, top           38 min      ``SIGNOFF PASS ers_top``, 31 passed
+``--release``, derivative's partition    38 min      ``SIGNOFF PASS tile_sorter_hd``, 30 passed
+``--release``, derivative's top          42 min      ``SIGNOFF PASS ers_top_hd``, 31 passed
 ``make clock-offsets``, both parts       1 min       0.242 and 0.262 ns base, 0.269 and 0.216 ns
                                                      derivative; links covered at 9.99 ns
-``make handoff`` (base)                  10 min      the base's hand-off, manifest naming release
+``make handoff`` (base)                  about 5 min the base's hand-off, manifest naming release
                                                      2.5
 CI (``.ci/run``) on a clone of           33.0 min    26 passed, the utilization open from
 ``4361c15``                                          signoff/pending
@@ -73,14 +74,14 @@ Figure                           8.00 ns                8.70 ns
 ================================ ====================== ======================
 setup, partition and top         +0.455, +0.491 ns      +1.155, +1.191 ns
 hold, partition and top          +0.082, +0.114 ns      +0.082, +0.114 ns
-flat timing, setup and hold      +0.453, +0.076 ns      @FLAT870R@
+flat timing, setup and hold      +0.453, +0.076 ns      +1.153, +0.076 ns
 flat insertion delay and skew    3.493, 0.322 ns        same layout
 power, partition and chip        12.548, 64.040 mW      12.231, 62.416 mW
 static IR drop, partition, top   0.041%, 0.340%         0.038%, 0.316%
-supply-pin bound, VDD and VSS    2.07%, 2.46%           @SUP870R@
-electromigration, worst          0.276 of the limit     @EM870R@
+supply-pin bound, VDD and VSS    2.07%, 2.46%           1.94%, 2.31%
+electromigration, worst          0.276 of the limit     0.257 of the limit
 synthesized cells                17,192 and 12,332      same netlists
-placed cells                     @PLACEDR@              same layouts
+placed cells                     22,786 and 17,070              same layouts
 coverage, lines and branches     99.6%, 99.6% partition partition as at 8.00
                                  99.8%, 99.8% top
 mutants, all and control         90%, 95% partition;    partition as at 8.00
@@ -88,7 +89,7 @@ mutants, all and control         90%, 95% partition;    partition as at 8.00
 scan chains                      624 and 625 top, 1,279 same netlists
                                  and 1,280 per
                                  partition chain
-streams, sky130 against IHP      @CMP800R@              @CMP870R@
+streams, sky130 against IHP      13 runs, 8,013 words              13 runs, 8,005 words
 ================================ ====================== ======================
 
 Derivative, release 3.2, at 8.70 ns:
@@ -105,7 +106,7 @@ static IR drop, partition, top   0.037%, 0.335%
 supply-pin bound, VDD and VSS    1.91%, 2.16%
 electromigration, worst          0.273 of the limit
 synthesized cells                21,065 and 12,525
-placed cells                     @HDPLACEDR@
+placed cells                     27,619 and 17,534
 coverage                         99.6%, 99.6% partition; 98.3%, 97.7% top
 mutants, all and control         90%, 95% partition; 100%, 95% top
 scan chains                      622, 623, 623, 623 top; 1,657 per partition

@@ -98,6 +98,12 @@ tile_sorter, release 2.4     signed off   +0.483   0      +0.099   n/a        0 
 ers_top, release 2.4         signed off   +0.553   0      +0.124   n/a        0     309,181      release_2_4
 tile_sorter_hd, release 3.1  signed off   +0.685   0      +0.088   n/a        0     634,164      release_2_4
 ers_top_hd, release 3.1      signed off   +0.568   0      +0.128   n/a        0     314,102      release_2_4
+tile_sorter, 2.5 first       release FAIL +0.455   0      +0.082   n/a        0     501,980      release_2_5
+                                                                                                  frame_tail
+tile_sorter, release 2.5     signed off   +0.455   0      +0.082   n/a        0     501,980      release_2_5
+ers_top, release 2.5         signed off   +0.491   0      +0.114   n/a        0     305,700      release_2_5
+tile_sorter_hd, release 3.2  signed off   +0.654   0      +0.099   n/a        0     632,910      release_2_5
+ers_top_hd, release 3.2      signed off   +0.491   0      +0.106   n/a        0     315,110      release_2_5
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -136,3 +142,5 @@ Records
    clock_offsets
    port_defects
    release_2_4
+   frame_tail
+   release_2_5
