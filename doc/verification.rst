@@ -761,7 +761,9 @@ xcheck                at 8.70 ns: no unknown value in 4,867 samples on the RTL w
                       ``link0_credit`` at X. The derivative's RTL of commit
                       732ee0e fails the read of ``EVENT_FLAGS``: SLVERR with
                       ``s_axi_rdata`` bits 2:0 at X (0000000X), in 3,649 samples;
-                      its bad run also fails first on ``link0_credit`` at X
+                      its bad run also fails first on ``link0_credit`` at X. The
+                      RTL of 7935046 and the layouts of releases 2.5 and 3.2 pass
+                      (record release_2_5)
 scan-check            release 2.2 layout: partition chains of 1,242, 1,242, 1,242 and
                       1,243 flops (4,969); top chains of 586 flops each (2,344) and
                       the 16 partition chains, all as in the netlists, with no

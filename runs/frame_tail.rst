@@ -77,7 +77,8 @@ The four-state check's RTL runs (``make xcheck``, RTL log only) read
 ``EVENT_FLAGS`` at the end of the window. The derivative's RTL of
 ``732ee0e`` failed with ``0000000X`` and SLVERR in 3,649 samples; that of
 ``7935046`` read ``00000000`` with SLVERR and passed, and the base read
-``00000000`` with OKAY on both.
+``00000000`` with OKAY on both. The netlist runs on the layouts of releases
+2.5 and 3.2 read the same, in 3,243 samples each (record release_2_5).
 
 The derivative's synthesized top netlist of the mended RTL (the synthesis of
 ``ers_top_hd``, in which each partition is a block) is byte for byte the
