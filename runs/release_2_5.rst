@@ -44,6 +44,7 @@ first                                                30 (83.3%, at least 85)
                                                      2.5
 CI (``.ci/run``) on a clone of           33.0 min    26 passed, the utilization open from
 ``4361c15``                                          signoff/pending
+CI on a clone of ``0d6b07f``              30.1 min    26 passed, with nothing else running
 ======================================== =========== ==============================================
 
 ``make signoff`` ran at ``THREADS=8`` and ``make signoff-hd`` at
