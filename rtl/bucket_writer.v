@@ -137,11 +137,13 @@ module bucket_writer
     reg  [12:0]             bound;
     // After an end-of-frame marker, or a record of a newer frame, with rows of its frame left
     // to close, the frame's tail: the cycle that takes the marker closes the row at base, and
-    // then frame_tag names the next frame, whose records are filed while the old frame's other
-    // rows are closed one a cycle under close_tag.
+    // then frame_tag names the next frame, whose records are filed into the other set of row
+    // entries while the old frame's other rows are closed one a cycle under close_tag.
     reg                     tail;
     reg  [7:0]              close_tag;
     reg  [12:0]             next_bound;
+    reg                     close_set;
+    wire                    file_set = close_set ^ tail;
 
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
@@ -153,20 +155,24 @@ module bucket_writer
     wire        below_base = ({1'b0, held_row} < base) | ({1'b0, held_row} < bound);
     wire        beyond_frame = held_row > rows_m1_q;
     wire        above_window = {1'b0, held_row} >= base_end;
+    wire        at_window_end = {1'b0, held_row} == base_end;
     wire        under_watermark = base < {1'b0, held_row};
     wire        raise_bound = bound < {1'b0, held_row};
-    // In the tail a record of the next frame is late below next_bound, and is filed once no row
-    // left to close shares its slot: its row lies in the first window, below base, and more than
-    // a window above the old frame's last row.
+    // In the tail a record of the next frame is late below next_bound, and a record above the
+    // next frame's first window waits for the tail's end, because its closes queue behind it.
     wire        raise_next_bound = next_bound < {1'b0, held_row};
     wire        tail_late = {1'b0, held_row} < next_bound;
-    wire        tail_free = (held_row < WINDOW_SIZE) & ({1'b0, held_row} < base) &
-                            ({1'b0, held_row} + WINDOW_END > {1'b0, rows_m1_q});
+    wire        tail_in_window = held_row < WINDOW_SIZE;
 
-    // row table
-    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
-    wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              base_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    // row table, two sets of entries
+    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] set0_bits;
+    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] set1_bits;
+    wire [ENTRY_WIDTH - 1:0]              held_entry0 = set0_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              held_entry1 = set1_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              base_entry0 = set0_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              base_entry1 = set1_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              held_entry = file_set ? held_entry1 : held_entry0;
+    wire [ENTRY_WIDTH - 1:0]              base_entry = close_set ? base_entry1 : base_entry0;
     wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
     wire [PAGE_BITS - 1:0]                held_head = held_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
     wire [PAGE_BITS - 1:0]                held_tail = held_entry[PAGE_BITS + 2:3];
@@ -231,7 +237,7 @@ module bucket_writer
                 if (!open | beyond_frame | (tail ? tail_late : below_base)) begin
                     drop_late = 1'b1;
                 end else if (tail) begin
-                    want_file = tail_free;
+                    want_file = tail_in_window;
                 end else if (above_window) begin
                     want_close = 1'b1;
                 end else begin
@@ -253,11 +259,17 @@ module bucket_writer
         end
     end
 
+    // A record one row above the window is filed in the cycle that closes the row at base, into
+    // that row's entry, which it then starts afresh.
+    wire        queue_full;
+    wire        refile = want_close & at_window_end & ~queue_full;
+    wire        entry_live = held_has_page & ~refile;
+
     // one page is kept for the oldest open row
-    wire        need_page = ~held_has_page | (held_fill == 3'd7);
-    wire        oldest = ~tail & (held_slot == base_slot);
+    wire        need_page = ~entry_live | (held_fill == 3'd7);
+    wire        oldest = ~tail & ~above_window & (held_slot == base_slot);
     wire        page_available = oldest ? free_one : free_two;
-    wire        file = want_file & (~need_page | page_available);
+    wire        file = (want_file | refile) & (~need_page | page_available);
     wire        stall = want_file & need_page & ~page_available;
     // The drain's state is taken a cycle late. This is safe because a record that stalled in the
     // cycle before changed nothing that could give the drain a page to read, and a row closed
@@ -265,7 +277,6 @@ module bucket_writer
     reg         stall_q;
     reg         waiting_q;
     wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
-    wire        queue_full;
     wire        close = ((want_close | watermark_close | begin_tail | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
 
@@ -273,38 +284,46 @@ module bucket_writer
 
     wire [PAGE_BITS - 1:0] file_page = need_page ? first_free : held_tail;
     wire [2:0]             file_slot = need_page ? 3'd0 : held_fill + 3'd1;
-    wire [PAGE_BITS - 1:0] file_head = held_has_page ? held_head : first_free;
+    wire [PAGE_BITS - 1:0] file_head = entry_live ? held_head : first_free;
 
     // Filing and closing share the table's write data, and a close can come in the same cycle
-    // as filing into another row. The closed entry takes has_page clear, and its other fields
-    // are then unused.
+    // as filing. The closed entry takes has_page clear, and its other fields are then unused,
+    // unless the record filed is the one above the window, which takes the entry over.
     wire [ENTRY_WIDTH - 2:0] table_data = {file_head, file_page, file_slot};
 
     genvar s;
+    genvar t;
     generate
-        for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
-            wire                     row_clk;
-            wire                     file_here = file & (held_slot == s);
-            reg  [ENTRY_WIDTH - 1:0] entry;
+        for (t = 0; t < 2; t = t + 1) begin : g_set
+            for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
+                wire                     row_clk;
+                wire                     file_here = file & (file_set == t) & (held_slot == s);
+                wire                     close_here = close & (close_set == t) & (base_slot == s);
+                reg  [ENTRY_WIDTH - 1:0] entry;
 
-            // the gate opens during reset too, so that simulators which see no reset edge at
-            // time zero still clear the entry
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (~rst_n | file_here | (close & (base_slot == s))),
-                .test_enable (scan_en),
-                .gated_clk   (row_clk)
-            );
+                // the gate opens during reset too, so that simulators which see no reset edge at
+                // time zero still clear the entry
+                clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (~rst_n | file_here | close_here),
+                    .test_enable (scan_en),
+                    .gated_clk   (row_clk)
+                );
 
-            always @(posedge row_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    entry <= {ENTRY_WIDTH{1'b0}};
-                end else begin
-                    entry <= {file_here, table_data};
+                always @(posedge row_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        entry <= {ENTRY_WIDTH{1'b0}};
+                    end else begin
+                        entry <= {file_here, table_data};
+                    end
+                end
+
+                if (t == 0) begin : g_set0
+                    assign set0_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
+                end else begin : g_set1
+                    assign set1_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
                 end
             end
-
-            assign table_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
         end
     endgenerate
 
@@ -320,6 +339,7 @@ module bucket_writer
             tail <= 1'b0;
             close_tag <= 8'd0;
             next_bound <= 13'd0;
+            close_set <= 1'b0;
         end else begin
             running <= 1'b1;
 
@@ -358,6 +378,10 @@ module bucket_writer
                 next_bound <= 13'd0;
             end else if (set_next_bound) begin
                 next_bound <= {1'b0, held_row};
+            end
+
+            if (tail_end) begin
+                close_set <= ~close_set;
             end
         end
     end
@@ -420,7 +444,7 @@ module bucket_writer
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .link      (allocate & held_has_page),
+        .link      (allocate & entry_live),
         .link_from (held_tail),
         .link_to   (first_free),
         .read_page (cursor_page),
