@@ -149,8 +149,17 @@ record below ``bound`` is late even while its row's close is still pending.
 ``base`` stays the oldest row not yet closed, so a record is filed only while
 its row lies from ``base`` or ``bound``, whichever is higher, up to
 ``base + ROW_WINDOW - 1``. A record above that is handled as a record above
-the window. Its closes hold the input until its rows are closed, so a record
-above the window costs one core cycle for each row that it closes.
+the window. Its closes hold the input until its rows are closed, one a core
+cycle, and the cycle of the last close files the record into the entry of
+the row that it closes. A record one row above the window thus costs no
+cycle, and one further above costs a core cycle for each row that it closes
+beyond the first.
+
+The row table holds two sets of ``ROW_WINDOW`` row entries, and row ``r``
+of a frame lies in entry ``r mod ROW_WINDOW`` of its frame's set. The rows
+at ``base`` lie in the set ``close_set``. A frame takes the other set when it
+begins while rows of the frame before it are still to close, and the same set
+otherwise, whose entries are then all closed.
 
 An end-of-frame marker, or a record with a newer tag, that finds rows of
 ``frame_tag`` left to close (``base`` at most ``FRAME_ROWS - 1``) does not
@@ -159,28 +168,26 @@ taken. The cycle that takes the marker, or that first sees the record,
 closes the row at ``base`` unless the queue is full, and the other rows up
 to ``FRAME_ROWS - 1`` of the old frame, the frame's tail, are closed one a
 cycle under the old tag in the cycles that follow, while the writer goes on
-with the input. In the tail a record of the new frame is filed only when its
-row lies below ``ROW_WINDOW``, below ``base`` and above
-``FRAME_ROWS - 1 - ROW_WINDOW``, which keeps it clear of the slots of the
-tail's rows. Any other record of the new frame waits, with the input behind
-it, until the tail has closed enough rows or has ended. A frame of at most
-``ROW_WINDOW`` rows thus lets the new frame's record of row ``r`` in once
-the tail has closed its rows up to ``r``; in a longer frame the new frame's
-rows up to ``FRAME_ROWS - 1 - ROW_WINDOW`` wait for the end of the tail. In
-the tail a watermark raises ``next_bound``, the new frame's bound, and closes
-nothing, and a record of the new frame below ``next_bound`` is late. An
-end-of-frame marker and a record with a still newer tag wait until the tail
-ends. The tail ends in the cycle after its last close, a cycle that still
-belongs to the tail: then ``base`` returns to 0 and ``bound`` takes
-``next_bound``. A record whose tag skips frames thus begins the tail of each
+with the input. The tail's closes wait while the queue is full, so they
+follow the drain. In the tail the records of the new frame are filed into
+the other set, and the new frame's window is its rows 0 to
+``ROW_WINDOW - 1``, because its own closes must queue behind the tail's. A
+record of the new frame above that waits, with the input behind it, until
+the tail has ended. In the tail a watermark raises ``next_bound``, the new
+frame's bound, and closes nothing, and a record of the new frame below
+``next_bound`` is late. An end-of-frame marker and a record with a still
+newer tag wait until the tail ends. The tail ends in the cycle after its
+last close, a cycle that still belongs to the tail: then ``base`` returns to
+0, ``bound`` takes ``next_bound`` and ``close_set`` changes to the new
+frame's set. A record whose tag skips frames thus begins the tail of each
 skipped frame in turn, and is filed during the tail of the last skipped
-frame or after it. While the tail lasts, a record of the new frame counts as a record
-of a row other than the oldest open row for the reserved page, and no early
-close is made (Page store).
+frame or after it. While the tail lasts, a record of the new frame counts as
+a record of a row other than the oldest open row for the reserved page, and
+no early close is made (Page store).
 
 The queue of closed rows holds 16 rows. While it is full, closes wait and the
-writer goes on filing records within the window, and in a tail the records
-whose slots are free, and a watermark is still taken in one cycle.
+writer goes on filing records within the window, and in a tail the records of
+the new frame's first window, and a watermark is still taken in one cycle.
 
 After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
@@ -463,27 +470,31 @@ The full input rate is sustained while all of these hold:
   and open rows alike, where a row of ``n`` records holds ``ceil(n / 8)``
   pages;
 * the codes average at most 64 bits per core cycle, which is 18.4 bits per
-  record at 8.70 ns and 20.0 at 8.00 ns;
-* no record waits long for closes: a frame of more than ``ROW_WINDOW`` rows
-  has watermarks that close its rows as they complete, so that no record lies
-  above the window and at most 8 rows are left open at its end, and a frame
-  of at most ``ROW_WINDOW`` rows either leaves at most 8 rows open at its end
-  or is followed by a frame whose rows arrive in ascending order.
+  record at 8.70 ns and 20.0 at 8.00 ns.
 
-A frame of at most ``ROW_WINDOW`` rows followed by rows in ascending order
-needs no watermark: its end-of-frame marker is taken at once, and its rows
-close behind the next frame's records, ahead of them row by row (Bucket
-writer). A next frame that starts at a high row waits for the tail's closes
-up to that row, at the drain's pace once the queue is full. In a longer frame
-without watermarks each record above the window holds the input while it
-closes rows, and the next frame's low rows wait for the end of the tail. The
-input runs below the full rate in these cases.
+Watermarks are not needed for the rate, and the rows of a frame may arrive
+in any order that the window allows. The drain issues a row's records at one
+a core cycle and the merge an occupied word of every tile a core cycle, so
+closed rows leave the queue faster than the links open new ones. A frame's
+rows that are still open at its end close behind the next frame's records,
+which are filed into the other set of row entries meanwhile (Bucket writer).
+A record above the window waits only while the queue is full, for one row's
+issue at most.
+
+A record of the next frame above its first window waits for the end of the
+tail. The tail ends once the drain has issued the records of all but its
+last 16 rows. When the next frame's first ``ROW_WINDOW`` rows hold at least
+as many records as the rows left open at the frame's end, the tail ends
+before that record comes, because the drain issues a record a core cycle and
+a link brings one a link cycle. A next frame whose first window holds fewer
+records, for example one whose first rows are empty after a frame whose last
+rows are full, waits for the rest of the tail.
 
 Sparser traffic, and traffic outside these conditions, is back-pressured
 through the credits, without loss. The stall counter counts the cycles in
-which a record waits for a page; a wait for closes is not counted. Beyond the page limit the oldest open row is closed early,
-counted as a window overflow, and its later records are lost and counted as
-late.
+which a record waits for a page. A wait for closes is not counted. Beyond the
+page limit the oldest open row is closed early, counted as a window overflow,
+and its later records are lost and counted as late.
 
 Latency
 -------
