@@ -591,33 +591,29 @@ text. No reset was aimed at the middle of a tail.
        tail, 645 to 648 records per 1,000 link cycles at 8.00 ns, as before
        the tail.
      - serious
-     - Not mended: a second set of row entries for the next frame would let
-       its records in at once (about 1,700 more registers). The plan's
-       fourth rate condition asks for ascending rows after a frame that ends
-       with more than 8 rows open.
-     - Listed miss ``eof_rate_descending`` (fails, verification manual, Port
-       tests).
+     - Mended in releases 2.6 and 3.3: a second set of row entries takes
+       the next frame's first window while the tail closes the old frame's
+       rows (Two sets of row entries, below).
+     - Port tests ``eof_rate_descending`` and its variants (verification
+       manual, Port tests).
    * - T2
      - Frames of 100 rows with 16 rows left open at their end: 987 per 1,000
        at 8.70 ns, below the bar, because the tail's slot rule keeps the
        next frame's rows 0 to 3 out until the tail ends.
      - serious
-     - The fourth condition leaves at most 8 rows open. An exact slot rule
-       (the tail's rows counted from ``base``'s slot) gave 994 to 1,000 on
-       a scratch copy of the RTL and was not made.
-     - Port test ``long_frame_rate`` (128 rows, 8 open): 1,000 on every
-       link. Frames of 100 rows with 8, 10 and 12 open gave 1,000, 998 and
-       994 in scratch runs only.
+     - Mended in releases 2.6 and 3.3 by the second set of row entries,
+       which leaves no slot rule in the tail.
+     - Port tests ``long_frame_rate`` and the frames of 104 to 192 rows
+       without watermarks.
    * - T3
      - Frames longer than the window without watermarks: every record
        above the window holds the input while it closes a row, 863 to 867
        at 8.70 ns for 600-row frames and 661 to 664 for 128 rows.
      - serious
-     - Not mended: a record one row above the window could close the row
-       at ``base`` and take its slot in the same cycle. The fourth
-       condition asks for watermarks in frames longer than the window.
-     - Listed miss ``eof_rate_rows128`` (fails); the 600-row frames in a
-       scratch run only.
+     - Mended in releases 2.6 and 3.3: a record one row above the window
+       closes the row at ``base`` and takes its entry in the same cycle.
+     - Port test ``eof_rate_rows128`` and the frames of 104 to 192 rows;
+       the 600-row frames were not run again.
    * - T4
      - The text closed the tail's rows in the cycles after the marker; the
        RTL closes the row at ``base`` in the marker's own cycle.

@@ -155,22 +155,21 @@ the row that it closes. A record one row above the window thus costs no
 cycle, and one further above costs a core cycle for each row that it closes
 beyond the first.
 
-The row table holds two sets of ``ROW_WINDOW`` row entries, and row ``r``
-of a frame lies in entry ``r mod ROW_WINDOW`` of its frame's set. The rows
-at ``base`` lie in the set ``close_set``. A frame takes the other set when it
-begins while rows of the frame before it are still to close, and the same set
-otherwise, whose entries are then all closed.
+The row table holds ``ROW_WINDOW`` row entries, and row ``r`` lies in entry
+``r mod ROW_WINDOW``. A tail table of as many entries holds the rows of a
+frame's tail (below).
 
 An end-of-frame marker, or a record with a newer tag, that finds rows of
 ``frame_tag`` left to close (``base`` at most ``FRAME_ROWS - 1``) does not
 wait for them. ``frame_tag`` advances by one at once, and the marker is
 taken. The cycle that takes the marker, or that first sees the record,
-closes the row at ``base`` unless the queue is full, and the other rows up
-to ``FRAME_ROWS - 1`` of the old frame, the frame's tail, are closed one a
-cycle under the old tag in the cycles that follow, while the writer goes on
-with the input. The tail's closes wait while the queue is full, so they
-follow the drain. In the tail the records of the new frame are filed into
-the other set, and the new frame's window is its rows 0 to
+copies the row table into the tail table, empties the row table, and closes
+the row at ``base`` unless the queue is full. The other rows up to
+``FRAME_ROWS - 1`` of the old frame, the frame's tail, are closed one a cycle
+from the tail table under the old tag in the cycles that follow, while the
+writer goes on with the input. The tail's closes wait while the queue is
+full, so they follow the drain. In the tail the records of the new frame are
+filed into the row table, and the new frame's window is its rows 0 to
 ``ROW_WINDOW - 1``, because its own closes must queue behind the tail's. A
 record of the new frame above that waits, with the input behind it, until
 the tail has ended. In the tail a watermark raises ``next_bound``, the new
@@ -178,8 +177,7 @@ frame's bound, and closes nothing, and a record of the new frame below
 ``next_bound`` is late. An end-of-frame marker and a record with a still
 newer tag wait until the tail ends. The tail ends in the cycle after its
 last close, a cycle that still belongs to the tail: then ``base`` returns to
-0, ``bound`` takes ``next_bound`` and ``close_set`` changes to the new
-frame's set. A record whose tag skips frames thus begins the tail of each
+0 and ``bound`` takes ``next_bound``. A record whose tag skips frames thus begins the tail of each
 skipped frame in turn, and is filed during the tail of the last skipped
 frame or after it. While the tail lasts, a record of the new frame counts as
 a record of a row other than the oldest open row for the reserved page, and
@@ -477,7 +475,7 @@ in any order that the window allows. The drain issues a row's records at one
 a core cycle and the merge an occupied word of every tile a core cycle, so
 closed rows leave the queue faster than the links open new ones. A frame's
 rows that are still open at its end close behind the next frame's records,
-which are filed into the other set of row entries meanwhile (Bucket writer).
+which are filed into the emptied row table meanwhile (Bucket writer).
 A record above the window waits only while the queue is full, for one row's
 issue at most.
 

@@ -136,14 +136,13 @@ module bucket_writer
     reg  [SLOT_WIDTH - 1:0] base_slot;
     reg  [12:0]             bound;
     // After an end-of-frame marker, or a record of a newer frame, with rows of its frame left
-    // to close, the frame's tail: the cycle that takes the marker closes the row at base, and
-    // then frame_tag names the next frame, whose records are filed into the other set of row
-    // entries while the old frame's other rows are closed one a cycle under close_tag.
+    // to close, the frame's tail: the cycle that takes the marker copies the row table into the
+    // tail table, empties the row table and closes the row at base. Then frame_tag names the
+    // next frame, whose records are filed into the row table while the old frame's other rows
+    // are closed one a cycle from the tail table under close_tag.
     reg                     tail;
     reg  [7:0]              close_tag;
     reg  [12:0]             next_bound;
-    reg                     close_set;
-    wire                    file_set = close_set ^ tail;
 
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
@@ -164,15 +163,13 @@ module bucket_writer
     wire        tail_late = {1'b0, held_row} < next_bound;
     wire        tail_in_window = held_row < WINDOW_SIZE;
 
-    // row table, two sets of entries
-    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] set0_bits;
-    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] set1_bits;
-    wire [ENTRY_WIDTH - 1:0]              held_entry0 = set0_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              held_entry1 = set1_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              base_entry0 = set0_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              base_entry1 = set1_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              held_entry = file_set ? held_entry1 : held_entry0;
-    wire [ENTRY_WIDTH - 1:0]              base_entry = close_set ? base_entry1 : base_entry0;
+    // row table and tail table
+    wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
+    reg  [ENTRY_WIDTH * ROW_WINDOW - 1:0] tail_bits;
+    wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              row_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              tail_entry = tail_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              base_entry = tail ? tail_entry : row_entry;
     wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
     wire [PAGE_BITS - 1:0]                held_head = held_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
     wire [PAGE_BITS - 1:0]                held_tail = held_entry[PAGE_BITS + 2:3];
@@ -291,41 +288,54 @@ module bucket_writer
     // unless the record filed is the one above the window, which takes the entry over.
     wire [ENTRY_WIDTH - 2:0] table_data = {file_head, file_page, file_slot};
 
+    // A close in the tail reads the tail table and leaves the row table as it is. The tail
+    // begins only with no record filed in its cycle, so the row table then empties.
     genvar s;
-    genvar t;
     generate
-        for (t = 0; t < 2; t = t + 1) begin : g_set
-            for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
-                wire                     row_clk;
-                wire                     file_here = file & (file_set == t) & (held_slot == s);
-                wire                     close_here = close & (close_set == t) & (base_slot == s);
-                reg  [ENTRY_WIDTH - 1:0] entry;
+        for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
+            wire                     row_clk;
+            wire                     file_here = file & (held_slot == s);
+            wire                     close_here = close & ~tail & (base_slot == s);
+            reg  [ENTRY_WIDTH - 1:0] entry;
 
-                // the gate opens during reset too, so that simulators which see no reset edge at
-                // time zero still clear the entry
-                clock_gate u_gate (
-                    .clk         (clk),
-                    .enable      (~rst_n | file_here | close_here),
-                    .test_enable (scan_en),
-                    .gated_clk   (row_clk)
-                );
+            // the gate opens during reset too, so that simulators which see no reset edge at
+            // time zero still clear the entry
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (~rst_n | file_here | close_here | begin_tail),
+                .test_enable (scan_en),
+                .gated_clk   (row_clk)
+            );
 
-                always @(posedge row_clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        entry <= {ENTRY_WIDTH{1'b0}};
-                    end else begin
-                        entry <= {file_here, table_data};
-                    end
-                end
-
-                if (t == 0) begin : g_set0
-                    assign set0_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
-                end else begin : g_set1
-                    assign set1_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
+            always @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry <= {ENTRY_WIDTH{1'b0}};
+                end else begin
+                    entry <= {file_here, table_data};
                 end
             end
+
+            assign table_bits[ENTRY_WIDTH * s +: ENTRY_WIDTH] = entry;
         end
     endgenerate
+
+    // tail table
+    wire tail_clk;
+
+    clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      (~rst_n | begin_tail),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+    );
+
+    always @(posedge tail_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_bits <= {(ENTRY_WIDTH * ROW_WINDOW){1'b0}};
+        end else begin
+            tail_bits <= table_bits;
+        end
+    end
 
     // window and frame
     always @(posedge clk or negedge rst_n) begin
@@ -339,7 +349,6 @@ module bucket_writer
             tail <= 1'b0;
             close_tag <= 8'd0;
             next_bound <= 13'd0;
-            close_set <= 1'b0;
         end else begin
             running <= 1'b1;
 
@@ -378,10 +387,6 @@ module bucket_writer
                 next_bound <= 13'd0;
             end else if (set_next_bound) begin
                 next_bound <= {1'b0, held_row};
-            end
-
-            if (tail_end) begin
-                close_set <= ~close_set;
             end
         end
     end
