@@ -255,10 +255,12 @@ def assert_full_rate(case, words, stream):
                 for tag, row, column, _ in (model.fields(word) for word in tile_words) if tag != model.MARKER_TAG}
     assert 2 * len(records) >= 7 * len(occupied), case.name
 
-    # The model counts the pages of open rows only. The merge takes one occupied word of all tiles
-    # a core cycle, and each link takes 4 link cycles for each of its words, so closed rows are
-    # issued no slower than the links open new ones. Closed rows still to issue therefore add no
-    # more than a queue of 16 rows to the open rows' peak.
+    # The model counts the pages of open rows only, and frees a frame's rows at its end-of-frame
+    # marker, where the writer closes them behind the next frame's first rows. The drain issues a
+    # record a core cycle and the merge one occupied word of all tiles, while a link brings a record
+    # a link cycle, so closed rows, a tail's among them, are issued no slower than the links open
+    # new ones. Closed rows still to issue therefore add no more than a queue of 16 rows to the open
+    # rows' peak.
     rows = {}
     for tile, tile_words in enumerate(words):
         for tag, row, _, _ in (model.fields(word) for word in tile_words):
@@ -509,12 +511,18 @@ def cases():
     yield case_eof_rate(1, 64, 'eof_rate_w1', 56)
     yield case_eof_rate(2, 64, 'eof_rate_w2', 57)
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_rows96', 58)
-    # a frame longer than the window without watermarks, outside the specification's fourth rate
-    # condition though within the other three: a listed miss, run apart from the port tests
+
+    # frames longer than the window, whose records above it close the rows that fall out of it
     yield case_eof_rate(1, 128, 'eof_rate_rows128', 60)
-    # a frame's rows from the last down, without watermarks: the next frame's first record, of its
-    # last row, waits for the whole tail of the frame before it; a listed miss as well
+    yield case_eof_rate(1, 152, 'eof_rate_rows152', 65)
+    yield case_eof_rate(2, 104, 'eof_rate_rows104_w2', 66)
+    yield case_eof_rate(2, 192, 'eof_rate_rows192_w2', 67)
+
+    # rows from the last down, so the next frame's first record is of a row that the tail closes last
     yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
+    yield case_eof_rate(2, 64, 'eof_rate_descending_w2', 68, descending=True)
+    yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_descending_rows96', 69, descending=True)
+
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
