@@ -31,14 +31,17 @@ $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width
 PORTS_TEST_row_rate_empty = row_rate
 PORTS_CASE_row_rate_empty = row_rate_empty
 
-# the rate test on frames closed by their end-of-frame marker alone, with watermarks at random
-# intervals, and on frames longer than the window with their last rows left open
-PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 watermark_random long_frame_rate
+# the rate test on frames closed by their end-of-frame marker alone, in ascending and descending
+# row order and longer than the window, with watermarks at random intervals, and on frames longer
+# than the window with their last rows left open
+PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 eof_rate_rows128 eof_rate_rows152 eof_rate_rows104_w2 \
+                  eof_rate_rows192_w2 eof_rate_descending eof_rate_descending_w2 eof_rate_descending_rows96 \
+                  watermark_random long_frame_rate
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 # Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),
 # run only by bench-ports-misses and kept out of bench-ports
-PORTS_MISSES = eof_rate_rows128 eof_rate_descending
+PORTS_MISSES =
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_CASE_$(run) = $(run)))
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
