@@ -227,11 +227,13 @@ def edge_row(tag, row, tile, width, rng):
     return base.shuffled(records, rng)
 
 
-def eof_frame(tag, frame_rows, tile, width, rng, descending=False):
+def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
     # rows in order with no watermark, so the end-of-frame marker closes every row of the frame;
-    # descending sends them from the frame's last row down, as the window allows
+    # descending sends them from the frame's last row down, as the window allows, and the rows
+    # below first_row are empty
     words = []
-    for row in (reversed(range(frame_rows)) if descending else range(frame_rows)):
+    rows = range(first_row, frame_rows)
+    for row in (reversed(rows) if descending else rows):
         words += edge_row(tag, row, tile, width, rng)
     return words + [marker(end_of_frame=True)]
 
@@ -315,13 +317,15 @@ def case_row_rate_empty():
                          [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
 
 
-def case_eof_rate(width, frame_rows, name, seed, descending=False):
+def case_eof_rate(width, frame_rows, name, seed, descending=False, first_row=0):
+    rows = 'every row' if not first_row else 'rows 0 to %d empty and every other row' % (first_row - 1)
     return rate_case(name, frame_rows,
-                     'six frames of %d rows at one record a link cycle, every row with %s at the tile\'s edge '
+                     'six frames of %d rows at one record a link cycle, %s with %s at the tile\'s edge '
                      'on every tile, %sno watermark, each frame closed by its end-of-frame marker'
-                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
+                     % (frame_rows, rows,
+                        ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
                         'rows from the last down, ' if descending else ''), seed,
-                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending))
+                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending, first_row))
 
 
 def case_watermark_random():
@@ -523,6 +527,10 @@ def cases():
     yield case_eof_rate(2, 64, 'eof_rate_descending_w2', 68, descending=True)
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_descending_rows96', 69, descending=True)
 
+    # The next frame's first window is empty and the rows left open at the frame's end are full, so
+    # the next frame's first record, above that window, waits for the tail. A listed miss, run apart
+    # from the port tests.
+    yield case_eof_rate(2, 2 * RATE_FRAME_ROWS, 'eof_rate_empty_window', 70, first_row=RATE_FRAME_ROWS)
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
