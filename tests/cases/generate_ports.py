@@ -341,7 +341,7 @@ def case_watermark_random():
 
 def case_long_frame_rate():
     # frames longer than the window with a watermark about every 20 records and none for their last
-    # 8 rows, the most that the fourth condition of the full rate leaves open at a frame's end
+    # 8 rows, which stay open to the frame's end
     frame_rows = 128
     return rate_case('long_frame_rate', frame_rows,
                      'six frames of %d rows at one record a link cycle, every row with one occupied word of 4 '
