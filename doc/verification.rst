@@ -158,11 +158,13 @@ asserts. It also asserts that every case of ``row_rate`` meets the three
 conditions of the full input rate (Throughput): the occupied words hold 3.5
 records or more on average, the open rows' peak in pages from the model plus
 a full queue of 16 closed rows stays within 126, and the codes stay within the
-bound at 8.70 ns. The model counts the pages of open rows only. The merge
-takes one occupied word of all tiles a core cycle while a link takes 4 link
-cycles for each of its words, so closed rows are issued faster than new rows
-are opened and the pages in use stay near the open rows' peak. The queue's 16
-rows are the margin for that.
+bound at 8.70 ns. The model counts the pages of open rows only, and frees a
+frame's rows at its end-of-frame marker, where the writer closes them behind
+the next frame's first rows (the frame's tail). The drain issues a record a
+core cycle and the merge takes one occupied word of all tiles a core cycle,
+while a link brings a record a link cycle. Closed rows, a tail's among them,
+are therefore issued faster than new rows are opened, and the pages in use
+stay near the open rows' peak. The queue's 16 rows are the margin for that.
 
 =================== =============================================== =============================================== ===================
 Test                Drives                                          Checks                                          Pass bar
@@ -204,6 +206,20 @@ eof_rate            ``row_rate`` on the cases ``eof_rate_w1`` and   as ``row_rat
                     watermark, an end-of-frame marker after row 63;
                     and ``eof_rate_rows96``, with 96 rows of one
                     word
+eof_rate_rows       ``eof_rate`` on frames longer than the window:  as ``row_rate``                                 990 per 1,000
+                    ``eof_rate_rows128`` and ``eof_rate_rows152``
+                    with one word a row, ``eof_rate_rows104_w2``
+                    and ``eof_rate_rows192_w2`` with two, so that
+                    the records above the window close the rows
+                    that fall out of it and 96 rows are left open
+                    at each frame's end
+eof_rate_descending ``eof_rate`` with each frame's rows sent from   as ``row_rate``                                 990 per 1,000
+                    its last row down: ``eof_rate_descending`` (64
+                    rows, one word), ``eof_rate_descending_w2``
+                    (64 rows, two words) and
+                    ``eof_rate_descending_rows96`` (96 rows, one
+                    word), so that the next frame's first record
+                    is of the row that the tail closes last
 watermark_random    ``row_rate`` on its case: as ``row_rate_w1``,   as ``row_rate``                                 990 per 1,000
                     with an exponentially distributed number of
                     records before each watermark, 20 on average
@@ -262,17 +278,23 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the sixteen runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 23 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
 before and after the mends are in record port_defects.
 
-The ``eof_rate`` cases leave every row of a frame open until its end-of-frame
-marker, which then closes 64 or 96 rows at once. They meet the conditions of
+The ``eof_rate`` cases send no watermark. A frame of at most 96 rows keeps
+every row open until its end-of-frame marker, which leaves 64 or 96 rows to
+close behind the next frame's records. In a longer frame the records above
+the window close the rows that fall out of it, and 96 rows are left open at
+the frame's end. The next frame's first rows are filed into the other set of
+row entries while those rows close (specification, Bucket writer). The first
+row of a descending frame shares its entry number with the last row of the
+frame before, which the tail closes last. The cases meet the conditions of
 the full rate with 4 records in every occupied word, one page a row (at most
-96 pages of open rows), and 14.4 code bits a record with one word a row and
-12.2 with two. ``watermark_random`` has up to 117 records between two
+96 pages of open rows), and about 14.4 code bits a record with one word a row
+and 12.2 with two. ``watermark_random`` has up to 117 records between two
 watermarks and up to 59 after the last one of a frame, with at most 30 rows
 open. Gaps drawn evenly from 10 to 30 records leave about eight rows open, and
 a case drawn that way ran at 1,000 per 1,000 on the RTL below, so the case
@@ -303,21 +325,49 @@ watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
 ``long_frame_rate`` took 1,000 per 1,000 on every link at both periods and
 on the derivative on the RTL of commit 7935046.
 
-Two runs are listed misses and stay out of ``make bench-ports``. Each meets
-the first three conditions of the full rate but not the fourth
-(specification, Throughput), and fails on every link, on the RTL of commit
-7935046 as on that of 732ee0e:
+On the RTL of commit 79e50e2, which is that of 7935046, the runs of frames
+longer than the window and of descending frames fail on every link, as the
+table below gives, and the derivative's runs at 8.70 ns gave the base's
+figures exactly. On the RTL of commit 980b28f, which adds the second set of
+row entries and files a record one row above the window in the cycle that
+closes the row at ``base``, each of them took 1,000 per 1,000 on every link
+at both periods and on the derivative, with no link cycle without a credit
+after the first 100. On that RTL the 23 runs of ``make bench-ports-periods``
+pass at each period, and those of ``make PART=_hd bench-ports`` on the
+derivative, every ``row_rate`` run at 1,000 per 1,000 on every link.
 
-* ``eof_rate_rows128``, ``row_rate`` on frames of 128 rows, longer than the
-  window, closed by their end-of-frame markers alone, one word of 4 records a
-  row: 660.8 to 663.9 per 1,000 at 8.70 ns on both parts and 688.8 to 691.5
-  at 8.00 ns (660.6 to 663.8 and 688.4 to 691.2 on 732ee0e);
-* ``eof_rate_descending``, as ``eof_rate_w1`` with each frame's rows sent
-  from row 63 down, so that the next frame's first record waits for the
-  whole tail: 624.2 to 627.5 at 8.70 ns on both parts and 644.8 to 647.7 at
-  8.00 ns (623.1 to 626.1 and 643.6 to 646.6 on 732ee0e).
+========================== ======= ============================= ============ =============
+Run                        Period  79e50e2, per 1,000 link       Longest wait 980b28f, per
+                                   cycles, links 0 to 3          (link        1,000, every
+                                                                 cycles)      link
+========================== ======= ============================= ============ =============
+eof_rate_rows128           8.00 ns 691.5, 691.5, 688.8, 688.8    269          1,000
+eof_rate_rows128           8.70 ns 663.9, 663.5, 661.1, 660.8    301          1,000
+eof_rate_rows152           8.00 ns 727.9, 727.8, 725.1, 724.9    271          1,000
+eof_rate_rows152           8.70 ns 695.4, 695.2, 692.6, 692.2    302          1,000
+eof_rate_rows104_w2        8.00 ns 654.4, 654.3, 651.7, 651.6    525          1,000
+eof_rate_rows104_w2        8.70 ns 634.6, 634.4, 631.9, 631.8    573          1,000
+eof_rate_rows192_w2        8.00 ns 780.7, 780.6, 777.7, 777.7    524          1,000
+eof_rate_rows192_w2        8.70 ns 765.1, 765.0, 762.2, 762.1    573          1,000
+eof_rate_descending        8.00 ns 647.7, 647.7, 644.8, 644.8    162          1,000
+eof_rate_descending        8.70 ns 627.5, 626.9, 624.5, 624.2    177          1,000
+eof_rate_descending_w2     8.00 ns 663.6, 663.5, 660.6, 660.5    311          1,000
+eof_rate_descending_w2     8.70 ns 644.0, 643.7, 641.2, 640.8    340          1,000
+eof_rate_descending_rows96 8.00 ns 623.4, 623.2, 620.7, 620.7    273          1,000
+eof_rate_descending_rows96 8.70 ns 602.5, 602.3, 600.0, 599.7    299          1,000
+========================== ======= ============================= ============ =============
 
-``make bench-ports-misses`` runs both and fails.
+One run is a listed miss and stays out of ``make bench-ports``.
+``eof_rate_empty_window`` is ``eof_rate`` on frames of 192 rows whose rows 0
+to 95 are empty and whose rows 96 to 191 hold two words of 4 records. It
+meets the three conditions of the full rate, with at most 96 pages of open
+rows and 12.2 code bits a record. The next frame's first record lies above
+its first window, which holds no record, so it waits until the tail of 96
+full rows has ended (specification, Throughput). On the RTL of commit 980b28f
+it fails on every link, at 611.8 to 614.6 per 1,000 at 8.70 ns on both parts
+and 632.2 to 634.9 at 8.00 ns, with waits of up to 575 link cycles for a
+credit (611.5 to 614.2 and 631.8 to 634.6 on 79e50e2). ``make
+bench-ports-misses`` runs it and fails.
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
