@@ -227,11 +227,13 @@ def edge_row(tag, row, tile, width, rng):
     return base.shuffled(records, rng)
 
 
-def eof_frame(tag, frame_rows, tile, width, rng, descending=False):
+def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
     # rows in order with no watermark, so the end-of-frame marker closes every row of the frame;
-    # descending sends them from the frame's last row down, as the window allows
+    # descending sends them from the frame's last row down, as the window allows, and the rows
+    # below first_row are empty
     words = []
-    for row in (reversed(range(frame_rows)) if descending else range(frame_rows)):
+    rows = range(first_row, frame_rows)
+    for row in (reversed(rows) if descending else rows):
         words += edge_row(tag, row, tile, width, rng)
     return words + [marker(end_of_frame=True)]
 
@@ -255,10 +257,12 @@ def assert_full_rate(case, words, stream):
                 for tag, row, column, _ in (model.fields(word) for word in tile_words) if tag != model.MARKER_TAG}
     assert 2 * len(records) >= 7 * len(occupied), case.name
 
-    # The model counts the pages of open rows only. The merge takes one occupied word of all tiles
-    # a core cycle, and each link takes 4 link cycles for each of its words, so closed rows are
-    # issued no slower than the links open new ones. Closed rows still to issue therefore add no
-    # more than a queue of 16 rows to the open rows' peak.
+    # The model counts the pages of open rows only, and frees a frame's rows at its end-of-frame
+    # marker, where the writer closes them behind the next frame's first rows. The drain issues a
+    # record a core cycle and the merge one occupied word of all tiles, while a link brings a record
+    # a link cycle, so closed rows, a tail's among them, are issued no slower than the links open
+    # new ones. Closed rows still to issue therefore add no more than a queue of 16 rows to the open
+    # rows' peak.
     rows = {}
     for tile, tile_words in enumerate(words):
         for tag, row, _, _ in (model.fields(word) for word in tile_words):
@@ -313,13 +317,15 @@ def case_row_rate_empty():
                          [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
 
 
-def case_eof_rate(width, frame_rows, name, seed, descending=False):
+def case_eof_rate(width, frame_rows, name, seed, descending=False, first_row=0):
+    rows = 'every row' if not first_row else 'rows 0 to %d empty and every other row' % (first_row - 1)
     return rate_case(name, frame_rows,
-                     'six frames of %d rows at one record a link cycle, every row with %s at the tile\'s edge '
+                     'six frames of %d rows at one record a link cycle, %s with %s at the tile\'s edge '
                      'on every tile, %sno watermark, each frame closed by its end-of-frame marker'
-                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
+                     % (frame_rows, rows,
+                        ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
                         'rows from the last down, ' if descending else ''), seed,
-                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending))
+                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending, first_row))
 
 
 def case_watermark_random():
@@ -335,7 +341,7 @@ def case_watermark_random():
 
 def case_long_frame_rate():
     # frames longer than the window with a watermark about every 20 records and none for their last
-    # 8 rows, the most that the fourth condition of the full rate leaves open at a frame's end
+    # 8 rows, which stay open to the frame's end
     frame_rows = 128
     return rate_case('long_frame_rate', frame_rows,
                      'six frames of %d rows at one record a link cycle, every row with one occupied word of 4 '
@@ -509,12 +515,22 @@ def cases():
     yield case_eof_rate(1, 64, 'eof_rate_w1', 56)
     yield case_eof_rate(2, 64, 'eof_rate_w2', 57)
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_rows96', 58)
-    # a frame longer than the window without watermarks, outside the specification's fourth rate
-    # condition though within the other three: a listed miss, run apart from the port tests
+
+    # frames longer than the window, whose records above it close the rows that fall out of it
     yield case_eof_rate(1, 128, 'eof_rate_rows128', 60)
-    # a frame's rows from the last down, without watermarks: the next frame's first record, of its
-    # last row, waits for the whole tail of the frame before it; a listed miss as well
+    yield case_eof_rate(1, 152, 'eof_rate_rows152', 65)
+    yield case_eof_rate(2, 104, 'eof_rate_rows104_w2', 66)
+    yield case_eof_rate(2, 192, 'eof_rate_rows192_w2', 67)
+
+    # rows from the last down, so the next frame's first record is of a row that the tail closes last
     yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
+    yield case_eof_rate(2, 64, 'eof_rate_descending_w2', 68, descending=True)
+    yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_descending_rows96', 69, descending=True)
+
+    # The next frame's first window is empty and the rows left open at the frame's end are full, so
+    # the next frame's first record, above that window, waits for the tail. A listed miss, run apart
+    # from the port tests.
+    yield case_eof_rate(2, 2 * RATE_FRAME_ROWS, 'eof_rate_empty_window', 70, first_row=RATE_FRAME_ROWS)
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
