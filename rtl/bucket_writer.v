@@ -267,13 +267,14 @@ module bucket_writer
     wire        oldest = ~tail & ~above_window & (held_slot == base_slot);
     wire        page_available = oldest ? free_one : free_two;
     wire        file = (want_file | refile) & (~need_page | page_available);
-    wire        stall = want_file & need_page & ~page_available;
+    wire        stall = (want_file | refile) & need_page & ~page_available;
     // The drain's state is taken a cycle late. This is safe because a record that stalled in the
     // cycle before changed nothing that could give the drain a page to read, and a row closed
-    // behind a watermark in that cycle is in the queue in this one.
+    // in that cycle, behind a watermark or below a record above the window, is in the queue in
+    // this one.
     reg         stall_q;
     reg         waiting_q;
-    wire        early_close = stall & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
+    wire        early_close = stall & ~want_close & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
     wire        close = ((want_close | watermark_close | begin_tail | closing) & ~queue_full) | early_close;
     wire        allocate = file & need_page;
 
