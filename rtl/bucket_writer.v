@@ -143,6 +143,7 @@ module bucket_writer
     reg                     tail;
     reg  [7:0]              close_tag;
     reg  [12:0]             next_bound;
+    reg  [12:0]             tail_end_row;
 
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
@@ -168,7 +169,12 @@ module bucket_writer
     reg  [ENTRY_WIDTH * ROW_WINDOW - 1:0] tail_bits;
     wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
     wire [ENTRY_WIDTH - 1:0]              row_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              tail_entry = tail_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0]              tail_copy = tail_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
+    // A tail row a window or more above the base at the tail's start shares its entry with a
+    // row that the tail has closed, and has no records, since none was filed above the window.
+    wire                                  tail_copied = base < tail_end_row;
+    wire [ENTRY_WIDTH - 1:0]              tail_entry = {tail_copy[ENTRY_WIDTH - 1] & tail_copied,
+                                                        tail_copy[ENTRY_WIDTH - 2:0]};
     wire [ENTRY_WIDTH - 1:0]              base_entry = tail ? tail_entry : row_entry;
     wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
     wire [PAGE_BITS - 1:0]                held_head = held_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
@@ -350,6 +356,7 @@ module bucket_writer
             tail <= 1'b0;
             close_tag <= 8'd0;
             next_bound <= 13'd0;
+            tail_end_row <= 13'd0;
         end else begin
             running <= 1'b1;
 
@@ -380,6 +387,7 @@ module bucket_writer
             if (begin_tail) begin
                 tail <= 1'b1;
                 close_tag <= frame_tag;
+                tail_end_row <= base_end;
             end else if (tail_end) begin
                 tail <= 1'b0;
             end
