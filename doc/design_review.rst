@@ -654,3 +654,98 @@ text. No reset was aimed at the middle of a tail.
      - minor
      - The text says that only waits for a page are counted.
      - Read in the RTL.
+
+Tail table
+----------
+
+The plan's sections on the bucket writer and the throughput were read again
+once the next frame's first window was given entries of its own during a
+frame's tail and a record one row above the window was filed in its close's
+cycle. The review read the plan alone, traced each case in the RTL of commit
+``980b28f``, which held the next frame's rows in a second set of row entries,
+and ran scratch cases of the port tests' generator at 8.70 ns, with the
+generator's checks of the three rate conditions, and some on the RTL before
+the change. The tail table of the RTL as released (commit ``3933fc1``)
+replaced the second set afterwards, with the same function at the ports; the
+review's cases were not run on it, and its one fault of its own was found by
+the locked stream test (record tail_table). Every stream of the review's runs
+matched the model. No reset was aimed at a tail in simulation, no case
+reached an early close, and neither the derivative, the 8.00 ns period nor
+the netlists were run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Rows cost about two core cycles each, with records or without: 512-row
+       frames with records in rows 0 to 15 only ran at 74.4 records per 1,000
+       link cycles (65.2 before the change), and 4096-row frames of the same
+       kind stopped the testbench's watchdog.
+     - serious
+     - Not mended: the report and acknowledge of each row belong to the drain
+       and the merge, outside this change. The plan states the cost and the
+       records a row that it needs (Throughput).
+     - Scratch runs only.
+   * - E2
+     - 64-row frames, full frames alternating with frames of rows 0 to 3
+       only, no watermarks: the short frame's end-of-frame marker waits for
+       the tail of the full frame before it, 694 per 1,000.
+     - serious
+     - Not mended: a frame end taken during a tail needs a third table. The
+       plan names the case (Throughput).
+     - Scratch run only.
+   * - E3
+     - A record 96 rows above a window of full rows waits for 95 closes
+       beyond the first and for the drain once the queue is full, 604.7 per
+       1,000; the plan said a record above the window waits for one row's
+       issue at most.
+     - serious
+     - The plan states the cost of each row closed beyond the first and the
+       wait for the queue.
+     - Scratch run only.
+   * - E4
+     - The plan gave the merge an occupied word of every tile a core cycle;
+       it takes one word of the four tiles a core cycle.
+     - text
+     - Corrected, with the margin of about 1% at 8.70 ns.
+     - Read.
+   * - E5
+     - The tail ends when its last row enters the queue, not when the drain
+       has issued all but 16 of its rows, and the comparison with the next
+       frame must count rows as well as records.
+     - text
+     - Corrected.
+     - Read in the RTL.
+   * - E6
+     - The second set of entries grew the partition from 17,196 to 22,666
+       synthesized cells.
+     - minor
+     - The tail table replaced it (20,562 cells in the trial synthesis);
+       the floorplan's figures follow (record tail_table).
+     - Synthesis and layout.
+   * - E7
+     - The protocol models still held one table and the old slot rule.
+     - minor
+     - The writer's model follows the tail table and the refile
+       (doc/models.rst).
+     - ``make model``.
+   * - E8
+     - The verification manual, this table, the generator's comments and the
+       port tests' list still named the removed fourth rate condition and
+       called two passing runs misses.
+     - text
+     - Corrected; both runs are port tests.
+     - Read.
+   * - E9
+     - A record one row above the window that finds no page left the cycle
+       of its close out of the stall count.
+     - minor
+     - The cycle counts as a stall and makes no early close (commit
+       ``5b8e6e3``).
+     - Port test of the refile without a page (verification manual).

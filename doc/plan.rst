@@ -151,9 +151,11 @@ its row lies from ``base`` or ``bound``, whichever is higher, up to
 ``base + ROW_WINDOW - 1``. A record above that is handled as a record above
 the window. Its closes hold the input until its rows are closed, one a core
 cycle, and the cycle of the last close files the record into the entry of
-the row that it closes. A record one row above the window thus costs no
-cycle, and one further above costs a core cycle for each row that it closes
-beyond the first.
+the row that it closes, started afresh on a new page. A record one row above
+the window thus costs no cycle while a page is free for it, and one further
+above costs a core cycle for each row that it closes beyond the first.
+Without a free page the row is closed all the same, and the record waits in
+the window, each cycle counted as a stall.
 
 The row table holds ``ROW_WINDOW`` row entries, and row ``r`` lies in entry
 ``r mod ROW_WINDOW``. A tail table of as many entries holds the rows of a
@@ -175,11 +177,16 @@ record of the new frame above that waits, with the input behind it, until
 the tail has ended. In the tail a watermark raises ``next_bound``, the new
 frame's bound, and closes nothing, and a record of the new frame below
 ``next_bound`` is late. An end-of-frame marker and a record with a still
-newer tag wait until the tail ends. The tail ends in the cycle after its
+newer tag wait until the tail ends. A frame longer than the window whose
+marker comes with ``base`` below ``FRAME_ROWS - ROW_WINDOW`` leaves a tail
+of more than ``ROW_WINDOW`` rows. Its rows from ``base + ROW_WINDOW`` at the
+tail's start up share their entries with rows that the tail closes first,
+hold no records, since no record is filed above the window, and are closed
+without pages. The tail ends in the cycle after its
 last close, a cycle that still belongs to the tail: then ``base`` returns to
-0 and ``bound`` takes ``next_bound``. A record whose tag skips frames thus begins the tail of each
-skipped frame in turn, and is filed during the tail of the last skipped
-frame or after it. While the tail lasts, a record of the new frame counts as
+0 and ``bound`` takes ``next_bound``. A record whose tag skips frames thus
+begins the tail of each skipped frame in turn, and is filed during the tail
+of the last skipped frame or after it. While the tail lasts, a record of the new frame counts as
 a record of a row other than the oldest open row for the reserved page, and
 no early close is made (Page store).
 
@@ -471,22 +478,30 @@ The full input rate is sustained while all of these hold:
   record at 8.70 ns and 20.0 at 8.00 ns.
 
 Watermarks are not needed for the rate, and the rows of a frame may arrive
-in any order that the window allows. The drain issues a row's records at one
-a core cycle and the merge an occupied word of every tile a core cycle, so
-closed rows leave the queue faster than the links open new ones. A frame's
-rows that are still open at its end close behind the next frame's records,
-which are filed into the emptied row table meanwhile (Bucket writer).
-A record above the window waits only while the queue is full, for one row's
-issue at most.
+in any order that the window allows, with the exceptions below. The drain
+issues a record a core cycle and the merge an occupied word of the four tiles
+a core cycle. With 3.5 records or more in an occupied word, closed rows
+therefore leave the queue as fast as the links open new ones, with a margin
+of about 1% at 8.70 ns. A frame's rows that are still open at its end close
+behind the next frame's records, which are filed into the emptied row table
+meanwhile (Bucket writer).
 
-A record of the next frame above its first window waits for the end of the
-tail. The tail ends once the drain has issued the records of all but its
-last 16 rows. When the next frame's first ``ROW_WINDOW`` rows hold at least
-as many records as the rows left open at the frame's end, the tail ends
-before that record comes, because the drain issues a record a core cycle and
-a link brings one a link cycle. A next frame whose first window holds fewer
-records, for example one whose first rows are empty after a frame whose last
-rows are full, waits for the rest of the tail.
+The input waits, and the rate falls below one record per link cycle, in
+these cases:
+
+* Every row, with records or without, takes about two core cycles of the
+  drain and the merge for its report and acknowledge. A frame must hold about
+  1.74 records a row on average at 8.70 ns, and 1.60 at 8.00 ns, to keep the
+  rows from setting the pace.
+* A record more than one row above the window closes one row a core cycle
+  beyond the first, and its closes wait while the queue is full.
+* In a tail, an end-of-frame marker, a record with a newer tag, and a record
+  of the next frame above its first window wait for the end of the tail. The
+  tail ends when its last row enters the queue, which it does once the drain
+  has taken all but 16 of the rows queued before it. A next frame whose
+  first window, or whose whole length, holds fewer records and rows than
+  the tail and the rows queued ahead of it therefore waits, for example one
+  whose first rows are empty after a frame whose last rows are full.
 
 Sparser traffic, and traffic outside these conditions, is back-pressured
 through the credits, without loss. The stall counter counts the cycles in
