@@ -384,6 +384,64 @@ def case_tail_newer_tag():
     return case
 
 
+def case_refile_stall(pages):
+    # Row 0 holds one record and rows 1 to 95 the other pages less one, so the drain has no page of
+    # the oldest open row to read and one page is free. A record of row 96, one row above the
+    # window, then closes row 0 and waits for a page. After 200 idle link cycles the drain has freed
+    # row 1's first page, so a record of row 97 closes row 1 and takes a page in the same cycle, and
+    # so does the record of row 127 as it closes row 31, whose pages are all still in use.
+    frame_rows, fraction_frames = 128, 1
+    suffix = '' if pages == model.BASE_PAGES else '_hd'
+    younger_rows = model.ROW_WINDOW - 1
+    row_pages, longer_rows = divmod(pages - 2, younger_rows)
+    case = base.Case('refile_stall' + suffix, frame_rows, fraction_frames,
+                     'two frames whose rows 0 to 95 leave one of %d pages free, then a record one row above the '
+                     'window that waits for a page, and after a pause two that find one' % pages)
+    # The derivative's draw is one whose fraction ends meet back-pressure, which the stream test
+    # asks for. Two of the four draws tried do.
+    rng = random.Random(71 if pages == model.BASE_PAGES else 72)
+
+    def row_records(tag, row, count):
+        columns = rng.sample(range(model.TILE_COLUMNS), count)
+        return [record(tag, row, column, rng.randrange(4)) for column in columns]
+
+    # The rows that fill the pages hit the pixels of one word again and again, which keeps the
+    # stream short enough for the stream test's time limit.
+    def filler_records(tag, row, count):
+        word = rng.randrange(model.TILE_COLUMNS // 4)
+        return [record(tag, row, 4 * word + rng.randrange(4), rng.randrange(4)) for _ in range(count)]
+
+    words = [[] for _ in range(model.TILES)]
+    for tile in range(model.TILES):
+        for tag in range(2):
+            filled = row_records(tag, 0, 1)
+            for row in range(1, younger_rows + 1):
+                full_pages = row_pages if row <= longer_rows else row_pages - 1
+                filled += filler_records(tag, row, model.PAGE_RECORDS * full_pages + rng.randint(1, 2))
+            above = row_records(tag, 96, 3)
+            rest = row_records(tag, 97, 3) + row_records(tag, 127, 2) + [marker(end_of_frame=True)]
+            case.send_all(tile, filled + above)
+            case.idle(tile, 200)
+            case.send_all(tile, rest)
+            words[tile] += filled + above + rest
+        case.drain(tile)
+
+    # all pages but one in use as the model counts them, before the first record of row 96
+    for tile_words in words:
+        writer = model.TileWriter(frame_rows, pages=pages)
+        for word in tile_words[:tile_words.index(next(word for word in tile_words if model.fields(word)[1] == 96))]:
+            writer.feed(word)
+        assert writer.pages_used() == pages - 1, case.name
+
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames, pages=pages)
+    base.check_round_trip(stream, words, frame_rows)
+    assert stream.fractions == 2
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def case_axi_reset_response():
     frame_rows, fraction_frames = 8, 2
     case = base.Case('axi_reset_response', frame_rows, fraction_frames,
@@ -534,6 +592,8 @@ def cases():
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
+    yield case_refile_stall(model.BASE_PAGES)
+    yield case_refile_stall(model.HIGH_DOSE_PAGES)
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
