@@ -10,9 +10,10 @@ PORTS_SIM_DIR = $(SIM_DIR)/ports
 PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
 
 # Each run names its test and case. The derivative's 256 pages hold the link reset case's record
-# at another place, so it has a case of its own.
+# at another place and fill only with twice the records, so those two runs have a case for each
+# part.
 PORTS_RUNS = link_reset_head out_retry row_rate_w1 row_rate_w2 row_rate_w3 row_rate_w4 row_rate_empty \
-             axi_reset_response watermark_latency tag_wrap tail_newer_tag $(PORTS_RATE_RUNS)
+             axi_reset_response watermark_latency tag_wrap tail_newer_tag refile_stall $(PORTS_RATE_RUNS)
 PORTS_TEST_link_reset_head = link_reset_head
 PORTS_CASE_link_reset_head = link_reset_head$(PART)
 PORTS_TEST_out_retry = out_retry
@@ -23,9 +24,11 @@ PORTS_TEST_watermark_latency = watermark_latency
 PORTS_CASE_watermark_latency = watermark_latency
 PORTS_TEST_tag_wrap = tag_wrap
 PORTS_CASE_tag_wrap = tag_wrap
-# the locked stream test on a case of its own
+# the locked stream test on cases of its own
 PORTS_TEST_tail_newer_tag = stream
 PORTS_CASE_tail_newer_tag = tail_newer_tag
+PORTS_TEST_refile_stall = stream
+PORTS_CASE_refile_stall = refile_stall$(PART)
 $(foreach width,1 2 3 4,$(eval PORTS_TEST_row_rate_w$(width) = row_rate))
 $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width)))
 PORTS_TEST_row_rate_empty = row_rate
