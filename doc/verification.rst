@@ -151,10 +151,10 @@ tests/bench/ers_tb_ports.patch, which ``make testbench`` applies after the
 event flags' test. They drive and observe the ports only, with the bench's
 link senders and their credits, its AXI4-Lite tasks and its stream check,
 and use no register that the derivative lacks. tests/cases/generate_ports.py
-writes their cases from the reference model. ``link_reset_head`` has a case
-for each page count (``link_reset_head`` and ``link_reset_head_hd``), and the
-other cases give the same results at 128 and 256 pages, which the generator
-asserts. It also asserts that every case of ``row_rate`` meets the three
+writes their cases from the reference model. ``link_reset_head`` and ``refile_stall`` have a
+case for each page count (``link_reset_head_hd`` and ``refile_stall_hd`` at
+256 pages), and the other cases give the same results at 128 and 256 pages,
+which the generator asserts. It also asserts that every case of ``row_rate`` meets the three
 conditions of the full input rate (Throughput): the occupied words hold 3.5
 records or more on average, the open rows' peak in pages from the model plus
 a full queue of 16 closed rows stays within 126, and the codes stay within the
@@ -256,6 +256,12 @@ tail_newer_tag      the locked ``stream`` test on its case:         the stream, 
                     records of frame 3, which reach the writer
                     while frame 0's last rows wait for room in the
                     closed-row queue
+refile_stall        the locked ``stream`` test on the case of the   the stream, with the locked test's              exact stream
+                    part: ``FRAME_ROWS_M1`` = 127, two frames. Row  ``out_ready`` patterns
+                    0 holds one record and rows 1 to 95 fill all
+                    pages but one, then three records of row 96,
+                    200 idle link cycles, three records of row 97
+                    and two of row 127
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -278,7 +284,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the 23 runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 24 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -405,6 +411,49 @@ go on from 254 to 0 with no tag 255. It also asserts that the fraction that
 holds the wrap decodes as frames 252 to 2, with records of all four links in
 frames 254, 0, 1 and 2. The specification lets a sender skip tags (Records and
 frames). The case has 160 records and 303 output words.
+
+``refile_stall`` reaches a record one row above the window that finds no page
+in the cycle that closes the row at ``base`` (Bucket writer). Row 0 holds one
+page, its tail, which the drain does not read while the row is open, and rows
+1 to 95 hold 126 pages (254 in ``refile_stall_hd``). One page is then free,
+and a record of a row other than the oldest open row needs two (Page store).
+The record of row 96 closes row 0 and waits for a page until the drain has
+issued row 0. After 200 idle link cycles the drain has read row 1's full
+pages, so the record of row 97 closes row 1 and takes a page for row 97 in the
+same cycle. The record of row 127 does the same as it closes row 31, whose
+pages are all still in use. The second frame repeats this behind the first
+frame's tail. The rows that fill the pages hit the four pixels of one word, so
+that the case, 3,203 records and 658 output words (11,368 and 861 at 256
+pages), ends within the stream test's time limit.
+
+A monitor bound into the writer for scratch runs, and not kept in the tree,
+counted each cycle of a record one row above the window that closes the row
+at ``base``. On the RTL of commit 9130aee it saw the record of row 96 close
+row 0 with no page in both frames on every link, at 8.00 and 8.70 ns and on
+the derivative, and the records of rows 97 and 127 close rows that held pages
+and take a page in the same cycle. The stream test compares the stream and
+leaves the stall counts unchecked. Three broken copies of the writer were run
+on the case at 8.70 ns, on both parts unless noted:
+
+======================================================= ==============================================
+Broken copy                                             Result
+======================================================= ==============================================
+the close of such a record waits until it has a page    fails: no record taken and no word sent for
+                                                        5,000 core cycles, with no word out
+the new row's entry keeps the closed row's head page    fails: row 127 starts at row 31's head page,
+(``file_head`` from ``held_has_page``)                  and no word is sent for 5,000 core cycles
+                                                        after 326 of the first fraction's 331 words
+                                                        (425 of 430 at 256 pages)
+the closed row's tail page is linked to the new page    passes, on both parts
+(``link`` from ``held_has_page``)
+======================================================= ==============================================
+
+The extra link cannot be seen at the ports. The drain stops at a closed row's
+tail page and last slot, taken from the queue, and never follows that page's
+link. A page's link is written again whenever the page gains a successor,
+which is possible only after the drain has freed the page and the writer has
+taken it again. With no page free the refile takes none, so the last two
+copies differ from the RTL only where a page is taken in the close's cycle.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
