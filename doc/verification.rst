@@ -454,6 +454,9 @@ link. A page's link is written again whenever the page gains a successor,
 which is possible only after the drain has freed the page and the writer has
 taken it again. With no page free the refile takes none, so the last two
 copies differ from the RTL only where a page is taken in the close's cycle.
+On the RTL of commit 9130aee ``refile_stall`` passes at both periods and on the
+derivative, and so do the other 23 runs of ``make bench-ports-periods`` and of
+``make PART=_hd bench-ports``.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no
