@@ -238,6 +238,12 @@ def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
     return words + [marker(end_of_frame=True)]
 
 
+def listed_rows_frame(tag, tile, rows, rng):
+    # one word at the tile's edge in each of the given rows, in that order, and no watermark
+    words = [word for row in rows for word in edge_row(tag, row, tile, 1, rng)]
+    return words + [marker(end_of_frame=True)]
+
+
 def peak_open_pages(words, frame_rows):
     peak = 0
     for tile_words in words:
@@ -326,6 +332,39 @@ def case_eof_rate(width, frame_rows, name, seed, descending=False, first_row=0):
                         ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
                         'rows from the last down, ' if descending else ''), seed,
                      lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending, first_row))
+
+
+def case_eof_rate_rows512_sparse():
+    # Every row costs the drain and the merge about two core cycles with records or without, so
+    # 16 rows of 4 records in a frame of 512 hold the links far below their rate.
+    frame_rows = 512
+    return rate_case('eof_rate_rows512_sparse', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 15 with one occupied word of '
+                     '4 records at the tile\'s edge and the other rows empty on every tile, no watermark, each '
+                     'frame closed by its end-of-frame marker' % frame_rows, 73,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(16), rng))
+
+
+def case_eof_rate_alternating():
+    # The end-of-frame marker of each short frame waits for the tail of the full frame before it.
+    frame_rows = 64
+    return rate_case('eof_rate_alternating', frame_rows,
+                     'six frames of %d rows at one record a link cycle, the even frames with every row and the '
+                     'odd frames with rows 0 to 3 only, one occupied word of 4 records at the tile\'s edge in '
+                     'each, no watermark, each frame closed by its end-of-frame marker' % frame_rows, 74,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(frame_rows if tag % 2 == 0 else 4),
+                                                              rng))
+
+
+def case_eof_rate_far_row():
+    # The record of row 191 lies 96 rows above a window of full rows, so it closes them one a core
+    # cycle and waits for the drain once the closed-row queue is full.
+    frame_rows = 192
+    return rate_case('eof_rate_far_row', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 95 and row 191 with one '
+                     'occupied word of 4 records at the tile\'s edge and rows 96 to 190 empty on every tile, no '
+                     'watermark, each frame closed by its end-of-frame marker' % frame_rows, 75,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, list(range(96)) + [frame_rows - 1], rng))
 
 
 def case_watermark_random():
@@ -589,6 +628,14 @@ def cases():
     # the next frame's first record, above that window, waits for the tail. A listed miss, run apart
     # from the port tests.
     yield case_eof_rate(2, 2 * RATE_FRAME_ROWS, 'eof_rate_empty_window', 70, first_row=RATE_FRAME_ROWS)
+
+    # More listed misses within the three conditions of the full rate: rows that cost the drain
+    # more core cycles than their records take link cycles, the end of a short frame behind the tail
+    # of a full one, and a record far above a window of full rows.
+    yield case_eof_rate_rows512_sparse()
+    yield case_eof_rate_alternating()
+    yield case_eof_rate_far_row()
+
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
