@@ -44,7 +44,7 @@ $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 # Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),
 # run only by bench-ports-misses and kept out of bench-ports
-PORTS_MISSES = eof_rate_empty_window
+PORTS_MISSES = eof_rate_empty_window eof_rate_rows512_sparse eof_rate_alternating eof_rate_far_row
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_CASE_$(run) = $(run)))
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))
