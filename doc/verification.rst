@@ -363,17 +363,58 @@ eof_rate_descending_rows96 8.00 ns 623.4, 623.2, 620.7, 620.7    273          1,
 eof_rate_descending_rows96 8.70 ns 602.5, 602.3, 600.0, 599.7    299          1,000
 ========================== ======= ============================= ============ =============
 
-One run is a listed miss and stays out of ``make bench-ports``.
-``eof_rate_empty_window`` is ``eof_rate`` on frames of 192 rows whose rows 0
-to 95 are empty and whose rows 96 to 191 hold two words of 4 records. It
-meets the three conditions of the full rate, with at most 96 pages of open
-rows and 12.2 code bits a record. The next frame's first record lies above
-its first window, which holds no record, so it waits until the tail of 96
-full rows has ended (specification, Throughput). On the RTL of commit 980b28f
-it fails on every link, at 611.8 to 614.6 per 1,000 at 8.70 ns on both parts
-and 632.2 to 634.9 at 8.00 ns, with waits of up to 575 link cycles for a
-credit (611.5 to 614.2 and 631.8 to 634.6 on 79e50e2). ``make
-bench-ports-misses`` runs it and fails.
+Four runs are listed misses and stay out of ``make bench-ports``. Each is
+``row_rate`` on a case of frames closed by their end-of-frame markers alone,
+with no watermark, and each case meets the three conditions of the full rate,
+which the generator asserts. The specification's Throughput section names the
+cases in which the input waits, and each of these runs is one of them.
+``make bench-ports-misses`` runs the four and fails.
+
+``eof_rate_empty_window`` has frames of 192 rows whose rows 0 to 95 are
+empty and whose rows 96 to 191 hold two words of 4 records, with at most 96
+pages of open rows and 12.2 code bits a record. The next frame's first record
+lies above its first window, which holds no record, so it waits until the
+tail of 96 full rows has ended. On the RTL of commit 980b28f it ran at 611.8
+to 614.6 per 1,000 at 8.70 ns on both parts and 632.2 to 634.9 at 8.00 ns,
+with waits of up to 575 link cycles for a credit (611.5 to 614.2 and 631.8 to
+634.6 on 79e50e2).
+
+The other three cases have one word of 4 records at the tile's edge in each
+row that holds records, at most 96 pages of open rows and 14.4 to 14.8 code
+bits a record:
+
+* ``eof_rate_rows512_sparse``: frames of 512 rows with records in rows 0 to
+  15 only, 0.125 records a row against the 1.74 that the specification
+  gives at 8.70 ns. Every row, with records or without, takes about two core
+  cycles of the drain and the merge, so the rate is set by the rows and not
+  by the records.
+* ``eof_rate_alternating``: frames of 64 rows, the even frames with every row
+  and the odd frames with rows 0 to 3 only. The end-of-frame marker of each
+  short frame waits for the end of the full frame's tail.
+* ``eof_rate_far_row``: frames of 192 rows with rows 0 to 95 full, rows 96 to
+  190 empty and a record of row 191. That record lies 96 rows above the
+  window, so it closes rows 0 to 95 one a core cycle and waits while the
+  closed-row queue is full.
+
+On the RTL of commit 3933fc1 each of the four runs fails on every link, as
+the table below gives. The derivative's runs at 8.70 ns gave the base's
+figures exactly, and ``eof_rate_empty_window`` gave those of 980b28f. Every
+run's stream and counters matched the model, and its only errors were those
+of the rate check on the four links.
+
+======================= ======= ============================= =====================
+Run                     Period  Per 1,000 link cycles,        Longest wait for a
+                                links 0 to 3                  credit (link cycles)
+======================= ======= ============================= =====================
+eof_rate_empty_window   8.00 ns 634.9, 634.8, 632.3, 632.2    527
+eof_rate_empty_window   8.70 ns 614.6, 614.4, 612.0, 611.8    575
+eof_rate_rows512_sparse 8.00 ns 80.9, 80.9, 80.6, 80.6        786
+eof_rate_rows512_sparse 8.70 ns 74.4, 74.4, 74.1, 74.1        860
+eof_rate_alternating    8.00 ns 714.3, 714.3, 710.7, 710.7    147
+eof_rate_alternating    8.70 ns 693.9, 692.5, 689.8, 689.1    162
+eof_rate_far_row        8.00 ns 625.7, 625.6, 623.1, 623.1    274
+eof_rate_far_row        8.70 ns 604.7, 604.6, 602.3, 602.1    299
+======================= ======= ============================= =====================
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
