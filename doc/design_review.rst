@@ -699,7 +699,7 @@ the netlists were run.
      - serious
      - Not mended: a frame end taken during a tail needs a third table. The
        plan names the case (Throughput).
-     - Scratch run only.
+     - Listed miss ``eof_rate_alternating`` (fails).
    * - E3
      - A record 96 rows above a window of full rows waits for 95 closes
        beyond the first and for the drain once the queue is full, 604.7 per
@@ -708,7 +708,7 @@ the netlists were run.
      - serious
      - The plan states the cost of each row closed beyond the first and the
        wait for the queue.
-     - Scratch run only.
+     - Listed miss ``eof_rate_far_row`` (fails).
    * - E4
      - The plan gave the merge an occupied word of every tile a core cycle;
        it takes one word of the four tiles a core cycle.
