@@ -294,8 +294,9 @@ The ``eof_rate`` cases send no watermark. A frame of at most 96 rows keeps
 every row open until its end-of-frame marker, which leaves 64 or 96 rows to
 close behind the next frame's records. In a longer frame the records above
 the window close the rows that fall out of it, and 96 rows are left open at
-the frame's end. The next frame's first rows are filed into the other set of
-row entries while those rows close (specification, Bucket writer). The first
+the frame's end. The next frame's first rows are filed into the row table
+while those rows close from the tail table (specification, Bucket writer).
+The first
 row of a descending frame shares its entry number with the last row of the
 frame before, which the tail closes last. The cases meet the conditions of
 the full rate with 4 records in every occupied word, one page a row (at most
@@ -338,9 +339,12 @@ figures exactly. On the RTL of commit 980b28f, which adds the second set of
 row entries and files a record one row above the window in the cycle that
 closes the row at ``base``, each of them took 1,000 per 1,000 on every link
 at both periods and on the derivative, with no link cycle without a credit
-after the first 100. On that RTL the 23 runs of ``make bench-ports-periods``
-pass at each period, and those of ``make PART=_hd bench-ports`` on the
-derivative, every ``row_rate`` run at 1,000 per 1,000 on every link.
+after the first 100. The RTL of commit 3933fc1 holds the tail's rows in a
+tail table in place of the second set, with the same function at the ports
+(record tail_table). On it the 24 runs of ``make bench-ports-periods`` pass
+at each period, and those of ``make PART=_hd bench-ports`` on the derivative,
+every ``row_rate`` run at 1,000 per 1,000 on every link (record
+release_2_6).
 
 ========================== ======= ============================= ============ =============
 Run                        Period  79e50e2, per 1,000 link       Longest wait 980b28f, per
