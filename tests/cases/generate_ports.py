@@ -390,6 +390,40 @@ def case_long_frame_rate():
                                                        last_watermark=frame_rows - 8))
 
 
+def case_tail_rows4096():
+    # One frame of 4096 rows, the most that FRAME_ROWS_M1 gives, as long_frame_rate with the odd
+    # rows empty and no watermark above row 4000, so that the end-of-frame marker finds rows 4000
+    # to 4095 open and the tail that closes them ends at row 4096, one past the 12 bits of a row.
+    # Every row costs the drain and the merge about two core cycles, so a frame of 4096 rows takes
+    # about 74 us at 8.70 ns, which the stream test's time limit does not leave. The case is
+    # therefore run by the rate test.
+    frame_rows, fraction_frames = 4096, 1
+    last_watermark = frame_rows - model.ROW_WINDOW
+    case = base.Case('tail_rows4096', frame_rows, fraction_frames,
+                     'one frame of %d rows at one record a link cycle, the even rows with one occupied word of '
+                     '4 records and the odd rows empty on every tile, a watermark about every 20 records up to '
+                     'row %d' % (frame_rows, last_watermark))
+    rng = random.Random(76)
+    occupied = [1 - row % 2 for row in range(frame_rows)]
+    words = []
+    for tile in range(model.TILES):
+        tile_words = rate_frame(0, frame_rows, tile, occupied, rng, last_watermark=last_watermark)
+        writer = model.TileWriter(frame_rows).feed_all(tile_words[:-1])
+        assert writer.base == last_watermark and min(writer.rows) == last_watermark, case.name
+        words.append(tile_words)
+        case.send_all(tile, tile_words)
+        case.drain(tile)
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    assert stream.fractions == 1
+    assert_full_rate(case, words, stream)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def case_tail_newer_tag():
     # Frame 0 has records in all its 64 rows and no watermark, so its end-of-frame marker leaves
     # every row to close behind it, and the closed-row queue fills. Frame 1's records are of row 62,
@@ -638,6 +672,7 @@ def cases():
 
     yield case_watermark_random()
     yield case_long_frame_rate()
+    yield case_tail_rows4096()
     yield case_tail_newer_tag()
     yield case_refile_stall(model.BASE_PAGES)
     yield case_refile_stall(model.HIGH_DOSE_PAGES)
