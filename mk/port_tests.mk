@@ -36,10 +36,10 @@ PORTS_CASE_row_rate_empty = row_rate_empty
 
 # the rate test on frames closed by their end-of-frame marker alone, in ascending and descending
 # row order and longer than the window, with watermarks at random intervals, and on frames longer
-# than the window with their last rows left open
+# than the window with their last rows left open, among them a frame of 4096 rows
 PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 eof_rate_rows128 eof_rate_rows152 eof_rate_rows104_w2 \
                   eof_rate_rows192_w2 eof_rate_descending eof_rate_descending_w2 eof_rate_descending_rows96 \
-                  watermark_random long_frame_rate
+                  watermark_random long_frame_rate tail_rows4096
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
 # Runs that fail on the design as it stands, each a listed miss (verification manual, Port tests),
