@@ -228,6 +228,12 @@ long_frame_rate     ``row_rate`` on its case: frames of 128 rows,   as ``row_rat
                     a row, a watermark about every 20 records up
                     to row 120, so that 8 rows are left open at
                     each frame's end
+tail_rows4096       ``row_rate`` on its case: ``FRAME_ROWS_M1`` =   as ``row_rate``                                 990 per 1,000
+                    4095, one frame, the even rows with one word of
+                    4 records and the odd rows empty, a watermark
+                    about every 20 records up to row 4000, so that
+                    the end-of-frame marker finds rows 4000 to 4095
+                    open
 axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
                     ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
                     ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
@@ -284,7 +290,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the 24 runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 25 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -331,6 +337,19 @@ watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
 
 ``long_frame_rate`` took 1,000 per 1,000 on every link at both periods and
 on the derivative on the RTL of commit 7935046.
+
+``tail_rows4096`` drives the writer's tail at the top of the row range. The
+end-of-frame marker comes with ``base`` at 4000, so the window and the tail
+end at row 4096, which needs the 13th bit of the writer's row count. Rows
+4000 to 4095 close behind the marker, 48 of them with records. Every row
+costs the drain and the merge about two core cycles, so the frame takes about
+88 us at one record a link cycle and could not take less than about 74 us at
+8.70 ns. The stream test stops at 80 us, so the case is run by ``row_rate``,
+whose limit is 300 us and which checks the same stream with ``out_ready``
+held high. The case has
+8,192 records and 400 watermarks a link and 7,519 output words. On the RTL of
+commit 3933fc1 it took 1,000 per 1,000 on every link at 8.00 ns, at 8.70 ns
+and on the derivative.
 
 On the RTL of commit 79e50e2, which is that of 7935046, the runs of frames
 longer than the window and of descending frames fail on every link, as the
@@ -607,14 +626,15 @@ each. A partition mutant replaces the partition in all four tiles of the whole
 top testbench, where it is seen only through the top's ports, and is run in the
 partition testbench, which sees the partition's own pins. A
 mutant that no run catches gets a better test. Where no port can ever show it,
-the reason is recorded here. Each survivor below was first applied by hand to a
-copy of the RTL and seen to pass every run in Verilator.
+the reason is recorded here. Each survivor of the earlier draws below was first
+applied by hand to a copy of the RTL and seen to pass every run in Verilator.
 
-The numbers and outcomes are those of the command's last draws, which were
-made before the mends of the port defects (record port_defects), and no draw
-of the current RTL is recorded. The notes below on the mutants of the drain,
-the writer and the merge are argued on the current RTL. Mutant 98, a survivor
-of those draws, stops the drain on it.
+The numbers and outcomes are those of the command's draws made before the
+mends of the port defects (record port_defects), but for tile mutants 29, 97
+and 103, which come from the partition's release run on the RTL of commit
+3933fc1 (below). The notes below on the mutants of the drain, the writer and
+the merge are argued on the current RTL. Mutant 98, a survivor of those
+draws, stops the drain on it.
 
 ===== ======= ============================================ ==============================
 Level Number  Mutation                                     Outcome
@@ -623,7 +643,13 @@ tile  0       ``u_drain.s2_word`` not reset                equivalent
 tile  13      ``u_row0.rd_pending`` stuck at 1             equivalent
 tile  17      ``u_drain.row_data_valid`` stuck at 1        caught by ``tile_tb``
 tile  26      ``u_writer.held_slot`` not reset             equivalent
+tile  29      bit 12 of ``u_writer.tail_end_row``          caught by ``tail_rows4096``
+              stuck at 0 where the tail begins
+tile  97      ``close`` inverted in ``close & ~tail`` of   caught by ``row_rate_w1`` and
+              ``u_writer.g_row[50].close_here``            six more rate runs
 tile  101     ``rows_left & under_watermark`` stuck at 0   caught by
+              in ``u_writer.watermark_close``              ``watermark_latency``
+tile  103     ``rows_left & under_watermark`` stuck at 0   caught by
               in ``u_writer.watermark_close``              ``watermark_latency``
 tile  104     ``~head_valid`` stuck at 0 in                caught by ``core_reset`` and
               ``u_fifo.load``                              ``tile_tb``
@@ -662,6 +688,42 @@ the watermark's first close (101), caught by ``watermark_latency``. A first
 draw, before ``discard_tag`` gained its frame tails, also left mutant 18, a
 lower watermark in a tail lowering the new frame's bound, which that phase
 now catches (record frame_tail).
+
+The partition's release run on the RTL of commit 3933fc1 drew anew and left
+five survivors: ``s2_word`` (1) and ``rd_pending`` (13) as above, and three
+of the writer, tile mutants 29, 97 and 103 of the table. The release run
+counts the design's own bench list only, and each of the three is caught by a
+port test. Each was applied by hand to a copy of the writer, and the port
+tests were run on it in the simulator at 8.70 ns.
+
+* Mutant 29 clears bit 12 of ``tail_end_row`` as the tail begins. The bit is
+  set only where ``base`` is 4000 or more at the tail's start, in a frame of
+  more than 4000 rows. ``tail_copied`` is then false for every row that
+  closes from the tail table, so those rows close without their pages and
+  their records are lost. The row at ``base`` closes from the row table in
+  the marker's own cycle and keeps its records. None of the 24 earlier port
+  runs has a frame of more than 512 rows, and all 24 pass on the mutant.
+  ``tail_rows4096`` fails on it at 8.70 ns on both parts with ``segment 0
+  word 7345: expected ff00179c60100401 last 0, got ff05f3c400000000 last
+  1``. That word holds the escape code of row 4002's first record, the first
+  record lost, and the mutant's stream ends in it, because no later row keeps
+  its records. Row 4000 is intact. The run then stops on the watchdog.
+* Mutant 97 rewrites the entry of slot 50 in every cycle with ``base`` in
+  that slot and no close outside a tail, and leaves it as it was at the
+  slot's close. Records of a row at ``base`` in slot 50 are lost while the
+  row waits to close. At the slot's close the entry keeps its page bit,
+  which the next row of the slot then takes for its own. It needs ``base``
+  at slot 50 outside a tail. It fails ``row_rate_w1`` on the stream
+  (``segment 0 word 185: expected 1d3180601006fc46 last 0, got
+  5ca140701c05f41c last 0``), and also ``row_rate_empty``,
+  ``eof_rate_rows152``, ``eof_rate_rows192_w2``, ``watermark_random``,
+  ``long_frame_rate`` and ``tail_rows4096``. The other 18 of the 25 runs
+  pass.
+* Mutant 103 is the mutation of mutant 101 of release 2.5's draw, drawn
+  again under another number, with the same effect. ``watermark_latency``
+  fails on all 44 rows at core edge 29 (``row 1 of frame 0: first word
+  transferred 262.057 ns after its watermark on link 0, at core edge 29``),
+  and the other 24 runs pass.
 
 The top's run on the RTL of release 2.0, at 8.00 ns, catches 29 of the 30
 mutants over all modules (96.7%) and 17 of the 20 in control logic (85%).
