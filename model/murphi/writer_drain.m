@@ -9,6 +9,7 @@ const
   EARLY: 3;
   ARRIVALS: 4;
   TOP_WAITS: false;
+  WATERMARKS: true;
   CHECK_LIVENESS: true;
 
 type
@@ -16,6 +17,7 @@ type
   page_count_t: 0..PAGES;
   slot_t: 0..SLOTS-1;
   window_t: 0..ROW_WINDOW-1;
+  set_t: 0..1;
   row_t: 0..FRAME_ROWS-1;
   base_t: 0..FRAME_ROWS;
   queue_t: 0..QUEUE-1;
@@ -83,7 +85,8 @@ var
   bound: base_t;
   in_tail: boolean;
   next_bound: base_t;
-  entry: array [window_t] of entry_t;
+  close_set: set_t;
+  entry: array [set_t] of array [window_t] of entry_t;
 
   -- page store
   free: array [page_t] of boolean;
@@ -189,11 +192,13 @@ begin
   return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
 end;
 
--- a record of the next frame is filed in the tail only where no row of the
--- old frame is left to close
-function tail_free(row: base_t): boolean;
+-- the next frame's records are filed into the other set during the tail
+function file_set(): set_t;
 begin
-  return row < ROW_WINDOW & row < base & row + ROW_WINDOW > FRAME_ROWS - 1;
+  if in_tail then
+    return 1 - close_set;
+  end;
+  return close_set;
 end;
 
 function next_row(row: row_t): row_t;
@@ -247,12 +252,14 @@ begin
       owned[p] := 0;
     end;
   end;
-  for k: window_t do
-    if entry[k].has_page then
-      if open_in_hand(slot_row(k)) then
-        own(owned, page, entry[k].tail);
-      else
-        own(owned, entry[k].head, entry[k].tail);
+  for s: set_t do
+    for k: window_t do
+      if entry[s][k].has_page then
+        if s = close_set & open_in_hand(slot_row(k)) then
+          own(owned, page, entry[s][k].tail);
+        else
+          own(owned, entry[s][k].head, entry[s][k].tail);
+        end;
       end;
     end;
   end;
@@ -271,18 +278,18 @@ begin
   return forall p: page_t do owned[p] = 1 end;
 end;
 
--- An entry with pages holds the records of the row that the window gives
--- its slot, or in the tail those of a row of the next frame in the first
--- window.
-function in_window(k: window_t): boolean;
+-- An entry of close_set with pages holds the records of the row that the
+-- window gives its slot. The other set holds pages only in the tail, and
+-- then only those of the next frame's first window.
+function in_window(s: set_t; k: window_t): boolean;
 begin
-  if !entry[k].has_page then
+  if !entry[s][k].has_page then
     return true;
   end;
-  if in_tail & entry[k].newer then
-    return entry[k].row = k;
+  if s != close_set then
+    return in_tail & entry[s][k].newer & entry[s][k].row = k;
   end;
-  return entry[k].row = slot_row(k);
+  return !entry[s][k].newer & entry[s][k].row = slot_row(k);
 end;
 
 function younger_pages(): page_count_t;
@@ -291,8 +298,8 @@ var
 begin
   n := 0;
   for k: window_t do
-    if entry[k].has_page & slot_row(k) != base then
-      n := n + list_pages(entry[k].head, entry[k].tail);
+    if entry[close_set][k].has_page & slot_row(k) != base then
+      n := n + list_pages(entry[close_set][k].head, entry[close_set][k].tail);
     end;
   end;
   return n;
@@ -318,11 +325,11 @@ begin
       if held_row < next_bound then
         return true;
       end;
-      if !tail_free(held_row) then
+      if held_row >= ROW_WINDOW then
         return false;
       end;
       k := row_slot(held_row);
-      if entry[k].has_page & entry[k].fill < SLOTS - 1 then
+      if entry[file_set()][k].has_page & entry[file_set()][k].fill < SLOTS - 1 then
         return true;
       end;
       return free_pages() >= 1 + RESERVED;
@@ -330,11 +337,14 @@ begin
     if held_row < base | held_row < bound then
       return true;
     end;
-    if held_row >= base + ROW_WINDOW then
+    if held_row > base + ROW_WINDOW then
       return false;
     end;
+    if held_row = base + ROW_WINDOW then
+      return queue_count < QUEUE & free_pages() >= 1 + RESERVED;
+    end;
     k := row_slot(held_row);
-    if entry[k].has_page & entry[k].fill < SLOTS - 1 then
+    if entry[close_set][k].has_page & entry[close_set][k].fill < SLOTS - 1 then
       return true;
     end;
     if k = row_slot(base) then
@@ -359,10 +369,13 @@ begin
   bound := 0;
   in_tail := false;
   undefine next_bound;
-  for k: window_t do
-    undefine entry[k];
-    entry[k].has_page := false;
-    entry[k].filed := 0;
+  close_set := 0;
+  for s: set_t do
+    for k: window_t do
+      undefine entry[s][k];
+      entry[s][k].has_page := false;
+      entry[s][k].filed := 0;
+    end;
   end;
   for p: page_t do
     free[p] := true;
@@ -424,7 +437,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     & (TOP_WAITS | ((top = ACK) = row_valid & read = (buffer[read_sel].state = READING)))
     & (kind = EVENT | kind = NEXT_FRAME | kind = WATERMARK | row = 0)
     & ((kind != EVENT & kind != NEXT_FRAME) | row < FRAME_ROWS)
-    & (kind != WATERMARK | row > 0)
+    & (kind != WATERMARK | (WATERMARKS & row > 0))
     & (kind = NOTHING | record_ready())
   ==>
   var
@@ -435,6 +448,9 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     set_next_bound: boolean;
     want_close: boolean;
     want_file: boolean;
+    refile: boolean;
+    live: boolean;
+    held_set: set_t;
     drop_late: boolean;
     finish_marker: boolean;
     advance_frame: boolean;
@@ -543,7 +559,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
           if held_row < next_bound then
             drop_late := true;
           else
-            want_file := tail_free(held_row);
+            want_file := held_row < ROW_WINDOW;
           end;
         elsif held_row < base | held_row < bound then
           drop_late := true;
@@ -555,22 +571,29 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       end;
     end;
 
+    -- A record one row above the window is filed into the entry of the row
+    -- at base in the cycle that closes that row, and starts the entry afresh.
+    refile := want_close & held_row = base + ROW_WINDOW & queue_count < QUEUE;
+
     -- pages for the held record; one page is kept for the oldest open row
     base_slot := row_slot(base);
-    open_entry := entry[base_slot];
+    open_entry := entry[close_set][base_slot];
+    held_set := file_set();
+    live := false;
     need_page := false;
     page_available := false;
-    if want_file then
+    if want_file | refile then
       held_slot := row_slot(held_row);
-      held_entry := entry[held_slot];
-      need_page := !held_entry.has_page | held_entry.fill = SLOTS - 1;
-      if !in_tail & held_slot = base_slot then
+      held_entry := entry[held_set][held_slot];
+      live := held_entry.has_page & !refile;
+      need_page := !live | held_entry.fill = SLOTS - 1;
+      if !in_tail & !want_close & held_slot = base_slot then
         page_available := free_pages() >= 1;
       else
         page_available := free_pages() >= 1 + RESERVED;
       end;
     end;
-    file := want_file & (!need_page | page_available);
+    file := (want_file | refile) & (!need_page | page_available);
     if file & need_page then
       new_page := first_free();
     end;
@@ -728,21 +751,39 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       assert held_row != base "close passes a record's row that is then filed";
     end;
     if close & in_tail then
-      assert !(open_entry.has_page & open_entry.newer) & !(file & held_slot = base_slot)
+      assert !(open_entry.has_page & open_entry.newer)
+             & !(file & held_set = close_set & held_slot = base_slot)
         "tail close passes a record of the next frame";
     end;
-    -- tail cases, each reached with a window of two rows
-    if in_tail then
-      cover "next frame filed into the slot closed last"
-        (file & base > 0 & held_slot = row_slot(base - 1)) | ROW_WINDOW = 1;
-      cover "tail close and a filing in one cycle" (close & file) | ROW_WINDOW = 1;
-      cover "tail ends with pages of the next frame"
-        (tail_end & exists k: window_t do entry[k].has_page end) | ROW_WINDOW = 1;
-      cover "tail ends with the next frame's pages at the base slot"
-        (tail_end & open_entry.has_page) | ROW_WINDOW = 1;
-      cover "next frame's watermark in the tail" set_next_bound;
-      cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
+    if close & file & !in_tail & held_slot = base_slot then
+      assert refile "close passes a record's row that is then filed";
     end;
+    if file & need_page & (in_tail | held_row != base) then
+      assert free_pages() >= 1 + RESERVED "younger row takes the reserved page";
+    end;
+
+    -- tail cases
+    if in_tail then
+      cover "tail close and a filing of the same slot in one cycle"
+        close & file & held_slot = base_slot;
+      cover "tail ends with pages of the next frame"
+        tail_end & exists k: window_t do entry[held_set][k].has_page end;
+      cover "tail ends with pages of the next frame's row 0"
+        tail_end & entry[held_set][0].has_page;
+      cover "next frame's watermark in the tail" set_next_bound | !WATERMARKS;
+      cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
+      cover "next frame's record above its first window waits for the tail"
+        (holding & held_kind = EVENT & held_row >= ROW_WINDOW & held_row >= next_bound)
+        | FRAME_ROWS <= ROW_WINDOW;
+    end;
+
+    -- refile cases
+    cover "refile" refile & file | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of a row with pages"
+      (refile & file & open_entry.has_page) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of the open row in hand"
+      (refile & file & started & !closed) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile without a page closes only" (refile & !file) | FRAME_ROWS <= ROW_WINDOW;
 
     -- An early close can still drop a held record of the oldest row, once
     -- that row has filled the pages it took, the reserved one included,
@@ -954,11 +995,15 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
     write_valid := file;
     if file then
-      held_entry := entry[held_slot];
+      if refile then
+        undefine held_entry;
+        held_entry.has_page := false;
+        held_entry.filed := 0;
+      end;
       if need_page then
         free[new_page] := false;
         undefine bucket[new_page];
-        if held_entry.has_page then
+        if live then
           next[held_entry.tail] := new_page;
         else
           held_entry.head := new_page;
@@ -983,12 +1028,12 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
 
     -- row table and window
     if close then
-      undefine entry[base_slot];
-      entry[base_slot].has_page := false;
-      entry[base_slot].filed := 0;
+      undefine entry[close_set][base_slot];
+      entry[close_set][base_slot].has_page := false;
+      entry[close_set][base_slot].filed := 0;
     end;
     if file then
-      entry[held_slot] := held_entry;
+      entry[held_set][held_slot] := held_entry;
     end;
     if close then
       base := base + 1;
@@ -1013,13 +1058,14 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine bound;
       next_bound := 0;
     elsif tail_end then
-      assert forall k: window_t do !entry[k].has_page | entry[k].newer end
+      assert forall k: window_t do !entry[close_set][k].has_page end
         "row table entry outside the window";
       in_tail := false;
       undefine next_bound;
+      close_set := 1 - close_set;
       for k: window_t do
-        if entry[k].has_page then
-          entry[k].newer := false;
+        if entry[close_set][k].has_page then
+          entry[close_set][k].newer := false;
         end;
       end;
     elsif set_next_bound then
@@ -1040,7 +1086,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       if queue_count > 0 then
         undefine queue[0].list.head;
       else
-        undefine entry[row_slot(base)].head;
+        undefine entry[close_set][row_slot(base)].head;
       end;
     end;
     if !exists b: buffer_t do buffer[b].state = READING end then
@@ -1069,8 +1115,10 @@ invariant "every page has exactly one owner"
   single_owners();
 
 invariant "row table entry outside the window"
-  forall k: window_t do
-    in_window(k)
+  forall s: set_t do
+    forall k: window_t do
+      in_window(s, k)
+    end
   end;
 
 -- the held input is done by the end of the cycle, which leaves the writer
