@@ -1111,15 +1111,15 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
   end;
 end;
 
-invariant "every page has exactly one owner"
-  single_owners();
-
 invariant "row table entry outside the window"
   forall s: set_t do
     forall k: window_t do
       in_window(s, k)
     end
   end;
+
+invariant "every page has exactly one owner"
+  single_owners();
 
 -- the held input is done by the end of the cycle, which leaves the writer
 -- empty when nothing follows it; this holds in more states than !holding
