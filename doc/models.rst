@@ -6,17 +6,17 @@ They were written before the RTL and follow each change of the design that
 they cover. ``model/murphi/link_window.m`` models the messages between the
 tile link, the ingress FIFO, the bucket writer's row window, the row reports
 and the row merge. ``model/murphi/writer_drain.m`` models the bucket writer
-and the drain cycle by cycle, with the row table, the page free list and
-links, the closed-row queue, the drain's fetch stages, hold and scatter
-stages, and the row buffers with their reports. Both are checked with Rumur
+and the drain cycle by cycle, with the two sets of the row table, the page
+free list and links, the closed-row queue, the drain's fetch stages, hold and
+scatter stages, and the row buffers with their reports. Both are checked with Rumur
 (Debian package ``rumur``, version 2025.02.02). The generated C is compiled
 with ``cc -O2 -mcx16`` and runs on ``THREADS`` threads, 4 unless make is
 told otherwise. The search runs on every thread, but the liveness proof that
 follows it runs on one. The run tables give the figures of ``make model`` at
-commit db7783f with ``THREADS=4`` on a shared machine, and times vary with its
+commit d7f3e23 with ``THREADS=4`` on a shared machine, and times vary with its
 load.
 
-``make model`` runs the six checks below and fails on an error, on a time
+``make model`` runs the seven checks below and fails on an error, on a time
 limit of 300 s per check, or when ``rumur`` is not installed. It installs
 nothing. ``make model-faults`` plants one fault at a time and passes only if
 every fault is caught. Neither target runs in CI. Outputs are written to
@@ -75,9 +75,9 @@ The model runs at two sizes.
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 Run                Tiles FIFO depth Rows     Window Tags Resets        States     Time
 ================== ===== ========== ======== ====== ==== ============= ========== =======
-link_window_merge  2     1          2        1      5    1, link reset 14,109,188 128 s
+link_window_merge  2     1          2        1      5    1, link reset 14,109,188 122 s
                                                          on tile 0
-link_window_fifo   1     2          3        2      5    unbounded     2,560,610  15 s
+link_window_fifo   1     2          3        2      5    unbounded     2,560,610  22 s
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 
 Tags are compared modulo 5, with 1 to 2 newer and 3 to 4 older, as 1 to 127
@@ -112,26 +112,31 @@ cycle, raises the bound and closes the oldest open row below it in that cycle.
 The other rows below the bound close one a cycle while records at or above it
 are filed, so a cycle can close one row and file a record of another. A record
 below the base or the bound is dropped as late. A record above the window
-holds the input while it closes rows. Every close waits while the closed-row
-queue is full. The early close takes the terms of the RTL: the held record
+holds the input while it closes rows. A record one row above the window is
+filed in the cycle that closes the row at the base, into that row's entry,
+which it starts afresh with a new page and no link from the old row's tail
+page (the refile). It counts as a row other than the oldest open row, so it
+needs two free pages, and without them the cycle only closes the row. Every
+close waits while the closed-row queue is full, a refile's too. The early close takes the terms of the RTL: the held record
 has stalled for a page in this cycle and the one before, the drain was waiting
 in the cycle before, the queue is empty and no close is pending.
 
 An end-of-frame marker, or a record of the next frame, with rows left to close
 is taken in one cycle and starts the frame's tail, and a held record of the
 next frame is then one of the current frame. That cycle closes the row at the
-base unless the queue is full. In the tail the old frame's other rows close
-one a cycle, and records of the next frame are filed in the same row table
-meanwhile. Such a record is filed only when its slot holds
-no row left to close: its row is below ``ROW_WINDOW`` and below the base, and
-``row + ROW_WINDOW > FRAME_ROWS - 1``. Otherwise it waits. A watermark in the
+base unless the queue is full. The row table holds two sets of
+``ROW_WINDOW`` entries, and the rows at the base lie in ``close_set``. In the
+tail the old frame's other rows close one a cycle from ``close_set``, and the
+records of the next frame's rows below ``ROW_WINDOW`` are filed meanwhile
+into the other set. A record of the next frame above that waits for the
+tail's end. A watermark in the
 tail raises ``next_bound``, below which records of the next frame are late,
 and an end-of-frame marker or a record of a newer frame waits. In the tail a
 record of the next frame never counts as one of the oldest open row, so it
 needs two free pages, and the early close is off. The tail ends in the
-cycle after its last close, when the base returns to 0 and the bound takes
-``next_bound``. Each row table entry carries the row and the frame of its
-records for the checks.
+cycle after its last close, when the base returns to 0, the bound takes
+``next_bound`` and ``close_set`` changes to the other set. Each row table
+entry carries the row and the frame of its records for the checks.
 
 Pages come from the free list, with one page reserved for the oldest open row,
 and are linked behind the row's tail. A record reaches its bucket one cycle
@@ -169,18 +174,24 @@ record read out of order                    the drain reads the records of a row
 record lost in its row                      a row's last issued record is its last filed one,
                                             and a row without pages had none filed
 close passes a record's row that is then    outside the tail, no row is closed in the cycle
-filed                                       in which a record is filed into it
+filed                                       in which a record is filed into its entry,
+                                            except by a refile
+younger row takes the reserved page         a record of a row other than the oldest open
+                                            row, a refile or a record of the next frame in
+                                            the tail, takes a new page only while two are
+                                            free
 record of the oldest open row lost          outside the tail, no close passes the held
                                             record's row, except an early close of a row
                                             that holds pages
-tail close passes a record of the next      no close in the tail takes a slot that holds a
-frame                                       record of the next frame or is filed in the
+tail close passes a record of the next      no close in the tail takes an entry that holds
+frame                                       a record of the next frame or is filed in the
                                             same cycle
-row table entry outside the window          an entry with pages holds the records of the row
-                                            that the window gives its slot, or in the tail
-                                            those of the next frame's row of that slot
-                                            number, and no row of the old frame is left
-                                            when the tail ends
+row table entry outside the window          an entry of ``close_set`` with pages holds the
+                                            records of the row that the window gives its
+                                            slot, the other set holds pages only in the
+                                            tail and then those of the next frame's row of
+                                            that slot number, and no row of the old frame
+                                            is left when the tail ends
 input stage ready while the held input      a new input is taken only in a cycle that ends
 stays                                       the held one
 early close while a closed row holds pages  no queued row and no closed row in hand holds a
@@ -207,48 +218,68 @@ pending closes are done                     liveness: the closes below a waterma
 stall, early close, pending closes with     reached (cover), each in the runs that can reach
 a full queue and a stalled record, hold     it
 full
-tail cases: a record of the next frame      reached (cover) with a window of 2 rows
-filed into the slot closed last, a close
-and a filing in one cycle, the tail
+tail cases: a close and a filing of the     reached (cover), each in the runs that can
+same slot number in one cycle, the tail     reach it
 ending with pages of the next frame, also
-at the base slot, a watermark of the next
-frame and a marker waiting in the tail
+of its row 0, a watermark of the next
+frame, a marker and a record above the
+next frame's first window waiting in the
+tail
+refile cases: a refile, of a row with       reached (cover) in the runs with a row above
+pages, of the open row that the drain       the window
+holds, and a refile's cycle without a
+page that only closes
 =========================================== ==================================================
 
 A record of the next frame is kept by these checks together. A tail close
 that takes it with its slot fails tail close passes a record of the next
-frame, a record left in a slot that the window gives to another row fails row
-table entry outside the window, and a record lost from its row's pages fails
+frame, a record left in an entry that the window gives to another row, or in
+the other set outside the tail, fails row table entry outside the window, and a record lost from its row's pages fails
 record lost in its row or every page has exactly one owner.
 
 The model runs at two sizes, each once without the liveness checks and once
-with them at one frame row fewer.
+with them at one frame row fewer, and once more with the liveness checks and
+a window of one row for the refile.
 
-====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
-Run                    Pages Records Window Frame Queue Top          Liveness States    Time
-                             a page         rows
-====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
-writer_drain           3     2       2      3     1     at once      no       1,633,267 61 s
-writer_drain_live      3     2       2      2     1     at once      yes      298,364   24 s
-writer_drain_hold      3     2       1      2     1     waits, skips no       1,826,340 93 s
-writer_drain_hold_live 3     2       1      1     1     waits, skips yes      830,041   65 s
-====================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+======================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+Run                      Pages Records Window Frame Queue Top          Liveness States    Time
+                               a page         rows
+======================== ===== ======= ====== ===== ===== ============ ======== ========= =====
+writer_drain             3     2       2      3     1     at once      no       4,406,553 248 s
+writer_drain_live        3     2       2      2     1     at once      yes      719,759   67 s
+writer_drain_refile_live 3     2       1      2     1     at once      yes      471,319   39 s
+writer_drain_hold        3     2       1      2     1     waits, skips no       1,502,763 64 s
+writer_drain_hold_live   3     2       1      1     1     waits, skips yes      460,757   37 s
+======================== ===== ======= ====== ===== ===== ============ ======== ========= =====
 
 Every run issues up to three records of a row before its claim, and numbers
 the records of each row modulo 4. writer_drain has the smallest frame at
-which a window of 2 rows files records of the next frame in the tail. At 2
-frame rows every term of the tail's slot test but the one below the base
-holds for every row, so writer_drain_live checks that test only in part. Its
-top acknowledges every report in the cycle in which it appears, without skip,
-and reads the buffer in the first cycle that it may, and its hold was not
-seen full. writer_drain_hold puts the hold behind a top that waits and skips,
-with a window of one row, so it has no early close, no pending close with the
-queue full and no record filed in the tail. In writer_drain_hold_live every
-row is row 0, so the order of its reports is not checked. Each cover applies
-to the runs that can reach it.
+which a window of 2 rows has a refile and a record of the next frame above
+its first window, which waits for the tail. writer_drain_live has no row
+above the window, so writer_drain_refile_live checks the liveness of both
+cases with a window of one row. There the row that a refile files is the
+oldest open row once its cycle ends, and it still needs two free pages, as
+in the RTL. The top of these runs acknowledges every report in the cycle in
+which it appears, without skip, and reads the buffer in the first cycle that
+it may, and their hold was not seen full. writer_drain_hold puts the hold
+behind a top that waits and skips, with a window of one row, so it has no
+early close and no pending close with the queue full. In writer_drain_hold_live
+every row is row 0, so the order of its reports is not checked. Each cover
+applies to the runs that can reach it.
 
-The liveness proof made the full runs too long. writer_drain with the
-liveness checks passed in 219 to 286 s on 4 threads, and writer_drain_hold
+The hold runs send no watermarks. With them, and with the next frame's
+records filed in the tail, writer_drain_hold took 4,510,375 states and
+291 s and writer_drain_hold_live 1,805,613 states and 204 s on a loaded
+machine, too near the time limit. Watermarks are checked at the writer's
+sizes, and their closes reach the drain as any other close does.
+
+writer_drain itself took 180 s alone and 248 s while ``make model-faults``
+ran beside it, so it is the run nearest the limit. A smaller cut would drop
+either the refile or the next frame's wait above its first window at a
+window of 2 rows.
+
+The liveness proof made the full runs too long. With one set of row entries,
+writer_drain with the liveness checks passed in 219 to 286 s on 4 threads, and writer_drain_hold
 with them took 401 s on 2 threads. Two larger runs were stopped earlier on
 one thread: the writer's size with 4 pages, a window of 3 rows and 4 frame
 rows after 561 s with 3,110,000 states, and the waiting top with a window of
@@ -265,8 +296,10 @@ the base), the tags of the closed rows in the queue, DISCARD and the resets,
 ``CONTROL.ENABLE``, the scatter's data, forwarding and occupancy maps, word
 counts beyond none or some, and the readout's credits. The queue depth,
 window and page count of the specification are far above the sizes in the
-table. No run has a frame of ``2 * ROW_WINDOW`` rows or more, in which every
-record of the next frame waits for the tail's end.
+table. No run has a window of three rows or more, so a refile never leaves a
+younger row with pages beside it. Taking the reserved page for a refile loses
+no record at these sizes, and the check younger row takes the reserved page
+catches that fault directly.
 
 Planted faults
 --------------
@@ -274,11 +307,18 @@ Planted faults
 Each fault is a patch in ``model/murphi/faults`` that states the error
 expected. All are caught. A liveness property is caught only once the whole
 state space has been searched. With more than one thread the search order
-varies, and in one of two runs of ``make model-faults`` at commit fefd4bc
+varies, and a fault can be caught first by another check than the one that
+its patch names, which the target counts as a failure. At commit fefd4bc
 core_reset_clears_read_pointer was caught first as entry read that holds no
-record, which the target counts as a failure. Six further runs of that fault
-on 1, 2 and 4 threads gave the expected error, and the run at commit
-db7783f caught all 27 faults as expected.
+record. At commit fb159ae refile_ignores_full_queue was caught first as row
+table entry outside the window, whose check now comes before the page
+owners' check. At commit df576c6 drain_reads_partial_page was caught first as
+a read of a bucket slot that was never written, the same fault reached
+before its write. So no run of ``make model-faults`` passed whole at
+df576c6. It caught the 13 faults up to drain_reads_partial_page, and the 18
+writer and drain faults from there on were then run one at a time on 3
+threads with the target's sizes, each caught as its patch expects, so all 31
+are caught.
 
 =================================== ================== =================================================
 Fault                               Run                Caught as
@@ -302,23 +342,44 @@ late_below_bound_filed              writer_drain       close passes a record's r
 empty_row_passes_hand               writer_drain       row reported out of order
 closes_wait_for_stalled_record      writer_drain_live  pending closes are done (liveness)
 early_close_without_settling        writer_drain       early close while the drain has a page to read
-tail_slot_ignores_base              writer_drain       tail close passes a record of the next frame
-tail_slot_ignores_window            writer_drain       row table entry outside the window
+tail_files_into_close_set           writer_drain       row table entry outside the window
+tail_files_above_first_window       writer_drain       row table entry outside the window
 tail_ends_early                     writer_drain       row table entry outside the window
 marker_taken_in_tail                writer_drain       input stage ready while the held input stays
+close_set_kept_at_tail_end          writer_drain       row table entry outside the window
+refile_keeps_head                   writer_drain       every page has exactly one owner
+refile_as_oldest                    writer_drain       younger row takes the reserved page
+refile_ignores_full_queue           writer_drain       every page has exactly one owner
 hold_takes_only_when_blocked        writer_drain_hold  record lost or duplicated before s0
 early_bypass_to_s0                  writer_drain_hold  early record in s0 before its buffer's claim
 four_early_records                  writer_drain_hold  hold overrun
 write_back_in_s3                    writer_drain_hold  buffer read before its write-back
 =================================== ================== =================================================
 
-The tail's faults show these cases. tail_slot_ignores_base files a record of
-the next frame into the slot whose old row closes in the same cycle.
-tail_slot_ignores_window files row 2 of the next frame into slot 0 in the
-cycle that ends the tail, where it then stands for row 0. tail_ends_early ends
-the tail while the old frame's last row, which holds a page, waits behind a
-full queue. marker_taken_in_tail lets the input stage take the next input
-while an end-of-frame marker waits for the tail.
+The tail's faults show these cases. tail_files_into_close_set files a record
+of the next frame into ``close_set``, among the old frame's rows left to
+close. tail_files_above_first_window files row 2 of the next frame in the
+tail, into entry 0 of the other set, where it stands for row 0.
+tail_ends_early ends the tail while the old frame's last row, which holds a
+page, waits behind a full queue. marker_taken_in_tail lets the input stage
+take the next input while an end-of-frame marker waits for the tail.
+close_set_kept_at_tail_end leaves the next frame's records in the set that
+is no longer closed, and files its later records into the emptied one.
+These faults replace tail_slot_ignores_base and tail_slot_ignores_window,
+whose slot test is gone with the second set: tail_files_into_close_set is
+the case of the first, a record of the next frame sharing an entry with a
+row left to close, and tail_files_above_first_window that of the second.
+
+The refile's faults show these cases. refile_keeps_head keeps the head of
+the closed row, so its pages are in two lists. refile_as_oldest takes the
+reserved page for a refile. At a window of 2 rows the closed row is the only
+other one with pages, and the drain frees them, so no record is lost and only
+the page rule's own check catches it. refile_ignores_full_queue files the
+refile while its close waits, which overwrites an entry that still holds its
+row. A refile that links its new page behind the old row's tail page but
+starts a new head is not an error: the drain stops at a closed row's tail
+page and never follows that link. The model passed with it (4,423,357
+states), so it is not kept as a fault.
 
 Counterexamples
 ---------------
@@ -415,7 +476,7 @@ own cycle, and each later close follows in the next cycle or waits for a full
 queue, so the queue is never empty while closes are pending. At commit
 fefd4bc, before the tail's first close moved into the marker's cycle, runs
 without the condition passed with the same 1,874,123 and 347,475 states as
-with it; they were not repeated at db7783f.
+with it; they were not repeated at db7783f or later.
 
 Decisions for the specification
 -------------------------------
@@ -448,10 +509,15 @@ Decisions for the specification
 * The drain reads a page of an open row only when the page has a successor
   in the row's list, at the clock edge, and a freed page can be taken by the
   writer from the next cycle.
-* In a frame's tail a record of the next frame is filed only where its slot
-  holds no row left to close; it needs two free pages, and the early close
-  is off. With frames of ``2 * ROW_WINDOW`` rows or more no slot qualifies,
-  so the next frame's records wait for the tail's end.
+* In a frame's tail a record of the next frame is filed into the other set
+  of row entries only when its row is below ``ROW_WINDOW``, and any other
+  record of it waits for the tail's end. It needs two free pages, and the
+  early close is off. ``close_set`` changes in the tail's last cycle.
+* A record one row above the window is filed in the cycle that closes the
+  row at the base, into that row's entry as a new list, and counts as a row
+  other than the oldest open row for the reserved page. With a window of
+  one row it is the oldest open row after that cycle, and the rule then asks
+  for one page more than needed.
 * Closing a row waits while the closed-row queue is full. So do the closes
   below a watermark, which the writer makes one a cycle while it files the
   records at or above the watermark. A record below the watermark is late
