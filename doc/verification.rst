@@ -151,18 +151,20 @@ tests/bench/ers_tb_ports.patch, which ``make testbench`` applies after the
 event flags' test. They drive and observe the ports only, with the bench's
 link senders and their credits, its AXI4-Lite tasks and its stream check,
 and use no register that the derivative lacks. tests/cases/generate_ports.py
-writes their cases from the reference model. ``link_reset_head`` has a case
-for each page count (``link_reset_head`` and ``link_reset_head_hd``), and the
-other cases give the same results at 128 and 256 pages, which the generator
-asserts. It also asserts that every case of ``row_rate`` meets the three
+writes their cases from the reference model. ``link_reset_head`` and ``refile_stall`` have a
+case for each page count (``link_reset_head_hd`` and ``refile_stall_hd`` at
+256 pages), and the other cases give the same results at 128 and 256 pages,
+which the generator asserts. It also asserts that every case of ``row_rate`` meets the three
 conditions of the full input rate (Throughput): the occupied words hold 3.5
 records or more on average, the open rows' peak in pages from the model plus
 a full queue of 16 closed rows stays within 126, and the codes stay within the
-bound at 8.70 ns. The model counts the pages of open rows only. The merge
-takes one occupied word of all tiles a core cycle while a link takes 4 link
-cycles for each of its words, so closed rows are issued faster than new rows
-are opened and the pages in use stay near the open rows' peak. The queue's 16
-rows are the margin for that.
+bound at 8.70 ns. The model counts the pages of open rows only, and frees a
+frame's rows at its end-of-frame marker, where the writer closes them behind
+the next frame's first rows (the frame's tail). The drain issues a record a
+core cycle and the merge takes one occupied word of all tiles a core cycle,
+while a link brings a record a link cycle. Closed rows, a tail's among them,
+are therefore issued faster than new rows are opened, and the pages in use
+stay near the open rows' peak. The queue's 16 rows are the margin for that.
 
 =================== =============================================== =============================================== ===================
 Test                Drives                                          Checks                                          Pass bar
@@ -204,6 +206,20 @@ eof_rate            ``row_rate`` on the cases ``eof_rate_w1`` and   as ``row_rat
                     watermark, an end-of-frame marker after row 63;
                     and ``eof_rate_rows96``, with 96 rows of one
                     word
+eof_rate_rows       ``eof_rate`` on frames longer than the window:  as ``row_rate``                                 990 per 1,000
+                    ``eof_rate_rows128`` and ``eof_rate_rows152``
+                    with one word a row, ``eof_rate_rows104_w2``
+                    and ``eof_rate_rows192_w2`` with two, so that
+                    the records above the window close the rows
+                    that fall out of it and 96 rows are left open
+                    at each frame's end
+eof_rate_descending ``eof_rate`` with each frame's rows sent from   as ``row_rate``                                 990 per 1,000
+                    its last row down: ``eof_rate_descending`` (64
+                    rows, one word), ``eof_rate_descending_w2``
+                    (64 rows, two words) and
+                    ``eof_rate_descending_rows96`` (96 rows, one
+                    word), so that the next frame's first record
+                    is of the row that the tail closes last
 watermark_random    ``row_rate`` on its case: as ``row_rate_w1``,   as ``row_rate``                                 990 per 1,000
                     with an exponentially distributed number of
                     records before each watermark, 20 on average
@@ -240,6 +256,12 @@ tail_newer_tag      the locked ``stream`` test on its case:         the stream, 
                     records of frame 3, which reach the writer
                     while frame 0's last rows wait for room in the
                     closed-row queue
+refile_stall        the locked ``stream`` test on the case of the   the stream, with the locked test's              exact stream
+                    part: ``FRAME_ROWS_M1`` = 127, two frames. Row  ``out_ready`` patterns
+                    0 holds one record and rows 1 to 95 fill all
+                    pages but one, then three records of row 96,
+                    200 idle link cycles, three records of row 97
+                    and two of row 127
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -262,17 +284,24 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the sixteen runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 24 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
 before and after the mends are in record port_defects.
 
-The ``eof_rate`` cases leave every row of a frame open until its end-of-frame
-marker, which then closes 64 or 96 rows at once. They meet the conditions of
+The ``eof_rate`` cases send no watermark. A frame of at most 96 rows keeps
+every row open until its end-of-frame marker, which leaves 64 or 96 rows to
+close behind the next frame's records. In a longer frame the records above
+the window close the rows that fall out of it, and 96 rows are left open at
+the frame's end. The next frame's first rows are filed into the row table
+while those rows close from the tail table (specification, Bucket writer).
+The first
+row of a descending frame shares its entry number with the last row of the
+frame before, which the tail closes last. The cases meet the conditions of
 the full rate with 4 records in every occupied word, one page a row (at most
-96 pages of open rows), and 14.4 code bits a record with one word a row and
-12.2 with two. ``watermark_random`` has up to 117 records between two
+96 pages of open rows), and about 14.4 code bits a record with one word a row
+and 12.2 with two. ``watermark_random`` has up to 117 records between two
 watermarks and up to 59 after the last one of a frame, with at most 30 rows
 open. Gaps drawn evenly from 10 to 30 records leave about eight rows open, and
 a case drawn that way ran at 1,000 per 1,000 on the RTL below, so the case
@@ -303,21 +332,93 @@ watermark_random  8.70 ns 973.9, 973.0, 969.7, 971.0    50
 ``long_frame_rate`` took 1,000 per 1,000 on every link at both periods and
 on the derivative on the RTL of commit 7935046.
 
-Two runs are listed misses and stay out of ``make bench-ports``. Each meets
-the first three conditions of the full rate but not the fourth
-(specification, Throughput), and fails on every link, on the RTL of commit
-7935046 as on that of 732ee0e:
+On the RTL of commit 79e50e2, which is that of 7935046, the runs of frames
+longer than the window and of descending frames fail on every link, as the
+table below gives, and the derivative's runs at 8.70 ns gave the base's
+figures exactly. On the RTL of commit 980b28f, which adds the second set of
+row entries and files a record one row above the window in the cycle that
+closes the row at ``base``, each of them took 1,000 per 1,000 on every link
+at both periods and on the derivative, with no link cycle without a credit
+after the first 100. The RTL of commit 3933fc1 holds the tail's rows in a
+tail table in place of the second set, with the same function at the ports
+(record tail_table). On it the 24 runs of ``make bench-ports-periods`` pass
+at each period, and those of ``make PART=_hd bench-ports`` on the derivative,
+every ``row_rate`` run at 1,000 per 1,000 on every link (record
+release_2_6).
 
-* ``eof_rate_rows128``, ``row_rate`` on frames of 128 rows, longer than the
-  window, closed by their end-of-frame markers alone, one word of 4 records a
-  row: 660.8 to 663.9 per 1,000 at 8.70 ns on both parts and 688.8 to 691.5
-  at 8.00 ns (660.6 to 663.8 and 688.4 to 691.2 on 732ee0e);
-* ``eof_rate_descending``, as ``eof_rate_w1`` with each frame's rows sent
-  from row 63 down, so that the next frame's first record waits for the
-  whole tail: 624.2 to 627.5 at 8.70 ns on both parts and 644.8 to 647.7 at
-  8.00 ns (623.1 to 626.1 and 643.6 to 646.6 on 732ee0e).
+========================== ======= ============================= ============ =============
+Run                        Period  79e50e2, per 1,000 link       Longest wait 980b28f, per
+                                   cycles, links 0 to 3          (link        1,000, every
+                                                                 cycles)      link
+========================== ======= ============================= ============ =============
+eof_rate_rows128           8.00 ns 691.5, 691.5, 688.8, 688.8    269          1,000
+eof_rate_rows128           8.70 ns 663.9, 663.5, 661.1, 660.8    301          1,000
+eof_rate_rows152           8.00 ns 727.9, 727.8, 725.1, 724.9    271          1,000
+eof_rate_rows152           8.70 ns 695.4, 695.2, 692.6, 692.2    302          1,000
+eof_rate_rows104_w2        8.00 ns 654.4, 654.3, 651.7, 651.6    525          1,000
+eof_rate_rows104_w2        8.70 ns 634.6, 634.4, 631.9, 631.8    573          1,000
+eof_rate_rows192_w2        8.00 ns 780.7, 780.6, 777.7, 777.7    524          1,000
+eof_rate_rows192_w2        8.70 ns 765.1, 765.0, 762.2, 762.1    573          1,000
+eof_rate_descending        8.00 ns 647.7, 647.7, 644.8, 644.8    162          1,000
+eof_rate_descending        8.70 ns 627.5, 626.9, 624.5, 624.2    177          1,000
+eof_rate_descending_w2     8.00 ns 663.6, 663.5, 660.6, 660.5    311          1,000
+eof_rate_descending_w2     8.70 ns 644.0, 643.7, 641.2, 640.8    340          1,000
+eof_rate_descending_rows96 8.00 ns 623.4, 623.2, 620.7, 620.7    273          1,000
+eof_rate_descending_rows96 8.70 ns 602.5, 602.3, 600.0, 599.7    299          1,000
+========================== ======= ============================= ============ =============
 
-``make bench-ports-misses`` runs both and fails.
+Four runs are listed misses and stay out of ``make bench-ports``. Each is
+``row_rate`` on a case of frames closed by their end-of-frame markers alone,
+with no watermark, and each case meets the three conditions of the full rate,
+which the generator asserts. The specification's Throughput section names the
+cases in which the input waits, and each of these runs is one of them.
+``make bench-ports-misses`` runs the four and fails.
+
+``eof_rate_empty_window`` has frames of 192 rows whose rows 0 to 95 are
+empty and whose rows 96 to 191 hold two words of 4 records, with at most 96
+pages of open rows and 12.2 code bits a record. The next frame's first record
+lies above its first window, which holds no record, so it waits until the
+tail of 96 full rows has ended. On the RTL of commit 980b28f it ran at 611.8
+to 614.6 per 1,000 at 8.70 ns on both parts and 632.2 to 634.9 at 8.00 ns,
+with waits of up to 575 link cycles for a credit (611.5 to 614.2 and 631.8 to
+634.6 on 79e50e2).
+
+The other three cases have one word of 4 records at the tile's edge in each
+row that holds records, at most 96 pages of open rows and 14.4 to 14.8 code
+bits a record:
+
+* ``eof_rate_rows512_sparse``: frames of 512 rows with records in rows 0 to
+  15 only, 0.125 records a row against the 1.74 that the specification
+  gives at 8.70 ns. Every row, with records or without, takes about two core
+  cycles of the drain and the merge, so the rate is set by the rows and not
+  by the records.
+* ``eof_rate_alternating``: frames of 64 rows, the even frames with every row
+  and the odd frames with rows 0 to 3 only. The end-of-frame marker of each
+  short frame waits for the end of the full frame's tail.
+* ``eof_rate_far_row``: frames of 192 rows with rows 0 to 95 full, rows 96 to
+  190 empty and a record of row 191. That record lies 96 rows above the
+  window, so it closes rows 0 to 95 one a core cycle and waits while the
+  closed-row queue is full.
+
+On the RTL of commit 3933fc1 each of the four runs fails on every link, as
+the table below gives. The derivative's runs at 8.70 ns gave the base's
+figures exactly, and ``eof_rate_empty_window`` gave those of 980b28f. Every
+run's stream and counters matched the model, and its only errors were those
+of the rate check on the four links.
+
+======================= ======= ============================= =====================
+Run                     Period  Per 1,000 link cycles,        Longest wait for a
+                                links 0 to 3                  credit (link cycles)
+======================= ======= ============================= =====================
+eof_rate_empty_window   8.00 ns 634.9, 634.8, 632.3, 632.2    527
+eof_rate_empty_window   8.70 ns 614.6, 614.4, 612.0, 611.8    575
+eof_rate_rows512_sparse 8.00 ns 80.9, 80.9, 80.6, 80.6        786
+eof_rate_rows512_sparse 8.70 ns 74.4, 74.4, 74.1, 74.1        860
+eof_rate_alternating    8.00 ns 714.3, 714.3, 710.7, 710.7    147
+eof_rate_alternating    8.70 ns 693.9, 692.5, 689.8, 689.1    162
+eof_rate_far_row        8.00 ns 625.7, 625.6, 623.1, 623.1    274
+eof_rate_far_row        8.70 ns 604.7, 604.6, 602.3, 602.1    299
+======================= ======= ============================= =====================
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
@@ -355,6 +456,52 @@ go on from 254 to 0 with no tag 255. It also asserts that the fraction that
 holds the wrap decodes as frames 252 to 2, with records of all four links in
 frames 254, 0, 1 and 2. The specification lets a sender skip tags (Records and
 frames). The case has 160 records and 303 output words.
+
+``refile_stall`` reaches a record one row above the window that finds no page
+in the cycle that closes the row at ``base`` (Bucket writer). Row 0 holds one
+page, its tail, which the drain does not read while the row is open, and rows
+1 to 95 hold 126 pages (254 in ``refile_stall_hd``). One page is then free,
+and a record of a row other than the oldest open row needs two (Page store).
+The record of row 96 closes row 0 and waits for a page until the drain has
+issued row 0. After 200 idle link cycles the drain has read row 1's full
+pages, so the record of row 97 closes row 1 and takes a page for row 97 in the
+same cycle. The record of row 127 does the same as it closes row 31, whose
+pages are all still in use. The second frame repeats this behind the first
+frame's tail. The rows that fill the pages hit the four pixels of one word, so
+that the case, 3,203 records and 658 output words (11,368 and 861 at 256
+pages), ends within the stream test's time limit.
+
+A monitor bound into the writer for scratch runs, and not kept in the tree,
+counted each cycle of a record one row above the window that closes the row
+at ``base``. On the RTL of commit 9130aee it saw the record of row 96 close
+row 0 with no page in both frames on every link, at 8.00 and 8.70 ns and on
+the derivative, and the records of rows 97 and 127 close rows that held pages
+and take a page in the same cycle. The stream test compares the stream and
+leaves the stall counts unchecked. Three broken copies of the writer were run
+on the case at 8.70 ns, on both parts unless noted:
+
+======================================================= ==============================================
+Broken copy                                             Result
+======================================================= ==============================================
+the close of such a record waits until it has a page    fails: no record taken and no word sent for
+                                                        5,000 core cycles, with no word out
+the new row's entry keeps the closed row's head page    fails: row 127 starts at row 31's head page,
+(``file_head`` from ``held_has_page``)                  and no word is sent for 5,000 core cycles
+                                                        after 326 of the first fraction's 331 words
+                                                        (425 of 430 at 256 pages)
+the closed row's tail page is linked to the new page    passes, on both parts
+(``link`` from ``held_has_page``)
+======================================================= ==============================================
+
+The extra link cannot be seen at the ports. The drain stops at a closed row's
+tail page and last slot, taken from the queue, and never follows that page's
+link. A page's link is written again whenever the page gains a successor,
+which is possible only after the drain has freed the page and the writer has
+taken it again. With no page free the refile takes none, so the last two
+copies differ from the RTL only where a page is taken in the close's cycle.
+On the RTL of commit 9130aee ``refile_stall`` passes at both periods and on the
+derivative, and so do the other 23 runs of ``make bench-ports-periods`` and of
+``make PART=_hd bench-ports``.
 
 ``axi_reset_response`` samples 0.1 ns after the assertion. A netlist run
 without timing resolves the clear at the assertion as the RTL does, and no

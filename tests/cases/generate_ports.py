@@ -227,12 +227,20 @@ def edge_row(tag, row, tile, width, rng):
     return base.shuffled(records, rng)
 
 
-def eof_frame(tag, frame_rows, tile, width, rng, descending=False):
+def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
     # rows in order with no watermark, so the end-of-frame marker closes every row of the frame;
-    # descending sends them from the frame's last row down, as the window allows
+    # descending sends them from the frame's last row down, as the window allows, and the rows
+    # below first_row are empty
     words = []
-    for row in (reversed(range(frame_rows)) if descending else range(frame_rows)):
+    rows = range(first_row, frame_rows)
+    for row in (reversed(rows) if descending else rows):
         words += edge_row(tag, row, tile, width, rng)
+    return words + [marker(end_of_frame=True)]
+
+
+def listed_rows_frame(tag, tile, rows, rng):
+    # one word at the tile's edge in each of the given rows, in that order, and no watermark
+    words = [word for row in rows for word in edge_row(tag, row, tile, 1, rng)]
     return words + [marker(end_of_frame=True)]
 
 
@@ -255,10 +263,12 @@ def assert_full_rate(case, words, stream):
                 for tag, row, column, _ in (model.fields(word) for word in tile_words) if tag != model.MARKER_TAG}
     assert 2 * len(records) >= 7 * len(occupied), case.name
 
-    # The model counts the pages of open rows only. The merge takes one occupied word of all tiles
-    # a core cycle, and each link takes 4 link cycles for each of its words, so closed rows are
-    # issued no slower than the links open new ones. Closed rows still to issue therefore add no
-    # more than a queue of 16 rows to the open rows' peak.
+    # The model counts the pages of open rows only, and frees a frame's rows at its end-of-frame
+    # marker, where the writer closes them behind the next frame's first rows. The drain issues a
+    # record a core cycle and the merge one occupied word of all tiles, while a link brings a record
+    # a link cycle, so closed rows, a tail's among them, are issued no slower than the links open
+    # new ones. Closed rows still to issue therefore add no more than a queue of 16 rows to the open
+    # rows' peak.
     rows = {}
     for tile, tile_words in enumerate(words):
         for tag, row, _, _ in (model.fields(word) for word in tile_words):
@@ -313,13 +323,48 @@ def case_row_rate_empty():
                          [1 - row % 2 for row in range(RATE_FRAME_ROWS)], 55)
 
 
-def case_eof_rate(width, frame_rows, name, seed, descending=False):
+def case_eof_rate(width, frame_rows, name, seed, descending=False, first_row=0):
+    rows = 'every row' if not first_row else 'rows 0 to %d empty and every other row' % (first_row - 1)
     return rate_case(name, frame_rows,
-                     'six frames of %d rows at one record a link cycle, every row with %s at the tile\'s edge '
+                     'six frames of %d rows at one record a link cycle, %s with %s at the tile\'s edge '
                      'on every tile, %sno watermark, each frame closed by its end-of-frame marker'
-                     % (frame_rows, ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
+                     % (frame_rows, rows,
+                        ['one occupied word', 'two adjacent occupied words'][width - 1] + ' of 4 records',
                         'rows from the last down, ' if descending else ''), seed,
-                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending))
+                     lambda tag, tile, rng: eof_frame(tag, frame_rows, tile, width, rng, descending, first_row))
+
+
+def case_eof_rate_rows512_sparse():
+    # Every row costs the drain and the merge about two core cycles with records or without, so
+    # 16 rows of 4 records in a frame of 512 hold the links far below their rate.
+    frame_rows = 512
+    return rate_case('eof_rate_rows512_sparse', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 15 with one occupied word of '
+                     '4 records at the tile\'s edge and the other rows empty on every tile, no watermark, each '
+                     'frame closed by its end-of-frame marker' % frame_rows, 73,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(16), rng))
+
+
+def case_eof_rate_alternating():
+    # The end-of-frame marker of each short frame waits for the tail of the full frame before it.
+    frame_rows = 64
+    return rate_case('eof_rate_alternating', frame_rows,
+                     'six frames of %d rows at one record a link cycle, the even frames with every row and the '
+                     'odd frames with rows 0 to 3 only, one occupied word of 4 records at the tile\'s edge in '
+                     'each, no watermark, each frame closed by its end-of-frame marker' % frame_rows, 74,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(frame_rows if tag % 2 == 0 else 4),
+                                                              rng))
+
+
+def case_eof_rate_far_row():
+    # The record of row 191 lies 96 rows above a window of full rows, so it closes them one a core
+    # cycle and waits for the drain once the closed-row queue is full.
+    frame_rows = 192
+    return rate_case('eof_rate_far_row', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 95 and row 191 with one '
+                     'occupied word of 4 records at the tile\'s edge and rows 96 to 190 empty on every tile, no '
+                     'watermark, each frame closed by its end-of-frame marker' % frame_rows, 75,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, list(range(96)) + [frame_rows - 1], rng))
 
 
 def case_watermark_random():
@@ -335,7 +380,7 @@ def case_watermark_random():
 
 def case_long_frame_rate():
     # frames longer than the window with a watermark about every 20 records and none for their last
-    # 8 rows, the most that the fourth condition of the full rate leaves open at a frame's end
+    # 8 rows, which stay open to the frame's end
     frame_rows = 128
     return rate_case('long_frame_rate', frame_rows,
                      'six frames of %d rows at one record a link cycle, every row with one occupied word of 4 '
@@ -372,6 +417,64 @@ def case_tail_newer_tag():
     base.check_round_trip(stream, words, frame_rows)
     same_at_both_page_counts(case, words)
     assert stream.fractions == 4
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
+def case_refile_stall(pages):
+    # Row 0 holds one record and rows 1 to 95 the other pages less one, so the drain has no page of
+    # the oldest open row to read and one page is free. A record of row 96, one row above the
+    # window, then closes row 0 and waits for a page. After 200 idle link cycles the drain has freed
+    # row 1's first page, so a record of row 97 closes row 1 and takes a page in the same cycle, and
+    # so does the record of row 127 as it closes row 31, whose pages are all still in use.
+    frame_rows, fraction_frames = 128, 1
+    suffix = '' if pages == model.BASE_PAGES else '_hd'
+    younger_rows = model.ROW_WINDOW - 1
+    row_pages, longer_rows = divmod(pages - 2, younger_rows)
+    case = base.Case('refile_stall' + suffix, frame_rows, fraction_frames,
+                     'two frames whose rows 0 to 95 leave one of %d pages free, then a record one row above the '
+                     'window that waits for a page, and after a pause two that find one' % pages)
+    # The derivative's draw is one whose fraction ends meet back-pressure, which the stream test
+    # asks for. Two of the four draws tried do.
+    rng = random.Random(71 if pages == model.BASE_PAGES else 72)
+
+    def row_records(tag, row, count):
+        columns = rng.sample(range(model.TILE_COLUMNS), count)
+        return [record(tag, row, column, rng.randrange(4)) for column in columns]
+
+    # The rows that fill the pages hit the pixels of one word again and again, which keeps the
+    # stream short enough for the stream test's time limit.
+    def filler_records(tag, row, count):
+        word = rng.randrange(model.TILE_COLUMNS // 4)
+        return [record(tag, row, 4 * word + rng.randrange(4), rng.randrange(4)) for _ in range(count)]
+
+    words = [[] for _ in range(model.TILES)]
+    for tile in range(model.TILES):
+        for tag in range(2):
+            filled = row_records(tag, 0, 1)
+            for row in range(1, younger_rows + 1):
+                full_pages = row_pages if row <= longer_rows else row_pages - 1
+                filled += filler_records(tag, row, model.PAGE_RECORDS * full_pages + rng.randint(1, 2))
+            above = row_records(tag, 96, 3)
+            rest = row_records(tag, 97, 3) + row_records(tag, 127, 2) + [marker(end_of_frame=True)]
+            case.send_all(tile, filled + above)
+            case.idle(tile, 200)
+            case.send_all(tile, rest)
+            words[tile] += filled + above + rest
+        case.drain(tile)
+
+    # all pages but one in use as the model counts them, before the first record of row 96
+    for tile_words in words:
+        writer = model.TileWriter(frame_rows, pages=pages)
+        for word in tile_words[:tile_words.index(next(word for word in tile_words if model.fields(word)[1] == 96))]:
+            writer.feed(word)
+        assert writer.pages_used() == pages - 1, case.name
+
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames, pages=pages)
+    base.check_round_trip(stream, words, frame_rows)
+    assert stream.fractions == 2
     assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
     case.final(stream, writers)
     fits(case)
@@ -509,15 +612,35 @@ def cases():
     yield case_eof_rate(1, 64, 'eof_rate_w1', 56)
     yield case_eof_rate(2, 64, 'eof_rate_w2', 57)
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_rows96', 58)
-    # a frame longer than the window without watermarks, outside the specification's fourth rate
-    # condition though within the other three: a listed miss, run apart from the port tests
+
+    # frames longer than the window, whose records above it close the rows that fall out of it
     yield case_eof_rate(1, 128, 'eof_rate_rows128', 60)
-    # a frame's rows from the last down, without watermarks: the next frame's first record, of its
-    # last row, waits for the whole tail of the frame before it; a listed miss as well
+    yield case_eof_rate(1, 152, 'eof_rate_rows152', 65)
+    yield case_eof_rate(2, 104, 'eof_rate_rows104_w2', 66)
+    yield case_eof_rate(2, 192, 'eof_rate_rows192_w2', 67)
+
+    # rows from the last down, so the next frame's first record is of a row that the tail closes last
     yield case_eof_rate(1, 64, 'eof_rate_descending', 61, descending=True)
+    yield case_eof_rate(2, 64, 'eof_rate_descending_w2', 68, descending=True)
+    yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_descending_rows96', 69, descending=True)
+
+    # The next frame's first window is empty and the rows left open at the frame's end are full, so
+    # the next frame's first record, above that window, waits for the tail. A listed miss, run apart
+    # from the port tests.
+    yield case_eof_rate(2, 2 * RATE_FRAME_ROWS, 'eof_rate_empty_window', 70, first_row=RATE_FRAME_ROWS)
+
+    # More listed misses within the three conditions of the full rate: rows that cost the drain
+    # more core cycles than their records take link cycles, the end of a short frame behind the tail
+    # of a full one, and a record far above a window of full rows.
+    yield case_eof_rate_rows512_sparse()
+    yield case_eof_rate_alternating()
+    yield case_eof_rate_far_row()
+
     yield case_watermark_random()
     yield case_long_frame_rate()
     yield case_tail_newer_tag()
+    yield case_refile_stall(model.BASE_PAGES)
+    yield case_refile_stall(model.HIGH_DOSE_PAGES)
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
