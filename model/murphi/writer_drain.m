@@ -17,7 +17,6 @@ type
   page_count_t: 0..PAGES;
   slot_t: 0..SLOTS-1;
   window_t: 0..ROW_WINDOW-1;
-  set_t: 0..1;
   row_t: 0..FRAME_ROWS-1;
   base_t: 0..FRAME_ROWS;
   queue_t: 0..QUEUE-1;
@@ -85,8 +84,9 @@ var
   bound: base_t;
   in_tail: boolean;
   next_bound: base_t;
-  close_set: set_t;
-  entry: array [set_t] of array [window_t] of entry_t;
+  entry: array [window_t] of entry_t;
+  tail_entry: array [window_t] of entry_t;
+  tail_end_row: 0..FRAME_ROWS+ROW_WINDOW;
 
   -- page store
   free: array [page_t] of boolean;
@@ -192,13 +192,10 @@ begin
   return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
 end;
 
--- the next frame's records are filed into the other set during the tail
-function file_set(): set_t;
+-- the tail table's entries below tail_end_row still hold their rows
+function tail_copied(k: window_t): boolean;
 begin
-  if in_tail then
-    return 1 - close_set;
-  end;
-  return close_set;
+  return slot_row(k) < tail_end_row;
 end;
 
 function next_row(row: row_t): row_t;
@@ -252,13 +249,20 @@ begin
       owned[p] := 0;
     end;
   end;
-  for s: set_t do
-    for k: window_t do
-      if entry[s][k].has_page then
-        if s = close_set & open_in_hand(slot_row(k)) then
-          own(owned, page, entry[s][k].tail);
+  for k: window_t do
+    if entry[k].has_page then
+      if !in_tail & open_in_hand(slot_row(k)) then
+        own(owned, page, entry[k].tail);
+      else
+        own(owned, entry[k].head, entry[k].tail);
+      end;
+    end;
+    if in_tail then
+      if tail_entry[k].has_page & tail_copied(k) then
+        if open_in_hand(slot_row(k)) then
+          own(owned, page, tail_entry[k].tail);
         else
-          own(owned, entry[s][k].head, entry[s][k].tail);
+          own(owned, tail_entry[k].head, tail_entry[k].tail);
         end;
       end;
     end;
@@ -278,18 +282,23 @@ begin
   return forall p: page_t do owned[p] = 1 end;
 end;
 
--- An entry of close_set with pages holds the records of the row that the
--- window gives its slot. The other set holds pages only in the tail, and
--- then only those of the next frame's first window.
-function in_window(s: set_t; k: window_t): boolean;
+-- A row table entry with pages holds the records of the row that the window
+-- gives its slot, and in the tail those of the next frame's row of that slot
+-- number. A tail table entry that the tail still closes holds its old row.
+function in_window(k: window_t): boolean;
 begin
-  if !entry[s][k].has_page then
+  if in_tail & tail_entry[k].has_page & tail_copied(k) then
+    if tail_entry[k].newer | tail_entry[k].row != slot_row(k) then
+      return false;
+    end;
+  end;
+  if !entry[k].has_page then
     return true;
   end;
-  if s != close_set then
-    return in_tail & entry[s][k].newer & entry[s][k].row = k;
+  if in_tail then
+    return entry[k].newer & entry[k].row = k;
   end;
-  return !entry[s][k].newer & entry[s][k].row = slot_row(k);
+  return !entry[k].newer & entry[k].row = slot_row(k);
 end;
 
 function younger_pages(): page_count_t;
@@ -298,8 +307,8 @@ var
 begin
   n := 0;
   for k: window_t do
-    if entry[close_set][k].has_page & slot_row(k) != base then
-      n := n + list_pages(entry[close_set][k].head, entry[close_set][k].tail);
+    if entry[k].has_page & slot_row(k) != base then
+      n := n + list_pages(entry[k].head, entry[k].tail);
     end;
   end;
   return n;
@@ -329,7 +338,7 @@ begin
         return false;
       end;
       k := row_slot(held_row);
-      if entry[file_set()][k].has_page & entry[file_set()][k].fill < SLOTS - 1 then
+      if entry[k].has_page & entry[k].fill < SLOTS - 1 then
         return true;
       end;
       return free_pages() >= 1 + RESERVED;
@@ -344,7 +353,7 @@ begin
       return queue_count < QUEUE & free_pages() >= 1 + RESERVED;
     end;
     k := row_slot(held_row);
-    if entry[close_set][k].has_page & entry[close_set][k].fill < SLOTS - 1 then
+    if entry[k].has_page & entry[k].fill < SLOTS - 1 then
       return true;
     end;
     if k = row_slot(base) then
@@ -369,14 +378,13 @@ begin
   bound := 0;
   in_tail := false;
   undefine next_bound;
-  close_set := 0;
-  for s: set_t do
-    for k: window_t do
-      undefine entry[s][k];
-      entry[s][k].has_page := false;
-      entry[s][k].filed := 0;
-    end;
+  for k: window_t do
+    undefine entry[k];
+    entry[k].has_page := false;
+    entry[k].filed := 0;
   end;
+  undefine tail_entry;
+  undefine tail_end_row;
   for p: page_t do
     free[p] := true;
     undefine next[p];
@@ -450,7 +458,6 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     want_file: boolean;
     refile: boolean;
     live: boolean;
-    held_set: set_t;
     drop_late: boolean;
     finish_marker: boolean;
     advance_frame: boolean;
@@ -575,16 +582,27 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     -- at base in the cycle that closes that row, and starts the entry afresh.
     refile := want_close & held_row = base + ROW_WINDOW & queue_count < QUEUE;
 
-    -- pages for the held record; one page is kept for the oldest open row
+    -- In the tail the row at base closes from the tail table. A tail row at
+    -- or above tail_end_row shares its entry with a row that the tail has
+    -- already closed, so it closes without pages.
     base_slot := row_slot(base);
-    open_entry := entry[close_set][base_slot];
-    held_set := file_set();
+    if !in_tail then
+      open_entry := entry[base_slot];
+    elsif base < tail_end_row then
+      open_entry := tail_entry[base_slot];
+    else
+      undefine open_entry;
+      open_entry.has_page := false;
+      open_entry.filed := 0;
+    end;
+
+    -- pages for the held record; one page is kept for the oldest open row
     live := false;
     need_page := false;
     page_available := false;
     if want_file | refile then
       held_slot := row_slot(held_row);
-      held_entry := entry[held_set][held_slot];
+      held_entry := entry[held_slot];
       live := held_entry.has_page & !refile;
       need_page := !live | held_entry.fill = SLOTS - 1;
       if !in_tail & !want_close & held_slot = base_slot then
@@ -597,9 +615,9 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     if file & need_page then
       new_page := first_free();
     end;
-    stall := want_file & need_page & !page_available;
+    stall := (want_file | refile) & need_page & !page_available;
     queue_valid := queue_count > 0;
-    early_close := !in_tail & stall & stall_q & waiting_q & !queue_valid & !closing;
+    early_close := !in_tail & stall & !want_close & stall_q & waiting_q & !queue_valid & !closing;
     pending_full := closing & queue_count = QUEUE & stall;
     close := ((want_close | watermark_close | begin_tail | closing) & queue_count < QUEUE) | early_close;
     consume := drop_late | finish_marker | file;
@@ -752,8 +770,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
     if close & in_tail then
       assert !(open_entry.has_page & open_entry.newer)
-             & !(file & held_set = close_set & held_slot = base_slot)
-        "tail close passes a record of the next frame";
+             & (base >= tail_end_row | open_entry.has_page = tail_entry[base_slot].has_page)
+        "tail close takes another row's entry";
     end;
     if close & file & !in_tail & held_slot = base_slot then
       assert refile "close passes a record's row that is then filed";
@@ -767,9 +785,12 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       cover "tail close and a filing of the same slot in one cycle"
         close & file & held_slot = base_slot;
       cover "tail ends with pages of the next frame"
-        tail_end & exists k: window_t do entry[held_set][k].has_page end;
+        tail_end & exists k: window_t do entry[k].has_page end;
       cover "tail ends with pages of the next frame's row 0"
-        tail_end & entry[held_set][0].has_page;
+        tail_end & entry[0].has_page;
+      cover "tail row above its first window closes without pages"
+        (close & base >= tail_end_row & tail_entry[base_slot].has_page)
+        | FRAME_ROWS <= ROW_WINDOW;
       cover "next frame's watermark in the tail" set_next_bound | !WATERMARKS;
       cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
       cover "next frame's record above its first window waits for the tail"
@@ -1026,14 +1047,31 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine write_arrival;
     end;
 
-    -- row table and window
-    if close then
-      undefine entry[close_set][base_slot];
-      entry[close_set][base_slot].has_page := false;
-      entry[close_set][base_slot].filed := 0;
+    -- row table, tail table and window
+    if begin_tail then
+      tail_entry := entry;
+      tail_end_row := base + ROW_WINDOW;
+      for k: window_t do
+        undefine entry[k];
+        entry[k].has_page := false;
+        entry[k].filed := 0;
+      end;
+    end;
+
+    -- A closed row's copy is read again only by the row a window above it,
+    -- and is cleared when that row lies beyond the frame.
+    if close & (in_tail | begin_tail) & base + ROW_WINDOW >= FRAME_ROWS then
+      undefine tail_entry[base_slot];
+      tail_entry[base_slot].has_page := false;
+      tail_entry[base_slot].filed := 0;
+    end;
+    if close & !in_tail then
+      undefine entry[base_slot];
+      entry[base_slot].has_page := false;
+      entry[base_slot].filed := 0;
     end;
     if file then
-      entry[held_set][held_slot] := held_entry;
+      entry[held_slot] := held_entry;
     end;
     if close then
       base := base + 1;
@@ -1058,14 +1096,15 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine bound;
       next_bound := 0;
     elsif tail_end then
-      assert forall k: window_t do !entry[close_set][k].has_page end
+      assert forall k: window_t do !(tail_entry[k].has_page & tail_copied(k)) end
         "row table entry outside the window";
       in_tail := false;
       undefine next_bound;
-      close_set := 1 - close_set;
+      undefine tail_entry;
+      undefine tail_end_row;
       for k: window_t do
-        if entry[close_set][k].has_page then
-          entry[close_set][k].newer := false;
+        if entry[k].has_page then
+          entry[k].newer := false;
         end;
       end;
     elsif set_next_bound then
@@ -1085,8 +1124,10 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     if started & !closed then
       if queue_count > 0 then
         undefine queue[0].list.head;
+      elsif in_tail then
+        undefine tail_entry[row_slot(base)].head;
       else
-        undefine entry[close_set][row_slot(base)].head;
+        undefine entry[row_slot(base)].head;
       end;
     end;
     if !exists b: buffer_t do buffer[b].state = READING end then
@@ -1112,10 +1153,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
 end;
 
 invariant "row table entry outside the window"
-  forall s: set_t do
-    forall k: window_t do
-      in_window(s, k)
-    end
+  forall k: window_t do
+    in_window(k)
   end;
 
 invariant "every page has exactly one owner"
