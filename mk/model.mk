@@ -21,9 +21,9 @@ LINK_FIFO_FAULTS := clear_before_acknowledge short_link_reset core_reset_clears_
 LINK_MERGE_FAULTS := skipped_frames_not_closed merge_starts_at_oldest stale_rows_not_skipped \
   merge_waits_for_equal_tags skip_keeps_report
 WRITER_FAULTS := no_reservation early_close_ignores_drained_row drain_reads_partial_page page_freed_early \
-  late_below_bound_filed empty_row_passes_hand early_close_without_settling tail_files_into_close_set \
-  tail_files_above_first_window tail_ends_early marker_taken_in_tail close_set_kept_at_tail_end \
-  refile_keeps_head refile_as_oldest refile_ignores_full_queue
+  late_below_bound_filed empty_row_passes_hand early_close_without_settling tail_closes_from_row_table \
+  row_table_kept_at_tail_start tail_end_row_ignored tail_files_above_first_window tail_ends_early \
+  marker_taken_in_tail refile_keeps_head refile_as_oldest refile_ignores_full_queue
 LIVE_FAULTS := closes_wait_for_stalled_record
 HOLD_FAULTS := hold_takes_only_when_blocked early_bypass_to_s0 four_early_records write_back_in_s3
 
