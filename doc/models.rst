@@ -6,14 +6,14 @@ They were written before the RTL and follow each change of the design that
 they cover. ``model/murphi/link_window.m`` models the messages between the
 tile link, the ingress FIFO, the bucket writer's row window, the row reports
 and the row merge. ``model/murphi/writer_drain.m`` models the bucket writer
-and the drain cycle by cycle, with the two sets of the row table, the page
+and the drain cycle by cycle, with the row table and the tail table, the page
 free list and links, the closed-row queue, the drain's fetch stages, hold and
 scatter stages, and the row buffers with their reports. Both are checked with Rumur
 (Debian package ``rumur``, version 2025.02.02). The generated C is compiled
 with ``cc -O2 -mcx16`` and runs on ``THREADS`` threads, 4 unless make is
 told otherwise. The search runs on every thread, but the liveness proof that
 follows it runs on one. The run tables give the figures of ``make model`` at
-commit d7f3e23 with ``THREADS=4`` on a shared machine, and times vary with its
+commit 860246e with ``THREADS=4`` on a shared machine, and times vary with its
 load.
 
 ``make model`` runs the seven checks below and fails on an error, on a time
@@ -75,9 +75,9 @@ The model runs at two sizes.
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 Run                Tiles FIFO depth Rows     Window Tags Resets        States     Time
 ================== ===== ========== ======== ====== ==== ============= ========== =======
-link_window_merge  2     1          2        1      5    1, link reset 14,109,188 122 s
+link_window_merge  2     1          2        1      5    1, link reset 14,109,188 116 s
                                                          on tile 0
-link_window_fifo   1     2          3        2      5    unbounded     2,560,610  22 s
+link_window_fifo   1     2          3        2      5    unbounded     2,560,610  16 s
 ================== ===== ========== ======== ====== ==== ============= ========== =======
 
 Tags are compared modulo 5, with 1 to 2 newer and 3 to 4 older, as 1 to 127
@@ -116,27 +116,35 @@ holds the input while it closes rows. A record one row above the window is
 filed in the cycle that closes the row at the base, into that row's entry,
 which it starts afresh with a new page and no link from the old row's tail
 page (the refile). It counts as a row other than the oldest open row, so it
-needs two free pages, and without them the cycle only closes the row. Every
-close waits while the closed-row queue is full, a refile's too. The early close takes the terms of the RTL: the held record
-has stalled for a page in this cycle and the one before, the drain was waiting
-in the cycle before, the queue is empty and no close is pending.
+needs two free pages. Without them the cycle only closes the row, and the
+record, now in the window, waits. That cycle counts as a stall and makes no
+early close. Every close waits while the closed-row queue is full, a
+refile's too. The early close takes the terms of the RTL: the held record
+has stalled for a page in this cycle and the one before, the drain was
+waiting in the cycle before, the queue is empty, no close is pending and the
+record lies in the window.
 
 An end-of-frame marker, or a record of the next frame, with rows left to close
 is taken in one cycle and starts the frame's tail, and a held record of the
 next frame is then one of the current frame. That cycle closes the row at the
-base unless the queue is full. The row table holds two sets of
-``ROW_WINDOW`` entries, and the rows at the base lie in ``close_set``. In the
-tail the old frame's other rows close one a cycle from ``close_set``, and the
-records of the next frame's rows below ``ROW_WINDOW`` are filed meanwhile
-into the other set. A record of the next frame above that waits for the
-tail's end. A watermark in the
-tail raises ``next_bound``, below which records of the next frame are late,
-and an end-of-frame marker or a record of a newer frame waits. In the tail a
-record of the next frame never counts as one of the oldest open row, so it
-needs two free pages, and the early close is off. The tail ends in the
-cycle after its last close, when the base returns to 0, the bound takes
-``next_bound`` and ``close_set`` changes to the other set. Each row table
-entry carries the row and the frame of its records for the checks.
+base unless the queue is full, and it copies the row table into the tail
+table and empties the row table. It files no record. The row
+``ROW_WINDOW`` above the base is kept as ``tail_end_row``. In the tail the
+old frame's other rows close one a cycle from the tail table, where the
+drain also finds the oldest open row, and the records of
+the next frame's rows below ``ROW_WINDOW`` are filed meanwhile into the row
+table, which the tail's closes leave as it is. A tail row at or above
+``tail_end_row`` shares its entry with a row that the tail has closed, and
+closes without pages. A record of the next frame above its first window
+waits for the tail's end. A watermark in the tail raises ``next_bound``,
+below which records of the next frame are late, and an end-of-frame marker
+or a record of a newer frame waits. In the tail a record of the next frame
+never counts as one of the oldest open row, so it needs two free pages, and
+the early close is off. The tail ends in the cycle after its last close,
+when the base returns to 0 and the bound takes ``next_bound``. Nothing else
+changes then, and the tail table is unused until the next tail. Each entry
+carries the row and the frame of its records for the checks. A tail table
+entry that no later row reads is cleared to keep the state count down.
 
 Pages come from the free list, with one page reserved for the oldest open row,
 and are linked behind the row's tail. A record reaches its bucket one cycle
@@ -183,15 +191,15 @@ younger row takes the reserved page         a record of a row other than the old
 record of the oldest open row lost          outside the tail, no close passes the held
                                             record's row, except an early close of a row
                                             that holds pages
-tail close passes a record of the next      no close in the tail takes an entry that holds
-frame                                       a record of the next frame or is filed in the
-                                            same cycle
-row table entry outside the window          an entry of ``close_set`` with pages holds the
-                                            records of the row that the window gives its
-                                            slot, the other set holds pages only in the
-                                            tail and then those of the next frame's row of
-                                            that slot number, and no row of the old frame
-                                            is left when the tail ends
+tail close takes another row's entry        no close in the tail takes an entry that holds
+                                            a record of the next frame, or leaves pages in
+                                            the tail table's entry of its row
+row table entry outside the window          a row table entry with pages holds the records
+                                            of the row that the window gives its slot, and
+                                            in the tail those of the next frame's row of
+                                            that slot number. A tail table entry below
+                                            ``tail_end_row`` with pages holds its old row,
+                                            and none is left when the tail ends
 input stage ready while the held input      a new input is taken only in a cycle that ends
 stays                                       the held one
 early close while a closed row holds pages  no queued row and no closed row in hand holds a
@@ -221,10 +229,11 @@ full
 tail cases: a close and a filing of the     reached (cover), each in the runs that can
 same slot number in one cycle, the tail     reach it
 ending with pages of the next frame, also
-of its row 0, a watermark of the next
-frame, a marker and a record above the
-next frame's first window waiting in the
-tail
+of its row 0, a tail row at or above
+``tail_end_row`` whose copied entry holds
+pages, a watermark of the next frame, a
+marker and a record above the next frame's
+first window waiting in the tail
 refile cases: a refile, of a row with       reached (cover) in the runs with a row above
 pages, of the open row that the drain       the window
 holds, and a refile's cycle without a
@@ -232,10 +241,12 @@ page that only closes
 =========================================== ==================================================
 
 A record of the next frame is kept by these checks together. A tail close
-that takes it with its slot fails tail close passes a record of the next
-frame, a record left in an entry that the window gives to another row, or in
-the other set outside the tail, fails row table entry outside the window, and a record lost from its row's pages fails
-record lost in its row or every page has exactly one owner.
+that takes it with its slot fails tail close takes another row's entry, a
+record left in an entry that the window gives to another row fails row table
+entry outside the window, and a record lost from its row's pages fails
+record lost in its row or every page has exactly one owner. A tail row
+closed with the pages of a row that the tail has already closed fails every
+page has exactly one owner.
 
 The model runs at two sizes, each once without the liveness checks and once
 with them at one frame row fewer, and once more with the liveness checks and
@@ -245,46 +256,55 @@ a window of one row for the refile.
 Run                      Pages Records Window Frame Queue Top          Liveness States    Time
                                a page         rows
 ======================== ===== ======= ====== ===== ===== ============ ======== ========= =====
-writer_drain             3     2       2      3     1     at once      no       4,406,553 248 s
-writer_drain_live        3     2       2      2     1     at once      yes      719,759   67 s
-writer_drain_refile_live 3     2       1      2     1     at once      yes      471,319   39 s
-writer_drain_hold        3     2       1      2     1     waits, skips no       1,502,763 64 s
-writer_drain_hold_live   3     2       1      1     1     waits, skips yes      460,757   37 s
+writer_drain             3     2       2      3     1     at once      no       2,703,077 111 s
+writer_drain_live        3     2       2      2     1     at once      yes      406,264   40 s
+writer_drain_refile_live 3     2       1      2     1     at once      yes      253,525   24 s
+writer_drain_hold        3     2       1      2     1     waits, skips no       753,989   27 s
+writer_drain_hold_live   3     2       1      1     1     waits, skips yes      460,757   32 s
 ======================== ===== ======= ====== ===== ===== ============ ======== ========= =====
 
 Every run issues up to three records of a row before its claim, and numbers
 the records of each row modulo 4. writer_drain has the smallest frame at
-which a window of 2 rows has a refile and a record of the next frame above
-its first window, which waits for the tail. writer_drain_live has no row
-above the window, so writer_drain_refile_live checks the liveness of both
-cases with a window of one row. There the row that a refile files is the
-oldest open row once its cycle ends, and it still needs two free pages, as
-in the RTL. The top of these runs acknowledges every report in the cycle in
-which it appears, without skip, and reads the buffer in the first cycle that
-it may, and their hold was not seen full. writer_drain_hold puts the hold
-behind a top that waits and skips, with a window of one row, so it has no
-early close and no pending close with the queue full. In writer_drain_hold_live
-every row is row 0, so the order of its reports is not checked. Each cover
-applies to the runs that can reach it.
+which a window of 2 rows has a refile, a record of the next frame above its
+first window, which waits for the tail, and a tail longer than the window,
+whose last row closes without pages. writer_drain_live has no row above the
+window, so writer_drain_refile_live checks the liveness of these cases with
+a window of one row, and writer_drain_hold reaches the tail longer than the
+window behind the waiting top. With a window of one row the row that a
+refile files is the oldest open row once its cycle ends, and it still needs
+two free pages, as in the RTL. The top of these runs acknowledges every
+report in the cycle in which it appears, without skip, and reads the buffer
+in the first cycle that it may, and their hold was not seen full.
+writer_drain_hold puts the hold behind a top that waits and skips, with a
+window of one row, so it has no early close and no pending close with the
+queue full. In writer_drain_hold_live every row is row 0, so the order of
+its reports is not checked. Each cover applies to the runs that can reach
+it.
 
-The hold runs send no watermarks. With them, and with the next frame's
-records filed in the tail, writer_drain_hold took 4,510,375 states and
+The hold runs send no watermarks. With them, in the model of two sets of
+row entries, writer_drain_hold took 4,510,375 states and
 291 s and writer_drain_hold_live 1,805,613 states and 204 s on a loaded
-machine, too near the time limit. Watermarks are checked at the writer's
+machine, too near the time limit. They were not run again with the tail
+table. Watermarks are checked at the writer's
 sizes, and their closes reach the drain as any other close does.
 
-writer_drain itself took 180 s alone and 248 s while ``make model-faults``
-ran beside it, so it is the run nearest the limit. A smaller cut would drop
-either the refile or the next frame's wait above its first window at a
-window of 2 rows.
+writer_drain is the run nearest the limit. With two sets of row entries it
+took 4,406,553 states and up to 248 s, and the tail table brings it down to
+2,703,077 states and 111 s. The two sets held each state once for either
+value of ``close_set``, which the tail table does not have. A smaller cut
+would drop the refile, the next frame's wait above its first window or the
+tail longer than the window at a window of 2 rows.
 
-The liveness proof made the full runs too long. With one set of row entries,
-writer_drain with the liveness checks passed in 219 to 286 s on 4 threads, and writer_drain_hold
-with them took 401 s on 2 threads. Two larger runs were stopped earlier on
-one thread: the writer's size with 4 pages, a window of 3 rows and 4 frame
-rows after 561 s with 3,110,000 states, and the waiting top with a window of
-2 rows, 3 frame rows and records numbered modulo 2 after 505 s with 2,670,000
-states.
+The liveness proof made the full runs too long. With one set of row entries
+and no tail table, writer_drain with the liveness checks passed in 219 to
+286 s on 4 threads, and writer_drain_hold with them took 401 s on 2 threads.
+Two larger runs were stopped earlier on one thread: the writer's size with 4
+pages, a window of 3 rows and 4 frame rows after 561 s with 3,110,000
+states, and the waiting top with a window of 2 rows, 3 frame rows and
+records numbered modulo 2 after 505 s with 2,670,000 states. With the tail
+table, writer_drain with the liveness checks reached the time limit of 300 s
+on 4 threads. Its search had ended, and 1,713,680 of its 2,560,453 liveness
+constraints were still to be proved on one thread.
 
 Pages are a scalarset. The checker therefore takes the first free page in its
 own order where the free list gives its lowest, which stands for any free
@@ -312,13 +332,16 @@ its patch names, which the target counts as a failure. At commit fefd4bc
 core_reset_clears_read_pointer was caught first as entry read that holds no
 record. At commit fb159ae refile_ignores_full_queue was caught first as row
 table entry outside the window, whose check now comes before the page
-owners' check. At commit df576c6 drain_reads_partial_page was caught first as
-a read of a bucket slot that was never written, the same fault reached
-before its write. So no run of ``make model-faults`` passed whole at
-df576c6. It caught the 13 faults up to drain_reads_partial_page, and the 18
-writer and drain faults from there on were then run one at a time on 3
-threads with the target's sizes, each caught as its patch expects, so all 31
-are caught.
+owners' check. At commit df576c6 drain_reads_partial_page was caught first
+as a read of a bucket slot that was never written, the same fault reached
+before its write. In a draft of commit 860246e whose tail close check looked
+only for records of the next frame, tail_closes_from_row_table was caught as
+every page has exactly one owner in 2 runs of 10. The check now also fails a
+close that leaves its row's pages in the tail table, and caught the fault in
+8 runs of 8. At commit 218b983 the first run of ``make model-faults`` with
+``THREADS=4`` stopped at core_reset_clears_read_pointer, caught first as
+entry read that holds no record, and the second caught all 32 faults, each
+as its patch expects.
 
 =================================== ================== =================================================
 Fault                               Run                Caught as
@@ -342,33 +365,42 @@ late_below_bound_filed              writer_drain       close passes a record's r
 empty_row_passes_hand               writer_drain       row reported out of order
 closes_wait_for_stalled_record      writer_drain_live  pending closes are done (liveness)
 early_close_without_settling        writer_drain       early close while the drain has a page to read
-tail_files_into_close_set           writer_drain       row table entry outside the window
+tail_closes_from_row_table          writer_drain       tail close takes another row's entry
+row_table_kept_at_tail_start        writer_drain       row table entry outside the window
+tail_end_row_ignored                writer_drain       every page has exactly one owner
 tail_files_above_first_window       writer_drain       row table entry outside the window
 tail_ends_early                     writer_drain       row table entry outside the window
 marker_taken_in_tail                writer_drain       input stage ready while the held input stays
-close_set_kept_at_tail_end          writer_drain       row table entry outside the window
 refile_keeps_head                   writer_drain       every page has exactly one owner
 refile_as_oldest                    writer_drain       younger row takes the reserved page
-refile_ignores_full_queue           writer_drain       every page has exactly one owner
+refile_ignores_full_queue           writer_drain       row table entry outside the window
 hold_takes_only_when_blocked        writer_drain_hold  record lost or duplicated before s0
 early_bypass_to_s0                  writer_drain_hold  early record in s0 before its buffer's claim
 four_early_records                  writer_drain_hold  hold overrun
 write_back_in_s3                    writer_drain_hold  buffer read before its write-back
 =================================== ================== =================================================
 
-The tail's faults show these cases. tail_files_into_close_set files a record
-of the next frame into ``close_set``, among the old frame's rows left to
-close. tail_files_above_first_window files row 2 of the next frame in the
-tail, into entry 0 of the other set, where it stands for row 0.
-tail_ends_early ends the tail while the old frame's last row, which holds a
-page, waits behind a full queue. marker_taken_in_tail lets the input stage
-take the next input while an end-of-frame marker waits for the tail.
-close_set_kept_at_tail_end leaves the next frame's records in the set that
-is no longer closed, and files its later records into the emptied one.
-These faults replace tail_slot_ignores_base and tail_slot_ignores_window,
-whose slot test is gone with the second set: tail_files_into_close_set is
-the case of the first, a record of the next frame sharing an entry with a
-row left to close, and tail_files_above_first_window that of the second.
+The tail's faults show these cases. tail_closes_from_row_table closes the
+tail's rows from the row table, so a close either queues the next frame's
+records of its slot number or leaves its own row's pages in the tail table.
+row_table_kept_at_tail_start copies the row table without emptying it, so
+the old frame's rows stay in the row table beside the next frame's.
+tail_end_row_ignored closes a tail row at or above ``tail_end_row`` with its
+copied entry. In its shortest trace, at a window of 2 rows and 3 frame rows,
+row 0 takes one page, and a record of the next frame begins the tail at
+base 0, which closes row 0 and sets ``tail_end_row`` to 2. The tail closes
+row 1 without pages, the drain reads row 0 and frees its page, and row 2
+then closes with the copy of row 0's entry, so the free page is queued a
+second time. The locked stream test found this case in the RTL of commit
+f94b4f3, before the model had the tail table. tail_files_above_first_window
+files row 2 of the next frame in the tail, into row table entry 0, where it
+stands for row 0. tail_ends_early ends the tail while the old frame's last
+row, which holds a page, waits behind a full queue. marker_taken_in_tail
+lets the input stage take the next input while an end-of-frame marker waits
+for the tail. close_set_kept_at_tail_end and tail_files_into_close_set were
+dropped with the second set of row entries, since neither a set to toggle
+nor a set to file into is left. tail_closes_from_row_table is the nearest
+case to the second, a tail close that meets the next frame's records.
 
 The refile's faults show these cases. refile_keeps_head keeps the head of
 the closed row, so its pages are in two lists. refile_as_oldest takes the
@@ -378,8 +410,10 @@ the page rule's own check catches it. refile_ignores_full_queue files the
 refile while its close waits, which overwrites an entry that still holds its
 row. A refile that links its new page behind the old row's tail page but
 starts a new head is not an error: the drain stops at a closed row's tail
-page and never follows that link. The model passed with it (4,423,357
-states), so it is not kept as a fault.
+page and never follows that link. The model of two sets of row entries
+passed with it (4,423,357 states), so it is not kept as a fault. Nor is an
+early close in the cycle of a refile that finds no page, because the model
+cannot tell it apart (Unreached cases).
 
 Counterexamples
 ---------------
@@ -478,6 +512,17 @@ fefd4bc, before the tail's first close moved into the marker's cycle, runs
 without the condition passed with the same 1,874,123 and 347,475 states as
 with it; they were not repeated at db7783f or later.
 
+The early close's condition that the held record lies in the window (the
+RTL's ``~want_close``) never decides either. A record that stalled in the
+cycle before is still the held one, and a record one row above the window
+that stalls closes the row at the base in that cycle, so in the next cycle
+it lies in the window. A refile's cycle therefore never follows a stall.
+Without the condition writer_drain passed with the same 2,703,077 states as
+with it, and writer_drain_refile_live's size without the liveness checks
+with the same 253,525 states. In the RTL such an early close would close no
+further row and only count an overflow, and the model counts neither stalls
+nor overflows.
+
 Decisions for the specification
 -------------------------------
 
@@ -509,15 +554,23 @@ Decisions for the specification
 * The drain reads a page of an open row only when the page has a successor
   in the row's list, at the clock edge, and a freed page can be taken by the
   writer from the next cycle.
-* In a frame's tail a record of the next frame is filed into the other set
-  of row entries only when its row is below ``ROW_WINDOW``, and any other
-  record of it waits for the tail's end. It needs two free pages, and the
-  early close is off. ``close_set`` changes in the tail's last cycle.
+* The cycle that begins a frame's tail copies the row table into the tail
+  table, empties the row table and files no record. The tail's closes read
+  the tail table and leave the row table as it is, and nothing changes at
+  the tail's end but the base and the bound.
+* In a frame's tail a record of the next frame is filed into the row table
+  only when its row is below ``ROW_WINDOW``, and any other record of it
+  waits for the tail's end. It needs two free pages, and the early close is
+  off.
+* A tail row at or above the tail's first row plus ``ROW_WINDOW`` closes
+  without pages, because its copied entry belongs to a row that the tail
+  has already closed.
 * A record one row above the window is filed in the cycle that closes the
   row at the base, into that row's entry as a new list, and counts as a row
   other than the oldest open row for the reserved page. With a window of
   one row it is the oldest open row after that cycle, and the rule then asks
-  for one page more than needed.
+  for one page more than needed. Without a page the row is closed all the
+  same, and the cycle counts as a stall and makes no early close.
 * Closing a row waits while the closed-row queue is full. So do the closes
   below a watermark, which the writer makes one a cycle while it files the
   records at or above the watermark. A record below the watermark is late
