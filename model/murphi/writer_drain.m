@@ -9,6 +9,7 @@ const
   EARLY: 3;
   ARRIVALS: 4;
   TOP_WAITS: false;
+  WATERMARKS: true;
   CHECK_LIVENESS: true;
 
 type
@@ -84,6 +85,8 @@ var
   in_tail: boolean;
   next_bound: base_t;
   entry: array [window_t] of entry_t;
+  tail_entry: array [window_t] of entry_t;
+  tail_end_row: 0..FRAME_ROWS+ROW_WINDOW;
 
   -- page store
   free: array [page_t] of boolean;
@@ -189,11 +192,10 @@ begin
   return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
 end;
 
--- a record of the next frame is filed in the tail only where no row of the
--- old frame is left to close
-function tail_free(row: base_t): boolean;
+-- the tail table's entries below tail_end_row still hold their rows
+function tail_copied(k: window_t): boolean;
 begin
-  return row < ROW_WINDOW & row < base & row + ROW_WINDOW > FRAME_ROWS - 1;
+  return slot_row(k) < tail_end_row;
 end;
 
 function next_row(row: row_t): row_t;
@@ -249,10 +251,19 @@ begin
   end;
   for k: window_t do
     if entry[k].has_page then
-      if open_in_hand(slot_row(k)) then
+      if !in_tail & open_in_hand(slot_row(k)) then
         own(owned, page, entry[k].tail);
       else
         own(owned, entry[k].head, entry[k].tail);
+      end;
+    end;
+    if in_tail then
+      if tail_entry[k].has_page & tail_copied(k) then
+        if open_in_hand(slot_row(k)) then
+          own(owned, page, tail_entry[k].tail);
+        else
+          own(owned, tail_entry[k].head, tail_entry[k].tail);
+        end;
       end;
     end;
   end;
@@ -271,18 +282,23 @@ begin
   return forall p: page_t do owned[p] = 1 end;
 end;
 
--- An entry with pages holds the records of the row that the window gives
--- its slot, or in the tail those of a row of the next frame in the first
--- window.
+-- A row table entry with pages holds the records of the row that the window
+-- gives its slot, and in the tail those of the next frame's row of that slot
+-- number. A tail table entry that the tail still closes holds its old row.
 function in_window(k: window_t): boolean;
 begin
+  if in_tail & tail_entry[k].has_page & tail_copied(k) then
+    if tail_entry[k].newer | tail_entry[k].row != slot_row(k) then
+      return false;
+    end;
+  end;
   if !entry[k].has_page then
     return true;
   end;
-  if in_tail & entry[k].newer then
-    return entry[k].row = k;
+  if in_tail then
+    return entry[k].newer & entry[k].row = k;
   end;
-  return entry[k].row = slot_row(k);
+  return !entry[k].newer & entry[k].row = slot_row(k);
 end;
 
 function younger_pages(): page_count_t;
@@ -318,7 +334,7 @@ begin
       if held_row < next_bound then
         return true;
       end;
-      if !tail_free(held_row) then
+      if held_row >= ROW_WINDOW then
         return false;
       end;
       k := row_slot(held_row);
@@ -330,8 +346,11 @@ begin
     if held_row < base | held_row < bound then
       return true;
     end;
-    if held_row >= base + ROW_WINDOW then
+    if held_row > base + ROW_WINDOW then
       return false;
+    end;
+    if held_row = base + ROW_WINDOW then
+      return queue_count < QUEUE & free_pages() >= 1 + RESERVED;
     end;
     k := row_slot(held_row);
     if entry[k].has_page & entry[k].fill < SLOTS - 1 then
@@ -364,6 +383,8 @@ begin
     entry[k].has_page := false;
     entry[k].filed := 0;
   end;
+  undefine tail_entry;
+  undefine tail_end_row;
   for p: page_t do
     free[p] := true;
     undefine next[p];
@@ -424,7 +445,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     & (TOP_WAITS | ((top = ACK) = row_valid & read = (buffer[read_sel].state = READING)))
     & (kind = EVENT | kind = NEXT_FRAME | kind = WATERMARK | row = 0)
     & ((kind != EVENT & kind != NEXT_FRAME) | row < FRAME_ROWS)
-    & (kind != WATERMARK | row > 0)
+    & (kind != WATERMARK | (WATERMARKS & row > 0))
     & (kind = NOTHING | record_ready())
   ==>
   var
@@ -435,6 +456,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     set_next_bound: boolean;
     want_close: boolean;
     want_file: boolean;
+    refile: boolean;
+    live: boolean;
     drop_late: boolean;
     finish_marker: boolean;
     advance_frame: boolean;
@@ -543,7 +566,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
           if held_row < next_bound then
             drop_late := true;
           else
-            want_file := tail_free(held_row);
+            want_file := held_row < ROW_WINDOW;
           end;
         elsif held_row < base | held_row < bound then
           drop_late := true;
@@ -555,28 +578,46 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       end;
     end;
 
-    -- pages for the held record; one page is kept for the oldest open row
+    -- A record one row above the window is filed into the entry of the row
+    -- at base in the cycle that closes that row, and starts the entry afresh.
+    refile := want_close & held_row = base + ROW_WINDOW & queue_count < QUEUE;
+
+    -- In the tail the row at base closes from the tail table. A tail row at
+    -- or above tail_end_row shares its entry with a row that the tail has
+    -- already closed, so it closes without pages.
     base_slot := row_slot(base);
-    open_entry := entry[base_slot];
+    if !in_tail then
+      open_entry := entry[base_slot];
+    elsif base < tail_end_row then
+      open_entry := tail_entry[base_slot];
+    else
+      undefine open_entry;
+      open_entry.has_page := false;
+      open_entry.filed := 0;
+    end;
+
+    -- pages for the held record; one page is kept for the oldest open row
+    live := false;
     need_page := false;
     page_available := false;
-    if want_file then
+    if want_file | refile then
       held_slot := row_slot(held_row);
       held_entry := entry[held_slot];
-      need_page := !held_entry.has_page | held_entry.fill = SLOTS - 1;
-      if !in_tail & held_slot = base_slot then
+      live := held_entry.has_page & !refile;
+      need_page := !live | held_entry.fill = SLOTS - 1;
+      if !in_tail & !want_close & held_slot = base_slot then
         page_available := free_pages() >= 1;
       else
         page_available := free_pages() >= 1 + RESERVED;
       end;
     end;
-    file := want_file & (!need_page | page_available);
+    file := (want_file | refile) & (!need_page | page_available);
     if file & need_page then
       new_page := first_free();
     end;
-    stall := want_file & need_page & !page_available;
+    stall := (want_file | refile) & need_page & !page_available;
     queue_valid := queue_count > 0;
-    early_close := !in_tail & stall & stall_q & waiting_q & !queue_valid & !closing;
+    early_close := !in_tail & stall & !want_close & stall_q & waiting_q & !queue_valid & !closing;
     pending_full := closing & queue_count = QUEUE & stall;
     close := ((want_close | watermark_close | begin_tail | closing) & queue_count < QUEUE) | early_close;
     consume := drop_late | finish_marker | file;
@@ -728,21 +769,42 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       assert held_row != base "close passes a record's row that is then filed";
     end;
     if close & in_tail then
-      assert !(open_entry.has_page & open_entry.newer) & !(file & held_slot = base_slot)
-        "tail close passes a record of the next frame";
+      assert !(open_entry.has_page & open_entry.newer)
+             & (base >= tail_end_row | open_entry.has_page = tail_entry[base_slot].has_page)
+        "tail close takes another row's entry";
     end;
-    -- tail cases, each reached with a window of two rows
+    if close & file & !in_tail & held_slot = base_slot then
+      assert refile "close passes a record's row that is then filed";
+    end;
+    if file & need_page & (in_tail | held_row != base) then
+      assert free_pages() >= 1 + RESERVED "younger row takes the reserved page";
+    end;
+
+    -- tail cases
     if in_tail then
-      cover "next frame filed into the slot closed last"
-        (file & base > 0 & held_slot = row_slot(base - 1)) | ROW_WINDOW = 1;
-      cover "tail close and a filing in one cycle" (close & file) | ROW_WINDOW = 1;
+      cover "tail close and a filing of the same slot in one cycle"
+        close & file & held_slot = base_slot;
       cover "tail ends with pages of the next frame"
-        (tail_end & exists k: window_t do entry[k].has_page end) | ROW_WINDOW = 1;
-      cover "tail ends with the next frame's pages at the base slot"
-        (tail_end & open_entry.has_page) | ROW_WINDOW = 1;
-      cover "next frame's watermark in the tail" set_next_bound;
+        tail_end & exists k: window_t do entry[k].has_page end;
+      cover "tail ends with pages of the next frame's row 0"
+        tail_end & entry[0].has_page;
+      cover "tail row above its first window closes without pages"
+        (close & base >= tail_end_row & tail_entry[base_slot].has_page)
+        | FRAME_ROWS <= ROW_WINDOW;
+      cover "next frame's watermark in the tail" set_next_bound | !WATERMARKS;
       cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
+      cover "next frame's record above its first window waits for the tail"
+        (holding & held_kind = EVENT & held_row >= ROW_WINDOW & held_row >= next_bound)
+        | FRAME_ROWS <= ROW_WINDOW;
     end;
+
+    -- refile cases
+    cover "refile" refile & file | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of a row with pages"
+      (refile & file & open_entry.has_page) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of the open row in hand"
+      (refile & file & started & !closed) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile without a page closes only" (refile & !file) | FRAME_ROWS <= ROW_WINDOW;
 
     -- An early close can still drop a held record of the oldest row, once
     -- that row has filled the pages it took, the reserved one included,
@@ -954,11 +1016,15 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
     write_valid := file;
     if file then
-      held_entry := entry[held_slot];
+      if refile then
+        undefine held_entry;
+        held_entry.has_page := false;
+        held_entry.filed := 0;
+      end;
       if need_page then
         free[new_page] := false;
         undefine bucket[new_page];
-        if held_entry.has_page then
+        if live then
           next[held_entry.tail] := new_page;
         else
           held_entry.head := new_page;
@@ -981,8 +1047,25 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine write_arrival;
     end;
 
-    -- row table and window
-    if close then
+    -- row table, tail table and window
+    if begin_tail then
+      tail_entry := entry;
+      tail_end_row := base + ROW_WINDOW;
+      for k: window_t do
+        undefine entry[k];
+        entry[k].has_page := false;
+        entry[k].filed := 0;
+      end;
+    end;
+
+    -- A closed row's copy is read again only by the row a window above it,
+    -- and is cleared when that row lies beyond the frame.
+    if close & (in_tail | begin_tail) & base + ROW_WINDOW >= FRAME_ROWS then
+      undefine tail_entry[base_slot];
+      tail_entry[base_slot].has_page := false;
+      tail_entry[base_slot].filed := 0;
+    end;
+    if close & !in_tail then
       undefine entry[base_slot];
       entry[base_slot].has_page := false;
       entry[base_slot].filed := 0;
@@ -1013,10 +1096,12 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine bound;
       next_bound := 0;
     elsif tail_end then
-      assert forall k: window_t do !entry[k].has_page | entry[k].newer end
+      assert forall k: window_t do !(tail_entry[k].has_page & tail_copied(k)) end
         "row table entry outside the window";
       in_tail := false;
       undefine next_bound;
+      undefine tail_entry;
+      undefine tail_end_row;
       for k: window_t do
         if entry[k].has_page then
           entry[k].newer := false;
@@ -1039,6 +1124,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     if started & !closed then
       if queue_count > 0 then
         undefine queue[0].list.head;
+      elsif in_tail then
+        undefine tail_entry[row_slot(base)].head;
       else
         undefine entry[row_slot(base)].head;
       end;
@@ -1065,13 +1152,13 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
   end;
 end;
 
-invariant "every page has exactly one owner"
-  single_owners();
-
 invariant "row table entry outside the window"
   forall k: window_t do
     in_window(k)
   end;
+
+invariant "every page has exactly one owner"
+  single_owners();
 
 -- the held input is done by the end of the cycle, which leaves the writer
 -- empty when nothing follows it; this holds in more states than !holding
