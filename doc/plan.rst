@@ -974,8 +974,13 @@ RTL from release 2.0 (Clock enables).
 After the freeze the RTL that both parts share changed to mend four defects
 at the ports (record port_defects) and to take in the event flags (Event
 flags), and then to close a frame's last rows behind the next frame's records
-(record frame_tail). Release 2.5 of the base and release 3.2 of the
-derivative are laid out anew from it, both levels of each.
+(record frame_tail), and then to hold a frame's tail in a tail table of its
+own while the next frame's first window fills the row table (record
+tail_table). Release 2.6 of the base and release 3.3 of the derivative are
+laid out anew from it, both levels of each. The tail table adds 1,728
+registers to the base's partition and 1,920 to the derivative's, which
+synthesize to 20,755 and 24,841 cells, so both start at about 60% of their
+frozen outlines instead of the 52% planned.
 
 Event flags
 -----------
