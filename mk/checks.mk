@@ -35,16 +35,15 @@ XCHECK_CYCLES = 400
 # scan shift, with every chain no longer than the flush
 SCAN_BENCH = tb/scan_tb.sv
 SCAN_TOP = scan_tb
-SCAN_MAX_LENGTH = 1500
 SCAN_BAD_OPTIONS = +offset_chain=2 +length_offset=1
 SCAN_TOP_BAD_OPTIONS = +offset_chain=0 +length_offset=1
-# The derivative's chains are longer than the base's flush, so each of its runs flushes the longest
-# chain of the layouts' own reports of the level, with a margin, and keeps the length in LEVEL.length.
+# Each run flushes the longest chain of the layouts' own reports of the level, with a margin, and
+# keeps the length in LEVEL.length.
 SCAN_LENGTH_MARGIN = 64
 SCAN_CHAIN_REPORTS_tile_sorter = $(PNR_DIR)/tile_sorter$(PART)/place.log
 SCAN_CHAIN_REPORTS_ers_top = $(SCAN_CHAIN_REPORTS_tile_sorter) $(PNR_DIR)/$(RELEASE_TOP)/place.log
-scan_length_file = $(if $(PART),$(CHECKS_DIR)/scan/$(1).length)
-scan_length = $(if $(PART),$$(cat $(CHECKS_DIR)/scan/$(1).length),$(SCAN_MAX_LENGTH))
+scan_length_file = $(CHECKS_DIR)/scan/$(1).length
+scan_length = $$(cat $(CHECKS_DIR)/scan/$(1).length)
 # A free spare register is on no chain. A used one, whose Q is connected, must be.
 scan_flops = $$(awk '/^ *[A-Za-z]/ { spare = ($$2 ~ /^spare_/); register = ($$1 ~ /^sg13g2_sdf/) } \
   /\.SCD\(/ && !spare { count++ } /\.Q\(/ && spare && register { count++ } END { print count + 0 }' $(1))
