@@ -71,14 +71,24 @@ foreach inst [$block getInsts] {
                 set gate_above 1
             }
         }
-        if {!$gate_above || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        set tied 0
+        foreach net_iterm [$net getITerms] {
+            if {[lsearch $tie_cells [[[$net_iterm getInst] getMaster] getName]] >= 0} {
+                set tied 1
+            }
+        }
+        if {!$gate_above || $tied || [$net getSigType] eq "CLOCK"} {
             continue
         }
         set box [$iterm getBBox]
         set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
         $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $diode setPlacementStatus PLACED
+        # the scan enable's tree is kept from repair, and is opened for the diode alone
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm $diode_pin] connect $net
+        $net setDoNotTouch $kept
         incr diodes
     }
 }
