@@ -748,4 +748,4 @@ the netlists were run.
      - minor
      - The cycle counts as a stall and makes no early close (commit
        ``5b8e6e3``).
-     - Port test of the refile without a page (verification manual).
+     - Port test ``refile_stall`` (verification manual, Port tests).

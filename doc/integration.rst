@@ -11,6 +11,50 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.6
+-----------
+
+Release 2.6 is laid out anew from the RTL, with release 2.5's function,
+register map and pins: the bucket writer closes a frame's tail from a tail
+table while the next frame's first window fills the row table, and a record
+one row above the window is filed in its close's cycle (specification,
+Bucket writer). The outline, macro places, supply straps, scan ports and
+pins are release 2.1's, which ``make pin-check`` confirms. The hand-off
+carries both levels and names release 2.6. The tail table's 1,728 registers
+lengthen each partition chain from 1,279 or 1,280 flops to 1,714 or 1,715;
+the top's chains keep 624 and 625.
+
+The mean clock arrival at the block's registers (``make flat-clock``, record
+release_2_6):
+
+================================ ========= ========= ========= =========
+Clock mean arrival               2.5 slow  2.6 slow  2.5 fast  2.6 fast
+================================ ========= ========= ========= =========
+``core_clk``                     3.212 ns  3.277 ns  1.377 ns  1.409 ns
+``axi_clk``                      3.039 ns  3.083 ns  1.275 ns  1.300 ns
+================================ ========= ========= ========= =========
+
+Both means are later than release 2.5's, ``core_clk``'s by 0.065 ns at the
+slow corner and 0.032 ns at the fast one, ``axi_clk``'s by 0.044 and 0.025
+ns. Against a chip balanced to release 2.5's means, the block's registers
+take and launch data that much later, so the budgets become, counted from
+release 2.5's means:
+
+======================= ==================================== ====================================
+Ports                   Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+``s_axi_*`` inputs      7.8 ns and 0.044 ns, 7.844 ns        0.0 ns and 0.025 ns, +0.025 ns
+``s_axi_*`` outputs     7.8 ns less 0.044 ns, 7.756 ns       0.0 ns less 0.025 ns, -0.025 ns
+``out_*`` outputs       3.5 ns less 0.065 ns, 3.435 ns       -0.25 ns less 0.032 ns, -0.282 ns
+======================= ==================================== ====================================
+
+The clock tree reaches 27,503 registers instead of 20,539, with an insertion
+delay of 3.665 ns and a skew of 0.452 ns (3.493 and 0.322 ns in release 2.5).
+``s_axi_aclk`` may arrive at most 0.237 ns after and 0.208 ns before
+``core_clk`` at the pins (``make clock-offsets``). The sustained workload's
+power rises from 64.04 to 67.27 mW at 8.00 ns and from 62.42 to 65.40 mW at
+8.70 ns.
+
 Release 2.5
 -----------
 
@@ -103,7 +147,7 @@ The sustained workload's power rises from 62.14 to 63.75 mW at 8.00 ns and
 from 60.17 to 62.15 mW at 8.70 ns.
 
 The firmware tells the base's releases apart by reading 0x028: releases 2.3
-to 2.5 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
+to 2.6 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
 derivative answers SLVERR too. ``ID`` is the same in every release.
 
 Release 2.3 (record event_flags_eco) was release 2.2's layout with the
@@ -525,33 +569,34 @@ clock. ``make clock-offsets`` prints the table for the routed top that
 ``RELEASE_TOP`` names.
 
 ================================================ ============== ============== ============== ==============
-Figure                                           2.5, slow      2.5, fast      3.2, slow      3.2, fast
+Figure                                           2.6, slow      2.6, fast      3.3, slow      3.3, fast
 ================================================ ============== ============== ============== ==============
-``core_clk`` to ``axi_clk``, worst setup slack   +4.814 ns      +6.527 ns      +4.759 ns      +6.887 ns
-``core_clk`` to ``axi_clk``, worst hold slack    +0.449 ns      +0.242 ns      +0.502 ns      +0.269 ns
-``axi_clk`` to ``core_clk``, worst setup slack   +1.429 ns      +5.441 ns      +1.831 ns      +6.065 ns
-``axi_clk`` to ``core_clk``, worst hold slack    +0.945 ns      +0.262 ns      +0.945 ns      +0.216 ns
-``s_axi_aclk`` after ``core_clk``, at most       0.449 ns       0.242 ns       0.502 ns       0.269 ns
-``s_axi_aclk`` before ``core_clk``, at most      0.945 ns       0.262 ns       0.945 ns       0.216 ns
+``core_clk`` to ``axi_clk``, worst setup slack   +4.399 ns      +6.338 ns      +4.737 ns      +6.849 ns
+``core_clk`` to ``axi_clk``, worst hold slack    +0.491 ns      +0.237 ns      +0.644 ns      +0.343 ns
+``axi_clk`` to ``core_clk``, worst setup slack   +1.698 ns      +5.500 ns      +1.680 ns      +6.002 ns
+``axi_clk`` to ``core_clk``, worst hold slack    +0.925 ns      +0.208 ns      +0.860 ns      +0.189 ns
+``s_axi_aclk`` after ``core_clk``, at most       0.491 ns       0.237 ns       0.644 ns       0.343 ns
+``s_axi_aclk`` before ``core_clk``, at most      0.925 ns       0.208 ns       0.860 ns       0.189 ns
 ================================================ ============== ============== ============== ==============
 
-The base (release 2.5) is timed at 8.00 ns and the derivative (release 3.2)
-at 8.70 ns, on the layouts of record release_2_5. Hold sets every limit, and
+The base (release 2.6) is timed at 8.00 ns and the derivative (release 3.3)
+at 8.70 ns, on the layouts of record release_2_6. Hold sets every limit, and
 hold does not depend on the period, so the base's limits stand at 8.70 ns
-too: ``s_axi_aclk`` may arrive at most 0.242 ns after and 0.262 ns before
-``core_clk`` on the base, and 0.269 ns after and 0.216 ns before on the
-derivative. Releases 2.4 and 3.1 allowed 0.252 and 0.274 ns, and 0.280 and
-0.226 ns (record release_2_4); release 2.3's top allowed 0.270 ns and 0.227
-ns (record clock_offsets).
+too: ``s_axi_aclk`` may arrive at most 0.237 ns after and 0.208 ns before
+``core_clk`` on the base, and 0.343 ns after and 0.189 ns before on the
+derivative. Releases 2.5 and 3.2 allowed 0.242 and 0.262 ns, and 0.269 and
+0.216 ns (record release_2_5); releases 2.4 and 3.1 allowed 0.252 and 0.274
+ns, and 0.280 and 0.226 ns (record release_2_4); release 2.3's top allowed
+0.270 ns and 0.227 ns (record clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
 cross into the core domain through each tile's ingress FIFO. The constraints
 time each link clock at 10.0 ns. At the slow corner the worst setup slack of
-a link domain is 2.713 ns at the base's top link ports and 3.359 ns in its
-partition, 2.617 ns and 3.483 ns on the derivative, and the link crossings
+a link domain is 2.733 ns at the base's top link ports and 3.325 ns in its
+partition, 2.749 ns and 3.371 ns on the derivative, and the link crossings
 are bounded by 8.00 ns whatever the link period, so the shortest link period
-that the interface manual allows, 9.99 ns, is covered (record release_2_5).
+that the interface manual allows, 9.99 ns, is covered (record release_2_6).
 
 Resets
 ~~~~~~
@@ -768,7 +813,7 @@ open, with its value and the reason. It is handed off with the views, and
 High-dose derivative
 --------------------
 
-The high-dose derivative (release 3.2) is a separate part with the same
+The high-dose derivative (release 3.3) is a separate part with the same
 cells, ``ers_top`` and ``tile_sorter``, the same pins in the same order, one
 supply and the same clocks, at 115 MHz only. Its hand-off cells keep the
 base's names, so a chip holds one part or the other, never both. ``make
@@ -821,18 +866,21 @@ flat over both levels in the functional mode:
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.735 ns       1.597 ns       release_2_5
-``core_clk`` skew over 26,575 registers          0.352 ns       0.116 ns       release_2_5
-``core_clk`` mean arrival, all registers         3.409 ns       1.462 ns       release_2_5
-``core_clk`` mean arrival, top's registers       3.284 ns       1.480 ns       release_2_5
-``core_clk`` insertion, ``u_tile0`` to           3.664 to       1.563 to       release_2_5
-``u_tile3``                                      3.735 ns       1.597 ns
-``axi_clk`` mean less ``core_clk`` mean          -0.187 ns      -0.110 ns      release_2_5
+``core_clk`` insertion, pin to latest register   3.925 ns       1.698 ns       release_2_6
+``core_clk`` skew over 34,307 registers          0.318 ns       0.134 ns       release_2_6
+``core_clk`` mean arrival, all registers         3.590 ns       1.541 ns       release_2_6
+``core_clk`` mean arrival, top's registers       3.491 ns       1.581 ns       release_2_6
+``core_clk`` insertion, ``u_tile0`` to           3.859 to       1.633 to       release_2_6
+``u_tile3``                                      3.925 ns       1.672 ns
+``axi_clk`` mean less ``core_clk`` mean          -0.188 ns      -0.121 ns      release_2_6
 ================================================ ============== ============== ==============================
 
-The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins and
-the link domains' setup slack of the derivative stand beside the base's
-(Clocks and resets); ``make PART=_hd clock-offsets`` measures them.
+Against release 3.2 the mean arrival at all registers is 0.181 ns later at
+the slow corner and 0.079 ns later at the fast one (3.409 and 1.462 ns), as
+the tail tables add 7,732 registers to the tree. The offsets that
+``s_axi_aclk`` may have against ``core_clk`` at the pins and the link
+domains' setup slack of the derivative stand beside the base's (Clocks and
+resets); ``make PART=_hd clock-offsets`` measures them.
 
 Open items
 ----------

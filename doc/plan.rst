@@ -1133,6 +1133,13 @@ south end of the side edges, from 5.88 um above the die's edge at a pitch of
 buffers of those pins are legalized there, not fixed on the side margin's
 rows.
 
+From release 3.3 the derivative's top places an antenna diode beside each
+partition input whose gate the partition's abstract gives on a layer above
+the pin's own, with no diffusion, clocks and shared tie nets aside: 104
+diodes, added in the ECO stage after its repairs. The sign-off's antenna
+check charges such a gate from the pin's layer up, and the scan enable's top
+wire on Metal4 broke its ratio at one partition (record release_2_6).
+
 Each bank's clock is planned 0.50 ns ahead of its read registers at the slow
 corner (0.35 ns in the base). At the first placement, on an ideal clock, the
 read capture had 0.13 ns of setup slack, the worst macro input 2.2 ns of

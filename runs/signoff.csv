@@ -1,26 +1,26 @@
 name,figure,value
 ers_top,bench_link_records_per_kcycle,1000
 ers_top,bench_peak_events_per_cycle,4.05
-ers_top,cell_area_um2,305697
+ers_top,cell_area_um2,305708
 ers_top,core_area_um2,7.40639e+06
 ers_top,die_area_um2,7.45315e+06
 ers_top,excepted_endpoints,26
 ers_top,exceptions,9
-ers_top,hold_slack_ns,0.113761
+ers_top,hold_slack_ns,0.101484
 ers_top,max_delays_ns,8
 ers_top,period_ns,8
-ers_top,power_mw,64.0401
-ers_top,setup_slack_ns,0.491414
+ers_top,power_mw,67.2741
+ers_top,setup_slack_ns,0.531695
 ers_top,synth_cells,12332
 ers_top,timed_endpoints,21354
-ers_top,wire_length_um,1.44454e+06
+ers_top,wire_length_um,1.44971e+06
 ers_top_115mhz,excepted_endpoints,26
 ers_top_115mhz,exceptions,9
-ers_top_115mhz,hold_slack_ns,0.113761
+ers_top_115mhz,hold_slack_ns,0.101484
 ers_top_115mhz,max_delays_ns,8
 ers_top_115mhz,period_ns,8.7
-ers_top_115mhz,power_mw,62.4161
-ers_top_115mhz,setup_slack_ns,1.19141
+ers_top_115mhz,power_mw,65.3952
+ers_top_115mhz,setup_slack_ns,1.10496
 ers_top_115mhz,timed_endpoints,21354
 ers_top_eco,bench_link_records_per_kcycle,1000
 ers_top_eco,bench_peak_events_per_cycle,4.05
@@ -39,61 +39,61 @@ ers_top_eco,timed_endpoints,20174
 ers_top_eco,wire_length_um,1.38087e+06
 ers_top_hd,bench_link_records_per_kcycle,1000
 ers_top_hd,bench_peak_events_per_cycle,4.05
-ers_top_hd,cell_area_um2,315105
+ers_top_hd,cell_area_um2,315707
 ers_top_hd,core_area_um2,8.33978e+06
 ers_top_hd,die_area_um2,8.38939e+06
 ers_top_hd,excepted_endpoints,26
 ers_top_hd,exceptions,9
-ers_top_hd,hold_slack_ns,0.105879
+ers_top_hd,hold_slack_ns,0.109144
 ers_top_hd,max_delays_ns,8
 ers_top_hd,period_ns,8.7
-ers_top_hd,power_mw,64.1792
-ers_top_hd,setup_slack_ns,0.490816
+ers_top_hd,power_mw,66.5708
+ers_top_hd,setup_slack_ns,0.515417
 ers_top_hd,synth_cells,12525
 ers_top_hd,timed_endpoints,21290
-ers_top_hd,wire_length_um,1.45058e+06
+ers_top_hd,wire_length_um,1.47238e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
-tile_sorter,cell_area_um2,501976
+tile_sorter,cell_area_um2,663087
 tile_sorter,core_area_um2,1.48759e+06
 tile_sorter,die_area_um2,1.51133e+06
-tile_sorter,excepted_endpoints,188
+tile_sorter,excepted_endpoints,220
 tile_sorter,exceptions,13
-tile_sorter,hold_slack_ns,0.081674
+tile_sorter,hold_slack_ns,0.102766
 tile_sorter,max_delays_ns,8
 tile_sorter,period_ns,8
-tile_sorter,power_mw,12.5478
-tile_sorter,setup_slack_ns,0.455159
-tile_sorter,synth_cells,17192
-tile_sorter,timed_endpoints,41176
-tile_sorter,wire_length_um,1.63824e+06
+tile_sorter,power_mw,13.372
+tile_sorter,setup_slack_ns,0.451488
+tile_sorter,synth_cells,20755
+tile_sorter,timed_endpoints,55107
+tile_sorter,wire_length_um,2.26988e+06
 tile_sorter_115mhz,bench_link_records_per_kcycle,1000
 tile_sorter_115mhz,bench_peak_events_per_cycle,4.05
-tile_sorter_115mhz,cell_area_um2,501976
+tile_sorter_115mhz,cell_area_um2,663087
 tile_sorter_115mhz,core_area_um2,1.48759e+06
 tile_sorter_115mhz,die_area_um2,1.51133e+06
-tile_sorter_115mhz,excepted_endpoints,188
+tile_sorter_115mhz,excepted_endpoints,220
 tile_sorter_115mhz,exceptions,13
-tile_sorter_115mhz,hold_slack_ns,0.081674
+tile_sorter_115mhz,hold_slack_ns,0.102766
 tile_sorter_115mhz,max_delays_ns,8
 tile_sorter_115mhz,period_ns,8.7
-tile_sorter_115mhz,power_mw,12.2308
-tile_sorter_115mhz,setup_slack_ns,1.15516
-tile_sorter_115mhz,synth_cells,17192
-tile_sorter_115mhz,timed_endpoints,41176
-tile_sorter_115mhz,wire_length_um,1.63824e+06
+tile_sorter_115mhz,power_mw,12.99
+tile_sorter_115mhz,setup_slack_ns,1.15149
+tile_sorter_115mhz,synth_cells,20755
+tile_sorter_115mhz,timed_endpoints,55107
+tile_sorter_115mhz,wire_length_um,2.26988e+06
 tile_sorter_hd,bench_link_records_per_kcycle,1000
 tile_sorter_hd,bench_peak_events_per_cycle,4.05
-tile_sorter_hd,cell_area_um2,632910
+tile_sorter_hd,cell_area_um2,792554
 tile_sorter_hd,core_area_um2,1.69786e+06
 tile_sorter_hd,die_area_um2,1.72326e+06
 tile_sorter_hd,excepted_endpoints,168
 tile_sorter_hd,exceptions,13
-tile_sorter_hd,hold_slack_ns,0.098547
+tile_sorter_hd,hold_slack_ns,0.091272
 tile_sorter_hd,max_delays_ns,8
 tile_sorter_hd,period_ns,8.7
-tile_sorter_hd,power_mw,12.6623
-tile_sorter_hd,setup_slack_ns,0.653764
-tile_sorter_hd,synth_cells,21065
-tile_sorter_hd,timed_endpoints,53676
-tile_sorter_hd,wire_length_um,2.03771e+06
+tile_sorter_hd,power_mw,13.2317
+tile_sorter_hd,setup_slack_ns,0.66319
+tile_sorter_hd,synth_cells,24841
+tile_sorter_hd,timed_endpoints,69143
+tile_sorter_hd,wire_length_um,2.49073e+06
