@@ -360,7 +360,7 @@ closes the row at ``base``, each of them took 1,000 per 1,000 on every link
 at both periods and on the derivative, with no link cycle without a credit
 after the first 100. The RTL of commit 3933fc1 holds the tail's rows in a
 tail table in place of the second set, with the same function at the ports
-(record tail_table). On it the 24 runs of ``make bench-ports-periods`` pass
+(record tail_table). On it the 25 runs of ``make bench-ports-periods`` pass
 at each period, and those of ``make PART=_hd bench-ports`` on the derivative,
 every ``row_rate`` run at 1,000 per 1,000 on every link (record
 release_2_6).
