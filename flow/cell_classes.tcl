@@ -32,6 +32,7 @@ set added_rules {
     *.u_macro_clock     buffer  {memory clock offset buffers}
     hold[0-9]*          buffer  {hold buffers, %s}
     ANTENNA_*           diode   {antenna diodes, router}
+    partition_diode_*   diode   {antenna diodes, partition inputs}
     tie_share_*         tie     {tie cells, shared}
     *                   tie     {tie cells, added}
 }
