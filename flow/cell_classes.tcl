@@ -46,7 +46,7 @@ set class_order {
     {repair buffers, wire length} {logic rebuilt by timing repair} {gates cloned by timing repair}
     {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {memory clock offset buffers}
     {hold buffers, *}
-    {antenna diodes, router}
+    {antenna diodes, router} {antenna diodes, partition inputs}
 }
 set area_rows {{scan swap} {resized in drive} {resized in function}}
 set uncounted {{fill and decap} {macros}}
