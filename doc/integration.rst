@@ -733,10 +733,10 @@ and none ends in a synchronizer stage.
 =================== ============================== =========== ============
 Chains              Ports                          Flops       Run
 =================== ============================== =========== ============
-0 to 3              ``scan_in[3:0]``,              624, 625,   release_2_5
+0 to 3              ``scan_in[3:0]``,              624, 625,   release_2_6
                     ``scan_out[3:0]``              625 and 625
-``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,279 or    release_2_5
-``7 + 4t``          ``scan_out[7+4t:4+4t]``        1,280
+``4 + 4t`` to       ``scan_in[7+4t:4+4t]``,        1,714 or    release_2_6
+``7 + 4t``          ``scan_out[7+4t:4+4t]``        1,715
 =================== ============================== =========== ============
 
 Shift runs at 20 MHz, and one load takes as many cycles as the longest chain

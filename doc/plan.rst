@@ -1154,10 +1154,11 @@ pins keep the south margin, and the scan pins lie within 15 ns.
 Scan chains
 ~~~~~~~~~~~
 
-The partition's registers grow from 5,118 in the base to 6,628, so its four
-chains hold 1,657 flops each (release 3.2), and the top's chains
-through a partition are as long. The 20 scan ports stay. The scan shift check runs with a length at or
-above the longest chain, taken from the layout.
+The partition's registers grow from 6,859 in the base to 8,561, so its four
+chains hold 2,140 or 2,141 flops each (release 3.3), and the top's chains
+through a partition are as long. The 20 scan ports stay. The scan shift
+check runs with a length at or above the longest chain, taken from the
+layout, as it does for the base.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -104,6 +104,13 @@ tile_sorter, release 2.5     signed off   +0.455   0      +0.082   n/a        0 
 ers_top, release 2.5         signed off   +0.491   0      +0.114   n/a        0     305,700      release_2_5
 tile_sorter_hd, release 3.2  signed off   +0.654   0      +0.099   n/a        0     632,910      release_2_5
 ers_top_hd, release 3.2      signed off   +0.491   0      +0.106   n/a        0     315,110      release_2_5
+tile_sorter, two sets        placement    -1.29    -7.58  n/a      n/a        n/a   n/a          tail_table
+tile_sorter, tail table      placement    -0.12    -0.26  n/a      n/a        n/a   n/a          tail_table
+tile_sorter, release 2.6     signed off   +0.451   0      +0.103   n/a        0     663,087      release_2_6
+ers_top, release 2.6         signed off   +0.532   0      +0.101   n/a        0     305,708      release_2_6
+tile_sorter_hd, release 3.3  signed off   +0.663   0      +0.091   n/a        0     792,554      release_2_6
+ers_top_hd, 3.3 first        antenna FAIL +0.545   0      +0.109   n/a        0     315,141      release_2_6
+ers_top_hd, release 3.3      signed off   +0.515   0      +0.109   n/a        0     315,707      release_2_6
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -144,3 +151,5 @@ Records
    release_2_4
    frame_tail
    release_2_5
+   tail_table
+   release_2_6
