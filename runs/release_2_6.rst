@@ -43,6 +43,7 @@ derivative's top laid out again          four times  the partition-input diodes 
                                                      derivative; links covered at 9.99 ns
 CI (``.ci/run``) on a clone of           35.0 min    26 passed, with the sign-off runs beside it
 ``548390c``
+CI on a clone of ``85d7878``              36.6 min    26 passed, with the sign-off runs beside it
 ======================================== =========== ==============================================
 
 ``make signoff`` ran at ``THREADS=8`` and the derivative's steps at
