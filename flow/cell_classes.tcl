@@ -33,6 +33,9 @@ set added_rules {
     hold[0-9]*          buffer  {hold buffers, %s}
     ANTENNA_*           diode   {antenna diodes, router}
     partition_diode_*   diode   {antenna diodes, partition inputs}
+    memory_diode_*      diode   {antenna diodes, memory inputs}
+    driven_diode_*      diode   {antenna diodes, gates driven by partitions}
+    port_diode_*        diode   {antenna diodes, gates driven by input ports}
     tie_share_*         tie     {tie cells, shared}
     *                   tie     {tie cells, added}
 }
@@ -46,7 +49,8 @@ set class_order {
     {repair buffers, wire length} {logic rebuilt by timing repair} {gates cloned by timing repair}
     {clock tree buffers} {clock trunk, riser and taps} {clock balance pads} {memory clock offset buffers}
     {hold buffers, *}
-    {antenna diodes, router} {antenna diodes, partition inputs}
+    {antenna diodes, router} {antenna diodes, partition inputs} {antenna diodes, memory inputs}
+    {antenna diodes, gates driven by partitions} {antenna diodes, gates driven by input ports}
 }
 set area_rows {{scan swap} {resized in drive} {resized in function}}
 set uncounted {{fill and decap} {macros}}

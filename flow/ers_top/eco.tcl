@@ -23,8 +23,14 @@ global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# antenna diodes at macro pins, on the nets that the repairs above left
+lassign [place_pin_diodes $antenna_cell [list $partition_master]] partition_diodes memory_diodes driven_diodes
+puts "pin diodes: $partition_diodes partition inputs, $memory_diodes memory inputs, $driven_diodes gates driven by partitions"
 detailed_placement
 global_route -end_incremental
+# the new and moved nets' routes are judged with the global route's antenna margin
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
 set touched [touched_nets $before]
 puts "eco: [llength $touched] touched nets to route again, [remove_wires $touched] of them with wires to remove"
 filler_placement $fill_cells

@@ -54,3 +54,95 @@ proc remove_wires {nets} {
     }
     return $removed
 }
+
+# the input pins of a net's gates outside the macros, into a group of place_pin_diodes
+proc add_gates {targets_name group net} {
+    upvar $targets_name targets
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [[$sink getMTerm] getIoType] ne "INPUT"} {
+            continue
+        }
+        dict set targets $group "[[$sink getInst] getName]/[[$sink getMTerm] getName]" $sink
+    }
+}
+
+# antenna diodes at macro pins
+# The router's antenna check reads a macro, partition or memory, from its abstract, and sees
+# neither the metal nor the gates inside it; a stricter antenna deck, run on the merged GDS,
+# counts a driver's or a diode's diffusion on a layer only where that layer and those below
+# join it. A top's wire into a partition's input reaches the gates inside with no diffusion, a
+# partition's output driver joins a top net only through the partition's own wires, and a
+# memory's wire from its pin to its gates takes part of the ratio before the net's own wire is
+# counted. So every input of a macro gets a diode beside its pin; where a partition (a master
+# in partition_masters) drives a net, every gate on that net outside the macros gets a diode
+# beside its input; and with ports set, so does every gate that an input port of the level
+# drives, for the level that is placed as a partition. Supply nets are left out; nets kept from
+# repair are opened for the diode alone. The diodes are named partition_diode_N,
+# memory_diode_N, driven_diode_N and port_diode_N, and their counts are returned in that order.
+proc place_pin_diodes {diode_cell {partition_masters {}} {ports 0}} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $diode_cell]
+    set diode_pin ""
+    foreach mterm [$diode_master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set diode_pin [$mterm getName]
+        }
+    }
+    if {$diode_pin eq ""} {
+        error "place_pin_diodes: $diode_cell has no signal pin"
+    }
+    set groups {partition_diode_ memory_diode_ driven_diode_ port_diode_}
+    set targets [dict create]
+    foreach group $groups {
+        dict set targets $group {}
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set partition [expr {[$master getName] in $partition_masters}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set direction [[$iterm getMTerm] getIoType]
+            if {$direction eq "INPUT"} {
+                dict set targets [expr {$partition ? "partition_diode_" : "memory_diode_"}] \
+                    "[$inst getName]/[[$iterm getMTerm] getName]" $iterm
+            } elseif {$direction eq "OUTPUT" && $partition} {
+                add_gates targets driven_diode_ $net
+            }
+        }
+    }
+    if {$ports} {
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                add_gates targets port_diode_ $net
+            }
+        }
+    }
+    set counts {}
+    foreach group $groups {
+        set count 0
+        set members [dict get $targets $group]
+        foreach name [lsort [dict keys $members]] {
+            set iterm [dict get $members $name]
+            set net [$iterm getNet]
+            set box [$iterm getBBox]
+            set diode [odb::dbInst_create $block $diode_master "$group$count"]
+            $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+            $diode setPlacementStatus PLACED
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$diode findITerm $diode_pin] connect $net
+            $net setDoNotTouch $kept
+            incr count
+        }
+        lappend counts $count
+    }
+    return $counts
+}

@@ -115,7 +115,9 @@ set bank_clock_offset 0.35
 # routing
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
-set antenna_margin 10
+# The router's antenna ratios have come out below those of the stricter deck on the merged GDS,
+# and routes differ between runs, so repair keeps the ratios 45% below the limits.
+set antenna_margin 45
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set design_margins {-slew_margin 10 -cap_margin 25}
 set setup_margin 0.15
