@@ -36,6 +36,7 @@ set added_rules {
     memory_diode_*      diode   {antenna diodes, memory inputs}
     driven_diode_*      diode   {antenna diodes, gates driven by partitions}
     port_diode_*        diode   {antenna diodes, gates driven by input ports}
+    margin_diode_*      diode   {antenna diodes, margin}
     tie_share_*         tie     {tie cells, shared}
     *                   tie     {tie cells, added}
 }
@@ -51,6 +52,7 @@ set class_order {
     {hold buffers, *}
     {antenna diodes, router} {antenna diodes, partition inputs} {antenna diodes, memory inputs}
     {antenna diodes, gates driven by partitions} {antenna diodes, gates driven by input ports}
+    {antenna diodes, margin}
 }
 set area_rows {{scan swap} {resized in drive} {resized in function}}
 set uncounted {{fill and decap} {macros}}

@@ -279,7 +279,7 @@ foreach inst [[block] getInsts] {
         }
     }
     if {$class eq ""} {
-        if {![regexp {^(FILLER_|tie_share_|spare_|remap[0-9]|clone[0-9]|ANTENNA_|partition_diode_|memory_diode_|driven_diode_|port_diode_)} $name]} {
+        if {![regexp {^(FILLER_|tie_share_|spare_|remap[0-9]|clone[0-9]|ANTENNA_|partition_diode_|memory_diode_|driven_diode_|port_diode_|margin_diode_)} $name]} {
             lappend faults "$name ($master) has no class"
         }
         continue

@@ -39,6 +39,25 @@ check_placement -verbose
 
 detailed_route -output_drc $results_dir/5_3_eco.drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# The router cures antennas at the end of its route to the limits alone, and its routes differ
+# from the global route's, which the margin was kept on. The wires that this session laid are
+# judged again with the margin; the bridges and diodes that this adds are routed.
+remove_fillers
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $results_dir/5_3_eco.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# diodes beside the gates that the repair left within the margin, routed to their nets
+remove_fillers
+set margin_diodes [place_margin_diodes $antenna_cell $antenna_margin]
+puts "margin diodes: $margin_diodes"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $results_dir/5_3_eco.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set antenna_violations [check_antennas -report_file $results_dir/5_3_antennas.rpt]
 set wiring_faults [count_wiring_faults]
 

@@ -32,6 +32,14 @@ if {$pads > 0} {
 # hold on extracted wires
 repair_on_routes $setup_margin $routed_hold_margin $extraction_rules $design_margins
 
+# antennas
+# The router cures antennas at the end of its route to the limits alone, and later sessions leave
+# these wires as they are. They are judged again here with the global route's margin, and the
+# bridges and diodes that this adds are routed.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $results_dir/5_2_route.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
 # fill
 # Plain fill cells only: the kit's decap cells break the Metal1 rule M1.b.
 filler_placement $fill_cells

@@ -146,3 +146,80 @@ proc place_pin_diodes {diode_cell {partition_masters {}} {ports 0}} {
     }
     return $counts
 }
+
+# antenna diodes where the routes come within a margin of the limits
+# The router's repair leaves some gates above the margin that it keeps, where no bridge fits and
+# no diode of its own goes in. Each net's routed wires are judged pin by pin, and every gate whose
+# cumulative ratio on some layer is above (100 - margin)% of the limit there gets a diode beside
+# it, named margin_diode_N. Only the new diodes are legalized; every other cell stays where it
+# is. Returns the number of diodes.
+proc place_margin_diodes {diode_cell margin} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $diode_cell]
+    set diode_pin ""
+    foreach mterm [$diode_master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set diode_pin [$mterm getName]
+        }
+    }
+    set bound [expr {1.0 - $margin / 100.0}]
+    set targets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        with_output_to_variable report {
+            check_antennas -net [$net getName] -verbose
+        }
+        set pins [dict create]
+        foreach iterm [$net getITerms] {
+            dict set pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+        }
+        set pin ""
+        set ratio ""
+        foreach line [split $report "\n"] {
+            if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+                if {![dict exists $pins $name]} {
+                    error "place_margin_diodes: the antenna report names pin $name, which net [$net getName] lacks"
+                }
+                set pin [dict get $pins $name]
+            } elseif {[regexp {^\s*Cumulative area ratio:\s+(\S+)} $line -> ratio]} {
+            } elseif {[regexp {^\s*Required ratio:\s+(\S+) \(Cumulative area\)} $line -> required]} {
+                if {$pin ne "" && $ratio ne "" && $required > 0 && $ratio > $bound * $required
+                    && [[$pin getInst] getMaster] ne $diode_master} {
+                    dict set targets "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $pin
+                }
+                set ratio ""
+            }
+        }
+    }
+    set diodes {}
+    foreach name [lsort [dict keys $targets]] {
+        set iterm [dict get $targets $name]
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master "margin_diode_[llength $diodes]"]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm $diode_pin] connect $net
+        $net setDoNotTouch $kept
+        lappend diodes $diode
+    }
+    if {[llength $diodes] > 0} {
+        # every other cell is held while the diodes are legalized
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] in {PLACED SUGGESTED}} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    return [llength $diodes]
+}

@@ -18,6 +18,18 @@ check_placement -verbose
 # detailed route
 detailed_route -output_drc $results_dir/5_2_route.drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# antennas
+# The router cures antennas at the end of its route to the limits alone, and later sessions leave
+# these wires as they are. They are judged again here with the global route's margin, and the
+# bridges and diodes that this adds are routed.
+remove_fillers
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $results_dir/5_2_route.drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set antenna_violations [check_antennas -report_file $results_dir/5_2_antennas.rpt]
 set wiring_faults [count_wiring_faults]
 
