@@ -40,15 +40,16 @@ $(ANTENNA_DIR)/top.txt: $(ANTENNA_DIR)/top.lyrdb $(ANTENNA_REPORT)
 	mv $@.run $@
 	@cat $@
 
-# The top with a 1 mm wire added to the test_mode net, on its highest layer and led off the
-# die, must fail. The net has no diffusion.
+# The top with a 1 mm wire added to the net of link0_data[0], on its highest layer and led off
+# the die, must fail. The net joins one input buffer and has no diffusion; test_mode, the port
+# used before, now reaches a partition input with a diode beside it.
 antenna-strict-bad: $(ANTENNA_DIR)/bad/top.lyrdb $(ANTENNA_REPORT)
 	! $(PNR_PYTHON) $(ANTENNA_REPORT) report $< > $(ANTENNA_DIR)/bad/top.txt
 	@grep -m 1 '^ANTENNA FAIL' $(ANTENNA_DIR)/bad/top.txt || { cat $(ANTENNA_DIR)/bad/top.txt; exit 1; }
 
-$(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/$(RELEASE_TOP)/final.def $(ANTENNA_REPORT)
+$(ANTENNA_DIR)/bad/top.def: $(PNR_DIR)/$(RELEASE_TOP)/final.def $(ANTENNA_REPORT) mk/antenna.mk
 	@mkdir -p $(@D)
-	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port test_mode --length 1000
+	$(PNR_PYTHON) $(ANTENNA_REPORT) extend $< $@ --port 'link0_data[0]' --length 1000
 
 $(ANTENNA_DIR)/bad/top.gds: $(ANTENNA_DIR)/bad/top.def $(PNR_GDS_$(ANTENNA_TOP)) flow/merge_gds.py
 	$(call stream_gds,$(ANTENNA_TOP),$<,$@.new,$(@D)/gds.log) || { tail -n 30 $(@D)/gds.log; rm -f $@.new; exit 1; }
