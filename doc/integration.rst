@@ -11,6 +11,47 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.7
+-----------
+
+Release 2.7 is release 2.6 laid out again from the same netlists with
+antenna diodes at every macro pin and a 45% margin on the antenna ratios
+(specification, Timing closure; record pin_diodes). Function, register map,
+pins, outline, macro places, supply straps and scan chains are release
+2.6's, which ``make pin-check`` confirms. The hand-off names release 2.7.
+
+The mean clock arrival at the block's registers (``make flat-clock``, record
+pin_diodes):
+
+================================ ========= ========= ========= =========
+Clock mean arrival               2.6 slow  2.7 slow  2.6 fast  2.7 fast
+================================ ========= ========= ========= =========
+``core_clk``                     3.277 ns  3.227 ns  1.409 ns  1.388 ns
+``axi_clk``                      3.083 ns  3.009 ns  1.300 ns  1.266 ns
+================================ ========= ========= ========= =========
+
+Both means are earlier than release 2.6's, ``core_clk``'s by 0.050 ns at the
+slow corner and 0.021 ns at the fast one, ``axi_clk``'s by 0.074 and 0.034
+ns. Against release 2.5's means (3.212 and 1.377 ns, 3.039 and 1.275 ns),
+``core_clk``'s are 0.015 and 0.011 ns later and ``axi_clk``'s 0.030 and
+0.009 ns earlier, so the budgets become, counted from release 2.5's means as
+those of release 2.6 are:
+
+======================= ==================================== ====================================
+Ports                   Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+``s_axi_*`` inputs      7.8 ns less 0.030 ns, 7.770 ns       0.0 ns less 0.009 ns, -0.009 ns
+``s_axi_*`` outputs     7.8 ns and 0.030 ns, 7.830 ns        0.0 ns and 0.009 ns, +0.009 ns
+``out_*`` outputs       3.5 ns less 0.015 ns, 3.485 ns       -0.25 ns less 0.011 ns, -0.261 ns
+======================= ==================================== ====================================
+
+The clock tree reaches 27,503 registers, with an insertion delay of 3.669 ns
+and a skew of 0.474 ns (3.665 and 0.452 ns in release 2.6).
+``s_axi_aclk`` may arrive at most 0.221 ns after and 0.255 ns before
+``core_clk`` at the pins (``make clock-offsets``). The sustained workload's
+power is 67.56 mW at 8.00 ns and 65.66 mW at 8.70 ns (67.27 and 65.40 mW in
+release 2.6).
+
 Release 2.6
 -----------
 
@@ -523,17 +564,17 @@ release 2.1 and were not measured again for release 2.2.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.493 ns       1.514 ns       release_2_5
-``core_clk`` earliest and latest register        3.005 to       1.290 to       release_2_5
-                                                 3.327 ns       1.442 ns
-``core_clk`` skew over 20,539 registers          0.322 ns       0.152 ns       release_2_5
-``core_clk`` mean arrival, all registers         3.212 ns       1.377 ns       release_2_5
-``core_clk`` mean arrival, top's registers       3.093 ns       1.384 ns       release_2_5
-``core_clk`` mean arrival, ``u_tile0`` to        3.183 to       1.343 to       release_2_5
-``u_tile3``                                      3.255 ns       1.404 ns
-``axi_clk`` mean arrival, 104 registers          3.039 ns       1.275 ns       release_2_5
-``axi_clk`` mean less ``core_clk`` mean          -0.173 ns      -0.102 ns      release_2_5
-spread over both trees                           0.327 ns       0.186 ns       release_2_5
+``core_clk`` insertion, pin to latest register   3.669 ns       1.610 ns       pin_diodes
+``core_clk`` earliest and latest register        3.020 to       1.320 to       pin_diodes
+                                                 3.494 ns       1.533 ns
+``core_clk`` skew over 27,503 registers          0.474 ns       0.213 ns       pin_diodes
+``core_clk`` mean arrival, all registers         3.227 ns       1.388 ns       pin_diodes
+``core_clk`` mean arrival, top's registers       3.073 ns       1.375 ns       pin_diodes
+``core_clk`` mean arrival, ``u_tile0`` to        3.186 to       1.370 to       pin_diodes
+``u_tile3``                                      3.312 ns       1.436 ns
+``axi_clk`` mean arrival, 104 registers          3.009 ns       1.266 ns       pin_diodes
+``axi_clk`` mean less ``core_clk`` mean          -0.218 ns      -0.122 ns      pin_diodes
+spread over both trees                           0.519 ns       0.281 ns       pin_diodes
 ``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
@@ -569,34 +610,35 @@ clock. ``make clock-offsets`` prints the table for the routed top that
 ``RELEASE_TOP`` names.
 
 ================================================ ============== ============== ============== ==============
-Figure                                           2.6, slow      2.6, fast      3.3, slow      3.3, fast
+Figure                                           2.7, slow      2.7, fast      3.4, slow      3.4, fast
 ================================================ ============== ============== ============== ==============
-``core_clk`` to ``axi_clk``, worst setup slack   +4.399 ns      +6.338 ns      +4.737 ns      +6.849 ns
-``core_clk`` to ``axi_clk``, worst hold slack    +0.491 ns      +0.237 ns      +0.644 ns      +0.343 ns
-``axi_clk`` to ``core_clk``, worst setup slack   +1.698 ns      +5.500 ns      +1.680 ns      +6.002 ns
-``axi_clk`` to ``core_clk``, worst hold slack    +0.925 ns      +0.208 ns      +0.860 ns      +0.189 ns
-``s_axi_aclk`` after ``core_clk``, at most       0.491 ns       0.237 ns       0.644 ns       0.343 ns
-``s_axi_aclk`` before ``core_clk``, at most      0.925 ns       0.208 ns       0.860 ns       0.189 ns
+``core_clk`` to ``axi_clk``, worst setup slack   +4.811 ns      +6.545 ns      +4.626 ns      +6.831 ns
+``core_clk`` to ``axi_clk``, worst hold slack    +0.433 ns      +0.221 ns      +0.541 ns      +0.276 ns
+``axi_clk`` to ``core_clk``, worst setup slack   +1.537 ns      +5.448 ns      +1.807 ns      +5.998 ns
+``axi_clk`` to ``core_clk``, worst hold slack    +0.890 ns      +0.255 ns      +0.931 ns      +0.213 ns
+``s_axi_aclk`` after ``core_clk``, at most       0.433 ns       0.221 ns       0.541 ns       0.276 ns
+``s_axi_aclk`` before ``core_clk``, at most      0.890 ns       0.255 ns       0.931 ns       0.213 ns
 ================================================ ============== ============== ============== ==============
 
-The base (release 2.6) is timed at 8.00 ns and the derivative (release 3.3)
-at 8.70 ns, on the layouts of record release_2_6. Hold sets every limit, and
+The base (release 2.7) is timed at 8.00 ns and the derivative (release 3.4)
+at 8.70 ns, on the layouts of record pin_diodes. Hold sets every limit, and
 hold does not depend on the period, so the base's limits stand at 8.70 ns
-too: ``s_axi_aclk`` may arrive at most 0.237 ns after and 0.208 ns before
-``core_clk`` on the base, and 0.343 ns after and 0.189 ns before on the
-derivative. Releases 2.5 and 3.2 allowed 0.242 and 0.262 ns, and 0.269 and
-0.216 ns (record release_2_5); releases 2.4 and 3.1 allowed 0.252 and 0.274
-ns, and 0.280 and 0.226 ns (record release_2_4); release 2.3's top allowed
-0.270 ns and 0.227 ns (record clock_offsets).
+too: ``s_axi_aclk`` may arrive at most 0.221 ns after and 0.255 ns before
+``core_clk`` on the base, and 0.276 ns after and 0.213 ns before on the
+derivative. Releases 2.6 and 3.3 allowed 0.237 and 0.208 ns, and 0.343 and
+0.189 ns (record release_2_6); releases 2.5 and 3.2 allowed 0.242 and 0.262
+ns, and 0.269 and 0.216 ns (record release_2_5); releases 2.4 and 3.1
+allowed 0.252 and 0.274 ns, and 0.280 and 0.226 ns (record release_2_4);
+release 2.3's top allowed 0.270 ns and 0.227 ns (record clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
 cross into the core domain through each tile's ingress FIFO. The constraints
 time each link clock at 10.0 ns. At the slow corner the worst setup slack of
-a link domain is 2.733 ns at the base's top link ports and 3.325 ns in its
-partition, 2.749 ns and 3.371 ns on the derivative, and the link crossings
+a link domain is 2.720 ns at the base's top link ports and 3.317 ns in its
+partition, 2.741 ns and 3.365 ns on the derivative, and the link crossings
 are bounded by 8.00 ns whatever the link period, so the shortest link period
-that the interface manual allows, 9.99 ns, is covered (record release_2_6).
+that the interface manual allows, 9.99 ns, is covered (record pin_diodes).
 
 Resets
 ~~~~~~
@@ -813,7 +855,7 @@ open, with its value and the reason. It is handed off with the views, and
 High-dose derivative
 --------------------
 
-The high-dose derivative (release 3.3) is a separate part with the same
+The high-dose derivative (release 3.4) is a separate part with the same
 cells, ``ers_top`` and ``tile_sorter``, the same pins in the same order, one
 supply and the same clocks, at 115 MHz only. Its hand-off cells keep the
 base's names, so a chip holds one part or the other, never both. ``make
@@ -866,21 +908,20 @@ flat over both levels in the functional mode:
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.925 ns       1.698 ns       release_2_6
-``core_clk`` skew over 34,307 registers          0.318 ns       0.134 ns       release_2_6
-``core_clk`` mean arrival, all registers         3.590 ns       1.541 ns       release_2_6
-``core_clk`` mean arrival, top's registers       3.491 ns       1.581 ns       release_2_6
-``core_clk`` insertion, ``u_tile0`` to           3.859 to       1.633 to       release_2_6
-``u_tile3``                                      3.925 ns       1.672 ns
-``axi_clk`` mean less ``core_clk`` mean          -0.188 ns      -0.121 ns      release_2_6
+``core_clk`` insertion, pin to latest register   3.783 ns       1.604 ns       pin_diodes
+``core_clk`` skew over 34,307 registers          0.398 ns       0.123 ns       pin_diodes
+``core_clk`` mean arrival, all registers         3.424 ns       1.469 ns       pin_diodes
+``core_clk`` mean arrival, top's registers       3.307 ns       1.493 ns       pin_diodes
+``core_clk`` insertion, ``u_tile0`` to           3.712 to       1.555 to       pin_diodes
+``u_tile3``                                      3.783 ns       1.593 ns
+``axi_clk`` mean less ``core_clk`` mean          -0.209 ns      -0.111 ns      pin_diodes
 ================================================ ============== ============== ==============================
 
-Against release 3.2 the mean arrival at all registers is 0.181 ns later at
-the slow corner and 0.079 ns later at the fast one (3.409 and 1.462 ns), as
-the tail tables add 7,732 registers to the tree. The offsets that
-``s_axi_aclk`` may have against ``core_clk`` at the pins and the link
-domains' setup slack of the derivative stand beside the base's (Clocks and
-resets); ``make PART=_hd clock-offsets`` measures them.
+Against release 3.3 the mean arrival at all registers is 0.166 ns earlier at
+the slow corner and 0.072 ns earlier at the fast one (3.590 and 1.541 ns).
+The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins
+and the link domains' setup slack of the derivative stand beside the base's
+(Clocks and resets); ``make PART=_hd clock-offsets`` measures them.
 
 Open items
 ----------

@@ -895,9 +895,27 @@ views of a path differ.
   trees of at most 8 loads a buffer, built after the first placement and kept
   whole, at or near the least buffer count that the fanout limit allows.
   Their upper levels are sized for 0.15 ns edges against coupled glitches.
-* The top's repair cuts wires over 1 mm, and places no antenna diodes of its
-  own at the partitions' edges, since the partition's abstract carries the
-  antenna data of its pins.
+* The top's repair cuts wires over 1 mm.
+* The router's antenna check reads a macro, partition or memory, from its
+  abstract and sees neither the metal nor the gates inside it, and the
+  stricter antenna deck on the top's merged GDS (verification manual,
+  Antenna check at the partitions' edges) counts a driver or a diode on a
+  layer only where that layer and those below join it. So the ECO stage of
+  each level places an antenna diode, after its repairs, beside every
+  memory input; at the top beside every partition input and every gate on
+  a net that a partition output drives; in the partition beside every gate
+  that an input port drives. The base places 1,044 such diodes in the
+  partition and 1,093 at the top, the derivative 795 and 1,098.
+* The router cures antennas at the end of each detailed route to the
+  limits alone. Its repair therefore keeps the ratios 45% below the limits
+  after the global route, on the routed wires of the route stage, and on
+  the new and moved nets of the ECO stage, both after its incremental global
+  route and on the wires that it lays; a later session leaves an earlier
+  one's wires as they are. The ECO stage then places a diode beside every
+  gate still above 55% of a limit on some layer, legalizing only the new
+  diodes, and routes them: 11 in the partition and 14 at the top, 7 and 6
+  on the derivative. No net of any level is left above 90% of a limit
+  (record pin_diodes).
 
 Placement rules
 ~~~~~~~~~~~~~~~
@@ -1133,12 +1151,8 @@ south end of the side edges, from 5.88 um above the die's edge at a pitch of
 buffers of those pins are legalized there, not fixed on the side margin's
 rows.
 
-From release 3.3 the derivative's top places an antenna diode beside each
-partition input whose gate the partition's abstract gives on a layer above
-the pin's own, with no diffusion, clocks and shared tie nets aside: 104
-diodes, added in the ECO stage after its repairs. The sign-off's antenna
-check charges such a gate from the pin's layer up, and the scan enable's top
-wire on Metal4 broke its ratio at one partition (record release_2_6).
+The derivative's levels place antenna diodes at macro pins by the base's
+rules (Timing closure).
 
 Each bank's clock is planned 0.50 ns ahead of its read registers at the slow
 corner (0.35 ns in the base). At the first placement, on an ideal clock, the

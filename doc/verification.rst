@@ -1202,24 +1202,32 @@ below the pin's layer that reaches such a gate. ``make antenna-strict`` runs
 a copy of the kit's deck, written at run time, that counts diffusion on a
 layer only where that layer and those below join it, on the top's merged
 GDS, partitions included, and fails on any violation. Its twin
-``make antenna-strict-bad`` adds a 1,000 um wire to the ``test_mode`` net on
-the net's highest routed layer, from the point of that layer nearest the die's
+``make antenna-strict-bad`` adds a 1,000 um wire to the net of the port
+``link0_data[0]``, which joins one input buffer and has no diffusion, on the
+net's highest routed layer, from the point of that layer nearest the die's
 edge and off the die by the nearest way that crosses no shape of another net
 on that layer, writes that GDS and must fail. Where no point of that layer
 has a free way, the net's lower layers are tried in turn. On the release 2.0
 top the south way would have crossed the pin wires of other ports, which
-gave the net a driver, so the twin passed until the way was chosen so. On
-the release 2.2 top the net's Metal4 wire runs along the west edge among
-other nets' wires, so the wire is added to its Metal3 wire, which joins the
-net's only gate (an input buffer in the south margin) through the layers
-below. The net has no diffusion.
+gave the net a driver, so the twin passed until the way was chosen so. Up to
+release 2.6 the twin used the ``test_mode`` net; from release 2.7 that net
+reaches a partition input with a diode beside it, which protects it, and the
+twin passed on it.
+
+On the same layout the deck's ratios equal those of the router's own check
+to 0.1, gate by gate, but the router cures antennas at the end of its route
+to the limits alone, so a run whose routes differ a little can end above
+them. The flow therefore keeps the ratios within a margin and places diodes
+at every macro pin (specification, Timing closure); on the layouts of
+releases 2.7 and 3.4 the router's repair finds no net above 90% of a limit
+at any level (record pin_diodes).
 
 ================== =================================================================
 Target             Last result
 ================== =================================================================
-antenna-strict     no violation in 31 rules (release 2.2)
-antenna-strict-bad 10 violations on the ``test_mode`` net, with 1,000 um of Metal3 added,
-                   of rules Ant.b on Metal3 to TopMetal2 (2 each)
+antenna-strict     no violation in 31 rules (releases 2.7 and 3.4)
+antenna-strict-bad 10 violations on the net of ``link0_data[0]``, with 1,000 um of Metal3
+                   added, of rules Ant.b on Metal3 to TopMetal2 (2 each), on both parts
 ================== =================================================================
 
 Spare cells
