@@ -111,6 +111,10 @@ ers_top, release 2.6         signed off   +0.532   0      +0.101   n/a        0 
 tile_sorter_hd, release 3.3  signed off   +0.663   0      +0.091   n/a        0     792,554      release_2_6
 ers_top_hd, 3.3 first        antenna FAIL +0.545   0      +0.109   n/a        0     315,141      release_2_6
 ers_top_hd, release 3.3      signed off   +0.515   0      +0.109   n/a        0     315,707      release_2_6
+tile_sorter, release 2.7     signed off   +0.418   0      +0.091   n/a        0     669,111      pin_diodes
+ers_top, release 2.7         signed off   +0.582   0      +0.105   n/a        0     311,101      pin_diodes
+tile_sorter_hd, release 3.4  signed off   +0.679   0      +0.095   n/a        0     796,932      pin_diodes
+ers_top_hd, release 3.4      signed off   +0.634   0      +0.108   n/a        0     318,835      pin_diodes
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -153,3 +157,4 @@ Records
    release_2_5
    tail_table
    release_2_6
+   pin_diodes

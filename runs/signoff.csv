@@ -1,27 +1,27 @@
 name,figure,value
 ers_top,bench_link_records_per_kcycle,1000
 ers_top,bench_peak_events_per_cycle,4.05
-ers_top,cell_area_um2,305708
+ers_top,cell_area_um2,311101
 ers_top,core_area_um2,7.40639e+06
 ers_top,die_area_um2,7.45315e+06
-ers_top,excepted_endpoints,26
+ers_top,excepted_endpoints,34
 ers_top,exceptions,9
-ers_top,hold_slack_ns,0.101484
+ers_top,hold_slack_ns,0.10489
 ers_top,max_delays_ns,8
 ers_top,period_ns,8
-ers_top,power_mw,67.2741
-ers_top,setup_slack_ns,0.531695
+ers_top,power_mw,67.556
+ers_top,setup_slack_ns,0.582276
 ers_top,synth_cells,12332
-ers_top,timed_endpoints,21354
-ers_top,wire_length_um,1.44971e+06
-ers_top_115mhz,excepted_endpoints,26
+ers_top,timed_endpoints,21358
+ers_top,wire_length_um,1.46024e+06
+ers_top_115mhz,excepted_endpoints,34
 ers_top_115mhz,exceptions,9
-ers_top_115mhz,hold_slack_ns,0.101484
+ers_top_115mhz,hold_slack_ns,0.10489
 ers_top_115mhz,max_delays_ns,8
 ers_top_115mhz,period_ns,8.7
-ers_top_115mhz,power_mw,65.3952
-ers_top_115mhz,setup_slack_ns,1.10496
-ers_top_115mhz,timed_endpoints,21354
+ers_top_115mhz,power_mw,65.6601
+ers_top_115mhz,setup_slack_ns,1.28228
+ers_top_115mhz,timed_endpoints,21358
 ers_top_eco,bench_link_records_per_kcycle,1000
 ers_top_eco,bench_peak_events_per_cycle,4.05
 ers_top_eco,cell_area_um2,292530
@@ -39,61 +39,61 @@ ers_top_eco,timed_endpoints,20174
 ers_top_eco,wire_length_um,1.38087e+06
 ers_top_hd,bench_link_records_per_kcycle,1000
 ers_top_hd,bench_peak_events_per_cycle,4.05
-ers_top_hd,cell_area_um2,315707
+ers_top_hd,cell_area_um2,318835
 ers_top_hd,core_area_um2,8.33978e+06
 ers_top_hd,die_area_um2,8.38939e+06
-ers_top_hd,excepted_endpoints,26
+ers_top_hd,excepted_endpoints,34
 ers_top_hd,exceptions,9
-ers_top_hd,hold_slack_ns,0.109144
+ers_top_hd,hold_slack_ns,0.107822
 ers_top_hd,max_delays_ns,8
 ers_top_hd,period_ns,8.7
-ers_top_hd,power_mw,66.5708
-ers_top_hd,setup_slack_ns,0.515417
+ers_top_hd,power_mw,66.5251
+ers_top_hd,setup_slack_ns,0.634292
 ers_top_hd,synth_cells,12525
-ers_top_hd,timed_endpoints,21290
-ers_top_hd,wire_length_um,1.47238e+06
+ers_top_hd,timed_endpoints,21294
+ers_top_hd,wire_length_um,1.47942e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
-tile_sorter,cell_area_um2,663087
+tile_sorter,cell_area_um2,669111
 tile_sorter,core_area_um2,1.48759e+06
 tile_sorter,die_area_um2,1.51133e+06
-tile_sorter,excepted_endpoints,220
+tile_sorter,excepted_endpoints,222
 tile_sorter,exceptions,13
-tile_sorter,hold_slack_ns,0.102766
+tile_sorter,hold_slack_ns,0.090656
 tile_sorter,max_delays_ns,8
 tile_sorter,period_ns,8
-tile_sorter,power_mw,13.372
-tile_sorter,setup_slack_ns,0.451488
+tile_sorter,power_mw,13.41
+tile_sorter,setup_slack_ns,0.41775
 tile_sorter,synth_cells,20755
-tile_sorter,timed_endpoints,55107
-tile_sorter,wire_length_um,2.26988e+06
+tile_sorter,timed_endpoints,55108
+tile_sorter,wire_length_um,2.28686e+06
 tile_sorter_115mhz,bench_link_records_per_kcycle,1000
 tile_sorter_115mhz,bench_peak_events_per_cycle,4.05
-tile_sorter_115mhz,cell_area_um2,663087
+tile_sorter_115mhz,cell_area_um2,669111
 tile_sorter_115mhz,core_area_um2,1.48759e+06
 tile_sorter_115mhz,die_area_um2,1.51133e+06
-tile_sorter_115mhz,excepted_endpoints,220
+tile_sorter_115mhz,excepted_endpoints,222
 tile_sorter_115mhz,exceptions,13
-tile_sorter_115mhz,hold_slack_ns,0.102766
+tile_sorter_115mhz,hold_slack_ns,0.090656
 tile_sorter_115mhz,max_delays_ns,8
 tile_sorter_115mhz,period_ns,8.7
-tile_sorter_115mhz,power_mw,12.99
-tile_sorter_115mhz,setup_slack_ns,1.15149
+tile_sorter_115mhz,power_mw,13.0253
+tile_sorter_115mhz,setup_slack_ns,1.11775
 tile_sorter_115mhz,synth_cells,20755
-tile_sorter_115mhz,timed_endpoints,55107
-tile_sorter_115mhz,wire_length_um,2.26988e+06
+tile_sorter_115mhz,timed_endpoints,55108
+tile_sorter_115mhz,wire_length_um,2.28686e+06
 tile_sorter_hd,bench_link_records_per_kcycle,1000
 tile_sorter_hd,bench_peak_events_per_cycle,4.05
-tile_sorter_hd,cell_area_um2,792554
+tile_sorter_hd,cell_area_um2,796932
 tile_sorter_hd,core_area_um2,1.69786e+06
 tile_sorter_hd,die_area_um2,1.72326e+06
-tile_sorter_hd,excepted_endpoints,168
+tile_sorter_hd,excepted_endpoints,170
 tile_sorter_hd,exceptions,13
-tile_sorter_hd,hold_slack_ns,0.091272
+tile_sorter_hd,hold_slack_ns,0.095053
 tile_sorter_hd,max_delays_ns,8
 tile_sorter_hd,period_ns,8.7
-tile_sorter_hd,power_mw,13.2317
-tile_sorter_hd,setup_slack_ns,0.66319
+tile_sorter_hd,power_mw,13.2579
+tile_sorter_hd,setup_slack_ns,0.678573
 tile_sorter_hd,synth_cells,24841
-tile_sorter_hd,timed_endpoints,69143
-tile_sorter_hd,wire_length_um,2.49073e+06
+tile_sorter_hd,timed_endpoints,69144
+tile_sorter_hd,wire_length_um,2.50034e+06
