@@ -13,14 +13,15 @@ Cause
 The stricter antenna deck (verification manual, Antenna check at the
 partitions' edges) found ``hold5340/A`` (net ``net1281``) at 288 against 200
 on TopMetal1 in a build of commit ``97672c4`` made apart from these runs.
-That commit
-built again here, in a build folder of its own, gives the same net, from
+That commit built again here, in a build folder of its own, gives the same
+net, from
 ``rebuffer1285`` about 600 um east over Metal5 to ``hold5340``, and the
 deck passes it: the gate's fragment reaches the driver only through a short
 TopMetal2 bridge, and its cumulative ratio up to TopMetal1 is 194.4. The
 router's own check gives 194.4 as well. The deck's figures and the router's
-agree to 0.1 on every gate compared (``hold5340/A`` 194.4 and 194.4,
-``hold5153/A`` 192.8 and 192.8), so the two read the same wires alike. The
+agree to 0.1 on every gate compared (``hold5340/A`` 194.4 and 194.4 on the
+rebuilt top, ``hold5153/A`` 192.8 and 192.8 on a trial layout of the fix),
+so the two read the same wires alike. The
 fault lies in how close the routes come to the limit: the router cures
 antennas at the end of its detailed route to the limit alone, and a run
 whose routes differ slightly can end above it. The 288 was not reproduced
@@ -62,8 +63,9 @@ Level               1%       5%       10%       45%
 Fix
 ---
 
-Each step was judged by these counts on the routed layouts, at both levels
-of both parts, before the next was added.
+Each step was judged by these counts on the routed layouts before the next
+was added: on the base's top at every step, on its partition from step 3 on,
+and on every level at the last.
 
 1. The ECO stage of each level places an antenna diode, after its repairs,
    beside every memory input; at the top beside every partition input and
