@@ -188,8 +188,8 @@ The sustained workload's power rises from 62.14 to 63.75 mW at 8.00 ns and
 from 60.17 to 62.15 mW at 8.70 ns.
 
 The firmware tells the base's releases apart by reading 0x028: releases 2.3
-to 2.6 answer OKAY, release 2.2 and earlier SLVERR with data 0. The
-derivative answers SLVERR too. ``ID`` is the same in every release.
+and later of the base answer OKAY, release 2.2 and earlier SLVERR with data
+0. The derivative answers SLVERR too. ``ID`` is the same in every release.
 
 Release 2.3 (record event_flags_eco) was release 2.2's layout with the
 event flags made in its metal layers on spare cells, with 586, 587, 589 and
