@@ -35,10 +35,12 @@ PORTS_TEST_row_rate_empty = row_rate
 PORTS_CASE_row_rate_empty = row_rate_empty
 
 # the rate test on frames closed by their end-of-frame marker alone, in ascending and descending
-# row order and longer than the window, with watermarks at random intervals, and on frames longer
-# than the window with their last rows left open, among them a frame of 4096 rows
+# row order and longer than the window, also with empty rows below or between the rows that hold
+# records, then with watermarks at random intervals, and on frames longer than the window with their
+# last rows left open, among them a frame of 4096 rows
 PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 eof_rate_rows128 eof_rate_rows152 eof_rate_rows104_w2 \
                   eof_rate_rows192_w2 eof_rate_descending eof_rate_descending_w2 eof_rate_descending_rows96 \
+                  eof_rate_one_in_8 eof_rate_one_in_5 eof_rate_one_in_4_w2 eof_rate_high_start eof_rate_far_window \
                   watermark_random long_frame_rate tail_rows4096
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))

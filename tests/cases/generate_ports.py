@@ -238,9 +238,13 @@ def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
     return words + [marker(end_of_frame=True)]
 
 
-def listed_rows_frame(tag, tile, rows, rng):
-    # one word at the tile's edge in each of the given rows, in that order, and no watermark
-    words = [word for row in rows for word in edge_row(tag, row, tile, 1, rng)]
+def listed_rows_frame(tag, tile, rows, rng, width=1):
+    # width adjacent words at the tile's edge in each of the given rows, in that order, and no
+    # watermark; a pair of widths draws each row's from that range
+    words = []
+    for row in rows:
+        row_width = rng.randint(*width) if isinstance(width, tuple) else width
+        words += edge_row(tag, row, tile, row_width, rng)
     return words + [marker(end_of_frame=True)]
 
 
@@ -365,6 +369,31 @@ def case_eof_rate_far_row():
                      'occupied word of 4 records at the tile\'s edge and rows 96 to 190 empty on every tile, no '
                      'watermark, each frame closed by its end-of-frame marker' % frame_rows, 75,
                      lambda tag, tile, rng: listed_rows_frame(tag, tile, list(range(96)) + [frame_rows - 1], rng))
+
+
+def case_eof_rate_one_in(every, width, name, seed):
+    frame_rows = RATE_FRAME_ROWS
+    rows = range(0, frame_rows, every)
+    return rate_case(name, frame_rows,
+                     'six frames of %d rows at one record a link cycle, one row in %d (rows 0, %d, %d and on) with '
+                     '%s of 4 records at the tile\'s edge and the other rows empty on every tile, no watermark, '
+                     'each frame closed by its end-of-frame marker'
+                     % (frame_rows, every, every, 2 * every,
+                        ['one occupied word', 'two adjacent occupied words'][width - 1]), seed,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, rows, rng, width))
+
+
+def case_eof_rate_far_window():
+    # The first record of row 288 lies two windows above the window of rows 0 to 95, so it closes
+    # rows 0 to 192.
+    frame_rows = 4 * model.ROW_WINDOW
+    rows = list(range(model.ROW_WINDOW)) + list(range(3 * model.ROW_WINDOW, frame_rows))
+    return rate_case('eof_rate_far_window', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 95 and 288 to 383 with one or two '
+                     'adjacent occupied words of 4 records at the tile\'s edge, drawn for each row, and rows 96 to '
+                     '287 empty on every tile, no watermark, each frame closed by its end-of-frame marker'
+                     % frame_rows, 81,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, rows, rng, (1, 2)))
 
 
 def case_watermark_random():
@@ -669,6 +698,14 @@ def cases():
     yield case_eof_rate_rows512_sparse()
     yield case_eof_rate_alternating()
     yield case_eof_rate_far_row()
+
+    # one row in 8, 5 or 4 with records, frames whose first record lies a window above row 0, and
+    # records two windows above the window
+    yield case_eof_rate_one_in(8, 1, 'eof_rate_one_in_8', 77)
+    yield case_eof_rate_one_in(5, 1, 'eof_rate_one_in_5', 78)
+    yield case_eof_rate_one_in(4, 2, 'eof_rate_one_in_4_w2', 79)
+    yield case_eof_rate(2, 184, 'eof_rate_high_start', 80, first_row=RATE_FRAME_ROWS)
+    yield case_eof_rate_far_window()
 
     yield case_watermark_random()
     yield case_long_frame_rate()
