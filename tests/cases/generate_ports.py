@@ -339,8 +339,7 @@ def case_eof_rate(width, frame_rows, name, seed, descending=False, first_row=0):
 
 
 def case_eof_rate_rows512_sparse():
-    # Every row costs the drain and the merge about two core cycles with records or without, so
-    # 16 rows of 4 records in a frame of 512 hold the links far below their rate.
+    # 16 rows with records in a frame of 512
     frame_rows = 512
     return rate_case('eof_rate_rows512_sparse', frame_rows,
                      'six frames of %d rows at one record a link cycle, rows 0 to 15 with one occupied word of '
@@ -350,7 +349,7 @@ def case_eof_rate_rows512_sparse():
 
 
 def case_eof_rate_alternating():
-    # The end-of-frame marker of each short frame waits for the tail of the full frame before it.
+    # short frames of 4 rows after full frames of 64
     frame_rows = 64
     return rate_case('eof_rate_alternating', frame_rows,
                      'six frames of %d rows at one record a link cycle, the even frames with every row and the '
@@ -361,8 +360,7 @@ def case_eof_rate_alternating():
 
 
 def case_eof_rate_far_row():
-    # The record of row 191 lies 96 rows above a window of full rows, so it closes them one a core
-    # cycle and waits for the drain once the closed-row queue is full.
+    # The record of row 191 lies 96 rows above a window of full rows, which it closes.
     frame_rows = 192
     return rate_case('eof_rate_far_row', frame_rows,
                      'six frames of %d rows at one record a link cycle, rows 0 to 95 and row 191 with one '
@@ -423,9 +421,8 @@ def case_tail_rows4096():
     # One frame of 4096 rows, the most that FRAME_ROWS_M1 gives, as long_frame_rate with the odd
     # rows empty and no watermark above row 4000, so that the end-of-frame marker finds rows 4000
     # to 4095 open and the tail that closes them ends at row 4096, one past the 12 bits of a row.
-    # Every row costs the drain and the merge about two core cycles, so a frame of 4096 rows takes
-    # about 74 us at 8.70 ns, which the stream test's time limit does not leave. The case is
-    # therefore run by the rate test.
+    # At one record a link cycle the frame takes about 86 us, longer than the stream test's time
+    # limit, so the case is run by the rate test.
     frame_rows, fraction_frames = 4096, 1
     last_watermark = frame_rows - model.ROW_WINDOW
     case = base.Case('tail_rows4096', frame_rows, fraction_frames,
@@ -688,13 +685,11 @@ def cases():
     yield case_eof_rate(1, RATE_FRAME_ROWS, 'eof_rate_descending_rows96', 69, descending=True)
 
     # The next frame's first window is empty and the rows left open at the frame's end are full, so
-    # the next frame's first record, above that window, waits for the tail. A listed miss, run apart
-    # from the port tests.
+    # the next frame's first record lies above that window while the tail closes.
     yield case_eof_rate(2, 2 * RATE_FRAME_ROWS, 'eof_rate_empty_window', 70, first_row=RATE_FRAME_ROWS)
 
-    # More listed misses within the three conditions of the full rate: rows that cost the drain
-    # more core cycles than their records take link cycles, the end of a short frame behind the tail
-    # of a full one, and a record far above a window of full rows.
+    # few rows with records among empty ones, a short frame after a full one, and a record far
+    # above a window of full rows
     yield case_eof_rate_rows512_sparse()
     yield case_eof_rate_alternating()
     yield case_eof_rate_far_row()
