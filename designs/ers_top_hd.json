@@ -12,6 +12,7 @@
     "rtl/drain.v",
     "rtl/occupancy_map.v",
     "rtl/priority_encoder.v",
+    "rtl/row_run.v",
     "rtl/ihp/clock_gate.v",
     "rtl/ihp/clock_mux.v",
     "rtl/ihp/reset_sync.v",

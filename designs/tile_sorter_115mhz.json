@@ -12,6 +12,7 @@
     "rtl/drain.v",
     "rtl/occupancy_map.v",
     "rtl/priority_encoder.v",
+    "rtl/row_run.v",
     "rtl/ihp/*.v"
   ],
   "inc": [],

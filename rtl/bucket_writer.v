@@ -60,12 +60,13 @@ module bucket_writer
 
     localparam SLOT_WIDTH = clog2(ROW_WINDOW);
 
-    // row entry {has_page, head, tail, fill}, queued with its tag and row
+    // row entry {has_page, head, tail, fill}, queued with a tail flag, its tag and its row
     localparam ENTRY_WIDTH = 2 * PAGE_BITS + 4;
-    localparam QUEUE_WIDTH = ENTRY_WIDTH + 20;
+    localparam QUEUE_WIDTH = ENTRY_WIDTH + 21;
 
     localparam [11:0] WINDOW_SIZE = ROW_WINDOW[11:0];
     localparam [12:0] WINDOW_END = ROW_WINDOW[12:0];
+    localparam [SLOT_WIDTH:0] LAST_SLOT = WINDOW_END[SLOT_WIDTH:0] - 1'b1;
 
     // configuration
     reg         enable_q;
@@ -135,55 +136,73 @@ module bucket_writer
     reg  [12:0]             base_end;
     reg  [SLOT_WIDTH - 1:0] base_slot;
     reg  [12:0]             bound;
-    // After an end-of-frame marker, or a record of a newer frame, with rows of its frame left
-    // to close, the frame's tail: the cycle that takes the marker copies the row table into the
-    // tail table, empties the row table and closes the row at base. Then frame_tag names the
-    // next frame, whose records are filed into the row table while the old frame's other rows
-    // are closed one a cycle from the tail table under close_tag.
-    reg                     tail;
-    reg  [7:0]              close_tag;
-    reg  [12:0]             next_bound;
-    reg  [12:0]             tail_end_row;
+    // A tail: the rows of the row table from base up to tail_end, moved at once into the tail
+    // table and queued as one tail entry, which the drain reads as the rows themselves. The
+    // writer goes on with the next frame, or with the window above them, meanwhile.
+    reg                     tail_busy;
+    reg  [7:0]              tail_tag;
+    reg  [12:0]             tail_limit;
+    reg  [12:0]             tail_end;
 
+    wire [12:0] held_row_wide = {1'b0, held_row};
+    wire [12:0] frame_end = {1'b0, rows_m1_q} + 13'd1;
     wire [8:0]  tag_difference = {1'b0, held_tag} - {1'b0, frame_tag};
     wire [7:0]  tag_distance = tag_difference[8] ? tag_difference[7:0] - 8'd1 : tag_difference[7:0];
     wire        tag_equal = held_tag == frame_tag;
     wire        tag_newer = (tag_distance != 8'd0) & (tag_distance < 8'd128);
     wire        rows_left = base <= {1'b0, rows_m1_q};
-    wire        closing = rows_left & (tail | (base < bound));
-    wire        tail_end = tail & ~rows_left;
-    wire        below_base = ({1'b0, held_row} < base) | ({1'b0, held_row} < bound);
+    wire        closing = rows_left & (base < bound);
+    wire        below_base = (held_row_wide < base) | (held_row_wide < bound);
     wire        beyond_frame = held_row > rows_m1_q;
-    wire        above_window = {1'b0, held_row} >= base_end;
-    wire        at_window_end = {1'b0, held_row} == base_end;
-    wire        under_watermark = base < {1'b0, held_row};
-    wire        raise_bound = bound < {1'b0, held_row};
-    // In the tail a record of the next frame is late below next_bound, and a record above the
-    // next frame's first window waits for the tail's end, because its closes queue behind it.
-    wire        raise_next_bound = next_bound < {1'b0, held_row};
-    wire        tail_late = {1'b0, held_row} < next_bound;
-    wire        tail_in_window = held_row < WINDOW_SIZE;
+    wire        above_window = held_row_wide >= base_end;
+    wire        at_window_end = held_row_wide == base_end;
+    // a record a whole window or more above the window closes every row of it
+    wire        whole_window = held_row_wide >= base_end + WINDOW_END - 13'd1;
+    wire        under_watermark = base < held_row_wide;
+    wire        raise_bound = bound < held_row_wide;
 
     // row table and tail table
     wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
     reg  [ENTRY_WIDTH * ROW_WINDOW - 1:0] tail_bits;
+    wire [ROW_WINDOW - 1:0]               occupied;
+    wire [ROW_WINDOW - 1:0]               tail_occupied;
     wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
     wire [ENTRY_WIDTH - 1:0]              row_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    wire [ENTRY_WIDTH - 1:0]              tail_copy = tail_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
-    // A tail row a window or more above the base at the tail's start shares its entry with a
-    // row that the tail has closed, and has no records, since none was filed above the window.
-    wire                                  tail_copied = base < tail_end_row;
-    wire [ENTRY_WIDTH - 1:0]              tail_entry = {tail_copy[ENTRY_WIDTH - 1] & tail_copied,
-                                                        tail_copy[ENTRY_WIDTH - 2:0]};
-    wire [ENTRY_WIDTH - 1:0]              base_entry = tail ? tail_entry : row_entry;
     wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
     wire [PAGE_BITS - 1:0]                held_head = held_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
     wire [PAGE_BITS - 1:0]                held_tail = held_entry[PAGE_BITS + 2:3];
     wire [2:0]                            held_fill = held_entry[2:0];
+    wire                                  base_occupied = row_entry[ENTRY_WIDTH - 1];
 
-    assign open_has_page = base_entry[ENTRY_WIDTH - 1];
-    assign open_head = base_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
-    assign open_tail = base_entry[PAGE_BITS + 2:3];
+    assign open_has_page = base_occupied;
+    assign open_head = row_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
+    assign open_tail = row_entry[PAGE_BITS + 2:3];
+
+    genvar s;
+    generate
+        for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_occupied
+            assign occupied[s] = table_bits[ENTRY_WIDTH * s + ENTRY_WIDTH - 1];
+            assign tail_occupied[s] = tail_bits[ENTRY_WIDTH * s + ENTRY_WIDTH - 1];
+        end
+    endgenerate
+
+    // the rows from base to a record above the window, in slots base_slot to held_slot
+    reg  [ROW_WINDOW - 1:0] passed_rows;
+    integer r;
+
+    always @* begin
+        for (r = 0; r < ROW_WINDOW; r = r + 1) begin
+            if (whole_window) begin
+                passed_rows[r] = 1'b1;
+            end else if (base_slot <= held_slot) begin
+                passed_rows[r] = (r >= base_slot) & (r <= held_slot);
+            end else begin
+                passed_rows[r] = (r >= base_slot) | (r <= held_slot);
+            end
+        end
+    end
+
+    wire        passed_records = |(occupied & passed_rows);
 
     // free pages
     wire [PAGE_BITS - 1:0] first_free;
@@ -199,8 +218,7 @@ module bucket_writer
     reg         adopt_tag;
     reg         set_bound;
     reg         watermark_close;
-    reg         begin_tail;
-    reg         set_next_bound;
+    reg         frame_close;
 
     always @* begin
         want_close = 1'b0;
@@ -211,36 +229,27 @@ module bucket_writer
         adopt_tag = 1'b0;
         set_bound = 1'b0;
         watermark_close = 1'b0;
-        begin_tail = 1'b0;
-        set_next_bound = 1'b0;
+        frame_close = 1'b0;
         if (held_valid) begin
             if (held_marker) begin
                 if (!open) begin
                     finish_marker = 1'b1;
                     advance_frame = held_end_of_frame;
                 end else if (held_end_of_frame) begin
-                    if (tail) begin
-                        // waits for the tail before it
-                    end else if (rows_left) begin
-                        finish_marker = 1'b1;
-                        begin_tail = 1'b1;
+                    if (rows_left) begin
+                        frame_close = 1'b1;
                     end else begin
                         finish_marker = 1'b1;
                         advance_frame = 1'b1;
                     end
-                end else if (tail) begin
-                    finish_marker = 1'b1;
-                    set_next_bound = raise_next_bound;
                 end else begin
                     finish_marker = 1'b1;
                     set_bound = raise_bound;
                     watermark_close = rows_left & under_watermark;
                 end
             end else if (tag_equal) begin
-                if (!open | beyond_frame | (tail ? tail_late : below_base)) begin
+                if (!open | beyond_frame | below_base) begin
                     drop_late = 1'b1;
-                end else if (tail) begin
-                    want_file = tail_in_window;
                 end else if (above_window) begin
                     want_close = 1'b1;
                 end else begin
@@ -249,10 +258,8 @@ module bucket_writer
             end else if (tag_newer) begin
                 if (!open) begin
                     adopt_tag = 1'b1;
-                end else if (tail) begin
-                    // waits for the tail before it
                 end else if (rows_left) begin
-                    begin_tail = 1'b1;
+                    frame_close = 1'b1;
                 end else begin
                     advance_frame = 1'b1;
                 end
@@ -262,15 +269,101 @@ module bucket_writer
         end
     end
 
+    // An end-of-frame marker, or a record with a newer tag, moves the frame's open rows into the
+    // tail table while it is free, and the frame advances in that cycle. A record above the window
+    // does the same with the rows below its window when they hold records and more than one row
+    // closes. A tail needs a queue entry of its own.
+    wire        queue_full;
+    wire        queue_several;
+    wire        begin_tail = frame_close & ~tail_busy & ~queue_full;
+    wire        window_tail = want_close & ~at_window_end & passed_records & ~tail_busy & ~queue_full;
+    wire        flush = begin_tail | window_tail;
+    wire        finish_frame = frame_close & ~tail_busy;
+
+    // Other closes take one run a cycle. A run is the row at base if it has records, or else the
+    // rows from base up to the next row with records or the limit. A run without records joins
+    // the queue's last entry when that is a run of the same frame behind the queue's front.
+    reg         last_run;
+    wire        join_run = ~base_occupied & last_run & queue_several;
+    wire        queue_room = ~queue_full | join_run;
+
+    wire [12:0]             window_limit = held_row_wide - WINDOW_END + 13'd1;
+    wire [SLOT_WIDTH - 1:0] window_limit_slot = ({1'b0, held_slot} == LAST_SLOT) ? {SLOT_WIDTH{1'b0}} : held_slot + 1'b1;
+    wire [12:0]             frame_end_remainder = frame_end % WINDOW_END;
+    wire [SLOT_WIDTH - 1:0] frame_end_slot = frame_end_remainder[SLOT_WIDTH - 1:0];
+    wire [12:0]             bound_remainder = bound % WINDOW_END;
+    wire [SLOT_WIDTH - 1:0] bound_slot = bound_remainder[SLOT_WIDTH - 1:0];
+    wire [11:0]             unused_remainders = {frame_end_remainder[12:SLOT_WIDTH], bound_remainder[12:SLOT_WIDTH]};
+    wire                    bound_in_frame = bound < frame_end;
+    wire                    watermark_in_frame = held_row_wide < frame_end;
+    wire [12:0]             base_next = base + 13'd1;
+    wire [SLOT_WIDTH - 1:0] base_slot_next = ({1'b0, base_slot} == LAST_SLOT) ? {SLOT_WIDTH{1'b0}} : base_slot + 1'b1;
+
+    // the request's limit, raised to the bound's while rows below the bound are left
+    reg  [12:0]             request_limit;
+    reg  [SLOT_WIDTH - 1:0] request_slot;
+    reg  [12:0]             close_limit;
+    reg  [SLOT_WIDTH - 1:0] close_slot;
+
+    always @* begin
+        if (want_close) begin
+            request_limit = window_limit;
+            request_slot = window_limit_slot;
+        end else if (watermark_close) begin
+            request_limit = watermark_in_frame ? held_row_wide : frame_end;
+            request_slot = watermark_in_frame ? held_slot : frame_end_slot;
+        end else if (frame_close) begin
+            request_limit = frame_end;
+            request_slot = frame_end_slot;
+        end else begin
+            request_limit = base_next;
+            request_slot = base_slot_next;
+        end
+
+        close_limit = request_limit;
+        close_slot = request_slot;
+        if (!flush & closing) begin
+            if (!bound_in_frame) begin
+                close_limit = frame_end;
+                close_slot = frame_end_slot;
+            end else if (bound > request_limit) begin
+                close_limit = bound;
+                close_slot = bound_slot;
+            end
+        end
+    end
+
+    wire                    run_here;
+    wire [12:0]             run_end;
+    wire [SLOT_WIDTH - 1:0] run_end_slot;
+
+    row_run #(
+        .ROW_WINDOW (ROW_WINDOW),
+        .SLOT_WIDTH (SLOT_WIDTH)
+    ) u_run (
+        .occupied   (occupied),
+        .row        (base),
+        .slot       (base_slot),
+        .limit      (close_limit),
+        .limit_slot (close_slot),
+        .empty_from (base_end),
+        .here       (run_here),
+        .end_row    (run_end),
+        .end_slot   (run_end_slot)
+    );
+
+    wire [12:0] run_last = run_end - 13'd1;
+    wire [11:0] close_row = run_here ? base[11:0] : run_last[11:0];
+    wire        unused_run_last = run_last[12];
+
     // A record one row above the window is filed in the cycle that closes the row at base, into
     // that row's entry, which it then starts afresh.
-    wire        queue_full;
-    wire        refile = want_close & at_window_end & ~queue_full;
+    wire        refile = want_close & at_window_end & queue_room;
     wire        entry_live = held_has_page & ~refile;
 
     // one page is kept for the oldest open row
     wire        need_page = ~entry_live | (held_fill == 3'd7);
-    wire        oldest = ~tail & ~above_window & (held_slot == base_slot);
+    wire        oldest = ~tail_busy & ~above_window & (held_slot == base_slot);
     wire        page_available = oldest ? free_one : free_two;
     wire        file = (want_file | refile) & (~need_page | page_available);
     wire        stall = (want_file | refile) & need_page & ~page_available;
@@ -280,11 +373,12 @@ module bucket_writer
     // this one.
     reg         stall_q;
     reg         waiting_q;
-    wire        early_close = stall & ~want_close & stall_q & waiting_q & ~queue_valid & ~closing & ~tail;
-    wire        close = ((want_close | watermark_close | begin_tail | closing) & ~queue_full) | early_close;
+    wire        early_close = stall & ~want_close & stall_q & waiting_q & ~queue_valid & ~closing & ~tail_busy;
+    wire        close = ((want_close | watermark_close | frame_close | closing) & ~flush & queue_room) | early_close;
+    wire        frame_closed = finish_frame & close & (run_end == frame_end);
     wire        allocate = file & need_page;
 
-    assign consume = drop_late | finish_marker | file;
+    assign consume = drop_late | finish_marker | file | (held_marker & (begin_tail | frame_closed));
 
     wire [PAGE_BITS - 1:0] file_page = need_page ? first_free : held_tail;
     wire [2:0]             file_slot = need_page ? 3'd0 : held_fill + 3'd1;
@@ -295,21 +389,18 @@ module bucket_writer
     // unless the record filed is the one above the window, which takes the entry over.
     wire [ENTRY_WIDTH - 2:0] table_data = {file_head, file_page, file_slot};
 
-    // A close in the tail reads the tail table and leaves the row table as it is. The tail
-    // begins only with no record filed in its cycle, so the row table then empties.
-    genvar s;
     generate
         for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_row
             wire                     row_clk;
             wire                     file_here = file & (held_slot == s);
-            wire                     close_here = close & ~tail & (base_slot == s);
+            wire                     close_here = (close & (base_slot == s)) | begin_tail | (window_tail & passed_rows[s]);
             reg  [ENTRY_WIDTH - 1:0] entry;
 
             // the gate opens during reset too, so that simulators which see no reset edge at
             // time zero still clear the entry
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (~rst_n | file_here | close_here | begin_tail),
+                .enable      (~rst_n | file_here | close_here),
                 .test_enable (scan_en),
                 .gated_clk   (row_clk)
             );
@@ -331,7 +422,7 @@ module bucket_writer
 
     clock_gate u_tail_gate (
         .clk         (clk),
-        .enable      (~rst_n | begin_tail),
+        .enable      (~rst_n | flush),
         .test_enable (scan_en),
         .gated_clk   (tail_clk)
     );
@@ -353,10 +444,7 @@ module bucket_writer
             base_end <= WINDOW_END;
             base_slot <= {SLOT_WIDTH{1'b0}};
             bound <= 13'd0;
-            tail <= 1'b0;
-            close_tag <= 8'd0;
-            next_bound <= 13'd0;
-            tail_end_row <= 13'd0;
+            last_run <= 1'b0;
         end else begin
             running <= 1'b1;
 
@@ -366,36 +454,30 @@ module bucket_writer
                 open <= 1'b1;
             end
 
-            if (close) begin
-                base <= base + 13'd1;
-                base_end <= base_end + 13'd1;
-                base_slot <= ({1'b0, base_slot} == WINDOW_SIZE[SLOT_WIDTH:0] - 1'b1) ? {SLOT_WIDTH{1'b0}} : base_slot + 1'b1;
-            end else if (advance_frame | adopt_tag | tail_end) begin
+            if (advance_frame | adopt_tag | begin_tail | frame_closed) begin
                 base <= 13'd0;
                 base_end <= WINDOW_END;
                 base_slot <= {SLOT_WIDTH{1'b0}};
+            end else if (window_tail) begin
+                base <= window_limit;
+                base_end <= held_row_wide + 13'd1;
+                base_slot <= window_limit_slot;
+            end else if (close) begin
+                base <= run_end;
+                base_end <= run_end + WINDOW_END;
+                base_slot <= run_end_slot;
             end
 
-            if (advance_frame | adopt_tag) begin
+            if (advance_frame | adopt_tag | begin_tail | frame_closed) begin
                 bound <= 13'd0;
-            end else if (tail_end) begin
-                bound <= set_next_bound ? {1'b0, held_row} : next_bound;
             end else if (set_bound) begin
-                bound <= {1'b0, held_row};
+                bound <= held_row_wide;
             end
 
-            if (begin_tail) begin
-                tail <= 1'b1;
-                close_tag <= frame_tag;
-                tail_end_row <= base_end;
-            end else if (tail_end) begin
-                tail <= 1'b0;
-            end
-
-            if (begin_tail) begin
-                next_bound <= 13'd0;
-            end else if (set_next_bound) begin
-                next_bound <= {1'b0, held_row};
+            if (advance_frame | adopt_tag | begin_tail | frame_closed | window_tail) begin
+                last_run <= 1'b0;
+            end else if (close) begin
+                last_run <= ~run_here;
             end
         end
     end
@@ -411,13 +493,15 @@ module bucket_writer
 
             if (adopt_tag) begin
                 frame_tag <= held_tag;
-            end else if (advance_frame | begin_tail) begin
+            end else if (advance_frame | begin_tail | frame_closed) begin
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
             end
         end
     end
 
     // closed rows wait here for the drain
+    wire                     queue_pop_entry;
+    wire                     queue_front_tail;
     wire [QUEUE_WIDTH - 1:0] queue_front;
 
     closed_row_queue #(
@@ -427,20 +511,109 @@ module bucket_writer
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
-        .push        (close),
-        .push_data   ({tail ? close_tag : frame_tag, base[11:0], base_entry}),
-        .pop         (queue_pop),
+        .push        (flush | (close & ~join_run)),
+        .join_last   (close & join_run),
+        .push_data   ({flush, frame_tag, close_row, row_entry}),
+        .pop         (queue_pop_entry),
         .front_valid (queue_valid),
         .front_data  (queue_front),
-        .full        (queue_full)
+        .full        (queue_full),
+        .several     (queue_several)
     );
 
-    assign queue_tag = queue_front[QUEUE_WIDTH - 1:ENTRY_WIDTH + 12];
-    assign queue_row = queue_front[ENTRY_WIDTH + 11:ENTRY_WIDTH];
-    assign queue_has_page = queue_front[ENTRY_WIDTH - 1];
-    assign queue_head = queue_front[ENTRY_WIDTH - 2:PAGE_BITS + 3];
-    assign queue_tail = queue_front[PAGE_BITS + 2:3];
-    assign queue_last_slot = queue_front[2:0];
+    // The tail's rows are read from the tail table, one run at a time, each made ready in the
+    // cycle in which the one before leaves.
+    reg                      emit_here;
+    reg  [11:0]              emit_row;
+    reg  [ENTRY_WIDTH - 2:0] emit_entry;
+    reg  [12:0]              emit_end;
+    reg  [SLOT_WIDTH - 1:0]  emit_end_slot;
+    reg                      emit_last;
+
+    wire                     tail_here;
+    wire [12:0]              tail_run_end;
+    wire [SLOT_WIDTH - 1:0]  tail_run_slot;
+    wire [12:0]              tail_run_last = tail_run_end - 13'd1;
+    wire                     unused_tail_run_last = tail_run_last[12];
+    wire [ENTRY_WIDTH - 1:0] tail_entry = tail_bits[ENTRY_WIDTH * emit_end_slot +: ENTRY_WIDTH];
+
+    row_run #(
+        .ROW_WINDOW (ROW_WINDOW),
+        .SLOT_WIDTH (SLOT_WIDTH)
+    ) u_tail_run (
+        .occupied   (tail_occupied),
+        .row        (emit_end),
+        .slot       (emit_end_slot),
+        .limit      (tail_end),
+        .limit_slot ({SLOT_WIDTH{1'b0}}),
+        .empty_from (tail_limit),
+        .here       (tail_here),
+        .end_row    (tail_run_end),
+        .end_slot   (tail_run_slot)
+    );
+
+    assign queue_front_tail = queue_valid & queue_front[QUEUE_WIDTH - 1];
+    assign queue_pop_entry = queue_pop & (~queue_front_tail | emit_last);
+
+    wire emit_next = queue_pop & queue_front_tail & ~emit_last;
+    wire emit_clk;
+
+    clock_gate u_emit_gate (
+        .clk         (clk),
+        .enable      (flush | emit_next),
+        .test_enable (scan_en),
+        .gated_clk   (emit_clk)
+    );
+
+    always @(posedge emit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            emit_here <= 1'b0;
+            emit_row <= 12'd0;
+            emit_entry <= {(ENTRY_WIDTH - 1){1'b0}};
+            emit_end <= 13'd0;
+            emit_end_slot <= {SLOT_WIDTH{1'b0}};
+            emit_last <= 1'b0;
+            tail_tag <= 8'd0;
+            tail_limit <= 13'd0;
+            tail_end <= 13'd0;
+        end else if (flush) begin
+            emit_here <= run_here;
+            emit_row <= close_row;
+            emit_entry <= row_entry[ENTRY_WIDTH - 2:0];
+            emit_end <= run_end;
+            emit_end_slot <= run_end_slot;
+            emit_last <= run_end == close_limit;
+            tail_tag <= frame_tag;
+            tail_limit <= base_end;
+            tail_end <= close_limit;
+        end else begin
+            emit_here <= tail_here;
+            emit_row <= tail_here ? emit_end[11:0] : tail_run_last[11:0];
+            emit_entry <= tail_entry[ENTRY_WIDTH - 2:0];
+            emit_end <= tail_run_end;
+            emit_end_slot <= tail_run_slot;
+            emit_last <= tail_run_end == tail_end;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_busy <= 1'b0;
+        end else if (flush) begin
+            tail_busy <= 1'b1;
+        end else if (queue_pop & queue_front_tail & emit_last) begin
+            tail_busy <= 1'b0;
+        end
+    end
+
+    wire [ENTRY_WIDTH - 1:0] front_entry = queue_front_tail ? {emit_here, emit_entry} : queue_front[ENTRY_WIDTH - 1:0];
+
+    assign queue_tag = queue_front_tail ? tail_tag : queue_front[QUEUE_WIDTH - 2:ENTRY_WIDTH + 12];
+    assign queue_row = queue_front_tail ? emit_row : queue_front[ENTRY_WIDTH + 11:ENTRY_WIDTH];
+    assign queue_has_page = front_entry[ENTRY_WIDTH - 1];
+    assign queue_head = front_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
+    assign queue_tail = front_entry[PAGE_BITS + 2:3];
+    assign queue_last_slot = front_entry[2:0];
 
     page_free_list u_free (
         .clk          (clk),

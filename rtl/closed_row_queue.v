@@ -6,11 +6,13 @@ module closed_row_queue #(
     input                rst_n,
     input                scan_en,
     input                push,
+    input                join_last,
     input  [WIDTH - 1:0] push_data,
     input                pop,
     output               front_valid,
     output [WIDTH - 1:0] front_data,
-    output               full
+    output               full,
+    output               several
 );
 
     localparam integer DEPTH = 1 << DEPTH_LOG2;
@@ -18,6 +20,7 @@ module closed_row_queue #(
     reg  [DEPTH_LOG2 - 1:0]    write_pointer;
     reg  [DEPTH_LOG2 - 1:0]    read_pointer;
     reg  [DEPTH_LOG2:0]        count;
+    wire [DEPTH_LOG2 - 1:0]    last_pointer = write_pointer - 1'b1;
     wire [DEPTH * WIDTH - 1:0] entries;
 
     genvar e;
@@ -28,7 +31,7 @@ module closed_row_queue #(
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push & (write_pointer == e)),
+                .enable      ((push & (write_pointer == e)) | (join_last & (last_pointer == e))),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -70,5 +73,6 @@ module closed_row_queue #(
     assign front_valid = count != {(DEPTH_LOG2 + 1){1'b0}};
     assign front_data = entries[WIDTH * read_pointer +: WIDTH];
     assign full = count[DEPTH_LOG2];
+    assign several = count > {{DEPTH_LOG2{1'b0}}, 1'b1};
 
 endmodule

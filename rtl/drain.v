@@ -185,6 +185,7 @@ module drain
     wire        order_valid;
     wire        order_full;
     wire [20:0] order_front;
+    wire        unused_order_several;
 
     closed_row_queue #(
         .WIDTH      (21),
@@ -194,11 +195,13 @@ module drain
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .push        (queue_pop),
+        .join_last   (1'b0),
         .push_data   ({take_empty, queue_tag, queue_row}),
         .pop         (report_load),
         .front_valid (order_valid),
         .front_data  (order_front),
-        .full        (order_full)
+        .full        (order_full),
+        .several     (unused_order_several)
     );
 
     assign order_room = ~order_full;

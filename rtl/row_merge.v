@@ -87,41 +87,112 @@ module row_merge (
     end
 
     // classify the oldest report of each tile against frame and row
-    reg  [3:0] stale;
-    reg  [3:0] used;
-    reg  [3:0] pending;
-    reg  [3:0] has_words;
-    reg  [7:0] distance;
+    reg  [3:0]  stale;
+    reg  [3:0]  used;
+    reg  [3:0]  pending;
+    reg  [3:0]  covered;
+    reg  [3:0]  has_words;
+    reg  [3:0]  same_frame;
+    reg  [3:0]  empty_seen;
+    reg  [3:0]  full;
+    reg  [3:0]  known_newer;
+    reg  [3:0]  known_same;
+    reg  [47:0] known_row;
+    reg  [7:0]  distance;
+    reg  [7:0]  cover_distance;
+    reg  [3:0]  cover_old;
+    reg  [47:0] reach;
+    reg  [3:0]  lowest;
+    reg  [11:0] lowest_reach;
+    reg  [11:0] current;
+
+    reg  [3:0]  remaining;
+    reg  [3:0]  cover_valid;
+    reg  [31:0] cover_tag;
+    reg  [47:0] cover_row;
 
     wire [3:0] report = row_valid & ~row_ack;
+    wire       row_open = remaining == 4'b1111;
 
     integer t;
+    integer u;
 
+    // A report without words is taken as soon as it is seen, and the last such report of each
+    // tile is kept as the rows that the tile is known to hold no words in. A row is decided at
+    // the lowest row in which a tile may still have words, while no tile of the row before it is
+    // decided: the report's row for a report with words, the row after the rows known to be
+    // empty, or the frame's last row for a tile known to be in a newer frame. The rows passed
+    // hold no words on any tile.
     always @(*) begin
         for (t = 0; t < 4; t = t + 1) begin
             distance = tag_distance(row_tag[8 * t +: 8], frame_tag);
-            stale[t] = report[t] & ((distance >= 8'd128) | ((row_tag[8 * t +: 8] == frame_tag) & (row_index[12 * t +: 12] < row)));
-            used[t] = report[t] & (row_tag[8 * t +: 8] == frame_tag) & (row_index[12 * t +: 12] == row);
-            pending[t] = report[t] & ~stale[t] & ~used[t];
-            has_words[t] = used[t] & (row_words[9 * t +: 9] != 9'd0);
+            same_frame[t] = row_tag[8 * t +: 8] == frame_tag;
+            stale[t] = report[t] & ((distance >= 8'd128) | (same_frame[t] & (row_index[12 * t +: 12] < row)));
+            empty_seen[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] == 9'd0);
+            full[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] != 9'd0);
+            cover_distance = tag_distance(cover_tag[8 * t +: 8], frame_tag);
+            cover_old[t] = (cover_distance != 8'd0) & cover_distance[7];
+            if (empty_seen[t]) begin
+                known_newer[t] = ~same_frame[t];
+                known_same[t] = same_frame[t];
+                known_row[12 * t +: 12] = row_index[12 * t +: 12];
+            end else begin
+                known_newer[t] = cover_valid[t] & (cover_distance != 8'd0) & ~cover_distance[7];
+                known_same[t] = cover_valid[t] & (cover_tag[8 * t +: 8] == frame_tag) & (cover_row[12 * t +: 12] >= row);
+                known_row[12 * t +: 12] = cover_row[12 * t +: 12];
+            end
+            if (full[t]) begin
+                reach[12 * t +: 12] = (same_frame[t] & (row_index[12 * t +: 12] < frame_rows_m1)) ? row_index[12 * t +: 12] : frame_rows_m1;
+            end else if (known_newer[t]) begin
+                reach[12 * t +: 12] = frame_rows_m1;
+            end else if (known_same[t]) begin
+                reach[12 * t +: 12] = (known_row[12 * t +: 12] < frame_rows_m1) ? known_row[12 * t +: 12] + 12'd1 : frame_rows_m1;
+            end else begin
+                reach[12 * t +: 12] = row;
+            end
+        end
+        for (t = 0; t < 4; t = t + 1) begin
+            lowest[t] = 1'b1;
+            for (u = 0; u < 4; u = u + 1) begin
+                if (reach[12 * t +: 12] > reach[12 * u +: 12]) begin
+                    lowest[t] = 1'b0;
+                end
+            end
+        end
+        lowest_reach = reach[11:0];
+        for (t = 1; t < 4; t = t + 1) begin
+            if (lowest[t] & ~lowest[0]) begin
+                lowest_reach = reach[12 * t +: 12];
+            end
+        end
+        current = row_open ? lowest_reach : row;
+        for (t = 0; t < 4; t = t + 1) begin
+            used[t] = full[t] & same_frame[t] & (row_index[12 * t +: 12] == current);
+            pending[t] = full[t] & ~used[t];
+            covered[t] = ~full[t] & (known_newer[t] | (known_same[t] & (known_row[12 * t +: 12] >= current)));
+            has_words[t] = used[t];
         end
     end
 
     // Tiles are decided in order, each as soon as its own report is in, so that a tile's words
     // are streamed without waiting for the reports of the tiles after it. A decision takes the
     // longest run of tiles with reports from the first tile of the row not yet decided.
-    reg  [3:0] remaining;
-
-    wire [3:0] passed = used | pending | ~remaining;
+    wire [3:0] passed = used | pending | covered | ~remaining;
     wire [3:0] run = remaining & {&passed[3:0], &passed[2:0], &passed[1:0], passed[0]};
 
     // a decision without words or end of frame queues no job, so it does not wait for the job queue
-    wire last_row = row == frame_rows_m1;
+    wire last_row = current == frame_rows_m1;
     wire step_eof = run[3] & last_row;
     wire needs_job = (|(run & has_words)) | step_eof;
-    wire decide = started & (|run) & ~(job1_valid & needs_job);
+    // A part of a row is decided only with a report that it uses, since a part of pending or
+    // empty tiles alone would fix the row that the next decision may pass. A decision that takes
+    // more tiles of the row of the queue's last job joins that job, so that a row decided in
+    // parts streams as one job.
+    wire join_last = job1_valid ? (~job1_eof & (job1_row == current)) : (job0_valid & ~job0_eof & (job0_row == current));
+    wire decide = started & (|run) & (run[3] | (|(run & used))) & ~(job1_valid & needs_job & ~join_last);
     wire row_done = decide & run[3];
-    wire push = decide & needs_job;
+    wire join_job = decide & needs_job & join_last;
+    wire push = decide & needs_job & ~join_last;
     wire [3:0] taken = run & used;
 
     wire [35:0] new_words = {{9{taken[3]}} & row_words[35:27],
@@ -134,8 +205,27 @@ module row_merge (
             row_ack <= 4'd0;
             row_skip <= 4'd0;
         end else begin
-            row_ack <= started ? (stale | (decide ? taken : 4'd0)) : 4'd0;
+            row_ack <= started ? (stale | empty_seen | (decide ? taken : 4'd0)) : 4'd0;
             row_skip <= started ? stale : 4'd0;
+        end
+    end
+
+    // the coverage of the frame that ends is dropped with it, so that no tag comes round again
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cover_valid <= 4'd0;
+            cover_tag <= 32'd0;
+            cover_row <= 48'd0;
+        end else if (started) begin
+            for (t = 0; t < 4; t = t + 1) begin
+                if (empty_seen[t]) begin
+                    cover_valid[t] <= 1'b1;
+                    cover_tag[8 * t +: 8] <= row_tag[8 * t +: 8];
+                    cover_row[12 * t +: 12] <= row_index[12 * t +: 12];
+                end else if ((decide & taken[t]) | (row_done & last_row & (cover_tag[8 * t +: 8] == frame_tag)) | cover_old[t]) begin
+                    cover_valid[t] <= 1'b0;
+                end
+            end
         end
     end
 
@@ -162,8 +252,10 @@ module row_merge (
                 row <= 12'd0;
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
             end else begin
-                row <= row + 12'd1;
+                row <= current + 12'd1;
             end
+        end else if (decide) begin
+            row <= current;
         end
     end
 
@@ -183,7 +275,9 @@ module row_merge (
     wire issue = job0_valid & slot_free;
     wire issue_credit = issue & (|tile_busy);
     wire issue_end = issue & ~(|tile_busy);
-    wire job_done = issue_end | (issue_credit & ~job0_eof & (tile_words == 9'd1) & (tile_others == 4'd0));
+    wire join0 = join_job & ~job1_valid;
+    wire join1 = join_job & job1_valid;
+    wire job_done = issue_end | (issue_credit & ~job0_eof & (tile_words == 9'd1) & (tile_others == 4'd0) & ~join0);
 
     reg  [35:0] words_after;
 
@@ -199,19 +293,21 @@ module row_merge (
     wire job0_load = job_done | ~job0_valid;
     wire job0_valid_next = job0_load ? (job1_valid | push) : job0_valid;
     wire job1_valid_next = (push & job0_valid & ~job_done) ? 1'b1 : job_done ? 1'b0 : job1_valid;
+    wire [35:0] job0_joined = words_after | new_words;
+    wire [35:0] job1_joined = job1_words | (join1 ? new_words : 36'd0);
 
     // a bank opens only while it holds a job or takes one, because its
     // contents are read with its valid bit alone
     clock_gate u_job0_gate (
         .clk         (clk),
-        .enable      ((issue | ~job0_valid) & (job0_valid | job0_valid_next)),
+        .enable      (((issue | ~job0_valid) & (job0_valid | job0_valid_next)) | join0),
         .test_enable (scan_en),
         .gated_clk   (job0_clk)
     );
 
     clock_gate u_job1_gate (
         .clk         (clk),
-        .enable      (~job1_valid & job1_valid_next),
+        .enable      ((~job1_valid & job1_valid_next) | (join1 & ~job_done)),
         .test_enable (scan_en),
         .gated_clk   (job1_clk)
     );
@@ -223,14 +319,17 @@ module row_merge (
             job0_words <= 36'd0;
         end else if (job0_load) begin
             if (job1_valid) begin
-                job0_eof <= job1_eof;
+                job0_eof <= job1_eof | (join1 & step_eof);
                 job0_row <= job1_row;
-                job0_words <= job1_words;
+                job0_words <= job1_joined;
             end else begin
                 job0_eof <= step_eof;
-                job0_row <= row;
+                job0_row <= current;
                 job0_words <= new_words;
             end
+        end else if (join0) begin
+            job0_eof <= step_eof;
+            job0_words <= job0_joined;
         end else begin
             job0_words <= words_after;
         end
@@ -241,9 +340,12 @@ module row_merge (
             job1_eof <= 1'b0;
             job1_row <= 12'd0;
             job1_words <= 36'd0;
+        end else if (join1) begin
+            job1_eof <= step_eof;
+            job1_words <= job1_joined;
         end else begin
             job1_eof <= step_eof;
-            job1_row <= row;
+            job1_row <= current;
             job1_words <= new_words;
         end
     end

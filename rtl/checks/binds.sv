@@ -88,10 +88,10 @@ bind row_merge gated_bank_check #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .old_enable (issue | ~job0_valid),
+    .old_enable (issue | ~job0_valid | join0),
     .read       (job0_valid),
-    .next       (job0_load ? (job1_valid ? {job1_eof, job1_row, job1_words} : {step_eof, row, new_words})
-                           : {job0_eof, job0_row, words_after}),
+    .next       (job0_load ? (job1_valid ? {job1_eof | (join1 & step_eof), job1_row, job1_joined} : {step_eof, current, new_words})
+                           : (join0 ? {step_eof, job0_row, job0_joined} : {job0_eof, job0_row, words_after})),
     .value      ({job0_eof, job0_row, job0_words})
 );
 
@@ -102,9 +102,9 @@ bind row_merge gated_bank_check #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .old_enable (~job1_valid),
+    .old_enable (~job1_valid | (join1 & ~job_done)),
     .read       (job1_valid),
-    .next       ({step_eof, row, new_words}),
+    .next       (join1 ? {step_eof, job1_row, job1_joined} : {step_eof, current, new_words}),
     .value      ({job1_eof, job1_row, job1_words})
 );
 
