@@ -136,63 +136,70 @@ marker with end of frame, watermark ignored  every row from ``base`` to ``FRAME_
                                              behind the new frame as the frame's tail (below)
 ============================================ ====================================================
 
-A row is closed at most one per core cycle. Closing a row queues it for the
-drain, with or without records, so that every tile delivers every row of
-every frame. A watermark is taken in one cycle, and that cycle also closes
-the row at ``base`` when the row lies below the watermark. The watermark
-becomes the writer's ``bound`` if it is above the current one, and rows from
-``base`` up to ``bound - 1`` are then closed one a cycle in the cycles that
-follow, while the writer goes on with the input. A lower watermark leaves
-``bound`` as it is. ``bound`` is cleared by a core reset and whenever
-``base`` returns to 0 for a new frame, except at the end of a tail (below). A
-record below ``bound`` is late even while its row's close is still pending.
-``base`` stays the oldest row not yet closed, so a record is filed only while
-its row lies from ``base`` or ``bound``, whichever is higher, up to
-``base + ROW_WINDOW - 1``. A record above that is handled as a record above
-the window. Its closes hold the input until its rows are closed, one a core
-cycle, and the cycle of the last close files the record into the entry of
-the row that it closes, started afresh on a new page. A record one row above
-the window thus costs no cycle while a page is free for it, and one further
-above costs a core cycle for each row that it closes beyond the first.
-Without a free page the row is closed all the same, and the record waits in
-the window, each cycle counted as a stall.
+Rows are closed in runs, one run per core cycle. A run is the row at ``base``
+if it holds records, or else the rows from ``base`` up to the next row that
+holds records or up to the end of the rows to close, whichever comes first,
+none of which holds a record. Closing a run queues it for the drain, so that
+every tile delivers every row of every frame: a row with records as itself,
+and a run of empty rows as one entry that stands for all of them and carries
+its last row. A run of empty rows joins the last entry of the queue instead
+when that entry is a run of empty rows of the same frame and is not the
+queue's front, so that a full queue still takes empty rows. A watermark is
+taken in one cycle, and that cycle also closes the run at ``base`` when
+``base`` lies below the watermark. The watermark becomes the writer's
+``bound`` if it is above the current one, and the runs from ``base`` up to
+``bound - 1`` are then closed one a cycle in the cycles that follow, while
+the writer goes on with the input. A lower watermark leaves ``bound`` as it
+is. ``bound`` is cleared by a core reset and whenever ``base`` returns to 0
+for a new frame. A record below ``bound`` is late even while its row's close
+is still pending. ``base`` stays the oldest row not yet closed, so a record is
+filed only while its row lies from ``base`` or ``bound``, whichever is
+higher, up to ``base + ROW_WINDOW - 1``. A record above that is handled as a
+record above the window. A record one row above the window closes the run at
+``base``, which is then that one row, and is filed in the same cycle into the
+entry of the row that it closes, started afresh on a new page, so it costs no
+cycle while a page is free for it. A record further above closes the rows
+below its window in one cycle as a tail (below) when they hold records and
+the tail table is free, and is filed in the next cycle. Otherwise its runs
+close one a cycle, and the record is filed in the cycle after the last. Its
+closes hold the input meanwhile. Without a free page the rows are closed all
+the same, and the record waits in the window, each cycle counted as a stall.
 
 The row table holds ``ROW_WINDOW`` row entries, and row ``r`` lies in entry
 ``r mod ROW_WINDOW``. A tail table of as many entries holds the rows of a
-frame's tail (below).
+tail.
 
-An end-of-frame marker, or a record with a newer tag, that finds rows of
-``frame_tag`` left to close (``base`` at most ``FRAME_ROWS - 1``) does not
-wait for them. ``frame_tag`` advances by one at once, and the marker is
-taken. The cycle that takes the marker, or that first sees the record,
-copies the row table into the tail table, empties the row table, and closes
-the row at ``base`` unless the queue is full. The other rows up to
-``FRAME_ROWS - 1`` of the old frame, the frame's tail, are closed one a cycle
-from the tail table under the old tag in the cycles that follow, while the
-writer goes on with the input. The tail's closes wait while the queue is
-full, so they follow the drain. In the tail the records of the new frame are
-filed into the row table, and the new frame's window is its rows 0 to
-``ROW_WINDOW - 1``, because its own closes must queue behind the tail's. A
-record of the new frame above that waits, with the input behind it, until
-the tail has ended. In the tail a watermark raises ``next_bound``, the new
-frame's bound, and closes nothing, and a record of the new frame below
-``next_bound`` is late. An end-of-frame marker and a record with a still
-newer tag wait until the tail ends. A frame longer than the window whose
-marker comes with ``base`` below ``FRAME_ROWS - ROW_WINDOW`` leaves a tail
-of more than ``ROW_WINDOW`` rows. Its rows from ``base + ROW_WINDOW`` at the
-tail's start up share their entries with rows that the tail closes first,
-hold no records, since no record is filed above the window, and are closed
-without pages. The tail ends in the cycle after its
-last close, a cycle that still belongs to the tail: then ``base`` returns to
-0 and ``bound`` takes ``next_bound``. A record whose tag skips frames thus
-begins the tail of each skipped frame in turn, and is filed during the tail
-of the last skipped frame or after it. While the tail lasts, a record of the new frame counts as
-a record of a row other than the oldest open row for the reserved page, and
-no early close is made (Page store).
+A tail moves rows of the row table to the tail table in one cycle and queues
+a single tail entry for them. It is taken by an end-of-frame marker, or a
+record with a newer tag, that finds rows of ``frame_tag`` left to close
+(``base`` at most ``FRAME_ROWS - 1``), for the rows from ``base`` to
+``FRAME_ROWS - 1``, and by a record above the window as stated above, for
+the rows from ``base`` to its row less ``ROW_WINDOW``. It needs the tail
+table free and room in the queue. The cycle of the tail copies the row table
+into the tail table and empties the entries of the rows that it moves. For
+the marker or the record with a newer tag, ``frame_tag`` advances by one in
+that cycle, ``base`` returns to 0 and the marker is taken. For the record
+above the window, ``base`` becomes the record's row less
+``ROW_WINDOW - 1``. Rows of the tail from ``base + ROW_WINDOW`` at the tail's
+start up share their entries with rows below them and hold no records, since
+no record is filed above the window. When the tail entry reaches the front
+of the queue, the drain reads the tail's rows from it in runs, one run at
+each of its takes, as it reads queued entries, under the tag that the rows
+were closed with, and the tail entry leaves the queue with its last run. The
+tail table is free again from the cycle after that. The writer goes on with
+the input meanwhile, and its own closes queue behind the tail entry. While
+the tail table is in use, an end-of-frame marker or a record with a newer tag
+that finds rows left closes them one run a cycle, and ``frame_tag`` advances
+in the cycle of the last run, or takes a tail for the rows still left once
+the tail table is free. A record whose tag skips frames thus closes the rows
+of each skipped frame in turn, one run for a skipped frame without records.
+While the tail table is in use, every record counts as a record of a row
+other than the oldest open row for the reserved page, and no early close is
+made (Page store).
 
-The queue of closed rows holds 16 rows. While it is full, closes wait and the
-writer goes on filing records within the window, and in a tail the records of
-the new frame's first window, and a watermark is still taken in one cycle.
+The queue of closed rows holds 16 entries. While it is full, closes that
+cannot join its last entry wait, and the writer goes on filing records
+within the window, and a watermark is still taken in one cycle.
 
 After a core reset the writer is in state DISCARD, except after power-up (see
 Resets). In DISCARD the writer drops every record of ``frame_tag`` and every
@@ -223,8 +230,9 @@ If the held record cannot get a page, no closed row is queued for the drain,
 and the drain has no full page of the oldest open row left to read, the writer
 closes the oldest open row early (``base`` advances by one) and counts one
 window overflow. The condition must hold for two consecutive cycles, which
-lets the drain's registered state settle, and no row below a watermark or of
-a frame's tail may be waiting to close. Records that arrive later for that row are counted as late,
+lets the drain's registered state settle, no row below a watermark may be
+waiting to close, and the tail table must be free. Records that arrive later
+for that row are counted as late,
 and a held record whose own row was closed early is dropped and counted as
 late. A closed row that the drain has taken off the queue counts as queued
 until its last record is issued. An open oldest row that the drain is reading
@@ -258,9 +266,9 @@ next queue entry, which the drain takes off as the row's close. The drain
 holds a row until its last record is issued. In the cycle in which the last
 record of a row is issued, the drain starts the next closed row of the queue,
 so the records of consecutive rows are issued back to back. A closed row
-without records takes no row buffer. It leaves the queue in any cycle in which
-the drain takes no other row off it, also while the row before it is still
-being issued. Rows enter a report order of four entries as they leave the
+without records, or a run of them, takes no row buffer. It leaves the queue
+in any cycle in which the drain takes no other row off it, also while the row
+before it is still being issued. Rows enter a report order of four entries as they leave the
 queue, and a row leaves the queue only while the order has room.
 
 Each row buffer holds 256 words of 4 pixels. Pixel ``c`` of the tile lies in
@@ -305,7 +313,9 @@ readout's search sees the last word's map bit. The report register holds one
 report. The next report is that of the next row in the report order. It is
 loaded in the cycle in which the top acknowledges the one before: at once for
 a row without records, which is reported with 0 words, and for a row with
-records once its last record has been in s0. The register therefore never
+records once its last record has been in s0. A run of empty rows is reported
+once, with its last row and 0 words, and the rows before it since the tile's
+previous report are then reported with it. The register therefore never
 shows a report that was taken, and a row's report never overtakes the report
 of an older row. The occupancy map of a skipped buffer is cleared when the
 buffer is next claimed. During readout the drain finds the next occupied word
@@ -323,23 +333,40 @@ The merge holds the current frame ``F`` and row ``r``. After a core reset it
 waits until all four tiles report a row, and takes ``F`` as the newest tag of
 those four reports, with ``r`` at 0.
 
-For each row ``r`` of frame ``F`` it needs a report from every tile. A tile's
-oldest report is
+For each row ``r`` of frame ``F`` it needs to know of every tile whether the
+tile has words in it. A tile's oldest report is
 
 * skipped (acknowledged with skip, never read) while its tag is older than
   ``F``, or its tag is ``F`` and its row is below ``r``;
-* used for row ``r`` when its tag is ``F`` and its row is ``r``;
-* left pending, with the tile taken as empty for row ``r``, when its tag is
-  newer than ``F``, or its tag is ``F`` and its row is above ``r``.
+* taken at once, when it has no words, as the tile's known empty rows: the
+  rows of ``F`` up to its row, or every row of ``F`` for a newer tag, since
+  the tile reports its rows in order; the merge keeps the last of these for
+  each tile and drops it once ``F`` has passed it;
+* used for row ``r`` when it has words, its tag is ``F`` and its row is
+  ``r``;
+* left pending, with the tile taken as empty for row ``r``, when it has words
+  and its tag is newer than ``F``, or its tag is ``F`` and its row is above
+  ``r``.
+
+A tile without a report is empty for row ``r`` when its known empty rows
+reach ``r``, and is otherwise not yet known. While no tile of a row is
+decided, the merge takes as ``r`` the lowest row in which some tile may still
+have words: the row of a pending or used report, the row after a tile's known
+empty rows, the frame's last row for a tile known to be in a newer frame, or
+the current row for a tile not yet known. The rows before it hold no words on
+any tile and cost no cycle.
 
 The tiles of row ``r`` are decided in order, tile 0 first. A tile is decided
-as soon as its oldest report is used or left pending and every tile before it
-in the row is decided, without waiting for the tiles after it. One decision
-takes the longest run of such tiles, so a row whose four reports are in is
-decided in one cycle. A decision acknowledges the used reports and queues
-their words for streaming. The queue holds two jobs, the one being streamed
-and one more. A decision that queues words, or the end of the frame, waits
-while both are taken, and a decision without either does not wait. The merge
+as soon as it is used, left pending or known to be empty, and every tile
+before it in the row is decided, without waiting for the tiles after it. One
+decision takes the longest run of such tiles, so a row whose four tiles are
+known is decided in one cycle. A part of a row is decided only with a report
+that it uses, and ``r`` is then fixed until the row is done. A decision
+acknowledges the used reports and queues their words for streaming. The
+queue holds two jobs, the one being streamed and one more. A decision that
+takes more tiles of the row of the queue's last job adds their words to that
+job. Another decision that queues words, or the end of the frame, waits while
+both jobs are taken, and a decision without either does not wait. The merge
 streams the occupied words in raster order, with one credit to the tile for
 each word. Once the next tile is decided, its credits start in the cycle
 after the last credit of the tile before, within a row and from row to row,
@@ -480,28 +507,29 @@ The full input rate is sustained while all of these hold:
 Watermarks are not needed for the rate, and the rows of a frame may arrive
 in any order that the window allows, with the exceptions below. The drain
 issues a record a core cycle and the merge an occupied word of the four tiles
-a core cycle. With 3.5 records or more in an occupied word, closed rows
-therefore leave the queue as fast as the links open new ones, with a margin
-of about 1% at 8.70 ns. A frame's rows that are still open at its end close
-behind the next frame's records, which are filed into the emptied row table
-meanwhile (Bucket writer).
+a core cycle. Rows without records cost neither of them a cycle: the writer
+closes them in runs, the drain reports a run once, and the merge passes the
+rows in which no tile has words. With 3.5 records or more in an occupied
+word, closed rows therefore leave the queue as fast as the links open new
+ones, with a margin of about 1% at 8.70 ns. A frame's rows that are still
+open at its end, and the rows below a record far above the window, move to
+the tail table in one cycle and are read from there while the writer goes on
+with the input (Bucket writer).
 
 The input waits, and the rate falls below one record per link cycle, in
 these cases:
 
-* Every row, with records or without, takes about two core cycles of the
-  drain and the merge for its report and acknowledge. A frame must hold about
-  1.74 records a row on average at 8.70 ns, and 1.60 at 8.00 ns, to keep the
-  rows from setting the pace.
-* A record more than one row above the window closes one row a core cycle
-  beyond the first, and its closes wait while the queue is full.
-* In a tail, an end-of-frame marker, a record with a newer tag, and a record
-  of the next frame above its first window wait for the end of the tail. The
-  tail ends when its last row enters the queue, which it does once the drain
-  has taken all but 16 of the rows queued before it. A next frame whose
-  first window, or whose whole length, holds fewer records and rows than
-  the tail and the rows queued ahead of it therefore waits, for example one
-  whose first rows are empty after a frame whose last rows are full.
+* A tail that finds the tail table still in use. The frame's end, or the
+  record far above the window, then closes its rows one run a cycle into the
+  queue behind the tail entry, and waits once the queue is full until the
+  tail before it has been read. A frame that ends with more rows with records
+  than the queue has room for, while the tail of the frame before it is still
+  being read, therefore waits, for example a frame of 20 rows with records
+  after one of 96.
+* Rows whose occupied words differ in number from tile to tile. The merge
+  streams the rows in raster order and each tile has two row buffers, so a
+  tile scatters at most the row after the one that the merge reads from it,
+  and the tile with the most words in a row sets the pace of that row.
 
 Sparser traffic, and traffic outside these conditions, is back-pressured
 through the credits, without loss. The stall counter counts the cycles in
