@@ -190,7 +190,7 @@ tail table is free again from the cycle after that. The writer goes on with
 the input meanwhile, and its own closes queue behind the tail entry. While
 the tail table is in use, an end-of-frame marker or a record with a newer tag
 that finds rows left closes them one run a cycle, and ``frame_tag`` advances
-in the cycle of the last run, or takes a tail for the rows still left once
+in the cycle after the last run, or takes a tail for the rows still left once
 the tail table is free. A record whose tag skips frames thus closes the rows
 of each skipped frame in turn, one run for a skipped frame without records.
 While the tail table is in use, every record counts as a record of a row

@@ -60,9 +60,10 @@ module bucket_writer
 
     localparam SLOT_WIDTH = clog2(ROW_WINDOW);
 
-    // row entry {has_page, head, tail, fill}, queued with a tail flag, its tag and its row
+    // row entry {has_page, head, tail, fill}, queued with a tail flag, its tag and the row after
+    // its run
     localparam ENTRY_WIDTH = 2 * PAGE_BITS + 4;
-    localparam QUEUE_WIDTH = ENTRY_WIDTH + 21;
+    localparam QUEUE_WIDTH = ENTRY_WIDTH + 22;
 
     localparam [11:0] WINDOW_SIZE = ROW_WINDOW[11:0];
     localparam [12:0] WINDOW_END = ROW_WINDOW[12:0];
@@ -278,7 +279,6 @@ module bucket_writer
     wire        begin_tail = frame_close & ~tail_busy & ~queue_full;
     wire        window_tail = want_close & ~at_window_end & passed_records & ~tail_busy & ~queue_full;
     wire        flush = begin_tail | window_tail;
-    wire        finish_frame = frame_close & ~tail_busy;
 
     // Other closes take one run a cycle. A run is the row at base if it has records, or else the
     // rows from base up to the next row with records or the limit. A run without records joins
@@ -346,19 +346,18 @@ module bucket_writer
         .slot       (base_slot),
         .limit      (close_limit),
         .limit_slot (close_slot),
-        .empty_from (base_end),
+        .limit_gap  (close_limit - base),
+        .empty_gap  (WINDOW_END),
         .here       (run_here),
         .end_row    (run_end),
         .end_slot   (run_end_slot)
     );
 
-    wire [12:0] run_last = run_end - 13'd1;
-    wire [11:0] close_row = run_here ? base[11:0] : run_last[11:0];
-    wire        unused_run_last = run_last[12];
 
-    // A record one row above the window is filed in the cycle that closes the row at base, into
-    // that row's entry, which it then starts afresh.
-    wire        refile = want_close & at_window_end & queue_room;
+    // A record above the window is filed in the cycle that closes the rows below its window,
+    // into the entry of the last of them, which it then starts afresh: when it lies one row
+    // above, when those rows hold no records and close as one run, and with a tail.
+    wire        refile = want_close & (window_tail | (queue_room & (at_window_end | ~passed_records)));
     wire        entry_live = held_has_page & ~refile;
 
     // one page is kept for the oldest open row
@@ -375,10 +374,9 @@ module bucket_writer
     reg         waiting_q;
     wire        early_close = stall & ~want_close & stall_q & waiting_q & ~queue_valid & ~closing & ~tail_busy;
     wire        close = ((want_close | watermark_close | frame_close | closing) & ~flush & queue_room) | early_close;
-    wire        frame_closed = finish_frame & close & (run_end == frame_end);
     wire        allocate = file & need_page;
 
-    assign consume = drop_late | finish_marker | file | (held_marker & (begin_tail | frame_closed));
+    assign consume = drop_late | finish_marker | file | (held_marker & begin_tail);
 
     wire [PAGE_BITS - 1:0] file_page = need_page ? first_free : held_tail;
     wire [2:0]             file_slot = need_page ? 3'd0 : held_fill + 3'd1;
@@ -454,7 +452,7 @@ module bucket_writer
                 open <= 1'b1;
             end
 
-            if (advance_frame | adopt_tag | begin_tail | frame_closed) begin
+            if (advance_frame | adopt_tag | begin_tail) begin
                 base <= 13'd0;
                 base_end <= WINDOW_END;
                 base_slot <= {SLOT_WIDTH{1'b0}};
@@ -468,13 +466,13 @@ module bucket_writer
                 base_slot <= run_end_slot;
             end
 
-            if (advance_frame | adopt_tag | begin_tail | frame_closed) begin
+            if (advance_frame | adopt_tag | begin_tail) begin
                 bound <= 13'd0;
             end else if (set_bound) begin
                 bound <= held_row_wide;
             end
 
-            if (advance_frame | adopt_tag | begin_tail | frame_closed | window_tail) begin
+            if (advance_frame | adopt_tag | begin_tail | window_tail) begin
                 last_run <= 1'b0;
             end else if (close) begin
                 last_run <= ~run_here;
@@ -493,7 +491,7 @@ module bucket_writer
 
             if (adopt_tag) begin
                 frame_tag <= held_tag;
-            end else if (advance_frame | begin_tail | frame_closed) begin
+            end else if (advance_frame | begin_tail) begin
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
             end
         end
@@ -513,7 +511,7 @@ module bucket_writer
         .scan_en     (scan_en),
         .push        (flush | (close & ~join_run)),
         .join_last   (close & join_run),
-        .push_data   ({flush, frame_tag, close_row, row_entry}),
+        .push_data   ({flush, frame_tag, run_end, row_entry}),
         .pop         (queue_pop_entry),
         .front_valid (queue_valid),
         .front_data  (queue_front),
@@ -524,7 +522,6 @@ module bucket_writer
     // The tail's rows are read from the tail table, one run at a time, each made ready in the
     // cycle in which the one before leaves.
     reg                      emit_here;
-    reg  [11:0]              emit_row;
     reg  [ENTRY_WIDTH - 2:0] emit_entry;
     reg  [12:0]              emit_end;
     reg  [SLOT_WIDTH - 1:0]  emit_end_slot;
@@ -533,8 +530,7 @@ module bucket_writer
     wire                     tail_here;
     wire [12:0]              tail_run_end;
     wire [SLOT_WIDTH - 1:0]  tail_run_slot;
-    wire [12:0]              tail_run_last = tail_run_end - 13'd1;
-    wire                     unused_tail_run_last = tail_run_last[12];
+    wire [13:0]              tail_empty_gap = {1'b0, tail_limit} - {1'b0, emit_end};
     wire [ENTRY_WIDTH - 1:0] tail_entry = tail_bits[ENTRY_WIDTH * emit_end_slot +: ENTRY_WIDTH];
 
     row_run #(
@@ -546,7 +542,8 @@ module bucket_writer
         .slot       (emit_end_slot),
         .limit      (tail_end),
         .limit_slot ({SLOT_WIDTH{1'b0}}),
-        .empty_from (tail_limit),
+        .limit_gap  (tail_end - emit_end),
+        .empty_gap  (tail_empty_gap[13] ? 13'd0 : tail_empty_gap[12:0]),
         .here       (tail_here),
         .end_row    (tail_run_end),
         .end_slot   (tail_run_slot)
@@ -568,7 +565,6 @@ module bucket_writer
     always @(posedge emit_clk or negedge rst_n) begin
         if (!rst_n) begin
             emit_here <= 1'b0;
-            emit_row <= 12'd0;
             emit_entry <= {(ENTRY_WIDTH - 1){1'b0}};
             emit_end <= 13'd0;
             emit_end_slot <= {SLOT_WIDTH{1'b0}};
@@ -578,7 +574,6 @@ module bucket_writer
             tail_end <= 13'd0;
         end else if (flush) begin
             emit_here <= run_here;
-            emit_row <= close_row;
             emit_entry <= row_entry[ENTRY_WIDTH - 2:0];
             emit_end <= run_end;
             emit_end_slot <= run_end_slot;
@@ -588,7 +583,6 @@ module bucket_writer
             tail_end <= close_limit;
         end else begin
             emit_here <= tail_here;
-            emit_row <= tail_here ? emit_end[11:0] : tail_run_last[11:0];
             emit_entry <= tail_entry[ENTRY_WIDTH - 2:0];
             emit_end <= tail_run_end;
             emit_end_slot <= tail_run_slot;
@@ -608,8 +602,13 @@ module bucket_writer
 
     wire [ENTRY_WIDTH - 1:0] front_entry = queue_front_tail ? {emit_here, emit_entry} : queue_front[ENTRY_WIDTH - 1:0];
 
-    assign queue_tag = queue_front_tail ? tail_tag : queue_front[QUEUE_WIDTH - 2:ENTRY_WIDTH + 12];
-    assign queue_row = queue_front_tail ? emit_row : queue_front[ENTRY_WIDTH + 11:ENTRY_WIDTH];
+    // the queue holds the row after each run, and its last row is reported
+    wire [12:0] front_end = queue_front_tail ? emit_end : queue_front[ENTRY_WIDTH + 12:ENTRY_WIDTH];
+    wire [12:0] front_last = front_end - 13'd1;
+    wire        unused_front_last = front_last[12];
+
+    assign queue_tag = queue_front_tail ? tail_tag : queue_front[QUEUE_WIDTH - 2:ENTRY_WIDTH + 13];
+    assign queue_row = front_last[11:0];
     assign queue_has_page = front_entry[ENTRY_WIDTH - 1];
     assign queue_head = front_entry[ENTRY_WIDTH - 2:PAGE_BITS + 3];
     assign queue_tail = front_entry[PAGE_BITS + 2:3];

@@ -181,11 +181,27 @@ module drain
     end
 
     // rows in report order, {empty, tag, row}
+    // A run of empty rows that follows another in the order joins it while that one is not being
+    // reported, so that a gap closed in parts is reported once.
     wire        report_load;
     wire        order_valid;
     wire        order_full;
+    wire        order_several;
     wire [20:0] order_front;
-    wire        unused_order_several;
+    reg         order_last_empty;
+    reg  [7:0]  order_last_tag;
+    wire        order_join = take_empty & order_valid & order_last_empty & (queue_tag == order_last_tag) &
+                             (order_several | ~report_load);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            order_last_empty <= 1'b0;
+            order_last_tag <= 8'd0;
+        end else if (queue_pop) begin
+            order_last_empty <= take_empty;
+            order_last_tag <= queue_tag;
+        end
+    end
 
     closed_row_queue #(
         .WIDTH      (21),
@@ -194,14 +210,14 @@ module drain
         .clk         (clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
-        .push        (queue_pop),
-        .join_last   (1'b0),
+        .push        (queue_pop & ~order_join),
+        .join_last   (order_join),
         .push_data   ({take_empty, queue_tag, queue_row}),
         .pop         (report_load),
         .front_valid (order_valid),
         .front_data  (order_front),
         .full        (order_full),
-        .several     (unused_order_several)
+        .several     (order_several)
     );
 
     assign order_room = ~order_full;

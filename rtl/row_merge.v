@@ -95,24 +95,30 @@ module row_merge (
     reg  [3:0]  same_frame;
     reg  [3:0]  empty_seen;
     reg  [3:0]  full;
-    reg  [3:0]  known_newer;
-    reg  [3:0]  known_same;
-    reg  [47:0] known_row;
+    reg  [3:0]  known;
+    reg  [3:0]  cover_old;
+    reg  [3:0]  endless;
+    reg  [3:0]  after;
+    reg  [47:0] position;
+    reg  [3:0]  lowest;
+    reg  [3:0]  beyond;
+    reg  [3:0]  at_last;
     reg  [7:0]  distance;
     reg  [7:0]  cover_distance;
-    reg  [3:0]  cover_old;
-    reg  [47:0] reach;
-    reg  [3:0]  lowest;
-    reg  [11:0] lowest_reach;
+    reg  [12:0] difference;
+    reg         lower_or_equal;
+    reg  [12:0] lowest_row;
     reg  [11:0] current;
+    reg         last_row;
 
     reg  [3:0]  remaining;
     reg  [3:0]  cover_valid;
     reg  [31:0] cover_tag;
     reg  [47:0] cover_row;
 
-    wire [3:0] report = row_valid & ~row_ack;
-    wire       row_open = remaining == 4'b1111;
+    wire [3:0]  report = row_valid & ~row_ack;
+    wire        row_open = remaining == 4'b1111;
+    wire [11:0] last_but_one = frame_rows_m1 - 12'd1;
 
     integer t;
     integer u;
@@ -121,8 +127,9 @@ module row_merge (
     // tile is kept as the rows that the tile is known to hold no words in. A row is decided at
     // the lowest row in which a tile may still have words, while no tile of the row before it is
     // decided: the report's row for a report with words, the row after the rows known to be
-    // empty, or the frame's last row for a tile known to be in a newer frame. The rows passed
-    // hold no words on any tile.
+    // empty, none for a tile known to be in a newer frame, and the current row for a tile not
+    // yet known. Each tile holds that row as a position and whether it lies after it, and the
+    // lowest is found by pairwise differences, so that no sum stands before a comparison.
     always @(*) begin
         for (t = 0; t < 4; t = t + 1) begin
             distance = tag_distance(row_tag[8 * t +: 8], frame_tag);
@@ -132,44 +139,72 @@ module row_merge (
             full[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] != 9'd0);
             cover_distance = tag_distance(cover_tag[8 * t +: 8], frame_tag);
             cover_old[t] = (cover_distance != 8'd0) & cover_distance[7];
-            if (empty_seen[t]) begin
-                known_newer[t] = ~same_frame[t];
-                known_same[t] = same_frame[t];
-                known_row[12 * t +: 12] = row_index[12 * t +: 12];
+            // a stale report enters the search as it stands, which can hold the decision for the
+            // cycle in which it is skipped
+            if (report[t]) begin
+                known[t] = empty_seen[t];
+                endless[t] = ~same_frame[t];
+                after[t] = row_words[9 * t +: 9] == 9'd0;
+                position[12 * t +: 12] = row_index[12 * t +: 12];
+            end else if (cover_valid[t] & (cover_distance != 8'd0) & ~cover_distance[7]) begin
+                known[t] = 1'b1;
+                endless[t] = 1'b1;
+                after[t] = 1'b1;
+                position[12 * t +: 12] = cover_row[12 * t +: 12];
+            end else if (cover_valid[t] & (cover_distance == 8'd0) & (cover_row[12 * t +: 12] >= row)) begin
+                known[t] = 1'b1;
+                endless[t] = 1'b0;
+                after[t] = 1'b1;
+                position[12 * t +: 12] = cover_row[12 * t +: 12];
             end else begin
-                known_newer[t] = cover_valid[t] & (cover_distance != 8'd0) & ~cover_distance[7];
-                known_same[t] = cover_valid[t] & (cover_tag[8 * t +: 8] == frame_tag) & (cover_row[12 * t +: 12] >= row);
-                known_row[12 * t +: 12] = cover_row[12 * t +: 12];
+                known[t] = 1'b0;
+                endless[t] = 1'b0;
+                after[t] = 1'b0;
+                position[12 * t +: 12] = row;
             end
-            if (full[t]) begin
-                reach[12 * t +: 12] = (same_frame[t] & (row_index[12 * t +: 12] < frame_rows_m1)) ? row_index[12 * t +: 12] : frame_rows_m1;
-            end else if (known_newer[t]) begin
-                reach[12 * t +: 12] = frame_rows_m1;
-            end else if (known_same[t]) begin
-                reach[12 * t +: 12] = (known_row[12 * t +: 12] < frame_rows_m1) ? known_row[12 * t +: 12] + 12'd1 : frame_rows_m1;
-            end else begin
-                reach[12 * t +: 12] = row;
-            end
+            beyond[t] = endless[t] | (after[t] ? (position[12 * t +: 12] >= frame_rows_m1)
+                                               : (position[12 * t +: 12] > frame_rows_m1));
+            at_last[t] = endless[t] | (position[12 * t +: 12] >= frame_rows_m1) |
+                         (after[t] & ((frame_rows_m1 == 12'd0) | (position[12 * t +: 12] >= last_but_one)));
         end
         for (t = 0; t < 4; t = t + 1) begin
             lowest[t] = 1'b1;
             for (u = 0; u < 4; u = u + 1) begin
-                if (reach[12 * t +: 12] > reach[12 * u +: 12]) begin
+                difference = {1'b0, position[12 * t +: 12]} - {1'b0, position[12 * u +: 12]};
+                if (after[t] == after[u]) begin
+                    lower_or_equal = difference[12] | (difference == 13'd0);
+                end else if (after[t]) begin
+                    lower_or_equal = difference[12];
+                end else begin
+                    lower_or_equal = difference[12] | (difference == 13'd0) | (difference == 13'd1);
+                end
+                if ((u != t) & ~endless[u] & (endless[t] | ~lower_or_equal)) begin
                     lowest[t] = 1'b0;
                 end
             end
         end
-        lowest_reach = reach[11:0];
-        for (t = 1; t < 4; t = t + 1) begin
-            if (lowest[t] & ~lowest[0]) begin
-                lowest_reach = reach[12 * t +: 12];
+        lowest_row = 13'h1fff;
+        for (t = 0; t < 4; t = t + 1) begin
+            if (lowest[t] & ~endless[t]) begin
+                lowest_row = {1'b0, position[12 * t +: 12]} + {12'd0, after[t]};
             end
         end
-        current = row_open ? lowest_reach : row;
+        if (!row_open) begin
+            current = row;
+            last_row = row == frame_rows_m1;
+        end else begin
+            current = (lowest_row > {1'b0, frame_rows_m1}) ? frame_rows_m1 : lowest_row[11:0];
+            last_row = &at_last;
+        end
         for (t = 0; t < 4; t = t + 1) begin
-            used[t] = full[t] & same_frame[t] & (row_index[12 * t +: 12] == current);
+            if (row_open) begin
+                used[t] = full[t] & same_frame[t] & lowest[t];
+                covered[t] = known[t] & (~lowest[t] | beyond[t]);
+            end else begin
+                used[t] = full[t] & same_frame[t] & (row_index[12 * t +: 12] == row);
+                covered[t] = known[t];
+            end
             pending[t] = full[t] & ~used[t];
-            covered[t] = ~full[t] & (known_newer[t] | (known_same[t] & (known_row[12 * t +: 12] >= current)));
             has_words[t] = used[t];
         end
     end
@@ -181,14 +216,13 @@ module row_merge (
     wire [3:0] run = remaining & {&passed[3:0], &passed[2:0], &passed[1:0], passed[0]};
 
     // a decision without words or end of frame queues no job, so it does not wait for the job queue
-    wire last_row = current == frame_rows_m1;
     wire step_eof = run[3] & last_row;
     wire needs_job = (|(run & has_words)) | step_eof;
     // A part of a row is decided only with a report that it uses, since a part of pending or
     // empty tiles alone would fix the row that the next decision may pass. A decision that takes
     // more tiles of the row of the queue's last job joins that job, so that a row decided in
     // parts streams as one job.
-    wire join_last = job1_valid ? (~job1_eof & (job1_row == current)) : (job0_valid & ~job0_eof & (job0_row == current));
+    wire join_last = ~row_open & (job1_valid ? (~job1_eof & (job1_row == row)) : (job0_valid & ~job0_eof & (job0_row == row)));
     wire decide = started & (|run) & (run[3] | (|(run & used))) & ~(job1_valid & needs_job & ~join_last);
     wire row_done = decide & run[3];
     wire join_job = decide & needs_job & join_last;

@@ -7,13 +7,16 @@ module row_run #(
     input  [SLOT_WIDTH - 1:0] slot,
     input  [12:0]             limit,
     input  [SLOT_WIDTH - 1:0] limit_slot,
-    input  [12:0]             empty_from,
+    input  [12:0]             limit_gap,
+    input  [12:0]             empty_gap,
     output                    here,
     output [12:0]             end_row,
     output [SLOT_WIDTH - 1:0] end_slot
 );
 
     localparam integer SEARCH_WIDTH = 1 << SLOT_WIDTH;
+    localparam integer WINDOW_COUNT = ROW_WINDOW;
+    localparam [SLOT_WIDTH:0] WINDOW_SIZE = WINDOW_COUNT[SLOT_WIDTH:0];
 
     // first occupied entry at or after slot, in window order
     reg  [ROW_WINDOW - 1:0] upper;
@@ -25,38 +28,30 @@ module row_run #(
         end
     end
 
-    wire                    upper_found;
+    // one search, of the entries at or after slot when there are any, else of all of them
+    wire                    upper_found = |upper;
     wire                    any_found;
-    wire [SLOT_WIDTH - 1:0] upper_index;
-    wire [SLOT_WIDTH - 1:0] any_index;
+    wire [SLOT_WIDTH - 1:0] found_slot;
+    wire [ROW_WINDOW - 1:0] searched = upper_found ? upper : occupied;
 
     priority_encoder #(
         .INDEX_WIDTH (SLOT_WIDTH)
-    ) u_upper (
-        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, upper}),
-        .found (upper_found),
-        .index (upper_index)
-    );
-
-    priority_encoder #(
-        .INDEX_WIDTH (SLOT_WIDTH)
-    ) u_any (
-        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, occupied}),
+    ) u_search (
+        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, searched}),
         .found (any_found),
-        .index (any_index)
+        .index (found_slot)
     );
 
-    localparam integer WINDOW_COUNT = ROW_WINDOW;
-    localparam [SLOT_WIDTH:0] WINDOW_SIZE = WINDOW_COUNT[SLOT_WIDTH:0];
-
-    wire [SLOT_WIDTH - 1:0] found_slot = upper_found ? upper_index : any_index;
-    wire [SLOT_WIDTH:0]     distance = upper_found ? {1'b0, upper_index} - {1'b0, slot}
-                                                   : {1'b0, any_index} + WINDOW_SIZE - {1'b0, slot};
-    wire [12:0]             next_row = row + {{(12 - SLOT_WIDTH){1'b0}}, distance};
-    wire                    stop_at_next = any_found & (next_row < limit) & (next_row < empty_from);
+    // The limit and the first empty row come as distances from row, so that the search's result
+    // is compared without a sum before it.
+    wire [SLOT_WIDTH:0]     distance = upper_found ? {1'b0, found_slot} - {1'b0, slot}
+                                                   : {1'b0, found_slot} + WINDOW_SIZE - {1'b0, slot};
+    wire [12:0]             distance_wide = {{(12 - SLOT_WIDTH){1'b0}}, distance};
+    wire [12:0]             next_row = row + distance_wide;
+    wire                    stop_at_next = any_found & (distance_wide < limit_gap) & (distance_wide < empty_gap);
     wire                    last_slot = {1'b0, slot} == WINDOW_SIZE - 1'b1;
 
-    assign here = occupied[slot] & (row < empty_from);
+    assign here = occupied[slot] & (empty_gap != 13'd0);
     assign end_row = here ? row + 13'd1 : (stop_at_next ? next_row : limit);
     assign end_slot = here ? (last_slot ? {SLOT_WIDTH{1'b0}} : slot + 1'b1) : (stop_at_next ? found_slot : limit_slot);
 

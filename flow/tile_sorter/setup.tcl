@@ -32,7 +32,7 @@ set core_margin {4.80 3.78}
 set macro_halo 6.0
 set pin_keepout 12.0
 set pin_keepout_density 40
-set logic_shares {ingress 0.05 bucket 0.47 scatter 0.44 rowbus 0.04}
+set logic_shares {ingress 0.05 bucket 0.51 scatter 0.40 rowbus 0.04}
 
 # pins
 set vertical_pin_layer Metal4
