@@ -238,7 +238,7 @@ link_data           in    32     link_clk    record
 link_credit         out   1      link_clk    credit return
 cfg_enable          in    1      core_clk    CONTROL.ENABLE
 cfg_frame_rows_m1   in    12     core_clk    FRAME_ROWS_M1
-row_valid           out   1      core_clk    a completed row is reported
+row_valid           out   1      core_clk    a completed row, or run of empty rows, is reported
 row_tag             out   8      core_clk    its frame tag
 row_index           out   12     core_clk    its row
 row_words           out   9      core_clk    its occupied words, 0 to 256
@@ -262,8 +262,11 @@ Row reports
 
 ``row_valid`` stays high, with ``row_tag``, ``row_index`` and ``row_words``
 unchanged, until a cycle with ``row_ack`` high, which takes the report. The
-next report may appear from the following cycle. Reports come in the order
-in which rows were closed.
+next report may appear from the following cycle. Reports come in row order
+within a frame and in frame order, as the rows were closed. A report with 0
+words stands for every row of its frame after the tile's previous report
+(from row 0 when that report is of an earlier frame) up to ``row_index``, all
+of them without records, and a report with words for its own row. A tile thus reports a run of rows without records once.
 
 A report taken with ``row_skip`` frees its row unread. A report taken without
 it must be followed by exactly ``row_words`` credits, starting in the cycle

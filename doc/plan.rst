@@ -155,15 +155,16 @@ for a new frame. A record below ``bound`` is late even while its row's close
 is still pending. ``base`` stays the oldest row not yet closed, so a record is
 filed only while its row lies from ``base`` or ``bound``, whichever is
 higher, up to ``base + ROW_WINDOW - 1``. A record above that is handled as a
-record above the window. A record one row above the window closes the run at
-``base``, which is then that one row, and is filed in the same cycle into the
-entry of the row that it closes, started afresh on a new page, so it costs no
-cycle while a page is free for it. A record further above closes the rows
-below its window in one cycle as a tail (below) when they hold records and
-the tail table is free, and is filed in the next cycle. Otherwise its runs
-close one a cycle, and the record is filed in the cycle after the last. Its
-closes hold the input meanwhile. Without a free page the rows are closed all
-the same, and the record waits in the window, each cycle counted as a stall.
+record above the window. The rows below its window, from ``base`` to its row
+less ``ROW_WINDOW``, close in the cycle that takes the record when it lies
+one row above the window, when those rows hold no records (they are then one
+run), or, when they hold records and the tail table is free, as a tail
+(below). In that cycle the record is filed into the entry of the last row
+that closes, started afresh on a new page, so it costs no cycle while a page
+is free for it. Otherwise its runs close one a cycle, the record is filed in
+the cycle after the last, and its closes hold the input meanwhile. Without a
+free page the rows are closed all the same, and the record waits in the
+window, each cycle counted as a stall.
 
 The row table holds ``ROW_WINDOW`` row entries, and row ``r`` lies in entry
 ``r mod ROW_WINDOW``. A tail table of as many entries holds the rows of a
@@ -175,7 +176,10 @@ record with a newer tag, that finds rows of ``frame_tag`` left to close
 (``base`` at most ``FRAME_ROWS - 1``), for the rows from ``base`` to
 ``FRAME_ROWS - 1``, and by a record above the window as stated above, for
 the rows from ``base`` to its row less ``ROW_WINDOW``. It needs the tail
-table free and room in the queue. The cycle of the tail copies the row table
+table free and room in the queue. A tail whose first row is the oldest open
+row that the drain is reading gives that row's close: the drain goes on from
+its current page with the row's tail page and last slot from the tail
+(Drain and row buffers). The cycle of the tail copies the row table
 into the tail table and empties the entries of the rows that it moves. For
 the marker or the record with a newer tag, ``frame_tag`` advances by one in
 that cycle, ``base`` returns to 0 and the marker is taken. For the record
@@ -330,42 +334,47 @@ Row merge
 ~~~~~~~~~
 
 The merge holds the current frame ``F`` and row ``r``. After a core reset it
-waits until all four tiles report a row, and takes ``F`` as the newest tag of
-those four reports, with ``r`` at 0.
+waits until all four tiles report a row, with words or without, and takes
+``F`` as the newest tag of those four reports, with ``r`` at 0. No report is
+taken before that.
 
 For each row ``r`` of frame ``F`` it needs to know of every tile whether the
 tile has words in it. A tile's oldest report is
 
 * skipped (acknowledged with skip, never read) while its tag is older than
   ``F``, or its tag is ``F`` and its row is below ``r``;
-* taken at once, when it has no words, as the tile's known empty rows: the
-  rows of ``F`` up to its row, or every row of ``F`` for a newer tag, since
-  the tile reports its rows in order; the merge keeps the last of these for
-  each tile and drops it once ``F`` has passed it;
+* taken at once, when it has no words and is not skipped: the merge keeps
+  the tag and row of each tile's last such report, and the tile is known to
+  be empty in row ``r`` of ``F`` while that tag is newer than ``F``, or is
+  ``F`` with that row at ``r`` or above, since the tile reports its rows in
+  order; it is dropped once ``F`` is newer than its tag;
 * used for row ``r`` when it has words, its tag is ``F`` and its row is
   ``r``;
 * left pending, with the tile taken as empty for row ``r``, when it has words
   and its tag is newer than ``F``, or its tag is ``F`` and its row is above
   ``r``.
 
-A tile without a report is empty for row ``r`` when its known empty rows
-reach ``r``, and is otherwise not yet known. While no tile of a row is
-decided, the merge takes as ``r`` the lowest row in which some tile may still
-have words: the row of a pending or used report, the row after a tile's known
-empty rows, the frame's last row for a tile known to be in a newer frame, or
-the current row for a tile not yet known. The rows before it hold no words on
-any tile and cost no cycle.
+A tile without a report is empty for row ``r`` when it is known to be empty
+there, and is otherwise not yet known. While no tile of a row is decided,
+the merge takes as ``r`` the lowest row in which some tile may still have
+words: the row of a report with words, the row after a tile's known empty
+rows, or the current row for a tile not yet known, and the frame's last row
+when no tile may have words in ``F`` before it. The rows before it hold no
+words on any tile and cost no cycle.
 
 The tiles of row ``r`` are decided in order, tile 0 first. A tile is decided
 as soon as it is used, left pending or known to be empty, and every tile
 before it in the row is decided, without waiting for the tiles after it. One
 decision takes the longest run of such tiles, so a row whose four tiles are
 known is decided in one cycle. A part of a row is decided only with a report
-that it uses, and ``r`` is then fixed until the row is done. A decision
+that it uses, and ``r`` is then fixed until the row is done. A whole row is
+decided also when every tile is left pending or known to be empty, and the
+frame's last row is then done as well. A decision
 acknowledges the used reports and queues their words for streaming. The
 queue holds two jobs, the one being streamed and one more. A decision that
 takes more tiles of the row of the queue's last job adds their words to that
-job. Another decision that queues words, or the end of the frame, waits while
+job, in the first bank or the second, whichever holds it. Another decision
+that queues words, or the end of the frame, waits while
 both jobs are taken, and a decision without either does not wait. The merge
 streams the occupied words in raster order, with one credit to the tile for
 each word. Once the next tile is decided, its credits start in the cycle
@@ -497,10 +506,10 @@ The full input rate is sustained while all of these hold:
 
 * the occupied words of the rows hold 3.5 records or more on average, where
   a row without records holds no word and no row buffer;
-* a record of a row other than the oldest open row finds at most 126 pages in
-  use, counting every page whose last record has not been issued, of closed
-  and open rows alike, where a row of ``n`` records holds ``ceil(n / 8)``
-  pages;
+* a record of a row other than the oldest open row, and every record while
+  the tail table is in use, finds at most 126 pages in use, counting every
+  page whose last record has not been issued, of closed and open rows alike,
+  where a row of ``n`` records holds ``ceil(n / 8)`` pages;
 * the codes average at most 64 bits per core cycle, which is 18.4 bits per
   record at 8.70 ns and 20.0 at 8.00 ns.
 
@@ -511,7 +520,7 @@ a core cycle. Rows without records cost neither of them a cycle: the writer
 closes them in runs, the drain reports a run once, and the merge passes the
 rows in which no tile has words. With 3.5 records or more in an occupied
 word, closed rows therefore leave the queue as fast as the links open new
-ones, with a margin of about 1% at 8.70 ns. A frame's rows that are still
+ones, with a margin of about 0.6% at 8.70 ns. A frame's rows that are still
 open at its end, and the rows below a record far above the window, move to
 the tail table in one cycle and are read from there while the writer goes on
 with the input (Bucket writer).
@@ -520,16 +529,22 @@ The input waits, and the rate falls below one record per link cycle, in
 these cases:
 
 * A tail that finds the tail table still in use. The frame's end, or the
-  record far above the window, then closes its rows one run a cycle into the
-  queue behind the tail entry, and waits once the queue is full until the
-  tail before it has been read. A frame that ends with more rows with records
-  than the queue has room for, while the tail of the frame before it is still
-  being read, therefore waits, for example a frame of 20 rows with records
-  after one of 96.
+  record above the window, then closes its rows one run a cycle into the
+  queue behind the tail entry, each run holding the input for a cycle, and
+  waits once the queue is full until the tail before it has been read. A
+  frame that ends with more runs (each row with records and each gap between
+  them) than the queue has room for, while the tail of the frame before it is
+  still being read, therefore waits, for example a frame of 20 rows with
+  records after one of 96.
 * Rows whose occupied words differ in number from tile to tile. The merge
   streams the rows in raster order and each tile has two row buffers, so a
   tile scatters at most the row after the one that the merge reads from it,
   and the tile with the most words in a row sets the pace of that row.
+* Short frames and fractions. Each frame's end costs the merge a cycle of
+  its credit stream, and each fraction's header costs the packer a cycle
+  (Bit packer and output), which the margin above must absorb. At 3.5
+  records a word a frame needs about 175 occupied words, and about 350 with
+  one frame a fraction, for the input not to wait.
 
 Sparser traffic, and traffic outside these conditions, is back-pressured
 through the credits, without loss. The stall counter counts the cycles in
@@ -726,19 +741,23 @@ this change as a metal-only ECO of its routed layout, with the RTL frozen. From
 release 2.0 the narrowed enables are part of the RTL, from which the layout is
 built.
 
-============ ============ ========= ======================= =================================================================
-Module       Gate         Registers Release 1.1 enable      Enable
-============ ============ ========= ======================= =================================================================
-rice_encoder u_run_gate   357       ``~stall``              ``~stall & (in_valid | run_valid | out_valid)``
-out_stream   u_out_gate   66        ``out_free``            ``out_free & (out_valid | take_queue | take_read)``
-row_merge    u_job0_gate  49        ``issue | ~job0_valid`` ``(issue | ~job0_valid) & (job0_valid | job0_valid_next)``
-row_merge    u_job1_gate  49        ``~job1_valid``         ``~job1_valid & job1_valid_next``
-row_merge    u_merge_gate 40        ``~stall``              ``~stall & (load | merge_valid)``
-============ ============ ========= ======================= =================================================================
+============ ============ ========= ===================================== ====================================================================
+Module       Gate         Registers Release 1.1 enable                    Enable
+============ ============ ========= ===================================== ====================================================================
+rice_encoder u_run_gate   357       ``~stall``                            ``~stall & (in_valid | run_valid | out_valid)``
+out_stream   u_out_gate   66        ``out_free``                          ``out_free & (out_valid | take_queue | take_read)``
+row_merge    u_job0_gate  49        ``issue | ~job0_valid | join0``       ``((issue | ~job0_valid) & (job0_valid | job0_valid_next)) | join0``
+row_merge    u_job1_gate  49        ``~job1_valid | (join1 & ~job_done)`` ``(~job1_valid & job1_valid_next) | (join1 & ~job_done)``
+row_merge    u_merge_gate 40        ``~stall``                            ``~stall & (load | merge_valid)``
+============ ============ ========= ===================================== ====================================================================
 
 ``job0_valid_next`` is ``job0_load ? (job1_valid | push) : job0_valid``, and
 ``job1_valid_next`` is 1 for ``push & job0_valid & ~job_done``, else 0 for
-``job_done``, else ``job1_valid``. In the encoder ``in_valid`` is the next
+``job_done``, else ``job1_valid``. ``join0`` and ``join1`` are a decision
+that adds its words to the job in bank 0 (bank 1 empty) or in bank 1 (Row
+merge); a join into bank 1 in the cycle in which bank 0's job ends goes into
+bank 0 with bank 1's load. The column of release 1.1 gains the same join
+terms, as the table gives, so that the checkers compare like with like. In the encoder ``in_valid`` is the next
 value of ``run_valid`` and ``run_valid`` that of ``out_valid``. In the output
 stream ``take_queue | take_read`` (``out_next``) is the next value of
 ``out_valid``.
@@ -769,7 +788,8 @@ reasons.
   while ``job0_load`` is low, which needs ``job0_valid``.
 * Job bank 1. The old enable loaded the current row in every cycle in which
   the bank was empty. Bank 1 is read only by bank 0's load, and only while
-  ``job1_valid`` is 1, which it becomes in the cycle of its one load.
+  ``job1_valid`` is 1, which it becomes in the cycle of its first load;
+  joins load it again while it is valid.
 * Merge register. ``merge_valid`` is 0 and stays 0, and the data took an
   entry that no word fills. The encoder reads the merge register only into
   its first stage, whose registers are read with ``run_valid``, and into

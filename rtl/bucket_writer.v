@@ -68,6 +68,7 @@ module bucket_writer
     localparam [11:0] WINDOW_SIZE = ROW_WINDOW[11:0];
     localparam [12:0] WINDOW_END = ROW_WINDOW[12:0];
     localparam [SLOT_WIDTH:0] LAST_SLOT = WINDOW_END[SLOT_WIDTH:0] - 1'b1;
+    localparam integer SEARCH_WIDTH = 1 << SLOT_WIDTH;
 
     // configuration
     reg         enable_q;
@@ -137,13 +138,11 @@ module bucket_writer
     reg  [12:0]             base_end;
     reg  [SLOT_WIDTH - 1:0] base_slot;
     reg  [12:0]             bound;
-    // A tail: the rows of the row table from base up to tail_end, moved at once into the tail
+    // A tail: the rows of the row table from base up to the tail's end, moved at once into the tail
     // table and queued as one tail entry, which the drain reads as the rows themselves. The
     // writer goes on with the next frame, or with the window above them, meanwhile.
     reg                     tail_busy;
     reg  [7:0]              tail_tag;
-    reg  [12:0]             tail_limit;
-    reg  [12:0]             tail_end;
 
     wire [12:0] held_row_wide = {1'b0, held_row};
     wire [12:0] frame_end = {1'b0, rows_m1_q} + 13'd1;
@@ -166,7 +165,6 @@ module bucket_writer
     wire [ENTRY_WIDTH * ROW_WINDOW - 1:0] table_bits;
     reg  [ENTRY_WIDTH * ROW_WINDOW - 1:0] tail_bits;
     wire [ROW_WINDOW - 1:0]               occupied;
-    wire [ROW_WINDOW - 1:0]               tail_occupied;
     wire [ENTRY_WIDTH - 1:0]              held_entry = table_bits[ENTRY_WIDTH * held_slot +: ENTRY_WIDTH];
     wire [ENTRY_WIDTH - 1:0]              row_entry = table_bits[ENTRY_WIDTH * base_slot +: ENTRY_WIDTH];
     wire                                  held_has_page = held_entry[ENTRY_WIDTH - 1];
@@ -183,7 +181,6 @@ module bucket_writer
     generate
         for (s = 0; s < ROW_WINDOW; s = s + 1) begin : g_occupied
             assign occupied[s] = table_bits[ENTRY_WIDTH * s + ENTRY_WIDTH - 1];
-            assign tail_occupied[s] = tail_bits[ENTRY_WIDTH * s + ENTRY_WIDTH - 1];
         end
     endgenerate
 
@@ -335,6 +332,7 @@ module bucket_writer
 
     wire                    run_here;
     wire [12:0]             run_end;
+    wire [12:0]             run_length;
     wire [SLOT_WIDTH - 1:0] run_end_slot;
 
     row_run #(
@@ -350,6 +348,7 @@ module bucket_writer
         .empty_gap  (WINDOW_END),
         .here       (run_here),
         .end_row    (run_end),
+        .end_offset (run_length),
         .end_slot   (run_end_slot)
     );
 
@@ -519,35 +518,66 @@ module bucket_writer
         .several     (queue_several)
     );
 
-    // The tail's rows are read from the tail table, one run at a time, each made ready in the
-    // cycle in which the one before leaves.
-    reg                      emit_here;
-    reg  [ENTRY_WIDTH - 2:0] emit_entry;
-    reg  [12:0]              emit_end;
-    reg  [SLOT_WIDTH - 1:0]  emit_end_slot;
-    reg                      emit_last;
+    // The tail's rows are read from the tail table one run at a time, each made ready in the
+    // cycle in which the one before leaves. The rows with records still to read are kept as
+    // pending slots, those at or after the tail's first slot searched ahead of those before it,
+    // so that no search starts from a moving slot. Runs are counted in rows from the tail's
+    // first row.
+    reg  [12:0]             tail_start;
+    reg  [SLOT_WIDTH - 1:0] tail_start_slot;
+    reg  [12:0]             tail_length;
+    reg  [ROW_WINDOW - 1:0] tail_upper;
+    reg  [ROW_WINDOW - 1:0] tail_pending;
+    reg                     emit_here;
+    reg  [SLOT_WIDTH - 1:0] emit_slot;
+    reg  [12:0]             emit_end;
+    reg                     emit_last;
 
-    wire                     tail_here;
-    wire [12:0]              tail_run_end;
-    wire [SLOT_WIDTH - 1:0]  tail_run_slot;
-    wire [13:0]              tail_empty_gap = {1'b0, tail_limit} - {1'b0, emit_end};
-    wire [ENTRY_WIDTH - 1:0] tail_entry = tail_bits[ENTRY_WIDTH * emit_end_slot +: ENTRY_WIDTH];
+    reg  [ROW_WINDOW - 1:0] from_base;
+    reg  [ROW_WINDOW - 1:0] base_one;
 
-    row_run #(
-        .ROW_WINDOW (ROW_WINDOW),
-        .SLOT_WIDTH (SLOT_WIDTH)
-    ) u_tail_run (
-        .occupied   (tail_occupied),
-        .row        (emit_end),
-        .slot       (emit_end_slot),
-        .limit      (tail_end),
-        .limit_slot ({SLOT_WIDTH{1'b0}}),
-        .limit_gap  (tail_end - emit_end),
-        .empty_gap  (tail_empty_gap[13] ? 13'd0 : tail_empty_gap[12:0]),
-        .here       (tail_here),
-        .end_row    (tail_run_end),
-        .end_slot   (tail_run_slot)
+    always @* begin
+        for (r = 0; r < ROW_WINDOW; r = r + 1) begin
+            from_base[r] = r >= base_slot;
+            base_one[r] = r[SLOT_WIDTH - 1:0] == base_slot;
+        end
+    end
+
+    wire                    upper_found;
+    wire                    lower_found;
+    wire [SLOT_WIDTH - 1:0] upper_index;
+    wire [SLOT_WIDTH - 1:0] lower_index;
+
+    priority_encoder #(
+        .INDEX_WIDTH (SLOT_WIDTH)
+    ) u_tail_upper (
+        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, tail_pending & tail_upper}),
+        .found (upper_found),
+        .index (upper_index)
     );
+
+    priority_encoder #(
+        .INDEX_WIDTH (SLOT_WIDTH)
+    ) u_tail_lower (
+        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, tail_pending & ~tail_upper}),
+        .found (lower_found),
+        .index (lower_index)
+    );
+
+    wire                    pending_found = upper_found | lower_found;
+    wire [SLOT_WIDTH - 1:0] pending_slot = upper_found ? upper_index : lower_index;
+    wire [SLOT_WIDTH:0]     pending_offset = upper_found ? {1'b0, upper_index} - {1'b0, tail_start_slot}
+                                                         : {1'b0, lower_index} + WINDOW_END[SLOT_WIDTH:0] - {1'b0, tail_start_slot};
+    wire [12:0]             pending_row = {{(12 - SLOT_WIDTH){1'b0}}, pending_offset};
+    wire                    pending_here = pending_found & (pending_row == emit_end);
+    wire [12:0]             next_end = pending_here ? emit_end + 13'd1 : (pending_found ? pending_row : tail_length);
+    reg  [ROW_WINDOW - 1:0] pending_one;
+
+    always @* begin
+        for (r = 0; r < ROW_WINDOW; r = r + 1) begin
+            pending_one[r] = pending_here & (r[SLOT_WIDTH - 1:0] == pending_slot);
+        end
+    end
 
     assign queue_front_tail = queue_valid & queue_front[QUEUE_WIDTH - 1];
     assign queue_pop_entry = queue_pop & (~queue_front_tail | emit_last);
@@ -564,29 +594,33 @@ module bucket_writer
 
     always @(posedge emit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            emit_here <= 1'b0;
-            emit_entry <= {(ENTRY_WIDTH - 1){1'b0}};
-            emit_end <= 13'd0;
-            emit_end_slot <= {SLOT_WIDTH{1'b0}};
-            emit_last <= 1'b0;
             tail_tag <= 8'd0;
-            tail_limit <= 13'd0;
-            tail_end <= 13'd0;
+            tail_start <= 13'd0;
+            tail_start_slot <= {SLOT_WIDTH{1'b0}};
+            tail_length <= 13'd0;
+            tail_upper <= {ROW_WINDOW{1'b0}};
+            tail_pending <= {ROW_WINDOW{1'b0}};
+            emit_here <= 1'b0;
+            emit_slot <= {SLOT_WIDTH{1'b0}};
+            emit_end <= 13'd0;
+            emit_last <= 1'b0;
         end else if (flush) begin
-            emit_here <= run_here;
-            emit_entry <= row_entry[ENTRY_WIDTH - 2:0];
-            emit_end <= run_end;
-            emit_end_slot <= run_end_slot;
-            emit_last <= run_end == close_limit;
             tail_tag <= frame_tag;
-            tail_limit <= base_end;
-            tail_end <= close_limit;
+            tail_start <= base;
+            tail_start_slot <= base_slot;
+            tail_length <= close_limit - base;
+            tail_upper <= from_base;
+            tail_pending <= occupied & (begin_tail ? {ROW_WINDOW{1'b1}} : passed_rows) & ~base_one;
+            emit_here <= run_here;
+            emit_slot <= base_slot;
+            emit_end <= run_length;
+            emit_last <= run_end == close_limit;
         end else begin
-            emit_here <= tail_here;
-            emit_entry <= tail_entry[ENTRY_WIDTH - 2:0];
-            emit_end <= tail_run_end;
-            emit_end_slot <= tail_run_slot;
-            emit_last <= tail_run_end == tail_end;
+            tail_pending <= tail_pending & ~pending_one;
+            emit_here <= pending_here;
+            emit_slot <= pending_slot;
+            emit_end <= next_end;
+            emit_last <= pending_here ? (emit_end + 13'd1 == tail_length) : ~pending_found;
         end
     end
 
@@ -600,10 +634,13 @@ module bucket_writer
         end
     end
 
-    wire [ENTRY_WIDTH - 1:0] front_entry = queue_front_tail ? {emit_here, emit_entry} : queue_front[ENTRY_WIDTH - 1:0];
+    wire [ENTRY_WIDTH - 1:0] tail_entry = tail_bits[ENTRY_WIDTH * emit_slot +: ENTRY_WIDTH];
+    wire [ENTRY_WIDTH - 1:0] front_entry = queue_front_tail ? {emit_here, tail_entry[ENTRY_WIDTH - 2:0]}
+                                                            : queue_front[ENTRY_WIDTH - 1:0];
+    wire                     unused_tail_page = tail_entry[ENTRY_WIDTH - 1];
 
     // the queue holds the row after each run, and its last row is reported
-    wire [12:0] front_end = queue_front_tail ? emit_end : queue_front[ENTRY_WIDTH + 12:ENTRY_WIDTH];
+    wire [12:0] front_end = queue_front_tail ? tail_start + emit_end : queue_front[ENTRY_WIDTH + 12:ENTRY_WIDTH];
     wire [12:0] front_last = front_end - 13'd1;
     wire        unused_front_last = front_last[12];
 

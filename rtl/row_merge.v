@@ -108,6 +108,7 @@ module row_merge (
     reg  [12:0] difference;
     reg         lower_or_equal;
     reg  [12:0] lowest_row;
+    reg  [11:0] following_row;
     reg  [11:0] current;
     reg         last_row;
 
@@ -183,10 +184,15 @@ module row_merge (
                 end
             end
         end
+        // the row after the decided one is taken from each tile's position, beside the sum
         lowest_row = 13'h1fff;
+        following_row = row + 12'd1;
         for (t = 0; t < 4; t = t + 1) begin
             if (lowest[t] & ~endless[t]) begin
                 lowest_row = {1'b0, position[12 * t +: 12]} + {12'd0, after[t]};
+                if (row_open) begin
+                    following_row = position[12 * t +: 12] + {10'd0, after[t], ~after[t]};
+                end
             end
         end
         if (!row_open) begin
@@ -286,7 +292,7 @@ module row_merge (
                 row <= 12'd0;
                 frame_tag <= (frame_tag == 8'd254) ? 8'd0 : frame_tag + 8'd1;
             end else begin
-                row <= current + 12'd1;
+                row <= following_row;
             end
         end else if (decide) begin
             row <= current;

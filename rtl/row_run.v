@@ -11,6 +11,7 @@ module row_run #(
     input  [12:0]             empty_gap,
     output                    here,
     output [12:0]             end_row,
+    output [12:0]             end_offset,
     output [SLOT_WIDTH - 1:0] end_slot
 );
 
@@ -28,24 +29,34 @@ module row_run #(
         end
     end
 
-    // one search, of the entries at or after slot when there are any, else of all of them
-    wire                    upper_found = |upper;
+    // two searches side by side, of the entries at or after slot and of all of them
+    wire                    upper_found;
     wire                    any_found;
-    wire [SLOT_WIDTH - 1:0] found_slot;
-    wire [ROW_WINDOW - 1:0] searched = upper_found ? upper : occupied;
+    wire [SLOT_WIDTH - 1:0] upper_index;
+    wire [SLOT_WIDTH - 1:0] any_index;
 
     priority_encoder #(
         .INDEX_WIDTH (SLOT_WIDTH)
-    ) u_search (
-        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, searched}),
-        .found (any_found),
-        .index (found_slot)
+    ) u_upper (
+        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, upper}),
+        .found (upper_found),
+        .index (upper_index)
     );
+
+    priority_encoder #(
+        .INDEX_WIDTH (SLOT_WIDTH)
+    ) u_any (
+        .bits  ({{(SEARCH_WIDTH - ROW_WINDOW){1'b0}}, occupied}),
+        .found (any_found),
+        .index (any_index)
+    );
+
+    wire [SLOT_WIDTH - 1:0] found_slot = upper_found ? upper_index : any_index;
 
     // The limit and the first empty row come as distances from row, so that the search's result
     // is compared without a sum before it.
-    wire [SLOT_WIDTH:0]     distance = upper_found ? {1'b0, found_slot} - {1'b0, slot}
-                                                   : {1'b0, found_slot} + WINDOW_SIZE - {1'b0, slot};
+    wire [SLOT_WIDTH:0]     distance = upper_found ? {1'b0, upper_index} - {1'b0, slot}
+                                                   : {1'b0, any_index} + WINDOW_SIZE - {1'b0, slot};
     wire [12:0]             distance_wide = {{(12 - SLOT_WIDTH){1'b0}}, distance};
     wire [12:0]             next_row = row + distance_wide;
     wire                    stop_at_next = any_found & (distance_wide < limit_gap) & (distance_wide < empty_gap);
@@ -53,6 +64,7 @@ module row_run #(
 
     assign here = occupied[slot] & (empty_gap != 13'd0);
     assign end_row = here ? row + 13'd1 : (stop_at_next ? next_row : limit);
+    assign end_offset = here ? 13'd1 : (stop_at_next ? distance_wide : limit_gap);
     assign end_slot = here ? (last_slot ? {SLOT_WIDTH{1'b0}} : slot + 1'b1) : (stop_at_next ? found_slot : limit_slot);
 
 endmodule

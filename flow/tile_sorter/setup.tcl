@@ -32,7 +32,7 @@ set core_margin {4.80 3.78}
 set macro_halo 6.0
 set pin_keepout 12.0
 set pin_keepout_density 40
-set logic_shares {ingress 0.05 bucket 0.51 scatter 0.40 rowbus 0.04}
+set logic_shares {ingress 0.05 bucket 0.55 scatter 0.36 rowbus 0.04}
 
 # pins
 set vertical_pin_layer Metal4
@@ -120,7 +120,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 45
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set design_margins {-slew_margin 10 -cap_margin 25}
-set setup_margin 0.15
+set setup_margin 0.40
 
 # extraction
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
