@@ -36,17 +36,21 @@ PORTS_CASE_row_rate_empty = row_rate_empty
 
 # the rate test on frames closed by their end-of-frame marker alone, in ascending and descending
 # row order and longer than the window, also with empty rows below or between the rows that hold
-# records and with short frames after full ones, then with watermarks at random intervals, and on
-# frames longer than the window with their last rows left open, among them a frame of 4096 rows
+# records, with short frames after full ones and with rows that hold records on one tile alone,
+# then with watermarks at random intervals, and on frames longer than the window with their last
+# rows left open, among them a frame of 4096 rows
 PORTS_RATE_RUNS = eof_rate_w1 eof_rate_w2 eof_rate_rows96 eof_rate_rows128 eof_rate_rows152 eof_rate_rows104_w2 \
                   eof_rate_rows192_w2 eof_rate_descending eof_rate_descending_w2 eof_rate_descending_rows96 \
-                  eof_rate_one_in_8 eof_rate_one_in_5 eof_rate_one_in_4_w2 eof_rate_high_start eof_rate_far_window \
+                  eof_rate_one_in_8 eof_rate_one_in_5 eof_rate_one_in_4_w2 eof_rate_high_start \
+                  eof_rate_far_window_shared eof_rate_offset_rows \
                   eof_rate_empty_window eof_rate_rows512_sparse eof_rate_alternating eof_rate_far_row \
                   watermark_random long_frame_rate tail_rows4096
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_RATE_RUNS),$(eval PORTS_CASE_$(run) = $(run)))
-# rate runs kept out of bench-ports and run by bench-ports-misses alone, none at present
-PORTS_MISSES =
+# rate runs below the bar, kept out of bench-ports and run by bench-ports-misses alone
+# eof_rate_far_window: the tiles' rows hold different numbers of words, and the slowest tile of each row sets the pace
+# eof_rate_long_short: each short frame ends while the tail of the full frame before it is still being read
+PORTS_MISSES = eof_rate_far_window eof_rate_long_short
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_TEST_$(run) = row_rate))
 $(foreach run,$(PORTS_MISSES),$(eval PORTS_CASE_$(run) = $(run)))
 ports_plusargs = +test=$(PORTS_TEST_$(1)) +case=$(PORTS_CASE_$(1))

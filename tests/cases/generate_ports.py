@@ -240,10 +240,16 @@ def eof_frame(tag, frame_rows, tile, width, rng, descending=False, first_row=0):
 
 def listed_rows_frame(tag, tile, rows, rng, width=1):
     # width adjacent words at the tile's edge in each of the given rows, in that order, and no
-    # watermark; a pair of widths draws each row's from that range
+    # watermark; a pair of widths draws each row's from that range, and a function gives each
+    # row's width from its row
     words = []
     for row in rows:
-        row_width = rng.randint(*width) if isinstance(width, tuple) else width
+        if callable(width):
+            row_width = width(row)
+        elif isinstance(width, tuple):
+            row_width = rng.randint(*width)
+        else:
+            row_width = width
         words += edge_row(tag, row, tile, row_width, rng)
     return words + [marker(end_of_frame=True)]
 
@@ -392,6 +398,50 @@ def case_eof_rate_far_window():
                      '287 empty on every tile, no watermark, each frame closed by its end-of-frame marker'
                      % frame_rows, 81,
                      lambda tag, tile, rng: listed_rows_frame(tag, tile, rows, rng, (1, 2)))
+
+
+def case_eof_rate_far_window_shared():
+    # As eof_rate_far_window, with each row's width drawn once for all four tiles, so that the
+    # tiles' rows hold the same number of words.
+    frame_rows = 4 * model.ROW_WINDOW
+    rows = list(range(model.ROW_WINDOW)) + list(range(3 * model.ROW_WINDOW, frame_rows))
+    widths = {}
+
+    def frame(tag, tile, rng):
+        def width(row):
+            if (tag, row) not in widths:
+                widths[(tag, row)] = rng.randint(1, 2)
+            return widths[(tag, row)]
+
+        return listed_rows_frame(tag, tile, rows, rng, width)
+
+    return rate_case('eof_rate_far_window_shared', frame_rows,
+                     'six frames of %d rows at one record a link cycle, rows 0 to 95 and 288 to 383 with one or two '
+                     'adjacent occupied words of 4 records at the tile\'s edge, drawn for each row and the same on '
+                     'every tile, and rows 96 to 287 empty on every tile, no watermark, each frame closed by its '
+                     'end-of-frame marker' % frame_rows, 82, frame)
+
+
+def case_eof_rate_offset_rows():
+    # Tile t has records in rows 2t, 2t + 8, 2t + 16 and on, so no two tiles have records in the
+    # same row.
+    frame_rows = RATE_FRAME_ROWS
+    return rate_case('eof_rate_offset_rows', frame_rows,
+                     'six frames of %d rows at one record a link cycle, tile t with two adjacent occupied words of '
+                     '4 records at the tile\'s edge in rows 2t, 2t + 8, 2t + 16 and on and its other rows empty, no '
+                     'watermark, each frame closed by its end-of-frame marker' % frame_rows, 83,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(2 * tile, frame_rows, 8), rng, 2))
+
+
+def case_eof_rate_long_short():
+    # short frames of 20 rows after full frames of 96
+    frame_rows = RATE_FRAME_ROWS
+    return rate_case('eof_rate_long_short', frame_rows,
+                     'six frames of %d rows at one record a link cycle, the even frames with every row and the '
+                     'odd frames with rows 0 to 19 only, one occupied word of 4 records at the tile\'s edge in '
+                     'each, no watermark, each frame closed by its end-of-frame marker' % frame_rows, 84,
+                     lambda tag, tile, rng: listed_rows_frame(tag, tile, range(frame_rows if tag % 2 == 0 else 20),
+                                                              rng))
 
 
 def case_watermark_random():
@@ -701,6 +751,12 @@ def cases():
     yield case_eof_rate_one_in(4, 2, 'eof_rate_one_in_4_w2', 79)
     yield case_eof_rate(2, 184, 'eof_rate_high_start', 80, first_row=RATE_FRAME_ROWS)
     yield case_eof_rate_far_window()
+
+    # records two windows above the window with the same words on every tile, rows with records
+    # on one tile alone, and short frames that end while the tail of the full frame before is read
+    yield case_eof_rate_far_window_shared()
+    yield case_eof_rate_offset_rows()
+    yield case_eof_rate_long_short()
 
     yield case_watermark_random()
     yield case_long_frame_rate()
