@@ -236,12 +236,18 @@ def case_full_rate():
 # newer tags after a core reset, run as the core_reset test
 
 def case_discard_tag():
-    frame_rows, fraction_frames = 4, 2
+    # Frames of 256 rows hold phase C's records far above the window, up to row 251, whose tail
+    # wraps around the end of the row table. Phases A and B spread their records over all the rows
+    # of the frame.
+    frame_rows, fraction_frames = 256, 2
     case = base.Case('discard_tag', frame_rows, fraction_frames,
                      'records of a newer tag while the writers discard after a core reset: 1, 2 and 127 frames '
                      'ahead, after dropped, older and ignored input, in mid-traffic and first out of a full FIFO; '
                      'then an end-of-frame marker and two watermarks, the second lower, that reach each writer '
-                     'while the frame before closes its rows')
+                     'while the tail of the frame before is read; then records far above the window that move '
+                     'the rows below it to the tail table, below rows that keep records and wrapping around the '
+                     'row table\'s end, one of them while the closed-row queue is full, and watermarks that end '
+                     'runs of empty rows')
     rng = random.Random(12)
 
     def frame(tag, count, end_of_frame=True):
@@ -290,24 +296,86 @@ def case_discard_tag():
         [stray(137)] + frames(range(136, 140)),
         [marker(1), marker(2), stray(8)] + frames(range(136, 140)),
     ]
-    # Frame 140 has records in every row and no watermark, so its end-of-frame marker leaves all
-    # four rows to close. Frame 141 is empty, so its marker reaches the writer while frame 140's
-    # rows close, and waits. Frame 142 sends watermarks 3 and then 1 while frame 141's rows close,
-    # and then two records of row 2, late below watermark 3, before its records of row 3.
+    # Frame 140 has one record in each row of its last window and no watermark, so its end-of-frame
+    # marker leaves those 96 rows to close. The writers wait until frame 139 has left the stream, so
+    # that the tail table is free and the marker moves the 96 rows into it, slots 64 to 95 and then
+    # 0 to 63. Frame 141 is empty, so its marker reaches the writer while that tail is read, and
+    # closes frame 141's rows in one run. Frame 142 sends watermarks 3 and then 1 while the tail is
+    # still read, and then two records of row 2, late below watermark 3, before its records of row 3.
     def row_records(tag, row, count):
         return [record(tag, row, rng.randrange(model.TILE_COLUMNS), rng.randrange(4)) for _ in range(count)]
 
+    def one_each(tag, rows):
+        return [word for row in rows for word in row_records(tag, row, 1)]
+
+    last_window = range(frame_rows - model.ROW_WINDOW, frame_rows)
+    steps = [[('send', list(words))] for words in after]
+
+    def put(tile, words):
+        after[tile] += words
+        steps[tile].append(('send', words))
+
     for tile in range(model.TILES):
-        after[tile] += [word for row in range(frame_rows) for word in row_records(140, row, 5)]
-        after[tile] += [marker(end_of_frame=True), marker(end_of_frame=True), marker(3), marker(1)]
-        after[tile] += row_records(142, 2, 2) + row_records(142, 3, 6) + [marker(end_of_frame=True)]
-        after[tile] += frame(143, 25)
+        steps[tile].append(('words', ('fraction', 139)))
+        put(tile, one_each(140, last_window))
+        put(tile, [marker(end_of_frame=True), marker(end_of_frame=True), marker(3), marker(1)])
+        put(tile, row_records(142, 2, 2) + row_records(142, 3, 6) + [marker(end_of_frame=True)])
+        put(tile, frame(143, 25))
+
+    # phase C: records far above the window, and watermarks that end runs of empty rows.
+    # Frame 144: rows 0 to 45 and 60 to 95 hold a record each when a record of row 150 moves rows 0
+    # to 54 into the tail table. The tail ends with the empty rows 46 to 54, below rows that keep
+    # their records in the window and take one more each, which a tail that read past row 54 would
+    # leave out of the stream. Watermark 90 then takes base to row 90, so that a record of row 251
+    # moves rows 90 to 155 (slots 90 to 95, then 0 to 59) into the tail table, with records in rows
+    # 94, 95 and 150 to 155. Before each of the two records the writers wait until every row closed
+    # before it has left the stream, so that the tail table is free and the queue has room.
+    far_rows = list(range(46)) + list(range(60, model.ROW_WINDOW))
     for tile in range(model.TILES):
-        case.drain(tile)
-        case.signal(tile, 10 + tile)
-        case.wait(tile, 20)
-        case.send_all(tile, after[tile])
-        case.drain(tile)
+        put(tile, one_each(144, far_rows))
+        steps[tile].append(('words', ('fraction', 143)))
+        put(tile, row_records(144, 150, 1) + one_each(144, range(60, model.ROW_WINDOW)))
+        put(tile, [marker(90)] + one_each(144, range(150, 186)))
+        steps[tile].append(('words', ('row', 144, 89)))
+        put(tile, row_records(144, 251, 1) + one_each(144, [190, 191] + list(range(200, frame_rows, 5))))
+        put(tile, [marker(end_of_frame=True)])
+
+    # Frame 145: each watermark comes once its row and the row below it hold records, with the rows
+    # between empty, so that it closes the lower row in the cycle that takes it and the empty rows
+    # up to itself as the last run of its closes. The watermarks' slots take both values of every
+    # bit on every tile, and the last watermark lies above the frame. The frame starts once frame
+    # 144 has left the stream, because a full queue would hold the empty rows' close until the next
+    # watermark.
+    chain = [0, 7, 30, 62, 90, 123, 150, 181, 205, 227, 250]
+    for tile in range(model.TILES):
+        steps[tile].append(('words', ('row', 144, frame_rows - 1)))
+        marked = chain[:1] + [row + tile for row in chain[1:]]
+        slots = [row % model.ROW_WINDOW for row in marked[1:]]
+        assert all({(slot >> bit) & 1 for slot in slots} == {0, 1} for bit in range(7))
+        words = row_records(145, marked[0], 2)
+        for row in marked[1:]:
+            words += row_records(145, row, 2) + [marker(row)]
+        put(tile, words + [marker(4095), marker(end_of_frame=True)])
+
+    # Frame 146: tiles 0 to 2 close rows 0 to 39 of 60 by a watermark while tile 3 sends nothing,
+    # so that the merge waits on tile 3 and their closed-row queues fill. Each then sends a record
+    # of row 150, which finds records in the rows below its window and the queue full, and tile 3
+    # starts only once all three have sent that record and 50 idle link cycles after it. Frame 147
+    # ends the fraction.
+    for tile in range(model.TILES):
+        steps[tile].append(('words', ('fraction', 145)))
+        if tile < model.TILES - 1:
+            put(tile, one_each(146, range(60)) + [marker(40)])
+            steps[tile].append(('idle', 100))
+            put(tile, row_records(146, 150, 1))
+            steps[tile].append(('idle', 50))
+            steps[tile].append(('signal', 30 + tile))
+            put(tile, one_each(146, range(151, 161)))
+        else:
+            for other in range(model.TILES - 1):
+                steps[tile].append(('wait', 30 + other))
+            put(tile, one_each(146, range(60)))
+        put(tile, [marker(end_of_frame=True)] + frame(147, 25))
 
     whole = [sure[tile] + unsure[tile] for tile in range(model.TILES)]
     no_reset, _ = model.expected_stream(whole, frame_rows, fraction_frames)
@@ -337,10 +405,57 @@ def case_discard_tag():
     stream, writers = model.expected_stream(after, frame_rows, fraction_frames, writers)
     fractions = base.check_decode(stream, frame_rows)
     assert [writer.reports[0][0] for writer in writers] == [136] * model.TILES
-    assert [end[1] for end in stream.fraction_ends] == [136, 138, 140, 142] and len(fractions) == 4
+    # frames 136 to 143 as before, then the two fractions of phase C
+    assert [end[1] for end in stream.fraction_ends] == [136, 138, 140, 142, 144, 146] and len(fractions) == 6
+    # phase C adds no late record
     assert [writer.late for writer in writers] == [2, 8, 3, 3]
+    check_far_rows(after, frame_rows, far_rows)
+
+    # each wait for the stream asks for the words that hold no code beyond the given rows
+    ends = {tag: word + 1 for _, _, tag, word in stream.fraction_ends}
+    rows = {(tag, row): end // 64 for tag, row, _, end, _ in stream.row_starts}
+    for tile in range(model.TILES):
+        case.drain(tile)
+        case.signal(tile, 10 + tile)
+        case.wait(tile, 20)
+        for kind, value in steps[tile]:
+            if kind == 'send':
+                case.send_all(tile, value)
+            elif kind == 'words':
+                case.wait_words(tile, ends[value[1]] if value[0] == 'fraction' else rows[value[1:]])
+            elif kind == 'idle':
+                case.idle(tile, value)
+            elif kind == 'signal':
+                case.signal(tile, value)
+            else:
+                case.wait(tile, value)
+        case.drain(tile)
     case.final(stream, writers)
     return case
+
+
+def check_far_rows(after, frame_rows, far_rows):
+    """The rows that frame 144's two records far above the window find, fed after the core reset."""
+    for words in after:
+        writer = model.TileWriter(frame_rows, frame_tag=9, discard=True)
+        seen = {}
+        for word in words:
+            tag, row, _, _ = model.fields(word)
+            if tag == 144 and (row in (150, 251)) and (tag, row) not in seen:
+                open_rows = {open_row for open_row, records in writer.rows.items() if records}
+                seen[(tag, row)] = (writer.base, open_rows)
+            writer.feed(word)
+
+        # row 150 takes rows 0 to 54, and the rows with records above them stay open
+        base_row, open_rows = seen[(144, 150)]
+        assert base_row == 0 and open_rows == set(far_rows) and 150 - model.ROW_WINDOW == 54
+
+        # row 251 takes rows 90 to 155, which wrap around the row table's end
+        base_row, open_rows = seen[(144, 251)]
+        below = {row for row in open_rows if row <= 251 - model.ROW_WINDOW}
+        assert base_row == 90 and below == set(range(90, 96)) | set(range(150, 156))
+        assert base_row % model.ROW_WINDOW > (251 - model.ROW_WINDOW) % model.ROW_WINDOW
+        assert 251 < base_row + 2 * model.ROW_WINDOW - 1
 
 
 COUNTERPARTS = [base.case_workload, base.case_stream, base.case_axi, base.case_latency, base.case_core_reset,
