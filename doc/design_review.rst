@@ -688,32 +688,35 @@ the netlists were run.
        link cycles (65.2 before the change), and 4096-row frames of the same
        kind stopped the testbench's watchdog.
      - serious
-     - Not mended: the report and acknowledge of each row belong to the drain
-       and the merge, outside this change. The plan states the cost and the
-       records a row that it needs (Throughput).
-     - Scratch runs only.
+     - Mended in releases 2.8 and 3.5 (Runs of empty rows, below): empty
+       rows close, queue and report as runs, and the merge passes them.
+     - Port tests ``eof_rate_rows512_sparse`` and ``tail_rows4096``
+       (pass).
    * - E2
      - 64-row frames, full frames alternating with frames of rows 0 to 3
        only, no watermarks: the short frame's end-of-frame marker waits for
        the tail of the full frame before it, 694 per 1,000.
      - serious
-     - Not mended: a frame end taken during a tail needs a third table. The
-       plan names the case (Throughput).
-     - Listed miss ``eof_rate_alternating`` (fails).
+     - Mended in releases 2.8 and 3.5: the tail is read at the queue's front,
+       so a frame end during it closes its runs into the queue. A frame end
+       with more runs than the queue's room still waits (Throughput).
+     - Port test ``eof_rate_alternating`` (passes); listed miss
+       ``eof_rate_long_short`` (fails).
    * - E3
      - A record 96 rows above a window of full rows waits for 95 closes
        beyond the first and for the drain once the queue is full, 604.7 per
        1,000; the plan said a record above the window waits for one row's
        issue at most.
      - serious
-     - The plan states the cost of each row closed beyond the first and the
-       wait for the queue.
-     - Listed miss ``eof_rate_far_row`` (fails).
+     - Mended in releases 2.8 and 3.5: the rows below the record's window
+       move to the tail table in one cycle, and the record is filed in it.
+     - Port test ``eof_rate_far_row`` (passes).
    * - E4
      - The plan gave the merge an occupied word of every tile a core cycle;
        it takes one word of the four tiles a core cycle.
      - text
-     - Corrected, with the margin of about 1% at 8.70 ns.
+     - Corrected; the margin is about 0.6% at 8.70 ns (Runs of empty rows,
+       R7).
      - Read.
    * - E5
      - The tail ends when its last row enters the queue, not when the drain
@@ -749,3 +752,107 @@ the netlists were run.
      - The cycle counts as a stall and makes no early close (commit
        ``5b8e6e3``).
      - Port test ``refile_stall`` (verification manual, Port tests).
+
+Runs of empty rows
+------------------
+
+The plan's sections on the bucket writer, the page store's early close, the
+drain's reports, the row merge, the clock enables and the throughput were
+read again once empty rows were made to close, queue and report as runs, a
+tail was made one queue entry read at the queue's front, and the merge was
+made to pass the rows in which no tile has words (commit ``6d92f49``). The
+review read only the requirements, the plan and the interface manual, and
+worked each case by hand. The RTL was then checked against each case, and
+scratch cases of the port tests' generator were run on it where the case
+was one of rate; those that became port tests are named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tail that moves the oldest open row while the drain is part way
+       through it: the plan did not say how the drain goes on with the row.
+     - serious
+     - Text: such a tail gives that row's close, and the drain goes on from
+       its page with the tail page and last slot from the tail. The RTL did
+       so already.
+     - The design's ``dense``, ``stream``, ``pages`` and ``discard_tag``
+       runs, in each of which a monitor for scratch runs, not kept, saw 1
+       to 3 such tails on tile 0 at 8.70 ns.
+   * - R2
+     - A decision that joins the last job of its row: the job banks' enables
+       and their checkers, as the plan gave them, did not load it.
+     - serious
+     - Text: the enables and the release 1.1 column take the join. The RTL
+       and its checkers did so already.
+     - The job banks' checkers in every run on the RTL.
+   * - R3
+     - A report without words of a newer frame: one reading kept only "the
+       frame before is empty" and hung at the next frame.
+     - serious
+     - Text: the merge keeps the tag and row of the tile's last report
+       without words, which the RTL does.
+     - ``eof_rate_offset_rows`` (passes) and the design's runs.
+   * - R4
+     - The lowest row could be one past the frame's last row, and a last
+       row without words had no decision.
+     - serious
+     - Text: the row is clamped to the last row, and a whole row of pending
+       or empty tiles is decided, as in the RTL.
+     - Every ``eof_rate`` case with an empty last row (``eof_rate_one_in_8``
+       and others).
+   * - R5
+     - Records in every second row, each two rows above the window: each
+       took a tail or a run and was filed in the next cycle, about 920 per
+       1,000 at 8.70 ns.
+     - serious
+     - Mended: the record is filed in the cycle of its closes when they are
+       one run without records, or a tail (commit ``4205edf``).
+     - Scratch cases with records every second, third and seventh row at
+       8.70 ns: 998 to 1,000 per 1,000.
+   * - R6
+     - A gap of empty rows closed in parts (by successive records, a tail's
+       end or watermarks) gave several reports, each a two-cycle
+       acknowledge: about 770 per 1,000 with records every seventh row.
+     - serious
+     - Mended: a run that follows another in the drain's report order joins
+       it while that one is not being reported (commit ``4205edf``).
+     - The same scratch cases.
+   * - R7
+     - The margin of 3.5 records a word over 3.48 is 0.6%, not 1%, and each
+       frame's end and fraction's header take a cycle of it: 16-row frames of
+       128 words wait.
+     - serious
+     - Not mended: the cycles belong to the merge's end-of-frame request and
+       the packer's header. The plan gives 0.6% and lists short frames and
+       fractions (Throughput).
+     - Not run.
+   * - R8
+     - The first listed case counted rows with records, but runs take the
+       queue's entries, and each close holds the input a cycle.
+     - text
+     - Corrected (Throughput).
+     - ``eof_rate_long_short`` (listed miss, fails).
+   * - R9
+     - The second rate condition did not cover the reserved page during a
+       tail, when every record needs two free pages.
+     - text
+     - Corrected: the condition holds every record while the tail table is
+       in use.
+     - Read.
+   * - R10
+     - The interface manual still said that every row is reported.
+     - text
+     - Corrected (interface manual, Row reports).
+     - Read.
+   * - R11
+     - Reports without words against the merge's start after a core reset.
+     - text
+     - Corrected: they count toward the start, and none is taken before it.
+     - The design's ``core_reset`` runs.

@@ -234,6 +234,28 @@ tail_rows4096       ``row_rate`` on its case: ``FRAME_ROWS_M1`` =   as ``row_rat
                     about every 20 records up to row 4000, so that
                     the end-of-frame marker finds rows 4000 to 4095
                     open
+eof_rate_sparse     ``eof_rate`` on rows with few records:          as ``row_rate``                                 990 per 1,000
+                    ``eof_rate_one_in_8`` and ``eof_rate_one_in_5``
+                    (96 rows, one word in every 8th or 5th row),
+                    ``eof_rate_one_in_4_w2`` (two words in every
+                    4th row) and ``eof_rate_rows512_sparse`` (512
+                    rows, one word in rows 0 to 15), the other rows
+                    empty on every link
+eof_rate_gaps       ``eof_rate`` on frames with long gaps:          as ``row_rate``                                 990 per 1,000
+                    ``eof_rate_high_start`` (184 rows, rows 0 to 95
+                    empty, two words in the others),
+                    ``eof_rate_empty_window`` (192 rows, rows 0 to
+                    95 empty), ``eof_rate_far_row`` (192 rows, rows
+                    0 to 95 and 191 with one word) and
+                    ``eof_rate_far_window_shared`` (384 rows, rows
+                    96 to 287 empty, one or two words a row, alike
+                    on every link)
+eof_rate_mixed      ``eof_rate`` on ``eof_rate_alternating`` (64    as ``row_rate``                                 990 per 1,000
+                    rows, full frames alternating with frames of
+                    rows 0 to 3) and ``eof_rate_offset_rows`` (96
+                    rows, link ``t`` with two words in rows
+                    ``2t``, ``2t + 8`` and so on, so that no two
+                    links hold records in the same row)
 axi_reset_response  light traffic; a write and a read of            ``s_axi_bvalid`` and ``s_axi_rvalid`` low 0.1   no response valid
                     ``SCRATCH`` accepted at one edge with both      ns after the assertion, after every edge of the from the assertion
                     ready inputs high, and ``s_axi_aresetn``        reset and between edges, and no response taken;
@@ -283,14 +305,14 @@ judges those 512 words only.
 
 A tile that keeps up never waits for a credit once its first 17 records are
 taken, and scores 1,000 per 1,000 link cycles. The bar of 990 leaves about one
-link cycle in a hundred for the ends of frames, where the last rows are closed
-one a core cycle and the next fraction's header costs the packer a cycle,
-should the FIFO's 16 entries not hide them. Every run below the bar is a loss
+link cycle in a hundred for the ends of frames, where the merge's end-of-frame
+request and the next fraction's header each cost a cycle, should the FIFO's
+16 entries not hide them. Every run below the bar is a loss
 of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the 25 runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 35 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -341,15 +363,13 @@ on the derivative on the RTL of commit 7935046.
 ``tail_rows4096`` drives the writer's tail at the top of the row range. The
 end-of-frame marker comes with ``base`` at 4000, so the window and the tail
 end at row 4096, which needs the 13th bit of the writer's row count. Rows
-4000 to 4095 close behind the marker, 48 of them with records. Every row
-costs the drain and the merge about two core cycles, so the frame takes about
-88 us at one record a link cycle and could not take less than about 74 us at
-8.70 ns. The stream test stops at 80 us, so the case is run by ``row_rate``,
-whose limit is 300 us and which checks the same stream with ``out_ready``
-held high. The case has
-8,192 records and 400 watermarks a link and 7,519 output words. On the RTL of
-commit 3933fc1 it took 1,000 per 1,000 on every link at 8.00 ns, at 8.70 ns
-and on the derivative.
+4000 to 4095 move to the tail table with the marker, 48 of them with records.
+The frame takes about 88 us at one record a link cycle, and the stream test
+stops at 80 us, so the case is run by ``row_rate``, whose limit is 300 us and
+which checks the same stream with ``out_ready`` held high. The case has 8,192
+records and 400 watermarks a link and 7,519 output words. On the RTL of the
+releases it takes 1,000 per 1,000 on every link at 8.00 ns, at 8.70 ns and on
+the derivative.
 
 On the RTL of commit 79e50e2, which is that of 7935046, the runs of frames
 longer than the window and of descending frames fail on every link, as the
@@ -386,58 +406,55 @@ eof_rate_descending_rows96 8.00 ns 623.4, 623.2, 620.7, 620.7    273          1,
 eof_rate_descending_rows96 8.70 ns 602.5, 602.3, 600.0, 599.7    299          1,000
 ========================== ======= ============================= ============ =============
 
-Four runs are listed misses and stay out of ``make bench-ports``. Each is
-``row_rate`` on a case of frames closed by their end-of-frame markers alone,
-with no watermark, and each case meets the three conditions of the full rate,
-which the generator asserts. The specification's Throughput section names the
-cases in which the input waits, and each of these runs is one of them.
-``make bench-ports-misses`` runs the four and fails.
+The ``eof_rate`` cases of rows with few records and of long gaps meet the
+three conditions of the full rate with 4 records in every occupied word,
+which the generator asserts, at 12 to 96 pages of open rows and 12.2 to 15.0
+code bits a record. Their empty rows cost the drain and the merge no cycle
+(specification, Throughput). ``eof_rate_one_in_8`` holds 0.5 records a row,
+``eof_rate_rows512_sparse`` 0.125. In ``eof_rate_high_start`` and
+``eof_rate_empty_window`` the next frame's first record lies above its first
+window, which holds none, while the frame before it ends with 88 or 96 full
+rows in the tail table. In ``eof_rate_far_row`` and
+``eof_rate_far_window_shared`` a record lies 96 and 192 rows above a window
+of rows with records, which move to the tail table in the record's cycle.
+``eof_rate_alternating`` ends each short frame while the tail of the full
+frame before it is still being read. In ``eof_rate_offset_rows`` each link's
+runs of empty rows end where another link's rows with records lie, so the
+merge passes every row on what one link reports while the others are known
+to be empty. On the RTL of commit 3933fc1 all of these runs failed on every
+link, between 74.1 and 911.6 per 1,000 (record empty_row_runs). On the RTL
+of the releases they take 1,000 per 1,000 on every link at both periods and
+on the derivative, except ``eof_rate_far_window_shared``, which takes 994.1
+to 998.1 at 8.70 ns and 1,000 at 8.00 ns.
 
-``eof_rate_empty_window`` has frames of 192 rows whose rows 0 to 95 are
-empty and whose rows 96 to 191 hold two words of 4 records, with at most 96
-pages of open rows and 12.2 code bits a record. The next frame's first record
-lies above its first window, which holds no record, so it waits until the
-tail of 96 full rows has ended. On the RTL of commit 980b28f it ran at 611.8
-to 614.6 per 1,000 at 8.70 ns on both parts and 632.2 to 634.9 at 8.00 ns,
-with waits of up to 575 link cycles for a credit (611.5 to 614.2 and 631.8 to
-634.6 on 79e50e2).
+Two runs are listed misses and stay out of ``make bench-ports``. Each case
+meets the three conditions of the full rate, which the generator asserts,
+and each is one of the cases in which the specification's Throughput
+section says that the input waits. ``make bench-ports-misses`` runs the two
+and fails.
 
-The other three cases have one word of 4 records at the tile's edge in each
-row that holds records, at most 96 pages of open rows and 14.4 to 14.8 code
-bits a record:
+* ``eof_rate_far_window``: as ``eof_rate_far_window_shared``, but with the
+  number of words of each row drawn for each link on its own. The tile with
+  the most words in a row sets the pace of that row, and each tail of 96
+  rows is still being read when the next one is due.
+* ``eof_rate_long_short``: frames of 96 rows, the even ones with one word in
+  every row and the odd ones with one word in rows 0 to 19. The short frame
+  ends while the full frame's tail is still being read, so its 20 rows with
+  records and its gap close one run a cycle into the queue, which fills.
 
-* ``eof_rate_rows512_sparse``: frames of 512 rows with records in rows 0 to
-  15 only, 0.125 records a row against the 1.74 that the specification
-  gives at 8.70 ns. Every row, with records or without, takes about two core
-  cycles of the drain and the merge, so the rate is set by the rows and not
-  by the records.
-* ``eof_rate_alternating``: frames of 64 rows, the even frames with every row
-  and the odd frames with rows 0 to 3 only. The end-of-frame marker of each
-  short frame waits for the end of the full frame's tail.
-* ``eof_rate_far_row``: frames of 192 rows with rows 0 to 95 full, rows 96 to
-  190 empty and a record of row 191. That record lies 96 rows above the
-  window, so it closes rows 0 to 95 one a core cycle and waits while the
-  closed-row queue is full.
+On the RTL of the releases the two runs give the table's figures, and the
+derivative's runs at 8.70 ns give the base's exactly. Their streams and
+counters match the model, and their only errors are those of the rate check.
 
-On the RTL of commit 3933fc1 each of the four runs fails on every link, as
-the table below gives. The derivative's runs at 8.70 ns gave the base's
-figures exactly, and ``eof_rate_empty_window`` gave those of 980b28f. Every
-run's stream and counters matched the model, and its only errors were those
-of the rate check on the four links.
-
-======================= ======= ============================= =====================
-Run                     Period  Per 1,000 link cycles,        Longest wait for a
-                                links 0 to 3                  credit (link cycles)
-======================= ======= ============================= =====================
-eof_rate_empty_window   8.00 ns 634.9, 634.8, 632.3, 632.2    527
-eof_rate_empty_window   8.70 ns 614.6, 614.4, 612.0, 611.8    575
-eof_rate_rows512_sparse 8.00 ns 80.9, 80.9, 80.6, 80.6        786
-eof_rate_rows512_sparse 8.70 ns 74.4, 74.4, 74.1, 74.1        860
-eof_rate_alternating    8.00 ns 714.3, 714.3, 710.7, 710.7    147
-eof_rate_alternating    8.70 ns 693.9, 692.5, 689.8, 689.1    162
-eof_rate_far_row        8.00 ns 625.7, 625.6, 623.1, 623.1    274
-eof_rate_far_row        8.70 ns 604.7, 604.6, 602.3, 602.1    299
-======================= ======= ============================= =====================
+=================== ======= ============================= =====================
+Run                 Period  Per 1,000 link cycles,        Longest wait for a
+                            links 0 to 3                  credit (link cycles)
+=================== ======= ============================= =====================
+eof_rate_far_window 8.00 ns 982.4, 999.9, 981.3, 989.5    84
+eof_rate_far_window 8.70 ns 953.0, 977.6, 954.8, 960.5    101
+eof_rate_long_short 8.00 ns 727.0, 726.6, 723.7, 723.7    248
+eof_rate_long_short 8.70 ns 703.5, 703.1, 700.8, 700.0    278
+=================== ======= ============================= =====================
 
 ``link_reset_head`` reads ``EVENTS`` once fraction 1 has ended, while link 0
 waits to start frame 2 and the other links have sent the end of frame 1, so
@@ -465,11 +482,11 @@ core period (226.0 to 233.9 ns at 8.00 ns and 245.0 to 253.4 ns at 8.70 ns).
 The simulator samples the synchronizer at the edge, so the run has no
 setup window.
 
-``tag_wrap`` reaches frame 254 in 508 row closes, most of them of empty rows,
-rather than in 254 frames sent one by one. A record whose tag is newer than
-the writer's by 1 to 127 closes the rest of the frame and every row of each
-frame between, one row a core cycle (Bucket writer), and frame 0 to 127 and
-127 to 254 are two such steps. The writer then passes through every tag from 0
+``tag_wrap`` reaches frame 254 through 254 frames that close without
+records, rather than through 254 frames sent one by one. A record whose tag
+is newer than the writer's by 1 to 127 closes the rest of the frame and then
+each frame between, one run for each frame without records (Bucket writer),
+and frame 0 to 127 and 127 to 254 are two such steps. The writer then passes through every tag from 0
 to 254 in order, and the generator asserts that each tile's reports do so and
 go on from 254 to 0 with no tag 255. It also asserts that the fraction that
 holds the wrap decodes as frames 252 to 2, with records of all four links in

@@ -96,7 +96,6 @@ module row_merge (
     reg  [3:0]  empty_seen;
     reg  [3:0]  full;
     reg  [3:0]  known;
-    reg  [3:0]  cover_old;
     reg  [3:0]  endless;
     reg  [3:0]  after;
     reg  [47:0] position;
@@ -104,7 +103,6 @@ module row_merge (
     reg  [3:0]  beyond;
     reg  [3:0]  at_last;
     reg  [7:0]  distance;
-    reg  [7:0]  cover_distance;
     reg  [12:0] difference;
     reg         lower_or_equal;
     reg  [12:0] lowest_row;
@@ -114,7 +112,7 @@ module row_merge (
 
     reg  [3:0]  remaining;
     reg  [3:0]  cover_valid;
-    reg  [31:0] cover_tag;
+    reg  [31:0] cover_ahead;
     reg  [47:0] cover_row;
 
     wire [3:0]  report = row_valid & ~row_ack;
@@ -138,8 +136,6 @@ module row_merge (
             stale[t] = report[t] & ((distance >= 8'd128) | (same_frame[t] & (row_index[12 * t +: 12] < row)));
             empty_seen[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] == 9'd0);
             full[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] != 9'd0);
-            cover_distance = tag_distance(cover_tag[8 * t +: 8], frame_tag);
-            cover_old[t] = (cover_distance != 8'd0) & cover_distance[7];
             // a stale report enters the search as it stands, which can hold the decision for the
             // cycle in which it is skipped
             if (report[t]) begin
@@ -147,12 +143,12 @@ module row_merge (
                 endless[t] = ~same_frame[t];
                 after[t] = row_words[9 * t +: 9] == 9'd0;
                 position[12 * t +: 12] = row_index[12 * t +: 12];
-            end else if (cover_valid[t] & (cover_distance != 8'd0) & ~cover_distance[7]) begin
+            end else if (cover_valid[t] & (cover_ahead[8 * t +: 8] != 8'd0)) begin
                 known[t] = 1'b1;
                 endless[t] = 1'b1;
                 after[t] = 1'b1;
                 position[12 * t +: 12] = cover_row[12 * t +: 12];
-            end else if (cover_valid[t] & (cover_distance == 8'd0) & (cover_row[12 * t +: 12] >= row)) begin
+            end else if (cover_valid[t] & (cover_ahead[8 * t +: 8] == 8'd0) & (cover_row[12 * t +: 12] >= row)) begin
                 known[t] = 1'b1;
                 endless[t] = 1'b0;
                 after[t] = 1'b1;
@@ -250,20 +246,28 @@ module row_merge (
         end
     end
 
-    // the coverage of the frame that ends is dropped with it, so that no tag comes round again
+    // The known empty rows keep their frame as a count of frames ahead of the current one, so
+    // that no tag is compared with the frame in the decision. They are dropped when their frame
+    // ends, so that no tag comes round again.
+    wire frame_ends = row_done & last_row;
+    reg  [7:0] seen_ahead;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cover_valid <= 4'd0;
-            cover_tag <= 32'd0;
+            cover_ahead <= 32'd0;
             cover_row <= 48'd0;
         end else if (started) begin
             for (t = 0; t < 4; t = t + 1) begin
+                seen_ahead = tag_distance(row_tag[8 * t +: 8], frame_tag);
                 if (empty_seen[t]) begin
-                    cover_valid[t] <= 1'b1;
-                    cover_tag[8 * t +: 8] <= row_tag[8 * t +: 8];
+                    cover_valid[t] <= ~(frame_ends & (seen_ahead == 8'd0));
+                    cover_ahead[8 * t +: 8] <= seen_ahead - {7'd0, frame_ends & (seen_ahead != 8'd0)};
                     cover_row[12 * t +: 12] <= row_index[12 * t +: 12];
-                end else if ((decide & taken[t]) | (row_done & last_row & (cover_tag[8 * t +: 8] == frame_tag)) | cover_old[t]) begin
+                end else if ((decide & taken[t]) | (frame_ends & (cover_ahead[8 * t +: 8] == 8'd0))) begin
                     cover_valid[t] <= 1'b0;
+                end else if (frame_ends & (cover_ahead[8 * t +: 8] != 8'd0)) begin
+                    cover_ahead[8 * t +: 8] <= cover_ahead[8 * t +: 8] - 8'd1;
                 end
             end
         end

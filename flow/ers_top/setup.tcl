@@ -149,10 +149,11 @@ set repair_max_transition 0.75
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
 
 # eco
-# The stream and link ports' own paths cannot gain at this level, so the routed design is
-# repaired only where setup fails at the sign-off corner.
+# The stream and link ports' own paths cannot gain at this level, and the merge's paths from the
+# partitions' reports must keep the release margin of the flat timing, so the routed design is
+# repaired up to that margin, with room for the sign-off extraction.
 set eco_hold_margin 0.08
-set eco_setup_margin 0.0
+set eco_setup_margin 0.35
 # Cells with slack to spare are sized down on the routed design, down to this setup slack,
 # which leaves room for the sign-off extraction and derates.
 set recover_setup_margin 0.50

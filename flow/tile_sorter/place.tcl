@@ -28,7 +28,7 @@ foreach net $fanout_tree_roots {
 buffer_ports -inputs -outputs
 
 # timing-driven placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 if {$anchor_clock_gates} {
     place_clock_gates
 }

@@ -32,7 +32,7 @@ set core_margin {4.80 3.78}
 set macro_halo 6.0
 set pin_keepout 12.0
 set pin_keepout_density 40
-set logic_shares {ingress 0.05 bucket 0.55 scatter 0.36 rowbus 0.04}
+set logic_shares {ingress 0.05 bucket 0.59 scatter 0.32 rowbus 0.04}
 
 # pins
 set vertical_pin_layer Metal4
@@ -75,6 +75,10 @@ set tie_cells {sg13g2_tiehi sg13g2_tielo}
 set tie_fanout 8
 set tie_span 40.0
 set place_density 0.60
+# The nets between the bucket channel and the scatter channel pass beside bucket bank 1 and
+# row buffer 0, where the global route overflowed, so the timing-driven placement also spreads
+# cells from the places that its own route estimate finds crowded.
+set place_options {-routability_driven}
 set fanout_limit 8
 set fanout_tree_min_loads 64
 set fanout_tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

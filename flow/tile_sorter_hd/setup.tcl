@@ -10,8 +10,10 @@ set macros [list $bucket_bank_master $row_buffer_master]
 # four partitions wide with the base's channels, margins and north strip, to 1.6:1, and frozen at
 # the derivative's RTL freeze.
 set die_size {878.40 1961.82}
-# the taller die leaves the bucket channel room at a smaller share than the base's
+# the taller die leaves the bucket channel room at a smaller share than the base's, and its
+# routes close without the routability-driven placement
 set logic_shares {ingress 0.05 bucket 0.51 scatter 0.40 rowbus 0.04}
+set place_options {}
 
 # clock tree
 # The 1024x16 read takes about 7.6 ns from the clock to the data with the late derate, 0.5 ns
