@@ -129,7 +129,7 @@ Offset  Name                Access Reset          Fields
                                                   counted)
 0x020   OUT_STALLS          RO     0              core cycles with ``out_valid`` high and ``out_ready`` low
 0x028   EVENT_FLAGS         W1C    0              bit 0 STALL, bit 1 LATE, bit 2 OVERFLOW (base releases 2.3
-                                                  to 2.7 only)
+                                                  and later only)
 0x040   TILE0_STALLS        RO     0              core cycles in which tile 0's writer held a record for want
                                                   of a page
 0x044   TILE0_LATE          RO     0              records of tile 0 dropped as late
@@ -158,9 +158,9 @@ Write strobes select the bytes written in RW registers.
 Event flags
 ~~~~~~~~~~~
 
-``EVENT_FLAGS`` is present in releases 2.3 to 2.7 of the base. Release 2.2
-and earlier and the high-dose derivative (releases 3.0 to 3.4) answer a read
-or write of 0x028 with SLVERR, as at an unlisted offset.
+``EVENT_FLAGS`` is present in releases 2.3 and later of the base. Release 2.2
+and earlier and the high-dose derivative (releases 3.0 and later) answer a
+read or write of 0x028 with SLVERR, as at an unlisted offset.
 
 Each flag is set at the end of a core cycle in which any tile's stall, late
 or overflow counter steps (bit 0 STALL for the ``TILEt_STALLS`` counters,

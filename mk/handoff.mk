@@ -4,9 +4,9 @@
 HANDOFF_DIR = $(BUILD)/handoff$(PART)
 HANDOFF_CORNERS = slow typ fast
 
-# Each part hands off its own layouts of both levels: the base release 2.7, the derivative
-# release 3.4.
-HANDOFF_RELEASE = $(if $(PART),3.4,2.7)
+# Each part hands off its own layouts of both levels: the base release 2.8, the derivative
+# release 3.5.
+HANDOFF_RELEASE = $(if $(PART),3.5,2.8)
 HANDOFF_FOLDER_tile_sorter$(PART) = $(PNR_DIR)/tile_sorter$(PART)
 HANDOFF_FOLDER_ers_top$(PART) = $(PNR_DIR)/$(RELEASE_TOP)
 

@@ -142,8 +142,10 @@ set setup_margin 0.50
 # Flat timing across the boundary found the report paths from the partitions to the merge
 # 0.4 to 0.6 ns slower than this level's timing over the partition's views, most of it in
 # long wires into small gates, whose slow edges the views and the timing here read faster:
-# this level's repairs keep every slew under this bound.
-set repair_max_transition 0.75
+# this level's repairs keep every slew under this bound. The merge's decision now starts from
+# the reports' words and rows as well, and a report path from the farthest partition came to
+# 0.5 to 0.7 ns a stage on slews of 0.43 to 0.53 ns, so the bound is below those.
+set repair_max_transition 0.40
 
 # extraction
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
