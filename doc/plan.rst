@@ -917,17 +917,27 @@ views of a path differ.
   capacitance and the fast corner with 0.88 times. The partition's timing
   views are written from the same parasitics, one session a corner.
 * The top's repairs aim at 0.5 ns of setup slack and keep every slew under
-  0.75 ns. Flat timing had read the report paths from the tiles to the merge
+  0.40 ns. Flat timing had read the report paths from the tiles to the merge
   0.4 to 0.6 ns slower than the top's own timing, most of it in slow edges on
-  the long wires of the strip.
+  the long wires of the strip, and the merge's decision starts from the
+  reports' rows and words as well (record empty_row_runs).
 * The stream output registers are clocked up to 0.2 ns before the mean
   arrival over all registers, from which flat timing counts, so their output
   hold budget is 0.25 ns.
 * An ECO stage follows routing at each level. It sizes cells down where
   setup slack exceeds 0.60 ns in the partition and 0.50 ns at the top, pads
   hold to 0.05 ns in the partition and 0.08 ns at the top, in every mode at
-  the sign-off corners, repairs setup (to 0.15 ns in the partition, and only
-  where it fails at the top), and routes the touched nets again.
+  the sign-off corners, repairs setup (to 0.40 ns in the partition and 0.35
+  ns at the top), and routes the touched nets again. The partition's global
+  route repairs setup to 0.40 ns as well.
+* The partition's macro stack divides its logic height between the ingress
+  strip (5%), the bucket channel (59% in the base, 51% in the derivative),
+  the scatter channel (32% and 40%) and the row bus strip (4%). The writer's
+  runs and tail reading grew the bucket channel's logic, and at a share of
+  47% or 55% its row table spread beside bank 1 and row buffer 0, where the
+  global route found 750 to 795 nets to cross 435 tracks. The base's
+  timing-driven placement also spreads cells where its route estimate finds
+  them crowded.
 * In the test modes the tiles' clock muxes put the link registers on
   ``core_clk``, which the partition's view cannot show. The top therefore
   times the link ports against each tile's link clock port in ``shift`` and
@@ -953,7 +963,8 @@ views of a path differ.
   memory input; at the top beside every partition input and every gate on
   a net that a partition output drives; in the partition beside every gate
   that an input port drives. The base places 1,044 such diodes in the
-  partition and 1,093 at the top, the derivative 795 and 1,098.
+  partition and 1,062 at the top, the derivative 795 and 1,061 (releases
+  2.8 and 3.5).
 * The router cures antennas at the end of each detailed route to the
   limits alone. Its repair therefore keeps the ratios 45% below the limits
   after the global route, on the routed wires of the route stage, and on
@@ -961,9 +972,9 @@ views of a path differ.
   route and on the wires that it lays; a later session leaves an earlier
   one's wires as they are. The ECO stage then places a diode beside every
   gate still above 55% of a limit on some layer, legalizing only the new
-  diodes, and routes them: 11 in the partition and 14 at the top, 7 and 6
-  on the derivative. No net of any level is left above 90% of a limit
-  (record pin_diodes).
+  diodes, and routes them: 8 in the partition and 16 at the top, 7 and 7
+  on the derivative, in releases 2.8 and 3.5. No net of any level was left
+  above 90% of a limit in releases 2.7 and 3.4 (record pin_diodes).
 
 Placement rules
 ~~~~~~~~~~~~~~~

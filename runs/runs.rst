@@ -112,9 +112,19 @@ tile_sorter_hd, release 3.3  signed off   +0.663   0      +0.091   n/a        0 
 ers_top_hd, 3.3 first        antenna FAIL +0.545   0      +0.109   n/a        0     315,141      release_2_6
 ers_top_hd, release 3.3      signed off   +0.515   0      +0.109   n/a        0     315,707      release_2_6
 tile_sorter, release 2.7     signed off   +0.418   0      +0.091   n/a        0     669,111      pin_diodes
+   empty_row_runs
 ers_top, release 2.7         signed off   +0.582   0      +0.105   n/a        0     311,101      pin_diodes
+   empty_row_runs
 tile_sorter_hd, release 3.4  signed off   +0.679   0      +0.095   n/a        0     796,932      pin_diodes
+   empty_row_runs
 ers_top_hd, release 3.4      signed off   +0.634   0      +0.108   n/a        0     318,835      pin_diodes
+   empty_row_runs
+tile_sorter, runs first      global route n/a      n/a    n/a      750 nets   n/a   n/a          empty_row_runs
+ers_top_hd, runs first       routed, GDS  -1.237   -135.6 +0.110   n/a        n/a   n/a          empty_row_runs
+tile_sorter, runs 51%        routed, GDS  -0.303   -33.9  +0.101   n/a        n/a   n/a          empty_row_runs
+ers_top_hd, runs 51%         routed, GDS  -0.422   -26.2  +0.112   n/a        n/a   n/a          empty_row_runs
+tile_sorter, runs 55%        routed, GDS  -0.545   -6.4   +0.104   n/a        n/a   n/a          empty_row_runs
+tile_sorter, pending slots   global route n/a      n/a    n/a      795 nets   n/a   n/a          empty_row_runs
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
@@ -158,3 +168,4 @@ Records
    tail_table
    release_2_6
    pin_diodes
+   empty_row_runs

@@ -54,19 +54,19 @@ ers_top_hd,timed_endpoints,21294
 ers_top_hd,wire_length_um,1.47942e+06
 tile_sorter,bench_link_records_per_kcycle,1000
 tile_sorter,bench_peak_events_per_cycle,4.05
-tile_sorter,cell_area_um2,669111
+tile_sorter,cell_area_um2,708866
 tile_sorter,core_area_um2,1.48759e+06
 tile_sorter,die_area_um2,1.51133e+06
-tile_sorter,excepted_endpoints,222
+tile_sorter,excepted_endpoints,230
 tile_sorter,exceptions,13
-tile_sorter,hold_slack_ns,0.090656
+tile_sorter,hold_slack_ns,0.100237
 tile_sorter,max_delays_ns,8
 tile_sorter,period_ns,8
-tile_sorter,power_mw,13.41
-tile_sorter,setup_slack_ns,0.41775
-tile_sorter,synth_cells,20755
-tile_sorter,timed_endpoints,55108
-tile_sorter,wire_length_um,2.28686e+06
+tile_sorter,power_mw,13.1464
+tile_sorter,setup_slack_ns,0.403477
+tile_sorter,synth_cells,24809
+tile_sorter,timed_endpoints,56311
+tile_sorter,wire_length_um,2.53865e+06
 tile_sorter_115mhz,bench_link_records_per_kcycle,1000
 tile_sorter_115mhz,bench_peak_events_per_cycle,4.05
 tile_sorter_115mhz,cell_area_um2,669111
@@ -84,16 +84,16 @@ tile_sorter_115mhz,timed_endpoints,55108
 tile_sorter_115mhz,wire_length_um,2.28686e+06
 tile_sorter_hd,bench_link_records_per_kcycle,1000
 tile_sorter_hd,bench_peak_events_per_cycle,4.05
-tile_sorter_hd,cell_area_um2,796932
+tile_sorter_hd,cell_area_um2,859247
 tile_sorter_hd,core_area_um2,1.69786e+06
 tile_sorter_hd,die_area_um2,1.72326e+06
-tile_sorter_hd,excepted_endpoints,170
+tile_sorter_hd,excepted_endpoints,206
 tile_sorter_hd,exceptions,13
-tile_sorter_hd,hold_slack_ns,0.095053
+tile_sorter_hd,hold_slack_ns,0.100874
 tile_sorter_hd,max_delays_ns,8
 tile_sorter_hd,period_ns,8.7
-tile_sorter_hd,power_mw,13.2579
-tile_sorter_hd,setup_slack_ns,0.678573
-tile_sorter_hd,synth_cells,24841
-tile_sorter_hd,timed_endpoints,69144
-tile_sorter_hd,wire_length_um,2.50034e+06
+tile_sorter_hd,power_mw,12.9529
+tile_sorter_hd,setup_slack_ns,0.433574
+tile_sorter_hd,synth_cells,28716
+tile_sorter_hd,timed_endpoints,70347
+tile_sorter_hd,wire_length_um,2.85175e+06

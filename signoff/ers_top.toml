@@ -124,6 +124,14 @@ fails = "bench:run/test=pages"
 
 # The design's bench list holds the twelve runs that the command takes, with +test=event_flags in
 # place of +test=power_up, which runs here.
+# the port tests' rate runs on rows of few records and on a record far above a window of full
+# rows, which no locked run sees
+[[extra_bench]]
+top = "ers_tb"
+files = ["build/bench/ers_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row"]
+
 [[extra_bench]]
 top = "ers_tb"
 files = ["build/bench/ers_tb.sv"]

@@ -147,6 +147,18 @@ top = "tile_tb"
 files = ["tb/tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# The port tests' copy of the top's testbench, for two of their rate runs: rows of few records,
+# whose empty rows must cost no cycle, and a record far above a window of full rows, whose rows
+# must move to the tail table at once. No locked run sees the rate, and a writer that closed the
+# rows one run a cycle instead gives the same stream.
+[[extra_bench]]
+top = "ers_tb"
+files = ["rtl/ers_top.v", "rtl/clock_reset.v", "rtl/axil_regs.v", "rtl/stat_counter.v", "rtl/row_merge.v",
+         "rtl/rice_encoder.v", "rtl/fraction_framer.v", "rtl/bit_packer.v", "rtl/out_buffer.v", "rtl/out_stream.v",
+         "build/bench/ers_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row"]
+
 # page-store faults of the derivative, each caught by a run that needs more than 128 pages
 [[fault]]
 patch = "tests/faults/free_search_lower_half.patch"
