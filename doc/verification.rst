@@ -936,6 +936,31 @@ which had no test of the row latency. Applied by hand to a copy of the RTL, it f
 (234.6 to 241.9 ns at 8.00 ns and 253.7 to 262.2 ns at 8.70 ns, base and
 derivative). The unchanged RTL passes at core edge 28.
 
+The partitions' draws on the RTL of releases 2.8 and 3.5 hold two mutants of
+the window tail's condition (tile mutants 20 and 23, ``at_window_end`` held
+at 1 in ``~at_window_end`` and the queue's full bit held at 1 in
+``~queue_full``), which both turn the tail of a record above the window off.
+The rows below such a record then close one run a cycle, as the
+specification allows when the tail table is in use, and the stream and the
+counters are unchanged, so no locked run sees them. The first sign-off run of
+both partitions left them as survivors. Each level's sign-off configuration
+therefore runs, beside the design's twelve runs, the rate runs
+``eof_rate_one_in_8`` and ``eof_rate_far_row`` of the port tests' copy of the
+testbench as an extra bench; with the tail turned off by hand in a copy of
+the RTL, ``eof_rate_far_row`` runs at 623.1 to 625.7 per 1,000 at 8.00 ns and
+fails, and the unchanged RTL runs at 1,000. A release run counts the design's
+own runs alone, where both stay survivors. Tile mutant 16 drops the reset of
+``emit_slot``, the slot of the tail's run at the queue's front. The register
+is written in the cycle of every tail before a tail entry can reach the
+queue's front, and a core reset empties the queue, so no port can show it;
+the command's proof did not decide it within its time. Tile mutants 2
+(``s2_word``) and 14 (``rd_pending``) are the earlier draws' equivalent
+mutants. The sign-off runs with the extra bench catch 27 of the 30 mutants
+over all modules of each partition and all 20 of control, with survivors 2,
+14 and 16. The design's own runs alone catch 25 of the 30 (83.3%, against
+the release bar of 85%), so a release run of either partition fails on the
+mutants.
+
 Own checks
 ----------
 

@@ -103,6 +103,7 @@ module row_merge (
     reg  [3:0]  beyond;
     reg  [3:0]  at_last;
     reg  [7:0]  distance;
+    reg  [31:0] report_ahead;
     reg  [12:0] difference;
     reg         lower_or_equal;
     reg  [12:0] lowest_row;
@@ -132,6 +133,7 @@ module row_merge (
     always @(*) begin
         for (t = 0; t < 4; t = t + 1) begin
             distance = tag_distance(row_tag[8 * t +: 8], frame_tag);
+            report_ahead[8 * t +: 8] = distance;
             same_frame[t] = row_tag[8 * t +: 8] == frame_tag;
             stale[t] = report[t] & ((distance >= 8'd128) | (same_frame[t] & (row_index[12 * t +: 12] < row)));
             empty_seen[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] == 9'd0);
@@ -250,7 +252,6 @@ module row_merge (
     // that no tag is compared with the frame in the decision. They are dropped when their frame
     // ends, so that no tag comes round again.
     wire frame_ends = row_done & last_row;
-    reg  [7:0] seen_ahead;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -259,10 +260,9 @@ module row_merge (
             cover_row <= 48'd0;
         end else if (started) begin
             for (t = 0; t < 4; t = t + 1) begin
-                seen_ahead = tag_distance(row_tag[8 * t +: 8], frame_tag);
                 if (empty_seen[t]) begin
-                    cover_valid[t] <= ~(frame_ends & (seen_ahead == 8'd0));
-                    cover_ahead[8 * t +: 8] <= seen_ahead - {7'd0, frame_ends & (seen_ahead != 8'd0)};
+                    cover_valid[t] <= ~(frame_ends & (report_ahead[8 * t +: 8] == 8'd0));
+                    cover_ahead[8 * t +: 8] <= report_ahead[8 * t +: 8] - {7'd0, frame_ends & (report_ahead[8 * t +: 8] != 8'd0)};
                     cover_row[12 * t +: 12] <= row_index[12 * t +: 12];
                 end else if ((decide & taken[t]) | (frame_ends & (cover_ahead[8 * t +: 8] == 8'd0))) begin
                     cover_valid[t] <= 1'b0;
