@@ -343,11 +343,15 @@ tile has words in it. A tile's oldest report is
 
 * skipped (acknowledged with skip, never read) while its tag is older than
   ``F``, or its tag is ``F`` and its row is below ``r``;
-* taken at once, when it has no words and is not skipped: the merge keeps
-  the tag and row of each tile's last such report, and the tile is known to
-  be empty in row ``r`` of ``F`` while that tag is newer than ``F``, or is
-  ``F`` with that row at ``r`` or above, since the tile reports its rows in
-  order; it is dropped once ``F`` is newer than its tag;
+* taken at once, when it has no words, is not skipped and its tag is fewer
+  than 64 frames newer than ``F``: the merge keeps the tag and row of each
+  tile's last such report, and the tile is known to be empty in row ``r`` of
+  ``F`` while that tag is newer than ``F``, or is ``F`` with that row at
+  ``r`` or above, since the tile reports its rows in order; it is dropped
+  once ``F`` is newer than its tag;
+* held, with the tile taken as empty for row ``r``, when it has no words and
+  its tag is 64 or more frames newer than ``F``, until ``F`` comes within 64
+  frames of it;
 * used for row ``r`` when it has words, its tag is ``F`` and its row is
   ``r``;
 * left pending, with the tile taken as empty for row ``r``, when it has words
@@ -355,7 +359,10 @@ tile has words in it. A tile's oldest report is
   ``r``.
 
 A tile without a report is empty for row ``r`` when it is known to be empty
-there, and is otherwise not yet known. While no tile of a row is decided,
+there, and is otherwise not yet known. A held report stops the tile's drain,
+so a tile whose frames hold no records runs at most 64 frames and the rows
+of its closed-row queue ahead of the merge, well within the 127 frames after
+which a tag would look older than ``F``. While no tile of a row is decided,
 the merge takes as ``r`` the lowest row in which some tile may still have
 words: the row of a report with words, the row after a tile's known empty
 rows, or the current row for a tile not yet known, and the frame's last row

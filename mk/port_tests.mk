@@ -13,7 +13,8 @@ PORTS_LOG_DIR = $(PORTS_SIM_DIR)/$(SIM_PERIOD_NS)
 # at another place and fill only with twice the records, so those two runs have a case for each
 # part.
 PORTS_RUNS = link_reset_head out_retry row_rate_w1 row_rate_w2 row_rate_w3 row_rate_w4 row_rate_empty \
-             axi_reset_response watermark_latency tag_wrap tail_newer_tag refile_stall $(PORTS_RATE_RUNS)
+             axi_reset_response watermark_latency tag_wrap tail_newer_tag refile_stall watermark_runs lead_frames \
+             $(PORTS_RATE_RUNS)
 PORTS_TEST_link_reset_head = link_reset_head
 PORTS_CASE_link_reset_head = link_reset_head$(PART)
 PORTS_TEST_out_retry = out_retry
@@ -29,6 +30,11 @@ PORTS_TEST_tail_newer_tag = stream
 PORTS_CASE_tail_newer_tag = tail_newer_tag
 PORTS_TEST_refile_stall = stream
 PORTS_CASE_refile_stall = refile_stall$(PART)
+PORTS_TEST_lead_frames = stream
+PORTS_CASE_lead_frames = lead_frames
+# the locked latency test, whose row budget a close of one row a cycle below a watermark misses
+PORTS_TEST_watermark_runs = latency
+PORTS_CASE_watermark_runs = watermark_runs
 $(foreach width,1 2 3 4,$(eval PORTS_TEST_row_rate_w$(width) = row_rate))
 $(foreach width,1 2 3 4,$(eval PORTS_CASE_row_rate_w$(width) = row_rate_w$(width)))
 PORTS_TEST_row_rate_empty = row_rate

@@ -31,6 +31,9 @@ module row_merge (
     localparam DEPTH = 6;
     localparam [2:0] LAST_ENTRY = DEPTH - 1;
     localparam [3:0] SLOTS = DEPTH;
+    // A tile's report without words is taken at once only while its frame is fewer than
+    // LEAD_FRAMES frames ahead of the merge's, so that no tile runs half the tag range ahead.
+    localparam [7:0] LEAD_FRAMES = 8'd64;
 
     // (a - b) mod 255 for tags 0 to 254
     function [7:0] tag_distance;
@@ -94,6 +97,7 @@ module row_merge (
     reg  [3:0]  has_words;
     reg  [3:0]  same_frame;
     reg  [3:0]  empty_seen;
+    reg  [3:0]  empty_taken;
     reg  [3:0]  full;
     reg  [3:0]  known;
     reg  [3:0]  endless;
@@ -123,8 +127,8 @@ module row_merge (
     integer t;
     integer u;
 
-    // A report without words is taken as soon as it is seen, and the last such report of each
-    // tile is kept as the rows that the tile is known to hold no words in. A row is decided at
+    // A report without words is taken as soon as it is seen within the lead, and the last such
+    // report of each tile is kept as the rows that the tile is known to hold no words in. A row is decided at
     // the lowest row in which a tile may still have words, while no tile of the row before it is
     // decided: the report's row for a report with words, the row after the rows known to be
     // empty, none for a tile known to be in a newer frame, and the current row for a tile not
@@ -137,6 +141,7 @@ module row_merge (
             same_frame[t] = row_tag[8 * t +: 8] == frame_tag;
             stale[t] = report[t] & ((distance >= 8'd128) | (same_frame[t] & (row_index[12 * t +: 12] < row)));
             empty_seen[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] == 9'd0);
+            empty_taken[t] = empty_seen[t] & (distance < LEAD_FRAMES);
             full[t] = report[t] & ~stale[t] & (row_words[9 * t +: 9] != 9'd0);
             // a stale report enters the search as it stands, which can hold the decision for the
             // cycle in which it is skipped
@@ -243,7 +248,7 @@ module row_merge (
             row_ack <= 4'd0;
             row_skip <= 4'd0;
         end else begin
-            row_ack <= started ? (stale | empty_seen | (decide ? taken : 4'd0)) : 4'd0;
+            row_ack <= started ? (stale | empty_taken | (decide ? taken : 4'd0)) : 4'd0;
             row_skip <= started ? stale : 4'd0;
         end
     end
@@ -260,7 +265,7 @@ module row_merge (
             cover_row <= 48'd0;
         end else if (started) begin
             for (t = 0; t < 4; t = t + 1) begin
-                if (empty_seen[t]) begin
+                if (empty_taken[t]) begin
                     cover_valid[t] <= ~(frame_ends & (report_ahead[8 * t +: 8] == 8'd0));
                     cover_ahead[8 * t +: 8] <= report_ahead[8 * t +: 8] - {7'd0, frame_ends & (report_ahead[8 * t +: 8] != 8'd0)};
                     cover_row[12 * t +: 12] <= row_index[12 * t +: 12];

@@ -122,12 +122,15 @@ fails = "bench:run/test=pages,case=pages"
 # the design's bench list holds the twelve runs that the command takes, so further cases of the
 # same testbench run here
 # the port tests' rate runs on rows of few records and on a record far above a window of full
-# rows, which no locked run sees
+# rows, which no locked run sees, the rows closed by a watermark behind runs of empty rows, whose
+# latency shows a close of one row a cycle, and a tile whose frames hold no records running
+# ahead of the merge
 [[extra_bench]]
 top = "ers_tb"
 files = ["build/bench/ers_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row"]
+plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row",
+            "+test=latency +case=watermark_runs", "+test=stream +case=lead_frames"]
 
 [[extra_bench]]
 top = "ers_tb"

@@ -150,14 +150,17 @@ plusargs = ["+seed=1", "+seed=2"]
 # The port tests' copy of the top's testbench, for two of their rate runs: rows of few records,
 # whose empty rows must cost no cycle, and a record far above a window of full rows, whose rows
 # must move to the tail table at once. No locked run sees the rate, and a writer that closed the
-# rows one run a cycle instead gives the same stream.
+# rows one run a cycle instead gives the same stream. Beside them, the rows closed by a watermark
+# behind runs of empty rows, whose latency shows a close of one row a cycle, and a tile whose
+# frames hold no records running ahead of the merge.
 [[extra_bench]]
 top = "ers_tb"
 files = ["rtl/ers_top.v", "rtl/clock_reset.v", "rtl/axil_regs.v", "rtl/stat_counter.v", "rtl/row_merge.v",
          "rtl/rice_encoder.v", "rtl/fraction_framer.v", "rtl/bit_packer.v", "rtl/out_buffer.v", "rtl/out_stream.v",
          "build/bench/ers_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row"]
+plusargs = ["+test=row_rate +case=eof_rate_one_in_8", "+test=row_rate +case=eof_rate_far_row",
+            "+test=latency +case=watermark_runs", "+test=stream +case=lead_frames"]
 
 # page-store faults of the derivative, each caught by a run that needs more than 128 pages
 [[fault]]

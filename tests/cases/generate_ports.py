@@ -664,6 +664,113 @@ def case_watermark_latency():
     return case
 
 
+def case_watermark_runs():
+    # Each scenario has records in a row A in slot 94 and in a row B in slot k, k + 2 rows above,
+    # below one watermark at B + 1. The watermark's cycle closes A, the next cycle closes the empty
+    # rows from A + 1 to B - 1 as one run, whose search for B wraps round the row table's end, and
+    # the cycle after closes B. Slots 0 to 93 each take their turn. The rows of B with k of 40 or
+    # more are timed from their watermark, whose budget a close of one row a cycle would miss.
+    frame_rows, fraction_frames = 4096, 1
+    case = base.Case('watermark_runs', frame_rows, fraction_frames,
+                     'a row in slot 94 and a row in each slot 0 to 93 above it, closed by one watermark, so that '
+                     'the run of empty rows between them wraps round the row table, with the rows above '
+                     'gaps of 40 rows or more timed from their watermark')
+    rng = random.Random(47)
+    window = model.ROW_WINDOW
+    slots = list(range(window - 2))
+    rng.shuffle(slots)
+
+    def row_records(tag, row, tile):
+        word = rng.randrange(4) if tile % 2 else model.TILE_COLUMNS // 4 - 1 - rng.randrange(4)
+        return [record(tag, row, 4 * word + pixel, rng.randrange(4)) for pixel in range(4)]
+
+    plan = []
+    tag, start = 0, 0
+    for slot in slots:
+        first = start + (window - 2 - start % window) % window
+        second = first + 2 + slot
+        if second + 1 > frame_rows - 1:
+            plan.append((tag, None, None, None, 0))
+            tag, start = tag + 1, 0
+            first = window - 2
+            second = first + 2 + slot
+        timed = 1 + sum(1 for entry in plan if entry[4]) if slot >= 40 else 0
+        plan.append((tag, first, second, [(row_records(tag, first, tile), row_records(tag, second, tile))
+                                          for tile in range(model.TILES)], timed))
+        start = second + 1
+    plan.append((tag, None, None, None, 0))
+
+    words = [[] for _ in range(model.TILES)]
+    for tag, first, second, records, timed in plan:
+        for tile in range(model.TILES):
+            if first is None:
+                words[tile].append(marker(end_of_frame=True))
+            else:
+                words[tile] += records[tile][0] + [marker(first)] + records[tile][1] + [marker(second + 1)]
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    case.time_rows(stream, [(timed, tag, second) for tag, _, second, _, timed in plan if timed])
+    starts = {(tag, row): first for tag, row, first, _, _ in stream.row_starts}
+
+    # each scenario starts once the first word of the row B before it has left
+    after = 0
+    for tag, first, second, records, timed in plan:
+        for tile in range(model.TILES):
+            case.wait_words(tile, after)
+            if first is None:
+                case.send(tile, marker(end_of_frame=True))
+                continue
+            case.send_all(tile, records[tile][0] + [marker(first)] + records[tile][1])
+            case.idle(tile, 20)
+            case.send(tile, marker(second + 1), timed=timed)
+        if first is not None:
+            after = starts[(tag, second)] // 64 + 1
+    for tile in range(model.TILES):
+        case.drain(tile)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
+def case_lead_frames():
+    # After frame 0 on every tile, tile 0 sends the end-of-frame markers of frames 1 to 198 and a
+    # frame 199 with records while tiles 1 to 3 wait, so the merge stays in frame 1 while tile 0's
+    # reports without words run ahead. Tile 0 must be held within half the tag range of the merge,
+    # or its report of frame 199 would look older than the merge's frame and be skipped.
+    frame_rows, fraction_frames, frames = 2, 40, 200
+    case = base.Case('lead_frames', frame_rows, fraction_frames,
+                     'frame 0 on every tile, then frames 1 to 198 without records and frame 199 with records on '
+                     'tile 0 while tiles 1 to 3 wait, then the same on tiles 1 to 3')
+    rng = random.Random(48)
+
+    def frame_records(tag, tile):
+        return [record(tag, row, 4 * (50 + 37 * tile) + pixel, rng.randrange(4))
+                for row in range(frame_rows) for pixel in range(4)]
+
+    words = []
+    for tile in range(model.TILES):
+        tile_words = frame_records(0, tile) + [marker(end_of_frame=True)]
+        tile_words += [marker(end_of_frame=True)] * (frames - 2)
+        tile_words += frame_records(frames - 1, tile) + [marker(end_of_frame=True)]
+        words.append(tile_words)
+        first_frame = len(frame_records(0, tile)) + 1
+        case.send_all(tile, tile_words[:first_frame])
+        if tile:
+            case.idle(tile, 1500)
+        case.send_all(tile, tile_words[first_frame:])
+        case.drain(tile)
+    stream, writers = model.expected_stream(words, frame_rows, fraction_frames)
+    base.check_round_trip(stream, words, frame_rows)
+    same_at_both_page_counts(case, words)
+    assert stream.fractions == frames // fraction_frames
+    assert all(writer.late == 0 and writer.overflows == 0 for writer in writers)
+    case.final(stream, writers)
+    fits(case)
+    return case
+
+
 def case_tag_wrap():
     # Each link starts frame 0 and then sends a record of tag 127 and one of tag 254, each newer by
     # 127, so that its writer closes the rows of every frame between and reaches tag 254 in two
@@ -767,6 +874,8 @@ def cases():
     yield case_axi_reset_response()
     yield case_watermark_latency()
     yield case_tag_wrap()
+    yield case_watermark_runs()
+    yield case_lead_frames()
 
 
 def main():
