@@ -59,25 +59,33 @@ endif
 # but the test-mode run, which reads the power-up case, after its test. SIM_PLUSARGS_NAME holds the
 # plusargs of each run of the part.
 sim_run_list = $(shell $(PYTHON) -c "import json, tomllib; entries = json.load(open('$(1)'))['bench']['plusargs'] + \
-  [entry for bench in tomllib.load(open('$(2)', 'rb')).get('extra_bench', []) if bench['top'] == '$(SIM_TOP)' for entry in bench['plusargs']]; \
+  [entry for bench in tomllib.load(open('$(2)', 'rb')).get('extra_bench', []) if bench['top'] == '$(SIM_TOP)' \
+   and '$(3)' in ' '.join(bench['files']) for entry in bench['plusargs']]; \
   runs = [dict(arg[1:].split('=', 1) for arg in entry.split()) for entry in entries]; \
   print(' '.join((run['test'] if run['test'] == 'test_clocks' else run.get('case', run['test']).split('/')[-1]) + ':' + ','.join(entry.split()) for run, entry in zip(runs, entries)))")
 run_name = $(firstword $(subst :, ,$(1)))
 run_plusargs = $(subst $(comma), ,$(lastword $(subst :, ,$(1))))
+# A run's case files lie under tests/cases by the case's path, which names the part's folder where
+# the part has its own case, and the test's name when no case is given.
+run_case = tests/cases/$(or $(patsubst +case=%,%,$(filter +case=%,$(call run_plusargs,$(1)))),$(patsubst +test=%,%,$(filter +test=%,$(call run_plusargs,$(1)))))
+# $(call case_files,RUN NAME)
+case_files = $(foreach kind,stim exp meta,$(SIM_CASE_$(1)).$(kind))
 
-SIM_RUN_LIST := $(call sim_run_list,designs/ers_top$(PART).json,signoff/ers_top$(PART).toml)
+SIM_RUN_LIST := $(call sim_run_list,designs/ers_top$(PART).json,signoff/ers_top$(PART).toml,ers_tb.sv)
 SIM_TESTS := $(foreach run,$(SIM_RUN_LIST),$(call run_name,$(run)))
 $(foreach run,$(SIM_RUN_LIST),$(eval SIM_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
 SIM_CASE_DIR = tests/cases$(if $(PART),/$(patsubst _%,%,$(PART)))
-SIM_CASES = $(foreach test,$(SIM_TESTS),$(SIM_CASE_DIR)/$(test).stim $(SIM_CASE_DIR)/$(test).exp $(SIM_CASE_DIR)/$(test).meta)
+SIM_CASES = $(foreach test,$(SIM_TESTS),$(call case_files,$(test)))
 
 # The locked testbench still runs the part's locked runs, those of the partition's design description,
 # and the patched copy must print exactly the same lines in each, so that the patches add tests and
 # change none.
 LOCKED_BENCH = tb/ers_tb.sv
-LOCKED_RUN_LIST := $(call sim_run_list,designs/tile_sorter$(PART).json,signoff/tile_sorter$(PART).toml)
+# the locked testbench takes the locked runs alone, not the port tests' runs of the patched copy
+LOCKED_RUN_LIST := $(call sim_run_list,designs/tile_sorter$(PART).json,signoff/tile_sorter$(PART).toml,tb/ers_tb.sv)
 LOCKED_TESTS := $(foreach run,$(LOCKED_RUN_LIST),$(call run_name,$(run)))
 $(foreach run,$(LOCKED_RUN_LIST),$(eval LOCKED_PLUSARGS_$(call run_name,$(run)) := $(call run_plusargs,$(run))))
+$(foreach run,$(SIM_RUN_LIST) $(LOCKED_RUN_LIST),$(eval SIM_CASE_$(call run_name,$(run)) := $(call run_case,$(run))))
 
 # the partition's own testbench, on the partition's design files and memories, one run per seed
 # of its sign-off entry
