@@ -1,7 +1,7 @@
 #!/bin/bash
 # usage: check.sh MODEL NAME [CONSTANT=VALUE ...]
-# With FAULT=file.patch the patched model must fail with the message that the
-# patch names on its "expect:" line.
+# With FAULT=file.patch the patched model must fail with a message that the
+# patch names on one of its "expect:" lines.
 set -u
 
 model=$1
@@ -20,7 +20,7 @@ mkdir -p "$out"
 
 source=$here/$model.m
 if [ -n "${FAULT:-}" ]; then
-  expect=$(sed -n 's/^expect: //p' "$FAULT")
+  expects=$(sed -n 's/^expect: //p' "$FAULT")
   if ! patch -s -o - "$source" "$FAULT" > "$out/$name.patched.m"; then
     echo "$name: fault does not apply" >&2
     exit 1
@@ -57,9 +57,13 @@ if [ -z "${FAULT:-}" ]; then
   grep -A2 'error trace for the error' "$out/$name.log" | tail -1
   exit 1
 fi
-if [ $status -ne 0 ] && grep -qF -- "$expect" "$out/$name.log"; then
-  echo "$name: caught ($expect), $states states, $seconds s"
-  exit 0
+if [ $status -ne 0 ]; then
+  while IFS= read -r expect; do
+    if grep -qF -- "$expect" "$out/$name.log"; then
+      echo "$name: caught ($expect), $states states, $seconds s"
+      exit 0
+    fi
+  done <<< "$expects"
 fi
-echo "$name: FAIL, fault not caught as \"$expect\", see $out/$name.log"
+echo "$name: FAIL, fault not caught as \"${expects//$'\n'/\" or \"}\", see $out/$name.log"
 exit 1

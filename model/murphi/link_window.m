@@ -1,6 +1,7 @@
 const
   TILES: 2;
   LINK_RESET_TILES: 1;
+  WATERMARKS: false;
   SYNC_STEPS: false;
   RESET_LIMIT: 1;
   DEPTH: 1;
@@ -8,6 +9,7 @@ const
   ROW_WINDOW: 1;
   TAGS: 5;
   HALF: 2;
+  LEAD: 1;
 
 type
   tile_t: 0..TILES-1;
@@ -28,6 +30,12 @@ type
   end;
 
   report_t: record
+    tag: tag_t;
+    row: row_t;
+    words: boolean;
+  end;
+
+  position_t: record
     tag: tag_t;
     row: row_t;
   end;
@@ -57,6 +65,7 @@ type
     mode: mode_t;
     frame_tag: tag_t;
     base: bound_t;
+    occupied: array [row_t] of boolean;
     busy: boolean;
     held: item_t;
 
@@ -64,7 +73,14 @@ type
     report: report_t;
 
     reported: boolean;
-    last: report_t;
+    last: position_t;
+
+    known: boolean;
+    known_tag: tag_t;
+    known_row: row_t;
+    behind: boolean;
+    ahead: boolean;
+    ahead_tag: tag_t;
   end;
 
 var
@@ -74,6 +90,7 @@ var
   merge_frame: tag_t;
   merge_row: row_t;
   decided: tile_t;
+  row_used: boolean;
   quiet: boolean;
   resets: 0..RESET_LIMIT;
 
@@ -127,7 +144,25 @@ begin
   end;
 end;
 
+-- the row before which the closes that the held input needs end
+function close_limit(t: tile_t): bound_t;
+begin
+  alias h: tile[t].held do
+    if h.kind = WATERMARK then
+      return h.row;
+    end;
+    if h.kind = EVENT & h.tag = tile[t].frame_tag then
+      return h.row - ROW_WINDOW + 1;
+    end;
+    return FRAME_ROWS;
+  end;
+end;
+
+-- A run is the row at base if it holds records, or else the empty rows up to
+-- the next row with records or the limit. It is reported once, by its last row.
 procedure close_row(t: tile_t);
+var
+  finish: bound_t;
 begin
   alias w: tile[t] do
     assert !w.report_valid "row closed over a waiting report";
@@ -140,12 +175,29 @@ begin
     else
       assert w.base = 0 "first row after a core reset is not row 0";
     end;
+    finish := close_limit(t);
+    if w.occupied[w.base] then
+      finish := w.base + 1;
+    else
+      for r: row_t do
+        if r > w.base & r < finish & w.occupied[r] then
+          finish := r;
+        end;
+      end;
+    end;
     w.report_valid := true;
     w.report.tag := w.frame_tag;
-    w.report.row := w.base;
+    w.report.words := w.occupied[w.base];
+    if w.report.words then
+      w.report.row := w.base;
+    else
+      w.report.row := finish - 1;
+    end;
+    w.occupied[w.base] := false;
     w.reported := true;
-    w.last := w.report;
-    w.base := w.base + 1;
+    w.last.tag := w.report.tag;
+    w.last.row := w.report.row;
+    w.base := finish;
   end;
 end;
 
@@ -175,9 +227,12 @@ begin
           finish(t);
         end;
       elsif h.tag = w.frame_tag then
+        if h.row >= w.base then
+          w.occupied[h.row] := true;
+        end;
         finish(t);
       elsif newer(h.tag, w.frame_tag) then
-        -- skipped frames are closed row by row before the record is taken again
+        -- skipped frames are closed run by run before the record is taken again
         w.frame_tag := next_tag(w.frame_tag);
         w.base := 0;
       else
@@ -215,9 +270,145 @@ begin
        | (tile[t].report.tag = merge_frame & tile[t].report.row < merge_row);
 end;
 
-function matches(t: tile_t): boolean;
+-- the lowest row of the merge's frame in which the tile may still have words
+function reach(t: tile_t): row_t;
 begin
-  return tile[t].report.tag = merge_frame & tile[t].report.row = merge_row;
+  alias m: tile[t] do
+    if m.report_valid & !stale(t) & m.report.words then
+      if m.report.tag = merge_frame then
+        return m.report.row;
+      end;
+      return FRAME_ROWS - 1;
+    end;
+    if m.known & newer(m.known_tag, merge_frame) then
+      return FRAME_ROWS - 1;
+    end;
+    if m.known & m.known_tag = merge_frame & m.known_row >= merge_row then
+      if m.known_row < FRAME_ROWS - 1 then
+        return m.known_row + 1;
+      end;
+      return FRAME_ROWS - 1;
+    end;
+    return merge_row;
+  end;
+end;
+
+-- while no tile of the row is decided, the row is the lowest reach
+function current_row(): row_t;
+var
+  c: row_t;
+begin
+  if decided != 0 then
+    return merge_row;
+  end;
+  c := reach(0);
+  for t: tile_t do
+    if reach(t) < c then
+      c := reach(t);
+    end;
+  end;
+  return c;
+end;
+
+function uses(t: tile_t; c: row_t): boolean;
+begin
+  return tile[t].report_valid & !stale(t) & tile[t].report.words
+       & tile[t].report.tag = merge_frame & tile[t].report.row = c;
+end;
+
+-- a pending report with words, or known empty rows that reach the row
+function empty_for(t: tile_t; c: row_t): boolean;
+begin
+  alias m: tile[t] do
+    if m.report_valid & !stale(t) & m.report.words then
+      return !uses(t, c);
+    end;
+    return m.known
+         & (newer(m.known_tag, merge_frame) | (m.known_tag = merge_frame & m.known_row >= c));
+  end;
+end;
+
+-- one past the longest run of tiles from the first undecided one
+function run_end(c: row_t): 0..TILES;
+var
+  e: 0..TILES;
+begin
+  e := decided;
+  for t: tile_t do
+    if t = e & (uses(t, c) | empty_for(t, c)) then
+      e := e + 1;
+    end;
+  end;
+  return e;
+end;
+
+-- a part of a row is decided only with a report that it uses
+function may_decide(): boolean;
+var
+  c: row_t;
+  e: 0..TILES;
+begin
+  c := current_row();
+  e := run_end(c);
+  return e > decided
+       & (e = TILES | exists t: tile_t do t >= decided & t < e & uses(t, c) end);
+end;
+
+-- the tile has reported the row, since the first report that the merge took
+function delivered(t: tile_t; c: row_t): boolean;
+begin
+  alias w: tile[t] do
+    return !w.ahead & w.reported
+         & (newer(w.last.tag, merge_frame) | (w.last.tag = merge_frame & w.last.row >= c));
+  end;
+end;
+
+-- a report without words is taken at once as the tile's known empty rows
+procedure take_empty(t: tile_t);
+begin
+  alias m: tile[t] do
+    m.known := true;
+    m.known_tag := m.report.tag;
+    m.known_row := m.report.row;
+    m.behind := false;
+    m.report_valid := false;
+    undefine m.report;
+  end;
+end;
+
+-- known empty rows that the merge has passed are dropped
+procedure drop_passed();
+begin
+  for t: tile_t do
+    alias m: tile[t] do
+      if m.known
+         & (older(m.known_tag, merge_frame)
+            | (m.known_tag = merge_frame & m.known_row < merge_row)) then
+        m.known := false;
+        undefine m.known_tag;
+        undefine m.known_row;
+      end;
+    end;
+  end;
+end;
+
+-- A report without words is taken at once, so a tile can run ahead of a
+-- merge that waits for another tile or for its output, and a report more
+-- than half the tag range ahead would look older. The senders are kept
+-- within LEAD frames of the merge, counted before the merge starts from
+-- the tile's first report or its writer. A tile behind the merge's first
+-- frame is within half the range of its writer, which is behind the merge.
+function within_lead(t: tile_t; tag: tag_t): boolean;
+begin
+  alias w: tile[t] do
+    if started then
+      return w.behind | (tag - merge_frame + TAGS) % TAGS <= LEAD;
+    end;
+    if w.report_valid then
+      return (tag - w.report.tag + TAGS) % TAGS <= LEAD;
+    end;
+    return (tag - w.frame_tag + TAGS) % TAGS <= LEAD;
+  end;
 end;
 
 -- link
@@ -279,6 +470,18 @@ end;
 
 -- resets
 
+procedure forget(t: tile_t);
+begin
+  alias m: tile[t] do
+    m.known := false;
+    undefine m.known_tag;
+    undefine m.known_row;
+    m.behind := false;
+    m.ahead := false;
+    undefine m.ahead_tag;
+  end;
+end;
+
 procedure reset_core_units();
 begin
   for t: tile_t do
@@ -290,11 +493,16 @@ begin
     undefine tile[t].last;
     tile[t].mode := DISCARD;
     undefine tile[t].base;
+    for r: row_t do
+      tile[t].occupied[r] := false;
+    end;
+    forget(t);
   end;
   started := false;
   undefine merge_frame;
   undefine merge_row;
   undefine decided;
+  row_used := false;
 end;
 
 -- a limit of 0 leaves the number of resets open
@@ -334,15 +542,20 @@ begin
     tile[t].mode := OPEN;
     tile[t].frame_tag := 0;
     tile[t].base := 0;
+    for r: row_t do
+      tile[t].occupied[r] := false;
+    end;
     tile[t].busy := false;
     tile[t].report_valid := false;
     tile[t].reported := false;
+    forget(t);
   end;
   core_reset := false;
   started := false;
   undefine merge_frame;
   undefine merge_row;
   undefine decided;
+  row_used := false;
   quiet := false;
   resets := 0;
 end;
@@ -368,7 +581,7 @@ ruleset t: tile_t do
 
   ruleset m: 1..FRAME_ROWS do
     rule "send watermark"
-      !quiet & !tile[t].link_reset & tile[t].credits > 0
+      WATERMARKS & !quiet & !tile[t].link_reset & tile[t].credits > 0
     ==>
     var
       item: item_t;
@@ -384,6 +597,7 @@ ruleset t: tile_t do
   rule "send end of frame"
     !quiet & !tile[t].link_reset & tile[t].credits > 0
     & (tile[t].sender_tag + 1 - tile[t].frame_tag + TAGS) % TAGS <= HALF
+    & within_lead(t, next_tag(tile[t].sender_tag))
   ==>
   var
     item: item_t;
@@ -449,6 +663,9 @@ ruleset t: tile_t do
   ==>
   begin
     writer_step(t);
+    if started & tile[t].report_valid & !tile[t].report.words & !stale(t) then
+      take_empty(t);
+    end;
   end;
 
   -- merge, per tile
@@ -457,8 +674,18 @@ ruleset t: tile_t do
     !core_reset & started & tile[t].report_valid & stale(t)
   ==>
   begin
+    assert tile[t].behind & older(tile[t].report.tag, merge_frame)
+      "report of the merge's frames skipped";
     tile[t].report_valid := false;
     undefine tile[t].report;
+  end;
+
+  -- a report without words that waited for the merge's start
+  rule "merge takes an empty report"
+    !core_reset & started & tile[t].report_valid & !tile[t].report.words & !stale(t)
+  ==>
+  begin
+    take_empty(t);
   end;
 
   -- link reset handshake
@@ -503,13 +730,15 @@ ruleset t: tile_t do
   end;
 
   -- the minimum length covers the round trip to the read side and back; the
-  -- sender may skip tags but stays within half the tag range of its writer
+  -- sender may skip tags but stays within half the tag range of its writer,
+  -- and within LEAD frames of the merge
   ruleset j: jump_t do
     rule "link reset ends"
       tile[t].link_reset & tile[t].write_side = CLEARED
       & tile[t].read_reset & tile[t].acknowledge
       & (tile[t].restart_at_zero
-         | (tile[t].sender_tag + j - tile[t].frame_tag + TAGS) % TAGS <= HALF)
+         | ((tile[t].sender_tag + j - tile[t].frame_tag + TAGS) % TAGS <= HALF
+            & (j = 0 | within_lead(t, (tile[t].sender_tag + j) % TAGS))))
       & (j = 0 | !tile[t].restart_at_zero)
     ==>
     begin
@@ -559,28 +788,90 @@ begin
   merge_frame := newest_report();
   merge_row := 0;
   decided := 0;
-end;
-
--- tiles are decided in order, each as soon as its own report is in
-rule "merge decide"
-  !core_reset & started
-  & tile[decided].report_valid & !stale(decided)
-==>
-begin
-  assert matches(decided) "tile taken as empty for a row";
-  tile[decided].report_valid := false;
-  undefine tile[decided].report;
-  if decided < TILES - 1 then
-    decided := decided + 1;
-  else
-    decided := 0;
-    if merge_row = FRAME_ROWS - 1 then
-      merge_row := 0;
-      merge_frame := next_tag(merge_frame);
-    else
-      merge_row := merge_row + 1;
+  row_used := false;
+  for t: tile_t do
+    alias m: tile[t] do
+      m.behind := older(m.report.tag, merge_frame);
+      m.ahead := newer(m.report.tag, merge_frame);
+      if m.ahead then
+        m.ahead_tag := m.report.tag;
+      end;
     end;
   end;
+end;
+
+-- tiles are decided in order, each as soon as its report is used, is left
+-- pending or its known empty rows reach the row
+rule "merge decide"
+  !core_reset & started & may_decide()
+==>
+var
+  c: row_t;
+  e: 0..TILES;
+  words: boolean;
+begin
+  c := current_row();
+  e := run_end(c);
+  words := false;
+
+  -- each cover applies at the size that can reach it
+  cover "rows passed without a decision" c > merge_row | FRAME_ROWS = 1;
+  cover "part of a row decided" e < TILES | TILES = 1;
+  cover "tiles of a row decided at once" e - decided > 1 | TILES = 1;
+  cover "report with words pending for a newer frame"
+    (exists t: tile_t do t >= decided & t < e & tile[t].report_valid & tile[t].report.words
+                         & newer(tile[t].report.tag, merge_frame) end) | LEAD = 0;
+  cover "report with words pending for a later row"
+    (exists t: tile_t do t >= decided & t < e & tile[t].report_valid & tile[t].report.words
+                         & tile[t].report.tag = merge_frame & tile[t].report.row > c end)
+    | FRAME_ROWS = 1 | TILES = 1;
+  cover "tile known empty for a later frame"
+    (exists t: tile_t do t >= decided & t < e & !tile[t].report_valid & tile[t].known
+                         & newer(tile[t].known_tag, merge_frame) end) | LEAD = 0;
+  cover "tile known empty beyond the row"
+    (exists t: tile_t do t >= decided & t < e & !tile[t].report_valid & tile[t].known
+                         & tile[t].known_tag = merge_frame & tile[t].known_row > c end)
+    | FRAME_ROWS = 1 | TILES = 1;
+
+  for t: tile_t do
+    if t >= decided & t < e then
+      alias m: tile[t] do
+        if uses(t, c) then
+          words := true;
+          m.report_valid := false;
+          undefine m.report;
+          m.known := false;
+          undefine m.known_tag;
+          undefine m.known_row;
+          m.behind := false;
+        else
+          assert delivered(t, c) "tile taken as empty for a row that it has not reported";
+        end;
+      end;
+    end;
+  end;
+  if e = TILES then
+    assert words | row_used | c = FRAME_ROWS - 1 "row decided without words";
+    decided := 0;
+    row_used := false;
+    if c = FRAME_ROWS - 1 then
+      merge_row := 0;
+      merge_frame := next_tag(merge_frame);
+      for t: tile_t do
+        if tile[t].ahead & tile[t].ahead_tag = merge_frame then
+          tile[t].ahead := false;
+          undefine tile[t].ahead_tag;
+        end;
+      end;
+    else
+      merge_row := c + 1;
+    end;
+  else
+    decided := e;
+    merge_row := c;
+    row_used := row_used | words;
+  end;
+  drop_passed();
 end;
 
 -- core reset
@@ -669,7 +960,7 @@ end;
 
 function drained(): boolean;
 begin
-  return forall t: tile_t do idle(t) & !tile[t].report_valid end
+  return forall t: tile_t do idle(t) & !tile[t].report_valid & !tile[t].known end
        | (!started & exists t: tile_t do idle(t) & !tile[t].report_valid end);
 end;
 
@@ -695,6 +986,13 @@ end;
 
 liveness "merge drains once every sender has ended its frame"
   !quiet | drained();
+
+-- a tile that has reported the row without words is known to be empty for it
+invariant "merge waits for a tile that has reported the row"
+  !started | forall t: tile_t do
+    t < decided | tile[t].report_valid | !delivered(t, current_row())
+    | empty_for(t, current_row())
+  end;
 
 invariant "credits within the fifo depth"
   forall t: tile_t do

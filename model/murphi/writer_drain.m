@@ -4,12 +4,14 @@ const
   ROW_WINDOW: 2;
   FRAME_ROWS: 3;
   QUEUE: 1;
+  ORDER: 2;
   RESERVED: 1;
   HOLD: 3;
   EARLY: 3;
   ARRIVALS: 4;
   TOP_WAITS: false;
   WATERMARKS: true;
+  NEXT_FRAMES: true;
   CHECK_LIVENESS: true;
 
 type
@@ -19,8 +21,13 @@ type
   window_t: 0..ROW_WINDOW-1;
   row_t: 0..FRAME_ROWS-1;
   base_t: 0..FRAME_ROWS;
+  reach_t: 0..FRAME_ROWS+ROW_WINDOW;
+  -- the low bit of the frame tag, which tells a frame's rows from the next frame's
+  tag_t: 0..1;
   queue_t: 0..QUEUE-1;
   queue_count_t: 0..QUEUE;
+  order_t: 0..ORDER-1;
+  order_count_t: 0..ORDER;
   hold_t: 0..HOLD-1;
   hold_count_t: 0..HOLD;
   early_t: 0..EARLY;
@@ -30,7 +37,7 @@ type
   state_t: enum { FREE, FILLING, READY, READING };
   top_t: enum { IDLE, ACK, SKIP };
 
-  -- a row table entry, and a closed row in the queue
+  -- a row table entry; row and frame name its records for the checks
   entry_t: record
     has_page: boolean;
     head: page_t;
@@ -38,12 +45,22 @@ type
     fill: slot_t;
     filed: arrival_t;
     row: row_t;
-    newer: boolean;
+    frame: tag_t;
   end;
 
+  -- a queue entry: a row with records, a run of empty rows by its last row,
+  -- or a tail, whose rows the tail table holds
   closed_t: record
+    tail: boolean;
+    frame: tag_t;
     row: row_t;
     list: entry_t;
+  end;
+
+  report_t: record
+    empty: boolean;
+    frame: tag_t;
+    row: row_t;
   end;
 
   fetch_t: record
@@ -68,9 +85,33 @@ type
 
   row_buffer_t: record
     state: state_t;
-    words: boolean;
     row: row_t;
     arrival: arrival_t;
+  end;
+
+  decision_t: record
+    drop_late: boolean;
+    finish_marker: boolean;
+    advance_frame: boolean;
+    set_bound: boolean;
+    watermark_close: boolean;
+    frame_close: boolean;
+    want_close: boolean;
+    want_file: boolean;
+    flush: boolean;
+    refile: boolean;
+    join: boolean;
+    close: boolean;
+    frame_closed: boolean;
+    here: boolean;
+    limit: base_t;
+    run_end: base_t;
+    live: boolean;
+    need_page: boolean;
+    file: boolean;
+    stall: boolean;
+    early_close: boolean;
+    consume: boolean;
   end;
 
 var
@@ -79,14 +120,20 @@ var
   held_kind: input_t;
   held_row: base_t;
 
-  -- window, and the frame's tail
+  -- window and row table
+  frame: tag_t;
   base: base_t;
   bound: base_t;
-  in_tail: boolean;
-  next_bound: base_t;
+  last_run: boolean;
   entry: array [window_t] of entry_t;
+
+  -- tail table, read from tail_row one run at a time
+  tail_busy: boolean;
   tail_entry: array [window_t] of entry_t;
-  tail_end_row: 0..FRAME_ROWS+ROW_WINDOW;
+  tail_frame: tag_t;
+  tail_row: base_t;
+  tail_limit: reach_t;
+  tail_end: base_t;
 
   -- page store
   free: array [page_t] of boolean;
@@ -126,14 +173,18 @@ var
   s1: stage_t;
   s2: stage_t;
 
-  -- row buffers, report and readout
+  -- row buffers, report order, report and readout
   buffer: array [buffer_t] of row_buffer_t;
+  order: array [order_t] of report_t;
+  order_count: order_count_t;
   row_valid: boolean;
+  report_empty: boolean;
   report_sel: buffer_t;
   ack_q: boolean;
   skip_q: boolean;
   acked_sel: buffer_t;
   read_sel: buffer_t;
+  next_frame: tag_t;
   next_report: row_t;
 
 -- pages
@@ -182,20 +233,26 @@ end;
 
 -- window rows
 
-function row_slot(row: base_t): window_t;
+function row_slot(row: reach_t): window_t;
 begin
   return row % ROW_WINDOW;
 end;
 
-function slot_row(k: window_t): 0..FRAME_ROWS+ROW_WINDOW;
+function slot_row(k: window_t): reach_t;
 begin
   return base + (k - base % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
 end;
 
--- the tail table's entries below tail_end_row still hold their rows
-function tail_copied(k: window_t): boolean;
+function tail_slot_row(k: window_t): reach_t;
 begin
-  return slot_row(k) < tail_end_row;
+  return tail_row + (k - tail_row % ROW_WINDOW + ROW_WINDOW) % ROW_WINDOW;
+end;
+
+-- Rows of the tail from tail_limit up share their entries with rows below
+-- them, so only an entry below both limits is still to be read.
+function tail_live(k: window_t): boolean;
+begin
+  return tail_busy & tail_slot_row(k) < tail_end & tail_slot_row(k) < tail_limit;
 end;
 
 function next_row(row: row_t): row_t;
@@ -203,11 +260,206 @@ begin
   return (row + 1) % FRAME_ROWS;
 end;
 
--- the drain reads an open row from its own page pointer, and the row table's
--- head is then stale
-function open_in_hand(row: 0..FRAME_ROWS+ROW_WINDOW): boolean;
+procedure clear_entry(var e: entry_t);
 begin
-  return started & !closed & row < FRAME_ROWS & hand_row = row;
+  undefine e;
+  e.has_page := false;
+  e.filed := 0;
+end;
+
+-- runs: the row at the start if it holds records, or else the empty rows up
+-- to the next row with records or the limit
+
+function run_end(limit: base_t): base_t;
+begin
+  if entry[row_slot(base)].has_page then
+    return base + 1;
+  end;
+  for r: row_t do
+    if r > base & r < limit & r < base + ROW_WINDOW & entry[row_slot(r)].has_page then
+      return r;
+    end;
+  end;
+  return limit;
+end;
+
+function tail_here(): boolean;
+begin
+  return tail_row < tail_limit & tail_entry[row_slot(tail_row)].has_page;
+end;
+
+function tail_run_end(): base_t;
+begin
+  if tail_here() then
+    return tail_row + 1;
+  end;
+  for r: row_t do
+    if r > tail_row & r < tail_end & r < tail_limit & tail_entry[row_slot(r)].has_page then
+      return r;
+    end;
+  end;
+  return tail_end;
+end;
+
+-- the queue's front as the drain sees it: a tail entry shows its next run
+function front_entry(): closed_t;
+var
+  f: closed_t;
+begin
+  if !queue[0].tail then
+    return queue[0];
+  end;
+  undefine f;
+  f.tail := true;
+  f.frame := tail_frame;
+  if tail_here() then
+    f.row := tail_row;
+    f.list := tail_entry[row_slot(tail_row)];
+  else
+    f.row := tail_run_end() - 1;
+    clear_entry(f.list);
+  end;
+  return f;
+end;
+
+-- the writer's decision on the held input
+
+function decide(): decision_t;
+var
+  d: decision_t;
+  rows_left: boolean;
+  closing: boolean;
+  at_end: boolean;
+  passed: boolean;
+  room: boolean;
+  k: window_t;
+  oldest: boolean;
+  available: boolean;
+begin
+  undefine d;
+  d.drop_late := false;
+  d.finish_marker := false;
+  d.advance_frame := false;
+  d.set_bound := false;
+  d.watermark_close := false;
+  d.frame_close := false;
+  d.want_close := false;
+  d.want_file := false;
+  d.refile := false;
+  d.join := false;
+  d.frame_closed := false;
+  d.here := false;
+  d.live := false;
+  d.need_page := false;
+  d.file := false;
+  d.stall := false;
+  rows_left := base < FRAME_ROWS;
+  closing := rows_left & base < bound;
+  at_end := false;
+
+  if holding then
+    switch held_kind
+    case END_OF_FRAME:
+      if rows_left then
+        d.frame_close := true;
+      else
+        d.finish_marker := true;
+        d.advance_frame := true;
+      end;
+    case WATERMARK:
+      d.finish_marker := true;
+      d.set_bound := bound < held_row;
+      d.watermark_close := rows_left & base < held_row;
+    case NEXT_FRAME:
+      if rows_left then
+        d.frame_close := true;
+      else
+        d.advance_frame := true;
+      end;
+    else
+      if held_row < base | held_row < bound then
+        d.drop_late := true;
+      elsif held_row >= base + ROW_WINDOW then
+        d.want_close := true;
+        at_end := held_row = base + ROW_WINDOW;
+      else
+        d.want_file := true;
+      end;
+    end;
+  end;
+
+  -- a record far above the window moves the rows below its window to the
+  -- tail table when they hold records
+  passed := false;
+  if d.want_close & !at_end then
+    for r: row_t do
+      if r >= base & r + ROW_WINDOW <= held_row & r < base + ROW_WINDOW
+         & entry[row_slot(r)].has_page then
+        passed := true;
+      end;
+    end;
+  end;
+  d.flush := (d.frame_close | passed) & !tail_busy & queue_count < QUEUE;
+
+  -- the run at base, up to the close's limit or the bound
+  if rows_left then
+    if d.want_close then
+      d.limit := held_row - ROW_WINDOW + 1;
+    elsif d.watermark_close then
+      d.limit := held_row;
+    elsif d.frame_close then
+      d.limit := FRAME_ROWS;
+    else
+      d.limit := base + 1;
+    end;
+    if !d.flush & closing & bound > d.limit then
+      d.limit := bound;
+    end;
+    d.here := entry[row_slot(base)].has_page;
+    d.run_end := run_end(d.limit);
+    d.join := !d.here & last_run & queue_count >= 2;
+  end;
+  room := queue_count < QUEUE | d.join;
+
+  -- A record one row above the window is filed into the entry of the row
+  -- at base in the cycle that closes that row, and starts the entry afresh.
+  d.refile := at_end & room;
+
+  -- pages for the held record; one page is kept for the oldest open row
+  if d.want_file | d.refile then
+    k := row_slot(held_row);
+    d.live := entry[k].has_page & !d.refile;
+    d.need_page := !d.live | entry[k].fill = SLOTS - 1;
+    oldest := !tail_busy & !d.want_close & k = row_slot(base);
+    if oldest then
+      available := free_pages() >= 1;
+    else
+      available := free_pages() >= 1 + RESERVED;
+    end;
+    d.file := !d.need_page | available;
+    d.stall := d.need_page & !available;
+  end;
+
+  d.early_close := !tail_busy & d.stall & !d.want_close & queue_count = 0 & !closing
+                 & stall_q & waiting_q;
+  d.close := ((d.want_close | d.watermark_close | d.frame_close | closing) & !d.flush & room)
+           | d.early_close;
+  d.frame_closed := d.frame_close & d.close & d.run_end = FRAME_ROWS;
+  d.consume := d.drop_late | d.finish_marker | d.file
+             | (d.frame_close & held_kind = END_OF_FRAME & (d.flush | d.frame_closed));
+  return d;
+end;
+
+-- the writer takes a new input when the held one is done by the end of the cycle
+function input_ready(): boolean;
+var
+  d: decision_t;
+begin
+  if !holding then
+    return true;
+  end;
+  d := decide();
+  return d.consume;
 end;
 
 -- each page is on the free list or in exactly one row's list
@@ -238,9 +490,14 @@ begin
   end;
 end;
 
+-- The drain reads an open row from its own page pointer, and the head of the
+-- entry that holds the row is then stale. That entry is the row table's at
+-- base until the row closes, and then the queue's front.
 function single_owners(): boolean;
 var
   owned: array [page_t] of 0..PAGES+1;
+  open_row: boolean;
+  front_tail: boolean;
 begin
   for p: page_t do
     if free[p] then
@@ -249,27 +506,27 @@ begin
       owned[p] := 0;
     end;
   end;
+  open_row := started & !closed;
+  front_tail := queue_count > 0 & queue[0].tail;
   for k: window_t do
     if entry[k].has_page then
-      if !in_tail & open_in_hand(slot_row(k)) then
+      if open_row & queue_count = 0 & k = row_slot(base) then
         own(owned, page, entry[k].tail);
       else
         own(owned, entry[k].head, entry[k].tail);
       end;
     end;
-    if in_tail then
-      if tail_entry[k].has_page & tail_copied(k) then
-        if open_in_hand(slot_row(k)) then
-          own(owned, page, tail_entry[k].tail);
-        else
-          own(owned, tail_entry[k].head, tail_entry[k].tail);
-        end;
+    if tail_live(k) & tail_entry[k].has_page then
+      if open_row & front_tail & tail_slot_row(k) = tail_row then
+        own(owned, page, tail_entry[k].tail);
+      else
+        own(owned, tail_entry[k].head, tail_entry[k].tail);
       end;
     end;
   end;
   for q: queue_t do
-    if q < queue_count & queue[q].list.has_page then
-      if open_in_hand(queue[q].row) & q = 0 then
+    if q < queue_count & !queue[q].tail & queue[q].list.has_page then
+      if open_row & q = 0 then
         own(owned, page, queue[q].list.tail);
       else
         own(owned, queue[q].list.head, queue[q].list.tail);
@@ -283,22 +540,19 @@ begin
 end;
 
 -- A row table entry with pages holds the records of the row that the window
--- gives its slot, and in the tail those of the next frame's row of that slot
--- number. A tail table entry that the tail still closes holds its old row.
+-- gives its slot, in the current frame. A tail table entry still to be read
+-- holds its own row of the tail's frame.
 function in_window(k: window_t): boolean;
 begin
-  if in_tail & tail_entry[k].has_page & tail_copied(k) then
-    if tail_entry[k].newer | tail_entry[k].row != slot_row(k) then
+  if tail_live(k) & tail_entry[k].has_page then
+    if tail_entry[k].frame != tail_frame | tail_entry[k].row != tail_slot_row(k) then
       return false;
     end;
   end;
   if !entry[k].has_page then
     return true;
   end;
-  if in_tail then
-    return entry[k].newer & entry[k].row = k;
-  end;
-  return !entry[k].newer & entry[k].row = slot_row(k);
+  return entry[k].frame = frame & entry[k].row = slot_row(k);
 end;
 
 function younger_pages(): page_count_t;
@@ -314,55 +568,6 @@ begin
   return n;
 end;
 
--- the writer takes a new input when the held one is done by the end of the cycle
-function record_ready(): boolean;
-var
-  k: window_t;
-begin
-  if !holding then
-    return true;
-  end;
-  switch held_kind
-  case END_OF_FRAME:
-    return !in_tail;
-  case WATERMARK:
-    return true;
-  case NEXT_FRAME:
-    return false;
-  else
-    if in_tail then
-      if held_row < next_bound then
-        return true;
-      end;
-      if held_row >= ROW_WINDOW then
-        return false;
-      end;
-      k := row_slot(held_row);
-      if entry[k].has_page & entry[k].fill < SLOTS - 1 then
-        return true;
-      end;
-      return free_pages() >= 1 + RESERVED;
-    end;
-    if held_row < base | held_row < bound then
-      return true;
-    end;
-    if held_row > base + ROW_WINDOW then
-      return false;
-    end;
-    if held_row = base + ROW_WINDOW then
-      return queue_count < QUEUE & free_pages() >= 1 + RESERVED;
-    end;
-    k := row_slot(held_row);
-    if entry[k].has_page & entry[k].fill < SLOTS - 1 then
-      return true;
-    end;
-    if k = row_slot(base) then
-      return free_pages() >= 1;
-    end;
-    return free_pages() >= 1 + RESERVED;
-  end;
-end;
-
 function in_flight(b: buffer_t): boolean;
 begin
   return (s0.valid & s0.buffer = b) | (s1.valid & s1.buffer = b)
@@ -374,17 +579,19 @@ begin
   holding := false;
   undefine held_kind;
   undefine held_row;
+  frame := 0;
   base := 0;
   bound := 0;
-  in_tail := false;
-  undefine next_bound;
+  last_run := false;
   for k: window_t do
-    undefine entry[k];
-    entry[k].has_page := false;
-    entry[k].filed := 0;
+    clear_entry(entry[k]);
   end;
+  tail_busy := false;
   undefine tail_entry;
-  undefine tail_end_row;
+  undefine tail_frame;
+  undefine tail_row;
+  undefine tail_limit;
+  undefine tail_end;
   for p: page_t do
     free[p] := true;
     undefine next[p];
@@ -429,12 +636,16 @@ begin
     undefine buffer[b];
     buffer[b].state := FREE;
   end;
+  undefine order;
+  order_count := 0;
   row_valid := false;
+  undefine report_empty;
   report_sel := 0;
   ack_q := false;
   undefine skip_q;
   undefine acked_sel;
   read_sel := 0;
+  next_frame := 0;
   next_report := 0;
 end;
 
@@ -446,36 +657,24 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     & (kind = EVENT | kind = NEXT_FRAME | kind = WATERMARK | row = 0)
     & ((kind != EVENT & kind != NEXT_FRAME) | row < FRAME_ROWS)
     & (kind != WATERMARK | (WATERMARKS & row > 0))
-    & (kind = NOTHING | record_ready())
+    & (kind != NEXT_FRAME | NEXT_FRAMES)
+    & (kind = NOTHING | input_ready())
   ==>
   var
-    rows_left: boolean;
-    closing: boolean;
-    tail_end: boolean;
-    begin_tail: boolean;
-    set_next_bound: boolean;
-    want_close: boolean;
-    want_file: boolean;
-    refile: boolean;
-    live: boolean;
-    drop_late: boolean;
-    finish_marker: boolean;
-    advance_frame: boolean;
-    set_bound: boolean;
-    watermark_close: boolean;
-    held_slot: window_t;
+    d: decision_t;
     base_slot: window_t;
+    held_slot: window_t;
     held_entry: entry_t;
     open_entry: entry_t;
-    need_page: boolean;
-    page_available: boolean;
-    file: boolean;
-    stall: boolean;
-    early_close: boolean;
-    close: boolean;
-    consume: boolean;
-    front: closed_t;
+    new_page: page_t;
+    link: page_t;
+    pushed: closed_t;
+    closing: boolean;
+    pending_full: boolean;
     queue_valid: boolean;
+    front: closed_t;
+    front_last: boolean;
+    order_room: boolean;
     on_tail: boolean;
     page_end: boolean;
     readable: boolean;
@@ -488,8 +687,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     take_open: boolean;
     take_close: boolean;
     take_next: boolean;
-    finish_empty: boolean;
-    finish: boolean;
+    take_empty: boolean;
     load_hand: boolean;
     queue_pop: boolean;
     waiting: boolean;
@@ -499,9 +697,9 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     ack_pending: array [buffer_t] of boolean;
     last_counted: array [buffer_t] of boolean;
     complete: array [buffer_t] of boolean;
-    read_issue: boolean;
     read_last: boolean;
     report_load: boolean;
+    shown: report_t;
     ack_reads: boolean;
     still_reading: boolean;
     other_reading: boolean;
@@ -514,131 +712,77 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     new_hold: array [hold_t] of hold_entry_t;
     new_count: hold_count_t;
     sel: buffer_t;
-    pushed: closed_t;
     old_read_sel: buffer_t;
-    new_page: page_t;
-    link: page_t;
-    pending_full: boolean;
+    staying: boolean;
   begin
-    -- writer decision on the held input
-    rows_left := base < FRAME_ROWS;
-    closing := rows_left & (in_tail | base < bound);
-    tail_end := in_tail & !rows_left;
-    want_close := false;
-    want_file := false;
-    drop_late := false;
-    finish_marker := false;
-    advance_frame := false;
-    set_bound := false;
-    watermark_close := false;
-    begin_tail := false;
-    set_next_bound := false;
-    if holding then
-      switch held_kind
-      case END_OF_FRAME:
-        if in_tail then
-          -- waits for the tail
-        elsif rows_left then
-          finish_marker := true;
-          begin_tail := true;
-        else
-          finish_marker := true;
-          advance_frame := true;
-        end;
-      case WATERMARK:
-        finish_marker := true;
-        if in_tail then
-          set_next_bound := next_bound < held_row;
-        else
-          set_bound := bound < held_row;
-          watermark_close := rows_left & base < held_row;
-        end;
-      case NEXT_FRAME:
-        if in_tail then
-          -- waits for the tail
-        elsif rows_left then
-          begin_tail := true;
-        else
-          advance_frame := true;
-        end;
-      else
-        if in_tail then
-          if held_row < next_bound then
-            drop_late := true;
-          else
-            want_file := held_row < ROW_WINDOW;
-          end;
-        elsif held_row < base | held_row < bound then
-          drop_late := true;
-        elsif held_row >= base + ROW_WINDOW then
-          want_close := true;
-        else
-          want_file := true;
-        end;
-      end;
-    end;
-
-    -- A record one row above the window is filed into the entry of the row
-    -- at base in the cycle that closes that row, and starts the entry afresh.
-    refile := want_close & held_row = base + ROW_WINDOW & queue_count < QUEUE;
-
-    -- In the tail the row at base closes from the tail table. A tail row at
-    -- or above tail_end_row shares its entry with a row that the tail has
-    -- already closed, so it closes without pages.
+    d := decide();
     base_slot := row_slot(base);
-    if !in_tail then
+    closing := base < FRAME_ROWS & base < bound;
+    if base < FRAME_ROWS then
       open_entry := entry[base_slot];
-    elsif base < tail_end_row then
-      open_entry := tail_entry[base_slot];
     else
-      undefine open_entry;
-      open_entry.has_page := false;
-      open_entry.filed := 0;
+      clear_entry(open_entry);
     end;
-
-    -- pages for the held record; one page is kept for the oldest open row
-    live := false;
-    need_page := false;
-    page_available := false;
-    if want_file | refile then
+    if d.file then
       held_slot := row_slot(held_row);
       held_entry := entry[held_slot];
-      live := held_entry.has_page & !refile;
-      need_page := !live | held_entry.fill = SLOTS - 1;
-      if !in_tail & !want_close & held_slot = base_slot then
-        page_available := free_pages() >= 1;
-      else
-        page_available := free_pages() >= 1 + RESERVED;
+      if d.need_page then
+        new_page := first_free();
       end;
     end;
-    file := (want_file | refile) & (!need_page | page_available);
-    if file & need_page then
-      new_page := first_free();
-    end;
-    stall := (want_file | refile) & need_page & !page_available;
-    queue_valid := queue_count > 0;
-    early_close := !in_tail & stall & !want_close & stall_q & waiting_q & !queue_valid & !closing;
-    pending_full := closing & queue_count = QUEUE & stall;
-    close := ((want_close | watermark_close | begin_tail | closing) & queue_count < QUEUE) | early_close;
-    consume := drop_late | finish_marker | file;
-    assert record_ready() = (!holding | consume)
-      "input stage ready while the held input stays";
+    pending_full := closing & queue_count = QUEUE & d.stall;
 
     -- each cover applies at the size that can reach it
-    cover "stall" stall;
-    cover "early close" early_close | ROW_WINDOW = 1;
-    cover "pending closes, full queue and a stalled record" pending_full | ROW_WINDOW = 1;
+    cover "stall" d.stall;
+    cover "early close" d.early_close | ROW_WINDOW = 1;
+    cover "pending closes, full queue and a stalled record"
+      pending_full | ROW_WINDOW = 1 | !WATERMARKS;
     cover "hold full" hold_count = HOLD | !TOP_WAITS;
+
+    -- run cases
+    cover "run of several empty rows closed"
+      (d.close & !d.here & d.run_end > base + 1) | FRAME_ROWS = 1 | (QUEUE = 1 & !WATERMARKS);
+    cover "empty run joins the queue's last entry" (d.close & d.join) | QUEUE < 2;
+    cover "frame's rows move to the tail table" d.flush & d.frame_close;
+    cover "frame's tail longer than the window"
+      (d.flush & d.frame_close & base + ROW_WINDOW < FRAME_ROWS) | FRAME_ROWS <= ROW_WINDOW;
+    cover "record far above the window moves rows to the tail table"
+      (d.flush & d.want_close) | FRAME_ROWS <= ROW_WINDOW + 1;
+    staying := false;
+    if d.flush & d.want_close then
+      for k: window_t do
+        if entry[k].has_page & slot_row(k) >= d.limit then
+          staying := true;
+        end;
+      end;
+    end;
+    cover "rows with records stay in the window above a tail"
+      staying | ROW_WINDOW < 3 | FRAME_ROWS < ROW_WINDOW + 2;
+    cover "frame end closes a run while the tail table is in use"
+      (d.frame_close & d.close & tail_busy) | QUEUE < 2;
+    cover "frame advances at a run while the tail table is in use"
+      (d.frame_closed & tail_busy) | QUEUE < 2;
+    cover "record far above the window closes a run while the tail table is in use"
+      (d.want_close & !d.refile & d.close & tail_busy) | QUEUE < 2 | FRAME_ROWS <= ROW_WINDOW + 1;
+    cover "record filed while the tail table is in use" d.file & tail_busy;
+    cover "watermark taken while the tail table is in use"
+      (holding & held_kind = WATERMARK & tail_busy) | !WATERMARKS;
+
+    -- refile cases
+    cover "refile" (d.refile & d.file) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of a row with pages"
+      (d.refile & d.file & open_entry.has_page) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile of the open row in hand"
+      (d.refile & d.file & started & !closed) | FRAME_ROWS <= ROW_WINDOW;
+    cover "refile without a page closes only" (d.refile & !d.file) | FRAME_ROWS <= ROW_WINDOW;
 
     -- row buffers as the top leaves them
     for b: buffer_t do
       ack_pending[b] := ack_q & acked_sel = b;
     end;
-    read_issue := read;
     read_last := read;
     for b: buffer_t do
-      freeing[b] := (read_last & read_sel = b)
-                  | (ack_pending[b] & (skip_q | !buffer[b].words));
+      freeing[b] := (read_last & read_sel = b) | (ack_pending[b] & skip_q);
       available[b] := buffer[b].state = FREE | freeing[b];
       last_counted[b] := s0.valid & s0.last & s0.buffer = b;
       complete[b] := (buffer[b].state = READY & !ack_pending[b])
@@ -646,11 +790,15 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
 
     -- drain: row in hand and issue
+    queue_valid := queue_count > 0;
+    front_last := false;
     if queue_valid then
-      front := queue[0];
+      front := front_entry();
+      front_last := !front.tail | tail_run_end() = tail_end;
     else
       undefine front;
     end;
+    order_room := order_count < ORDER;
     page_end := false;
     on_tail := false;
     claim := false;
@@ -671,20 +819,26 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       early_issue := issue & !claimed & !claim;
       row_end := issue & page_end & on_tail;
     end;
-    take_queue := !started & queue_valid & front.list.has_page;
+    take_queue := !started & queue_valid & front.list.has_page & order_room;
     take_open := !started & !queue_valid & open_entry.has_page;
-    take_close := started & !closed & queue_valid;
-    take_next := row_end & queue_valid & front.list.has_page;
-    finish_empty := !started & queue_valid & !front.list.has_page & available[fill_sel];
-    finish := row_end | finish_empty;
+    take_close := started & !closed & queue_valid & order_room;
+    take_next := row_end & queue_valid & front.list.has_page & order_room;
+    take_empty := queue_valid & !front.list.has_page & (!started | closed) & order_room;
     load_hand := take_queue | take_close | take_next;
-    queue_pop := load_hand | finish_empty;
+    queue_pop := load_hand | take_empty;
     if started then
       waiting := !queue_valid & !closed & page = open_entry.tail;
     else
-      waiting := !queue_valid
-               & (!open_entry.has_page | open_entry.head = open_entry.tail);
+      waiting := !queue_valid & (!open_entry.has_page | open_entry.head = open_entry.tail);
     end;
+
+    cover "empty run leaves the queue while a row is issued" (take_empty & started) | ORDER = 1;
+    cover "open row in hand moves to the tail table" d.flush & started & !closed;
+    cover "tail read in several runs"
+      (queue_pop & queue_valid & front.tail & !front_last) | FRAME_ROWS = 1;
+    cover "tail run of empty rows" take_empty & front.tail;
+    cover "tail run of several empty rows" (take_empty & front.tail & front.row > tail_row) | FRAME_ROWS = 1;
+    cover "report order full" order_count = ORDER;
 
     -- bucket read
     if issue then
@@ -695,8 +849,11 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
         assert (hand_read + 1) % ARRIVALS = hand_filed "record lost in its row";
       end;
     end;
-    if finish_empty then
+    if take_empty then
       assert front.list.filed = 0 "record lost in its row";
+    end;
+    if queue_pop & front.list.has_page then
+      assert front.list.row = front.row "queue entry holds another row's records";
     end;
 
     -- hold ahead of s0
@@ -741,11 +898,12 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
 
     -- readout
-    if read_issue then
+    if read then
       assert !in_flight(read_sel) "buffer read before its write-back";
     end;
-    report_load := (!row_valid | top != IDLE) & complete[report_sel];
-    ack_reads := ack_q & !skip_q & buffer[acked_sel].words;
+    report_load := (!row_valid | top != IDLE) & order_count > 0
+                 & (order[0].empty | complete[report_sel]);
+    ack_reads := ack_q & !skip_q;
     still_reading := buffer[read_sel].state = READING & !read_last;
     other_reading := buffer[1 - read_sel].state = READING;
 
@@ -756,8 +914,8 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
 
     -- checks on the writer's closes
-    if early_close then
-      assert !(exists q: queue_t do q < queue_count & queue[q].list.has_page end)
+    if d.early_close then
+      assert !(exists q: queue_t do q < queue_count & (queue[q].tail | queue[q].list.has_page) end)
              & !(started & closed)
         "early close while a closed row holds pages";
       assert !(started & readable)
@@ -765,53 +923,19 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
         "early close while the drain has a page to read";
       assert younger_pages() + 2 >= PAGES "early close inside the envelope";
     end;
-    if close & file & !in_tail then
-      assert held_row != base "close passes a record's row that is then filed";
+    if d.close & d.file & !d.refile then
+      assert held_row >= d.run_end "close passes a record's row that is then filed";
     end;
-    if close & in_tail then
-      assert !(open_entry.has_page & open_entry.newer)
-             & (base >= tail_end_row | open_entry.has_page = tail_entry[base_slot].has_page)
-        "tail close takes another row's entry";
-    end;
-    if close & file & !in_tail & held_slot = base_slot then
-      assert refile "close passes a record's row that is then filed";
-    end;
-    if file & need_page & (in_tail | held_row != base) then
+    if d.file & d.need_page & (tail_busy | held_row != base) then
       assert free_pages() >= 1 + RESERVED "younger row takes the reserved page";
     end;
-
-    -- tail cases
-    if in_tail then
-      cover "tail close and a filing of the same slot in one cycle"
-        close & file & held_slot = base_slot;
-      cover "tail ends with pages of the next frame"
-        tail_end & exists k: window_t do entry[k].has_page end;
-      cover "tail ends with pages of the next frame's row 0"
-        tail_end & entry[0].has_page;
-      cover "tail row above its first window closes without pages"
-        (close & base >= tail_end_row & tail_entry[base_slot].has_page)
-        | FRAME_ROWS <= ROW_WINDOW;
-      cover "next frame's watermark in the tail" set_next_bound | !WATERMARKS;
-      cover "end-of-frame marker waits for the tail" holding & held_kind = END_OF_FRAME;
-      cover "next frame's record above its first window waits for the tail"
-        (holding & held_kind = EVENT & held_row >= ROW_WINDOW & held_row >= next_bound)
-        | FRAME_ROWS <= ROW_WINDOW;
-    end;
-
-    -- refile cases
-    cover "refile" refile & file | FRAME_ROWS <= ROW_WINDOW;
-    cover "refile of a row with pages"
-      (refile & file & open_entry.has_page) | FRAME_ROWS <= ROW_WINDOW;
-    cover "refile of the open row in hand"
-      (refile & file & started & !closed) | FRAME_ROWS <= ROW_WINDOW;
-    cover "refile without a page closes only" (refile & !file) | FRAME_ROWS <= ROW_WINDOW;
 
     -- An early close can still drop a held record of the oldest row, once
     -- that row has filled the pages it took, the reserved one included,
     -- because the drain reads an open row's tail page only after its close.
-    if close & holding & !in_tail then
-      if held_kind = EVENT & held_row = base & held_row >= bound then
-        assert early_close & open_entry.has_page "record of the oldest open row lost";
+    if d.close & holding & !d.refile & held_kind = EVENT & !d.drop_late then
+      if held_row >= base & held_row < d.run_end then
+        assert d.early_close & open_entry.has_page "record of the oldest open row lost";
       end;
     end;
 
@@ -823,7 +947,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     elsif read_last & other_reading then
       read_sel := 1 - read_sel;
     end;
-    if top != IDLE then
+    if top != IDLE & !report_empty then
       ack_q := true;
       skip_q := top = SKIP;
       acked_sel := 1 - sel;
@@ -833,34 +957,54 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine acked_sel;
     end;
 
-    -- report register, loaded as the row's last record is in s0
+    -- report register, loaded from the report order
     if report_load then
-      assert buffer[sel].row = next_report "row reported out of order";
-      next_report := next_row(next_report);
+      shown := order[0];
+      assert shown.frame = next_frame
+             & (shown.row = next_report | (shown.empty & shown.row > next_report))
+        "row reported out of order";
+      if !shown.empty then
+        assert buffer[sel].row = shown.row "row reported out of order";
+        report_sel := 1 - sel;
+      end;
+      if shown.row = FRAME_ROWS - 1 then
+        next_frame := 1 - next_frame;
+      end;
+      next_report := next_row(shown.row);
       row_valid := true;
-      report_sel := 1 - sel;
+      report_empty := shown.empty;
+      for o: order_t do
+        if o < ORDER - 1 then
+          order[o] := order[o + 1];
+        end;
+      end;
+      undefine order[ORDER - 1];
+      order_count := order_count - 1;
     elsif top != IDLE then
       row_valid := false;
+      undefine report_empty;
     end;
 
-    -- buffer life cycle, with the count of words reduced to none or some
+    -- rows enter the report order as they leave the queue
+    if queue_pop then
+      assert order_count < ORDER "report order overrun";
+      order[order_count].empty := take_empty;
+      order[order_count].frame := front.frame;
+      order[order_count].row := front.row;
+      order_count := order_count + 1;
+    end;
+
+    -- buffer life cycle
     for b: buffer_t do
       alias f: buffer[b] do
         if claim & fill_sel = b then
           f.state := FILLING;
-          f.words := false;
           f.arrival := 0;
           undefine f.row;
-        elsif finish_empty & fill_sel = b then
-          f.state := READY;
-          f.words := false;
-          undefine f.arrival;
-          f.row := front.row;
         else
           switch f.state
           case FILLING:
             if s0.valid & s0.buffer = b then
-              f.words := true;
               f.arrival := (f.arrival + 1) % ARRIVALS;
             end;
             if last_counted[b] then
@@ -929,7 +1073,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
 
     -- row in hand
-    if finish then
+    if row_end then
       claimed := false;
       fill_sel := 1 - fill_sel;
     elsif claim then
@@ -966,7 +1110,7 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       hand_read := 0;
     end;
     if take_close then
-      assert front.row = hand_row "row reported out of order";
+      assert front.row = hand_row & front.list.has_page "row reported out of order";
     end;
     if load_hand then
       started := true;
@@ -993,8 +1137,69 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine hand_read;
     end;
 
-    -- closed row queue
-    if queue_pop then
+    -- The cycle of a tail copies the rows that it moves into the tail table
+    -- and queues one entry for them. Other closes queue their run, or join
+    -- an empty run to the queue's last entry.
+    if d.flush then
+      tail_busy := true;
+      tail_frame := frame;
+      tail_row := base;
+      tail_limit := base + ROW_WINDOW;
+      tail_end := d.limit;
+      for k: window_t do
+        if slot_row(k) < d.limit then
+          tail_entry[k] := entry[k];
+          clear_entry(entry[k]);
+        else
+          clear_entry(tail_entry[k]);
+        end;
+      end;
+      undefine pushed;
+      pushed.tail := true;
+      queue[queue_count] := pushed;
+      queue_count := queue_count + 1;
+    elsif d.close then
+      undefine pushed;
+      pushed.tail := false;
+      pushed.frame := frame;
+      if d.here then
+        pushed.row := base;
+        pushed.list := open_entry;
+      else
+        pushed.row := d.run_end - 1;
+        clear_entry(pushed.list);
+      end;
+      if d.join then
+        queue[queue_count - 1] := pushed;
+      else
+        queue[queue_count] := pushed;
+        queue_count := queue_count + 1;
+      end;
+      clear_entry(entry[base_slot]);
+    end;
+
+    -- closed row queue; a tail entry leaves with its last run
+    -- A read row's copy stays while the tail row a window above it is still
+    -- to come, so that a read of that row through the copy would be seen.
+    if queue_pop & !front_last then
+      if tail_here() & tail_row + ROW_WINDOW >= tail_end then
+        clear_entry(tail_entry[row_slot(tail_row)]);
+        tail_row := tail_row + 1;
+      else
+        tail_row := tail_run_end();
+      end;
+    elsif queue_pop then
+      if front.tail then
+        assert !exists k: window_t do tail_live(k) & tail_entry[k].has_page
+                                      & tail_slot_row(k) != tail_row end
+          "tail ends with a row left to read";
+        tail_busy := false;
+        undefine tail_entry;
+        undefine tail_frame;
+        undefine tail_row;
+        undefine tail_limit;
+        undefine tail_end;
+      end;
       for q: queue_t do
         if q < QUEUE - 1 then
           queue[q] := queue[q + 1];
@@ -1003,28 +1208,20 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       undefine queue[QUEUE - 1];
       queue_count := queue_count - 1;
     end;
-    if close then
-      pushed.row := base;
-      pushed.list := open_entry;
-      queue[queue_count] := pushed;
-      queue_count := queue_count + 1;
-    end;
 
     -- bucket write, one cycle after filing
     if write_valid then
       bucket[write_page][write_slot] := write_arrival;
     end;
-    write_valid := file;
-    if file then
-      if refile then
-        undefine held_entry;
-        held_entry.has_page := false;
-        held_entry.filed := 0;
+    write_valid := d.file;
+    if d.file then
+      if d.refile then
+        clear_entry(held_entry);
       end;
-      if need_page then
+      if d.need_page then
         free[new_page] := false;
         undefine bucket[new_page];
-        if live then
+        if d.live then
           next[held_entry.tail] := new_page;
         else
           held_entry.head := new_page;
@@ -1040,94 +1237,58 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
       write_arrival := held_entry.filed;
       held_entry.filed := (held_entry.filed + 1) % ARRIVALS;
       held_entry.row := held_row;
-      held_entry.newer := in_tail;
+      held_entry.frame := frame;
+      entry[held_slot] := held_entry;
     else
       undefine write_page;
       undefine write_slot;
       undefine write_arrival;
     end;
 
-    -- row table, tail table and window
-    if begin_tail then
-      tail_entry := entry;
-      tail_end_row := base + ROW_WINDOW;
-      for k: window_t do
-        undefine entry[k];
-        entry[k].has_page := false;
-        entry[k].filed := 0;
+    -- window and frame; a tail entry is never joined
+    if d.flush then
+      last_run := false;
+      if d.want_close then
+        base := d.limit;
       end;
+    elsif d.close then
+      base := d.run_end;
+      last_run := !d.here;
     end;
-
-    -- A closed row's copy is read again only by the row a window above it,
-    -- and is cleared when that row lies beyond the frame.
-    if close & (in_tail | begin_tail) & base + ROW_WINDOW >= FRAME_ROWS then
-      undefine tail_entry[base_slot];
-      tail_entry[base_slot].has_page := false;
-      tail_entry[base_slot].filed := 0;
+    if d.set_bound then
+      bound := held_row;
     end;
-    if close & !in_tail then
-      undefine entry[base_slot];
-      entry[base_slot].has_page := false;
-      entry[base_slot].filed := 0;
-    end;
-    if file then
-      entry[held_slot] := held_entry;
-    end;
-    if close then
-      base := base + 1;
-    elsif advance_frame | tail_end then
+    if d.advance_frame | (d.flush & d.frame_close) | d.frame_closed then
+      frame := 1 - frame;
       base := 0;
-    end;
-    if advance_frame then
       bound := 0;
-    elsif tail_end & set_next_bound then
-      bound := held_row;
-    elsif tail_end then
-      bound := next_bound;
-    elsif set_bound then
-      bound := held_row;
+      last_run := false;
     end;
 
-    -- The old frame's bound is unused in the tail and next_bound outside
-    -- it, so both are left undefined there. As the tail ends, the next
-    -- frame becomes the current one.
-    if begin_tail then
-      in_tail := true;
-      undefine bound;
-      next_bound := 0;
-    elsif tail_end then
-      assert forall k: window_t do !(tail_entry[k].has_page & tail_copied(k)) end
-        "row table entry outside the window";
-      in_tail := false;
-      undefine next_bound;
-      undefine tail_entry;
-      undefine tail_end_row;
-      for k: window_t do
-        if entry[k].has_page then
-          entry[k].newer := false;
-        end;
-      end;
-    elsif set_next_bound then
-      next_bound := held_row;
+    -- A bound at or below base closes nothing and makes no record late that
+    -- base does not, so it is cleared to keep the state count down.
+    if bound <= base then
+      bound := 0;
     end;
-    stall_q := stall;
+
+    stall_q := d.stall;
     waiting_q := waiting;
-    -- the early close is off in the tail, which leaves both registers unused
-    if in_tail then
+    -- the early close is off while the tail table is in use
+    if tail_busy then
       undefine stall_q;
       undefine waiting_q;
     end;
 
-    -- The row table's head of an open row that the drain has started is
-    -- stale and never read again, and read_sel matters only while a buffer
-    -- is read, so both are cleared to keep the state count down.
+    -- The head of the open row that the drain has started is stale and
+    -- never read again, and read_sel matters only while a buffer is read,
+    -- so both are cleared to keep the state count down.
     if started & !closed then
-      if queue_count > 0 then
-        undefine queue[0].list.head;
-      elsif in_tail then
-        undefine tail_entry[row_slot(base)].head;
-      else
+      if queue_count = 0 then
         undefine entry[row_slot(base)].head;
+      elsif queue[0].tail then
+        undefine tail_entry[row_slot(tail_row)].head;
+      else
+        undefine queue[0].list.head;
       end;
     end;
     if !exists b: buffer_t do buffer[b].state = READING end then
@@ -1135,11 +1296,12 @@ ruleset kind: input_t; row: base_t; top: top_t; read: boolean do
     end;
 
     -- input from the fifo
-    if consume then
+    if d.consume then
       holding := false;
       undefine held_kind;
       undefine held_row;
-    elsif (advance_frame | begin_tail) & held_kind = NEXT_FRAME then
+    elsif holding & held_kind = NEXT_FRAME
+          & (d.advance_frame | (d.flush & d.frame_close) | d.frame_closed) then
       held_kind := EVENT;
     end;
     if kind != NOTHING then
@@ -1160,11 +1322,27 @@ invariant "row table entry outside the window"
 invariant "every page has exactly one owner"
   single_owners();
 
+function tail_entries(): queue_count_t;
+var
+  n: queue_count_t;
+begin
+  n := 0;
+  for q: queue_t do
+    if q < queue_count & queue[q].tail then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "tail table held by one queue entry"
+  tail_entries() = (tail_busy ? 1 : 0);
+
 -- the held input is done by the end of the cycle, which leaves the writer
 -- empty when nothing follows it; this holds in more states than !holding
 -- and keeps the liveness proof short
 liveness "the held record is taken"
-  !CHECK_LIVENESS | record_ready();
+  !CHECK_LIVENESS | input_ready();
 
 liveness "pending closes are done"
-  !CHECK_LIVENESS | base = FRAME_ROWS | (!in_tail & bound <= base);
+  !CHECK_LIVENESS | ((base = FRAME_ROWS | bound = 0) & !tail_busy);
