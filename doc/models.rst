@@ -57,15 +57,17 @@ A record is a message. A record reaching a write side in reset, a FIFO entry
 read that holds no record, a credit beyond the FIFO depth, and a pop while
 the read side or the core is in reset are errors.
 
-Because a report without words is taken at once, the merge no longer holds
-a tile whose rows are empty, and such a tile can run ahead of a merge that
-waits for another tile or for its output. A report more than half the tag
-range ahead of the merge's frame looks older and is skipped (Counterexamples).
-The specification gives no rule that bounds this lead, so the model assumes
-one: a sender never begins a frame more than ``LEAD`` frames ahead of the
-merge's frame, counted before the merge starts from the tile's first report,
-or from its writer while it has none. A tile behind the frame that the merge
-started at is bounded by its writer, which is behind the merge.
+Because a report without words is taken at once, a tile whose rows are
+empty can run ahead of a merge that waits for another tile or for its
+output. A report more than half the tag range ahead of the merge's frame
+looks older and is skipped (Counterexamples). The specification therefore
+holds a report without words that is 64 or more frames ahead of the merge's
+frame (Row merge). The model does not hold reports. It bounds the senders
+instead, at a cut of the RTL's lead: a sender never begins a frame more than
+``LEAD`` frames ahead of the merge's frame, counted before the merge starts
+from the tile's first report, or from its writer while it has none. A tile
+behind the frame that the merge started at is bounded by its writer, which
+is behind the merge.
 
 =================================== =============================================================
 Check                               Condition
@@ -389,12 +391,11 @@ close below a pending bound runs up to the bound, also in the cycle of a
 refile, so the run at ``base`` that a refile closes can be longer than one
 row when that row holds no records.
 
-The RTL differs from the specification in one place. While the tail table is
-in use, the specification advances ``frame_tag`` in the cycle of a frame
-end's last run. The RTL closes that run, and advances the frame and takes the
-marker in the next cycle, when no rows are left, so the input waits one cycle
-more. The model follows the specification. Neither order loses or reorders a
-row.
+The model differs from the specification and the RTL in one place. While
+the tail table is in use, both advance ``frame_tag`` and take the marker in
+the cycle after a frame end's last run, when no rows are left. The model
+advances the frame in the cycle of the last run, so its input waits one
+cycle less. Neither order loses or reorders a row.
 
 Planted faults
 --------------
@@ -607,9 +608,13 @@ for an output that the host does not read. Its next report then looks older
 than the merge's frame and is skipped, and the words of a row with records
 are lost. Before the merge took reports without words at once, every report
 of a tile waited for the merge, so the writer and then the link were held
-within a frame of it. The models now assume a bound on the senders (Link and
-window model), and the specification has yet to state one. No testbench case
-repeats it yet.
+within a frame of it. The merge now holds a report without words that is 64
+or more frames ahead (specification, Row merge), and the models assume a
+bound on the senders in its place (Link and window model). Testbench case
+(port test ``lead_frames``): tile 0 sends frames 1 to 198 without records and
+frame 199 with records while tiles 1 to 3 wait. Before the hold the stream
+stopped after 102 of its 161 words, with tile 0's reports skipped, and the
+run ended on the watchdog.
 
 Unreached cases
 ---------------
@@ -711,7 +716,9 @@ Decisions for the specification
   rows, takes as the row the lowest one in which some tile may still have
   words, and decides a part of a row only with a report that it uses, so
   that every row it decides but a frame's last holds words.
-* Open: the specification bounds neither how far a tile may run ahead of the
-  merge nor how long the merge may wait, and a tile more than 127 frames
-  ahead loses the words of its next row with records (Counterexamples). The
-  models assume that the senders stay within ``LEAD`` frames of the merge.
+* The merge holds a report without words that is 64 or more frames ahead of
+  its frame, so that a tile whose frames hold no records stays within 64
+  frames and its queue of the merge, well short of the 128 at which its
+  reports would look older (Counterexamples). The models do not hold reports
+  and assume instead that the senders stay within ``LEAD`` frames of the
+  merge, so the hold itself is checked only by the port test ``lead_frames``.
