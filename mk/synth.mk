@@ -2,8 +2,10 @@ ifndef synth_settings
 synth_settings := mk/synth.mk
 
 SYNTH_DIR = $(BUILD)/synth
+# the kit's folders, passed to the layout scripts through the environment
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 PYTHON ?= python3
 
 # PART chooses the part: empty for the base, _hd for the high-dose derivative, whose levels
