@@ -157,7 +157,7 @@ def reference_lines(level, pins):
                             orientation])
 
 
-def read_reference(path, level):
+def read_reference(path, level, required=True):
     pins = {}
     try:
         with open(path) as handle:
@@ -181,7 +181,7 @@ def read_reference(path, level):
         if entry[:2] != (net, direction):
             fail(f"{path}:{number}: pin {name} changes its net or direction")
         entry[2].append((layer, tuple(numbers[0:4]), tuple(numbers[4:6]), words[11]))
-    if not pins:
+    if not pins and required:
         fail(f"{path} has no pins of the level {level}")
     for entry in pins.values():
         entry[2].sort()
@@ -206,8 +206,26 @@ def shape_text(shape):
     return f"{layer} ( {low_x} {low_y} ) ( {high_x} {high_y} ) at ( {place[0]:.3f} {place[1]:.3f} ) {orientation}"
 
 
-def compare(level, pins, reference):
+def compare(level, pins, reference, changes=None, changes_path=""):
     counts = {"moved": 0, "layer": 0, "size": 0, "net": 0, "missing": 0, "extra": 0}
+    listed = 0
+    # A pin listed as changed must have the listed shapes in place of the reference's, and a
+    # listed pin that has the reference's shapes is itself an error, so that no row outlives its
+    # change.
+    for name in sorted(changes or {}, key=natural):
+        if name not in reference:
+            counts["extra"] += 1
+            print(f"extra {level} {name}: listed in {changes_path} but not a pin of the reference")
+            continue
+        if name in pins and pins[name] == reference[name]:
+            counts["moved"] += 1
+            print(f"listed {level} {name}: as in the reference, so its rows in {changes_path} must go")
+            continue
+        if name in pins and pins[name] == changes[name]:
+            listed += 1
+            print(f"changed {level} {name}: as listed in {changes_path}")
+        reference = dict(reference)
+        reference[name] = changes[name]
     for name in sorted(set(pins) | set(reference), key=natural):
         if name not in pins:
             counts["missing"] += 1
@@ -247,7 +265,7 @@ def compare(level, pins, reference):
     total = len(set(pins) | set(reference))
     print(f"pin_compare {level}: {differ} of {total} pins differ from the reference ({counts['moved']} moved, "
           f"{counts['layer'] + counts['size']} on another layer or of another size, {counts['net']} on another net "
-          f"or direction, {counts['missing']} missing, {counts['extra']} extra)")
+          f"or direction, {counts['missing']} missing, {counts['extra']} extra), {listed} changed as listed")
     return 1 if differ else 0
 
 
@@ -261,6 +279,7 @@ def main():
     check.add_argument("--reference", required=True)
     check.add_argument("--level", required=True)
     check.add_argument("--def", dest="def_file", required=True)
+    check.add_argument("--changes", help="pins that differ from the reference by design, in its format")
     args = parser.parse_args()
 
     if args.command == "write":
@@ -275,7 +294,8 @@ def main():
         return 0
 
     reference = read_reference(args.reference, args.level)
-    return compare(args.level, read_def(args.def_file, args.level), reference)
+    changes = read_reference(args.changes, args.level, required=False) if args.changes else None
+    return compare(args.level, read_def(args.def_file, args.level), reference, changes, args.changes)
 
 
 if __name__ == "__main__":
