@@ -11,6 +11,53 @@ specification.
 Measured figures stand in tables, each with the run that it comes from, and
 change with every rebuild of the layout. The rules and budgets do not.
 
+Release 2.8
+-----------
+
+Release 2.8 is laid out anew from the RTL, with release 2.7's register map,
+top pins, outline, macro places and supply straps and its antenna diodes.
+Rows without records close, queue and report as runs, a frame's tail is
+read from the tail table at the queue's front, and the merge passes the
+rows in which no tile has words (specification, Bucket writer, Drain and
+row buffers, Row merge). The partition's own ``VDD`` and ``VSS`` pins each
+have one strap piece at its east edge 121 um further north, beside bucket
+bank 1; the top's pins are release 2.1's, which ``make pin-check`` confirms.
+The scan
+chains hold 1,752 or 1,753 flops in each partition and 645 or 646 in the
+top. The hand-off names release 2.8.
+
+The mean clock arrival at the block's registers (``make flat-clock``, record
+empty_row_runs):
+
+================================ ========= ========= ========= =========
+Clock mean arrival               2.7 slow  2.8 slow  2.7 fast  2.8 fast
+================================ ========= ========= ========= =========
+``core_clk``                     3.227 ns  3.426 ns  1.388 ns  1.422 ns
+``axi_clk``                      3.009 ns  3.199 ns  1.266 ns  1.358 ns
+================================ ========= ========= ========= =========
+
+Both means are later than release 2.7's, ``core_clk``'s by 0.199 ns at the
+slow corner and 0.034 ns at the fast one, ``axi_clk``'s by 0.190 and 0.092
+ns. Against release 2.5's means (3.212 and 1.377 ns, 3.039 and 1.275 ns),
+``core_clk``'s are 0.214 and 0.045 ns later and ``axi_clk``'s 0.160 and
+0.083 ns later, so the budgets become, counted from release 2.5's means as
+those of releases 2.6 and 2.7 are:
+
+======================= ==================================== ====================================
+Ports                   Maximum (slow corner)                Minimum (fast corner)
+======================= ==================================== ====================================
+``s_axi_*`` inputs      7.8 ns and 0.160 ns, 7.960 ns        0.0 ns and 0.083 ns, +0.083 ns
+``s_axi_*`` outputs     7.8 ns less 0.160 ns, 7.640 ns       0.0 ns less 0.083 ns, -0.083 ns
+``out_*`` outputs       3.5 ns less 0.214 ns, 3.286 ns       -0.25 ns less 0.045 ns, -0.295 ns
+======================= ==================================== ====================================
+
+The clock tree reaches 28,187 registers, with an insertion delay of 3.734 ns
+and a skew of 0.347 ns (27,503, 3.669 and 0.474 ns in release 2.7).
+``s_axi_aclk`` may arrive at most 0.245 ns after and 0.235 ns before
+``core_clk`` at the pins (``make clock-offsets``). The sustained workload's
+power is 68.15 mW at 8.00 ns and 66.30 mW at 8.70 ns (67.56 and 65.66 mW in
+release 2.7).
+
 Release 2.7
 -----------
 
@@ -453,8 +500,8 @@ pins held ideal.
 Level           Share    Static IR drop,      Static IR drop,      Run
                          8.00 ns              8.70 ns
 =============== ======== ==================== ==================== =====================
-``tile_sorter`` 1.5%     0.032% (0.381 mV)    0.030% (0.363 mV)    base_power_recovery
-``ers_top``     1.5%     0.338% (4.052 mV)    0.313% (3.760 mV)    base_power_recovery
+``tile_sorter`` 1.5%     0.045% (0.545 mV)    0.042% (0.505 mV)    empty_row_runs
+``ers_top``     1.5%     0.353% (4.239 mV)    0.328% (3.939 mV)    empty_row_runs
 =============== ======== ==================== ==================== =====================
 
 The drop along the supply-pin layers themselves, TopMetal2 at the top from
@@ -473,17 +520,20 @@ simplifications are in the verification manual (Supply pin straps).
 Rail  Grade   Top (mV)     TopMetal2 pins   TopMetal1 pins   Partition    Sum              Run
                            (mV)             (mV)             (mV)
 ===== ======= ============ ================ ================ ============ ================ =====================
-VDD   8.00 ns 0.582        18.703           0.136            0.375        19.795 (1.65%)   base_power_recovery
-VSS   8.00 ns 4.052        18.989           0.142            0.381        23.564 (1.96%)   base_power_recovery
-VDD   8.70 ns 0.556        18.294           0.130            0.346        19.327 (1.61%)   base_power_recovery
-VSS   8.70 ns 3.760        18.677           0.137            0.363        22.937 (1.91%)   base_power_recovery
+VDD   8.00 ns 0.683        23.437           0.256            0.545        24.921 (2.08%)   empty_row_runs
+VSS   8.00 ns 4.239        35.492           0.241            0.464        40.437 (3.37%)   empty_row_runs
+VDD   8.70 ns 0.669        22.849           0.252            0.505        24.275 (2.02%)   empty_row_runs
+VSS   8.70 ns 3.939        35.630           0.241            0.428        40.239 (3.35%)   empty_row_runs
 ===== ======= ============ ================ ================ ============ ================ =====================
 
-The sum stays under the 3% limit (36 mV) with the top's straps fed from one
-end, but most of it lies on TopMetal2, so the chip should join every strap
-at both ends, which brought that term to about 7 mV in release 1.1.
-The worst current density on the pin layers is 0.047 of the limit, on a
-TopMetal2 strap.
+With the top's straps fed from one end, the ``VSS`` sum exceeds the 3%
+limit (36 mV), and most of it lies on the southmost ``VSS`` strap, which
+carries 5.49 mA: the partitions' rows beside their link pins, where the
+ingress FIFOs stand, reach the top only through it. The chip must therefore
+join every strap at both ends, which brings the ``VSS`` sum to 13.58 mV
+(1.13%) at 8.00 ns. The worst current density on the pin layers is 0.086 of
+the limit, on that TopMetal2 strap. The derivative's sum is 2.56% on ``VSS``
+with one end fed.
 
 DC electromigration is checked by the project's own script on the static
 currents of both levels' analyses, at the workload's power, against the
@@ -497,13 +547,13 @@ Level           Worst layer                                   Ratio to  Ratio to
                                                               limit,    limit,
                                                               8.00 ns   8.70 ns
 =============== ============================================= ========= ========= =====================
-``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.199     0.183     base_power_recovery
-``tile_sorter`` ``VSS`` Metal4                                0.054     0.058     base_power_recovery
-``tile_sorter`` vias                                          0.009     0.009     base_power_recovery
-``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.222     0.206     base_power_recovery
-``ers_top``     ``VSS`` Metal4                                0.053     0.054     base_power_recovery
-``ers_top``     vias                                          0.054     0.050     base_power_recovery
-``ers_top``     TopMetal1                                     0.019     0.019     base_power_recovery
+``tile_sorter`` ``VDD`` Metal1, at the layer's minimum width  0.252     0.232     empty_row_runs
+``tile_sorter`` ``VSS`` Metal4                                0.053     0.062     empty_row_runs
+``tile_sorter`` vias                                          0.015     0.013     empty_row_runs
+``ers_top``     ``VSS`` Metal1, at the layer's minimum width  0.265     0.248     empty_row_runs
+``ers_top``     ``VSS`` Metal4                                0.052     0.053     empty_row_runs
+``ers_top``     vias                                          0.055     0.051     empty_row_runs
+``ers_top``     TopMetal1                                     0.021     0.020     empty_row_runs
 =============== ============================================= ========= ========= =====================
 
 Power
@@ -518,13 +568,13 @@ run at the same grade.
 =============== ======= ========== ========== ============== ========== ========== =====================
 Level           Grade   Total      Clock      Registers      Logic      Memories   Run
 =============== ======= ========== ========== ============== ========== ========== =====================
-``tile_sorter`` 8.00 ns 12.12 mW   3.78 mW    4.25 mW        1.00 mW    3.09 mW    base_power_recovery
-``ers_top``     8.00 ns 62.08 mW   3.51 mW    5.46 mW        2.16 mW    50.95 mW   base_power_recovery
-``tile_sorter`` 8.70 ns 11.72 mW   3.52 mW    4.03 mW        0.95 mW    3.22 mW    base_power_recovery
-``ers_top``     8.70 ns 60.11 mW   3.32 mW    5.28 mW        2.12 mW    49.39 mW   base_power_recovery
+``tile_sorter`` 8.00 ns 13.15 mW   4.36 mW    4.57 mW        1.11 mW    3.10 mW    empty_row_runs
+``ers_top``     8.00 ns 68.15 mW   3.93 mW    6.04 mW        3.13 mW    55.05 mW   empty_row_runs
+``tile_sorter`` 8.70 ns 12.80 mW   4.07 mW    4.43 mW        1.06 mW    3.24 mW    empty_row_runs
+``ers_top``     8.70 ns 66.30 mW   3.70 mW    5.81 mW        3.07 mW    53.72 mW   empty_row_runs
 =============== ======= ========== ========== ============== ========== ========== =====================
 
-The top's memories include its four partitions (48.49 mW at 8.00 ns, 46.86 mW
+The top's memories include its four partitions (52.58 mW at 8.00 ns, 51.18 mW
 at 8.70 ns) and the two output buffers. Leakage is under 0.01 mW at each
 level. The workload's data activity follows the link rate, so mainly the
 clock networks' power follows the core clock.
@@ -564,17 +614,17 @@ release 2.1 and were not measured again for release 2.2.
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.669 ns       1.610 ns       pin_diodes
-``core_clk`` earliest and latest register        3.020 to       1.320 to       pin_diodes
-                                                 3.494 ns       1.533 ns
-``core_clk`` skew over 27,503 registers          0.474 ns       0.213 ns       pin_diodes
-``core_clk`` mean arrival, all registers         3.227 ns       1.388 ns       pin_diodes
-``core_clk`` mean arrival, top's registers       3.073 ns       1.375 ns       pin_diodes
-``core_clk`` mean arrival, ``u_tile0`` to        3.186 to       1.370 to       pin_diodes
-``u_tile3``                                      3.312 ns       1.436 ns
-``axi_clk`` mean arrival, 104 registers          3.009 ns       1.266 ns       pin_diodes
-``axi_clk`` mean less ``core_clk`` mean          -0.218 ns      -0.122 ns      pin_diodes
-spread over both trees                           0.519 ns       0.281 ns       pin_diodes
+``core_clk`` insertion, pin to latest register   3.734 ns       1.605 ns       empty_row_runs
+``core_clk`` earliest and latest register        3.209 to       1.358 to       empty_row_runs
+                                                 3.556 ns       1.528 ns
+``core_clk`` skew over 28,187 registers          0.347 ns       0.170 ns       empty_row_runs
+``core_clk`` mean arrival, all registers         3.426 ns       1.422 ns       empty_row_runs
+``core_clk`` mean arrival, top's registers       3.283 ns       1.472 ns       empty_row_runs
+``core_clk`` mean arrival, ``u_tile0`` to        3.408 to       1.408 to       empty_row_runs
+``u_tile3``                                      3.470 ns       1.436 ns
+``axi_clk`` mean arrival, 104 registers          3.199 ns       1.358 ns       empty_row_runs
+``axi_clk`` mean less ``core_clk`` mean          -0.227 ns      -0.064 ns      empty_row_runs
+spread over both trees                           0.425 ns       0.202 ns       empty_row_runs
 ``link_clk`` mean arrival in a partition, from   1.081 ns       0.454 ns       speed_grade
 its pin
 ================================================ ============== ============== ==============================
@@ -610,35 +660,38 @@ clock. ``make clock-offsets`` prints the table for the routed top that
 ``RELEASE_TOP`` names.
 
 ================================================ ============== ============== ============== ==============
-Figure                                           2.7, slow      2.7, fast      3.4, slow      3.4, fast
+Figure                                           2.8, slow      2.8, fast      3.5, slow      3.5, fast
 ================================================ ============== ============== ============== ==============
-``core_clk`` to ``axi_clk``, worst setup slack   +4.811 ns      +6.545 ns      +4.626 ns      +6.831 ns
-``core_clk`` to ``axi_clk``, worst hold slack    +0.433 ns      +0.221 ns      +0.541 ns      +0.276 ns
-``axi_clk`` to ``core_clk``, worst setup slack   +1.537 ns      +5.448 ns      +1.807 ns      +5.998 ns
-``axi_clk`` to ``core_clk``, worst hold slack    +0.890 ns      +0.255 ns      +0.931 ns      +0.213 ns
-``s_axi_aclk`` after ``core_clk``, at most       0.433 ns       0.221 ns       0.541 ns       0.276 ns
-``s_axi_aclk`` before ``core_clk``, at most      0.890 ns       0.255 ns       0.931 ns       0.213 ns
+``core_clk`` to ``axi_clk``, worst setup slack   +4.454 ns      +6.330 ns      +5.230 ns      +7.105 ns
+``core_clk`` to ``axi_clk``, worst hold slack    +0.490 ns      +0.245 ns      +0.519 ns      +0.257 ns
+``axi_clk`` to ``core_clk``, worst setup slack   +0.634 ns      +4.959 ns      +1.110 ns      +5.600 ns
+``axi_clk`` to ``core_clk``, worst hold slack    +0.880 ns      +0.235 ns      +0.901 ns      +0.207 ns
+``s_axi_aclk`` after ``core_clk``, at most       0.490 ns       0.245 ns       0.519 ns       0.257 ns
+``s_axi_aclk`` before ``core_clk``, at most      0.880 ns       0.235 ns       0.901 ns       0.207 ns
 ================================================ ============== ============== ============== ==============
 
-The base (release 2.7) is timed at 8.00 ns and the derivative (release 3.4)
-at 8.70 ns, on the layouts of record pin_diodes. Hold sets every limit, and
-hold does not depend on the period, so the base's limits stand at 8.70 ns
-too: ``s_axi_aclk`` may arrive at most 0.221 ns after and 0.255 ns before
-``core_clk`` on the base, and 0.276 ns after and 0.213 ns before on the
-derivative. Releases 2.6 and 3.3 allowed 0.237 and 0.208 ns, and 0.343 and
-0.189 ns (record release_2_6); releases 2.5 and 3.2 allowed 0.242 and 0.262
-ns, and 0.269 and 0.216 ns (record release_2_5); releases 2.4 and 3.1
-allowed 0.252 and 0.274 ns, and 0.280 and 0.226 ns (record release_2_4);
-release 2.3's top allowed 0.270 ns and 0.227 ns (record clock_offsets).
+The base (release 2.8) is timed at 8.00 ns and the derivative (release 3.5)
+at 8.70 ns, on the layouts of record empty_row_runs. Hold at the fast corner
+sets every limit, and hold does not depend on the period, so the base's
+limits stand at 8.70 ns too: ``s_axi_aclk`` may arrive at most 0.245 ns
+after and 0.235 ns before ``core_clk`` on the base, and 0.257 ns after and
+0.207 ns before on the derivative. Releases 2.7 and 3.4 allowed 0.221 and
+0.255 ns, and 0.276 and 0.213 ns (record pin_diodes); releases 2.6 and 3.3
+allowed 0.237 and 0.208 ns, and 0.343 and 0.189 ns (record release_2_6);
+releases 2.5 and 3.2 allowed 0.242 and 0.262 ns, and 0.269 and 0.216 ns
+(record release_2_5); releases 2.4 and 3.1 allowed 0.252 and 0.274 ns, and
+0.280 and 0.226 ns (record release_2_4); release 2.3's top allowed 0.270 ns
+and 0.227 ns (record clock_offsets).
 
 The link clocks are asynchronous to the core clock and to one another. The
 link ports are timed against their own link clock only, and the records
 cross into the core domain through each tile's ingress FIFO. The constraints
 time each link clock at 10.0 ns. At the slow corner the worst setup slack of
-a link domain is 2.720 ns at the base's top link ports and 3.317 ns in its
-partition, 2.741 ns and 3.365 ns on the derivative, and the link crossings
+a link domain is 2.443 ns at the base's top link ports and 3.105 ns in its
+partition, 2.543 ns and 3.341 ns on the derivative, and the link crossings
 are bounded by 8.00 ns whatever the link period, so the shortest link period
-that the interface manual allows, 9.99 ns, is covered (record pin_diodes).
+that the interface manual allows, 9.99 ns, is covered (record
+empty_row_runs).
 
 Resets
 ~~~~~~
@@ -745,18 +798,19 @@ early and late on cells and wires.
 Worst slack (ns)  func setup  func hold   shift setup shift hold  capture     capture     Run
                   slow        fast        slow        fast        setup slow  hold fast
 ================= =========== =========== =========== =========== =========== =========== ===============
-``tile_sorter``   +0.549      +0.101      +32.912     +0.101      +32.912     +0.101      base_power_recovery
-``ers_top``       +0.587      +0.108      +36.152     +0.108      +30.404     +0.108      base_power_recovery
-flat, both levels +0.473      +0.101      +35.975     +0.080      +30.083     +0.080      base_power_recovery
+``tile_sorter``   +0.403      +0.100      +32.838     +0.100      +32.838     +0.100      empty_row_runs
+``ers_top``       +0.501      +0.108      +37.116     +0.108      +29.563     +0.108      empty_row_runs
+flat, both levels +0.393      +0.100      +36.840     +0.094      +29.220     +0.094      empty_row_runs
 ================= =========== =========== =========== =========== =========== =========== ===============
 
-At 8.70 ns the same layouts give setup slack of +1.249 ns in the partition,
-+1.287 ns at the top and +1.173 ns flat, and the same hold (record
-base_power_recovery).
+At 8.70 ns the same layouts give setup slack of +1.103 ns in the partition,
++1.201 ns at the top and +1.093 ns flat, and the same hold (record
+empty_row_runs).
 
-The top's worst setup path runs from ``out_ready`` to an output buffer's
-memory enable, and the partition's from a bucket bank's read data to its read
-register. The link credit outputs meet their 5.0 ns budget with 2.56 ns to
+The top's worst setup path runs from an output buffer's memory to its read
+register, and the partition's from the writer's ``base_slot`` through the
+run search to a row entry's clock gate, beside the report's ``row_valid``
+output at +0.408 ns. The link credit outputs meet their 5.0 ns budget with 2.45 ns to
 spare at the sign-off. The address bits ``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]`` drive nothing inside the block, because the slave
 decodes bits 11:2 only.
@@ -908,17 +962,17 @@ flat over both levels in the functional mode:
 ================================================ ============== ============== ==============================
 Figure                                           Slow corner    Fast corner    Run
 ================================================ ============== ============== ==============================
-``core_clk`` insertion, pin to latest register   3.783 ns       1.604 ns       pin_diodes
-``core_clk`` skew over 34,307 registers          0.398 ns       0.123 ns       pin_diodes
-``core_clk`` mean arrival, all registers         3.424 ns       1.469 ns       pin_diodes
-``core_clk`` mean arrival, top's registers       3.307 ns       1.493 ns       pin_diodes
-``core_clk`` insertion, ``u_tile0`` to           3.712 to       1.555 to       pin_diodes
-``u_tile3``                                      3.783 ns       1.593 ns
-``axi_clk`` mean less ``core_clk`` mean          -0.209 ns      -0.111 ns      pin_diodes
+``core_clk`` insertion, pin to latest register   3.988 ns       1.778 ns       empty_row_runs
+``core_clk`` skew over 34,991 registers          0.433 ns       0.228 ns       empty_row_runs
+``core_clk`` mean arrival, all registers         3.569 ns       1.542 ns       empty_row_runs
+``core_clk`` mean arrival, top's registers       3.482 ns       1.582 ns       empty_row_runs
+``core_clk`` insertion, ``u_tile0`` to           3.903 to       1.743 to       empty_row_runs
+``u_tile3``                                      3.988 ns       1.778 ns
+``axi_clk`` mean less ``core_clk`` mean          -0.200 ns      -0.107 ns      empty_row_runs
 ================================================ ============== ============== ==============================
 
-Against release 3.3 the mean arrival at all registers is 0.166 ns earlier at
-the slow corner and 0.072 ns earlier at the fast one (3.590 and 1.541 ns).
+Against release 3.4 the mean arrival at all registers is 0.145 ns later at
+the slow corner and 0.073 ns later at the fast one (3.424 and 1.469 ns).
 The offsets that ``s_axi_aclk`` may have against ``core_clk`` at the pins
 and the link domains' setup slack of the derivative stand beside the base's
 (Clocks and resets); ``make PART=_hd clock-offsets`` measures them.

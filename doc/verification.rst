@@ -290,6 +290,23 @@ refile_stall        the locked ``stream`` test on the case of the   the stream, 
                     pages but one, then three records of row 96,
                     200 idle link cycles, three records of row 97
                     and two of row 127
+watermark_runs      the locked ``latency`` test on its case:        the stream, and each of the 54 rows above a     48 core cycles
+                    ``FRAME_ROWS_M1`` = 4095, three frames; on      gap of 40 rows or more out within the row       (row budget)
+                    every link, 94 times, a row A in slot 94 with   budget of the locked testbench from its
+                    one word, a watermark at A, a row B in slot k   watermark, since the closes below it take one
+                    (each of 0 to 93) k + 2 rows above A, and after run a cycle
+                    20 idle link cycles a watermark at B + 1, so
+                    that the run of empty rows between A and B
+                    wraps round the row table; each scenario starts
+                    once B's first word is out
+lead_frames         the locked ``stream`` test on its case:         the stream, with the locked test's              exact stream
+                    ``FRAME_ROWS_M1`` = 1, 40 frames a fraction;    ``out_ready`` patterns
+                    frame 0 with records on every link, then link 0
+                    sends frames 1 to 198 without records and
+                    frame 199 with records while links 1 to 3 wait
+                    1,500 link cycles before they do the same, so
+                    that link 0's reports without words run ahead
+                    of the merge until the merge holds them
 =================== =============================================== =============================================== ===================
 
 The ports do not show how many words the output FIFO holds, so
@@ -312,7 +329,7 @@ of input rate that the specification does not allow. A row without records
 holds no word, so the occupied words of ``row_rate_empty`` hold 4 records on
 average, and the full rate applies to it as to ``row_rate_w1``.
 
-``make bench-ports`` runs the 35 runs of the part at ``SIM_PERIOD_NS``
+``make bench-ports`` runs the 37 runs of the part at ``SIM_PERIOD_NS``
 into build/sim/ports (build/sim_hd/ports for ``PART=_hd``), and
 ``make bench-ports-periods`` at each period of the part. ``make
 model-check`` regenerates the cases. The results of the port tests on the RTL
@@ -961,6 +978,22 @@ over all modules of each partition and all 20 of control, with survivors 2,
 the release bar of 85%), so a release run of either partition fails on the
 mutants.
 
+The top's draws on that RTL left top mutants 26 (``!flush`` held at 0 in the
+close limit of ``u_tile3``'s writer, so that the empty rows below a
+watermark close one a cycle instead of as one run) and 105 (a node of
+``u_tile0``'s wrapped run search held at 0, so that the search misses slot
+67 when slot 66 is empty), beside top mutant 96 (``~claimed``), which is
+argued above. No port run caught either. Both were run through the sign-off
+command's mutant build of the top, which selects a mutant by plusarg, on
+every port run and then on the new port test ``watermark_runs``. Mutant 26
+fails its row budget (``row 177 of frame 0: 105 cycles, budget 48``) and
+mutant 105 its stream (``segment 0 word 334``), while the unchanged RTL
+takes 34 cycles at most. Each level's extra bench runs it since. The top's
+sign-off runs of releases 2.8 and 3.5 then caught all 30 mutants of the draw
+and 19 of the 20 in control logic, the survivor being the ``~claimed``
+mutant argued above (by the design's own runs alone 96.7% and 90% on the
+base, 93.3% and 85% on the derivative).
+
 Own checks
 ----------
 
@@ -1396,7 +1429,15 @@ supply straps included, with release 2.1's (signoff/release_2_1_pins.txt, writte
 ``make pin-reference`` from release 2.1's routed DEFs after checking them
 against that release's checksums). It fails on a pin that moved or changed
 layer, size, net or direction, on a missing or extra pin, and on any line of
-the DEF or the reference that it cannot read. Its twin ``pin-check-bad``
+the DEF or the reference that it cannot read. Pins that differ from release
+2.1 by design are listed in signoff/pin_changes.txt (written by ``make
+pin-changes``) with the shapes that they must have instead, and the check
+takes those in place of the reference's. It fails on a listed pin with other
+shapes, and on a listed pin that is as in the reference, so that no listing
+outlives its change; a listing of the unchanged ``scan_out[0]`` was seen to
+fail so. The partition's ``VDD`` and ``VSS`` pins are listed since release
+2.8, whose bucket bank 1 stands 121 um further north with the pieces of
+both straps beside it at the east edge. Its twin ``pin-check-bad``
 moves the partition's ``scan_out[3]`` by one side pitch (4.2 um) in a copy of
 the DEF and must see that pin, and no other, fail. ``PIN_STAGE`` names
 another stage's DEFs, such as ``3_place``. The derivative has pins of its own,
@@ -1420,7 +1461,9 @@ driver-distance     0 of 63 partition and 0 of 131 top output ports with a drive
                     more than 50 um from the pin; no partition gate and 2 of 46 top
                     gates moved more than 100 um in the clock stage
 driver-distance-bad the moved driver of ``stat_stall`` fails, as it must
-pin-check           0 of 124 partition and 0 of 365 top pins differ from release 2.1
+pin-check           0 of 124 partition and 0 of 365 top pins differ from release 2.1,
+                    the partition's ``VDD`` and ``VSS`` changed as listed (record
+                    empty_row_runs)
 pin-check-bad       ``scan_out[3]`` moved by 4.2 um, and no other pin, fails
 bank-clocks         offsets 0.408 and 0.363 ns at the slow corner; bank inputs setup
                     +0.829 ns slow, hold +0.101 ns fast

@@ -32,6 +32,9 @@ Drain and row buffers, Row merge and Throughput):
   The merge takes a report without words at once, keeps each tile's known
   empty rows, decides at the lowest row in which a tile may still have
   words, and joins a decision into the last job of its row.
+- The merge holds a report without words 64 or more frames ahead of its
+  frame (commit ``46b4455``), so that a tile whose frames hold no records
+  stays within half the tag range of a waiting merge (below).
 
 The empty rows of a frame then cost no cycle of the writer, the queue, the
 drain or the merge. Before and after, per 1,000 link cycles on links 0 to 3
@@ -76,6 +79,68 @@ at 8.00 ns: the short frame ends while the full frame's tail is read, and
 its runs fill the queue behind the tail entry. Both are listed misses
 (specification, Throughput).
 
+Sign-off
+--------
+
+The layouts of commit ``681a568``: the partitions' layouts of the RTL of
+commit ``616edac`` with the flow of commit ``35d3799``, whose netlists the
+later RTL left as they were, and the tops' layouts of the RTL of commit
+``46b4455``. Each whole run was made with ``--record``::
+
+  SIGNOFF PASS tile_sorter: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS tile_sorter_115mhz: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS ers_top: 31 passed; not applicable: frozen, rebuilt, record
+  SIGNOFF PARTIAL ers_top_115mhz (not signed off): 10 passed; ...
+  SIGNOFF PASS tile_sorter_hd: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS ers_top_hd: 31 passed; not applicable: frozen, rebuilt, record
+
+The partitions' mutant checks, with their extra bench::
+
+  PASS  mutants      2 of 2 items passed, 1007 s
+        note: all: 83.3% by the design's own bench alone, which is what binds at a release
+        note: survivor 2 (all): rtl/drain.v:338: u_drain.s2_word is never reset
+        note: survivor 14 (all): rtl/ihp/sram_row.v:55: u_row0.rd_pending stuck at 1
+        note: survivor 16 (all): rtl/bucket_writer.v:595: u_writer.emit_slot is never reset
+
+The top's draw catches 30 of 30 and 19 of 20 in control logic, the survivor
+being ``~claimed`` of ``u_tile0``'s drain (96.7% and 90% by the design's own
+runs; the derivative's 93.3% and 85%). An earlier run of the base's top, on
+the RTL before the merge's hold, passed with +0.396 ns of setup slack and
+left the two mutants that ``watermark_runs`` now catches.
+
+The project's own checks of ``make signoff`` were run with ``make -k`` after
+the runs. All passed with their twins but two, which failed on the base:
+
+::
+
+  SUPPLY ERROR VSS drop 40.44 mV over 36.0 mV: top 4.24, TopMetal2 pins 35.49,
+    TopMetal1 pins 0.24, partition 0.46; TopMetal2 ers_top (24.80, 103.78)
+  pin_compare tile_sorter: 2 of 124 pins differ from the reference (2 moved, ...)
+  pin_compare ers_top: 0 of 365 pins differ from the reference (0 moved, ...)
+
+The southmost ``VSS`` strap of the top carries 5.49 mA. A partition's rows
+within 77 um of its south edge, where the ingress FIFO's 360 flops stand
+beside the link pins, draw 10.6% of its ``VSS`` current, against about 4%
+in other bands of that height, and their current reaches the top only
+through that strap. Fed at both ends, the bound gives 13.58 mV (1.13%), and
+the derivative passes at 2.56% fed from one end. Release 2.7 gave 2.63%.
+The partition's pins that differ are one piece each of the ``VDD`` and
+``VSS`` TopMetal1 straps at its east edge, which the memories' grid cuts
+and which moved 121 um north with bucket bank 1 when the bucket channel took
+59% of the logic height. The pins' twin then failed for those pieces as well
+as for its own moved pin, so ``pin-check-bad`` reported a failure for
+another reason, and CI failed on the placed partition too. The two pins are
+now listed with their new shapes (signoff/pin_changes.txt, commit
+``0cf5fdc``), and ``make pin-check`` and its twin pass on these layouts::
+
+  changed tile_sorter VDD: as listed in signoff/pin_changes.txt
+  changed tile_sorter VSS: as listed in signoff/pin_changes.txt
+  pin_compare tile_sorter: 0 of 124 pins differ from the reference (...), 2 changed as listed
+  pin-check-bad: the moved pin was found, and no other, as it must
+
+The supply bound stays open (README, signoff/pending). The derivative's 37
+steps after its two runs all pass.
+
 The way there
 -------------
 
@@ -112,3 +177,23 @@ The way there
   route found 750 to 795 nets to cross beside bucket bank 1 and row buffer
   0, 227 of them at the row table's own entries, which had spread above the
   stack. A share of 59% (scatter 32%) routed without overflow.
+- The protocol model of the link, window and merge found that nothing held
+  back a tile whose frames hold no records once its reports without words
+  were taken at once: with the merge waiting for another tile, tile 0 ran
+  128 frames ahead, its reports then looked older than the merge's frame and
+  were skipped, and the words of its next row with records were lost. The
+  port test ``lead_frames`` repeats it on the RTL. Before the hold its stream
+  stopped after 102 of 161 words and the run ended on the watchdog, and it
+  passes with the hold on both parts at both periods. The rate runs gave the
+  same figures with the hold as without.
+- The top's sign-off draw on the RTL before the hold left top mutants 26
+  (empty rows below a watermark closed one a cycle) and 105 (the wrapped run
+  search blind to slot 67), which no port run caught. The port test
+  ``watermark_runs`` catches both (verification manual, Mutants), and each
+  level's extra bench runs it, with ``lead_frames``, since commit
+  ``46b4455``.
+- The derivative's simulation list found no rule for the extra bench's
+  cases that both parts share, and the locked testbench was given the port
+  tests' runs of the partitions' extra bench, which it has no test for; both
+  lists were mended (commits ``fdda91d`` and ``4597f2d``) before the final
+  runs.

@@ -125,6 +125,11 @@ tile_sorter, runs 51%        routed, GDS  -0.303   -33.9  +0.101   n/a        n/
 ers_top_hd, runs 51%         routed, GDS  -0.422   -26.2  +0.112   n/a        n/a   n/a          empty_row_runs
 tile_sorter, runs 55%        routed, GDS  -0.545   -6.4   +0.104   n/a        n/a   n/a          empty_row_runs
 tile_sorter, pending slots   global route n/a      n/a    n/a      795 nets   n/a   n/a          empty_row_runs
+ers_top, before the hold     signed off   +0.396   0      +0.107   n/a        0     401,590      empty_row_runs
+tile_sorter, release 2.8     signed off   +0.403   0      +0.100   n/a        0     708,866      empty_row_runs
+ers_top, release 2.8         signed off   +0.501   0      +0.108   n/a        0     403,749      empty_row_runs
+tile_sorter_hd, release 3.5  signed off   +0.434   0      +0.101   n/a        0     859,247      empty_row_runs
+ers_top_hd, release 3.5      signed off   +0.454   0      +0.116   n/a        0     402,570      empty_row_runs
 ============================ ============ ======== ====== ======== ========== ===== ============ ======================
 
 Records
