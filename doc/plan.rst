@@ -970,7 +970,7 @@ views of a path differ.
   memory input; at the top beside every partition input and every gate on
   a net that a partition output drives; in the partition beside every gate
   that an input port drives. The base places 1,044 such diodes in the
-  partition and 1,062 at the top, the derivative 795 and 1,061 (releases
+  partition and 1,081 at the top, the derivative 795 and 1,061 (releases
   2.8 and 3.5).
 * The router cures antennas at the end of each detailed route to the
   limits alone. Its repair therefore keeps the ratios 45% below the limits
@@ -979,7 +979,7 @@ views of a path differ.
   route and on the wires that it lays; a later session leaves an earlier
   one's wires as they are. The ECO stage then places a diode beside every
   gate still above 55% of a limit on some layer, legalizing only the new
-  diodes, and routes them: 8 in the partition and 16 at the top, 7 and 7
+  diodes, and routes them: 8 in the partition and 18 at the top, 7 and 14
   on the derivative, in releases 2.8 and 3.5. No net of any level was left
   above 90% of a limit in releases 2.7 and 3.4 (record pin_diodes).
 
